@@ -1,0 +1,216 @@
+.. ============================================================================
+.. design_review.rst : findings of the design review and their fixes
+.. ============================================================================
+
+==============================
+ats_tracer Design Review
+==============================
+
+1 Scope
+=======
+
+The plan was reviewed once, before any design work, from the requirements and
+the plan alone. The review worked concrete cases through ordinary operation,
+through limits, errors and mode changes, and through the budgets, and reported
+only faults that it could show with a failing case. The plan was then fixed.
+Changes that came later from the protocol model are listed in the
+specification, section 19.
+
+Severity is one of three grades. A serious finding breaks a function or a
+target. A moderate one loses accuracy or power in a case that the traffic can
+reach. A finding not taken was shown not to hold, or needed only a missing
+figure in the plan.
+
+2 Findings
+==========
+
+The findings, their fixes and the test or run that covers each are listed
+below. Testbench runs are named by their plusarg where the name is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The untranslated index is one single-port macro without a write mask,
+       with two records a row. Completions in slots 4 and 5 for ten cycles
+       need 40 accesses in 10 cycles, beside the sweep and its write-backs.
+       Two fills into one replica half in a cycle need one write port twice.
+     - serious
+     - One circular pass in two-cycle frames (read, write back). Fills merge
+       into their row's write-back or take a frame, and the pass yields at
+       most every other frame, so marking ends within 1,024 cycles. A 4-deep
+       write queue on each replica half, searched at R4. A fill that finds
+       its queue full is untracked.
+     - Testbench case with back-to-back translation completions in both
+       host-to-device slots during an invalidation, with an assertion on the
+       marking time
+   * - 2
+     - ITag 5 covers page P in row 200 and completes at cycle 60, before the
+       pass has marked P. A read issued at cycle 5 is in no mask, and a read
+       at cycle 61 finds P valid.
+     - serious
+     - The pass goes on and writes covered records stale directly. A lookup
+       on a row ahead of the pass gets V_UNRESOLVED, and a read that the pass
+       finds outstanding on a covered entry is reported late (E_ORDER with
+       late = 1).
+     - Pipeline model counterexample, and a testbench case that completes an
+       invalidation 10 cycles after its request
+   * - 3
+     - Case analysis on mode_replay stops at the mux's enable flops, so both
+       sources reach every clk_core sink. clk_link and clk_mem were not
+       declared asynchronous, and in shift the mux's own flops had no clock.
+     - serious
+     - Case analysis on the enable outputs and the test mux selects. Crossings
+       bounded by set_max_delay -ignore_clock_latency (at most 1.0 ns) with
+       set_false_path -hold. clk_link and clk_mem are created in every mode.
+     - signoff run --early in all three modes in CI, and the constrained and
+       exceptions checks of the full sign-off run
+   * - 4
+     - Write pointer 70, read pointer 57. A memory reset alone resends
+       records 0 to 56, and a core reset alone makes the read side count 199
+       records in a 128-entry FIFO.
+     - serious
+     - A reset of either domain resets both FIFO sides. Each reset is
+       synchronized into the other domain, writes wait until the read side
+       confirms its clear, and lost records are counted.
+     - Testbench runs that reset each domain alone in mid-traffic, with an
+       access in the first cycle after each reset ends
+   * - 5
+     - Nine macros hold way states and records that no reset reaches. A page
+       filled before a core reset still hits, and at power-up the states are
+       unknown.
+     - serious
+     - A 256-cycle clearing pass after rst_core_n is released. Headers are
+       not accepted until it ends (first accepted header at edge A + 258).
+     - First header after the clearing pass in the reset runs, gate-level
+       simulation from random starts, and the four-state simulation with no
+       unknown control output after reset
+   * - 6
+     - An entry made stale by ITag 4 and then covered by ITag 9 was written
+       pending 9, so a read with the stale translation passed. The pending
+       code also lost the write permission.
+     - serious
+     - A live bit in the index record, cleared when the entry goes stale, and
+       the write-permission bit kept apart from the 6-bit state field, which
+       masked writes change alone.
+     - Testbench case of a stale entry covered by a second invalidation, then
+       a translated read and a translated write
+   * - 7
+     - ITag 0 completes at cycle 300, its entries are rewritten stale until
+       about cycle 556, and the host reuses ITag 0 at cycle 350.
+     - serious
+     - Internal invalidation numbers from a free list of 61, mapped from the
+       ITag on arrival and freed only once their entries are stale.
+     - Testbench case that reuses an ITag in the cycle after its completion
+   * - 8
+     - A 2 MiB completion filled one entry for page T, so a read of T + 1
+       missed and an invalidation of U + 1 left the translation valid.
+     - serious
+     - An 8-entry large-translation table in flops, searched by all four
+       slots and compared by the engine.
+     - Testbench case with a 2 MiB translation, reads inside it, and an
+       invalidation of one inner page
+   * - 9
+     - Six read ports on 1,024 tag-valid flops come to about 13,000 cells,
+       64 range comparators to about 7,000, and the checker to about 350
+       cells an entry, so the recount was 60,000 to 64,000. CAM_DEPTH moves
+       only about 2,800 cells down.
+     - serious
+     - One request port and one completion port per bank of 256 tag-valid
+       flops, and one comparator per range thanks to the two-cycle frame.
+       The recount is about 54,000 at CAM_DEPTH = 32.
+     - First synthesis, counted by unit against the specification's table,
+       with CAM_DEPTH then set and the planned size corrected if the count
+       stays off
+   * - 10
+     - Flush with the north edge the tracker spans y 121 to 205, and at
+       x 57 it covered half b of replica 3 (x 53.6 to 62).
+     - serious
+     - The tracker at x 64 to 146, banks 1 and 2 back to back, two 7.5 um
+       channels.
+     - CI floorplan check, which fails on an illegal macro placement
+   * - 11
+     - With the port registers under the ingest's root gate, a header in
+       cycle N reopens the root at edge N + 2, one edge too late for R1.
+     - serious
+     - R1, its leaf gates, the wake register and the idle counter on the
+       ungated trunk, and root gates from R2 onward.
+     - Testbench case with a header after 64 or more idle cycles, and the
+       idle window of +test=workload
+   * - 12
+     - Two muxes, a root gate, two or three buffer levels and a leaf gate
+       come to 394 to 447 ps in RVT and 306 to 348 ps in LVT at SS, before
+       wire, against 350 ps of clk_core insertion.
+     - serious
+     - SLVT clock cells, counted in the 28% SLVT limit, at most three buffer
+       levels, and the mux near the centre of the register mass. The mux
+       cells are SLVT too (specification, section 17).
+     - Project clock script on the clock tree and on the routed design, in
+       live and replay
+   * - 13
+     - Two completions for one request, or tags 0x010 and 0x024 in one cycle,
+       need one bank twice, and clearing the tag on the first completion makes
+       the second unexpected.
+     - moderate
+     - The tag is cleared by the last completion (byte count), and each bank
+       has a 2-deep completion queue.
+     - Testbench case of split completions and of two completions to one bank
+       in one cycle
+   * - 14
+     - A read whose completion never arrives keeps its checker entry, and
+       after CAM_DEPTH such reads every read is untracked.
+     - moderate
+     - A new read with the same requester and tag replaces the old entry,
+       with an E_CAM_REPLACED record.
+     - Testbench case of a read reissued with its tag
+   * - 15
+     - Switching from live to replay needs clk_link edges to clear that
+       side's enable flop, so the mux cannot leave a stopped clock.
+     - moderate
+     - Both sources must run during a switch. While rst_core_n is asserted
+       the mux control flops follow the select directly.
+     - Clock-switch simulation, including a switch under reset with clk_link
+       stopped, and +test=replay
+   * - 16
+     - Six records a cycle overflow an 8-entry merge queue while the FIFO is
+       nearly empty, and untracked reads alone exceed the drain of 0.8
+       records/ns.
+     - moderate
+     - Counters at every drop point, periodic counts for untracked reads, and
+       FIFO space kept for configuration answers.
+     - Testbench run with ev_ready held low
+   * - 17
+     - After a new hash seed, page T is looked up in another set and misses.
+     - moderate
+     - A seed change runs the clearing pass and reports it by an E_CLEARED
+       record.
+     - Testbench case of a seed write in mid-traffic
+   * - 18
+     - The engine and checker stay clocked after the last header while a pass
+       runs.
+     - moderate
+     - Comparators enabled only for ranges being marked, the engine's own
+       root gate, and the range registers behind inferred leaf gates.
+     - Idle-power script, on a window that starts 64 cycles after the last
+       header whatever is still running
+   * - 19
+     - The estimate of about 10,000 hold buffers on the header inputs took
+       the 40 ps minimum input delay against the clock source.
+     - not taken
+     - Port budgets count from the mean clock arrival at the registers, so
+       the 40 ps adds to the registers' own arrival and hold repair covers
+       only their skew and hold time.
+     - Hold at FF in live after the clock tree, in the run records
+   * - 20
+     - IR drop could not be judged, because the plan gave no bump or strap
+       pitch.
+     - not taken
+     - The plan now states bump sites on a 40 um grid for each rail. The grid
+       pitches are the design's own (specification, section 16).
+     - signoff IR from the first full pass

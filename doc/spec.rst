@@ -1,0 +1,642 @@
+.. ============================================================================
+.. spec.rst : specification of the ATS translation tracer
+.. ============================================================================
+
+==================================
+ats_tracer Specification
+==================================
+
+1 Design
+========
+
+The tracer watches the ATS traffic of one PCIe Gen5 x16 link and keeps a copy
+of the device's translation cache. Every header that enters one of its six
+slots gets a verdict after a fixed latency of six cycles, and notable findings
+leave as 64-bit event records. The block is one flat level, ``ats_tracer``, in
+ASAP7, closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) and checked
+for hold at the fast corner. It holds about 50,000 standard cells and 14 SRAM
+macros. What is seen at its ports and registers is specified in
+doc/interface.rst. This document covers how the block is built.
+
+Headers arrive on the west edge and flow east through classification, the
+mirror lookups and the ordering checks, and verdicts and records leave on the
+east edge. Each mirror replica sits beside its device-to-host slot, because
+that slot reads it in every cycle. The request tracker sits on the north edge
+beside the host-to-device slots, because their completions read it.
+
+2 Data Flow
+===========
+
+A header in slot k is registered at the west edge (R1) and classified, filtered
+and hashed in the next stage. A translation request writes its entry into the
+tracker bank chosen by tag[1:0]. A completion from the host reads that bank,
+and a successful translation completion sends a fill to the mirror. The fill
+is written into all eight replica halves through their write queues and its
+untranslated record into the untranslated index. A translated request in
+slot k reads replica k, compares the four ways of its set and searches the
+large-translation table, and its state is resolved against the write queues,
+the closed invalidations and the completions in lower slots. The verdict unit
+merges the results of the tracker, the mirror and the engine into one code per
+slot, and a translated read that passes is entered into the ordering checker.
+
+Invalidation requests are taken by the engine, which maps each ITag to an
+internal invalidation number and marks the covered entries pending during its
+circular pass over the index. An invalidation completion closes its ITags at
+once. The closed set reaches every checker entry and the state resolve of all
+four lookups in the next cycle. Event records from every unit are merged into
+the event FIFO, which is read on the memory clock.
+
+3 Units and Size
+================
+
+The units and their planned sizes are listed below. Each estimate is counted
+from the unit's state and ports.
+
+=======================================  ======================================  ========  ===============
+Unit                                     Modules                                 Estimate  First synthesis
+=======================================  ======================================  ========  ===============
+Ingest and configuration                 ``ingest``, ``slot_decoder`` (6),       4,000
+                                         ``config_regs``
+Request tracker                          ``req_tracker``                         9,000
+Mirror, lookups and large table          ``mirror``, ``mirror_lookup`` (4),      10,500
+                                         ``large_table``
+Invalidation engine                      ``inv_engine``                          8,000
+Ordering checker                         ``order_cam``                           11,000
+Verdict merge                            ``verdict``                             1,500
+Event formatter, FIFO and port           ``event_fmt``, ``event_fifo``,          4,500
+                                         ``event_port``
+Clocking and resets                      ``clk_mux``, ``clk_gate``,              300
+                                         ``sync_2ff``, ``reset_sync``
+Buffers and ties from synthesis                                                  5,000
+Total                                    ``ats_tracer``                          53,800
+=======================================  ======================================  ========  ===============
+
+The basis of each estimate is as follows.
+
+=======================================  =================================================================
+Unit                                     Basis
+=======================================  =================================================================
+Ingest and configuration                 six 145-bit port registers, six decoders with a 16-bit filter
+                                         compare, four set hashes, the R2 slot records
+Request tracker                          1,024 tag-valid flops with one set and one clear port per bank,
+                                         a 2-deep completion queue and a 4-deep request buffer per bank
+Mirror, lookups and large table          four 4-way tag compares, eight 4-deep write queues searched at
+                                         R4, eight large entries searched by four slots, 128 lost-entry
+                                         flags and round-robin pointers
+Invalidation engine                      32 invalidations of about 100 bits, one range comparator each,
+                                         a free list of 61 numbers, the pass control
+Ordering checker                         32 entries at about 350 cells (requester, tag, entry, 32-bit mask,
+                                         searches by requester and tag and by entry)
+Event formatter, FIFO and port           eight holding slots, the merge queue, drop counters, Gray
+                                         pointers and synchronizers
+=======================================  =================================================================
+
+``CAM_DEPTH`` moves size most, by about 350 cells an entry, within its accepted
+range of 24 to 48. Cells are counted at the first synthesis, and ``CAM_DEPTH``
+is then set within that range to come nearest 50,000. If the count is still
+off, the planned size is corrected. The design is neither padded nor cut. The
+last column of the first table is filled in from the first synthesis report.
+
+The estimate holds about 15,000 flip-flops. As scan flops (SDFHx1, 0.365 um2)
+they take 5,500 um2, and the remaining 39,000 cells at an average of
+0.075 um2 take 2,900 um2. Before the scan swap (DFFHQNx1, 0.292 um2) the same
+design is about 7,300 um2 of cells, which is 10% above the 6,600 um2 that the
+outline below starts from. The outline is therefore recomputed from the first
+synthesis, as section 15 says. The scan swap adds about 1,100 um2 after the
+outline is fixed, which raises the utilization by about 3.5 points.
+
+4 Pipeline
+==========
+
+Every header passes the registers below, whatever its kind, so that every
+verdict leaves at L = 6. The limit is 8, set by the trigger block's stop
+window.
+
+========  ====  ========================================================================
+Register  Edge  Work before it
+========  ====  ========================================================================
+R1        1     port registers, on the ungated trunk
+R2        2     classify, filter, hash the translated page, and replica k registers its read
+                address from R1 at this edge
+R3        3     replica read data, tag compare over four ways, large-table search,
+                tracker bank read
+R4        4     state resolve: write queues, closed invalidations, completions in lower
+                slots of the same cycle
+R5        5     verdict code, checker insert
+R6        6     verdict output registers at the east edge
+========  ====  ========================================================================
+
+Every unit that contributes to a verdict presents its per-slot result in the
+cycle in which the header sits in R4. The verdict unit registers the code at
+edge 5 and drives the port from edge 6.
+
+5 Request Tracker
+=================
+
+Outstanding translation requests are held by tag in four fakeram_256x128
+banks. The bank is tag[1:0] and the row tag[9:2]. An entry holds the
+untranslated page, the PASID and its valid bit, the no-write bit and the
+requester. Tag-valid bits are kept in flops, 256 per bank, so that tag reuse
+and completions are decided within L without waiting for the macro.
+
+Each bank takes one translation request and one completion per cycle.
+Completion reads have priority at the macro. A request is written through a
+4-deep request buffer that completions search, and completions that meet in
+one bank wait in a 2-deep completion queue. A tag is cleared by the last
+completion of its request, found from the byte count. The mirror fill follows
+the tracker read and is off the verdict path.
+
+6 Mirror and Large Table
+========================
+
+The mirror is a 512-entry, 4-way copy of the device TLB indexed by
+translated page. It is replicated once per device-to-host slot. Replica k
+consists of two fakeregfile_128x64 halves, with half a holding ways 0 and 1
+and half b ways 2 and 3 of each of the 128 sets. A way entry is 32 bits:
+the tag (page bits [31:7]), a write-permission bit and a 6-bit state
+(invalid, valid, stale, or pending with an invalidation number from 0 to 60).
+The macro's write mask lets the state field of one way be written without a
+read and without touching the permission bit.
+
+The untranslated index (u_uindex, one fakeram_256x128) holds the 64-bit
+untranslated record of each entry, two records to a row, at row entry / 2.
+A record holds the untranslated page (address bits [47:12]), the PASID and its
+valid bit, a live bit and the entry's invalidation number (63 when none). The
+fakeram has no write mask, so writing one record is a read and a write of its
+row.
+
+Fills and invalidation updates write all eight replica halves through a
+4-deep write queue on each half. The lookups search these queues at R4, so a
+write is seen before it reaches the macro. A fill that finds its queue full
+is dropped and counted as untracked. Translations larger than 4 KiB go to an
+8-entry large-translation table in flops, which all four lookups search and
+which compares every new invalidation range itself.
+
+7 Invalidation Engine
+=====================
+
+The engine holds 32 outstanding invalidations in flops, one per ITag, and
+maps each ITag on arrival to an internal invalidation number from a free list
+of 61. A number is freed only once its entries are stale, so the host can
+reuse an ITag as soon as it has the completion.
+
+One circular pass serves every invalidation. It works in two-cycle frames,
+reading an index row and writing it back, and compares each record against
+every range being marked and every number being closed. A covered live record
+is written pending with its number, in the index and in all eight replica
+halves, and the ordering checker is searched by entry number to set the ITag
+bit of outstanding reads on it. A record whose number is closed is written
+stale and its live bit is cleared. Fills merge into the write-back of their
+row or take a frame of their own. The pass yields at most every other frame
+to fills, so 256 rows take at most 1,024 cycles and an invalidation is fully
+marked within 1,024 cycles of its arrival.
+
+An invalidation completion closes its ITags at once. When it arrives before
+the pass has marked the whole range, the pass goes on and writes the
+remaining covered records stale directly. Until the pass has come round to
+the invalidation's start row, a lookup that hits a valid entry on a row ahead
+of the pass gets V_UNRESOLVED, and a read that the pass finds outstanding on a
+covered entry is reported as a late ordering violation. Reads on rows ahead
+of the pass are held in the checker until the pass reaches them, even if they
+complete in the meantime.
+
+The comparators are enabled only for ranges that are being marked or closed,
+and the engine has its own root gate, to avoid clocking the 32 range
+registers while a pass runs with the link idle.
+
+8 Ordering Checker
+==================
+
+The checker (``order_cam``) holds up to ``CAM_DEPTH`` outstanding translated
+reads: requester, tag, mirror entry and a 32-bit mask of covering ITags. A
+completion whose ITags meet any mask is an ordering violation, and those mask
+columns are then cleared. A read that finds the checker full is counted as
+untracked. An entry is freed by the last completion of its read, or replaced,
+with an event record, by a new read with the same requester and tag.
+
+9 Event Path
+============
+
+The event formatter merges up to eight sources a cycle through a small queue
+into the FIFO, one record a cycle. Sources 0 to 3 are the violation records
+of the verdict unit, 4 the checker's ordering records, 5 the engine's late
+ordering records, 6 checker replacements, and 7 configuration answers and
+clearing reports. Every point that can drop a record counts what it drops,
+and a lost-records event reports the counts once space is free. Untracked
+headers are reported as periodic counts, not one record each. The last four
+FIFO entries are kept for configuration answers.
+
+The FIFO (u_event_fifo, one fakeregfile_128x64) is written on clk_core and
+read on the memory root. Its pointers cross in Gray code through two-stage
+synchronizers. The event port drains at most 0.8 records/ns, so the loss
+counters, not the FIFO depth, bound what a burst of findings costs.
+
+10 Memories
+===========
+
+The block holds 14 macros, all behind wrappers (``sram_sp_256x128`` and
+``rf_2p_128x64``). Their sizes come from the kit's LEF views.
+
+=====================  ==================  =====  ==============  ===========  =====================
+Instance               Macro               Count  Size (um)       Area (um2)   Clocks
+=====================  ==================  =====  ==============  ===========  =====================
+u_tracker bank 0 to 3  fakeram_256x128     4      16.72 x 84.00   5,617.9      clk_core
+u_uindex               fakeram_256x128     1      16.72 x 84.00   1,404.5      clk_core
+mirror replicas        fakeregfile_128x64  8      8.36 x 33.60    2,247.2      clk_core
+u_event_fifo           fakeregfile_128x64  1      8.36 x 33.60    280.9        clk_core, memory root
+Total                                      14                     9,550.5
+=====================  ==================  =====  ==============  ===========  =====================
+
+Both macros have a typical Liberty view only, with a clock-to-output of
+218 ps and setup and hold of 50 ps on every input. They are timed with a 10%
+derate, and every figure in this document that rests on them is an estimate.
+
+11 Clocks and Modes
+===================
+
+11.1 Clocks
+-----------
+
+Three clocks enter the block, as listed below. The setup uncertainty is 3% of
+the period.
+
+=========  ======  =========  =================  =================
+Clock      Source  Period     Setup uncertainty  Hold uncertainty
+=========  ======  =========  =================  =================
+clk_link   port    1.000 ns   30 ps              8 ps
+clk_mem    port    1.250 ns   37.5 ps            8 ps
+scan_clk   port    5.000 ns   150 ps             8 ps
+=========  ======  =========  =================  =================
+
+clk_core is not a port. It is the output of a glitch-free mux (u_clk_mux,
+clk_link or clk_mem by mode_replay) followed by a test mux that selects
+scan_clk when scan_mode is 1. The memory root has its own test mux. Both
+functional sources share the one clk_core tree, so skew and hold are closed
+on the same buffers in both modes.
+
+The glitch-free mux has two enable flops on each side, clocked on the falling
+edge of their own source. The gating, combining and test-mux gates are kit
+cells with fixed instance names, so that the constraints can reach their
+pins. While rst_core_n is asserted the enable flops follow mode_replay
+directly, so a block held in reset can change mode with the old clock
+stopped.
+
+11.2 Modes
+----------
+
+The three modes are set as follows. live is the main mode and the power mode.
+
+======  ===========  =========  =======  ===============  ===================
+Mode    mode_replay  scan_mode  scan_en  clk_core         Memory root
+======  ===========  =========  =======  ===============  ===================
+live    0            0          0        clk_link         clk_mem
+replay  1            0          0        clk_mem          clk_mem
+shift   0            1          1        scan_clk         scan_clk
+======  ===========  =========  =======  ===============  ===================
+
+Every mode's constraints create clk_link and clk_mem on their ports, and the
+shift constraints create scan_clk as well. A generated clock at the mux
+output, if one is used, is named clk_core. A constant on mode_replay does not
+pass the mux's enable flops, so each mode sets case analysis on the enable
+inputs of the two gating cells (u_clk_mux/u_link_gate/B and
+u_clk_mux/u_mem_gate/B) and on the test mux selects, each with a comment.
+
+======  ===================  ==================  =========
+Mode    u_link_gate/B        u_mem_gate/B        scan_mode
+======  ===================  ==================  =========
+live    1                    0                   0
+replay  0                    1                   0
+shift   (not set)            (not set)           1
+======  ===================  ==================  =========
+
+clk_link and clk_mem are asynchronous in live mode. Their crossings (the FIFO
+pointers, the reset handshakes) are bounded by set_max_delay
+-ignore_clock_latency of at most 1.0 ns together with set_false_path -hold,
+never by clock groups.
+
+Mode select changes only while the link is idle and is static for timing.
+Both source clocks must run during a switch, because each side's enable flops
+need edges of their own clock to let go. The clock-switch simulation runs live
+to replay and back, and a switch under reset with clk_link stopped, and
+checks that no clk_core phase is shorter than 500 ps.
+
+12 Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. ASAP7 scan flops have no asynchronous reset,
+so every register takes a synchronous reset from the synchronizer output.
+Only the mux enable flops and the synchronizer flops are reset
+asynchronously. In scan mode the synchronizer outputs are held released, so
+the reset is controllable in test.
+
+A reset of either domain also resets both sides of the event FIFO. Each reset
+is synchronized into the other domain, and the write side holds off until the
+read side confirms its clear. Records lost to the reset are counted into the
+next lost-records event. The event port holds ev_valid low while its domain or
+the FIFO is in reset, and vd_valid is forced low by the core reset in the same
+way.
+
+The macros hold state that no reset reaches. After rst_core_n is released a
+clearing pass writes every replica row and every index row, which takes 256
+cycles. Headers are not accepted until it ends. The same pass runs after a
+write to HASH_SEED and reports its end by an event record. The exact cycle
+counts are given in doc/interface.rst.
+
+13 Clock Gating and Idle Power
+==============================
+
+Clock gates are integrated clock gate cells behind one wrapper (clk_gate). The
+port registers (R1), their leaf gates, the wake register and the idle counter
+hang on the ungated trunk after the test mux. Each slot's port registers have
+a leaf gate enabled by that slot's hdr_valid. Root gates, one per unit, sit
+just after the mux and cover R2 onward. They wake from hdr_valid through the
+wake register, so the enable has a full cycle less the root insertion. After
+64 cycles without headers, every unit that has drained closes its root gate.
+Registers with a load enable sit behind leaf gates that synthesis infers.
+
+The target is that 64 cycles after the last header the standard-cell power is
+at most 15% of full load. The budget below is an estimate from the kit's
+typical Liberty data (a scan flop's clock pin takes about 1.2 fJ a cycle, a
+clock gate's about 1.5 fJ) and is checked by the idle-power script on the
+workload's activity.
+
+=============================================  =========  =========
+Item                                           Full load  Idle
+=============================================  =========  =========
+Flop clock pins (12,000 of 15,000 clocked)     14.4 mW    0.07 mW
+Clock buffers and gates                        3 mW       0.13 mW
+Logic and data switching                       7.5 mW     0
+Memory root side (pointers, synchronizers)     0.1 mW     0.08 mW
+Leakage at the typical corner                  < 0.1 mW   < 0.1 mW
+Total                                          about 25   about 0.4
+Budget                                                    3.75 mW
+=============================================  =========  =========
+
+An invalidation pass may still run in the idle window. The engine then keeps
+its root gate open, and its 3,600 state flops would cost about 4.3 mW if they
+were clocked. The range and entry registers of the engine and the checker
+therefore load only on their enables and sit behind inferred leaf gates, so a
+running pass clocks only its own state (about 200 flops, 0.25 mW).
+
+14 Scan
+=======
+
+Every flop is a scan flop except the mux enable flops and the reset
+synchronizers, which keep their asynchronous set or clear and are listed with
+that reason. Flops are swapped to scan cells after the floorplan and stitched
+by location into 16 chains after the first global placement. Each chain stays
+within one clock tree, and no chain ends on a synchronizer's first stage.
+Clock gates take scan_mode on their test enable. scan_en has its own buffer
+tree. A simulation of the netlist shifts a pattern through every chain.
+
+15 Floorplan
+============
+
+15.1 Outline
+------------
+
+The starting utilization is 54%, taken as synthesized standard-cell area plus
+macro area over core area, with the core 1.4 times taller than wide. From the
+planned 6,600 um2 of cells and 9,550.5 um2 of macros:
+
+* core area = (6,600 + 9,550.5) / 0.54 = 29,908 um2
+* width = sqrt(29,908 / 1.4) = 146.2 um, height = 1.4 x 146.2 = 204.6 um
+
+The first placement below uses a core of 146 um by 205 um. With 7,300 um2 of
+cells the same rule gives 149.3 um by 209.0 um. The outline is recomputed from
+the first synthesis and fixed at RTL freeze.
+
+15.2 Placement
+--------------
+
+The placement is listed below, in core coordinates with the origin at the
+south-west corner. The fakeram and fakeregfile pins all lie on the west edge
+of an unflipped macro (on M4), so macros are paired with their pins facing a
+shared channel.
+
+==================================  ===================================================================
+Region                              Place
+==================================  ===================================================================
+Header pins                         west edge, slot 0 at the south to slot 5 at the north, 34 um a slot
+Ingest                              west strip, x 0 to 34
+Mirror replica k (k = 0 to 3)       slot k's band, y 34k to 34k + 33.6, half a flipped (MY) at x 34.00
+                                    to 42.36, half b unflipped at x 53.60 to 61.96, slot k's lookup
+                                    logic in the 11.24 um channel between them
+Request tracker                     y 121 to 205, flush with the north edge, x 64 to 146: bank 0 (MY)
+                                    at 64.00, bank 1 at 88.22, bank 2 (MY) at 104.94, bank 3 at 129.16
+Tracker channels                    x 80.72 to 88.22 (banks 0 and 1) and x 121.66 to 129.16 (banks 2
+                                    and 3), 7.5 um each, banks 1 and 2 back to back
+Untranslated index                  flush with the south edge, x 101.6 to 118.3, pins facing west to
+                                    the engine
+Engine, checker, verdict merge      centre and south-east, between the replicas and the index
+Event FIFO and memory domain        flush with the east edge (MY, pins facing west), below the tracker
+Verdict and event pins              east edge
+Clock, reset, mode and scan pins    north edge, x 34 to 62, between the host-to-device slots and the
+                                    tracker
+==================================  ===================================================================
+
+The tracker starts at x 64, 2.04 um east of replica 3's half b (which ends at
+x 61.96), and its four banks and two channels take 4 x 16.72 + 2 x 7.5 =
+81.88 um of the 82 um up to the east edge. Macros get a halo on their pin
+sides for hold buffers, because their pins need 50 ps of hold at every
+corner. Channels between macros get soft blockages where they would otherwise
+fill with logic. Every macro is placed unflipped or MY, never rotated.
+
+15.3 Header pins
+----------------
+
+The west edge carries 870 header pins (6 valid, 768 record and 96 metadata
+bits), 145 a slot. On 205 um that is one pin per 0.236 um. The pins are on
+M4, whose pitch is 0.048 um, so a slot's 145 pins take its 34 um band at about
+4.9 tracks a pin, and even at four tracks (0.192 um) all 870 pins need only
+167 um. A slot's pins lie in the band of the replica and lookup logic that
+read them. The order of the pins within each band is the pin placer's, and it
+is handed over as the header pin order.
+
+16 Power Grid and IR Drop
+=========================
+
+Signals route on M1 to M7. M8 and M9 carry the chip grid, drawn in the block
+at the chip's strap pitch. The block's own grid has M1 and M2 rails, M5 and M6
+straps with the macro connections on M5, and M7 straps. Static IR drop is
+judged at the typical corner at the workload's power, fed from the chip's
+bump sites on M9, taken on a 40 um grid for each rail and each modelled by its
+pad footprint. The straps are 0.12 um wide on M5 and 0.288 um on M6 at a
+5.4 um pitch, 0.544 um on M7 at 10.8 um, and 1.6 um on M8 and M9 at 40 um, so
+every bump site lands on an M9 strap. Over the macros, M5 straps at 2.16 um
+take the macros' M4 supply bars up to the M6 straps.
+
+The limit is 3% per rail. The budget is taken from the slow corner's supply,
+3% of 0.63 V = 18.9 mV, which is stricter than 3% of the typical 0.70 V.
+The load is about 25 mW of cells and 43 mW of macros (2 mW for each of the
+nine fakeregfile_128x64 and 5 mW for each of the five fakeram_256x128, both
+estimates), so 68 mW or 97 mA at 0.70 V. The core holds about 4 x 5 = 20
+bump sites a rail, so each feeds about 5 mA. The drop is shared out as
+follows.
+
+==============================================  =========
+Level                                           Share
+==============================================  =========
+M9 and M8 chip grid, bump site to M8/M7 vias    4.0 mV
+M7 to M5 straps and vias                        6.0 mV
+M2 and M1 rails and vias to the cell pins       6.0 mV
+Margin                                          2.9 mV
+Total                                           18.9 mV
+==============================================  =========
+
+The macros draw through their M5 connections. The five fakeram draw 5 mW
+each from a small footprint, so the M5 and M6 straps over the tracker and the
+index are at the full density of the grid.
+
+17 Clock Tree
+=============
+
+The clk_core tree starts at the mux, which is placed near the centre of the
+register mass. Its cells are SLVT, with at most three buffer levels below the
+root gates, on M5 and above with double spacing on the trunk. Macro clock pins
+join the register tree after it is built. The insertion from the mux inputs is
+at most 350 ps and the skew at most 80 ps, in live and in replay. The clk_mem
+tree meets the same two figures.
+
+The insertion budget of the longest branch is derived below from the kit's
+slow Liberty data, with the 5% late derate.
+
+=====================================  ========  ========
+Stage                                  RVT (ps)  SLVT (ps)
+=====================================  ========  ========
+Mux gate (AND2x2)                      45        28
+Mux combine (OR2x2)                    45        29
+Test mux (AO22x2)                      62        39
+Root gate (ICGx4)                      55        35
+Three buffer levels (BUFx12f)          144       93
+Leaf gate (ICGx4)                      55        35
+Cells                                  406       259
+Cells with 5% derate                   426       272
+Wire, trunk and branches               35        35
+Total                                  461       307
+=====================================  ========  ========
+
+SLVT cells leave about 43 ps of the 350 ps. RVT cells cannot meet it, and
+three mux cells left in RVT add about 55 ps, which also exceeds it, so the
+mux cells and the clock gates are SLVT as well. The clock cells count toward
+the 28% SLVT limit. About 800 clock buffers and gates take under 2% of the
+cells and leave the rest of that limit to timing repair.
+
+18 Timing Budgets
+=================
+
+18.1 Mirror read, R1 to R3
+--------------------------
+
+The replica read is the tightest path through a macro. The address is formed
+from R1 and registered by the macro at edge 2, and the read data is compared
+and registered into R3 at edge 3. The budgets below are for live mode at the
+slow corner. They rest on the typical-only macro model and are estimates.
+
+=============================================  ======
+Address to the macro (edge 1 to edge 2)        ps
+=============================================  ======
+Period                                         1,000
+Setup uncertainty                              -30
+R1 clock-to-output (SDFHx1, 5% derate)         -95
+Set hash, three XOR levels                     -175
+Wire from the ingest strip to the channel      -20
+Macro setup (50 ps, 10% derate)                -55
+Clock skew allowance                           -80
+Margin                                         545
+=============================================  ======
+
+=============================================  ======
+Read data into R3 (edge 2 to edge 3)           ps
+=============================================  ======
+Period                                         1,000
+Setup uncertainty                              -30
+Macro clock-to-output (218 ps, 10% derate)     -240
+R3 setup (SDFHx1, 5% derate)                   -45
+Clock skew allowance                           -80
+Left for the tag compare and way select        605
+=============================================  ======
+
+A 25-bit equality over four ways and the way select take about five gate
+levels, about 240 ps in RVT at the slow corner, which leaves about 365 ps. In
+replay the period is 1,250 ps and both margins grow by 250 ps. The hold of
+50 ps at the macro inputs is met by buffers in the halo on the pin side.
+
+18.2 Ports
+----------
+
+The header inputs arrive 500 ps after clk_link (560 ps after clk_mem in
+replay), which leaves about 420 ps for the input buffer and the wire into R1
+in the west strip. The verdict outputs leave from R6 at the east edge with
+500 ps outside (560 ps in replay). The 40 ps minimum input delay adds to the
+mean clock arrival at the port registers, so hold repair on the header inputs
+covers only their skew and hold time.
+
+19 Protocol Model
+=================
+
+The ATS ordering rules are a main job of the block, so they are model-checked
+before the RTL of the mirror, engine and checker is written. Two Murphi models
+run under ``make model``. The message model holds the tracer's tables beside a
+reference of what a device may legally do, at 2 pages, 2 tags, 2 ITags, 4
+invalidation numbers and a checker of 2 entries, with ranges of page 0, page 1
+or both. A message that a state does not expect is an error. The pipeline
+model covers the lookup, the pass, the bypasses and the checker cycle by
+cycle at the smallest size at which requests collide. Each counterexample
+becomes a testbench case.
+
+The message model found the following faults in the plan, and the design
+follows the fix of each.
+
+====  ==========================================  ==============================================================
+Case  Failing case                                Fix
+====  ==========================================  ==============================================================
+M1    A translation requested after an            A fill whose page lies in the range of an invalidation that is
+      invalidation arrived was marked by its      marking or retiring is not mirrored, the page's way is made
+      pass, giving a false V_STALE and a false    invalid and the set counts as having lost an entry
+      ordering report
+M2    A fill whose request came before an open    Same fix. A fill whose request came before an invalidation that
+      invalidation landed valid, and a read on    has since retired is dropped too, from a count of freed numbers
+      it was never reported                       kept with the tracker entry
+M3    A record covered by two open invalidations  The record keeps its first number, which is marked shared, and
+      passed after the second one completed       a hit on it gets V_UNRESOLVED until that number closes. The
+                                                  retiring pass makes every live record in the range stale
+M4    An invalidation that found no free number   The ITag is held outstanding without a number, and its
+      made its completion look unexpected         completion gets V_UNTRACKED
+M5    A read on a row ahead of an early           Checker entries on rows ahead of the pass are kept until the
+      completion that finished before the pass    pass reaches them, which then reports the late violation
+      reached it was never reported
+====  ==========================================  ==============================================================
+
+The message model leaves out the tracker banks, the write queues, PASIDs and
+the large table, and takes one step of the pass as one row. These are covered
+by the pipeline model and the testbench.
+
+20 Targets
+==========
+
+The targets and their checks are listed below.
+
+=====================================  ============================================  =============================
+Target                                 Value                                         Measured by
+=====================================  ============================================  =============================
+Setup and hold, all modes and corners  no negative slack, hold also at FF            sign-off timing
+Throughput                             6 headers per ns in live                      testbench, header_rate_gps
+Verdict latency                        at most 8 cycles (6 by design)                testbench,
+                                                                                     verdict_latency_cycles
+clk_core skew and insertion            80 ps, 350 ps from the mux inputs, live and   own script on the routed
+                                       replay                                        design
+clk_mem skew and insertion             80 ps, 350 ps                                 own script
+SLVT cells                             at most 28%, clock cells included             own script
+Static IR drop                         at most 3% per rail                           sign-off IR
+Idle power                             standard-cell power 64 cycles after the last  own script on the workload
+                                       header at most 15% of full load               activity
+Clock switching                        no clk_core phase under 500 ps, live to       own simulation of clk_mux
+                                       replay and back
+Outline                                54% start, 1.4 to 1                           own script, die area goal
+                                                                                     from RTL freeze
+Layers                                 signals on M1 to M7, chip grid on M8 and M9   sign-off routing
+Size                                   about 50,000 cells                            sign-off size, counted at the
+                                                                                     first synthesis
+=====================================  ============================================  =============================
