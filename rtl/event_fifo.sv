@@ -1,0 +1,268 @@
+// ============================================================================
+// event_fifo.sv : event record FIFO from clk_core to clk_mem
+// ============================================================================
+
+module event_fifo (
+  // core side
+  input  logic        wclk,
+  input  logic        wrst_n,
+  input  logic        push,
+  input  logic [63:0] push_record,
+  output logic [7:0]  level,
+  output logic        ready,
+  output logic [7:0]  lost,
+  output logic        busy,
+
+  // memory side
+  input  logic        rclk,
+  input  logic        rrst_n,
+  output logic        out_valid,
+  output logic [63:0] out_record,
+  input  logic        out_ready,
+  input  logic        delivered,
+  output logic        read_rst_n,
+
+  // raw resets for the cross-domain synchronizers
+  input  logic        rst_core_n,
+  input  logic        rst_mem_n,
+  input  logic        scan_mode
+);
+
+  // Gray code
+  function automatic logic [7:0] to_gray(input logic [7:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [7:0] from_gray(input logic [7:0] value);
+    logic [7:0] result;
+    result[7] = value[7];
+    for (int i = 6; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // A reset of either domain clears both sides. Each raw reset is
+  // synchronized into the other domain here, beside the domain's own reset.
+
+  logic mem_reset_in_core_n;
+  logic core_reset_in_mem_n;
+  logic write_rst_n;
+
+  reset_sync u_mem_reset_in_core (
+    .clk       (wclk),
+    .arst_n    (rst_mem_n),
+    .scan_mode (scan_mode),
+    .rst_n     (mem_reset_in_core_n)
+  );
+
+  reset_sync u_core_reset_in_mem (
+    .clk       (rclk),
+    .arst_n    (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_reset_in_mem_n)
+  );
+
+  assign write_rst_n = wrst_n & mem_reset_in_core_n;
+  assign read_rst_n  = rrst_n & core_reset_in_mem_n;
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+
+  logic [7:0] write_pointer;
+  logic [7:0] fetch_pointer;
+  logic       write_enable;
+  logic       fetch;
+
+  rf_2p_128x64 u_ram (
+    .rclk  (rclk),
+    .ren   (fetch),
+    .raddr (fetch_pointer[6:0]),
+    .rdata (out_record),
+    .wclk  (wclk),
+    .wen   (write_enable),
+    .waddr (write_pointer[6:0]),
+    .wdata (push_record),
+    .wmask ({64{1'b1}})
+  );
+
+  // --------------------------------------------------------------------------
+  // Core side
+  // --------------------------------------------------------------------------
+
+  logic [7:0] write_gray;
+  logic [7:0] delivered_gray;
+  logic [7:0] delivered_gray_core;
+  logic [7:0] delivered_core;
+  logic       read_active;
+  logic       read_active_core;
+  logic       write_active;
+  logic [7:0] flushed;
+
+  sync_2ff #(.WIDTH(8)) u_delivered_sync (
+    .clk   (wclk),
+    .rst_n (write_rst_n),
+    .d     (delivered_gray),
+    .q     (delivered_gray_core)
+  );
+
+  sync_2ff u_clear_sync (
+    .clk   (wclk),
+    .rst_n (write_rst_n),
+    .d     (read_active),
+    .q     (read_active_core)
+  );
+
+  logic ready_q;
+
+  assign delivered_core = from_gray(delivered_gray_core);
+
+  // Ready falls with the reset itself, so that a push in that cycle is
+  // refused and counted as lost by the sender rather than written
+  assign ready        = ready_q & write_rst_n;
+  assign write_enable = push & ready;
+
+  logic wrote;
+
+  // Writes wait until the read side has been seen out of its own reset
+  always_ff @(posedge wclk) begin
+    if (!write_rst_n) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+      level         <= '0;
+      wrote         <= 1'b0;
+      ready_q       <= 1'b0;
+      write_active  <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 8'(write_enable);
+      write_gray    <= to_gray(write_pointer + 8'(write_enable));
+      level         <= write_pointer - delivered_core;
+      wrote         <= write_enable;
+      ready_q       <= read_active_core;
+      write_active  <= 1'b1;
+    end
+  end
+
+  // The records still held count as lost when a memory reset reaches this
+  // side. The registered level misses only the last write.
+  assign flushed = (write_active && !write_rst_n) ? level + 8'(wrote) : 8'd0;
+
+  // --------------------------------------------------------------------------
+  // Memory side
+  // --------------------------------------------------------------------------
+
+  logic [7:0] write_gray_mem;
+  logic [7:0] write_mem;
+  logic [7:0] delivered_pointer;
+  logic       empty;
+
+  sync_2ff #(.WIDTH(8)) u_write_sync (
+    .clk   (rclk),
+    .rst_n (read_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_mem)
+  );
+
+  assign write_mem = from_gray(write_gray_mem);
+  assign empty     = fetch_pointer == write_mem;
+  assign fetch     = !empty && (!out_valid || out_ready);
+
+  // The macro output register holds the record at the head
+  always_ff @(posedge rclk) begin
+    if (!read_rst_n) begin
+      fetch_pointer     <= '0;
+      delivered_pointer <= '0;
+      delivered_gray    <= '0;
+      out_valid         <= 1'b0;
+      read_active       <= 1'b0;
+    end else begin
+      fetch_pointer     <= fetch_pointer + 8'(fetch);
+      delivered_pointer <= delivered_pointer + 8'(delivered);
+      delivered_gray    <= to_gray(delivered_pointer + 8'(delivered));
+      out_valid         <= fetch || (out_valid && !out_ready);
+      read_active       <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Records lost to a core reset
+  // --------------------------------------------------------------------------
+  // The read side counts what a core reset discards and passes the count to
+  // the core side by a request toggle. The count is held stable until the
+  // core side has answered.
+
+  logic [7:0] discarded;
+  logic [7:0] lost_mem;
+  logic [8:0] lost_sum;
+  logic [7:0] lost_hold;
+  logic       lost_request;
+  logic       lost_answer_mem;
+  logic       lost_pending;
+
+  assign discarded    = (read_active && rrst_n && !core_reset_in_mem_n)
+                      ? write_mem - delivered_pointer - 8'(delivered) : 8'd0;
+  assign lost_pending = lost_request != lost_answer_mem;
+
+  always_ff @(posedge rclk) begin
+    if (!rrst_n) begin
+      lost_mem     <= '0;
+      lost_hold    <= '0;
+      lost_request <= 1'b0;
+    end else if (!lost_pending && lost_mem != 8'd0) begin
+      lost_mem     <= discarded;
+      lost_hold    <= lost_mem;
+      lost_request <= ~lost_request;
+    end else begin
+      lost_mem     <= lost_sum[8] ? 8'hFF : lost_sum[7:0];
+    end
+  end
+
+  assign lost_sum = {1'b0, lost_mem} + {1'b0, discarded};
+
+  logic lost_request_core;
+  logic lost_answer;
+  logic [7:0] taken;
+  logic [8:0] lost_total;
+
+  sync_2ff u_lost_request_sync (
+    .clk   (wclk),
+    .rst_n (wrst_n),
+    .d     (lost_request),
+    .q     (lost_request_core)
+  );
+
+  sync_2ff u_lost_answer_sync (
+    .clk   (rclk),
+    .rst_n (rrst_n),
+    .d     (lost_answer),
+    .q     (lost_answer_mem)
+  );
+
+  always_ff @(posedge wclk) begin
+    if (!wrst_n) begin
+      lost_answer <= 1'b0;
+    end else begin
+      lost_answer <= lost_request_core;
+    end
+  end
+
+  assign taken      = (lost_request_core != lost_answer) ? lost_hold : 8'd0;
+  assign lost_total = {1'b0, taken} + {1'b0, flushed};
+
+  // The loss count is registered, and only a core reset clears it, because
+  // a memory reset is what produces it
+  always_ff @(posedge wclk) begin
+    if (!wrst_n) begin
+      lost <= '0;
+    end else begin
+      lost <= lost_total[8] ? 8'hFF : lost_total[7:0];
+    end
+  end
+
+  assign busy = !ready || (lost_request_core != lost_answer) || flushed != 8'd0 || lost != 8'd0;
+
+endmodule

@@ -1,0 +1,319 @@
+// ============================================================================
+// event_fmt.sv : event record merge, loss and untracked counts
+// ============================================================================
+
+module event_fmt
+  import ats_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // sources
+  input  logic [7:0]       src_valid,
+  input  logic [7:0][63:0] src_record,
+  input  logic [3:0]       lost_inc,
+  input  logic [3:0]       untracked_inc,
+  input  logic [15:0]      untracked_time,
+  output logic [7:0]       slot_free,
+  output logic             busy,
+
+  // FIFO write side
+  output logic             push,
+  output logic [63:0]      push_record,
+  input  logic [7:0]       fifo_level,
+  input  logic             fifo_ready,
+  input  logic [7:0]       fifo_lost
+);
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+
+  localparam int SOURCES       = 8;
+  localparam int CONFIG_SLOT   = 7;
+  localparam int REQUESTERS    = 9;     // slots 0 to 6, lost, untracked
+  localparam int LOST_REQ      = 7;
+  localparam int UNTRACKED_REQ = 8;
+  localparam int FIFO_DEPTH    = 128;
+  localparam int RESERVED      = 4;     // entries kept for configuration answers
+
+  // --------------------------------------------------------------------------
+  // Space in the FIFO
+  // --------------------------------------------------------------------------
+  // The FIFO level is registered, so the two most recent pushes are added.
+  // The sum is compared against three thresholds to keep it off the adder.
+
+  logic       push_previous;
+  logic [1:0] in_flight;
+  logic       space_general;
+  logic       space_config;
+
+  assign in_flight = 2'(push) + 2'(push_previous);
+
+  always_comb begin
+    case (in_flight)
+      2'd0:    space_general = fifo_level < 8'(FIFO_DEPTH - RESERVED);
+      2'd1:    space_general = fifo_level < 8'(FIFO_DEPTH - RESERVED - 1);
+      default: space_general = fifo_level < 8'(FIFO_DEPTH - RESERVED - 2);
+    endcase
+    case (in_flight)
+      2'd0:    space_config = fifo_level < 8'(FIFO_DEPTH);
+      2'd1:    space_config = fifo_level < 8'(FIFO_DEPTH - 1);
+      default: space_config = fifo_level < 8'(FIFO_DEPTH - 2);
+    endcase
+    space_general = space_general && fifo_ready;
+    space_config  = space_config && fifo_ready;
+  end
+
+  // --------------------------------------------------------------------------
+  // Counts
+  // --------------------------------------------------------------------------
+  // The period starts with the first untracked header after a report, and
+  // again when untracked_time changes. A time of 0 stops the reports and
+  // discards the counts.
+
+  logic [31:0] lost_count;
+  logic [31:0] untracked_count;
+  logic        lost_waiting;
+  logic        untracked_waiting;
+  logic [15:0] untracked_timer;
+  logic [15:0] untracked_time_seen;
+  logic        untracked_off;
+  logic        untracked_restart;
+  logic        untracked_due;
+
+  assign untracked_off     = untracked_time == 16'd0;
+  assign untracked_restart = untracked_time != untracked_time_seen;
+  assign untracked_due     = !untracked_off && untracked_waiting && untracked_timer == 16'd0;
+
+  // --------------------------------------------------------------------------
+  // Pick one record a cycle
+  // --------------------------------------------------------------------------
+  // A configuration answer goes first, because it alone may use the reserved
+  // entries. The others take turns: requests above the last one served win,
+  // then the lowest.
+
+  logic [SOURCES-1:0]    slot_valid;
+  logic [63:0]           slot_record [SOURCES];
+  logic [REQUESTERS-1:0] request;
+  logic [REQUESTERS-1:0] request_above;
+  logic [REQUESTERS-1:0] above_mask;
+  logic                  pick_config;
+  logic                  pick_any;
+  logic [3:0]            pick;
+
+  always_comb begin
+    for (int i = 0; i < CONFIG_SLOT; i++) begin
+      request[i] = slot_valid[i] && space_general;
+    end
+    request[LOST_REQ]      = lost_waiting && space_general;
+    request[UNTRACKED_REQ] = untracked_due && space_general;
+    request_above          = request & above_mask;
+  end
+
+  always_comb begin
+    pick_config = slot_valid[CONFIG_SLOT] && space_config;
+    pick_any    = pick_config || request != '0;
+    pick        = 4'(CONFIG_SLOT);
+    if (!pick_config) begin
+      for (int i = REQUESTERS - 1; i >= 0; i--) begin
+        if (request_above != '0 ? request_above[i] : request[i]) begin
+          pick = 4'(i);
+        end
+      end
+    end
+  end
+
+  logic [SOURCES-1:0] drain;
+  logic               emit_lost;
+  logic               emit_untracked;
+
+  always_comb begin
+    drain = '0;
+    if (pick_config) begin
+      drain[CONFIG_SLOT] = 1'b1;
+    end else if (pick_any && pick < 4'(CONFIG_SLOT)) begin
+      drain[pick[2:0]] = 1'b1;
+    end
+  end
+
+  assign emit_lost      = !pick_config && pick_any && pick == 4'(LOST_REQ);
+  assign emit_untracked = !pick_config && pick_any && pick == 4'(UNTRACKED_REQ);
+
+  logic [63:0] picked_record;
+
+  always_comb begin
+    if (emit_lost) begin
+      picked_record = {E_LOST, 28'd0, lost_count};
+    end else if (emit_untracked) begin
+      picked_record = {E_UNTRACKED, 28'd0, untracked_count};
+    end else begin
+      picked_record = slot_record[pick[2:0]];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Holding slots
+  // --------------------------------------------------------------------------
+  // A record that finds its source's slot still full is dropped and counted.
+
+  logic [SOURCES-1:0] load;
+  logic [SOURCES-1:0] dropped;
+  logic [SOURCES-1:0] dropped_last;
+  logic [3:0]         dropped_count;
+
+  assign load    = src_valid & (~slot_valid | drain);
+  assign dropped = src_valid & slot_valid & ~drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid   <= '0;
+      dropped_last <= '0;
+    end else begin
+      slot_valid   <= (slot_valid & ~drain) | load;
+      dropped_last <= dropped;
+    end
+  end
+
+  // Drops are counted a cycle late, off the pick logic
+  always_comb begin
+    dropped_count = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      dropped_count = dropped_count + 4'(dropped_last[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SOURCES; k++) begin
+      if (load[k]) begin
+        slot_record[k] <= src_record[k];
+      end
+    end
+  end
+
+  assign slot_free = ~slot_valid;
+
+  // --------------------------------------------------------------------------
+  // Loss and untracked counters
+  // --------------------------------------------------------------------------
+  // A cycle's increments are registered first and reach the counters one
+  // cycle later, so the wide adders stay off the pick logic. A count record
+  // refused by the FIFO gives its count back, and any other refused record
+  // counts as one lost.
+
+  logic        push_lost;
+  logic        push_untracked;
+  logic        refused;
+  logic [8:0]  lost_add;
+  logic [31:0] lost_restore;
+  logic [3:0]  untracked_add;
+  logic [31:0] untracked_restore;
+  logic [33:0] lost_fresh;
+  logic [33:0] lost_kept;
+  logic [33:0] untracked_fresh;
+  logic [33:0] untracked_kept;
+
+  assign refused = push && !fifo_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_add          <= '0;
+      lost_restore      <= '0;
+      untracked_add     <= '0;
+      untracked_restore <= '0;
+    end else begin
+      lost_add          <= 9'(dropped_count) + 9'(lost_inc) + 9'(fifo_lost) + 9'(refused && !push_lost && !push_untracked);
+      lost_restore      <= (refused && push_lost) ? push_record[31:0] : 32'd0;
+      untracked_add     <= untracked_off ? 4'd0 : untracked_inc;
+      untracked_restore <= (refused && push_untracked && !untracked_off) ? push_record[31:0] : 32'd0;
+    end
+  end
+
+  // Flags for a nonzero count, registered with the counts so that the pick
+  // logic does not wait for a wide compare
+  logic lost_fresh_any;
+  logic untracked_fresh_any;
+
+  assign lost_fresh_any      = lost_add != 9'd0 || lost_restore != 32'd0;
+  assign untracked_fresh_any = untracked_add != 4'd0 || untracked_restore != 32'd0;
+
+  assign lost_fresh      = 34'(lost_add) + 34'(lost_restore);
+  assign lost_kept       = lost_fresh + 34'(lost_count);
+  assign untracked_fresh = 34'(untracked_add) + 34'(untracked_restore);
+  assign untracked_kept  = untracked_fresh + 34'(untracked_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_count          <= '0;
+      untracked_count     <= '0;
+      lost_waiting        <= 1'b0;
+      untracked_waiting   <= 1'b0;
+      untracked_timer     <= '0;
+      untracked_time_seen <= '0;
+    end else begin
+      untracked_time_seen <= untracked_time;
+
+      if (emit_lost) begin
+        lost_count   <= (lost_fresh[33:32] != 2'd0) ? 32'hFFFF_FFFF : lost_fresh[31:0];
+        lost_waiting <= lost_fresh_any;
+      end else begin
+        lost_count   <= (lost_kept[33:32] != 2'd0) ? 32'hFFFF_FFFF : lost_kept[31:0];
+        lost_waiting <= lost_waiting || lost_fresh_any;
+      end
+
+      if (untracked_off) begin
+        untracked_count   <= '0;
+        untracked_waiting <= 1'b0;
+      end else if (emit_untracked) begin
+        untracked_count   <= (untracked_fresh[33:32] != 2'd0) ? 32'hFFFF_FFFF : untracked_fresh[31:0];
+        untracked_waiting <= untracked_fresh_any;
+      end else begin
+        untracked_count   <= (untracked_kept[33:32] != 2'd0) ? 32'hFFFF_FFFF : untracked_kept[31:0];
+        untracked_waiting <= untracked_waiting || untracked_fresh_any;
+      end
+
+      // The timer counts down the period while a count is held
+      if (emit_untracked || untracked_restart || !untracked_waiting) begin
+        untracked_timer <= untracked_time - 16'd1;
+      end else if (untracked_timer != 16'd0) begin
+        untracked_timer <= untracked_timer - 16'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push           <= 1'b0;
+      push_previous  <= 1'b0;
+      push_lost      <= 1'b0;
+      push_untracked <= 1'b0;
+      above_mask     <= '1;
+    end else begin
+      push           <= pick_any;
+      push_previous  <= push;
+      push_lost      <= emit_lost;
+      push_untracked <= emit_untracked;
+      if (pick_any && !pick_config) begin
+        above_mask <= ~((REQUESTERS'(2) << pick) - REQUESTERS'(1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_any) begin
+      push_record <= picked_record;
+    end
+  end
+
+  // Inputs count too, so that a gated clock opens for them
+  assign busy = |slot_valid || |dropped_last || push || push_previous
+             || lost_waiting || untracked_waiting
+             || lost_add != 9'd0 || lost_restore != 32'd0
+             || untracked_add != 4'd0 || untracked_restore != 32'd0
+             || |src_valid || lost_inc != 4'd0 || untracked_inc != 4'd0 || fifo_lost != 8'd0;
+
+endmodule
