@@ -1,0 +1,674 @@
+// ============================================================================
+// mirror.sv : device TLB mirror with four replicas
+// ============================================================================
+
+module mirror
+  import ats_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+
+  // lookups
+  input  logic [D2H_SLOTS-1:0]                      rd_en,
+  input  logic [D2H_SLOTS-1:0][SET_W-1:0]           rd_set,
+  input  slot_info_t [D2H_SLOTS-1:0]                r2_slot,
+
+  // configuration and clearing pass
+  input  logic [31:0]                               hash_seed,
+  input  logic                                      clear_active,
+  input  logic [SET_W-1:0]                          clear_set,
+
+  // fill requests
+  input  logic [H2D_SLOTS-1:0]                      fill_in_valid,
+  input  logic [H2D_SLOTS-1:0][TPAGE_W-1:0]         fill_in_tpage,
+  input  logic [H2D_SLOTS-1:0][UPAGE_W-1:0]         fill_in_upage,
+  input  logic [H2D_SLOTS-1:0][UPAGE_W-1:0]         fill_in_mask,
+  input  logic [H2D_SLOTS-1:0][PASID_W-1:0]         fill_in_pasid,
+  input  logic [H2D_SLOTS-1:0]                      fill_in_pasid_valid,
+  input  logic [H2D_SLOTS-1:0]                      fill_in_write,
+  input  logic [H2D_SLOTS-1:0]                      fill_in_drop,
+
+  // fill records for the untranslated index
+  output logic                                      fill_next_valid,
+  output logic [63:0]                               fill_next_record,
+  output logic                                      fill_valid,
+  output logic [ENTRY_W-1:0]                        fill_entry,
+  output logic [63:0]                               fill_record,
+  input  logic                                      fill_ready,
+  output logic [1:0]                                fill_dropped,
+
+  // state updates and closed numbers
+  input  logic                                      upd_valid,
+  input  logic [ENTRY_W-1:0]                        upd_entry,
+  input  logic [STATE_W-1:0]                        upd_state,
+  input  logic [INV_NUMBERS-1:0]                    closed_before,
+  input  logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0]     closed_by_slot,
+  input  logic [INV_NUMBERS-1:0]                    shared_numbers,
+  input  logic                                      ahead_valid,
+  input  logic [7:0]                                pass_row,
+  input  logic [7:0]                                start_row,
+
+  // new invalidations, for the large table
+  input  logic [H2D_SLOTS-1:0]                      inv_new_valid,
+  input  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    inv_new_number,
+  input  logic [H2D_SLOTS-1:0][UPAGE_W-1:0]         inv_new_base,
+  input  logic [H2D_SLOTS-1:0][UPAGE_W-1:0]         inv_new_mask,
+  input  logic [H2D_SLOTS-1:0][PASID_W-1:0]         inv_new_pasid,
+  input  logic [H2D_SLOTS-1:0]                      inv_new_pasid_valid,
+  input  logic [H2D_SLOTS-1:0]                      inv_new_global,
+  output logic [H2D_SLOTS-1:0]                      large_mark_valid,
+  output logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0]   large_mark_entries,
+  output logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    large_mark_number,
+
+  // lookup results at R4
+  output logic [D2H_SLOTS-1:0]                      lk_valid,
+  output verdict_t [D2H_SLOTS-1:0]                  lk_code,
+  output logic [D2H_SLOTS-1:0][ENTRY_W-1:0]         lk_entry,
+  output logic [D2H_SLOTS-1:0]                      lk_large,
+  output logic [D2H_SLOTS-1:0]                      lk_pending_open,
+  output logic [D2H_SLOTS-1:0][INV_NUMBER_W-1:0]    lk_number,
+
+  output logic                                      busy
+);
+
+  localparam int SETS         = 2**SET_W;
+  localparam int WAYS         = 2**WAY_W;
+  localparam int QUEUE_DEPTH  = 4;
+  localparam int CANDIDATES   = QUEUE_DEPTH + 1;
+  localparam int BUFFER_DEPTH = 2;
+
+  typedef struct packed {
+    logic [TPAGE_W-1:0]  tpage;
+    logic [UPAGE_W-1:0]  upage;
+    logic [UPAGE_W-1:0]  mask;
+    logic [PASID_W-1:0]  pasid;
+    logic                pasid_valid;
+    logic                write;
+    logic [SET_W-1:0]    set;
+  } fill_t;
+
+  typedef struct packed {
+    logic                full;
+    logic                lane;
+    logic [SET_W-1:0]    set;
+    logic [31:0]         data;
+  } write_t;
+
+  typedef struct packed {
+    logic [WAYS-1:0]     free;
+    logic [WAY_W-1:0]    victim;
+  } book_t;
+
+  // --------------------------------------------------------------------------
+  // Set hash
+  // --------------------------------------------------------------------------
+  function automatic logic [SET_W-1:0] fold7(input logic [31:0] value);
+    return value[6:0] ^ value[13:7] ^ value[20:14] ^ value[27:21] ^ {3'b000, value[31:28]};
+  endfunction
+
+  function automatic logic [SET_W-1:0] set_hash(input logic [TPAGE_W-1:0] page,
+                                                input logic [SET_W-1:0]   seed_fold);
+    return fold7(page) ^ seed_fold;
+  endfunction
+
+  // The seed changes only together with a clearing pass, so its fold is
+  // registered.
+  logic [SET_W-1:0] seed_fold;
+
+  always_ff @(posedge clk) begin
+    seed_fold <= fold7(hash_seed);
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-set allocation state
+  // --------------------------------------------------------------------------
+  // Events of one cycle: a state update from the engine, and a committed
+  // fill, which is applied last because it is queued behind the update.
+  logic              event_upd_free;
+  logic              event_fill_victim;
+  logic              event_lost;
+  logic [H2D_SLOTS-1:0]             event_input_lost;
+  logic [H2D_SLOTS-1:0][SET_W-1:0]  event_input_lost_set;
+
+  function automatic book_t book_apply(input book_t             now,
+                                       input logic [SET_W-1:0]  set,
+                                       input logic              update_valid,
+                                       input logic [ENTRY_W-1:0] update_entry,
+                                       input logic              update_free,
+                                       input logic              fill_commit,
+                                       input logic [ENTRY_W-1:0] fill_at,
+                                       input logic              fill_victim);
+    book_t next;
+    next = now;
+    if (update_valid && update_entry[ENTRY_W-1:WAY_W] == set) begin
+      next.free[update_entry[WAY_W-1:0]] = update_free;
+    end
+    if (fill_commit && fill_at[ENTRY_W-1:WAY_W] == set) begin
+      next.free[fill_at[WAY_W-1:0]] = 1'b0;
+      if (fill_victim) begin
+        next.victim = now.victim + 1'b1;
+      end
+    end
+    return next;
+  endfunction
+
+  book_t [SETS-1:0]  book_q;
+  logic  [SETS-1:0]  evicted_q;
+
+  // --------------------------------------------------------------------------
+  // Fill input buffer
+  // --------------------------------------------------------------------------
+  // Both host-to-device slots can deliver a fill in one cycle, and one fill
+  // is allocated per cycle. The second fill of a cycle is lost only when the
+  // buffer already holds two.
+  fill_t [H2D_SLOTS-1:0]     arriving;
+  fill_t [BUFFER_DEPTH-1:0]  buffer_q;
+  fill_t [BUFFER_DEPTH-1:0]  buffer_d;
+  logic [1:0]                buffer_count_q;
+  logic [1:0]                buffer_count_d;
+  logic                      buffer_pop;
+  logic [1:0]                buffer_base;
+  logic [1:0]                push_count;
+  logic [1:0]                push_taken;
+  fill_t [1:0]               push_data;
+  logic                      input_lost;
+
+  always_comb begin
+    for (int i = 0; i < H2D_SLOTS; i++) begin
+      arriving[i].tpage       = fill_in_tpage[i];
+      arriving[i].upage       = fill_in_upage[i];
+      arriving[i].mask        = fill_in_mask[i];
+      arriving[i].pasid       = fill_in_pasid[i];
+      arriving[i].pasid_valid = fill_in_pasid_valid[i];
+      arriving[i].write       = fill_in_write[i];
+      arriving[i].set         = set_hash(fill_in_tpage[i], seed_fold);
+    end
+  end
+
+  assign buffer_pop   = buffer_count_q != '0;
+  assign buffer_base  = buffer_count_q - {1'b0, buffer_pop};
+  assign push_count   = {1'b0, fill_in_valid[0]} + {1'b0, fill_in_valid[1]};
+  assign push_data[0] = fill_in_valid[0] ? arriving[0] : arriving[1];
+  assign push_data[1] = arriving[1];
+  assign input_lost   = push_count > (2'd2 - buffer_base);
+  assign push_taken   = input_lost ? push_count - 1'b1 : push_count;
+
+  always_comb begin
+    for (int pos = 0; pos < BUFFER_DEPTH; pos++) begin
+      fill_t shifted;
+      if (buffer_pop && pos + 1 < BUFFER_DEPTH) begin
+        shifted = buffer_q[pos + 1];
+      end else begin
+        shifted = buffer_q[pos];
+      end
+      if (pos < 32'(buffer_base)) begin
+        buffer_d[pos] = shifted;
+      end else if (pos == 32'(buffer_base)) begin
+        buffer_d[pos] = push_data[0];
+      end else begin
+        buffer_d[pos] = push_data[1];
+      end
+    end
+    buffer_count_d = buffer_base + push_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      buffer_count_q <= '0;
+    end else begin
+      buffer_count_q <= buffer_count_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_q <= buffer_d;
+  end
+
+  // --------------------------------------------------------------------------
+  // Allocation stage
+  // --------------------------------------------------------------------------
+  // The state of the set is read one cycle ahead, with this cycle's events
+  // applied, so back-to-back fills to one set see each other.
+  logic              alloc_valid;
+  fill_t             alloc_fill;
+  logic [WAYS-1:0]   alloc_free;
+  logic [WAY_W-1:0]  alloc_victim;
+  logic              alloc_large;
+  logic [WAY_W-1:0]  alloc_way;
+  logic              alloc_free_any;
+  logic              alloc_room;
+  logic              alloc_commit;
+  logic              alloc_lost;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      alloc_valid <= 1'b0;
+    end else begin
+      alloc_valid <= buffer_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_fill                 <= buffer_q[0];
+    {alloc_free, alloc_victim} <= book_apply(book_q[buffer_q[0].set], buffer_q[0].set,
+                                             upd_valid, upd_entry, event_upd_free,
+                                             alloc_commit, fill_entry, event_fill_victim);
+  end
+
+  always_comb begin
+    alloc_free_any = |alloc_free;
+    alloc_way      = alloc_victim;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (alloc_free[w]) begin
+        alloc_way = WAY_W'(w);
+      end
+    end
+  end
+
+  assign alloc_large = |alloc_fill.mask;
+
+  // --------------------------------------------------------------------------
+  // Fill record to the index
+  // --------------------------------------------------------------------------
+  assign fill_next_valid  = buffer_pop && !(|buffer_q[0].mask);
+  assign fill_next_record = {NO_NUMBER, 1'b1, buffer_q[0].pasid_valid, buffer_q[0].pasid, buffer_q[0].upage};
+
+  assign fill_valid   = alloc_valid && !alloc_large && alloc_room;
+  assign fill_entry   = {alloc_fill.set, alloc_way};
+  assign fill_record  = {NO_NUMBER, 1'b1, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
+  assign alloc_commit = fill_valid && fill_ready;
+  assign alloc_lost   = alloc_valid && !alloc_large && !alloc_commit;
+  assign fill_dropped = {1'b0, input_lost} + {1'b0, alloc_lost};
+
+  assign event_upd_free       = upd_state == S_INVALID || upd_state == S_STALE;
+  assign event_fill_victim    = !alloc_free_any;
+  assign event_lost           = alloc_lost;
+  // Fills lost before the buffer (in the request tracker, or the second of a
+  // cycle with the buffer full) mark their set as well. Their translated page
+  // is valid on the fill_in ports in that cycle.
+  always_comb begin
+    for (int i = 0; i < H2D_SLOTS; i++) begin
+      event_input_lost[i]     = (fill_in_drop[i] || (i == 1 && input_lost)) && !(|fill_in_mask[i]);
+      event_input_lost_set[i] = arriving[i].set;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-set state update
+  // --------------------------------------------------------------------------
+  // A set is marked evicted when a fill replaces a live way, and also when a
+  // fill to it is lost, because the device then holds a translation that the
+  // mirror lacks.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      for (int s = 0; s < SETS; s++) begin
+        book_q[s] <= '{free: '1, victim: '0};
+      end
+      evicted_q <= '0;
+    end else begin
+      for (int s = 0; s < SETS; s++) begin
+        book_q[s] <= book_apply(book_q[s], SET_W'(s), upd_valid, upd_entry, event_upd_free,
+                                alloc_commit, fill_entry, event_fill_victim);
+        if ((alloc_commit && event_fill_victim && alloc_fill.set == SET_W'(s))
+            || (event_lost && alloc_fill.set == SET_W'(s))
+            || (event_input_lost[0] && event_input_lost_set[0] == SET_W'(s))
+            || (event_input_lost[1] && event_input_lost_set[1] == SET_W'(s))) begin
+          evicted_q[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write queues, one per half
+  // --------------------------------------------------------------------------
+  // Half a holds ways 0 and 1, half b ways 2 and 3. The four replicas of a
+  // half always take the same writes, so one queue drives all four. A state
+  // update is queued ahead of a fill of the same cycle, and always finds room
+  // because a fill is refused while the queue is full.
+  write_t [1:0][QUEUE_DEPTH-1:0]  queue_q;
+  write_t [1:0][QUEUE_DEPTH-1:0]  queue_d;
+  logic   [1:0][2:0]              queue_count_q;
+  logic   [1:0][2:0]              queue_count_d;
+  write_t [1:0]                   history_q;
+  logic   [1:0]                   history_valid_q;
+  logic   [1:0]                   queue_pop;
+
+  write_t                         update_item;
+  write_t                         fill_item;
+
+  assign update_item = '{full: 1'b0,
+                          lane: upd_entry[0],
+                          set:  upd_entry[ENTRY_W-1:WAY_W],
+                          data: {26'd0, upd_state}};
+  assign fill_item   = '{full: 1'b1,
+                          lane: alloc_way[0],
+                          set:  alloc_fill.set,
+                          data: {alloc_fill.tpage[TPAGE_W-1:SET_W], alloc_fill.write, S_VALID}};
+  assign alloc_room   = queue_count_q[alloc_way[1]] != 3'(QUEUE_DEPTH);
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [2:0] base;
+      logic       update_push;
+      logic       fill_push;
+      write_t     first;
+
+      queue_pop[h] = queue_count_q[h] != '0;
+      base         = queue_count_q[h] - {2'b00, queue_pop[h]};
+      update_push  = upd_valid && upd_entry[1] == h[0];
+      fill_push    = alloc_commit && alloc_way[1] == h[0];
+      first        = update_push ? update_item : fill_item;
+
+      for (int pos = 0; pos < QUEUE_DEPTH; pos++) begin
+        write_t shifted;
+        if (queue_pop[h] && pos + 1 < QUEUE_DEPTH) begin
+          shifted = queue_q[h][pos + 1];
+        end else begin
+          shifted = queue_q[h][pos];
+        end
+        if (pos < 32'(base)) begin
+          queue_d[h][pos] = shifted;
+        end else if (pos == 32'(base)) begin
+          queue_d[h][pos] = first;
+        end else begin
+          queue_d[h][pos] = fill_item;
+        end
+      end
+      queue_count_d[h] = base + {2'b00, update_push} + {2'b00, fill_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      queue_count_q   <= '0;
+      history_valid_q <= '0;
+    end else begin
+      queue_count_q   <= queue_count_d;
+      history_valid_q <= queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_q <= queue_d;
+    for (int h = 0; h < 2; h++) begin
+      history_q[h] <= queue_q[h][0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replica write port
+  // --------------------------------------------------------------------------
+  // The clearing pass writes invalid ways straight to the replicas and
+  // empties the queues at the same time.
+  logic [1:0]            write_enable;
+  logic [1:0][SET_W-1:0] write_addr;
+  logic [1:0][63:0]      write_data;
+  logic [1:0][63:0]      write_mask;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      write_t     head;
+      logic [31:0] lane_mask;
+      head      = queue_q[h][0];
+      lane_mask = head.full ? 32'hFFFF_FFFF : 32'(2**STATE_W - 1);
+      if (clear_active) begin
+        write_enable[h] = 1'b1;
+        write_addr[h]   = clear_set;
+        write_data[h]   = '0;
+        write_mask[h]   = '1;
+      end else begin
+        write_enable[h] = queue_pop[h];
+        write_addr[h]   = head.set;
+        write_data[h]   = {head.data, head.data};
+        write_mask[h]   = head.lane ? {lane_mask, 32'd0} : {32'd0, lane_mask};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Forwarding candidates
+  // --------------------------------------------------------------------------
+  // Candidate 0 is the write that reached the replicas at the last edge, which
+  // a read on that edge does not return. Candidates 1 to 4 are the queue.
+  logic [1:0][CANDIDATES-1:0]             candidate_valid;
+  logic [1:0][CANDIDATES-1:0][SET_W-1:0]  candidate_set;
+  logic [1:0][CANDIDATES-1:0]             candidate_lane;
+  logic [1:0][CANDIDATES-1:0]             candidate_full;
+  logic [1:0][CANDIDATES-1:0][31:0]       candidate_data;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int j = 0; j < CANDIDATES; j++) begin
+        write_t item;
+        if (j == 0) begin
+          item                  = history_q[h];
+          candidate_valid[h][j] = history_valid_q[h];
+        end else begin
+          item                  = queue_q[h][j - 1];
+          candidate_valid[h][j] = 32'(queue_count_q[h]) >= j;
+        end
+        candidate_set[h][j]  = item.set;
+        candidate_lane[h][j] = item.lane;
+        candidate_full[h][j] = item.full;
+        candidate_data[h][j] = item.data;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replicas
+  // --------------------------------------------------------------------------
+  logic [D2H_SLOTS-1:0][63:0] rdata_a;
+  logic [D2H_SLOTS-1:0][63:0] rdata_b;
+
+  rf_2p_128x64 u_replica_a0 (
+    .rclk  (clk),
+    .ren   (rd_en[0]),
+    .raddr (rd_set[0]),
+    .rdata (rdata_a[0]),
+    .wclk  (clk),
+    .wen   (write_enable[0]),
+    .waddr (write_addr[0]),
+    .wdata (write_data[0]),
+    .wmask (write_mask[0])
+  );
+
+  rf_2p_128x64 u_replica_b0 (
+    .rclk  (clk),
+    .ren   (rd_en[0]),
+    .raddr (rd_set[0]),
+    .rdata (rdata_b[0]),
+    .wclk  (clk),
+    .wen   (write_enable[1]),
+    .waddr (write_addr[1]),
+    .wdata (write_data[1]),
+    .wmask (write_mask[1])
+  );
+
+  rf_2p_128x64 u_replica_a1 (
+    .rclk  (clk),
+    .ren   (rd_en[1]),
+    .raddr (rd_set[1]),
+    .rdata (rdata_a[1]),
+    .wclk  (clk),
+    .wen   (write_enable[0]),
+    .waddr (write_addr[0]),
+    .wdata (write_data[0]),
+    .wmask (write_mask[0])
+  );
+
+  rf_2p_128x64 u_replica_b1 (
+    .rclk  (clk),
+    .ren   (rd_en[1]),
+    .raddr (rd_set[1]),
+    .rdata (rdata_b[1]),
+    .wclk  (clk),
+    .wen   (write_enable[1]),
+    .waddr (write_addr[1]),
+    .wdata (write_data[1]),
+    .wmask (write_mask[1])
+  );
+
+  rf_2p_128x64 u_replica_a2 (
+    .rclk  (clk),
+    .ren   (rd_en[2]),
+    .raddr (rd_set[2]),
+    .rdata (rdata_a[2]),
+    .wclk  (clk),
+    .wen   (write_enable[0]),
+    .waddr (write_addr[0]),
+    .wdata (write_data[0]),
+    .wmask (write_mask[0])
+  );
+
+  rf_2p_128x64 u_replica_b2 (
+    .rclk  (clk),
+    .ren   (rd_en[2]),
+    .raddr (rd_set[2]),
+    .rdata (rdata_b[2]),
+    .wclk  (clk),
+    .wen   (write_enable[1]),
+    .waddr (write_addr[1]),
+    .wdata (write_data[1]),
+    .wmask (write_mask[1])
+  );
+
+  rf_2p_128x64 u_replica_a3 (
+    .rclk  (clk),
+    .ren   (rd_en[3]),
+    .raddr (rd_set[3]),
+    .rdata (rdata_a[3]),
+    .wclk  (clk),
+    .wen   (write_enable[0]),
+    .waddr (write_addr[0]),
+    .wdata (write_data[0]),
+    .wmask (write_mask[0])
+  );
+
+  rf_2p_128x64 u_replica_b3 (
+    .rclk  (clk),
+    .ren   (rd_en[3]),
+    .raddr (rd_set[3]),
+    .rdata (rdata_b[3]),
+    .wclk  (clk),
+    .wen   (write_enable[1]),
+    .waddr (write_addr[1]),
+    .wdata (write_data[1]),
+    .wmask (write_mask[1])
+  );
+
+  // --------------------------------------------------------------------------
+  // Large table
+  // --------------------------------------------------------------------------
+  logic [D2H_SLOTS-1:0][TPAGE_W-1:0]   search_page;
+  logic [D2H_SLOTS-1:0]                large_live;
+  logic [D2H_SLOTS-1:0]                large_stale;
+  logic [D2H_SLOTS-1:0][2:0]           large_index;
+  logic [D2H_SLOTS-1:0][STATE_W-1:0]   large_state;
+  logic [D2H_SLOTS-1:0]                large_shared;
+  logic [D2H_SLOTS-1:0]                large_write;
+
+  always_comb begin
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      search_page[k] = r2_slot[k].page[TPAGE_W-1:0];
+    end
+  end
+
+  large_table u_large (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .clear               (clear_active),
+    .fill_valid          (alloc_valid && alloc_large),
+    .fill_tpage          (alloc_fill.tpage),
+    .fill_upage          (alloc_fill.upage),
+    .fill_mask           (alloc_fill.mask),
+    .fill_pasid          (alloc_fill.pasid),
+    .fill_pasid_valid    (alloc_fill.pasid_valid),
+    .fill_write          (alloc_fill.write),
+    .search_page         (search_page),
+    .search_live         (large_live),
+    .search_stale        (large_stale),
+    .search_index        (large_index),
+    .search_state        (large_state),
+    .search_shared       (large_shared),
+    .search_write        (large_write),
+    .inv_new_valid       (inv_new_valid),
+    .inv_new_number      (inv_new_number),
+    .inv_new_base        (inv_new_base),
+    .inv_new_mask        (inv_new_mask),
+    .inv_new_pasid       (inv_new_pasid),
+    .inv_new_pasid_valid (inv_new_pasid_valid),
+    .inv_new_global      (inv_new_global),
+    .closed_before       (closed_before),
+    .mark_valid          (large_mark_valid),
+    .mark_entries        (large_mark_entries),
+    .mark_number         (large_mark_number)
+  );
+
+  // --------------------------------------------------------------------------
+  // Lookups
+  // --------------------------------------------------------------------------
+  // Slot k sees the numbers closed by completions in lower slots of its own
+  // cycle, because those come first in link order.
+  logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0] closed_for_slot;
+  logic [D2H_SLOTS-1:0][SET_W-1:0]       lookup_set;
+  logic [D2H_SLOTS-1:0]                  lookup_evicted;
+
+  always_comb begin
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      closed_for_slot[k] = closed_before;
+      for (int j = 0; j < k; j++) begin
+        closed_for_slot[k] = closed_for_slot[k] | closed_by_slot[j];
+      end
+    end
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      lookup_evicted[k] = evicted_q[lookup_set[k]];
+    end
+  end
+
+  for (genvar k = 0; k < D2H_SLOTS; k++) begin : g_slot
+    mirror_lookup #(
+      .CANDIDATES (CANDIDATES)
+    ) u_lookup (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .rd_en           (rd_en[k]),
+      .rd_set          (rd_set[k]),
+      .rdata_a         (rdata_a[k]),
+      .rdata_b         (rdata_b[k]),
+      .r2_mtag         (r2_slot[k].mtag),
+      .r2_is_write     (r2_slot[k].is_write),
+      .lookup_set      (lookup_set[k]),
+      .evicted         (lookup_evicted[k]),
+      .queue_valid     (candidate_valid),
+      .queue_set       (candidate_set),
+      .queue_lane      (candidate_lane),
+      .queue_full      (candidate_full),
+      .queue_data      (candidate_data),
+      .large_live      (large_live[k]),
+      .large_stale     (large_stale[k]),
+      .large_index     (large_index[k]),
+      .large_state     (large_state[k]),
+      .large_shared    (large_shared[k]),
+      .large_write     (large_write[k]),
+      .closed          (closed_for_slot[k]),
+      .shared          (shared_numbers),
+      .ahead_valid     (ahead_valid),
+      .pass_row        (pass_row),
+      .start_row       (start_row),
+      .lk_valid        (lk_valid[k]),
+      .lk_code         (lk_code[k]),
+      .lk_entry        (lk_entry[k]),
+      .lk_large        (lk_large[k]),
+      .lk_pending_open (lk_pending_open[k]),
+      .lk_number       (lk_number[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Activity
+  // --------------------------------------------------------------------------
+  assign busy = buffer_count_q != '0 || alloc_valid || queue_count_q[0] != '0 || queue_count_q[1] != '0;
+
+endmodule

@@ -1,0 +1,310 @@
+// ============================================================================
+// mirror_lookup.sv : one slot's replica lookup and state resolve
+// ============================================================================
+
+module mirror_lookup
+  import ats_pkg::*;
+#(
+  parameter int CANDIDATES = 5
+)(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+
+  // R1 read request, also taken by the replica
+  input  logic                                      rd_en,
+  input  logic [SET_W-1:0]                          rd_set,
+
+  // R2 replica data and header fields
+  input  logic [63:0]                               rdata_a,
+  input  logic [63:0]                               rdata_b,
+  input  logic [MTAG_W-1:0]                         r2_mtag,
+  input  logic                                      r2_is_write,
+  output logic [SET_W-1:0]                          lookup_set,
+  input  logic                                      evicted,
+
+  // R2 writes not yet in the replica, oldest first
+  input  logic [1:0][CANDIDATES-1:0]                queue_valid,
+  input  logic [1:0][CANDIDATES-1:0][SET_W-1:0]     queue_set,
+  input  logic [1:0][CANDIDATES-1:0]                queue_lane,
+  input  logic [1:0][CANDIDATES-1:0]                queue_full,
+  input  logic [1:0][CANDIDATES-1:0][31:0]          queue_data,
+
+  // R2 large table result
+  input  logic                                      large_live,
+  input  logic                                      large_stale,
+  input  logic [2:0]                                large_index,
+  input  logic [STATE_W-1:0]                        large_state,
+  input  logic                                      large_write,
+  input  logic                                      large_shared,
+
+  // R3 closed numbers and pass window
+  input  logic [INV_NUMBERS-1:0]                    closed,
+  input  logic [INV_NUMBERS-1:0]                    shared,
+  input  logic                                      ahead_valid,
+  input  logic [7:0]                                pass_row,
+  input  logic [7:0]                                start_row,
+
+  // R4 result
+  output logic                                      lk_valid,
+  output verdict_t                                  lk_code,
+  output logic [ENTRY_W-1:0]                        lk_entry,
+  output logic                                      lk_large,
+  output logic                                      lk_pending_open,
+  output logic [INV_NUMBER_W-1:0]                   lk_number
+);
+
+  localparam int WAYS = 2**WAY_W;
+
+  // --------------------------------------------------------------------------
+  // R2 read address copy
+  // --------------------------------------------------------------------------
+  logic               r2_active;
+  logic [SET_W-1:0]   r2_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r2_active <= 1'b0;
+    end else begin
+      r2_active <= rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r2_set <= rd_set;
+  end
+
+  assign lookup_set = r2_set;
+
+  // --------------------------------------------------------------------------
+  // Write forwarding and tag compare
+  // --------------------------------------------------------------------------
+  // A queued full write (fill) replaces tag, permission and state of its way,
+  // a queued state write only the state. The newest matching candidate wins.
+  logic [WAYS-1:0]                    way_live;
+  logic [WAYS-1:0]                    way_stale;
+  logic [WAYS-1:0][STATE_W-1:0]       way_state;
+  logic [WAYS-1:0]                    way_write;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [31:0]        stored;
+        logic               any_hit;
+        logic               full_hit;
+        logic [STATE_W-1:0] forward_state;
+        logic [MTAG_W-1:0]  forward_tag;
+        logic               forward_write;
+        logic [STATE_W-1:0] state;
+        logic               tag_equal;
+        logic               write;
+        int                 way;
+
+        way    = 2 * h + lane;
+        stored = (h == 0) ? rdata_a[32*lane +: 32] : rdata_b[32*lane +: 32];
+
+        any_hit       = 1'b0;
+        full_hit      = 1'b0;
+        forward_state = '0;
+        forward_tag   = '0;
+        forward_write = 1'b0;
+        for (int j = 0; j < CANDIDATES; j++) begin
+          if (queue_valid[h][j] && queue_set[h][j] == r2_set && queue_lane[h][j] == lane[0]) begin
+            any_hit       = 1'b1;
+            forward_state = queue_data[h][j][STATE_W-1:0];
+            if (queue_full[h][j]) begin
+              full_hit      = 1'b1;
+              forward_tag   = queue_data[h][j][31:7];
+              forward_write = queue_data[h][j][6];
+            end
+          end
+        end
+
+        state     = any_hit ? forward_state : stored[STATE_W-1:0];
+        tag_equal = full_hit ? forward_tag == r2_mtag : stored[31:7] == r2_mtag;
+        write     = full_hit ? forward_write : stored[6];
+
+        way_state[way] = state;
+        way_write[way] = write;
+        way_stale[way] = tag_equal && state == S_STALE;
+        way_live[way]  = tag_equal && state != S_STALE && state != S_INVALID;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // R3 registers
+  // --------------------------------------------------------------------------
+  logic                               r3_active;
+  logic [SET_W-1:0]                   r3_set;
+  logic                               r3_is_write;
+  logic                               r3_evicted;
+  logic [WAYS-1:0]                    r3_live;
+  logic [WAYS-1:0]                    r3_stale;
+  logic [WAYS-1:0][STATE_W-1:0]       r3_state;
+  logic [WAYS-1:0]                    r3_write;
+  logic                               r3_large_live;
+  logic                               r3_large_stale;
+  logic [2:0]                         r3_large_index;
+  logic [STATE_W-1:0]                 r3_large_state;
+  logic                               r3_large_write;
+  logic                               r3_large_shared;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r3_active <= 1'b0;
+    end else begin
+      r3_active <= r2_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_set          <= r2_set;
+    r3_is_write     <= r2_is_write;
+    r3_evicted      <= evicted;
+    r3_live         <= way_live;
+    r3_stale        <= way_stale;
+    r3_state        <= way_state;
+    r3_write        <= way_write;
+    r3_large_live   <= large_live;
+    r3_large_stale  <= large_stale;
+    r3_large_index  <= large_index;
+    r3_large_state  <= large_state;
+    r3_large_write  <= large_write;
+    r3_large_shared <= large_shared;
+  end
+
+  // --------------------------------------------------------------------------
+  // Hit select
+  // --------------------------------------------------------------------------
+  logic               main_live;
+  logic               main_stale;
+  logic [WAY_W-1:0]   live_way;
+  logic [WAY_W-1:0]   stale_way;
+
+  always_comb begin
+    main_live  = |r3_live;
+    main_stale = |r3_stale;
+    live_way   = '0;
+    stale_way  = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (r3_live[w]) begin
+        live_way = WAY_W'(w);
+      end
+      if (r3_stale[w]) begin
+        stale_way = WAY_W'(w);
+      end
+    end
+  end
+
+  logic               any_live;
+  logic [STATE_W-1:0] hit_state;
+  logic               hit_write;
+
+  assign any_live  = main_live || r3_large_live;
+  assign hit_state = main_live ? r3_state[live_way] : r3_large_state;
+  assign hit_write = main_live ? r3_write[live_way] : r3_large_write;
+
+  // --------------------------------------------------------------------------
+  // Closed and shared numbers
+  // --------------------------------------------------------------------------
+  // Both sets are indexed by the state code, so pending n (code n + 3) needs
+  // no subtraction. A shared number marks records that a second open
+  // invalidation also covers, so they cannot be judged until it closes.
+  logic [2**STATE_W-1:0] closed_by_state;
+  logic [2**STATE_W-1:0] shared_by_state;
+  logic                  pending;
+  logic                  pending_closed;
+  logic                  pending_shared;
+
+  assign closed_by_state = {closed, 3'b000};
+  assign shared_by_state = {shared, 3'b000};
+  assign pending         = hit_state >= S_PENDING;
+  assign pending_closed  = pending && closed_by_state[hit_state];
+  assign pending_shared  = pending && (main_live ? shared_by_state[hit_state] : r3_large_shared);
+
+  // --------------------------------------------------------------------------
+  // Pass window
+  // --------------------------------------------------------------------------
+  // Both rows of the set are checked before the hit way is known, to keep the
+  // row subtraction off the way select.
+  logic [7:0] start_distance;
+  logic [1:0] row_ahead;
+
+  assign start_distance = start_row - pass_row;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      logic [7:0] row_distance;
+      row_distance    = {r3_set, half[0]} - pass_row;
+      row_ahead[half] = ahead_valid && (start_distance == '0 || row_distance < start_distance);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Verdict of the lookup
+  // --------------------------------------------------------------------------
+  verdict_t             code;
+  logic [ENTRY_W-1:0]   entry;
+  logic                 hit_large;
+  logic                 pending_open;
+
+  always_comb begin
+    code         = V_PASS;
+    entry        = {r3_set, live_way};
+    hit_large    = 1'b0;
+    pending_open = 1'b0;
+
+    if (!r3_active) begin
+      code = V_PASS;
+    end else if (any_live) begin
+      if (!main_live) begin
+        entry     = ENTRY_W'(r3_large_index);
+        hit_large = 1'b1;
+      end
+      if (pending_closed) begin
+        code = V_STALE;
+      end else if (r3_is_write && !hit_write) begin
+        code = V_NO_PERMISSION;
+      end else if (pending_shared || (main_live && row_ahead[live_way[1]])) begin
+        code = V_UNRESOLVED;
+      end else begin
+        code         = V_PASS;
+        pending_open = pending;
+      end
+    end else if (main_stale) begin
+      code  = V_STALE;
+      entry = {r3_set, stale_way};
+    end else if (r3_large_stale) begin
+      code      = V_STALE;
+      entry     = ENTRY_W'(r3_large_index);
+      hit_large = 1'b1;
+    end else if (r3_evicted) begin
+      code = V_UNTRACKED;
+    end else begin
+      code = V_NOT_TRANSLATED;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // R4 registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_valid        <= 1'b0;
+      lk_code         <= V_PASS;
+      lk_pending_open <= 1'b0;
+      lk_large        <= 1'b0;
+    end else begin
+      lk_valid        <= r3_active;
+      lk_code         <= code;
+      lk_pending_open <= pending_open;
+      lk_large        <= hit_large;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lk_entry  <= entry;
+    lk_number <= hit_state - S_PENDING;
+  end
+
+endmodule
