@@ -1,0 +1,990 @@
+// ============================================================================
+// inv_engine.sv : invalidation engine and untranslated index
+// ============================================================================
+
+module inv_engine
+  import ats_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // headers at R2
+  input  slot_info_t [SLOTS-1:0]                 r2_slot,
+
+  // verdict contributions at R4
+  output logic [SLOTS-1:0]                       inv_valid,
+  output verdict_t [SLOTS-1:0]                   inv_code,
+
+  // closed numbers and unresolved window, to the lookups
+  output logic [INV_NUMBERS-1:0]                 closed_before,
+  output logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0]  closed_by_slot,
+  output logic [INV_NUMBERS-1:0]                 shared_numbers,
+  output logic                                   ahead_valid,
+  output logic [7:0]                             pass_row,
+  output logic [7:0]                             start_row,
+
+  // new invalidations, to the large table
+  output logic [H2D_SLOTS-1:0]                   inv_new_valid,
+  output logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0] inv_new_number,
+  output logic [H2D_SLOTS-1:0][UPAGE_W-1:0]      inv_new_base,
+  output logic [H2D_SLOTS-1:0][UPAGE_W-1:0]      inv_new_mask,
+  output logic [H2D_SLOTS-1:0][PASID_W-1:0]      inv_new_pasid,
+  output logic [H2D_SLOTS-1:0]                   inv_new_pasid_valid,
+  output logic [H2D_SLOTS-1:0]                   inv_new_global,
+
+  // fills from the mirror
+  input  logic                                   fill_next_valid,
+  input  logic [63:0]                            fill_next_record,
+  input  logic                                   fill_valid,
+  input  logic [ENTRY_W-1:0]                     fill_entry,
+  input  logic [63:0]                            fill_record,
+  output logic                                   fill_ready,
+
+  // state writes into the replicas
+  output logic                                   upd_valid,
+  output logic [ENTRY_W-1:0]                     upd_entry,
+  output logic [STATE_W-1:0]                     upd_state,
+
+  // ITag masks for CAM inserts
+  input  logic [D2H_SLOTS-1:0][INV_NUMBER_W-1:0] lk_number,
+  output logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]   ins_itag_mask,
+
+  // large-table marks from the mirror
+  input  logic                                   large_mark_valid,
+  input  logic [LARGE_ENTRIES-1:0]               large_mark_entries,
+  input  logic [INV_NUMBER_W-1:0]                large_mark_number,
+
+  // to the ordering CAM
+  output logic                                   cls_valid,
+  output logic [ITAG_COUNT-1:0]                  cls_itags,
+  output logic                                   cls_early,
+  output logic                                   mark_valid,
+  output logic [ENTRY_W-1:0]                     mark_entry,
+  output logic [ITAG_COUNT-1:0]                  mark_set,
+  output logic                                   mark_late,
+  output logic [ITAG_W-1:0]                      mark_late_itag,
+  output logic                                   visit_valid,
+  output logic [7:0]                             visit_row,
+  output logic                                   settle,
+  output logic                                   lmark_valid,
+  output logic [LARGE_ENTRIES-1:0]               lmark_entries,
+  output logic [ITAG_COUNT-1:0]                  lmark_set,
+
+  // clearing pass
+  input  logic                                   clear_active,
+  input  logic [7:0]                             clear_row,
+
+  output logic                                   busy
+);
+
+  localparam int ROW_W      = 8;
+  localparam int MARK_DELAY = 4;
+  localparam int ROW_DELAY  = 3;
+  localparam int FREE_DELAY = 4;
+
+  // record fields
+  localparam int REC_LIVE   = 57;
+  localparam int REC_NUMBER = 58;
+
+  typedef struct packed {
+    logic [UPAGE_W-1:0]  base;
+    logic [UPAGE_W-1:0]  mask;
+    logic [PASID_W-1:0]  pasid;
+    logic                pasid_valid;
+    logic                global_scope;
+  } range_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic                    pass;
+    logic                    merge;
+    logic [ROW_W-1:0]        row;
+    logic [1:0]              superseded;
+    logic [ITAG_COUNT-1:0]   ranges;
+  } frame_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic                    superseded;
+    logic [ENTRY_W-1:0]      entry;
+    logic [63:0]             record;
+    logic [ITAG_COUNT-1:0]   covered;
+    logic [ITAG_COUNT-1:0]   self_number;
+  } compared_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic                    upd;
+    logic [STATE_W-1:0]      state;
+    logic                    mark;
+    logic                    late;
+    logic [ITAG_W-1:0]       late_itag;
+    logic [ITAG_COUNT-1:0]   set;
+    logic [ENTRY_W-1:0]      entry;
+    logic [63:0]             record;
+  } decided_t;
+
+  typedef struct packed {
+    logic                    mark;
+    logic [ENTRY_W-1:0]      entry;
+    logic [ITAG_COUNT-1:0]   set;
+    logic                    late;
+    logic [ITAG_W-1:0]       late_itag;
+    logic                    visit;
+    logic [ROW_W-1:0]        row;
+    logic                    large_mark;
+    logic [LARGE_ENTRIES-1:0] large_entries;
+    logic [ITAG_COUNT-1:0]   large_set;
+  } cam_note_t;
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+  function automatic logic covers(input range_t range, input logic [63:0] record);
+    logic page_match;
+    logic pasid_match;
+    page_match  = ((record[UPAGE_W-1:0] ^ range.base) & ~range.mask) == '0;
+    if (range.pasid_valid) begin
+      pasid_match = record[56] && (range.global_scope || record[55:36] == range.pasid);
+    end else begin
+      pasid_match = !record[56];
+    end
+    return page_match && pasid_match;
+  endfunction
+
+  function automatic logic [ITAG_W-1:0] lowest_itag(input logic [ITAG_COUNT-1:0] vector);
+    logic [ITAG_W-1:0] index;
+    index = '0;
+    for (int i = ITAG_COUNT - 1; i >= 0; i--) begin
+      if (vector[i]) begin
+        index = ITAG_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [INV_NUMBER_W-1:0] lowest_number(input logic [INV_NUMBERS-1:0] vector);
+    logic [INV_NUMBER_W-1:0] index;
+    index = '0;
+    for (int n = INV_NUMBERS - 1; n >= 0; n--) begin
+      if (vector[n]) begin
+        index = INV_NUMBER_W'(n);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [INV_NUMBER_W-1:0] highest_number(input logic [INV_NUMBERS-1:0] vector);
+    logic [INV_NUMBER_W-1:0] index;
+    index = '0;
+    for (int n = 0; n < INV_NUMBERS; n++) begin
+      if (vector[n]) begin
+        index = INV_NUMBER_W'(n);
+      end
+    end
+    return index;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Invalidation table, one range per ITag
+  // --------------------------------------------------------------------------
+  logic [ITAG_COUNT-1:0]                     outstanding_q;
+  logic [ITAG_COUNT-1:0]                     untracked_q;
+  logic [ITAG_COUNT-1:0]                     held_q;
+  logic [ITAG_COUNT-1:0]                     marking_q;
+  logic [ITAG_COUNT-1:0][INV_NUMBER_W-1:0]   number_q;
+  logic [ITAG_COUNT-1:0][ROW_W-1:0]          start_q;
+  range_t [ITAG_COUNT-1:0]                   range_q;
+
+  logic [INV_NUMBERS-1:0]                    allocated_q;
+  logic [INV_NUMBERS-1:0]                    closed_q;
+  logic [INV_NUMBERS-1:0]                    young_q;
+  logic [INV_NUMBERS-1:0]                    shared_q;
+  logic [INV_NUMBERS-1:0]                    retire_q;
+  logic [2:0]                                retire_count_q;
+
+  logic [ROW_W-1:0]                          pass_ptr_q;
+  logic [ROW_W-1:0]                          pass_ptr_next;
+  logic [ROW_W-1:0]                          finished_q;
+  logic [ROW_W-1:0]                          last_start_q;
+  logic [ITAG_W-1:0]                         newest_q;
+  logic                                      fresh_q;
+
+  // --------------------------------------------------------------------------
+  // Completions and requests in slot order
+  // --------------------------------------------------------------------------
+  logic [ITAG_COUNT-1:0]                     open_left;
+  logic [ITAG_COUNT-1:0]                     untracked_left;
+  logic [ITAG_COUNT-1:0]                     held_left;
+  logic [INV_NUMBERS-1:0]                    numbers_left;
+  logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]      slot_close;
+  logic [ITAG_COUNT-1:0]                     close_all;
+  logic [ITAG_COUNT-1:0]                     untracked_close;
+  logic [SLOTS-1:0]                          slot_judged;
+  verdict_t [SLOTS-1:0]                      slot_code;
+  logic [H2D_SLOTS-1:0]                      accept;
+  logic [H2D_SLOTS-1:0]                      to_untracked;
+  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    accept_number;
+  range_t [H2D_SLOTS-1:0]                    accept_range;
+
+  always_comb begin
+    open_left       = outstanding_q;
+    untracked_left  = untracked_q;
+    held_left       = held_q;
+    numbers_left    = ~allocated_q;
+    slot_close      = '0;
+    untracked_close = '0;
+    slot_judged     = '0;
+    slot_code       = {SLOTS{V_PASS}};
+    accept          = '0;
+    to_untracked    = '0;
+    accept_number   = '0;
+    accept_range    = '0;
+
+    // completions, slots 0 to 3
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      logic [ITAG_COUNT-1:0] named;
+      named = r2_slot[k].itag_vector;
+      if (r2_slot[k].valid && r2_slot[k].kind == K_INV_CPL) begin
+        slot_judged[k]  = 1'b1;
+        slot_close[k]   = named & open_left;
+        untracked_close = untracked_close | (named & untracked_left);
+        if (named == '0 || (named & ~open_left & ~untracked_left) != '0) begin
+          slot_code[k] = V_UNEXPECTED_INV;
+        end else if ((named & untracked_left) != '0) begin
+          slot_code[k] = V_UNTRACKED;
+        end
+        open_left      = open_left & ~named;
+        untracked_left = untracked_left & ~named;
+        // A range that has finished marking is released at its completion.
+        held_left      = held_left & ~(slot_close[k] & ~marking_q);
+      end
+    end
+
+    // requests, slots 4 and 5
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      slot_info_t            slot;
+      logic [ITAG_W-1:0]     itag;
+      logic [INV_NUMBER_W-1:0] candidate;
+      slot      = r2_slot[D2H_SLOTS + j];
+      itag      = slot.itag;
+      candidate = (j == 0) ? lowest_number(numbers_left) : highest_number(numbers_left);
+      accept_number[j] = candidate;
+      accept_range[j]  = '{base:         slot.page[UPAGE_W-1:0] & ~slot.range_mask,
+                           mask:         slot.range_mask,
+                           pasid:        slot.pasid,
+                           pasid_valid:  slot.pasid_valid,
+                           global_scope: slot.inv_global};
+      if (slot.valid && slot.kind == K_INV_REQ) begin
+        slot_judged[D2H_SLOTS + j] = 1'b1;
+        if (open_left[itag] || untracked_left[itag]) begin
+          slot_code[D2H_SLOTS + j] = V_ITAG_REUSE;
+        end else if (slot.page[51:UPAGE_W] != '0 || held_left[itag] || numbers_left == '0) begin
+          slot_code[D2H_SLOTS + j] = V_UNTRACKED;
+          to_untracked[j]          = 1'b1;
+          untracked_left[itag]     = 1'b1;
+        end else begin
+          accept[j]               = 1'b1;
+          open_left[itag]         = 1'b1;
+          held_left[itag]         = 1'b1;
+          numbers_left[candidate] = 1'b0;
+        end
+      end
+    end
+
+    close_all = slot_close[0] | slot_close[1] | slot_close[2] | slot_close[3];
+  end
+
+  // --------------------------------------------------------------------------
+  // Closed numbers of each slot, R3
+  // --------------------------------------------------------------------------
+  logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0]  slot_closed_numbers;
+
+  always_comb begin
+    slot_closed_numbers = '0;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      for (int i = 0; i < ITAG_COUNT; i++) begin
+        for (int n = 0; n < INV_NUMBERS; n++) begin
+          if (slot_close[k][i] && number_q[i] == INV_NUMBER_W'(n)) begin
+            slot_closed_numbers[k][n] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  logic [SLOTS-1:0]   r3_judged_q;
+  verdict_t [SLOTS-1:0] r3_code_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closed_by_slot <= '0;
+      r3_judged_q    <= '0;
+      inv_valid      <= '0;
+      inv_new_valid  <= '0;
+    end else begin
+      closed_by_slot <= slot_closed_numbers;
+      r3_judged_q    <= slot_judged;
+      inv_valid      <= r3_judged_q;
+      inv_new_valid  <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_code_q <= slot_code;
+    inv_code  <= r3_code_q;
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      inv_new_number[j]      <= accept_number[j];
+      inv_new_base[j]        <= accept_range[j].base;
+      inv_new_mask[j]        <= accept_range[j].mask;
+      inv_new_pasid[j]       <= accept_range[j].pasid;
+      inv_new_pasid_valid[j] <= accept_range[j].pasid_valid;
+      inv_new_global[j]      <= accept_range[j].global_scope;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame control
+  // --------------------------------------------------------------------------
+  logic                      phase_q;
+  logic                      yielded_q;
+  logic                      fill_held_q;
+  logic                      fill_taken_q;
+  logic [ENTRY_W-1:0]        fill_entry_q;
+  logic [63:0]               fill_record_q;
+  logic                      fill_covered_q;
+  logic                      fill_take;
+  logic [1:0]                history_valid_q;
+  logic [1:0][ROW_W-1:0]     history_row_q;
+
+  logic                      pass_needed;
+  logic [ROW_W-1:0]          fill_row;
+  logic                      fill_conflict;
+  logic                      start_pass;
+  logic                      start_fill;
+  frame_t                    frame_new;
+  frame_t                    frame_read_q;
+  frame_t                    frame_row_q;
+  logic [127:0]              row_q;
+  logic [127:0]              index_rdata;
+
+  assign pass_needed   = (marking_q != '0) || (closed_q != '0);
+  assign fill_row      = fill_entry_q[ENTRY_W-1:1];
+  assign fill_conflict = (history_valid_q[0] && history_row_q[0] == fill_row) ||
+                         (history_valid_q[1] && history_row_q[1] == fill_row);
+
+  always_comb begin
+    start_pass = 1'b0;
+    start_fill = 1'b0;
+    if (!clear_active && !phase_q) begin
+      if (pass_needed && (yielded_q || !fill_held_q || fill_taken_q || fill_conflict ||
+                          fill_row == pass_ptr_q)) begin
+        start_pass = 1'b1;
+      end else if (fill_held_q && !fill_taken_q && !fill_conflict) begin
+        start_fill = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    frame_new            = '0;
+    frame_new.valid      = start_pass || start_fill;
+    frame_new.pass       = start_pass;
+    frame_new.row        = start_pass ? pass_ptr_q : fill_row;
+    frame_new.merge      = start_fill || (fill_held_q && !fill_taken_q && fill_row == pass_ptr_q);
+    frame_new.ranges     = marking_q;
+    frame_new.superseded = '0;
+    if (fill_take && fill_entry[ENTRY_W-1:1] == frame_new.row) begin
+      frame_new.superseded[fill_entry[0]] = 1'b1;
+    end
+  end
+
+  assign pass_ptr_next = start_pass ? pass_ptr_q + 1'b1 : pass_ptr_q;
+
+  // fill buffer
+  assign fill_ready = !fill_held_q && !clear_active && !fill_covered_q;
+  assign fill_take  = fill_valid && fill_ready;
+
+  // Every allocated range is checked against the record that the mirror
+  // announces a cycle ahead. A covered fill could be older or newer than the
+  // invalidation, and the index cannot tell, so it is refused.
+  logic [ITAG_COUNT-1:0] fill_cover;
+
+  always_comb begin
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      fill_cover[i] = held_q[i] && covers(range_q[i], fill_next_record);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      fill_covered_q <= 1'b0;
+    end else begin
+      fill_covered_q <= fill_next_valid && fill_cover != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      fill_held_q  <= 1'b0;
+      fill_taken_q <= 1'b0;
+    end else begin
+      if (fill_take) begin
+        fill_held_q  <= 1'b1;
+        fill_taken_q <= 1'b0;
+      end else if (frame_new.valid && frame_new.merge) begin
+        fill_taken_q <= 1'b1;
+      end else if (frame_read_q.valid && frame_read_q.merge && phase_q) begin
+        fill_held_q  <= 1'b0;
+        fill_taken_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_take) begin
+      fill_entry_q  <= fill_entry;
+      fill_record_q <= fill_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      phase_q         <= 1'b0;
+      yielded_q       <= 1'b0;
+      history_valid_q <= '0;
+      pass_ptr_q      <= '0;
+    end else begin
+      phase_q    <= !phase_q;
+      pass_ptr_q <= pass_ptr_next;
+      if (!phase_q) begin
+        history_valid_q <= {history_valid_q[0], frame_new.valid};
+        history_row_q   <= {history_row_q[0], frame_new.row};
+        if (start_pass) begin
+          yielded_q <= 1'b0;
+        end else if (start_fill) begin
+          yielded_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame pipeline: read, row, compare, decide, write
+  // --------------------------------------------------------------------------
+  logic fill_hits_read;
+  logic fill_hits_row;
+
+  assign fill_hits_read = fill_take && fill_entry[ENTRY_W-1:1] == frame_read_q.row;
+  assign fill_hits_row  = fill_take && fill_entry[ENTRY_W-1:1] == frame_row_q.row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      frame_read_q.valid <= 1'b0;
+      frame_row_q.valid  <= 1'b0;
+    end else begin
+      if (!phase_q) begin
+        frame_read_q <= frame_new;
+      end else if (fill_hits_read) begin
+        frame_read_q.superseded[fill_entry[0]] <= 1'b1;
+      end
+      if (phase_q) begin
+        frame_row_q <= frame_read_q;
+        if (fill_hits_read) begin
+          frame_row_q.superseded[fill_entry[0]] <= 1'b1;
+        end
+      end else if (fill_hits_row) begin
+        frame_row_q.superseded[fill_entry[0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_q && frame_read_q.valid) begin
+      row_q <= index_rdata;
+      if (frame_read_q.merge) begin
+        if (fill_entry_q[0]) begin
+          row_q[127:64] <= fill_record_q;
+        end else begin
+          row_q[63:0]   <= fill_record_q;
+        end
+      end
+    end
+  end
+
+  // compare: record 0 in phase 0, record 1 in phase 1
+  logic [63:0]             compare_record;
+  logic                    compare_half;
+  logic [ITAG_COUNT-1:0]   compare_cover;
+  logic [ITAG_COUNT-1:0]   compare_self;
+  compared_t               compared_q;
+  logic                    row_done;
+  logic [ITAG_COUNT-1:0]   marking_done;
+  logic [ROW_W-1:0]        row_following;
+
+  assign compare_half   = phase_q;
+  assign compare_record = compare_half ? row_q[127:64] : row_q[63:0];
+  assign row_following  = frame_row_q.row + 1'b1;
+
+  always_comb begin
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      compare_cover[i] = frame_row_q.ranges[i] && compare_record[REC_LIVE] &&
+                         covers(range_q[i], compare_record);
+      compare_self[i]  = number_q[i] == compare_record[REC_NUMBER +: INV_NUMBER_W];
+    end
+  end
+
+  // A pass frame that finishes row r ends the marking of every range it
+  // carried whose lap began at row r + 1.
+  assign row_done = frame_row_q.valid && frame_row_q.pass && compare_half;
+
+  always_comb begin
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      marking_done[i] = row_done && frame_row_q.ranges[i] && start_q[i] == row_following;
+    end
+  end
+
+  logic fill_hits_compare;
+
+  assign fill_hits_compare = fill_take && fill_entry == {frame_row_q.row, compare_half};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      compared_q.valid <= 1'b0;
+    end else begin
+      compared_q.valid <= frame_row_q.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compared_q.superseded  <= frame_row_q.superseded[compare_half] || fill_hits_compare;
+    compared_q.entry       <= {frame_row_q.row, compare_half};
+    compared_q.record      <= compare_record;
+    compared_q.covered       <= compare_cover;
+    compared_q.self_number <= compare_self;
+  end
+
+  // decide
+  logic [ITAG_COUNT-1:0]   decide_open;
+  logic [ITAG_COUNT-1:0]   decide_closed;
+  logic [ITAG_COUNT-1:0]   decide_others;
+  logic [INV_NUMBER_W-1:0] decide_number;
+  logic                    decide_live;
+  logic                    decide_number_closed;
+  logic                    decide_stale;
+  logic                    decide_pending;
+  logic                    decide_shared;
+  decided_t                decided;
+  decided_t                decided_q;
+  logic [63:0]             held_record_q;
+  logic                    fill_hits_decide;
+
+  assign decide_number        = compared_q.record[REC_NUMBER +: INV_NUMBER_W];
+  assign decide_live          = compared_q.record[REC_LIVE];
+  assign decide_open          = compared_q.covered & outstanding_q;
+  assign decide_closed        = compared_q.covered & ~outstanding_q;
+  assign decide_others        = decide_open & ~compared_q.self_number;
+  assign decide_number_closed = decide_number != NO_NUMBER && closed_q[decide_number];
+  assign decide_stale         = decide_live && (decide_number_closed || decide_closed != '0);
+  assign decide_pending       = decide_live && !decide_stale && decide_open != '0 &&
+                                decide_number == NO_NUMBER;
+  assign decide_shared        = decide_live && !decide_stale && decide_others != '0 &&
+                                decide_number != NO_NUMBER;
+  assign fill_hits_decide     = fill_take && fill_entry == compared_q.entry;
+
+  always_comb begin
+    logic [INV_NUMBER_W-1:0] pending_number;
+    pending_number     = number_q[lowest_itag(decide_open)];
+    decided            = '0;
+    decided.valid      = compared_q.valid;
+    decided.entry      = compared_q.entry;
+    decided.record     = compared_q.record;
+    decided.mark       = compared_q.valid && (decide_open != '0 || decide_closed != '0);
+    decided.set        = decide_open;
+    decided.late       = decide_closed != '0;
+    decided.late_itag  = lowest_itag(decide_closed);
+    if (decide_stale) begin
+      decided.record[REC_LIVE]                     = 1'b0;
+      decided.record[REC_NUMBER +: INV_NUMBER_W]   = NO_NUMBER;
+      decided.state                                = S_STALE;
+      decided.upd                                  = 1'b1;
+    end else if (decide_pending) begin
+      decided.record[REC_NUMBER +: INV_NUMBER_W]   = pending_number;
+      decided.state                                = S_PENDING + STATE_W'(pending_number);
+      decided.upd                                  = 1'b1;
+    end
+    if (!compared_q.valid || compared_q.superseded || fill_hits_decide) begin
+      decided.upd = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      decided_q.valid <= 1'b0;
+      decided_q.upd   <= 1'b0;
+      decided_q.mark  <= 1'b0;
+    end else begin
+      decided_q <= decided;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!phase_q) begin
+      held_record_q <= decided_q.record;
+    end
+  end
+
+  assign upd_valid = decided_q.upd;
+  assign upd_entry = decided_q.entry;
+  assign upd_state = decided_q.state;
+
+  // --------------------------------------------------------------------------
+  // Untranslated index
+  // --------------------------------------------------------------------------
+  logic          index_ce;
+  logic          index_we;
+  logic [7:0]    index_addr;
+  logic [127:0]  index_wdata;
+  logic          write_back;
+
+  assign write_back = phase_q && decided_q.valid && decided_q.entry[0];
+
+  always_comb begin
+    index_ce    = 1'b0;
+    index_we    = 1'b0;
+    index_addr  = frame_new.row;
+    index_wdata = {decided_q.record, held_record_q};
+    if (clear_active) begin
+      index_ce    = 1'b1;
+      index_we    = 1'b1;
+      index_addr  = clear_row;
+      index_wdata = '0;
+    end else if (write_back) begin
+      index_ce    = 1'b1;
+      index_we    = 1'b1;
+      index_addr  = decided_q.entry[ENTRY_W-1:1];
+    end else if (frame_new.valid) begin
+      index_ce    = 1'b1;
+    end
+  end
+
+  sram_sp_256x128 u_uindex (
+    .clk   (clk),
+    .ce    (index_ce),
+    .we    (index_we),
+    .addr  (index_addr),
+    .wdata (index_wdata),
+    .rdata (index_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Table and number state
+  // --------------------------------------------------------------------------
+  logic [INV_NUMBERS-1:0] closing_numbers;
+  logic [INV_NUMBERS-1:0] shared_new;
+  logic                   wrap;
+
+  assign closing_numbers = closed_by_slot[0] | closed_by_slot[1] |
+                           closed_by_slot[2] | closed_by_slot[3];
+  assign wrap            = row_done && frame_row_q.row == 8'hFF;
+
+  always_comb begin
+    shared_new = '0;
+    if (compared_q.valid && decide_shared) begin
+      shared_new[decide_number] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding_q <= '0;
+      untracked_q   <= '0;
+      held_q        <= '0;
+      marking_q     <= '0;
+    end else begin
+      for (int i = 0; i < ITAG_COUNT; i++) begin
+        logic closing;
+        logic done;
+        closing = close_all[i];
+        done    = marking_done[i] || clear_active;
+        if (closing) begin
+          outstanding_q[i] <= 1'b0;
+        end
+        if (untracked_close[i]) begin
+          untracked_q[i] <= 1'b0;
+        end
+        if (done) begin
+          marking_q[i] <= 1'b0;
+        end
+        if ((closing && (!marking_q[i] || done)) || (done && !outstanding_q[i])) begin
+          held_q[i] <= 1'b0;
+        end
+      end
+      for (int j = 0; j < H2D_SLOTS; j++) begin
+        logic [ITAG_W-1:0] itag;
+        itag = r2_slot[D2H_SLOTS + j].itag;
+        if (accept[j]) begin
+          outstanding_q[itag] <= 1'b1;
+          held_q[itag]        <= 1'b1;
+          marking_q[itag]     <= 1'b1;
+        end
+        if (to_untracked[j]) begin
+          untracked_q[itag] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      logic [ITAG_W-1:0] itag;
+      itag = r2_slot[D2H_SLOTS + j].itag;
+      if (accept[j]) begin
+        number_q[itag] <= accept_number[j];
+        start_q[itag]  <= pass_ptr_next;
+        range_q[itag]  <= accept_range[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated_q    <= '0;
+      closed_q       <= '0;
+      young_q        <= '0;
+      shared_q       <= '0;
+      retire_q       <= '0;
+      retire_count_q <= '0;
+    end else if (clear_active) begin
+      // The index is being emptied, so no record holds a closed number.
+      allocated_q    <= allocated_q & ~closed_q;
+      closed_q       <= '0;
+      young_q        <= '0;
+      shared_q       <= '0;
+      retire_q       <= '0;
+      retire_count_q <= '0;
+    end else begin
+      logic [INV_NUMBERS-1:0] freed;
+      logic [INV_NUMBERS-1:0] taken;
+      freed = (retire_count_q == 3'd1) ? retire_q : '0;
+      taken = '0;
+      for (int j = 0; j < H2D_SLOTS; j++) begin
+        if (accept[j]) begin
+          taken[accept_number[j]] = 1'b1;
+        end
+      end
+      allocated_q <= (allocated_q & ~freed) | taken;
+      closed_q <= (closed_q | closing_numbers) & ~freed;
+      shared_q <= (shared_q | shared_new) & ~freed;
+      if (wrap) begin
+        retire_q       <= closed_q & ~young_q;
+        retire_count_q <= 3'(FREE_DELAY);
+        young_q        <= closing_numbers;
+      end else begin
+        young_q <= young_q | closing_numbers;
+        if (retire_count_q != '0) begin
+          retire_count_q <= retire_count_q - 1'b1;
+        end
+        if (retire_count_q == 3'd1) begin
+          retire_q <= '0;
+        end
+      end
+    end
+  end
+
+  // pass position and unresolved window
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      finished_q   <= '0;
+      last_start_q <= '0;
+      newest_q     <= '0;
+      fresh_q      <= 1'b0;
+    end else begin
+      if (row_done) begin
+        finished_q <= row_following;
+        if (frame_row_q.ranges[newest_q]) begin
+          fresh_q <= 1'b0;
+        end
+      end
+      for (int j = 0; j < H2D_SLOTS; j++) begin
+        if (accept[j]) begin
+          last_start_q <= pass_ptr_next;
+          newest_q     <= r2_slot[D2H_SLOTS + j].itag;
+          fresh_q      <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic                              ahead_next;
+  logic [ROW_DELAY-1:0]              ahead_delay_q;
+  logic [ROW_DELAY-1:0][ROW_W-1:0]   row_delay_q;
+  logic                              ahead_now_q;
+
+  // Closed and unfinished after this edge, so that the lookups of the
+  // completion's own header cycle see it.
+  always_comb begin
+    ahead_next = 1'b0;
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      if (marking_q[i] && !marking_done[i] && (close_all[i] || !outstanding_q[i])) begin
+        ahead_next = 1'b1;
+      end
+    end
+    if (clear_active) begin
+      ahead_next = 1'b0;
+    end
+  end
+
+  // The window closes three cycles late and the pass position lags by three
+  // rows' worth of cycles, because the lookups see an update only two cycles
+  // after it is presented.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_now_q   <= 1'b0;
+      ahead_delay_q <= '0;
+      row_delay_q   <= '0;
+    end else begin
+      ahead_now_q   <= ahead_next;
+      ahead_delay_q <= {ahead_delay_q[ROW_DELAY-2:0], ahead_now_q};
+      row_delay_q   <= {row_delay_q[ROW_DELAY-2:0], fresh_q ? last_start_q : finished_q};
+    end
+  end
+
+  assign ahead_valid    = ahead_now_q || (ahead_delay_q != '0);
+  assign pass_row       = row_delay_q[ROW_DELAY-1];
+  assign start_row      = last_start_q;
+  assign closed_before  = closed_q;
+  assign shared_numbers = shared_q;
+
+  // --------------------------------------------------------------------------
+  // CAM inserts, ITag of each looked-up number, R5
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      for (int i = 0; i < ITAG_COUNT; i++) begin
+        ins_itag_mask[k][i] <= outstanding_q[i] && number_q[i] == lk_number[k];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Closes to the CAM, R6
+  // --------------------------------------------------------------------------
+  logic [2:0]                  close_valid_q;
+  logic [2:0]                  close_early_q;
+  logic [2:0][ITAG_COUNT-1:0]  close_itags_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_valid_q <= '0;
+      close_early_q <= '0;
+    end else begin
+      close_valid_q <= {close_valid_q[1:0], close_all != '0};
+      close_early_q <= {close_early_q[1:0], (close_all & marking_q & ~marking_done) != '0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_itags_q <= {close_itags_q[1:0], close_all};
+  end
+
+  assign cls_valid = close_valid_q[2];
+  assign cls_early = close_early_q[2];
+  assign cls_itags = close_itags_q[2];
+
+  // --------------------------------------------------------------------------
+  // Marks to the CAM, four cycles after the update
+  // --------------------------------------------------------------------------
+  cam_note_t                   note_new;
+  cam_note_t [MARK_DELAY-1:0]  note_q;
+  logic [ITAG_COUNT-1:0]       large_set;
+
+  always_comb begin
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      large_set[i] = outstanding_q[i] && number_q[i] == large_mark_number;
+    end
+  end
+
+  // Visits follow the last record of a pass frame, after its write-back.
+  logic visit_pending_q;
+  logic [ROW_W-1:0] visit_row_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_active) begin
+      visit_pending_q <= 1'b0;
+    end else begin
+      visit_pending_q <= row_done;
+    end
+    visit_row_q <= frame_row_q.row;
+  end
+
+  always_comb begin
+    note_new               = '0;
+    note_new.mark          = decided_q.mark;
+    note_new.entry         = decided_q.entry;
+    note_new.set           = decided_q.set;
+    note_new.late          = decided_q.late;
+    note_new.late_itag     = decided_q.late_itag;
+    note_new.visit         = visit_pending_q;
+    note_new.row           = visit_row_q;
+    note_new.large_mark         = large_mark_valid;
+    note_new.large_entries = large_mark_entries;
+    note_new.large_set     = large_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      note_q <= '0;
+    end else begin
+      note_q <= {note_q[MARK_DELAY-2:0], note_new};
+    end
+  end
+
+  assign mark_valid     = note_q[MARK_DELAY-1].mark;
+  assign mark_entry     = note_q[MARK_DELAY-1].entry;
+  assign mark_set       = note_q[MARK_DELAY-1].set;
+  assign mark_late      = note_q[MARK_DELAY-1].late;
+  assign mark_late_itag = note_q[MARK_DELAY-1].late_itag;
+  assign visit_valid    = note_q[MARK_DELAY-1].visit;
+  assign visit_row      = note_q[MARK_DELAY-1].row;
+
+  // The CAM lets its held reads go once the window has been shut for longer
+  // than the mark delay, so the last late mark always arrives first.
+  logic [2*MARK_DELAY-1:0] window_history_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_history_q <= '0;
+    end else begin
+      window_history_q <= {window_history_q[2*MARK_DELAY-2:0], ahead_valid};
+    end
+  end
+
+  assign settle = !ahead_valid && window_history_q == '0;
+  assign lmark_valid    = note_q[MARK_DELAY-1].large_mark;
+  assign lmark_entries  = note_q[MARK_DELAY-1].large_entries;
+  assign lmark_set      = note_q[MARK_DELAY-1].large_set;
+
+  // --------------------------------------------------------------------------
+  // Activity for the root gate
+  // --------------------------------------------------------------------------
+  logic pipes_active;
+
+  always_comb begin
+    pipes_active = frame_read_q.valid || frame_row_q.valid || compared_q.valid ||
+                   decided_q.valid || fill_held_q || retire_count_q != '0 ||
+                   close_valid_q != '0 || r3_judged_q != '0 || ahead_valid;
+    for (int d = 0; d < MARK_DELAY; d++) begin
+      pipes_active = pipes_active || note_q[d].mark || note_q[d].visit || note_q[d].large_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= pass_needed || pipes_active || clear_active;
+    end
+  end
+
+endmodule

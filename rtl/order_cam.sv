@@ -1,0 +1,517 @@
+// ============================================================================
+// order_cam.sv : outstanding translated reads for ordering checks
+// ============================================================================
+
+module order_cam
+  import ats_pkg::*;
+#(
+  parameter int CAM_DEPTH = 32
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // inserts at R5
+  input  logic [D2H_SLOTS-1:0]                  ins_valid,
+  input  logic [D2H_SLOTS-1:0][REQ_ID_W-1:0]    ins_requester,
+  input  logic [D2H_SLOTS-1:0][TAG_W-1:0]       ins_tag,
+  input  logic [D2H_SLOTS-1:0][ENTRY_W-1:0]     ins_entry,
+  input  logic [D2H_SLOTS-1:0]                  ins_large,
+  input  logic [D2H_SLOTS-1:0]                  ins_pending_open,
+  input  logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]  ins_itag_mask,
+
+  // read completions at R4
+  input  logic [H2D_SLOTS-1:0]                  rdc_valid,
+  input  logic [H2D_SLOTS-1:0][REQ_ID_W-1:0]    rdc_requester,
+  input  logic [H2D_SLOTS-1:0][TAG_W-1:0]       rdc_tag,
+  input  logic [H2D_SLOTS-1:0]                  rdc_last,
+
+  // from the invalidation engine
+  input  logic                                  cls_valid,
+  input  logic [ITAG_COUNT-1:0]                 cls_itags,
+  input  logic                                  cls_early,
+  input  logic                                  mark_valid,
+  input  logic [ENTRY_W-1:0]                    mark_entry,
+  input  logic [ITAG_COUNT-1:0]                 mark_set,
+  input  logic                                  mark_late,
+  input  logic [ITAG_W-1:0]                     mark_late_itag,
+  input  logic                                  visit_valid,
+  input  logic [7:0]                            visit_row,
+  input  logic                                  settle,
+  input  logic                                  lmark_valid,
+  input  logic [LARGE_ENTRIES-1:0]              lmark_entries,
+  input  logic [ITAG_COUNT-1:0]                 lmark_set,
+
+  // event sources
+  input  logic                                  order_free,
+  input  logic                                  late_free,
+  input  logic                                  replace_free,
+  output logic                                  order_valid,
+  output logic [EVENT_W-1:0]                    order_record,
+  output logic                                  late_valid,
+  output logic [EVENT_W-1:0]                    late_record,
+  output logic                                  replace_valid,
+  output logic [EVENT_W-1:0]                    replace_record,
+
+  output logic [2:0]                            untracked_inc,
+  output logic [2:0]                            lost_inc,
+  output logic                                  busy
+);
+
+  localparam int LOWER     = CAM_DEPTH / 2;
+  localparam int INDEX_W   = $clog2(CAM_DEPTH);
+  localparam int KEY_W     = REQ_ID_W + TAG_W;
+  localparam int CANDIDATES = 4;
+
+  typedef struct packed {
+    logic [KEY_W-1:0]       key;
+    logic                   in_large;
+    logic [ENTRY_W-1:0]     entry;
+    logic [ITAG_COUNT-1:0]  mask;
+  } content_t;
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  content_t [CAM_DEPTH-1:0]             content_q;
+  logic [CAM_DEPTH-1:0]                 valid_q;
+  logic [CAM_DEPTH-1:0]                 suspect_q;
+  logic [CAM_DEPTH-1:0]                 done_q;
+  logic [CAM_DEPTH-1:0]                 report_q;
+  logic [CAM_DEPTH-1:0]                 late_q;
+  logic [CAM_DEPTH-1:0][ITAG_W-1:0]     report_itag_q;
+
+  logic [CAM_DEPTH-1:0]                 occupied;
+
+  assign occupied = valid_q | done_q | report_q;
+
+  function automatic logic [ITAG_W-1:0] lowest_itag(input logic [ITAG_COUNT-1:0] vector);
+    logic [ITAG_W-1:0] index;
+    index = '0;
+    for (int i = ITAG_COUNT - 1; i >= 0; i--) begin
+      if (vector[i]) begin
+        index = ITAG_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read completions, aligned with the closes at R6
+  // --------------------------------------------------------------------------
+  logic [1:0][H2D_SLOTS-1:0]              rdc_valid_q;
+  logic [1:0][H2D_SLOTS-1:0][KEY_W-1:0]   rdc_key_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rdc_valid_q <= '0;
+    end else begin
+      rdc_valid_q <= {rdc_valid_q[0], rdc_valid & rdc_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rdc_key_q[1] <= rdc_key_q[0];
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      rdc_key_q[0][j] <= {rdc_requester[j], rdc_tag[j]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Inserts: replacement and free entries
+  // --------------------------------------------------------------------------
+  logic [D2H_SLOTS-1:0][KEY_W-1:0]        ins_key;
+  logic [D2H_SLOTS-1:0]                   ins_live;
+  logic [D2H_SLOTS-1:0]                   ins_dropped;
+  logic [D2H_SLOTS-1:0][CAM_DEPTH-1:0]    replace_hit;
+  logic [CAM_DEPTH-1:0]                   replaced;
+  logic [D2H_SLOTS-1:0]                   replace_event;
+  content_t [D2H_SLOTS-1:0]               ins_content;
+
+  always_comb begin
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      ins_key[k]           = {ins_requester[k], ins_tag[k]};
+      ins_content[k].key   = ins_key[k];
+      ins_content[k].in_large = ins_large[k];
+      ins_content[k].entry = ins_entry[k];
+      ins_content[k].mask  = ins_pending_open[k] ? ins_itag_mask[k] : '0;
+    end
+    // A read with the key of a later read in the same cycle is replaced at once.
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      ins_dropped[k] = 1'b0;
+      for (int j = k + 1; j < D2H_SLOTS; j++) begin
+        if (ins_valid[k] && ins_valid[j] && ins_key[k] == ins_key[j]) begin
+          ins_dropped[k] = 1'b1;
+        end
+      end
+      ins_live[k] = ins_valid[k] && !ins_dropped[k];
+    end
+    replaced = '0;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      for (int e = 0; e < CAM_DEPTH; e++) begin
+        replace_hit[k][e] = ins_live[k] && valid_q[e] && content_q[e].key == ins_key[k];
+      end
+      replaced         = replaced | replace_hit[k];
+      replace_event[k] = ins_dropped[k] || replace_hit[k] != '0;
+    end
+  end
+
+  // Four candidates: the lowest and highest free entry of each half. The
+  // n-th inserting slot takes the n-th distinct candidate.
+  logic [CANDIDATES-1:0][CAM_DEPTH-1:0]  candidate;
+  logic [CANDIDATES-1:0]                 candidate_valid;
+  logic [CANDIDATES-1:0][1:0]            candidate_rank;
+  logic [D2H_SLOTS-1:0][1:0]             ins_rank;
+  logic [D2H_SLOTS-1:0][CANDIDATES-1:0]  pick;
+  logic [D2H_SLOTS-1:0]                  ins_placed;
+  content_t [CANDIDATES-1:0]             candidate_content;
+  logic [CANDIDATES-1:0]                 candidate_used;
+
+  always_comb begin
+    candidate = '0;
+    for (int e = LOWER - 1; e >= 0; e--) begin
+      if (!occupied[e]) begin
+        candidate[0] = '0;
+        candidate[0][e] = 1'b1;
+      end
+    end
+    for (int e = 0; e < LOWER; e++) begin
+      if (!occupied[e]) begin
+        candidate[1] = '0;
+        candidate[1][e] = 1'b1;
+      end
+    end
+    for (int e = CAM_DEPTH - 1; e >= LOWER; e--) begin
+      if (!occupied[e]) begin
+        candidate[2] = '0;
+        candidate[2][e] = 1'b1;
+      end
+    end
+    for (int e = LOWER; e < CAM_DEPTH; e++) begin
+      if (!occupied[e]) begin
+        candidate[3] = '0;
+        candidate[3][e] = 1'b1;
+      end
+    end
+    candidate_valid[0] = candidate[0] != '0;
+    candidate_valid[1] = candidate[1] != '0 && candidate[1] != candidate[0];
+    candidate_valid[2] = candidate[2] != '0;
+    candidate_valid[3] = candidate[3] != '0 && candidate[3] != candidate[2];
+
+    for (int c = 0; c < CANDIDATES; c++) begin
+      logic [1:0] count;
+      count = '0;
+      for (int b = 0; b < c; b++) begin
+        count = count + {1'b0, candidate_valid[b]};
+      end
+      candidate_rank[c] = count;
+    end
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      logic [1:0] count;
+      count = '0;
+      for (int b = 0; b < k; b++) begin
+        count = count + {1'b0, ins_live[b]};
+      end
+      ins_rank[k] = count;
+    end
+
+    pick = '0;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        pick[k][c] = ins_live[k] && candidate_valid[c] && candidate_rank[c] == ins_rank[k];
+      end
+      ins_placed[k] = pick[k] != '0;
+    end
+
+    candidate_content = '0;
+    candidate_used    = '0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      for (int k = 0; k < D2H_SLOTS; k++) begin
+        if (pick[k][c]) begin
+          candidate_content[c] = ins_content[k];
+          candidate_used[c]    = 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frees, closes, marks and visits
+  // --------------------------------------------------------------------------
+  logic [CAM_DEPTH-1:0]                 freed;
+  logic [CAM_DEPTH-1:0]                 released;
+  logic [CAM_DEPTH-1:0]                 order_hit;
+  logic [CAM_DEPTH-1:0][ITAG_W-1:0]     order_itag;
+  logic [CAM_DEPTH-1:0]                 late_hit;
+  logic [CAM_DEPTH-1:0]                 mark_hit;
+  logic [CAM_DEPTH-1:0]                 large_hit;
+  logic [CAM_DEPTH-1:0]                 visit_hit;
+  logic [CAM_DEPTH-1:0]                 report_lost;
+
+  always_comb begin
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      logic [ITAG_COUNT-1:0] meet;
+      freed[e] = 1'b0;
+      for (int j = 0; j < H2D_SLOTS; j++) begin
+        if (rdc_valid_q[1][j] && valid_q[e] && content_q[e].key == rdc_key_q[1][j]) begin
+          freed[e] = 1'b1;
+        end
+      end
+      released[e]   = freed[e] || replaced[e];
+      meet          = content_q[e].mask & cls_itags;
+      order_hit[e]  = cls_valid && valid_q[e] && !freed[e] && meet != '0;
+      order_itag[e] = lowest_itag(meet);
+      mark_hit[e]   = mark_valid && valid_q[e] && !content_q[e].in_large &&
+                      content_q[e].entry == mark_entry;
+      late_hit[e]   = mark_valid && mark_late && (suspect_q[e] || done_q[e]) &&
+                      !content_q[e].in_large && content_q[e].entry == mark_entry;
+      large_hit[e]  = lmark_valid && valid_q[e] && content_q[e].in_large &&
+                      lmark_entries[content_q[e].entry[2:0]];
+      visit_hit[e]  = visit_valid && !content_q[e].in_large &&
+                      content_q[e].entry[ENTRY_W-1:1] == visit_row;
+      report_lost[e] = report_q[e] && (order_hit[e] || late_hit[e]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Report drain, one record a source a cycle
+  // --------------------------------------------------------------------------
+  logic [CAM_DEPTH-1:0]  order_ready;
+  logic [CAM_DEPTH-1:0]  late_ready;
+  logic [INDEX_W-1:0]    order_index;
+  logic [INDEX_W-1:0]    late_index;
+  logic                  order_send;
+  logic                  late_send;
+
+  assign order_ready = report_q & ~late_q;
+  assign late_ready  = report_q & late_q;
+  assign order_send  = order_free && order_ready != '0;
+  assign late_send   = late_free && late_ready != '0;
+
+  always_comb begin
+    order_index = '0;
+    late_index  = '0;
+    for (int e = CAM_DEPTH - 1; e >= 0; e--) begin
+      if (order_ready[e]) begin
+        order_index = INDEX_W'(e);
+      end
+      if (late_ready[e]) begin
+        late_index = INDEX_W'(e);
+      end
+    end
+  end
+
+  function automatic logic [EVENT_W-1:0] order_event(input logic               late,
+                                                      input logic [ITAG_W-1:0]  itag,
+                                                      input logic [KEY_W-1:0]   key,
+                                                      input logic [ENTRY_W-1:0] entry);
+    logic [EVENT_W-1:0] record;
+    record        = '0;
+    record[63:60] = E_ORDER;
+    record[59]    = late;
+    record[58:54] = itag;
+    record[52:37] = key[KEY_W-1:TAG_W];
+    record[36:27] = key[TAG_W-1:0];
+    record[26:18] = entry;
+    return record;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_valid <= 1'b0;
+      late_valid  <= 1'b0;
+    end else begin
+      order_valid <= order_send;
+      late_valid  <= late_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_record <= order_event(1'b0, report_itag_q[order_index],
+                                content_q[order_index].key, content_q[order_index].entry);
+    late_record  <= order_event(1'b1, report_itag_q[late_index],
+                                content_q[late_index].key, content_q[late_index].entry);
+  end
+
+  // replaced reads, lowest slot first
+  logic [INDEX_W:0]        replace_count;
+  logic [REQ_ID_W-1:0]     replace_requester;
+  logic [TAG_W-1:0]        replace_tag;
+  logic                    replace_any;
+
+  always_comb begin
+    replace_any       = replace_event != '0;
+    replace_requester = '0;
+    replace_tag       = '0;
+    for (int k = D2H_SLOTS - 1; k >= 0; k--) begin
+      if (replace_event[k]) begin
+        replace_requester = ins_requester[k];
+        replace_tag       = ins_tag[k];
+      end
+    end
+    replace_count = '0;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      replace_count = replace_count + {{INDEX_W{1'b0}}, replace_event[k]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replace_valid <= 1'b0;
+    end else begin
+      replace_valid <= replace_any && replace_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replace_record        <= '0;
+    replace_record[63:60] <= E_CAM_REPLACED;
+    replace_record[52:37] <= replace_requester;
+    replace_record[36:27] <= replace_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry state
+  // --------------------------------------------------------------------------
+  logic [CAM_DEPTH-1:0] order_taken;
+  logic [CAM_DEPTH-1:0] late_taken;
+
+  always_comb begin
+    order_taken = '0;
+    late_taken  = '0;
+    if (order_send) begin
+      order_taken[order_index] = 1'b1;
+    end
+    if (late_send) begin
+      late_taken[late_index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q   <= '0;
+      suspect_q <= '0;
+      done_q    <= '0;
+      report_q  <= '0;
+    end else begin
+      for (int e = 0; e < CAM_DEPTH; e++) begin
+        logic written;
+        written = 1'b0;
+        for (int c = 0; c < CANDIDATES; c++) begin
+          if (candidate_used[c] && candidate[c][e]) begin
+            written = 1'b1;
+          end
+        end
+
+        // A suspect read that completes stays as done until the pass has
+        // looked at its row, so that a late violation can still be reported.
+        if (released[e]) begin
+          valid_q[e] <= 1'b0;
+          if (suspect_q[e]) begin
+            done_q[e] <= 1'b1;
+          end
+        end
+        // Once no closed invalidation is left unfinished, no late report can
+        // follow, so every held read is let go.
+        if (visit_hit[e] || settle) begin
+          suspect_q[e] <= 1'b0;
+          done_q[e]    <= 1'b0;
+        end
+        if (cls_valid && cls_early && valid_q[e] && !freed[e] && !content_q[e].in_large) begin
+          suspect_q[e] <= 1'b1;
+        end
+        if (order_taken[e] || late_taken[e]) begin
+          report_q[e] <= 1'b0;
+        end
+        if ((order_hit[e] || late_hit[e]) && !report_q[e]) begin
+          report_q[e] <= 1'b1;
+        end
+        if (written) begin
+          valid_q[e]   <= 1'b1;
+          suspect_q[e] <= 1'b0;
+          done_q[e]    <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      if (!report_q[e]) begin
+        if (order_hit[e]) begin
+          late_q[e]        <= 1'b0;
+          report_itag_q[e] <= order_itag[e];
+        end else if (late_hit[e]) begin
+          late_q[e]        <= 1'b1;
+          report_itag_q[e] <= mark_late_itag;
+        end
+      end
+
+      if (e < LOWER) begin
+        if (candidate_used[0] && candidate[0][e]) begin
+          content_q[e] <= candidate_content[0];
+        end else if (candidate_used[1] && candidate[1][e]) begin
+          content_q[e] <= candidate_content[1];
+        end else begin
+          content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
+                               (mark_hit[e] ? mark_set : '0) |
+                               (large_hit[e] ? lmark_set : '0);
+        end
+      end else begin
+        if (candidate_used[2] && candidate[2][e]) begin
+          content_q[e] <= candidate_content[2];
+        end else if (candidate_used[3] && candidate[3][e]) begin
+          content_q[e] <= candidate_content[3];
+        end else begin
+          content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
+                               (mark_hit[e] ? mark_set : '0) |
+                               (large_hit[e] ? lmark_set : '0);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counts and activity
+  // --------------------------------------------------------------------------
+  logic [D2H_SLOTS-1:0] ins_unplaced;
+  logic [INDEX_W:0]     report_lost_count;
+  logic [INDEX_W+1:0]   lost_total;
+  logic [CAM_DEPTH-1:0] report_lost_q;
+  logic [INDEX_W:0]     replace_lost_q;
+
+  assign ins_unplaced = ins_live & ~ins_placed;
+
+  // The losses are counted a cycle late to keep the sum off the compare path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_lost_q  <= '0;
+      replace_lost_q <= '0;
+    end else begin
+      report_lost_q  <= report_lost;
+      replace_lost_q <= replace_count - {{INDEX_W{1'b0}}, replace_any && replace_free};
+    end
+  end
+
+  always_comb begin
+    report_lost_count = '0;
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      report_lost_count = report_lost_count + {{INDEX_W{1'b0}}, report_lost_q[e]};
+    end
+    lost_total = {1'b0, report_lost_count} + {1'b0, replace_lost_q};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      untracked_inc <= '0;
+      lost_inc      <= '0;
+      busy          <= 1'b0;
+    end else begin
+      untracked_inc <= 3'({1'b0, ins_unplaced[0]} + {1'b0, ins_unplaced[1]} +
+                          {1'b0, ins_unplaced[2]} + {1'b0, ins_unplaced[3]});
+      lost_inc      <= (lost_total > 7) ? 3'd7 : 3'(lost_total);
+      busy          <= report_q != '0 || rdc_valid_q != '0 || ins_valid != '0 ||
+                       order_valid || late_valid || replace_valid;
+    end
+  end
+
+endmodule
