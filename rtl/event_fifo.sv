@@ -51,6 +51,8 @@ module event_fifo (
   logic mem_reset_in_core_n;
   logic core_reset_in_mem_n;
   logic write_rst_n;
+  logic write_reset_n;
+  logic read_reset_n;
 
   reset_sync u_mem_reset_in_core (
     .clk       (wclk),
@@ -68,6 +70,18 @@ module event_fifo (
 
   assign write_rst_n = wrst_n & mem_reset_in_core_n;
   assign read_rst_n  = rrst_n & core_reset_in_mem_n;
+
+  // Both side resets are registered before they fan out, to keep the
+  // synchronizer outputs off long paths. The write side still sees a reset
+  // one cycle late, so ready is taken low directly from write_rst_n, and the
+  // record written in that cycle is counted in the flush below.
+  always_ff @(posedge wclk) begin
+    write_reset_n <= write_rst_n;
+  end
+
+  always_ff @(posedge rclk) begin
+    read_reset_n <= read_rst_n;
+  end
 
   // --------------------------------------------------------------------------
   // Storage
@@ -105,7 +119,7 @@ module event_fifo (
 
   sync_2ff #(.WIDTH(8)) u_delivered_sync (
     .clk   (wclk),
-    .rst_n (write_rst_n),
+    .rst_n (write_reset_n),
     .d     (delivered_gray),
     .q     (delivered_gray_core)
   );
@@ -117,39 +131,42 @@ module event_fifo (
     .q     (read_active_core)
   );
 
-  logic ready_q;
-
   assign delivered_core = from_gray(delivered_gray_core);
-
-  // Ready falls with the reset itself, so that a push in that cycle is
-  // refused and counted as lost by the sender rather than written
-  assign ready        = ready_q & write_rst_n;
-  assign write_enable = push & ready;
+  assign write_enable   = push & ready;
 
   logic wrote;
 
   // Writes wait until the read side has been seen out of its own reset
   always_ff @(posedge wclk) begin
-    if (!write_rst_n) begin
+    if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
       level         <= '0;
       wrote         <= 1'b0;
-      ready_q       <= 1'b0;
       write_active  <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 8'(write_enable);
       write_gray    <= to_gray(write_pointer + 8'(write_enable));
       level         <= write_pointer - delivered_core;
       wrote         <= write_enable;
-      ready_q       <= read_active_core;
       write_active  <= 1'b1;
     end
   end
 
+  always_ff @(posedge wclk) begin
+    ready <= write_reset_n && write_rst_n && read_active_core;
+  end
+
   // The records still held count as lost when a memory reset reaches this
-  // side. The registered level misses only the last write.
-  assign flushed = (write_active && !write_rst_n) ? level + 8'(wrote) : 8'd0;
+  // side. The registered level misses only the last write. The count is
+  // registered before it meets the loss count of a core reset.
+  always_ff @(posedge wclk) begin
+    if (!wrst_n) begin
+      flushed <= '0;
+    end else begin
+      flushed <= (write_active && !write_reset_n) ? level + 8'(wrote) : 8'd0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Memory side
@@ -162,7 +179,7 @@ module event_fifo (
 
   sync_2ff #(.WIDTH(8)) u_write_sync (
     .clk   (rclk),
-    .rst_n (read_rst_n),
+    .rst_n (read_reset_n),
     .d     (write_gray),
     .q     (write_gray_mem)
   );
@@ -173,18 +190,26 @@ module event_fifo (
 
   // The macro output register holds the record at the head
   always_ff @(posedge rclk) begin
-    if (!read_rst_n) begin
+    if (!read_reset_n) begin
       fetch_pointer     <= '0;
       delivered_pointer <= '0;
       delivered_gray    <= '0;
       out_valid         <= 1'b0;
-      read_active       <= 1'b0;
     end else begin
       fetch_pointer     <= fetch_pointer + 8'(fetch);
       delivered_pointer <= delivered_pointer + 8'(delivered);
       delivered_gray    <= to_gray(delivered_pointer + 8'(delivered));
       out_valid         <= fetch || (out_valid && !out_ready);
-      read_active       <= 1'b1;
+    end
+  end
+
+  // The clear confirmation and the discard count follow the unregistered
+  // reset, so that a core reset is counted exactly once
+  always_ff @(posedge rclk) begin
+    if (!read_rst_n) begin
+      read_active <= 1'b0;
+    end else begin
+      read_active <= 1'b1;
     end
   end
 
@@ -263,6 +288,10 @@ module event_fifo (
     end
   end
 
-  assign busy = !ready || (lost_request_core != lost_answer) || flushed != 8'd0 || lost != 8'd0;
+  // The unregistered reset opens a gated write clock, so that a memory reset
+  // that arrives while the clock is stopped still reaches this side. The
+  // clock also runs while records are held, which keeps level current.
+  assign busy = !write_rst_n || !ready || level != 8'd0 || (lost_request_core != lost_answer)
+             || flushed != 8'd0 || lost != 8'd0;
 
 endmodule

@@ -14,6 +14,7 @@ module event_fmt
   input  logic [3:0]       lost_inc,
   input  logic [3:0]       untracked_inc,
   input  logic [15:0]      untracked_time,
+  input  logic             untracked_restart,
   output logic [7:0]       slot_free,
   output logic             busy,
 
@@ -36,6 +37,20 @@ module event_fmt
   localparam int UNTRACKED_REQ = 8;
   localparam int FIFO_DEPTH    = 128;
   localparam int RESERVED      = 4;     // entries kept for configuration answers
+
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+  // The synchronized core reset is registered here before it fans out, which
+  // keeps the shared reset net off the pick and count paths. The unit leaves
+  // reset one cycle after the rest of the core domain, so records and counts
+  // offered in that cycle are taken with rst_n to avoid losing them.
+
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // --------------------------------------------------------------------------
   // Space in the FIFO
@@ -69,29 +84,26 @@ module event_fmt
   // Counts
   // --------------------------------------------------------------------------
   // The period starts with the first untracked header after a report, and
-  // again when untracked_time changes. A time of 0 stops the reports and
-  // discards the counts.
+  // again at every write of untracked_time. A time of 0 stops the reports
+  // and discards the counts.
 
   logic [31:0] lost_count;
   logic [31:0] untracked_count;
   logic        lost_waiting;
   logic        untracked_waiting;
   logic [15:0] untracked_timer;
-  logic [15:0] untracked_time_seen;
   logic        untracked_off;
-  logic        untracked_restart;
   logic        untracked_due;
 
-  assign untracked_off     = untracked_time == 16'd0;
-  assign untracked_restart = untracked_time != untracked_time_seen;
-  assign untracked_due     = !untracked_off && untracked_waiting && untracked_timer == 16'd0;
+  assign untracked_off = untracked_time == 16'd0;
+  assign untracked_due = !untracked_off && untracked_waiting && untracked_timer == 16'd0;
 
   // --------------------------------------------------------------------------
   // Pick one record a cycle
   // --------------------------------------------------------------------------
   // A configuration answer goes first, because it alone may use the reserved
-  // entries. The others take turns: requests above the last one served win,
-  // then the lowest.
+  // entries, and a loss count next. The others take turns: requests above the
+  // last one served win, then the lowest.
 
   logic [SOURCES-1:0]    slot_valid;
   logic [63:0]           slot_record [SOURCES];
@@ -106,16 +118,19 @@ module event_fmt
     for (int i = 0; i < CONFIG_SLOT; i++) begin
       request[i] = slot_valid[i] && space_general;
     end
-    request[LOST_REQ]      = lost_waiting && space_general;
-    request[UNTRACKED_REQ] = untracked_due && space_general;
-    request_above          = request & above_mask;
+    request[LOST_REQ]       = lost_waiting && space_general;
+    request[UNTRACKED_REQ]  = untracked_due && space_general;
+    request_above           = request & above_mask;
+    request_above[LOST_REQ] = 1'b0;
   end
 
   always_comb begin
     pick_config = slot_valid[CONFIG_SLOT] && space_config;
     pick_any    = pick_config || request != '0;
     pick        = 4'(CONFIG_SLOT);
-    if (!pick_config) begin
+    if (!pick_config && request[LOST_REQ]) begin
+      pick = 4'(LOST_REQ);
+    end else if (!pick_config) begin
       for (int i = REQUESTERS - 1; i >= 0; i--) begin
         if (request_above != '0 ? request_above[i] : request[i]) begin
           pick = 4'(i);
@@ -166,8 +181,8 @@ module event_fmt
   assign dropped = src_valid & slot_valid & ~drain;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid   <= '0;
+    if (!reset_n) begin
+      slot_valid   <= load & {SOURCES{rst_n}};
       dropped_last <= '0;
     end else begin
       slot_valid   <= (slot_valid & ~drain) | load;
@@ -208,53 +223,50 @@ module event_fmt
   logic [31:0] lost_restore;
   logic [3:0]  untracked_add;
   logic [31:0] untracked_restore;
-  logic [33:0] lost_fresh;
+  logic [32:0] lost_fresh;
+  logic [32:0] untracked_fresh;
   logic [33:0] lost_kept;
-  logic [33:0] untracked_fresh;
   logic [33:0] untracked_kept;
+  logic        lost_fresh_any;
+  logic        untracked_fresh_any;
 
-  assign refused = push && !fifo_ready;
+  assign refused           = push && !fifo_ready;
+  assign lost_add          = 9'(dropped_count) + 9'(lost_inc) + 9'(fifo_lost)
+                           + 9'(refused && !push_lost && !push_untracked);
+  assign lost_restore      = (refused && push_lost) ? push_record[31:0] : 32'd0;
+  assign untracked_add     = untracked_off ? 4'd0 : untracked_inc;
+  assign untracked_restore = (refused && push_untracked && !untracked_off) ? push_record[31:0] : 32'd0;
 
+  // The sum of a cycle's increments is registered with a flag for a nonzero
+  // sum, so that the counter update holds one adder and the pick logic no
+  // wide compare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost_add          <= '0;
-      lost_restore      <= '0;
-      untracked_add     <= '0;
-      untracked_restore <= '0;
+      lost_fresh          <= '0;
+      lost_fresh_any      <= 1'b0;
+      untracked_fresh     <= '0;
+      untracked_fresh_any <= 1'b0;
     end else begin
-      lost_add          <= 9'(dropped_count) + 9'(lost_inc) + 9'(fifo_lost) + 9'(refused && !push_lost && !push_untracked);
-      lost_restore      <= (refused && push_lost) ? push_record[31:0] : 32'd0;
-      untracked_add     <= untracked_off ? 4'd0 : untracked_inc;
-      untracked_restore <= (refused && push_untracked && !untracked_off) ? push_record[31:0] : 32'd0;
+      lost_fresh          <= 33'(lost_add) + 33'(lost_restore);
+      lost_fresh_any      <= lost_add != 9'd0 || lost_restore != 32'd0;
+      untracked_fresh     <= 33'(untracked_add) + 33'(untracked_restore);
+      untracked_fresh_any <= untracked_add != 4'd0 || untracked_restore != 32'd0;
     end
   end
 
-  // Flags for a nonzero count, registered with the counts so that the pick
-  // logic does not wait for a wide compare
-  logic lost_fresh_any;
-  logic untracked_fresh_any;
-
-  assign lost_fresh_any      = lost_add != 9'd0 || lost_restore != 32'd0;
-  assign untracked_fresh_any = untracked_add != 4'd0 || untracked_restore != 32'd0;
-
-  assign lost_fresh      = 34'(lost_add) + 34'(lost_restore);
-  assign lost_kept       = lost_fresh + 34'(lost_count);
-  assign untracked_fresh = 34'(untracked_add) + 34'(untracked_restore);
-  assign untracked_kept  = untracked_fresh + 34'(untracked_count);
+  assign lost_kept      = 34'(lost_fresh) + 34'(lost_count);
+  assign untracked_kept = 34'(untracked_fresh) + 34'(untracked_count);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost_count          <= '0;
-      untracked_count     <= '0;
-      lost_waiting        <= 1'b0;
-      untracked_waiting   <= 1'b0;
-      untracked_timer     <= '0;
-      untracked_time_seen <= '0;
+    if (!reset_n) begin
+      lost_count        <= '0;
+      untracked_count   <= '0;
+      lost_waiting      <= 1'b0;
+      untracked_waiting <= 1'b0;
+      untracked_timer   <= '0;
     end else begin
-      untracked_time_seen <= untracked_time;
-
       if (emit_lost) begin
-        lost_count   <= (lost_fresh[33:32] != 2'd0) ? 32'hFFFF_FFFF : lost_fresh[31:0];
+        lost_count   <= lost_fresh[32] ? 32'hFFFF_FFFF : lost_fresh[31:0];
         lost_waiting <= lost_fresh_any;
       end else begin
         lost_count   <= (lost_kept[33:32] != 2'd0) ? 32'hFFFF_FFFF : lost_kept[31:0];
@@ -265,7 +277,7 @@ module event_fmt
         untracked_count   <= '0;
         untracked_waiting <= 1'b0;
       end else if (emit_untracked) begin
-        untracked_count   <= (untracked_fresh[33:32] != 2'd0) ? 32'hFFFF_FFFF : untracked_fresh[31:0];
+        untracked_count   <= untracked_fresh[32] ? 32'hFFFF_FFFF : untracked_fresh[31:0];
         untracked_waiting <= untracked_fresh_any;
       end else begin
         untracked_count   <= (untracked_kept[33:32] != 2'd0) ? 32'hFFFF_FFFF : untracked_kept[31:0];
@@ -286,7 +298,7 @@ module event_fmt
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       push           <= 1'b0;
       push_previous  <= 1'b0;
       push_lost      <= 1'b0;
@@ -297,7 +309,7 @@ module event_fmt
       push_previous  <= push;
       push_lost      <= emit_lost;
       push_untracked <= emit_untracked;
-      if (pick_any && !pick_config) begin
+      if (pick_any && !pick_config && !emit_lost) begin
         above_mask <= ~((REQUESTERS'(2) << pick) - REQUESTERS'(1));
       end
     end
@@ -310,10 +322,9 @@ module event_fmt
   end
 
   // Inputs count too, so that a gated clock opens for them
-  assign busy = |slot_valid || |dropped_last || push || push_previous
+  assign busy = !reset_n || |slot_valid || |dropped_last || push || push_previous
              || lost_waiting || untracked_waiting
-             || lost_add != 9'd0 || lost_restore != 32'd0
-             || untracked_add != 4'd0 || untracked_restore != 32'd0
+             || lost_fresh_any || untracked_fresh_any
              || |src_valid || lost_inc != 4'd0 || untracked_inc != 4'd0 || fifo_lost != 8'd0;
 
 endmodule

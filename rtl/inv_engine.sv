@@ -49,10 +49,10 @@ module inv_engine
   input  logic [D2H_SLOTS-1:0][INV_NUMBER_W-1:0] lk_number,
   output logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]   ins_itag_mask,
 
-  // large-table marks from the mirror
-  input  logic                                   large_mark_valid,
-  input  logic [LARGE_ENTRIES-1:0]               large_mark_entries,
-  input  logic [INV_NUMBER_W-1:0]                large_mark_number,
+  // large-table marks from the mirror, one per host-to-device slot
+  input  logic [H2D_SLOTS-1:0]                   large_mark_valid,
+  input  logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] large_mark_entries,
+  input  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0] large_mark_number,
 
   // to the ordering CAM
   output logic                                   cls_valid,
@@ -66,18 +66,26 @@ module inv_engine
   output logic                                   visit_valid,
   output logic [7:0]                             visit_row,
   output logic                                   settle,
-  output logic                                   lmark_valid,
-  output logic [LARGE_ENTRIES-1:0]               lmark_entries,
-  output logic [ITAG_COUNT-1:0]                  lmark_set,
+  output logic [H2D_SLOTS-1:0]                   lmark_valid,
+  output logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] lmark_entries,
+  output logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]   lmark_set,
 
   // clearing pass
   input  logic                                   clear_active,
   input  logic [7:0]                             clear_row,
 
+  // status register fields
+  output logic [6:0]                             free_numbers,
+  output logic                                   pass_running,
+
+  // edges at which numbers were freed, for the fill check of the tracker
+  output logic [11:0]                            freed_count,
+
   output logic                                   busy
 );
 
   localparam int ROW_W      = 8;
+  localparam int SIZE_W     = 6;
   localparam int MARK_DELAY = 4;
   localparam int ROW_DELAY  = 3;
   localparam int FREE_DELAY = 4;
@@ -86,9 +94,11 @@ module inv_engine
   localparam int REC_LIVE   = 57;
   localparam int REC_NUMBER = 58;
 
+  // A range is kept as its base and the count of free low page bits, which
+  // is all that the contiguous mask of an S-coded range carries.
   typedef struct packed {
     logic [UPAGE_W-1:0]  base;
-    logic [UPAGE_W-1:0]  mask;
+    logic [SIZE_W-1:0]   size;
     logic [PASID_W-1:0]  pasid;
     logic                pasid_valid;
     logic                global_scope;
@@ -132,18 +142,38 @@ module inv_engine
     logic [ITAG_W-1:0]       late_itag;
     logic                    visit;
     logic [ROW_W-1:0]        row;
-    logic                    large_mark;
-    logic [LARGE_ENTRIES-1:0] large_entries;
-    logic [ITAG_COUNT-1:0]   large_set;
+    logic [H2D_SLOTS-1:0]                    large_mark;
+    logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] large_entries;
+    logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]  large_number;
   } cam_note_t;
 
   // --------------------------------------------------------------------------
   // Helpers
   // --------------------------------------------------------------------------
-  function automatic logic covers(input range_t range, input logic [63:0] record);
+  function automatic logic [UPAGE_W-1:0] free_bits(input logic [SIZE_W-1:0] size);
+    logic [UPAGE_W-1:0] mask;
+    for (int b = 0; b < UPAGE_W; b++) begin
+      mask[b] = SIZE_W'(b) < size;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [SIZE_W-1:0] size_of(input logic [UPAGE_W-1:0] mask);
+    logic [SIZE_W-1:0] size;
+    size = '0;
+    for (int b = 0; b < UPAGE_W; b++) begin
+      if (mask[b]) begin
+        size = SIZE_W'(b + 1);
+      end
+    end
+    return size;
+  endfunction
+
+  function automatic logic covers(input range_t range, input logic [UPAGE_W-1:0] free,
+                                  input logic [63:0] record);
     logic page_match;
     logic pasid_match;
-    page_match  = ((record[UPAGE_W-1:0] ^ range.base) & ~range.mask) == '0;
+    page_match  = ((record[UPAGE_W-1:0] ^ range.base) & ~free) == '0;
     if (range.pasid_valid) begin
       pasid_match = record[56] && (range.global_scope || record[55:36] == range.pasid);
     end else begin
@@ -186,15 +216,33 @@ module inv_engine
   endfunction
 
   // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+  // The synchronized reset is registered once more before it fans out, so the
+  // long net from the synchronizer ends at one flop.
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= !rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Invalidation table, one range per ITag
   // --------------------------------------------------------------------------
+  // A range stays held for the fill check until its number is free again, so
+  // the ITag keeps its own copy of the number's retirement state. Reusing the
+  // ITag before then gives up the old range.
   logic [ITAG_COUNT-1:0]                     outstanding_q;
   logic [ITAG_COUNT-1:0]                     untracked_q;
   logic [ITAG_COUNT-1:0]                     held_q;
   logic [ITAG_COUNT-1:0]                     marking_q;
+  logic [ITAG_COUNT-1:0]                     itag_closed_q;
+  logic [ITAG_COUNT-1:0]                     itag_young_q;
+  logic [ITAG_COUNT-1:0]                     itag_retire_q;
   logic [ITAG_COUNT-1:0][INV_NUMBER_W-1:0]   number_q;
   logic [ITAG_COUNT-1:0][ROW_W-1:0]          start_q;
   range_t [ITAG_COUNT-1:0]                   range_q;
+  logic [ITAG_COUNT-1:0][UPAGE_W-1:0]        range_free;
 
   logic [INV_NUMBERS-1:0]                    allocated_q;
   logic [INV_NUMBERS-1:0]                    closed_q;
@@ -202,6 +250,12 @@ module inv_engine
   logic [INV_NUMBERS-1:0]                    shared_q;
   logic [INV_NUMBERS-1:0]                    retire_q;
   logic [2:0]                                retire_count_q;
+
+  always_comb begin
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      range_free[i] = free_bits(range_q[i].size);
+    end
+  end
 
   logic [ROW_W-1:0]                          pass_ptr_q;
   logic [ROW_W-1:0]                          pass_ptr_next;
@@ -215,8 +269,10 @@ module inv_engine
   // --------------------------------------------------------------------------
   logic [ITAG_COUNT-1:0]                     open_left;
   logic [ITAG_COUNT-1:0]                     untracked_left;
-  logic [ITAG_COUNT-1:0]                     held_left;
-  logic [INV_NUMBERS-1:0]                    numbers_left;
+  logic [INV_NUMBER_W-1:0]                   lowest_free;
+  logic [INV_NUMBER_W-1:0]                   highest_free;
+  logic                                      any_free;
+  logic                                      two_free;
   logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]      slot_close;
   logic [ITAG_COUNT-1:0]                     close_all;
   logic [ITAG_COUNT-1:0]                     untracked_close;
@@ -230,8 +286,6 @@ module inv_engine
   always_comb begin
     open_left       = outstanding_q;
     untracked_left  = untracked_q;
-    held_left       = held_q;
-    numbers_left    = ~allocated_q;
     slot_close      = '0;
     untracked_close = '0;
     slot_judged     = '0;
@@ -256,38 +310,36 @@ module inv_engine
         end
         open_left      = open_left & ~named;
         untracked_left = untracked_left & ~named;
-        // A range that has finished marking is released at its completion.
-        held_left      = held_left & ~(slot_close[k] & ~marking_q);
       end
     end
 
     // requests, slots 4 and 5
+    // Slot 4 takes the lowest free number and slot 5 the highest, both
+    // chosen from registers, so slot 5 needs a second free number only when
+    // slot 4 took one.
+    accept_number[0] = lowest_free;
+    accept_number[1] = highest_free;
     for (int j = 0; j < H2D_SLOTS; j++) begin
-      slot_info_t            slot;
-      logic [ITAG_W-1:0]     itag;
-      logic [INV_NUMBER_W-1:0] candidate;
-      slot      = r2_slot[D2H_SLOTS + j];
-      itag      = slot.itag;
-      candidate = (j == 0) ? lowest_number(numbers_left) : highest_number(numbers_left);
-      accept_number[j] = candidate;
-      accept_range[j]  = '{base:         slot.page[UPAGE_W-1:0] & ~slot.range_mask,
-                           mask:         slot.range_mask,
-                           pasid:        slot.pasid,
-                           pasid_valid:  slot.pasid_valid,
-                           global_scope: slot.inv_global};
+      slot_info_t slot;
+      logic       number_free;
+      slot        = r2_slot[D2H_SLOTS + j];
+      number_free = (j == 0) ? any_free : (accept[0] ? two_free : any_free);
+      accept_range[j] = '{base:         slot.page[UPAGE_W-1:0] & ~slot.range_mask,
+                          size:         size_of(slot.range_mask),
+                          pasid:        slot.pasid,
+                          pasid_valid:  slot.pasid_valid,
+                          global_scope: slot.inv_global};
       if (slot.valid && slot.kind == K_INV_REQ) begin
         slot_judged[D2H_SLOTS + j] = 1'b1;
-        if (open_left[itag] || untracked_left[itag]) begin
+        if (open_left[slot.itag] || untracked_left[slot.itag]) begin
           slot_code[D2H_SLOTS + j] = V_ITAG_REUSE;
-        end else if (slot.page[51:UPAGE_W] != '0 || held_left[itag] || numbers_left == '0) begin
+        end else if (slot.page[51:UPAGE_W] != '0 || marking_q[slot.itag] || !number_free) begin
           slot_code[D2H_SLOTS + j] = V_UNTRACKED;
           to_untracked[j]          = 1'b1;
-          untracked_left[itag]     = 1'b1;
+          untracked_left[slot.itag] = 1'b1;
         end else begin
-          accept[j]               = 1'b1;
-          open_left[itag]         = 1'b1;
-          held_left[itag]         = 1'b1;
-          numbers_left[candidate] = 1'b0;
+          accept[j]            = 1'b1;
+          open_left[slot.itag] = 1'b1;
         end
       end
     end
@@ -298,32 +350,55 @@ module inv_engine
   // --------------------------------------------------------------------------
   // Closed numbers of each slot, R3
   // --------------------------------------------------------------------------
-  logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0]  slot_closed_numbers;
+  // Each ITag is closed by one slot at most, so a number needs only a closed
+  // bit and the slot that closed it.
+  logic [ITAG_COUNT-1:0][1:0]             closing_slot;
+  logic [INV_NUMBERS-1:0]                 numbers_closing;
+  logic [INV_NUMBERS-1:0][1:0]            numbers_closer;
+  logic [INV_NUMBERS-1:0]                 closed_this_q;
+  logic [INV_NUMBERS-1:0][1:0]            closer_slot_q;
 
   always_comb begin
-    slot_closed_numbers = '0;
-    for (int k = 0; k < D2H_SLOTS; k++) begin
+    closing_slot = '0;
+    for (int k = 1; k < D2H_SLOTS; k++) begin
       for (int i = 0; i < ITAG_COUNT; i++) begin
-        for (int n = 0; n < INV_NUMBERS; n++) begin
-          if (slot_close[k][i] && number_q[i] == INV_NUMBER_W'(n)) begin
-            slot_closed_numbers[k][n] = 1'b1;
-          end
+        if (slot_close[k][i]) begin
+          closing_slot[i] = 2'(k);
+        end
+      end
+    end
+    numbers_closing = '0;
+    numbers_closer  = '0;
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      for (int n = 0; n < INV_NUMBERS; n++) begin
+        if (close_all[i] && number_q[i] == INV_NUMBER_W'(n)) begin
+          numbers_closing[n] = 1'b1;
+          numbers_closer[n]  = numbers_closer[n] | closing_slot[i];
         end
       end
     end
   end
 
-  logic [SLOTS-1:0]   r3_judged_q;
-  verdict_t [SLOTS-1:0] r3_code_q;
+  always_comb begin
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      for (int n = 0; n < INV_NUMBERS; n++) begin
+        closed_by_slot[k][n] = closed_this_q[n] && closer_slot_q[n] == 2'(k);
+      end
+    end
+  end
+
+  logic [SLOTS-1:0]                     r3_judged_q;
+  verdict_t [SLOTS-1:0]                 r3_code_q;
+  logic [H2D_SLOTS-1:0][SIZE_W-1:0]     inv_new_size;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      closed_by_slot <= '0;
+    if (reset_q) begin
+      closed_this_q  <= '0;
       r3_judged_q    <= '0;
       inv_valid      <= '0;
       inv_new_valid  <= '0;
     end else begin
-      closed_by_slot <= slot_closed_numbers;
+      closed_this_q  <= numbers_closing;
       r3_judged_q    <= slot_judged;
       inv_valid      <= r3_judged_q;
       inv_new_valid  <= accept;
@@ -331,15 +406,22 @@ module inv_engine
   end
 
   always_ff @(posedge clk) begin
+    closer_slot_q <= numbers_closer;
     r3_code_q <= slot_code;
     inv_code  <= r3_code_q;
     for (int j = 0; j < H2D_SLOTS; j++) begin
       inv_new_number[j]      <= accept_number[j];
       inv_new_base[j]        <= accept_range[j].base;
-      inv_new_mask[j]        <= accept_range[j].mask;
+      inv_new_size[j]        <= accept_range[j].size;
       inv_new_pasid[j]       <= accept_range[j].pasid;
       inv_new_pasid_valid[j] <= accept_range[j].pasid_valid;
       inv_new_global[j]      <= accept_range[j].global_scope;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      inv_new_mask[j] = free_bits(inv_new_size[j]);
     end
   end
 
@@ -352,8 +434,13 @@ module inv_engine
   logic                      fill_taken_q;
   logic [ENTRY_W-1:0]        fill_entry_q;
   logic [63:0]               fill_record_q;
+  logic                      tail_valid_q;
+  logic [ENTRY_W-1:0]        tail_entry_q;
+  logic [63:0]               tail_record_q;
   logic                      fill_covered_q;
   logic                      fill_take;
+  logic                      head_take;
+  logic                      head_leaves;
   logic [1:0]                history_valid_q;
   logic [1:0][ROW_W-1:0]     history_row_q;
 
@@ -397,13 +484,20 @@ module inv_engine
     if (fill_take && fill_entry[ENTRY_W-1:1] == frame_new.row) begin
       frame_new.superseded[fill_entry[0]] = 1'b1;
     end
+    if (tail_valid_q && tail_entry_q[ENTRY_W-1:1] == frame_new.row) begin
+      frame_new.superseded[tail_entry_q[0]] = 1'b1;
+    end
   end
 
   assign pass_ptr_next = start_pass ? pass_ptr_q + 1'b1 : pass_ptr_q;
 
-  // fill buffer
-  assign fill_ready = !fill_held_q && !clear_active && !fill_covered_q;
-  assign fill_take  = fill_valid && fill_ready;
+  // fill buffer, a head and a tail
+  // The replicas take a fill at once, so a fill waiting in the tail must keep
+  // every frame that starts on its row from writing its entry's state.
+  assign fill_ready  = !tail_valid_q && !clear_active && !fill_covered_q;
+  assign fill_take   = fill_valid && fill_ready;
+  assign head_leaves = frame_read_q.valid && frame_read_q.merge && phase_q;
+  assign head_take   = fill_take && (!fill_held_q || head_leaves);
 
   // Every allocated range is checked against the record that the mirror
   // announces a cycle ahead. A covered fill could be older or newer than the
@@ -412,12 +506,12 @@ module inv_engine
 
   always_comb begin
     for (int i = 0; i < ITAG_COUNT; i++) begin
-      fill_cover[i] = held_q[i] && covers(range_q[i], fill_next_record);
+      fill_cover[i] = held_q[i] && covers(range_q[i], range_free[i], fill_next_record);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (reset_q || clear_active) begin
       fill_covered_q <= 1'b0;
     end else begin
       fill_covered_q <= fill_next_valid && fill_cover != '0;
@@ -425,31 +519,43 @@ module inv_engine
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (reset_q || clear_active) begin
       fill_held_q  <= 1'b0;
       fill_taken_q <= 1'b0;
+      tail_valid_q <= 1'b0;
     end else begin
-      if (fill_take) begin
+      if (head_take) begin
         fill_held_q  <= 1'b1;
         fill_taken_q <= 1'b0;
+      end else if (head_leaves) begin
+        fill_held_q  <= tail_valid_q;
+        fill_taken_q <= 1'b0;
+        tail_valid_q <= 1'b0;
       end else if (frame_new.valid && frame_new.merge) begin
         fill_taken_q <= 1'b1;
-      end else if (frame_read_q.valid && frame_read_q.merge && phase_q) begin
-        fill_held_q  <= 1'b0;
-        fill_taken_q <= 1'b0;
+      end
+      if (fill_take && !head_take) begin
+        tail_valid_q <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_take) begin
+    if (head_take) begin
       fill_entry_q  <= fill_entry;
       fill_record_q <= fill_record;
+    end else if (head_leaves) begin
+      fill_entry_q  <= tail_entry_q;
+      fill_record_q <= tail_record_q;
+    end
+    if (fill_take && !head_take) begin
+      tail_entry_q  <= fill_entry;
+      tail_record_q <= fill_record;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (reset_q || clear_active) begin
       phase_q         <= 1'b0;
       yielded_q       <= 1'b0;
       history_valid_q <= '0;
@@ -479,7 +585,7 @@ module inv_engine
   assign fill_hits_row  = fill_take && fill_entry[ENTRY_W-1:1] == frame_row_q.row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (reset_q || clear_active) begin
       frame_read_q.valid <= 1'b0;
       frame_row_q.valid  <= 1'b0;
     end else begin
@@ -499,9 +605,15 @@ module inv_engine
     end
   end
 
+  // A pass frame can read a row two frames after a fill frame on it, one
+  // cycle before that frame writes the row back, so the write is forwarded.
+  logic row_forward;
+
+  assign row_forward = write_back && index_addr == frame_read_q.row;
+
   always_ff @(posedge clk) begin
     if (phase_q && frame_read_q.valid) begin
-      row_q <= index_rdata;
+      row_q <= row_forward ? index_wdata : index_rdata;
       if (frame_read_q.merge) begin
         if (fill_entry_q[0]) begin
           row_q[127:64] <= fill_record_q;
@@ -529,7 +641,7 @@ module inv_engine
   always_comb begin
     for (int i = 0; i < ITAG_COUNT; i++) begin
       compare_cover[i] = frame_row_q.ranges[i] && compare_record[REC_LIVE] &&
-                         covers(range_q[i], compare_record);
+                         covers(range_q[i], range_free[i], compare_record);
       compare_self[i]  = number_q[i] == compare_record[REC_NUMBER +: INV_NUMBER_W];
     end
   end
@@ -549,7 +661,7 @@ module inv_engine
   assign fill_hits_compare = fill_take && fill_entry == {frame_row_q.row, compare_half};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (reset_q || clear_active) begin
       compared_q.valid <= 1'b0;
     end else begin
       compared_q.valid <= frame_row_q.valid;
@@ -571,6 +683,7 @@ module inv_engine
   logic [INV_NUMBER_W-1:0] decide_number;
   logic                    decide_live;
   logic                    decide_number_closed;
+  logic [2**INV_NUMBER_W-1:0] closed_wide;
   logic                    decide_stale;
   logic                    decide_pending;
   logic                    decide_shared;
@@ -584,7 +697,8 @@ module inv_engine
   assign decide_open          = compared_q.covered & outstanding_q;
   assign decide_closed        = compared_q.covered & ~outstanding_q;
   assign decide_others        = decide_open & ~compared_q.self_number;
-  assign decide_number_closed = decide_number != NO_NUMBER && closed_q[decide_number];
+  assign closed_wide          = (2**INV_NUMBER_W)'(closed_q);
+  assign decide_number_closed = closed_wide[decide_number];
   assign decide_stale         = decide_live && (decide_number_closed || decide_closed != '0);
   assign decide_pending       = decide_live && !decide_stale && decide_open != '0 &&
                                 decide_number == NO_NUMBER;
@@ -619,7 +733,7 @@ module inv_engine
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (reset_q || clear_active) begin
       decided_q.valid <= 1'b0;
       decided_q.upd   <= 1'b0;
       decided_q.mark  <= 1'b0;
@@ -681,45 +795,90 @@ module inv_engine
   // Table and number state
   // --------------------------------------------------------------------------
   logic [INV_NUMBERS-1:0] closing_numbers;
+  logic [INV_NUMBERS-1:0] numbers_taken;
+  logic                   numbers_freed;
   logic [INV_NUMBERS-1:0] shared_new;
   logic                   wrap;
 
-  assign closing_numbers = closed_by_slot[0] | closed_by_slot[1] |
-                           closed_by_slot[2] | closed_by_slot[3];
+  assign numbers_freed = clear_active ? (closed_q | closing_numbers) != '0 :
+                                        (retire_count_q == 3'd1 && retire_q != '0);
+
+  // free numbers, chosen from the register alone
+  always_comb begin
+    lowest_free  = lowest_number(~allocated_q);
+    highest_free = highest_number(~allocated_q);
+    any_free     = allocated_q != '1;
+    two_free     = any_free && lowest_free != highest_free;
+    numbers_taken = '0;
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      if (accept[j]) begin
+        numbers_taken[accept_number[j]] = 1'b1;
+      end
+    end
+  end
+
+  assign closing_numbers = closed_this_q;
   assign wrap            = row_done && frame_row_q.row == 8'hFF;
 
   always_comb begin
     shared_new = '0;
-    if (compared_q.valid && decide_shared) begin
+    if (compared_q.valid && decide_shared && decide_number < INV_NUMBER_W'(INV_NUMBERS)) begin
       shared_new[decide_number] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       outstanding_q <= '0;
       untracked_q   <= '0;
       held_q        <= '0;
       marking_q     <= '0;
+      itag_closed_q <= '0;
+      itag_young_q  <= '0;
+      itag_retire_q <= '0;
     end else begin
       for (int i = 0; i < ITAG_COUNT; i++) begin
-        logic closing;
-        logic done;
-        closing = close_all[i];
-        done    = marking_done[i] || clear_active;
-        if (closing) begin
+        logic closed_now;
+        logic released;
+
+        // Same timing as the number's own closed, young and retire flags.
+        closed_now = close_itags_q[0][i] && !outstanding_q[i];
+        released   = clear_active ? (itag_closed_q[i] || closed_now) :
+                                    (retire_count_q == 3'd1 && itag_retire_q[i]);
+
+        if (close_all[i]) begin
           outstanding_q[i] <= 1'b0;
         end
         if (untracked_close[i]) begin
           untracked_q[i] <= 1'b0;
         end
-        if (done) begin
+        if (marking_done[i] || clear_active) begin
           marking_q[i] <= 1'b0;
         end
-        if ((closing && (!marking_q[i] || done)) || (done && !outstanding_q[i])) begin
-          held_q[i] <= 1'b0;
+        if (closed_now) begin
+          itag_closed_q[i] <= 1'b1;
+        end
+        if (released) begin
+          held_q[i]        <= 1'b0;
+          itag_closed_q[i] <= 1'b0;
+        end
+
+        if (clear_active) begin
+          itag_young_q[i]  <= 1'b0;
+          itag_retire_q[i] <= 1'b0;
+        end else if (wrap) begin
+          itag_retire_q[i] <= itag_closed_q[i] && !itag_young_q[i];
+          itag_young_q[i]  <= closed_now;
+        end else begin
+          if (closed_now) begin
+            itag_young_q[i] <= 1'b1;
+          end
+          if (retire_count_q == 3'd1) begin
+            itag_retire_q[i] <= 1'b0;
+          end
         end
       end
+
       for (int j = 0; j < H2D_SLOTS; j++) begin
         logic [ITAG_W-1:0] itag;
         itag = r2_slot[D2H_SLOTS + j].itag;
@@ -727,6 +886,9 @@ module inv_engine
           outstanding_q[itag] <= 1'b1;
           held_q[itag]        <= 1'b1;
           marking_q[itag]     <= 1'b1;
+          itag_closed_q[itag] <= 1'b0;
+          itag_young_q[itag]  <= 1'b0;
+          itag_retire_q[itag] <= 1'b0;
         end
         if (to_untracked[j]) begin
           untracked_q[itag] <= 1'b1;
@@ -748,7 +910,7 @@ module inv_engine
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       allocated_q    <= '0;
       closed_q       <= '0;
       young_q        <= '0;
@@ -756,8 +918,9 @@ module inv_engine
       retire_q       <= '0;
       retire_count_q <= '0;
     end else if (clear_active) begin
-      // The index is being emptied, so no record holds a closed number.
-      allocated_q    <= allocated_q & ~closed_q;
+      // The index is being emptied, so no record holds a closed number. A
+      // request or a completion of the cycle before the clear still counts.
+      allocated_q    <= (allocated_q & ~closed_q & ~closing_numbers) | numbers_taken;
       closed_q       <= '0;
       young_q        <= '0;
       shared_q       <= '0;
@@ -765,15 +928,8 @@ module inv_engine
       retire_count_q <= '0;
     end else begin
       logic [INV_NUMBERS-1:0] freed;
-      logic [INV_NUMBERS-1:0] taken;
       freed = (retire_count_q == 3'd1) ? retire_q : '0;
-      taken = '0;
-      for (int j = 0; j < H2D_SLOTS; j++) begin
-        if (accept[j]) begin
-          taken[accept_number[j]] = 1'b1;
-        end
-      end
-      allocated_q <= (allocated_q & ~freed) | taken;
+      allocated_q <= (allocated_q & ~freed) | numbers_taken;
       closed_q <= (closed_q | closing_numbers) & ~freed;
       shared_q <= (shared_q | shared_new) & ~freed;
       if (wrap) begin
@@ -794,7 +950,7 @@ module inv_engine
 
   // pass position and unresolved window
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (reset_q || clear_active) begin
       finished_q   <= '0;
       last_start_q <= '0;
       newest_q     <= '0;
@@ -839,7 +995,7 @@ module inv_engine
   // rows' worth of cycles, because the lookups see an update only two cycles
   // after it is presented.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       ahead_now_q   <= 1'b0;
       ahead_delay_q <= '0;
       row_delay_q   <= '0;
@@ -851,7 +1007,9 @@ module inv_engine
   end
 
   assign ahead_valid    = ahead_now_q || (ahead_delay_q != '0);
-  assign pass_row       = row_delay_q[ROW_DELAY-1];
+  // A new invalidation has marked nothing yet, so its window covers every row
+  // at once and needs no delay.
+  assign pass_row       = fresh_q ? last_start_q : row_delay_q[ROW_DELAY-1];
   assign start_row      = last_start_q;
   assign closed_before  = closed_q;
   assign shared_numbers = shared_q;
@@ -875,7 +1033,7 @@ module inv_engine
   logic [2:0][ITAG_COUNT-1:0]  close_itags_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       close_valid_q <= '0;
       close_early_q <= '0;
     end else begin
@@ -897,20 +1055,13 @@ module inv_engine
   // --------------------------------------------------------------------------
   cam_note_t                   note_new;
   cam_note_t [MARK_DELAY-1:0]  note_q;
-  logic [ITAG_COUNT-1:0]       large_set;
-
-  always_comb begin
-    for (int i = 0; i < ITAG_COUNT; i++) begin
-      large_set[i] = outstanding_q[i] && number_q[i] == large_mark_number;
-    end
-  end
 
   // Visits follow the last record of a pass frame, after its write-back.
   logic visit_pending_q;
   logic [ROW_W-1:0] visit_row_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (reset_q || clear_active) begin
       visit_pending_q <= 1'b0;
     end else begin
       visit_pending_q <= row_done;
@@ -927,13 +1078,13 @@ module inv_engine
     note_new.late_itag     = decided_q.late_itag;
     note_new.visit         = visit_pending_q;
     note_new.row           = visit_row_q;
-    note_new.large_mark         = large_mark_valid;
+    note_new.large_mark    = large_mark_valid;
     note_new.large_entries = large_mark_entries;
-    note_new.large_set     = large_set;
+    note_new.large_number  = large_mark_number;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       note_q <= '0;
     end else begin
       note_q <= {note_q[MARK_DELAY-2:0], note_new};
@@ -953,7 +1104,7 @@ module inv_engine
   logic [2*MARK_DELAY-1:0] window_history_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       window_history_q <= '0;
     end else begin
       window_history_q <= {window_history_q[2*MARK_DELAY-2:0], ahead_valid};
@@ -961,9 +1112,18 @@ module inv_engine
   end
 
   assign settle = !ahead_valid && window_history_q == '0;
-  assign lmark_valid    = note_q[MARK_DELAY-1].large_mark;
-  assign lmark_entries  = note_q[MARK_DELAY-1].large_entries;
-  assign lmark_set      = note_q[MARK_DELAY-1].large_set;
+
+  // Large marks travel as numbers and take their ITag on the way out, which
+  // is cheaper than carrying two 32-bit sets through the delay.
+  always_comb begin
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      lmark_valid[j]   = note_q[MARK_DELAY-1].large_mark[j];
+      lmark_entries[j] = note_q[MARK_DELAY-1].large_entries[j];
+      for (int i = 0; i < ITAG_COUNT; i++) begin
+        lmark_set[j][i] = outstanding_q[i] && number_q[i] == note_q[MARK_DELAY-1].large_number[j];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Activity for the root gate
@@ -975,15 +1135,40 @@ module inv_engine
                    decided_q.valid || fill_held_q || retire_count_q != '0 ||
                    close_valid_q != '0 || r3_judged_q != '0 || ahead_valid;
     for (int d = 0; d < MARK_DELAY; d++) begin
-      pipes_active = pipes_active || note_q[d].mark || note_q[d].visit || note_q[d].large_mark;
+      pipes_active = pipes_active || note_q[d].mark || note_q[d].visit || note_q[d].large_mark != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       busy <= 1'b0;
     end else begin
       busy <= pass_needed || pipes_active || clear_active;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status fields
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      free_numbers <= 7'(INV_NUMBERS);
+      pass_running <= 1'b0;
+    end else begin
+      free_numbers <= 7'(INV_NUMBERS) - 7'($countones(allocated_q));
+      pass_running <= pass_needed;
+    end
+  end
+
+  // A translation requested before a number was freed may predate that
+  // invalidation, so the count moves once at every edge that frees numbers,
+  // and the tracker compares the value at the request with the one at the
+  // completion.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      freed_count <= '0;
+    end else if (numbers_freed) begin
+      freed_count <= freed_count + 1'b1;
     end
   end
 

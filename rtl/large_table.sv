@@ -13,10 +13,12 @@ module large_table
   input  logic                                      fill_valid,
   input  logic [TPAGE_W-1:0]                        fill_tpage,
   input  logic [UPAGE_W-1:0]                        fill_upage,
-  input  logic [UPAGE_W-1:0]                        fill_mask,
+  input  logic [5:0]                                fill_size,
   input  logic [PASID_W-1:0]                        fill_pasid,
   input  logic                                      fill_pasid_valid,
   input  logic                                      fill_write,
+  input  logic                                      fill_dropped,
+  output logic                                      lost,
 
   // search by the four lookups
   input  logic [D2H_SLOTS-1:0][TPAGE_W-1:0]         search_page,
@@ -48,27 +50,32 @@ module large_table
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
+  // The range is kept as its size, the count of free low page bits, and
+  // widened to a mask where it is compared.
   logic [LARGE_ENTRIES-1:0][STATE_W-1:0]  state_q;
   logic [LARGE_ENTRIES-1:0][TPAGE_W-1:0]  tbase_q;
   logic [LARGE_ENTRIES-1:0][UPAGE_W-1:0]  ubase_q;
-  logic [LARGE_ENTRIES-1:0][UPAGE_W-1:0]  mask_q;
+  logic [LARGE_ENTRIES-1:0][5:0]          size_q;
   logic [LARGE_ENTRIES-1:0][PASID_W-1:0]  pasid_q;
   logic [LARGE_ENTRIES-1:0]               pasid_valid_q;
   logic [LARGE_ENTRIES-1:0]               write_q;
   logic [LARGE_ENTRIES-1:0]               shared_q;
   logic [INDEX_W-1:0]                     victim_q;
+  logic                                   lost_q;
 
   logic [LARGE_ENTRIES-1:0]               is_valid;
   logic [LARGE_ENTRIES-1:0]               is_stale;
   logic [LARGE_ENTRIES-1:0]               is_live;
-  logic [LARGE_ENTRIES-1:0]               is_free;
+  logic [LARGE_ENTRIES-1:0][UPAGE_W-1:0]  mask;
 
   always_comb begin
     for (int e = 0; e < LARGE_ENTRIES; e++) begin
       is_valid[e] = state_q[e] == S_VALID;
       is_stale[e] = state_q[e] == S_STALE;
-      is_free[e]  = state_q[e] == S_INVALID || is_stale[e];
-      is_live[e]  = !is_free[e];
+      is_live[e]  = state_q[e] != S_INVALID && !is_stale[e];
+      for (int b = 0; b < UPAGE_W; b++) begin
+        mask[e][b] = 6'(b) < size_q[e];
+      end
     end
   end
 
@@ -86,7 +93,7 @@ module large_table
       search_shared[k] = 1'b0;
 
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
-        page_hit[e] = ((search_page[k] ^ tbase_q[e]) & ~mask_q[e][TPAGE_W-1:0]) == '0;
+        page_hit[e] = ((search_page[k] ^ tbase_q[e]) & ~mask[e][TPAGE_W-1:0]) == '0;
       end
 
       // lowest live entry, else lowest stale entry
@@ -127,7 +134,7 @@ module large_table
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
         logic range_hit;
         logic pasid_hit;
-        range_hit = ((inv_new_base[i] ^ ubase_q[e]) & ~(inv_new_mask[i] | mask_q[e])) == '0;
+        range_hit = ((inv_new_base[i] ^ ubase_q[e]) & ~(inv_new_mask[i] | mask[e])) == '0;
         if (inv_new_pasid_valid[i]) begin
           pasid_hit = pasid_valid_q[e] && (inv_new_global[i] || pasid_q[e] == inv_new_pasid[i]);
         end else begin
@@ -152,26 +159,31 @@ module large_table
 
   assign closed_by_state = {closed_before, 3'b000};
 
-  always_comb begin
+  // The close is registered and applied a cycle later, to keep the number
+  // select off the state update. A pending entry changes only by a close or a
+  // fill, so an entry still pending then still holds the closed number, and a
+  // lookup in between sees its number closed and reports it stale.
+  always_ff @(posedge clk) begin
     for (int e = 0; e < LARGE_ENTRIES; e++) begin
-      closing[e] = state_q[e] >= S_PENDING && closed_by_state[state_q[e]];
+      closing[e] <= state_q[e] >= S_PENDING && closed_by_state[state_q[e]];
     end
   end
 
   // --------------------------------------------------------------------------
   // Allocation
   // --------------------------------------------------------------------------
+  // Entries are replaced in plain round-robin order. Replacing a live entry,
+  // or dropping a fill, loses a translation that the device may still use.
   logic [INDEX_W-1:0] fill_index;
-  logic               fill_uses_victim;
 
-  always_comb begin
-    fill_index       = victim_q;
-    fill_uses_victim = 1'b1;
-    for (int e = LARGE_ENTRIES - 1; e >= 0; e--) begin
-      if (is_free[e]) begin
-        fill_index       = INDEX_W'(e);
-        fill_uses_victim = 1'b0;
-      end
+  assign fill_index = victim_q;
+  assign lost       = lost_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      lost_q <= 1'b0;
+    end else if ((fill_valid && is_live[fill_index]) || fill_dropped) begin
+      lost_q <= 1'b1;
     end
   end
 
@@ -190,7 +202,7 @@ module large_table
       victim_q <= '0;
     end else begin
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
-        if (closing[e]) begin
+        if (closing[e] && state_q[e] >= S_PENDING) begin
           state_q[e] <= S_STALE;
         end else if (is_valid[e] && covered[0][e]) begin
           state_q[e] <= pending_first;
@@ -200,9 +212,7 @@ module large_table
       end
       if (fill_valid) begin
         state_q[fill_index] <= S_VALID;
-        if (fill_uses_victim) begin
-          victim_q <= victim_q + 1'b1;
-        end
+        victim_q            <= victim_q + 1'b1;
       end
     end
   end
@@ -221,11 +231,19 @@ module large_table
     end
   end
 
+  logic [UPAGE_W-1:0] fill_mask;
+
+  always_comb begin
+    for (int b = 0; b < UPAGE_W; b++) begin
+      fill_mask[b] = 6'(b) < fill_size;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fill_valid) begin
       tbase_q[fill_index]       <= fill_tpage & ~fill_mask[TPAGE_W-1:0];
       ubase_q[fill_index]       <= fill_upage & ~fill_mask;
-      mask_q[fill_index]        <= fill_mask;
+      size_q[fill_index]        <= fill_size;
       pasid_q[fill_index]       <= fill_pasid;
       pasid_valid_q[fill_index] <= fill_pasid_valid;
       write_q[fill_index]       <= fill_write;

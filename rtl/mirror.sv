@@ -76,31 +76,42 @@ module mirror
   localparam int QUEUE_DEPTH  = 4;
   localparam int CANDIDATES   = QUEUE_DEPTH + 1;
   localparam int BUFFER_DEPTH = 2;
+  localparam int SIZE_W       = 6;
 
+  // A large translation's range is carried as its size, the count of free
+  // low page bits, and is 0 for a 4 KiB page.
   typedef struct packed {
     logic [TPAGE_W-1:0]  tpage;
     logic [UPAGE_W-1:0]  upage;
-    logic [UPAGE_W-1:0]  mask;
+    logic [SIZE_W-1:0]   size;
     logic [PASID_W-1:0]  pasid;
     logic                pasid_valid;
     logic                write;
     logic [SET_W-1:0]    set;
   } fill_t;
 
+  // A queued fill holds {tag, write} and a state write the state, which keeps
+  // the six state bits of a fill, always valid, out of the queue.
   typedef struct packed {
     logic                full;
     logic                lane;
     logic [SET_W-1:0]    set;
-    logic [31:0]         data;
+    logic [MTAG_W:0]     data;
   } write_t;
 
-  typedef struct packed {
-    logic [WAYS-1:0]     free;
-    logic [WAY_W-1:0]    victim;
-  } book_t;
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+  // The synchronized core reset is registered before it fans out. The unit
+  // leaves reset a cycle after the core, which the clearing pass covers.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // --------------------------------------------------------------------------
-  // Set hash
+  // Set hash and range size
   // --------------------------------------------------------------------------
   function automatic logic [SET_W-1:0] fold7(input logic [31:0] value);
     return value[6:0] ^ value[13:7] ^ value[20:14] ^ value[27:21] ^ {3'b000, value[31:28]};
@@ -109,6 +120,20 @@ module mirror
   function automatic logic [SET_W-1:0] set_hash(input logic [TPAGE_W-1:0] page,
                                                 input logic [SET_W-1:0]   seed_fold);
     return fold7(page) ^ seed_fold;
+  endfunction
+
+  // A range mask holds ones from bit 0 up to the size. The size is read off
+  // the single step from one to zero, which is shallower than a priority
+  // encoder on the tracker's macro output.
+  function automatic logic [SIZE_W-1:0] range_size(input logic [UPAGE_W-1:0] mask);
+    logic [SIZE_W-1:0] size;
+    logic              step;
+    size = '0;
+    for (int b = 0; b < UPAGE_W; b++) begin
+      step = mask[b] && (b == UPAGE_W - 1 || !mask[(b + 1) % UPAGE_W]);
+      size = size | (step ? SIZE_W'(b + 1) : '0);
+    end
+    return size;
   endfunction
 
   // The seed changes only together with a clearing pass, so its fold is
@@ -120,47 +145,12 @@ module mirror
   end
 
   // --------------------------------------------------------------------------
-  // Per-set allocation state
-  // --------------------------------------------------------------------------
-  // Events of one cycle: a state update from the engine, and a committed
-  // fill, which is applied last because it is queued behind the update.
-  logic              event_upd_free;
-  logic              event_fill_victim;
-  logic              event_lost;
-  logic [H2D_SLOTS-1:0]             event_input_lost;
-  logic [H2D_SLOTS-1:0][SET_W-1:0]  event_input_lost_set;
-
-  function automatic book_t book_apply(input book_t             now,
-                                       input logic [SET_W-1:0]  set,
-                                       input logic              update_valid,
-                                       input logic [ENTRY_W-1:0] update_entry,
-                                       input logic              update_free,
-                                       input logic              fill_commit,
-                                       input logic [ENTRY_W-1:0] fill_at,
-                                       input logic              fill_victim);
-    book_t next;
-    next = now;
-    if (update_valid && update_entry[ENTRY_W-1:WAY_W] == set) begin
-      next.free[update_entry[WAY_W-1:0]] = update_free;
-    end
-    if (fill_commit && fill_at[ENTRY_W-1:WAY_W] == set) begin
-      next.free[fill_at[WAY_W-1:0]] = 1'b0;
-      if (fill_victim) begin
-        next.victim = now.victim + 1'b1;
-      end
-    end
-    return next;
-  endfunction
-
-  book_t [SETS-1:0]  book_q;
-  logic  [SETS-1:0]  evicted_q;
-
-  // --------------------------------------------------------------------------
   // Fill input buffer
   // --------------------------------------------------------------------------
   // Both host-to-device slots can deliver a fill in one cycle, and one fill
-  // is allocated per cycle. The second fill of a cycle is lost only when the
-  // buffer already holds two.
+  // a cycle moves on. Arrivals that find the buffer full are lost, newest
+  // first. Fills that arrive during the clearing pass are dropped and
+  // counted.
   fill_t [H2D_SLOTS-1:0]     arriving;
   fill_t [BUFFER_DEPTH-1:0]  buffer_q;
   fill_t [BUFFER_DEPTH-1:0]  buffer_d;
@@ -168,16 +158,18 @@ module mirror
   logic [1:0]                buffer_count_d;
   logic                      buffer_pop;
   logic [1:0]                buffer_base;
-  logic [1:0]                push_count;
-  logic [1:0]                push_taken;
+  logic [H2D_SLOTS-1:0]      push_valid;
+  logic [1:0]                buffer_room;
+  logic [H2D_SLOTS-1:0]      push_taken;
   fill_t [1:0]               push_data;
-  logic                      input_lost;
+  logic [H2D_SLOTS-1:0]      input_lost;
+  logic [1:0]                clear_lost;
 
   always_comb begin
     for (int i = 0; i < H2D_SLOTS; i++) begin
       arriving[i].tpage       = fill_in_tpage[i];
       arriving[i].upage       = fill_in_upage[i];
-      arriving[i].mask        = fill_in_mask[i];
+      arriving[i].size        = range_size(fill_in_mask[i]);
       arriving[i].pasid       = fill_in_pasid[i];
       arriving[i].pasid_valid = fill_in_pasid_valid[i];
       arriving[i].write       = fill_in_write[i];
@@ -185,13 +177,15 @@ module mirror
     end
   end
 
-  assign buffer_pop   = buffer_count_q != '0;
-  assign buffer_base  = buffer_count_q - {1'b0, buffer_pop};
-  assign push_count   = {1'b0, fill_in_valid[0]} + {1'b0, fill_in_valid[1]};
-  assign push_data[0] = fill_in_valid[0] ? arriving[0] : arriving[1];
-  assign push_data[1] = arriving[1];
-  assign input_lost   = push_count > (2'd2 - buffer_base);
-  assign push_taken   = input_lost ? push_count - 1'b1 : push_count;
+  assign push_valid    = clear_active ? '0 : fill_in_valid;
+  assign clear_lost    = clear_active ? {1'b0, fill_in_valid[0]} + {1'b0, fill_in_valid[1]} : 2'd0;
+  assign buffer_base   = buffer_count_q - {1'b0, buffer_pop};
+  assign buffer_room   = 2'(BUFFER_DEPTH) - buffer_base;
+  assign push_taken[0] = push_valid[0] && buffer_room != 2'd0;
+  assign push_taken[1] = push_valid[1] && buffer_room > {1'b0, push_taken[0]};
+  assign input_lost    = push_valid & ~push_taken;
+  assign push_data[0]  = push_taken[0] ? arriving[0] : arriving[1];
+  assign push_data[1]  = arriving[1];
 
   always_comb begin
     for (int pos = 0; pos < BUFFER_DEPTH; pos++) begin
@@ -209,11 +203,11 @@ module mirror
         buffer_d[pos] = push_data[1];
       end
     end
-    buffer_count_d = buffer_base + push_taken;
+    buffer_count_d = buffer_base + {1'b0, push_taken[0]} + {1'b0, push_taken[1]};
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (!reset_n) begin
       buffer_count_q <= '0;
     end else begin
       buffer_count_q <= buffer_count_d;
@@ -225,94 +219,225 @@ module mirror
   end
 
   // --------------------------------------------------------------------------
-  // Allocation stage
+  // Probe stage
   // --------------------------------------------------------------------------
-  // The state of the set is read one cycle ahead, with this cycle's events
-  // applied, so back-to-back fills to one set see each other.
-  logic              alloc_valid;
-  fill_t             alloc_fill;
-  logic [WAYS-1:0]   alloc_free;
-  logic [WAY_W-1:0]  alloc_victim;
-  logic              alloc_large;
-  logic [WAY_W-1:0]  alloc_way;
-  logic              alloc_free_any;
-  logic              alloc_room;
-  logic              alloc_commit;
-  logic              alloc_lost;
+  // A fill reads its set through every replica that no lookup uses in that
+  // cycle, and the first such lookup compares the fill's tag in the next
+  // cycle. A fill that found every replica busy reads again. The clearing
+  // pass lets fills through unread, because they are dropped. The retry is
+  // registered from rd_en, because the buffer and the read address fan out
+  // from it.
+  logic                                        probe_valid;
+  logic                                        retry_q;
+  fill_t                                       probe_fill;
+  logic                                        probe_large;
+  logic                                        probe_done;
+  logic                                        retry;
+  logic                                        present_valid;
+  fill_t                                       present_fill;
+  logic                                        present_read;
+  logic [D2H_SLOTS-1:0]                        lookup_active;
+  logic [D2H_SLOTS-1:0][WAYS-1:0]              lookup_equal;
+  logic [D2H_SLOTS-1:0][WAYS-1:0][STATE_W-1:0] lookup_state;
+  logic [WAYS-1:0]                             probe_equal;
+  logic [WAYS-1:0][STATE_W-1:0]                probe_state;
+  logic [D2H_SLOTS-1:0]                        read_enable;
+  logic [D2H_SLOTS-1:0][SET_W-1:0]             read_set;
+
+  assign probe_large   = probe_fill.size != '0;
+  assign retry         = retry_q && !clear_active;
+  assign probe_done    = probe_valid && !retry;
+  assign present_valid = retry || buffer_count_q != '0;
+  assign present_fill  = retry ? probe_fill : buffer_q[0];
+  assign present_read  = present_valid && present_fill.size == '0;
+  assign buffer_pop    = !retry && buffer_count_q != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
-      alloc_valid <= 1'b0;
+    if (!reset_n) begin
+      probe_valid <= 1'b0;
+      retry_q     <= 1'b0;
     end else begin
-      alloc_valid <= buffer_pop;
+      probe_valid <= present_valid;
+      retry_q     <= present_read && rd_en == '1;
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_fill                 <= buffer_q[0];
-    {alloc_free, alloc_victim} <= book_apply(book_q[buffer_q[0].set], buffer_q[0].set,
-                                             upd_valid, upd_entry, event_upd_free,
-                                             alloc_commit, fill_entry, event_fill_victim);
+    probe_fill <= present_fill;
   end
 
   always_comb begin
-    alloc_free_any = |alloc_free;
-    alloc_way      = alloc_victim;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      read_enable[k] = rd_en[k] || present_read;
+      read_set[k]    = rd_en[k] ? rd_set[k] : present_fill.set;
+    end
+  end
+
+  always_comb begin
+    probe_equal = lookup_equal[0];
+    probe_state = lookup_state[0];
+    for (int k = D2H_SLOTS - 1; k >= 0; k--) begin
+      if (!lookup_active[k]) begin
+        probe_equal = lookup_equal[k];
+        probe_state = lookup_state[k];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Allocation stage
+  // --------------------------------------------------------------------------
+  // The probe saw the set as written up to its read edge. A state update and
+  // a committed fill of the probe cycle came later, so they are registered
+  // with it and applied here, the update first as in the write queue.
+  logic                           alloc_valid;
+  fill_t                          alloc_fill;
+  logic [WAYS-1:0]                alloc_equal;
+  logic [WAYS-1:0][STATE_W-1:0]   alloc_state;
+  logic [WAY_W-1:0]               alloc_victim;
+  logic                           late_update;
+  logic [WAY_W-1:0]               late_update_way;
+  logic [STATE_W-1:0]             late_update_state;
+  logic                           late_fill;
+  logic [WAY_W-1:0]               late_fill_way;
+  logic                           late_fill_equal;
+
+  logic                           alloc_large;
+  logic [WAY_W-1:0]               alloc_way;
+  logic                           alloc_uses_victim;
+  logic                           alloc_room;
+  logic                           alloc_commit;
+  logic                           alloc_lost;
+
+  logic [SETS-1:0][WAY_W-1:0]     victim_q;
+  logic [SETS-1:0]                evicted_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      alloc_valid <= 1'b0;
+    end else begin
+      alloc_valid <= probe_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_fill        <= probe_fill;
+    alloc_equal       <= probe_equal;
+    alloc_state       <= probe_state;
+    alloc_victim      <= victim_q[probe_fill.set]
+                       + WAY_W'(alloc_commit && alloc_uses_victim && alloc_fill.set == probe_fill.set);
+    late_update       <= upd_valid && upd_entry[ENTRY_W-1:WAY_W] == probe_fill.set;
+    late_update_way   <= upd_entry[WAY_W-1:0];
+    late_update_state <= upd_state;
+    late_fill         <= alloc_commit && alloc_fill.set == probe_fill.set;
+    late_fill_way     <= alloc_way;
+    late_fill_equal   <= alloc_fill.tpage[TPAGE_W-1:SET_W] == probe_fill.tpage[TPAGE_W-1:SET_W];
+  end
+
+  // A fill rewrites the way that already holds its page, else takes the
+  // lowest invalid or stale way, else the set's round-robin victim.
+  always_comb begin
+    logic [WAYS-1:0]              equal;
+    logic [WAYS-1:0][STATE_W-1:0] state;
+    logic [WAYS-1:0]              holds;
+    logic [WAYS-1:0]              free;
+
+    equal = alloc_equal;
+    state = alloc_state;
+    if (late_update) begin
+      state[late_update_way] = late_update_state;
+    end
+    if (late_fill) begin
+      equal[late_fill_way] = late_fill_equal;
+      state[late_fill_way] = S_VALID;
+    end
+
+    for (int w = 0; w < WAYS; w++) begin
+      holds[w] = equal[w] && state[w] != S_INVALID;
+      free[w]  = state[w] == S_INVALID || state[w] == S_STALE;
+    end
+
+    alloc_way         = alloc_victim;
+    alloc_uses_victim = holds == '0 && free == '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (alloc_free[w]) begin
+      if (free[w] && holds == '0) begin
+        alloc_way = WAY_W'(w);
+      end
+    end
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (holds[w]) begin
         alloc_way = WAY_W'(w);
       end
     end
   end
 
-  assign alloc_large = |alloc_fill.mask;
+  assign alloc_large = alloc_fill.size != '0;
 
   // --------------------------------------------------------------------------
   // Fill record to the index
   // --------------------------------------------------------------------------
-  assign fill_next_valid  = buffer_pop && !(|buffer_q[0].mask);
-  assign fill_next_record = {NO_NUMBER, 1'b1, buffer_q[0].pasid_valid, buffer_q[0].pasid, buffer_q[0].upage};
+  assign fill_next_valid  = probe_done && !probe_large && !clear_active;
+  assign fill_next_record = {NO_NUMBER, 1'b1, probe_fill.pasid_valid, probe_fill.pasid, probe_fill.upage};
 
-  assign fill_valid   = alloc_valid && !alloc_large && alloc_room;
+  assign fill_valid   = alloc_valid && !alloc_large && alloc_room && !clear_active;
   assign fill_entry   = {alloc_fill.set, alloc_way};
   assign fill_record  = {NO_NUMBER, 1'b1, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
   assign alloc_commit = fill_valid && fill_ready;
-  assign alloc_lost   = alloc_valid && !alloc_large && !alloc_commit;
-  assign fill_dropped = {1'b0, input_lost} + {1'b0, alloc_lost};
+  assign alloc_lost   = alloc_valid && !alloc_commit && (!alloc_large || clear_active);
 
-  assign event_upd_free       = upd_state == S_INVALID || upd_state == S_STALE;
-  assign event_fill_victim    = !alloc_free_any;
-  assign event_lost           = alloc_lost;
-  // Fills lost before the buffer (in the request tracker, or the second of a
-  // cycle with the buffer full) mark their set as well. Their translated page
-  // is valid on the fill_in ports in that cycle.
-  always_comb begin
-    for (int i = 0; i < H2D_SLOTS; i++) begin
-      event_input_lost[i]     = (fill_in_drop[i] || (i == 1 && input_lost)) && !(|fill_in_mask[i]);
-      event_input_lost_set[i] = arriving[i].set;
+  // The count of lost fills is registered, to keep the fill logic off the
+  // untracked adder in the verdict unit
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fill_dropped <= '0;
+    end else begin
+      fill_dropped <= {1'b0, input_lost[0]} + {1'b0, input_lost[1]} + {1'b0, alloc_lost} + clear_lost;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Per-set state update
+  // Lost fills and evicted sets
   // --------------------------------------------------------------------------
   // A set is marked evicted when a fill replaces a live way, and also when a
-  // fill to it is lost, because the device then holds a translation that the
-  // mirror lacks.
+  // fill meant for it is lost, because the device then holds a translation
+  // that the mirror lacks. Fills lost before the buffer (in the request
+  // tracker, or by a full buffer) are registered first and marked a cycle
+  // later. A lost large fill marks the large table instead.
+  logic [H2D_SLOTS-1:0]             drop_valid;
+  logic [H2D_SLOTS-1:0][SET_W-1:0]  drop_set;
+  logic [H2D_SLOTS-1:0]             drop_large;
+  logic                             large_dropped;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
-      for (int s = 0; s < SETS; s++) begin
-        book_q[s] <= '{free: '1, victim: '0};
-      end
+    if (!reset_n || clear_active) begin
+      drop_valid <= '0;
+    end else begin
+      drop_valid <= fill_in_drop | input_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < H2D_SLOTS; i++) begin
+      drop_set[i]   <= arriving[i].set;
+      drop_large[i] <= arriving[i].size != '0;
+    end
+  end
+
+  assign large_dropped = (drop_valid[0] && drop_large[0]) || (drop_valid[1] && drop_large[1]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear_active) begin
+      victim_q  <= '0;
       evicted_q <= '0;
     end else begin
       for (int s = 0; s < SETS; s++) begin
-        book_q[s] <= book_apply(book_q[s], SET_W'(s), upd_valid, upd_entry, event_upd_free,
-                                alloc_commit, fill_entry, event_fill_victim);
-        if ((alloc_commit && event_fill_victim && alloc_fill.set == SET_W'(s))
-            || (event_lost && alloc_fill.set == SET_W'(s))
-            || (event_input_lost[0] && event_input_lost_set[0] == SET_W'(s))
-            || (event_input_lost[1] && event_input_lost_set[1] == SET_W'(s))) begin
+        if (alloc_commit && alloc_uses_victim && alloc_fill.set == SET_W'(s)) begin
+          victim_q[s] <= victim_q[s] + 1'b1;
+        end
+        if ((alloc_commit && alloc_uses_victim && alloc_fill.set == SET_W'(s))
+            || (alloc_lost && !alloc_large && alloc_fill.set == SET_W'(s))
+            || (drop_valid[0] && !drop_large[0] && drop_set[0] == SET_W'(s))
+            || (drop_valid[1] && !drop_large[1] && drop_set[1] == SET_W'(s))) begin
           evicted_q[s] <= 1'b1;
         end
       end
@@ -332,6 +457,7 @@ module mirror
   logic   [1:0][2:0]              queue_count_d;
   write_t [1:0]                   history_q;
   logic   [1:0]                   history_valid_q;
+  logic   [1:0][QUEUE_DEPTH-1:0]  queue_valid_q;
   logic   [1:0]                   queue_pop;
 
   write_t                         update_item;
@@ -340,11 +466,11 @@ module mirror
   assign update_item = '{full: 1'b0,
                           lane: upd_entry[0],
                           set:  upd_entry[ENTRY_W-1:WAY_W],
-                          data: {26'd0, upd_state}};
+                          data: (MTAG_W + 1)'(upd_state)};
   assign fill_item   = '{full: 1'b1,
                           lane: alloc_way[0],
                           set:  alloc_fill.set,
-                          data: {alloc_fill.tpage[TPAGE_W-1:SET_W], alloc_fill.write, S_VALID}};
+                          data: {alloc_fill.tpage[TPAGE_W-1:SET_W], alloc_fill.write}};
   assign alloc_room   = queue_count_q[alloc_way[1]] != 3'(QUEUE_DEPTH);
 
   always_comb begin
@@ -380,12 +506,18 @@ module mirror
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (!reset_n || clear_active) begin
       queue_count_q   <= '0;
+      queue_valid_q   <= '0;
       history_valid_q <= '0;
     end else begin
       queue_count_q   <= queue_count_d;
       history_valid_q <= queue_pop;
+      for (int h = 0; h < 2; h++) begin
+        for (int pos = 0; pos < QUEUE_DEPTH; pos++) begin
+          queue_valid_q[h][pos] <= 32'(queue_count_d[h]) > pos;
+        end
+      end
     end
   end
 
@@ -408,10 +540,12 @@ module mirror
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      write_t     head;
+      write_t      head;
       logic [31:0] lane_mask;
+      logic [31:0] word;
       head      = queue_q[h][0];
       lane_mask = head.full ? 32'hFFFF_FFFF : 32'(2**STATE_W - 1);
+      word      = head.full ? {head.data, S_VALID} : 32'(head.data[STATE_W-1:0]);
       if (clear_active) begin
         write_enable[h] = 1'b1;
         write_addr[h]   = clear_set;
@@ -420,7 +554,7 @@ module mirror
       end else begin
         write_enable[h] = queue_pop[h];
         write_addr[h]   = head.set;
-        write_data[h]   = {head.data, head.data};
+        write_data[h]   = {word, word};
         write_mask[h]   = head.lane ? {lane_mask, 32'd0} : {32'd0, lane_mask};
       end
     end
@@ -435,7 +569,7 @@ module mirror
   logic [1:0][CANDIDATES-1:0][SET_W-1:0]  candidate_set;
   logic [1:0][CANDIDATES-1:0]             candidate_lane;
   logic [1:0][CANDIDATES-1:0]             candidate_full;
-  logic [1:0][CANDIDATES-1:0][31:0]       candidate_data;
+  logic [1:0][CANDIDATES-1:0][MTAG_W:0]   candidate_data;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -446,7 +580,7 @@ module mirror
           candidate_valid[h][j] = history_valid_q[h];
         end else begin
           item                  = queue_q[h][j - 1];
-          candidate_valid[h][j] = 32'(queue_count_q[h]) >= j;
+          candidate_valid[h][j] = queue_valid_q[h][j - 1];
         end
         candidate_set[h][j]  = item.set;
         candidate_lane[h][j] = item.lane;
@@ -464,8 +598,8 @@ module mirror
 
   rf_2p_128x64 u_replica_a0 (
     .rclk  (clk),
-    .ren   (rd_en[0]),
-    .raddr (rd_set[0]),
+    .ren   (read_enable[0]),
+    .raddr (read_set[0]),
     .rdata (rdata_a[0]),
     .wclk  (clk),
     .wen   (write_enable[0]),
@@ -476,8 +610,8 @@ module mirror
 
   rf_2p_128x64 u_replica_b0 (
     .rclk  (clk),
-    .ren   (rd_en[0]),
-    .raddr (rd_set[0]),
+    .ren   (read_enable[0]),
+    .raddr (read_set[0]),
     .rdata (rdata_b[0]),
     .wclk  (clk),
     .wen   (write_enable[1]),
@@ -488,8 +622,8 @@ module mirror
 
   rf_2p_128x64 u_replica_a1 (
     .rclk  (clk),
-    .ren   (rd_en[1]),
-    .raddr (rd_set[1]),
+    .ren   (read_enable[1]),
+    .raddr (read_set[1]),
     .rdata (rdata_a[1]),
     .wclk  (clk),
     .wen   (write_enable[0]),
@@ -500,8 +634,8 @@ module mirror
 
   rf_2p_128x64 u_replica_b1 (
     .rclk  (clk),
-    .ren   (rd_en[1]),
-    .raddr (rd_set[1]),
+    .ren   (read_enable[1]),
+    .raddr (read_set[1]),
     .rdata (rdata_b[1]),
     .wclk  (clk),
     .wen   (write_enable[1]),
@@ -512,8 +646,8 @@ module mirror
 
   rf_2p_128x64 u_replica_a2 (
     .rclk  (clk),
-    .ren   (rd_en[2]),
-    .raddr (rd_set[2]),
+    .ren   (read_enable[2]),
+    .raddr (read_set[2]),
     .rdata (rdata_a[2]),
     .wclk  (clk),
     .wen   (write_enable[0]),
@@ -524,8 +658,8 @@ module mirror
 
   rf_2p_128x64 u_replica_b2 (
     .rclk  (clk),
-    .ren   (rd_en[2]),
-    .raddr (rd_set[2]),
+    .ren   (read_enable[2]),
+    .raddr (read_set[2]),
     .rdata (rdata_b[2]),
     .wclk  (clk),
     .wen   (write_enable[1]),
@@ -536,8 +670,8 @@ module mirror
 
   rf_2p_128x64 u_replica_a3 (
     .rclk  (clk),
-    .ren   (rd_en[3]),
-    .raddr (rd_set[3]),
+    .ren   (read_enable[3]),
+    .raddr (read_set[3]),
     .rdata (rdata_a[3]),
     .wclk  (clk),
     .wen   (write_enable[0]),
@@ -548,8 +682,8 @@ module mirror
 
   rf_2p_128x64 u_replica_b3 (
     .rclk  (clk),
-    .ren   (rd_en[3]),
-    .raddr (rd_set[3]),
+    .ren   (read_enable[3]),
+    .raddr (read_set[3]),
     .rdata (rdata_b[3]),
     .wclk  (clk),
     .wen   (write_enable[1]),
@@ -568,6 +702,7 @@ module mirror
   logic [D2H_SLOTS-1:0][STATE_W-1:0]   large_state;
   logic [D2H_SLOTS-1:0]                large_shared;
   logic [D2H_SLOTS-1:0]                large_write;
+  logic                                large_lost;
 
   always_comb begin
     for (int k = 0; k < D2H_SLOTS; k++) begin
@@ -577,15 +712,17 @@ module mirror
 
   large_table u_large (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .clear               (clear_active),
-    .fill_valid          (alloc_valid && alloc_large),
+    .fill_valid          (alloc_valid && alloc_large && !clear_active),
     .fill_tpage          (alloc_fill.tpage),
     .fill_upage          (alloc_fill.upage),
-    .fill_mask           (alloc_fill.mask),
+    .fill_size           (alloc_fill.size),
     .fill_pasid          (alloc_fill.pasid),
     .fill_pasid_valid    (alloc_fill.pasid_valid),
     .fill_write          (alloc_fill.write),
+    .fill_dropped        (large_dropped),
+    .lost                (large_lost),
     .search_page         (search_page),
     .search_live         (large_live),
     .search_stale        (large_stale),
@@ -610,7 +747,8 @@ module mirror
   // Lookups
   // --------------------------------------------------------------------------
   // Slot k sees the numbers closed by completions in lower slots of its own
-  // cycle, because those come first in link order.
+  // cycle, because those come first in link order. A miss counts as lost
+  // when its set or the large table has lost a translation.
   logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0] closed_for_slot;
   logic [D2H_SLOTS-1:0][SET_W-1:0]       lookup_set;
   logic [D2H_SLOTS-1:0]                  lookup_evicted;
@@ -623,7 +761,7 @@ module mirror
       end
     end
     for (int k = 0; k < D2H_SLOTS; k++) begin
-      lookup_evicted[k] = evicted_q[lookup_set[k]];
+      lookup_evicted[k] = evicted_q[lookup_set[k]] || large_lost;
     end
   end
 
@@ -632,15 +770,19 @@ module mirror
       .CANDIDATES (CANDIDATES)
     ) u_lookup (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (reset_n),
       .rd_en           (rd_en[k]),
-      .rd_set          (rd_set[k]),
+      .rd_set          (read_set[k]),
+      .active          (lookup_active[k]),
       .rdata_a         (rdata_a[k]),
       .rdata_b         (rdata_b[k]),
       .r2_mtag         (r2_slot[k].mtag),
       .r2_is_write     (r2_slot[k].is_write),
       .lookup_set      (lookup_set[k]),
       .evicted         (lookup_evicted[k]),
+      .probe_tag       (probe_fill.tpage[TPAGE_W-1:SET_W]),
+      .probe_equal     (lookup_equal[k]),
+      .probe_state     (lookup_state[k]),
       .queue_valid     (candidate_valid),
       .queue_set       (candidate_set),
       .queue_lane      (candidate_lane),
@@ -669,6 +811,7 @@ module mirror
   // --------------------------------------------------------------------------
   // Activity
   // --------------------------------------------------------------------------
-  assign busy = buffer_count_q != '0 || alloc_valid || queue_count_q[0] != '0 || queue_count_q[1] != '0;
+  assign busy = !reset_n || buffer_count_q != '0 || probe_valid || alloc_valid || drop_valid != '0
+             || fill_dropped != '0 || queue_count_q[0] != '0 || queue_count_q[1] != '0;
 
 endmodule

@@ -13,6 +13,7 @@ module mirror_lookup
   // R1 read request, also taken by the replica
   input  logic                                      rd_en,
   input  logic [SET_W-1:0]                          rd_set,
+  output logic                                      active,
 
   // R2 replica data and header fields
   input  logic [63:0]                               rdata_a,
@@ -22,12 +23,17 @@ module mirror_lookup
   output logic [SET_W-1:0]                          lookup_set,
   input  logic                                      evicted,
 
+  // R2 fill probe, on a cycle without a lookup
+  input  logic [MTAG_W-1:0]                         probe_tag,
+  output logic [2**WAY_W-1:0]                       probe_equal,
+  output logic [2**WAY_W-1:0][STATE_W-1:0]          probe_state,
+
   // R2 writes not yet in the replica, oldest first
   input  logic [1:0][CANDIDATES-1:0]                queue_valid,
   input  logic [1:0][CANDIDATES-1:0][SET_W-1:0]     queue_set,
   input  logic [1:0][CANDIDATES-1:0]                queue_lane,
   input  logic [1:0][CANDIDATES-1:0]                queue_full,
-  input  logic [1:0][CANDIDATES-1:0][31:0]          queue_data,
+  input  logic [1:0][CANDIDATES-1:0][MTAG_W:0]      queue_data,
 
   // R2 large table result
   input  logic                                      large_live,
@@ -69,21 +75,45 @@ module mirror_lookup
     end
   end
 
+  // A second copy of the set addresses the evicted flags, to keep their
+  // 128-way select off the forwarding compare
+  logic [SET_W-1:0] r2_evicted_set;
+
   always_ff @(posedge clk) begin
-    r2_set <= rd_set;
+    r2_set         <= rd_set;
+    r2_evicted_set <= rd_set;
   end
 
-  assign lookup_set = r2_set;
+  assign lookup_set = r2_evicted_set;
+  assign active     = r2_active;
+
+  // A replica that no lookup reads in a cycle reads the set of a fill, and
+  // its tags are compared with the fill's tag instead
+  logic [MTAG_W-1:0] compare_tag;
+
+  assign compare_tag = r2_active ? r2_mtag : probe_tag;
 
   // --------------------------------------------------------------------------
   // Write forwarding and tag compare
   // --------------------------------------------------------------------------
-  // A queued full write (fill) replaces tag, permission and state of its way,
-  // a queued state write only the state. The newest matching candidate wins.
+  // A queued fill replaces tag, permission and state of its way and makes it
+  // valid, a queued state write changes only the state. The newest matching
+  // candidate wins. A fill holds {tag, write} and a state write the state.
+  logic [1:0][CANDIDATES-1:0]         candidate_equal;
   logic [WAYS-1:0]                    way_live;
   logic [WAYS-1:0]                    way_stale;
   logic [WAYS-1:0][STATE_W-1:0]       way_state;
   logic [WAYS-1:0]                    way_write;
+
+  // Each queued tag is compared beside the set match rather than after the
+  // candidate select, which keeps the select off the compare
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int j = 0; j < CANDIDATES; j++) begin
+        candidate_equal[h][j] = queue_data[h][j][MTAG_W:1] == compare_tag;
+      end
+    end
+  end
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -92,7 +122,7 @@ module mirror_lookup
         logic               any_hit;
         logic               full_hit;
         logic [STATE_W-1:0] forward_state;
-        logic [MTAG_W-1:0]  forward_tag;
+        logic               forward_equal;
         logic               forward_write;
         logic [STATE_W-1:0] state;
         logic               tag_equal;
@@ -105,31 +135,36 @@ module mirror_lookup
         any_hit       = 1'b0;
         full_hit      = 1'b0;
         forward_state = '0;
-        forward_tag   = '0;
+        forward_equal = 1'b0;
         forward_write = 1'b0;
         for (int j = 0; j < CANDIDATES; j++) begin
           if (queue_valid[h][j] && queue_set[h][j] == r2_set && queue_lane[h][j] == lane[0]) begin
-            any_hit       = 1'b1;
-            forward_state = queue_data[h][j][STATE_W-1:0];
+            any_hit = 1'b1;
             if (queue_full[h][j]) begin
               full_hit      = 1'b1;
-              forward_tag   = queue_data[h][j][31:7];
-              forward_write = queue_data[h][j][6];
+              forward_state = S_VALID;
+              forward_equal = candidate_equal[h][j];
+              forward_write = queue_data[h][j][0];
+            end else begin
+              forward_state = queue_data[h][j][STATE_W-1:0];
             end
           end
         end
 
         state     = any_hit ? forward_state : stored[STATE_W-1:0];
-        tag_equal = full_hit ? forward_tag == r2_mtag : stored[31:7] == r2_mtag;
+        tag_equal = full_hit ? forward_equal : stored[31:7] == compare_tag;
         write     = full_hit ? forward_write : stored[6];
 
-        way_state[way] = state;
-        way_write[way] = write;
-        way_stale[way] = tag_equal && state == S_STALE;
-        way_live[way]  = tag_equal && state != S_STALE && state != S_INVALID;
+        way_state[way]   = state;
+        way_write[way]   = write;
+        way_stale[way]   = tag_equal && state == S_STALE;
+        way_live[way]    = tag_equal && state != S_STALE && state != S_INVALID;
+        probe_equal[way] = tag_equal;
       end
     end
   end
+
+  assign probe_state = way_state;
 
   // --------------------------------------------------------------------------
   // R3 registers
@@ -225,18 +260,28 @@ module mirror_lookup
   // --------------------------------------------------------------------------
   // Pass window
   // --------------------------------------------------------------------------
-  // Both rows of the set are checked before the hit way is known, to keep the
-  // row subtraction off the way select.
-  logic [7:0] start_distance;
+  // A row is ahead when it lies from pass_row up to but excluding start_row,
+  // going round, and every row is ahead when the two are equal. Both rows of
+  // the set are checked before the hit way is known, and with compares only,
+  // to keep the engine's row registers off a subtractor.
+  logic       window_wraps;
+  logic       window_full;
   logic [1:0] row_ahead;
 
-  assign start_distance = start_row - pass_row;
+  assign window_wraps = start_row < pass_row;
+  assign window_full  = start_row == pass_row;
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      logic [7:0] row_distance;
-      row_distance    = {r3_set, half[0]} - pass_row;
-      row_ahead[half] = ahead_valid && (start_distance == '0 || row_distance < start_distance);
+      logic [7:0] row;
+      logic       after_pass;
+      logic       before_start;
+      row             = {r3_set, half[0]};
+      after_pass      = row >= pass_row;
+      before_start    = row < start_row;
+      row_ahead[half] = ahead_valid && (window_full
+                                        || (window_wraps ? after_pass || before_start
+                                                         : after_pass && before_start));
     end
   end
 

@@ -37,9 +37,9 @@ module order_cam
   input  logic                                  visit_valid,
   input  logic [7:0]                            visit_row,
   input  logic                                  settle,
-  input  logic                                  lmark_valid,
-  input  logic [LARGE_ENTRIES-1:0]              lmark_entries,
-  input  logic [ITAG_COUNT-1:0]                 lmark_set,
+  input  logic [H2D_SLOTS-1:0]                  lmark_valid,
+  input  logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] lmark_entries,
+  input  logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]  lmark_set,
 
   // event sources
   input  logic                                  order_free,
@@ -54,6 +54,7 @@ module order_cam
 
   output logic [2:0]                            untracked_inc,
   output logic [2:0]                            lost_inc,
+  output logic [7:0]                            used_entries,
   output logic                                  busy
 );
 
@@ -68,6 +69,15 @@ module order_cam
     logic [ENTRY_W-1:0]     entry;
     logic [ITAG_COUNT-1:0]  mask;
   } content_t;
+
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= !rst_n;
+  end
 
   // --------------------------------------------------------------------------
   // Entries
@@ -102,7 +112,7 @@ module order_cam
   logic [1:0][H2D_SLOTS-1:0][KEY_W-1:0]   rdc_key_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       rdc_valid_q <= '0;
     end else begin
       rdc_valid_q <= {rdc_valid_q[0], rdc_valid & rdc_last};
@@ -243,7 +253,7 @@ module order_cam
   logic [CAM_DEPTH-1:0][ITAG_W-1:0]     order_itag;
   logic [CAM_DEPTH-1:0]                 late_hit;
   logic [CAM_DEPTH-1:0]                 mark_hit;
-  logic [CAM_DEPTH-1:0]                 large_hit;
+  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] large_set;
   logic [CAM_DEPTH-1:0]                 visit_hit;
   logic [CAM_DEPTH-1:0]                 report_lost;
 
@@ -264,8 +274,13 @@ module order_cam
                       content_q[e].entry == mark_entry;
       late_hit[e]   = mark_valid && mark_late && (suspect_q[e] || done_q[e]) &&
                       !content_q[e].in_large && content_q[e].entry == mark_entry;
-      large_hit[e]  = lmark_valid && valid_q[e] && content_q[e].in_large &&
-                      lmark_entries[content_q[e].entry[2:0]];
+      large_set[e]  = '0;
+      for (int j = 0; j < H2D_SLOTS; j++) begin
+        if (lmark_valid[j] && valid_q[e] && content_q[e].in_large &&
+            lmark_entries[j][content_q[e].entry[2:0]]) begin
+          large_set[e] = large_set[e] | lmark_set[j];
+        end
+      end
       visit_hit[e]  = visit_valid && !content_q[e].in_large &&
                       content_q[e].entry[ENTRY_W-1:1] == visit_row;
       report_lost[e] = report_q[e] && (order_hit[e] || late_hit[e]);
@@ -273,29 +288,29 @@ module order_cam
   end
 
   // --------------------------------------------------------------------------
-  // Report drain, one record a source a cycle
+  // Report drain, one record a cycle
   // --------------------------------------------------------------------------
+  // Both sources share one entry select and one record register. An order
+  // record goes first, and a late one takes the cycles that it leaves.
   logic [CAM_DEPTH-1:0]  order_ready;
   logic [CAM_DEPTH-1:0]  late_ready;
-  logic [INDEX_W-1:0]    order_index;
-  logic [INDEX_W-1:0]    late_index;
+  logic [CAM_DEPTH-1:0]  drain_ready;
+  logic [INDEX_W-1:0]    drain_index;
   logic                  order_send;
   logic                  late_send;
+  logic [EVENT_W-1:0]    drain_record_q;
 
   assign order_ready = report_q & ~late_q;
   assign late_ready  = report_q & late_q;
   assign order_send  = order_free && order_ready != '0;
-  assign late_send   = late_free && late_ready != '0;
+  assign late_send   = !order_send && late_free && late_ready != '0;
+  assign drain_ready = order_send ? order_ready : late_ready;
 
   always_comb begin
-    order_index = '0;
-    late_index  = '0;
+    drain_index = '0;
     for (int e = CAM_DEPTH - 1; e >= 0; e--) begin
-      if (order_ready[e]) begin
-        order_index = INDEX_W'(e);
-      end
-      if (late_ready[e]) begin
-        late_index = INDEX_W'(e);
+      if (drain_ready[e]) begin
+        drain_index = INDEX_W'(e);
       end
     end
   end
@@ -316,7 +331,7 @@ module order_cam
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       order_valid <= 1'b0;
       late_valid  <= 1'b0;
     end else begin
@@ -326,11 +341,12 @@ module order_cam
   end
 
   always_ff @(posedge clk) begin
-    order_record <= order_event(1'b0, report_itag_q[order_index],
-                                content_q[order_index].key, content_q[order_index].entry);
-    late_record  <= order_event(1'b1, report_itag_q[late_index],
-                                content_q[late_index].key, content_q[late_index].entry);
+    drain_record_q <= order_event(late_send, report_itag_q[drain_index],
+                                  content_q[drain_index].key, content_q[drain_index].entry);
   end
+
+  assign order_record = drain_record_q;
+  assign late_record  = drain_record_q;
 
   // replaced reads, lowest slot first
   logic [INDEX_W:0]        replace_count;
@@ -355,7 +371,7 @@ module order_cam
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       replace_valid <= 1'b0;
     end else begin
       replace_valid <= replace_any && replace_free;
@@ -379,15 +395,15 @@ module order_cam
     order_taken = '0;
     late_taken  = '0;
     if (order_send) begin
-      order_taken[order_index] = 1'b1;
+      order_taken[drain_index] = 1'b1;
     end
     if (late_send) begin
-      late_taken[late_index] = 1'b1;
+      late_taken[drain_index] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       valid_q   <= '0;
       suspect_q <= '0;
       done_q    <= '0;
@@ -453,8 +469,7 @@ module order_cam
           content_q[e] <= candidate_content[1];
         end else begin
           content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
-                               (mark_hit[e] ? mark_set : '0) |
-                               (large_hit[e] ? lmark_set : '0);
+                               (mark_hit[e] ? mark_set : '0) | large_set[e];
         end
       end else begin
         if (candidate_used[2] && candidate[2][e]) begin
@@ -463,8 +478,7 @@ module order_cam
           content_q[e] <= candidate_content[3];
         end else begin
           content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
-                               (mark_hit[e] ? mark_set : '0) |
-                               (large_hit[e] ? lmark_set : '0);
+                               (mark_hit[e] ? mark_set : '0) | large_set[e];
         end
       end
     end
@@ -483,7 +497,7 @@ module order_cam
 
   // The losses are counted a cycle late to keep the sum off the compare path.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       report_lost_q  <= '0;
       replace_lost_q <= '0;
     end else begin
@@ -501,14 +515,16 @@ module order_cam
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       untracked_inc <= '0;
       lost_inc      <= '0;
+      used_entries  <= '0;
       busy          <= 1'b0;
     end else begin
       untracked_inc <= 3'({1'b0, ins_unplaced[0]} + {1'b0, ins_unplaced[1]} +
                           {1'b0, ins_unplaced[2]} + {1'b0, ins_unplaced[3]});
       lost_inc      <= (lost_total > 7) ? 3'd7 : 3'(lost_total);
+      used_entries  <= 8'($countones(occupied));
       busy          <= report_q != '0 || rdc_valid_q != '0 || ins_valid != '0 ||
                        order_valid || late_valid || replace_valid;
     end

@@ -1,0 +1,208 @@
+// ============================================================================
+// config_regs.sv : in-band configuration registers and their answers
+// ============================================================================
+
+module config_regs
+  import ats_pkg::*;
+#(
+  parameter int CAM_DEPTH = 32
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  slot_info_t [SLOTS-1:0]   d1_slot,
+  input  logic                     clear_done,
+  input  logic                     clear_cause,
+
+  input  logic [6:0]               free_numbers,
+  input  logic [7:0]               cam_used,
+  input  logic                     pass_busy,
+
+  output logic                     tracing_on,
+  output logic                     report_pass,
+  output logic [31:0]              hash_seed,
+  output logic [REQ_ID_W-1:0]      filter_id,
+  output logic [REQ_ID_W-1:0]      filter_mask,
+  output logic [15:0]              untracked_time,
+  output logic                     untracked_restart,
+
+  input  logic                     event_free,
+  output logic                     event_valid,
+  output logic [EVENT_W-1:0]       event_record,
+  output logic [2:0]               event_lost,
+
+  output logic                     busy
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  typedef struct packed {
+    logic        cleared;
+    logic [7:0]  address;
+    logic [7:0]  seq_number;
+    logic [31:0] data;
+  } answer_t;
+
+  // ==========================================================================
+  // Registers, applied in slot order
+  // ==========================================================================
+  logic [1:0]             control;
+  logic [31:0]            status;
+  logic [1:0]             control_next;
+  logic [31:0]            seed_next;
+  logic [REQ_ID_W-1:0]    filter_id_next;
+  logic [REQ_ID_W-1:0]    filter_mask_next;
+  logic [15:0]            time_next;
+  logic                   time_written;
+  logic [SLOTS-1:0]       answer_valid;
+  answer_t [SLOTS-1:0]    answer;
+
+  assign status = {8'(CAM_DEPTH), 7'd0, pass_busy, cam_used, 1'b0, free_numbers};
+
+  always_comb begin
+    control_next     = control;
+    seed_next        = hash_seed;
+    filter_id_next   = filter_id;
+    filter_mask_next = filter_mask;
+    time_next        = untracked_time;
+    time_written     = 1'b0;
+    answer_valid     = '0;
+    answer           = '0;
+
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (d1_slot[slot].valid && d1_slot[slot].kind == K_CONFIG) begin
+        answer_valid[slot]      = 1'b1;
+        answer[slot].address    = d1_slot[slot].cfg_addr;
+        answer[slot].seq_number = d1_slot[slot].cfg_seq;
+
+        if (d1_slot[slot].cfg_write) begin
+          case (d1_slot[slot].cfg_addr)
+            R_CONTROL:        control_next     = d1_slot[slot].cfg_data[1:0];
+            R_HASH_SEED:      seed_next        = d1_slot[slot].cfg_data;
+            R_FILTER_ID:      filter_id_next   = d1_slot[slot].cfg_data[15:0];
+            R_FILTER_MASK:    filter_mask_next = d1_slot[slot].cfg_data[15:0];
+            R_UNTRACKED_TIME: begin
+              time_next    = d1_slot[slot].cfg_data[15:0];
+              time_written = 1'b1;
+            end
+            default: ;
+          endcase
+        end
+
+        case (d1_slot[slot].cfg_addr)
+          R_CONTROL:        answer[slot].data = {30'd0, control_next};
+          R_HASH_SEED:      answer[slot].data = seed_next;
+          R_FILTER_ID:      answer[slot].data = {16'd0, filter_id_next};
+          R_FILTER_MASK:    answer[slot].data = {16'd0, filter_mask_next};
+          R_UNTRACKED_TIME: answer[slot].data = {16'd0, time_next};
+          R_STATUS:         answer[slot].data = status;
+          default:          answer[slot].data = '0;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control           <= 2'b01;
+      hash_seed         <= '0;
+      filter_id         <= '0;
+      filter_mask       <= '0;
+      untracked_time    <= 16'd1024;
+      untracked_restart <= 1'b0;
+    end else begin
+      control           <= control_next;
+      hash_seed         <= seed_next;
+      filter_id         <= filter_id_next;
+      filter_mask       <= filter_mask_next;
+      untracked_time    <= time_next;
+      untracked_restart <= time_written;
+    end
+  end
+
+  assign tracing_on  = control[0];
+  assign report_pass = control[1];
+
+  // ==========================================================================
+  // Answer queue
+  // ==========================================================================
+  // Up to six answers a cycle are packed behind the tail in slot order. An
+  // answer that finds no room is counted as lost.
+  answer_t [QUEUE_DEPTH-1:0]  queue;
+  logic [1:0]                 head;
+  logic [2:0]                 count;
+  logic                       take;
+  logic [2:0]                 room;
+  logic [2:0]                 accepted;
+  logic [2:0]                 dropped;
+  logic [SLOTS-1:0][2:0]      offset;
+  answer_t                    cleared_answer;
+
+  assign take = event_free && count != 3'd0;
+  assign room = 3'(QUEUE_DEPTH) - count;
+
+  assign cleared_answer = '{cleared: 1'b1, address: 8'd0, seq_number: 8'd0,
+                            data: {31'd0, clear_cause}};
+
+  always_comb begin
+    accepted = '0;
+    dropped  = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      offset[slot] = accepted;
+      if (answer_valid[slot]) begin
+        if (accepted < room) begin
+          accepted = accepted + 3'd1;
+        end else begin
+          dropped = dropped + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= '0;
+      count <= '0;
+    end else begin
+      // The cleared record never meets an answer, because headers are
+      // refused for the whole pass.
+      if (clear_done && count != 3'(QUEUE_DEPTH)) begin
+        queue[2'(head + count[1:0])] <= cleared_answer;
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (answer_valid[slot] && offset[slot] < room) begin
+          queue[2'(head + count[1:0] + offset[slot][1:0])] <= answer[slot];
+        end
+      end
+      if (take) begin
+        head <= head + 2'd1;
+      end
+      count <= count + accepted + 3'(clear_done && count != 3'(QUEUE_DEPTH)) - 3'(take);
+    end
+  end
+
+  // ==========================================================================
+  // Event source 7
+  // ==========================================================================
+  answer_t first;
+
+  assign first       = queue[head];
+  assign event_valid = take;
+  assign event_lost  = dropped + 3'(clear_done && count == 3'(QUEUE_DEPTH));
+
+  always_comb begin
+    event_record = '0;
+    if (first.cleared) begin
+      event_record[63:60] = E_CLEARED;
+      event_record[59]    = first.data[0];
+    end else begin
+      event_record[63:60] = E_CONFIG_ANSWER;
+      event_record[59:52] = first.address;
+      event_record[51:44] = first.seq_number;
+      event_record[31:0]  = first.data;
+    end
+  end
+
+  assign busy = count != 3'd0 || clear_done;
+
+endmodule
