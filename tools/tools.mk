@@ -1,0 +1,26 @@
+# ============================================================================
+# tools.mk : team tools and their options
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_THREADS := 4
+SYNTH_EFFORT  := medium
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+# The thread count is pinned so that every run places with the same setting.
+PNR           := laypnr
+PNR_THREADS   := 8
+PNR_RUN        = $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+SIM           := poppy
+EQUIV         := eqcheck
