@@ -124,4 +124,6 @@ scan_clk while scan_mode and scan_en are 1. scan_mode selects scan_clk for
 both clock trees, makes every clock gate transparent and holds the reset
 synchronizers released. scan_en has its own buffer tree. scan_out is low while
 scan_mode is 0. The mux control flops and the reset synchronizers are not on
-the chains.
+the chains. In live and replay the test controller must hold scan_in low and
+scan_en low, because the constraints of those modes take both as constant. In
+shift it must hold rst_core_n and rst_mem_n high.

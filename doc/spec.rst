@@ -55,20 +55,20 @@ from the unit's state and ports.
 =======================================  ======================================  ========  ===============
 Unit                                     Modules                                 Estimate  First synthesis
 =======================================  ======================================  ========  ===============
-Ingest and configuration                 ``ingest``, ``slot_decoder`` (6),       4,000
+Ingest and configuration                 ``ingest``, ``slot_decoder`` (6),       4,000     4,978
                                          ``config_regs``
-Request tracker                          ``req_tracker``                         9,000
-Mirror, lookups and large table          ``mirror``, ``mirror_lookup`` (4),      10,500
+Request tracker                          ``req_tracker``                         9,000     15,331
+Mirror, lookups and large table          ``mirror``, ``mirror_lookup`` (4),      10,500    18,495
                                          ``large_table``
-Invalidation engine                      ``inv_engine``                          8,000
-Ordering checker                         ``order_cam``                           11,000
-Verdict merge                            ``verdict``                             1,500
-Event formatter, FIFO and port           ``event_fmt``, ``event_fifo``,          4,500
+Invalidation engine                      ``inv_engine``                          8,000     35,234
+Ordering checker                         ``order_cam``                           11,000    24,328
+Verdict merge                            ``verdict``                             1,500     3,366
+Event formatter, FIFO and port           ``event_fmt``, ``event_fifo``,          4,500     3,798
                                          ``event_port``
-Clocking and resets                      ``clk_mux``, ``clk_gate``,              300
+Clocking and resets                      ``clk_mux``, ``clk_gate``,              300       148
                                          ``sync_2ff``, ``reset_sync``
-Buffers and ties from synthesis                                                  5,000
-Total                                    ``ats_tracer``                          53,800
+Buffers, ties and top-level glue                                                 5,000     2,714
+Total                                    ``ats_tracer``                          53,800    108,421
 =======================================  ======================================  ========  ===============
 
 The basis of each estimate is as follows.
@@ -94,8 +94,19 @@ Event formatter, FIFO and port           eight holding slots, the merge queue, d
 ``CAM_DEPTH`` moves size most, by about 350 cells an entry, within its accepted
 range of 24 to 48. Cells are counted at the first synthesis, and ``CAM_DEPTH``
 is then set within that range to come nearest 50,000. If the count is still
-off, the planned size is corrected. The design is neither padded nor cut. The
-last column of the first table is filled in from the first synthesis report.
+off, the planned size is corrected. The design is neither padded nor cut.
+
+The last column of the first table comes from the first synthesis of the whole
+RTL with the hierarchy kept, at ``CAM_DEPTH`` = 32, at the slow corner with the
+flow's own settings. The flat netlist of the same RTL held 108,210 cells, about
+twice the estimate. The engine and the checker differ most. The engine keeps a
+second bank of 32 range comparators for the check of fills against open ranges
+(section 7), and the per-slot fan-out of closed numbers. The checker costs about
+760 cells an entry, since every entry compares its requester and tag against
+four inserts and two completions in each cycle. ``CAM_DEPTH`` is therefore set
+to 24, the end of its range nearest 50,000, which saves about 6,000 cells. The
+planned size is corrected to about 100,000 cells, and the outline in section 15
+is computed from the synthesized netlist.
 
 The estimate holds about 15,000 flip-flops. As scan flops (SDFHx1, 0.365 um2)
 they take 5,500 um2, and the remaining 39,000 cells at an average of
@@ -612,6 +623,15 @@ M5    A read on a row ahead of an early           Checker entries on rows ahead 
 The message model leaves out the tracker banks, the write queues, PASIDs and
 the large table, and takes one step of the pass as one row. These are covered
 by the pipeline model and the testbench.
+
+The pipeline model found further hazards in the stage timing: the unresolved
+window must cover a completion in a lower slot of the same cycle, R4 must search
+the writes of the last two edges beside the write queue, requests must take their
+number at R3 where completions look up their ITag, and a number is freed only
+once no way, queued write or write-back still holds it. The rules that answer
+every finding of both models are stated in the protocol model document
+(doc/protocol_model.rst), section 5, and the design follows them. Its section 6
+says what each model leaves out.
 
 20 Targets
 ==========

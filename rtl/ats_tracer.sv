@@ -5,7 +5,7 @@
 module ats_tracer
   import ats_pkg::*;
 #(
-  parameter int CAM_DEPTH = 32
+  parameter int CAM_DEPTH = 24
 ) (
   input  logic                        clk_link,
   input  logic                        clk_mem,
