@@ -23,7 +23,7 @@ RTL_FILES := $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(SYNTH_FILE_LIST) 2>/d
 
 export TOP BUILD PLATFORM_DIR FLOW_SDC
 
-.PHONY: synth floorplan pdn scan gplace stitch place picture flow-ci check-floorplan FORCE
+.PHONY: synth floorplan pdn scan gplace stitch place picture flow-ci check-floorplan gate FORCE
 .DELETE_ON_ERROR:
 
 synth:           $(BUILD)/synth.v
@@ -34,7 +34,7 @@ gplace:          $(BUILD)/global_place.odb
 stitch:          $(BUILD)/scan_stitch.odb $(BUILD)/stitch.def
 place:           $(BUILD)/place.odb
 picture:         $(BUILD)/place.png
-flow-ci:         stitch
+flow-ci:         stitch gate
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -127,6 +127,18 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 # The sign-off command's early check reads the stitched design as DEF.
 $(BUILD)/stitch.def: $(BUILD)/scan_stitch.def
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# CI gate on the stitched design, once for each mode
+# ----------------------------------------------------------------------------
+GATE_MODES := live replay shift
+
+gate: $(BUILD)/scan_stitch.odb
+	@for mode in $(GATE_MODES); do \
+	    FLOW_SDC=constraints/$$mode.sdc $(PNR_RUN) flow/gate.tcl > $(BUILD)/logs/gate_$$mode.log 2>&1; \
+	    status=$$?; grep -h "GATE" $(BUILD)/logs/gate_$$mode.log; \
+	    test $$status -eq 0 || exit $$status; \
+	done
 
 # ----------------------------------------------------------------------------
 # Picture and floorplan check

@@ -22,6 +22,8 @@ set_case_analysis 1 [get_ports mode_replay]
 set_case_analysis 0 [get_ports scan_mode]
 # shift is off, so every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
+# the chains' inputs reach only scan muxes held on their functional side, and the test controller holds them low
+set_case_analysis 0 [get_ports scan_in*]
 # a constant select does not pass the mux's enable flops, so their outputs are held: the link side is closed
 set_case_analysis 0 [get_pins u_clk_mux.u_link_gate/B]
 # and the memory side is open
