@@ -1,0 +1,52 @@
+# ============================================================================
+# Makefile : builds, checks and signs off ats_tracer
+# ============================================================================
+
+SHELL     := /bin/bash
+TOP       := ats_tracer
+BUILD     := build/$(TOP)
+SIGNOFF   := signoff
+CONFIG    := signoff/$(TOP).toml
+
+include tools/tools.mk
+include flow.mk
+include backend.mk
+include tools/equiv.mk
+
+.PHONY: all ci bench mutants early model clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+model:
+	$(MAKE) -C model model
+
+# ----------------------------------------------------------------------------
+# Early constraint check on the placed design
+# ----------------------------------------------------------------------------
+early: $(BUILD)/stitch.def
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/stitch.def
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The bench and mutant checks need only the sources, so they run beside the
+# flow, and the job fails if either side fails.
+ci:
+	mkdir -p build/ci
+	( $(MAKE) bench && $(MAKE) mutants ) > build/ci/function.log 2>&1 & function=$$!; \
+	$(MAKE) flow-ci equiv-ci check-floorplan early; layout=$$?; \
+	wait $$function; status=$$?; \
+	tail -n 40 build/ci/function.log; \
+	test $$layout -eq 0 && test $$status -eq 0
+
+clean:
+	rm -rf build/*
