@@ -10,7 +10,7 @@ CONFIG    := signoff/$(TOP).toml
 
 include tools/tools.mk
 include flow.mk
-include backend.mk
+-include backend.mk
 include tools/equiv.mk
 
 .PHONY: all ci bench mutants early model clean
