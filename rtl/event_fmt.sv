@@ -92,11 +92,25 @@ module event_fmt
   logic        lost_waiting;
   logic        untracked_waiting;
   logic [15:0] untracked_timer;
+  logic        push_lost;
+  logic        push_untracked;
   logic        untracked_off;
   logic        untracked_due;
 
   assign untracked_off = untracked_time == 16'd0;
-  assign untracked_due = !untracked_off && untracked_waiting && untracked_timer == 16'd0;
+
+  // The timer start values come from the configuration register at the other
+  // end of the block, so they are registered, and the restart with them
+  logic [15:0] period_first;
+  logic [15:0] period_next;
+  logic        restart_q;
+
+  always_ff @(posedge clk) begin
+    period_first <= untracked_time - 16'd1;
+    period_next  <= (untracked_time > 16'd1) ? untracked_time - 16'd2 : 16'd0;
+    restart_q    <= untracked_restart;
+  end
+  assign untracked_due = !untracked_off && untracked_waiting && untracked_timer == 16'd0 && !push_untracked;
 
   // --------------------------------------------------------------------------
   // Pick one record a cycle
@@ -104,11 +118,20 @@ module event_fmt
   // A configuration answer goes first, because it alone may use the reserved
   // entries, and a loss count next. The others take turns: requests above the
   // last one served win, then the lowest.
+  //
+  // The ordering checker's three sources offer from registers and see their
+  // slot free a cycle late, so they can offer a second record into a full
+  // slot. Such a slot is served right after a configuration answer, which
+  // makes room for the record instead of dropping it. It delays a loss count
+  // by a cycle at most, because the source then waits for a free slot.
+
+  localparam logic [SOURCES-1:0] CHECKER_SOURCES = 8'b0111_0000;
 
   logic [SOURCES-1:0]    slot_valid;
   logic [63:0]           slot_record [SOURCES];
   logic [REQUESTERS-1:0] request;
   logic [REQUESTERS-1:0] request_above;
+  logic [SOURCES-1:0]    request_again;
   logic [REQUESTERS-1:0] above_mask;
   logic                  pick_config;
   logic                  pick_any;
@@ -122,13 +145,20 @@ module event_fmt
     request[UNTRACKED_REQ]  = untracked_due && space_general;
     request_above           = request & above_mask;
     request_above[LOST_REQ] = 1'b0;
+    request_again           = src_valid & slot_valid & CHECKER_SOURCES & {SOURCES{space_general}};
   end
 
   always_comb begin
     pick_config = slot_valid[CONFIG_SLOT] && space_config;
     pick_any    = pick_config || request != '0;
     pick        = 4'(CONFIG_SLOT);
-    if (!pick_config && request[LOST_REQ]) begin
+    if (!pick_config && request_again != '0) begin
+      for (int i = CONFIG_SLOT - 1; i >= 0; i--) begin
+        if (request_again[i]) begin
+          pick = 4'(i);
+        end
+      end
+    end else if (!pick_config && request[LOST_REQ]) begin
       pick = 4'(LOST_REQ);
     end else if (!pick_config) begin
       for (int i = REQUESTERS - 1; i >= 0; i--) begin
@@ -212,34 +242,33 @@ module event_fmt
   // Loss and untracked counters
   // --------------------------------------------------------------------------
   // A cycle's increments are registered first and reach the counters one
-  // cycle later, so the wide adders stay off the pick logic. A count record
-  // refused by the FIFO gives its count back, and any other refused record
-  // counts as one lost.
+  // cycle later, so the wide adders stay off the pick logic. A record that
+  // the FIFO refuses is held and offered again, so no count is given back.
 
-  logic        push_lost;
-  logic        push_untracked;
-  logic        refused;
   logic [8:0]  lost_add;
-  logic [31:0] lost_restore;
   logic [3:0]  untracked_add;
-  logic [31:0] untracked_restore;
-  logic [32:0] lost_fresh;
-  logic [32:0] untracked_fresh;
-  logic [33:0] lost_kept;
-  logic [33:0] untracked_kept;
+  logic [8:0]  lost_fresh;
+  logic [3:0]  untracked_fresh;
+  logic [32:0] lost_kept;
+  logic [32:0] untracked_kept;
   logic        lost_fresh_any;
   logic        untracked_fresh_any;
 
-  assign refused           = push && !fifo_ready;
-  assign lost_add          = 9'(dropped_count) + 9'(lost_inc) + 9'(fifo_lost)
-                           + 9'(refused && !push_lost && !push_untracked);
-  assign lost_restore      = (refused && push_lost) ? push_record[31:0] : 32'd0;
-  assign untracked_add     = untracked_off ? 4'd0 : untracked_inc;
-  assign untracked_restore = (refused && push_untracked && !untracked_off) ? push_record[31:0] : 32'd0;
+  // The FIFO's loss count comes from the other end of the block and is
+  // registered here first
+  logic [7:0] fifo_lost_q;
 
-  // The sum of a cycle's increments is registered with a flag for a nonzero
-  // sum, so that the counter update holds one adder and the pick logic no
-  // wide compare
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_lost_q <= '0;
+    end else begin
+      fifo_lost_q <= fifo_lost;
+    end
+  end
+
+  assign lost_add      = 9'(dropped_count) + 9'(lost_inc) + 9'(fifo_lost_q);
+  assign untracked_add = untracked_off ? 4'd0 : untracked_inc;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost_fresh          <= '0;
@@ -247,15 +276,15 @@ module event_fmt
       untracked_fresh     <= '0;
       untracked_fresh_any <= 1'b0;
     end else begin
-      lost_fresh          <= 33'(lost_add) + 33'(lost_restore);
-      lost_fresh_any      <= lost_add != 9'd0 || lost_restore != 32'd0;
-      untracked_fresh     <= 33'(untracked_add) + 33'(untracked_restore);
-      untracked_fresh_any <= untracked_add != 4'd0 || untracked_restore != 32'd0;
+      lost_fresh          <= lost_add;
+      lost_fresh_any      <= lost_add != 9'd0;
+      untracked_fresh     <= untracked_add;
+      untracked_fresh_any <= untracked_add != 4'd0;
     end
   end
 
-  assign lost_kept      = 34'(lost_fresh) + 34'(lost_count);
-  assign untracked_kept = 34'(untracked_fresh) + 34'(untracked_count);
+  assign lost_kept      = 33'(lost_fresh) + 33'(lost_count);
+  assign untracked_kept = 33'(untracked_fresh) + 33'(untracked_count);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -266,10 +295,10 @@ module event_fmt
       untracked_timer   <= '0;
     end else begin
       if (emit_lost) begin
-        lost_count   <= lost_fresh[32] ? 32'hFFFF_FFFF : lost_fresh[31:0];
+        lost_count   <= 32'(lost_fresh);
         lost_waiting <= lost_fresh_any;
       end else begin
-        lost_count   <= (lost_kept[33:32] != 2'd0) ? 32'hFFFF_FFFF : lost_kept[31:0];
+        lost_count   <= lost_kept[32] ? 32'hFFFF_FFFF : lost_kept[31:0];
         lost_waiting <= lost_waiting || lost_fresh_any;
       end
 
@@ -277,16 +306,19 @@ module event_fmt
         untracked_count   <= '0;
         untracked_waiting <= 1'b0;
       end else if (emit_untracked) begin
-        untracked_count   <= untracked_fresh[32] ? 32'hFFFF_FFFF : untracked_fresh[31:0];
+        untracked_count   <= 32'(untracked_fresh);
         untracked_waiting <= untracked_fresh_any;
       end else begin
-        untracked_count   <= (untracked_kept[33:32] != 2'd0) ? 32'hFFFF_FFFF : untracked_kept[31:0];
+        untracked_count   <= untracked_kept[32] ? 32'hFFFF_FFFF : untracked_kept[31:0];
         untracked_waiting <= untracked_waiting || untracked_fresh_any;
       end
 
-      // The timer counts down the period while a count is held
-      if (emit_untracked || untracked_restart || !untracked_waiting) begin
-        untracked_timer <= untracked_time - 16'd1;
+      // The timer counts down the period while a count is held. It restarts
+      // from the registered report, a cycle late, so it starts a cycle lower.
+      if (restart_q || !untracked_waiting) begin
+        untracked_timer <= period_first;
+      end else if (push_untracked) begin
+        untracked_timer <= period_next;
       end else if (untracked_timer != 16'd0) begin
         untracked_timer <= untracked_timer - 16'd1;
       end
@@ -296,6 +328,12 @@ module event_fmt
   // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
+  // A push that the FIFO refuses is held until the FIFO takes it. Only a reset
+  // refuses, and nothing is picked meanwhile, because no space is seen.
+
+  logic hold;
+
+  assign hold = push && !fifo_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -305,10 +343,10 @@ module event_fmt
       push_untracked <= 1'b0;
       above_mask     <= '1;
     end else begin
-      push           <= pick_any;
+      push           <= hold || pick_any;
       push_previous  <= push;
-      push_lost      <= emit_lost;
-      push_untracked <= emit_untracked;
+      push_lost      <= hold ? push_lost : emit_lost;
+      push_untracked <= hold ? push_untracked : emit_untracked;
       if (pick_any && !pick_config && !emit_lost) begin
         above_mask <= ~((REQUESTERS'(2) << pick) - REQUESTERS'(1));
       end
@@ -325,6 +363,7 @@ module event_fmt
   assign busy = !reset_n || |slot_valid || |dropped_last || push || push_previous
              || lost_waiting || untracked_waiting
              || lost_fresh_any || untracked_fresh_any
-             || |src_valid || lost_inc != 4'd0 || untracked_inc != 4'd0 || fifo_lost != 8'd0;
+             || |src_valid || lost_inc != 4'd0 || untracked_inc != 4'd0 || fifo_lost != 8'd0
+             || fifo_lost_q != 8'd0;
 
 endmodule

@@ -110,7 +110,7 @@ module inv_engine
     logic                    merge;
     logic [ROW_W-1:0]        row;
     logic [1:0]              superseded;
-    logic [ITAG_COUNT-1:0]   ranges;
+    logic [INV_NUMBERS-1:0]  ranges;
   } frame_t;
 
   typedef struct packed {
@@ -118,8 +118,7 @@ module inv_engine
     logic                    superseded;
     logic [ENTRY_W-1:0]      entry;
     logic [63:0]             record;
-    logic [ITAG_COUNT-1:0]   covered;
-    logic [ITAG_COUNT-1:0]   self_number;
+    logic [INV_NUMBERS-1:0]  covered;
   } compared_t;
 
   typedef struct packed {
@@ -174,23 +173,14 @@ module inv_engine
     logic page_match;
     logic pasid_match;
     page_match  = ((record[UPAGE_W-1:0] ^ range.base) & ~free) == '0;
-    if (range.pasid_valid) begin
-      pasid_match = record[56] && (range.global_scope || record[55:36] == range.pasid);
+    if (range.global_scope) begin
+      pasid_match = 1'b1;
+    end else if (range.pasid_valid) begin
+      pasid_match = record[56] && record[55:36] == range.pasid;
     end else begin
       pasid_match = !record[56];
     end
     return page_match && pasid_match;
-  endfunction
-
-  function automatic logic [ITAG_W-1:0] lowest_itag(input logic [ITAG_COUNT-1:0] vector);
-    logic [ITAG_W-1:0] index;
-    index = '0;
-    for (int i = ITAG_COUNT - 1; i >= 0; i--) begin
-      if (vector[i]) begin
-        index = ITAG_W'(i);
-      end
-    end
-    return index;
   endfunction
 
   function automatic logic [INV_NUMBER_W-1:0] lowest_number(input logic [INV_NUMBERS-1:0] vector);
@@ -227,41 +217,54 @@ module inv_engine
   end
 
   // --------------------------------------------------------------------------
-  // Invalidation table, one range per ITag
+  // ITags
   // --------------------------------------------------------------------------
-  // A range stays held for the fill check until its number is free again, so
-  // the ITag keeps its own copy of the number's retirement state. Reusing the
-  // ITag before then gives up the old range.
   logic [ITAG_COUNT-1:0]                     outstanding_q;
   logic [ITAG_COUNT-1:0]                     untracked_q;
-  logic [ITAG_COUNT-1:0]                     held_q;
-  logic [ITAG_COUNT-1:0]                     marking_q;
-  logic [ITAG_COUNT-1:0]                     itag_closed_q;
-  logic [ITAG_COUNT-1:0]                     itag_young_q;
-  logic [ITAG_COUNT-1:0]                     itag_retire_q;
   logic [ITAG_COUNT-1:0][INV_NUMBER_W-1:0]   number_q;
-  logic [ITAG_COUNT-1:0][ROW_W-1:0]          start_q;
-  range_t [ITAG_COUNT-1:0]                   range_q;
-  logic [ITAG_COUNT-1:0][UPAGE_W-1:0]        range_free;
 
+  // --------------------------------------------------------------------------
+  // Invalidation numbers, one range each
+  // --------------------------------------------------------------------------
+  // The range belongs to the number, not to the ITag, because a number keeps
+  // marking and retiring after its ITag has been completed and reused.
   logic [INV_NUMBERS-1:0]                    allocated_q;
+  logic [INV_NUMBERS-1:0]                    open_q;
+  logic [INV_NUMBERS-1:0]                    marking_q;
   logic [INV_NUMBERS-1:0]                    closed_q;
   logic [INV_NUMBERS-1:0]                    young_q;
   logic [INV_NUMBERS-1:0]                    shared_q;
   logic [INV_NUMBERS-1:0]                    retire_q;
   logic [2:0]                                retire_count_q;
+  logic [INV_NUMBERS-1:0][ITAG_W-1:0]        itag_of_q;
+  logic [INV_NUMBERS-1:0][ROW_W-1:0]         start_q;
+  range_t [INV_NUMBERS-1:0]                  range_q;
+  logic [INV_NUMBERS-1:0][UPAGE_W-1:0]       range_free;
 
   always_comb begin
-    for (int i = 0; i < ITAG_COUNT; i++) begin
-      range_free[i] = free_bits(range_q[i].size);
+    for (int n = 0; n < INV_NUMBERS; n++) begin
+      range_free[n] = free_bits(range_q[n].size);
     end
   end
+
+  // ITag of a number, and whether it is still open, for numbers that come
+  // from outside and may hold codes above the last number
+  function automatic logic [ITAG_W:0] open_itag(input logic [INV_NUMBER_W-1:0] number);
+    logic [ITAG_W:0] result;
+    result = '0;
+    for (int n = 0; n < INV_NUMBERS; n++) begin
+      if (number == INV_NUMBER_W'(n)) begin
+        result = {open_q[n], itag_of_q[n]};
+      end
+    end
+    return result;
+  endfunction
 
   logic [ROW_W-1:0]                          pass_ptr_q;
   logic [ROW_W-1:0]                          pass_ptr_next;
   logic [ROW_W-1:0]                          finished_q;
   logic [ROW_W-1:0]                          last_start_q;
-  logic [ITAG_W-1:0]                         newest_q;
+  logic [INV_NUMBER_W-1:0]                   newest_q;
   logic                                      fresh_q;
 
   // --------------------------------------------------------------------------
@@ -333,7 +336,7 @@ module inv_engine
         slot_judged[D2H_SLOTS + j] = 1'b1;
         if (open_left[slot.itag] || untracked_left[slot.itag]) begin
           slot_code[D2H_SLOTS + j] = V_ITAG_REUSE;
-        end else if (slot.page[51:UPAGE_W] != '0 || marking_q[slot.itag] || !number_free) begin
+        end else if (slot.page[51:UPAGE_W] != '0 || !number_free) begin
           slot_code[D2H_SLOTS + j] = V_UNTRACKED;
           to_untracked[j]          = 1'b1;
           untracked_left[slot.itag] = 1'b1;
@@ -502,11 +505,11 @@ module inv_engine
   // Every allocated range is checked against the record that the mirror
   // announces a cycle ahead. A covered fill could be older or newer than the
   // invalidation, and the index cannot tell, so it is refused.
-  logic [ITAG_COUNT-1:0] fill_cover;
+  logic [INV_NUMBERS-1:0] fill_cover;
 
   always_comb begin
-    for (int i = 0; i < ITAG_COUNT; i++) begin
-      fill_cover[i] = held_q[i] && covers(range_q[i], range_free[i], fill_next_record);
+    for (int n = 0; n < INV_NUMBERS; n++) begin
+      fill_cover[n] = allocated_q[n] && covers(range_q[n], range_free[n], fill_next_record);
     end
   end
 
@@ -627,11 +630,10 @@ module inv_engine
   // compare: record 0 in phase 0, record 1 in phase 1
   logic [63:0]             compare_record;
   logic                    compare_half;
-  logic [ITAG_COUNT-1:0]   compare_cover;
-  logic [ITAG_COUNT-1:0]   compare_self;
+  logic [INV_NUMBERS-1:0]  compare_cover;
   compared_t               compared_q;
   logic                    row_done;
-  logic [ITAG_COUNT-1:0]   marking_done;
+  logic [INV_NUMBERS-1:0]  marking_done;
   logic [ROW_W-1:0]        row_following;
 
   assign compare_half   = phase_q;
@@ -639,10 +641,9 @@ module inv_engine
   assign row_following  = frame_row_q.row + 1'b1;
 
   always_comb begin
-    for (int i = 0; i < ITAG_COUNT; i++) begin
-      compare_cover[i] = frame_row_q.ranges[i] && compare_record[REC_LIVE] &&
-                         covers(range_q[i], range_free[i], compare_record);
-      compare_self[i]  = number_q[i] == compare_record[REC_NUMBER +: INV_NUMBER_W];
+    for (int n = 0; n < INV_NUMBERS; n++) begin
+      compare_cover[n] = frame_row_q.ranges[n] && compare_record[REC_LIVE] &&
+                         covers(range_q[n], range_free[n], compare_record);
     end
   end
 
@@ -651,8 +652,8 @@ module inv_engine
   assign row_done = frame_row_q.valid && frame_row_q.pass && compare_half;
 
   always_comb begin
-    for (int i = 0; i < ITAG_COUNT; i++) begin
-      marking_done[i] = row_done && frame_row_q.ranges[i] && start_q[i] == row_following;
+    for (int n = 0; n < INV_NUMBERS; n++) begin
+      marking_done[n] = row_done && frame_row_q.ranges[n] && start_q[n] == row_following;
     end
   end
 
@@ -672,14 +673,14 @@ module inv_engine
     compared_q.superseded  <= frame_row_q.superseded[compare_half] || fill_hits_compare;
     compared_q.entry       <= {frame_row_q.row, compare_half};
     compared_q.record      <= compare_record;
-    compared_q.covered       <= compare_cover;
-    compared_q.self_number <= compare_self;
+    compared_q.covered     <= compare_cover;
   end
 
   // decide
-  logic [ITAG_COUNT-1:0]   decide_open;
-  logic [ITAG_COUNT-1:0]   decide_closed;
-  logic [ITAG_COUNT-1:0]   decide_others;
+  logic [INV_NUMBERS-1:0]  decide_open;
+  logic [INV_NUMBERS-1:0]  decide_closed;
+  logic [INV_NUMBERS-1:0]  decide_others;
+  logic [ITAG_COUNT-1:0]   decide_itags;
   logic [INV_NUMBER_W-1:0] decide_number;
   logic                    decide_live;
   logic                    decide_number_closed;
@@ -694,29 +695,37 @@ module inv_engine
 
   assign decide_number        = compared_q.record[REC_NUMBER +: INV_NUMBER_W];
   assign decide_live          = compared_q.record[REC_LIVE];
-  assign decide_open          = compared_q.covered & outstanding_q;
-  assign decide_closed        = compared_q.covered & ~outstanding_q;
-  assign decide_others        = decide_open & ~compared_q.self_number;
+  assign decide_open          = compared_q.covered & open_q;
+  assign decide_closed        = compared_q.covered & ~open_q;
+  assign decide_others        = decide_open & ~INV_NUMBERS'(64'(1) << decide_number);
   assign closed_wide          = (2**INV_NUMBER_W)'(closed_q);
   assign decide_number_closed = closed_wide[decide_number];
   assign decide_stale         = decide_live && (decide_number_closed || decide_closed != '0);
   assign decide_pending       = decide_live && !decide_stale && decide_open != '0 &&
                                 decide_number == NO_NUMBER;
-  assign decide_shared        = decide_live && !decide_stale && decide_others != '0 &&
-                                decide_number != NO_NUMBER;
+  assign decide_shared        = decide_live && !decide_stale &&
+                                ((decide_number != NO_NUMBER && decide_others != '0) ||
+                                 (decide_pending && (decide_open & (decide_open - 1'b1)) != '0));
   assign fill_hits_decide     = fill_take && fill_entry == compared_q.entry;
+
+  // ITags of the open numbers that cover the record
+  always_comb begin
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      decide_itags[i] = outstanding_q[i] && decide_open[number_q[i]];
+    end
+  end
 
   always_comb begin
     logic [INV_NUMBER_W-1:0] pending_number;
-    pending_number     = number_q[lowest_itag(decide_open)];
+    pending_number     = lowest_number(decide_open);
     decided            = '0;
     decided.valid      = compared_q.valid;
     decided.entry      = compared_q.entry;
     decided.record     = compared_q.record;
     decided.mark       = compared_q.valid && (decide_open != '0 || decide_closed != '0);
-    decided.set        = decide_open;
+    decided.set        = decide_itags;
     decided.late       = decide_closed != '0;
-    decided.late_itag  = lowest_itag(decide_closed);
+    decided.late_itag  = itag_of_q[lowest_number(decide_closed)];
     if (decide_stale) begin
       decided.record[REC_LIVE]                     = 1'b0;
       decided.record[REC_NUMBER +: INV_NUMBER_W]   = NO_NUMBER;
@@ -820,10 +829,15 @@ module inv_engine
   assign closing_numbers = closed_this_q;
   assign wrap            = row_done && frame_row_q.row == 8'hFF;
 
+  // A record that two open numbers cover keeps the number it has, or takes
+  // the lowest of them, and that number is marked shared.
   always_comb begin
+    logic [INV_NUMBER_W-1:0] target;
+    target     = decide_pending ? lowest_number(decide_open) : decide_number;
     shared_new = '0;
-    if (compared_q.valid && decide_shared && decide_number < INV_NUMBER_W'(INV_NUMBERS)) begin
-      shared_new[decide_number] = 1'b1;
+    if (compared_q.valid && !compared_q.superseded && decide_shared &&
+        target < INV_NUMBER_W'(INV_NUMBERS)) begin
+      shared_new[target] = 1'b1;
     end
   end
 
@@ -831,67 +845,15 @@ module inv_engine
     if (reset_q) begin
       outstanding_q <= '0;
       untracked_q   <= '0;
-      held_q        <= '0;
-      marking_q     <= '0;
-      itag_closed_q <= '0;
-      itag_young_q  <= '0;
-      itag_retire_q <= '0;
     end else begin
-      for (int i = 0; i < ITAG_COUNT; i++) begin
-        logic closed_now;
-        logic released;
-
-        // Same timing as the number's own closed, young and retire flags.
-        closed_now = close_itags_q[0][i] && !outstanding_q[i];
-        released   = clear_active ? (itag_closed_q[i] || closed_now) :
-                                    (retire_count_q == 3'd1 && itag_retire_q[i]);
-
-        if (close_all[i]) begin
-          outstanding_q[i] <= 1'b0;
-        end
-        if (untracked_close[i]) begin
-          untracked_q[i] <= 1'b0;
-        end
-        if (marking_done[i] || clear_active) begin
-          marking_q[i] <= 1'b0;
-        end
-        if (closed_now) begin
-          itag_closed_q[i] <= 1'b1;
-        end
-        if (released) begin
-          held_q[i]        <= 1'b0;
-          itag_closed_q[i] <= 1'b0;
-        end
-
-        if (clear_active) begin
-          itag_young_q[i]  <= 1'b0;
-          itag_retire_q[i] <= 1'b0;
-        end else if (wrap) begin
-          itag_retire_q[i] <= itag_closed_q[i] && !itag_young_q[i];
-          itag_young_q[i]  <= closed_now;
-        end else begin
-          if (closed_now) begin
-            itag_young_q[i] <= 1'b1;
-          end
-          if (retire_count_q == 3'd1) begin
-            itag_retire_q[i] <= 1'b0;
-          end
-        end
-      end
-
+      outstanding_q <= outstanding_q & ~close_all;
+      untracked_q   <= untracked_q & ~untracked_close;
       for (int j = 0; j < H2D_SLOTS; j++) begin
-        logic [ITAG_W-1:0] itag;
-        itag = r2_slot[D2H_SLOTS + j].itag;
         if (accept[j]) begin
-          outstanding_q[itag] <= 1'b1;
-          held_q[itag]        <= 1'b1;
-          marking_q[itag]     <= 1'b1;
-          itag_closed_q[itag] <= 1'b0;
-          itag_young_q[itag]  <= 1'b0;
-          itag_retire_q[itag] <= 1'b0;
+          outstanding_q[r2_slot[D2H_SLOTS + j].itag] <= 1'b1;
         end
         if (to_untracked[j]) begin
-          untracked_q[itag] <= 1'b1;
+          untracked_q[r2_slot[D2H_SLOTS + j].itag] <= 1'b1;
         end
       end
     end
@@ -899,12 +861,31 @@ module inv_engine
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < H2D_SLOTS; j++) begin
-      logic [ITAG_W-1:0] itag;
-      itag = r2_slot[D2H_SLOTS + j].itag;
       if (accept[j]) begin
-        number_q[itag] <= accept_number[j];
-        start_q[itag]  <= pass_ptr_next;
-        range_q[itag]  <= accept_range[j];
+        number_q[r2_slot[D2H_SLOTS + j].itag] <= accept_number[j];
+      end
+    end
+  end
+
+  // open and marking numbers
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      open_q    <= '0;
+      marking_q <= '0;
+    end else begin
+      open_q    <= (open_q & ~numbers_closing) | numbers_taken;
+      marking_q <= clear_active ? numbers_taken : (marking_q & ~marking_done) | numbers_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < INV_NUMBERS; n++) begin
+      for (int j = 0; j < H2D_SLOTS; j++) begin
+        if (accept[j] && accept_number[j] == INV_NUMBER_W'(n)) begin
+          itag_of_q[n] <= r2_slot[D2H_SLOTS + j].itag;
+          start_q[n]   <= pass_ptr_next;
+          range_q[n]   <= accept_range[j];
+        end
       end
     end
   end
@@ -965,7 +946,7 @@ module inv_engine
       for (int j = 0; j < H2D_SLOTS; j++) begin
         if (accept[j]) begin
           last_start_q <= pass_ptr_next;
-          newest_q     <= r2_slot[D2H_SLOTS + j].itag;
+          newest_q     <= accept_number[j];
           fresh_q      <= 1'b1;
         end
       end
@@ -980,12 +961,7 @@ module inv_engine
   // Closed and unfinished after this edge, so that the lookups of the
   // completion's own header cycle see it.
   always_comb begin
-    ahead_next = 1'b0;
-    for (int i = 0; i < ITAG_COUNT; i++) begin
-      if (marking_q[i] && !marking_done[i] && (close_all[i] || !outstanding_q[i])) begin
-        ahead_next = 1'b1;
-      end
-    end
+    ahead_next = (marking_q & ~marking_done & (numbers_closing | ~open_q)) != '0;
     if (clear_active) begin
       ahead_next = 1'b0;
     end
@@ -1020,7 +996,7 @@ module inv_engine
   always_ff @(posedge clk) begin
     for (int k = 0; k < D2H_SLOTS; k++) begin
       for (int i = 0; i < ITAG_COUNT; i++) begin
-        ins_itag_mask[k][i] <= outstanding_q[i] && number_q[i] == lk_number[k];
+        ins_itag_mask[k][i] <= open_itag(lk_number[k])[ITAG_W-1:0] == ITAG_W'(i);
       end
     end
   end
@@ -1028,27 +1004,29 @@ module inv_engine
   // --------------------------------------------------------------------------
   // Closes to the CAM, R6
   // --------------------------------------------------------------------------
-  logic [2:0]                  close_valid_q;
-  logic [2:0]                  close_early_q;
-  logic [2:0][ITAG_COUNT-1:0]  close_itags_q;
+  // The CAM takes the closes at R6, after the reads of the same header cycle
+  // have been written at edge 6, so that a read in a lower slot is found.
+  logic [3:0]                  close_valid_q;
+  logic [3:0]                  close_early_q;
+  logic [3:0][ITAG_COUNT-1:0]  close_itags_q;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       close_valid_q <= '0;
       close_early_q <= '0;
     end else begin
-      close_valid_q <= {close_valid_q[1:0], close_all != '0};
-      close_early_q <= {close_early_q[1:0], (close_all & marking_q & ~marking_done) != '0};
+      close_valid_q <= {close_valid_q[2:0], close_all != '0};
+      close_early_q <= {close_early_q[2:0], (numbers_closing & marking_q & ~marking_done) != '0};
     end
   end
 
   always_ff @(posedge clk) begin
-    close_itags_q <= {close_itags_q[1:0], close_all};
+    close_itags_q <= {close_itags_q[2:0], close_all};
   end
 
-  assign cls_valid = close_valid_q[2];
-  assign cls_early = close_early_q[2];
-  assign cls_itags = close_itags_q[2];
+  assign cls_valid = close_valid_q[3];
+  assign cls_early = close_early_q[3];
+  assign cls_itags = close_itags_q[3];
 
   // --------------------------------------------------------------------------
   // Marks to the CAM, four cycles after the update
@@ -1120,7 +1098,7 @@ module inv_engine
       lmark_valid[j]   = note_q[MARK_DELAY-1].large_mark[j];
       lmark_entries[j] = note_q[MARK_DELAY-1].large_entries[j];
       for (int i = 0; i < ITAG_COUNT; i++) begin
-        lmark_set[j][i] = outstanding_q[i] && number_q[i] == note_q[MARK_DELAY-1].large_number[j];
+        lmark_set[j][i] = open_itag(note_q[MARK_DELAY-1].large_number[j]) == {1'b1, ITAG_W'(i)};
       end
     end
   end

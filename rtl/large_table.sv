@@ -68,14 +68,22 @@ module large_table
   logic [LARGE_ENTRIES-1:0]               is_live;
   logic [LARGE_ENTRIES-1:0][UPAGE_W-1:0]  mask;
 
+  // Mask bit b is set below the size. The size is split into eights, so the
+  // compares are shared by every bit instead of one for each.
+  function automatic logic [UPAGE_W-1:0] range_mask(input logic [5:0] size);
+    logic [UPAGE_W-1:0] result;
+    for (int b = 0; b < UPAGE_W; b++) begin
+      result[b] = size[5:3] > 3'(b / 8) || (size[5:3] == 3'(b / 8) && size[2:0] > 3'(b % 8));
+    end
+    return result;
+  endfunction
+
   always_comb begin
     for (int e = 0; e < LARGE_ENTRIES; e++) begin
       is_valid[e] = state_q[e] == S_VALID;
       is_stale[e] = state_q[e] == S_STALE;
       is_live[e]  = state_q[e] != S_INVALID && !is_stale[e];
-      for (int b = 0; b < UPAGE_W; b++) begin
-        mask[e][b] = 6'(b) < size_q[e];
-      end
+      mask[e]     = range_mask(size_q[e]);
     end
   end
 
@@ -233,11 +241,7 @@ module large_table
 
   logic [UPAGE_W-1:0] fill_mask;
 
-  always_comb begin
-    for (int b = 0; b < UPAGE_W; b++) begin
-      fill_mask[b] = 6'(b) < fill_size;
-    end
-  end
+  assign fill_mask = range_mask(fill_size);
 
   always_ff @(posedge clk) begin
     if (fill_valid) begin

@@ -90,6 +90,18 @@ module mirror
     logic [SET_W-1:0]    set;
   } fill_t;
 
+  // The buffer keeps the range mask as it arrives. Its size is found on the
+  // way out, because the mask comes late from the tracker's macro.
+  typedef struct packed {
+    logic [TPAGE_W-1:0]  tpage;
+    logic [UPAGE_W-1:0]  upage;
+    logic [UPAGE_W-1:0]  mask;
+    logic [PASID_W-1:0]  pasid;
+    logic                pasid_valid;
+    logic                write;
+    logic [SET_W-1:0]    set;
+  } arrival_t;
+
   // A queued fill holds {tag, write} and a state write the state, which keeps
   // the six state bits of a fill, always valid, out of the queue.
   typedef struct packed {
@@ -124,7 +136,7 @@ module mirror
 
   // A range mask holds ones from bit 0 up to the size. The size is read off
   // the single step from one to zero, which is shallower than a priority
-  // encoder on the tracker's macro output.
+  // encoder.
   function automatic logic [SIZE_W-1:0] range_size(input logic [UPAGE_W-1:0] mask);
     logic [SIZE_W-1:0] size;
     logic              step;
@@ -151,25 +163,25 @@ module mirror
   // a cycle moves on. Arrivals that find the buffer full are lost, newest
   // first. Fills that arrive during the clearing pass are dropped and
   // counted.
-  fill_t [H2D_SLOTS-1:0]     arriving;
-  fill_t [BUFFER_DEPTH-1:0]  buffer_q;
-  fill_t [BUFFER_DEPTH-1:0]  buffer_d;
-  logic [1:0]                buffer_count_q;
-  logic [1:0]                buffer_count_d;
-  logic                      buffer_pop;
-  logic [1:0]                buffer_base;
-  logic [H2D_SLOTS-1:0]      push_valid;
-  logic [1:0]                buffer_room;
-  logic [H2D_SLOTS-1:0]      push_taken;
-  fill_t [1:0]               push_data;
-  logic [H2D_SLOTS-1:0]      input_lost;
-  logic [1:0]                clear_lost;
+  arrival_t [H2D_SLOTS-1:0]     arriving;
+  arrival_t [BUFFER_DEPTH-1:0]  buffer_q;
+  arrival_t [BUFFER_DEPTH-1:0]  buffer_d;
+  logic [1:0]                   buffer_count_q;
+  logic [1:0]                   buffer_count_d;
+  logic                         buffer_pop;
+  logic [1:0]                   buffer_base;
+  logic [H2D_SLOTS-1:0]         push_valid;
+  logic [1:0]                   buffer_room;
+  logic [H2D_SLOTS-1:0]         push_taken;
+  arrival_t [1:0]               push_data;
+  logic [H2D_SLOTS-1:0]         input_lost;
+  logic [1:0]                   clear_lost;
 
   always_comb begin
     for (int i = 0; i < H2D_SLOTS; i++) begin
       arriving[i].tpage       = fill_in_tpage[i];
       arriving[i].upage       = fill_in_upage[i];
-      arriving[i].size        = range_size(fill_in_mask[i]);
+      arriving[i].mask        = fill_in_mask[i];
       arriving[i].pasid       = fill_in_pasid[i];
       arriving[i].pasid_valid = fill_in_pasid_valid[i];
       arriving[i].write       = fill_in_write[i];
@@ -189,7 +201,7 @@ module mirror
 
   always_comb begin
     for (int pos = 0; pos < BUFFER_DEPTH; pos++) begin
-      fill_t shifted;
+      arrival_t shifted;
       if (buffer_pop && pos + 1 < BUFFER_DEPTH) begin
         shifted = buffer_q[pos + 1];
       end else begin
@@ -248,9 +260,22 @@ module mirror
   assign retry         = retry_q && !clear_active;
   assign probe_done    = probe_valid && !retry;
   assign present_valid = retry || buffer_count_q != '0;
-  assign present_fill  = retry ? probe_fill : buffer_q[0];
-  assign present_read  = present_valid && present_fill.size == '0;
+  assign present_read  = present_valid && (retry ? !probe_large : buffer_q[0].mask == '0);
   assign buffer_pop    = !retry && buffer_count_q != '0;
+
+  always_comb begin
+    if (retry) begin
+      present_fill = probe_fill;
+    end else begin
+      present_fill.tpage       = buffer_q[0].tpage;
+      present_fill.upage       = buffer_q[0].upage;
+      present_fill.size        = range_size(buffer_q[0].mask);
+      present_fill.pasid       = buffer_q[0].pasid;
+      present_fill.pasid_valid = buffer_q[0].pasid_valid;
+      present_fill.write       = buffer_q[0].write;
+      present_fill.set         = buffer_q[0].set;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -419,7 +444,7 @@ module mirror
   always_ff @(posedge clk) begin
     for (int i = 0; i < H2D_SLOTS; i++) begin
       drop_set[i]   <= arriving[i].set;
-      drop_large[i] <= arriving[i].size != '0;
+      drop_large[i] <= arriving[i].mask != '0;
     end
   end
 

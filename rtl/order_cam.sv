@@ -166,7 +166,10 @@ module order_cam
   end
 
   // Four candidates: the lowest and highest free entry of each half. The
-  // n-th inserting slot takes the n-th distinct candidate.
+  // n-th inserting slot takes the n-th distinct candidate, taking the halves
+  // in turn and starting with the one that had more free entries in the last
+  // cycle. A half that fills up alone would leave only two places a cycle.
+  logic                                  lower_first_q;
   logic [CANDIDATES-1:0][CAM_DEPTH-1:0]  candidate;
   logic [CANDIDATES-1:0]                 candidate_valid;
   logic [CANDIDATES-1:0][1:0]            candidate_rank;
@@ -175,6 +178,19 @@ module order_cam
   logic [D2H_SLOTS-1:0]                  ins_placed;
   content_t [CANDIDATES-1:0]             candidate_content;
   logic [CANDIDATES-1:0]                 candidate_used;
+
+  function automatic int candidate_order(input int c, input logic lower_first);
+    case (c)
+      0:       return lower_first ? 0 : 1;
+      1:       return lower_first ? 2 : 3;
+      2:       return lower_first ? 1 : 0;
+      default: return lower_first ? 3 : 2;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    lower_first_q <= $countones(~occupied[LOWER-1:0]) >= $countones(~occupied[CAM_DEPTH-1:LOWER]);
+  end
 
   always_comb begin
     candidate = '0;
@@ -210,8 +226,10 @@ module order_cam
     for (int c = 0; c < CANDIDATES; c++) begin
       logic [1:0] count;
       count = '0;
-      for (int b = 0; b < c; b++) begin
-        count = count + {1'b0, candidate_valid[b]};
+      for (int b = 0; b < CANDIDATES; b++) begin
+        if (candidate_order(b, lower_first_q) < candidate_order(c, lower_first_q)) begin
+          count = count + {1'b0, candidate_valid[b]};
+        end
       end
       candidate_rank[c] = count;
     end

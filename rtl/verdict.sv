@@ -76,6 +76,21 @@ module verdict
     end
   end
 
+  // A header reports PASS verdicts by the CONTROL value of its own R1 cycle,
+  // because a configuration write lands at edge 2 and must reach later
+  // headers only.
+  logic r2_report;
+  logic r3_report;
+  logic r4_report;
+  logic r5_report;
+
+  always_ff @(posedge clk) begin
+    r2_report <= report_pass;
+    r3_report <= r2_report;
+    r4_report <= r3_report;
+    r5_report <= r4_report;
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       r3_header[slot] <= '{kind:      r2_slot[slot].kind,
@@ -196,7 +211,7 @@ module verdict
 
     for (int slot = 0; slot < SLOTS; slot++) begin
       case (r5_code[slot])
-        V_PASS:      reported[slot] = report_pass;
+        V_PASS:      reported[slot] = r5_report;
         V_OTHER:     reported[slot] = 1'b0;
         V_CONFIG:    reported[slot] = 1'b0;
         V_UNTRACKED: reported[slot] = 1'b0;

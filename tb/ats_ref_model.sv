@@ -1,0 +1,1405 @@
+// ============================================================================
+// ats_ref_model.sv : reference model of verdicts and event records
+// ============================================================================
+
+package ats_ref_pkg;
+  import ats_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Outcome masks and settling times
+  // --------------------------------------------------------------------------
+  // Bit k of a verdict mask allows verdict code k, bit ABSENT allows no verdict.
+  localparam int ABSENT = 16;
+  typedef logic [16:0] verdict_mask_t;
+
+  // A translated request this many cycles after its translation completion sees the fill.
+  localparam int FILL_SETTLE    = 8;
+  // Every covered translation is marked within 1,024 cycles of the request.
+  localparam int MARK_BOUND     = 1024 + 8;
+  // The first header accepted after a core reset or a seed write.
+  localparam int CLEAR_DONE     = CLEAR_CYCLES + 2;
+  localparam int CAM_MIN        = 24;
+  localparam int CAM_MAX        = 48;
+  // Fills at least this far apart are taken for sure. Closer fills may be
+  // refused by a full write queue, which the interface allows.
+  localparam int FILL_SPACING   = 8;
+  // A source that made a record this recently may still hold it.
+  localparam int SOURCE_BUSY    = 10;
+
+  function automatic verdict_mask_t only(verdict_t code);
+    verdict_mask_t mask = '0;
+    mask[code] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic verdict_mask_t with_code(verdict_mask_t mask, verdict_t code);
+    mask[code] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic bit makes_record(verdict_t code, bit report_pass);
+    case (code)
+      V_PASS:                          return report_pass;
+      V_OTHER, V_CONFIG, V_UNTRACKED:  return 1'b0;
+      default:                         return 1'b1;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Mirror hash
+  // --------------------------------------------------------------------------
+  function automatic logic [6:0] fold7(logic [34:0] value);
+    logic [6:0] folded = '0;
+    for (int i = 0; i < 5; i++)
+      folded ^= value[7*i +: 7];
+    return folded;
+  endfunction
+
+  function automatic logic [6:0] mirror_set(logic [31:0] page, logic [31:0] seed);
+    return page[6:0] ^ fold7({10'd0, page[31:7]}) ^ fold7({3'd0, seed});
+  endfunction
+
+  // Page with the given tag whose hashed set is the one asked for.
+  function automatic logic [31:0] page_in_set(logic [24:0] tag, logic [6:0] set, logic [31:0] seed);
+    logic [6:0] low;
+    low = set ^ fold7({10'd0, tag}) ^ fold7({3'd0, seed});
+    return {tag, low};
+  endfunction
+
+  // Pages left free by an S range, PCIe encoding (lowest zero bit above bit 12).
+  function automatic logic [35:0] size_mask(logic [35:0] page, bit size);
+    logic [35:0] mask = '0;
+    if (!size)
+      return '0;
+    for (int i = 0; i < 36; i++) begin
+      mask[i] = 1'b1;
+      if (!page[i])
+        return mask;
+    end
+    return mask;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Header builders
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [127:0] tlp;
+    logic [15:0]  meta;
+  } header_t;
+
+  localparam logic [15:0] DEVICE_ID = 16'h0100;
+
+  function automatic header_t hdr_blank();
+    header_t h = '0;
+    return h;
+  endfunction
+
+  function automatic header_t hdr_trans_req(logic [9:0] tag, logic [35:0] upage,
+                                            bit pasid_valid = 0, logic [19:0] pasid = '0,
+                                            bit no_write = 0, logic [15:0] requester = DEVICE_ID);
+    header_t h = '0;
+    h.tlp[7:0]    = FT_MRD64;
+    h.tlp[9:8]    = AT_TRANSLATION;
+    h.tlp[19:10]  = tag;
+    h.tlp[35:20]  = requester;
+    h.tlp[45:36]  = 10'd2;
+    h.tlp[46]     = pasid_valid;
+    h.tlp[66:47]  = pasid;
+    h.tlp[67]     = no_write;
+    h.tlp[127:76] = {16'd0, upage};
+    return h;
+  endfunction
+
+  function automatic header_t hdr_trans_cpl(logic [9:0] tag, logic [31:0] tpage,
+                                            bit size = 0, bit read = 1, bit write = 1,
+                                            logic [2:0] status = 3'd0, logic [11:0] byte_count = 12'd8,
+                                            logic [9:0] dwords = 10'd2,
+                                            logic [15:0] requester = DEVICE_ID);
+    header_t h = '0;
+    h.tlp[7:0]    = (status == 0) ? FT_CPLD : FT_CPL;
+    h.tlp[19:10]  = tag;
+    h.tlp[35:20]  = requester;
+    h.tlp[58:47]  = byte_count;
+    h.tlp[61:59]  = status;
+    h.tlp[62]     = size;
+    h.tlp[63]     = read;
+    h.tlp[64]     = write;
+    h.tlp[127:76] = {20'd0, tpage};
+    h.meta[11:2]  = (status == 0) ? dwords : 10'd0;
+    return h;
+  endfunction
+
+  function automatic header_t hdr_translated(bit is_write, logic [9:0] tag, logic [51:0] tpage,
+                                             logic [15:0] requester = DEVICE_ID);
+    header_t h = '0;
+    h.tlp[7:0]    = is_write ? FT_MWR64 : FT_MRD64;
+    h.tlp[9:8]    = AT_TRANSLATED;
+    h.tlp[19:10]  = tag;
+    h.tlp[35:20]  = requester;
+    h.tlp[45:36]  = 10'd16;
+    h.tlp[127:76] = tpage;
+    return h;
+  endfunction
+
+  function automatic header_t hdr_read_cpl(logic [9:0] tag, logic [11:0] byte_count = 12'd64,
+                                           logic [9:0] dwords = 10'd16,
+                                           logic [15:0] requester = DEVICE_ID);
+    header_t h = '0;
+    h.tlp[7:0]    = FT_CPLD;
+    h.tlp[19:10]  = tag;
+    h.tlp[35:20]  = requester;
+    h.tlp[58:47]  = byte_count;
+    h.meta[11:2]  = dwords;
+    return h;
+  endfunction
+
+  function automatic header_t hdr_inv_req(logic [4:0] itag, logic [35:0] upage, bit size = 0,
+                                          bit pasid_valid = 0, logic [19:0] pasid = '0,
+                                          bit all_pasids = 0, logic [15:0] requester = DEVICE_ID);
+    header_t h = '0;
+    h.tlp[7:0]    = FT_MSGD_ID;
+    h.tlp[35:20]  = requester;
+    h.tlp[43:36]  = MC_INV_REQUEST;
+    h.tlp[46]     = pasid_valid;
+    h.tlp[66:47]  = pasid;
+    h.tlp[71:67]  = itag;
+    h.tlp[72]     = size;
+    h.tlp[73]     = all_pasids;
+    h.tlp[127:76] = {16'd0, upage};
+    return h;
+  endfunction
+
+  function automatic header_t hdr_inv_cpl(logic [31:0] itags, logic [2:0] count = 3'd1,
+                                          logic [15:0] requester = DEVICE_ID);
+    header_t h = '0;
+    h.tlp[7:0]     = FT_MSG_ID;
+    h.tlp[35:20]   = requester;
+    h.tlp[43:36]   = MC_INV_COMPLETE;
+    h.tlp[107:76]  = itags;
+    h.tlp[110:108] = count;
+    return h;
+  endfunction
+
+  function automatic header_t hdr_page_req(logic [8:0] index, logic [35:0] upage, bit last = 1,
+                                           logic [15:0] requester = DEVICE_ID);
+    header_t h = '0;
+    h.tlp[7:0]    = FT_MSG_RC;
+    h.tlp[18:10]  = index;
+    h.tlp[35:20]  = requester;
+    h.tlp[43:36]  = MC_PAGE_REQUEST;
+    h.tlp[67]     = last;
+    h.tlp[68]     = 1'b1;
+    h.tlp[127:76] = {16'd0, upage};
+    return h;
+  endfunction
+
+  function automatic header_t hdr_prg_resp(logic [8:0] index, logic [3:0] response = 4'd0,
+                                           logic [15:0] requester = DEVICE_ID);
+    header_t h = '0;
+    h.tlp[7:0]    = FT_MSG_ID;
+    h.tlp[18:10]  = index;
+    h.tlp[35:20]  = requester;
+    h.tlp[43:36]  = MC_PRG_RESPONSE;
+    h.tlp[70:67]  = response;
+    return h;
+  endfunction
+
+  function automatic header_t hdr_untranslated(bit is_write, logic [9:0] tag, logic [51:0] page,
+                                               logic [15:0] requester = DEVICE_ID);
+    header_t h = '0;
+    h.tlp[7:0]    = is_write ? FT_MWR64 : FT_MRD64;
+    h.tlp[9:8]    = AT_UNTRANSLATED;
+    h.tlp[19:10]  = tag;
+    h.tlp[35:20]  = requester;
+    h.tlp[45:36]  = 10'd16;
+    h.tlp[127:76] = page;
+    return h;
+  endfunction
+
+  function automatic header_t hdr_config(logic [7:0] register, bit write, logic [7:0] sequence_number,
+                                         logic [31:0] data = '0);
+    header_t h = '0;
+    h.tlp[7:0]   = register;
+    h.tlp[8]     = write;
+    h.tlp[23:16] = sequence_number;
+    h.tlp[63:32] = data;
+    h.meta[M_CONFIG] = 1'b1;
+    return h;
+  endfunction
+  // --------------------------------------------------------------------------
+  // Expected event records
+  // --------------------------------------------------------------------------
+  typedef struct {
+    logic [63:0] value;
+    logic [63:0] care;
+    bit          optional;      // may never be made
+    bit          matched;
+    bit          dropped;       // never delivered, counted as lost
+    bit          at_risk;       // delivered, or counted as lost
+    bit          pass_reports;  // made for a PASS verdict too
+    int          source;
+    longint      cycle;
+  } expected_event_t;
+
+  localparam int SOURCE_ORDER    = 4;
+  localparam int SOURCE_REPLACED = 6;
+  localparam int SOURCE_CONFIG   = 7;
+
+  function automatic logic [63:0] violation_record(int slot, verdict_t code, logic [127:0] tlp);
+    logic [63:0] record = '0;
+    record[63:60] = E_VIOLATION;
+    record[59:57] = slot[2:0];
+    record[56:53] = code;
+    record[52:37] = tlp[35:20];
+    record[36:27] = tlp[19:10];
+    record[26:0]  = tlp[102:76];
+    return record;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model state records
+  // --------------------------------------------------------------------------
+  typedef struct {
+    bit          used;
+    bit          uncertain;      // the fill may have been refused
+    bit          disputed;       // judged two ways by the rules, so any outcome is taken
+    bit          maybe_gone;     // stale, and perhaps already replaced by a fill
+    logic [24:0] mtag;
+    logic [31:0] tpage;
+    bit          write;
+    logic [35:0] upage;
+    logic [19:0] pasid;
+    bit          pasid_valid;
+    longint      fill_cycle;
+    int          inv;            // first covering invalidation, -1 none
+    int          shared_inv;     // a second open invalidation that covers it, -1 none
+  } way_t;
+
+  typedef struct {
+    bit          used;
+    bit          disputed;
+    logic [31:0] tbase;
+    logic [35:0] mask;
+    logic [35:0] ubase;
+    logic [19:0] pasid;
+    bit          pasid_valid;
+    bit          write;
+    longint      fill_cycle;
+    int          inv;
+  } large_t;
+
+  typedef struct {
+    logic [4:0]  itag;
+    bit          numbered;       // holds an invalidation number
+    bit          number_unsure;  // may have found none free
+    logic [35:0] ubase;
+    logic [35:0] mask;
+    logic [19:0] pasid;
+    bit          pasid_valid;
+    bit          all_pasids;
+    longint      arrival;
+    bit          closed;
+    longint      close_cycle;
+  } inv_t;
+
+  typedef struct {
+    logic [15:0] requester;
+    logic [9:0]  tag;
+    logic [8:0]  entry;
+    bit          entry_known;
+    int          set;            // replica hit, -1 for a large hit
+    int          way;
+    int          large_index;
+    bit          uncertain;      // the read may not be in the checker
+    logic [31:0] itags;
+    logic [35:0] upage;
+    logic [35:0] umask;
+    logic [19:0] pasid;
+    bit          pasid_valid;
+    int          inv;            // covering invalidation, -1 none
+    int          order_event;    // E_ORDER made for this read, -1 none
+    longint      order_cycle;
+  } cam_t;
+
+  typedef struct {
+    bit          valid;
+    logic [35:0] upage;
+    logic [19:0] pasid;
+    bit          pasid_valid;
+    bit          no_write;
+    longint      cycle;
+  } request_t;
+
+  // ==========================================================================
+  // Model
+  // ==========================================================================
+  class ats_ref_model;
+
+    // ------------------------------------------------------------------------
+    // Registers, as answered and as seen by other headers of the cycle
+    // ------------------------------------------------------------------------
+    logic [31:0] control;
+    logic [31:0] hash_seed;
+    logic [15:0] filter_id;
+    logic [15:0] filter_mask;
+    logic [15:0] untracked_time;
+    logic [31:0] seen_control;
+    logic [31:0] seen_seed;
+    logic [15:0] seen_filter_id;
+    logic [15:0] seen_filter_mask;
+    bit          seed_written;
+
+    // ------------------------------------------------------------------------
+    // Tracked state
+    // ------------------------------------------------------------------------
+    request_t    tracker [1024];
+    way_t        mirror [128][4];
+    bit          evicted [128];
+    bit          evicted_maybe [128];
+    longint      lost_cycle [128];
+    bit          set_unsure [128];
+    int          round_robin [128];
+    large_t      large_entries [8];
+    int          large_next;
+    bit          large_lost;
+    bit          large_lost_maybe;
+    inv_t        invs [$];
+    int          itag_inv [32];
+    logic [31:0] itag_closed_now;
+    cam_t        cam [$];
+    int          cam_depth_min;
+    int          cam_depth_max;
+    longint      fill_cycles [$];
+    longint      bank_fills [$];
+
+    // ------------------------------------------------------------------------
+    // Acceptance, sources and counts
+    // ------------------------------------------------------------------------
+    longint      cycle;
+    bit          core_in_reset;
+    longint      block_from;
+    longint      block_until;
+    bit          bank_taken [4];
+    longint      source_cycle [8];
+    longint      mem_risk_until;
+    int          untracked_sure;
+    int          untracked_maybe;
+    bit          period_restarted;
+
+    expected_event_t events [$];
+
+    function new();
+      core_in_reset  = 1'b1;
+      cycle          = 0;
+      mem_risk_until = -1;
+      cam_depth_min  = CAM_MIN;
+      cam_depth_max  = CAM_MAX;
+      untracked_sure = 0;
+      untracked_maybe = 0;
+      period_restarted = 1'b0;
+      foreach (source_cycle[i]) source_cycle[i] = -100;
+      reset_state();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    function void reset_state();
+      control        = 32'd1;
+      hash_seed      = '0;
+      filter_id      = '0;
+      filter_mask    = '0;
+      untracked_time = 16'd1024;
+      seen_control     = control;
+      seen_seed        = hash_seed;
+      seen_filter_id   = filter_id;
+      seen_filter_mask = filter_mask;
+      seed_written     = 1'b0;
+      foreach (tracker[i]) tracker[i] = '{default: '0};
+      clear_mirror();
+      invs.delete();
+      foreach (itag_inv[i]) itag_inv[i] = -1;
+      itag_closed_now = '0;
+      cam.delete();
+      fill_cycles.delete();
+      bank_fills.delete();
+    endfunction
+
+    function void clear_mirror();
+      way_t   empty_way;
+      large_t empty_large;
+      empty_way       = '{default: '0};
+      empty_way.inv   = -1;
+      empty_way.shared_inv = -1;
+      empty_large     = '{default: '0};
+      empty_large.inv = -1;
+      for (int s = 0; s < 128; s++) begin
+        for (int w = 0; w < 4; w++)
+          mirror[s][w] = empty_way;
+        evicted[s]       = 1'b0;
+        evicted_maybe[s] = 1'b0;
+        lost_cycle[s]    = -100;
+        set_unsure[s]    = 1'b0;
+        round_robin[s]   = 0;
+      end
+      foreach (large_entries[i]) large_entries[i] = empty_large;
+      large_next = 0;
+      large_lost = 1'b0;
+      large_lost_maybe = 1'b0;
+    endfunction
+
+    // Verdicts in flight are lost at once. Records not yet delivered are
+    // counted as lost, and those of headers in flight may never be made.
+    function void assert_core_reset(longint now);
+      core_in_reset = 1'b1;
+      reset_state();
+      foreach (events[i])
+        if (!events[i].matched) begin
+          events[i].dropped = 1'b1;
+          if (events[i].cycle >= now - 12)
+            events[i].optional = 1'b1;
+        end
+    endfunction
+
+    function void release_core_reset(longint now);
+      core_in_reset = 1'b0;
+      block_from    = now;
+      block_until   = now + CLEAR_DONE;
+      void'(expect_event(cleared_record(1'b0), '1, 1'b0, SOURCE_CONFIG, now + CLEAR_DONE));
+    endfunction
+
+    // Records held at a memory reset are lost. Newer ones, and those made
+    // until the FIFO is open again, may be.
+    function void assert_mem_reset(longint now);
+      foreach (events[i])
+        if (!events[i].matched) begin
+          if (events[i].cycle < now - 16)
+            events[i].dropped = 1'b1;
+          else
+            events[i].at_risk = 1'b1;
+        end
+      mem_risk_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    endfunction
+
+    function void release_mem_reset(longint now);
+      mem_risk_until = now + 48;
+    endfunction
+
+    function logic [63:0] cleared_record(bit cause);
+      logic [63:0] record = '0;
+      record[63:60] = E_CLEARED;
+      record[59]    = cause;
+      return record;
+    endfunction
+
+    function int expect_event(logic [63:0] value, logic [63:0] care, bit optional, int source, longint when);
+      expected_event_t item;
+      item          = '{default: '0};
+      item.value    = value;
+      item.care     = care;
+      item.optional = optional;
+      item.matched  = 1'b0;
+      item.dropped  = 1'b0;
+      item.at_risk  = (cycle <= mem_risk_until) || (source_cycle[source] > cycle - SOURCE_BUSY);
+      item.pass_reports = 1'b0;
+      item.source   = source;
+      item.cycle    = when;
+      source_cycle[source] = cycle;
+      events.push_back(item);
+      return events.size() - 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Cycle bookkeeping
+    // ------------------------------------------------------------------------
+    function void begin_cycle(longint now);
+      cycle = now;
+      foreach (bank_taken[i]) bank_taken[i] = 1'b0;
+      itag_closed_now = '0;
+    endfunction
+
+    function void end_cycle();
+      seen_control     = control;
+      seen_filter_id   = filter_id;
+      seen_filter_mask = filter_mask;
+      if (seed_written) begin
+        seen_seed    = hash_seed;
+        seed_written = 1'b0;
+        clear_mirror();
+      end
+    endfunction
+
+    function bit accepted();
+      if (core_in_reset)
+        return 1'b0;
+      return !(cycle >= block_from && cycle < block_until);
+    endfunction
+
+    // Called by the bench once it has seen every verdict of a cycle: at most
+    // four violation records a cycle, lowest slots first.
+    function void rank_records(longint header_cycle);
+      int rank;
+      int first;
+      rank  = 0;
+      first = events.size();
+      while (first > 0 && events[first - 1].cycle >= header_cycle - 16)
+        first--;
+      for (int i = first; i < events.size(); i++)
+        if (events[i].cycle == header_cycle && events[i].value[63:60] == E_VIOLATION &&
+            !events[i].optional) begin
+          if (rank >= 4) begin
+            events[i].dropped = 1'b1;
+          end else begin
+            events[i].source = rank;
+            events[i].at_risk = events[i].at_risk || (source_cycle[rank] > header_cycle - SOURCE_BUSY);
+            source_cycle[rank] = header_cycle;
+          end
+          rank++;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Classification
+    // ------------------------------------------------------------------------
+    function kind_t classify(int slot, logic [127:0] tlp);
+      logic [7:0] fmt_type;
+      logic [1:0] at;
+      logic [7:0] code;
+      bit         is_msg;
+      bit         is_read;
+      bit         is_write;
+      bit         is_cpl;
+      fmt_type = tlp[7:0];
+      at       = tlp[9:8];
+      code     = tlp[43:36];
+      is_msg   = (fmt_type[4:3] == 2'b10) && (fmt_type[7:5] == 3'b001 || fmt_type[7:5] == 3'b011);
+      is_read  = (fmt_type == FT_MRD32 || fmt_type == FT_MRD64);
+      is_write = (fmt_type == FT_MWR32 || fmt_type == FT_MWR64);
+      is_cpl   = (fmt_type == FT_CPL || fmt_type == FT_CPLD);
+
+      if (slot < D2H_SLOTS) begin
+        if (is_read && at == AT_TRANSLATION)                 return K_TRANS_REQ;
+        if (is_write && at == AT_TRANSLATION)                return K_BAD;
+        if ((is_read || is_write) && at == AT_TRANSLATED)    return K_TRANSLATED;
+        if (is_msg && code == MC_INV_COMPLETE)               return K_INV_CPL;
+        if (is_msg && code == MC_PAGE_REQUEST)               return K_PAGE_REQ;
+        if (is_msg && (code == MC_INV_REQUEST || code == MC_PRG_RESPONSE))
+          return K_BAD;
+        return K_OTHER;
+      end
+
+      if ((is_read || is_write) && (at == AT_TRANSLATION || at == AT_TRANSLATED))
+        return K_BAD;
+      if (is_cpl)                                            return K_READ_CPL;
+      if (is_msg && code == MC_INV_REQUEST)                  return K_INV_REQ;
+      if (is_msg && code == MC_PRG_RESPONSE)                 return K_PRG_RESP;
+      if (is_msg && (code == MC_INV_COMPLETE || code == MC_PAGE_REQUEST))
+        return K_BAD;
+      return K_OTHER;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // One header, in slot order within the cycle
+    // ------------------------------------------------------------------------
+    // Returns the allowed verdicts and the index of the violation record that
+    // the verdict decides (-1 none), which the bench settles.
+    function verdict_mask_t header(int slot, logic [127:0] tlp, logic [15:0] meta,
+                                   output int record_index);
+      verdict_mask_t mask;
+      logic [15:0]   requester;
+
+      record_index = -1;
+      if (!accepted())
+        return verdict_mask_t'(1) << ABSENT;
+
+      requester = tlp[35:20];
+      if (meta[M_BAD])
+        mask = only(V_BAD);
+      else if (meta[M_CONFIG]) begin
+        do_config(tlp);
+        return only(V_CONFIG);
+      end else if (!seen_control[0])
+        return only(V_OTHER);
+      else if ((requester & seen_filter_mask) != (seen_filter_id & seen_filter_mask))
+        return only(V_OTHER);
+      else begin
+        case (classify(slot, tlp))
+          K_BAD:        mask = only(V_BAD);
+          K_TRANS_REQ:  mask = do_trans_req(tlp);
+          K_READ_CPL:   mask = do_completion(tlp, meta);
+          K_TRANSLATED: mask = lookup(tlp, 1'b1);
+          K_INV_REQ:    mask = do_inv_req(tlp);
+          K_INV_CPL:    mask = do_inv_cpl(tlp);
+          K_PAGE_REQ:   mask = only(V_PASS);
+          K_PRG_RESP:   mask = only(V_PASS);
+          default:      mask = only(V_OTHER);
+        endcase
+      end
+
+      record_index = violation_expectation(slot, tlp, mask);
+      return mask;
+    endfunction
+
+    // A record is expected wherever the verdict may make one. Its code field
+    // is left open until the bench has seen the verdict.
+    function int violation_expectation(int slot, logic [127:0] tlp, verdict_mask_t mask);
+      bit          any_record;
+      bit          every_record;
+      int          count;
+      verdict_t    code;
+      logic [63:0] care;
+      int          index;
+      any_record   = 1'b0;
+      every_record = 1'b1;
+      count        = 0;
+      code         = V_PASS;
+      for (int k = 15; k >= 0; k--)
+        if (mask[k]) begin
+          count++;
+          code = verdict_t'(k);
+          if (makes_record(verdict_t'(k), seen_control[1])) any_record = 1'b1;
+          else every_record = 1'b0;
+        end
+      if (!any_record)
+        return -1;
+      care = '1;
+      if (count > 1)
+        care[56:53] = 4'b0000;
+      index = expect_event(violation_record(slot, code, tlp), care, !every_record, 0, cycle);
+      events[index].pass_reports = seen_control[1];
+      return index;
+    endfunction
+
+    function void settle_record(int index, verdict_t seen);
+      if (index < 0)
+        return;
+      if (makes_record(seen, events[index].pass_reports)) begin
+        events[index].value[56:53] = seen;
+        events[index].care[56:53]  = 4'hF;
+        events[index].optional     = 1'b0;
+      end else begin
+        events[index].optional     = 1'b1;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Configuration packets
+    // ------------------------------------------------------------------------
+    function void do_config(logic [127:0] tlp);
+      logic [7:0]  register;
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [63:0] record;
+      logic [63:0] care;
+      register = tlp[7:0];
+      data     = tlp[63:32];
+      care     = '1;
+
+      if (tlp[8])
+        case (register)
+          R_CONTROL:        control        = {30'd0, data[1:0]};
+          R_HASH_SEED:      begin hash_seed = data; start_seed_clear(); end
+          R_FILTER_ID:      filter_id      = data[15:0];
+          R_FILTER_MASK:    filter_mask    = data[15:0];
+          R_UNTRACKED_TIME: begin
+            untracked_time   = data[15:0];
+            period_restarted = 1'b1;
+          end
+          default: ;
+        endcase
+
+      case (register)
+        R_CONTROL:        value = control;
+        R_HASH_SEED:      value = hash_seed;
+        R_FILTER_ID:      value = {16'd0, filter_id};
+        R_FILTER_MASK:    value = {16'd0, filter_mask};
+        R_UNTRACKED_TIME: value = {16'd0, untracked_time};
+        R_STATUS: begin
+          value = '0;
+          care[31:0] = '0;
+        end
+        default:          value = '0;
+      endcase
+
+      record = '0;
+      record[63:60] = E_CONFIG_ANSWER;
+      record[59:52] = register;
+      record[51:44] = tlp[23:16];
+      record[31:0]  = value;
+      void'(expect_event(record, care, 1'b0, SOURCE_CONFIG, cycle));
+    endfunction
+
+    function void start_seed_clear();
+      seed_written = 1'b1;
+      block_from   = cycle + 1;
+      block_until  = cycle + CLEAR_DONE;
+      void'(expect_event(cleared_record(1'b1), '1, 1'b0, SOURCE_CONFIG, cycle + CLEAR_DONE));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Request tracker
+    // ------------------------------------------------------------------------
+    function verdict_mask_t do_trans_req(logic [127:0] tlp);
+      logic [9:0]  tag;
+      logic [51:0] page;
+      int          bank;
+      tag  = tlp[19:10];
+      page = tlp[127:76];
+      bank = tag[1:0];
+
+      if (page[51:36] != 0)
+        return only(V_UNTRACKED);
+      if (bank_taken[bank])
+        return only(V_UNTRACKED);
+      bank_taken[bank] = 1'b1;
+      if (tracker[tag].valid)
+        return only(V_TAG_REUSE);
+
+      // Completions keep a busy bank's port, so its request write buffer can
+      // fill and refuse the request. Such a tag is not used again.
+      if (bank_busy(bank)) begin
+        tracker[tag].valid = 1'b1;
+        return only(V_PASS) | only(V_UNTRACKED);
+      end
+
+      tracker[tag].valid       = 1'b1;
+      tracker[tag].upage       = page[35:0];
+      tracker[tag].pasid       = tlp[66:47];
+      tracker[tag].pasid_valid = tlp[46];
+      tracker[tag].no_write    = tlp[67];
+      tracker[tag].cycle       = cycle;
+      return only(V_PASS);
+    endfunction
+
+    function bit bank_busy(int bank);
+      int count;
+      count = 0;
+      while (bank_fills.size() > 0 && bank_fills[0] / 4 < cycle - 8)
+        void'(bank_fills.pop_front());
+      foreach (bank_fills[i])
+        if (bank_fills[i] % 4 == bank) count++;
+      return count >= 3;
+    endfunction
+
+    function verdict_mask_t do_completion(logic [127:0] tlp, logic [15:0] meta);
+      logic [9:0]  tag;
+      logic [11:0] byte_count;
+      logic [9:0]  dwords;
+      logic [51:0] tpage;
+      bit          last;
+      verdict_mask_t mask;
+      tag        = tlp[19:10];
+      byte_count = tlp[58:47];
+      dwords     = meta[11:2];
+      tpage      = tlp[127:76];
+      last       = (tlp[61:59] != 3'd0) ||
+                   (byte_count != 0 && {2'b00, byte_count} <= {dwords, 2'b00});
+
+      if (!tracker[tag].valid) begin
+        read_completion(tlp[35:20], tag, last);
+        return only(V_PASS);
+      end
+
+      if (tlp[61:59] != 3'd0)
+        mask = only(V_CPL_ERROR);
+      else if (!tlp[63] && !tlp[64])
+        mask = only(V_PASS);
+      else if (tpage[51:32] != 0)
+        mask = only(V_UNTRACKED);
+      else begin
+        fill(tag, tlp);
+        bank_fills.push_back(cycle * 4 + tag[1:0]);
+        mask = only(V_PASS);
+      end
+      if (last)
+        tracker[tag].valid = 1'b0;
+      return mask;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Mirror fills
+    // ------------------------------------------------------------------------
+    function bit fill_is_safe();
+      foreach (fill_cycles[i])
+        if (fill_cycles[i] > cycle - FILL_SPACING)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void fill(logic [9:0] tag, logic [127:0] tlp);
+      logic [31:0] tpage;
+      logic [35:0] mask;
+      bit          sure;
+      bit          write;
+      tpage = tlp[107:76];
+      write = tlp[64] && !tracker[tag].no_write;
+      sure  = fill_is_safe();
+      fill_cycles.push_back(cycle);
+      while (fill_cycles.size() > 8)
+        void'(fill_cycles.pop_front());
+      if (!sure)
+        untracked_maybe++;
+
+      mask = size_mask({4'd0, tpage}, tlp[62]);
+      case (fill_drop(tag, tracker[tag].upage & ~mask, mask))
+        1: begin
+          drop_fill(tpage, tlp[62]);
+          untracked_sure++;
+          return;
+        end
+        2: begin
+          untracked_maybe++;
+          if (tlp[62]) fill_large(tag, tpage, mask, write);
+          else fill_small(tag, tpage, write, sure);
+          dispute(tpage, tlp[62]);
+          return;
+        end
+        default: ;
+      endcase
+      if (tlp[62])
+        fill_large(tag, tpage, mask, write);
+      else
+        fill_small(tag, tpage, write, sure);
+    endfunction
+
+    // The page's way is made invalid and its set has lost an entry.
+    function void drop_fill(logic [31:0] tpage, bit size);
+      int set;
+      if (size) begin
+        large_lost_maybe = 1'b1;
+        return;
+      end
+      set = mirror_set(tpage, seen_seed);
+      for (int w = 0; w < 4; w++)
+        if (mirror[set][w].used && mirror[set][w].mtag == tpage[31:7]) begin
+          mirror[set][w] = '{default: '0};
+          mirror[set][w].inv = -1;
+          mirror[set][w].shared_inv = -1;
+        end
+      evicted[set] = 1'b1;
+      lost_cycle[set] = cycle;
+    endfunction
+
+    function void dispute(logic [31:0] tpage, bit size);
+      int set;
+      if (size) begin
+        foreach (large_entries[i])
+          if (large_entries[i].used && (tpage & ~large_entries[i].mask[31:0]) == large_entries[i].tbase)
+            large_entries[i].disputed = 1'b1;
+        large_lost_maybe = 1'b1;
+        return;
+      end
+      set = mirror_set(tpage, seen_seed);
+      evicted_maybe[set] = 1'b1;
+      set_unsure[set] = 1'b1;
+      for (int w = 0; w < 4; w++)
+        if (mirror[set][w].used && mirror[set][w].mtag == tpage[31:7])
+          mirror[set][w].disputed = 1'b1;
+    endfunction
+
+    function void fill_large(logic [9:0] tag, logic [31:0] tpage, logic [35:0] mask, bit write);
+      large_t entry;
+      entry = '{default: '0};
+      if (large_entries[large_next].used)
+        large_lost = 1'b1;
+      entry.used        = 1'b1;
+      entry.tbase       = tpage & ~mask[31:0];
+      entry.mask        = mask;
+      entry.ubase       = tracker[tag].upage & ~mask;
+      entry.pasid       = tracker[tag].pasid;
+      entry.pasid_valid = tracker[tag].pasid_valid;
+      entry.write       = write;
+      entry.fill_cycle  = cycle;
+      entry.inv         = -1;
+      entry.disputed    = 1'b0;
+      large_entries[large_next] = entry;
+      large_next = (large_next + 1) % LARGE_ENTRIES;
+    endfunction
+
+    function bit way_stale_sure(int set, int way);
+      int inv;
+      inv = mirror[set][way].inv;
+      return inv >= 0 && invs[inv].closed && cycle >= stale_sure(inv);
+    endfunction
+
+    function bit way_stale_maybe(int set, int way);
+      int inv;
+      inv = mirror[set][way].inv;
+      return inv >= 0 && invs[inv].closed;
+    endfunction
+
+    function longint stale_sure(int inv);
+      longint marked;
+      marked = invs[inv].arrival + MARK_BOUND;
+      if (invs[inv].close_cycle > marked)
+        marked = invs[inv].close_cycle;
+      return marked + MARK_BOUND;
+    endfunction
+
+    function longint retire_sure(int inv);
+      if (!invs[inv].closed)
+        return 64'h7FFF_FFFF_FFFF_FFFF;
+      return stale_sure(inv);
+    endfunction
+
+    // One whole round of the pass, at two cycles a row, after the later event.
+    function longint retire_min(int inv);
+      if (!invs[inv].closed)
+        return 64'h7FFF_FFFF_FFFF_FFFF;
+      return (invs[inv].close_cycle > invs[inv].arrival ? invs[inv].close_cycle : invs[inv].arrival) + 512;
+    endfunction
+
+    // 0: mirrored, 1: dropped, 2: either
+    function int fill_drop(logic [9:0] tag, logic [35:0] upage, logic [35:0] umask);
+      int verdict;
+      verdict = 0;
+      foreach (invs[i]) begin
+        if (!invs[i].numbered)
+          continue;
+        if (invs[i].arrival > tracker[tag].cycle && cycle >= retire_min(i)) begin
+          if (cycle >= retire_sure(i)) return 1;
+          verdict = 2;
+        end
+        if (covers(i, upage, umask, tracker[tag].pasid_valid, tracker[tag].pasid) &&
+            invs[i].arrival <= cycle && cycle < retire_sure(i)) begin
+          if (invs[i].arrival == cycle || cycle >= retire_min(i)) verdict = 2;
+          else return 1;
+        end
+      end
+      return verdict;
+    endfunction
+
+    function void fill_small(logic [9:0] tag, logic [31:0] tpage, bit write, bit sure);
+      int   set;
+      int   way;
+      way_t entry;
+      entry = '{default: '0};
+      set = mirror_set(tpage, seen_seed);
+
+      entry.used        = 1'b1;
+      entry.uncertain   = !sure;
+      entry.mtag        = tpage[31:7];
+      entry.tpage       = tpage;
+      entry.write       = write;
+      entry.upage       = tracker[tag].upage;
+      entry.pasid       = tracker[tag].pasid;
+      entry.pasid_valid = tracker[tag].pasid_valid;
+      entry.fill_cycle  = cycle;
+      entry.inv         = -1;
+      entry.shared_inv  = -1;
+      entry.disputed    = 1'b0;
+
+      if (!sure) begin
+        evicted_maybe[set] = 1'b1;
+        set_unsure[set]    = 1'b1;
+      end
+
+      // the page's own way is rewritten
+      way = -1;
+      for (int w = 0; w < 4; w++)
+        if (mirror[set][w].used && mirror[set][w].mtag == entry.mtag)
+          way = w;
+
+      // else the lowest invalid or stale way, else the round-robin victim
+      if (way < 0)
+        for (int w = 0; w < 4; w++) begin
+          if (!mirror[set][w].used || way_stale_sure(set, w)) begin
+            way = w;
+            break;
+          end
+          if (way_stale_maybe(set, w) || mirror[set][w].uncertain) begin
+            set_unsure[set] = 1'b1;
+            mirror[set][w].maybe_gone = 1'b1;
+          end
+        end
+      if (way < 0) begin
+        way = round_robin[set];
+        round_robin[set] = (round_robin[set] + 1) % 4;
+        if (way_stale_maybe(set, way)) evicted_maybe[set] = 1'b1;
+        else begin
+          evicted[set] = 1'b1;
+          lost_cycle[set] = cycle;
+        end
+      end
+      mirror[set][way] = entry;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Translated requests
+    // ------------------------------------------------------------------------
+    // Closed invalidations whose pass has not gone round since their arrival
+    // may make any live mirror hit unresolved.
+    function bit unresolved_window();
+      foreach (invs[i])
+        if (invs[i].numbered && invs[i].closed && cycle < invs[i].arrival + MARK_BOUND)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function verdict_mask_t hit_mask(bit is_write, bit write_allowed, int inv, bit large_entry);
+      verdict_t      good;
+      verdict_mask_t mask;
+      good = (is_write && !write_allowed) ? V_NO_PERMISSION : V_PASS;
+      if (inv < 0 || !invs[inv].closed) begin
+        mask = only(good);
+        if (good == V_PASS && !large_entry && unresolved_window())
+          mask = with_code(mask, V_UNRESOLVED);
+        return mask;
+      end
+      if (large_entry || invs[inv].close_cycle >= invs[inv].arrival + MARK_BOUND ||
+          cycle >= invs[inv].arrival + MARK_BOUND)
+        return only(V_STALE);
+      // closed before its pass marked the translation
+      mask = only(V_STALE) | only(good);
+      if (good == V_PASS)
+        mask = with_code(mask, V_UNRESOLVED);
+      mask[V_PASS] = 1'b0;
+      return mask;
+    endfunction
+
+    // Pending on an open invalidation and covered by a second one: unresolved
+    // once the second has surely marked it, until the first completes.
+    function verdict_mask_t shared_mask(verdict_mask_t mask, int inv, int shared_inv);
+      if (shared_inv < 0 || invs[inv].closed)
+        return mask;
+      if (cycle >= invs[shared_inv].arrival + MARK_BOUND && cycle >= invs[inv].arrival + MARK_BOUND)
+        return only(V_UNRESOLVED);
+      return mask | only(V_UNRESOLVED);
+    endfunction
+
+    function verdict_mask_t wide_mask();
+      return only(V_PASS) | only(V_NO_PERMISSION) | only(V_STALE) | only(V_UNRESOLVED) |
+             only(V_UNTRACKED) | only(V_NOT_TRANSLATED);
+    endfunction
+
+    function verdict_mask_t lookup(logic [127:0] tlp, bit insert);
+      logic [51:0]   page;
+      bit            is_write;
+      int            set;
+      int            way;
+      int            index;
+      verdict_mask_t mask;
+      verdict_mask_t miss;
+      page     = tlp[127:76];
+      is_write = tlp[6];
+
+      if (page[51:32] != 0)
+        return only(V_UNTRACKED);
+
+      set  = mirror_set(page[31:0], seen_seed);
+      miss = (evicted[set] || large_lost) ? only(V_UNTRACKED) : only(V_NOT_TRANSLATED);
+      if (evicted_maybe[set] || large_lost_maybe)
+        miss |= only(V_UNTRACKED);
+      if (cycle < lost_cycle[set] + FILL_SETTLE)
+        miss |= only(V_NOT_TRANSLATED);
+
+      way = -1;
+      for (int w = 0; w < 4; w++)
+        if (mirror[set][w].used && mirror[set][w].mtag == page[31:7])
+          way = w;
+      index = -1;
+      foreach (large_entries[i])
+        if (large_entries[i].used && ((page[31:0] & ~large_entries[i].mask[31:0]) == large_entries[i].tbase))
+          index = i;
+
+      if (way >= 0) begin
+        mask = hit_mask(is_write, mirror[set][way].write, mirror[set][way].inv, 1'b0);
+        mask = shared_mask(mask, mirror[set][way].inv, mirror[set][way].shared_inv);
+        if (mirror[set][way].disputed)
+          mask = wide_mask();
+        if (mirror[set][way].uncertain || mirror[set][way].maybe_gone ||
+            cycle < mirror[set][way].fill_cycle + FILL_SETTLE)
+          mask |= miss;
+        if (insert && !is_write)
+          mask = cam_insert(tlp, mask, {set[6:0], way[1:0]}, !set_unsure[set], set, way, -1,
+                            mirror[set][way].inv, mirror[set][way].upage, '0,
+                            mirror[set][way].pasid_valid, mirror[set][way].pasid);
+        return mask;
+      end
+
+      if (index >= 0) begin
+        mask = hit_mask(is_write, large_entries[index].write, large_entries[index].inv, 1'b1);
+        if (large_entries[index].disputed)
+          mask = wide_mask();
+        if (cycle < large_entries[index].fill_cycle + FILL_SETTLE)
+          mask |= miss;
+        if (insert && !is_write)
+          mask = cam_insert(tlp, mask, 9'(index), 1'b1, -1, -1, index, large_entries[index].inv,
+                            large_entries[index].ubase, large_entries[index].mask,
+                            large_entries[index].pasid_valid, large_entries[index].pasid);
+        return mask;
+      end
+      return miss;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Ordering checker
+    // ------------------------------------------------------------------------
+    function int cam_sure();
+      int count;
+      count = 0;
+      foreach (cam[i])
+        if (!cam[i].uncertain) count++;
+      return count;
+    endfunction
+
+    function verdict_mask_t cam_insert(logic [127:0] tlp, verdict_mask_t mask, logic [8:0] entry_number,
+                                       bit entry_known, int set, int way, int large_index, int inv,
+                                       logic [35:0] upage, logic [35:0] umask,
+                                       bit pasid_valid, logic [19:0] pasid);
+      cam_t entry;
+      bit   uncertain;
+      if (!mask[V_PASS])
+        return mask;
+      uncertain = (mask != only(V_PASS));
+      entry = '{default: '0};
+
+      entry.requester   = tlp[35:20];
+      entry.tag         = tlp[19:10];
+      entry.entry       = entry_number;
+      entry.entry_known = entry_known;
+      entry.set         = set;
+      entry.way         = way;
+      entry.large_index = large_index;
+      entry.itags       = '0;
+      entry.upage       = upage;
+      entry.umask       = umask;
+      entry.pasid       = pasid;
+      entry.pasid_valid = pasid_valid;
+      entry.inv         = -1;
+      entry.order_event = -1;
+      entry.order_cycle = -1;
+      if (inv >= 0 && !invs[inv].closed) begin
+        entry.itags[invs[inv].itag] = 1'b1;
+        entry.inv = inv;
+      end
+
+      // same requester and tag: the old read is replaced
+      foreach (cam[i])
+        if (cam[i].requester == entry.requester && cam[i].tag == entry.tag) begin
+          logic [63:0] record;
+          record = '0;
+          record[63:60] = E_CAM_REPLACED;
+          record[52:37] = entry.requester;
+          record[36:27] = entry.tag;
+          void'(expect_event(record, '1, uncertain || cam[i].uncertain, SOURCE_REPLACED, cycle));
+          if (cam[i].order_event >= 0 && events[cam[i].order_event].care[59] == 1'b0)
+            events[cam[i].order_event].optional = 1'b1;
+          cam.delete(i);
+          break;
+        end
+
+      // a full checker leaves the verdict PASS and counts the read
+      if (cam_sure() >= cam_depth_max) begin
+        if (!uncertain) untracked_sure++;
+        else untracked_maybe++;
+        return mask;
+      end
+      if (cam.size() >= cam_depth_min) begin
+        uncertain = 1'b1;
+        untracked_maybe++;
+      end
+      entry.uncertain = uncertain;
+      cam.push_back(entry);
+      return mask;
+    endfunction
+
+    function void read_completion(logic [15:0] requester, logic [9:0] tag, bit last);
+      if (!last)
+        return;
+      foreach (cam[i])
+        if (cam[i].requester == requester && cam[i].tag == tag) begin
+          if (cam[i].order_event >= 0 && cam[i].order_cycle == cycle)
+            events[cam[i].order_event].optional = 1'b1;
+          cam.delete(i);
+          return;
+        end
+    endfunction
+
+    function logic [63:0] order_record(bit late, logic [4:0] itag, cam_t entry);
+      logic [63:0] record;
+      record = '0;
+      record[63:60] = E_ORDER;
+      record[59]    = late;
+      record[58:54] = itag;
+      record[52:37] = entry.requester;
+      record[36:27] = entry.tag;
+      record[26:18] = entry.entry;
+      return record;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Invalidations
+    // ------------------------------------------------------------------------
+    function bit covers(int inv, logic [35:0] upage, logic [35:0] umask,
+                        bit pasid_valid, logic [19:0] pasid);
+      logic [35:0] free_bits;
+      free_bits = invs[inv].mask | umask;
+      if ((upage & ~free_bits) != (invs[inv].ubase & ~free_bits))
+        return 1'b0;
+      if (invs[inv].all_pasids)
+        return 1'b1;
+      if (invs[inv].pasid_valid != pasid_valid)
+        return 1'b0;
+      return !pasid_valid || invs[inv].pasid == pasid;
+    endfunction
+
+    // A closed number is freed one whole pass after its closing at the
+    // earliest, which takes at least 512 cycles, and surely by retire_sure.
+    function int numbers_in_use(bit at_most);
+      int count;
+      count = 0;
+      foreach (invs[i])
+        if (invs[i].numbered && (at_most || !invs[i].number_unsure) &&
+            (!invs[i].closed || cycle < (at_most ? retire_sure(i) : invs[i].close_cycle + 256)))
+          count++;
+      return count;
+    endfunction
+
+    function verdict_mask_t do_inv_req(logic [127:0] tlp);
+      inv_t          inv;
+      logic [4:0]    itag;
+      logic [51:0]   page;
+      int            index;
+      verdict_mask_t mask;
+      itag = tlp[71:67];
+      page = tlp[127:76];
+      inv  = '{default: '0};
+
+      mask = '0;
+      if (itag_closed_now[itag])
+        mask = only(V_ITAG_REUSE);
+      else if (itag_inv[itag] >= 0)
+        return only(V_ITAG_REUSE);
+
+      inv.itag        = itag;
+      inv.mask        = size_mask(page[35:0], tlp[72]);
+      inv.ubase       = page[35:0] & ~inv.mask;
+      inv.pasid       = tlp[66:47];
+      inv.pasid_valid = tlp[46];
+      inv.all_pasids  = tlp[73];
+      inv.arrival     = cycle;
+      inv.closed      = 1'b0;
+      inv.close_cycle = 0;
+      inv.numbered    = (page[51:36] == 0);
+      inv.number_unsure = 1'b0;
+      if (inv.numbered && numbers_in_use(1'b0) >= INV_NUMBERS)
+        inv.numbered = 1'b0;
+      else if (inv.numbered && numbers_in_use(1'b1) >= INV_NUMBERS)
+        inv.number_unsure = 1'b1;
+      invs.push_back(inv);
+      index = invs.size() - 1;
+      itag_inv[itag] = index;
+      if (!inv.numbered)
+        return mask | only(V_UNTRACKED);
+      if (inv.number_unsure)
+        mask |= only(V_UNTRACKED);
+
+      // covered live translations, and reads on them
+      for (int s = 0; s < 128; s++)
+        for (int w = 0; w < 4; w++)
+          if (mirror[s][w].used && covers(index, mirror[s][w].upage, '0,
+                                          mirror[s][w].pasid_valid, mirror[s][w].pasid)) begin
+            if (inv.number_unsure || cycle < mirror[s][w].fill_cycle + FILL_SETTLE)
+              mirror[s][w].disputed = 1'b1;
+            else if (mirror[s][w].inv < 0)
+              mirror[s][w].inv = index;
+            else if (!invs[mirror[s][w].inv].closed && mirror[s][w].shared_inv < 0)
+              mirror[s][w].shared_inv = index;
+          end
+      foreach (large_entries[i])
+        if (large_entries[i].used && covers(index, large_entries[i].ubase, large_entries[i].mask,
+                                    large_entries[i].pasid_valid, large_entries[i].pasid)) begin
+          if (inv.number_unsure)
+            large_entries[i].disputed = 1'b1;
+          else if (large_entries[i].inv < 0)
+            large_entries[i].inv = index;
+          else if (!invs[large_entries[i].inv].closed)
+            large_entries[i].disputed = 1'b1;
+        end
+      foreach (cam[i])
+        if (covers(index, cam[i].upage, cam[i].umask, cam[i].pasid_valid, cam[i].pasid)) begin
+          cam[i].itags[itag] = 1'b1;
+          if (cam[i].inv < 0) cam[i].inv = index;
+        end
+      return mask | only(V_PASS);
+    endfunction
+
+    function verdict_mask_t do_inv_cpl(logic [127:0] tlp);
+      logic [31:0] vector;
+      logic [31:0] closing;
+      bit          unexpected;
+      bit          numberless;
+      bit          unsure;
+      vector     = tlp[107:76];
+      unsure     = 1'b0;
+      closing    = '0;
+      unexpected = (vector == 0);
+      numberless = 1'b0;
+
+      for (int t = 0; t < 32; t++)
+        if (vector[t]) begin
+          if (itag_inv[t] < 0)
+            unexpected = 1'b1;
+          else begin
+            closing[t] = 1'b1;
+            if (!invs[itag_inv[t]].numbered) numberless = 1'b1;
+            if (invs[itag_inv[t]].number_unsure) unsure = 1'b1;
+            invs[itag_inv[t]].closed      = 1'b1;
+            invs[itag_inv[t]].close_cycle = cycle;
+          end
+        end
+
+      // reads still outstanding on a closed range
+      foreach (cam[i]) begin
+        logic [31:0] hit;
+        logic [63:0] care;
+        int          first;
+        int          inv;
+        bit          early;
+        hit = cam[i].itags & closing;
+        if (hit == 0)
+          continue;
+        first = 0;
+        while (!hit[first]) first++;
+        inv   = itag_inv[first];
+        early = cycle < invs[inv].arrival + MARK_BOUND;
+        care  = '1;
+        if (!cam[i].entry_known) care[26:18] = '0;
+        // reported now if already marked, else late when the pass gets there
+        if (early)
+          care[59] = 1'b0;
+        cam[i].order_event = expect_event(order_record(1'b0, first[4:0], cam[i]), care,
+                                          cam[i].uncertain, SOURCE_ORDER, cycle);
+        cam[i].order_cycle = cycle;
+        cam[i].itags &= ~closing;
+      end
+
+      for (int t = 0; t < 32; t++)
+        if (closing[t]) begin
+          itag_inv[t] = -1;
+          itag_closed_now[t] = 1'b1;
+        end
+      if (unexpected)
+        return only(V_UNEXPECTED_INV);
+      if (numberless)
+        return only(V_UNTRACKED);
+      if (unsure)
+        return only(V_PASS) | only(V_UNTRACKED);
+      return only(V_PASS);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Queries for the stimulus
+    // ------------------------------------------------------------------------
+    function bit tag_outstanding(logic [9:0] tag);
+      return tracker[tag].valid;
+    endfunction
+
+    function bit itag_outstanding(logic [4:0] itag);
+      return itag_inv[itag] >= 0;
+    endfunction
+
+  endclass
+
+endpackage

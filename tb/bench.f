@@ -1,0 +1,3 @@
+tb/ats_ref_model.sv
+tb/ats_traffic.sv
+tb/ats_tracer_tb.sv
