@@ -76,7 +76,8 @@
       "+test=reset_mem",
       "+test=replay",
       "+test=mixed +seed=2",
-      "+test=cases"
+      "+test=cases",
+      "+test=stress"
     ]
   },
   "spec": "doc/spec.rst",
