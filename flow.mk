@@ -23,7 +23,7 @@ RTL_FILES := $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(SYNTH_FILE_LIST) 2>/d
 
 export TOP BUILD PLATFORM_DIR FLOW_SDC
 
-.PHONY: synth floorplan pdn scan gplace stitch place picture flow-ci check-floorplan gate FORCE
+.PHONY: synth floorplan pdn scan gplace stitch place picture readme-picture flow-ci check-floorplan gate FORCE
 .DELETE_ON_ERROR:
 
 synth:           $(BUILD)/synth.v
@@ -146,6 +146,16 @@ gate: $(BUILD)/scan_stitch.odb
 $(BUILD)/place.png: $(BUILD)/place.def flow/picture.tcl
 	$(call timed,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl)
+
+# The README's picture is committed as doc/layout.png from this rule.
+README_PICTURE_DEF ?= $(BUILD)/place.def
+README_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                      $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+readme-picture: $(README_PICTURE_DEF) scripts/layout_picture.py
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py --def $(README_PICTURE_DEF) \
+	    $(addprefix --lef ,$(README_PICTURE_LEFS)) --output doc/layout.png
 
 CHECK_LAYOUT ?= $(BUILD)/scan_stitch.odb
 

@@ -21,4 +21,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 0.12 $::env(PICTURE_PNG)
+# Micrometres a pixel; the README's picture is drawn coarser
+set resolution 0.12
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)
