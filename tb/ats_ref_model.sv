@@ -300,6 +300,8 @@ package ats_ref_pkg;
     longint      arrival;
     bit          closed;
     longint      close_cycle;
+    int          completions;    // invalidation completions seen for the ITag
+    int          completions_due;
   } inv_t;
 
   typedef struct {
@@ -319,7 +321,15 @@ package ats_ref_pkg;
     int          inv;            // covering invalidation, -1 none
     int          order_event;    // E_ORDER made for this read, -1 none
     longint      order_cycle;
+    longint      insert_cycle;
   } cam_t;
+
+  // A checker entry that has just been freed may still name its way.
+  typedef struct {
+    int          set;
+    int          way;
+    longint      expires;
+  } freed_way_t;
 
   typedef struct {
     bit          valid;
@@ -367,6 +377,7 @@ package ats_ref_pkg;
     int          itag_inv [32];
     logic [31:0] itag_closed_now;
     cam_t        cam [$];
+    freed_way_t  freed_ways [$];
     int          cam_depth_min;
     int          cam_depth_max;
     longint      fill_cycles [$];
@@ -421,6 +432,7 @@ package ats_ref_pkg;
       foreach (itag_inv[i]) itag_inv[i] = -1;
       itag_closed_now = '0;
       cam.delete();
+      freed_ways.delete();
       fill_cycles.delete();
       bank_fills.delete();
     endfunction
@@ -918,13 +930,21 @@ package ats_ref_pkg;
 
     function bit way_stale_sure(int set, int way);
       int inv;
-      inv = mirror[set][way].inv;
+      int shared_inv;
+      inv        = mirror[set][way].inv;
+      shared_inv = mirror[set][way].shared_inv;
+      if (shared_inv >= 0 && invs[shared_inv].closed && cycle >= stale_sure(shared_inv))
+        return 1'b1;
       return inv >= 0 && invs[inv].closed && cycle >= stale_sure(inv);
     endfunction
 
     function bit way_stale_maybe(int set, int way);
       int inv;
-      inv = mirror[set][way].inv;
+      int shared_inv;
+      inv        = mirror[set][way].inv;
+      shared_inv = mirror[set][way].shared_inv;
+      if (shared_inv >= 0 && invs[shared_inv].closed)
+        return 1'b1;
       return inv >= 0 && invs[inv].closed;
     endfunction
 
@@ -972,6 +992,8 @@ package ats_ref_pkg;
     function void fill_small(logic [9:0] tag, logic [31:0] tpage, bit write, bit sure);
       int   set;
       int   way;
+      int   named;
+      bit   doubt;
       way_t entry;
       entry = '{default: '0};
       set = mirror_set(tpage, seen_seed);
@@ -994,34 +1016,113 @@ package ats_ref_pkg;
         set_unsure[set]    = 1'b1;
       end
 
-      // the page's own way is rewritten
-      way = -1;
+      // the way of the same untranslated page and PASID is rewritten
+      way   = -1;
+      doubt = 1'b0;
       for (int w = 0; w < 4; w++)
-        if (mirror[set][w].used && mirror[set][w].mtag == entry.mtag)
+        if (mirror[set][w].used && mirror[set][w].mtag == entry.mtag && same_source(mirror[set][w], entry))
           way = w;
 
-      // else the lowest invalid or stale way, else the round-robin victim
+      // else the lowest invalid or stale way that no read names
       if (way < 0)
         for (int w = 0; w < 4; w++) begin
-          if (!mirror[set][w].used || way_stale_sure(set, w)) begin
+          named = way_named(set, w);
+          if ((!mirror[set][w].used || way_stale_sure(set, w)) && named == 0) begin
             way = w;
             break;
           end
-          if (way_stale_maybe(set, w) || mirror[set][w].uncertain) begin
+          if (named == 1 || way_stale_maybe(set, w) || mirror[set][w].uncertain) begin
             set_unsure[set] = 1'b1;
             mirror[set][w].maybe_gone = 1'b1;
           end
+          if (named == 1)
+            doubt = 1'b1;
         end
+
+      // else the round-robin victim, passing over named ways
       if (way < 0) begin
-        way = round_robin[set];
-        round_robin[set] = (round_robin[set] + 1) % 4;
+        for (int i = 0; i < 4 && way < 0; i++) begin
+          named = way_named(set, (round_robin[set] + i) % 4);
+          if (named == 1) doubt = 1'b1;
+          if (named == 0) way = (round_robin[set] + i) % 4;
+        end
+        if (way < 0) begin
+          if (doubt) untracked_maybe++;
+          else untracked_sure++;
+          evicted[set]    = 1'b1;
+          lost_cycle[set] = cycle;
+          set_unsure[set] = set_unsure[set] || doubt;
+          return;
+        end
+        round_robin[set] = (way + 1) % 4;
         if (way_stale_maybe(set, way)) evicted_maybe[set] = 1'b1;
         else begin
           evicted[set] = 1'b1;
           lost_cycle[set] = cycle;
+          drop_aliases(set, way);
         end
       end
+
+      // a way that a read may still name leaves the choice open
+      if (doubt) begin
+        entry.uncertain    = 1'b1;
+        evicted_maybe[set] = 1'b1;
+        set_unsure[set]    = 1'b1;
+        for (int w = 0; w < 4; w++)
+          if (mirror[set][w].used) mirror[set][w].maybe_gone = 1'b1;
+      end
       mirror[set][way] = entry;
+    endfunction
+
+    function bit same_source(way_t held, way_t fresh);
+      if (held.upage != fresh.upage || held.pasid_valid != fresh.pasid_valid)
+        return 1'b0;
+      return !held.pasid_valid || held.pasid == fresh.pasid;
+    endfunction
+
+    // Other ways of a replaced live translation go with it, because the
+    // device may hold the lost one.
+    function void drop_aliases(int set, int way);
+      for (int w = 0; w < 4; w++)
+        if (w != way && mirror[set][w].used && mirror[set][w].mtag == mirror[set][way].mtag) begin
+          mirror[set][w] = '{default: '0};
+          mirror[set][w].inv = -1;
+          mirror[set][w].shared_inv = -1;
+        end
+    endfunction
+
+    // 2: an outstanding read surely names the way, 1: it may, 0: none does
+    function int way_named(int set, int way);
+      int named;
+      named = 0;
+      foreach (cam[i])
+        if (cam[i].set == set && cam[i].way == way) begin
+          if (!cam[i].uncertain && cycle >= cam[i].insert_cycle + FILL_SETTLE)
+            return 2;
+          named = 1;
+        end
+      foreach (freed_ways[i])
+        if (freed_ways[i].set == set && freed_ways[i].way == way && cycle < freed_ways[i].expires)
+          named = 1;
+      return named;
+    endfunction
+
+    // A freed entry is held on in the checker while an early completion's
+    // pass may still have to report it.
+    function void note_freed(cam_t entry);
+      freed_way_t freed;
+      if (entry.set < 0)
+        return;
+      freed.set   = entry.set;
+      freed.way   = entry.way;
+      freed.expires = cycle + 2 * FILL_SETTLE;
+      foreach (invs[i])
+        if (invs[i].numbered && invs[i].closed && cycle < invs[i].arrival + MARK_BOUND &&
+            invs[i].arrival + MARK_BOUND > freed.expires)
+          freed.expires = invs[i].arrival + MARK_BOUND;
+      if (freed_ways.size() > 32)
+        freed_ways = freed_ways.find(item) with (item.expires > cycle);
+      freed_ways.push_back(freed);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1058,13 +1159,68 @@ package ats_ref_pkg;
     endfunction
 
     // Pending on an open invalidation and covered by a second one: unresolved
-    // once the second has surely marked it, until the first completes.
+    // once the second has surely marked it, until the first completes. When
+    // the second completes first, its retiring pass writes the way stale.
     function verdict_mask_t shared_mask(verdict_mask_t mask, int inv, int shared_inv);
       if (shared_inv < 0 || invs[inv].closed)
         return mask;
+      if (invs[shared_inv].closed && cycle >= retire_sure(shared_inv))
+        return only(V_STALE);
       if (cycle >= invs[shared_inv].arrival + MARK_BOUND && cycle >= invs[inv].arrival + MARK_BOUND)
-        return only(V_UNRESOLVED);
-      return mask | only(V_UNRESOLVED);
+        mask = only(V_UNRESOLVED);
+      else
+        mask |= only(V_UNRESOLVED);
+      if (invs[shared_inv].closed)
+        mask |= only(V_STALE);
+      return mask;
+    endfunction
+
+    function verdict_mask_t way_mask(int set, int way, bit is_write, verdict_mask_t miss);
+      verdict_mask_t mask;
+      mask = hit_mask(is_write, mirror[set][way].write, mirror[set][way].inv, 1'b0);
+      mask = shared_mask(mask, mirror[set][way].inv, mirror[set][way].shared_inv);
+      if (mirror[set][way].disputed)
+        mask = wide_mask();
+      if (mirror[set][way].uncertain || mirror[set][way].maybe_gone ||
+          cycle < mirror[set][way].fill_cycle + FILL_SETTLE)
+        mask |= miss;
+      return mask;
+    endfunction
+
+    function bit way_live(int set, int way);
+      int inv;
+      int shared_inv;
+      inv        = mirror[set][way].inv;
+      shared_inv = mirror[set][way].shared_inv;
+      if (shared_inv >= 0 && invs[shared_inv].closed)
+        return 1'b0;
+      return inv < 0 || !invs[inv].closed;
+    endfunction
+
+    function int verdict_rank(int code);
+      case (verdict_t'(code))
+        V_PASS:           return 0;
+        V_UNRESOLVED:     return 1;
+        V_NO_PERMISSION:  return 2;
+        V_STALE:          return 3;
+        V_UNTRACKED:      return 4;
+        V_NOT_TRANSLATED: return 5;
+        default:          return 6;
+      endcase
+    endfunction
+
+    // Every pairing of the two ways' possible verdicts, each giving the better one.
+    function verdict_mask_t best_of(verdict_mask_t first, verdict_mask_t second);
+      verdict_mask_t result;
+      int            pick;
+      result = '0;
+      for (int i = 0; i < 16; i++)
+        for (int j = 0; j < 16; j++)
+          if (first[i] && second[j]) begin
+            pick = (verdict_rank(i) <= verdict_rank(j)) ? i : j;
+            result[pick] = 1'b1;
+          end
+      return result;
     endfunction
 
     function verdict_mask_t wide_mask();
@@ -1077,8 +1233,12 @@ package ats_ref_pkg;
       bit            is_write;
       int            set;
       int            way;
+      int            live_way;
+      int            matching;
+      int            live;
       int            index;
       verdict_mask_t mask;
+      verdict_mask_t way_verdicts;
       verdict_mask_t miss;
       page     = tlp[127:76];
       is_write = tlp[6];
@@ -1093,24 +1253,35 @@ package ats_ref_pkg;
       if (cycle < lost_cycle[set] + FILL_SETTLE)
         miss |= only(V_NOT_TRANSLATED);
 
-      way = -1;
+      // every way of the page counts, the best verdict wins
+      way     = -1;
+      matching = 0;
+      live    = 0;
+      mask    = '0;
       for (int w = 0; w < 4; w++)
-        if (mirror[set][w].used && mirror[set][w].mtag == page[31:7])
+        if (mirror[set][w].used && mirror[set][w].mtag == page[31:7]) begin
+          way_verdicts = way_mask(set, w, is_write, miss);
+          mask = (matching == 0) ? way_verdicts : best_of(mask, way_verdicts);
+          matching++;
+          if (way_live(set, w)) begin
+            live++;
+            live_way = w;
+          end
           way = w;
+        end
+      if (live == 1)
+        way = live_way;
       index = -1;
       foreach (large_entries[i])
         if (large_entries[i].used && ((page[31:0] & ~large_entries[i].mask[31:0]) == large_entries[i].tbase))
           index = i;
 
+      // a read that more than one live way could serve is counted, not tracked
       if (way >= 0) begin
-        mask = hit_mask(is_write, mirror[set][way].write, mirror[set][way].inv, 1'b0);
-        mask = shared_mask(mask, mirror[set][way].inv, mirror[set][way].shared_inv);
-        if (mirror[set][way].disputed)
-          mask = wide_mask();
-        if (mirror[set][way].uncertain || mirror[set][way].maybe_gone ||
-            cycle < mirror[set][way].fill_cycle + FILL_SETTLE)
-          mask |= miss;
-        if (insert && !is_write)
+        if (insert && !is_write && live > 1) begin
+          if (mask == only(V_PASS)) untracked_sure++;
+          else if (mask[V_PASS]) untracked_maybe++;
+        end else if (insert && !is_write)
           mask = cam_insert(tlp, mask, {set[6:0], way[1:0]}, !set_unsure[set], set, way, -1,
                             mirror[set][way].inv, mirror[set][way].upage, '0,
                             mirror[set][way].pasid_valid, mirror[set][way].pasid);
@@ -1169,6 +1340,7 @@ package ats_ref_pkg;
       entry.inv         = -1;
       entry.order_event = -1;
       entry.order_cycle = -1;
+      entry.insert_cycle = cycle;
       if (inv >= 0 && !invs[inv].closed) begin
         entry.itags[invs[inv].itag] = 1'b1;
         entry.inv = inv;
@@ -1185,6 +1357,7 @@ package ats_ref_pkg;
           void'(expect_event(record, '1, uncertain || cam[i].uncertain, SOURCE_REPLACED, cycle));
           if (cam[i].order_event >= 0 && events[cam[i].order_event].care[59] == 1'b0)
             events[cam[i].order_event].optional = 1'b1;
+          note_freed(cam[i]);
           cam.delete(i);
           break;
         end
@@ -1211,6 +1384,7 @@ package ats_ref_pkg;
         if (cam[i].requester == requester && cam[i].tag == tag) begin
           if (cam[i].order_event >= 0 && cam[i].order_cycle == cycle)
             events[cam[i].order_event].optional = 1'b1;
+          note_freed(cam[i]);
           cam.delete(i);
           return;
         end
@@ -1331,7 +1505,10 @@ package ats_ref_pkg;
       bit          unexpected;
       bit          numberless;
       bit          unsure;
+      int          count;
+      int          closing_inv;
       vector     = tlp[107:76];
+      count      = (tlp[110:108] == 3'd0) ? 8 : int'(tlp[110:108]);
       unsure     = 1'b0;
       closing    = '0;
       unexpected = (vector == 0);
@@ -1342,11 +1519,18 @@ package ats_ref_pkg;
           if (itag_inv[t] < 0)
             unexpected = 1'b1;
           else begin
-            closing[t] = 1'b1;
-            if (!invs[itag_inv[t]].numbered) numberless = 1'b1;
-            if (invs[itag_inv[t]].number_unsure) unsure = 1'b1;
-            invs[itag_inv[t]].closed      = 1'b1;
-            invs[itag_inv[t]].close_cycle = cycle;
+            // the first completion sets how many close the ITag
+            closing_inv = itag_inv[t];
+            if (invs[closing_inv].completions == 0)
+              invs[closing_inv].completions_due = count;
+            invs[closing_inv].completions++;
+            if (!invs[closing_inv].numbered) numberless = 1'b1;
+            if (invs[closing_inv].number_unsure) unsure = 1'b1;
+            if (invs[closing_inv].completions >= invs[closing_inv].completions_due) begin
+              closing[t]                     = 1'b1;
+              invs[closing_inv].closed       = 1'b1;
+              invs[closing_inv].close_cycle  = cycle;
+            end
           end
         end
 
