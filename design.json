@@ -77,7 +77,8 @@
       "+test=replay",
       "+test=mixed +seed=2",
       "+test=cases",
-      "+test=stress"
+      "+test=stress",
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1503,6 +1503,8 @@ module ats_tracer_tb;
     wait_cycles(64);
   endfunction
 
+  `include "ats_review_cases.svh"
+
   function automatic void plan_test(string name);
     case (name)
       "workload":     test_workload();
@@ -1516,6 +1518,7 @@ module ats_tracer_tb;
       "mixed":        test_mixed(85, 3000);
       "cases":        test_cases();
       "stress":       test_stress();
+      "review":       test_review();
       default:        fail({"unknown test ", name});
     endcase
   endfunction
