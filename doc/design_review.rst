@@ -14,7 +14,9 @@ the plan alone. The review worked concrete cases through ordinary operation,
 through limits, errors and mode changes, and through the budgets, and reported
 only faults that it could show with a failing case. The plan was then fixed.
 Changes that came later from the protocol model are listed in the
-specification, section 19.
+specification, section 19. A second reading of the plan, against the
+requirements and the PCI Express Base Specification, worked six more cases
+through its invalidation engine, mirror and ordering checker (section 3).
 
 Severity is one of three grades. A serious finding breaks a function or a
 target. A moderate one loses accuracy or power in a case that the traffic can
@@ -214,3 +216,77 @@ below. Testbench runs are named by their plusarg where the name is fixed.
      - The plan now states bump sites on a 40 um grid for each rail. The grid
        pitches are the design's own (specification, section 16).
      - signoff IR from the first full pass
+
+3 Second Reading
+================
+
+Each case of the second reading held for the plan as written. The first three
+are met by rules that the protocol model had already added, and the other
+three by rules added to the specification and the interface. Every case is a
+directed case of the testbench run +test=review, whose failure messages name
+the case. The RTL does not yet follow the fixes of findings 22 to 26, so that
+run stands in tb/pending until it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - The pass stands at row 0, read R is outstanding on row 200, and the
+       invalidation completes at cycle 100 with the pass at row 50. R ends at
+       cycle 150, and when the pass reaches row 200 nothing is left to report.
+     - serious
+     - A checker entry on a row ahead of an early completion's pass is kept
+       after its read ends, and the pass reports it with E_ORDER late = 1.
+     - +test=review case 1, and the case model_early_completion_read_done
+   * - 22
+     - Page U is invalidated and completes at cycle 50. The device asks for U
+       again, and the fresh translation arrives at cycle 300 while the pass
+       has not reached its row. The pass then writes it stale, and every
+       later request to it gets V_STALE.
+     - serious
+     - A fill into the range of an invalidation that is marking or retiring
+       is not mirrored, and every way with the page's tag is made invalid,
+       so the page gets V_UNTRACKED until it is filled after the retirement.
+     - +test=review case 2
+   * - 23
+     - Invalidation A covers page U and a wider B covers it too. The way keeps
+       one number, so whichever of them completes first can leave U passing.
+     - serious
+     - The record keeps its first number, which is marked shared, and a hit
+       gets V_UNRESOLVED and is not tracked. The retiring pass of either
+       number writes the record stale.
+     - +test=review case 3, in both orders, and the case model_double_cover
+   * - 24
+     - Page A of PASID 1 and page B of PASID 2 both translate to T. B's fill
+       overwrote A's record, so after B's invalidation a legal use of A's
+       translation got V_STALE, and a read through A was reported against B.
+     - serious
+     - One way for each untranslated page and PASID. A request gets the best
+       verdict over all ways of its page, a read that two live ways could
+       serve is untracked, and replacing a live way drops the other ways of
+       its page.
+     - +test=review case 4
+   * - 25
+     - Read R names entry 5, and a fill of page Q takes entry 5. Q's
+       invalidation then reports R falsely, and an invalidation of R's own
+       page finds no record and misses R.
+     - serious
+     - A fill never takes a way that a tracked read names, from its lookup
+       until its checker entry is freed. When every way is named, the fill is
+       refused and counted as untracked.
+     - +test=review case 5
+   * - 26
+     - A device that uses TC0 and TC1 answers ITag 4 with a Completion Count
+       of 2. The TC0 completion closed the range, a legal translated write on
+       TC1 got V_STALE, and the TC1 completion got V_UNEXPECTED_INV.
+     - serious
+     - Completions are counted for each ITag against the count of its first
+       completion (0 stands for 8). Only the last closes the ITag, searches
+       the checker and starts the retiring pass.
+     - +test=review case 6, with counts of 2 and 0

@@ -247,8 +247,8 @@ Bits       Field             Content
 [7:0]      fmt_type          Fmt 3'b001 or 3'b011, Type 5'b10rrr (8'h32 when routed by ID)
 [35:20]    requester         completing function
 [43:36]    message code      8'h02
-[107:76]   ITag vector       bit i: the invalidation with ITag i is complete
-[110:108]  completion count  carried, not interpreted
+[107:76]   ITag vector       bit i: the completion answers the invalidation with ITag i
+[110:108]  completion count  completions that the function sends for each named ITag, 0 stands for 8
 =========  ================  =======================================================
 
 4.8 Page request (slots 0 to 3) and PRG response (slots 4 and 5)
@@ -395,8 +395,12 @@ requests of one translation.
 
 The rules for translated requests follow. A hit is a mirror way in the page's
 set whose tag matches and whose state is not invalid, or a large-table entry
-whose range holds the page. A mirror hit is taken before a large-table hit,
-and a live way (valid or pending) before a stale one.
+whose range holds the page. A mirror hit is taken before a large-table hit.
+A page can hold more than one way of its set, one for each untranslated page
+and PASID that translates to it (section 5.4). Each of these ways is then
+judged alone by the rules below, and the request gets the first of V_PASS,
+V_UNRESOLVED, V_NO_PERMISSION and V_STALE that one of them gives, because the
+device may have used any of the translations.
 
 ==============  ==================================================================  ================
 Kind            Condition                                                           Verdict
@@ -412,15 +416,17 @@ K_TRANSLATED    miss, and the set (or the large table) has lost an entry        
 K_TRANSLATED    miss                                                                V_NOT_TRANSLATED
 ==============  ==================================================================  ================
 
-An invalidation counts as complete from the invalidation completion that
-names its ITag, for headers in later cycles and in higher slots of the same
-cycle. A set has lost an entry when a fill replaced a live way in it, when a
-fill meant for it was refused, or when a fill was dropped under the rule in
-section 5.4. The large table has lost an entry when a
-fill replaced a live entry in it. Both marks last until the next clearing
+An invalidation counts as complete from its last invalidation completion,
+for headers in later cycles and in higher slots of the same cycle. A set has
+lost an entry when a fill replaced a live way in it, when a fill meant for it
+was refused, or when a fill was dropped under the rule in section 5.4. The
+large table has lost an entry when a fill replaced a live entry in it. Both marks last until the next clearing
 pass. A translated read with verdict V_PASS is entered into the ordering
 checker. When the checker is full the verdict stays V_PASS and the read is
-counted as untracked.
+counted as untracked. A read that more than one live way of its page could
+serve is counted as untracked in the same way, because an invalidation of
+one of the translations does not tell whether the read used it. A live way is
+valid, or pending on an invalidation that is not complete.
 
 The rules for invalidations follow.
 
@@ -436,8 +442,18 @@ K_INV_CPL       a named ITag held without a number                              
 K_INV_CPL       otherwise                                                           V_PASS
 ==============  ==================================================================  ================
 
-An invalidation completion closes every named ITag that is outstanding, even
-when its verdict is V_UNEXPECTED_INV. A page request and a PRG response get
+A function may answer one invalidation with several invalidation
+completions (one on each traffic class that it uses), each carrying their
+number in its completion count, and the invalidation is complete only once
+all have arrived (PCI Express Base Specification, Address Translation
+Services, Invalidate Completion Message).
+The tracer counts the completions that name each outstanding ITag. The first
+one sets the count that the ITag needs, and the completion that reaches it
+closes the ITag, even when its verdict is V_UNEXPECTED_INV. Earlier
+completions of the ITag close nothing, so translated requests still see the
+range open and no E_ORDER record is made for them. The count field of later
+completions is not checked. Once the ITag is closed, a further completion
+that names it gets V_UNEXPECTED_INV. A page request and a PRG response get
 V_PASS, a configuration packet V_CONFIG and every other header V_OTHER.
 
 5.4 Mirror addressing
@@ -452,11 +468,22 @@ p[6:0] ^ fold(p[31:7]) ^ fold(HASH_SEED), where fold(v) is the XOR of
 v[6:0], v[13:7], v[20:14], v[27:21] and v[34:28], with bits beyond the width
 of v taken as zero. The way's tag is p[31:7].
 
-A fill of a page that already has a way in its set rewrites that way.
-Otherwise it takes the lowest invalid or stale way, and when there is none
-it replaces the way named by the set's round-robin pointer and advances the
-pointer. The clearing pass sets every pointer to way 0. The large table
-holds 8 entries, replaced in round-robin order.
+A fill rewrites the way that holds the same translated page for the same
+untranslated page and PASID. Otherwise it takes the lowest invalid or stale
+way, and when there is none it replaces the way named by the set's
+round-robin pointer and sets the pointer to the way after it. Two
+untranslated pages (or PASIDs) that translate to one translated page
+therefore hold a way each. The clearing pass sets every pointer to way 0.
+The large table holds 8 entries, replaced in round-robin order.
+
+A fill never takes a way that a tracked read names, from the read's lookup
+until its ordering checker entry is freed, kept entries included (section
+5.5). In the choice above such a way is passed over, and the round-robin
+victim is then the first way after the pointer that no read names. When
+every way of the set is named, the fill is refused and counted as untracked,
+and the set has lost an entry. A fill that replaces a live way also makes
+invalid every other way of the set with the same tag, because the device may
+still use the translation that was replaced.
 
 An invalidation covers a translation when their untranslated ranges overlap
 and the PASIDs match. The PASIDs match when the invalidation is global, when
@@ -471,10 +498,10 @@ until that invalidation completes. When an invalidation retires, every live
 translation in its range is made stale.
 
 A fill whose untranslated page lies in the range of an invalidation that is
-still marking or retiring is not mirrored. The page's way, if it has one, is
-made invalid and the set has lost an entry, so translated requests to the
-page get V_UNTRACKED. A fill whose translation request came before an
-invalidation that has since retired is dropped in the same way. Every live
+still marking or retiring is not mirrored. Every way of the set with the
+page's tag is made invalid and the set has lost an entry, so translated
+requests to the page get V_UNTRACKED. A fill whose translation request came
+before an invalidation that has since retired is dropped in the same way. Every live
 translation inside the range of an unretired invalidation is therefore older
 than that invalidation, which keeps the marking exact.
 
@@ -486,11 +513,14 @@ keyed by requester and tag. A read on a pending translation carries the ITag
 of that invalidation, and a read on a translation that becomes pending later
 gets the ITag too. A K_READ_CPL with the same requester and tag that is the
 last of its read frees the entry. A new read with the same requester and tag
-replaces the entry and is reported by E_CAM_REPLACED.
+replaces the entry and is reported by E_CAM_REPLACED. A read stays tied to
+the translation that it hit, because no fill takes its way while it is held
+(section 5.4). An invalidation of that translation marks the read, and an
+invalidation of a translation filled into the same set later never does.
 
-Every read on a covered translation that is outstanding when the invalidation
-completion closes its ITag is reported once by an E_ORDER record. The record
-has late = 0 when the read carried the ITag at the completion. It has
+Every read on a covered translation that is outstanding when the last
+invalidation completion closes its ITag is reported once by an E_ORDER
+record. The record has late = 0 when the read carried the ITag at the completion. It has
 late = 1 when the completion came before the invalidation's pass reached the
 read's translation. The pass then reports the read when it gets there,
 within 1,024 cycles of the invalidation request, even if the read has
@@ -614,11 +644,14 @@ Translation completion after such a request, while the      Not mirrored, and th
 invalidation is marking or retiring                         (section 5.4)
 Translation completion fewer than 8 cycles before such a    Order free between the two outcomes above
 request
-ITag reused in the cycle after its completion               Taken as a new invalidation: V_PASS
+ITag reused in the cycle after its last completion          Taken as a new invalidation: V_PASS
 ITag completion and reuse in one cycle                      Order free (V_PASS or V_ITAG_REUSE)
 Two invalidation requests with one ITag in one cycle        Slot 4 is taken, slot 5 gets V_ITAG_REUSE
-Two invalidation completions naming one ITag in one cycle   The lower slot closes it, the higher gets
-                                                            V_UNEXPECTED_INV
+Two invalidation completions naming one ITag in one cycle   Both are counted in slot order. The one that reaches
+                                                            the completion count closes it, and one beyond that
+                                                            count gets V_UNEXPECTED_INV
+Fill and a translated read on a way of the fill's set       The fill may or may not see the way as named, order
+within 8 cycles                                             free
 Invalidation request and a translated request to its        The request is earlier in link order and is not
 range in one cycle                                          covered. A read is marked when the pass reaches it
 Read completion and invalidation completion in one cycle    Order free (E_ORDER may or may not be made)

@@ -41,9 +41,9 @@ slot, and a translated read that passes is entered into the ordering checker.
 
 Invalidation requests are taken by the engine, which maps each ITag to an
 internal invalidation number and marks the covered entries pending during its
-circular pass over the index. An invalidation completion closes its ITags at
-once. The closed set reaches every checker entry and the state resolve of all
-four lookups in the next cycle. Event records from every unit are merged into
+circular pass over the index. The last invalidation completion of an ITag
+closes it at once. The closed set reaches every checker entry and the state
+resolve of all four lookups in the next cycle. Event records from every unit are merged into
 the event FIFO, which is read on the memory clock.
 
 3 Units and Size
@@ -176,6 +176,16 @@ valid bit, a live bit and the entry's invalidation number (63 when none). The
 fakeram has no write mask, so writing one record is a read and a write of its
 row.
 
+A fill rewrites the way of its own translation, which is matched by the tag
+and by the untranslated page and PASID of the index record. Two untranslated
+pages that translate to one page therefore take a way each, and a lookup
+judges every way whose tag matches (ats_tracer Ports, Records and Registers,
+section 5.4). A fill never takes a way that a tracked read names, in the
+checker or between its lookup and its insert, so a checker entry always
+names the translation that its read used. The victim choice masks those
+ways, and a fill that finds every way named is refused and counted as
+untracked.
+
 Fills and invalidation updates write all eight replica halves through a
 4-deep write queue on each half. The lookups search these queues at R4, so a
 write is seen before it reaches the macro. A fill that finds its queue full
@@ -202,8 +212,17 @@ row or take a frame of their own. The pass yields at most every other frame
 to fills, so 256 rows take at most 1,024 cycles and an invalidation is fully
 marked within 1,024 cycles of its arrival.
 
-An invalidation completion closes its ITags at once. When it arrives before
-the pass has marked the whole range, the pass goes on and writes the
+A function may answer an invalidation with several completions, one on each
+traffic class that it uses, and each completion carries their number (PCI
+Express Base Specification, Address Translation Services, Invalidate
+Completion Message). The engine therefore keeps beside each ITag the number
+of completions still due, which the first completion that names the ITag
+sets from its count (0 stands for 8). Only the completion that brings it to
+zero closes the ITag, searches the checker and starts the retiring pass.
+Earlier completions leave the range open.
+
+The last invalidation completion closes its ITags at once. When it arrives
+before the pass has marked the whole range, the pass goes on and writes the
 remaining covered records stale directly. Until the pass has come round to
 the invalidation's start row, a lookup that hits a valid entry on a row ahead
 of the pass gets V_UNRESOLVED, and a read that the pass finds outstanding on a
@@ -222,7 +241,8 @@ The checker (``order_cam``) holds up to ``CAM_DEPTH`` outstanding translated
 reads: requester, tag, mirror entry and a 32-bit mask of covering ITags. A
 completion whose ITags meet any mask is an ordering violation, and those mask
 columns are then cleared. A read that finds the checker full is counted as
-untracked. An entry is freed by the last completion of its read, or replaced,
+untracked, and so is a read that more than one live way of its page could
+serve. An entry is freed by the last completion of its read, or replaced,
 with an event record, by a new read with the same requester and tag.
 
 9 Event Path
