@@ -492,10 +492,15 @@ becomes pending on the invalidation and stale once the invalidation is
 complete. An invalidation is marking from its request until the pass has
 gone once round the index, which takes at most 1,024 cycles. It is retiring
 from its completion until the pass has gone round once more after both
-events, and its number is then free. A translation that is already pending keeps its first invalidation
-and is marked shared, and a translated request that hits it gets V_UNRESOLVED
-until that invalidation completes. When an invalidation retires, every live
-translation in its range is made stale.
+events, and its number is then free. When an invalidation retires, every
+live translation in its range is made stale.
+
+A translation that is already pending when a second invalidation covers it
+keeps its first invalidation and is marked shared. A translated request that
+hits it gets V_UNRESOLVED until one of the two completes. Once the first
+completes, the hit gets V_STALE. When the second completes first, the hit
+gets V_UNRESOLVED or V_STALE until the second has retired, and V_STALE from
+then on, because its retiring pass makes the translation stale.
 
 A fill whose untranslated page lies in the range of an invalidation that is
 still marking or retiring is not mirrored. Every way of the set with the

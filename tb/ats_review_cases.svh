@@ -48,7 +48,10 @@
     string names;
     names = "";
     for (int i = 0; i < 16; i++)
-      if (mask[i]) names = {names, (names == "") ? "" : " or ", verdict_name(i)};
+      if (mask[i]) begin
+        if (names != "") names = {names, " or "};
+        names = {names, verdict_name(i)};
+      end
     return names;
   endfunction
 
@@ -162,8 +165,10 @@
         review_fail(item.number, $sformatf("%s: no E_ORDER for tag %03h", item.what, item.tag));
     end
     for (int n = 1; n <= REVIEW_CASES; n++)
-      $display("review case %0d: %0d checks, %0d failed%s", n, review_checks[n], review_misses[n],
-               (review_misses[n] == 0) ? "" : " (CASE FAILS)");
+      if (review_misses[n] == 0)
+        $display("review case %0d: %0d checks passed", n, review_checks[n]);
+      else
+        $display("review case %0d: %0d of %0d checks failed", n, review_misses[n], review_checks[n]);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -197,8 +202,8 @@
     longint      start;
     longint      marked;
 
-    // Most cases fail together on the current design, and every check of
-    // each case is wanted in the log.
+    // With the simulator's error limit raised, the run goes on past the
+    // first failure and reports every check of every case.
     error_limit = 400;
 
     early_page    = test_page(100, 1);
