@@ -708,10 +708,22 @@ module inv_engine
                                  (decide_pending && (decide_open & (decide_open - 1'b1)) != '0));
   assign fill_hits_decide     = fill_take && fill_entry == compared_q.entry;
 
+  // Number vectors padded to the full code space, so that NO_NUMBER and the
+  // two codes above the last number read as zero instead of past the end
+  localparam int NUMBER_CODES = 2 ** INV_NUMBER_W;
+
+  logic [NUMBER_CODES-1:0]             decide_open_codes;
+  logic [NUMBER_CODES-1:0][ITAG_W-1:0] itag_of_codes;
+  logic [NUMBER_CODES-1:0]             frame_ranges_codes;
+
+  assign decide_open_codes  = NUMBER_CODES'(decide_open);
+  assign itag_of_codes      = {{((NUMBER_CODES - INV_NUMBERS) * ITAG_W){1'b0}}, itag_of_q};
+  assign frame_ranges_codes = NUMBER_CODES'(frame_row_q.ranges);
+
   // ITags of the open numbers that cover the record
   always_comb begin
     for (int i = 0; i < ITAG_COUNT; i++) begin
-      decide_itags[i] = outstanding_q[i] && decide_open[number_q[i]];
+      decide_itags[i] = outstanding_q[i] && decide_open_codes[number_q[i]];
     end
   end
 
@@ -725,7 +737,7 @@ module inv_engine
     decided.mark       = compared_q.valid && (decide_open != '0 || decide_closed != '0);
     decided.set        = decide_itags;
     decided.late       = decide_closed != '0;
-    decided.late_itag  = itag_of_q[lowest_number(decide_closed)];
+    decided.late_itag  = itag_of_codes[lowest_number(decide_closed)];
     if (decide_stale) begin
       decided.record[REC_LIVE]                     = 1'b0;
       decided.record[REC_NUMBER +: INV_NUMBER_W]   = NO_NUMBER;
@@ -939,7 +951,7 @@ module inv_engine
     end else begin
       if (row_done) begin
         finished_q <= row_following;
-        if (frame_row_q.ranges[newest_q]) begin
+        if (frame_ranges_codes[newest_q]) begin
           fresh_q <= 1'b0;
         end
       end
