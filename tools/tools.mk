@@ -19,6 +19,10 @@ PNR           := laypnr
 PNR_THREADS   := 8
 PNR_RUN        = $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit
 
+# Options that only laypnr takes, read by the layout settings by command
+PNR_OPTIONS   := tools/pnr_options.tcl
+export PNR_OPTIONS
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
