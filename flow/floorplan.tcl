@@ -116,11 +116,30 @@ if {[dict size $tracker_banks] != 4 || [dict size $replica_halves] != 8 \
 # Mirror replicas, each centred in its slot band. Half a is flipped so that
 # both halves face the lookup logic in the channel between them.
 set band_height [expr {$core_height / 6.0}]
+set half_b_x    [expr {$replica_x + $file_width + $replica_channel}]
+
+# The router reaches the M4 pins from the tracks of the layer above. Where
+# the flipped half's pin edge met those tracks at another offset than half
+# b's, every pin of half a was left with spacing violations to its own
+# supply bars. Half a therefore moves east, by less than one pitch, until
+# its pin edge lies as far past a track as half b's lies short of one.
+set access_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $macro_access_layer]]
+lassign [lrange [$access_grid getGridX] 0 1] track_first track_second
+set track_pitch [expr {$track_second - $track_first}]
+proc past_track {x} {
+    expr {(round($x * $::dbu) - $::track_first) % $::track_pitch}
+}
+set short_of_b  [expr {$track_pitch - [past_track [core_x $half_b_x]]}]
+set half_a_edge [core_x [expr {$replica_x + $file_width}]]
+set half_a_move [expr {($short_of_b - [past_track $half_a_edge]) % $track_pitch}]
+set half_a_x    [expr {$replica_x + double($half_a_move) / $dbu}]
+puts [format "Replica half a moved %.3f um east, to die x %.3f" \
+          [expr {double($half_a_move) / $dbu}] [core_x $half_a_x]]
+
 for {set replica 0} {$replica < 4} {incr replica} {
     set y [expr {($replica + 0.5) * $band_height - $file_height / 2.0}]
-    place_in_core [dict get $replica_halves ${replica}a] $replica_x $y MY
-    place_in_core [dict get $replica_halves ${replica}b] \
-        [expr {$replica_x + $file_width + $replica_channel}] $y R0
+    place_in_core [dict get $replica_halves ${replica}a] $half_a_x $y MY
+    place_in_core [dict get $replica_halves ${replica}b] $half_b_x $y R0
 }
 
 # Request tracker banks 0 and 1 face one channel, banks 2 and 3 another,

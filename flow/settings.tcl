@@ -92,6 +92,9 @@ set frozen_core      {}
 set replica_x        34.0
 set replica_channel  11.0
 
+# Layer whose tracks reach the macros' M4 pins
+set macro_access_layer M5
+
 # Request tracker, flush with the north and east core edges
 set tracker_channel  7.5
 
