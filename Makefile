@@ -8,14 +8,16 @@ BUILD     := build/$(TOP)
 SIGNOFF   := signoff
 CONFIG    := signoff/$(TOP).toml
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow.mk
--include backend.mk
+include backend.mk
 include tools/equiv.mk
 
-.PHONY: all ci bench mutants early model clean
+.PHONY: all ci bench mutants early model signoff clean
 
-all: place
+all: gds handoff
 
 # ----------------------------------------------------------------------------
 # Function
@@ -34,6 +36,20 @@ model:
 # ----------------------------------------------------------------------------
 early: $(BUILD)/stitch.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/stitch.def
+
+# ----------------------------------------------------------------------------
+# Sign-off of the whole design
+# ----------------------------------------------------------------------------
+# OWN_CHECKS names the make targets of the project's own measurements. Each
+# runs whatever the sign-off command decided, and any failure fails the
+# target.
+OWN_CHECKS :=
+
+signoff: gds handoff sources
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

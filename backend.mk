@@ -1,26 +1,40 @@
 # ============================================================================
-# backend.mk : clock tree, routing, finishing and GDS rules of ats_tracer
+# backend.mk : clock tree, routing, GDS and hand-off rules of ats_tracer
 # ============================================================================
 
-BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl $(wildcard $(PNR_OPTIONS))
+MODES             := live replay shift
+MODE_SDC_FILES    := $(sort $(foreach mode,$(MODES),$(call sdc_with_sources,constraints/$(mode).sdc)))
+BACKEND_SETTINGS  := flow/settings_backend.tcl $(wildcard $(PNR_OPTIONS))
 
-.PHONY: cts route finish gds
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_VIEWS   := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
+                   $(HANDOFF)/$(TOP).spef $(HANDOFF)/header_pins.txt \
+                   $(foreach mode,$(MODES),$(HANDOFF)/$(mode).sdc) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 
-cts:    $(BUILD)/cts.odb $(BUILD)/cts.def
-route:  $(BUILD)/route.odb $(BUILD)/route.def
-finish: $(BUILD)/finish.odb $(BUILD)/finish.def
-gds:    $(BUILD)/$(TOP).gds
+.PHONY: cts route finish gds handoff
+
+cts:     $(BUILD)/cts.odb $(BUILD)/cts.def
+route:   $(BUILD)/route.odb $(BUILD)/route.def
+finish:  $(BUILD)/finish.odb $(BUILD)/finish.def
+gds:     $(BUILD)/$(TOP).gds
+handoff: $(HANDOFF_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-$(BUILD)/cts.sum:    $(BUILD)/place.sum flow/cts.tcl    $(BACKEND_SETTINGS) $(SDC_FILES) FORCE
-$(BUILD)/route.sum:  $(BUILD)/cts.sum   flow/route.tcl  $(BACKEND_SETTINGS) $(SDC_FILES) FORCE
-$(BUILD)/finish.sum: $(BUILD)/route.sum flow/finish.tcl $(BACKEND_SETTINGS) $(SDC_FILES) FORCE
+# Every stage after the tree times all three modes, so each reads their SDCs.
+$(BUILD)/cts.sum:    $(BUILD)/place.sum flow/cts.tcl    $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
+$(BUILD)/route.sum:  $(BUILD)/cts.sum   flow/route.tcl  $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
+$(BUILD)/finish.sum: $(BUILD)/route.sum flow/finish.tcl $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
 
 $(BUILD)/cts.odb:    $(BUILD)/place.odb
 $(BUILD)/route.odb:  $(BUILD)/cts.odb
 $(BUILD)/finish.odb: $(BUILD)/route.odb
+
+$(BUILD)/finish.v $(BUILD)/finish.spef: $(BUILD)/finish.odb
+	@test -f $@ && touch $@
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -42,3 +56,47 @@ $(BUILD)/$(TOP).gds: $(BUILD)/finish.def $(GDS_MERGE)
 	$(call timed,gds,$(PYTHON_EXE) $(GDS_MERGE) --top $(TOP) --def $< \
 	    --technology $(GDS_TECHNOLOGY) $(addprefix --lef ,$(GDS_LEFS)) \
 	    $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+$(HANDOFF)/$(TOP).gds:  $(BUILD)/$(TOP).gds
+$(HANDOFF)/$(TOP).v:    $(BUILD)/finish.v
+$(HANDOFF)/$(TOP).spef: $(BUILD)/finish.spef
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/header_pins.txt &: $(BUILD)/finish.odb flow/handoff.tcl
+	$(call timed,handoff_lef,HANDOFF_VIEW=lef HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl)
+
+$(HANDOFF)/%.sdc: $(BUILD)/finish.odb $(BUILD)/finish.spef flow/handoff.tcl $(MODE_SDC_FILES)
+	$(call timed,handoff_$*,HANDOFF_VIEW=sdc HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF) \
+	    $(PNR_RUN) flow/handoff.tcl)
+
+# The timing views are read at the top with its own drivers on the ports,
+# so their SDC has none. Each corner is written in a session of its own,
+# because with several corners loaded a view took the slow corner's delays.
+$(HANDOFF)/views/environment.sdc: constraints/environment.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF)/views/%.sdc: constraints/%.sdc $(HANDOFF)/views/environment.sdc
+	sed 's:constraints/environment.sdc:$(HANDOFF)/views/environment.sdc:' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/finish.odb $(BUILD)/finish.spef flow/handoff.tcl \
+                         $(HANDOFF)/views/live.sdc
+	$(call timed,handoff_$*,HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
+	    HANDOFF_SDC=$(HANDOFF)/views/live.sdc $(PNR_RUN) flow/handoff.tcl)
+
+# ----------------------------------------------------------------------------
+# Bump sites for sign-off
+# ----------------------------------------------------------------------------
+# The file is committed, and rewritten whenever the grid may have moved.
+POWER_SOURCES := signoff/$(TOP).sources.toml
+
+.PHONY: sources
+sources: $(POWER_SOURCES)
+
+$(POWER_SOURCES): $(BUILD)/finish.def scripts/power_sources.py
+	$(PYTHON_EXE) scripts/power_sources.py $< $@

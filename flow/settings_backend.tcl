@@ -93,7 +93,9 @@ if {[info exists ::env(PNR_OPTIONS)] && [file exists $::env(PNR_OPTIONS)]} {
 
 proc tool_options {command} {
     if {[dict exists $::tool_options $command]} {
-        return [dict get $::tool_options $command]
+        set options [dict get $::tool_options $command]
+        puts "Router options of $command: $options"
+        return $options
     }
     return {}
 }
