@@ -2,14 +2,14 @@
 # ats_tracer.toml : sign-off configuration of the tracer block
 # ============================================================================
 
-include = "signoff/ats_tracer.limits.toml"
+include = ["signoff/ats_tracer.limits.toml", "signoff/ats_tracer.sources.toml"]
 design  = "design.json"
 patience = 3
 
 [files]
 synth = "build/ats_tracer/synth.v"
-def   = "build/ats_tracer/final.def"
-gds   = "build/ats_tracer/final.gds"
+def   = "build/ats_tracer/finish.def"
+gds   = "build/ats_tracer/ats_tracer.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -49,6 +49,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# The supplies are fed at the chip's bump sites, listed by make sources in
+# the included file. The documents give no pad size, so each site is fed
+# over the smallest footprint that a pad on the strap can have.
 [power]
 workload = "test=workload"
 from_ns  = "fullload_start_ns"
