@@ -12,6 +12,8 @@ include tools/tools.mk
 include flow.mk
 -include backend.mk
 include tools/equiv.mk
+include tools/checks.mk
+include checks.mk
 
 .PHONY: all ci bench mutants early model clean
 

@@ -1,0 +1,60 @@
+# ============================================================================
+# checks.mk : the project's own checks beside the sign-off
+# ============================================================================
+
+CHECK_STAGE   ?= finish
+CHECK_DB      ?= $(BUILD)/$(CHECK_STAGE).odb
+CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
+CHECK_SPEF    ?= $(if $(filter finish,$(CHECK_STAGE)),$(BUILD)/finish.spef)
+CHECK_DIR     ?= $(BUILD)/checks
+CHECK_TIMEOUT ?= 3600
+PYTHON_EXE    ?= python3
+
+OWN_CHECK_NAMES := slvt_share
+OWN_CHECKS      := $(addprefix check-,$(subst _,-,$(OWN_CHECK_NAMES)))
+
+CELL_MODELS   := $(CHECK_DIR)/cell_models.v
+MACRO_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
+BENCH_FILES   := rtl/ats_pkg.sv $(shell cat tb/bench.f 2>/dev/null)
+
+export CHECK_DB CHECK_SPEF
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
+# Each log must end in the check's verdict. A time-out, a crash or any
+# other end fails, whatever the exit status.
+define own_check
+	@mkdir -p $(CHECK_DIR)
+	@echo "check $(1)"
+	@timeout $(CHECK_TIMEOUT) $(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	last=$$(tail -n 1 $(CHECK_DIR)/$(1).log); \
+	case "$$last" in \
+	    "PASS $(1) "*|"FAIL $(1) "*) ;; \
+	    *) echo "FAIL $(1) no verdict, exit $$status" >> $(CHECK_DIR)/$(1).log; status=1 ;; \
+	esac; \
+	grep -v -E '^(read |wrote |generated-by|\[INFO|\[WARNING)' $(CHECK_DIR)/$(1).log | tail -n 30; \
+	case "$$last" in "PASS $(1) "*) exit $$status ;; *) exit 1 ;; esac
+endef
+
+# Every check runs. The run fails on a failing check that signoff/pending
+# does not list by its name.
+own-checks:
+	@rm -f $(CHECK_DIR)/summary.txt; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check; done; \
+	status=0; \
+	for name in $(OWN_CHECK_NAMES); do \
+	    tail -n 1 $(CHECK_DIR)/$$name.log >> $(CHECK_DIR)/summary.txt; \
+	    if ! tail -n 1 $(CHECK_DIR)/$$name.log | grep -q "^PASS $$name "; then \
+	        grep -q "^$$name " signoff/pending 2>/dev/null || status=1; \
+	    fi; \
+	done; \
+	cat $(CHECK_DIR)/summary.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+check-slvt-share: $(CHECK_DB)
+	$(call own_check,slvt_share,$(PNR_RUN) scripts/slvt_share.tcl)
