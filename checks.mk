@@ -10,7 +10,7 @@ CHECK_DIR     ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 PYTHON_EXE    ?= python3
 
-OWN_CHECK_NAMES := slvt_share
+OWN_CHECK_NAMES := slvt_share outline
 OWN_CHECKS      := $(addprefix check-,$(subst _,-,$(OWN_CHECK_NAMES)))
 
 CELL_MODELS   := $(CHECK_DIR)/cell_models.v
@@ -58,3 +58,6 @@ own-checks:
 # ----------------------------------------------------------------------------
 check-slvt-share: $(CHECK_DB)
 	$(call own_check,slvt_share,$(PNR_RUN) scripts/slvt_share.tcl)
+
+check-outline: $(CHECK_DB)
+	$(call own_check,outline,$(PNR_RUN) scripts/outline.tcl)
