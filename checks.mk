@@ -10,7 +10,7 @@ CHECK_DIR     ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 PYTHON_EXE    ?= python3
 
-OWN_CHECK_NAMES := slvt_share outline
+OWN_CHECK_NAMES := clock_trees_live clock_trees_replay slvt_share outline
 OWN_CHECKS      := $(addprefix check-,$(subst _,-,$(OWN_CHECK_NAMES)))
 
 CELL_MODELS   := $(CHECK_DIR)/cell_models.v
@@ -56,6 +56,9 @@ own-checks:
 # ----------------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------------
+check-clock-trees-live check-clock-trees-replay: check-clock-trees-%: $(CHECK_DB)
+	$(call own_check,clock_trees_$*,env CHECK_MODE=$* $(PNR_RUN) scripts/clock_trees.tcl)
+
 check-slvt-share: $(CHECK_DB)
 	$(call own_check,slvt_share,$(PNR_RUN) scripts/slvt_share.tcl)
 
