@@ -10,7 +10,7 @@ CHECK_DIR     ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 PYTHON_EXE    ?= python3
 
-OWN_CHECK_NAMES := clock_trees_live clock_trees_replay slvt_share outline
+OWN_CHECK_NAMES := clock_trees_live clock_trees_replay slvt_share outline idle_power
 OWN_CHECKS      := $(addprefix check-,$(subst _,-,$(OWN_CHECK_NAMES)))
 
 CELL_MODELS   := $(CHECK_DIR)/cell_models.v
@@ -64,3 +64,15 @@ check-slvt-share: $(CHECK_DB)
 
 check-outline: $(CHECK_DB)
 	$(call own_check,outline,$(PNR_RUN) scripts/outline.tcl)
+
+# ----------------------------------------------------------------------------
+# Netlist simulations
+# ----------------------------------------------------------------------------
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+check-idle-power: $(CHECK_DB) $(CHECK_NETLIST) $(CELL_MODELS)
+	$(call own_check,idle_power,$(PYTHON_EXE) scripts/idle_power.py --simulator "$(CHECK_SIM)" \
+	    --layout-tool "$(PNR_RUN)" --netlist $(CHECK_NETLIST) --folder $(CHECK_DIR)/idle_power \
+	    $(addprefix --file ,$(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES)))
