@@ -10,7 +10,7 @@ CHECK_DIR     ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 PYTHON_EXE    ?= python3
 
-OWN_CHECK_NAMES := clock_trees_live clock_trees_replay slvt_share outline idle_power
+OWN_CHECK_NAMES := clock_trees_live clock_trees_replay slvt_share outline idle_power clock_switch
 OWN_CHECKS      := $(addprefix check-,$(subst _,-,$(OWN_CHECK_NAMES)))
 
 CELL_MODELS   := $(CHECK_DIR)/cell_models.v
@@ -76,3 +76,8 @@ check-idle-power: $(CHECK_DB) $(CHECK_NETLIST) $(CELL_MODELS)
 	$(call own_check,idle_power,$(PYTHON_EXE) scripts/idle_power.py --simulator "$(CHECK_SIM)" \
 	    --layout-tool "$(PNR_RUN)" --netlist $(CHECK_NETLIST) --folder $(CHECK_DIR)/idle_power \
 	    $(addprefix --file ,$(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES)))
+
+check-clock-switch: $(CHECK_NETLIST) $(CELL_MODELS)
+	$(call own_check,clock_switch,$(PYTHON_EXE) scripts/clock_switch.py --simulator "$(CHECK_SIM)" \
+	    --netlist $(CHECK_NETLIST) --cells $(CELL_MODELS) --bench tests/clk_switch/clk_switch_tb.sv \
+	    --folder $(CHECK_DIR)/clock_switch)
