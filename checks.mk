@@ -10,7 +10,8 @@ CHECK_DIR     ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 PYTHON_EXE    ?= python3
 
-OWN_CHECK_NAMES := clock_trees_live clock_trees_replay slvt_share outline idle_power clock_switch
+OWN_CHECK_NAMES := clock_trees_live clock_trees_replay slvt_share outline idle_power \
+                   clock_switch reset_unknowns
 OWN_CHECKS      := $(addprefix check-,$(subst _,-,$(OWN_CHECK_NAMES)))
 
 CELL_MODELS   := $(CHECK_DIR)/cell_models.v
@@ -81,3 +82,9 @@ check-clock-switch: $(CHECK_NETLIST) $(CELL_MODELS)
 	$(call own_check,clock_switch,$(PYTHON_EXE) scripts/clock_switch.py --simulator "$(CHECK_SIM)" \
 	    --netlist $(CHECK_NETLIST) --cells $(CELL_MODELS) --bench tests/clk_switch/clk_switch_tb.sv \
 	    --folder $(CHECK_DIR)/clock_switch)
+
+check-reset-unknowns: $(CHECK_NETLIST) $(CELL_MODELS)
+	$(call own_check,reset_unknowns,$(PYTHON_EXE) scripts/netlist_bench.py --name reset_unknowns \
+	    --simulator "$(CHECK_SIM)" --top reset_unknowns_tb --run "" --run "+replay" \
+	    $(addprefix --file ,scripts/reset_unknowns_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS)) \
+	    --folder $(CHECK_DIR)/reset_unknowns)

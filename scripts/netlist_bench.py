@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+# ============================================================================
+# netlist_bench.py : an own testbench on the netlist, once for each run
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from netlist_sim import cannot_run, simulate, verdict  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description="own testbench on the netlist")
+    parser.add_argument("--name", required=True, help="name of the check")
+    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--file", action="append", required=True, help="testbench, netlist and models")
+    parser.add_argument("--run", action="append", default=[""], help="plusargs of a further run")
+    parser.add_argument("--folder", required=True)
+    arguments = parser.parse_args()
+
+    # Each run ends in "RESULT PASS figure" or "RESULT FAIL figure".
+    results = []
+    for number, run in enumerate(dict.fromkeys(arguments.run)):
+        plusargs = run.split()
+        status, text = simulate(arguments.name, arguments.simulator, arguments.top, arguments.file,
+                                Path(arguments.folder) / f"run_{number}.log", plusargs)
+        lines = [line for line in text.splitlines() if not re.match(r"\S+:\d+: warning:", line)]
+        print("\n".join(lines[-12:]))
+        found = [line.split(None, 2) for line in lines if line.startswith("RESULT ")]
+        if not found or len(found[-1]) < 3:
+            cannot_run(arguments.name, f"run '{run}' ended without a result (exit {status})")
+        passed = status == 0 and found[-1][1] == "PASS"
+        results.append((passed, f"{run or 'base'}: {found[-1][2]}"))
+
+    verdict(arguments.name, all(passed for passed, _ in results), "; ".join(figure for _, figure in results))
+
+
+if __name__ == "__main__":
+    main()
