@@ -11,7 +11,7 @@ CHECK_TIMEOUT ?= 3600
 PYTHON_EXE    ?= python3
 
 OWN_CHECK_NAMES := clock_trees_live clock_trees_replay slvt_share outline idle_power \
-                   clock_switch reset_unknowns
+                   clock_switch reset_unknowns scan_shift
 OWN_CHECKS      := $(addprefix check-,$(subst _,-,$(OWN_CHECK_NAMES)))
 
 CELL_MODELS   := $(CHECK_DIR)/cell_models.v
@@ -88,3 +88,10 @@ check-reset-unknowns: $(CHECK_NETLIST) $(CELL_MODELS)
 	    --simulator "$(CHECK_SIM)" --top reset_unknowns_tb --run "" --run "+replay" \
 	    $(addprefix --file ,scripts/reset_unknowns_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS)) \
 	    --folder $(CHECK_DIR)/reset_unknowns)
+
+check-scan-shift: $(CHECK_NETLIST) $(CELL_MODELS)
+	$(call own_check,scan_shift,$(PYTHON_EXE) scripts/netlist_bench.py --name scan_shift \
+	    --simulator "$(CHECK_SIM)" --top scan_shift_tb \
+	    --count 'flops=SDF[HL]x[0-9]_ASAP7_75t_[A-Z]+' --netlist $(CHECK_NETLIST) \
+	    $(addprefix --file ,scripts/scan_shift_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS)) \
+	    --folder $(CHECK_DIR)/scan_shift)

@@ -19,13 +19,25 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--file", action="append", required=True, help="testbench, netlist and models")
     parser.add_argument("--run", action="append", default=[""], help="plusargs of a further run")
+    parser.add_argument("--count", help="NAME=PATTERN: +NAME= the netlist's instances of cells matching PATTERN")
+    parser.add_argument("--netlist", help="netlist for --count")
     parser.add_argument("--folder", required=True)
     arguments = parser.parse_args()
+
+    counted = []
+    if arguments.count:
+        name, pattern = arguments.count.split("=", 1)
+        if not arguments.netlist or not Path(arguments.netlist).is_file():
+            cannot_run(arguments.name, f"no netlist to count {name} in")
+        text = Path(arguments.netlist).read_text()
+        number = len(re.findall(rf"^\s*(?:{pattern})\s+\S+\s*\(", text, re.M))
+        print(f"{name}: {number} instances of {pattern} in {arguments.netlist}")
+        counted = [f"+{name}={number}"]
 
     # Each run ends in "RESULT PASS figure" or "RESULT FAIL figure".
     results = []
     for number, run in enumerate(dict.fromkeys(arguments.run)):
-        plusargs = run.split()
+        plusargs = run.split() + counted
         status, text = simulate(arguments.name, arguments.simulator, arguments.top, arguments.file,
                                 Path(arguments.folder) / f"run_{number}.log", plusargs)
         lines = [line for line in text.splitlines() if not re.match(r"\S+:\d+: warning:", line)]
