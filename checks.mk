@@ -6,6 +6,7 @@ CHECK_STAGE   ?= finish
 CHECK_DB      ?= $(BUILD)/$(CHECK_STAGE).odb
 CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
 CHECK_SPEF    ?= $(if $(filter finish,$(CHECK_STAGE)),$(BUILD)/finish.spef)
+CHECK_SYNTH   ?= $(BUILD)/synth.v
 CHECK_DIR     ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 PYTHON_EXE    ?= python3
@@ -18,9 +19,14 @@ CELL_MODELS   := $(CHECK_DIR)/cell_models.v
 MACRO_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
 BENCH_FILES   := rtl/ats_pkg.sv $(shell cat tb/bench.f 2>/dev/null)
 
-export CHECK_DB CHECK_SPEF
+export CHECK_DB CHECK_SPEF CHECK_SYNTH
 
 .PHONY: own-checks $(OWN_CHECKS)
+
+# Each stage writes its netlist and the finish stage its SPEF beside the
+# database.
+$(BUILD)/%.v $(BUILD)/%.spef: $(BUILD)/%.odb
+	@test -f $@ && touch $@
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -57,13 +63,13 @@ own-checks:
 # ----------------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------------
-check-clock-trees-live check-clock-trees-replay: check-clock-trees-%: $(CHECK_DB)
+check-clock-trees-live check-clock-trees-replay: check-clock-trees-%: $(CHECK_DB) $(CHECK_SPEF)
 	$(call own_check,clock_trees_$*,env CHECK_MODE=$* $(PNR_RUN) scripts/clock_trees.tcl)
 
 check-slvt-share: $(CHECK_DB)
 	$(call own_check,slvt_share,$(PNR_RUN) scripts/slvt_share.tcl)
 
-check-outline: $(CHECK_DB)
+check-outline: $(CHECK_DB) $(CHECK_SYNTH)
 	$(call own_check,outline,$(PNR_RUN) scripts/outline.tcl)
 
 # ----------------------------------------------------------------------------
@@ -73,7 +79,7 @@ $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
 
-check-idle-power: $(CHECK_DB) $(CHECK_NETLIST) $(CELL_MODELS)
+check-idle-power: $(CHECK_DB) $(CHECK_SPEF) $(CHECK_NETLIST) $(CELL_MODELS)
 	$(call own_check,idle_power,$(PYTHON_EXE) scripts/idle_power.py --simulator "$(CHECK_SIM)" \
 	    --layout-tool "$(PNR_RUN)" --netlist $(CHECK_NETLIST) --folder $(CHECK_DIR)/idle_power \
 	    $(addprefix --file ,$(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES)))

@@ -28,7 +28,7 @@ set aspect    [expr {$core_height / $core_width}]
 # ----------------------------------------------------------------------------
 # The starting utilization counts every cell and macro of the synthesized
 # netlist over the core, as the floorplan computes it.
-set netlist_file $build_dir/synth.v
+set netlist_file [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : "$build_dir/synth.v"}]
 if {![file exists $netlist_file]} {
     cannot_run $name "no synthesized netlist ($netlist_file)"
 }
