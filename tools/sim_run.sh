@@ -2,13 +2,7 @@
 # ============================================================================
 # sim_run.sh : simulator hook of the own netlist checks
 # ============================================================================
-#
 # sim_run.sh [-w FROM_PS TO_PS ACTIVITY SCOPE] TOP FILE... [+PLUSARG...]
-#
-# Runs a testbench four-state from X, with the cell models' specify blocks
-# off. With -w the run stops at TO_PS and writes the switching activity of
-# SCOPE (dotted) from FROM_PS on, and passes only if it reached TO_PS with
-# no error.
 
 set -eu
 
