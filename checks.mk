@@ -42,7 +42,7 @@ define own_check
 	    "PASS $(1) "*|"FAIL $(1) "*) ;; \
 	    *) echo "FAIL $(1) no verdict, exit $$status" >> $(CHECK_DIR)/$(1).log; status=1 ;; \
 	esac; \
-	grep -v -E '^(read |wrote |generated-by|\[INFO|\[WARNING)' $(CHECK_DIR)/$(1).log | tail -n 30; \
+	tail -n 30 $(CHECK_DIR)/$(1).log; \
 	case "$$last" in "PASS $(1) "*) exit $$status ;; *) exit 1 ;; esac
 endef
 

@@ -2,9 +2,6 @@
 # ============================================================================
 # cell_models.py : kit cell models for every threshold flavour
 # ============================================================================
-"""Write one Verilog file with the kit's RVT cell models, their LVT and SLVT
-twins and empty physical-only cells, for netlist simulation."""
-
 import argparse
 import re
 import sys
@@ -19,7 +16,7 @@ MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule\b", re.S | re.M
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="cell models of every flavour")
     parser.add_argument("--models", required=True, help="folder of the kit's RVT cell models")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()

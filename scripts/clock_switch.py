@@ -26,8 +26,8 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+# Output pins of every cell model
 def directions(models):
-    """Output pins of every cell model, by cell."""
     outputs = {}
     for module, body in re.findall(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule", models, re.S | re.M):
         names = re.findall(r"^\s*output\s+(?:reg\s+)?([\w\s,]+);", body, re.M)

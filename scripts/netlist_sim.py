@@ -19,9 +19,8 @@ def verdict(name, ok, figure):
     sys.exit(0 if ok else 1)
 
 
+# A window is (from_ps, to_ps, activity file, scope).
 def simulate(name, simulator, top, files, log, plusargs=(), window=None, folder=None, timeout=3600):
-    """Run a testbench and return its exit status and output. A window is
-    (from_ps, to_ps, activity file, scope)."""
     for file in files:
         if not Path(file).is_file():
             cannot_run(name, f"missing {file}")

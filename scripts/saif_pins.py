@@ -2,9 +2,6 @@
 # ============================================================================
 # saif_pins.py : net activity of a flat netlist onto cell pins
 # ============================================================================
-"""The simulator writes the activity of a flat netlist by net, while the
-timer reads it by instance pin. Each pin takes the record of its net."""
-
 import argparse
 import re
 import sys
@@ -15,8 +12,8 @@ CONNECTION = re.compile(rf"\.(\w+)\s*\(\s*({IDENTIFIER}(?:\s*\[\d+\])?)?\s*\)")
 TOKEN = re.compile(r"\(|\)|(?:\\.|[^\s()\\])+")
 
 
+# Verilog or SAIF name without its escapes
 def plain(name):
-    """A Verilog or SAIF name without its escapes."""
     name = name.strip()
     if name.startswith("\\"):
         return re.sub(r"\s+(\[\d+\])$", r"\1", name[1:])
@@ -62,7 +59,7 @@ def find_scope(tree, scope):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="net activity onto cell pins")
     parser.add_argument("--saif", required=True, help="activity by net")
     parser.add_argument("--scope", required=True, help="instance path of the design, separated by /")
     parser.add_argument("--netlist", required=True)
@@ -86,7 +83,8 @@ def main():
     if not records:
         sys.exit("saif_pins: no net records in the design's scope")
 
-    # Cell pins and their nets
+    # The simulator writes a flat netlist's activity by net, and the timer
+    # reads it by instance pin, so each pin takes the record of its net.
     text = open(arguments.netlist).read()
     module = re.search(r"^module\s.*?^endmodule", text, re.S | re.M)
     if module is None:
