@@ -109,8 +109,32 @@ if {$mode eq "replay"} {
     set core_clock clk_link
     set core_entry {u_clk_mux.u_link_gate/A}
 }
+# Every gate in front of the combine gate leads into the core tree.
+set core_gates {}
+foreach pin [get_pins -of_objects [get_cells u_clk_mux.u_func_or] -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend core_gates [get_full_name [$driver instance]]
+    }
+}
 lassign [walk_tree [get_nets -of_objects [get_pins u_clk_mux.u_func_or/Y]] {}] core_sinks
-lassign [walk_tree [get_nets -of_objects [get_ports clk_mem]] {u_clk_mux.u_mem_gate}] memory_sinks memory_entry
+lassign [walk_tree [get_nets -of_objects [get_ports clk_mem]] $core_gates] memory_sinks memory_entry
+
+# Each register clock pin of a tree's clock must lie in exactly one tree.
+set lost {}
+foreach pin [all_registers -clock_pins] {
+    set pin_name [get_full_name $pin]
+    if {[string match u_clk_mux.* $pin_name] || [string match ICG* [get_property [$pin instance] ref_name]]} {
+        continue
+    }
+    set trees_found [expr {[dict exists $core_sinks $pin_name] + [dict exists $memory_sinks $pin_name]}]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$trees_found > 1 || ($trees_found == 0 && ($core_clock in $clocks || "clk_mem" in $clocks))} {
+        lappend lost $pin_name
+    }
+}
+if {[llength $lost]} {
+    cannot_run $name "[llength $lost] register clock pins in no tree or in both ([lindex $lost 0])"
+}
 
 set trees [dict create \
     core   [list $core_clock $core_entry $core_sinks] \
