@@ -25,7 +25,10 @@ export CHECK_DB CHECK_SPEF CHECK_SYNTH
 
 # Each stage writes its netlist and the finish stage its SPEF beside the
 # database.
-$(BUILD)/%.v $(BUILD)/%.spef: $(BUILD)/%.odb
+$(BUILD)/%.v: $(BUILD)/%.odb
+	@test -f $@ && touch $@
+
+$(BUILD)/%.spef: $(BUILD)/%.odb
 	@test -f $@ && touch $@
 
 # ----------------------------------------------------------------------------
