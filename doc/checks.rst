@@ -51,7 +51,7 @@ idle_power          standard-cell power 64 cycles after the    the workload on t
                     last header at most 15% of full load       from its FIGURE lines, and power is taken at the
                     (section 13)                               typical corner in live mode
 reset_unknowns      no control output unknown after reset      vd_valid, ev_valid and scan_out at every edge of
-                                                               both clocks, from late in reset to 600 cycles
+                    (section 12)                               both clocks, from late in reset to 600 cycles
                                                                after it, in live and replay, with the header
                                                                records unknown
 clock_switch        no clk_core phase under 500 ps, live to    the clock switch testbench on the netlist's
