@@ -14,6 +14,8 @@ include tools/tools.mk
 include flow.mk
 include backend.mk
 include tools/equiv.mk
+include tools/checks.mk
+include checks.mk
 
 .PHONY: all ci bench mutants early model signoff clean
 
