@@ -42,15 +42,12 @@ early: $(BUILD)/stitch.def
 # ----------------------------------------------------------------------------
 # Sign-off of the whole design
 # ----------------------------------------------------------------------------
-# OWN_CHECKS names the make targets of the project's own measurements. Each
-# runs whatever the sign-off command decided, and any failure fails the
-# target.
-OWN_CHECKS :=
-
+# The project's own measurements (checks.mk) run whatever the sign-off
+# command decided, and either failing fails the target.
 signoff: gds handoff sources
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
