@@ -207,6 +207,7 @@ package ats_pkg;
     logic [ITAG_W-1:0]         itag;
     logic                      inv_global;
     logic [ITAG_COUNT-1:0]     itag_vector;
+    logic [2:0]                compl_count;   // completions that close the ITags, 0 for 8
     logic [7:0]                cfg_addr;
     logic                      cfg_write;
     logic [7:0]                cfg_seq;
@@ -240,6 +241,7 @@ package ats_pkg;
     info.itag        = record[F_ITAG +: ITAG_W];
     info.inv_global  = record[F_INV_GLOBAL];
     info.itag_vector = record[F_ITAG_VECTOR +: ITAG_COUNT];
+    info.compl_count = record[F_COMPL_COUNT +: 3];
     info.cfg_addr    = record[F_CFG_ADDR +: 8];
     info.cfg_write   = record[F_CFG_WRITE];
     info.cfg_seq     = record[F_CFG_SEQ +: 8];

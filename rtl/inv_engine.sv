@@ -286,6 +286,64 @@ module inv_engine
   logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    accept_number;
   range_t [H2D_SLOTS-1:0]                    accept_range;
 
+  // The first completion that names an ITag sets how many it needs, where a
+  // Completion Count of 0 stands for 8, and the one that brings the count up
+  // to it closes the ITag. Lower slots of the cycle are counted from their
+  // ITag vectors alone, since an ITag that one of them closed is no longer
+  // held.
+  logic [ITAG_COUNT-1:0][2:0]                count_q;
+  logic [ITAG_COUNT-1:0][2:0]                count_next;
+  logic [ITAG_COUNT-1:0][2:0]                due_q;
+  logic [ITAG_COUNT-1:0][2:0]                due_next;
+  logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]      slot_last;
+
+  always_comb begin
+    logic [ITAG_COUNT-1:0]      held;
+    logic [ITAG_COUNT-1:0]      closed_lower;
+    logic [ITAG_COUNT-1:0][2:0] seen;
+    held         = outstanding_q | untracked_q;
+    closed_lower = '0;
+    seen         = '0;
+    due_next     = due_q;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      logic       completes;
+      logic [2:0] target;
+      completes = r2_slot[k].valid && r2_slot[k].kind == K_INV_CPL;
+      target    = r2_slot[k].compl_count - 3'd1;
+      for (int i = 0; i < ITAG_COUNT; i++) begin
+        logic [3:0] total;
+        logic       named;
+        named = completes && r2_slot[k].itag_vector[i];
+        total = {1'b0, count_q[i]} + {1'b0, seen[i]};
+        if (named && total == '0) begin
+          due_next[i] = target;
+        end
+        slot_last[k][i] = named && held[i] && !closed_lower[i] && total >= {1'b0, due_next[i]};
+        closed_lower[i] = closed_lower[i] || slot_last[k][i];
+        seen[i]         = seen[i] + {2'b00, named};
+      end
+    end
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      if (closed_lower[i] || !held[i]) begin
+        count_next[i] = '0;
+      end else begin
+        count_next[i] = count_q[i] + seen[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      count_q <= '0;
+    end else begin
+      count_q <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    due_q <= due_next;
+  end
+
   always_comb begin
     open_left       = outstanding_q;
     untracked_left  = untracked_q;
@@ -304,15 +362,15 @@ module inv_engine
       named = r2_slot[k].itag_vector;
       if (r2_slot[k].valid && r2_slot[k].kind == K_INV_CPL) begin
         slot_judged[k]  = 1'b1;
-        slot_close[k]   = named & open_left;
-        untracked_close = untracked_close | (named & untracked_left);
+        slot_close[k]   = slot_last[k] & open_left;
+        untracked_close = untracked_close | (slot_last[k] & untracked_left);
         if (named == '0 || (named & ~open_left & ~untracked_left) != '0) begin
           slot_code[k] = V_UNEXPECTED_INV;
         end else if ((named & untracked_left) != '0) begin
           slot_code[k] = V_UNTRACKED;
         end
-        open_left      = open_left & ~named;
-        untracked_left = untracked_left & ~named;
+        open_left      = open_left & ~slot_last[k];
+        untracked_left = untracked_left & ~slot_last[k];
       end
     end
 
