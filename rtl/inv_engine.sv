@@ -119,6 +119,7 @@ module inv_engine
     logic [ENTRY_W-1:0]      entry;
     logic [63:0]             record;
     logic [INV_NUMBERS-1:0]  covered;
+    logic [INV_NUMBERS-1:0]  marking;
   } compared_t;
 
   typedef struct packed {
@@ -540,7 +541,9 @@ module inv_engine
     frame_new.pass       = start_pass;
     frame_new.row        = start_pass ? pass_ptr_q : fill_row;
     frame_new.merge      = start_fill || (fill_held_q && !fill_taken_q && fill_row == pass_ptr_q);
-    frame_new.ranges     = marking_q;
+    // Closed numbers go round once more until they are freed, so that every
+    // live record in their range turns stale, also one pending on another.
+    frame_new.ranges     = marking_q | closed_q;
     frame_new.superseded = '0;
     if (fill_take && fill_entry[ENTRY_W-1:1] == frame_new.row) begin
       frame_new.superseded[fill_entry[0]] = 1'b1;
@@ -732,11 +735,13 @@ module inv_engine
     compared_q.entry       <= {frame_row_q.row, compare_half};
     compared_q.record      <= compare_record;
     compared_q.covered     <= compare_cover;
+    compared_q.marking     <= marking_q;
   end
 
   // decide
   logic [INV_NUMBERS-1:0]  decide_open;
   logic [INV_NUMBERS-1:0]  decide_closed;
+  logic [INV_NUMBERS-1:0]  decide_late;
   logic [INV_NUMBERS-1:0]  decide_others;
   logic [ITAG_COUNT-1:0]   decide_itags;
   logic [INV_NUMBER_W-1:0] decide_number;
@@ -755,6 +760,7 @@ module inv_engine
   assign decide_live          = compared_q.record[REC_LIVE];
   assign decide_open          = compared_q.covered & open_q;
   assign decide_closed        = compared_q.covered & ~open_q;
+  assign decide_late          = decide_closed & compared_q.marking;
   assign decide_others        = decide_open & ~INV_NUMBERS'(64'(1) << decide_number);
   assign closed_wide          = (2**INV_NUMBER_W)'(closed_q);
   assign decide_number_closed = closed_wide[decide_number];
@@ -782,8 +788,8 @@ module inv_engine
     decided.record     = compared_q.record;
     decided.mark       = compared_q.valid && (decide_open != '0 || decide_closed != '0);
     decided.set        = decide_itags;
-    decided.late       = decide_closed != '0;
-    decided.late_itag  = itag_of_q[lowest_number(decide_closed)];
+    decided.late       = decide_late != '0;
+    decided.late_itag  = itag_of_q[lowest_number(decide_late)];
     if (decide_stale) begin
       decided.record[REC_LIVE]                     = 1'b0;
       decided.record[REC_NUMBER +: INV_NUMBER_W]   = NO_NUMBER;
