@@ -82,6 +82,7 @@ module ats_tracer
   logic                                  fmt_busy;
   logic                                  fifo_busy;
   logic                                  clear_active;
+  logic                                  refill_valid;
 
   logic                                  ingest_enable;
   logic                                  config_enable;
@@ -108,7 +109,7 @@ module ats_tracer
                        || clear_active;
   assign engine_enable  = wake || !core_rst_n || engine_busy || mirror_busy || clear_active;
   assign cam_enable     = wake || !core_rst_n || cam_busy || engine_busy || verdict_busy
-                       || tracker_busy;
+                       || tracker_busy || refill_valid;
   assign verdict_enable = wake || !core_rst_n || verdict_busy || mirror_busy || cam_busy
                        || config_busy || tracker_busy;
   assign event_enable   = wake || !core_rst_n || fmt_busy || fifo_busy || verdict_busy
@@ -296,6 +297,7 @@ module ats_tracer
   logic [ENTRY_W-1:0]                    fill_entry;
   logic [63:0]                           fill_record;
   logic                                  fill_ready;
+  logic                                  fill_refused;
   logic [1:0]                            fill_dropped;
 
   logic                                  upd_valid;
@@ -325,6 +327,9 @@ module ats_tracer
   logic [D2H_SLOTS-1:0]                   lk_large;
   logic [D2H_SLOTS-1:0]                   lk_pending_open;
   logic [D2H_SLOTS-1:0][INV_NUMBER_W-1:0] lk_number;
+  logic [SET_W-1:0]                       named_set;
+  logic [2**WAY_W-1:0]                    cam_named;
+  logic [ENTRY_W-1:0]                     refill_entry;
 
   mirror u_mirror (
     .clk                 (clk_mirror),
@@ -349,7 +354,12 @@ module ats_tracer
     .fill_entry          (fill_entry),
     .fill_record         (fill_record),
     .fill_ready          (fill_ready),
+    .fill_refused        (fill_refused),
     .fill_dropped        (fill_dropped),
+    .named_set           (named_set),
+    .cam_named           (cam_named),
+    .refill_valid        (refill_valid),
+    .refill_entry        (refill_entry),
     .upd_valid           (upd_valid),
     .upd_entry           (upd_entry),
     .upd_state           (upd_state),
@@ -423,6 +433,7 @@ module ats_tracer
     .fill_entry          (fill_entry),
     .fill_record         (fill_record),
     .fill_ready          (fill_ready),
+    .fill_refused        (fill_refused),
     .upd_valid           (upd_valid),
     .upd_entry           (upd_entry),
     .upd_state           (upd_state),
@@ -482,6 +493,10 @@ module ats_tracer
     .ins_large        (ins_large),
     .ins_pending_open (ins_pending_open),
     .ins_itag_mask    (ins_itag_mask),
+    .named_set        (named_set),
+    .named_ways       (cam_named),
+    .refill_valid     (refill_valid),
+    .refill_entry     (refill_entry),
     .rdc_valid        (rc_valid),
     .rdc_requester    (rc_requester),
     .rdc_tag          (rc_tag),

@@ -39,6 +39,7 @@ module inv_engine
   input  logic [ENTRY_W-1:0]                     fill_entry,
   input  logic [63:0]                            fill_record,
   output logic                                   fill_ready,
+  output logic                                   fill_refused,
 
   // state writes into the replicas
   output logic                                   upd_valid,
@@ -110,12 +111,14 @@ module inv_engine
     logic                    merge;
     logic [ROW_W-1:0]        row;
     logic [1:0]              superseded;
+    logic [1:0]              renewed;
     logic [INV_NUMBERS-1:0]  ranges;
   } frame_t;
 
   typedef struct packed {
     logic                    valid;
     logic                    superseded;
+    logic                    renewed;
     logic [ENTRY_W-1:0]      entry;
     logic [63:0]             record;
     logic [INV_NUMBERS-1:0]  covered;
@@ -545,11 +548,14 @@ module inv_engine
     // live record in their range turns stale, also one pending on another.
     frame_new.ranges     = marking_q | closed_q;
     frame_new.superseded = '0;
+    frame_new.renewed    = '0;
     if (fill_take && fill_entry[ENTRY_W-1:1] == frame_new.row) begin
       frame_new.superseded[fill_entry[0]] = 1'b1;
+      frame_new.renewed[fill_entry[0]]    = fill_record[REC_LIVE];
     end
     if (tail_valid_q && tail_entry_q[ENTRY_W-1:1] == frame_new.row) begin
       frame_new.superseded[tail_entry_q[0]] = 1'b1;
+      frame_new.renewed[tail_entry_q[0]]    = tail_record_q[REC_LIVE];
     end
   end
 
@@ -558,14 +564,16 @@ module inv_engine
   // fill buffer, a head and a tail
   // The replicas take a fill at once, so a fill waiting in the tail must keep
   // every frame that starts on its row from writing its entry's state.
-  assign fill_ready  = !tail_valid_q && !clear_active && !fill_covered_q;
+  assign fill_ready  = !tail_valid_q && !clear_active;
+  assign fill_refused = fill_covered_q;
   assign fill_take   = fill_valid && fill_ready;
   assign head_leaves = frame_read_q.valid && frame_read_q.merge && phase_q;
   assign head_take   = fill_take && (!fill_held_q || head_leaves);
 
   // Every allocated range is checked against the record that the mirror
   // announces a cycle ahead. A covered fill could be older or newer than the
-  // invalidation, and the index cannot tell, so it is refused.
+  // invalidation, and the index cannot tell, so it is refused. The mirror
+  // then makes the way of its page invalid and sends a dead record for it.
   logic [INV_NUMBERS-1:0] fill_cover;
 
   always_comb begin
@@ -657,14 +665,17 @@ module inv_engine
         frame_read_q <= frame_new;
       end else if (fill_hits_read) begin
         frame_read_q.superseded[fill_entry[0]] <= 1'b1;
+        frame_read_q.renewed[fill_entry[0]]    <= fill_record[REC_LIVE];
       end
       if (phase_q) begin
         frame_row_q <= frame_read_q;
         if (fill_hits_read) begin
           frame_row_q.superseded[fill_entry[0]] <= 1'b1;
+          frame_row_q.renewed[fill_entry[0]]    <= fill_record[REC_LIVE];
         end
       end else if (fill_hits_row) begin
         frame_row_q.superseded[fill_entry[0]] <= 1'b1;
+        frame_row_q.renewed[fill_entry[0]]    <= fill_record[REC_LIVE];
       end
     end
   end
@@ -701,10 +712,11 @@ module inv_engine
   assign compare_record = compare_half ? row_q[127:64] : row_q[63:0];
   assign row_following  = frame_row_q.row + 1'b1;
 
+  // Dead records are compared too, because reads may still name the way of a
+  // refused fill. Only live records have their state written.
   always_comb begin
     for (int n = 0; n < INV_NUMBERS; n++) begin
-      compare_cover[n] = frame_row_q.ranges[n] && compare_record[REC_LIVE] &&
-                         covers(range_q[n], range_free[n], compare_record);
+      compare_cover[n] = frame_row_q.ranges[n] && covers(range_q[n], range_free[n], compare_record);
     end
   end
 
@@ -732,6 +744,7 @@ module inv_engine
 
   always_ff @(posedge clk) begin
     compared_q.superseded  <= frame_row_q.superseded[compare_half] || fill_hits_compare;
+    compared_q.renewed     <= frame_row_q.renewed[compare_half] || (fill_hits_compare && fill_record[REC_LIVE]);
     compared_q.entry       <= {frame_row_q.row, compare_half};
     compared_q.record      <= compare_record;
     compared_q.covered     <= compare_cover;
@@ -800,8 +813,14 @@ module inv_engine
       decided.state                                = S_PENDING + STATE_W'(pending_number);
       decided.upd                                  = 1'b1;
     end
+    // A fill that writes a live record may be of another page, whose reads
+    // must not take the ITags of the old record. A refused fill writes a dead
+    // record, and the reads of the old one still take them.
     if (!compared_q.valid || compared_q.superseded || fill_hits_decide) begin
       decided.upd = 1'b0;
+    end
+    if (compared_q.renewed || (fill_hits_decide && fill_record[REC_LIVE])) begin
+      decided.set = '0;
     end
   end
 

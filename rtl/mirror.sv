@@ -35,7 +35,14 @@ module mirror
   output logic [ENTRY_W-1:0]                        fill_entry,
   output logic [63:0]                               fill_record,
   input  logic                                      fill_ready,
+  input  logic                                      fill_refused,
   output logic [1:0]                                fill_dropped,
+
+  // ways that tracked reads name, and ways that fills took over
+  output logic [SET_W-1:0]                          named_set,
+  input  logic [2**WAY_W-1:0]                       cam_named,
+  output logic                                      refill_valid,
+  output logic [ENTRY_W-1:0]                        refill_entry,
 
   // state updates and closed numbers
   input  logic                                      upd_valid,
@@ -317,6 +324,7 @@ module mirror
   // with it and applied here, the update first as in the write queue.
   logic                           alloc_valid;
   fill_t                          alloc_fill;
+  logic [WAYS-1:0]                alloc_named;
   logic [WAYS-1:0]                alloc_equal;
   logic [WAYS-1:0][STATE_W-1:0]   alloc_state;
   logic [WAY_W-1:0]               alloc_victim;
@@ -324,12 +332,15 @@ module mirror
   logic [WAY_W-1:0]               late_update_way;
   logic [STATE_W-1:0]             late_update_state;
   logic                           late_fill;
+  logic                           late_kill;
   logic [WAY_W-1:0]               late_fill_way;
   logic                           late_fill_equal;
 
   logic                           alloc_large;
   logic [WAY_W-1:0]               alloc_way;
   logic                           alloc_uses_victim;
+  logic                           alloc_found;
+  logic                           alloc_kill;
   logic                           alloc_room;
   logic                           alloc_commit;
   logic                           alloc_lost;
@@ -345,27 +356,56 @@ module mirror
     end
   end
 
+  // Ways of the probe's set that a read names, in the CAM or on its way
+  // there. Lookups that read the replicas from the cycle before the probe up
+  // to the allocation reach the CAM only after the fill has chosen, so the
+  // CAM refuses them instead.
+  logic [WAYS-1:0] lookup_named;
+
+  assign named_set = probe_fill.set;
+
+  always_comb begin
+    lookup_named = '0;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      if (lk_valid[k] && lk_code[k] == V_PASS && !lk_large[k] &&
+          lk_entry[k][ENTRY_W-1:WAY_W] == probe_fill.set) begin
+        lookup_named[lk_entry[k][WAY_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     alloc_fill        <= probe_fill;
+    alloc_named       <= cam_named | lookup_named;
     alloc_equal       <= probe_equal;
     alloc_state       <= probe_state;
-    alloc_victim      <= victim_q[probe_fill.set]
-                       + WAY_W'(alloc_commit && alloc_uses_victim && alloc_fill.set == probe_fill.set);
+    if (alloc_commit && alloc_uses_victim && alloc_fill.set == probe_fill.set) begin
+      alloc_victim    <= alloc_way + 1'b1;
+    end else begin
+      alloc_victim    <= victim_q[probe_fill.set];
+    end
     late_update       <= upd_valid && upd_entry[ENTRY_W-1:WAY_W] == probe_fill.set;
     late_update_way   <= upd_entry[WAY_W-1:0];
     late_update_state <= upd_state;
     late_fill         <= alloc_commit && alloc_fill.set == probe_fill.set;
+    late_kill         <= alloc_kill;
     late_fill_way     <= alloc_way;
     late_fill_equal   <= alloc_fill.tpage[TPAGE_W-1:SET_W] == probe_fill.tpage[TPAGE_W-1:SET_W];
   end
 
   // A fill rewrites the way that already holds its page, else takes the
-  // lowest invalid or stale way, else the set's round-robin victim.
+  // lowest invalid or stale way, else the first way from the set's
+  // round-robin pointer on. Apart from its own page's way, it passes over
+  // every way that a tracked read names, and finds no way when all are.
+  logic [WAYS-1:0] alloc_holds;
+
   always_comb begin
     logic [WAYS-1:0]              equal;
     logic [WAYS-1:0][STATE_W-1:0] state;
     logic [WAYS-1:0]              holds;
     logic [WAYS-1:0]              free;
+    logic [WAY_W-1:0]             victim;
+    logic                         victim_found;
 
     equal = alloc_equal;
     state = alloc_state;
@@ -374,16 +414,27 @@ module mirror
     end
     if (late_fill) begin
       equal[late_fill_way] = late_fill_equal;
-      state[late_fill_way] = S_VALID;
+      state[late_fill_way] = late_kill ? S_INVALID : S_VALID;
     end
 
     for (int w = 0; w < WAYS; w++) begin
       holds[w] = equal[w] && state[w] != S_INVALID;
-      free[w]  = state[w] == S_INVALID || state[w] == S_STALE;
+      free[w]  = (state[w] == S_INVALID || state[w] == S_STALE) && !alloc_named[w];
     end
 
-    alloc_way         = alloc_victim;
+    victim       = alloc_victim;
+    victim_found = 1'b0;
+    for (int step = WAYS - 1; step >= 0; step--) begin
+      if (!alloc_named[alloc_victim + WAY_W'(step)]) begin
+        victim       = alloc_victim + WAY_W'(step);
+        victim_found = 1'b1;
+      end
+    end
+
+    alloc_holds       = holds;
+    alloc_way         = victim;
     alloc_uses_victim = holds == '0 && free == '0;
+    alloc_found       = holds != '0 || free != '0 || victim_found;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (free[w] && holds == '0) begin
         alloc_way = WAY_W'(w);
@@ -404,11 +455,27 @@ module mirror
   assign fill_next_valid  = probe_done && !probe_large && !clear_active;
   assign fill_next_record = {NO_NUMBER, 1'b1, probe_fill.pasid_valid, probe_fill.pasid, probe_fill.upage};
 
-  assign fill_valid   = alloc_valid && !alloc_large && alloc_room && !clear_active;
+  // A fill that the engine refuses, because an unretired invalidation covers
+  // its page, is not mirrored. The way that holds its page is made invalid
+  // and gets a dead record, so that the pass cannot make it stale again and
+  // reads of the page get V_UNTRACKED.
+  assign alloc_kill   = fill_refused && alloc_holds != '0;
+  assign fill_valid   = alloc_valid && !alloc_large && alloc_room && !clear_active
+                     && (fill_refused ? alloc_holds != '0 : alloc_found);
   assign fill_entry   = {alloc_fill.set, alloc_way};
-  assign fill_record  = {NO_NUMBER, 1'b1, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
+  assign fill_record  = {NO_NUMBER, !fill_refused, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
   assign alloc_commit = fill_valid && fill_ready;
-  assign alloc_lost   = alloc_valid && !alloc_commit && (!alloc_large || clear_active);
+  assign alloc_lost   = alloc_valid && (!alloc_commit || fill_refused) && (!alloc_large || clear_active);
+
+  // way taken from another page, for the CAM
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refill_valid <= 1'b0;
+    end else begin
+      refill_valid <= alloc_commit && !fill_refused && alloc_holds == '0;
+    end
+    refill_entry <= {alloc_fill.set, alloc_way};
+  end
 
   // The count of lost fills is registered, to keep the fill logic off the
   // untracked adder in the verdict unit
@@ -457,7 +524,7 @@ module mirror
     end else begin
       for (int s = 0; s < SETS; s++) begin
         if (alloc_commit && alloc_uses_victim && alloc_fill.set == SET_W'(s)) begin
-          victim_q[s] <= victim_q[s] + 1'b1;
+          victim_q[s] <= alloc_way + 1'b1;
         end
         if ((alloc_commit && alloc_uses_victim && alloc_fill.set == SET_W'(s))
             || (alloc_lost && !alloc_large && alloc_fill.set == SET_W'(s))
@@ -492,10 +559,11 @@ module mirror
                           lane: upd_entry[0],
                           set:  upd_entry[ENTRY_W-1:WAY_W],
                           data: (MTAG_W + 1)'(upd_state)};
-  assign fill_item   = '{full: 1'b1,
+  assign fill_item   = '{full: !alloc_kill,
                           lane: alloc_way[0],
                           set:  alloc_fill.set,
-                          data: {alloc_fill.tpage[TPAGE_W-1:SET_W], alloc_fill.write}};
+                          data: alloc_kill ? (MTAG_W + 1)'(S_INVALID)
+                                           : {alloc_fill.tpage[TPAGE_W-1:SET_W], alloc_fill.write}};
   assign alloc_room   = queue_count_q[alloc_way[1]] != 3'(QUEUE_DEPTH);
 
   always_comb begin
@@ -837,6 +905,6 @@ module mirror
   // Activity
   // --------------------------------------------------------------------------
   assign busy = !reset_n || buffer_count_q != '0 || probe_valid || alloc_valid || drop_valid != '0
-             || fill_dropped != '0 || queue_count_q[0] != '0 || queue_count_q[1] != '0;
+             || fill_dropped != '0 || queue_count_q[0] != '0 || queue_count_q[1] != '0 || refill_valid;
 
 endmodule

@@ -19,6 +19,12 @@ module order_cam
   input  logic [D2H_SLOTS-1:0]                  ins_pending_open,
   input  logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]  ins_itag_mask,
 
+  // ways of one set that tracked reads name, for the mirror's fills
+  input  logic [SET_W-1:0]                      named_set,
+  output logic [2**WAY_W-1:0]                   named_ways,
+  input  logic                                  refill_valid,
+  input  logic [ENTRY_W-1:0]                    refill_entry,
+
   // read completions at R4
   input  logic [H2D_SLOTS-1:0]                  rdc_valid,
   input  logic [H2D_SLOTS-1:0][REQ_ID_W-1:0]    rdc_requester,
@@ -127,11 +133,65 @@ module order_cam
   end
 
   // --------------------------------------------------------------------------
+  // Ways named by tracked reads
+  // --------------------------------------------------------------------------
+  // A fill must not take a way that a tracked read names, or the pass would
+  // mark that read for the new page. Held entries still wait for a late
+  // report on their way, so they count too.
+  always_comb begin
+    named_ways = '0;
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      if ((valid_q[e] || done_q[e]) && !content_q[e].in_large &&
+          content_q[e].entry[ENTRY_W-1:WAY_W] == named_set) begin
+        named_ways[content_q[e].entry[WAY_W-1:0]] = 1'b1;
+      end
+    end
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      if (ins_valid[k] && !ins_large[k] && ins_entry[k][ENTRY_W-1:WAY_W] == named_set) begin
+        named_ways[ins_entry[k][WAY_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // Reads that read the replicas in the three cycles up to a fill's choice
+  // of way reach the CAM after it. One on the way that the fill took from
+  // another page is not entered and counts as untracked.
+  logic [1:0]                  refill_valid_q;
+  logic [1:0][ENTRY_W-1:0]     refill_entry_q;
+  logic [2:0]                  refill_now;
+  logic [2:0][ENTRY_W-1:0]     refill_at;
+  logic [D2H_SLOTS-1:0]        ins_released;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      refill_valid_q <= '0;
+    end else begin
+      refill_valid_q <= {refill_valid_q[0], refill_valid};
+    end
+    refill_entry_q <= {refill_entry_q[0], refill_entry};
+  end
+
+  assign refill_now = {refill_valid_q, refill_valid};
+  assign refill_at  = {refill_entry_q, refill_entry};
+
+  always_comb begin
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      ins_released[k] = 1'b0;
+      for (int d = 0; d < 3; d++) begin
+        if (ins_valid[k] && !ins_large[k] && refill_now[d] && ins_entry[k] == refill_at[d]) begin
+          ins_released[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Inserts: replacement and free entries
   // --------------------------------------------------------------------------
   logic [D2H_SLOTS-1:0][KEY_W-1:0]        ins_key;
   logic [D2H_SLOTS-1:0]                   ins_live;
   logic [D2H_SLOTS-1:0]                   ins_dropped;
+  logic [D2H_SLOTS-1:0]                   ins_write;
   logic [D2H_SLOTS-1:0][CAM_DEPTH-1:0]    replace_hit;
   logic [CAM_DEPTH-1:0]                   replaced;
   logic [D2H_SLOTS-1:0]                   replace_event;
@@ -153,7 +213,8 @@ module order_cam
           ins_dropped[k] = 1'b1;
         end
       end
-      ins_live[k] = ins_valid[k] && !ins_dropped[k];
+      ins_live[k]  = ins_valid[k] && !ins_dropped[k];
+      ins_write[k] = ins_live[k] && !ins_released[k];
     end
     replaced = '0;
     for (int k = 0; k < D2H_SLOTS; k++) begin
@@ -237,7 +298,7 @@ module order_cam
       logic [1:0] count;
       count = '0;
       for (int b = 0; b < k; b++) begin
-        count = count + {1'b0, ins_live[b]};
+        count = count + {1'b0, ins_write[b]};
       end
       ins_rank[k] = count;
     end
@@ -245,7 +306,7 @@ module order_cam
     pick = '0;
     for (int k = 0; k < D2H_SLOTS; k++) begin
       for (int c = 0; c < CANDIDATES; c++) begin
-        pick[k][c] = ins_live[k] && candidate_valid[c] && candidate_rank[c] == ins_rank[k];
+        pick[k][c] = ins_write[k] && candidate_valid[c] && candidate_rank[c] == ins_rank[k];
       end
       ins_placed[k] = pick[k] != '0;
     end
@@ -511,7 +572,7 @@ module order_cam
   logic [CAM_DEPTH-1:0] report_lost_q;
   logic [INDEX_W:0]     replace_lost_q;
 
-  assign ins_unplaced = ins_live & ~ins_placed;
+  assign ins_unplaced = (ins_write & ~ins_placed) | ins_released;
 
   // The losses are counted a cycle late to keep the sum off the compare path.
   always_ff @(posedge clk) begin
@@ -544,7 +605,8 @@ module order_cam
       lost_inc      <= (lost_total > 7) ? 3'd7 : 3'(lost_total);
       used_entries  <= 8'($countones(occupied));
       busy          <= report_q != '0 || rdc_valid_q != '0 || ins_valid != '0 ||
-                       order_valid || late_valid || replace_valid;
+                       order_valid || late_valid || replace_valid ||
+                       refill_valid || refill_valid_q != '0;
     end
   end
 
