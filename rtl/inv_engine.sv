@@ -131,7 +131,7 @@ module inv_engine
     logic [STATE_W-1:0]      state;
     logic                    mark;
     logic                    late;
-    logic [ITAG_W-1:0]       late_itag;
+    logic [INV_NUMBER_W-1:0] late_number;
     logic [ITAG_COUNT-1:0]   set;
     logic [ENTRY_W-1:0]      entry;
     logic [63:0]             record;
@@ -142,7 +142,7 @@ module inv_engine
     logic [ENTRY_W-1:0]      entry;
     logic [ITAG_COUNT-1:0]   set;
     logic                    late;
-    logic [ITAG_W-1:0]       late_itag;
+    logic [INV_NUMBER_W-1:0] late_number;
     logic                    visit;
     logic [ROW_W-1:0]        row;
     logic [H2D_SLOTS-1:0]                    large_mark;
@@ -794,15 +794,15 @@ module inv_engine
 
   always_comb begin
     logic [INV_NUMBER_W-1:0] pending_number;
-    pending_number     = lowest_number(decide_open);
-    decided            = '0;
-    decided.valid      = compared_q.valid;
-    decided.entry      = compared_q.entry;
-    decided.record     = compared_q.record;
-    decided.mark       = compared_q.valid && (decide_open != '0 || decide_closed != '0);
-    decided.set        = decide_itags;
-    decided.late       = decide_late != '0;
-    decided.late_itag  = itag_of_q[lowest_number(decide_late)];
+    pending_number      = lowest_number(decide_open);
+    decided             = '0;
+    decided.valid       = compared_q.valid;
+    decided.entry       = compared_q.entry;
+    decided.record      = compared_q.record;
+    decided.mark        = compared_q.valid && (decide_open != '0 || decide_closed != '0);
+    decided.set         = decide_itags;
+    decided.late        = decide_late != '0;
+    decided.late_number = lowest_number(decide_late);
     if (decide_stale) begin
       decided.record[REC_LIVE]                     = 1'b0;
       decided.record[REC_NUMBER +: INV_NUMBER_W]   = NO_NUMBER;
@@ -1136,7 +1136,7 @@ module inv_engine
     note_new.entry         = decided_q.entry;
     note_new.set           = decided_q.set;
     note_new.late          = decided_q.late;
-    note_new.late_itag     = decided_q.late_itag;
+    note_new.late_number   = decided_q.late_number;
     note_new.visit         = visit_pending_q;
     note_new.row           = visit_row_q;
     note_new.large_mark    = large_mark_valid;
@@ -1156,7 +1156,9 @@ module inv_engine
   assign mark_entry     = note_q[MARK_DELAY-1].entry;
   assign mark_set       = note_q[MARK_DELAY-1].set;
   assign mark_late      = note_q[MARK_DELAY-1].late;
-  assign mark_late_itag = note_q[MARK_DELAY-1].late_itag;
+  // A number that closed early is not freed before its late marks are out,
+  // so its ITag is looked up on the way out, off the decide path.
+  assign mark_late_itag = itag_of_q[note_q[MARK_DELAY-1].late_number];
   assign visit_valid    = note_q[MARK_DELAY-1].visit;
   assign visit_row      = note_q[MARK_DELAY-1].row;
 

@@ -428,7 +428,6 @@ module order_cam
   assign late_record  = drain_record_q;
 
   // replaced reads, lowest slot first
-  logic [INDEX_W:0]        replace_count;
   logic [REQ_ID_W-1:0]     replace_requester;
   logic [TAG_W-1:0]        replace_tag;
   logic                    replace_any;
@@ -442,10 +441,6 @@ module order_cam
         replace_requester = ins_requester[k];
         replace_tag       = ins_tag[k];
       end
-    end
-    replace_count = '0;
-    for (int k = 0; k < D2H_SLOTS; k++) begin
-      replace_count = replace_count + {{INDEX_W{1'b0}}, replace_event[k]};
     end
   end
 
@@ -570,18 +565,22 @@ module order_cam
   logic [INDEX_W:0]     report_lost_count;
   logic [INDEX_W+1:0]   lost_total;
   logic [CAM_DEPTH-1:0] report_lost_q;
-  logic [INDEX_W:0]     replace_lost_q;
+  logic [D2H_SLOTS-1:0] replace_event_q;
+  logic                 replace_sent_q;
+  logic [2:0]           replace_lost;
 
   assign ins_unplaced = (ins_write & ~ins_placed) | ins_released;
 
   // The losses are counted a cycle late to keep the sum off the compare path.
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      report_lost_q  <= '0;
-      replace_lost_q <= '0;
+      report_lost_q   <= '0;
+      replace_event_q <= '0;
+      replace_sent_q  <= 1'b0;
     end else begin
-      report_lost_q  <= report_lost;
-      replace_lost_q <= replace_count - {{INDEX_W{1'b0}}, replace_any && replace_free};
+      report_lost_q   <= report_lost;
+      replace_event_q <= replace_event;
+      replace_sent_q  <= replace_any && replace_free;
     end
   end
 
@@ -590,7 +589,8 @@ module order_cam
     for (int e = 0; e < CAM_DEPTH; e++) begin
       report_lost_count = report_lost_count + {{INDEX_W{1'b0}}, report_lost_q[e]};
     end
-    lost_total = {1'b0, report_lost_count} + {1'b0, replace_lost_q};
+    replace_lost = 3'($countones(replace_event_q)) - {2'b00, replace_sent_q};
+    lost_total   = {1'b0, report_lost_count} + (INDEX_W + 2)'(replace_lost);
   end
 
   always_ff @(posedge clk) begin
