@@ -187,15 +187,31 @@ module inv_engine
     return page_match && pasid_match;
   endfunction
 
-  function automatic logic [INV_NUMBER_W-1:0] lowest_number(input logic [INV_NUMBERS-1:0] vector);
-    logic [INV_NUMBER_W-1:0] index;
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] vector);
+    logic [2:0] index;
     index = '0;
-    for (int n = INV_NUMBERS - 1; n >= 0; n--) begin
-      if (vector[n]) begin
-        index = INV_NUMBER_W'(n);
+    for (int b = 7; b >= 0; b--) begin
+      if (vector[b]) begin
+        index = 3'(b);
       end
     end
     return index;
+  endfunction
+
+  // Lowest set number, found in groups of eight and then among the groups,
+  // which keeps the decide stage to a few levels instead of a ripple of 61.
+  function automatic logic [INV_NUMBER_W-1:0] lowest_number(input logic [INV_NUMBERS-1:0] vector);
+    logic [63:0]     wide;
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_low;
+    logic [2:0]      group;
+    wide = 64'(vector);
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = wide[8*g +: 8] != '0;
+      group_low[g] = lowest_of_eight(wide[8*g +: 8]);
+    end
+    group = lowest_of_eight(group_any);
+    return {group, group_low[group]};
   endfunction
 
   function automatic logic [INV_NUMBER_W-1:0] highest_number(input logic [INV_NUMBERS-1:0] vector);
@@ -292,60 +308,62 @@ module inv_engine
 
   // The first completion that names an ITag sets how many it needs, where a
   // Completion Count of 0 stands for 8, and the one that brings the count up
-  // to it closes the ITag. Lower slots of the cycle are counted from their
-  // ITag vectors alone, since an ITag that one of them closed is no longer
-  // held.
-  logic [ITAG_COUNT-1:0][2:0]                count_q;
-  logic [ITAG_COUNT-1:0][2:0]                count_next;
-  logic [ITAG_COUNT-1:0][2:0]                due_q;
-  logic [ITAG_COUNT-1:0][2:0]                due_next;
+  // to it closes the ITag. The register holds the completions still due less
+  // one, so that a slot closes the ITag when the lower slots of its cycle
+  // that name it are exactly that many, an equality without a sum. Lower
+  // slots are counted from their ITag vectors alone, since an ITag that one
+  // of them closed is no longer held.
+  logic [ITAG_COUNT-1:0]                     started_q;
+  logic [ITAG_COUNT-1:0]                     started_next;
+  logic [ITAG_COUNT-1:0][2:0]                left_q;
+  logic [ITAG_COUNT-1:0][2:0]                left_next;
   logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]      slot_last;
 
   always_comb begin
     logic [ITAG_COUNT-1:0]      held;
     logic [ITAG_COUNT-1:0]      closed_lower;
     logic [ITAG_COUNT-1:0][2:0] seen;
+    logic [ITAG_COUNT-1:0][2:0] left;
     held         = outstanding_q | untracked_q;
     closed_lower = '0;
     seen         = '0;
-    due_next     = due_q;
+    started_next = started_q;
+    left         = left_q;
     for (int k = 0; k < D2H_SLOTS; k++) begin
       logic       completes;
       logic [2:0] target;
       completes = r2_slot[k].valid && r2_slot[k].kind == K_INV_CPL;
       target    = r2_slot[k].compl_count - 3'd1;
       for (int i = 0; i < ITAG_COUNT; i++) begin
-        logic [3:0] total;
-        logic       named;
+        logic named;
         named = completes && r2_slot[k].itag_vector[i];
-        total = {1'b0, count_q[i]} + {1'b0, seen[i]};
-        if (named && total == '0) begin
-          due_next[i] = target;
+        if (named && !started_next[i]) begin
+          left[i] = target;
         end
-        slot_last[k][i] = named && held[i] && !closed_lower[i] && total >= {1'b0, due_next[i]};
+        slot_last[k][i] = named && held[i] && !closed_lower[i] && seen[i] == left[i];
         closed_lower[i] = closed_lower[i] || slot_last[k][i];
+        started_next[i] = started_next[i] || named;
         seen[i]         = seen[i] + {2'b00, named};
       end
     end
     for (int i = 0; i < ITAG_COUNT; i++) begin
+      left_next[i] = left[i] - seen[i];
       if (closed_lower[i] || !held[i]) begin
-        count_next[i] = '0;
-      end else begin
-        count_next[i] = count_q[i] + seen[i];
+        started_next[i] = 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      count_q <= '0;
+      started_q <= '0;
     end else begin
-      count_q <= count_next;
+      started_q <= started_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    due_q <= due_next;
+    left_q <= left_next;
   end
 
   always_comb begin
@@ -961,13 +979,32 @@ module inv_engine
     end
   end
 
+  // A new number's range, ITag and start row are written a cycle after the
+  // request, from the registered copy, because the accept decision comes too
+  // late to enable 4,000 flops. Nothing reads them for a number that young:
+  // its first frame compares two cycles later, and a fill checks the ranges
+  // three cycles after its completion at the earliest.
+  logic [H2D_SLOTS-1:0][ITAG_W-1:0]  accept_itag_q;
+  logic [ROW_W-1:0]                  accept_start_q;
+
+  always_ff @(posedge clk) begin
+    accept_start_q <= pass_ptr_next;
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      accept_itag_q[j] <= r2_slot[D2H_SLOTS + j].itag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < INV_NUMBERS; n++) begin
       for (int j = 0; j < H2D_SLOTS; j++) begin
-        if (accept[j] && accept_number[j] == INV_NUMBER_W'(n)) begin
-          itag_of_q[n] <= r2_slot[D2H_SLOTS + j].itag;
-          start_q[n]   <= pass_ptr_next;
-          range_q[n]   <= accept_range[j];
+        if (inv_new_valid[j] && inv_new_number[j] == INV_NUMBER_W'(n)) begin
+          itag_of_q[n] <= accept_itag_q[j];
+          start_q[n]   <= accept_start_q;
+          range_q[n]   <= '{base:         inv_new_base[j],
+                            size:         inv_new_size[j],
+                            pasid:        inv_new_pasid[j],
+                            pasid_valid:  inv_new_pasid_valid[j],
+                            global_scope: inv_new_global[j]};
         end
       end
     end
