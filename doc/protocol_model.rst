@@ -238,6 +238,9 @@ replica way, queued write or write-back of the current frame is pending with it.
 The models leave out the following, to stay under five minutes or because another
 check covers it.
 
+* Every invalidation completion carries a completion count of 1, so it closes
+  its ITags at once. Counting several completions for one ITag adds only a
+  counter beside the ITag and is left to the testbench (review run, case 6).
 * Large translations, PASIDs, write permission, split completions and completion
   status are not modelled. The tracker is one tag-valid bit a tag, and a
   translation request on an outstanding tag is not sent.

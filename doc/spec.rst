@@ -186,6 +186,13 @@ names the translation that its read used. The victim choice masks those
 ways, and a fill that finds every way named is refused and counted as
 untracked.
 
+The checker reports the ways of the fill's set that its entries and its
+inserts name, and the mirror adds the reads in its R4 registers, in the cycle
+in which the fill reads its set. Reads that read the replicas in the three
+cycles up to the fill's choice of way reach the checker after that choice. One
+of them whose way the fill has taken from another page is not entered and is
+counted as untracked, so that no checker entry names a refilled way.
+
 Fills and invalidation updates write all eight replica halves through a
 4-deep write queue on each half. The lookups search these queues at R4, so a
 write is seen before it reaches the macro. A fill that finds its queue full
@@ -211,6 +218,14 @@ stale and its live bit is cleared. Fills merge into the write-back of their
 row or take a frame of their own. The pass yields at most every other frame
 to fills, so 256 rows take at most 1,024 cycles and an invalidation is fully
 marked within 1,024 cycles of its arrival.
+
+A closed number stays in the pass until it is freed, so its retiring lap
+writes stale every live record in its range, including one pending on
+another number. A fill that an unretired range covers is refused. The mirror
+then writes the way of its page invalid and the engine merges a dead record
+for it, so that no later frame can make the way stale again. Dead records are
+compared too, because outstanding reads may still name such a way, but only
+the checker is searched for them.
 
 A function may answer an invalidation with several completions, one on each
 traffic class that it uses, and each completion carries their number (PCI
