@@ -58,6 +58,9 @@ listed below.
    * - Ranges
      - page 0, page 1, both
      - page 0, page 1, both
+   * - Completion counts
+     - 1, and 2 for ITag 0
+     - 1
    * - CAM depth
      - 2
      - 2
@@ -203,7 +206,10 @@ when the pass has visited every row since its closing.
 Invalidation requests take their number at R3, the stage at which completions look
 up their ITags. In one cycle, completions are applied before requests. A request
 that finds no free number sets the ITag's untracked flag and gets V_UNTRACKED, and
-its completion gets V_UNTRACKED and clears the flag. The unresolved window covers a
+its completion gets V_UNTRACKED and clears the flag. An ITag closes at the
+completion that reaches the completion count of its first completion. The earlier
+ones change nothing but the count, and the ITag stays outstanding, so a request
+that reuses it gets V_ITAG_REUSE. The unresolved window covers a
 valid or pending hit on a row that a closed number has not yet marked, including a
 number closed by a completion in a lower slot of the same cycle.
 
@@ -238,9 +244,6 @@ replica way, queued write or write-back of the current frame is pending with it.
 The models leave out the following, to stay under five minutes or because another
 check covers it.
 
-* Every invalidation completion carries a completion count of 1, so it closes
-  its ITags at once. Counting several completions for one ITag adds only a
-  counter beside the ITag and is left to the testbench (review run, case 6).
 * Large translations, PASIDs, write permission, split completions and completion
   status are not modelled. The tracker is one tag-valid bit a tag, and a
   translation request on an outstanding tag is not sent.
@@ -270,8 +273,11 @@ check covers it.
 =========
 
 The results of the last ``make model`` are listed below (4 threads, rumur
-2025.02.02, -O2 -mcx16). Times are the range of two runs on a shared machine.
-Both models fail within a second on the plan as first written.
+2025.02.02, -O2 -mcx16). Times are the range of two runs on a shared machine, and
+the message model's is of one run after completion counts were added. Both models
+fail within a second on the plan as first written. The message model also fails
+within a second (233 states, verdict differs from the reference) when the tracer
+closes an ITag at its first completion.
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +288,9 @@ Both models fail within a second on the plan as first written.
      - Time
      - Result
    * - ats_messages
-     - 15,139,964
-     - 95,537,814
-     - 167 to 182 s
+     - 21,959,616
+     - 159,701,456
+     - 196 s
      - pass
    * - ats_pipeline
      - 5,277,211

@@ -625,12 +625,12 @@ covers only their skew and hold time.
 The ATS ordering rules are a main job of the block, so they are model-checked
 before the RTL of the mirror, engine and checker is written. Two Murphi models
 run under ``make model``. The message model holds the tracer's tables beside a
-reference of what a device may legally do, at 2 pages, 2 tags, 2 ITags, 4
+reference of what a device may legally do, at 2 pages, 2 tags, 2 ITags, 3
 invalidation numbers and a checker of 2 entries, with ranges of page 0, page 1
-or both. A message that a state does not expect is an error. The pipeline
-model covers the lookup, the pass, the bypasses and the checker cycle by
-cycle at the smallest size at which requests collide. Each counterexample
-becomes a testbench case.
+or both, and completion counts of 1 and 2. A message that a state does not
+expect is an error. The pipeline model covers the lookup, the pass, the
+bypasses and the checker cycle by cycle at the smallest size at which
+requests collide. Each counterexample becomes a testbench case.
 
 The message model found the following faults in the plan, and the design
 follows the fix of each.

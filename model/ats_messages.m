@@ -89,6 +89,7 @@ var
   mirror         : array [page_t] of entry_t;
   itag_open      : array [itag_t] of boolean;
   itag_untracked : array [itag_t] of boolean;
+  itag_partial   : array [itag_t] of boolean;   -- first of two completions seen
   itag_number    : array [itag_t] of number_t;
   numbers        : array [number_t] of inv_number_t;
   pass_row       : page_t;
@@ -98,6 +99,7 @@ var
   ref_page       : array [page_t] of ref_page_t;
   ref_open       : array [itag_t] of boolean;
   ref_untracked  : array [itag_t] of boolean;
+  ref_partial    : array [itag_t] of boolean;
   requests       : 0 .. REQUESTS;
 
 -- ============================================================================
@@ -183,9 +185,11 @@ begin
   for i : itag_t do
     itag_open[i] := false;
     itag_untracked[i] := false;
+    itag_partial[i] := false;
     undefine itag_number[i];
     ref_open[i] := false;
     ref_untracked[i] := false;
+    ref_partial[i] := false;
   end;
   for n : number_t do free_number(n); end;
   for k : slot_t do
@@ -463,17 +467,25 @@ end;
 -- Invalidation completion, device to host
 -- ============================================================================
 
-ruleset i : itag_t do
+-- The completion count c of the first completion of an ITag says how many
+-- close it. A count of 2 is sent for ITag 0 only, to stay under five minutes.
+ruleset i : itag_t; c : 1 .. 2 do
   rule "invalidation completion"
-    true
+    c = 1 | i = 0
   ==>
-  var want : verdict_t;
-      got  : verdict_t;
-      n    : number_t;
+  var want  : verdict_t;
+      got   : verdict_t;
+      n     : number_t;
+      waits : boolean;                 -- the first of two completions
   begin
     -- reference
+    waits := false;
     if !ref_open[i] then
       want := V_UNEXPECTED_INV;
+    elsif !ref_partial[i] & c = 2 then
+      ref_partial[i] := true;
+      waits := true;
+      want := ref_untracked[i] ? V_UNTRACKED : V_PASS;
     elsif ref_untracked[i] then
       want := V_UNTRACKED;
     else
@@ -501,16 +513,24 @@ ruleset i : itag_t do
         end;
       end;
     end;
-    ref_open[i] := false;
-    ref_untracked[i] := false;
+    if !waits then
+      ref_open[i] := false;
+      ref_untracked[i] := false;
+      ref_partial[i] := false;
+    end;
 
     -- tracer
-    if itag_untracked[i] then
+    if (itag_open[i] | itag_untracked[i]) & !itag_partial[i] & c = 2 then
+      itag_partial[i] := true;
+      got := itag_untracked[i] ? V_UNTRACKED : V_PASS;
+    elsif itag_untracked[i] then
       got := V_UNTRACKED;
       itag_untracked[i] := false;
+      itag_partial[i] := false;
     elsif !itag_open[i] then
       got := V_UNEXPECTED_INV;
     else
+      itag_partial[i] := false;
       got := V_PASS;
       n := itag_number[i];
       itag_open[i] := false;
