@@ -39,6 +39,7 @@ module inv_engine
   input  logic [ENTRY_W-1:0]                     fill_entry,
   input  logic [63:0]                            fill_record,
   output logic                                   fill_ready,
+  output logic                                   fill_refused,
 
   // state writes into the replicas
   output logic                                   upd_valid,
@@ -110,15 +111,18 @@ module inv_engine
     logic                    merge;
     logic [ROW_W-1:0]        row;
     logic [1:0]              superseded;
+    logic [1:0]              renewed;
     logic [INV_NUMBERS-1:0]  ranges;
   } frame_t;
 
   typedef struct packed {
     logic                    valid;
     logic                    superseded;
+    logic                    renewed;
     logic [ENTRY_W-1:0]      entry;
     logic [63:0]             record;
     logic [INV_NUMBERS-1:0]  covered;
+    logic [INV_NUMBERS-1:0]  marking;
   } compared_t;
 
   typedef struct packed {
@@ -127,7 +131,7 @@ module inv_engine
     logic [STATE_W-1:0]      state;
     logic                    mark;
     logic                    late;
-    logic [ITAG_W-1:0]       late_itag;
+    logic [INV_NUMBER_W-1:0] late_number;
     logic [ITAG_COUNT-1:0]   set;
     logic [ENTRY_W-1:0]      entry;
     logic [63:0]             record;
@@ -138,7 +142,7 @@ module inv_engine
     logic [ENTRY_W-1:0]      entry;
     logic [ITAG_COUNT-1:0]   set;
     logic                    late;
-    logic [ITAG_W-1:0]       late_itag;
+    logic [INV_NUMBER_W-1:0] late_number;
     logic                    visit;
     logic [ROW_W-1:0]        row;
     logic [H2D_SLOTS-1:0]                    large_mark;
@@ -183,15 +187,31 @@ module inv_engine
     return page_match && pasid_match;
   endfunction
 
-  function automatic logic [INV_NUMBER_W-1:0] lowest_number(input logic [INV_NUMBERS-1:0] vector);
-    logic [INV_NUMBER_W-1:0] index;
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] vector);
+    logic [2:0] index;
     index = '0;
-    for (int n = INV_NUMBERS - 1; n >= 0; n--) begin
-      if (vector[n]) begin
-        index = INV_NUMBER_W'(n);
+    for (int b = 7; b >= 0; b--) begin
+      if (vector[b]) begin
+        index = 3'(b);
       end
     end
     return index;
+  endfunction
+
+  // Lowest set number, found in groups of eight and then among the groups,
+  // which keeps the decide stage to a few levels instead of a ripple of 61.
+  function automatic logic [INV_NUMBER_W-1:0] lowest_number(input logic [INV_NUMBERS-1:0] vector);
+    logic [63:0]     wide;
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_low;
+    logic [2:0]      group;
+    wide = 64'(vector);
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = wide[8*g +: 8] != '0;
+      group_low[g] = lowest_of_eight(wide[8*g +: 8]);
+    end
+    group = lowest_of_eight(group_any);
+    return {group, group_low[group]};
   endfunction
 
   function automatic logic [INV_NUMBER_W-1:0] highest_number(input logic [INV_NUMBERS-1:0] vector);
@@ -286,6 +306,66 @@ module inv_engine
   logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    accept_number;
   range_t [H2D_SLOTS-1:0]                    accept_range;
 
+  // The first completion that names an ITag sets how many it needs, where a
+  // Completion Count of 0 stands for 8, and the one that brings the count up
+  // to it closes the ITag. The register holds the completions still due less
+  // one, so that a slot closes the ITag when the lower slots of its cycle
+  // that name it are exactly that many, an equality without a sum. Lower
+  // slots are counted from their ITag vectors alone, since an ITag that one
+  // of them closed is no longer held.
+  logic [ITAG_COUNT-1:0]                     started_q;
+  logic [ITAG_COUNT-1:0]                     started_next;
+  logic [ITAG_COUNT-1:0][2:0]                left_q;
+  logic [ITAG_COUNT-1:0][2:0]                left_next;
+  logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]      slot_last;
+
+  always_comb begin
+    logic [ITAG_COUNT-1:0]      held;
+    logic [ITAG_COUNT-1:0]      closed_lower;
+    logic [ITAG_COUNT-1:0][2:0] seen;
+    logic [ITAG_COUNT-1:0][2:0] left;
+    held         = outstanding_q | untracked_q;
+    closed_lower = '0;
+    seen         = '0;
+    started_next = started_q;
+    left         = left_q;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      logic       completes;
+      logic [2:0] target;
+      completes = r2_slot[k].valid && r2_slot[k].kind == K_INV_CPL;
+      target    = r2_slot[k].compl_count - 3'd1;
+      for (int i = 0; i < ITAG_COUNT; i++) begin
+        logic named;
+        named = completes && r2_slot[k].itag_vector[i];
+        if (named && !started_next[i]) begin
+          left[i] = target;
+        end
+        slot_last[k][i] = named && held[i] && !closed_lower[i] && seen[i] == left[i];
+        closed_lower[i] = closed_lower[i] || slot_last[k][i];
+        started_next[i] = started_next[i] || named;
+        seen[i]         = seen[i] + {2'b00, named};
+      end
+    end
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      left_next[i] = left[i] - seen[i];
+      if (closed_lower[i] || !held[i]) begin
+        started_next[i] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      started_q <= '0;
+    end else begin
+      started_q <= started_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left_q <= left_next;
+  end
+
   always_comb begin
     open_left       = outstanding_q;
     untracked_left  = untracked_q;
@@ -304,15 +384,15 @@ module inv_engine
       named = r2_slot[k].itag_vector;
       if (r2_slot[k].valid && r2_slot[k].kind == K_INV_CPL) begin
         slot_judged[k]  = 1'b1;
-        slot_close[k]   = named & open_left;
-        untracked_close = untracked_close | (named & untracked_left);
+        slot_close[k]   = slot_last[k] & open_left;
+        untracked_close = untracked_close | (slot_last[k] & untracked_left);
         if (named == '0 || (named & ~open_left & ~untracked_left) != '0) begin
           slot_code[k] = V_UNEXPECTED_INV;
         end else if ((named & untracked_left) != '0) begin
           slot_code[k] = V_UNTRACKED;
         end
-        open_left      = open_left & ~named;
-        untracked_left = untracked_left & ~named;
+        open_left      = open_left & ~slot_last[k];
+        untracked_left = untracked_left & ~slot_last[k];
       end
     end
 
@@ -482,13 +562,18 @@ module inv_engine
     frame_new.pass       = start_pass;
     frame_new.row        = start_pass ? pass_ptr_q : fill_row;
     frame_new.merge      = start_fill || (fill_held_q && !fill_taken_q && fill_row == pass_ptr_q);
-    frame_new.ranges     = marking_q;
+    // Closed numbers go round once more until they are freed, so that every
+    // live record in their range turns stale, also one pending on another.
+    frame_new.ranges     = marking_q | closed_q;
     frame_new.superseded = '0;
+    frame_new.renewed    = '0;
     if (fill_take && fill_entry[ENTRY_W-1:1] == frame_new.row) begin
       frame_new.superseded[fill_entry[0]] = 1'b1;
+      frame_new.renewed[fill_entry[0]]    = fill_record[REC_LIVE];
     end
     if (tail_valid_q && tail_entry_q[ENTRY_W-1:1] == frame_new.row) begin
       frame_new.superseded[tail_entry_q[0]] = 1'b1;
+      frame_new.renewed[tail_entry_q[0]]    = tail_record_q[REC_LIVE];
     end
   end
 
@@ -497,14 +582,16 @@ module inv_engine
   // fill buffer, a head and a tail
   // The replicas take a fill at once, so a fill waiting in the tail must keep
   // every frame that starts on its row from writing its entry's state.
-  assign fill_ready  = !tail_valid_q && !clear_active && !fill_covered_q;
+  assign fill_ready  = !tail_valid_q && !clear_active;
+  assign fill_refused = fill_covered_q;
   assign fill_take   = fill_valid && fill_ready;
   assign head_leaves = frame_read_q.valid && frame_read_q.merge && phase_q;
   assign head_take   = fill_take && (!fill_held_q || head_leaves);
 
   // Every allocated range is checked against the record that the mirror
   // announces a cycle ahead. A covered fill could be older or newer than the
-  // invalidation, and the index cannot tell, so it is refused.
+  // invalidation, and the index cannot tell, so it is refused. The mirror
+  // then makes the way of its page invalid and sends a dead record for it.
   logic [INV_NUMBERS-1:0] fill_cover;
 
   always_comb begin
@@ -596,14 +683,17 @@ module inv_engine
         frame_read_q <= frame_new;
       end else if (fill_hits_read) begin
         frame_read_q.superseded[fill_entry[0]] <= 1'b1;
+        frame_read_q.renewed[fill_entry[0]]    <= fill_record[REC_LIVE];
       end
       if (phase_q) begin
         frame_row_q <= frame_read_q;
         if (fill_hits_read) begin
           frame_row_q.superseded[fill_entry[0]] <= 1'b1;
+          frame_row_q.renewed[fill_entry[0]]    <= fill_record[REC_LIVE];
         end
       end else if (fill_hits_row) begin
         frame_row_q.superseded[fill_entry[0]] <= 1'b1;
+        frame_row_q.renewed[fill_entry[0]]    <= fill_record[REC_LIVE];
       end
     end
   end
@@ -640,10 +730,11 @@ module inv_engine
   assign compare_record = compare_half ? row_q[127:64] : row_q[63:0];
   assign row_following  = frame_row_q.row + 1'b1;
 
+  // Dead records are compared too, because reads may still name the way of a
+  // refused fill. Only live records have their state written.
   always_comb begin
     for (int n = 0; n < INV_NUMBERS; n++) begin
-      compare_cover[n] = frame_row_q.ranges[n] && compare_record[REC_LIVE] &&
-                         covers(range_q[n], range_free[n], compare_record);
+      compare_cover[n] = frame_row_q.ranges[n] && covers(range_q[n], range_free[n], compare_record);
     end
   end
 
@@ -671,14 +762,17 @@ module inv_engine
 
   always_ff @(posedge clk) begin
     compared_q.superseded  <= frame_row_q.superseded[compare_half] || fill_hits_compare;
+    compared_q.renewed     <= frame_row_q.renewed[compare_half] || (fill_hits_compare && fill_record[REC_LIVE]);
     compared_q.entry       <= {frame_row_q.row, compare_half};
     compared_q.record      <= compare_record;
     compared_q.covered     <= compare_cover;
+    compared_q.marking     <= marking_q;
   end
 
   // decide
   logic [INV_NUMBERS-1:0]  decide_open;
   logic [INV_NUMBERS-1:0]  decide_closed;
+  logic [INV_NUMBERS-1:0]  decide_late;
   logic [INV_NUMBERS-1:0]  decide_others;
   logic [ITAG_COUNT-1:0]   decide_itags;
   logic [INV_NUMBER_W-1:0] decide_number;
@@ -697,6 +791,7 @@ module inv_engine
   assign decide_live          = compared_q.record[REC_LIVE];
   assign decide_open          = compared_q.covered & open_q;
   assign decide_closed        = compared_q.covered & ~open_q;
+  assign decide_late          = decide_closed & compared_q.marking;
   assign decide_others        = decide_open & ~INV_NUMBERS'(64'(1) << decide_number);
   assign closed_wide          = (2**INV_NUMBER_W)'(closed_q);
   assign decide_number_closed = closed_wide[decide_number];
@@ -729,15 +824,15 @@ module inv_engine
 
   always_comb begin
     logic [INV_NUMBER_W-1:0] pending_number;
-    pending_number     = lowest_number(decide_open);
-    decided            = '0;
-    decided.valid      = compared_q.valid;
-    decided.entry      = compared_q.entry;
-    decided.record     = compared_q.record;
-    decided.mark       = compared_q.valid && (decide_open != '0 || decide_closed != '0);
-    decided.set        = decide_itags;
-    decided.late       = decide_closed != '0;
-    decided.late_itag  = itag_of_codes[lowest_number(decide_closed)];
+    pending_number      = lowest_number(decide_open);
+    decided             = '0;
+    decided.valid       = compared_q.valid;
+    decided.entry       = compared_q.entry;
+    decided.record      = compared_q.record;
+    decided.mark        = compared_q.valid && (decide_open != '0 || decide_closed != '0);
+    decided.set         = decide_itags;
+    decided.late        = decide_late != '0;
+    decided.late_number = lowest_number(decide_late);
     if (decide_stale) begin
       decided.record[REC_LIVE]                     = 1'b0;
       decided.record[REC_NUMBER +: INV_NUMBER_W]   = NO_NUMBER;
@@ -748,8 +843,14 @@ module inv_engine
       decided.state                                = S_PENDING + STATE_W'(pending_number);
       decided.upd                                  = 1'b1;
     end
+    // A fill that writes a live record may be of another page, whose reads
+    // must not take the ITags of the old record. A refused fill writes a dead
+    // record, and the reads of the old one still take them.
     if (!compared_q.valid || compared_q.superseded || fill_hits_decide) begin
       decided.upd = 1'b0;
+    end
+    if (compared_q.renewed || (fill_hits_decide && fill_record[REC_LIVE])) begin
+      decided.set = '0;
     end
   end
 
@@ -890,13 +991,32 @@ module inv_engine
     end
   end
 
+  // A new number's range, ITag and start row are written a cycle after the
+  // request, from the registered copy, because the accept decision comes too
+  // late to enable 4,000 flops. Nothing reads them for a number that young:
+  // its first frame compares two cycles later, and a fill checks the ranges
+  // three cycles after its completion at the earliest.
+  logic [H2D_SLOTS-1:0][ITAG_W-1:0]  accept_itag_q;
+  logic [ROW_W-1:0]                  accept_start_q;
+
+  always_ff @(posedge clk) begin
+    accept_start_q <= pass_ptr_next;
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      accept_itag_q[j] <= r2_slot[D2H_SLOTS + j].itag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < INV_NUMBERS; n++) begin
       for (int j = 0; j < H2D_SLOTS; j++) begin
-        if (accept[j] && accept_number[j] == INV_NUMBER_W'(n)) begin
-          itag_of_q[n] <= r2_slot[D2H_SLOTS + j].itag;
-          start_q[n]   <= pass_ptr_next;
-          range_q[n]   <= accept_range[j];
+        if (inv_new_valid[j] && inv_new_number[j] == INV_NUMBER_W'(n)) begin
+          itag_of_q[n] <= accept_itag_q[j];
+          start_q[n]   <= accept_start_q;
+          range_q[n]   <= '{base:         inv_new_base[j],
+                            size:         inv_new_size[j],
+                            pasid:        inv_new_pasid[j],
+                            pasid_valid:  inv_new_pasid_valid[j],
+                            global_scope: inv_new_global[j]};
         end
       end
     end
@@ -1065,7 +1185,7 @@ module inv_engine
     note_new.entry         = decided_q.entry;
     note_new.set           = decided_q.set;
     note_new.late          = decided_q.late;
-    note_new.late_itag     = decided_q.late_itag;
+    note_new.late_number   = decided_q.late_number;
     note_new.visit         = visit_pending_q;
     note_new.row           = visit_row_q;
     note_new.large_mark    = large_mark_valid;
@@ -1085,7 +1205,9 @@ module inv_engine
   assign mark_entry     = note_q[MARK_DELAY-1].entry;
   assign mark_set       = note_q[MARK_DELAY-1].set;
   assign mark_late      = note_q[MARK_DELAY-1].late;
-  assign mark_late_itag = note_q[MARK_DELAY-1].late_itag;
+  // A number that closed early is not freed before its late marks are out,
+  // so its ITag is looked up on the way out, off the decide path.
+  assign mark_late_itag = itag_of_codes[note_q[MARK_DELAY-1].late_number];
   assign visit_valid    = note_q[MARK_DELAY-1].visit;
   assign visit_row      = note_q[MARK_DELAY-1].row;
 
