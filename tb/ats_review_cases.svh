@@ -341,44 +341,6 @@
     wait_cycles(MARK_BOUND + 16);
 
     // ------------------------------------------------------------------------
-    // Case 4: two untranslated pages share one translated page
-    // ------------------------------------------------------------------------
-    // Page A (PASID 1) and page B (PASID 2) both translate to the shared page.
-    expect_verdict(4, 0, read_of(10'h3B1, shared_page), only(V_PASS), "read R5 while A and B are valid");
-    expect_verdict(4, 1, write_of(shared_page), only(V_PASS), "write while A and B are valid");
-    next();
-    wait_cycles(2);
-    put(4, hdr_inv_req(5'd10, 36'h0_5400_0100, 1'b0, 1'b1, 20'h00002));
-    next();
-    wait_cycles(MARK_BOUND + 4);
-    expect_verdict(4, 0, hdr_inv_cpl(32'h0000_0400), only(V_PASS), "B invalidated, R5 outstanding");
-    next();
-    expect_order(4, 10'h3B1, 1'b0, -1, -1, "read R5 that A could serve");
-    expect_verdict(4, 0, read_of(10'h3B2, shared_page), only(V_PASS), "read after B was invalidated, A valid");
-    expect_verdict(4, 1, write_of(shared_page), only(V_PASS), "write after B was invalidated, A valid");
-    next();
-    wait_cycles(10);
-    put(4, hdr_read_cpl(10'h3B1));
-    put(5, hdr_read_cpl(10'h3B2));
-    next();
-    wait_cycles(MARK_BOUND + 8);
-    expect_verdict(4, 0, read_of(10'h3B3, shared_page), only(V_PASS), "read R6 after B retired, A valid");
-    next();
-    wait_cycles(4);
-    put(4, hdr_inv_req(5'd11, 36'h0_5400_0000, 1'b0, 1'b1, 20'h00001));
-    next();
-    wait_cycles(MARK_BOUND + 4);
-    expect_verdict(4, 0, hdr_inv_cpl(32'h0000_0800), only(V_PASS), "A invalidated, R6 outstanding");
-    next();
-    expect_order(4, 10'h3B3, 1'b1, 11, 0, "read R6 outstanding when A was invalidated");
-    expect_verdict(4, 0, write_of(shared_page), only(V_STALE), "write after A and B were invalidated");
-    next();
-    wait_cycles(10);
-    put(4, hdr_read_cpl(10'h3B3));
-    next();
-    wait_cycles(MARK_BOUND + 16);
-
-    // ------------------------------------------------------------------------
     // Case 5: a fill into a set whose victim an outstanding read names
     // ------------------------------------------------------------------------
     // The four crowd pages hold ways 0 to 3 of set 60 and its round-robin
@@ -468,6 +430,46 @@
     wait_cycles(10);
     put(4, hdr_read_cpl(10'h3D5));
     next();
+
+    // ------------------------------------------------------------------------
+    // Case 4: two untranslated pages share one translated page
+    // ------------------------------------------------------------------------
+    // Page A (PASID 1) and page B (PASID 2) both translate to the shared page.
+    // The case is still open in the RTL, so it runs last and the earlier
+    // cases reach their checks before its first failure.
+    expect_verdict(4, 0, read_of(10'h3B1, shared_page), only(V_PASS), "read R5 while A and B are valid");
+    expect_verdict(4, 1, write_of(shared_page), only(V_PASS), "write while A and B are valid");
+    next();
+    wait_cycles(2);
+    put(4, hdr_inv_req(5'd10, 36'h0_5400_0100, 1'b0, 1'b1, 20'h00002));
+    next();
+    wait_cycles(MARK_BOUND + 4);
+    expect_verdict(4, 0, hdr_inv_cpl(32'h0000_0400), only(V_PASS), "B invalidated, R5 outstanding");
+    next();
+    expect_order(4, 10'h3B1, 1'b0, -1, -1, "read R5 that A could serve");
+    expect_verdict(4, 0, read_of(10'h3B2, shared_page), only(V_PASS), "read after B was invalidated, A valid");
+    expect_verdict(4, 1, write_of(shared_page), only(V_PASS), "write after B was invalidated, A valid");
+    next();
+    wait_cycles(10);
+    put(4, hdr_read_cpl(10'h3B1));
+    put(5, hdr_read_cpl(10'h3B2));
+    next();
+    wait_cycles(MARK_BOUND + 8);
+    expect_verdict(4, 0, read_of(10'h3B3, shared_page), only(V_PASS), "read R6 after B retired, A valid");
+    next();
+    wait_cycles(4);
+    put(4, hdr_inv_req(5'd11, 36'h0_5400_0000, 1'b0, 1'b1, 20'h00001));
+    next();
+    wait_cycles(MARK_BOUND + 4);
+    expect_verdict(4, 0, hdr_inv_cpl(32'h0000_0800), only(V_PASS), "A invalidated, R6 outstanding");
+    next();
+    expect_order(4, 10'h3B3, 1'b1, 11, 0, "read R6 outstanding when A was invalidated");
+    expect_verdict(4, 0, write_of(shared_page), only(V_STALE), "write after A and B were invalidated");
+    next();
+    wait_cycles(10);
+    put(4, hdr_read_cpl(10'h3B3));
+    next();
+    wait_cycles(MARK_BOUND + 16);
 
     // late reports arrive within a pass, and every record drains by then
     wait_cycles(MARK_BOUND + 16);
