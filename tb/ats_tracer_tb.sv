@@ -1503,13 +1503,15 @@ module ats_tracer_tb;
     wait_cycles(64);
   endfunction
 
+  `include "ats_directed_cases.svh"
+
   function automatic void plan_test(string name);
     case (name)
       "workload":     test_workload();
       "ordering":     test_ordering();
       "invalidation": test_invalidation();
-      "tracker":      test_tracker();
-      "events":       test_events();
+      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_numbers(); end
+      "events":       begin test_events(); test_answers_full(); test_answer_burst(); end
       "reset_core":   test_reset_core();
       "reset_mem":    test_reset_mem();
       "replay":       test_mixed(70, 2500);

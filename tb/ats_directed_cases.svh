@@ -1,0 +1,411 @@
+// ============================================================================
+// ats_directed_cases.svh : directed cases for tables, queues and ports
+// ============================================================================
+
+  // ==========================================================================
+  // Untranslated pages above 44 bits, PASIDs in every tracker bank, one set
+  // replaced in turn, and all eight large entries
+  // ==========================================================================
+  localparam logic [19:0] LARGE_PASID = 20'h0ABCD;
+
+  // Entry e spans 2**(9 + e) pages, so every compare of the range is used
+  function automatic logic [31:0] large_base(int entry);
+    return 32'h0100_0000 + 32'(entry) * 32'h2_0000;
+  endfunction
+
+  function automatic logic [31:0] large_span(int entry);
+    return (32'h1 << (9 + entry)) - 32'h1;
+  endfunction
+
+  function automatic void test_tables();
+    logic [31:0] wide [4];
+    logic [31:0] owned [4];
+    logic [31:0] crowd [6];
+
+    // translations of untranslated pages that need all 48 bits, one per slot
+    for (int k = 0; k < 4; k++) begin
+      wide[k] = test_page(20 + 5 * k, 70 + k);
+      put(k, hdr_trans_req(10'h2A0 + 10'(k), 36'hA_4000_0000 + 36'(k)));
+    end
+    next();
+    wait_cycles(3);
+    for (int k = 0; k < 4; k++) begin
+      put(4 + k % 2, hdr_trans_cpl(10'h2A0 + 10'(k), wide[k]));
+      next();
+      wait_cycles(FILL_SPACING + 1);
+    end
+
+    // one PASID translation in each tracker bank
+    for (int k = 0; k < 4; k++) begin
+      owned[k] = test_page(40 + 5 * k, 74 + k);
+      put(k, hdr_trans_req(10'h2B0 + 10'(k), 36'h0_7C00_0000 + 36'(k), 1'b1, 20'hAAAAA ^ 20'(k)));
+    end
+    next();
+    wait_cycles(3);
+    for (int k = 0; k < 4; k++) begin
+      put(5 - k % 2, hdr_trans_cpl(10'h2B0 + 10'(k), owned[k]));
+      next();
+      wait_cycles(FILL_SPACING + 1);
+    end
+
+    // eight translations of 2 MiB to 256 MiB with a PASID fill the large table
+    for (int e = 0; e < 8; e++) begin
+      put(e % 4, hdr_trans_req(10'h280 + 10'(e), 36'h0_7B00_0000 + 36'(e) * 36'h2_0000 + 36'(e),
+                               1'b1, LARGE_PASID));
+      if (e % 4 == 3) next();
+    end
+    wait_cycles(3);
+    for (int e = 0; e < 8; e++) begin
+      put(4 + e % 2, hdr_trans_cpl(10'h280 + 10'(e), large_base(e) | (large_span(e) >> 1), 1'b1));
+      next();
+      wait_cycles(FILL_SPACING + 1);
+    end
+
+    // six fills into set 117: the fifth and sixth replace the first two ways
+    for (int i = 0; i < 6; i++) begin
+      crowd[i] = test_page(117, 80 + i);
+      map_page(10'h290 + 10'(i), crowd[i], 36'h0_7D00_0000 + 36'(i));
+    end
+    wait_cycles(FILL_SETTLE);
+
+    // every translation is live
+    for (int k = 0; k < 4; k++)
+      put(k, read_of(10'h3A0 + 10'(k), wide[k]));
+    next();
+    for (int k = 0; k < 4; k++)
+      put(k, read_of(10'h3A4 + 10'(k), owned[k]));
+    next();
+    for (int e = 0; e < 8; e += 2) begin
+      put(0, read_of(10'h3A8 + 10'(e), large_base(e) + large_span(e)));
+      put(1, read_of(10'h3A9 + 10'(e), large_base(e + 1) + large_span(e + 1)));
+      put(2, write_of(large_base(e) + (large_span(e) >> 1) + 32'h1));
+      put(3, write_of(large_base(e + 1) + 32'h101));
+      next();
+    end
+    for (int i = 0; i < 6; i += 3) begin
+      for (int j = 0; j < 3; j++)
+        put(j, read_of(10'h3B0 + 10'(i + j), crowd[i + j]));
+      next();
+    end
+    wait_cycles(8);
+    for (int i = 0; i < 8; i += 2) begin
+      put(4, hdr_read_cpl(10'h3A0 + 10'(i)));
+      put(5, hdr_read_cpl(10'h3A1 + 10'(i)));
+      next();
+    end
+    for (int e = 0; e < 8; e += 2) begin
+      put(4, hdr_read_cpl(10'h3A8 + 10'(e)));
+      put(5, hdr_read_cpl(10'h3A9 + 10'(e)));
+      next();
+    end
+    for (int i = 0; i < 6; i += 2) begin
+      put(4, hdr_read_cpl(10'h3B0 + 10'(i)));
+      put(5, hdr_read_cpl(10'h3B1 + 10'(i)));
+      next();
+    end
+    wait_cycles(8);
+
+    // invalidations by PASID, one above 44 bits, and two whose PASID
+    // differs from that of the large entries they span
+    put(4, hdr_inv_req(5'd16, 36'h0_7C00_0000, 1'b0, 1'b1, 20'hAAAAA));
+    put(5, hdr_inv_req(5'd17, 36'h0_7C00_0001, 1'b0, 1'b1, 20'hAAAAB));
+    next();
+    put(4, hdr_inv_req(5'd18, 36'h0_7C00_0002, 1'b0, 1'b1, 20'hAAAA8));
+    put(5, hdr_inv_req(5'd19, 36'h0_7C00_0003, 1'b0, 1'b1, 20'hAAAA9));
+    next();
+    put(4, hdr_inv_req(5'd20, 36'hA_4000_0002));
+    next();
+    put(4, hdr_inv_req(5'd24, 36'h0_7B07_FFFF, 1'b1, 1'b1, LARGE_PASID ^ 20'h00001));
+    put(5, hdr_inv_req(5'd25, 36'h0_7B07_FFFF, 1'b1, 1'b1, LARGE_PASID ^ 20'h10000));
+    next();
+    wait_cycles(MARK_BOUND);
+    put(0, hdr_inv_cpl(32'h031F_0000));
+    next();
+    wait_cycles(4);
+    for (int k = 0; k < 4; k++)
+      put(k, read_of(10'h3C0 + 10'(k), owned[k]));
+    next();
+    for (int k = 0; k < 4; k++)
+      put(k, (k == 2) ? write_of(wide[k]) : read_of(10'h3C4 + 10'(k), wide[k]));
+    next();
+    for (int e = 0; e < 8; e += 4) begin
+      for (int k = 0; k < 4; k++)
+        put(k, read_of(10'h3C8 + 10'(e + k), large_base(e + k) + 32'h1C0));
+      next();
+    end
+    wait_cycles(8);
+    for (int i = 0; i < 16; i += 2) begin
+      put(4, hdr_read_cpl(10'h3C0 + 10'(i)));
+      put(5, hdr_read_cpl(10'h3C1 + 10'(i)));
+      next();
+    end
+    wait_cycles(8);
+
+    // a slot 5 invalidation with their PASID makes every large entry stale
+    put(5, hdr_inv_req(5'd26, 36'h0_7B07_FFFF, 1'b1, 1'b1, LARGE_PASID));
+    next();
+    wait_cycles(MARK_BOUND);
+    put(1, hdr_inv_cpl(32'h0400_0000));
+    next();
+    wait_cycles(4);
+    for (int e = 0; e < 8; e += 4) begin
+      for (int k = 0; k < 4; k++)
+        put(k, (k % 2) ? write_of(large_base(e + k) + 32'h3) : read_of(10'h3D0 + 10'(e + k), large_base(e + k) + 32'h180));
+      next();
+    end
+    wait_cycles(16);
+  endfunction
+
+  // ==========================================================================
+  // Request write buffer and completion queues of the tracker
+  // ==========================================================================
+  // A completion whose request is still the third buffered write of its bank
+  // must wait for the write. Its request asks for no write, so a read of the
+  // older row would show as a write permission.
+  function automatic void buffered_completion(logic [9:0] first, int slot, int set);
+    logic [9:0]  busy_tag [3];
+    logic [9:0]  request_tag [3];
+    logic [31:0] page;
+    for (int i = 0; i < 3; i++) begin
+      busy_tag[i]    = first + 10'(4 * i);
+      request_tag[i] = first + 10'(4 * i + 12);
+    end
+    page = test_page(set, 90);
+
+    // the row first holds a translation that allows writes
+    map_page(request_tag[2], test_page(set, 91), 36'h0_7E00_0000 + 36'(set));
+    for (int i = 0; i < 3; i++) begin
+      put(0, hdr_trans_req(busy_tag[i], 36'h0_7E00_0100 + 36'(4 * set + i)));
+      next();
+    end
+    wait_cycles(4);
+
+    // three bank reads in a row keep the three requests buffered, and their
+    // fills go to the large table, so that the mirror takes the last one
+    for (int i = 0; i < 3; i++) begin
+      put(0, hdr_trans_req(request_tag[i], 36'h0_7E00_0200 + 36'(4 * set + i), 1'b0, '0, i == 2));
+      put(4, hdr_trans_cpl(busy_tag[i], test_page(set + 1 + i, 92) & ~32'h1, 1'b1));
+      next();
+    end
+    put(slot, hdr_trans_cpl(request_tag[2], page));
+    next();
+    wait_cycles(FILL_SETTLE + 2);
+    put(0, write_of(page));
+    put(1, read_of(10'h3E0, page));
+    next();
+    wait_cycles(FILL_SPACING);
+    for (int i = 0; i < 2; i++) begin
+      put(4 + i, hdr_trans_cpl(request_tag[i], page, 1'b0, 1'b0, 1'b0));
+      next();
+    end
+    put(4, hdr_read_cpl(10'h3E0));
+    next();
+    wait_cycles(FILL_SPACING + 1);
+  endfunction
+
+  function automatic void test_tracker_queues();
+    logic [9:0]  tag [7];
+    logic [31:0] page [8];
+
+    buffered_completion(10'h240, 4, 30);
+    buffered_completion(10'h260, 5, 34);
+
+    // both fill ports read their queues in one cycle, bank 0 on port 0
+    tag = '{10'h2D1, 10'h2D5, 10'h2D0, 10'h2D4, 10'h2D2, 10'h2D6, 10'h2D8};
+    for (int i = 0; i < 7; i++)
+      page[i] = test_page(60 + 3 * i, 93);
+    put(0, hdr_trans_req(tag[0], 36'h0_7E00_1000));
+    put(1, hdr_trans_req(tag[2], 36'h0_7E00_1002));
+    put(2, hdr_trans_req(tag[4], 36'h0_7E00_1004));
+    next();
+    put(0, hdr_trans_req(tag[1], 36'h0_7E00_1001));
+    put(1, hdr_trans_req(tag[3], 36'h0_7E00_1003));
+    put(2, hdr_trans_req(tag[5], 36'h0_7E00_1005));
+    next();
+    put(0, hdr_trans_req(tag[6], 36'h0_7E00_1006));
+    next();
+    wait_cycles(4);
+    for (int i = 0; i < 6; i += 2) begin
+      put(4, hdr_trans_cpl(tag[i], page[i]));
+      put(5, hdr_trans_cpl(tag[i + 1], page[i + 1]));
+      next();
+    end
+    wait_cycles(FILL_SPACING + 4);
+    put(4, hdr_trans_cpl(tag[6], page[6]));
+    next();
+    wait_cycles(FILL_SETTLE + 2);
+    put(2, read_of(10'h3E1, page[6]));
+    next();
+    wait_cycles(8);
+    put(5, hdr_read_cpl(10'h3E1));
+    next();
+    wait_cycles(FILL_SPACING + 1);
+
+    // request and completion of one tag in one cycle, every bank and slot
+    for (int i = 0; i < 8; i++) begin
+      page[i] = test_page(80 + 3 * i, 94);
+      put(0, hdr_trans_req(10'h2E0 + 10'(i), 36'h0_7E00_2000 + 36'(i)));
+      put(4 + i / 4, hdr_trans_cpl(10'h2E0 + 10'(i), page[i]));
+      next();
+      wait_cycles(FILL_SPACING + 1);
+    end
+    wait_cycles(FILL_SETTLE);
+    for (int i = 0; i < 8; i += 4) begin
+      for (int k = 0; k < 4; k++)
+        put(k, read_of(10'h3E8 + 10'(i + k), page[i + k]));
+      next();
+    end
+    wait_cycles(8);
+    for (int i = 0; i < 8; i += 2) begin
+      put(4, hdr_read_cpl(10'h3E8 + 10'(i)));
+      put(5, hdr_read_cpl(10'h3E9 + 10'(i)));
+      next();
+    end
+    wait_cycles(8);
+  endfunction
+
+  // ==========================================================================
+  // Answers while the FIFO is full
+  // ==========================================================================
+  // Nine answers wait behind a full FIFO with the port held: four in the
+  // reserved entries, the others in the answer queue. None may be lost.
+  function automatic void test_answers_full();
+    logic [31:0] other;
+    other = test_page(23, 9);
+    act(A_STRICT, 0);
+    act(A_READY, 2);
+    act(A_ANSWERS, 0);
+    for (int i = 0; i < 300; i++) begin
+      put(i % 4, read_of(10'h321, other));
+      if (i >= 150 && i < 240 && i % 10 == 0) put(5, hdr_config(R_FILTER_ID, 1'b0, 8'(i)));
+      next();
+    end
+    wait_cycles(20);
+    act(A_READY, 0);
+    wait_cycles(300);
+    act(A_CHECK_ANSWERS, 9);
+  endfunction
+
+  // Four packets in one cycle and then one a cycle, with the port always
+  // ready: every packet is answered.
+  function automatic void test_answer_burst();
+    act(A_STRICT, 1);
+    act(A_READY, 0);
+    wait_cycles(16);
+    for (int k = 0; k < 4; k++)
+      put(k, hdr_config(R_FILTER_MASK, 1'b0, 8'h60 + 8'(k)));
+    next();
+    for (int i = 0; i < 4; i++) begin
+      put(5, hdr_config(R_FILTER_MASK, 1'b0, 8'h64 + 8'(i)));
+      next();
+    end
+    wait_cycles(64);
+
+    // a configuration packet in every slot of one cycle
+    for (int k = 0; k < SLOTS; k++)
+      put(k, hdr_config(R_FILTER_MASK, 1'b0, 8'h70 + 8'(k)));
+    next();
+    wait_cycles(64);
+  endfunction
+
+  // ==========================================================================
+  // Invalidation numbers far from both ends of the free list
+  // ==========================================================================
+  // Slot 4 takes the lowest free number and slot 5 the highest. Thirty-two
+  // requests, completed at once, hold numbers 0 to 15 and 45 to 60 while
+  // they retire, and the next requests take numbers 16 to 28 and 44 down, so
+  // that chosen ITags land on numbers 27, 28 and 43. Reads on translations
+  // pending on numbers 27 and 43 must carry exactly their ITags, and an early
+  // completion of number 28 must make its translation stale when the pass
+  // gets there.
+  function automatic void number_round(logic [4:0] itag_27, logic [4:0] itag_43, int round);
+    logic [31:0] page [3];
+    logic [35:0] upage [3];
+    logic [4:0]  low [13];
+    logic [4:0]  high [13];
+    logic [9:0]  read_tag;
+    longint      start;
+
+    // every number free and the checker empty
+    act(A_STATUS_CLEAR, 0);
+    read_register(R_STATUS);
+    act(A_CHECK_CAM_EMPTY, 0);
+
+    for (int i = 0; i < 3; i++) begin
+      page[i]  = test_page(100 + 7 * i, 95 + round);
+      upage[i] = 36'h0_7F10_0000 + 36'(4 * round + i);
+      map_page(10'h2F0 + 10'(4 * round + i), page[i], upage[i]);
+    end
+    wait_cycles(FILL_SETTLE);
+
+    for (int j = 0; j < 16; j++) begin
+      put(4, hdr_inv_req(5'(2 * j), 36'h0_7F00_0000 + 36'(2 * j)));
+      put(5, hdr_inv_req(5'(2 * j + 1), 36'h0_7F00_0000 + 36'(2 * j + 1)));
+      next();
+    end
+    wait_cycles(8);
+    put(0, hdr_inv_cpl(32'hFFFF_FFFF));
+    next();
+    wait_cycles(4);
+
+    // ITags 0 to 25, with the chosen ones moved to their places
+    for (int j = 0; j < 13; j++) begin
+      low[j]  = 5'(2 * j);
+      high[j] = 5'(2 * j + 1);
+    end
+    for (int j = 0; j < 13; j++) begin
+      if (low[j] == itag_27)  begin low[j] = low[11];   low[11] = itag_27; end
+      if (high[j] == itag_27) begin high[j] = low[11];  low[11] = itag_27; end
+    end
+    for (int j = 0; j < 13; j++) begin
+      if (low[j] == 5'd24)    begin low[j] = low[12];   low[12] = 5'd24; end
+      if (high[j] == 5'd24)   begin high[j] = low[12];  low[12] = 5'd24; end
+    end
+    for (int j = 0; j < 13; j++) begin
+      if (low[j] == itag_43 && j < 11)  begin low[j] = high[1];  high[1] = itag_43; end
+      if (high[j] == itag_43) begin high[j] = high[1]; high[1] = itag_43; end
+    end
+    for (int j = 0; j < 13; j++) begin
+      put(4, hdr_inv_req(low[j], (j == 11) ? upage[0] : (j == 12) ? upage[1] :
+                                 36'h0_7F00_0100 + 36'(low[j])));
+      put(5, hdr_inv_req(high[j], (j == 1) ? upage[2] : 36'h0_7F00_0100 + 36'(high[j])));
+      next();
+    end
+    start = plan_cycle;
+    put(4, hdr_inv_req(5'd28, 36'h0_7F00_0200));
+    next();
+    wait_cycles(10);
+    put(1, hdr_inv_cpl(32'h0100_0000));
+    next();
+    wait_until(start + MARK_BOUND);
+
+    read_tag = 10'h3F0 + 10'(8 * round);
+    for (int k = 0; k < 4; k++)
+      put(k, read_of(read_tag + 10'(k), page[0]));
+    next();
+    put(2, read_of(read_tag + 10'd4, page[2]));
+    put(3, read_of(read_tag + 10'd5, page[1]));
+    next();
+    wait_cycles(8);
+    put(0, hdr_inv_cpl(32'h1000_0000));
+    next();
+    wait_cycles(12);
+    put(0, hdr_inv_cpl((32'h1 << itag_27) | (32'h1 << itag_43)));
+    next();
+    wait_cycles(8);
+    for (int k = 0; k < 6; k += 2) begin
+      put(4, hdr_read_cpl(read_tag + 10'(k)));
+      put(5, hdr_read_cpl(read_tag + 10'(k + 1)));
+      next();
+    end
+    put(2, hdr_inv_cpl(32'h03FF_FFFF & ~((32'h1 << itag_27) | (32'h1 << itag_43) | 32'h0100_0000)));
+    next();
+    wait_cycles(16);
+  endfunction
+
+  function automatic void test_numbers();
+    wait_cycles(2 * MARK_BOUND);
+    number_round(5'd22, 5'd12, 0);
+    wait_cycles(2 * MARK_BOUND + 64);
+    number_round(5'd12, 5'd3, 1);
+  endfunction
