@@ -309,6 +309,60 @@
   endfunction
 
   // ==========================================================================
+  // A new untracked period at a write of UNTRACKED_TIME
+  // ==========================================================================
+  // A count held at the write leaves within the new period, long before the
+  // old one would have ended.
+  localparam int UNTRACKED_MARK  = 0;
+  localparam int UNTRACKED_CHECK = 1;
+
+  real untracked_window_start;
+  real untracked_window_end;
+  bit  untracked_window_met;
+
+  initial untracked_window_start = -1.0;
+
+  always @(posedge clk_mem)
+    if (untracked_window_start >= 0.0 && rst_mem_n === 1'b1 && ev_valid === 1'b1 &&
+        ev_ready === 1'b1 && ev_data[63:60] == E_UNTRACKED &&
+        $realtime >= untracked_window_start && $realtime <= untracked_window_end)
+      untracked_window_met = 1'b1;
+
+  task automatic directed_action(int what);
+    case (what)
+      UNTRACKED_MARK: begin
+        untracked_window_start = $realtime;
+        untracked_window_end   = $realtime + real'(int'(model.untracked_time) + 48) * bench_period;
+        untracked_window_met   = 1'b0;
+      end
+      UNTRACKED_CHECK: begin
+        if (!untracked_window_met)
+          fail($sformatf("no E_UNTRACKED within %0d cycles of the write of UNTRACKED_TIME",
+                         model.untracked_time + 48));
+        untracked_window_start = -1.0;
+      end
+      default: fail($sformatf("unknown directed action %0d", what));
+    endcase
+  endtask
+
+  function automatic void test_untracked_restart();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_register(R_UNTRACKED_TIME, 32'd4000);
+      wait_cycles(20);
+      put(0, hdr_translated(1'b0, 10'h3FF, 52'h1_0000_0000));
+      next();
+      wait_cycles(100);
+      put(slot, hdr_config(R_UNTRACKED_TIME, 1'b1, 8'h90 + 8'(slot), 32'd200));
+      next();
+      act(A_DIRECTED, UNTRACKED_MARK);
+      wait_cycles(300);
+      act(A_DIRECTED, UNTRACKED_CHECK);
+    end
+    set_register(R_UNTRACKED_TIME, 32'd64);
+    wait_cycles(16);
+  endfunction
+
+  // ==========================================================================
   // Invalidation numbers far from both ends of the free list
   // ==========================================================================
   // Slot 4 takes the lowest free number and slot 5 the highest. Thirty-two
@@ -408,4 +462,105 @@
     number_round(5'd22, 5'd12, 0);
     wait_cycles(2 * MARK_BOUND + 64);
     number_round(5'd12, 5'd3, 1);
+  endfunction
+
+  // ==========================================================================
+  // Every checker entry marked by the pass, on time and late
+  // ==========================================================================
+  // Twenty-four reads on four translations fill the checker. One
+  // invalidation covering all four then reaches every entry: through the pass
+  // before its completion in the first round, and after an early completion
+  // in the second.
+  // The pages take way 0 of sets that hold nothing else.
+  function automatic void checker_round(int round, bit early, int first_set, int set_step);
+    logic [31:0] page [4];
+    logic [9:0]  read_tag;
+    longint      start;
+    read_tag = 10'h240 + 10'(32 * round);
+    for (int i = 0; i < 4; i++) begin
+      page[i] = test_page(first_set + set_step * i, 100 + round);
+      map_page(10'h2C0 + 10'(4 * round + i), page[i], 36'h0_7F20_0000 + 36'(16 * round + i));
+    end
+    wait_cycles(FILL_SETTLE);
+    for (int c = 0; c < 6; c++) begin
+      for (int k = 0; k < 4; k++)
+        put(k, read_of(read_tag + 10'(4 * c + k), page[(c + k) % 4]));
+      next();
+    end
+    wait_cycles(8);
+    put(4, hdr_inv_req(5'(8 + round), 36'h0_7F20_0003 + 36'(16 * round), 1'b1));
+    next();
+    start = plan_cycle;
+    if (early)
+      wait_cycles(10);
+    else
+      wait_until(start + MARK_BOUND);
+    put(0, hdr_inv_cpl(32'h1 << (8 + round)));
+    next();
+    wait_until(start + MARK_BOUND + 16);
+    for (int i = 0; i < 24; i += 2) begin
+      put(4, hdr_read_cpl(read_tag + 10'(i)));
+      put(5, hdr_read_cpl(read_tag + 10'(i + 1)));
+      next();
+    end
+    wait_cycles(16);
+  endfunction
+
+  function automatic void test_checker_entries();
+    checker_round(0, 1'b0, 10, 29);
+    checker_round(1, 1'b1, 3, 5);
+  endfunction
+
+  // ==========================================================================
+  // Late report of a read on the second record of an index row
+  // ==========================================================================
+  // Way 1 of set 9 is the second record of its index row. The completion
+  // comes before the pass reaches the row, so the pass must report the read
+  // late when it gets there.
+  function automatic void test_late_second_record();
+    logic [31:0] page [2];
+    longint      start;
+    for (int i = 0; i < 2; i++) begin
+      page[i] = test_page(9, 120 + i);
+      map_page(10'h2FC + 10'(i), page[i], 36'h0_7F40_0000 + 36'(i));
+    end
+    wait_cycles(FILL_SETTLE);
+    put(0, read_of(10'h2F0, page[1]));
+    next();
+    wait_cycles(8);
+    put(4, hdr_inv_req(5'd30, 36'h0_7F40_0001));
+    next();
+    start = plan_cycle;
+    wait_cycles(10);
+    put(0, hdr_inv_cpl(32'h4000_0000));
+    next();
+    wait_until(start + MARK_BOUND + 16);
+    put(4, hdr_read_cpl(10'h2F0));
+    next();
+    wait_cycles(16);
+  endfunction
+
+  // ==========================================================================
+  // Lookups of a set while its fills still wait to be written
+  // ==========================================================================
+  // A read of another page in the set, in every cycle around each fill,
+  // must miss whatever the write queue holds.
+  function automatic void test_fill_forwarding();
+    logic [31:0] page [5];
+    for (int i = 0; i < 5; i++)
+      page[i] = test_page(50, 110 + i);
+    for (int i = 0; i < 4; i++) begin
+      put(0, hdr_trans_req(10'h2E8 + 10'(i), 36'h0_7F30_0000 + 36'(i)));
+      next();
+      wait_cycles(FILL_SPACING);
+      put(4 + i % 2, hdr_trans_cpl(10'h2E8 + 10'(i), page[i]));
+      next();
+      for (int d = 0; d < 12; d++) begin
+        put(3, read_of(10'h3C0 + 10'(d), page[4]));
+        if (d % 3 == 0) put(1, read_of(10'h3D0 + 10'(d), page[4]));
+        
+        next();
+      end
+      wait_cycles(8);
+    end
   endfunction

@@ -900,8 +900,16 @@ package ats_ref_pkg;
     function void fill_large(logic [9:0] tag, logic [31:0] tpage, logic [35:0] mask, bit write);
       large_t entry;
       entry = '{default: '0};
-      if (large_entries[large_next].used)
-        large_lost = 1'b1;
+      // Replacing a stale entry loses nothing, and one that has just closed
+      // may not be stale yet.
+      if (large_entries[large_next].used) begin
+        if (large_entries[large_next].disputed || (large_entries[large_next].inv >= 0 &&
+            invs[large_entries[large_next].inv].closed &&
+            cycle < invs[large_entries[large_next].inv].close_cycle + FILL_SETTLE))
+          large_lost_maybe = 1'b1;
+        else if (large_entries[large_next].inv < 0 || !invs[large_entries[large_next].inv].closed)
+          large_lost = 1'b1;
+      end
       entry.used        = 1'b1;
       entry.tbase       = tpage & ~mask[31:0];
       entry.mask        = mask;

@@ -525,7 +525,7 @@ module ats_tracer_tb;
   typedef enum int {
     A_CYCLE, A_TRAFFIC, A_READY, A_READY_PERCENT, A_STRICT, A_SLACK, A_CORE_RESET,
     A_MEM_RESET, A_CHECKPOINT, A_RESTART, A_ANSWERS, A_CHECK_ANSWERS, A_LEARN_DEPTH,
-    A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES
+    A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED
   } action_t;
 
   typedef struct {
@@ -647,6 +647,7 @@ module ats_tracer_tb;
           if (entry.argument[0]) idle_start_ns = $realtime;
           else idle_end_ns = $realtime;
         A_FIGURES:       print_figures();
+        A_DIRECTED:      directed_action(entry.argument);
         default: ;
       endcase
     end
@@ -1510,8 +1511,8 @@ module ats_tracer_tb;
       "workload":     test_workload();
       "ordering":     test_ordering();
       "invalidation": test_invalidation();
-      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_numbers(); end
-      "events":       begin test_events(); test_answers_full(); test_answer_burst(); end
+      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); end
+      "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); end
       "reset_core":   test_reset_core();
       "reset_mem":    test_reset_mem();
       "replay":       test_mixed(70, 2500);
