@@ -21,7 +21,7 @@ all: place
 # Function
 # ----------------------------------------------------------------------------
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
@@ -38,8 +38,8 @@ early: $(BUILD)/stitch.def
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench and mutant checks need only the sources, so they run beside the
-# flow, and the job fails if either side fails.
+# The bench, coverage and mutant checks need only the sources, so they run
+# beside the flow, and the job fails if either side fails.
 ci:
 	mkdir -p build/ci
 	( $(MAKE) bench && $(MAKE) mutants ) > build/ci/function.log 2>&1 & function=$$!; \
