@@ -264,6 +264,43 @@
     wait_cycles(8);
   endfunction
 
+  // Completions two a cycle, to the banks listed in slot order. The tags
+  // are requested first, one a cycle.
+  function automatic void completion_pairs(logic [9:0] first, int banks [], int set);
+    for (int i = 0; i < banks.size(); i++) begin
+      put(0, hdr_trans_req(first + 10'(4 * i + banks[i]), 36'h0_7F50_0000 + 36'(first) + 36'(i)));
+      next();
+    end
+    wait_cycles(4);
+    for (int i = 0; i < banks.size(); i += 2) begin
+      put(4, hdr_trans_cpl(first + 10'(4 * i + banks[i]), test_page(set + i, 96)));
+      put(5, hdr_trans_cpl(first + 10'(4 * i + 4 + banks[i + 1]), test_page(set + i + 1, 96)));
+      next();
+    end
+    for (int i = 0; i < 3; i++) begin
+      put(4, hdr_read_cpl(10'h3FE));
+      put(5, hdr_read_cpl(10'h3FF));
+      next();
+    end
+    wait_cycles(FILL_SPACING + 4);
+  endfunction
+
+  // Bank 1 holds two completions while port 0 serves bank 0. The host slots
+  // then carry read completions, whose page lies in set 0, so a drop taken
+  // for them would mark set 0 lost, and a read of set 0 must still miss as
+  // not translated. The sequence runs twice, with one turn of the port in
+  // between, so that bank 0 is served first once whatever turn the port
+  // starts with.
+  function automatic void test_queue_full();
+    completion_pairs(10'h200, '{0, 0, 0, 0, 1, 1}, 40);
+    completion_pairs(10'h218, '{0, 0, 1, 0}, 46);
+    completion_pairs(10'h228, '{0, 0, 0, 0, 1, 1}, 50);
+    wait_cycles(FILL_SETTLE);
+    put(2, read_of(10'h3E0, page_in_set(25'h0A5_C123, 7'd0, 32'd0)));
+    next();
+    wait_cycles(FILL_SPACING);
+  endfunction
+
   // ==========================================================================
   // Answers while the FIFO is full
   // ==========================================================================
