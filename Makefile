@@ -25,7 +25,7 @@ all: gds handoff
 # Function
 # ----------------------------------------------------------------------------
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
@@ -53,8 +53,8 @@ signoff: gds handoff sources
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench and mutant checks need only the sources, so they run beside the
-# flow, and the job fails if either side fails.
+# The bench, coverage and mutant checks need only the sources, so they run
+# beside the flow, and the job fails if either side fails.
 ci:
 	mkdir -p build/ci
 	( $(MAKE) bench && $(MAKE) mutants ) > build/ci/function.log 2>&1 & function=$$!; \
