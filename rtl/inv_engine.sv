@@ -1167,16 +1167,24 @@ module inv_engine
   cam_note_t [MARK_DELAY-1:0]  note_q;
 
   // Visits follow the last record of a pass frame, after its write-back.
-  logic visit_pending_q;
+  // The second record's mark is decided a cycle after row_done, so the
+  // visit waits one more cycle. Otherwise it would release a held read on
+  // that record before the late mark could report it.
+  logic             visit_pending_q;
+  logic             visit_after_q;
   logic [ROW_W-1:0] visit_row_q;
+  logic [ROW_W-1:0] visit_after_row_q;
 
   always_ff @(posedge clk) begin
     if (reset_q || clear_active) begin
       visit_pending_q <= 1'b0;
+      visit_after_q   <= 1'b0;
     end else begin
       visit_pending_q <= row_done;
+      visit_after_q   <= visit_pending_q;
     end
-    visit_row_q <= frame_row_q.row;
+    visit_row_q       <= frame_row_q.row;
+    visit_after_row_q <= visit_row_q;
   end
 
   always_comb begin
@@ -1186,8 +1194,8 @@ module inv_engine
     note_new.set           = decided_q.set;
     note_new.late          = decided_q.late;
     note_new.late_number   = decided_q.late_number;
-    note_new.visit         = visit_pending_q;
-    note_new.row           = visit_row_q;
+    note_new.visit         = visit_after_q;
+    note_new.row           = visit_after_row_q;
     note_new.large_mark    = large_mark_valid;
     note_new.large_entries = large_mark_entries;
     note_new.large_number  = large_mark_number;
