@@ -592,11 +592,35 @@ module inv_engine
   // announces a cycle ahead. A covered fill could be older or newer than the
   // invalidation, and the index cannot tell, so it is refused. The mirror
   // then makes the way of its page invalid and sends a dead record for it.
+  //
+  // A number taken in the last cycle has its range written only in the next
+  // one, so for that cycle the fill is checked against the new range as it
+  // leaves the accept register, and not against the number's old range.
   logic [INV_NUMBERS-1:0] fill_cover;
+  logic [INV_NUMBERS-1:0] range_writing;
+  logic [H2D_SLOTS-1:0]   fill_cover_new;
+  range_t                 new_range [H2D_SLOTS];
+
+  always_comb begin
+    range_writing = '0;
+    for (int j = 0; j < H2D_SLOTS; j++) begin
+      new_range[j] = '{base:         inv_new_base[j],
+                       size:         inv_new_size[j],
+                       pasid:        inv_new_pasid[j],
+                       pasid_valid:  inv_new_pasid_valid[j],
+                       global_scope: inv_new_global[j]};
+      fill_cover_new[j] = inv_new_valid[j] && covers(new_range[j], free_bits(inv_new_size[j]), fill_next_record);
+      for (int n = 0; n < INV_NUMBERS; n++) begin
+        if (inv_new_valid[j] && inv_new_number[j] == INV_NUMBER_W'(n)) begin
+          range_writing[n] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int n = 0; n < INV_NUMBERS; n++) begin
-      fill_cover[n] = allocated_q[n] && covers(range_q[n], range_free[n], fill_next_record);
+      fill_cover[n] = allocated_q[n] && !range_writing[n] && covers(range_q[n], range_free[n], fill_next_record);
     end
   end
 
@@ -604,7 +628,7 @@ module inv_engine
     if (reset_q || clear_active) begin
       fill_covered_q <= 1'b0;
     end else begin
-      fill_covered_q <= fill_next_valid && fill_cover != '0;
+      fill_covered_q <= fill_next_valid && (fill_cover != '0 || fill_cover_new != '0);
     end
   end
 
