@@ -505,10 +505,19 @@ then on, because its retiring pass makes the translation stale.
 A fill whose untranslated page lies in the range of an invalidation that is
 still marking or retiring is not mirrored. Every way of the set with the
 page's tag is made invalid and the set has lost an entry, so translated
-requests to the page get V_UNTRACKED. A fill whose translation request came
-before an invalidation that has since retired is dropped in the same way. Every live
-translation inside the range of an unretired invalidation is therefore older
-than that invalidation, which keeps the marking exact.
+requests to the page get V_UNTRACKED. Every live translation inside the range
+of an unretired invalidation is therefore older than that invalidation, which
+keeps the marking exact.
+
+A fill is dropped in the same way when any invalidation retired between its
+translation request and its translation completion, because that
+invalidation may have covered the page while its range was open. This holds
+whatever the range of that invalidation and whether it arrived before or
+after the request, since the tracer keeps only a count of retirements with
+each request. An invalidation held without a number never retires, and the
+clearing pass after a HASH_SEED write retires every complete invalidation at
+once. The count is 12 bits wide, so a request that stays outstanding across
+4,096 or more retirements may also be mirrored.
 
 5.5 Ordering checker
 --------------------

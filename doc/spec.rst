@@ -227,6 +227,18 @@ for it, so that no later frame can make the way stale again. Dead records are
 compared too, because outstanding reads may still name such a way, but only
 the checker is searched for them.
 
+A fill whose request is older than a free of any number is refused in the
+same way, because that invalidation may have covered the fill's page while
+its range was open and can no longer mark it. The engine counts the edges at
+which it frees numbers in 12 bits (freed_count), the tracker keeps the
+count's value with each translation request, and a fill is refused when the
+kept value differs from the count at its completion. The count does not tell
+which number was freed, so any free refuses the fill, whatever the range of
+that invalidation and whether it arrived before or after the request. The
+clearing pass after a HASH_SEED write frees every closed number and moves the
+count as well. A request that stays outstanding across a multiple of 4,096
+counted edges is mirrored.
+
 A function may answer an invalidation with several completions, one on each
 traffic class that it uses, and each completion carries their number (PCI
 Express Base Specification, Address Translation Services, Invalidate
@@ -642,9 +654,9 @@ M1    A translation requested after an            A fill whose page lies in the 
       invalidation arrived was marked by its      marking or retiring is not mirrored, the page's way is made
       pass, giving a false V_STALE and a false    invalid and the set counts as having lost an entry
       ordering report
-M2    A fill whose request came before an open    Same fix. A fill whose request came before an invalidation that
-      invalidation landed valid, and a read on    has since retired is dropped too, from a count of freed numbers
-      it was never reported                       kept with the tracker entry
+M2    A fill whose request came before an open    Same fix. A fill is dropped too when any number was freed after
+      invalidation landed valid, and a read on    its request, from a count of freed numbers kept with the tracker
+      it was never reported                       entry (section 7)
 M3    A record covered by two open invalidations  The record keeps its first number, which is marked shared, and
       passed after the second one completed       a hit on it gets V_UNRESOLVED until that number closes. The
                                                   retiring pass makes every live record in the range stale

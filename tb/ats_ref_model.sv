@@ -25,6 +25,8 @@ package ats_ref_pkg;
   localparam int FILL_SPACING   = 8;
   // A source that made a record this recently may still hold it.
   localparam int SOURCE_BUSY    = 10;
+  // The count of freed numbers that a tracker entry keeps is 12 bits wide.
+  localparam int FREED_SPAN     = 4096;
 
   function automatic verdict_mask_t only(verdict_t code);
     verdict_mask_t mask = '0;
@@ -300,6 +302,7 @@ package ats_ref_pkg;
     longint      arrival;
     bit          closed;
     longint      close_cycle;
+    longint      cleared_at;     // HASH_SEED write that freed the number, -1 none
     int          completions;    // invalidation completions seen for the ITag
     int          completions_due;
   } inv_t;
@@ -741,7 +744,11 @@ package ats_ref_pkg;
       void'(expect_event(record, care, 1'b0, SOURCE_CONFIG, cycle));
     endfunction
 
+    // The clearing pass frees every closed number at once.
     function void start_seed_clear();
+      foreach (invs[i])
+        if (invs[i].numbered && invs[i].closed && invs[i].cleared_at < 0 && cycle < retire_sure(i))
+          invs[i].cleared_at = cycle;
       seed_written = 1'b1;
       block_from   = cycle + 1;
       block_until  = cycle + CLEAR_DONE;
@@ -771,6 +778,7 @@ package ats_ref_pkg;
       // fill and refuse the request. Such a tag is not used again.
       if (bank_busy(bank)) begin
         tracker[tag].valid = 1'b1;
+        tracker[tag].cycle = cycle;
         return only(V_PASS) | only(V_UNTRACKED);
       end
 
@@ -843,6 +851,8 @@ package ats_ref_pkg;
       logic [35:0] mask;
       bit          sure;
       bit          write;
+      int          in_range;
+      int          overtaken;
       tpage = tlp[107:76];
       write = tlp[64] && !tracker[tag].no_write;
       sure  = fill_is_safe();
@@ -853,21 +863,33 @@ package ats_ref_pkg;
         untracked_maybe++;
 
       mask = size_mask({4'd0, tpage}, tlp[62]);
-      case (fill_drop(tag, tracker[tag].upage & ~mask, mask))
-        1: begin
-          drop_fill(tpage, tlp[62]);
-          untracked_sure++;
-          return;
+      in_range = fill_drop(tag, tracker[tag].upage & ~mask, mask);
+      overtaken = freed_since_request(tag);
+      if (in_range == 1 || overtaken == 1) begin
+        drop_fill(tpage, tlp[62]);
+        untracked_sure++;
+        return;
+      end
+      if (in_range == 2) begin
+        untracked_maybe++;
+        if (tlp[62]) fill_large(tag, tpage, mask, write);
+        else fill_small(tag, tpage, write, sure);
+        dispute(tpage, tlp[62]);
+        return;
+      end
+
+      // Mirrored or dropped, and a mirrored fill is judged as any other.
+      if (overtaken == 2) begin
+        untracked_maybe++;
+        if (tlp[62]) begin
+          fill_large(tag, tpage, mask, write);
+          dispute(tpage, 1'b1);
+        end else begin
+          maybe_drop_fill(tpage);
+          fill_small(tag, tpage, write, 1'b0);
         end
-        2: begin
-          untracked_maybe++;
-          if (tlp[62]) fill_large(tag, tpage, mask, write);
-          else fill_small(tag, tpage, write, sure);
-          dispute(tpage, tlp[62]);
-          return;
-        end
-        default: ;
-      endcase
+        return;
+      end
       if (tlp[62])
         fill_large(tag, tpage, mask, write);
       else
@@ -890,6 +912,16 @@ package ats_ref_pkg;
         end
       evicted[set] = 1'b1;
       lost_cycle[set] = cycle;
+    endfunction
+
+    function void maybe_drop_fill(logic [31:0] tpage);
+      int set;
+      set = mirror_set(tpage, seen_seed);
+      for (int w = 0; w < 4; w++)
+        if (mirror[set][w].used && mirror[set][w].mtag == tpage[31:7])
+          mirror[set][w].maybe_gone = 1'b1;
+      evicted_maybe[set] = 1'b1;
+      set_unsure[set]    = 1'b1;
     endfunction
 
     function void dispute(logic [31:0] tpage, bit size);
@@ -969,17 +1001,54 @@ package ats_ref_pkg;
       return (invs[inv].close_cycle > invs[inv].arrival ? invs[inv].close_cycle : invs[inv].arrival) + 512;
     endfunction
 
-    // 0: mirrored, 1: dropped, 2: either
+    // The first and last cycles at which a closed number can be freed.
+    function longint free_min(int inv);
+      if (invs[inv].cleared_at >= 0 && invs[inv].cleared_at < retire_min(inv))
+        return invs[inv].cleared_at;
+      return retire_min(inv);
+    endfunction
+
+    function longint free_max(int inv);
+      if (invs[inv].cleared_at >= 0 && invs[inv].cleared_at + CLEAR_DONE < retire_sure(inv))
+        return invs[inv].cleared_at + CLEAR_DONE;
+      return retire_sure(inv);
+    endfunction
+
+    // A fill is dropped when any number was freed after its request, whatever
+    // the number's range and whenever its invalidation arrived. Frees within
+    // FILL_SETTLE cycles of the request may count either way. 0: no number
+    // freed, 1: one surely freed, 2: perhaps.
+    function int freed_since_request(logic [9:0] tag);
+      longint asked;
+      int     sure;
+      int     possible;
+      asked    = tracker[tag].cycle;
+      sure     = 0;
+      possible = 0;
+      foreach (invs[i]) begin
+        if (!invs[i].numbered || !invs[i].closed)
+          continue;
+        if (free_max(i) + FILL_SETTLE < asked || free_min(i) > cycle)
+          continue;
+        possible++;
+        if (!invs[i].number_unsure && free_min(i) > asked + FILL_SETTLE && free_max(i) <= cycle)
+          sure++;
+      end
+      // the kept count wraps, so a long wait may show no change
+      if (possible >= FREED_SPAN)
+        return 2;
+      if (sure > 0)
+        return 1;
+      return (possible > 0) ? 2 : 0;
+    endfunction
+
+    // Fills into the range of a number in use. 0: mirrored, 1: dropped, 2: either
     function int fill_drop(logic [9:0] tag, logic [35:0] upage, logic [35:0] umask);
       int verdict;
       verdict = 0;
       foreach (invs[i]) begin
         if (!invs[i].numbered)
           continue;
-        if (invs[i].arrival > tracker[tag].cycle && cycle >= retire_min(i)) begin
-          if (cycle >= retire_sure(i)) return 1;
-          verdict = 2;
-        end
         if (covers(i, upage, umask, tracker[tag].pasid_valid, tracker[tag].pasid) &&
             invs[i].arrival <= cycle && cycle < retire_sure(i)) begin
           if (invs[i].arrival == cycle || cycle >= retire_min(i)) verdict = 2;
@@ -1455,6 +1524,7 @@ package ats_ref_pkg;
       inv.arrival     = cycle;
       inv.closed      = 1'b0;
       inv.close_cycle = 0;
+      inv.cleared_at  = -1;
       inv.numbered    = (page[51:36] == 0);
       inv.number_unsure = 1'b0;
       if (inv.numbered && numbers_in_use(1'b0) >= INV_NUMBERS)
