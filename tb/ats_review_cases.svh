@@ -7,7 +7,7 @@
   // --------------------------------------------------------------------------
   // Each case states its own outcome, so that a failure names the case
   // beside the reference model's own message.
-  localparam int REVIEW_CASES = 6;
+  localparam int REVIEW_CASES = 7;
 
   typedef struct {
     int            number;
@@ -199,11 +199,17 @@
     logic [31:0] crowd [4];
     logic [31:0] newcomer;
     logic [31:0] count_page [2];
+    logic [31:0] asked_early;
+    logic [31:0] asked_aside;
+    logic [31:0] asked_marking;
+    logic [31:0] asked_late;
     longint      start;
     longint      marked;
+    longint      closed;
 
     // With the simulator's error limit raised, the run goes on past the
-    // first failure and reports every check of every case.
+    // first failure and reports every check of every case. The sign-off run
+    // stops at the first error, so the case still open in the RTL runs last.
     error_limit = 400;
 
     early_page    = test_page(100, 1);
@@ -216,6 +222,10 @@
     count_page[1] = test_page(75, 31);
     for (int i = 0; i < 4; i++)
       crowd[i] = test_page(60, 10 + i);
+    asked_early   = test_page(80, 40);
+    asked_aside   = test_page(82, 41);
+    asked_marking = test_page(84, 42);
+    asked_late    = test_page(86, 43);
 
     // Every translation is mirrored before the first invalidation. The set
     // of each page puts its index row where the case needs it (set 100 is
@@ -430,6 +440,99 @@
     wait_cycles(10);
     put(4, hdr_read_cpl(10'h3D5));
     next();
+
+    // ------------------------------------------------------------------------
+    // Case 7: fills after an invalidation number was freed
+    // ------------------------------------------------------------------------
+    // A fill is dropped when any number was freed after its translation
+    // request. Pages E (0x0_5700_0000) and M (0x0_5700_0001) lie in the range
+    // of ITag 12, page S (0x0_5700_0008) outside it. E and S are asked before
+    // ITag 12 arrives, M while it is marking, and all three are filled once
+    // its number is surely free. Page L (0x0_5700_0002) is asked after that,
+    // and is the one that must be mirrored. The numbers of case 6 are freed
+    // before the first request, so that only ITag 12 counts.
+    wait_cycles(MARK_BOUND + 32);
+    expect_verdict(7, 0, hdr_trans_req(10'h120, 36'h0_5700_0000), only(V_PASS), "request for page E");
+    next();
+    expect_verdict(7, 0, hdr_trans_req(10'h121, 36'h0_5700_0008), only(V_PASS), "request for page S");
+    next();
+    wait_cycles(4);
+    expect_verdict(7, 4, hdr_inv_req(5'd12, 36'h0_5700_0003, 1'b1), only(V_PASS),
+                   "ITag 12 over pages 0x0_5700_0000 to 7");
+    next();
+    start = plan_cycle;
+    wait_until(start + 10);
+    expect_verdict(7, 0, hdr_trans_req(10'h122, 36'h0_5700_0001), only(V_PASS),
+                   "request for page M while ITag 12 is marking");
+    next();
+    wait_until(start + MARK_BOUND + 4);
+    expect_verdict(7, 0, hdr_inv_cpl(32'h0000_1000), only(V_PASS), "completion of ITag 12");
+    next();
+    closed = plan_cycle;
+
+    // the retiring pass frees the number within one more round
+    wait_until(closed + MARK_BOUND + 16);
+    expect_verdict(7, 0, hdr_trans_req(10'h123, 36'h0_5700_0002), only(V_PASS),
+                   "request for page L after ITag 12's number was freed");
+    next();
+    wait_cycles(2);
+    expect_verdict(7, 4, hdr_trans_cpl(10'h123, asked_late), only(V_PASS), "fill of page L");
+    next();
+    wait_cycles(FILL_SPACING + 1);
+    expect_verdict(7, 4, hdr_trans_cpl(10'h120, asked_early), only(V_PASS), "fill of page E");
+    next();
+    wait_cycles(FILL_SPACING + 1);
+    expect_verdict(7, 4, hdr_trans_cpl(10'h121, asked_aside), only(V_PASS), "fill of page S");
+    next();
+    wait_cycles(FILL_SPACING + 1);
+    expect_verdict(7, 4, hdr_trans_cpl(10'h122, asked_marking), only(V_PASS), "fill of page M");
+    next();
+    wait_cycles(FILL_SETTLE);
+
+    expect_verdict(7, 0, read_of(10'h3E1, asked_late), only(V_PASS),
+                   "freed-number fill rule, request after the free: read of page L must be mirrored");
+    expect_verdict(7, 1, write_of(asked_late), only(V_PASS),
+                   "freed-number fill rule, request after the free: write of page L must be mirrored");
+    next();
+    expect_verdict(7, 0, read_of(10'h3E2, asked_early), only(V_UNTRACKED),
+                   "freed-number fill rule, request before ITag 12 and its free: read of page E must not be mirrored");
+    expect_verdict(7, 1, write_of(asked_early), only(V_UNTRACKED),
+                   "freed-number fill rule, request before ITag 12 and its free: write of page E must not be mirrored");
+    expect_verdict(7, 2, read_of(10'h3E3, asked_marking), only(V_UNTRACKED),
+                   "freed-number fill rule, request while ITag 12 marked: read of page M must not be mirrored");
+    expect_verdict(7, 3, read_of(10'h3E4, asked_aside), only(V_UNTRACKED),
+                   "freed-number fill rule, any freed number counts: read of page S must not be mirrored");
+    next();
+    expect_verdict(7, 0, write_of(asked_marking), only(V_UNTRACKED),
+                   "freed-number fill rule, request while ITag 12 marked: write of page M must not be mirrored");
+    expect_verdict(7, 1, write_of(asked_aside), only(V_UNTRACKED),
+                   "freed-number fill rule, any freed number counts: write of page S must not be mirrored");
+    next();
+
+    // Only the mirrored read is in the checker, so only it is reported
+    // when ITag 13 invalidates all four pages.
+    wait_cycles(2);
+    expect_verdict(7, 4, hdr_inv_req(5'd13, 36'h0_5700_0007, 1'b1), only(V_PASS),
+                   "ITag 13 over pages 0x0_5700_0000 to F");
+    next();
+    wait_cycles(MARK_BOUND + 4);
+    expect_verdict(7, 0, hdr_inv_cpl(32'h0000_2000), only(V_PASS), "completion of ITag 13");
+    next();
+    expect_order(7, 10'h3E1, 1'b1, 13, 0, "freed-number fill rule: read of the mirrored page L");
+    expect_order(7, 10'h3E2, 1'b0, -1, -1, "freed-number fill rule: read of the dropped page E");
+    expect_order(7, 10'h3E3, 1'b0, -1, -1, "freed-number fill rule: read of the dropped page M");
+    expect_order(7, 10'h3E4, 1'b0, -1, -1, "freed-number fill rule: read of the dropped page S");
+    expect_verdict(7, 0, write_of(asked_late), only(V_STALE), "write of page L after ITag 13");
+    expect_verdict(7, 1, write_of(asked_early), only(V_UNTRACKED), "write of page E after ITag 13");
+    next();
+    wait_cycles(10);
+    put(4, hdr_read_cpl(10'h3E1));
+    put(5, hdr_read_cpl(10'h3E2));
+    next();
+    put(4, hdr_read_cpl(10'h3E3));
+    put(5, hdr_read_cpl(10'h3E4));
+    next();
+    wait_cycles(16);
 
     // ------------------------------------------------------------------------
     // Case 4: two untranslated pages share one translated page
