@@ -368,6 +368,8 @@ package ats_ref_pkg;
     request_t    tracker [1024];
     way_t        mirror [128][4];
     bit          evicted [128];
+    // ways that a fill which the mirror may have dropped replaced
+    way_t        ghosts [128][$];
     bit          evicted_maybe [128];
     longint      lost_cycle [128];
     bit          set_unsure [128];
@@ -456,6 +458,7 @@ package ats_ref_pkg;
         lost_cycle[s]    = -100;
         set_unsure[s]    = 1'b0;
         round_robin[s]   = 0;
+        ghosts[s].delete();
       end
       foreach (large_entries[i]) large_entries[i] = empty_large;
       large_next = 0;
@@ -747,7 +750,7 @@ package ats_ref_pkg;
     // The clearing pass frees every closed number at once.
     function void start_seed_clear();
       foreach (invs[i])
-        if (invs[i].numbered && invs[i].closed && invs[i].cleared_at < 0 && cycle < retire_sure(i))
+        if (invs[i].numbered && invs[i].closed && invs[i].cleared_at < 0 && cycle < free_sure(i))
           invs[i].cleared_at = cycle;
       seed_written = 1'b1;
       block_from   = cycle + 1;
@@ -886,6 +889,7 @@ package ats_ref_pkg;
           dispute(tpage, 1'b1);
         end else begin
           maybe_drop_fill(tpage);
+          keep_ghosts(tpage);
           fill_small(tag, tpage, write, 1'b0);
         end
         return;
@@ -912,6 +916,15 @@ package ats_ref_pkg;
         end
       evicted[set] = 1'b1;
       lost_cycle[set] = cycle;
+    endfunction
+
+    // If the fill was dropped, every way of its set is still there.
+    function void keep_ghosts(logic [31:0] tpage);
+      int set;
+      set = mirror_set(tpage, seen_seed);
+      for (int w = 0; w < 4; w++)
+        if (mirror[set][w].used && mirror[set][w].mtag != tpage[31:7])
+          ghosts[set].push_back(mirror[set][w]);
     endfunction
 
     function void maybe_drop_fill(logic [31:0] tpage);
@@ -994,6 +1007,14 @@ package ats_ref_pkg;
       return stale_sure(inv);
     endfunction
 
+    // The number is freed at the second wrap of the pass after its closing,
+    // and a round takes up to MARK_BOUND cycles.
+    function longint free_sure(int inv);
+      if (!invs[inv].closed)
+        return 64'h7FFF_FFFF_FFFF_FFFF;
+      return invs[inv].close_cycle + 2 * MARK_BOUND;
+    endfunction
+
     // One whole round of the pass, at two cycles a row, after the later event.
     function longint retire_min(int inv);
       if (!invs[inv].closed)
@@ -1009,9 +1030,9 @@ package ats_ref_pkg;
     endfunction
 
     function longint free_max(int inv);
-      if (invs[inv].cleared_at >= 0 && invs[inv].cleared_at + CLEAR_DONE < retire_sure(inv))
+      if (invs[inv].cleared_at >= 0 && invs[inv].cleared_at + CLEAR_DONE < free_sure(inv))
         return invs[inv].cleared_at + CLEAR_DONE;
-      return retire_sure(inv);
+      return free_sure(inv);
     endfunction
 
     // A fill is dropped when any number was freed after its request, whatever
@@ -1050,7 +1071,7 @@ package ats_ref_pkg;
         if (!invs[i].numbered)
           continue;
         if (covers(i, upage, umask, tracker[tag].pasid_valid, tracker[tag].pasid) &&
-            invs[i].arrival <= cycle && cycle < retire_sure(i)) begin
+            invs[i].arrival <= cycle && cycle < free_sure(i)) begin
           if (invs[i].arrival == cycle || cycle >= retire_min(i)) verdict = 2;
           else return 1;
         end
@@ -1369,6 +1390,9 @@ package ats_ref_pkg;
                             large_entries[index].pasid_valid, large_entries[index].pasid);
         return mask;
       end
+      foreach (ghosts[set][i])
+        if (ghosts[set][i].mtag == page[31:7])
+          return miss | wide_mask();
       return miss;
     endfunction
 
@@ -1488,13 +1512,13 @@ package ats_ref_pkg;
     endfunction
 
     // A closed number is freed one whole pass after its closing at the
-    // earliest, which takes at least 512 cycles, and surely by retire_sure.
+    // earliest, which takes at least 512 cycles, and surely by free_sure.
     function int numbers_in_use(bit at_most);
       int count;
       count = 0;
       foreach (invs[i])
         if (invs[i].numbered && (at_most || !invs[i].number_unsure) &&
-            (!invs[i].closed || cycle < (at_most ? retire_sure(i) : invs[i].close_cycle + 256)))
+            (!invs[i].closed || cycle < (at_most ? free_sure(i) : invs[i].close_cycle + 256)))
           count++;
       return count;
     endfunction
