@@ -263,13 +263,16 @@ module ats_tracer
   logic [H2D_SLOTS-1:0][PASID_W-1:0]     fill_in_pasid;
   logic [H2D_SLOTS-1:0]                  fill_in_pasid_valid;
   logic [H2D_SLOTS-1:0]                  fill_in_write;
+  logic [H2D_SLOTS-1:0][11:0]            fill_in_freed;
   logic [H2D_SLOTS-1:0]                  fill_in_drop;
   logic [H2D_SLOTS-1:0]                  tracker_dropped;
+  logic [11:0]                           freed_count;
 
   req_tracker u_tracker (
     .clk                 (clk_tracker),
     .rst_n               (core_rst_n),
     .r2_slot             (r2_slot),
+    .freed_count         (freed_count),
     .trk_code            (trk_code),
     .cpl_code            (cpl_code),
     .rc_valid            (rc_valid),
@@ -283,6 +286,7 @@ module ats_tracer
     .fill_in_pasid       (fill_in_pasid),
     .fill_in_pasid_valid (fill_in_pasid_valid),
     .fill_in_write       (fill_in_write),
+    .fill_in_freed       (fill_in_freed),
     .fill_in_drop        (fill_in_drop),
     .dropped             (tracker_dropped),
     .busy                (tracker_busy)
@@ -347,6 +351,7 @@ module ats_tracer
     .fill_in_pasid       (fill_in_pasid),
     .fill_in_pasid_valid (fill_in_pasid_valid),
     .fill_in_write       (fill_in_write),
+    .fill_in_freed       (fill_in_freed),
     .fill_in_drop        (fill_in_drop),
     .fill_next_valid     (fill_next_valid),
     .fill_next_record    (fill_next_record),
@@ -355,6 +360,7 @@ module ats_tracer
     .fill_record         (fill_record),
     .fill_ready          (fill_ready),
     .fill_refused        (fill_refused),
+    .freed_count         (freed_count),
     .fill_dropped        (fill_dropped),
     .named_set           (named_set),
     .cam_named           (cam_named),
@@ -457,6 +463,7 @@ module ats_tracer
     .lmark_set           (lmark_set),
     .settle              (settle),
     .free_numbers        (free_numbers),
+    .freed_count         (freed_count),
     .pass_running        (pass_running),
     .clear_active        (clear_active),
     .clear_row           (clear_row),

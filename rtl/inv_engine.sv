@@ -79,7 +79,7 @@ module inv_engine
   output logic [6:0]                             free_numbers,
   output logic                                   pass_running,
 
-  // edges at which numbers were freed, for the fill check of the tracker
+  // edges at which numbers were freed, for the fill check of the mirror
   output logic [11:0]                            freed_count,
 
   output logic                                   busy
@@ -1273,9 +1273,9 @@ module inv_engine
   end
 
   // A translation requested before a number was freed may predate that
-  // invalidation, so the count moves once at every edge that frees numbers,
-  // and the tracker compares the value at the request with the one at the
-  // completion.
+  // invalidation, so the count moves once at every edge that frees numbers.
+  // The tracker keeps its value at the request, and the mirror compares it
+  // at the fill.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       freed_count <= '0;

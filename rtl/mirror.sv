@@ -26,6 +26,7 @@ module mirror
   input  logic [H2D_SLOTS-1:0][PASID_W-1:0]         fill_in_pasid,
   input  logic [H2D_SLOTS-1:0]                      fill_in_pasid_valid,
   input  logic [H2D_SLOTS-1:0]                      fill_in_write,
+  input  logic [H2D_SLOTS-1:0][11:0]                fill_in_freed,
   input  logic [H2D_SLOTS-1:0]                      fill_in_drop,
 
   // fill records for the untranslated index
@@ -36,6 +37,7 @@ module mirror
   output logic [63:0]                               fill_record,
   input  logic                                      fill_ready,
   input  logic                                      fill_refused,
+  input  logic [11:0]                               freed_count,
   output logic [1:0]                                fill_dropped,
 
   // ways that tracked reads name, and ways that fills took over
@@ -94,6 +96,7 @@ module mirror
     logic [PASID_W-1:0]  pasid;
     logic                pasid_valid;
     logic                write;
+    logic [11:0]         freed_count;
     logic [SET_W-1:0]    set;
   } fill_t;
 
@@ -106,6 +109,7 @@ module mirror
     logic [PASID_W-1:0]  pasid;
     logic                pasid_valid;
     logic                write;
+    logic [11:0]         freed_count;
     logic [SET_W-1:0]    set;
   } arrival_t;
 
@@ -192,6 +196,7 @@ module mirror
       arriving[i].pasid       = fill_in_pasid[i];
       arriving[i].pasid_valid = fill_in_pasid_valid[i];
       arriving[i].write       = fill_in_write[i];
+      arriving[i].freed_count = fill_in_freed[i];
       arriving[i].set         = set_hash(fill_in_tpage[i], seed_fold);
     end
   end
@@ -280,6 +285,7 @@ module mirror
       present_fill.pasid       = buffer_q[0].pasid;
       present_fill.pasid_valid = buffer_q[0].pasid_valid;
       present_fill.write       = buffer_q[0].write;
+      present_fill.freed_count = buffer_q[0].freed_count;
       present_fill.set         = buffer_q[0].set;
     end
   end
@@ -344,6 +350,8 @@ module mirror
   logic                           alloc_room;
   logic                           alloc_commit;
   logic                           alloc_lost;
+  logic                           alloc_aged;
+  logic                           refused;
 
   logic [SETS-1:0][WAY_W-1:0]     victim_q;
   logic [SETS-1:0]                evicted_q;
@@ -354,6 +362,14 @@ module mirror
     end else begin
       alloc_valid <= probe_done;
     end
+  end
+
+  // A number freed since the request may belong to an invalidation that came
+  // after it and was never applied to this translation, so such a fill is
+  // dropped like a covered one. The count is compared in the cycle in which
+  // the engine compares the ranges still in use.
+  always_ff @(posedge clk) begin
+    alloc_aged <= probe_fill.freed_count != freed_count;
   end
 
   // Ways of the probe's set that a read names, in the CAM or on its way
@@ -456,23 +472,24 @@ module mirror
   assign fill_next_record = {NO_NUMBER, 1'b1, probe_fill.pasid_valid, probe_fill.pasid, probe_fill.upage};
 
   // A fill that the engine refuses, because an unretired invalidation covers
-  // its page, is not mirrored. The way that holds its page is made invalid
-  // and gets a dead record, so that the pass cannot make it stale again and
-  // reads of the page get V_UNTRACKED.
-  assign alloc_kill   = fill_refused && alloc_holds != '0;
+  // its page, is not mirrored, and neither is an aged one. The way that holds
+  // its page is made invalid and gets a dead record, so that the pass cannot
+  // make it stale again and reads of the page get V_UNTRACKED.
+  assign refused      = fill_refused || alloc_aged;
+  assign alloc_kill   = refused && alloc_holds != '0;
   assign fill_valid   = alloc_valid && !alloc_large && alloc_room && !clear_active
-                     && (fill_refused ? alloc_holds != '0 : alloc_found);
+                     && (refused ? alloc_holds != '0 : alloc_found);
   assign fill_entry   = {alloc_fill.set, alloc_way};
-  assign fill_record  = {NO_NUMBER, !fill_refused, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
+  assign fill_record  = {NO_NUMBER, !refused, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
   assign alloc_commit = fill_valid && fill_ready;
-  assign alloc_lost   = alloc_valid && (!alloc_commit || fill_refused) && (!alloc_large || clear_active);
+  assign alloc_lost   = alloc_valid && (alloc_large ? clear_active || alloc_aged : !alloc_commit || refused);
 
   // way taken from another page, for the CAM
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       refill_valid <= 1'b0;
     end else begin
-      refill_valid <= alloc_commit && !fill_refused && alloc_holds == '0;
+      refill_valid <= alloc_commit && !refused && alloc_holds == '0;
     end
     refill_entry <= {alloc_fill.set, alloc_way};
   end
@@ -515,7 +532,8 @@ module mirror
     end
   end
 
-  assign large_dropped = (drop_valid[0] && drop_large[0]) || (drop_valid[1] && drop_large[1]);
+  assign large_dropped = (drop_valid[0] && drop_large[0]) || (drop_valid[1] && drop_large[1])
+                      || (alloc_valid && alloc_large && alloc_aged);
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear_active) begin
@@ -807,7 +825,7 @@ module mirror
     .clk                 (clk),
     .rst_n               (reset_n),
     .clear               (clear_active),
-    .fill_valid          (alloc_valid && alloc_large && !clear_active),
+    .fill_valid          (alloc_valid && alloc_large && !alloc_aged && !clear_active),
     .fill_tpage          (alloc_fill.tpage),
     .fill_upage          (alloc_fill.upage),
     .fill_size           (alloc_fill.size),

@@ -9,6 +9,7 @@ module req_tracker
   input  logic                                   rst_n,
 
   input  slot_info_t [SLOTS-1:0]                 r2_slot,
+  input  logic [11:0]                            freed_count,
 
   output verdict_t [D2H_SLOTS-1:0]               trk_code,
   output verdict_t [H2D_SLOTS-1:0]               cpl_code,
@@ -25,6 +26,7 @@ module req_tracker
   output logic [H2D_SLOTS-1:0][PASID_W-1:0]      fill_in_pasid,
   output logic [H2D_SLOTS-1:0]                   fill_in_pasid_valid,
   output logic [H2D_SLOTS-1:0]                   fill_in_write,
+  output logic [H2D_SLOTS-1:0][11:0]             fill_in_freed,
   output logic [H2D_SLOTS-1:0]                   fill_in_drop,
   output logic [H2D_SLOTS-1:0]                   dropped,
 
@@ -38,6 +40,7 @@ module req_tracker
 
   // tracker entry as stored in a bank row
   typedef struct packed {
+    logic [11:0]          freed_count;
     logic                 no_write;
     logic                 pasid_valid;
     logic [PASID_W-1:0]   pasid;
@@ -186,6 +189,7 @@ module req_tracker
     for (int slot = D2H_SLOTS - 1; slot >= 0; slot--) begin
       if (winner[slot]) begin
         b3_row[r2_slot[slot].tag[1:0]]                <= r2_slot[slot].tag[9:2];
+        b3_entry[r2_slot[slot].tag[1:0]].freed_count  <= freed_count;
         b3_entry[r2_slot[slot].tag[1:0]].no_write     <= r2_slot[slot].no_write;
         b3_entry[r2_slot[slot].tag[1:0]].pasid_valid  <= r2_slot[slot].pasid_valid;
         b3_entry[r2_slot[slot].tag[1:0]].pasid        <= r2_slot[slot].pasid;
@@ -666,6 +670,7 @@ module req_tracker
       fill_in_pasid[port]       = entry.pasid;
       fill_in_pasid_valid[port] = entry.pasid_valid;
       fill_in_write[port]       = read_fill[port].write && !entry.no_write;
+      fill_in_freed[port]       = entry.freed_count;
     end
   end
 
