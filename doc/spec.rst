@@ -232,12 +232,15 @@ same way, because that invalidation may have covered the fill's page while
 its range was open and can no longer mark it. The engine counts the edges at
 which it frees numbers in 12 bits (freed_count), the tracker keeps the
 count's value with each translation request, and a fill is refused when the
-kept value differs from the count at its completion. The count does not tell
-which number was freed, so any free refuses the fill, whatever the range of
-that invalidation and whether it arrived before or after the request. The
-clearing pass after a HASH_SEED write frees every closed number and moves the
-count as well. A request that stays outstanding across a multiple of 4,096
-counted edges is mirrored.
+kept value differs from the count in the cycle in which the mirror probes the
+fill's set. The engine compares the fill with the ranges in use in that same
+cycle, so a number is seen either as in use or as freed. A large fill that is
+refused this way is not written and marks the large table as having lost an
+entry. The count does not tell which number was freed, so any free refuses
+the fill, whatever the range of that invalidation and whether it arrived
+before or after the request. The clearing pass after a HASH_SEED write frees
+every closed number and moves the count as well. A request that stays
+outstanding across a multiple of 4,096 counted edges is mirrored.
 
 A function may answer an invalidation with several completions, one on each
 traffic class that it uses, and each completion carries their number (PCI
