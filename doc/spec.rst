@@ -473,10 +473,12 @@ at the chip's strap pitch. The block's own grid has M1 and M2 rails, M5 and M6
 straps with the macro connections on M5, and M7 straps. Static IR drop is
 judged at the typical corner at the workload's power, fed from the chip's
 bump sites on M9, taken on a 40 um grid for each rail and each modelled by its
-pad footprint. The straps are 0.12 um wide on M5 and 0.288 um on M6 at a
-5.4 um pitch, 0.544 um on M7 at 10.8 um, and 1.6 um on M8 and M9 at 40 um, so
-every bump site lands on an M9 strap. Over the macros, M5 straps at 2.16 um
-take the macros' M4 supply bars up to the M6 straps.
+pad footprint. The straps are 0.12 um wide on M5, 0.288 um on M6 and 0.544 um
+on M7, all at a 5.4 um pitch, and 1.6 um on M8 and M9 at 40 um, so every bump
+site lands on an M9 strap. Over the macros, M5 straps at 2.16 um take the
+macros' M4 supply bars up to the M6 straps. The M7 straps were first drawn at
+10.8 um, and the first full pass (run 04) then dropped 3.6% on each rail at the
+workload's 153 mW, against the estimate of 68 mW below.
 
 The limit is 3% per rail. The budget is taken from the slow corner's supply,
 3% of 0.63 V = 18.9 mV, which is stricter than 3% of the typical 0.70 V.

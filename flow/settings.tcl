@@ -123,9 +123,12 @@ set tap_distance     25.0
 # Power grid
 # ----------------------------------------------------------------------------
 # Each strap layer:      width   spacing  pitch   offset
+# M7 carries the current of 40 um of core between two M8 straps, so its
+# straps are as dense as those of M6. At twice the pitch the workload's
+# power dropped 3.6% of the supply.
 set grid_m5         {    0.120   0.072    5.40    0.300 }
 set grid_m6         {    0.288   0.096    5.40    0.513 }
-set grid_m7         {    0.544   0.160   10.80    1.000 }
+set grid_m7         {    0.544   0.160    5.40    1.000 }
 set grid_m8         {    1.600   1.000   40.00    5.000 }
 set grid_m9         {    1.600   1.000   40.00    5.000 }
 set grid_macro_m5   {    0.120   0.072    2.16    0.600 }
