@@ -40,16 +40,16 @@ early: $(BUILD)/stitch.def
 # ----------------------------------------------------------------------------
 # Sign-off of the whole design
 # ----------------------------------------------------------------------------
-# OWN_CHECKS names the make targets of the project's own measurements. Each
-# runs whatever the sign-off command decided, and any failure fails the
-# target.
+# OWN_CHECKS names the make targets of the project's own measurements. They
+# run whatever the sign-off command decided, and any failure fails the
+# target. The sign-off line holds no $(MAKE), so that make -n only prints it.
 OWN_CHECKS :=
 
 signoff: gds handoff sources
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+	@mkdir -p build/signoff
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full; echo $$? > build/signoff/full.status
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS))
+	@test "$$(cat build/signoff/full.status)" -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration

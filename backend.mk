@@ -4,7 +4,14 @@
 
 MODES             := live replay shift
 MODE_SDC_FILES    := $(sort $(foreach mode,$(MODES),$(call sdc_with_sources,constraints/$(mode).sdc)))
-BACKEND_SETTINGS  := flow/settings_backend.tcl $(wildcard $(PNR_OPTIONS))
+BACKEND_SETTINGS  := $(wildcard $(PNR_OPTIONS))
+
+# Each stage hashes the shared sections of flow/settings_backend.tcl and the
+# ones it reads, so that a new setting of a later stage leaves it alone.
+backend_settings_of = awk -v wanted="|$(1)|Options of the team's router|Steps shared by the stages|Reports|" \
+    '/^\# -+$$/ { if (closing) closing = 0; else opening = 1; next } \
+     opening && /^\# / { title = substr($$0, 3); opening = 0; closing = 1; next } \
+     title != "" && index(wanted, "|" title "|")' flow/settings_backend.tcl
 
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -13,10 +20,11 @@ HANDOFF_VIEWS   := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)
                    $(foreach mode,$(MODES),$(HANDOFF)/$(mode).sdc) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 
-.PHONY: cts route finish gds handoff
+.PHONY: cts route eco finish gds handoff
 
 cts:     $(BUILD)/cts.odb $(BUILD)/cts.def
 route:   $(BUILD)/route.odb $(BUILD)/route.def
+eco:     $(BUILD)/eco.odb $(BUILD)/eco.def
 finish:  $(BUILD)/finish.odb $(BUILD)/finish.def
 gds:     $(BUILD)/$(TOP).gds
 handoff: $(HANDOFF_VIEWS)
@@ -27,11 +35,20 @@ handoff: $(HANDOFF_VIEWS)
 # Every stage after the tree times all three modes, so each reads their SDCs.
 $(BUILD)/cts.sum:    $(BUILD)/place.sum flow/cts.tcl    $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
 $(BUILD)/route.sum:  $(BUILD)/cts.sum   flow/route.tcl  $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
-$(BUILD)/finish.sum: $(BUILD)/route.sum flow/finish.tcl $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
+$(BUILD)/eco.sum:    $(BUILD)/route.sum flow/eco.tcl    $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
+$(BUILD)/finish.sum: $(BUILD)/eco.sum   flow/finish.tcl $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
+
+$(BUILD)/cts.sum:    SECTIONS := Clock tree|Timing repair
+$(BUILD)/route.sum:  SECTIONS := Timing repair|Global route|Detailed route
+$(BUILD)/eco.sum:    SECTIONS := ECO on the routed design|Timing repair|Detailed route
+$(BUILD)/finish.sum: SECTIONS := Finishing
+$(BUILD)/cts.sum $(BUILD)/route.sum $(BUILD)/eco.sum $(BUILD)/finish.sum: \
+    MORE_SETTINGS = backend $$($(call backend_settings_of,$(SECTIONS)) | sha256sum)
 
 $(BUILD)/cts.odb:    $(BUILD)/place.odb
 $(BUILD)/route.odb:  $(BUILD)/cts.odb
-$(BUILD)/finish.odb: $(BUILD)/route.odb
+$(BUILD)/eco.odb:    $(BUILD)/route.odb
+$(BUILD)/finish.odb: $(BUILD)/eco.odb
 
 $(BUILD)/finish.v $(BUILD)/finish.spef: $(BUILD)/finish.odb
 	@test -f $@ && touch $@

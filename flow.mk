@@ -109,7 +109,7 @@ $(BUILD)/scan_stitch.sum:  SECTION := Scan
 $(BUILD)/place.sum:        SECTION := Placement
 
 $(BUILD)/%.sum:
-	$(call content_stamp,$(PNR_THREADS) $(FLOW_SDC) settings $$($(call settings_of,$(SECTION)) | sha256sum))
+	$(call content_stamp,$(PNR_THREADS) $(FLOW_SDC) settings $$($(call settings_of,$(SECTION)) | sha256sum) $(MORE_SETTINGS))
 
 $(BUILD)/floorplan.odb:    $(BUILD)/synth.v
 $(BUILD)/pdn.odb:          $(BUILD)/floorplan.odb

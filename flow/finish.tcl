@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/settings_backend.tcl
 
-read_stage route
+read_stage eco
 
 set report_dir $build_dir/reports/finish
 file mkdir $report_dir

@@ -71,6 +71,14 @@ set route_iterations_dr 64
 set route_seed          1
 
 # ----------------------------------------------------------------------------
+# ECO on the routed design
+# ----------------------------------------------------------------------------
+# Ports that every mode holds by case analysis
+set eco_static_controls {mode_replay scan_mode scan_en}
+set eco_slew_margin     40
+set eco_port_buffer     BUFx4f_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 # Filler cells alone, since decap cells placed after routing can break M1
