@@ -42,32 +42,44 @@ read_main_mode [list read_spef $build_dir/eco_start.spef]
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Each data input reaches its logic through one buffer of its own, beside
-# the pin, so that the load seen from outside is one cell.
+# Each input reaches its logic, and each output leaves its logic, through a
+# buffer or inverter of its own beside the pin, so that the chip sees one
+# cell at every port.
 proc is_repeater_pin {pin} {
     set cell [lindex [get_lib_cells -of_objects [$pin instance]] 0]
     expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
 }
 
-set port_buffers 0
-foreach port [get_ports -filter "direction == input"] {
+set port_buffers {}
+foreach port [get_ports *] {
     set name [get_full_name $port]
     set net  [get_nets -quiet -of_objects $port]
     if {$name in $clock_ports || $net eq ""} {
         continue
     }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] == 0 || ([llength $loads] == 1 && [is_repeater_pin [lindex $loads 0]])} {
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set single [expr {[llength $cells] == 1}]
+    } else {
+        set cells [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set single 1
+    }
+    if {[llength $cells] == 0 || ($single && [is_repeater_pin [lindex $cells 0]])} {
         continue
     }
     set box [[$block findBTerm $name] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
                        [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
-    insert_buffer -net $net -buffer_cell $eco_port_buffer -location $location \
-        -buffer_name eco_port_buf -net_name eco_port_net
-    incr port_buffers
+    if {[get_property $port direction] eq "input"} {
+        insert_buffer -net $net -buffer_cell $eco_port_buffer -location $location \
+            -buffer_name eco_port_buf -net_name eco_port_net
+    } else {
+        insert_buffer -load_pins [list $port] -buffer_cell $eco_port_buffer -location $location \
+            -buffer_name eco_port_buf -net_name eco_port_net
+    }
+    lappend port_buffers $name
 }
-puts "Port buffers added: $port_buffers"
+puts "Port buffers added: [llength $port_buffers] ([join $port_buffers {, }])"
 
 # ----------------------------------------------------------------------------
 # Timing repair and legalization
