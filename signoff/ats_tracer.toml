@@ -38,6 +38,36 @@ name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_mem_n"]
+reason = "asserted asynchronously and released through two-flop reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_event_fifo.write_gray", "u_event_fifo.delivered_gray"]
+reason = "Gray-coded pointers of the event FIFO, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_event_fifo.lost_request", "u_event_fifo.lost_answer", "u_event_fifo.read_active"]
+reason = "request and answer toggles of the lost count, and the read side's ready level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_event_fifo.lost_hold"]
+to     = ["u_event_fifo.lost"]
+reason = "held stable while the request toggle is in flight, and taken only once its synchronized copy differs from the answer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clk_mux.link_enable", "u_clk_mux.mem_enable"]
+gated_by = ["mode_replay"]
+reason   = "clock switch handshake, each side taking the other's enable through two falling-edge flops"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
