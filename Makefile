@@ -43,12 +43,13 @@ early: $(BUILD)/stitch.def
 # Sign-off of the whole design
 # ----------------------------------------------------------------------------
 # The project's own measurements (checks.mk) run whatever the sign-off
-# command decided, and either failing fails the target.
+# command decided, and either failing fails the target. The sign-off line
+# holds no $(MAKE), so that make -n only prints it.
 signoff: gds handoff sources
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	@mkdir -p build/signoff
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full; echo $$? > build/signoff/full.status
+	$(MAKE) own-checks; echo $$? > build/signoff/own.status
+	@test "$$(cat build/signoff/full.status)" -eq 0 && test "$$(cat build/signoff/own.status)" -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration
