@@ -19,10 +19,32 @@ Run   Commit     Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 03    120cf1e    synthesis            -264      -414,888  -         -         -      25,337
 03    120cf1e    global placement     -119      not read  -         -         -      -
 03    120cf1e    placement, repair    +46.7     0         -         -         -      28,201
+04    77dc148    placement, repair    +42.0     0         -         -         -      28,012
+04    77dc148    clock trees          +6.4      0         +10.0     -         -      28,516
+04    77dc148    global route         -8.4      not read  -0.7      13 edges  -      -
+04    77dc148    route, repaired      +9.1      0         +10.6     -         0      -
+04    77dc148    ECO                  +10.2     0         +7.2      -         0      -
+04    77dc148    finish, extracted    +30.4     0         +4.9      -         0      28,709
+06    4b9fe99    synthesis            -         -         -         -         -      25,875
+06    4b9fe99    global placement     -101.1    not read  -         -         -      -
+06    4b9fe99    placement, repair    +45.5     0         -         -         -      28,727
+06    4b9fe99    clock trees          +37.9     0         +10.0     -         -      -
+06    4b9fe99    route, repaired      +22.6     0         +10.2     74 tracks 0      -
+06    4b9fe99    ECO                  +21.7     0         +7.8      -         0      -
+06    4b9fe99    finish, extracted    +24.3     0         +2.0      -         0      29,382
 ====  =========  ===================  ========  ========  =========  ========  =====  =========
+
+Setup is the worst over the stage's scenes at SS, hold the worst at FF over
+every mode. Overflow is that of the last global-route iteration: in run 04
+the count of gcell edges over the adjusted capacity, in run 06 the tracks
+over it on 73 edges, with no edge short of tracks in either. Run 05 changed
+the RTL and has no layout row of its own.
 
 Records:
 
 * ``r01_first_synthesis.rst``: cell count by unit, ``CAM_DEPTH``, planned size
 * ``r02_early_constraints.rst``: scan inputs held in the functional modes
 * ``r03_trial_placement.rst``: trial netlist placed and timed
+* ``r04_first_full_pass.rst``: first pass to GDS and the whole sign-off
+* ``r05_review_fixes.rst``: review-case fixes, the proof and four-state runs
+* ``r06_layout_after_fixes.rst``: layout and own checks of the fixed RTL
