@@ -90,8 +90,10 @@ estimate_parasitics -global_routing
 if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $repair_setup_margin {*}[tool_options eco_repair_timing]
 }
+# Hold is repaired up to its margin, not just to zero, because sign-off read
+# a shift-mode hold path at FF 3.7 ps worse than this estimate.
 read_other_modes {estimate_parasitics -global_routing}
-if {[sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -min] < $repair_hold_margin} {
     repair_timing -hold -hold_margin $repair_hold_margin {*}[tool_options eco_repair_timing]
 }
 clock_cells_to_slvt
