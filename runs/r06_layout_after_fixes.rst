@@ -54,9 +54,21 @@ after the clk_mem port, because the clock-switch flops beside the port share
 its net and the tree builder buffers it. That delay was not measured here and
 is listed as open in the README.
 
-3 Not Run
-=========
+3 Sign-off Checks
+=================
 
 The whole sign-off was not run on this layout, because it takes about two
-hours. The checks that the layout changes touch most (slack, clocks,
-electrical, ir and routing) were run on it as given in the README.
+hours. Of the checks that the layout changes touch most, slack and
+electrical were run on it (``--only``, 25 minutes)::
+
+    PASS  electrical   19 of 19 items passed, 1526 s
+    FAIL  slack        65 of 66 items passed, 1528 s
+          fail hold/shift/FF: -0.001653 ns (at least 0), scan_in[10] to
+          u_tracker.buffer[1210]$_DFFE_PP_/SI; 1 of 41506 endpoints miss
+
+The flow's own estimate of that hold was +2.0 ps, under the 10 ps margin, but
+the ECO repaired hold only below zero. It now repairs up to the margin
+(``f3e2cf2``), which brought the flow's estimate in shift at FF to +7.9 ps
+with 0 router violations and no change of setup. Sign-off has not judged
+that layout. The clocks, ir and routing checks of the same run had not ended
+when this record was written.

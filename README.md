@@ -48,7 +48,8 @@ sign-off" is `signoff run signoff/ats_tracer.toml`.
 | Size | about 50,000 cells (plan) | 123,786 cells, 19,959 registers after synthesis (`CAM_DEPTH` = 24) | run 06, 4b9fe99 |
 | Outline | 54% start, 1.4 to 1 | 53.99%, 1.400, core 185.71 x 260.01 um; not frozen | run 06, 4b9fe99 |
 | Setup, SS, all modes, extracted | no negative slack | +24.3 ps (live), +41.6 ps (shift), +167.5 ps (replay) | run 06, 4b9fe99 |
-| Hold, FF, all modes, extracted | no negative slack | +8.5 ps (live, replay), +2.0 ps (shift) | run 06, 4b9fe99 |
+| Hold, FF, all modes, extracted | no negative slack | +8.5 ps (live, replay), +2.0 ps (shift); +7.9 ps in shift after the ECO fix | run 06, 4b9fe99 and f3e2cf2 |
+| Sign-off slack and electrical on the layout of run 06 | pass | slack 65 of 66: hold in shift at FF -1.65 ps (scan_in[10] to a tracker buffer's scan input); electrical 19 of 19 | sign-off --only, run 06, 4b9fe99 |
 | Routing | no violations | 0 router violations; global route left 74 tracks over on 73 edges | run 06, 4b9fe99 |
 | clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 50.6 ps, 315.1 ps (live); 50.6 ps, 314.0 ps (replay) | own checks, 4b9fe99 |
 | clk_mem skew and insertion from the test mux | at most 80 ps, 350 ps | 16.5 ps, 108.9 ps | own checks, 4b9fe99 |
@@ -76,6 +77,9 @@ The items below are open. Those that a sign-off check fails stand in
 - 100 header input bits are unread (the stamp and completion-length fields of
   the metadata and some TLP bits); they need an `[[allow]]` entry with the
   interface's reason or an RTL change (`signoff/pending`).
+- Sign-off found one hold miss of 1.65 ps in shift mode at FF on the layout
+  of run 06. The ECO now repairs hold up to its 10 ps margin (f3e2cf2, the
+  flow's estimate +7.9 ps), but sign-off has not judged that layout yet.
 - No whole sign-off has run since run 04, so `runs/signoff.csv` has no row
   (`signoff/pending`), and drc, lvs, grid, power and the timing audits have
   not been repeated on the layouts after it.
