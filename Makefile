@@ -7,6 +7,8 @@ TOP       := ats_tracer
 BUILD     := build/$(TOP)
 SIGNOFF   := signoff
 CONFIG    := signoff/$(TOP).toml
+# --record on the command line writes a whole run's figures to runs/
+SIGNOFF_FLAGS ?=
 
 .DEFAULT_GOAL := all
 
@@ -47,7 +49,7 @@ early: $(BUILD)/stitch.def
 # holds no $(MAKE), so that make -n only prints it.
 signoff: gds handoff sources
 	@mkdir -p build/signoff
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full; echo $$? > build/signoff/full.status
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > build/signoff/full.status
 	$(MAKE) own-checks; echo $$? > build/signoff/own.status
 	@test "$$(cat build/signoff/full.status)" -eq 0 && test "$$(cat build/signoff/own.status)" -eq 0
 

@@ -150,6 +150,11 @@ Bits      Field       Content
 [15:12]   stamp       low bits of the front end's timestamp, not used by the checks
 ========  ==========  ==========================================================
 
+The tracer reads neither the stamp nor, in slots 0 to 3, the cpl dwords
+field. Record bits that no kind below defines are reserved and unread, and
+so are the read and write bits of a page request. In the final netlist these
+are 100 inputs, listed with their reasons in the sign-off configuration.
+
 4.3 Translation request (slots 0 to 3)
 --------------------------------------
 
