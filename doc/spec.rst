@@ -414,7 +414,9 @@ a leaf gate enabled by that slot's hdr_valid. Root gates, one per unit, sit
 just after the mux and cover R2 onward. They wake from hdr_valid through the
 wake register, so the enable has a full cycle less the root insertion. After
 64 cycles without headers, every unit that has drained closes its root gate.
-Registers with a load enable sit behind leaf gates that synthesis infers.
+Registers with a load enable are not gated further. The plan had them behind
+leaf gates inferred by synthesis, but the synthesis script infers none, and
+the root gates alone meet the idle target (6.1% of full load in run 06).
 
 The target is that 64 cycles after the last header the standard-cell power is
 at most 15% of full load. The budget below is an estimate from the kit's
@@ -435,10 +437,10 @@ Budget                                                    3.75 mW
 =============================================  =========  =========
 
 An invalidation pass may still run in the idle window. The engine then keeps
-its root gate open, and its 3,600 state flops would cost about 4.3 mW if they
-were clocked. The range and entry registers of the engine and the checker
-therefore load only on their enables and sit behind inferred leaf gates, so a
-running pass clocks only its own state (about 200 flops, 0.25 mW).
+its root gate open, and without leaf gates its 3,600 state flops stay clocked,
+about 4.3 mW by the rates above. The idle-power check measures only the
+workload's idle window, and an idle window with a pass running through all of
+it is not measured on its own.
 
 14 Scan
 =======
