@@ -135,6 +135,7 @@ module ats_tracer_tb;
   longint  untracked_seen;
   longint  untracked_seen_at_reset;
   longint  untracked_reported_at_reset;
+  longint  untracked_sure_at_reset;
 
   // event port state
   int          ready_mode;       // 0 always ready, 1 random, 2 held low
@@ -236,6 +237,7 @@ module ats_tracer_tb;
       if (!core_reset_drive) begin
         model.assert_core_reset(cycle);
         untracked_seen_at_reset     = untracked_seen;
+        untracked_sure_at_reset     = model.untracked_sure;
         model.period_restarted      = 1'b1;
         untracked_reported_at_reset = untracked_reported;
         foreach (due[i, k]) due[i][k].valid = 1'b0;
@@ -416,14 +418,16 @@ module ats_tracer_tb;
     end
   endfunction
 
-  // Counts not yet reported at a core reset are lost with it.
+  // Counts not yet reported at a core reset are lost with it. Reads that the
+  // model counts without a V_UNTRACKED verdict still count after the reset.
   function automatic void check_untracked();
     longint low;
     longint high;
     low  = untracked_seen + model.untracked_sure;
     high = low + model.untracked_maybe;
     if (untracked_seen_at_reset >= 0)
-      low = untracked_reported_at_reset + untracked_seen - untracked_seen_at_reset;
+      low = untracked_reported_at_reset + untracked_seen - untracked_seen_at_reset +
+            model.untracked_sure - untracked_sure_at_reset;
     if (untracked_reported < low || untracked_reported > high)
       fail($sformatf("E_UNTRACKED counted %0d, expected %0d to %0d", untracked_reported, low, high));
   endfunction
@@ -1540,6 +1544,7 @@ module ats_tracer_tb;
     untracked_at       = -1.0e9;
     untracked_seen_at_reset     = -1;
     untracked_reported_at_reset = 0;
+    untracked_sure_at_reset     = 0;
     window_verdicts    = 0;
     window_open        = 1'b0;
     latency_max        = 0;
