@@ -91,9 +91,14 @@ The items below are open. Those that a sign-off check fails stand in
   13 counts on them; idle power passes without them (6.1%).
 - The power of the workload was 153 mW at TT in run 04, 106 mW of it in the
   macros, against the specification's estimate of 68 mW.
-- The reset_core run fails in the four-state simulator (STATUS shows 10
-  checker entries where the model allows 9) on every RTL since 120cf1e; the
-  two-state sign-off bench passes it. Its cause has not been found.
+- The reset_core run fails on the fault of review case 4. After the core
+  reset the traffic maps one translated page from two untranslated pages,
+  and the second fill rewrites the way of the first, so the 42 reads of that
+  page enter the checker instead of being counted as untracked (E_UNTRACKED
+  counted 21, expected 63 to 73, in the sign-off bench on 9c90994). Before
+  the testbench checked the untracked count across a core reset, only the
+  four-state simulator saw it, through a read left in the checker at the end
+  (STATUS shows 10 entries, 9 expected).
 - Large translations are not checked against invalidation numbers still in
   use when they are filled, so a violation on them can be missed; the
   reference model tolerates it.
