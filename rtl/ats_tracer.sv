@@ -302,7 +302,15 @@ module ats_tracer
   logic [63:0]                           fill_record;
   logic                                  fill_ready;
   logic                                  fill_refused;
+  logic                                  fill_kill;
   logic [1:0]                            fill_dropped;
+  logic                                  alias_ask;
+  logic [7:0]                            alias_row;
+  logic [56:0]                           alias_source;
+  logic                                  alias_taken;
+  logic                                  alias_valid;
+  logic                                  alias_half;
+  logic [1:0]                            alias_match;
 
   logic                                  upd_valid;
   logic [ENTRY_W-1:0]                    upd_entry;
@@ -330,6 +338,7 @@ module ats_tracer
   logic [D2H_SLOTS-1:0][ENTRY_W-1:0]      lk_entry;
   logic [D2H_SLOTS-1:0]                   lk_large;
   logic [D2H_SLOTS-1:0]                   lk_pending_open;
+  logic [D2H_SLOTS-1:0]                   lk_multiple;
   logic [D2H_SLOTS-1:0][INV_NUMBER_W-1:0] lk_number;
   logic [SET_W-1:0]                       named_set;
   logic [2**WAY_W-1:0]                    cam_named;
@@ -358,10 +367,18 @@ module ats_tracer
     .fill_valid          (fill_valid),
     .fill_entry          (fill_entry),
     .fill_record         (fill_record),
+    .fill_kill           (fill_kill),
     .fill_ready          (fill_ready),
     .fill_refused        (fill_refused),
     .freed_count         (freed_count),
     .fill_dropped        (fill_dropped),
+    .alias_ask           (alias_ask),
+    .alias_row           (alias_row),
+    .alias_source        (alias_source),
+    .alias_taken         (alias_taken),
+    .alias_valid         (alias_valid),
+    .alias_half          (alias_half),
+    .alias_match         (alias_match),
     .named_set           (named_set),
     .cam_named           (cam_named),
     .refill_valid        (refill_valid),
@@ -390,6 +407,7 @@ module ats_tracer
     .lk_entry            (lk_entry),
     .lk_large            (lk_large),
     .lk_pending_open     (lk_pending_open),
+    .lk_multiple         (lk_multiple),
     .lk_number           (lk_number),
     .busy                (mirror_busy)
   );
@@ -438,8 +456,16 @@ module ats_tracer
     .fill_valid          (fill_valid),
     .fill_entry          (fill_entry),
     .fill_record         (fill_record),
+    .fill_kill           (fill_kill),
     .fill_ready          (fill_ready),
     .fill_refused        (fill_refused),
+    .alias_ask           (alias_ask),
+    .alias_row           (alias_row),
+    .alias_source        (alias_source),
+    .alias_taken         (alias_taken),
+    .alias_valid         (alias_valid),
+    .alias_half          (alias_half),
+    .alias_match         (alias_match),
     .upd_valid           (upd_valid),
     .upd_entry           (upd_entry),
     .upd_state           (upd_state),
@@ -555,6 +581,7 @@ module ats_tracer
     .lk_entry         (lk_entry),
     .lk_large         (lk_large),
     .lk_pending_open  (lk_pending_open),
+    .lk_multiple      (lk_multiple),
     .trk_code         (trk_code),
     .cpl_code         (cpl_code),
     .inv_code         (inv_code),

@@ -38,8 +38,18 @@ module inv_engine
   input  logic                                   fill_valid,
   input  logic [ENTRY_W-1:0]                     fill_entry,
   input  logic [63:0]                            fill_record,
+  input  logic                                   fill_kill,
   output logic                                   fill_ready,
   output logic                                   fill_refused,
+
+  // index row reads for the source check of a held fill
+  input  logic                                   alias_ask,
+  input  logic [7:0]                             alias_row,
+  input  logic [56:0]                            alias_source,
+  output logic                                   alias_taken,
+  output logic                                   alias_valid,
+  output logic                                   alias_half,
+  output logic [1:0]                             alias_match,
 
   // state writes into the replicas
   output logic                                   upd_valid,
@@ -108,6 +118,7 @@ module inv_engine
   typedef struct packed {
     logic                    valid;
     logic                    pass;
+    logic                    probe;
     logic                    merge;
     logic [ROW_W-1:0]        row;
     logic [1:0]              superseded;
@@ -517,9 +528,11 @@ module inv_engine
   logic                      fill_taken_q;
   logic [ENTRY_W-1:0]        fill_entry_q;
   logic [63:0]               fill_record_q;
+  logic                      fill_kill_q;
   logic                      tail_valid_q;
   logic [ENTRY_W-1:0]        tail_entry_q;
   logic [63:0]               tail_record_q;
+  logic                      tail_kill_q;
   logic                      fill_covered_q;
   logic                      fill_take;
   logic                      head_take;
@@ -532,6 +545,8 @@ module inv_engine
   logic                      fill_conflict;
   logic                      start_pass;
   logic                      start_fill;
+  logic                      start_probe;
+  logic                      probe_turn;
   frame_t                    frame_new;
   frame_t                    frame_read_q;
   frame_t                    frame_row_q;
@@ -543,12 +558,20 @@ module inv_engine
   assign fill_conflict = (history_valid_q[0] && history_row_q[0] == fill_row) ||
                          (history_valid_q[1] && history_row_q[1] == fill_row);
 
+  // A source read of the mirror goes ahead of a fill frame, because the
+  // mirror holds its fills until it has the answer. It counts as a yielded
+  // frame, which keeps the pass within its bound.
+  assign probe_turn = alias_ask && (!pass_needed || !yielded_q);
+
   always_comb begin
-    start_pass = 1'b0;
-    start_fill = 1'b0;
+    start_pass  = 1'b0;
+    start_fill  = 1'b0;
+    start_probe = 1'b0;
     if (!clear_active && !phase_q) begin
-      if (pass_needed && (yielded_q || !fill_held_q || fill_taken_q || fill_conflict ||
-                          fill_row == pass_ptr_q)) begin
+      if (probe_turn) begin
+        start_probe = 1'b1;
+      end else if (pass_needed && (yielded_q || !fill_held_q || fill_taken_q || fill_conflict ||
+                                   fill_row == pass_ptr_q)) begin
         start_pass = 1'b1;
       end else if (fill_held_q && !fill_taken_q && !fill_conflict) begin
         start_fill = 1'b1;
@@ -558,10 +581,12 @@ module inv_engine
 
   always_comb begin
     frame_new            = '0;
-    frame_new.valid      = start_pass || start_fill;
+    frame_new.valid      = start_pass || start_fill || start_probe;
     frame_new.pass       = start_pass;
-    frame_new.row        = start_pass ? pass_ptr_q : fill_row;
-    frame_new.merge      = start_fill || (fill_held_q && !fill_taken_q && fill_row == pass_ptr_q);
+    frame_new.probe      = start_probe;
+    frame_new.row        = start_probe ? alias_row : start_pass ? pass_ptr_q : fill_row;
+    frame_new.merge      = start_fill || (start_pass && fill_held_q && !fill_taken_q &&
+                                          fill_row == pass_ptr_q);
     // Closed numbers go round once more until they are freed, so that every
     // live record in their range turns stale, also one pending on another.
     frame_new.ranges     = marking_q | closed_q;
@@ -578,6 +603,7 @@ module inv_engine
   end
 
   assign pass_ptr_next = start_pass ? pass_ptr_q + 1'b1 : pass_ptr_q;
+  assign alias_taken  = start_probe;
 
   // fill buffer, a head and a tail
   // The replicas take a fill at once, so a fill waiting in the tail must keep
@@ -658,13 +684,16 @@ module inv_engine
     if (head_take) begin
       fill_entry_q  <= fill_entry;
       fill_record_q <= fill_record;
+      fill_kill_q   <= fill_kill;
     end else if (head_leaves) begin
       fill_entry_q  <= tail_entry_q;
       fill_record_q <= tail_record_q;
+      fill_kill_q   <= tail_kill_q;
     end
     if (fill_take && !head_take) begin
       tail_entry_q  <= fill_entry;
       tail_record_q <= fill_record;
+      tail_kill_q   <= fill_kill;
     end
   end
 
@@ -678,11 +707,11 @@ module inv_engine
       phase_q    <= !phase_q;
       pass_ptr_q <= pass_ptr_next;
       if (!phase_q) begin
-        history_valid_q <= {history_valid_q[0], frame_new.valid};
+        history_valid_q <= {history_valid_q[0], frame_new.valid && !frame_new.probe};
         history_row_q   <= {history_row_q[0], frame_new.row};
         if (start_pass) begin
           yielded_q <= 1'b0;
-        end else if (start_fill) begin
+        end else if (start_fill || start_probe) begin
           yielded_q <= 1'b1;
         end
       end
@@ -728,14 +757,23 @@ module inv_engine
 
   assign row_forward = write_back && index_addr == frame_read_q.row;
 
+  // A kill clears the live bit and the number of its record and keeps the
+  // source, which only the fill that took the way wrote.
+  logic [127:0] row_read;
+  logic [63:0]  merged_record;
+
+  assign row_read      = row_forward ? index_wdata : index_rdata;
+  assign merged_record = fill_kill_q ? {fill_record_q[63:57], row_read[64*fill_entry_q[0] +: 57]}
+                                     : fill_record_q;
+
   always_ff @(posedge clk) begin
     if (phase_q && frame_read_q.valid) begin
-      row_q <= row_forward ? index_wdata : index_rdata;
+      row_q <= row_read;
       if (frame_read_q.merge) begin
         if (fill_entry_q[0]) begin
-          row_q[127:64] <= fill_record_q;
+          row_q[127:64] <= merged_record;
         end else begin
-          row_q[63:0]   <= fill_record_q;
+          row_q[63:0]   <= merged_record;
         end
       end
     end
@@ -780,8 +818,69 @@ module inv_engine
     if (reset_q || clear_active) begin
       compared_q.valid <= 1'b0;
     end else begin
-      compared_q.valid <= frame_row_q.valid;
+      compared_q.valid <= frame_row_q.valid && !frame_row_q.probe;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Source reads for the mirror
+  // --------------------------------------------------------------------------
+  // A source read is a frame without compare or write-back. Its row already
+  // holds every write-back up to the frame before it. The fill that left
+  // with that frame, and fills still in the head and tail, are laid over the
+  // row, newest last. Killed records keep their source, so they are skipped.
+  logic                     departed_valid_q;
+  logic [ENTRY_W-1:0]       departed_entry_q;
+  logic [56:0]              departed_source_q;
+  logic [1:0][56:0]         probe_sources;
+  logic [1:0]               probe_match;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || clear_active) begin
+      departed_valid_q <= 1'b0;
+    end else if (head_leaves && !fill_kill_q) begin
+      departed_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_leaves && !fill_kill_q) begin
+      departed_entry_q  <= fill_entry_q;
+      departed_source_q <= fill_record_q[56:0];
+    end
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      logic [ENTRY_W-1:0] entry;
+      entry               = {frame_row_q.row, half[0]};
+      probe_sources[half] = row_q[64*half +: 57];
+      if (departed_valid_q && departed_entry_q == entry) begin
+        probe_sources[half] = departed_source_q;
+      end
+      if (fill_held_q && !fill_kill_q && fill_entry_q == entry) begin
+        probe_sources[half] = fill_record_q[56:0];
+      end
+      if (tail_valid_q && !tail_kill_q && tail_entry_q == entry) begin
+        probe_sources[half] = tail_record_q[56:0];
+      end
+      probe_match[half] = probe_sources[half][56] == alias_source[56]
+                       && probe_sources[half][35:0] == alias_source[35:0]
+                       && (!alias_source[56] || probe_sources[half][55:36] == alias_source[55:36]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q || clear_active) begin
+      alias_valid <= 1'b0;
+    end else begin
+      alias_valid <= frame_row_q.valid && frame_row_q.probe && !compare_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alias_half  <= frame_row_q.row[0];
+    alias_match <= probe_match;
   end
 
   always_ff @(posedge clk) begin

@@ -35,10 +35,20 @@ module mirror
   output logic                                      fill_valid,
   output logic [ENTRY_W-1:0]                        fill_entry,
   output logic [63:0]                               fill_record,
+  output logic                                      fill_kill,
   input  logic                                      fill_ready,
   input  logic                                      fill_refused,
   input  logic [11:0]                               freed_count,
   output logic [1:0]                                fill_dropped,
+
+  // index rows of ways that hold the fill's page, read for their sources
+  output logic                                      alias_ask,
+  output logic [7:0]                                alias_row,
+  output logic [56:0]                               alias_source,
+  input  logic                                      alias_taken,
+  input  logic                                      alias_valid,
+  input  logic                                      alias_half,
+  input  logic [1:0]                                alias_match,
 
   // ways that tracked reads name, and ways that fills took over
   output logic [SET_W-1:0]                          named_set,
@@ -75,6 +85,7 @@ module mirror
   output logic [D2H_SLOTS-1:0][ENTRY_W-1:0]         lk_entry,
   output logic [D2H_SLOTS-1:0]                      lk_large,
   output logic [D2H_SLOTS-1:0]                      lk_pending_open,
+  output logic [D2H_SLOTS-1:0]                      lk_multiple,
   output logic [D2H_SLOTS-1:0][INV_NUMBER_W-1:0]    lk_number,
 
   output logic                                      busy
@@ -251,29 +262,39 @@ module mirror
   // pass lets fills through unread, because they are dropped. The retry is
   // registered from rd_en, because the buffer and the read address fan out
   // from it.
+  //
+  // A new fill is presented only once the probe and allocation stages are
+  // empty. The allocation stage may then hold its fill for the index rows
+  // without a second fill behind it, and the set never changes between a
+  // fill's probe and its choice of way.
   logic                                        probe_valid;
   logic                                        retry_q;
   fill_t                                       probe_fill;
   logic                                        probe_large;
   logic                                        probe_done;
   logic                                        retry;
+  logic                                        stages_empty;
   logic                                        present_valid;
   fill_t                                       present_fill;
   logic                                        present_read;
   logic [D2H_SLOTS-1:0]                        lookup_active;
   logic [D2H_SLOTS-1:0][WAYS-1:0]              lookup_equal;
   logic [D2H_SLOTS-1:0][WAYS-1:0][STATE_W-1:0] lookup_state;
+  logic [D2H_SLOTS-1:0][WAYS-1:0][MTAG_W-1:0]  lookup_tags;
   logic [WAYS-1:0]                             probe_equal;
   logic [WAYS-1:0][STATE_W-1:0]                probe_state;
+  logic [WAYS-1:0][MTAG_W-1:0]                 probe_tags;
   logic [D2H_SLOTS-1:0]                        read_enable;
   logic [D2H_SLOTS-1:0][SET_W-1:0]             read_set;
+  logic                                        alloc_valid;
 
   assign probe_large   = probe_fill.size != '0;
   assign retry         = retry_q && !clear_active;
   assign probe_done    = probe_valid && !retry;
-  assign present_valid = retry || buffer_count_q != '0;
+  assign stages_empty  = !probe_valid && !alloc_valid;
+  assign buffer_pop    = !retry && buffer_count_q != '0 && stages_empty;
+  assign present_valid = retry || buffer_pop;
   assign present_read  = present_valid && (retry ? !probe_large : buffer_q[0].mask == '0);
-  assign buffer_pop    = !retry && buffer_count_q != '0;
 
   always_comb begin
     if (retry) begin
@@ -300,8 +321,12 @@ module mirror
     end
   end
 
+  // The probe copy stays until the next fill is presented, because the
+  // checker reports the named ways of its set while the fill is held.
   always_ff @(posedge clk) begin
-    probe_fill <= present_fill;
+    if (present_valid) begin
+      probe_fill <= present_fill;
+    end
   end
 
   always_comb begin
@@ -314,10 +339,12 @@ module mirror
   always_comb begin
     probe_equal = lookup_equal[0];
     probe_state = lookup_state[0];
+    probe_tags  = lookup_tags[0];
     for (int k = D2H_SLOTS - 1; k >= 0; k--) begin
       if (!lookup_active[k]) begin
         probe_equal = lookup_equal[k];
         probe_state = lookup_state[k];
+        probe_tags  = lookup_tags[k];
       end
     end
   end
@@ -325,33 +352,53 @@ module mirror
   // --------------------------------------------------------------------------
   // Allocation stage
   // --------------------------------------------------------------------------
-  // The probe saw the set as written up to its read edge. A state update and
-  // a committed fill of the probe cycle came later, so they are registered
-  // with it and applied here, the update first as in the write queue.
-  logic                           alloc_valid;
+  // The probe saw the set as written up to its read edge. A state update of
+  // a later cycle is registered and applied here, the update first as in the
+  // write queue, and the merged state is kept while the fill is held.
   fill_t                          alloc_fill;
+  logic                           alloc_first;
   logic [WAYS-1:0]                alloc_named;
   logic [WAYS-1:0]                alloc_equal;
   logic [WAYS-1:0][STATE_W-1:0]   alloc_state;
+  logic [WAYS-1:0][MTAG_W-1:0]    alloc_tags;
   logic [WAY_W-1:0]               alloc_victim;
+  logic                           alloc_aged;
   logic                           late_update;
   logic [WAY_W-1:0]               late_update_way;
   logic [STATE_W-1:0]             late_update_state;
-  logic                           late_fill;
-  logic                           late_kill;
-  logic [WAY_W-1:0]               late_fill_way;
-  logic                           late_fill_equal;
 
   logic                           alloc_large;
+  logic [WAYS-1:0][STATE_W-1:0]   alloc_merged;
+  logic [WAYS-1:0]                alloc_cand;
+  logic [WAYS-1:0]                alloc_holds;
   logic [WAY_W-1:0]               alloc_way;
   logic                           alloc_uses_victim;
   logic                           alloc_found;
-  logic                           alloc_kill;
+  logic [WAYS-1:0]                alloc_aliases;
   logic                           alloc_room;
   logic                           alloc_commit;
   logic                           alloc_lost;
-  logic                           alloc_aged;
+  logic                           alloc_done;
   logic                           refused;
+  logic                           need_source;
+  logic                           deciding;
+  logic                           fill_issue;
+  logic                           fill_commit;
+
+  // held fill: halves still to ask and to answer, answers, ways left to kill
+  logic [1:0]                     ask_q;
+  logic [1:0]                     wait_q;
+  logic                           known_q;
+  logic [WAYS-1:0]                match_q;
+  logic                           decided_q;
+  logic [WAYS-1:0]                kill_left_q;
+  logic                           kill_mode;
+  logic [WAYS-1:0]                kill_set;
+  logic [WAY_W-1:0]               kill_way;
+  logic                           kill_issue;
+  logic                           kill_commit;
+  logic [WAYS-1:0]                kill_rest;
+  logic [WAYS-1:0]                kill_next;
 
   logic [SETS-1:0][WAY_W-1:0]     victim_q;
   logic [SETS-1:0]                evicted_q;
@@ -359,8 +406,47 @@ module mirror
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       alloc_valid <= 1'b0;
+      alloc_first <= 1'b0;
     end else begin
-      alloc_valid <= probe_done;
+      alloc_valid <= probe_done || (alloc_valid && !alloc_done);
+      alloc_first <= probe_done;
+    end
+  end
+
+  // Ways of the probe's set that a read names, in the CAM or on its way
+  // there. Lookups that read the replicas from the cycle before the probe up
+  // to the allocation reach the CAM only after the fill has chosen, so the
+  // CAM refuses them instead. A read that two live ways could serve is not
+  // entered and names no way.
+  logic [WAYS-1:0] lookup_named;
+
+  assign named_set = probe_fill.set;
+
+  always_comb begin
+    lookup_named = '0;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      if (lk_valid[k] && lk_code[k] == V_PASS && !lk_large[k] && !lk_multiple[k] &&
+          lk_entry[k][ENTRY_W-1:WAY_W] == probe_fill.set) begin
+        lookup_named[lk_entry[k][WAY_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // The set of a held fill is the probe copy's, so the named ways and the
+  // updates are taken afresh in every cycle.
+  always_ff @(posedge clk) begin
+    alloc_named       <= cam_named | lookup_named;
+    late_update       <= upd_valid && upd_entry[ENTRY_W-1:WAY_W] == probe_fill.set;
+    late_update_way   <= upd_entry[WAY_W-1:0];
+    late_update_state <= upd_state;
+    if (probe_done) begin
+      alloc_fill   <= probe_fill;
+      alloc_equal  <= probe_equal;
+      alloc_state  <= probe_state;
+      alloc_tags   <= probe_tags;
+      alloc_victim <= victim_q[probe_fill.set];
+    end else begin
+      alloc_state  <= alloc_merged;
     end
   end
 
@@ -369,73 +455,37 @@ module mirror
   // dropped like a covered one. The count is compared in the cycle in which
   // the engine compares the ranges still in use.
   always_ff @(posedge clk) begin
-    alloc_aged <= probe_fill.freed_count != freed_count;
-  end
-
-  // Ways of the probe's set that a read names, in the CAM or on its way
-  // there. Lookups that read the replicas from the cycle before the probe up
-  // to the allocation reach the CAM only after the fill has chosen, so the
-  // CAM refuses them instead.
-  logic [WAYS-1:0] lookup_named;
-
-  assign named_set = probe_fill.set;
-
-  always_comb begin
-    lookup_named = '0;
-    for (int k = 0; k < D2H_SLOTS; k++) begin
-      if (lk_valid[k] && lk_code[k] == V_PASS && !lk_large[k] &&
-          lk_entry[k][ENTRY_W-1:WAY_W] == probe_fill.set) begin
-        lookup_named[lk_entry[k][WAY_W-1:0]] = 1'b1;
-      end
+    if (probe_done) begin
+      alloc_aged <= probe_fill.freed_count != freed_count;
     end
   end
 
-  always_ff @(posedge clk) begin
-    alloc_fill        <= probe_fill;
-    alloc_named       <= cam_named | lookup_named;
-    alloc_equal       <= probe_equal;
-    alloc_state       <= probe_state;
-    if (alloc_commit && alloc_uses_victim && alloc_fill.set == probe_fill.set) begin
-      alloc_victim    <= alloc_way + 1'b1;
-    end else begin
-      alloc_victim    <= victim_q[probe_fill.set];
-    end
-    late_update       <= upd_valid && upd_entry[ENTRY_W-1:WAY_W] == probe_fill.set;
-    late_update_way   <= upd_entry[WAY_W-1:0];
-    late_update_state <= upd_state;
-    late_fill         <= alloc_commit && alloc_fill.set == probe_fill.set;
-    late_kill         <= alloc_kill;
-    late_fill_way     <= alloc_way;
-    late_fill_equal   <= alloc_fill.tpage[TPAGE_W-1:SET_W] == probe_fill.tpage[TPAGE_W-1:SET_W];
-  end
+  // A fill rewrites the way that holds its page for its own untranslated
+  // page and PASID, else takes the lowest invalid or stale way, else the
+  // first way from the set's round-robin pointer on. Apart from its own
+  // translation's way, it passes over every way that a tracked read names,
+  // and finds no way when all are. The sources of the ways that hold the
+  // page are read from the index while the fill is held.
+  logic [2**STATE_W-1:0] closed_by_state;
 
-  // A fill rewrites the way that already holds its page, else takes the
-  // lowest invalid or stale way, else the first way from the set's
-  // round-robin pointer on. Apart from its own page's way, it passes over
-  // every way that a tracked read names, and finds no way when all are.
-  logic [WAYS-1:0] alloc_holds;
+  assign closed_by_state = {closed_before, 3'b000};
 
   always_comb begin
-    logic [WAYS-1:0]              equal;
-    logic [WAYS-1:0][STATE_W-1:0] state;
-    logic [WAYS-1:0]              holds;
     logic [WAYS-1:0]              free;
     logic [WAY_W-1:0]             victim;
     logic                         victim_found;
+    logic [STATE_W-1:0]           victim_state;
+    logic                         victim_open;
 
-    equal = alloc_equal;
-    state = alloc_state;
+    alloc_merged = alloc_state;
     if (late_update) begin
-      state[late_update_way] = late_update_state;
-    end
-    if (late_fill) begin
-      equal[late_fill_way] = late_fill_equal;
-      state[late_fill_way] = late_kill ? S_INVALID : S_VALID;
+      alloc_merged[late_update_way] = late_update_state;
     end
 
     for (int w = 0; w < WAYS; w++) begin
-      holds[w] = equal[w] && state[w] != S_INVALID;
-      free[w]  = (state[w] == S_INVALID || state[w] == S_STALE) && !alloc_named[w];
+      alloc_cand[w]  = alloc_equal[w] && alloc_merged[w] != S_INVALID;
+      alloc_holds[w] = alloc_cand[w] && match_q[w];
+      free[w]        = (alloc_merged[w] == S_INVALID || alloc_merged[w] == S_STALE) && !alloc_named[w];
     end
 
     victim       = alloc_victim;
@@ -447,23 +497,119 @@ module mirror
       end
     end
 
-    alloc_holds       = holds;
     alloc_way         = victim;
-    alloc_uses_victim = holds == '0 && free == '0;
-    alloc_found       = holds != '0 || free != '0 || victim_found;
+    alloc_uses_victim = alloc_holds == '0 && free == '0;
+    alloc_found       = alloc_holds != '0 || free != '0 || victim_found;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (free[w] && holds == '0) begin
+      if (free[w] && alloc_holds == '0) begin
         alloc_way = WAY_W'(w);
       end
     end
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (holds[w]) begin
+      if (alloc_holds[w]) begin
         alloc_way = WAY_W'(w);
       end
+    end
+
+    // A replaced way that is still live may be in use by the device, so
+    // every other way with its tag goes too.
+    victim_state = alloc_merged[victim];
+    victim_open  = !(victim_state >= S_PENDING && closed_by_state[victim_state]);
+    for (int w = 0; w < WAYS; w++) begin
+      alloc_aliases[w] = alloc_uses_victim && victim_open && WAY_W'(w) != victim
+                      && alloc_merged[w] != S_INVALID && alloc_tags[w] == alloc_tags[victim];
     end
   end
 
   assign alloc_large = alloc_fill.size != '0;
+
+  // --------------------------------------------------------------------------
+  // Source check of the held fill
+  // --------------------------------------------------------------------------
+  // Ways 0 and 1 of a set share index row 2 * set, ways 2 and 3 the next
+  // row. Only fills write the source fields of a record, and fills wait
+  // here, so an answer stays good until the fill chooses.
+  logic [1:0] cand_halves;
+
+  assign cand_halves   = {alloc_cand[3] || alloc_cand[2], alloc_cand[1] || alloc_cand[0]};
+  assign alias_ask    = ask_q != '0;
+  assign alias_row    = {alloc_fill.set, !ask_q[0]};
+  assign alias_source = {alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear_active || alloc_done) begin
+      ask_q     <= '0;
+      wait_q    <= '0;
+      known_q   <= 1'b0;
+      match_q   <= '0;
+    end else begin
+      if (need_source && ask_q == '0 && wait_q == '0) begin
+        ask_q  <= cand_halves;
+        wait_q <= cand_halves;
+      end
+      if (alias_taken) begin
+        ask_q[!ask_q[0]] <= 1'b0;
+      end
+      if (alias_valid) begin
+        wait_q[alias_half]         <= 1'b0;
+        match_q[2*alias_half +: 2] <= alias_match;
+        known_q                    <= wait_q == (2'b01 << alias_half);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill and kills
+  // --------------------------------------------------------------------------
+  // A refused or aged fill is not mirrored, and every way that holds its
+  // page is made invalid. The fill is checked once, at its first cycle here.
+  // A kill waits for room rather than being lost, because a way left live
+  // could be marked again by the pass.
+  assign refused     = alloc_first && (fill_refused || alloc_aged);
+  assign need_source = !alloc_large && !refused && alloc_cand != '0 && !known_q;
+  assign deciding    = alloc_valid && !decided_q && (!need_source || clear_active);
+  assign kill_mode   = alloc_valid && (decided_q || (deciding && refused && !alloc_large));
+  assign kill_set    = decided_q ? kill_left_q : alloc_cand;
+
+  always_comb begin
+    kill_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (kill_set[w]) begin
+        kill_way = WAY_W'(w);
+      end
+    end
+  end
+
+  always_comb begin
+    kill_rest = kill_set;
+    if (kill_commit) begin
+      kill_rest[kill_way] = 1'b0;
+    end
+    if (kill_mode) begin
+      kill_next = kill_rest;
+    end else if (fill_commit) begin
+      kill_next = alloc_aliases;
+    end else begin
+      kill_next = '0;
+    end
+  end
+
+  assign alloc_room  = queue_count_q[kill_mode ? kill_way[1] : alloc_way[1]] != 3'(QUEUE_DEPTH);
+  assign kill_issue  = kill_mode && kill_set != '0 && alloc_room && !clear_active;
+  assign kill_commit = kill_issue && fill_ready;
+  assign fill_issue  = deciding && !alloc_large && !refused && alloc_found && alloc_room && !clear_active;
+  assign fill_commit = fill_issue && fill_ready;
+  assign alloc_done  = clear_active || (alloc_valid && (deciding || decided_q) && kill_next == '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear_active || alloc_done) begin
+      decided_q   <= 1'b0;
+      kill_left_q <= '0;
+    end else if (deciding || decided_q) begin
+      decided_q   <= 1'b1;
+      kill_left_q <= kill_next;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Fill record to the index
@@ -471,25 +617,21 @@ module mirror
   assign fill_next_valid  = probe_done && !probe_large && !clear_active;
   assign fill_next_record = {NO_NUMBER, 1'b1, probe_fill.pasid_valid, probe_fill.pasid, probe_fill.upage};
 
-  // A fill that the engine refuses, because an unretired invalidation covers
-  // its page, is not mirrored, and neither is an aged one. The way that holds
-  // its page is made invalid and gets a dead record, so that the pass cannot
-  // make it stale again and reads of the page get V_UNTRACKED.
-  assign refused      = fill_refused || alloc_aged;
-  assign alloc_kill   = refused && alloc_holds != '0;
-  assign fill_valid   = alloc_valid && !alloc_large && alloc_room && !clear_active
-                     && (refused ? alloc_holds != '0 : alloc_found);
-  assign fill_entry   = {alloc_fill.set, alloc_way};
-  assign fill_record  = {NO_NUMBER, !refused, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
+  // A killed way keeps the source of its record and only loses its live
+  // bit, so that the pass still finds the reads that name it.
+  assign fill_valid   = kill_issue || fill_issue;
+  assign fill_kill    = kill_mode;
+  assign fill_entry   = {alloc_fill.set, kill_mode ? kill_way : alloc_way};
+  assign fill_record  = {NO_NUMBER, !kill_mode, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
   assign alloc_commit = fill_valid && fill_ready;
-  assign alloc_lost   = alloc_valid && (alloc_large ? clear_active || alloc_aged : !alloc_commit || refused);
+  assign alloc_lost   = deciding && (alloc_large ? clear_active || alloc_aged : refused || !fill_commit);
 
   // way taken from another page, for the CAM
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       refill_valid <= 1'b0;
     end else begin
-      refill_valid <= alloc_commit && !refused && alloc_holds == '0;
+      refill_valid <= fill_commit && alloc_holds == '0;
     end
     refill_entry <= {alloc_fill.set, alloc_way};
   end
@@ -533,7 +675,7 @@ module mirror
   end
 
   assign large_dropped = (drop_valid[0] && drop_large[0]) || (drop_valid[1] && drop_large[1])
-                      || (alloc_valid && alloc_large && alloc_aged);
+                      || (deciding && alloc_large && alloc_aged);
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear_active) begin
@@ -541,10 +683,10 @@ module mirror
       evicted_q <= '0;
     end else begin
       for (int s = 0; s < SETS; s++) begin
-        if (alloc_commit && alloc_uses_victim && alloc_fill.set == SET_W'(s)) begin
+        if (fill_commit && alloc_uses_victim && alloc_fill.set == SET_W'(s)) begin
           victim_q[s] <= alloc_way + 1'b1;
         end
-        if ((alloc_commit && alloc_uses_victim && alloc_fill.set == SET_W'(s))
+        if ((fill_commit && alloc_uses_victim && alloc_fill.set == SET_W'(s))
             || (alloc_lost && !alloc_large && alloc_fill.set == SET_W'(s))
             || (drop_valid[0] && !drop_large[0] && drop_set[0] == SET_W'(s))
             || (drop_valid[1] && !drop_large[1] && drop_set[1] == SET_W'(s))) begin
@@ -577,12 +719,11 @@ module mirror
                           lane: upd_entry[0],
                           set:  upd_entry[ENTRY_W-1:WAY_W],
                           data: (MTAG_W + 1)'(upd_state)};
-  assign fill_item   = '{full: !alloc_kill,
-                          lane: alloc_way[0],
+  assign fill_item   = '{full: !kill_mode,
+                          lane: fill_entry[0],
                           set:  alloc_fill.set,
-                          data: alloc_kill ? (MTAG_W + 1)'(S_INVALID)
-                                           : {alloc_fill.tpage[TPAGE_W-1:SET_W], alloc_fill.write}};
-  assign alloc_room   = queue_count_q[alloc_way[1]] != 3'(QUEUE_DEPTH);
+                          data: kill_mode ? (MTAG_W + 1)'(S_INVALID)
+                                          : {alloc_fill.tpage[TPAGE_W-1:SET_W], alloc_fill.write}};
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -594,7 +735,7 @@ module mirror
       queue_pop[h] = queue_count_q[h] != '0;
       base         = queue_count_q[h] - {2'b00, queue_pop[h]};
       update_push  = upd_valid && upd_entry[1] == h[0];
-      fill_push    = alloc_commit && alloc_way[1] == h[0];
+      fill_push    = alloc_commit && fill_entry[1] == h[0];
       first        = update_push ? update_item : fill_item;
 
       for (int pos = 0; pos < QUEUE_DEPTH; pos++) begin
@@ -825,7 +966,7 @@ module mirror
     .clk                 (clk),
     .rst_n               (reset_n),
     .clear               (clear_active),
-    .fill_valid          (alloc_valid && alloc_large && !alloc_aged && !clear_active),
+    .fill_valid          (deciding && alloc_large && !alloc_aged && !clear_active),
     .fill_tpage          (alloc_fill.tpage),
     .fill_upage          (alloc_fill.upage),
     .fill_size           (alloc_fill.size),
@@ -894,6 +1035,7 @@ module mirror
       .probe_tag       (probe_fill.tpage[TPAGE_W-1:SET_W]),
       .probe_equal     (lookup_equal[k]),
       .probe_state     (lookup_state[k]),
+      .probe_tags      (lookup_tags[k]),
       .queue_valid     (candidate_valid),
       .queue_set       (candidate_set),
       .queue_lane      (candidate_lane),
@@ -915,6 +1057,7 @@ module mirror
       .lk_entry        (lk_entry[k]),
       .lk_large        (lk_large[k]),
       .lk_pending_open (lk_pending_open[k]),
+      .lk_multiple     (lk_multiple[k]),
       .lk_number       (lk_number[k])
     );
   end

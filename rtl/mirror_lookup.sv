@@ -27,6 +27,7 @@ module mirror_lookup
   input  logic [MTAG_W-1:0]                         probe_tag,
   output logic [2**WAY_W-1:0]                       probe_equal,
   output logic [2**WAY_W-1:0][STATE_W-1:0]          probe_state,
+  output logic [2**WAY_W-1:0][MTAG_W-1:0]           probe_tags,
 
   // R2 writes not yet in the replica, oldest first
   input  logic [1:0][CANDIDATES-1:0]                queue_valid,
@@ -56,6 +57,7 @@ module mirror_lookup
   output logic [ENTRY_W-1:0]                        lk_entry,
   output logic                                      lk_large,
   output logic                                      lk_pending_open,
+  output logic                                      lk_multiple,
   output logic [INV_NUMBER_W-1:0]                   lk_number
 );
 
@@ -124,6 +126,7 @@ module mirror_lookup
         logic [STATE_W-1:0] forward_state;
         logic               forward_equal;
         logic               forward_write;
+        logic [MTAG_W-1:0]  forward_tag;
         logic [STATE_W-1:0] state;
         logic               tag_equal;
         logic               write;
@@ -137,6 +140,7 @@ module mirror_lookup
         forward_state = '0;
         forward_equal = 1'b0;
         forward_write = 1'b0;
+        forward_tag   = '0;
         for (int j = 0; j < CANDIDATES; j++) begin
           if (queue_valid[h][j] && queue_set[h][j] == r2_set && queue_lane[h][j] == lane[0]) begin
             any_hit = 1'b1;
@@ -145,6 +149,7 @@ module mirror_lookup
               forward_state = S_VALID;
               forward_equal = candidate_equal[h][j];
               forward_write = queue_data[h][j][0];
+              forward_tag   = queue_data[h][j][MTAG_W:1];
             end else begin
               forward_state = queue_data[h][j][STATE_W-1:0];
             end
@@ -160,6 +165,7 @@ module mirror_lookup
         way_stale[way]   = tag_equal && state == S_STALE;
         way_live[way]    = tag_equal && state != S_STALE && state != S_INVALID;
         probe_equal[way] = tag_equal;
+        probe_tags[way]  = full_hit ? forward_tag : stored[31:7];
       end
     end
   end
@@ -209,37 +215,6 @@ module mirror_lookup
   end
 
   // --------------------------------------------------------------------------
-  // Hit select
-  // --------------------------------------------------------------------------
-  logic               main_live;
-  logic               main_stale;
-  logic [WAY_W-1:0]   live_way;
-  logic [WAY_W-1:0]   stale_way;
-
-  always_comb begin
-    main_live  = |r3_live;
-    main_stale = |r3_stale;
-    live_way   = '0;
-    stale_way  = '0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (r3_live[w]) begin
-        live_way = WAY_W'(w);
-      end
-      if (r3_stale[w]) begin
-        stale_way = WAY_W'(w);
-      end
-    end
-  end
-
-  logic               any_live;
-  logic [STATE_W-1:0] hit_state;
-  logic               hit_write;
-
-  assign any_live  = main_live || r3_large_live;
-  assign hit_state = main_live ? r3_state[live_way] : r3_large_state;
-  assign hit_write = main_live ? r3_write[live_way] : r3_large_write;
-
-  // --------------------------------------------------------------------------
   // Closed and shared numbers
   // --------------------------------------------------------------------------
   // Both sets are indexed by the state code, so pending n (code n + 3) needs
@@ -247,15 +222,9 @@ module mirror_lookup
   // invalidation also covers, so they cannot be judged until it closes.
   logic [2**STATE_W-1:0] closed_by_state;
   logic [2**STATE_W-1:0] shared_by_state;
-  logic                  pending;
-  logic                  pending_closed;
-  logic                  pending_shared;
 
   assign closed_by_state = {closed, 3'b000};
   assign shared_by_state = {shared, 3'b000};
-  assign pending         = hit_state >= S_PENDING;
-  assign pending_closed  = pending && closed_by_state[hit_state];
-  assign pending_shared  = pending && (main_live ? shared_by_state[hit_state] : r3_large_shared);
 
   // --------------------------------------------------------------------------
   // Pass window
@@ -286,6 +255,82 @@ module mirror_lookup
   end
 
   // --------------------------------------------------------------------------
+  // Verdict of each live way
+  // --------------------------------------------------------------------------
+  // Each live way of the page is judged alone, and the lookup takes the best
+  // verdict. The classes are one-hot per way, so the best of four is a few
+  // ORs instead of a compare of codes.
+  logic [WAYS-1:0] way_pending;
+  logic [WAYS-1:0] way_open;
+  logic [WAYS-1:0] way_pass;
+  logic [WAYS-1:0] way_unresolved;
+  logic [WAYS-1:0] way_denied;
+  logic [WAYS-1:0] way_closed;
+  logic            multiple;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic shared_pending;
+      logic ahead;
+      way_pending[w]    = r3_state[w] >= S_PENDING;
+      way_closed[w]     = r3_live[w] && way_pending[w] && closed_by_state[r3_state[w]];
+      way_open[w]       = r3_live[w] && !way_closed[w];
+      shared_pending    = way_pending[w] && shared_by_state[r3_state[w]];
+      ahead             = row_ahead[w / 2];
+      way_denied[w]     = way_open[w] && r3_is_write && !r3_write[w];
+      way_unresolved[w] = way_open[w] && !way_denied[w] && (shared_pending || ahead);
+      way_pass[w]       = way_open[w] && !way_denied[w] && !shared_pending && !ahead;
+    end
+    multiple = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      for (int v = w + 1; v < WAYS; v++) begin
+        multiple = multiple || (way_open[w] && way_open[v]);
+      end
+    end
+  end
+
+  // best class, then its lowest way
+  logic               main_live;
+  logic               main_stale;
+  logic [WAYS-1:0]    best_ways;
+  logic [WAY_W-1:0]   live_way;
+  logic [WAY_W-1:0]   stale_way;
+
+  always_comb begin
+    main_live  = |r3_live;
+    main_stale = |r3_stale;
+    if (way_pass != '0) begin
+      best_ways = way_pass;
+    end else if (way_unresolved != '0) begin
+      best_ways = way_unresolved;
+    end else if (way_denied != '0) begin
+      best_ways = way_denied;
+    end else begin
+      best_ways = way_closed;
+    end
+    live_way  = '0;
+    stale_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (best_ways[w]) begin
+        live_way = WAY_W'(w);
+      end
+      if (r3_stale[w]) begin
+        stale_way = WAY_W'(w);
+      end
+    end
+  end
+
+  logic               any_live;
+  logic [STATE_W-1:0] hit_state;
+  logic               large_pending;
+  logic               large_closed;
+
+  assign any_live      = main_live || r3_large_live;
+  assign hit_state     = main_live ? r3_state[live_way] : r3_large_state;
+  assign large_pending = r3_large_state >= S_PENDING;
+  assign large_closed  = large_pending && closed_by_state[r3_large_state];
+
+  // --------------------------------------------------------------------------
   // Verdict of the lookup
   // --------------------------------------------------------------------------
   verdict_t             code;
@@ -301,20 +346,29 @@ module mirror_lookup
 
     if (!r3_active) begin
       code = V_PASS;
-    end else if (any_live) begin
-      if (!main_live) begin
-        entry     = ENTRY_W'(r3_large_index);
-        hit_large = 1'b1;
-      end
-      if (pending_closed) begin
-        code = V_STALE;
-      end else if (r3_is_write && !hit_write) begin
+    end else if (main_live) begin
+      if (way_pass != '0) begin
+        code         = V_PASS;
+        pending_open = way_pending[live_way];
+      end else if (way_unresolved != '0) begin
+        code = V_UNRESOLVED;
+      end else if (way_denied != '0) begin
         code = V_NO_PERMISSION;
-      end else if (pending_shared || (main_live && row_ahead[live_way[1]])) begin
+      end else begin
+        code = V_STALE;
+      end
+    end else if (any_live) begin
+      entry     = ENTRY_W'(r3_large_index);
+      hit_large = 1'b1;
+      if (large_closed) begin
+        code = V_STALE;
+      end else if (r3_is_write && !r3_large_write) begin
+        code = V_NO_PERMISSION;
+      end else if (large_pending && r3_large_shared) begin
         code = V_UNRESOLVED;
       end else begin
         code         = V_PASS;
-        pending_open = pending;
+        pending_open = large_pending;
       end
     end else if (main_stale) begin
       code  = V_STALE;
@@ -339,11 +393,13 @@ module mirror_lookup
       lk_code         <= V_PASS;
       lk_pending_open <= 1'b0;
       lk_large        <= 1'b0;
+      lk_multiple     <= 1'b0;
     end else begin
       lk_valid        <= r3_active;
       lk_code         <= code;
       lk_pending_open <= pending_open;
       lk_large        <= hit_large;
+      lk_multiple     <= r3_active && main_live && multiple;
     end
   end
 

@@ -16,6 +16,7 @@ module verdict
   input  logic [D2H_SLOTS-1:0][ENTRY_W-1:0]     lk_entry,
   input  logic [D2H_SLOTS-1:0]                  lk_large,
   input  logic [D2H_SLOTS-1:0]                  lk_pending_open,
+  input  logic [D2H_SLOTS-1:0]                  lk_multiple,
   input  verdict_t [D2H_SLOTS-1:0]              trk_code,
   input  verdict_t [H2D_SLOTS-1:0]              cpl_code,
   input  verdict_t [SLOTS-1:0]                  inv_code,
@@ -107,7 +108,9 @@ module verdict
   // R4: merge by kind
   // ==========================================================================
   verdict_t [SLOTS-1:0]     code;
+  logic [D2H_SLOTS-1:0]     passed_read;
   logic [D2H_SLOTS-1:0]     insert;
+  logic [D2H_SLOTS-1:0]     unsure_read;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -137,9 +140,14 @@ module verdict
       end
     end
 
+    // A read that two live translations of its page could serve is left out
+    // of the checker, because an invalidation of one of them does not tell
+    // whether the read used it.
     for (int slot = 0; slot < D2H_SLOTS; slot++) begin
-      insert[slot] = r4_valid[slot] && r4_header[slot].kind == K_TRANSLATED
-                  && !r4_header[slot].is_write && code[slot] == V_PASS;
+      passed_read[slot] = r4_valid[slot] && r4_header[slot].kind == K_TRANSLATED
+                       && !r4_header[slot].is_write && code[slot] == V_PASS;
+      insert[slot]      = passed_read[slot] && !lk_multiple[slot];
+      unsure_read[slot] = passed_read[slot] && lk_multiple[slot];
     end
   end
 
@@ -149,14 +157,17 @@ module verdict
   logic [SLOTS-1:0]       r5_valid;
   verdict_t [SLOTS-1:0]   r5_code;
   header_t [SLOTS-1:0]    r5_header;
+  logic [D2H_SLOTS-1:0]   r5_unsure;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r5_valid  <= '0;
       ins_valid <= '0;
+      r5_unsure <= '0;
     end else begin
       r5_valid  <= r4_valid;
       ins_valid <= insert;
+      r5_unsure <= unsure_read;
     end
   end
 
@@ -243,6 +254,9 @@ module verdict
       if (r5_valid[slot] && r5_code[slot] == V_UNTRACKED) begin
         own_untracked = own_untracked + 4'd1;
       end
+    end
+    for (int slot = 0; slot < D2H_SLOTS; slot++) begin
+      own_untracked = own_untracked + {3'd0, r5_unsure[slot]};
     end
   end
 
