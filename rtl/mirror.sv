@@ -566,7 +566,7 @@ module mirror
   // A kill waits for room rather than being lost, because a way left live
   // could be marked again by the pass.
   assign refused     = alloc_first && (fill_refused || alloc_aged);
-  assign need_source = !alloc_large && !refused && alloc_cand != '0 && !known_q;
+  assign need_source = alloc_valid && !alloc_large && !refused && alloc_cand != '0 && !known_q;
   assign deciding    = alloc_valid && !decided_q && (!need_source || clear_active);
   assign kill_mode   = alloc_valid && (decided_q || (deciding && refused && !alloc_large));
   assign kill_set    = decided_q ? kill_left_q : alloc_cand;
