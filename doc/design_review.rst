@@ -224,8 +224,7 @@ Each case of the second reading held for the plan as written. The first three
 are met by rules that the protocol model had already added, and the other
 three by rules added to the specification and the interface. Every case is a
 directed case of the testbench run +test=review, whose failure messages name
-the case. The RTL does not yet follow the fixes of findings 22 to 26, so that
-run stands in tb/pending until it does.
+the case.
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +266,14 @@ run stands in tb/pending until it does.
        overwrote A's record, so after B's invalidation a legal use of A's
        translation got V_STALE, and a read through A was reported against B.
      - serious
-     - One way for each untranslated page and PASID. A request gets the best
-       verdict over all ways of its page, a read that two live ways could
-       serve is untracked, and replacing a live way drops the other ways of
-       its page.
-     - +test=review case 4
+     - One way for each untranslated page and PASID. A fill whose tag is
+       already in the set is held while the index rows of those ways are read,
+       and rewrites only the way of its own source. A request gets the best
+       verdict over all live ways of its page, and a read that two of them
+       could serve is counted as untracked. Replacing a live way, or refusing
+       a fill, makes invalid every other way with that tag.
+     - +test=review case 4, and the shared-page case of +test=tracker (sets
+       13, 15 and 17)
    * - 25
      - Read R names entry 5, and a fill of page Q takes entry 5. Q's
        invalidation then reports R falsely, and an invalidation of R's own

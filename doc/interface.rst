@@ -491,6 +491,12 @@ and the set has lost an entry. A fill that replaces a live way also makes
 invalid every other way of the set with the same tag, because the device may
 still use the translation that was replaced.
 
+A fill whose tag is already in its set takes up to 12 cycles more than
+another, while the sources of those ways are read, and the bound of 19 cycles
+in section 8 allows for that. A fill that comes while the mirror still holds
+an earlier fill, or is still making invalid the other ways of one, waits for
+it, and its 19 cycles count from then.
+
 An invalidation covers a translation when their untranslated ranges overlap
 and the PASIDs match. The PASIDs match when the invalidation is global, when
 both carry the same PASID, or when neither carries one. A covered translation
@@ -650,19 +656,19 @@ Translated request in slot i, invalidation completion in    The request sees it 
 slot j > i of the same cycle                                outstanding at the completion and gives E_ORDER
 Translated request in any slot in the cycle after an        As for a higher slot of the same cycle
 invalidation completion
-Translation completion, then a translated request to the    Hit from 8 cycles after the completion on. Earlier,
+Translation completion, then a translated request to the    Hit from 19 cycles after the completion on. Earlier,
 same page                                                   hit or miss is order free
-Fill and a lookup of the same set within 8 cycles           The lookup sees the set before or after the fill,
+Fill and a lookup of the same set within 19 cycles          The lookup sees the set before or after the fill,
                                                             order free
 Two translation requests to one tracker bank in one cycle   The lower slot is taken, the higher gets V_UNTRACKED
 Two completions to one tracker bank in one cycle            Both are served, slot 4 before slot 5
 Translation request and completion of one tag in one cycle  Order free. A completion in a later cycle sees the
                                                             request
-Translation completion 8 or more cycles before an           The translation is covered: pending, then stale
+Translation completion 19 or more cycles before an          The translation is covered: pending, then stale
 invalidation request that covers its page
 Translation completion after such a request, while the      Not mirrored, and the page gets V_UNTRACKED
 invalidation is marking or retiring                         (section 5.4)
-Translation completion fewer than 8 cycles before such a    Order free between the two outcomes above
+Translation completion fewer than 19 cycles before such a   Order free between the two outcomes above
 request
 ITag reused in the cycle after its last completion          Taken as a new invalidation: V_PASS
 ITag completion and reuse in one cycle                      Order free (V_PASS or V_ITAG_REUSE)
@@ -671,7 +677,7 @@ Two invalidation completions naming one ITag in one cycle   Both are counted in 
                                                             the completion count closes it, and one beyond that
                                                             count gets V_UNEXPECTED_INV
 Fill and a translated read on a way of the fill's set       The fill may or may not see the way as named, order
-within 8 cycles                                             free
+within 19 cycles                                            free
 Invalidation request and a translated request to its        The request is earlier in link order and is not
 range in one cycle                                          covered. A read is marked when the pass reaches it
 Read completion and invalidation completion in one cycle    Order free (E_ORDER may or may not be made)

@@ -180,7 +180,27 @@ A fill rewrites the way of its own translation, which is matched by the tag
 and by the untranslated page and PASID of the index record. Two untranslated
 pages that translate to one page therefore take a way each, and a lookup
 judges every way whose tag matches (ats_tracer Ports, Records and Registers,
-section 5.4). A fill never takes a way that a tracked read names, in the
+section 5.4). A replica way holds no source, so a fill whose tag is already in
+the set is held in the allocation stage while the engine reads the index row
+of each half that holds such a way. The engine compares both records of the
+row with the fill's untranslated page and PASID and returns a match bit for
+each. Only fills write the source fields of a record, and the mirror presents
+a new fill only while its probe and allocation stages are empty, so the answer
+stays true until the fill chooses its way. This limits the mirror to one fill
+every three cycles, and the engine takes at most one a frame in any case.
+
+Each lookup judges every live way of the page at R3 and takes the best
+verdict, in the order V_PASS, V_UNRESOLVED, V_NO_PERMISSION, V_STALE. A live
+way is valid, or pending on a number that is not closed. A read that two or
+more live ways could serve keeps its verdict but is not entered into the
+checker and is counted as untracked, and it names no way for a fill.
+
+A fill that replaces a live way makes invalid every other way of the set with
+the replaced way's tag, and a refused fill makes invalid every way with its
+own tag. Each such kill is a state write into the queue and a record write in
+the engine that clears the live bit and the number and keeps the source, so
+that the pass still finds the reads that name the way. Kills leave one a cycle
+and wait for the queue and the engine rather than being lost. A fill never takes a way that a tracked read names, in the
 checker or between its lookup and its insert, so a checker entry always
 names the translation that its read used. The victim choice masks those
 ways, and a fill that finds every way named is refused and counted as
@@ -192,6 +212,33 @@ in which the fill reads its set. Reads that read the replicas in the three
 cycles up to the fill's choice of way reach the checker after that choice. One
 of them whose way the fill has taken from another page is not entered and is
 counted as untracked, so that no checker entry names a refilled way.
+
+A fill reaches the allocation stage six cycles after its translation
+completion is at R2: three for the tracker read, then the fill buffer, the
+replica probe and the choice. The engine starts a source read only at the
+start of a frame, and the read counts as a yielded frame, so the pass keeps
+its bound (section 7). The longest hold, with ways of the page in both halves
+while a pass runs, is derived below.
+
+=================================================================  ======
+Step of the hold                                                   Cycles
+=================================================================  ======
+Request registered in the mirror                                   1
+Wait for the next frame start that the pass yields                 3
+Row read, row register, compare and match register                 3
+Second row, one yielded frame later                                4
+Choice of way after the last answer                                1
+Total                                                              12
+=================================================================  ======
+
+The fill is written to the queue in the cycle of its choice, and a lookup
+whose R2 stage is in the next cycle sees it. A translated request 6 + 12 + 1 =
+19 cycles after its translation completion therefore sees the fill, which is
+the bound that the interface gives (ats_tracer Ports, Records and Registers,
+section 8). Before the source check the bound was 8 cycles. It holds for a
+fill that finds the probe and allocation stages empty. A fill that arrives
+while an earlier one is still held or still has ways to kill waits until it
+is done.
 
 Fills and invalidation updates write all eight replica halves through a
 4-deep write queue on each half. The lookups search these queues at R4, so a
@@ -215,15 +262,16 @@ is written pending with its number, in the index and in all eight replica
 halves, and the ordering checker is searched by entry number to set the ITag
 bit of outstanding reads on it. A record whose number is closed is written
 stale and its live bit is cleared. Fills merge into the write-back of their
-row or take a frame of their own. The pass yields at most every other frame
-to fills, so 256 rows take at most 1,024 cycles and an invalidation is fully
-marked within 1,024 cycles of its arrival.
+row or take a frame of their own. The mirror's source reads take a frame
+without a write-back, ahead of fill frames. The pass yields at most every
+other frame to fills and source reads, so 256 rows take at most 1,024 cycles
+and an invalidation is fully marked within 1,024 cycles of its arrival.
 
 A closed number stays in the pass until it is freed, so its retiring lap
 writes stale every live record in its range, including one pending on
 another number. A fill that an unretired range covers is refused. The mirror
-then writes the way of its page invalid and the engine merges a dead record
-for it, so that no later frame can make the way stale again. Dead records are
+then writes every way of its page invalid and the engine clears the live bit
+of each record, so that no later frame can make the way stale again. Dead records are
 compared too, because outstanding reads may still name such a way, but only
 the checker is searched for them.
 

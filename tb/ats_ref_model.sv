@@ -12,8 +12,9 @@ package ats_ref_pkg;
   localparam int ABSENT = 16;
   typedef logic [16:0] verdict_mask_t;
 
-  // A translated request this many cycles after its translation completion sees the fill.
-  localparam int FILL_SETTLE    = 8;
+  // A translated request this many cycles after its translation completion sees the fill,
+  // when the mirror holds no earlier fill.
+  localparam int FILL_SETTLE    = 19;
   // Every covered translation is marked within 1,024 cycles of the request.
   localparam int MARK_BOUND     = 1024 + 8;
   // The first header accepted after a core reset or a seed write.
