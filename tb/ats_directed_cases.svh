@@ -601,3 +601,107 @@
       wait_cycles(8);
     end
   endfunction
+
+  // ==========================================================================
+  // Translated pages shared by several untranslated pages
+  // ==========================================================================
+  // Set 13 takes three sources of page T and one other page. The third
+  // source finds T in both index rows of the set, and a fill of the first
+  // source again must rewrite its own way, all while a pass runs. In set 17
+  // a new page replaces a live way of page U and takes U's other way with
+  // it. In set 15 a fill that an open invalidation refuses kills both ways
+  // of its page. Once the first two sources of T are invalidated, the third
+  // still serves T. Every fill comes before the first number of the case is
+  // freed, so the model takes each fill as certain.
+  function automatic void test_aliases();
+    logic [31:0] shared;
+    logic [31:0] other;
+    logic [31:0] second;
+    logic [31:0] crowd [3];
+    logic [31:0] refused_page;
+    logic [31:0] aside;
+    longint      start;
+    shared       = test_page(13, 124);
+    other        = test_page(13, 125);
+    second       = test_page(17, 124);
+    refused_page = test_page(15, 124);
+    aside        = test_page(15, 125);
+    for (int i = 0; i < 3; i++)
+      crowd[i] = test_page(17, 125 + i);
+
+    // numbers of the cases before are all freed
+    wait_cycles(3 * MARK_BOUND);
+    map_source(10'h0E0, shared, 36'h0_7E00_0000, 1'b1, 20'h00011);
+    map_source(10'h0E1, other, 36'h0_7E00_0001);
+    map_source(10'h0E2, shared, 36'h0_7E00_0002, 1'b1, 20'h00012);
+    put(4, hdr_inv_req(5'd29, 36'h0_7E10_0000));
+    next();
+    map_source(10'h0E3, shared, 36'h0_7E00_0003);
+    map_source(10'h0E4, shared, 36'h0_7E00_0000, 1'b1, 20'h00011);
+    wait_cycles(FILL_SETTLE);
+
+    // four live ways of T: reads pass but are not tracked
+    put(0, read_of(10'h0D0, shared));
+    put(1, read_of(10'h0D1, other));
+    put(2, write_of(shared));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D0));
+    put(5, hdr_read_cpl(10'h0D1));
+    next();
+
+    // two ways of U, then a new page replaces the first
+    map_source(10'h0E5, second, 36'h0_7E30_0000);
+    map_source(10'h0E6, second, 36'h0_7E30_0001);
+    for (int i = 0; i < 3; i++)
+      map_source(10'h0E7 + 10'(i), crowd[i], 36'h0_7E30_0002 + 36'(i));
+    wait_cycles(FILL_SETTLE);
+    put(0, read_of(10'h0D3, second));
+    put(1, read_of(10'h0D4, crowd[2]));
+    put(2, write_of(second));
+    put(3, write_of(crowd[0]));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D3));
+    put(5, hdr_read_cpl(10'h0D4));
+    next();
+
+    // refused fill with two ways of its page in the set
+    map_source(10'h0EA, refused_page, 36'h0_7E20_0000);
+    map_source(10'h0EB, aside, 36'h0_7E20_0001);
+    map_source(10'h0EC, refused_page, 36'h0_7E20_0002, 1'b1, 20'h00013);
+    put(0, hdr_trans_req(10'h0ED, 36'h0_7E20_0003));
+    next();
+    wait_cycles(2);
+    put(4, hdr_inv_req(5'd31, 36'h0_7E20_0003));
+    next();
+    wait_cycles(FILL_SPACING + 1);
+    put(4, hdr_trans_cpl(10'h0ED, refused_page));
+    next();
+    wait_cycles(FILL_SETTLE);
+    put(0, read_of(10'h0D5, refused_page));
+    put(1, read_of(10'h0D6, aside));
+    put(2, write_of(refused_page));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D5));
+    put(5, hdr_read_cpl(10'h0D6));
+    next();
+
+    // the first two sources of T go stale, the third still serves T
+    put(4, hdr_inv_req(5'd21, 36'h0_7E00_0000, 1'b0, 1'b1, 20'h00011));
+    put(5, hdr_inv_req(5'd22, 36'h0_7E00_0002, 1'b0, 1'b1, 20'h00012));
+    next();
+    start = plan_cycle;
+    wait_until(start + MARK_BOUND);
+    put(0, hdr_inv_cpl(32'hA060_0000));
+    next();
+    wait_until(start + 2 * MARK_BOUND + 16);
+    put(0, read_of(10'h0D2, shared));
+    put(1, write_of(shared));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D2));
+    next();
+    wait_cycles(16);
+  endfunction
