@@ -609,24 +609,32 @@
   // source finds T in both index rows of the set, and a fill of the first
   // source again must rewrite its own way, all while a pass runs. In set 17
   // a new page replaces a live way of page U and takes U's other way with
-  // it. In set 15 a fill that an open invalidation refuses kills both ways
-  // of its page. Once the first two sources of T are invalidated, the third
-  // still serves T. Every fill comes before the first number of the case is
-  // freed, so the model takes each fill as certain.
+  // it, and the next replacement takes the way after it. In set 15 a fill
+  // that an open invalidation refuses kills both ways of its page. In set 19
+  // the second source of page V is filled again in way 1 after another
+  // fill has left the engine. Once the first two sources of T and the first
+  // of V are invalidated, the third source of T serves T, and a read through
+  // V's second source is tracked and reported when that source goes too.
+  // Every fill comes before the first number of the case is freed, so the
+  // model takes each fill as certain.
   function automatic void test_aliases();
     logic [31:0] shared;
     logic [31:0] other;
     logic [31:0] second;
-    logic [31:0] crowd [3];
+    logic [31:0] crowd [5];
     logic [31:0] refused_page;
     logic [31:0] aside;
+    logic [31:0] third;
+    logic [31:0] filler;
     longint      start;
     shared       = test_page(13, 124);
     other        = test_page(13, 125);
     second       = test_page(17, 124);
     refused_page = test_page(15, 124);
     aside        = test_page(15, 125);
-    for (int i = 0; i < 3; i++)
+    third        = test_page(19, 124);
+    filler       = test_page(19, 125);
+    for (int i = 0; i < 5; i++)
       crowd[i] = test_page(17, 125 + i);
 
     // numbers of the cases before are all freed
@@ -666,6 +674,36 @@
     put(5, hdr_read_cpl(10'h0D4));
     next();
 
+    // the round-robin pointer has moved past the replaced way: the fourth
+    // new page takes the freed way 1 and the fifth replaces it
+    wait_cycles(2 * FILL_SETTLE + 2);
+    for (int i = 3; i < 5; i++)
+      map_source(10'h0E7 + 10'(i), crowd[i], 36'h0_7E30_0002 + 36'(i));
+    wait_cycles(FILL_SETTLE);
+    put(0, write_of(crowd[2]));
+    put(1, write_of(crowd[3]));
+    put(2, write_of(crowd[4]));
+    next();
+
+    // two replacements in turn in sets 11 and 27
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < 6; i++)
+        map_source(10'h0C0 + 10'(8 * k + i), test_page(11 + 16 * k, 130 + i),
+                   36'h0_7E50_0000 + 36'(8 * k + i));
+      wait_cycles(FILL_SETTLE);
+      for (int i = 0; i < 6; i += 3) begin
+        for (int j = 0; j < 3; j++)
+          put(j, write_of(test_page(11 + 16 * k, 130 + i + j)));
+        next();
+      end
+    end
+
+    // a refill of the source in way 1 of set 19, after another fill
+    map_source(10'h0EE, third, 36'h0_7E40_0000);
+    map_source(10'h0EF, third, 36'h0_7E40_0001);
+    map_source(10'h0F1, filler, 36'h0_7E40_0002);
+    map_source(10'h0F2, third, 36'h0_7E40_0001);
+
     // refused fill with two ways of its page in the set
     map_source(10'h0EA, refused_page, 36'h0_7E20_0000);
     map_source(10'h0EB, aside, 36'h0_7E20_0001);
@@ -692,16 +730,27 @@
     put(4, hdr_inv_req(5'd21, 36'h0_7E00_0000, 1'b0, 1'b1, 20'h00011));
     put(5, hdr_inv_req(5'd22, 36'h0_7E00_0002, 1'b0, 1'b1, 20'h00012));
     next();
+    put(4, hdr_inv_req(5'd23, 36'h0_7E40_0000));
+    next();
     start = plan_cycle;
     wait_until(start + MARK_BOUND);
-    put(0, hdr_inv_cpl(32'hA060_0000));
+    put(0, hdr_inv_cpl(32'hA0E0_0000));
     next();
     wait_until(start + 2 * MARK_BOUND + 16);
     put(0, read_of(10'h0D2, shared));
     put(1, write_of(shared));
+    put(2, read_of(10'h0D7, third));
     next();
     wait_cycles(8);
     put(4, hdr_read_cpl(10'h0D2));
+    put(5, hdr_inv_req(5'd24, 36'h0_7E40_0001));
     next();
-    wait_cycles(16);
+    start = plan_cycle;
+    wait_until(start + MARK_BOUND);
+    put(0, hdr_inv_cpl(32'h0100_0000));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D7));
+    next();
+    wait_until(start + 2 * MARK_BOUND + 16);
   endfunction
