@@ -626,6 +626,8 @@
     logic [31:0] aside;
     logic [31:0] third;
     logic [31:0] filler;
+    int          order_set [12];
+    int          order_page [12];
     longint      start;
     shared       = test_page(13, 124);
     other        = test_page(13, 125);
@@ -634,6 +636,8 @@
     aside        = test_page(15, 125);
     third        = test_page(19, 124);
     filler       = test_page(19, 125);
+    order_set    = '{0, 0, 0, 0, 1, 1, 1, 0, 1, 0, 1, 1};
+    order_page   = '{0, 1, 2, 3, 0, 1, 2, 4, 3, 5, 4, 5};
     for (int i = 0; i < 5; i++)
       crowd[i] = test_page(17, 125 + i);
 
@@ -685,18 +689,23 @@
     put(2, write_of(crowd[4]));
     next();
 
-    // two replacements in turn in sets 11 and 27
-    for (int k = 0; k < 2; k++) begin
-      for (int i = 0; i < 6; i++)
-        map_source(10'h0C0 + 10'(8 * k + i), test_page(11 + 16 * k, 130 + i),
-                   36'h0_7E50_0000 + 36'(8 * k + i));
-      wait_cycles(FILL_SETTLE);
+    // two replacements in turn in sets 11 and 27, with a fill of the other
+    // set into another way between those of set 11
+    for (int n = 0; n < 12; n++) begin
+      int k;
+      int i;
+      k = order_set[n];
+      i = order_page[n];
+      map_source(10'h0C0 + 10'(8 * k + i), test_page(11 + 16 * k, 130 + i),
+                 36'h0_7E50_0000 + 36'(8 * k + i));
+    end
+    wait_cycles(FILL_SETTLE);
+    for (int k = 0; k < 2; k++)
       for (int i = 0; i < 6; i += 3) begin
         for (int j = 0; j < 3; j++)
           put(j, write_of(test_page(11 + 16 * k, 130 + i + j)));
         next();
       end
-    end
 
     // a refill of the source in way 1 of set 19, after another fill
     map_source(10'h0EE, third, 36'h0_7E40_0000);
