@@ -601,3 +601,165 @@
       wait_cycles(8);
     end
   endfunction
+
+  // ==========================================================================
+  // Translated pages shared by several untranslated pages
+  // ==========================================================================
+  // Set 13 takes three sources of page T and one other page. The third
+  // source finds T in both index rows of the set, and a fill of the first
+  // source again must rewrite its own way, all while a pass runs. In set 17
+  // a new page replaces a live way of page U and takes U's other way with
+  // it, and the next replacement takes the way after it. In set 15 a fill
+  // that an open invalidation refuses kills both ways of its page. In set 19
+  // the second source of page V is filled again in way 1 after another
+  // fill has left the engine. Once the first two sources of T and the first
+  // of V are invalidated, the third source of T serves T, and a read through
+  // V's second source is tracked and reported when that source goes too.
+  // Every fill comes before the first number of the case is freed, so the
+  // model takes each fill as certain.
+  function automatic void test_aliases();
+    logic [31:0] shared;
+    logic [31:0] other;
+    logic [31:0] second;
+    logic [31:0] crowd [5];
+    logic [31:0] refused_page;
+    logic [31:0] aside;
+    logic [31:0] third;
+    logic [31:0] filler;
+    int          order_set [12];
+    int          order_page [12];
+    longint      start;
+    shared       = test_page(13, 124);
+    other        = test_page(13, 125);
+    second       = test_page(17, 124);
+    refused_page = test_page(15, 124);
+    aside        = test_page(15, 125);
+    third        = test_page(19, 124);
+    filler       = test_page(19, 125);
+    order_set    = '{0, 0, 0, 0, 1, 1, 1, 0, 1, 0, 1, 1};
+    order_page   = '{0, 1, 2, 3, 0, 1, 2, 4, 3, 5, 4, 5};
+    for (int i = 0; i < 5; i++)
+      crowd[i] = test_page(17, 125 + i);
+
+    // numbers of the cases before are all freed
+    wait_cycles(3 * MARK_BOUND);
+    map_source(10'h0E0, shared, 36'h0_7E00_0000, 1'b1, 20'h00011);
+    map_source(10'h0E1, other, 36'h0_7E00_0001);
+    map_source(10'h0E2, shared, 36'h0_7E00_0002, 1'b1, 20'h00012);
+    put(4, hdr_inv_req(5'd29, 36'h0_7E10_0000));
+    next();
+    map_source(10'h0E3, shared, 36'h0_7E00_0003);
+    map_source(10'h0E4, shared, 36'h0_7E00_0000, 1'b1, 20'h00011);
+    wait_cycles(FILL_SETTLE);
+
+    // four live ways of T: reads pass but are not tracked
+    put(0, read_of(10'h0D0, shared));
+    put(1, read_of(10'h0D1, other));
+    put(2, write_of(shared));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D0));
+    put(5, hdr_read_cpl(10'h0D1));
+    next();
+
+    // two ways of U, then a new page replaces the first
+    map_source(10'h0E5, second, 36'h0_7E30_0000);
+    map_source(10'h0E6, second, 36'h0_7E30_0001);
+    for (int i = 0; i < 3; i++)
+      map_source(10'h0E7 + 10'(i), crowd[i], 36'h0_7E30_0002 + 36'(i));
+    wait_cycles(FILL_SETTLE);
+    put(0, read_of(10'h0D3, second));
+    put(1, read_of(10'h0D4, crowd[2]));
+    put(2, write_of(second));
+    put(3, write_of(crowd[0]));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D3));
+    put(5, hdr_read_cpl(10'h0D4));
+    next();
+
+    // the round-robin pointer has moved past the replaced way: the fourth
+    // new page takes the freed way 1 and the fifth replaces it
+    wait_cycles(2 * FILL_SETTLE + 2);
+    for (int i = 3; i < 5; i++)
+      map_source(10'h0E7 + 10'(i), crowd[i], 36'h0_7E30_0002 + 36'(i));
+    wait_cycles(FILL_SETTLE);
+    put(0, write_of(crowd[2]));
+    put(1, write_of(crowd[3]));
+    put(2, write_of(crowd[4]));
+    next();
+
+    // two replacements in turn in sets 11 and 27, with a fill of the other
+    // set into another way between those of set 11
+    for (int n = 0; n < 12; n++) begin
+      int k;
+      int i;
+      k = order_set[n];
+      i = order_page[n];
+      map_source(10'h0C0 + 10'(8 * k + i), test_page(11 + 16 * k, 130 + i),
+                 36'h0_7E50_0000 + 36'(8 * k + i));
+    end
+    wait_cycles(FILL_SETTLE);
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 6; i += 3) begin
+        for (int j = 0; j < 3; j++)
+          put(j, write_of(test_page(11 + 16 * k, 130 + i + j)));
+        next();
+      end
+
+    // a refill of the source in way 1 of set 19, after another fill
+    map_source(10'h0EE, third, 36'h0_7E40_0000);
+    map_source(10'h0EF, third, 36'h0_7E40_0001);
+    map_source(10'h0F1, filler, 36'h0_7E40_0002);
+    map_source(10'h0F2, third, 36'h0_7E40_0001);
+
+    // refused fill with two ways of its page in the set
+    map_source(10'h0EA, refused_page, 36'h0_7E20_0000);
+    map_source(10'h0EB, aside, 36'h0_7E20_0001);
+    map_source(10'h0EC, refused_page, 36'h0_7E20_0002, 1'b1, 20'h00013);
+    put(0, hdr_trans_req(10'h0ED, 36'h0_7E20_0003));
+    next();
+    wait_cycles(2);
+    put(4, hdr_inv_req(5'd31, 36'h0_7E20_0003));
+    next();
+    wait_cycles(FILL_SPACING + 1);
+    put(4, hdr_trans_cpl(10'h0ED, refused_page));
+    next();
+    wait_cycles(FILL_SETTLE);
+    put(0, read_of(10'h0D5, refused_page));
+    put(1, read_of(10'h0D6, aside));
+    put(2, write_of(refused_page));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D5));
+    put(5, hdr_read_cpl(10'h0D6));
+    next();
+
+    // the first two sources of T go stale, the third still serves T
+    put(4, hdr_inv_req(5'd21, 36'h0_7E00_0000, 1'b0, 1'b1, 20'h00011));
+    put(5, hdr_inv_req(5'd22, 36'h0_7E00_0002, 1'b0, 1'b1, 20'h00012));
+    next();
+    put(4, hdr_inv_req(5'd23, 36'h0_7E40_0000));
+    next();
+    start = plan_cycle;
+    wait_until(start + MARK_BOUND);
+    put(0, hdr_inv_cpl(32'hA0E0_0000));
+    next();
+    wait_until(start + 2 * MARK_BOUND + 16);
+    put(0, read_of(10'h0D2, shared));
+    put(1, write_of(shared));
+    put(2, read_of(10'h0D7, third));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D2));
+    put(5, hdr_inv_req(5'd24, 36'h0_7E40_0001));
+    next();
+    start = plan_cycle;
+    wait_until(start + MARK_BOUND);
+    put(0, hdr_inv_cpl(32'h0100_0000));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h0D7));
+    next();
+    wait_until(start + 2 * MARK_BOUND + 16);
+  endfunction
