@@ -81,12 +81,13 @@ proc read_timing {} {
 # Floorplan
 # ----------------------------------------------------------------------------
 # Utilization counts synthesized cells and macros over the core. Until
-# RTL freeze the core follows the netlist. From then on frozen_core holds
-# its width and height in um and the netlist no longer moves it.
+# RTL freeze the core followed the netlist. frozen_core holds the width and
+# height in um that the frozen netlist (73dc3da) gave at 54% and 1.4 to 1, and
+# the netlist no longer moves it.
 set core_utilization 0.54
 set core_aspect      1.4
 set core_margin      2.16
-set frozen_core      {}
+set frozen_core      {187.218 262.170}
 
 # Replica columns east of the 34 um ingest strip on the west edge
 set replica_x        34.0
