@@ -161,9 +161,17 @@ foreach bank {0 1 2 3} orientation {MY R0 MY R0} {
 set index_x [expr {$core_width - $index_from_east - $ram_width / 2.0}]
 place_in_core [lindex $index_macros 0] $index_x 0.0 R0
 
-# Event FIFO on the east edge, pins west
-set fifo_y [expr {$tracker_y - $fifo_gap - $file_height}]
-place_in_core [lindex $fifo_macros 0] [expr {$core_width - $file_width}] $fifo_y R0
+# Event FIFO on the east edge, pins west. Its pin edge meets the access
+# tracks where half b's does, since at the frozen outline's offset every
+# FIFO pin was left with spacing violations. It moves west, by less than one
+# pitch, to stay in the core.
+set fifo_y    [expr {$tracker_y - $fifo_gap - $file_height}]
+set fifo_x    [expr {$core_width - $file_width}]
+set fifo_move [expr {([past_track [core_x $fifo_x]] - [past_track [core_x $half_b_x]]) % $track_pitch}]
+set fifo_x    [expr {$fifo_x - double($fifo_move) / $dbu}]
+puts [format "Event FIFO moved %.3f um west, to die x %.3f" \
+          [expr {double($fifo_move) / $dbu}] [core_x $fifo_x]]
+place_in_core [lindex $fifo_macros 0] $fifo_x $fifo_y R0
 
 # ----------------------------------------------------------------------------
 # Keep-outs
