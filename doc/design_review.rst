@@ -272,8 +272,7 @@ the case.
        verdict over all live ways of its page, and a read that two of them
        could serve is counted as untracked. Replacing a live way, or refusing
        a fill, makes invalid every other way with that tag.
-     - +test=review case 4, and the shared-page case of +test=tracker (sets
-       13, 15 and 17)
+     - +test=review case 4, and the shared-page case of +test=tracker
    * - 25
      - Read R names entry 5, and a fill of page Q takes entry 5. Q's
        invalidation then reports R falsely, and an invalidation of R's own

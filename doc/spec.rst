@@ -199,12 +199,13 @@ A fill that replaces a live way makes invalid every other way of the set with
 the replaced way's tag, and a refused fill makes invalid every way with its
 own tag. Each such kill is a state write into the queue and a record write in
 the engine that clears the live bit and the number and keeps the source, so
-that the pass still finds the reads that name the way. Kills leave one a cycle
-and wait for the queue and the engine rather than being lost. A fill never takes a way that a tracked read names, in the
-checker or between its lookup and its insert, so a checker entry always
-names the translation that its read used. The victim choice masks those
-ways, and a fill that finds every way named is refused and counted as
-untracked.
+that the pass still finds the reads that name the way. Kills leave at most one
+a cycle and wait for the queue and the engine rather than being lost.
+
+A fill never takes a way that a tracked read names, in the checker or between
+its lookup and its insert, so a checker entry always names the translation
+that its read used. The victim choice masks those ways, and a fill that finds
+every way named is refused and counted as untracked.
 
 The checker reports the ways of the fill's set that its entries and its
 inserts name, and the mirror adds the reads in its R4 registers, in the cycle

@@ -22,11 +22,12 @@ readme-picture`.
 
 The design is **not signed off**. It has been taken through scan, clock
 trees, routing, GDS and a whole sign-off run in all three modes, and the
-project's own measurements run from `make signoff`. The RTL is **not frozen**:
-review case 4 (two untranslated pages of different PASIDs that translate to
-one page) is still open, and its fix needs new storage in the mirror, which
-would change the outline. The outline therefore still follows the netlist at
-54% starting utilization and 1.4 to 1.
+project's own measurements run from `make signoff`. The RTL is **not frozen**.
+Review case 4 (two untranslated pages of different PASIDs that translate to
+one page) is now fixed in the RTL without new storage, since a fill reads the
+sources of the ways it needs from the untranslated index. The fix adds about
+3,400 cells, and the layout figures below are from run 06, before it. The
+outline still follows the netlist at 54% starting utilization and 1.4 to 1.
 
 The block is flat, so there is no hierarchy to time flat: every sign-off
 timing figure below is already the flat figure.
@@ -41,11 +42,11 @@ sign-off" is `signoff run signoff/ats_tracer.toml`.
 |---|---|---|---|
 | Throughput, live | at least 6 headers/ns | 6.000 headers/ns | bench workload, d6df189 |
 | Verdict latency | at most 8 cycles | 6 cycles | bench workload, d6df189 |
-| Bench runs | all pass | 11 of 12 pass; review case 4 fails | sign-off bench, d6df189 |
-| Mutants caught | 85% all, 70% control | 86.7% and 85% with the review run left out; the check cannot judge while a run fails | mutant run on 44e6b7a |
-| Coverage | 90% lines and branches | 99.18% and 97.53% before the review run; the check cannot judge while a run fails | coverage run on d74afbc |
+| Bench runs | all pass | 12 of 12 pass | sign-off bench, f8b1e05 |
+| Mutants caught | 85% all, 70% control | 86.7% all (26 of 30); 60% control (12 of 20), below the bar | sign-off mutants, f8b1e05 |
+| Coverage | 90% lines and branches | 99.27% lines, 97.76% branches | sign-off coverage, f8b1e05 |
 | Equivalence, stitched netlist against RTL | proved | EQUIVALENT | CI flow, ed92683 |
-| Size | about 50,000 cells (plan) | 123,786 cells, 19,959 registers after synthesis (`CAM_DEPTH` = 24) | run 06, 4b9fe99 |
+| Size | about 50,000 cells (plan) | 127,137 cells, 20,152 registers after synthesis (`CAM_DEPTH` = 24); 123,786 in run 06 | `make synth`, 496a3f2 |
 | Outline | 54% start, 1.4 to 1 | 53.99%, 1.400, core 185.71 x 260.01 um; not frozen | run 06, 4b9fe99 |
 | Setup, SS, all modes, extracted | no negative slack | +24.3 ps (live), +41.6 ps (shift), +167.5 ps (replay) | run 06, 4b9fe99 |
 | Hold, FF, all modes, extracted | no negative slack | +8.5 ps (live, replay), +2.0 ps (shift); +7.9 ps in shift after the ECO fix | run 06, 4b9fe99 and f3e2cf2 |
@@ -67,13 +68,18 @@ sign-off" is `signoff run signoff/ats_tracer.toml`.
 The items below are open. Those that a sign-off check fails stand in
 `signoff/pending` with their figures; the others are listed here.
 
-- Review case 4 (two untranslated pages of different PASIDs on one
-  translated page) fails its bench checks. A fix needs the untranslated page
-  and PASID of every way, which only the index macro holds (about four more
-  128 by 64 register files). Because the review run fails, the mutant and
-  coverage checks cannot judge (`signoff/pending`).
+- The mutant check catches 12 of 20 control mutants (60%, at least 70). The
+  eight survivors are in the tracker's buffer and arrival queues, the event
+  formatter, one checker entry and the engine's close pipe
+  (`signoff/pending`).
 - The RTL is not frozen and the outline is not fixed in the floorplan script
-  (`frozen_core` is empty), for the reason above.
+  (`frozen_core` is empty). No layout has been run on the RTL with the fix of
+  review case 4.
+- A fill whose page already has a way in its set is held up to 12 cycles
+  while the sources of those ways are read, and the interface's fill bound is
+  19 cycles for that reason. A fill that arrives while an earlier one is held,
+  or is still making other ways invalid, waits for it, so for such a fill the
+  bound counts from the end of that wait.
 - 100 header input bits are unread (the stamp and completion-length fields of
   the metadata and some TLP bits); they need an `[[allow]]` entry with the
   interface's reason or an RTL change (`signoff/pending`).
