@@ -183,8 +183,8 @@ module ats_tracer_tb;
         verdicts_seen++;
         code_count[code]++;
         if (verdict_t'(code) == V_UNTRACKED) untracked_seen++;
-        if (trace_records && verdict_t'(code) == V_UNTRACKED)
-          $display("untracked verdict slot %0d at cycle %0d", k, cycle);
+        if (trace_records)
+          $display("verdict slot %0d code %0d at cycle %0d", k, code, cycle);
         if (window_open) window_verdicts++;
         if (ring_head[k] != ring_tail[k]) begin
           longint latency;
