@@ -162,7 +162,11 @@
   // A completion whose request is still the third buffered write of its bank
   // must wait for the write. Its request asks for no write, so a read of the
   // older row would show as a write permission.
-  function automatic void buffered_completion(logic [9:0] first, int slot, int set);
+  //
+  // With lead set, a fill on port 1 in the cycle before keeps the mirror's
+  // fill buffer moving, so that a read of the row taken too early would
+  // still be mirrored and seen.
+  function automatic void buffered_completion(logic [9:0] first, int slot, int set, bit lead = 1'b0);
     logic [9:0]  busy_tag [3];
     logic [9:0]  request_tag [3];
     logic [31:0] page;
@@ -176,9 +180,14 @@
     map_page(request_tag[2], test_page(set, 91), 36'h0_7E00_0000 + 36'(set));
     for (int i = 0; i < 3; i++) begin
       put(0, hdr_trans_req(busy_tag[i], 36'h0_7E00_0100 + 36'(4 * set + i)));
+      if (lead && i == 0) put(1, hdr_trans_req(first + 10'd2, 36'h0_7E00_0180 + 36'(set)));
       next();
     end
     wait_cycles(4);
+    if (lead) begin
+      put(5, hdr_trans_cpl(first + 10'd2, large_page(set + 4, 92), 1'b1));
+      next();
+    end
 
     // three bank reads in a row keep the three requests buffered, and their
     // fills go to the large table, so that the mirror takes the last one
@@ -762,4 +771,214 @@
     put(4, hdr_read_cpl(10'h0D7));
     next();
     wait_until(start + 2 * MARK_BOUND + 16);
+  endfunction
+
+  // ==========================================================================
+  // Completions that wait in a tracker bank, judged by what they fill
+  // ==========================================================================
+  // Fills a cycle apart may be refused by the mirror, so these cases judge a
+  // fill by the write permission that it leaves. A completion that reads the
+  // wrong row of its bank, or is lost in its queue, leaves a way that a write
+  // passes. The fills that only keep a port busy go to the large table, so
+  // that no replica way depends on them.
+  function automatic header_t read_cpl_at(logic [9:0] tag, logic [31:0] tpage);
+    header_t header;
+    header = hdr_read_cpl(tag);
+    header.tlp[127:76] = {20'd0, tpage};
+    return header;
+  endfunction
+
+  function automatic logic [31:0] large_page(int set, int n);
+    return test_page(set, n) & ~32'h1;
+  endfunction
+
+  // A second request for the same untranslated page, completed read-only in
+  // slot 5 behind a fill of the same bank in slot 4, must rewrite the way.
+  function automatic void queued_rewrite(int bank);
+    logic [9:0]  first_tag;
+    logic [9:0]  again_tag;
+    logic [9:0]  helper_tag;
+    logic [31:0] page;
+    logic [35:0] upage;
+    first_tag  = 10'h140 + 10'(bank);
+    again_tag  = 10'h144 + 10'(bank);
+    helper_tag = 10'h148 + 10'(bank);
+    page       = test_page(20 + 2 * bank, 50);
+    upage      = 36'h0_7A00_0000 + 36'(bank);
+    map_page(first_tag, page, upage);
+    put(0, hdr_trans_req(again_tag, upage));
+    next();
+    put(0, hdr_trans_req(helper_tag, upage + 36'h100));
+    next();
+    wait_cycles(4);
+    put(4, hdr_trans_cpl(helper_tag, large_page(21 + 2 * bank, 51), 1'b1));
+    put(5, hdr_trans_cpl(again_tag, page, 1'b0, 1'b1, 1'b0));
+    next();
+    wait_cycles(2 * FILL_SETTLE + 8);
+    put(1, write_of(page));
+    next();
+    wait_cycles(8);
+  endfunction
+
+  // Port 1 serves bank 2 while a completion of bank 3 waits, and the tag
+  // is requested again in the next cycle. The new request must stay in the
+  // write buffer until the waiting completion has read the old row, whose
+  // request asked for no write. With behind set, another completion of
+  // bank 3 waits ahead of it. Port 1 serves the two banks in turn, so the
+  // rounds run in an order that meets either start of that turn.
+  function automatic void drain_race(int round, bit behind);
+    logic [9:0]  base;
+    logic [9:0]  held;
+    logic [9:0]  ahead;
+    logic [9:0]  lead;
+    logic [9:0]  even [4];
+    logic [31:0] page;
+    base  = 10'h180 + 10'(24 * round);
+    held  = base + 10'd19;
+    ahead = base + 10'd23;
+    lead  = base + 10'd8;
+    for (int i = 0; i < 4; i++)
+      even[i] = base + 10'(4 * i + 2);
+    page = test_page(40 + 4 * round, 52);
+
+    put(0, hdr_trans_req(held, 36'h0_7A10_0000 + 36'(round), 1'b0, '0, 1'b1));
+    next();
+    put(0, hdr_trans_req(ahead, 36'h0_7A10_0100 + 36'(round)));
+    next();
+    for (int i = 0; i < 4; i++) begin
+      put(0, hdr_trans_req(even[i], 36'h0_7A20_0000 + 36'(4 * round + i)));
+      if (i == 0) put(1, hdr_trans_req(lead, 36'h0_7A20_0100 + 36'(round)));
+      next();
+    end
+    wait_cycles(4);
+
+    // a fill on port 0 paces the mirror so that the fill under test finds
+    // room in its buffer
+    put(4, hdr_trans_cpl(lead, large_page(65 + 6 * round, 53), 1'b1));
+    next();
+    if (behind) wait_cycles(1);
+
+    put(4, hdr_trans_cpl(even[0], large_page(60 + 6 * round, 53), 1'b1));
+    put(5, hdr_trans_cpl(even[1], large_page(61 + 6 * round, 53), 1'b1));
+    next();
+    if (behind) begin
+      put(4, hdr_trans_cpl(even[2], large_page(62 + 6 * round, 53), 1'b1));
+      put(5, hdr_trans_cpl(even[3], large_page(63 + 6 * round, 53), 1'b1));
+      next();
+      put(4, hdr_trans_cpl(ahead, large_page(64 + 6 * round, 53), 1'b1));
+    end else begin
+      put(4, hdr_trans_cpl(even[2], large_page(62 + 6 * round, 53), 1'b1));
+    end
+    put(5, hdr_trans_cpl(held, page));
+    next();
+    put(0, hdr_trans_req(held, 36'h0_7A10_0200 + 36'(round)));
+    next();
+    wait_cycles(2 * FILL_SETTLE + 8);
+    put(2, write_of(page));
+    next();
+    wait_cycles(4);
+
+    // the tags still open are closed without a fill
+    put(4, hdr_trans_cpl(held, page, 1'b0, 1'b0, 1'b0));
+    if (!behind)
+      put(5, hdr_trans_cpl(ahead, page, 1'b0, 1'b0, 1'b0));
+    next();
+    if (!behind) begin
+      put(4, hdr_trans_cpl(even[3], page, 1'b0, 1'b0, 1'b0));
+      next();
+    end
+    wait_cycles(FILL_SPACING + 1);
+  endfunction
+
+  // Bank 1 holds two completions in a cycle in which port 0 serves bank 0,
+  // while slot 5 carries read completions whose page lies in set 90. Only a
+  // fill meant for bank 1 may be dropped there, so set 90 must not be
+  // marked lost. The turn of port 0 moves once between the two rounds.
+  localparam int DROP_SET = 90;
+
+  function automatic void queue_drop_round(int round);
+    logic [9:0] base;
+    logic [9:0] low [4];
+    logic [9:0] high [2];
+    base = 10'h150 + 10'(16 * round);
+    for (int i = 0; i < 4; i++)
+      low[i] = base + 10'(4 * i);
+    for (int i = 0; i < 2; i++)
+      high[i] = base + 10'(4 * i + 1);
+    for (int i = 0; i < 4; i++) begin
+      put(0, hdr_trans_req(low[i], 36'h0_7A40_0000 + 36'(8 * round + i)));
+      if (i < 2) put(1, hdr_trans_req(high[i], 36'h0_7A40_0004 + 36'(8 * round + i)));
+      next();
+    end
+    wait_cycles(4);
+    put(4, hdr_trans_cpl(low[0], test_page(100 + 6 * round, 54)));
+    put(5, hdr_trans_cpl(low[1], test_page(101 + 6 * round, 54)));
+    next();
+    put(4, hdr_trans_cpl(low[2], test_page(102 + 6 * round, 54)));
+    put(5, hdr_trans_cpl(low[3], test_page(103 + 6 * round, 54)));
+    next();
+    put(4, hdr_trans_cpl(high[0], test_page(104 + 6 * round, 54)));
+    put(5, hdr_trans_cpl(high[1], test_page(105 + 6 * round, 54)));
+    next();
+    for (int i = 0; i < 3; i++) begin
+      put(5, read_cpl_at(10'h1FF, test_page(DROP_SET, 56 + i)));
+      next();
+    end
+    wait_cycles(FILL_SETTLE);
+  endfunction
+
+  // One cycle in which port 0 has both banks ready
+  function automatic void turn_once();
+    put(0, hdr_trans_req(10'h130, 36'h0_7A50_0000));
+    put(1, hdr_trans_req(10'h131, 36'h0_7A50_0001));
+    next();
+    put(0, hdr_trans_req(10'h134, 36'h0_7A50_0002));
+    next();
+    put(0, hdr_trans_req(10'h138, 36'h0_7A50_0003));
+    next();
+    wait_cycles(4);
+    put(4, hdr_trans_cpl(10'h130, test_page(112, 54)));
+    put(5, hdr_trans_cpl(10'h134, test_page(113, 54)));
+    next();
+    put(4, hdr_trans_cpl(10'h138, test_page(114, 54)));
+    put(5, hdr_trans_cpl(10'h131, test_page(115, 54)));
+    next();
+    wait_cycles(FILL_SETTLE);
+  endfunction
+
+  function automatic void test_queue_races();
+    // every number of the cases before is freed, and a clearing pass with
+    // the same seed leaves no set or large entry marked lost
+    wait_cycles(3 * MARK_BOUND);
+    set_register(R_HASH_SEED, 32'd0);
+    wait_cycles(CLEAR_DONE + 8);
+
+    queue_drop_round(0);
+    turn_once();
+    queue_drop_round(1);
+    put(3, read_of(10'h3E2, test_page(DROP_SET, 60)));
+    next();
+    wait_cycles(FILL_SPACING + 1);
+
+    for (int bank = 0; bank < 4; bank++)
+      queued_rewrite(bank);
+
+    // no number is freed from here on, so a stale row of bank 0 carries the
+    // current freed count and is mirrored rather than refused
+    buffered_completion(10'h1C0, 4, 84, 1'b1);
+
+    drain_race(0, 1'b0);
+    drain_race(1, 1'b1);
+    drain_race(2, 1'b0);
+    drain_race(3, 1'b1);
+    drain_race(4, 1'b1);
+
+    // a fill alone in each bank, after the queues above have emptied
+    for (int bank = 0; bank < 4; bank++)
+      map_page(10'h170 + 10'(bank), test_page(30 + bank, 57), 36'h0_7A60_0000 + 36'(bank));
+    wait_cycles(FILL_SETTLE);
+    for (int bank = 0; bank < 4; bank++)
+      put(bank, write_of(test_page(30 + bank, 57)));
+    next();
+    wait_cycles(8);
   endfunction
