@@ -982,3 +982,48 @@
     next();
     wait_cycles(8);
   endfunction
+
+  // ==========================================================================
+  // Late reports from every checker entry
+  // ==========================================================================
+  // Every checker entry holds a read of one page, and the invalidation of
+  // the page completes in the cycle after its request, before the pass can
+  // have reached the page's row. Each read must be reported when the pass
+  // gets there. The second round puts the page 64 sets away, in case the
+  // pass starts at the first one's row.
+  function automatic void late_round(int round);
+    logic [31:0] page;
+    logic [9:0]  read_tag;
+    longint      start;
+    act(A_STATUS_CLEAR, 0);
+    read_register(R_STATUS);
+    act(A_CHECK_CAM_EMPTY, 0);
+    page     = test_page(70 - 64 * round, 58);
+    read_tag = 10'h340 + 10'(32 * round);
+    map_page(10'h178 + 10'(round), page, 36'h0_7A70_0000 + 36'(round));
+    wait_cycles(FILL_SETTLE);
+    for (int c = 0; c < 6; c++) begin
+      for (int k = 0; k < 4; k++)
+        put(k, read_of(read_tag + 10'(4 * c + k), page));
+      next();
+    end
+    wait_cycles(8);
+    put(4, hdr_inv_req(5'(6 + round), 36'h0_7A70_0000 + 36'(round)));
+    next();
+    start = plan_cycle;
+    put(0, hdr_inv_cpl(32'h1 << (6 + round)));
+    next();
+    wait_until(start + MARK_BOUND + 16);
+    for (int i = 0; i < 24; i += 2) begin
+      put(4, hdr_read_cpl(read_tag + 10'(i)));
+      put(5, hdr_read_cpl(read_tag + 10'(i + 1)));
+      next();
+    end
+    wait_cycles(2 * MARK_BOUND);
+  endfunction
+
+  function automatic void test_late_entries();
+    late_round(0);
+    late_round(1);
+  endfunction
+

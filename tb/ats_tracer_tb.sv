@@ -1516,7 +1516,7 @@ module ats_tracer_tb;
       "workload":     test_workload();
       "ordering":     test_ordering();
       "invalidation": test_invalidation();
-      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); test_queue_races(); end
+      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); test_queue_races(); test_late_entries(); end
       "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); end
       "reset_core":   test_reset_core();
       "reset_mem":    test_reset_mem();
