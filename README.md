@@ -42,9 +42,9 @@ sign-off" is `signoff run signoff/ats_tracer.toml`.
 |---|---|---|---|
 | Throughput, live | at least 6 headers/ns | 6.000 headers/ns | bench workload, d6df189 |
 | Verdict latency | at most 8 cycles | 6 cycles | bench workload, d6df189 |
-| Bench runs | all pass | 12 of 12 pass | sign-off bench, f8b1e05 |
-| Mutants caught | 85% all, 70% control | 86.7% all (26 of 30); 60% control (12 of 20), below the bar | sign-off mutants, f8b1e05 |
-| Coverage | 90% lines and branches | 99.27% lines, 97.76% branches | sign-off coverage, f8b1e05 |
+| Bench runs | all pass | 12 of 12 pass | sign-off bench, 188d602 |
+| Mutants caught | 85% all, 70% control | 90% all (27 of 30); 85% control (17 of 20) | sign-off mutants, 188d602 |
+| Coverage | 90% lines and branches | 99.36% lines, 97.89% branches | sign-off coverage, 188d602 |
 | Equivalence, stitched netlist against RTL | proved | EQUIVALENT | CI flow, ed92683 |
 | Size | about 50,000 cells (plan) | 127,137 cells, 20,152 registers after synthesis (`CAM_DEPTH` = 24); 123,786 in run 06 | `make synth`, 496a3f2 |
 | Outline | 54% start, 1.4 to 1 | 53.99%, 1.400, core 185.71 x 260.01 um; not frozen | run 06, 4b9fe99 |
@@ -68,10 +68,6 @@ sign-off" is `signoff run signoff/ats_tracer.toml`.
 The items below are open. Those that a sign-off check fails stand in
 `signoff/pending` with their figures; the others are listed here.
 
-- The mutant check catches 12 of 20 control mutants (60%, at least 70). The
-  eight survivors are in the tracker's buffer and arrival queues, the event
-  formatter, one checker entry and the engine's close pipe
-  (`signoff/pending`).
 - The RTL is not frozen and the outline is not fixed in the floorplan script
   (`frozen_core` is empty). No layout has been run on the RTL with the fix of
   review case 4.
