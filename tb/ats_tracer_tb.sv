@@ -183,8 +183,8 @@ module ats_tracer_tb;
         verdicts_seen++;
         code_count[code]++;
         if (verdict_t'(code) == V_UNTRACKED) untracked_seen++;
-        if (trace_records && verdict_t'(code) == V_UNTRACKED)
-          $display("untracked verdict slot %0d at cycle %0d", k, cycle);
+        if (trace_records)
+          $display("verdict slot %0d code %0d at cycle %0d", k, code, cycle);
         if (window_open) window_verdicts++;
         if (ring_head[k] != ring_tail[k]) begin
           longint latency;
@@ -1516,7 +1516,7 @@ module ats_tracer_tb;
       "workload":     test_workload();
       "ordering":     test_ordering();
       "invalidation": test_invalidation();
-      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); end
+      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); test_queue_races(); test_late_entries(); end
       "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); end
       "reset_core":   test_reset_core();
       "reset_mem":    test_reset_mem();
