@@ -25,6 +25,11 @@ set_case_analysis 0 [get_ports mode_replay]
 set_case_analysis 1 [get_ports scan_mode]
 # every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
+# with mode_replay held low the clock switch has settled, as in live mode:
+# the link side is open
+set_case_analysis 1 [get_pins u_clk_mux.u_link_gate/B]
+# and the memory side is closed
+set_case_analysis 0 [get_pins u_clk_mux.u_mem_gate/B]
 # the tester holds both resets inactive while shifting
 set_case_analysis 1 [get_ports rst_core_n]
 # including the memory-domain reset
