@@ -519,6 +519,17 @@ The first placement below uses a core of 146 um by 205 um. With 7,300 um2 of
 cells the same rule gives 149.3 um by 209.0 um. The outline is recomputed from
 the first synthesis and fixed at RTL freeze.
 
+At RTL freeze (commit 73dc3da) synthesis gave 16,943.9 um2 of cells, so:
+
+* core area = (16,943.9 + 9,550.5) / 0.54 = 49,064 um2
+* width = sqrt(49,064 / 1.4) = 187.2 um, height = 1.4 x 187.2 = 262.1 um
+
+Rounded up to the site and row grid, the core is 187.218 um by 262.170 um.
+With a 2.16 um margin the die is 191.538 um by 266.490 um (0.0510 mm2). The
+floorplan script holds these figures. The places below are those of the
+first placement, and the script takes them from the core's edges and height,
+so they move with the outline.
+
 15.2 Placement
 --------------
 
@@ -542,7 +553,7 @@ Tracker channels                    x 80.72 to 88.22 (banks 0 and 1) and x 121.6
 Untranslated index                  flush with the south edge, x 101.6 to 118.3, pins facing west to
                                     the engine
 Engine, checker, verdict merge      centre and south-east, between the replicas and the index
-Event FIFO and memory domain        flush with the east edge (MY, pins facing west), below the tracker
+Event FIFO and memory domain        flush with the east edge (unflipped, pins facing west), below the tracker
 Verdict and event pins              east edge
 Clock, reset, mode and scan pins    north edge, x 34 to 62, between the host-to-device slots and the
                                     tracker
@@ -554,6 +565,12 @@ x 61.96), and its four banks and two channels take 4 x 16.72 + 2 x 7.5 =
 sides for hold buffers, because their pins need 50 ps of hold at every
 corner. Channels between macros get soft blockages where they would otherwise
 fill with logic. Every macro is placed unflipped or MY, never rotated.
+
+The router reaches the macros' M4 pins from the M5 tracks, and a pin edge
+that meets those tracks at the wrong offset leaves every pin with spacing
+violations. Half a of each replica and the event FIFO therefore move by less
+than one M5 pitch (0.048 um), so that their pin edges meet the tracks as half
+b's does. At the frozen outline the FIFO moves 0.026 um west.
 
 15.3 Header pins
 ----------------
