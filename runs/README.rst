@@ -32,6 +32,21 @@ Run   Commit     Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 06    4b9fe99    route, repaired      +22.6     0         +10.2     74 tracks 0      -
 06    4b9fe99    ECO                  +21.7     0         +7.8      -         0      -
 06    4b9fe99    finish, extracted    +24.3     0         +2.0      -         0      29,382
+07    27f6624    placement, repair    +45.5     0         -         -         -      -
+07    27f6624    clock trees          +37.9     0         +10.0     -         -      -
+07    27f6624    route, repaired      +22.6     0         +10.2     -         0      -
+07    27f6624    ECO                  +21.7     0         +8.3      -         0      -
+07    27f6624    finish, extracted    +24.2     0         +7.9      -         0      -
+08    73dc3da    synthesis            -         -         -         -         -      26,300
+08    d69bf40    route                -         -         -         -         330    -
+08    996150d    route, repaired      +24.2     0         +10.4     80 tracks 0      -
+08    996150d    ECO                  +11.7     0         +10.0     -         0      -
+08    996150d    finish, extracted    +31.3     0         +9.1      -         0      -
+09    2d98a61    placement, repair    +39.9     0         -         -         -      -
+09    2d98a61    clock trees          +10.8     0         +10.0     -         -      -
+09    2d98a61    route, repaired      +24.1     0         +10.1     98 tracks 0      -
+09    2d98a61    ECO                  +19.9     0         +10.1     -         0      -
+09    2d98a61    finish, extracted    +39.1     0         +10.0     -         0      30,019
 ====  =========  ===================  ========  ========  =========  ========  =====  =========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
@@ -48,3 +63,6 @@ Records:
 * ``r04_first_full_pass.rst``: first pass to GDS and the whole sign-off
 * ``r05_review_fixes.rst``: review-case fixes, the proof and four-state runs
 * ``r06_layout_after_fixes.rst``: layout and own checks of the fixed RTL
+* ``r07_whole_signoff.rst``: whole sign-off of the layout before RTL freeze
+* ``r08_frozen_rtl_signoff.rst``: routing at the frozen outline, a stopped sign-off
+* ``r09_signoff_after_crossing_fix.rst``: whole sign-off of the frozen RTL
