@@ -233,9 +233,9 @@ timing_report $report_dir/before_repair
 # The clock switch's enable flops drive the clock gates, whose enable pins
 # carry case analysis, and the other side's synchronizer. Repair once moved
 # a synchronizer's input onto a gate's enable net, where the constant hid the
-# crossing from sign-off, so these nets are left as synthesis made them.
-set switch_nets [get_nets -of_objects [get_pins {u_clk_mux.*_enable*/QN u_clk_mux.*_meta*/D
-                                                 u_clk_mux.u_link_gate/B u_clk_mux.u_mem_gate/B}]]
+# crossing from sign-off, so the gates' enable nets take no new load. The
+# flops' own nets stay free, because their slew needs buffers.
+set switch_nets [get_nets -of_objects [get_pins {u_clk_mux.u_link_gate/B u_clk_mux.u_mem_gate/B}]]
 set_dont_touch $switch_nets
 puts "Clock switch nets kept: [llength $switch_nets]"
 
