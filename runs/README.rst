@@ -11,43 +11,47 @@ the figures of every stage that was run, at the slow corner in live mode
 unless the record says otherwise. A dash means the stage does not give that
 figure.
 
-====  =========  ===================  ========  ========  =========  ========  =====  =========
-Run   Commit     Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area um2
-====  =========  ===================  ========  ========  =========  ========  =====  =========
-01    babdf52    synthesis            -574      not read  -         -         -      not read
-02    5147219    early check, placed  -         -         -         -         -      -
-03    120cf1e    synthesis            -264      -414,888  -         -         -      25,337
-03    120cf1e    global placement     -119      not read  -         -         -      -
-03    120cf1e    placement, repair    +46.7     0         -         -         -      28,201
-04    77dc148    placement, repair    +42.0     0         -         -         -      28,012
-04    77dc148    clock trees          +6.4      0         +10.0     -         -      28,516
-04    77dc148    global route         -8.4      not read  -0.7      13 edges  -      -
-04    77dc148    route, repaired      +9.1      0         +10.6     -         0      -
-04    77dc148    ECO                  +10.2     0         +7.2      -         0      -
-04    77dc148    finish, extracted    +30.4     0         +4.9      -         0      28,709
-06    4b9fe99    synthesis            -         -         -         -         -      25,875
-06    4b9fe99    global placement     -101.1    not read  -         -         -      -
-06    4b9fe99    placement, repair    +45.5     0         -         -         -      28,727
-06    4b9fe99    clock trees          +37.9     0         +10.0     -         -      -
-06    4b9fe99    route, repaired      +22.6     0         +10.2     74 tracks 0      -
-06    4b9fe99    ECO                  +21.7     0         +7.8      -         0      -
-06    4b9fe99    finish, extracted    +24.3     0         +2.0      -         0      29,382
-07    27f6624    placement, repair    +45.5     0         -         -         -      -
-07    27f6624    clock trees          +37.9     0         +10.0     -         -      -
-07    27f6624    route, repaired      +22.6     0         +10.2     -         0      -
-07    27f6624    ECO                  +21.7     0         +8.3      -         0      -
-07    27f6624    finish, extracted    +24.2     0         +7.9      -         0      -
-08    73dc3da    synthesis            -         -         -         -         -      26,300
-08    d69bf40    route                -         -         -         -         330    -
-08    996150d    route, repaired      +24.2     0         +10.4     80 tracks 0      -
-08    996150d    ECO                  +11.7     0         +10.0     -         0      -
-08    996150d    finish, extracted    +31.3     0         +9.1      -         0      -
-09    2d98a61    placement, repair    +39.9     0         -         -         -      -
-09    2d98a61    clock trees          +10.8     0         +10.0     -         -      -
-09    2d98a61    route, repaired      +24.1     0         +10.1     98 tracks 0      -
-09    2d98a61    ECO                  +19.9     0         +10.1     -         0      -
-09    2d98a61    finish, extracted    +39.1     0         +10.0     -         0      30,019
-====  =========  ===================  ========  ========  =========  ========  =====  =========
+===  =======  ===================  ========  ========  =========  ==========  ===  ========
+Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC  Area um2
+===  =======  ===================  ========  ========  =========  ==========  ===  ========
+01   babdf52  synthesis            -574      not read  -          -           -    not read
+02   5147219  early check, placed  -         -         -          -           -    -
+03   120cf1e  synthesis            -264      -414,888  -          -           -    25,337
+03   120cf1e  global placement     -119      not read  -          -           -    -
+03   120cf1e  placement, repair    +46.7     0         -          -           -    28,201
+04   77dc148  placement, repair    +42.0     0         -          -           -    28,012
+04   77dc148  clock trees          +6.4      0         +10.0      -           -    28,516
+04   77dc148  global route         -8.4      not read  -0.7       13 edges    -    -
+04   77dc148  route, repaired      +9.1      0         +10.6      -           0    -
+04   77dc148  ECO                  +10.2     0         +7.2       -           0    -
+04   77dc148  finish, extracted    +30.4     0         +4.9       -           0    28,709
+06   4b9fe99  synthesis            -         -         -          -           -    25,875
+06   4b9fe99  global placement     -101.1    not read  -          -           -    -
+06   4b9fe99  placement, repair    +45.5     0         -          -           -    28,727
+06   4b9fe99  clock trees          +37.9     0         +10.0      -           -    -
+06   4b9fe99  route, repaired      +22.6     0         +10.2      74 tracks   0    -
+06   4b9fe99  ECO                  +21.7     0         +7.8       -           0    -
+06   4b9fe99  finish, extracted    +24.3     0         +2.0       -           0    29,382
+07   27f6624  placement, repair    +45.5     0         -          -           -    -
+07   27f6624  clock trees          +37.9     0         +10.0      -           -    -
+07   27f6624  route, repaired      +22.6     0         +10.2      -           0    -
+07   27f6624  ECO                  +21.7     0         +8.3       -           0    -
+07   27f6624  finish, extracted    +24.2     0         +7.9       -           0    -
+08   73dc3da  synthesis            -         -         -          -           -    26,300
+08   d69bf40  route                -         -         -          -           330  -
+08   996150d  route, repaired      +24.2     0         +10.4      80 tracks   0    -
+08   996150d  ECO                  +11.7     0         +10.0      -           0    -
+08   996150d  finish, extracted    +31.3     0         +9.1       -           0    -
+09   2d98a61  placement, repair    +39.9     0         -          -           -    -
+09   2d98a61  clock trees          +10.8     0         +10.0      -           -    -
+09   2d98a61  route, repaired      +24.1     0         +10.1      98 tracks   0    -
+09   2d98a61  ECO                  +19.9     0         +10.1      -           0    -
+09   2d98a61  finish, extracted    +39.1     0         +10.0      -           0    30,019
+10   4be271e  clock trees          +9.4      0         +10.0      -           -    -
+10   4be271e  route, repaired      +22.3     0         +10.5      111 tracks  0    -
+10   4be271e  ECO                  +7.7      0         +10.4      -           0    -
+10   4be271e  finish, extracted    +25.6     0         +9.8       -           0    30,026
+===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
 every mode. Overflow is that of the last global-route iteration: in run 04
@@ -65,4 +69,5 @@ Records:
 * ``r06_layout_after_fixes.rst``: layout and own checks of the fixed RTL
 * ``r07_whole_signoff.rst``: whole sign-off of the layout before RTL freeze
 * ``r08_frozen_rtl_signoff.rst``: routing at the frozen outline, a stopped sign-off
-* ``r09_signoff_after_crossing_fix.rst``: whole sign-off of the frozen RTL
+* ``r09_signoff_after_crossing_fix.rst``: whole sign-off of the frozen RTL, and the
+  slew fix judged by run 10

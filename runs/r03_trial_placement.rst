@@ -16,14 +16,14 @@ instantiated clock gates in, 5% OCV and 3% setup uncertainty, and ideal clocks.
 
 Each stage and its figures are listed below.
 
-=================  ======  ===========  ========  ============================
+=================  ======  ===========  ========  ==================================
 Stage              Time    WNS (ps)     TNS (ps)  Note
-=================  ======  ===========  ========  ============================
+=================  ======  ===========  ========  ==================================
 Synthesis          17 s    -264         -414,888  estimate, fan-out wires, no repair
 Global placement   15 s    -119         not read  timing-driven estimate
-Scan stitch        3 s     not timed    not timed 16 chains by location
+Scan stitch        3 s     not timed    -         16 chains by location, not timed
 Placement, repair  33 s    +46.7        0         59.8% of the core, 28,201 um2
-=================  ======  ===========  ========  ============================
+=================  ======  ===========  ========  ==================================
 
 Synthesis gave 118,903 cells, 19,410 of them registers, and 25,337 um2. After
 repair the cell flavours were 81.9% RVT, 13.3% LVT and 4.7% SLVT by count.
