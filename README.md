@@ -25,7 +25,8 @@ RTL on commit f0c1daf, passed 27 checks and failed one: the slew limit at
 four pins of the clock switch's enable flops, which the crossing fix had
 kept from repair. Commit 4be271e frees those nets again, and run 10 passed
 electrical, crossings and slack on its layout, but the whole sign-off has
-not run on it yet. Every other target below is met.
+not run on it yet. The other targets below are met, while the workload's
+power is far above the specification's estimate.
 
 The RTL is frozen at commit 73dc3da, which holds the fix of review case 4
 (two untranslated pages of different PASIDs that translate to one page): a
@@ -146,7 +147,7 @@ models) do the rest.
 | `make ci` | the test command: bench, coverage and mutants beside the flow through scan stitch, the CI constraint gate, equivalence of the stitched netlist, the floorplan check and the early constraint check |
 | `make bench` | `signoff run --only lock,design,bench,coverage` |
 | `make` | the flow through GDS and the hand-off views |
-| `make signoff` | everything to GDS, the whole sign-off and the own checks |
+| `make signoff` | everything to GDS, the whole sign-off and the own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make own-checks` | the project's own measurements (see `doc/checks.rst`) |
 | `make model` | the two protocol models (outside CI) |
 | `make readme-picture` | the picture above |
