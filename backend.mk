@@ -16,9 +16,10 @@ backend_settings_of = awk -v wanted="|$(1)|Options of the team's router|Steps sh
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS   := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
-                   $(HANDOFF)/$(TOP).spef $(HANDOFF)/header_pins.txt \
+                   $(HANDOFF)/header_pins.csv \
                    $(foreach mode,$(MODES),$(HANDOFF)/$(mode).sdc) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 
 .PHONY: cts route eco finish gds handoff
 
@@ -77,14 +78,19 @@ $(BUILD)/$(TOP).gds: $(BUILD)/finish.def $(GDS_MERGE)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-$(HANDOFF)/$(TOP).gds:  $(BUILD)/$(TOP).gds
-$(HANDOFF)/$(TOP).v:    $(BUILD)/finish.v
-$(HANDOFF)/$(TOP).spef: $(BUILD)/finish.spef
-$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef:
+$(HANDOFF)/$(TOP).gds: $(BUILD)/$(TOP).gds
+$(HANDOFF)/$(TOP).v:   $(BUILD)/finish.v
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v:
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/header_pins.txt &: $(BUILD)/finish.odb flow/handoff.tcl
+# The kit has one set of extraction rules, so every corner's SPEF is the
+# one extraction of the finish stage.
+$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/finish.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/header_pins.csv &: $(BUILD)/finish.odb flow/handoff.tcl
 	$(call timed,handoff_lef,HANDOFF_VIEW=lef HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl)
 
 $(HANDOFF)/%.sdc: $(BUILD)/finish.odb $(BUILD)/finish.spef flow/handoff.tcl $(MODE_SDC_FILES)
@@ -94,17 +100,19 @@ $(HANDOFF)/%.sdc: $(BUILD)/finish.odb $(BUILD)/finish.spef flow/handoff.tcl $(MO
 # The timing views are read at the top with its own drivers on the ports,
 # so their SDC has none. Each corner is written in a session of its own,
 # because with several corners loaded a view took the slow corner's delays.
-$(HANDOFF)/views/environment.sdc: constraints/environment.sdc
+LIBERTY_SDC := $(BUILD)/liberty_sdc
+
+$(LIBERTY_SDC)/environment.sdc: constraints/environment.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF)/views/%.sdc: constraints/%.sdc $(HANDOFF)/views/environment.sdc
-	sed 's:constraints/environment.sdc:$(HANDOFF)/views/environment.sdc:' $< > $@
+$(LIBERTY_SDC)/%.sdc: constraints/%.sdc $(LIBERTY_SDC)/environment.sdc
+	sed 's:constraints/environment.sdc:$(LIBERTY_SDC)/environment.sdc:' $< > $@
 
 $(HANDOFF)/$(TOP)_%.lib: $(BUILD)/finish.odb $(BUILD)/finish.spef flow/handoff.tcl \
-                         $(HANDOFF)/views/live.sdc
+                         $(LIBERTY_SDC)/live.sdc
 	$(call timed,handoff_$*,HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
-	    HANDOFF_SDC=$(HANDOFF)/views/live.sdc $(PNR_RUN) flow/handoff.tcl)
+	    HANDOFF_SDC=$(LIBERTY_SDC)/live.sdc $(PNR_RUN) flow/handoff.tcl)
 
 # ----------------------------------------------------------------------------
 # Bump sites for sign-off
