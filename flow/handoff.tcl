@@ -330,7 +330,7 @@ if {$view eq "liberty"} {
     # Arcs that pass through a macro rest on its typical view, and the
     # library comment says so.
     if {[llength $through_macros]} {
-        set note "Estimate for the arcs of [lsort -dictionary $through_macros], which pass through\
+        set note "Estimate for the arcs of [join [lsort -dictionary $through_macros] {, }], which pass through\
             a macro with a typical view only, derated by 10% at every corner."
     } else {
         set note "No arc passes through a macro, so none rests on the macros' typical-only views."
