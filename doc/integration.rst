@@ -9,121 +9,331 @@ ats_tracer Integration Notes
 1 Block
 =======
 
-ats_tracer is a flat hard block in ASAP7 of about 146 um by 205 um (the final
-outline is fixed at RTL freeze and stated in the LEF). It is placed beside the
-capture front end, whose header bus enters on its west edge, and beside the
-trigger block, which takes the verdicts on its east edge. The event records go
-to the trace-memory fabric, also from the east edge. Its ports, records and
-registers are specified in doc/interface.rst.
+ats_tracer is a flat hard block in ASAP7. Its outline was fixed at RTL
+freeze. The die is 191.538 um by 266.490 um (51,043 um2), and the core of
+187.218 um by 262.170 um is inset by 2.16 um on every side. The origin is the
+die's south-west corner. The abstract allows no other orientation than R0,
+because the pin edges follow the data flow. The block is placed with its west
+edge to the capture front end, whose header bus enters there, and its east
+edge to the trigger block, which takes the verdicts, and to the trace-memory
+fabric, which takes the event records. Its ports, records and registers are
+specified in ats_tracer Ports, Records and Registers.
+
+The figures below come from the layout of run 10 (commit 4be271e), unless a
+row names another run.
 
 2 Hand-off Views
 ================
 
-The views below are built by make from a clean checkout, and none of them is
-kept in the repository.
+``make`` builds the views below from a clean checkout into
+``build/ats_tracer/handoff/``. None of them is kept in the repository.
 
-==========================  ==================================================================
-View                        Content
-==========================  ==================================================================
-GDS                         the routed block with the kit's cells and macros merged
-LEF                         abstract with pins, obstructions on M1 to M7, and the VDD and VSS
-                            straps on M8 and M9
-Liberty                     timing views at SS (0.63 V, 100 C), TT and FF, one file per corner,
-                            each written in a session with that corner alone
-Netlist                     the routed Verilog netlist, with scan chains stitched
-SPEF                        extracted parasitics, one file per corner
-SDC                         three files, live, replay and shift
-Header pin order            each hdr_* pin with its edge offset and layer, slot 0 first
-==========================  ==================================================================
+===========================  ==============================================================
+File                         Content
+===========================  ==============================================================
+``ats_tracer.gds``           the routed block with the kit's cells and filler cells merged
+``ats_tracer.lef``           outline, signal pins, VDD and VSS straps on M8 and M9,
+                             obstructions on M1 to M7
+``ats_tracer.v``             the routed netlist with the 16 scan chains stitched, without
+                             filler and tap cells
+``ats_tracer_SS.spef``       extracted parasitics, one file for each corner (TT, FF alike)
+``ats_tracer_SS.lib``        timing view at SS (0.63 V, 100 C), likewise TT (0.70 V, 25 C)
+                             and FF (0.77 V, 0 C)
+``live.sdc``                 constraints of each mode (``replay.sdc`` and ``shift.sdc``
+                             alike), standing alone
+``header_pins.csv``          order, slot, pin, edge, offset and layer of every hdr_* pin
+===========================  ==============================================================
 
-The Liberty views rest on macros that have a typical view only. Their timing
-is derated by 10% inside the block, and the figures are estimates. The views
-are written from constraints without the set_driving_cell lines, so that the
-chip's own drivers apply.
+The kit has no layout of fakeram_256x128 or fakeregfile_128x64, so both
+macros are empty cells of those names in the GDS and must be filled with the
+chip's macro layouts. The kit has no metal fill, so the GDS has filler cells
+only. The three SPEF files are the same extraction, because the kit has a
+single set of extraction rules.
+
+Each SDC is the block's own constraint file with the shared environment
+written in, and every port budget refers to a named register of the routed
+netlist (section 5.2). The files source nothing and keep the written reason
+of every exception. They time the netlist with the SPEF, with propagated
+clocks.
+
+The Liberty views are written from the live-mode constraints, one corner to a
+session, and without a driving cell on the ports, so that the chip's own
+drivers apply. Their clock pins carry the block's tree as clock-tree path
+arcs, so the views must be timed with propagated clocks (with ideal clocks
+the timer drops the tree, and vd_valid[0] reads 223 ps in place of 579 ps at
+SS). No arc of the views passes through a macro, so none rests on the
+macros' typical-only views, and each library's comment says so. The views
+hold no power data and the LEF holds no antenna data.
 
 3 Pins
 ======
 
-The pins lie on the edges listed below.
+Every pin is 0.024 um wide and 0.084 um deep and lies on the edge given
+below. Offsets are pin centres from the die's south-west corner.
 
-=====  ==================================================================  =========
-Edge   Pins                                                                Layer
-=====  ==================================================================  =========
-west   hdr_valid, hdr_tlp, hdr_meta, slot 0 at the south to slot 5 at      M4
-       the north, 34 um a slot
-east   vd_valid, vd_code, ev_valid, ev_ready, ev_data                      M4
-north  clk_link, clk_mem, scan_clk, rst_core_n, rst_mem_n, mode_replay,    M5
-       scan_mode, scan_en, scan_in, scan_out, between x 34 and 62
+=====  ==============================================  =====  =======================
+Edge   Pins                                            Layer  Offset (um)
+=====  ==============================================  =====  =======================
+west   hdr_valid, hdr_meta, hdr_tlp (870)              M4     y 31.500 to 235.020
+east   vd_valid, vd_code (30)                          M4     y 123.852 to 126.636
+east   ev_data, ev_ready, ev_valid (66)                M4     y 129.996 to 155.244
+north  scan_in (16), scan_en                           M5     x 36.204 to 37.740
+north  scan_out (16), scan_mode, resets, mode_replay,  M5     x 61.452 to 64.140
+       clk_link, clk_mem, scan_clk
 south  none
-=====  ==================================================================  =========
+=====  ==============================================  =====  =======================
 
-Every input is timed as driven from a BUFx2 cell and every output with a load
-of 5 fF. The header bus must reach the west edge in slot order, because each
-slot's pins sit beside the logic that reads them. Port budgets count from the
-mean clock arrival at the port registers. The input and output delays of
-each mode are given in doc/interface.rst, section 3.2.
+The header bus must reach the west edge in slot order, since each slot's pins
+sit beside the logic that reads them. The slots lie as follows, each in the
+order hdr_valid[k], hdr_meta[16k] to hdr_meta[16k+15], then hdr_tlp[128k]
+to hdr_tlp[128k+127], on a 0.096 um pitch. ``header_pins.csv`` gives every
+pin.
 
-4 Power
-=======
+====  =====================
+Slot  Offset y (um)
+====  =====================
+0     31.500 to 45.324
+1     75.180 to 89.004
+2     118.860 to 132.684
+3     162.540 to 176.364
+4     204.780 to 218.604
+5     221.196 to 235.020
+====  =====================
 
-The block routes its signals on M1 to M7. M8 and M9 carry the chip grid,
-drawn in the block at the chip's strap pitch: straps 1.6 um wide on a 40 um
-pitch for each rail, offset 5 um from the core's south-west corner, M8
-horizontal and M9 vertical. The chip's own M8 and M9 straps must continue
-these on the same tracks. The block has no power ring, and its VDD and VSS
-pins are the M9 straps.
+The abstract blocks M1 to M7 over the whole die, except for a notch at each
+pin that is one spacing wider than the pin on each side and one spacing
+deeper, so that the chip's router reaches each pin from outside the die.
 
-Static IR drop is judged at the typical corner at the workload's power. The
-supply is taken at the chip's bump sites on M9, on a 40 um grid for each rail,
-each modelled by its pad footprint. The block's limit of 3% per rail covers
-the drop from those bump sites to the cell pins. Drops in the levels above
-the bump sites (the bumps, the package and the board) add to it, so the
-chip's own limit must be shared out between them and the block. The block's
-power is about 70 mW in live mode at full load (an estimate from typical
-data, of which 43 mW are the macros' assumed figures).
+4 Power Grid
+============
 
-5 Clocks and Resets
-===================
+The block routes its signals on M1 to M7 and leaves M8 and M9 to the chip
+grid, which it draws at the chip's strap pitch. Its supply pins are these M8
+and M9 straps. It has no power ring. The chip's own M8 and M9 straps must
+continue them on the same tracks, as listed below (centres from the die
+origin).
 
-The chip provides the clocks and resets below.
+=====  ==========  ==========  =========  ================  ===========  ======================
+Layer  Direction   Width (um)  Pitch      VSS centres (um)  VDD centres  Extent (um)
+=====  ==========  ==========  =========  ================  ===========  ======================
+M8     horizontal  1.6         40 um      y = 7.16 + 40n,   VSS + 2.6    x 2.888 to 187.736,
+                                          n = 0 to 6                     7 straps a rail
+M9     vertical    1.6         40 um      x = 7.16 + 40n,   VSS + 2.6    y 2.151 to 264.339,
+                                          n = 0 to 4                     5 straps a rail
+=====  ==========  ==========  =========  ================  ===========  ======================
 
-============  ==========  ==================================================================
-Pin           Frequency   Requirement
-============  ==========  ==================================================================
-clk_link      1.0 GHz     the front end's recovered clock, running in live mode
-clk_mem       800 MHz     the trace-memory fabric clock, asynchronous to clk_link, running
-                          in live and in replay (it clocks the event port in both)
-scan_clk      200 MHz     from the chip's test controller, used in shift only
-rst_core_n    async       active low, asserted asynchronously, released by the block's own
-                          synchronizer
-rst_mem_n     async       active low, as rst_core_n, in the memory domain
-============  ==========  ==================================================================
+Static IR drop is judged at the typical corner at the workload's power, with
+the supply taken at bump sites on M9 on a 40 um grid for each rail, each
+modelled by its pad footprint. The block's limit of 3% per rail covers the
+drop from those sites to the cell pins. The specification takes it from the
+slow supply (3% of 0.63 V, 18.9 mV). Run 09 (commit f0c1daf) read 18.5 mV,
+2.64% of the 0.70 V typical supply, so the block takes all but 0.4 mV of its
+share. The drops above the bump sites (the bumps, the package and the
+board) add to these 18.5 mV, and the chip's limit must leave room for them.
+The workload drew 154.1 mW at TT in the same run, 106.3 mW of it in the
+macros. Both figures rest on the macros' typical-only views and are
+estimates.
 
-Both clk_link and clk_mem must run while mode_replay changes. mode_replay and
-scan_mode are static for timing and change only while the link is idle (no
-header for 64 cycles). A block held in core reset may change mode with the
-old clock stopped. After a change the header bus may resume from the eighth
-cycle of the new clock.
+5 Clocks and Port Timing
+========================
 
-The clock trees inside the block start at its clock pins. Their insertion
-delay from the mux inputs is at most 350 ps and their skew at most 80 ps. The
-chip should balance its own trees to the block's clock pins with that
-insertion in mind, for the header bus (clk_link or clk_mem) and the event
-port (clk_mem).
+5.1 Clocks
+----------
 
-Either reset may be asserted alone. A core reset is followed by a clearing
-pass of 256 cycles, during which headers are ignored. A memory reset clears
-the event FIFO and leaves tracing running. doc/interface.rst, section 9, gives
-the exact behaviour of every port.
+The chip provides the clocks below. clk_link and clk_mem are asynchronous to
+each other, and the block bounds every crossing between them itself.
 
-6 Test
+=========  ==========  ===========================================================
+Pin        Frequency   Use
+=========  ==========  ===========================================================
+clk_link   1.0 GHz     the front end's recovered clock, clk_core in live mode
+clk_mem    800 MHz     the trace-memory fabric clock, clk_core in replay, and the
+                       event port's clock in both modes
+scan_clk   200 MHz     from the test controller, every register in shift
+=========  ==========  ===========================================================
+
+The trees inside the block start at its clock pins. The table below gives
+the mean clock arrival at the registers of each clock, measured from the
+clock pin with the SPEF.
+
+======  ========  ===========  ===========
+Mode    Clock     Slow (ps)    Fast (ps)
+======  ========  ===========  ===========
+live    clk_link  328.0        219.7
+live    clk_mem   334.4        221.7
+replay  clk_mem   329.9        220.8
+shift   scan_clk  359.3        209.5
+======  ========  ===========  ===========
+
+In the SS Liberty view the clk_link tree spans 297 ps to 356 ps for a rising
+edge at zero input slew. The port budgets count from the mean arrival, so the
+chip must balance its own trees to clock its registers on the header, verdict
+and event ports at that arrival, the mean insertion after the block's clock
+pin.
+
+5.2 Port budgets
+----------------
+
+Every delay below counts from the mean clock arrival at the block's registers
+of the clock named. In each SDC this is the clock at one register, the one
+nearest that mean on the routed layout, given as ``-reference_pin``. Every
+input is driven as from a BUFx2 cell and every output sees 5 fF.
+
+============================  ======  ===========  ===================  ============
+Ports                         Mode    Clock        Input (min / max)    Output (max)
+============================  ======  ===========  ===================  ============
+hdr_valid, hdr_tlp, hdr_meta  live    clk_link     40 ps / 500 ps
+vd_valid, vd_code             live    clk_link                          500 ps
+hdr_valid, hdr_tlp, hdr_meta  replay  clk_mem      40 ps / 560 ps
+vd_valid, vd_code             replay  clk_mem                           560 ps
+ev_ready                      live,   clk_mem      0 ps / 560 ps
+                              replay
+ev_valid, ev_data             live,   clk_mem                           560 ps
+                              replay
+every data port               shift   scan_clk     0 ps / 2.0 ns        2.0 ns
+============================  ======  ===========  ===================  ============
+
+The reference registers are listed below.
+
+======  ========  ==============================================
+Mode    Clock     Reference register (clock pin)
+======  ========  ==============================================
+live    clk_link  ``u_engine.start_q[90]$_DFFE_PP_/CLK``
+live    clk_mem   ``u_event_fifo.lost_hold[0]$_DFFE_PP_/CLK``
+replay  clk_mem   ``u_engine.free_numbers[5]$_DFF_P_/CLK``
+shift   scan_clk  ``u_engine.itag_of_q[71]$_DFFE_PP_/CLK``
+======  ========  ==============================================
+
+Measured from the block's clock pin instead, as the Liberty views give them,
+the verdict outputs leave up to 586 ps after clk_link at SS and the header
+inputs need 193 ps of hold at FF. Both meet the budgets above once the
+chip's registers are clocked at the mean arrival of section 5.1.
+
+6 Requirements on the Chip
+==========================
+
+The constraints hold the pins below constant by case analysis, or assume
+their behaviour, and the chip must keep to that.
+
+===========================  ====================================================================
+Pin or condition             Requirement
+===========================  ====================================================================
+mode_replay                  static in every mode, 0 in live and shift, 1 in replay. It may change
+                             only while the link is idle (no hdr_valid bit for the last 64 cycles
+                             and none during the change)
+clock switch                 clk_link and clk_mem must both run while mode_replay changes, because
+                             each side of the switch lets go on edges of its own clock. Headers
+                             may resume from the eighth cycle of the new clock. A block held in
+                             core reset may switch with the old clock stopped
+scan_mode                    0 in live and replay, 1 in shift
+scan_en                      0 in live and replay, 1 in shift
+scan_in                      held low in live and replay
+rst_core_n, rst_mem_n        held inactive (high) while shifting
+shift                        entered with mode_replay at 0 and the switch settled on the link side
+===========================  ====================================================================
+
+Both resets are asserted asynchronously and released through the block's own
+synchronizers, so their timing is bounded from the pin to the synchronizers
+and no edge relation to a clock is needed.
+
+7 Resets
+========
+
+Each reset is asserted asynchronously and released by a two-stage
+synchronizer in its own domain. Every register other than the synchronizers
+and the clock switch's enable flops takes its reset synchronously, so the
+domain's clock must run while its reset is asserted. Either reset may be
+asserted alone.
+
+The core reset (rst_core_n) is released by its synchronizer at the second
+clk_core edge at which the pin is high. Let edge A be the first such edge. A
+clearing pass then writes mirror and index rows 0 to 255 at edges A + 2 to
+A + 257, and the first header accepted is one sampled at edge A + 258. The
+end of the pass is reported by an E_CLEARED record (cause 0).
+
+The effect of each reset alone is listed below.
+
+==============  ====================================================================
+Reset           Effect
+==============  ====================================================================
+rst_core_n      hdr_* ignored from the assertion until the clearing pass ends.
+                vd_valid and vd_code low from the assertion, so headers in flight
+                get no verdict. Tracker, mirror, index, large table, invalidations,
+                checker and registers cleared. Both sides of the event FIFO cleared
+                and the records held counted as lost. ev_valid low until the FIFO
+                clear ends
+rst_mem_n       ev_valid and ev_data low until the FIFO clear ends. Both sides of
+                the event FIFO cleared and the records held counted as lost.
+                hdr_*, vd_* and the core state unchanged, so tracing goes on, and
+                records made during the clear are dropped and counted
+==============  ====================================================================
+
+With both clocks running, the FIFO takes records again within 32 clk_mem
+cycles after either release. The lost count reaches the next E_LOST record
+and can differ from the records actually lost by up to four, because the
+pointers cross the domains through synchronizers. No port takes a transfer
+while the logic behind it is in reset.
+
+8 Test
 ======
 
-The block has 16 scan chains, scan_in[15:0] to scan_out[15:0], shifted on
-scan_clk while scan_mode and scan_en are 1. scan_mode selects scan_clk for
-both clock trees, makes every clock gate transparent and holds the reset
-synchronizers released. scan_en has its own buffer tree. scan_out is low while
-scan_mode is 0. The mux control flops and the reset synchronizers are not on
-the chains. In live and replay the test controller must hold scan_in low and
-scan_en low, because the constraints of those modes take both as constant. In
-shift it must hold rst_core_n and rst_mem_n high.
+The block has 16 scan chains of 20,140 scan flops in all, stitched by
+location and numbered from the west. Chain k runs from scan_in[k] to
+scan_out[k] and stays within one clock tree, so no chain needs a lockup
+latch. The lengths are listed below.
+
+==========================================  ===========  ==============
+Chains                                      Flops each   Tree
+==========================================  ===========  ==============
+0, 5, 10                                    1,329        clk_core
+1 to 4, 6 to 9, 11, 12, 14, 15              1,330        clk_core
+13                                          193          memory root
+==========================================  ===========  ==============
+
+The chains shift on scan_clk at 200 MHz while scan_mode and scan_en are 1.
+scan_mode selects scan_clk for both trees, makes every clock gate transparent
+and holds the reset synchronizers released. scan_en has its own buffer tree.
+scan_out is low while scan_mode is 0. The clock switch's enable flops and the
+reset synchronizers are not on the chains. Only shift is constrained, and
+capture with scan_en at 0 and scan_mode at 1 is not timed.
+
+At SS, setup in shift has +402.8 ps of slack, and hold in every mode has
++9.6 ps at FF (run 10). A plain OpenSTA session passes no rising edge through
+a clock gate whose test enable is held at 1, so in shift it leaves the
+registers behind the gates untimed, the shift reference register among
+them. The sign-off times them.
+
+9 Known Limits
+==============
+
+The known limits of the block are listed below, each with the run or
+document that gives its figure.
+
+=============================================  ==================================================  ==============
+Limit                                          Figure                                              Source
+=============================================  ==================================================  ==============
+Whole sign-off not run on the hand-off layout  run 09 failed only the slew limit (4 pins, worst    runs 09, 10
+                                               0.342 ns against 0.32), and run 10 passed
+                                               crossings, electrical and slack on 4be271e
+Workload power far above the estimate          154.1 mW at TT against 68 mW, 106.3 mW of it        run 09
+                                               in the macros
+Macro views typical only                       derated by 10%, so paths and power through them     every run
+                                               are estimates
+Fill bound                                     a fill whose page has a way in its set is held      specification
+                                               up to 12 cycles, so the fill bound is 19 cycles
+Configuration answers                          five or six packets in one cycle lose answers       design
+                                               (the queue holds four), counted in E_LOST
+Large translations                             not checked against invalidation numbers still      design
+                                               in use when filled, so a violation can be missed
+clk_mem port net                               carries the clock switch's flops and is             commit e52e1e6
+                                               buffered, and the memory test mux's input was
+                                               reached 296 ps after the port
+Idle power                                     5.9% of full load (2.65 of 44.8 mW) with root       own checks,
+                                               gates only, no leaf gates inferred                  4be271e
+No clock named clk_core                        the constraints time the mux output as the          run 07
+                                               clock it passes
+Size                                           127,137 cells after synthesis, about 2.5 times      run 09
+                                               the plan's 50,000
+DRC and LVS coverage                           DRC on 108 of the die's 540 windows, LVS by         run 09
+                                               tracing metal to the cells' pins
+=============================================  ==================================================  ==============
