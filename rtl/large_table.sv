@@ -196,13 +196,45 @@ module large_table
   end
 
   // --------------------------------------------------------------------------
-  // State update
+  // New invalidations meeting the fill
   // --------------------------------------------------------------------------
-  logic [STATE_W-1:0] pending_first;
-  logic [STATE_W-1:0] pending_second;
+  // The engine checked the fill against the ranges in use a cycle earlier.
+  // An invalidation that arrives in the fill's own cycle finds no live entry
+  // to cover, so the fill is written pending on it here instead.
+  logic [UPAGE_W-1:0]   fill_mask;
+  logic [H2D_SLOTS-1:0] fill_covered;
+  logic [STATE_W-1:0]   pending_first;
+  logic [STATE_W-1:0]   pending_second;
+  logic [STATE_W-1:0]   fill_state;
 
+  assign fill_mask      = range_mask(fill_size);
   assign pending_first  = S_PENDING + inv_new_number[0];
   assign pending_second = S_PENDING + inv_new_number[1];
+
+  always_comb begin
+    for (int i = 0; i < H2D_SLOTS; i++) begin
+      logic range_hit;
+      logic pasid_hit;
+      range_hit = ((inv_new_base[i] ^ fill_upage) & ~(inv_new_mask[i] | fill_mask)) == '0;
+      if (inv_new_pasid_valid[i]) begin
+        pasid_hit = fill_pasid_valid && (inv_new_global[i] || fill_pasid == inv_new_pasid[i]);
+      end else begin
+        pasid_hit = !fill_pasid_valid;
+      end
+      fill_covered[i] = inv_new_valid[i] && range_hit && pasid_hit;
+    end
+    if (fill_covered[0]) begin
+      fill_state = pending_first;
+    end else if (fill_covered[1]) begin
+      fill_state = pending_second;
+    end else begin
+      fill_state = S_VALID;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // State update
+  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -219,7 +251,7 @@ module large_table
         end
       end
       if (fill_valid) begin
-        state_q[fill_index] <= S_VALID;
+        state_q[fill_index] <= fill_state;
         victim_q            <= victim_q + 1'b1;
       end
     end
@@ -231,17 +263,13 @@ module large_table
     end else begin
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
         if (fill_valid && fill_index == INDEX_W'(e)) begin
-          shared_q[e] <= 1'b0;
+          shared_q[e] <= fill_covered[0] && fill_covered[1];
         end else if (becomes_shared[e]) begin
           shared_q[e] <= 1'b1;
         end
       end
     end
   end
-
-  logic [UPAGE_W-1:0] fill_mask;
-
-  assign fill_mask = range_mask(fill_size);
 
   always_ff @(posedge clk) begin
     if (fill_valid) begin

@@ -32,6 +32,7 @@ module mirror
   // fill records for the untranslated index
   output logic                                      fill_next_valid,
   output logic [63:0]                               fill_next_record,
+  output logic [5:0]                                fill_next_size,
   output logic                                      fill_valid,
   output logic [ENTRY_W-1:0]                        fill_entry,
   output logic [63:0]                               fill_record,
@@ -562,7 +563,8 @@ module mirror
   // Fill and kills
   // --------------------------------------------------------------------------
   // A refused or aged fill is not mirrored, and every way that holds its
-  // page is made invalid. The fill is checked once, at its first cycle here.
+  // page is made invalid. The fill is checked once, at its first cycle here,
+  // which is also the only cycle of a large fill.
   // A kill waits for room rather than being lost, because a way left live
   // could be marked again by the pass.
   assign refused     = alloc_first && (fill_refused || alloc_aged);
@@ -614,8 +616,12 @@ module mirror
   // --------------------------------------------------------------------------
   // Fill record to the index
   // --------------------------------------------------------------------------
-  assign fill_next_valid  = probe_done && !probe_large && !clear_active;
+  // A large fill is announced too, with its size, so that the engine checks
+  // its whole range against the ranges in use. Only small fills reach the
+  // index.
+  assign fill_next_valid  = probe_done && !clear_active;
   assign fill_next_record = {NO_NUMBER, 1'b1, probe_fill.pasid_valid, probe_fill.pasid, probe_fill.upage};
+  assign fill_next_size   = probe_fill.size;
 
   // A killed way keeps the source of its record and only loses its live
   // bit, so that the pass still finds the reads that name it.
@@ -624,7 +630,7 @@ module mirror
   assign fill_entry   = {alloc_fill.set, kill_mode ? kill_way : alloc_way};
   assign fill_record  = {NO_NUMBER, !kill_mode, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
   assign alloc_commit = fill_valid && fill_ready;
-  assign alloc_lost   = deciding && (alloc_large ? clear_active || alloc_aged : refused || !fill_commit);
+  assign alloc_lost   = deciding && (alloc_large ? clear_active || refused : refused || !fill_commit);
 
   // way taken from another page, for the CAM
   always_ff @(posedge clk) begin
@@ -675,7 +681,7 @@ module mirror
   end
 
   assign large_dropped = (drop_valid[0] && drop_large[0]) || (drop_valid[1] && drop_large[1])
-                      || (deciding && alloc_large && alloc_aged);
+                      || (deciding && alloc_large && refused);
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear_active) begin
@@ -966,7 +972,7 @@ module mirror
     .clk                 (clk),
     .rst_n               (reset_n),
     .clear               (clear_active),
-    .fill_valid          (deciding && alloc_large && !alloc_aged && !clear_active),
+    .fill_valid          (deciding && alloc_large && !refused && !clear_active),
     .fill_tpage          (alloc_fill.tpage),
     .fill_upage          (alloc_fill.upage),
     .fill_size           (alloc_fill.size),

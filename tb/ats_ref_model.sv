@@ -280,6 +280,7 @@ package ats_ref_pkg;
 
   typedef struct {
     bit          used;
+    bit          uncertain;      // the fill may have been dropped
     bit          disputed;
     logic [31:0] tbase;
     logic [35:0] mask;
@@ -876,7 +877,7 @@ package ats_ref_pkg;
       end
       if (in_range == 2) begin
         untracked_maybe++;
-        if (tlp[62]) fill_large(tag, tpage, mask, write);
+        if (tlp[62]) fill_large(tag, tpage, mask, write, sure);
         else fill_small(tag, tpage, write, sure);
         dispute(tpage, tlp[62]);
         return;
@@ -886,7 +887,7 @@ package ats_ref_pkg;
       if (overtaken == 2) begin
         untracked_maybe++;
         if (tlp[62]) begin
-          fill_large(tag, tpage, mask, write);
+          fill_large(tag, tpage, mask, write, sure);
           dispute(tpage, 1'b1);
         end else begin
           maybe_drop_fill(tpage);
@@ -896,16 +897,17 @@ package ats_ref_pkg;
         return;
       end
       if (tlp[62])
-        fill_large(tag, tpage, mask, write);
+        fill_large(tag, tpage, mask, write, sure);
       else
         fill_small(tag, tpage, write, sure);
     endfunction
 
-    // The page's way is made invalid and its set has lost an entry.
+    // The page's way is made invalid and its set has lost an entry. A large
+    // fill is not written and the large table has lost an entry.
     function void drop_fill(logic [31:0] tpage, bit size);
       int set;
       if (size) begin
-        large_lost_maybe = 1'b1;
+        large_lost = 1'b1;
         return;
       end
       set = mirror_set(tpage, seen_seed);
@@ -955,9 +957,11 @@ package ats_ref_pkg;
           mirror[set][w].disputed = 1'b1;
     endfunction
 
-    function void fill_large(logic [9:0] tag, logic [31:0] tpage, logic [35:0] mask, bit write);
+    function void fill_large(logic [9:0] tag, logic [31:0] tpage, logic [35:0] mask, bit write, bit sure);
       large_t entry;
       entry = '{default: '0};
+      if (!sure)
+        large_lost_maybe = 1'b1;
       // Replacing a stale entry loses nothing, and one that has just closed
       // may not be stale yet.
       if (large_entries[large_next].used) begin
@@ -978,6 +982,7 @@ package ats_ref_pkg;
       entry.fill_cycle  = cycle;
       entry.inv         = -1;
       entry.disputed    = 1'b0;
+      entry.uncertain   = !sure;
       large_entries[large_next] = entry;
       large_next = (large_next + 1) % LARGE_ENTRIES;
     endfunction
@@ -1391,7 +1396,7 @@ package ats_ref_pkg;
         mask = hit_mask(is_write, large_entries[index].write, large_entries[index].inv, 1'b1);
         if (large_entries[index].disputed)
           mask = wide_mask();
-        if (cycle < large_entries[index].fill_cycle + FILL_SETTLE)
+        if (large_entries[index].uncertain || cycle < large_entries[index].fill_cycle + FILL_SETTLE)
           mask |= miss;
         if (insert && !is_write)
           mask = cam_insert(tlp, mask, 9'(index), 1'b1, -1, -1, index, large_entries[index].inv,
@@ -1587,9 +1592,12 @@ package ats_ref_pkg;
       foreach (large_entries[i])
         if (large_entries[i].used && covers(index, large_entries[i].ubase, large_entries[i].mask,
                                     large_entries[i].pasid_valid, large_entries[i].pasid)) begin
-          if (inv.number_unsure)
+          // The fill may still be refused against the new range, and the
+          // large table then loses an entry.
+          if (inv.number_unsure || cycle < large_entries[i].fill_cycle + FILL_SETTLE) begin
             large_entries[i].disputed = 1'b1;
-          else if (large_entries[i].inv < 0)
+            large_lost_maybe = 1'b1;
+          end else if (large_entries[i].inv < 0)
             large_entries[i].inv = index;
           else if (!invs[large_entries[i].inv].closed)
             large_entries[i].disputed = 1'b1;
