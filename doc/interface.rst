@@ -517,9 +517,12 @@ then on, because its retiring pass makes the translation stale.
 A fill whose untranslated page lies in the range of an invalidation that is
 still marking or retiring is not mirrored. Every way of the set with the
 page's tag is made invalid and the set has lost an entry, so translated
-requests to the page get V_UNTRACKED. Every live translation inside the range
-of an unretired invalidation is therefore older than that invalidation, which
-keeps the marking exact.
+requests to the page get V_UNTRACKED. A large translation is not mirrored in
+the same way when its untranslated range overlaps the range of such an
+invalidation and the PASIDs match as for a cover. The large table has then
+lost an entry, so translated requests that miss get V_UNTRACKED. Every live
+translation that overlaps the range of an unretired invalidation is therefore
+older than that invalidation, which keeps the marking exact.
 
 A fill is dropped in the same way when any invalidation retired between its
 translation request and its translation completion, because that
@@ -666,8 +669,8 @@ Translation request and completion of one tag in one cycle  Order free. A comple
                                                             request
 Translation completion 19 or more cycles before an          The translation is covered: pending, then stale
 invalidation request that covers its page
-Translation completion after such a request, while the      Not mirrored, and the page gets V_UNTRACKED
-invalidation is marking or retiring                         (section 5.4)
+Translation completion after such a request, while the      Not mirrored, and the page (every page of a large
+invalidation is marking or retiring                         translation) gets V_UNTRACKED (section 5.4)
 Translation completion fewer than 19 cycles before such a   Order free between the two outcomes above
 request
 ITag reused in the cycle after its last completion          Taken as a new invalidation: V_PASS

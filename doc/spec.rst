@@ -246,7 +246,8 @@ Fills and invalidation updates write all eight replica halves through a
 write is seen before it reaches the macro. A fill that finds its queue full
 is dropped and counted as untracked. Translations larger than 4 KiB go to an
 8-entry large-translation table in flops, which all four lookups search and
-which compares every new invalidation range itself.
+which compares every new invalidation range itself. A large fill is checked
+against the ranges in use as a small one is (section 7).
 
 7 Invalidation Engine
 =====================
@@ -283,13 +284,24 @@ which it frees numbers in 12 bits (freed_count), the tracker keeps the
 count's value with each translation request, and a fill is refused when the
 kept value differs from the count in the cycle in which the mirror probes the
 fill's set. The engine compares the fill with the ranges in use in that same
-cycle, so a number is seen either as in use or as freed. A large fill that is
-refused this way is not written and marks the large table as having lost an
-entry. The count does not tell which number was freed, so any free refuses
-the fill, whatever the range of that invalidation and whether it arrived
-before or after the request. The clearing pass after a HASH_SEED write frees
+cycle, so a number is seen either as in use or as freed. The count does not
+tell which number was freed, so any free refuses the fill, whatever the range
+of that invalidation and whether it arrived before or after the request. The
+clearing pass after a HASH_SEED write frees
 every closed number and moves the count as well. A request that stays
 outstanding across a multiple of 4,096 counted edges is mirrored.
+
+A large fill passes the same two checks. The mirror announces it to the
+engine in its probe cycle together with its size, and the engine widens each
+range comparison by the fill's own free page bits, so the fill is refused when
+its range and a range in use agree above the wider of the two sizes and the
+PASIDs match. A refused large fill is not written and marks the large table as
+having lost an entry. The table is written in the cycle after the check, and
+an invalidation whose range reaches the table in that same cycle finds no live
+entry to cover. The table therefore compares the fill with the new ranges of
+that cycle and writes it pending on the first one that covers it, shared when
+both do. Every live large entry is then older than each range in use that
+overlaps it, which is the rule that small fills keep.
 
 A function may answer an invalidation with several completions, one on each
 traffic class that it uses, and each completion carries their number (PCI
