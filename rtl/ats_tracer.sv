@@ -297,7 +297,7 @@ module ats_tracer
   // ==========================================================================
   logic                                  fill_next_valid;
   logic [63:0]                           fill_next_record;
-  logic [5:0]                            fill_next_size;
+  logic [UPAGE_W-1:0]                    fill_next_mask;
   logic                                  fill_valid;
   logic [ENTRY_W-1:0]                    fill_entry;
   logic [63:0]                           fill_record;
@@ -365,7 +365,7 @@ module ats_tracer
     .fill_in_drop        (fill_in_drop),
     .fill_next_valid     (fill_next_valid),
     .fill_next_record    (fill_next_record),
-    .fill_next_size      (fill_next_size),
+    .fill_next_mask      (fill_next_mask),
     .fill_valid          (fill_valid),
     .fill_entry          (fill_entry),
     .fill_record         (fill_record),
@@ -455,7 +455,7 @@ module ats_tracer
     .inv_new_global      (inv_new_global),
     .fill_next_valid     (fill_next_valid),
     .fill_next_record    (fill_next_record),
-    .fill_next_size      (fill_next_size),
+    .fill_next_mask      (fill_next_mask),
     .fill_valid          (fill_valid),
     .fill_entry          (fill_entry),
     .fill_record         (fill_record),

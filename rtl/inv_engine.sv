@@ -35,7 +35,7 @@ module inv_engine
   // fills from the mirror
   input  logic                                   fill_next_valid,
   input  logic [63:0]                            fill_next_record,
-  input  logic [5:0]                             fill_next_size,
+  input  logic [UPAGE_W-1:0]                     fill_next_mask,
   input  logic                                   fill_valid,
   input  logic [ENTRY_W-1:0]                     fill_entry,
   input  logic [63:0]                            fill_record,
@@ -626,13 +626,10 @@ module inv_engine
   //
   // A large fill covers a range of its own, which meets a range in use when
   // the two agree above the wider of their sizes.
-  logic [UPAGE_W-1:0]     fill_free;
   logic [INV_NUMBERS-1:0] fill_cover;
   logic [INV_NUMBERS-1:0] range_writing;
   logic [H2D_SLOTS-1:0]   fill_cover_new;
   range_t                 new_range [H2D_SLOTS];
-
-  assign fill_free = free_bits(fill_next_size);
 
   always_comb begin
     range_writing = '0;
@@ -642,8 +639,8 @@ module inv_engine
                        pasid:        inv_new_pasid[j],
                        pasid_valid:  inv_new_pasid_valid[j],
                        global_scope: inv_new_global[j]};
-      fill_cover_new[j] = inv_new_valid[j] && covers(new_range[j], free_bits(inv_new_size[j]) | fill_free,
-                                                   fill_next_record);
+      fill_cover_new[j] = inv_new_valid[j] &&
+                          covers(new_range[j], free_bits(inv_new_size[j]) | fill_next_mask, fill_next_record);
       for (int n = 0; n < INV_NUMBERS; n++) begin
         if (inv_new_valid[j] && inv_new_number[j] == INV_NUMBER_W'(n)) begin
           range_writing[n] = 1'b1;
@@ -655,7 +652,7 @@ module inv_engine
   always_comb begin
     for (int n = 0; n < INV_NUMBERS; n++) begin
       fill_cover[n] = allocated_q[n] && !range_writing[n] &&
-                      covers(range_q[n], range_free[n] | fill_free, fill_next_record);
+                      covers(range_q[n], range_free[n] | fill_next_mask, fill_next_record);
     end
   end
 

@@ -32,7 +32,7 @@ module mirror
   // fill records for the untranslated index
   output logic                                      fill_next_valid,
   output logic [63:0]                               fill_next_record,
-  output logic [5:0]                                fill_next_size,
+  output logic [UPAGE_W-1:0]                        fill_next_mask,
   output logic                                      fill_valid,
   output logic [ENTRY_W-1:0]                        fill_entry,
   output logic [63:0]                               fill_record,
@@ -323,10 +323,17 @@ module mirror
   end
 
   // The probe copy stays until the next fill is presented, because the
-  // checker reports the named ways of its set while the fill is held.
+  // checker reports the named ways of its set while the fill is held. The
+  // range mask is kept beside it for the engine's fill check, which then
+  // needs no decode of the size. A retry is always of a small fill.
+  logic [UPAGE_W-1:0] probe_mask;
+
   always_ff @(posedge clk) begin
     if (present_valid) begin
       probe_fill <= present_fill;
+    end
+    if (buffer_pop) begin
+      probe_mask <= buffer_q[0].mask;
     end
   end
 
@@ -616,12 +623,12 @@ module mirror
   // --------------------------------------------------------------------------
   // Fill record to the index
   // --------------------------------------------------------------------------
-  // A large fill is announced too, with its size, so that the engine checks
-  // its whole range against the ranges in use. Only small fills reach the
-  // index.
+  // A large fill is announced too, with its range mask, so that the engine
+  // checks its whole range against the ranges in use. Only small fills reach
+  // the index.
   assign fill_next_valid  = probe_done && !clear_active;
   assign fill_next_record = {NO_NUMBER, 1'b1, probe_fill.pasid_valid, probe_fill.pasid, probe_fill.upage};
-  assign fill_next_size   = probe_fill.size;
+  assign fill_next_mask   = probe_mask;
 
   // A killed way keeps the source of its record and only loses its live
   // bit, so that the pass still finds the reads that name it.
