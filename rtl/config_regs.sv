@@ -34,7 +34,7 @@ module config_regs
   output logic                     busy
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 12;
 
   typedef struct packed {
     logic        cleared;
@@ -126,58 +126,78 @@ module config_regs
   // ==========================================================================
   // Answer queue
   // ==========================================================================
-  // Up to six answers a cycle are packed behind the tail in slot order. An
-  // answer that finds no room is counted as lost.
-  answer_t [QUEUE_DEPTH-1:0]  queue;
-  logic [1:0]                 head;
-  logic [2:0]                 count;
-  logic                       take;
-  logic [2:0]                 room;
-  logic [2:0]                 accepted;
-  logic [2:0]                 dropped;
-  logic [SLOTS-1:0][2:0]      offset;
-  answer_t                    cleared_answer;
+  // Up to six answers a cycle are packed behind the tail in slot order. The
+  // queue takes two full cycles of packets, which with one answer leaving
+  // every two cycles covers the bound that the interface gives. An answer
+  // beyond that is counted as lost. The depth is no power of two, so the
+  // pointers wrap by one subtraction.
+  localparam int INDEX_W = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
-  assign take = event_free && count != 3'd0;
-  assign room = 3'(QUEUE_DEPTH) - count;
+  function automatic logic [INDEX_W-1:0] wrap(input logic [INDEX_W:0] position);
+    return (position >= (INDEX_W + 1)'(QUEUE_DEPTH)) ? INDEX_W'(position - (INDEX_W + 1)'(QUEUE_DEPTH))
+                                                      : INDEX_W'(position);
+  endfunction
+
+  answer_t [QUEUE_DEPTH-1:0]     queue;
+  logic [INDEX_W-1:0]            head;
+  logic [INDEX_W-1:0]            tail;
+  logic [COUNT_W-1:0]            count;
+  logic                          take;
+  logic                          full;
+  logic                          cleared_in;
+  logic [COUNT_W-1:0]            room;
+  logic [SLOTS-1:0][2:0]         ahead;
+  logic [SLOTS-1:0]              accept;
+  logic [2:0]                    accepted;
+  logic [2:0]                    dropped;
+  answer_t                       cleared_answer;
+
+  assign take       = event_free && count != '0;
+  assign full       = count == COUNT_W'(QUEUE_DEPTH);
+  assign cleared_in = clear_done && !full;
+  assign room       = COUNT_W'(QUEUE_DEPTH) - count;
 
   assign cleared_answer = '{cleared: 1'b1, address: 8'd0, seq_number: 8'd0,
                             data: {31'd0, clear_cause}};
 
+  // Each answer counts the answers of lower slots on its own, so that the
+  // slots are placed in parallel rather than one after another.
   always_comb begin
     accepted = '0;
     dropped  = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      offset[slot] = accepted;
-      if (answer_valid[slot]) begin
-        if (accepted < room) begin
-          accepted = accepted + 3'd1;
-        end else begin
-          dropped = dropped + 3'd1;
-        end
+      ahead[slot] = '0;
+      for (int lower = 0; lower < slot; lower++) begin
+        ahead[slot] = ahead[slot] + 3'(answer_valid[lower]);
       end
+      accept[slot] = answer_valid[slot] && COUNT_W'(ahead[slot]) < room;
+      accepted     = accepted + 3'(accept[slot]);
+      dropped      = dropped + 3'(answer_valid[slot] && !accept[slot]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head  <= '0;
+      tail  <= '0;
       count <= '0;
     end else begin
       // The cleared record never meets an answer, because headers are
       // refused for the whole pass.
-      if (clear_done && count != 3'(QUEUE_DEPTH)) begin
-        queue[2'(head + count[1:0])] <= cleared_answer;
+      if (cleared_in) begin
+        queue[tail] <= cleared_answer;
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (answer_valid[slot] && offset[slot] < room) begin
-          queue[2'(head + count[1:0] + offset[slot][1:0])] <= answer[slot];
+        if (accept[slot]) begin
+          queue[wrap((INDEX_W + 1)'(tail) + (INDEX_W + 1)'(ahead[slot]))] <= answer[slot];
         end
       end
       if (take) begin
-        head <= head + 2'd1;
+        head <= wrap((INDEX_W + 1)'(head) + 1'b1);
       end
-      count <= count + accepted + 3'(clear_done && count != 3'(QUEUE_DEPTH)) - 3'(take);
+      tail  <= wrap((INDEX_W + 1)'(tail) + (INDEX_W + 1)'(accepted) + (INDEX_W + 1)'(cleared_in));
+      count <= count + COUNT_W'(accepted) + COUNT_W'(cleared_in) - COUNT_W'(take);
     end
   end
 
@@ -188,7 +208,7 @@ module config_regs
 
   assign first       = queue[head];
   assign event_valid = take;
-  assign event_lost  = dropped + 3'(clear_done && count == 3'(QUEUE_DEPTH));
+  assign event_lost  = dropped + 3'(clear_done && full);
 
   always_comb begin
     event_record = '0;
@@ -203,6 +223,6 @@ module config_regs
     end
   end
 
-  assign busy = count != 3'd0 || clear_done;
+  assign busy = count != '0 || clear_done;
 
 endmodule

@@ -26,6 +26,11 @@ package ats_ref_pkg;
   localparam int FILL_SPACING   = 8;
   // A source that made a record this recently may still hold it.
   localparam int SOURCE_BUSY    = 10;
+  // Every configuration packet is answered while the sender keeps to these
+  // bounds: packets in any window of cycles, and answers not yet delivered.
+  localparam int ANSWER_WINDOW  = 24;
+  localparam int ANSWER_BURST   = 12;
+  localparam int ANSWERS_HELD   = 17;
   // The count of freed numbers that a tracker entry keeps is 12 bits wide.
   localparam int FREED_SPAN     = 4096;
 
@@ -389,6 +394,7 @@ package ats_ref_pkg;
     int          cam_depth_max;
     longint      fill_cycles [$];
     longint      bank_fills [$];
+    longint      config_cycles [$];
 
     // ------------------------------------------------------------------------
     // Acceptance, sources and counts
@@ -442,6 +448,7 @@ package ats_ref_pkg;
       freed_ways.delete();
       fill_cycles.delete();
       bank_fills.delete();
+      config_cycles.delete();
     endfunction
 
     function void clear_mirror();
@@ -520,7 +527,9 @@ package ats_ref_pkg;
       item.optional = optional;
       item.matched  = 1'b0;
       item.dropped  = 1'b0;
-      item.at_risk  = (cycle <= mem_risk_until) || (source_cycle[source] > cycle - SOURCE_BUSY);
+      // The answer path holds every answer within the interface's bounds.
+      item.at_risk  = (cycle <= mem_risk_until) ||
+                      (source != SOURCE_CONFIG && source_cycle[source] > cycle - SOURCE_BUSY);
       item.pass_reports = 1'b0;
       item.source   = source;
       item.cycle    = when;
@@ -711,6 +720,7 @@ package ats_ref_pkg;
       logic [31:0] value;
       logic [63:0] record;
       logic [63:0] care;
+      int          index;
       register = tlp[7:0];
       data     = tlp[63:32];
       care     = '1;
@@ -746,7 +756,25 @@ package ats_ref_pkg;
       record[59:52] = register;
       record[51:44] = tlp[23:16];
       record[31:0]  = value;
-      void'(expect_event(record, care, 1'b0, SOURCE_CONFIG, cycle));
+      index = expect_event(record, care, 1'b0, SOURCE_CONFIG, cycle);
+      config_cycles.push_back(cycle);
+      if (!answers_bounded())
+        events[index].at_risk = 1'b1;
+    endfunction
+
+    // Beyond either bound an answer may be lost, and is then counted.
+    function bit answers_bounded();
+      int waiting;
+      int recent;
+      waiting = 0;
+      recent  = 0;
+      while (config_cycles.size() > 0 && config_cycles[0] <= cycle - ANSWER_WINDOW)
+        void'(config_cycles.pop_front());
+      recent = config_cycles.size();
+      foreach (events[i])
+        if (events[i].source == SOURCE_CONFIG && !events[i].matched && !events[i].dropped)
+          waiting++;
+      return waiting <= ANSWERS_HELD && recent <= ANSWER_BURST;
     endfunction
 
     // The clearing pass frees every closed number at once.
