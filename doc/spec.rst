@@ -292,8 +292,8 @@ every closed number and moves the count as well. A request that stays
 outstanding across a multiple of 4,096 counted edges is mirrored.
 
 A large fill passes the same two checks. The mirror announces it to the
-engine in its probe cycle together with its size, and the engine widens each
-range comparison by the fill's own free page bits, so the fill is refused when
+engine in its probe cycle together with its range mask, and the engine widens
+each range comparison by the fill's own free page bits, so the fill is refused when
 its range and a range in use agree above the wider of the two sizes and the
 PASIDs match. A refused large fill is not written and marks the large table as
 having lost an entry. The table is written in the cycle after the check, and
@@ -347,6 +347,32 @@ clearing reports. Every point that can drop a record counts what it drops,
 and a lost-records event reports the counts once space is free. Untracked
 headers are reported as periodic counts, not one record each. The last four
 FIFO entries are kept for configuration answers.
+
+Configuration answers wait in a 12-entry queue in ``config_regs``, which takes
+up to six answers a cycle in slot order. It hands one answer to the
+formatter every two cycles, because the formatter's slot for source 7 is
+refilled only in the cycle after it is seen empty, and the formatter moves
+that answer into the FIFO at once while the FIFO has room. The interface
+allows at most 12 packets in any 24 cycles. Over n cycles in which the queue
+is not empty, with n = 24m + r and r from 1 to 24, at most 12m + 12 answers
+arrive and at least 12m + (r - 1) / 2, rounded down, have left before the
+last of these cycles, so at most 12 answers need a place in it. The largest
+burst that the bound allows is two cycles of six, and it fills the queue.
+
+With the event port stalled, answers wait in the places listed below, which
+give the interface's bound of 17 records not yet taken.
+
+=========================================  =======
+Place                                      Records
+=========================================  =======
+Answer queue                               12
+Formatter slot of source 7                 1
+FIFO entries kept for answers              4
+Total                                      17
+=========================================  =======
+
+The E_CLEARED record of a HASH_SEED write goes through the same queue. It
+never meets a new answer, because headers are refused for the whole pass.
 
 The FIFO (u_event_fifo, one fakeregfile_128x64) is written on clk_core and
 read on the memory root. Its pointers cross in Gray code through two-stage
