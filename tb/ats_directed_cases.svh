@@ -387,7 +387,7 @@
                          model.untracked_time + 48));
         untracked_window_start = -1.0;
       end
-      default: fail($sformatf("unknown directed action %0d", what));
+      default: weakness_action(what);
     endcase
   endtask
 
@@ -1027,3 +1027,538 @@
     late_round(1);
   endfunction
 
+
+  // ==========================================================================
+  // Outcomes that the weakness cases demand
+  // ==========================================================================
+  // The reference model takes either outcome in some of the windows below,
+  // so each case states the outcome that the interface gives, and a failure
+  // names the case. A demand is bound to its cycle when the plan reaches it,
+  // because checkpoints and register waits move the plan against the bench.
+  localparam int DEMAND_BIND   = 2;
+  localparam int ORDERS_MARK   = 3;
+  localparam int ORDERS_CHECK  = 4;
+  localparam int ANSWERS_MARK  = 5;
+  localparam int ANSWERS_CHECK = 64;
+  localparam logic [7:0] ANSWER_FIRST = 8'hB0;
+  localparam logic [7:0] ANSWER_LAST  = 8'hCF;
+
+  typedef struct {
+    string         name;
+    int            slot;
+    verdict_mask_t allowed;
+    longint        header_cycle;
+    string         what;
+  } demand_t;
+
+  typedef struct {
+    string         name;
+    logic [9:0]    tag;
+    bit            wanted;
+    int            itag;
+    int            late;
+    string         what;
+  } order_demand_t;
+
+  demand_t       demands_planned [$];
+  demand_t       demands_due [$];
+  order_demand_t order_demands [$];
+  logic [63:0]   order_records [$];
+  bit            orders_open = 1'b0;
+  int            answers_counted = 0;
+
+  function automatic void demand(string name, int slot, header_t header, verdict_mask_t allowed,
+                                 string what);
+    demand_t item;
+    put(slot, header);
+    item.name         = name;
+    item.slot         = slot;
+    item.allowed      = allowed;
+    item.header_cycle = -1;
+    item.what         = what;
+    demands_planned.push_back(item);
+    act(A_DIRECTED, DEMAND_BIND);
+  endfunction
+
+  function automatic void demand_order(string name, logic [9:0] tag, bit wanted, int itag, int late,
+                                       string what);
+    order_demand_t item;
+    item.name   = name;
+    item.tag    = tag;
+    item.wanted = wanted;
+    item.itag   = itag;
+    item.late   = late;
+    item.what   = what;
+    order_demands.push_back(item);
+  endfunction
+
+  function automatic void weakness_fail(string name, string message);
+    fail($sformatf("case %s: %s", name, message));
+  endfunction
+
+  task automatic weakness_action(int what);
+    demand_t item;
+    case (what)
+      DEMAND_BIND: begin
+        item = demands_planned.pop_front();
+        item.header_cycle = cycle + 1;
+        demands_due.push_back(item);
+      end
+      ORDERS_MARK: begin
+        order_records.delete();
+        orders_open = 1'b1;
+      end
+      ORDERS_CHECK: check_order_demands();
+      ANSWERS_MARK: answers_counted = 0;
+      default:
+        if (what > ANSWERS_CHECK) begin
+          if (answers_counted != what - ANSWERS_CHECK)
+            weakness_fail("d", $sformatf("%0d of %0d configuration packets answered",
+                                         answers_counted, what - ANSWERS_CHECK));
+        end else
+          fail($sformatf("unknown directed action %0d", what));
+    endcase
+  endtask
+
+  // Verdicts are judged a quarter period after the edge that drives them,
+  // ahead of the bench's own check of the same verdict.
+  always @(posedge bench_clk) begin
+    #(bench_period / 4.0);
+    while (demands_due.size() > 0 && demands_due[0].header_cycle + LATENCY <= cycle + 1) begin
+      if (demands_due[0].header_cycle + LATENCY == cycle + 1)
+        check_demand(demands_due[0]);
+      void'(demands_due.pop_front());
+    end
+  end
+
+  always @(posedge clk_mem)
+    if (rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1) begin
+      if (orders_open && ev_data[63:60] == E_ORDER && ev_data[52:37] == DEVICE_ID)
+        order_records.push_back(ev_data);
+      if (ev_data[63:60] == E_CONFIG_ANSWER && ev_data[51:44] >= ANSWER_FIRST &&
+          ev_data[51:44] <= ANSWER_LAST)
+        answers_counted++;
+    end
+
+  function automatic void check_demand(demand_t item);
+    logic       valid;
+    logic [3:0] code;
+    valid = vd_valid[item.slot];
+    code  = vd_code[4*item.slot +: 4];
+    if (valid !== 1'b1)
+      weakness_fail(item.name, $sformatf("%s: no verdict in slot %0d for the header of cycle %0d",
+                                         item.what, item.slot, item.header_cycle));
+    else if (!item.allowed[code])
+      weakness_fail(item.name, $sformatf("%s: %s in slot %0d for the header of cycle %0d, expected %s",
+                                         item.what, verdict_name(code), item.slot, item.header_cycle,
+                                         mask_names(item.allowed)));
+  endfunction
+
+  // Every read of the cases has its own tag, so records are matched by tag.
+  function automatic void check_order_demands();
+    foreach (order_demands[i]) begin
+      order_demand_t item;
+      logic [63:0]   found [$];
+      item  = order_demands[i];
+      found = order_records.find(record) with (record[36:27] == item.tag);
+      if (!item.wanted && found.size() > 0)
+        weakness_fail(item.name, $sformatf("%s: E_ORDER %016h for tag %03h, none expected",
+                                           item.what, found[0], item.tag));
+      else if (item.wanted && found.size() != 1)
+        weakness_fail(item.name, $sformatf("%s: %0d E_ORDER records for tag %03h, one expected",
+                                           item.what, found.size(), item.tag));
+      else if (item.wanted && item.itag >= 0 && found[0][58:54] != 5'(item.itag))
+        weakness_fail(item.name, $sformatf("%s: E_ORDER %016h names ITag %0d, expected %0d",
+                                           item.what, found[0], found[0][58:54], item.itag));
+      else if (item.wanted && item.late >= 0 && found[0][59] != item.late[0])
+        weakness_fail(item.name, $sformatf("%s: E_ORDER %016h has late = %0d, expected %0d",
+                                           item.what, found[0], found[0][59], item.late));
+    end
+    orders_open = 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stimulus helpers
+  // --------------------------------------------------------------------------
+  // A translation whose request and fill are both demanded to pass, so that
+  // a tag or ITag left open by an earlier case shows at once.
+  function automatic void map_checked(string name, logic [9:0] tag, logic [31:0] tpage,
+                                      logic [35:0] upage, bit write = 1'b1);
+    demand(name, 0, hdr_trans_req(tag, upage), only(V_PASS), "translation request");
+    next();
+    wait_cycles(2);
+    demand(name, 4, hdr_trans_cpl(tag, tpage, 1'b0, 1'b1, write), only(V_PASS), "translation completion");
+    next();
+    wait_cycles(FILL_SPACING + 1);
+  endfunction
+
+  // A clearing pass with the same seed empties the mirror and the large
+  // table and drops their lost marks. Requests wait until every number that
+  // the pass freed lies a fill bound behind them.
+  function automatic void clear_tables();
+    set_register(R_HASH_SEED, 32'd0);
+    wait_cycles(CLEAR_DONE + FILL_SETTLE + 8);
+  endfunction
+
+  // The next header goes out in the given cycle of the plan.
+  function automatic void header_at(longint header_cycle);
+    wait_until(header_cycle - 1);
+  endfunction
+
+  // ==========================================================================
+  // Case a: a fill behind the kills of a refused fill
+  // ==========================================================================
+  // A refused fill makes invalid the four ways of its page one at a time,
+  // and with the pass running each kill waits for a frame in the engine. A
+  // fill 8 to 11 cycles later in another set must still be mirrored. ITag 27
+  // stays open over the refused sources throughout, so the pass runs.
+  localparam int BACKLOG_ROUNDS = 4;
+
+  function automatic void test_kill_backlog();
+    logic [31:0] shared;
+    logic [31:0] later;
+    logic [9:0]  base;
+    logic [9:0]  read_tag;
+
+    wait_cycles(3 * MARK_BOUND);
+    clear_tables();
+    demand("a", 4, hdr_inv_req(5'd27, 36'h0_7B50_0003, 1'b1), only(V_PASS), "ITag 27 over the refused sources");
+    next();
+    wait_cycles(8);
+
+    for (int r = 0; r < BACKLOG_ROUNDS; r++) begin
+      shared   = test_page(33 + 16 * r, 10);
+      later    = test_page(41 + 16 * r, 11);
+      base     = 10'h300 + 10'(16 * r);
+      read_tag = 10'h380 + 10'(r);
+      for (int i = 0; i < 4; i++)
+        map_checked("a", base + 10'(i), shared, 36'h0_7B60_0000 + 36'(4 * r + i));
+
+      demand("a", 0, hdr_trans_req(base + 10'd4, 36'h0_7B50_0000 + 36'(r)), only(V_PASS),
+             "request inside ITag 27");
+      demand("a", 1, hdr_trans_req(base + 10'd5, 36'h0_7B70_0000 + 36'(r)), only(V_PASS),
+             "request of the later page");
+      next();
+      wait_cycles(4);
+      demand("a", 4, hdr_trans_cpl(base + 10'd4, shared), only(V_PASS), "refused fill");
+      next();
+      wait_cycles(8 + r - 1);
+      demand("a", 5, hdr_trans_cpl(base + 10'd5, later), only(V_PASS),
+             $sformatf("fill %0d cycles after the refused one", 8 + r));
+      next();
+      wait_cycles(3 * FILL_SETTLE);
+      demand("a", 0, read_of(read_tag, later), only(V_PASS),
+             $sformatf("read of the page filled %0d cycles after the refused fill", 8 + r));
+      demand("a", 1, write_of(shared), only(V_UNTRACKED), "write to the refused page");
+      next();
+      wait_cycles(8);
+      put(4, hdr_read_cpl(read_tag));
+      next();
+      wait_cycles(16);
+    end
+
+    demand("a", 0, hdr_inv_cpl(32'h0800_0000), only(V_PASS), "ITag 27 completes");
+    next();
+    wait_cycles(2 * MARK_BOUND + 16);
+  endfunction
+
+  // ==========================================================================
+  // Case b: a fill queued behind a held one
+  // ==========================================================================
+  // Page T holds ways 0 and 2 of its set (one in each half) from sources A
+  // and C, both read-only after the held fill, so a write shows when the
+  // held rewrite of A's way has landed. The fill behind it is of page Q, in
+  // a set that is empty or that holds two read-only sources of Q in both
+  // halves, so that it is held as well. The queued fill asks for write
+  // permission, and a write to Q passes only once it has landed. The
+  // interface lets the queued fill's 19 cycles start when the held one is
+  // done, at most 18 cycles after its completion, which bounds it at
+  // 2 x 19 cycles from its own completion. ITag 26 keeps the pass running.
+  localparam int QUEUED_FILL_BOUND = 2 * FILL_SETTLE;
+  localparam int QUEUE_ROUNDS      = 4;
+
+  function automatic void test_queued_fill();
+    logic [31:0] page;
+    logic [31:0] other;
+    logic [31:0] queued;
+    logic [31:0] beside;
+    logic [35:0] source;
+    logic [9:0]  base;
+    bit          held;
+    int          gap;
+    longint      held_cycle;
+    longint      queued_cycle;
+
+    clear_tables();
+    demand("b", 4, hdr_inv_req(5'd26, 36'h0_7C50_0000), only(V_PASS), "ITag 26 on an empty range");
+    next();
+    wait_cycles(8);
+
+    for (int r = 0; r < QUEUE_ROUNDS; r++) begin
+      held   = r % 2;
+      gap    = 1 + 2 * (r / 2);
+      page   = test_page(20 + 24 * r, 12);
+      other  = test_page(20 + 24 * r, 13);
+      queued = test_page(30 + 24 * r, 14);
+      beside = test_page(30 + 24 * r, 15);
+      source = 36'h0_7C60_0000 + 36'(16 * r);
+      base   = 10'h300 + 10'(16 * r);
+
+      map_checked("b", base, page, source);
+      map_checked("b", base + 10'd1, other, source + 36'd2);
+      map_checked("b", base + 10'd2, page, source + 36'd1, 1'b0);
+      if (held) begin
+        map_checked("b", base + 10'd8, queued, source + 36'd3, 1'b0);
+        map_checked("b", base + 10'd9, beside, source + 36'd5);
+        map_checked("b", base + 10'd10, queued, source + 36'd4, 1'b0);
+      end
+
+      demand("b", 0, hdr_trans_req(base + 10'd5, source), only(V_PASS), "second request of source A");
+      demand("b", 1, hdr_trans_req(base + 10'd6, source + 36'd6), only(V_PASS), "request of the queued fill");
+      next();
+      wait_cycles(4);
+      held_cycle = plan_cycle + 1;
+      demand("b", 4, hdr_trans_cpl(base + 10'd5, page, 1'b0, 1'b1, 1'b0), only(V_PASS),
+             "held fill, read-only");
+      next();
+      header_at(held_cycle + gap);
+      queued_cycle = plan_cycle + 1;
+      demand("b", 5, hdr_trans_cpl(base + 10'd6, queued), only(V_PASS),
+             $sformatf("fill %0d cycles behind the held one", gap));
+      next();
+
+      header_at(held_cycle + FILL_SETTLE);
+      demand("b", 0, write_of(page), only(V_NO_PERMISSION), "write 19 cycles after the held fill");
+      next();
+      header_at(queued_cycle + QUEUED_FILL_BOUND);
+      demand("b", 1, write_of(queued), only(V_PASS),
+             $sformatf("write %0d cycles after the fill queued behind a held one%s", QUEUED_FILL_BOUND,
+                       held ? ", itself held" : ""));
+      next();
+      wait_cycles(16);
+    end
+
+    demand("b", 0, hdr_inv_cpl(32'h0400_0000), only(V_PASS), "ITag 26 completes");
+    next();
+    wait_cycles(2 * MARK_BOUND + 16);
+  endfunction
+
+  // ==========================================================================
+  // Case c: large translations filled while a covering number is in use
+  // ==========================================================================
+  // A 2 MiB translation is filled while an invalidation of one of its inner
+  // pages is marking, then while one is retiring, and last after a number was
+  // freed since its request. Each fill must be refused as a small one is, so
+  // that the large table has lost an entry and reads inside the range get
+  // V_UNTRACKED. A clearing pass before each round drops the lost mark.
+  function automatic void large_round(int round);
+    logic [35:0] ubase;
+    logic [31:0] tbase;
+    logic [9:0]  tag;
+    logic [4:0]  itag;
+    string       when;
+    ubase = 36'h0_7E80_0000 + 36'h200 * 36'(round);
+    tbase = 32'h000B_0000 + 32'h200 * 32'(round);
+    tag   = 10'h340 + 10'(round);
+    itag  = 5'(20 + round);
+    when  = (round == 0) ? "marking" : (round == 1) ? "retiring" : "freed since the request";
+
+    clear_tables();
+    case (round)
+      0: begin
+        demand("c", 4, hdr_inv_req(itag, ubase + 36'h5), only(V_PASS), "invalidation of an inner page");
+        next();
+        wait_cycles(8);
+        demand("c", 0, hdr_trans_req(tag, ubase + 36'h37), only(V_PASS), "large request");
+        next();
+        wait_cycles(4);
+      end
+      1: begin
+        demand("c", 4, hdr_inv_req(itag, ubase + 36'h5), only(V_PASS), "invalidation of an inner page");
+        next();
+        wait_cycles(8);
+        demand("c", 0, hdr_inv_cpl(32'h1 << itag), only(V_PASS), "early completion");
+        next();
+        wait_cycles(16);
+        demand("c", 0, hdr_trans_req(tag, ubase + 36'h37), only(V_PASS), "large request");
+        next();
+        wait_cycles(4);
+      end
+      default: begin
+        demand("c", 0, hdr_trans_req(tag, ubase + 36'h37), only(V_PASS), "large request");
+        next();
+        wait_cycles(4);
+        demand("c", 4, hdr_inv_req(itag, 36'h0_7E00_0000), only(V_PASS), "invalidation of another page");
+        next();
+        wait_cycles(8);
+        demand("c", 0, hdr_inv_cpl(32'h1 << itag), only(V_PASS), "its completion");
+        next();
+        wait_cycles(2 * MARK_BOUND + 16);
+      end
+    endcase
+
+    demand("c", 4, hdr_trans_cpl(tag, tbase | 32'h0000_00FF, 1'b1), only(V_PASS),
+           $sformatf("2 MiB fill, a covering number %s", when));
+    next();
+    wait_cycles(FILL_SETTLE + 8);
+    demand("c", 0, read_of(10'h390 + 10'(round), tbase), only(V_UNTRACKED),
+           $sformatf("read of the first page, number %s", when));
+    demand("c", 1, write_of(tbase + 32'h37), only(V_UNTRACKED),
+           $sformatf("write to the requested page, number %s", when));
+    demand("c", 2, read_of(10'h398 + 10'(round), tbase + 32'h1FF), only(V_UNTRACKED),
+           $sformatf("read of the last page, number %s", when));
+    next();
+    wait_cycles(8);
+    if (round == 0) begin
+      demand("c", 0, hdr_inv_cpl(32'h1 << itag), only(V_PASS), "completion");
+      next();
+    end
+    wait_cycles(2 * MARK_BOUND + 16);
+  endfunction
+
+  function automatic void test_large_in_use();
+    for (int round = 0; round < 3; round++)
+      large_round(round);
+  endfunction
+
+  // ==========================================================================
+  // Case d: five and six configuration packets in one cycle
+  // ==========================================================================
+  // The port is always ready and nothing else is reported, so every packet
+  // must be answered, also two cycles of six in a row.
+  function automatic void test_answer_crowd();
+    logic [7:0] sequence_number;
+    act(A_STRICT, 1);
+    act(A_READY, 0);
+    wait_cycles(16);
+    sequence_number = ANSWER_FIRST;
+
+    act(A_DIRECTED, ANSWERS_MARK);
+    for (int k = 0; k < 5; k++) begin
+      demand("d", k, hdr_config((k % 2) ? R_FILTER_ID : R_FILTER_MASK, 1'b0, sequence_number),
+             only(V_CONFIG), "one of five packets");
+      sequence_number++;
+    end
+    next();
+    wait_cycles(64);
+    act(A_DIRECTED, ANSWERS_CHECK + 5);
+
+    act(A_DIRECTED, ANSWERS_MARK);
+    demand("d", 0, hdr_config(R_FILTER_ID, 1'b1, sequence_number, 32'h0000_0001), only(V_CONFIG),
+           "write of six");
+    demand("d", 1, hdr_config(R_FILTER_ID, 1'b0, sequence_number + 8'd1), only(V_CONFIG), "read of six");
+    demand("d", 2, hdr_config(R_FILTER_ID, 1'b1, sequence_number + 8'd2, 32'h0000_0100), only(V_CONFIG),
+           "write of six");
+    demand("d", 3, hdr_config(R_FILTER_ID, 1'b0, sequence_number + 8'd3), only(V_CONFIG), "read of six");
+    demand("d", 4, hdr_config(R_CONTROL, 1'b0, sequence_number + 8'd4), only(V_CONFIG), "read of six");
+    demand("d", 5, hdr_config(R_UNTRACKED_TIME, 1'b0, sequence_number + 8'd5), only(V_CONFIG),
+           "read of six");
+    sequence_number += 8'd6;
+    next();
+    wait_cycles(64);
+    act(A_DIRECTED, ANSWERS_CHECK + 6);
+
+    act(A_DIRECTED, ANSWERS_MARK);
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        demand("d", k, hdr_config(R_FILTER_MASK, 1'b0, sequence_number), only(V_CONFIG),
+               $sformatf("packet of two cycles of six, cycle %0d", c));
+        sequence_number++;
+      end
+      next();
+    end
+    wait_cycles(96);
+    act(A_DIRECTED, ANSWERS_CHECK + 12);
+  endfunction
+
+  // ==========================================================================
+  // Case e: a second covering invalidation closes before the first
+  // ==========================================================================
+  // Page T has ways from sources A, B and C (0x0_7D50_0000, 2 and 0x10),
+  // page V ways from A' and B' (0x0_7D50_0001 and 3). ITag 16 covers A and
+  // A', ITag 17 all four, so the ways of A and A' stay pending on ITag 16
+  // and are marked shared. ITag 17 completes first. Until it has retired,
+  // A's way is pending on an open invalidation and counts as live, so a read
+  // of T is served by two live ways and is not tracked. Once ITag 17 has
+  // retired, only C's way is live, and a read of T is tracked and reported
+  // when ITag 18 invalidates C.
+  localparam bit SHARED_WAY_LIVE = 1'b1;
+
+  function automatic void test_second_close();
+    logic [31:0] page;
+    logic [31:0] alone;
+    logic [35:0] first;
+    logic [9:0]  read_tag;
+    longint      start;
+    longint      closed;
+
+    page     = test_page(50, 16);
+    alone    = test_page(60, 17);
+    first    = 36'h0_7D50_0000;
+    read_tag = 10'h3A0;
+
+    wait_cycles(3 * MARK_BOUND);
+    clear_tables();
+    act(A_DIRECTED, ORDERS_MARK);
+    map_checked("e", 10'h300, page, first);
+    map_checked("e", 10'h301, alone, first + 36'd1);
+    map_checked("e", 10'h302, page, first + 36'd2);
+    map_checked("e", 10'h303, alone, first + 36'd3);
+    map_checked("e", 10'h304, page, first + 36'h10);
+    wait_cycles(FILL_SETTLE);
+
+    demand("e", 4, hdr_inv_req(5'd16, first, 1'b1), only(V_PASS), "ITag 16 over A and A'");
+    next();
+    start = plan_cycle;
+    wait_until(start + MARK_BOUND);
+    demand("e", 0, read_of(read_tag, page), only(V_PASS), "read of T, ITag 16 open");
+    next();
+    wait_cycles(4);
+    demand("e", 4, hdr_inv_req(5'd17, first + 36'd1, 1'b1), only(V_PASS), "ITag 17 over A to B'");
+    next();
+    start = plan_cycle;
+    wait_until(start + MARK_BOUND);
+    demand("e", 0, read_of(read_tag + 10'd1, page), only(V_PASS), "read of T, both open");
+    demand("e", 1, write_of(alone), only(V_PASS), "write to V, both open");
+    next();
+    wait_cycles(4);
+
+    closed = plan_cycle + 1;
+    demand("e", 0, hdr_inv_cpl(32'h0002_0000), only(V_PASS), "ITag 17 completes first");
+    next();
+    demand("e", 0, read_of(read_tag + 10'd2, page), only(V_PASS), "read of T after ITag 17 completed");
+    demand("e", 1, write_of(alone), allow(V_UNRESOLVED, V_STALE), "write to V after ITag 17 completed");
+    demand("e", 2, write_of(page), only(V_PASS), "write to T after ITag 17 completed");
+    next();
+    header_at(closed + 2 * MARK_BOUND + 16);
+    demand("e", 0, read_of(read_tag + 10'd3, page), only(V_PASS), "read of T after ITag 17 retired");
+    demand("e", 1, write_of(alone), only(V_STALE), "write to V after ITag 17 retired");
+    next();
+    wait_cycles(4);
+
+    demand("e", 4, hdr_inv_req(5'd18, first + 36'h10), only(V_PASS), "ITag 18 over C");
+    next();
+    start = plan_cycle;
+    wait_until(start + MARK_BOUND);
+    demand("e", 0, hdr_inv_cpl(32'h0004_0000), only(V_PASS), "ITag 18 completes");
+    next();
+    demand("e", 0, read_of(read_tag + 10'd4, page), only(V_STALE), "read of T after ITag 18 completed");
+    next();
+    wait_cycles(16);
+    for (int i = 0; i < 5; i += 2) begin
+      put(4, hdr_read_cpl(read_tag + 10'(i)));
+      if (i < 4) put(5, hdr_read_cpl(read_tag + 10'(i + 1)));
+      next();
+    end
+    wait_cycles(200);
+    demand_order("e", read_tag, 1'b0, -1, -1, "read served by three live ways");
+    demand_order("e", read_tag + 10'd1, 1'b0, -1, -1, "read served by three live ways");
+    demand_order("e", read_tag + 10'd2, !SHARED_WAY_LIVE, 18, 0,
+                 "read after ITag 17 completed, before it retired");
+    demand_order("e", read_tag + 10'd3, 1'b1, 18, 0, "read after ITag 17 retired");
+    act(A_DIRECTED, ORDERS_CHECK);
+
+    demand("e", 0, hdr_inv_cpl(32'h0001_0000), only(V_PASS), "ITag 16 completes");
+    next();
+    wait_cycles(2 * MARK_BOUND + 16);
+  endfunction

@@ -1514,15 +1514,15 @@ module ats_tracer_tb;
   function automatic void plan_test(string name);
     case (name)
       "workload":     test_workload();
-      "ordering":     test_ordering();
-      "invalidation": test_invalidation();
-      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); test_queue_races(); test_late_entries(); end
-      "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); end
+      "ordering":     begin test_ordering(); test_second_close(); end
+      "invalidation": begin test_invalidation(); test_large_in_use(); end
+      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); test_queue_races(); test_late_entries(); test_kill_backlog(); end
+      "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); test_answer_crowd(); end
       "reset_core":   test_reset_core();
       "reset_mem":    test_reset_mem();
       "replay":       test_mixed(70, 2500);
       "mixed":        test_mixed(85, 3000);
-      "cases":        test_cases();
+      "cases":        begin test_cases(); test_queued_fill(); end
       "stress":       test_stress();
       "review":       test_review();
       default:        fail({"unknown test ", name});
