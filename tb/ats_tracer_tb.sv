@@ -140,6 +140,7 @@ module ats_tracer_tb;
   // event port state
   int          ready_mode;       // 0 always ready, 1 random, 2 held low
   int          ready_percent;
+  bench_random ready_random;
   logic        seen_valid;
   logic        seen_ready;
   logic [63:0] seen_data;
@@ -271,6 +272,9 @@ module ats_tracer_tb;
       end
     end
     model.end_cycle();
+    for (int k = 0; k < SLOTS; k++)
+      if (slot_used[k])
+        add_to_checksum(k, slot_header[k]);
     slot_used = '0;
     if (error_count >= error_limit)
       finish_run();
@@ -313,7 +317,7 @@ module ats_tracer_tb;
     if (ev_valid === 1'b1) last_offered = ev_data;
     case (ready_mode)
       0:       ev_ready = 1'b1;
-      1:       ev_ready = ($urandom_range(99) < ready_percent);
+      1:       ev_ready = (ready_random.range(99) < ready_percent);
       default: ev_ready = 1'b0;
     endcase
     seen_ready = ev_ready;
@@ -495,6 +499,42 @@ module ats_tracer_tb;
                      status_seen[6:0], free_min, free_max));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Traffic checksums
+  // --------------------------------------------------------------------------
+  // Both simulators must drive the same headers for a seed. The run prints a
+  // checksum of the generator's first draws and one of every header driven,
+  // which two logs can be compared by.
+  localparam int CHECK_DRAWS = 1000;
+
+  logic [63:0] traffic_checksum = '0;
+  longint      traffic_headers  = 0;
+
+  function automatic logic [63:0] scramble(logic [63:0] value);
+    value = value ^ (value >> 33);
+    value = value * 64'hFF51_AFD7_ED55_8CCD;
+    value = value ^ (value >> 33);
+    return value;
+  endfunction
+
+  function automatic void add_to_checksum(int slot, header_t header);
+    traffic_checksum = scramble(traffic_checksum ^ {cycle[55:0], 8'(slot)});
+    traffic_checksum = scramble(traffic_checksum ^ header.tlp[63:0]);
+    traffic_checksum = scramble(traffic_checksum ^ header.tlp[127:64]);
+    traffic_checksum = scramble(traffic_checksum ^ {48'd0, header.meta});
+    traffic_headers++;
+  endfunction
+
+  function automatic void print_generator_check();
+    bench_random draws;
+    logic [63:0] sum;
+    draws = new(seed, TRAFFIC_STREAM);
+    sum   = '0;
+    for (int i = 0; i < CHECK_DRAWS; i++)
+      sum = scramble(sum ^ draws.next64());
+    $display("generator checksum %016h over the first %0d draws of seed %0d", sum, CHECK_DRAWS, seed);
+  endfunction
+
   task automatic finish_run();
     string counts;
     counts = "";
@@ -504,6 +544,7 @@ module ats_tracer_tb;
     $display("verdicts:%s", counts);
     $display("cycles %0d, verdicts %0d, records %0d, lost %0d, untracked %0d",
              cycle, verdicts_seen, records_seen, lost_reported, untracked_reported);
+    $display("traffic checksum %016h over %0d headers", traffic_checksum, traffic_headers);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1575,7 +1616,9 @@ module ats_tracer_tb;
     rst_mem_n  = 1'b0;
     #0.04;
     bench_period = replay ? mem_period : link_period;
-    void'($urandom(seed));
+    traffic.seed(seed);
+    ready_random = new(seed, READY_STREAM);
+    print_generator_check();
     $display("test %s, seed %0d, clk_link %0.3f ns", test_name, seed, link_period);
 
     pending.used = '0;

@@ -24,6 +24,48 @@ package ats_traffic_pkg;
     bit          split;
   } read_t;
 
+  // --------------------------------------------------------------------------
+  // Seeded generator
+  // --------------------------------------------------------------------------
+  // A 64-bit xorshift, seeded through splitmix64, so that every simulator
+  // draws the same traffic for a seed. Each user takes its own stream, which
+  // keeps draws made at one edge by two processes out of each other's way.
+  localparam int TRAFFIC_STREAM = 1;
+  localparam int READY_STREAM   = 2;
+
+  class bench_random;
+    logic [63:0] state;
+
+    function new(int seed, int stream);
+      logic [63:0] mixed;
+      mixed = {32'(stream), 32'(seed)} + 64'h9E37_79B9_7F4A_7C15;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      state = (mixed == '0) ? 64'h1 : mixed;
+    endfunction
+
+    function logic [63:0] next64();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    // Uniform over [low, high], in either order, as $urandom_range takes them
+    function int unsigned range(int unsigned high, int unsigned low = 0);
+      logic [63:0] span;
+      if (low > high) begin
+        int unsigned swap;
+        swap = low;
+        low  = high;
+        high = swap;
+      end
+      span = 64'(high) - 64'(low) + 64'd1;
+      return low + int'(next64() % span);
+    endfunction
+  endclass
+
   class ats_traffic;
     ats_ref_model model;
 
@@ -55,8 +97,11 @@ package ats_traffic_pkg;
     int     config_sequence;
     longint next_config;
 
+    bench_random generator;
+
     function new(ats_ref_model model);
       this.model = model;
+      generator            = new(1, TRAFFIC_STREAM);
       load                 = 100;
       translation_percent  = 15;
       read_percent         = 35;
@@ -78,6 +123,10 @@ package ats_traffic_pkg;
       prg_index            = 0;
       config_sequence      = 0;
       next_config          = 300;
+    endfunction
+
+    function void seed(int value);
+      generator = new(value, TRAFFIC_STREAM);
     endfunction
 
     // After a core reset the tracer knows nothing, and neither does the mix.
@@ -103,7 +152,7 @@ package ats_traffic_pkg;
         way = (i / 128) % 4;
         page.tpage = page_in_set({11'h2A5 + 11'(way), 7'(set), 7'(i % 128)}, 7'(set), model.hash_seed);
         page.upage = 36'h0_4000_0000 + 36'(i) * 36'd5;
-        page.write = ($urandom_range(3) != 0);
+        page.write = (generator.range(3) != 0);
         page.state = P_FREE;
         page.tag   = '0;
         page.when  = 0;
@@ -114,7 +163,7 @@ package ats_traffic_pkg;
     function int free_request_tag(logic [3:0] banks_used);
       for (int tries = 0; tries < 16; tries++) begin
         logic [9:0] tag;
-        tag = 10'($urandom_range(255));
+        tag = 10'(generator.range(255));
         if (!banks_used[tag[1:0]] && !model.tag_outstanding(tag) && !tag_asked(tag))
           return tag;
       end
@@ -131,7 +180,7 @@ package ats_traffic_pkg;
       for (int tries = 0; tries < 8; tries++) begin
         int i;
         if (next_page == 0) return -1;
-        i = $urandom_range(next_page - 1);
+        i = generator.range(next_page - 1);
         if ((pages[i].state == P_MAPPED || pages[i].state == P_INVALIDATING) &&
             cycle > pages[i].when + FILL_SETTLE + 8 && (!want_write || pages[i].write) &&
             !(pages[i].state == P_INVALIDATING && cycle + 48 > inv_due))
@@ -140,14 +189,26 @@ package ats_traffic_pkg;
       return -1;
     endfunction
 
+    // The draws go one to a statement, because the order in which a call's
+    // arguments are evaluated differs between simulators.
     function header_t other_d2h();
-      return hdr_untranslated($urandom_range(1), 10'($urandom_range(511)),
-                              52'h1_0000 + 52'($urandom_range(65535)));
+      bit          is_write;
+      logic [9:0]  tag;
+      logic [51:0] page;
+      is_write = 1'(generator.range(1));
+      tag      = 10'(generator.range(511));
+      page     = 52'h1_0000 + 52'(generator.range(65535));
+      return hdr_untranslated(is_write, tag, page);
     endfunction
 
     function header_t other_h2d();
-      return hdr_untranslated($urandom_range(1), 10'($urandom_range(255)),
-                              52'hF_0000 + 52'($urandom_range(4095)), 16'h0000);
+      bit          is_write;
+      logic [9:0]  tag;
+      logic [51:0] page;
+      is_write = 1'(generator.range(1));
+      tag      = 10'(generator.range(255));
+      page     = 52'hF_0000 + 52'(generator.range(4095));
+      return hdr_untranslated(is_write, tag, page, 16'h0000);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -157,27 +218,27 @@ package ats_traffic_pkg;
       int i;
       if (cycle < next_violation)
         return 1'b0;
-      next_violation = cycle + violation_gap + $urandom_range(violation_gap);
-      case ($urandom_range(5))
+      next_violation = cycle + violation_gap + generator.range(violation_gap);
+      case (generator.range(5))
         0: begin
           if (next_page >= pages.size()) return 1'b0;
-          i = $urandom_range(pages.size() - 1, next_page);
+          i = generator.range(pages.size() - 1, next_page);
           header = hdr_translated(1'b0, next_read(), {20'd0, pages[i].tpage});
         end
         1: begin
           if (stale.size() == 0) return 1'b0;
-          i = stale[$urandom_range(stale.size() - 1)];
-          header = hdr_translated(1'($urandom_range(1)), next_read(), {20'd0, pages[i].tpage});
+          i = stale[generator.range(stale.size() - 1)];
+          header = hdr_translated(1'(generator.range(1)), next_read(), {20'd0, pages[i].tpage});
         end
         4: begin
           if (asked.size() == 0) return 1'b0;
-          i = asked[$urandom_range(asked.size() - 1)];
+          i = asked[generator.range(asked.size() - 1)];
           if (banks[pages[i].tag[1:0]]) return 1'b0;
           banks[pages[i].tag[1:0]] = 1'b1;
           header = hdr_trans_req(pages[i].tag, pages[i].upage + 36'h100);
         end
         5: begin
-          header = hdr_trans_req(10'($urandom_range(255)), 36'h0);
+          header = hdr_trans_req(10'(generator.range(255)), 36'h0);
           header.tlp[120] = 1'b1;
         end
         2: begin
@@ -216,10 +277,10 @@ package ats_traffic_pkg;
         int      pick;
         int      i;
         bit      placed;
-        if ($urandom_range(99) >= load)
+        if (generator.range(99) >= load)
           continue;
         placed = 1'b0;
-        pick   = $urandom_range(99);
+        pick   = generator.range(99);
 
         if (inv_open && cycle >= inv_due && !inv_cpl_placed) begin
           header = hdr_inv_cpl(32'd1 << inv_itag);
@@ -231,7 +292,7 @@ package ats_traffic_pkg;
         end else if (!config_placed && cycle >= next_config) begin
           header = hdr_config(R_CONTROL, 1'b0, 8'(config_sequence));
           config_sequence++;
-          next_config = cycle + 400 + $urandom_range(200);
+          next_config = cycle + 400 + generator.range(200);
           config_placed = 1'b1;
           placed = 1'b1;
         end else if (violation(cycle, banks, header)) begin
@@ -256,9 +317,9 @@ package ats_traffic_pkg;
           if (i >= 0 && reads.size() < 14) begin
             read_t read;
             read.tag       = next_read();
-            read.requester = DEVICE_ID | 16'($urandom_range(3));
+            read.requester = DEVICE_ID | 16'(generator.range(3));
             read.when      = cycle;
-            read.split     = ($urandom_range(3) == 0);
+            read.split     = (generator.range(3) == 0);
             reads.push_back(read);
             header = hdr_translated(1'b0, read.tag, {20'd0, pages[i].tpage}, read.requester);
             placed = 1'b1;
@@ -282,7 +343,7 @@ package ats_traffic_pkg;
       for (int k = D2H_SLOTS; k < SLOTS; k++) begin
         header_t header;
         bit      placed;
-        if ($urandom_range(99) >= load)
+        if (generator.range(99) >= load)
           continue;
         placed = 1'b0;
 
@@ -294,7 +355,7 @@ package ats_traffic_pkg;
             inv_itag = next_itag;
             next_itag++;
             inv_open = 1'b1;
-            inv_due  = cycle + MARK_BOUND + 20 + $urandom_range(40);
+            inv_due  = cycle + MARK_BOUND + 20 + generator.range(40);
             pages[i].state = P_INVALIDATING;
             header = hdr_inv_req(inv_itag, pages[i].upage);
             next_invalidation = cycle + invalidation_gap;
@@ -308,7 +369,7 @@ package ats_traffic_pkg;
           last_fill = cycle;
           placed = 1'b1;
           // now and then the host answers with an error status
-          if (cycle >= next_violation && $urandom_range(3) == 0) begin
+          if (cycle >= next_violation && generator.range(3) == 0) begin
             next_violation = cycle + violation_gap;
             header = hdr_trans_cpl(pages[i].tag, pages[i].tpage, 1'b0, 1'b1, 1'b1, 3'd1);
             pages[i].state = P_FREE;
@@ -329,7 +390,7 @@ package ats_traffic_pkg;
           end
           placed = 1'b1;
         end
-        if (!placed && $urandom_range(99) < 5) begin
+        if (!placed && generator.range(99) < 5) begin
           header = hdr_prg_resp(9'(prg_index));
           prg_index = (prg_index + 1) % 512;
           placed = 1'b1;
