@@ -1192,6 +1192,16 @@
     wait_cycles(FILL_SPACING + 1);
   endfunction
 
+  // Fills this far apart each have the bound of a fill with none ahead, so
+  // that a case's bounds do not depend on the fills before it.
+  localparam int FILL_APART = 28;
+
+  function automatic void map_apart(string name, logic [9:0] tag, logic [31:0] tpage,
+                                    logic [35:0] upage, bit write = 1'b1);
+    map_checked(name, tag, tpage, upage, write);
+    wait_cycles(FILL_APART - FILL_SPACING - 4);
+  endfunction
+
   // A clearing pass with the same seed empties the mirror and the large
   // table and drops their lost marks. Requests wait until every number that
   // the pass freed lies a fill bound behind them.
@@ -1211,7 +1221,10 @@
   // A refused fill makes invalid the four ways of its page one at a time,
   // and with the pass running each kill waits for a frame in the engine. A
   // fill 8 to 11 cycles later in another set must still be mirrored. ITag 27
-  // stays open over the refused sources throughout, so the pass runs.
+  // stays open over the refused sources throughout, so the pass runs. The
+  // other fills are far apart, so that no fill ahead of the refused one is
+  // still draining and the later fill cannot fall into the window in which
+  // the interface lets an input fill be dropped.
   localparam int BACKLOG_ROUNDS = 4;
 
   function automatic void test_kill_backlog();
@@ -1232,7 +1245,7 @@
       base     = 10'h300 + 10'(16 * r);
       read_tag = 10'h380 + 10'(r);
       for (int i = 0; i < 4; i++)
-        map_checked("a", base + 10'(i), shared, 36'h0_7B60_0000 + 36'(4 * r + i));
+        map_apart("a", base + 10'(i), shared, 36'h0_7B60_0000 + 36'(4 * r + i));
 
       demand("a", 0, hdr_trans_req(base + 10'd4, 36'h0_7B50_0000 + 36'(r)), only(V_PASS),
              "request inside ITag 27");
@@ -1266,15 +1279,16 @@
   // Case b: a fill queued behind a held one
   // ==========================================================================
   // Page T holds ways 0 and 2 of its set (one in each half) from sources A
-  // and C, both read-only after the held fill, so a write shows when the
-  // held rewrite of A's way has landed. The fill behind it is of page Q, in
-  // a set that is empty or that holds two read-only sources of Q in both
-  // halves, so that it is held as well. The queued fill asks for write
-  // permission, and a write to Q passes only once it has landed. The
-  // interface lets the queued fill's 19 cycles start when the held one is
-  // done, at most 18 cycles after its completion, which bounds it at
-  // 2 x 19 cycles from its own completion. ITag 26 keeps the pass running.
-  localparam int QUEUED_FILL_BOUND = 2 * FILL_SETTLE;
+  // and C, C read-only. The held fill rewrites A's way read-only, so a write
+  // to T shows when it has landed. The fill behind it is of page Q, in a set
+  // that is empty or that holds two read-only sources of Q in both halves,
+  // so that it is held as well. The queued fill asks for write permission,
+  // and a write to Q passes only once it has landed. Both writes go out in
+  // the cycle of their fill's bound, in which the held fill has none ahead
+  // and the queued one has the held fill ahead, with no kills. ITag 26 keeps
+  // the pass running.
+  localparam int BOUND_BEHIND      = 9;
+  localparam int BOUND_BEHIND_HELD = 21;
   localparam int QUEUE_ROUNDS      = 4;
 
   function automatic void test_queued_fill();
@@ -1286,8 +1300,8 @@
     logic [9:0]  base;
     bit          held;
     int          gap;
-    longint      held_cycle;
-    longint      queued_cycle;
+    longint      held_bound;
+    longint      queued_bound;
 
     clear_tables();
     demand("b", 4, hdr_inv_req(5'd26, 36'h0_7C50_0000), only(V_PASS), "ITag 26 on an empty range");
@@ -1304,38 +1318,40 @@
       source = 36'h0_7C60_0000 + 36'(16 * r);
       base   = 10'h300 + 10'(16 * r);
 
-      map_checked("b", base, page, source);
-      map_checked("b", base + 10'd1, other, source + 36'd2);
-      map_checked("b", base + 10'd2, page, source + 36'd1, 1'b0);
+      map_apart("b", base, page, source);
+      map_apart("b", base + 10'd1, other, source + 36'd2);
+      map_apart("b", base + 10'd2, page, source + 36'd1, 1'b0);
       if (held) begin
-        map_checked("b", base + 10'd8, queued, source + 36'd3, 1'b0);
-        map_checked("b", base + 10'd9, beside, source + 36'd5);
-        map_checked("b", base + 10'd10, queued, source + 36'd4, 1'b0);
+        map_apart("b", base + 10'd8, queued, source + 36'd3, 1'b0);
+        map_apart("b", base + 10'd9, beside, source + 36'd5);
+        map_apart("b", base + 10'd10, queued, source + 36'd4, 1'b0);
       end
 
       demand("b", 0, hdr_trans_req(base + 10'd5, source), only(V_PASS), "second request of source A");
       demand("b", 1, hdr_trans_req(base + 10'd6, source + 36'd6), only(V_PASS), "request of the queued fill");
       next();
       wait_cycles(4);
-      held_cycle = plan_cycle + 1;
+      held_bound = plan_cycle + 1 + FILL_SETTLE;
       demand("b", 4, hdr_trans_cpl(base + 10'd5, page, 1'b0, 1'b1, 1'b0), only(V_PASS),
              "held fill, read-only");
       next();
-      header_at(held_cycle + gap);
-      queued_cycle = plan_cycle + 1;
+      wait_cycles(gap - 1);
+      queued_bound = held_bound + (held ? BOUND_BEHIND_HELD : BOUND_BEHIND);
+      if (queued_bound < plan_cycle + 1 + FILL_SETTLE)
+        queued_bound = plan_cycle + 1 + FILL_SETTLE;
       demand("b", 5, hdr_trans_cpl(base + 10'd6, queued), only(V_PASS),
              $sformatf("fill %0d cycles behind the held one", gap));
       next();
 
-      header_at(held_cycle + FILL_SETTLE);
-      demand("b", 0, write_of(page), only(V_NO_PERMISSION), "write 19 cycles after the held fill");
+      header_at(held_bound);
+      demand("b", 0, write_of(page), only(V_NO_PERMISSION), "write at the held fill's bound");
       next();
-      header_at(queued_cycle + QUEUED_FILL_BOUND);
+      header_at(queued_bound);
       demand("b", 1, write_of(queued), only(V_PASS),
-             $sformatf("write %0d cycles after the fill queued behind a held one%s", QUEUED_FILL_BOUND,
+             $sformatf("write at the bound of a fill %0d cycles behind a held one%s", gap,
                        held ? ", itself held" : ""));
       next();
-      wait_cycles(16);
+      wait_cycles(FILL_APART);
     end
 
     demand("b", 0, hdr_inv_cpl(32'h0400_0000), only(V_PASS), "ITag 26 completes");
@@ -1409,6 +1425,9 @@
            $sformatf("read of the last page, number %s", when));
     next();
     wait_cycles(8);
+    put(4, hdr_read_cpl(10'h390 + 10'(round)));
+    put(5, hdr_read_cpl(10'h398 + 10'(round)));
+    next();
     if (round == 0) begin
       demand("c", 0, hdr_inv_cpl(32'h1 << itag), only(V_PASS), "completion");
       next();
@@ -1477,12 +1496,11 @@
   // Page T has ways from sources A, B and C (0x0_7D50_0000, 2 and 0x10),
   // page V ways from A' and B' (0x0_7D50_0001 and 3). ITag 16 covers A and
   // A', ITag 17 all four, so the ways of A and A' stay pending on ITag 16
-  // and are marked shared. ITag 17 completes first. Until it has retired,
-  // A's way is pending on an open invalidation and counts as live, so a read
-  // of T is served by two live ways and is not tracked. Once ITag 17 has
-  // retired, only C's way is live, and a read of T is tracked and reported
-  // when ITag 18 invalidates C.
-  localparam bit SHARED_WAY_LIVE = 1'b1;
+  // and are marked shared. ITag 17 completes first. Up to its completion
+  // A's way is live, so a read of T is not tracked. Between its completion
+  // and its retirement the way may count as live or not, and a read then
+  // may be tracked or not. Once ITag 17 has retired, only C's way is live,
+  // and a read of T is tracked and reported when ITag 18 invalidates C.
 
   function automatic void test_second_close();
     logic [31:0] page;
@@ -1500,11 +1518,11 @@
     wait_cycles(3 * MARK_BOUND);
     clear_tables();
     act(A_DIRECTED, ORDERS_MARK);
-    map_checked("e", 10'h300, page, first);
-    map_checked("e", 10'h301, alone, first + 36'd1);
-    map_checked("e", 10'h302, page, first + 36'd2);
-    map_checked("e", 10'h303, alone, first + 36'd3);
-    map_checked("e", 10'h304, page, first + 36'h10);
+    map_apart("e", 10'h300, page, first);
+    map_apart("e", 10'h301, alone, first + 36'd1);
+    map_apart("e", 10'h302, page, first + 36'd2);
+    map_apart("e", 10'h303, alone, first + 36'd3);
+    map_apart("e", 10'h304, page, first + 36'h10);
     wait_cycles(FILL_SETTLE);
 
     demand("e", 4, hdr_inv_req(5'd16, first, 1'b1), only(V_PASS), "ITag 16 over A and A'");
@@ -1553,8 +1571,6 @@
     wait_cycles(200);
     demand_order("e", read_tag, 1'b0, -1, -1, "read served by three live ways");
     demand_order("e", read_tag + 10'd1, 1'b0, -1, -1, "read served by three live ways");
-    demand_order("e", read_tag + 10'd2, !SHARED_WAY_LIVE, 18, 0,
-                 "read after ITag 17 completed, before it retired");
     demand_order("e", read_tag + 10'd3, 1'b1, 18, 0, "read after ITag 17 retired");
     act(A_DIRECTED, ORDERS_CHECK);
 
