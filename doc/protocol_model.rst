@@ -188,6 +188,11 @@ has since been freed. For this the tracker entry keeps the value of a 12-bit cou
 of freed numbers at the request. Because of this rule, every live record inside a
 range in use is older than that invalidation, and the pass needs no record age.
 
+A large translation follows the same rule with its whole untranslated range in
+place of the page. It is not mirrored when that range overlaps a range in use, and
+the large table then counts as having lost an entry. The models do not hold large
+translations (section 6), so this rule is checked by the testbench alone.
+
 5.2 Marking and retiring
 ------------------------
 
