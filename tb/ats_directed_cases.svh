@@ -1039,6 +1039,7 @@
   localparam int ORDERS_MARK   = 3;
   localparam int ORDERS_CHECK  = 4;
   localparam int ANSWERS_MARK  = 5;
+  localparam int OUTCOMES_CHECK = 6;
   localparam int ANSWERS_CHECK = 64;
   localparam logic [7:0] ANSWER_FIRST = 8'hB0;
   localparam logic [7:0] ANSWER_LAST  = 8'hCF;
@@ -1049,6 +1050,7 @@
     verdict_mask_t allowed;
     longint        header_cycle;
     string         what;
+    bit            tallied;
   } demand_t;
 
   typedef struct {
@@ -1066,6 +1068,8 @@
   logic [63:0]   order_records [$];
   bit            orders_open = 1'b0;
   int            answers_counted = 0;
+  verdict_mask_t outcomes_seen = '0;
+  verdict_mask_t outcomes_due  = '0;
 
   function automatic void demand(string name, int slot, header_t header, verdict_mask_t allowed,
                                  string what);
@@ -1076,8 +1080,18 @@
     item.allowed      = allowed;
     item.header_cycle = -1;
     item.what         = what;
+    item.tallied      = 1'b0;
     demands_planned.push_back(item);
     act(A_DIRECTED, DEMAND_BIND);
+  endfunction
+
+  // A header in a window that the interface leaves free, whose verdict is
+  // counted, so that a case can show that it reached every outcome.
+  function automatic void demand_outcome(string name, int slot, header_t header, verdict_mask_t allowed,
+                                         string what);
+    demand(name, slot, header, allowed, what);
+    demands_planned[demands_planned.size() - 1].tallied = 1'b1;
+    outcomes_due |= allowed;
   endfunction
 
   function automatic void demand_order(string name, logic [9:0] tag, bit wanted, int itag, int late,
@@ -1110,6 +1124,10 @@
       end
       ORDERS_CHECK: check_order_demands();
       ANSWERS_MARK: answers_counted = 0;
+      OUTCOMES_CHECK:
+        if (outcomes_seen != outcomes_due)
+          weakness_fail("f", $sformatf("outcomes %s reached, %s due", mask_names(outcomes_seen),
+                                       mask_names(outcomes_due)));
       default:
         if (what > ANSWERS_CHECK) begin
           if (answers_counted != what - ANSWERS_CHECK)
@@ -1152,6 +1170,8 @@
       weakness_fail(item.name, $sformatf("%s: %s in slot %0d for the header of cycle %0d, expected %s",
                                          item.what, verdict_name(code), item.slot, item.header_cycle,
                                          mask_names(item.allowed)));
+    else if (item.tallied)
+      outcomes_seen[code] = 1'b1;
   endfunction
 
   // Every read of the cases has its own tag, so records are matched by tag.
@@ -1577,4 +1597,64 @@
     demand("e", 0, hdr_inv_cpl(32'h0001_0000), only(V_PASS), "ITag 16 completes");
     next();
     wait_cycles(2 * MARK_BOUND + 16);
+  endfunction
+
+  // ==========================================================================
+  // Case f: fills around the free of a number
+  // ==========================================================================
+  // Eighteen translations are asked, and then ITag 25 on another range is
+  // requested and completed. Its number is freed 512 to 2,064 cycles after
+  // the completion, and a fill whose request is older than the free is
+  // dropped. The fills complete 100 cycles apart from 400 to 2,100 cycles
+  // after the completion, so the first two are surely mirrored, the last
+  // surely dropped, and those between may go either way. Both outcomes
+  // must be reached.
+  localparam int FREE_FILLS = 18;
+
+  function automatic void test_free_window();
+    logic [31:0] page [FREE_FILLS];
+    longint      closed;
+    verdict_mask_t allowed;
+
+    wait_cycles(3 * MARK_BOUND);
+    clear_tables();
+    for (int j = 0; j < FREE_FILLS; j++) begin
+      page[j] = test_page(4 + 7 * j, 20);
+      demand("f", 0, hdr_trans_req(10'h300 + 10'(j), 36'h0_7F60_0000 + 36'(j)), only(V_PASS),
+             "translation request");
+      next();
+    end
+    wait_cycles(4);
+    demand("f", 4, hdr_inv_req(5'd25, 36'h0_7F70_0000), only(V_PASS), "ITag 25 on another range");
+    next();
+    wait_cycles(8);
+    closed = plan_cycle + 1;
+    demand("f", 0, hdr_inv_cpl(32'h0200_0000), only(V_PASS), "ITag 25 completes");
+    next();
+
+    for (int j = 0; j < FREE_FILLS; j++) begin
+      header_at(closed + 400 + 100 * j);
+      demand("f", 4, hdr_trans_cpl(10'h300 + 10'(j), page[j]), only(V_PASS),
+             $sformatf("fill %0d cycles after the completion", 400 + 100 * j));
+      next();
+      header_at(closed + 400 + 100 * j + 2 * FILL_SETTLE);
+      if (j < 2)
+        allowed = only(V_PASS);
+      else if (j == FREE_FILLS - 1)
+        allowed = only(V_UNTRACKED);
+      else
+        allowed = allow(V_UNTRACKED);
+      if (j == 0 || j == FREE_FILLS - 1)
+        demand("f", 0, read_of(10'h3B0 + 10'(j), page[j]), allowed,
+               $sformatf("read of the page filled %0d cycles after the completion", 400 + 100 * j));
+      else
+        demand_outcome("f", 0, read_of(10'h3B0 + 10'(j), page[j]), allowed,
+                       $sformatf("read of the page filled %0d cycles after the completion", 400 + 100 * j));
+      next();
+      wait_cycles(8);
+      put(4, hdr_read_cpl(10'h3B0 + 10'(j)));
+      next();
+    end
+    wait_cycles(16);
+    act(A_DIRECTED, OUTCOMES_CHECK);
   endfunction

@@ -1565,7 +1565,7 @@ module ats_tracer_tb;
       "mixed":        test_mixed(85, 3000);
       "cases":        begin test_cases(); test_queued_fill(); end
       "stress":       test_stress();
-      "review":       test_review();
+      "review":       begin test_review(); test_free_window(); end
       default:        fail({"unknown test ", name});
     endcase
   endfunction
