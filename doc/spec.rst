@@ -246,7 +246,8 @@ Fills and invalidation updates write all eight replica halves through a
 write is seen before it reaches the macro. A fill that finds its queue full
 is dropped and counted as untracked. Translations larger than 4 KiB go to an
 8-entry large-translation table in flops, which all four lookups search and
-which compares every new invalidation range itself.
+which compares every new invalidation range itself. A large fill is checked
+against the ranges in use as a small one is (section 7).
 
 7 Invalidation Engine
 =====================
@@ -283,13 +284,24 @@ which it frees numbers in 12 bits (freed_count), the tracker keeps the
 count's value with each translation request, and a fill is refused when the
 kept value differs from the count in the cycle in which the mirror probes the
 fill's set. The engine compares the fill with the ranges in use in that same
-cycle, so a number is seen either as in use or as freed. A large fill that is
-refused this way is not written and marks the large table as having lost an
-entry. The count does not tell which number was freed, so any free refuses
-the fill, whatever the range of that invalidation and whether it arrived
-before or after the request. The clearing pass after a HASH_SEED write frees
+cycle, so a number is seen either as in use or as freed. The count does not
+tell which number was freed, so any free refuses the fill, whatever the range
+of that invalidation and whether it arrived before or after the request. The
+clearing pass after a HASH_SEED write frees
 every closed number and moves the count as well. A request that stays
 outstanding across a multiple of 4,096 counted edges is mirrored.
+
+A large fill passes the same two checks. The mirror announces it to the
+engine in its probe cycle together with its range mask, and the engine widens
+each range comparison by the fill's own free page bits, so the fill is refused when
+its range and a range in use agree above the wider of the two sizes and the
+PASIDs match. A refused large fill is not written and marks the large table as
+having lost an entry. The table is written in the cycle after the check, and
+an invalidation whose range reaches the table in that same cycle finds no live
+entry to cover. The table therefore compares the fill with the new ranges of
+that cycle and writes it pending on the first one that covers it, shared when
+both do. Every live large entry is then older than each range in use that
+overlaps it, which is the rule that small fills keep.
 
 A function may answer an invalidation with several completions, one on each
 traffic class that it uses, and each completion carries their number (PCI
@@ -335,6 +347,32 @@ clearing reports. Every point that can drop a record counts what it drops,
 and a lost-records event reports the counts once space is free. Untracked
 headers are reported as periodic counts, not one record each. The last four
 FIFO entries are kept for configuration answers.
+
+Configuration answers wait in a 12-entry queue in ``config_regs``, which takes
+up to six answers a cycle in slot order. It hands one answer to the
+formatter every two cycles, because the formatter's slot for source 7 is
+refilled only in the cycle after it is seen empty, and the formatter moves
+that answer into the FIFO at once while the FIFO has room. The interface
+allows at most 12 packets in any 24 cycles. Over n cycles in which the queue
+is not empty, with n = 24m + r and r from 1 to 24, at most 12m + 12 answers
+arrive and at least 12m + (r - 1) / 2, rounded down, have left before the
+last of these cycles, so at most 12 answers need a place in it. The largest
+burst that the bound allows is two cycles of six, and it fills the queue.
+
+With the event port stalled, answers wait in the places listed below, which
+give the interface's bound of 17 records not yet taken.
+
+=========================================  =======
+Place                                      Records
+=========================================  =======
+Answer queue                               12
+Formatter slot of source 7                 1
+FIFO entries kept for answers              4
+Total                                      17
+=========================================  =======
+
+The E_CLEARED record of a HASH_SEED write goes through the same queue. It
+never meets a new answer, because headers are refused for the whole pass.
 
 The FIFO (u_event_fifo, one fakeregfile_128x64) is written on clk_core and
 read on the memory root. Its pointers cross in Gray code through two-stage

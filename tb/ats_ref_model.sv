@@ -26,6 +26,11 @@ package ats_ref_pkg;
   localparam int FILL_SPACING   = 8;
   // A source that made a record this recently may still hold it.
   localparam int SOURCE_BUSY    = 10;
+  // Every configuration packet is answered while the sender keeps to these
+  // bounds: packets in any window of cycles, and answers not yet delivered.
+  localparam int ANSWER_WINDOW  = 24;
+  localparam int ANSWER_BURST   = 12;
+  localparam int ANSWERS_HELD   = 17;
   // The count of freed numbers that a tracker entry keeps is 12 bits wide.
   localparam int FREED_SPAN     = 4096;
 
@@ -280,6 +285,7 @@ package ats_ref_pkg;
 
   typedef struct {
     bit          used;
+    bit          uncertain;      // the fill may have been dropped
     bit          disputed;
     logic [31:0] tbase;
     logic [35:0] mask;
@@ -388,6 +394,7 @@ package ats_ref_pkg;
     int          cam_depth_max;
     longint      fill_cycles [$];
     longint      bank_fills [$];
+    longint      config_cycles [$];
 
     // ------------------------------------------------------------------------
     // Acceptance, sources and counts
@@ -441,6 +448,7 @@ package ats_ref_pkg;
       freed_ways.delete();
       fill_cycles.delete();
       bank_fills.delete();
+      config_cycles.delete();
     endfunction
 
     function void clear_mirror();
@@ -519,7 +527,9 @@ package ats_ref_pkg;
       item.optional = optional;
       item.matched  = 1'b0;
       item.dropped  = 1'b0;
-      item.at_risk  = (cycle <= mem_risk_until) || (source_cycle[source] > cycle - SOURCE_BUSY);
+      // The answer path holds every answer within the interface's bounds.
+      item.at_risk  = (cycle <= mem_risk_until) ||
+                      (source != SOURCE_CONFIG && source_cycle[source] > cycle - SOURCE_BUSY);
       item.pass_reports = 1'b0;
       item.source   = source;
       item.cycle    = when;
@@ -710,6 +720,7 @@ package ats_ref_pkg;
       logic [31:0] value;
       logic [63:0] record;
       logic [63:0] care;
+      int          index;
       register = tlp[7:0];
       data     = tlp[63:32];
       care     = '1;
@@ -745,7 +756,25 @@ package ats_ref_pkg;
       record[59:52] = register;
       record[51:44] = tlp[23:16];
       record[31:0]  = value;
-      void'(expect_event(record, care, 1'b0, SOURCE_CONFIG, cycle));
+      index = expect_event(record, care, 1'b0, SOURCE_CONFIG, cycle);
+      config_cycles.push_back(cycle);
+      if (!answers_bounded())
+        events[index].at_risk = 1'b1;
+    endfunction
+
+    // Beyond either bound an answer may be lost, and is then counted.
+    function bit answers_bounded();
+      int waiting;
+      int recent;
+      waiting = 0;
+      recent  = 0;
+      while (config_cycles.size() > 0 && config_cycles[0] <= cycle - ANSWER_WINDOW)
+        void'(config_cycles.pop_front());
+      recent = config_cycles.size();
+      foreach (events[i])
+        if (events[i].source == SOURCE_CONFIG && !events[i].matched && !events[i].dropped)
+          waiting++;
+      return waiting <= ANSWERS_HELD && recent <= ANSWER_BURST;
     endfunction
 
     // The clearing pass frees every closed number at once.
@@ -876,7 +905,7 @@ package ats_ref_pkg;
       end
       if (in_range == 2) begin
         untracked_maybe++;
-        if (tlp[62]) fill_large(tag, tpage, mask, write);
+        if (tlp[62]) fill_large(tag, tpage, mask, write, sure);
         else fill_small(tag, tpage, write, sure);
         dispute(tpage, tlp[62]);
         return;
@@ -886,7 +915,7 @@ package ats_ref_pkg;
       if (overtaken == 2) begin
         untracked_maybe++;
         if (tlp[62]) begin
-          fill_large(tag, tpage, mask, write);
+          fill_large(tag, tpage, mask, write, sure);
           dispute(tpage, 1'b1);
         end else begin
           maybe_drop_fill(tpage);
@@ -896,16 +925,17 @@ package ats_ref_pkg;
         return;
       end
       if (tlp[62])
-        fill_large(tag, tpage, mask, write);
+        fill_large(tag, tpage, mask, write, sure);
       else
         fill_small(tag, tpage, write, sure);
     endfunction
 
-    // The page's way is made invalid and its set has lost an entry.
+    // The page's way is made invalid and its set has lost an entry. A large
+    // fill is not written and the large table has lost an entry.
     function void drop_fill(logic [31:0] tpage, bit size);
       int set;
       if (size) begin
-        large_lost_maybe = 1'b1;
+        large_lost = 1'b1;
         return;
       end
       set = mirror_set(tpage, seen_seed);
@@ -955,9 +985,11 @@ package ats_ref_pkg;
           mirror[set][w].disputed = 1'b1;
     endfunction
 
-    function void fill_large(logic [9:0] tag, logic [31:0] tpage, logic [35:0] mask, bit write);
+    function void fill_large(logic [9:0] tag, logic [31:0] tpage, logic [35:0] mask, bit write, bit sure);
       large_t entry;
       entry = '{default: '0};
+      if (!sure)
+        large_lost_maybe = 1'b1;
       // Replacing a stale entry loses nothing, and one that has just closed
       // may not be stale yet.
       if (large_entries[large_next].used) begin
@@ -978,6 +1010,7 @@ package ats_ref_pkg;
       entry.fill_cycle  = cycle;
       entry.inv         = -1;
       entry.disputed    = 1'b0;
+      entry.uncertain   = !sure;
       large_entries[large_next] = entry;
       large_next = (large_next + 1) % LARGE_ENTRIES;
     endfunction
@@ -1391,7 +1424,7 @@ package ats_ref_pkg;
         mask = hit_mask(is_write, large_entries[index].write, large_entries[index].inv, 1'b1);
         if (large_entries[index].disputed)
           mask = wide_mask();
-        if (cycle < large_entries[index].fill_cycle + FILL_SETTLE)
+        if (large_entries[index].uncertain || cycle < large_entries[index].fill_cycle + FILL_SETTLE)
           mask |= miss;
         if (insert && !is_write)
           mask = cam_insert(tlp, mask, 9'(index), 1'b1, -1, -1, index, large_entries[index].inv,
@@ -1587,9 +1620,12 @@ package ats_ref_pkg;
       foreach (large_entries[i])
         if (large_entries[i].used && covers(index, large_entries[i].ubase, large_entries[i].mask,
                                     large_entries[i].pasid_valid, large_entries[i].pasid)) begin
-          if (inv.number_unsure)
+          // The fill may still be refused against the new range, and the
+          // large table then loses an entry.
+          if (inv.number_unsure || cycle < large_entries[i].fill_cycle + FILL_SETTLE) begin
             large_entries[i].disputed = 1'b1;
-          else if (large_entries[i].inv < 0)
+            large_lost_maybe = 1'b1;
+          end else if (large_entries[i].inv < 0)
             large_entries[i].inv = index;
           else if (!invs[large_entries[i].inv].closed)
             large_entries[i].disputed = 1'b1;
