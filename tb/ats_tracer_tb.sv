@@ -529,7 +529,8 @@ module ats_tracer_tb;
   typedef enum int {
     A_CYCLE, A_TRAFFIC, A_READY, A_READY_PERCENT, A_STRICT, A_SLACK, A_CORE_RESET,
     A_MEM_RESET, A_CHECKPOINT, A_RESTART, A_ANSWERS, A_CHECK_ANSWERS, A_LEARN_DEPTH,
-    A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED
+    A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED,
+    A_COVERAGE
   } action_t;
 
   typedef struct {
@@ -652,6 +653,7 @@ module ats_tracer_tb;
           else idle_end_ns = $realtime;
         A_FIGURES:       print_figures();
         A_DIRECTED:      directed_action(entry.argument);
+        A_COVERAGE:      coverage_action(entry.argument);
         default: ;
       endcase
     end
@@ -1510,6 +1512,7 @@ module ats_tracer_tb;
 
   `include "ats_review_cases.svh"
   `include "ats_directed_cases.svh"
+  `include "ats_coverage_cases.svh"
 
   function automatic void plan_test(string name);
     case (name)
@@ -1518,7 +1521,7 @@ module ats_tracer_tb;
       "invalidation": test_invalidation();
       "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); test_queue_races(); test_late_entries(); end
       "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); end
-      "reset_core":   test_reset_core();
+      "reset_core":   begin test_reset_core(); test_reset_drop(); end
       "reset_mem":    test_reset_mem();
       "replay":       test_mixed(70, 2500);
       "mixed":        test_mixed(85, 3000);
