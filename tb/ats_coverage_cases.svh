@@ -85,3 +85,193 @@
     wait_cycles(300);
     act(A_COVERAGE, COVER_QUIET_CHECK);
   endfunction
+
+  // ==========================================================================
+  // Translations invalidated in the cycle before a seed write
+  // ==========================================================================
+  // The invalidations in slots 4 and 5 cover the 4 KiB and the 2 MiB
+  // translation of two tracked reads and come before the HASH_SEED write in
+  // link order, so both reads must be reported when the invalidations
+  // complete after the clearing pass. The checker keeps its entries across
+  // the write.
+  function automatic void test_seed_mark();
+    logic [31:0] base;
+    logic [35:0] ubase;
+    logic [31:0] page;
+    logic [35:0] upage;
+    base  = 32'h0009_8000;
+    ubase = 36'h0_7C80_0000;
+    page  = test_page(44, 42);
+    upage = 36'h0_7C90_0000;
+    map_page(10'h1A4, page, upage);
+    put(0, hdr_trans_req(10'h1A0, ubase + 36'h12));
+    next();
+    wait_cycles(2);
+    put(4, hdr_trans_cpl(10'h1A0, base | 32'h0000_00FF, 1'b1));
+    next();
+    wait_cycles(FILL_SETTLE + 4);
+    put(0, read_of(10'h3A0, base + 32'h10));
+    put(1, read_of(10'h3A1, page));
+    next();
+    wait_cycles(8);
+    put(4, hdr_inv_req(5'd26, upage));
+    put(5, hdr_inv_req(5'd27, ubase + 36'h5));
+    next();
+    put(0, hdr_config(R_HASH_SEED, 1'b1, 8'h30, 32'h0));
+    next();
+    wait_cycles(CLEAR_DONE);
+    put(0, hdr_inv_cpl(32'h3 << 26));
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h3A0));
+    put(5, hdr_read_cpl(10'h3A1));
+    next();
+    wait_cycles(16);
+  endfunction
+
+  // ==========================================================================
+  // Verdicts that the cases below state themselves
+  // ==========================================================================
+  // Judged a quarter period after the edge that drives them, half a cycle
+  // ahead of the bench's own check.
+  typedef struct {
+    int            slot;
+    longint        header_cycle;
+    verdict_mask_t allowed;
+    string         what;
+  } cover_verdict_t;
+
+  cover_verdict_t cover_verdicts [$];
+
+  function automatic void expect_code(int slot, header_t header, verdict_mask_t allowed, string what);
+    cover_verdict_t item;
+    put(slot, header);
+    item.slot         = slot;
+    item.header_cycle = plan_cycle + 1;
+    item.allowed      = allowed;
+    item.what         = what;
+    cover_verdicts.push_back(item);
+  endfunction
+
+  always @(posedge bench_clk) begin
+    #(bench_period / 4.0);
+    while (cover_verdicts.size() > 0 && cover_verdicts[0].header_cycle + LATENCY <= cycle + 1) begin
+      if (cover_verdicts[0].header_cycle + LATENCY == cycle + 1) begin
+        cover_verdict_t item;
+        logic [3:0]     code;
+        item = cover_verdicts[0];
+        code = vd_code[4*item.slot +: 4];
+        if (vd_valid[item.slot] !== 1'b1)
+          fail($sformatf("%s: no verdict in slot %0d for the header of cycle %0d",
+                         item.what, item.slot, item.header_cycle));
+        else if (!item.allowed[code])
+          fail($sformatf("%s: %s in slot %0d for the header of cycle %0d, allowed %05h",
+                         item.what, verdict_name(code), item.slot, item.header_cycle, item.allowed));
+      end
+      void'(cover_verdicts.pop_front());
+    end
+  end
+
+  // ==========================================================================
+  // Large translations: read-only, and pending under two invalidations
+  // ==========================================================================
+  // A write inside a live read-only 2 MiB translation gets V_NO_PERMISSION.
+  // A second invalidation over a pending large translation marks it shared,
+  // and a read then gets V_UNRESOLVED until one of the two completes. The
+  // first completion makes a later read V_STALE.
+  function automatic void test_large_branches();
+    logic [31:0] locked;
+    logic [31:0] shared;
+    logic [35:0] ushared;
+    locked  = 32'h000A_4000;
+    shared  = 32'h000A_8000;
+    ushared = 36'h0_7D80_0000;
+
+    wait_cycles(3 * MARK_BOUND);
+    put(0, hdr_trans_req(10'h1B0, 36'h0_7D40_0000));
+    put(1, hdr_trans_req(10'h1B1, ushared));
+    next();
+    wait_cycles(2);
+    put(4, hdr_trans_cpl(10'h1B0, locked | 32'h0000_00FF, 1'b1, 1'b1, 1'b0));
+    next();
+    wait_cycles(FILL_SPACING + 1);
+    put(4, hdr_trans_cpl(10'h1B1, shared | 32'h0000_00FF, 1'b1));
+    next();
+    wait_cycles(FILL_SETTLE + 4);
+
+    expect_code(0, write_of(locked + 32'h20), only(V_NO_PERMISSION), "write to a read-only 2 MiB page");
+    expect_code(1, read_of(10'h3B0, locked + 32'h21), only(V_PASS), "read of a read-only 2 MiB page");
+    next();
+    wait_cycles(8);
+    put(4, hdr_read_cpl(10'h3B0));
+    next();
+
+    put(4, hdr_inv_req(5'd20, ushared + 36'h3));
+    next();
+    wait_cycles(4);
+    put(5, hdr_inv_req(5'd21, ushared + 36'h40));
+    next();
+    wait_cycles(4);
+    expect_code(2, write_of(shared + 32'h7), only(V_UNRESOLVED), "write to a shared pending 2 MiB page");
+    next();
+    wait_cycles(MARK_BOUND);
+    put(0, hdr_inv_cpl(32'h1 << 20));
+    next();
+    wait_cycles(4);
+    expect_code(3, write_of(shared + 32'h9), only(V_STALE), "write after the first of two completes");
+    next();
+    put(1, hdr_inv_cpl(32'h1 << 21));
+    next();
+    wait_cycles(16);
+  endfunction
+
+  // ==========================================================================
+  // A source read while the engine holds two fills
+  // ==========================================================================
+  // With a pass running, fills reach the engine faster than its fill frames
+  // take them, so a second fill waits behind the first. A third completion
+  // translates to the page of the second from another untranslated page, so
+  // the mirror reads the source of the second's way before the engine has
+  // written it. The spacing of the three completions is varied from round to
+  // round, because the frame phase decides which round meets the wait.
+  function automatic void test_source_tail();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [9:0]  tag [3];
+    int          gap [8][2];
+    gap = '{'{0, 0}, '{0, 1}, '{1, 0}, '{1, 1}, '{0, 2}, '{2, 0}, '{1, 2}, '{2, 1}};
+
+    put(4, hdr_inv_req(5'd22, 36'h0_7D90_0000));
+    next();
+    wait_cycles(8);
+    for (int round = 0; round < 8; round++) begin
+      first  = test_page(20 + 4 * round, 41);
+      second = test_page(21 + 4 * round, 41);
+      for (int i = 0; i < 3; i++)
+        tag[i] = 10'h1C0 + 10'(4 * round + i);
+      put(0, hdr_trans_req(tag[0], 36'h0_7DA0_0000 + 36'(4 * round)));
+      put(1, hdr_trans_req(tag[1], 36'h0_7DA0_0001 + 36'(4 * round)));
+      put(2, hdr_trans_req(tag[2], 36'h0_7DA0_0002 + 36'(4 * round)));
+      next();
+      wait_cycles(3);
+      put(4, hdr_trans_cpl(tag[0], first));
+      next();
+      if (gap[round][0] > 0) wait_cycles(gap[round][0]);
+      put(4, hdr_trans_cpl(tag[1], second));
+      next();
+      if (gap[round][1] > 0) wait_cycles(gap[round][1]);
+      put(4, hdr_trans_cpl(tag[2], second));
+      next();
+      wait_cycles(2 * FILL_SETTLE);
+      put(0, read_of(10'h3C0 + 10'(round), first));
+      put(1, read_of(10'h3D0 + 10'(round), second));
+      next();
+      wait_cycles(8);
+      put(4, hdr_read_cpl(10'h3C0 + 10'(round)));
+      put(5, hdr_read_cpl(10'h3D0 + 10'(round)));
+      next();
+    end
+    put(0, hdr_inv_cpl(32'h1 << 22));
+    next();
+    wait_cycles(16);
+  endfunction

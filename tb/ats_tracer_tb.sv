@@ -1518,7 +1518,7 @@ module ats_tracer_tb;
     case (name)
       "workload":     test_workload();
       "ordering":     test_ordering();
-      "invalidation": test_invalidation();
+      "invalidation": begin test_invalidation(); test_large_branches(); test_source_tail(); end
       "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); test_queue_races(); test_late_entries(); end
       "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); end
       "reset_core":   begin test_reset_core(); test_reset_drop(); end
@@ -1528,6 +1528,7 @@ module ats_tracer_tb;
       "cases":        test_cases();
       "stress":       test_stress();
       "review":       test_review();
+      "seed_mark":    test_seed_mark();
       default:        fail({"unknown test ", name});
     endcase
   endfunction
