@@ -226,17 +226,16 @@
   endfunction
 
   // ==========================================================================
-  // A source read while the engine holds two fills
+  // Close fills into one index row while a pass runs
   // ==========================================================================
-  // With a pass running, fills reach the engine faster than its fill frames
-  // take them, so a second fill waits behind the first. A third completion
-  // translates to the page of the second from another untranslated page, so
-  // the mirror reads the source of the second's way before the engine has
-  // written it. The spacing of the three completions is varied from round to
-  // round, because the frame phase decides which round meets the wait.
+  // With a pass running, three fills follow each other closely, so that a
+  // fill may wait in the engine behind another. The second and third fills
+  // of each round take ways 0 and 1 of one set, which share an index row.
+  // The spacing of the three completions changes from round to round,
+  // because the frame phase decides how long each fill waits. Every read
+  // afterwards is judged by the model.
   function automatic void test_source_tail();
-    logic [31:0] first;
-    logic [31:0] second;
+    logic [31:0] page [3];
     logic [9:0]  tag [3];
     int          gap [8][2];
     gap = '{'{0, 0}, '{0, 1}, '{1, 0}, '{1, 1}, '{0, 2}, '{2, 0}, '{1, 2}, '{2, 1}};
@@ -245,30 +244,29 @@
     next();
     wait_cycles(8);
     for (int round = 0; round < 8; round++) begin
-      first  = test_page(20 + 4 * round, 41);
-      second = test_page(21 + 4 * round, 41);
+      page[0] = test_page(21 + 4 * round, 41);
+      page[1] = test_page(20 + 4 * round, 41);
+      page[2] = test_page(20 + 4 * round, 42);
       for (int i = 0; i < 3; i++)
         tag[i] = 10'h1C0 + 10'(4 * round + i);
-      put(0, hdr_trans_req(tag[0], 36'h0_7DA0_0000 + 36'(4 * round)));
-      put(1, hdr_trans_req(tag[1], 36'h0_7DA0_0001 + 36'(4 * round)));
-      put(2, hdr_trans_req(tag[2], 36'h0_7DA0_0002 + 36'(4 * round)));
+      for (int i = 0; i < 3; i++)
+        put(i, hdr_trans_req(tag[i], 36'h0_7DA0_0000 + 36'(4 * round + i)));
       next();
       wait_cycles(3);
-      put(4, hdr_trans_cpl(tag[0], first));
-      next();
-      if (gap[round][0] > 0) wait_cycles(gap[round][0]);
-      put(4, hdr_trans_cpl(tag[1], second));
-      next();
-      if (gap[round][1] > 0) wait_cycles(gap[round][1]);
-      put(4, hdr_trans_cpl(tag[2], second));
-      next();
+      for (int i = 0; i < 3; i++) begin
+        put(4, hdr_trans_cpl(tag[i], page[i]));
+        next();
+        if (i < 2 && gap[round][i] > 0) wait_cycles(gap[round][i]);
+      end
       wait_cycles(2 * FILL_SETTLE);
-      put(0, read_of(10'h3C0 + 10'(round), first));
-      put(1, read_of(10'h3D0 + 10'(round), second));
+      for (int i = 0; i < 3; i++)
+        put(i, read_of(10'h3C0 + 10'(4 * round + i), page[i]));
       next();
       wait_cycles(8);
-      put(4, hdr_read_cpl(10'h3C0 + 10'(round)));
-      put(5, hdr_read_cpl(10'h3D0 + 10'(round)));
+      put(4, hdr_read_cpl(10'h3C0 + 10'(4 * round)));
+      put(5, hdr_read_cpl(10'h3C1 + 10'(4 * round)));
+      next();
+      put(4, hdr_read_cpl(10'h3C2 + 10'(4 * round)));
       next();
     end
     put(0, hdr_inv_cpl(32'h1 << 22));
