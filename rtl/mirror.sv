@@ -384,6 +384,7 @@ module mirror
   logic                           deciding;
   logic                           fill_issue;
   logic                           fill_commit;
+  logic                           fill_wait;
 
   // held fill: halves still to ask and to answer, answers, ways left to kill
   logic [1:0]                     ask_q;
@@ -565,6 +566,10 @@ module mirror
   // page is made invalid. The fill is checked once, at its first cycle here.
   // A kill waits for room rather than being lost, because a way left live
   // could be marked again by the pass.
+  //
+  // A chosen fill also waits for room in its queue and in the engine, which
+  // the kills of the previous fill may still fill. The named ways and the
+  // state are taken afresh in every cycle of the wait, as in the hold.
   assign refused     = alloc_first && (fill_refused || alloc_aged);
   assign need_source = alloc_valid && !alloc_large && !refused && alloc_cand != '0 && !known_q;
   assign deciding    = alloc_valid && !decided_q && (!need_source || clear_active);
@@ -599,13 +604,14 @@ module mirror
   assign kill_commit = kill_issue && fill_ready;
   assign fill_issue  = deciding && !alloc_large && !refused && alloc_found && alloc_room && !clear_active;
   assign fill_commit = fill_issue && fill_ready;
-  assign alloc_done  = clear_active || (alloc_valid && (deciding || decided_q) && kill_next == '0);
+  assign fill_wait   = deciding && !alloc_large && !refused && alloc_found && !clear_active && !fill_commit;
+  assign alloc_done  = clear_active || (alloc_valid && (deciding || decided_q) && !fill_wait && kill_next == '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear_active || alloc_done) begin
       decided_q   <= 1'b0;
       kill_left_q <= '0;
-    end else if (deciding || decided_q) begin
+    end else if ((deciding && !fill_wait) || decided_q) begin
       decided_q   <= 1'b1;
       kill_left_q <= kill_next;
     end
@@ -624,7 +630,7 @@ module mirror
   assign fill_entry   = {alloc_fill.set, kill_mode ? kill_way : alloc_way};
   assign fill_record  = {NO_NUMBER, !kill_mode, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
   assign alloc_commit = fill_valid && fill_ready;
-  assign alloc_lost   = deciding && (alloc_large ? clear_active || alloc_aged : refused || !fill_commit);
+  assign alloc_lost   = deciding && (alloc_large ? clear_active || alloc_aged : refused || !alloc_found || clear_active);
 
   // way taken from another page, for the CAM
   always_ff @(posedge clk) begin
@@ -702,7 +708,7 @@ module mirror
   // Half a holds ways 0 and 1, half b ways 2 and 3. The four replicas of a
   // half always take the same writes, so one queue drives all four. A state
   // update is queued ahead of a fill of the same cycle, and always finds room
-  // because a fill is refused while the queue is full.
+  // because a fill or kill waits while the queue is full.
   write_t [1:0][QUEUE_DEPTH-1:0]  queue_q;
   write_t [1:0][QUEUE_DEPTH-1:0]  queue_d;
   logic   [1:0][2:0]              queue_count_q;
