@@ -491,11 +491,39 @@ and the set has lost an entry. A fill that replaces a live way also makes
 invalid every other way of the set with the same tag, because the device may
 still use the translation that was replaced.
 
-A fill whose tag is already in its set takes up to 12 cycles more than
-another, while the sources of those ways are read, and the bound of 19 cycles
-in section 8 allows for that. A fill that comes while the mirror still holds
-an earlier fill, or is still making invalid the other ways of one, waits for
-it, and its 19 cycles count from then.
+The mirror takes fills one at a time, in the order of their translation
+completions, slot 4 before slot 5 in one cycle. Every fill has a bound, the
+first cycle in which a translated request on the port surely sees it, and a
+request before the bound may see the set before or after the fill (section
+8). The bound is given in the table below, in which t is the cycle of the
+fill's translation completion, B the bound of the fill ahead of it and k the
+number of other ways that the fill ahead makes invalid. A fill that replaces
+a live way makes invalid the other ways with the replaced way's tag, and a
+refused fill every way with its own tag, one of which is not counted in k.
+Large translations have k = 0.
+
+=====================================================  ===================================
+Fill                                                   Bound
+=====================================================  ===================================
+First fill, or none ahead since the clearing pass      t + 19
+Behind a fill with bound B and k kills (k = 0 to 3),   the later of t + 19 and B + 9 + 6k
+tag not in its set
+Behind a fill with bound B and k kills, tag already    the later of t + 19 and B + 21 + 6k
+in its set
+=====================================================  ===================================
+
+A fill's tag is in its set when a way of the set holds the tag and is not
+invalid. Such a fill waits up to 12 cycles while the sources of those ways
+are read, and the 19 cycles allow for that. The fill reads its set through a
+replica that no lookup uses, so every cycle in which all four device-to-host
+slots carry translated requests makes the bound one cycle later.
+
+A fill that has chosen its way waits for room and is never dropped at the
+choice. A fill can be dropped only at the mirror's input, which holds two
+fills besides the one being taken. A fill whose completion is in cycle t may
+be dropped when three or more earlier fills have a drain end, B + 6k + 3, at
+or after t + 3. It is then counted as untracked and its set has lost an
+entry. Otherwise the fill is taken.
 
 An invalidation covers a translation when their untranslated ranges overlap
 and the PASIDs match. The PASIDs match when the invalidation is global, when
@@ -513,6 +541,15 @@ hits it gets V_UNRESOLVED until one of the two completes. Once the first
 completes, the hit gets V_STALE. When the second completes first, the hit
 gets V_UNRESOLVED or V_STALE until the second has retired, and V_STALE from
 then on, because its retiring pass makes the translation stale.
+
+A shared way stays pending on its first invalidation, so it is live until
+that one completes or a retiring pass writes the way stale. When the second
+invalidation completes first, the way is live up to that completion and no
+longer live once the second has retired. In between it may be either, so a
+read that it and another live way could serve may be entered into the
+checker or counted as untracked. A covered way that its invalidation's pass
+has not yet marked when the invalidation completes is in the same window
+until that invalidation has retired.
 
 A fill whose untranslated page lies in the range of an invalidation that is
 still marking or retiring is not mirrored. Every way of the set with the
@@ -656,20 +693,32 @@ Translated request in slot i, invalidation completion in    The request sees it 
 slot j > i of the same cycle                                outstanding at the completion and gives E_ORDER
 Translated request in any slot in the cycle after an        As for a higher slot of the same cycle
 invalidation completion
-Translation completion, then a translated request to the    Hit from 19 cycles after the completion on. Earlier,
+Translation completion, then a translated request to the    Hit from the fill's bound on (section 5.4). Earlier,
 same page                                                   hit or miss is order free
-Fill and a lookup of the same set within 19 cycles          The lookup sees the set before or after the fill,
+Fill and a lookup of the same set before the fill's bound   The lookup sees the set before or after the fill,
                                                             order free
+Fill whose completion meets three earlier fills before      Mirrored, or dropped and counted as untracked with
+their drain end (section 5.4)                               the set marked as having lost an entry, order free
 Two translation requests to one tracker bank in one cycle   The lower slot is taken, the higher gets V_UNTRACKED
 Two completions to one tracker bank in one cycle            Both are served, slot 4 before slot 5
 Translation request and completion of one tag in one cycle  Order free. A completion in a later cycle sees the
                                                             request
-Translation completion 19 or more cycles before an          The translation is covered: pending, then stale
-invalidation request that covers its page
+Fill whose bound is before an invalidation request that    The translation is covered: pending, then stale
+covers its page
 Translation completion after such a request, while the      Not mirrored, and the page gets V_UNTRACKED
 invalidation is marking or retiring                         (section 5.4)
-Translation completion fewer than 19 cycles before such a   Order free between the two outcomes above
-request
+Fill whose bound is at or after such a request, with its    Order free between the two outcomes above
+completion before it
+Invalidation that retires between a translation request     The fill is dropped (section 5.4). The retirement
+and its completion                                          comes 512 to 2,064 cycles after the later of the
+                                                            invalidation's request and its last completion, and
+                                                            while it may fall between the two, or within 19
+                                                            cycles before the request, or between the
+                                                            completion and the fill's bound, the fill is
+                                                            mirrored or dropped, order free
+Shared translation whose second invalidation completes      Live or not live while the second retires, so a
+first, and a read that it and another way could serve       read is tracked or counted as untracked, order free
+                                                            (section 5.4)
 ITag reused in the cycle after its last completion          Taken as a new invalidation: V_PASS
 ITag completion and reuse in one cycle                      Order free (V_PASS or V_ITAG_REUSE)
 Two invalidation requests with one ITag in one cycle        Slot 4 is taken, slot 5 gets V_ITAG_REUSE
@@ -677,7 +726,7 @@ Two invalidation completions naming one ITag in one cycle   Both are counted in 
                                                             the completion count closes it, and one beyond that
                                                             count gets V_UNEXPECTED_INV
 Fill and a translated read on a way of the fill's set       The fill may or may not see the way as named, order
-within 19 cycles                                            free
+before the fill's bound                                     free
 Invalidation request and a translated request to its        The request is earlier in link order and is not
 range in one cycle                                          covered. A read is marked when the pass reaches it
 Read completion and invalidation completion in one cycle    Order free (E_ORDER may or may not be made)

@@ -195,6 +195,14 @@ way is valid, or pending on a number that is not closed. A read that two or
 more live ways could serve keeps its verdict but is not entered into the
 checker and is counted as untracked, and it names no way for a fill.
 
+The state of a way holds one number, and a second open number that covers
+the record only sets the shared mark of the first. When the second number
+closes first, the way therefore stays pending on the first and live until
+the second number's retiring lap writes the record stale. In the same way a
+covered record that is still valid when its number closes stays live until
+the pass writes it stale. The interface gives both as a window, from the
+close to the retirement, in which the way may count as live or not.
+
 A fill that replaces a live way makes invalid every other way of the set with
 the replaced way's tag, and a refused fill makes invalid every way with its
 own tag. Each such kill is a state write into the queue and a record write in
@@ -236,15 +244,69 @@ The fill is written to the queue in the cycle of its choice, and a lookup
 whose R2 stage is in the next cycle sees it. A translated request 6 + 12 + 1 =
 19 cycles after its translation completion therefore sees the fill, which is
 the bound that the interface gives (ats_tracer Ports, Records and Registers,
-section 8). Before the source check the bound was 8 cycles. It holds for a
-fill that finds the probe and allocation stages empty. A fill that arrives
-while an earlier one is still held or still has ways to kill waits until it
-is done.
+section 5.4). Before the source check the bound was 8 cycles. It holds for a
+fill that finds the probe and allocation stages empty and the engine's fill
+buffer free.
+
+The engine's fill buffer holds two entries, a head and a tail, and every fill
+and every kill of the mirror takes one. A fill that has chosen its way waits
+in the allocation stage until the tail is free and its write queue has room,
+as a kill does, and is never dropped there. The named ways and the set's
+state are taken afresh in every cycle of that wait, as during the hold, so
+the wait changes no choice that the interface fixes. Without the wait, a fill
+that found the tail taken by the kills of the fill ahead of it would be
+dropped, even 8 or more cycles after that fill.
+
+Fills are taken one at a time, so a fill that comes while an earlier one is
+in the stages waits for it. Let the earlier fill commit in cycle c and make k
+other ways invalid (at most 3). The engine buffer then holds at most one
+older entry, at its head since cycle c or before, and the earlier fill.
+Before the next fill can commit, all but the last of these k + 2 entries
+must leave, k + 1 departures, and the next fill may need its two source
+reads. A departure takes a frame that the pass yields, which comes at most
+every other frame, and a departure on the row of a write of the two frames
+before it waits one frame more, so each departure comes within three frames
+of the one before. Source reads go ahead of departures. The longest cases,
+with a pass running, are derived below.
+
+=========================================================  ========  ========
+Step after the earlier fill's commit in cycle c            No hold   Hold
+=========================================================  ========  ========
+Alignment to the next frame start                          1         1
+k + 1 departures, three frames each, the last one started  6k + 4
+Head left and the tail free                                2
+Earlier fill done, k departures                                      6k
+Next fill presented, probed, in the allocation stage                 3
+Hold of the next fill (table above)                                  12
+Last departure after the second source read, tail free               2
+Total, to the next fill's commit                           6k + 7    6k + 18
+=========================================================  ========  ========
+
+Without a hold the next fill reaches its choice, three cycles after the
+earlier fill is done, before the last departure, so the departures alone set
+its commit. A lookup sees the next fill in the cycle after its commit and the
+earlier one from c + 1, so the next fill is seen at most 6k + 8 or 6k + 19
+cycles after the earlier one. The interface allows 6k + 9 and 6k + 21, a
+cycle or two for a write queue that is full, and counts from the earlier
+fill's own bound rather than from its commit (ats_tracer Ports, Records and
+Registers, section 5.4). A refused fill's kills count in the same way, with
+k one less than the ways it makes invalid. The earlier fill leaves the stages
+once its last kill has a place in the engine buffer, at most 6k + 1 cycles
+after its commit.
+
+The mirror's input buffer holds two fills besides the one in the stages. A
+fill that arrives when both are taken is dropped and counted as untracked,
+and its set has lost an entry. This can happen only while three earlier
+fills have not left the stages, so the interface gives it as a window of the
+fill bounds. The loss cannot be avoided by a deeper buffer, because a fill
+with three kills costs the engine four writes, and a running pass leaves it
+one frame in two, a write every four cycles, apart from writes that merge
+into the pass's own frame.
 
 Fills and invalidation updates write all eight replica halves through a
 4-deep write queue on each half. The lookups search these queues at R4, so a
 write is seen before it reaches the macro. A fill that finds its queue full
-is dropped and counted as untracked. Translations larger than 4 KiB go to an
+waits for room. Translations larger than 4 KiB go to an
 8-entry large-translation table in flops, which all four lookups search and
 which compares every new invalidation range itself.
 
