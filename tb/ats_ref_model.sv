@@ -15,15 +15,20 @@ package ats_ref_pkg;
   // A translated request this many cycles after its translation completion sees the fill,
   // when the mirror holds no earlier fill.
   localparam int FILL_SETTLE    = 19;
+  // A fill queued behind another is seen this long after the one ahead of
+  // it, longer by FILL_PER_KILL for every other way that one makes invalid,
+  // and by FILL_HOLD when its own tag is already in its set.
+  localparam int FILL_QUEUED    = 9;
+  localparam int FILL_PER_KILL  = 6;
+  localparam int FILL_HOLD      = 12;
+  // The traffic spaces its fills this far apart.
+  localparam int FILL_SPACING   = 8;
   // Every covered translation is marked within 1,024 cycles of the request.
   localparam int MARK_BOUND     = 1024 + 8;
   // The first header accepted after a core reset or a seed write.
   localparam int CLEAR_DONE     = CLEAR_CYCLES + 2;
   localparam int CAM_MIN        = 24;
   localparam int CAM_MAX        = 48;
-  // Fills at least this far apart are taken for sure. Closer fills may be
-  // refused by a full write queue, which the interface allows.
-  localparam int FILL_SPACING   = 8;
   // A source that made a record this recently may still hold it.
   localparam int SOURCE_BUSY    = 10;
   // The count of freed numbers that a tracker entry keeps is 12 bits wide.
@@ -267,6 +272,7 @@ package ats_ref_pkg;
     bit          uncertain;      // the fill may have been refused
     bit          disputed;       // judged two ways by the rules, so any outcome is taken
     bit          maybe_gone;     // stale, and perhaps already replaced by a fill
+    bit          learnable;      // the verdict of a read tells whether the fill was taken
     logic [24:0] mtag;
     logic [31:0] tpage;
     bit          write;
@@ -328,6 +334,21 @@ package ats_ref_pkg;
     longint      insert_cycle;
   } cam_t;
 
+  // A read whose verdict tells whether an uncertain fill was taken
+  typedef struct {
+    bit          valid;
+    int          set;
+    int          way;
+    logic [24:0] mtag;
+    longint      fill_cycle;
+  } learn_t;
+
+  // A fill in the mirror's buffer or stages, until it surely has left them
+  typedef struct {
+    longint      seen;
+    longint      done;
+  } queued_fill_t;
+
   // A checker entry that has just been freed may still name its way.
   typedef struct {
     int          set;
@@ -386,7 +407,12 @@ package ats_ref_pkg;
     freed_way_t  freed_ways [$];
     int          cam_depth_min;
     int          cam_depth_max;
-    longint      fill_cycles [$];
+    queued_fill_t fill_queue [$];
+    bit          insert_doubt;
+    learn_t      last_learn;
+    longint      fill_ready_at;
+    longint      fill_at;
+    longint      probe_late;
     longint      bank_fills [$];
 
     // ------------------------------------------------------------------------
@@ -439,7 +465,8 @@ package ats_ref_pkg;
       itag_closed_now = '0;
       cam.delete();
       freed_ways.delete();
-      fill_cycles.delete();
+      fill_queue.delete();
+      fill_ready_at = -100;
       bank_fills.delete();
     endfunction
 
@@ -628,6 +655,7 @@ package ats_ref_pkg;
       logic [15:0]   requester;
 
       record_index = -1;
+      last_learn   = '{default: '0};
       if (!accepted())
         return verdict_mask_t'(1) << ABSENT;
 
@@ -843,11 +871,67 @@ package ats_ref_pkg;
     // ------------------------------------------------------------------------
     // Mirror fills
     // ------------------------------------------------------------------------
-    function bit fill_is_safe();
-      foreach (fill_cycles[i])
-        if (fill_cycles[i] > cycle - FILL_SPACING)
-          return 1'b0;
-      return 1'b1;
+    // Fills are taken one at a time. A fill is seen FILL_SETTLE cycles after
+    // its completion, or a queue gap after the fill ahead of it, whichever is
+    // later. It may be lost when three earlier fills can still be in the
+    // buffer and stages as it arrives there.
+    function bit queue_fill(int kills, bit hold);
+      longint arrival;
+      longint seen;
+      int     ahead;
+      arrival = cycle + 3;
+      ahead   = 0;
+      fill_queue = fill_queue.find(item) with (item.done >= cycle);
+      foreach (fill_queue[i])
+        if (fill_queue[i].done >= arrival) ahead++;
+      seen = cycle + FILL_SETTLE;
+      if (fill_ready_at + (hold ? FILL_HOLD : 0) > seen)
+        seen = fill_ready_at + (hold ? FILL_HOLD : 0);
+      fill_at       = seen - FILL_SETTLE;
+      probe_late    = (fill_at == cycle) ? cycle : seen - 2;
+      fill_ready_at = seen + FILL_QUEUED + FILL_PER_KILL * kills;
+      fill_queue.push_back('{seen: seen, done: seen + FILL_PER_KILL * kills + 3});
+      return ahead <= 2;
+    endfunction
+
+    // The fill reads the sources of the ways that hold its tag.
+    function bit set_holds(logic [31:0] tpage, bit size);
+      int set;
+      if (size)
+        return 1'b0;
+      set = mirror_set(tpage, seen_seed);
+      if (set_unsure[set])
+        return 1'b1;
+      for (int w = 0; w < 4; w++)
+        if (mirror[set][w].used && mirror[set][w].mtag == tpage[31:7]) return 1'b1;
+      foreach (ghosts[set][i])
+        if (ghosts[set][i].mtag == tpage[31:7]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // The most ways that one tag holds in the set, and so the most index
+    // writes that a fill into it can make
+    function int set_kills(logic [31:0] tpage, bit size);
+      int set;
+      int most;
+      int count;
+      if (size)
+        return 0;
+      set  = mirror_set(tpage, seen_seed);
+      most = 1;
+      for (int w = 0; w < 4; w++) begin
+        count = 0;
+        for (int v = 0; v < 4; v++)
+          if (mirror[set][v].used && mirror[set][v].mtag == mirror[set][w].mtag) count++;
+        foreach (ghosts[set][i])
+          if (ghosts[set][i].mtag == mirror[set][w].mtag) count++;
+        if (mirror[set][w].used && count > most) most = count;
+      end
+      count = 0;
+      for (int v = 0; v < 4; v++)
+        if (mirror[set][v].used && mirror[set][v].mtag == tpage[31:7]) count++;
+      if (count > most) most = count;
+      return (most > 4 ? 4 : most) - 1;
     endfunction
 
     function void fill(logic [9:0] tag, logic [127:0] tlp);
@@ -859,10 +943,7 @@ package ats_ref_pkg;
       int          overtaken;
       tpage = tlp[107:76];
       write = tlp[64] && !tracker[tag].no_write;
-      sure  = fill_is_safe();
-      fill_cycles.push_back(cycle);
-      while (fill_cycles.size() > 8)
-        void'(fill_cycles.pop_front());
+      sure  = queue_fill(set_kills(tpage, tlp[62]), set_holds(tpage, tlp[62]));
       if (!sure)
         untracked_maybe++;
 
@@ -916,7 +997,7 @@ package ats_ref_pkg;
           mirror[set][w].shared_inv = -1;
         end
       evicted[set] = 1'b1;
-      lost_cycle[set] = cycle;
+      lost_cycle[set] = fill_at;
     endfunction
 
     // If the fill was dropped, every way of its set is still there.
@@ -975,7 +1056,7 @@ package ats_ref_pkg;
       entry.pasid       = tracker[tag].pasid;
       entry.pasid_valid = tracker[tag].pasid_valid;
       entry.write       = write;
-      entry.fill_cycle  = cycle;
+      entry.fill_cycle  = fill_at;
       entry.inv         = -1;
       entry.disputed    = 1'b0;
       large_entries[large_next] = entry;
@@ -1058,7 +1139,7 @@ package ats_ref_pkg;
       foreach (invs[i]) begin
         if (!invs[i].numbered || !invs[i].closed)
           continue;
-        if (free_max(i) + FILL_SETTLE < asked || free_min(i) > cycle)
+        if (free_max(i) + FILL_SETTLE < asked || free_min(i) > probe_late)
           continue;
         possible++;
         if (!invs[i].number_unsure && free_min(i) > asked + FILL_SETTLE && free_max(i) <= cycle)
@@ -1081,7 +1162,8 @@ package ats_ref_pkg;
           continue;
         if (covers(i, upage, umask, tracker[tag].pasid_valid, tracker[tag].pasid) &&
             invs[i].arrival <= cycle && cycle < free_sure(i)) begin
-          if (invs[i].arrival == cycle || cycle >= retire_min(i)) verdict = 2;
+          if (invs[i].arrival == cycle || probe_late >= retire_min(i) || probe_late >= free_sure(i))
+            verdict = 2;
           else return 1;
         end
       end
@@ -1105,7 +1187,7 @@ package ats_ref_pkg;
       entry.upage       = tracker[tag].upage;
       entry.pasid       = tracker[tag].pasid;
       entry.pasid_valid = tracker[tag].pasid_valid;
-      entry.fill_cycle  = cycle;
+      entry.fill_cycle  = fill_at;
       entry.inv         = -1;
       entry.shared_inv  = -1;
       entry.disputed    = 1'b0;
@@ -1121,6 +1203,7 @@ package ats_ref_pkg;
       for (int w = 0; w < 4; w++)
         if (mirror[set][w].used && mirror[set][w].mtag == entry.mtag && same_source(mirror[set][w], entry))
           way = w;
+      entry.learnable = !sure && way < 0;
 
       // else the lowest invalid or stale way that no read names
       if (way < 0)
@@ -1130,6 +1213,10 @@ package ats_ref_pkg;
             way = w;
             break;
           end
+          // a surely live way is never free, whether a read names it or not
+          if (mirror[set][w].used && !way_stale_maybe(set, w) && !mirror[set][w].uncertain &&
+              !mirror[set][w].maybe_gone && !mirror[set][w].disputed)
+            continue;
           if (named == 1 || way_stale_maybe(set, w) || mirror[set][w].uncertain) begin
             set_unsure[set] = 1'b1;
             mirror[set][w].maybe_gone = 1'b1;
@@ -1149,7 +1236,7 @@ package ats_ref_pkg;
           if (doubt) untracked_maybe++;
           else untracked_sure++;
           evicted[set]    = 1'b1;
-          lost_cycle[set] = cycle;
+          lost_cycle[set] = fill_at;
           set_unsure[set] = set_unsure[set] || doubt;
           return;
         end
@@ -1157,13 +1244,14 @@ package ats_ref_pkg;
         if (way_stale_maybe(set, way)) evicted_maybe[set] = 1'b1;
         else begin
           evicted[set] = 1'b1;
-          lost_cycle[set] = cycle;
+          lost_cycle[set] = fill_at;
           drop_aliases(set, way);
         end
       end
 
       // a way that a read may still name leaves the choice open
       if (doubt) begin
+        entry.learnable    = 1'b0;
         entry.uncertain    = 1'b1;
         evicted_maybe[set] = 1'b1;
         set_unsure[set]    = 1'b1;
@@ -1286,14 +1374,26 @@ package ats_ref_pkg;
       return mask;
     endfunction
 
-    function bit way_live(int set, int way);
+    // A way is live until its first invalidation completes after marking it,
+    // or until a retiring pass writes it stale. 2: surely live, 1: perhaps, 0: not.
+    function int way_live(int set, int way);
       int inv;
       int shared_inv;
+      int live;
       inv        = mirror[set][way].inv;
       shared_inv = mirror[set][way].shared_inv;
-      if (shared_inv >= 0 && invs[shared_inv].closed)
-        return 1'b0;
-      return inv < 0 || !invs[inv].closed;
+      live       = mirror[set][way].disputed ? 1 : 2;
+      if (inv >= 0 && invs[inv].closed) begin
+        if (invs[inv].close_cycle >= invs[inv].arrival + MARK_BOUND || cycle >= stale_sure(inv))
+          return 0;
+        live = 1;
+      end
+      if (shared_inv >= 0 && invs[shared_inv].closed) begin
+        if (cycle >= stale_sure(shared_inv))
+          return 0;
+        live = 1;
+      end
+      return live;
     endfunction
 
     function int verdict_rank(int code);
@@ -1333,8 +1433,11 @@ package ats_ref_pkg;
       int            set;
       int            way;
       int            live_way;
+      int            sure_way;
       int            matching;
       int            live;
+      int            live_sure;
+      int            liveness;
       int            index;
       verdict_mask_t mask;
       verdict_mask_t way_verdicts;
@@ -1353,37 +1456,57 @@ package ats_ref_pkg;
         miss |= only(V_NOT_TRANSLATED);
 
       // every way of the page counts, the best verdict wins
-      way     = -1;
-      matching = 0;
-      live    = 0;
-      mask    = '0;
+      way       = -1;
+      matching  = 0;
+      live      = 0;
+      live_sure = 0;
+      mask      = '0;
       for (int w = 0; w < 4; w++)
         if (mirror[set][w].used && mirror[set][w].mtag == page[31:7]) begin
           way_verdicts = way_mask(set, w, is_write, miss);
           mask = (matching == 0) ? way_verdicts : best_of(mask, way_verdicts);
           matching++;
-          if (way_live(set, w)) begin
+          liveness = way_live(set, w);
+          if (liveness > 0) begin
             live++;
             live_way = w;
+          end
+          if (liveness == 2) begin
+            live_sure++;
+            sure_way = w;
           end
           way = w;
         end
       if (live == 1)
         way = live_way;
+      else if (live_sure == 1)
+        way = sure_way;
       index = -1;
       foreach (large_entries[i])
         if (large_entries[i].used && ((page[31:0] & ~large_entries[i].mask[31:0]) == large_entries[i].tbase))
           index = i;
 
-      // a read that more than one live way could serve is counted, not tracked
+      // the verdict of a lone uncertain way tells whether its fill was taken
+      if (matching == 1 && index < 0 && mirror[set][way].learnable && mirror[set][way].uncertain &&
+          !mirror[set][way].maybe_gone && !mirror[set][way].disputed && ghosts[set].size() == 0 &&
+          cycle >= mirror[set][way].fill_cycle + FILL_SETTLE)
+        last_learn = '{valid: 1'b1, set: set, way: way, mtag: mirror[set][way].mtag,
+                       fill_cycle: mirror[set][way].fill_cycle};
+
+      // a read that more than one live way could serve is counted, not tracked,
+      // and a way that may or may not be live leaves either
       if (way >= 0) begin
-        if (insert && !is_write && live > 1) begin
+        if (insert && !is_write && live_sure > 1) begin
           if (mask == only(V_PASS)) untracked_sure++;
           else if (mask[V_PASS]) untracked_maybe++;
-        end else if (insert && !is_write)
-          mask = cam_insert(tlp, mask, {set[6:0], way[1:0]}, !set_unsure[set], set, way, -1,
-                            mirror[set][way].inv, mirror[set][way].upage, '0,
+        end else if (insert && !is_write) begin
+          insert_doubt = live > 1;
+          if (insert_doubt && mask[V_PASS]) untracked_maybe++;
+          mask = cam_insert(tlp, mask, {set[6:0], way[1:0]}, !set_unsure[set] && (live <= 1 || live_sure == 1),
+                            set, way, -1, mirror[set][way].inv, mirror[set][way].upage, '0,
                             mirror[set][way].pasid_valid, mirror[set][way].pasid);
+          insert_doubt = 1'b0;
+        end
         return mask;
       end
 
@@ -1424,7 +1547,7 @@ package ats_ref_pkg;
       bit   uncertain;
       if (!mask[V_PASS])
         return mask;
-      uncertain = (mask != only(V_PASS));
+      uncertain = (mask != only(V_PASS)) || insert_doubt;
       entry = '{default: '0};
 
       entry.requester   = tlp[35:20];
@@ -1477,6 +1600,28 @@ package ats_ref_pkg;
       entry.uncertain = uncertain;
       cam.push_back(entry);
       return mask;
+    endfunction
+
+    // A hit shows that the fill was taken, a miss that it was dropped and its
+    // set has lost an entry, so later reads of the page are judged exactly.
+    function void learn_verdict(learn_t learn, verdict_t code);
+      if (!learn.valid || !mirror[learn.set][learn.way].used ||
+          mirror[learn.set][learn.way].mtag != learn.mtag ||
+          mirror[learn.set][learn.way].fill_cycle != learn.fill_cycle ||
+          !mirror[learn.set][learn.way].learnable)
+        return;
+      mirror[learn.set][learn.way].learnable = 1'b0;
+      case (code)
+        V_PASS, V_NO_PERMISSION, V_STALE, V_UNRESOLVED:
+          mirror[learn.set][learn.way].uncertain = 1'b0;
+        V_UNTRACKED, V_NOT_TRANSLATED: begin
+          mirror[learn.set][learn.way] = '{default: '0};
+          mirror[learn.set][learn.way].inv = -1;
+          mirror[learn.set][learn.way].shared_inv = -1;
+          if (code == V_UNTRACKED) evicted[learn.set] = 1'b1;
+        end
+        default: ;
+      endcase
     endfunction
 
     function void read_completion(logic [15:0] requester, logic [9:0] tag, bit last);

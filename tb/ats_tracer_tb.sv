@@ -114,6 +114,7 @@ module ats_tracer_tb;
     bit            valid;
     verdict_mask_t mask;
     int            record;
+    learn_t        learn;
     logic [127:0]  tlp;
     longint        header_cycle;
   } due_t;
@@ -130,6 +131,8 @@ module ats_tracer_tb;
   longint  verdicts_seen;
   longint  code_count [16];
   longint  window_verdicts;
+  longint  checked_verdicts;
+  longint  loose_verdicts;
   bit      window_open;
   int      latency_max;
   longint  untracked_seen;
@@ -212,6 +215,7 @@ module ats_tracer_tb;
                        k, code, due[row][k].mask, due[row][k].header_cycle, due[row][k].tlp));
       end else begin
         model.settle_record(due[row][k].record, verdict_t'(code));
+        model.learn_verdict(due[row][k].learn, verdict_t'(code));
       end
     end
     model.rank_records(cycle - LATENCY);
@@ -259,8 +263,11 @@ module ats_tracer_tb;
         due[row][k].valid        = 1'b1;
         due[row][k].mask         = model.header(k, slot_header[k].tlp, slot_header[k].meta, record);
         due[row][k].record       = record;
+        due[row][k].learn        = model.last_learn;
         due[row][k].tlp          = slot_header[k].tlp;
         due[row][k].header_cycle = cycle;
+        checked_verdicts++;
+        if ($countones(due[row][k].mask) > 1) loose_verdicts++;
         if (trace_records)
           $display("header cycle %0d slot %0d: %032h %04h allowed %05h", cycle, k,
                    slot_header[k].tlp, slot_header[k].meta, due[row][k].mask);
@@ -667,6 +674,8 @@ module ats_tracer_tb;
     $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
     $display("FIGURE idle_end_ns %0.3f", idle_end_ns);
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE loose_verdict_share_pct %0.3f",
+             100.0 * real'(loose_verdicts) / real'(checked_verdicts > 0 ? checked_verdicts : 1));
     if (rate < 6.0 * link_period / bench_period - 0.001)
       fail("fewer than six verdicts a cycle under full load");
     if (latency_max > 8)
@@ -1546,6 +1555,8 @@ module ats_tracer_tb;
     untracked_reported_at_reset = 0;
     untracked_sure_at_reset     = 0;
     window_verdicts    = 0;
+    checked_verdicts   = 0;
+    loose_verdicts     = 0;
     window_open        = 1'b0;
     latency_max        = 0;
     foreach (ring_head[k]) begin
