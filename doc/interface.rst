@@ -516,7 +516,8 @@ A fill's tag is in its set when a way of the set holds the tag and is not
 invalid. Such a fill waits up to 12 cycles while the sources of those ways
 are read, and the 19 cycles allow for that. The fill reads its set through a
 replica that no lookup uses, so every cycle in which all four device-to-host
-slots carry translated requests makes the bound one cycle later.
+slots carry translated requests within the tracked range makes the bound of
+every fill not yet seen one cycle later.
 
 A fill that has chosen its way waits for room and is never dropped at the
 choice. A fill can be dropped only at the mirror's input, which holds two
