@@ -410,6 +410,7 @@ package ats_ref_pkg;
     queued_fill_t fill_queue [$];
     bit          insert_doubt;
     learn_t      last_learn;
+    int          replica_reads;
     longint      fill_ready_at;
     longint      fill_at;
     longint      probe_late;
@@ -560,11 +561,14 @@ package ats_ref_pkg;
     // ------------------------------------------------------------------------
     function void begin_cycle(longint now);
       cycle = now;
+      replica_reads = 0;
       foreach (bank_taken[i]) bank_taken[i] = 1'b0;
       itag_closed_now = '0;
     endfunction
 
     function void end_cycle();
+      if (replica_reads >= 4)
+        delay_fills();
       seen_control     = control;
       seen_filter_id   = filter_id;
       seen_filter_mask = filter_mask;
@@ -892,6 +896,28 @@ package ats_ref_pkg;
       fill_ready_at = seen + FILL_QUEUED + FILL_PER_KILL * kills;
       fill_queue.push_back('{seen: seen, done: seen + FILL_PER_KILL * kills + 3});
       return ahead <= 2;
+    endfunction
+
+    // A cycle in which every replica serves a lookup moves every fill not yet
+    // seen one cycle later, because the fill ahead reads its set again.
+    function void delay_fills();
+      if (fill_ready_at > cycle)
+        fill_ready_at++;
+      foreach (fill_queue[i])
+        if (fill_queue[i].seen > cycle) begin
+          fill_queue[i].seen++;
+          fill_queue[i].done++;
+        end
+      for (int s = 0; s < 128; s++) begin
+        for (int w = 0; w < 4; w++)
+          if (mirror[s][w].used && mirror[s][w].fill_cycle + FILL_SETTLE > cycle)
+            mirror[s][w].fill_cycle++;
+        if (lost_cycle[s] + FILL_SETTLE > cycle)
+          lost_cycle[s]++;
+      end
+      foreach (large_entries[i])
+        if (large_entries[i].used && large_entries[i].fill_cycle + FILL_SETTLE > cycle)
+          large_entries[i].fill_cycle++;
     endfunction
 
     // The fill reads the sources of the ways that hold its tag.
@@ -1448,6 +1474,7 @@ package ats_ref_pkg;
       if (page[51:32] != 0)
         return only(V_UNTRACKED);
 
+      replica_reads++;
       set  = mirror_set(page[31:0], seen_seed);
       miss = (evicted[set] || large_lost) ? only(V_UNTRACKED) : only(V_NOT_TRANSLATED);
       if (evicted_maybe[set] || large_lost_maybe)
@@ -1488,7 +1515,7 @@ package ats_ref_pkg;
 
       // the verdict of a lone uncertain way tells whether its fill was taken
       if (matching == 1 && index < 0 && mirror[set][way].learnable && mirror[set][way].uncertain &&
-          !mirror[set][way].maybe_gone && !mirror[set][way].disputed && ghosts[set].size() == 0 &&
+          !mirror[set][way].maybe_gone && !mirror[set][way].disputed && !ghost_of(set, page[31:7]) &&
           cycle >= mirror[set][way].fill_cycle + FILL_SETTLE)
         last_learn = '{valid: 1'b1, set: set, way: way, mtag: mirror[set][way].mtag,
                        fill_cycle: mirror[set][way].fill_cycle};
@@ -1600,6 +1627,12 @@ package ats_ref_pkg;
       entry.uncertain = uncertain;
       cam.push_back(entry);
       return mask;
+    endfunction
+
+    function bit ghost_of(int set, logic [24:0] mtag);
+      foreach (ghosts[set][i])
+        if (ghosts[set][i].mtag == mtag) return 1'b1;
+      return 1'b0;
     endfunction
 
     // A hit shows that the fill was taken, a miss that it was dropped and its
