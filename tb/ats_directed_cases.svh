@@ -1040,6 +1040,7 @@
   localparam int ORDERS_CHECK  = 4;
   localparam int ANSWERS_MARK  = 5;
   localparam int OUTCOMES_CHECK = 6;
+  localparam int ORDERS_OUTCOMES = 7;
   localparam int ANSWERS_CHECK = 64;
   localparam logic [7:0] ANSWER_FIRST = 8'hB0;
   localparam logic [7:0] ANSWER_LAST  = 8'hCF;
@@ -1060,6 +1061,7 @@
     int            itag;
     int            late;
     string         what;
+    bit            free;
   } order_demand_t;
 
   demand_t       demands_planned [$];
@@ -1103,7 +1105,14 @@
     item.itag   = itag;
     item.late   = late;
     item.what   = what;
+    item.free   = 1'b0;
     order_demands.push_back(item);
+  endfunction
+
+  // A read in a window where the interface lets it be tracked or not
+  function automatic void free_order(string name, logic [9:0] tag, int itag, string what);
+    demand_order(name, tag, 1'b1, itag, 0, what);
+    order_demands[order_demands.size() - 1].free = 1'b1;
   endfunction
 
   function automatic void weakness_fail(string name, string message);
@@ -1123,6 +1132,7 @@
         orders_open = 1'b1;
       end
       ORDERS_CHECK: check_order_demands();
+      ORDERS_OUTCOMES: check_order_outcomes();
       ANSWERS_MARK: answers_counted = 0;
       OUTCOMES_CHECK:
         if (outcomes_seen != outcomes_due)
@@ -1181,6 +1191,8 @@
       logic [63:0]   found [$];
       item  = order_demands[i];
       found = order_records.find(record) with (record[36:27] == item.tag);
+      if (item.free && found.size() == 0)
+        continue;
       if (!item.wanted && found.size() > 0)
         weakness_fail(item.name, $sformatf("%s: E_ORDER %016h for tag %03h, none expected",
                                            item.what, found[0], item.tag));
@@ -1195,6 +1207,24 @@
                                            item.what, found[0], found[0][59], item.late));
     end
     orders_open = 1'b0;
+  endfunction
+
+  // Free reads must have reached both outcomes, tracked and untracked.
+  function automatic void check_order_outcomes();
+    int tracked;
+    int untracked;
+    tracked   = 0;
+    untracked = 0;
+    foreach (order_demands[i])
+      if (order_demands[i].free) begin
+        logic [63:0] found [$];
+        found = order_records.find(record) with (record[36:27] == order_demands[i].tag);
+        if (found.size() > 0) tracked++;
+        else untracked++;
+      end
+    if (tracked == 0 || untracked == 0)
+      weakness_fail(order_demands[0].name, $sformatf("%0d reads tracked and %0d untracked in the live window",
+                                                     tracked, untracked));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1521,6 +1551,9 @@
   // and its retirement the way may count as live or not, and a read then
   // may be tracked or not. Once ITag 17 has retired, only C's way is live,
   // and a read of T is tracked and reported when ITag 18 invalidates C.
+  // Reads 100, 600 and 1,100 cycles after that completion must reach both
+  // outcomes between them.
+  localparam int WINDOW_READS = 3;
 
   function automatic void test_second_close();
     logic [31:0] page;
@@ -1568,6 +1601,14 @@
     demand("e", 1, write_of(alone), allow(V_UNRESOLVED, V_STALE), "write to V after ITag 17 completed");
     demand("e", 2, write_of(page), only(V_PASS), "write to T after ITag 17 completed");
     next();
+    for (int i = 0; i < WINDOW_READS; i++) begin
+      header_at(closed + 100 + 500 * i);
+      demand("e", 0, read_of(read_tag + 10'd8 + 10'(i), page), only(V_PASS),
+             $sformatf("read of T %0d cycles after ITag 17 completed", 100 + 500 * i));
+      next();
+      free_order("e", read_tag + 10'd8 + 10'(i), 18,
+                 $sformatf("read %0d cycles after ITag 17 completed", 100 + 500 * i));
+    end
     header_at(closed + 2 * MARK_BOUND + 16);
     demand("e", 0, read_of(read_tag + 10'd3, page), only(V_PASS), "read of T after ITag 17 retired");
     demand("e", 1, write_of(alone), only(V_STALE), "write to V after ITag 17 retired");
@@ -1588,10 +1629,15 @@
       if (i < 4) put(5, hdr_read_cpl(read_tag + 10'(i + 1)));
       next();
     end
+    for (int i = 0; i < WINDOW_READS; i++) begin
+      put(4, hdr_read_cpl(read_tag + 10'd8 + 10'(i)));
+      next();
+    end
     wait_cycles(200);
     demand_order("e", read_tag, 1'b0, -1, -1, "read served by three live ways");
     demand_order("e", read_tag + 10'd1, 1'b0, -1, -1, "read served by three live ways");
     demand_order("e", read_tag + 10'd3, 1'b1, 18, 0, "read after ITag 17 retired");
+    act(A_DIRECTED, ORDERS_OUTCOMES);
     act(A_DIRECTED, ORDERS_CHECK);
 
     demand("e", 0, hdr_inv_cpl(32'h0001_0000), only(V_PASS), "ITag 16 completes");
