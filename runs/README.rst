@@ -71,3 +71,5 @@ Records:
 * ``r08_frozen_rtl_signoff.rst``: routing at the frozen outline, a stopped sign-off
 * ``r09_signoff_after_crossing_fix.rst``: whole sign-off of the frozen RTL, and the
   slew fix judged by run 10
+* ``r11_signoff_pass_frozen_layout.rst``: whole sign-off of the frozen layout with
+  the outline goal, SIGNOFF PASS
