@@ -87,46 +87,53 @@
   endfunction
 
   // ==========================================================================
-  // Translations invalidated in the cycle before a seed write
+  // Translations invalidated shortly before a seed write
   // ==========================================================================
   // The invalidations in slots 4 and 5 cover the 4 KiB and the 2 MiB
   // translation of two tracked reads and come before the HASH_SEED write in
   // link order, so both reads must be reported when the invalidations
   // complete after the clearing pass. The checker keeps its entries across
-  // the write.
+  // the write. The write follows in the next cycle, 5 cycles later and 301
+  // cycles later, while the ranges are still marking. Each round waits for
+  // the numbers to be freed, so that no retirement drops the next fills.
   function automatic void test_seed_mark();
+    int          gap [3];
     logic [31:0] base;
     logic [35:0] ubase;
     logic [31:0] page;
     logic [35:0] upage;
-    base  = 32'h0009_8000;
-    ubase = 36'h0_7C80_0000;
-    page  = test_page(44, 42);
-    upage = 36'h0_7C90_0000;
-    map_page(10'h1A4, page, upage);
-    put(0, hdr_trans_req(10'h1A0, ubase + 36'h12));
-    next();
-    wait_cycles(2);
-    put(4, hdr_trans_cpl(10'h1A0, base | 32'h0000_00FF, 1'b1));
-    next();
-    wait_cycles(FILL_SETTLE + 4);
-    put(0, read_of(10'h3A0, base + 32'h10));
-    put(1, read_of(10'h3A1, page));
-    next();
-    wait_cycles(8);
-    put(4, hdr_inv_req(5'd26, upage));
-    put(5, hdr_inv_req(5'd27, ubase + 36'h5));
-    next();
-    put(0, hdr_config(R_HASH_SEED, 1'b1, 8'h30, 32'h0));
-    next();
-    wait_cycles(CLEAR_DONE);
-    put(0, hdr_inv_cpl(32'h3 << 26));
-    next();
-    wait_cycles(8);
-    put(4, hdr_read_cpl(10'h3A0));
-    put(5, hdr_read_cpl(10'h3A1));
-    next();
-    wait_cycles(16);
+    gap = '{0, 4, 300};
+    for (int round = 0; round < 3; round++) begin
+      base  = 32'h0009_8000 + 32'(round) * 32'h0000_1000;
+      ubase = 36'h0_7C80_0000 + 36'(round) * 36'h0_0000_1000;
+      page  = test_page(44 + round, 42);
+      upage = 36'h0_7C90_0000 + 36'(round) * 36'h0_0000_0010;
+      map_page(10'h1A4 + 10'(8 * round), page, upage);
+      put(0, hdr_trans_req(10'h1A0 + 10'(8 * round), ubase + 36'h12));
+      next();
+      wait_cycles(2);
+      put(4, hdr_trans_cpl(10'h1A0 + 10'(8 * round), base | 32'h0000_00FF, 1'b1));
+      next();
+      wait_cycles(FILL_SETTLE + 4);
+      put(0, read_of(10'h3A0 + 10'(4 * round), base + 32'h10));
+      put(1, read_of(10'h3A1 + 10'(4 * round), page));
+      next();
+      wait_cycles(8);
+      put(4, hdr_inv_req(5'd26, upage));
+      put(5, hdr_inv_req(5'd27, ubase + 36'h5));
+      next();
+      wait_cycles(gap[round]);
+      put(0, hdr_config(R_HASH_SEED, 1'b1, 8'h30 + 8'(round), 32'h0));
+      next();
+      wait_cycles(CLEAR_DONE);
+      put(0, hdr_inv_cpl(32'h3 << 26));
+      next();
+      wait_cycles(8);
+      put(4, hdr_read_cpl(10'h3A0 + 10'(4 * round)));
+      put(5, hdr_read_cpl(10'h3A1 + 10'(4 * round)));
+      next();
+      wait_cycles(2 * MARK_BOUND + 16);
+    end
   endfunction
 
   // ==========================================================================
