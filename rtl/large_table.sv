@@ -285,8 +285,10 @@ module large_table
   // --------------------------------------------------------------------------
   // Mark report
   // --------------------------------------------------------------------------
+  // The report of the last cover before a clear still goes out, because the
+  // checker keeps its reads across a HASH_SEED write.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       mark_valid <= '0;
     end else begin
       for (int i = 0; i < H2D_SLOTS; i++) begin
