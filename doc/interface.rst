@@ -553,7 +553,8 @@ record. The record has late = 0 when the read carried the ITag at the completion
 late = 1 when the completion came before the invalidation's pass reached the
 read's translation. The pass then reports the read when it gets there,
 within 1,024 cycles of the invalidation request, even if the read has
-completed or been replaced in the meantime.
+completed or been replaced in the meantime. Reads held at a HASH_SEED write
+while an invalidation is still marking are reported by the rule in section 8.
 
 6 Event Records
 ===============
@@ -709,6 +710,14 @@ A HASH_SEED write clears the mirror, the untranslated index, the large table
 and the lost-entry marks. The request tracker, the outstanding invalidations
 and the ordering checker keep their state, and fills of headers accepted
 before the write are dropped. The pass ends with E_CLEARED (cause 1).
+
+An invalidation that is still marking at the write (section 5.4) can no
+longer be matched against the translations that the pass has not reached. A
+translated read held in the ordering checker on a 4 KiB translation at the
+write therefore takes the ITag of every such invalidation, and is reported by
+E_ORDER when that ITag closes whether or not the invalidation covers its
+translation. A read on a large translation takes only the ITags of the
+invalidations that cover it.
 
 9 Resets
 ========

@@ -336,6 +336,16 @@ untracked, and so is a read that more than one live way of its page could
 serve. An entry is freed by the last completion of its read, or replaced,
 with an event record, by a new read with the same requester and tag.
 
+The checker keeps its entries across a HASH_SEED write, but the clearing pass
+empties the index and the large table, so the marking of every range stops
+there. At the first cycle of the pass the engine therefore hands the checker
+the ITags of the ranges still marking. Every held read on a 4 KiB
+translation takes them, as do the reads of the write's header cycle and the
+two before it, which reach the checker up to two cycles later. A read that
+such a range does not cover is then reported as well when its ITag closes.
+The large table reports the entries covered in its last cycle before the
+clear, so reads on large translations keep exact marks.
+
 9 Event Path
 ============
 

@@ -433,6 +433,8 @@ module ats_tracer
   logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] lmark_entries;
   logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]    lmark_set;
   logic                                    settle;
+  logic                                    seed_mark;
+  logic [ITAG_COUNT-1:0]                   seed_itags;
 
   inv_engine u_engine (
     .clk                 (clk_engine),
@@ -490,6 +492,8 @@ module ats_tracer
     .lmark_valid         (lmark_valid),
     .lmark_entries       (lmark_entries),
     .lmark_set           (lmark_set),
+    .seed_mark           (seed_mark),
+    .seed_itags          (seed_itags),
     .settle              (settle),
     .free_numbers        (free_numbers),
     .freed_count         (freed_count),
@@ -550,6 +554,8 @@ module ats_tracer
     .lmark_valid      (lmark_valid),
     .lmark_entries    (lmark_entries),
     .lmark_set        (lmark_set),
+    .seed_mark        (seed_mark),
+    .seed_itags       (seed_itags),
     .settle           (settle),
     .order_free       (slot_free[4]),
     .late_free        (slot_free[5]),

@@ -81,6 +81,8 @@ module inv_engine
   output logic [H2D_SLOTS-1:0]                   lmark_valid,
   output logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] lmark_entries,
   output logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]   lmark_set,
+  output logic                                   seed_mark,
+  output logic [ITAG_COUNT-1:0]                  seed_itags,
 
   // clearing pass
   input  logic                                   clear_active,
@@ -1371,6 +1373,31 @@ module inv_engine
       for (int i = 0; i < ITAG_COUNT; i++) begin
         lmark_set[j][i] = open_itag(note_q[MARK_DELAY-1].large_number[j]) == {1'b1, ITAG_W'(i)};
       end
+    end
+  end
+
+  // The clearing pass empties the index before the pass has marked every
+  // read of a range still marking, so at its first cycle the checker is
+  // given the ITags of those ranges for every read that it holds.
+  logic [NUMBER_CODES-1:0] marking_codes;
+  logic [ITAG_COUNT-1:0]   marking_itags;
+
+  assign marking_codes = NUMBER_CODES'(marking_q & open_q);
+
+  always_comb begin
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      marking_itags[i] = outstanding_q[i] && marking_codes[number_q[i]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      seed_mark <= 1'b0;
+    end else begin
+      seed_mark <= clear_active && clear_row == '0;
+    end
+    if (clear_active && clear_row == '0) begin
+      seed_itags <= marking_itags;
     end
   end
 

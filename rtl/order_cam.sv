@@ -46,6 +46,8 @@ module order_cam
   input  logic [H2D_SLOTS-1:0]                  lmark_valid,
   input  logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] lmark_entries,
   input  logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]  lmark_set,
+  input  logic                                  seed_mark,
+  input  logic [ITAG_COUNT-1:0]                 seed_itags,
 
   // event sources
   input  logic                                  order_free,
@@ -186,6 +188,42 @@ module order_cam
   end
 
   // --------------------------------------------------------------------------
+  // ITags still marking at a seed write
+  // --------------------------------------------------------------------------
+  // Every held read on a 4 KiB translation takes them, and so do the reads
+  // of the write's own header cycle and the two before it, which are
+  // inserted up to two cycles after the mark. An ITag that closes meanwhile
+  // is not set again.
+  logic [1:0]             seed_left_q;
+  logic [ITAG_COUNT-1:0]  seed_set_q;
+  logic [ITAG_COUNT-1:0]  seed_add;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      seed_left_q <= '0;
+    end else if (seed_mark) begin
+      seed_left_q <= 2'd2;
+    end else if (seed_left_q != '0) begin
+      seed_left_q <= seed_left_q - 1'b1;
+    end
+    if (seed_mark) begin
+      seed_set_q <= seed_itags;
+    end
+  end
+
+  always_comb begin
+    seed_add = '0;
+    if (seed_mark) begin
+      seed_add = seed_itags;
+    end else if (seed_left_q != '0) begin
+      seed_add = seed_set_q;
+    end
+    if (cls_valid) begin
+      seed_add = seed_add & ~cls_itags;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Inserts: replacement and free entries
   // --------------------------------------------------------------------------
   logic [D2H_SLOTS-1:0][KEY_W-1:0]        ins_key;
@@ -203,7 +241,8 @@ module order_cam
       ins_content[k].key   = ins_key[k];
       ins_content[k].in_large = ins_large[k];
       ins_content[k].entry = ins_entry[k];
-      ins_content[k].mask  = ins_pending_open[k] ? ins_itag_mask[k] : '0;
+      ins_content[k].mask  = (ins_pending_open[k] ? ins_itag_mask[k] : '0) |
+                             (ins_large[k] ? '0 : seed_add);
     end
     // A read with the key of a later read in the same cycle is replaced at once.
     for (int k = 0; k < D2H_SLOTS; k++) begin
@@ -333,6 +372,7 @@ module order_cam
   logic [CAM_DEPTH-1:0]                 late_hit;
   logic [CAM_DEPTH-1:0]                 mark_hit;
   logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] large_set;
+  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] seed_set;
   logic [CAM_DEPTH-1:0]                 visit_hit;
   logic [CAM_DEPTH-1:0]                 report_lost;
 
@@ -360,6 +400,7 @@ module order_cam
           large_set[e] = large_set[e] | lmark_set[j];
         end
       end
+      seed_set[e]   = (valid_q[e] && !content_q[e].in_large) ? seed_add : '0;
       visit_hit[e]  = visit_valid && !content_q[e].in_large &&
                       content_q[e].entry[ENTRY_W-1:1] == visit_row;
       report_lost[e] = report_q[e] && (order_hit[e] || late_hit[e]);
@@ -543,7 +584,7 @@ module order_cam
           content_q[e] <= candidate_content[1];
         end else begin
           content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
-                               (mark_hit[e] ? mark_set : '0) | large_set[e];
+                               (mark_hit[e] ? mark_set : '0) | large_set[e] | seed_set[e];
         end
       end else begin
         if (candidate_used[2] && candidate[2][e]) begin
@@ -552,7 +593,7 @@ module order_cam
           content_q[e] <= candidate_content[3];
         end else begin
           content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
-                               (mark_hit[e] ? mark_set : '0) | large_set[e];
+                               (mark_hit[e] ? mark_set : '0) | large_set[e] | seed_set[e];
         end
       end
     end

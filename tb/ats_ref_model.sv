@@ -324,6 +324,7 @@ package ats_ref_pkg;
     int          large_index;
     bit          uncertain;      // the read may not be in the checker
     logic [31:0] itags;
+    logic [31:0] seed_itags;     // taken at a seed write, covering or not
     logic [35:0] upage;
     logic [35:0] umask;
     logic [19:0] pasid;
@@ -368,6 +369,7 @@ package ats_ref_pkg;
     logic [15:0] seen_filter_id;
     logic [15:0] seen_filter_mask;
     bit          seed_written;
+    longint      seed_cycle;
 
     // ------------------------------------------------------------------------
     // Tracked state
@@ -439,6 +441,7 @@ package ats_ref_pkg;
       seen_filter_id   = filter_id;
       seen_filter_mask = filter_mask;
       seed_written     = 1'b0;
+      seed_cycle       = -1;
       foreach (tracker[i]) tracker[i] = '{default: '0};
       clear_mirror();
       invs.delete();
@@ -777,11 +780,25 @@ package ats_ref_pkg;
       return waiting <= ANSWERS_HELD && recent <= ANSWER_BURST;
     endfunction
 
+    // Reads held on a 4 KiB translation take the ITag of every range that
+    // may still be marking, whether it covers them or not.
+    function void take_seed_itags(int c);
+      if (cam[c].set < 0)
+        return;
+      foreach (invs[i])
+        if (invs[i].numbered && !invs[i].closed && itag_inv[invs[i].itag] == i &&
+            cycle < invs[i].arrival + MARK_BOUND && !cam[c].itags[invs[i].itag])
+          cam[c].seed_itags[invs[i].itag] = 1'b1;
+    endfunction
+
     // The clearing pass frees every closed number at once.
     function void start_seed_clear();
       foreach (invs[i])
         if (invs[i].numbered && invs[i].closed && invs[i].cleared_at < 0 && cycle < free_sure(i))
           invs[i].cleared_at = cycle;
+      foreach (cam[c])
+        take_seed_itags(c);
+      seed_cycle   = cycle;
       seed_written = 1'b1;
       block_from   = cycle + 1;
       block_until  = cycle + CLEAR_DONE;
@@ -1468,6 +1485,7 @@ package ats_ref_pkg;
       entry.way         = way;
       entry.large_index = large_index;
       entry.itags       = '0;
+      entry.seed_itags  = '0;
       entry.upage       = upage;
       entry.umask       = umask;
       entry.pasid       = pasid;
@@ -1509,6 +1527,8 @@ package ats_ref_pkg;
       end
       entry.uncertain = uncertain;
       cam.push_back(entry);
+      if (cycle == seed_cycle)
+        take_seed_itags(cam.size() - 1);
       return mask;
     endfunction
 
@@ -1680,11 +1700,16 @@ package ats_ref_pkg;
         int          first;
         int          inv;
         bit          early;
-        hit = cam[i].itags & closing;
-        if (hit == 0)
+        logic [31:0] seed_hit;
+        logic [31:0] either;
+        hit      = cam[i].itags & closing;
+        seed_hit = cam[i].seed_itags & closing;
+        either   = hit | seed_hit;
+        cam[i].seed_itags &= ~closing;
+        if (either == 0)
           continue;
         first = 0;
-        while (!hit[first]) first++;
+        while (!either[first]) first++;
         inv   = itag_inv[first];
         early = cycle < invs[inv].arrival + MARK_BOUND;
         care  = '1;
@@ -1692,8 +1717,11 @@ package ats_ref_pkg;
         // reported now if already marked, else late when the pass gets there
         if (early)
           care[59] = 1'b0;
+        // the checker may hold no seed ITag of a range whose marking ended
+        if (seed_hit != 0)
+          care[58:54] = '0;
         cam[i].order_event = expect_event(order_record(1'b0, first[4:0], cam[i]), care,
-                                          cam[i].uncertain, SOURCE_ORDER, cycle);
+                                          cam[i].uncertain || hit == 0, SOURCE_ORDER, cycle);
         cam[i].order_cycle = cycle;
         cam[i].itags &= ~closing;
       end
