@@ -1561,7 +1561,7 @@ module ats_tracer_tb;
       "ordering":     begin test_ordering(); test_second_close(); end
       "invalidation": begin test_invalidation(); test_large_in_use(); test_large_branches(); test_source_tail(); end
       "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); test_queue_races(); test_late_entries(); test_kill_backlog(); end
-      "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); test_answer_crowd(); end
+      "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); test_answer_crowd(); test_seed_mark(); end
       "reset_core":   begin test_reset_core(); test_reset_drop(); end
       "reset_mem":    test_reset_mem();
       "replay":       test_mixed(70, 2500);
