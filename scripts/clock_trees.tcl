@@ -6,8 +6,16 @@ source scripts/check_common.tcl
 
 set mode $::env(CHECK_MODE)
 set name clock_trees_$mode
-set skew_limit      80.0
-set insertion_limit 350.0
+
+# The targets can be tightened from the environment, never eased.
+set skew_target      80.0
+set insertion_target 350.0
+set skew_limit       [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : $skew_target}]
+set insertion_limit  [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : $insertion_target}]
+if {![string is double -strict $skew_limit] || ![string is double -strict $insertion_limit]
+        || $skew_limit > $skew_target || $insertion_limit > $insertion_target} {
+    cannot_run $name "limits skew $skew_limit ps, insertion $insertion_limit ps exceed the targets"
+}
 
 # ----------------------------------------------------------------------------
 # Layout, mode and parasitics
@@ -44,12 +52,11 @@ if {$spef ne ""} {
 # ----------------------------------------------------------------------------
 # Sinks of each tree
 # ----------------------------------------------------------------------------
-# The trees are found by walking the clock network down from the mux, so
-# that clones of the test muxes that repair may add are followed too. A
-# sink is a register clock pin outside the mux, or any macro pin that the
-# clock reaches. The memory tree is not entered through the gate that
-# feeds the core tree, and it starts at the clock inputs of the test mux
-# and its clones.
+# The trees are found by walking the clock network down, so that clones of
+# the test muxes that repair may add are followed too. A sink is a register
+# clock pin outside the mux, or any macro pin that the clock reaches. The
+# memory tree is walked from the clk_mem port and is not entered through the
+# gate that feeds the core tree.
 proc walk_tree {start_net blocked} {
     set sinks {}
     set test_mux_inputs {}
@@ -93,9 +100,16 @@ proc walk_tree {start_net blocked} {
     list $sinks $test_mux_inputs
 }
 
-# Late and early arrival of the rising edge of a clock at a pin
+# Late and early arrival of the rising edge of a clock at a pin or port
 proc rising_arrival {clock scene pin} {
-    with_output_to_variable text {report_arrival -scene $scene [get_pins $pin]}
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+        set object [get_ports -quiet $pin]
+    }
+    if {$object eq ""} {
+        return {}
+    }
+    with_output_to_variable text {report_arrival -scene $scene $object}
     if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         return [list $early $late]
     }
@@ -117,7 +131,10 @@ foreach pin [get_pins -of_objects [get_cells u_clk_mux.u_func_or] -filter "direc
     }
 }
 lassign [walk_tree [get_nets -of_objects [get_pins u_clk_mux.u_func_or/Y]] {}] core_sinks
-lassign [walk_tree [get_nets -of_objects [get_ports clk_mem]] $core_gates] memory_sinks memory_entry
+lassign [walk_tree [get_nets -of_objects [get_ports clk_mem]] $core_gates] memory_sinks memory_muxes
+if {![llength $memory_muxes]} {
+    cannot_run $name "no memory test mux behind the clk_mem port"
+}
 
 # Each register clock pin of a tree's clock must lie in exactly one tree.
 set lost {}
@@ -138,13 +155,44 @@ if {[llength $lost]} {
 
 set trees [dict create \
     core   [list $core_clock $core_entry $core_sinks] \
-    memory [list clk_mem $memory_entry $memory_sinks]]
+    memory [list clk_mem clk_mem $memory_sinks]]
+
+# ----------------------------------------------------------------------------
+# Port to mux
+# ----------------------------------------------------------------------------
+# The way from each port to its mux input counts only for clk_mem, whose
+# memory tree is measured from the port. The rest is shown as information.
+set port_ways [list \
+    clk_link core   clk_link {u_clk_mux.u_link_gate/A} \
+    clk_mem  core   clk_mem  {u_clk_mux.u_mem_gate/A} \
+    clk_mem  memory clk_mem  $memory_muxes]
+puts ""
+foreach {clock tree port pins} $port_ways {
+    foreach scene {slow fast} {
+        set port_arrival [rising_arrival $clock $scene $port]
+        if {![llength $port_arrival]} {
+            cannot_run $name "no arrival of $clock at port $port"
+        }
+        set arrivals {}
+        foreach pin $pins {
+            set arrival [rising_arrival $clock $scene $pin]
+            if {![llength $arrival]} {
+                cannot_run $name "no arrival of $clock at $pin"
+            }
+            lappend arrivals [lindex $arrival 1]
+        }
+        set mux_arrival [tcl::mathfunc::min {*}$arrivals]
+        set delay [expr {$mux_arrival - [lindex $port_arrival 1]}]
+        puts [format "info: %-8s port to %-6s mux %6.1f ps at %s" $clock $tree $delay $scene]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Skew and insertion at both corners
 # ----------------------------------------------------------------------------
-# Skew is the spread of the late arrivals over all sinks of a tree, and
-# insertion runs from the earliest mux input to the latest sink.
+# Skew is the spread of the late arrivals over all sinks of a tree.
+# Insertion runs to the latest sink from the core mux input, and from the
+# clk_mem port for the memory tree.
 set faults {}
 set worst [dict create core {0 0} memory {0 0}]
 puts ""
@@ -203,12 +251,13 @@ dict for {tree setup} $trees {
 }
 
 puts ""
-puts [format "limits: skew %.0f ps, insertion %.0f ps from the mux inputs" $skew_limit $insertion_limit]
+puts [format "limits: skew %.1f ps, insertion %.1f ps, core from the mux input, memory from the clk_mem port" \
+    $skew_limit $insertion_limit]
 foreach fault $faults {
     puts "fault: $fault"
 }
 lassign [dict get $worst core] core_skew core_insertion
 lassign [dict get $worst memory] memory_skew memory_insertion
 verdict $name [expr {[llength $faults] == 0}] \
-    [format "core skew %.1f ps insertion %.1f ps, memory skew %.1f ps insertion %.1f ps" \
+    [format "core skew %.1f ps insertion %.1f ps, memory skew %.1f ps insertion from the port %.1f ps" \
         $core_skew $core_insertion $memory_skew $memory_insertion]
