@@ -88,10 +88,36 @@ while {[llength $waiting]} {
     }
 }
 
+set moving [lsearch -all -inline -not -exact $moving $memory_test_mux]
 foreach name [concat $moving [lmap inst [get_cells $root_gates] {get_full_name $inst}]] {
     move_to [$block findInst $name] $register_centre
 }
 puts "Moved [llength $moving] clock mux cells and the root gates to the register centre"
+
+# ----------------------------------------------------------------------------
+# Memory branch at the clk_mem pin
+# ----------------------------------------------------------------------------
+# The memory tree starts at the pin: a buffer there splits the memory branch
+# off the port net, and the test mux sits beside it. The tree builder would
+# delay the memory tree to the core tree's latency behind the memory-side
+# gate, so the branch stays off the port net until the other trees stand.
+set pin_box [[lindex [[$block findBTerm $memory_port] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set pin_x [expr {max([$core_box xMin], min([$core_box xMax], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+set pin_y [expr {max([$core_box yMin], min([$core_box yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+
+set memory_mux   [$block findInst $memory_test_mux]
+set memory_input [$memory_mux findITerm A1]
+set port_net     [$memory_input getNet]
+$memory_input disconnect
+
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_branch_buffer] clkbuf_memory_branch]
+set branch_net    [odb::dbNet_create $block clknet_memory_branch]
+$branch_net setSigType CLOCK
+[$branch_buffer findITerm Y] connect $branch_net
+$memory_input connect $branch_net
+move_to $branch_buffer [list $pin_x $pin_y]
+move_to $memory_mux [list $pin_x [expr {$pin_y - round(2 * $row_height * $dbu)}]]
 
 detailed_placement
 check_placement
@@ -121,6 +147,18 @@ foreach inst [$block getInsts] {
 # as gates, so that the branches behind every clock gate are balanced
 # against each other.
 clock_tree_synthesis \
+    -root_buf                     $clock_root_buffer \
+    -buf_list                     $clock_buffers \
+    -sink_clustering_size         $clock_sink_cluster \
+    -sink_clustering_max_diameter $clock_sink_diameter \
+    -apply_ndr                    $clock_ndr \
+    {*}[tool_options clock_tree_synthesis]
+
+# The memory tree alone, from the test mux beside the pin
+[$branch_buffer findITerm A] connect $port_net
+set memory_root [[$memory_mux findITerm Y] getNet]
+clock_tree_synthesis \
+    -clk_nets                     [$memory_root getName] \
     -root_buf                     $clock_root_buffer \
     -buf_list                     $clock_buffers \
     -sink_clustering_size         $clock_sink_cluster \

@@ -255,12 +255,17 @@ for {set slot 0} {$slot < 6} {incr slot} {
 set_io_pin_constraint -pin_names $verdict_pins \
     -region right:[edge_span [expr {$fifo_y - 40.0}] [expr {$fifo_y - 10.0}]]
 
-set north_pins {clk_link clk_mem scan_clk rst_core_n rst_mem_n mode_replay scan_mode scan_en}
+set north_pins {clk_link scan_clk rst_core_n rst_mem_n mode_replay scan_mode scan_en}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend north_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set_io_pin_constraint -pin_names $north_pins \
-    -region top:[edge_span $north_pins_from $north_pins_to]
+    -region top:[edge_span $north_pins_from [expr {$north_pins_to - $memory_clock_span}]]
+
+# clk_mem takes the east end, nearest the event FIFO, where its memory tree
+# starts.
+set_io_pin_constraint -pin_names clk_mem \
+    -region top:[edge_span [expr {$north_pins_to - $memory_clock_span}] $north_pins_to]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 

@@ -114,6 +114,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set north_pins_from      34.0
 set north_pins_to        62.0
+set memory_clock_span    1.0
 
 set signal_layers    M2-M7
 set clock_layers     M4-M7

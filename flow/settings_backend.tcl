@@ -24,6 +24,11 @@ set clock_ndr           half
 
 set macro_clock_buffer  BUFx8_ASAP7_75t_SL
 
+# The memory tree starts at the clk_mem pin.
+set memory_port          clk_mem
+set memory_test_mux      u_clk_mux.u_mem_test_mux
+set memory_branch_buffer BUFx12f_ASAP7_75t_SL
+
 # Skew limit of both trees in both functional modes (ps)
 set clock_skew_limit    80.0
 
