@@ -147,9 +147,10 @@ $(BUILD)/place.png: $(BUILD)/place.def flow/picture.tcl
 	$(call timed,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl)
 
-# The README's picture is committed as doc/layout.png from this rule. It is
-# drawn from the routed design before fill, whose cells would cover it.
-README_PICTURE_DEF ?= $(BUILD)/route.def
+# The README's picture is committed as doc/layout.png from this rule. It
+# shows the finished placement by kind of cell, with fill dimmed, and no
+# routing.
+README_PICTURE_DEF ?= $(BUILD)/finish.def
 README_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                       $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                       $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
