@@ -36,11 +36,12 @@ those of the ats_tracer Specification.
 ==================  =========================================  ===============================================
 Check               Target                                     Measured
 ==================  =========================================  ===============================================
-clock_trees_live    clk_core and clk_mem skew at most 80 ps,   both trees in live mode at the slow and the fast
-                    insertion at most 350 ps from the mux      corner. Skew is the spread of the late arrivals
-                    inputs (section 17)                        at every register and macro clock pin of a
-                                                               tree, insertion the latest arrival less that
-                                                               at the mux input
+clock_trees_live    clk_core skew at most 80 ps, insertion at  both trees in live mode at the slow and the fast
+                    most 350 ps from the mux input, clk_mem    corner. Skew is the spread of the late arrivals
+                    skew at most 80 ps, insertion at most      at every register and macro clock pin of a
+                    350 ps from the clk_mem port (section 17)  tree, insertion the latest arrival less that
+                                                               at the core mux input, or at the clk_mem port
+                                                               for the memory tree
 clock_trees_replay  the same in replay (section 17)            as above, with clk_mem through the core tree
 slvt_share          at most 28% of the cells SLVT, clock       SLVT cells over the standard cells, without
                     cells included (section 17)                fill, decap, taps and macros
@@ -60,8 +61,13 @@ scan_shift          16 chains, every scan flop shifted         a random stream t
                     (section 14)                               lengths must add up to the netlist's scan flops
 ==================  =========================================  ===============================================
 
-The clock trees are found by walking the clock network down from the mux, so
-that clones of the test muxes made by repair are followed too. The idle
+The clock trees are found by walking the clock network down from the core
+mux and from the clk_mem port, so that clones of the test muxes made by
+repair are followed too. Each clock check also prints the delay from the
+clk_link and clk_mem ports to their core mux inputs, and from clk_mem to the
+memory test mux, as ``info:`` lines that are not judged. The limits can be
+tightened with ``CLOCK_SKEW_LIMIT`` and ``CLOCK_INSERTION_LIMIT`` (ps), and a
+limit above the target fails the check. The idle
 window is judged only when it opens at least 64 cycles after the full-load
 window, in which the last header arrives, and no hdr_valid rises in it.
 
@@ -70,13 +76,18 @@ window, in which the last header arrives, and no hdr_valid rises in it.
 
 Each check was seen to fail once on a bad input, as listed below. The inputs
 were made by hand from the clock tree database and netlist of one build and
-are not kept.
+are not kept, except where a limit or an earlier layout is named.
 
 ==================  ===============================================  ==============================================
 Check               Bad input                                        Result
 ==================  ===============================================  ==============================================
 clock_trees_live    core root buffer clkbuf_0__020642_ swapped       core skew 175.4 ps, insertion 417.6 ps, FAIL
                     from BUFx24 SLVT to BUFx2 RVT
+clock_trees_live    the routed layout of 013a2c0, whose memory       memory insertion from the port 371.3 ps,
+                    tree was balanced against the core tree          FAIL
+clock_trees_live    ``CLOCK_INSERTION_LIMIT=200`` on the clock tree  core insertion 315.9 ps, memory 220.7 ps,
+                    database of 76f8cda                              FAIL
+clock_trees_live    ``CLOCK_INSERTION_LIMIT=400``                    limits exceed the targets, FAIL
 slvt_share          every RVT cell of the DEF renamed to its SLVT    87.32%, FAIL
                     twin
 outline             the DEF without its rows above y = 130 um        aspect 0.696, starting utilization 108.53%,
@@ -99,20 +110,64 @@ therefore read the database.
 4 Figures
 =========
 
-The figures below come from the routed database of the back-end flow at
-commit e52e1e6, with its SPEF, all at the slow corner where a corner applies.
+The figures below come from ``make own-checks`` on the routed database of
+the back-end flow at commit 76f8cda, with its SPEF, all at the slow corner
+where a corner applies.
 
 ==================  ====================================================================
 Check               Figure
 ==================  ====================================================================
-clock_trees_live    core skew 55.6 ps, insertion 321.5 ps. Memory skew 72.8 ps,
-                    insertion 119.7 ps. PASS
-clock_trees_replay  core skew 55.7 ps, insertion 322.1 ps. Memory as in live. PASS
-slvt_share          6,161 of 137,123 cells, 4.49%. PASS
-outline             core 183.82 um by 257.31 um, aspect 1.400, starting utilization
+clock_trees_live    core skew 47.1 ps, insertion 311.8 ps. Memory skew 19.4 ps,
+                    insertion from the port 217.9 ps. PASS
+clock_trees_replay  core skew 47.1 ps, insertion 312.5 ps. Memory as in live. PASS
+slvt_share          11,716 of 149,143 cells, 7.86%. PASS
+outline             core 187.22 um by 262.17 um, aspect 1.400, starting utilization
                     53.98%. PASS
-idle_power          1.26 mW idle against 42.8 mW at full load, 2.9%. PASS
+idle_power          2.73 mW idle against 44.8 mW at full load, 6.1%. PASS
 reset_unknowns      1,097 samples in each mode, none unknown. PASS
 clock_switch        3,063 clk_core phases, shortest 0.500 ns. PASS
-scan_shift          16 chains, 19,398 flops. PASS
+scan_shift          16 chains, 20,140 flops. PASS
 ==================  ====================================================================
+
+The clock checks' information lines of that run give the port-to-mux delays
+below, at the slow corner. On the layout of 013a2c0 the memory test mux was
+reached 264.3 ps after the clk_mem port.
+
+=========  =============================  ========
+Clock      Mux input                      Delay
+=========  =============================  ========
+clk_link   core (u_link_gate/A)           77.1 ps
+clk_mem    core (u_mem_gate/A)            89.6 ps
+clk_mem    memory (u_mem_test_mux/A1)     38.3 ps
+=========  =============================  ========
+
+5 Netlist Runs
+==============
+
+The tests that the requirements ask for on the design's behaviour run on the
+RTL and on a netlist, as listed below. The sign-off command's gatesim check
+runs every testbench run on the synthesized netlist
+(``build/ats_tracer/synth.v``) and on the final netlist that it reads from
+``finish.def``, two-state from three random starts and from all ones. The own
+simulations run the finish stage's netlist (``build/ats_tracer/finish.v``,
+the one handed off) four-state from X.
+
+=============================  ===============================  ==============================================
+Test                           RTL run                          Netlist run
+=============================  ===============================  ==============================================
+Each reset alone in            testbench runs ``reset_core``    gatesim, synthesized and final netlists
+mid-traffic, with an access    and ``reset_mem``
+in the first cycle after it
+ends
+Clock switch live to replay    ``tests/clk_switch/run.sh`` on   clock_switch, on the clk_mux cells of
+and back, and under reset      the clk_mux RTL, by hand         finish.v and every cell in front of them
+with clk_link stopped
+Scan shift through every       none, the RTL has no chains      scan_shift, finish.v
+chain
+Four-state run after reset     none                             reset_unknowns, finish.v, live and replay
+Idle-power window              testbench run ``workload``       idle_power, the workload on finish.v with
+                                                                finish.spef, and gatesim on both netlists
+=============================  ===============================  ==============================================
+
+Every one of them therefore has a netlist run, and none runs on the RTL
+alone.

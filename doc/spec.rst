@@ -556,7 +556,7 @@ Engine, checker, verdict merge      centre and south-east, between the replicas 
 Event FIFO and memory domain        flush with the east edge (unflipped, pins facing west), below the tracker
 Verdict and event pins              east edge
 Clock, reset, mode and scan pins    north edge, x 34 to 62, between the host-to-device slots and the
-                                    tracker
+                                    tracker, with clk_mem at the east end (x 61 to 62)
 ==================================  ===================================================================
 
 The tracker starts at x 64, 2.04 um east of replica 3's half b (which ends at
@@ -627,8 +627,23 @@ The clk_core tree starts at the mux, which is placed near the centre of the
 register mass. Its cells are SLVT, with at most three buffer levels below the
 root gates, on M5 and above with double spacing on the trunk. Macro clock pins
 join the register tree after it is built. The insertion from the mux inputs is
-at most 350 ps and the skew at most 80 ps, in live and in replay. The clk_mem
-tree meets the same two figures.
+at most 350 ps and the skew at most 80 ps, in live and in replay.
+
+The clk_mem tree clocks the event FIFO's read side, its macro and the event
+port, all near the east edge. Its skew is at most 80 ps, and its insertion is
+at most 350 ps, counted from the clk_mem port, because that target names no
+mux inputs to start from as clk_core's does. clk_mem enters at the east end of the north pins,
+nearest the FIFO. A buffer at the pin splits the port net into a core branch,
+to the memory-side gate and the clock switch's memory-side flops at the mux,
+and a memory branch, to the memory test mux beside the pin. The tree builder
+balances a tree against every branch behind its gates, so it would delay the
+memory sinks to the core tree's latency behind the memory-side gate. The
+memory branch is therefore joined to the port only once the other trees are
+built, and its tree is then built on its own from the test mux.
+
+The memory tree thus runs about 180 ps ahead of the core tree. In replay both
+carry clk_mem, and the paths between the two trees are closed for hold by
+repair, which covers every mode.
 
 The insertion budget of the longest branch is derived below from the kit's
 slow Liberty data, with the 5% late derate.
@@ -767,7 +782,8 @@ Verdict latency                        at most 8 cycles (6 by design)           
                                                                                      verdict_latency_cycles
 clk_core skew and insertion            80 ps, 350 ps from the mux inputs, live and   own script on the routed
                                        replay                                        design
-clk_mem skew and insertion             80 ps, 350 ps                                 own script
+clk_mem skew and insertion             80 ps, 350 ps from the clk_mem port           own script on the routed
+                                                                                     design
 SLVT cells                             at most 28%, clock cells included             own script
 Static IR drop                         at most 3% per rail                           sign-off IR
 Idle power                             standard-cell power 64 cycles after the last  own script on the workload
