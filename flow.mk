@@ -108,6 +108,12 @@ $(BUILD)/global_place.sum: SECTION := Placement
 $(BUILD)/scan_stitch.sum:  SECTION := Scan
 $(BUILD)/place.sum:        SECTION := Placement
 
+# A stage's stamp must not depend on the goal that reaches it. Without this
+# the front stages inherit a later stage's MORE_SETTINGS, so a check of the
+# stitched design after routing rebuilt every stage from the floorplan.
+$(BUILD)/floorplan.sum $(BUILD)/pdn.sum $(BUILD)/scan_swap.sum $(BUILD)/global_place.sum \
+$(BUILD)/scan_stitch.sum $(BUILD)/place.sum: MORE_SETTINGS :=
+
 $(BUILD)/%.sum:
 	$(call content_stamp,$(PNR_THREADS) $(FLOW_SDC) settings $$($(call settings_of,$(SECTION)) | sha256sum) $(MORE_SETTINGS))
 
