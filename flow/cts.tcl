@@ -166,6 +166,55 @@ clock_tree_synthesis \
     -apply_ndr                    $clock_ndr \
     {*}[tool_options clock_tree_synthesis]
 
+# ----------------------------------------------------------------------------
+# Memory tree latency
+# ----------------------------------------------------------------------------
+# In replay the event port's registers must lie near the mean arrival of
+# clk_mem's port registers, most of which are on the core tree, so the
+# memory tree is delayed towards its latency target. A chain of buffers
+# between the pin-side buffer and the test mux adds the delay.
+proc memory_latency {} {
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach pin [all_registers -clock clk_mem -rise_clock clk_mem -clock_pins] {
+        set arrival [clock_arrival clk_mem slow $pin]
+        if {[llength $arrival]} {
+            set latest [expr {max($latest, [lindex $arrival 1])}]
+        }
+    }
+    return $latest
+}
+
+proc delay_memory_branch {} {
+    set input  [$::memory_mux findITerm A1]
+    set net    [$input getNet]
+    set name   clkbuf_memory_delay_[incr ::memory_delays]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::memory_delay_buffer] $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $input connect $output
+    set box [$::memory_mux getBBox]
+    move_to $buffer [list [$box xMin] [$box yMin]]
+}
+
+set memory_delays 0
+set start_latency [memory_latency]
+set latency $start_latency
+if {$latency < $memory_tree_latency} {
+    delay_memory_branch
+    set step [expr {[memory_latency] - $latency}]
+    set count [expr {int(($memory_tree_latency - $latency) / max($step, 1.0))}]
+    while {$memory_delays < min($count, $memory_delay_most)} {
+        delay_memory_branch
+    }
+    set latency [memory_latency]
+}
+puts [format "Memory tree latency %.1f ps, %d delay buffers, %.1f ps at the start, target %.1f ps" \
+          $latency $memory_delays $start_latency $memory_tree_latency]
+
 # The ports reach the mux over a long way, so those nets get buffers too.
 repair_clock_nets
 clock_cells_to_slvt
