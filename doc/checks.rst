@@ -131,7 +131,9 @@ scan_shift          16 chains, 20,140 flops. PASS
 
 The clock checks' information lines of that run give the port-to-mux delays
 below, at the slow corner. On the layout of 013a2c0 the memory test mux was
-reached 264.3 ps after the clk_mem port.
+reached 264.3 ps after the clk_mem port. At b07ac49, whose delay chain sits
+in front of the memory test mux, the clock tree database gives 148.2 ps to
+that mux and a memory insertion of 330.0 ps from the port.
 
 =========  =============================  ========
 Clock      Mux input                      Delay

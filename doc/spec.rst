@@ -641,9 +641,14 @@ memory sinks to the core tree's latency behind the memory-side gate. The
 memory branch is therefore joined to the port only once the other trees are
 built, and its tree is then built on its own from the test mux.
 
-The memory tree thus runs about 180 ps ahead of the core tree. In replay both
-carry clk_mem, and the paths between the two trees are closed for hold by
-repair, which covers every mode.
+In replay the port registers of clk_mem are mostly the header registers on the
+core tree, and the sign-off's clock check holds every port register within 5%
+of the period (62.5 ps) of their mean arrival. Built alone, the memory tree
+missed that by far: on the routed layout of 76f8cda the event port registers
+were clocked at 187 ps against a mean of 333.5 ps. A chain of buffers between
+the pin-side buffer and the test mux therefore delays the memory tree until
+its latest register is at 315 ps from the port at the slow corner. The FIFO
+macro's clock pin, about 15 ps later, stays below the 350 ps limit.
 
 The insertion budget of the longest branch is derived below from the kit's
 slow Liberty data, with the 5% late derate.
