@@ -111,36 +111,34 @@ therefore read the database.
 =========
 
 The figures below come from ``make own-checks`` on the routed database of
-the back-end flow at commit 76f8cda, with its SPEF, all at the slow corner
+the back-end flow at commit b07ac49, with its SPEF, all at the slow corner
 where a corner applies.
 
 ==================  ====================================================================
 Check               Figure
 ==================  ====================================================================
-clock_trees_live    core skew 47.1 ps, insertion 311.8 ps. Memory skew 19.4 ps,
-                    insertion from the port 217.9 ps. PASS
-clock_trees_replay  core skew 47.1 ps, insertion 312.5 ps. Memory as in live. PASS
-slvt_share          11,716 of 149,143 cells, 7.86%. PASS
+clock_trees_live    core skew 47.9 ps, insertion 312.8 ps. Memory skew 18.6 ps,
+                    insertion from the port 325.7 ps. PASS
+clock_trees_replay  core skew 47.9 ps, insertion 313.5 ps. Memory as in live. PASS
+slvt_share          13,110 of 148,614 cells, 8.82%. PASS
 outline             core 187.22 um by 262.17 um, aspect 1.400, starting utilization
                     53.98%. PASS
-idle_power          2.73 mW idle against 44.8 mW at full load, 6.1%. PASS
+idle_power          2.78 mW idle against 44.8 mW at full load, 6.2%. PASS
 reset_unknowns      1,097 samples in each mode, none unknown. PASS
 clock_switch        3,063 clk_core phases, shortest 0.500 ns. PASS
 scan_shift          16 chains, 20,140 flops. PASS
 ==================  ====================================================================
 
 The clock checks' information lines of that run give the port-to-mux delays
-below, at the slow corner. On the layout of 013a2c0 the memory test mux was
-reached 264.3 ps after the clk_mem port. At b07ac49, whose delay chain sits
-in front of the memory test mux, the clock tree database gives 148.2 ps to
-that mux and a memory insertion of 330.0 ps from the port.
+below, at the slow corner. The memory mux input lies behind the delay chain.
+On the layout of 013a2c0 it was reached 264.3 ps after the clk_mem port.
 
 =========  =============================  ========
 Clock      Mux input                      Delay
 =========  =============================  ========
-clk_link   core (u_link_gate/A)           77.1 ps
-clk_mem    core (u_mem_gate/A)            89.6 ps
-clk_mem    memory (u_mem_test_mux/A1)     38.3 ps
+clk_link   core (u_link_gate/A)           77.5 ps
+clk_mem    core (u_mem_gate/A)            89.5 ps
+clk_mem    memory (u_mem_test_mux/A1)     147.1 ps
 =========  =============================  ========
 
 5 Netlist Runs

@@ -648,7 +648,10 @@ missed that by far: on the routed layout of 76f8cda the event port registers
 were clocked at 187 ps against a mean of 333.5 ps. A chain of buffers between
 the pin-side buffer and the test mux therefore delays the memory tree until
 its latest register is at 315 ps from the port at the slow corner. The FIFO
-macro's clock pin, about 15 ps later, stays below the 350 ps limit.
+macro's clock pin, about 15 ps later, stays below the 350 ps limit. On the
+routed layout of b07ac49 the event port registers are clocked at 289.0 ps
+against a mean of 340.8 ps at the slow corner, and at 192.5 ps against
+223.7 ps at the fast one.
 
 The insertion budget of the longest branch is derived below from the kit's
 slow Liberty data, with the 5% late derate.
