@@ -291,3 +291,145 @@ the case.
        completion (0 stands for 8). Only the last closes the ITag, searches
        the checker and starts the retiring pass.
      - +test=review case 6, with counts of 2 and 0
+
+4 Reading of the Repository
+===========================
+
+A reading of the repository at commit 656db83, after the first full pass,
+found the faults below in the frozen RTL, its bench, its clock check and its
+documents. Nothing was run for the reading. Each finding was then shown by a
+directed case, a check or a run before it was fixed, and the directed cases
+stay in the bench. The cases name their letter in their failure messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 27
+     - A fill 8 to 10 cycles after a refused fill is lost while the refused
+       fill's four kills hold the engine's fill buffer. The read then gets
+       V_UNTRACKED where V_PASS is due (3 of 4 rounds on the frozen RTL), and
+       the reference model took such a fill as sure.
+     - serious
+     - A fill that has chosen its way waits in the allocation stage until the
+       engine's buffer and its write queue have room, as a kill does, and is
+       never dropped there. A fill can be lost only at the mirror's input,
+       whose window is stated in the interface, section 5.4, and the model
+       predicts it.
+     - +test=tracker case a, four rounds at gaps of 8 to 11 cycles
+   * - 28
+     - A fill queued behind a held fill had no bound in the interface and no
+       test.
+     - moderate
+     - The wait is derived in the specification, section 6, and the
+       interface's fill bound table gives t + 19, or B + 9 + 6k behind a fill
+       with k kills, or B + 21 + 6k when its tag is already in its set. The
+       model follows the table.
+     - +test=cases case b, plain and held, at gaps of 1 and 3 cycles
+   * - 29
+     - A 2 MiB fill whose range an invalidation still marking or retiring
+       covers is mirrored and never marked, so reads on it pass and their
+       ordering violation is missed (3 of 3 reads got V_PASS where V_UNTRACKED
+       is due).
+     - serious
+     - The engine checks a large fill against every range in use with the
+       fill's range mask. A refused large fill is not written and marks the
+       large table as lost, and a cover in the fill's own write cycle writes
+       it pending.
+     - +test=invalidation case c, with the number marking, retiring and freed
+   * - 30
+     - Five or six configuration packets in one cycle keep only four answers
+       (4 of 5, 4 of 6 and 4 of 12 answered), though the interface says that
+       every packet is answered.
+     - moderate
+     - A 12-entry answer queue, derived in the specification, section 9, from
+       the two-cycle drain. The interface, section 7, states the sender's
+       bound under which every packet is answered.
+     - +test=events case d, with 5, 6 and twice 6 packets
+   * - 31
+     - The reference model took a shared way as dead once its second
+       covering invalidation had closed, and the RTL kept it live, so the two
+       differed on E_ORDER and E_UNTRACKED (8 against 6).
+     - moderate
+     - The rule is settled in the specification, section 6, and the
+       interface, section 5.4: the way is live until its first invalidation
+       completes or a retiring pass writes it stale, and between the second's
+       completion and its retirement either outcome holds. The RTL already
+       did this, and the model now follows it.
+     - +test=ordering case e, with reads in the window reaching both outcomes
+   * - 32
+     - The reference model accepted either outcome for about one fill in four
+       of the workload run near a number's free, so a fault in that window
+       passed.
+     - moderate
+     - The model predicts each outcome that the specification fixes and
+       settles an uncertain fill from its first verdict. The remaining window
+       is stated in the interface, section 8. The workload run prints the
+       share of loosely checked verdicts, 13.35% before and 1.99% after.
+     - +test=review case f reaches both outcomes, and the workload's FIGURE
+       line loose_verdict_share_pct
+   * - 33
+     - The traffic came from $urandom, whose sequence differs between
+       simulators, so the four-state run was another test than the sign-off
+       bench.
+     - moderate
+     - A 64-bit xorshift generator seeded from +seed replaces every draw, with
+       one draw a statement so that argument order cannot differ.
+     - Checksum lines of the first 1,000 draws and of every header, equal in
+       both simulators in all 12 runs
+   * - 34
+     - Mutants 9, 20 and 29 of the whole draw and 92, 93 and 109 of the
+       control draw survived, and the tail overlay of a source read and the
+       large table's no-permission and unresolved branches were not reached.
+     - moderate
+     - Directed cases catch mutant 9 and reach both large-table branches.
+       Mutant 20 shows only as the fault of finding 35. The others are argued
+       in the README. The tail overlay is still not reached.
+     - +test=reset_core (short reset in queue drops), +test=invalidation
+       (large-table branches, source reads)
+   * - 35
+     - Reads tracked on a 4 KiB and on a 2 MiB translation, covered by
+       invalidations 1, 5 or 301 cycles before a HASH_SEED write, got no
+       E_ORDER when the ITags closed after the clearing pass (0 of 2 in the
+       first round). The pass had emptied the index before marking reached
+       the row, and the clear dropped the large table's mark.
+     - serious
+     - The large table keeps its mark report through a clear. At the first
+       clearing cycle the engine hands the checker the ITags still marking,
+       and every read held on a 4 KiB translation takes them, so an uncovered
+       read can also be reported. The interface, section 8, states this.
+     - +test=events, the seed_mark case in three rounds
+   * - 36
+     - clk_mem insertion was measured from the memory test mux, which the
+       port net reached 265 ps after the port. From the port, the last sink
+       (the event FIFO macro) was clocked 371.7 ps after it at SS, against
+       350 ps.
+     - serious
+     - The own clock check counts clk_mem from its port and prints the
+       port-to-mux delays. clk_mem takes the east end of the north pins, a
+       buffer at the pin splits the port net into a core and a memory branch,
+       the memory test mux sits beside the pin, and the memory tree is built
+       on its own, with a short delay chain that keeps the event port's
+       registers within the port window of clk_mem's mean arrival in replay.
+     - Own checks clock_trees_live and clock_trees_replay, and sign-off's
+       clock check (port skew)
+   * - 37
+     - The integration notes still gave an outline of about 146 x 205 um.
+     - moderate
+     - The notes state the frozen die of 191.538 x 266.490 um and were
+       read again against the hand-off views.
+     - The hand-off views loaded once as the chip team would (release
+       record)
+   * - 38
+     - The layout picture showed mostly one routing layer, so the placement,
+       the channels and the pin edges could not be read.
+     - moderate
+     - The picture is drawn from the finished placement, by kind of cell,
+       with fill dimmed, no routing, the macros' pin edges marked and the
+       ports drawn outside the outline.
+     - ``make readme-picture``
