@@ -47,7 +47,9 @@ slvt_share          at most 28% of the cells SLVT, clock       SLVT cells over t
                     cells included (section 17)                fill, decap, taps and macros
 outline             starting utilization 54%, core 1.4 times   synthesized cells and macros over the core, the
                     taller than wide (section 15.1), and the   core's aspect, and its size against
-                    frozen core once it is set                 ``frozen_core``
+                    frozen core once it is set                 ``frozen_core``. Once the core is frozen, the
+                                                               start is that of the frozen netlist (26,494.4
+                                                               um2), and the current netlist's share is printed
 idle_power          standard-cell power 64 cycles after the    the workload on the netlist. The windows come
                     last header at most 15% of full load       from its FIGURE lines, and power is taken at the
                     (section 13)                               typical corner in live mode
@@ -92,6 +94,8 @@ slvt_share          every RVT cell of the DEF renamed to its SLVT    87.32%, FAI
                     twin
 outline             the DEF without its rows above y = 130 um        aspect 0.696, starting utilization 108.53%,
                                                                      FAIL
+outline             frozen netlist's area given as 28,000 um2        starting utilization 57.05%, FAIL
+                    (``CHECK_FROZEN_AREA``)
 idle_power          enables of seven root gates tied to 1 in the     50.7% (21.2 of 41.8 mW), FAIL
                     netlist
 reset_unknowns      the gate that drives vd_valid[0] fed from an     every one of 1,097 samples unknown, FAIL
