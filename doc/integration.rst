@@ -19,8 +19,8 @@ edge to the trigger block, which takes the verdicts, and to the trace-memory
 fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
-The figures below come from the layout of run 10 (commit 4be271e), unless a
-row names another run.
+The figures below come from the layout of commit 2cfce68, unless a row
+names another run.
 
 2 Hand-off Views
 ================
@@ -60,7 +60,7 @@ The Liberty views are written from the live-mode constraints, one corner to a
 session, and without a driving cell on the ports, so that the chip's own
 drivers apply. Their clock pins carry the block's tree as clock-tree path
 arcs, so the views must be timed with propagated clocks (with ideal clocks
-the timer drops the tree, and vd_valid[0] reads 223 ps in place of 579 ps at
+the timer drops the tree, and vd_valid[0] reads 286 ps in place of 649 ps at
 SS). No arc of the views passes through a macro, so none rests on the
 macros' typical-only views, and each library's comment says so. The views
 hold no power data and the LEF holds no antenna data.
@@ -76,10 +76,12 @@ Edge   Pins                                            Layer  Offset (um)
 =====  ==============================================  =====  =======================
 west   hdr_valid, hdr_meta, hdr_tlp (870)              M4     y 31.500 to 235.020
 east   vd_valid, vd_code (30)                          M4     y 123.852 to 126.636
-east   ev_data, ev_ready, ev_valid (66)                M4     y 129.996 to 155.244
+east   ev_data, ev_ready, ev_valid (66)                M4     y 129.804 to 156.780
 north  scan_in (16), scan_en                           M5     x 36.204 to 37.740
-north  scan_out (16), scan_mode, resets, mode_replay,  M5     x 61.452 to 64.140
-       clk_link, clk_mem, scan_clk
+north  scan_mode                                       M5     x 45.228
+north  scan_out (16), clk_link, mode_replay, resets,   M5     x 60.780 to 63.084
+       scan_clk
+north  clk_mem                                         M5     x 64.140
 south  none
 =====  ==============================================  =====  =======================
 
@@ -96,7 +98,7 @@ Slot  Offset y (um)
 1     75.180 to 89.004
 2     118.860 to 132.684
 3     162.540 to 176.364
-4     204.780 to 218.604
+4     191.148 to 204.972
 5     221.196 to 235.020
 ====  =====================
 
@@ -126,13 +128,12 @@ Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
-slow supply (3% of 0.63 V, 18.9 mV). Run 09 (commit f0c1daf) read 18.5 mV,
+slow supply (3% of 0.63 V, 18.9 mV). Run 11 (commit 013a2c0) read 18.5 mV,
 2.64% of the 0.70 V typical supply, so the block takes all but 0.4 mV of its
 share. The drops above the bump sites (the bumps, the package and the
 board) add to these 18.5 mV, and the chip's limit must leave room for them.
-The workload drew 154.1 mW at TT in the same run, 106.3 mW of it in the
-macros. Both figures rest on the macros' typical-only views and are
-estimates.
+The workload drew 153.9 mW at TT in the same run. Both figures rest on the
+macros' typical-only views and are estimates.
 
 5 Clocks and Port Timing
 ========================
@@ -152,24 +153,64 @@ clk_mem    800 MHz     the trace-memory fabric clock, clk_core in replay, and th
 scan_clk   200 MHz     from the test controller, every register in shift
 =========  ==========  ===========================================================
 
-The trees inside the block start at its clock pins. The table below gives
-the mean clock arrival at the registers of each clock, measured from the
-clock pin with the SPEF.
+The trees inside the block start at its clock pins. clk_link and the core
+branch of clk_mem meet at the clock switch, whose output, or scan_clk in
+shift, drives the core tree. A buffer at the clk_mem pin splits the port net
+into that core branch and a memory branch, which reaches the memory test mux
+beside the pin. The memory tree clocks the event FIFO's read side, its macro
+and the event port. It is built on its own from the memory test mux, behind
+a chain of four delay buffers that brings the event port's registers near
+the mean arrival of clk_mem in replay.
+
+The pins reach the mux inputs of u_clk_mux after the delays below, measured
+by the own clock check with the SPEF.
+
+=========  ================================  =========  =========
+Pin        Mux input                         Slow (ps)  Fast (ps)
+=========  ================================  =========  =========
+clk_link   core, u_link_gate/A               80.8       57.8
+clk_mem    core, u_mem_gate/A                88.7       58.9
+clk_mem    memory, u_mem_test_mux/A1         126.2      77.0
+=========  ================================  =========  =========
+
+The arrivals at the sinks of each tree, measured from the clock pin, are
+listed below. Each range runs from the earliest early arrival to the latest
+late one. Skew is the spread of the late arrivals, and insertion the latest
+arrival after the core mux input or, for the memory tree, after the clk_mem
+pin, both at the worse corner. Both trees are held to 80 ps of skew and
+350 ps of insertion in live and replay.
+
+======  ======  ========  =====================  ==============  ==============  =========  ==============
+Mode    Tree    Clock     Sinks                  Slow (ps)       Fast (ps)       Skew (ps)  Insertion (ps)
+======  ======  ========  =====================  ==============  ==============  =========  ==============
+live    core    clk_link  20,453 registers,      300.1 to 398.0  199.7 to 263.7  48.6       317.3
+                          13 macros
+live    memory  clk_mem   197 registers,         256.7 to 318.6  168.8 to 205.3  20.7       318.6
+                          1 macro
+replay  core    clk_mem   as in live             306.7 to 406.8  201.0 to 265.5  48.7       318.1
+replay  memory  clk_mem   as in live             256.7 to 318.6  168.8 to 205.3  20.7       318.6
+shift   core    scan_clk  as in live             305.1 to 400.8  178.5 to 238.4
+shift   memory  scan_clk  as in live             166.9 to 213.9  108.8 to 136.3
+======  ======  ========  =====================  ==============  ==============  =========  ==============
+
+The port budgets count from the mean clock arrival at the registers of each
+clock, each register's arrival taken midway between its early and late
+arrival. These means are listed below, measured from the clock pin with the
+SPEF.
 
 ======  ========  ===========  ===========
 Mode    Clock     Slow (ps)    Fast (ps)
 ======  ========  ===========  ===========
-live    clk_link  328.0        219.7
-live    clk_mem   334.4        221.7
-replay  clk_mem   329.9        220.8
-shift   scan_clk  359.3        209.5
+live    clk_link  335.7        226.2
+live    clk_mem   279.2        182.5
+replay  clk_mem   342.8        227.3
+shift   scan_clk  338.1        202.1
 ======  ========  ===========  ===========
 
-In the SS Liberty view the clk_link tree spans 297 ps to 356 ps for a rising
-edge at zero input slew. The port budgets count from the mean arrival, so the
-chip must balance its own trees to clock its registers on the header, verdict
-and event ports at that arrival, the mean insertion after the block's clock
-pin.
+In the SS Liberty view the clk_link tree spans 303 ps to 364 ps for a rising
+edge at zero input slew. The chip must balance its own trees to clock its
+registers on the header, verdict and event ports at the mean arrival, the
+mean insertion after the block's clock pin.
 
 5.2 Port budgets
 ----------------
@@ -195,19 +236,36 @@ every data port               shift   scan_clk     0 ps / 2.0 ns        2.0 ns
 
 The reference registers are listed below.
 
-======  ========  ==============================================
+======  ========  ==================================================
 Mode    Clock     Reference register (clock pin)
-======  ========  ==============================================
-live    clk_link  ``u_engine.start_q[90]$_DFFE_PP_/CLK``
-live    clk_mem   ``u_event_fifo.lost_hold[0]$_DFFE_PP_/CLK``
-replay  clk_mem   ``u_engine.free_numbers[5]$_DFF_P_/CLK``
-shift   scan_clk  ``u_engine.itag_of_q[71]$_DFFE_PP_/CLK``
-======  ========  ==============================================
+======  ========  ==================================================
+live    clk_link  ``u_engine.left_q[11]$_DFF_P_/CLK``
+live    clk_mem   ``u_event_fifo.lost_hold[2]$_DFFE_PP_/CLK``
+replay  clk_mem   ``u_mirror.u_large.mark_number[0]$_DFF_P_/CLK``
+shift   scan_clk  ``u_tracker.tag_valid[547]$_DFF_P_/CLK``
+======  ========  ==================================================
 
-Measured from the block's clock pin instead, as the Liberty views give them,
-the verdict outputs leave up to 586 ps after clk_link at SS and the header
-inputs need 193 ps of hold at FF. Both meet the budgets above once the
-chip's registers are clocked at the mean arrival of section 5.1.
+Measured from the block's clock pin instead, as the Liberty views give them
+at zero input slew and 5 fF, the verdict outputs leave up to 681 ps after
+clk_link at SS and the header inputs need 207 ps of hold at FF. Both meet
+the budgets above once the chip's registers are clocked at the mean arrival
+of section 5.1. The routed block timed with its SPEF and derates gives
+731 ps for the latest verdict output (vd_valid[4]) at SS, so the SS view
+reads up to 50 ps early on the verdict port.
+
+5.3 Slack
+---------
+
+The worst slack of each mode and corner is listed below. No path fails, so
+the total negative slack is zero throughout.
+
+======  ===============  ===============  ==============  ==============
+Mode    Setup, SS (ps)   Setup, FF (ps)   Hold, SS (ps)   Hold, FF (ps)
+======  ===============  ===============  ==============  ==============
+live    +31.53           +231.10          +23.95          +8.97
+replay  +128.14          +400.80          +23.95          +8.97
+shift   +496.12          +762.21          +23.95          +8.97
+======  ===============  ===============  ==============  ==============
 
 6 Requirements on the Chip
 ==========================
@@ -277,7 +335,7 @@ while the logic behind it is in reset.
 8 Test
 ======
 
-The block has 16 scan chains of 20,140 scan flops in all, stitched by
+The block has 16 scan chains of 20,642 scan flops in all, stitched by
 location and numbered from the west. Chain k runs from scan_in[k] to
 scan_out[k] and stays within one clock tree, so no chain needs a lockup
 latch. The lengths are listed below.
@@ -285,55 +343,59 @@ latch. The lengths are listed below.
 ==========================================  ===========  ==============
 Chains                                      Flops each   Tree
 ==========================================  ===========  ==============
-0, 5, 10                                    1,329        clk_core
-1 to 4, 6 to 9, 11, 12, 14, 15              1,330        clk_core
-13                                          193          memory root
+0 to 2, 4 to 6, 8 to 10, 12, 13             1,363        clk_core
+3, 7, 11, 15                                1,364        clk_core
+14                                          193          memory root
 ==========================================  ===========  ==============
 
 The chains shift on scan_clk at 200 MHz while scan_mode and scan_en are 1.
 scan_mode selects scan_clk for both trees, makes every clock gate transparent
 and holds the reset synchronizers released. scan_en has its own buffer tree.
-scan_out is low while scan_mode is 0. The clock switch's enable flops and the
-reset synchronizers are not on the chains. Only shift is constrained, and
-capture with scan_en at 0 and scan_mode at 1 is not timed.
+scan_out is low while scan_mode is 0. Of the 20,654 registers, the 12 off
+the chains are the clock switch's four enable flops and the eight flops of
+the reset synchronizers. Only shift is constrained, and capture with scan_en
+at 0 and scan_mode at 1 is not timed.
 
-At SS, setup in shift has +402.8 ps of slack, and hold in every mode has
-+9.6 ps at FF (run 10). A plain OpenSTA session passes no rising edge through
-a clock gate whose test enable is held at 1, so in shift it leaves the
-registers behind the gates untimed, the shift reference register among
-them. The sign-off times them.
+Shift slack is given in section 5.3. A plain OpenSTA session passes no
+rising edge through a clock gate whose test enable is held at 1, so in shift
+it leaves the registers behind the gates untimed, the shift reference
+register among them. The sign-off times them.
 
 9 Known Limits
 ==============
 
 The known limits of the block are listed below, each with the run or
-document that gives its figure.
+document that gives its figure. Own checks are those of commit 2cfce68.
 
-=============================================  ==================================================  ==============
-Limit                                          Figure                                              Source
-=============================================  ==================================================  ==============
-Whole sign-off not run on the hand-off layout  run 09 failed only the slew limit (4 pins, worst    runs 09, 10
-                                               0.342 ns against 0.32), and run 10 passed
-                                               crossings, electrical and slack on 4be271e
-Workload power far above the estimate          154.1 mW at TT against 68 mW, 106.3 mW of it        run 09
-                                               in the macros
-Macro views typical only                       derated by 10%, so paths and power through them     every run
-                                               are estimates
-Fill bound                                     a fill whose page has a way in its set is held      specification
-                                               up to 12 cycles, so the fill bound is 19 cycles
-Configuration answers                          five or six packets in one cycle lose answers       design
-                                               (the queue holds four), counted in E_LOST
-Large translations                             not checked against invalidation numbers still      design
-                                               in use when filled, so a violation can be missed
-clk_mem port net                               carries the clock switch's flops and is             commit e52e1e6
-                                               buffered, and the memory test mux's input was
-                                               reached 296 ps after the port
-Idle power                                     5.9% of full load (2.65 of 44.8 mW) with root       own checks,
-                                               gates only, no leaf gates inferred                  4be271e
-No clock named clk_core                        the constraints time the mux output as the          run 07
-                                               clock it passes
-Size                                           127,137 cells after synthesis, about 2.5 times      run 09
-                                               the plan's 50,000
-DRC and LVS coverage                           DRC on 108 of the die's 540 windows, LVS by         run 09
-                                               tracing metal to the cells' pins
-=============================================  ==================================================  ==============
+==========================  ======================================================  ====================
+Limit                       Figure                                                  Source
+==========================  ======================================================  ====================
+Fill input loss             a fill can be dropped only at the mirror's input, when  interface,
+                            three earlier fills are still draining, and is then     section 5.4
+                            counted as untracked
+Order-free windows          near the free of an invalidation number and for a       interface,
+                            shared way, either outcome is accepted (1.99% of the    section 8, bench
+                            workload's verdicts)                                    at b3beced
+Reads held at a HASH_SEED   every read held on a 4 KiB translation takes the ITags  interface,
+write                       still marking, so an uncovered read may get an E_ORDER  section 8
+Marks across a seed write   an early completion followed by a seed write loses the  design
+                            late E_ORDER, and invalidations after a seed write
+                            cannot mark reads held across it. Neither is tested
+Large-table replacement     entries are replaced round robin even while a read      design
+                            held in the checker names them. Not verified
+No leaf clock gates         idle power 4.4% of full load (2.02 of 45.8 mW) with     own checks
+                            root gates only
+Workload power far above    153.9 mW at TT against 68 mW                            run 11, 013a2c0
+the estimate
+Macro views typical only    derated by 10%, so paths and power through them are     every run
+                            estimates
+No clock named clk_core     the constraints time the mux output as the clock it     run 07
+                            passes
+Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
+                            and the sign-off times them
+GDS incomplete              the macros are empty cells and there is no metal fill   section 2
+Size                        133,325 cells after synthesis, about 2.7 times the      own checks
+                            plan's 50,000
+DRC and LVS coverage        DRC on 108 of the die's 540 windows, LVS by tracing     run 11, 013a2c0
+                            metal to the cells' pins
+==========================  ======================================================  ====================
