@@ -51,13 +51,23 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 10   4be271e  route, repaired      +22.3     0         +10.5      111 tracks  0    -
 10   4be271e  ECO                  +7.7      0         +10.4      -           0    -
 10   4be271e  finish, extracted    +25.6     0         +9.8       -           0    30,026
+12   2cfce68  synthesis            -275.5    -184,083  -          -           -    27,129
+12   2cfce68  placement, repair    +46.0     0         -          -           -    -
+12   2cfce68  clock trees          +6.4      0         +10.0      -           -    -
+12   2cfce68  global route         -11.8     -29.1     -2.5       91 tracks   -    -
+12   2cfce68  route, repaired      +27.4     0         +10.2      -           0    -
+12   2cfce68  ECO                  +31.6     0         +9.0       -           0    -
+12   2cfce68  finish, extracted    +31.5     0         +9.0       -           0    30,971
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
 every mode. Overflow is that of the last global-route iteration: in run 04
 the count of gcell edges over the adjusted capacity, in run 06 the tracks
 over it on 73 edges, with no edge short of tracks in either. Run 05 changed
-the RTL and has no layout row of its own.
+the RTL and has no layout row of its own. Run 11 built the layout of run 10
+again, and its rows would equal those. The rows of run 12 come from the
+flow's build of commit c664ded, whose flow inputs equal those of 2cfce68.
+Synthesis slack is by ideal clocks before any repair.
 
 Records:
 
