@@ -433,3 +433,15 @@ stay in the bench. The cases name their letter in their failure messages.
        with fill dimmed, no routing, the macros' pin edges marked and the
        ports drawn outside the outline.
      - ``make readme-picture``
+   * - 39
+     - Loaded as the chip team would, the SS Liberty view gives vd_valid[4]
+       681 ps from the clock pin, while the block's own timing with its SPEF
+       and derates gives 731 ps (435 against 464 ps at FF). A top timed from
+       the view sees about 50 ps more margin than there is; the budget is still
+       met by 73.7 ps.
+     - moderate
+     - Open. The 5% late derate of the constraints accounts for about 35 ps
+       of it if the view is written without derates; the rest is not
+       explained.
+     - Timing session on the hand-off views of 2cfce68 (integration notes,
+       section 5.2)
