@@ -445,3 +445,15 @@ stay in the bench. The cases name their letter in their failure messages.
        explained.
      - Timing session on the hand-off views of 2cfce68 (integration notes,
        section 5.2)
+   * - 40
+     - The equivalence of the stitched netlist against the RTL, which CI
+       runs, found no relation between the registers within its 1,200 s
+       budget once the answer queue had 12 entries. Its pointers can hold
+       12 to 15 in states that no reset reaches, where the RTL reads an
+       unknown entry and synthesis is free to choose.
+     - moderate
+     - Open, listed in signoff/pending. A queue of 16 entries proved
+       equivalent in about a minute in a scratch copy, so the fix is a
+       power-of-two depth or pointers that cannot leave 0 to 11, with the
+       interface's bound derived again.
+     - CI's equivalence step; sign-off's equivalence check passes
