@@ -48,8 +48,10 @@ slvt_share          at most 28% of the cells SLVT, clock       SLVT cells over t
 outline             starting utilization 54%, core 1.4 times   synthesized cells and macros over the core, the
                     taller than wide (section 15.1), and the   core's aspect, and its size against
                     frozen core once it is set                 ``frozen_core``. Once the core is frozen, the
-                                                               start is that of the frozen netlist (26,494.4
-                                                               um2), and the current netlist's share is printed
+                                                               start is that of the frozen netlist
+                                                               (``frozen_area``, 26,494.4 um2), and the current
+                                                               netlist's share is printed. The CI floorplan check
+                                                               holds the same rule
 idle_power          standard-cell power 64 cycles after the    the workload on the netlist. The windows come
                     last header at most 15% of full load       from its FIGURE lines, and power is taken at the
                     (section 13)                               typical corner in live mode

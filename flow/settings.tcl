@@ -170,3 +170,10 @@ set place_density    0.62
 set place_seed       1
 set setup_margin     0.0
 set hold_margin      0.0
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Synthesized cell and macro area of the frozen netlist (73dc3da) in um2. The
+# starting utilization is held to it once the core is frozen, because later
+# RTL changes only fill the fixed core further.
+set frozen_area 26494.4

@@ -69,8 +69,21 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set start [expr {100.0 * $synth_area / ($core_width * $core_height)}]
-result "starting utilization (synthesis)" [format %.2f%% $start] \
-    "[format %.0f [expr {100 * $core_utilization}]]% +- 0.5" [near $start [expr {100 * $core_utilization}] 0.5]
+
+# Once the core is frozen, the frozen netlist's area sets the start, and the
+# current netlist's share is shown beside it.
+if {[llength $frozen_core]} {
+    if {[info exists ::env(CHECK_FROZEN_AREA)]} {
+        set frozen_area $::env(CHECK_FROZEN_AREA)
+    }
+    set frozen_start [expr {100.0 * $frozen_area / ($core_width * $core_height)}]
+    result "starting utilization (frozen netlist)" [format %.2f%% $frozen_start] \
+        "[format %.0f [expr {100 * $core_utilization}]]% +- 0.5" [near $frozen_start [expr {100 * $core_utilization}] 0.5]
+    result "utilization of this netlist" [format %.2f%% $start] "shown only" 1
+} else {
+    result "starting utilization (synthesis)" [format %.2f%% $start] \
+        "[format %.0f [expr {100 * $core_utilization}]]% +- 0.5" [near $start [expr {100 * $core_utilization}] 0.5]
+}
 
 set placed_area 0.0
 set macros {}

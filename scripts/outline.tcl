@@ -78,9 +78,10 @@ set start_margin  0.5
 set aspect_margin 0.01
 
 # Once the core is frozen, the starting utilization is that of the frozen
-# netlist (73dc3da), whose cells and macros took 26,494.4 um2 after synthesis.
-# Later RTL changes only fill the fixed core further.
-set frozen_area  [expr {[info exists ::env(CHECK_FROZEN_AREA)] ? $::env(CHECK_FROZEN_AREA) : 26494.4}]
+# netlist (frozen_area in the settings).
+if {[info exists ::env(CHECK_FROZEN_AREA)]} {
+    set frozen_area $::env(CHECK_FROZEN_AREA)
+}
 set judged_start $start
 if {[llength $frozen_core]} {
     set judged_start [expr {100.0 * $frozen_area / $core_area}]
