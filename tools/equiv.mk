@@ -5,7 +5,7 @@
 EQUIV_STAGE  ?= scan_stitch
 EQUIV_DIR    := $(BUILD)/equiv
 EQUIV_LIBS   := $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
-EQUIV_WALL   ?= 1200
+EQUIV_WALL   ?= 900
 
 .PHONY: equiv-ci
 
