@@ -12,14 +12,15 @@ ats_tracer Release 1.0 Note
 Release 1.0 of ats_tracer is the flat ASAP7 block of the ATS translation
 tracer, laid out at its frozen outline of 191.538 um by 266.490 um with 14
 SRAM macros, for the live (clk_link, 1.0 GHz), replay (clk_mem, 800 MHz) and
-shift (scan_clk, 200 MHz) modes. Its design files are those of commit
-2cfce68, which the whole sign-off of run 12 judged.
+shift (scan_clk, 200 MHz) modes. Its candidate's RTL, constraints and
+layout steps are those of commit 2cfce68.
 
-The release is **not signed off as a release**. Run 12 gave @VERDICT@ with
-``--record``, but the release run (``make signoff SIGNOFF_FLAGS=--release``,
-which compares its figures with the record and allows nothing open) has
-not been made, because the sign-off command takes the record and the release
-bars only in separate runs. One item stands open in signoff/pending: the
+The release is **not made**. Run 12, the whole sign-off of 2cfce68 with
+``--record``, had passed 22 checks and had nine unfinished when the work had
+to land, so it has no verdict and no record. The release run
+(``make signoff SIGNOFF_FLAGS=--release``, which compares its figures with
+the record and allows nothing open) has not been made, because the sign-off
+command takes the record and the release bars only in separate runs. One item stands open in signoff/pending: the
 equivalence that CI runs on the stitched netlist finds no answer within its
 budget (design review, finding 40). No tag is set until the release run
 passes.
@@ -29,7 +30,7 @@ passes.
 
 ``make`` builds the views below from a clean checkout into
 ``build/ats_tracer/handoff/``. Run 12 built them so, from an empty build
-folder. The integration notes describe each view and how to use it.
+folder, before its sign-off started. The integration notes describe each view and how to use it.
 
 =======================================  ==========================================================
 View                                     File
@@ -46,10 +47,19 @@ Header pin order                         ``header_pins.csv``
 3 Figures
 =========
 
-The main figures of run 12 on commit 2cfce68 are listed below. The README
-gives every target against its measured result.
+The main figures of run 12 on commit 2cfce68, read from its own files, are
+listed below. The README gives every target against its measured result.
 
-@FIGURES@
+========================================  ================================
+Figure                                    Run 12 (2cfce68)
+========================================  ================================
+Setup slack at SS, live / replay / shift  +40.9 / +169.5 / +503.4 ps
+Hold slack at FF, every mode              +8.8 ps
+IR drop, VDD                              18.5 mV (2.65%)
+clk_mem insertion from its port           318.6 ps (own check, c664ded)
+Die                                       191.538 x 266.490 um
+Cells after synthesis                     133,325
+========================================  ================================
 
 4 Known Limits
 ==============
