@@ -71,3 +71,42 @@ through the macros are estimates), the empty macro cells in the GDS, the
 Liberty view's verdict outputs about 50 ps earlier than the block's own
 timing (design review, finding 39), and the workload power far above the
 estimate.
+
+5 Views Loaded
+==============
+
+Each view was loaded once as the chip team would, in fresh sessions and by
+hand, without a checker script. The full load was of the views that
+``make`` built from the layout of commit 013a2c0 (run 11's layout). The
+views of 2cfce68 were read again for the integration notes (pins, clock
+arrivals, reference registers and the Liberty views). What was read and
+what matched is listed below.
+
+=========================  ==================================================  ===========================================
+View                       Read                                                Result
+=========================  ==================================================  ===========================================
+LEF                        the layout viewer, with the kit's technology LEF    outline 51,042.962 um2; 1,006 signal pins;
+                                                                               VDD and VSS each 7 M8 and 5 M9 straps;
+                                                                               obstructions on M1 to M7 only; no pin
+                                                                               touches an obstruction
+GDS                        the layout viewer                                   outline equal to the LEF; every pin label
+                                                                               at its LEF pin's centre; straps equal to
+                                                                               the LEF's; macros are empty cells
+Header pin order           against the LEF                                     870 pins, 145 a slot, 0 mismatches (a copy
+                                                                               with one pin moved by 0.1 um gave 1); on
+                                                                               2cfce68 LEF, DEF and pin order agree on all
+                                                                               1,006 pins
+Netlist, SPEF and SDCs     a fresh timing session a mode and corner, SS and    equal to the finish stage's report (live
+                           FF                                                  +25.61 ps setup at SS, +9.82 ps hold at FF
+                                                                               on 013a2c0); 330 unannotated drivers, all
+                                                                               seen drive no load
+Liberty SS, TT, FF         a wrapper top in a fresh timing session             1,014 pins read; the FF view has the fast
+                                                                               clock-to-output; on 2cfce68 vd_valid[4] is
+                                                                               about 50 ps earlier than the block's own
+                                                                               timing (design review, finding 39)
+=========================  ==================================================  ===========================================
+
+Not read: a timing session at TT on the netlist, and DRC or LVS of the
+hand-off GDS itself (sign-off judges the block's GDS). In shift, a plain
+timing session leaves the registers behind the clock gates untimed, because
+a gate whose test enable is held at 1 passes no edge there.
