@@ -16,7 +16,7 @@ shift (scan_clk, 200 MHz) modes. Its candidate's RTL, constraints and
 layout steps are those of commit 2cfce68.
 
 The release is **not made**. Run 12, the whole sign-off of 2cfce68 with
-``--record``, had passed 22 checks and had nine unfinished when the work had
+``--record``, had passed 23 checks and had eight unfinished when the work had
 to land, so it has no verdict and no record. The release run
 (``make signoff SIGNOFF_FLAGS=--release``, which compares its figures with
 the record and allows nothing open) has not been made, because the sign-off

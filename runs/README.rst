@@ -83,5 +83,5 @@ Records:
   slew fix judged by run 10
 * ``r11_signoff_pass_frozen_layout.rst``: whole sign-off of the frozen layout with
   the outline goal, SIGNOFF PASS
-* ``r12_signoff_fixed_rtl.rst``: whole sign-off of the fixed RTL, 22 checks passed
+* ``r12_signoff_fixed_rtl.rst``: whole sign-off of the fixed RTL, 23 checks passed
   when it was stopped unfinished

@@ -24,9 +24,9 @@ the sign-off started at 05:34.
 ========
 
 The run was still going when the work had to land, about 3 h 10 min after
-its start, so it has **no verdict and no record**. Twenty-two checks had
-passed and three were not applicable. Routing, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record had not ended. Two of the
+its start, so it has **no verdict and no record**. Twenty-three checks had
+passed and three were not applicable. Clocks, sdc, constrained, exceptions,
+levels, goals, faults and record had not ended. Two of the
 three timing audits had started only an hour into the run, while other jobs
 held the machine's memory, and the third only after two hours::
 
@@ -40,6 +40,7 @@ held the machine's memory, and the third only after two hours::
     PASS  electrical   19 of 19 items passed, 3607 s
     PASS  ir           2 of 2 items passed, 3622 s
     PASS  slack        60 of 60 items passed, 3623 s
+    PASS  routing      6 of 6 items passed, 8292 s
 
 The figures below were read from the run's own files, since it wrote no
 report. Slack is the least over the paths of each report.
@@ -69,9 +70,8 @@ in the checks document, section 4). clk_mem insertion from its port was
 3 Unchecked
 ===========
 
-Nothing of this run judged routing, the clock tree's port skew, the
-constraint audits or the die area goal, and it wrote no record, so
-``runs/signoff.csv`` still holds run 11's figures of commit 013a2c0. The
-flow's router reported no violation on this layout. The DRC deck ran on 108
+Nothing of this run judged the clock tree's port skew, the constraint
+audits or the die area goal, and it wrote no record, so
+``runs/signoff.csv`` still holds run 11's figures of commit 013a2c0. The DRC deck ran on 108
 of the die's 540 windows, and LVS traced metal to the cells' pins without
 extracting devices. The macros' views are typical only.

@@ -31,9 +31,9 @@ included, on the frozen RTL before the fixes below. The fixes that a reading
 of commit 656db83 asked for then changed the RTL (design review, section 4),
 each for a failing directed case, and the memory clock tree now starts at
 the clk_mem pin. Run 12, the whole sign-off of that design on commit
-2cfce68, passed the 22 checks that had ended when the work had to land, with
-routing, the clock check, the constraint audits and the record still
-running, so it has no verdict. `signoff/pending` lists one open item: the
+2cfce68, passed the 23 checks that had ended when the work had to land, routing
+among them, with the clock check, the constraint audits and the record
+still running, so it has no verdict. `signoff/pending` lists one open item: the
 equivalence that CI runs on the stitched netlist finds no answer within its
 budget since the answer queue has 12 entries (design review, finding 40);
 sign-off's own equivalence check passes.
@@ -81,7 +81,7 @@ equal those of 2cfce68.
 | Slew and capacitance limits | pass | 19 of 19 items | run 12, 2cfce68 |
 | Clock crossings | every crossing listed | 9 of 9 items | run 12, 2cfce68 |
 | Port skew at the port registers | within 5% of the period | not judged on this layout (run 12 unfinished); 51.8 ps of 62.5 ps for clk_mem in replay by own measurement on b07ac49 | run 11 passed on 013a2c0 |
-| Routing | no violations | 0 router violations, global route 91 tracks over on 91 edges, none short | flow, c664ded |
+| Routing | no violations | 6 of 6 items; global route 91 tracks over on 91 edges, none short (flow, c664ded) | run 12, 2cfce68 |
 | clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 48.6 ps, 317.3 ps (live); 48.7 ps, 318.1 ps (replay) | own checks, c664ded |
 | clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 20.7 ps, 318.6 ps (371.7 ps from the port on 013a2c0) | own checks, c664ded |
 | SLVT share | at most 28% | 5.97% | own checks, c664ded |
@@ -92,7 +92,7 @@ equal those of 2cfce68.
 | IR drop from the bump sites | at most 3% | 2.65% (18.5 mV) VDD, 2.55% VSS | run 12, 2cfce68 |
 | DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | run 12, 2cfce68 |
 | Power, workload at TT | estimate 68 mW | check passed, figure not recorded (run 12); 153.9 mW on the frozen RTL | run 11, 013a2c0 |
-| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS on the frozen RTL (run 11); 22 checks passed and 9 unfinished on the fixed RTL (run 12) | runs 11 and 12 |
+| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS on the frozen RTL (run 11); 23 checks passed and 8 unfinished on the fixed RTL (run 12) | runs 11 and 12 |
 
 ### Open items
 
