@@ -23,7 +23,7 @@ the sign-off started at 05:34.
 1 Result
 ========
 
-The run was still going when the work had to land, about 3 h 10 min after
+The run was still going when the work had to land, about 2 h 50 min after
 its start, so it has **no verdict and no record**. Twenty-three checks had
 passed and three were not applicable. Clocks, sdc, constrained, exceptions,
 levels, goals, faults and record had not ended. Two of the
