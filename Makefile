@@ -19,7 +19,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include checks.mk
 
-.PHONY: all ci equiv-ci-listed bench mutants early model signoff clean
+.PHONY: all ci bench mutants early model signoff clean
 
 all: gds handoff
 
@@ -57,19 +57,15 @@ signoff: gds handoff sources
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The bench, coverage and mutant checks need only the sources, so they run
-# beside the flow, and the job fails if either side fails. An equivalence
-# that fails stands as a miss only while signoff/pending lists equiv_ci.
+# beside the flow, and the job fails if either side fails.
 ci:
 	mkdir -p build/ci
 	( $(MAKE) bench && $(MAKE) mutants ) > build/ci/function.log 2>&1 & function=$$!; \
 	$(MAKE) flow-ci check-floorplan early; layout=$$?; \
-	$(MAKE) equiv-ci-listed || layout=1; \
+	$(MAKE) equiv-ci || layout=1; \
 	wait $$function; status=$$?; \
 	tail -n 40 build/ci/function.log; \
 	test $$layout -eq 0 && test $$status -eq 0
-
-equiv-ci-listed:
-	$(MAKE) equiv-ci || { grep -q "^equiv_ci " signoff/pending && echo "equiv-ci failed, listed in signoff/pending"; }
 
 clean:
 	rm -rf build/*

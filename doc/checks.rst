@@ -106,8 +106,8 @@ clock_switch        B input of u_clk_mux.u_link_gate tied to 1       640 phases 
                                                                      FAIL
 scan_shift          SI of u_engine.range_q[1169] tied to 0           chain 15 broken, 18,117 of 19,398 flops
                                                                      shifted, FAIL
-equiv-ci-listed     a 30 s budget for the equivalence, with          undecided, FAIL (make exits 2). With the
-                    signoff/pending emptied                          equiv_ci row the miss is reported, and CI goes on
+equiv-ci            a 5 s budget for the equivalence                 INCONCLUSIVE (budget exhausted), FAIL
+                                                                     (make exits 2)
 ==================  ===============================================  ==============================================
 
 A missing database also fails every layout check (``no layout database``),

@@ -347,8 +347,8 @@ stay in the bench. The cases name their letter in their failure messages.
        (4 of 5, 4 of 6 and 4 of 12 answered), though the interface says that
        every packet is answered.
      - moderate
-     - A 12-entry answer queue, derived in the specification, section 9, from
-       the two-cycle drain. The interface, section 7, states the sender's
+     - An answer queue, derived in the specification, section 9, from
+       the two-cycle drain: 12 entries first, 16 since finding 40. The interface, section 7, states the sender's
        bound under which every packet is answered.
      - +test=events case d, with 5, 6 and twice 6 packets
    * - 31
@@ -452,8 +452,10 @@ stay in the bench. The cases name their letter in their failure messages.
        12 to 15 in states that no reset reaches, where the RTL reads an
        unknown entry and synthesis is free to choose.
      - moderate
-     - Open, listed in signoff/pending. A queue of 16 entries proved
-       equivalent in about a minute in a scratch copy, so the fix is a
-       power-of-two depth or pointers that cannot leave 0 to 11, with the
-       interface's bound derived again.
-     - CI's equivalence step; sign-off's equivalence check passes
+     - Fixed: the queue has 16 entries, so that every pointer value names
+       an entry. The specification, section 9, derives the depth again (12
+       entries needed under the packet bound, four spare) and the
+       interface, section 7, raises the bound of records not yet taken from
+       17 to 21; the bench's reference model follows it.
+     - CI's equivalence step: EQUIVALENT in 45 s on the stitched netlist of
+       the 16-entry queue; with a 5 s budget it is INCONCLUSIVE and fails

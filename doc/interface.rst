@@ -682,14 +682,14 @@ and answered in slot order. Headers in later cycles are classified with the
 new value, and headers in the same cycle, in any slot, with the old one. A
 write to UNTRACKED_TIME starts a new period.
 
-Answers leave in the order of their packets. The tracer holds up to 17 answer
+Answers leave in the order of their packets. The tracer holds up to 21 answer
 and E_CLEARED records that the event port has not yet taken, and it moves one
 answer into the event FIFO every two cycles while the FIFO has room. Every
 configuration packet is answered when the sender keeps to both of these
 bounds:
 
 * at most 12 configuration packets in any 24 consecutive cycles, and
-* at most 17 answer and E_CLEARED records not yet taken at the event port,
+* at most 21 answer and E_CLEARED records not yet taken at the event port,
   the new packet's answer included, where a HASH_SEED write makes two.
 
 Two cycles of six packets in a row are therefore answered. An answer that

@@ -420,7 +420,7 @@ and a lost-records event reports the counts once space is free. Untracked
 headers are reported as periodic counts, not one record each. The last four
 FIFO entries are kept for configuration answers.
 
-Configuration answers wait in a 12-entry queue in ``config_regs``, which takes
+Configuration answers wait in a 16-entry queue in ``config_regs``, which takes
 up to six answers a cycle in slot order. It hands one answer to the
 formatter every two cycles, because the formatter's slot for source 7 is
 refilled only in the cycle after it is seen empty, and the formatter moves
@@ -429,18 +429,23 @@ allows at most 12 packets in any 24 cycles. Over n cycles in which the queue
 is not empty, with n = 24m + r and r from 1 to 24, at most 12m + 12 answers
 arrive and at least 12m + (r - 1) / 2, rounded down, have left before the
 last of these cycles, so at most 12 answers need a place in it. The largest
-burst that the bound allows is two cycles of six, and it fills the queue.
+burst that the bound allows is two cycles of six, and it leaves four entries
+free. The depth is 16 rather than 12 so that every value of the queue's
+4-bit pointers names an entry: with 12 entries, pointer values 12 to 15 are
+states that no reset reaches, in which the RTL reads an entry that does not
+exist, and the equivalence of the netlist against the RTL found no answer
+(design review, finding 40).
 
 With the event port stalled, answers wait in the places listed below, which
-give the interface's bound of 17 records not yet taken.
+give the interface's bound of 21 records not yet taken.
 
 =========================================  =======
 Place                                      Records
 =========================================  =======
-Answer queue                               12
+Answer queue                               16
 Formatter slot of source 7                 1
 FIFO entries kept for answers              4
-Total                                      17
+Total                                      21
 =========================================  =======
 
 The E_CLEARED record of a HASH_SEED write goes through the same queue. It

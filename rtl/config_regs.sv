@@ -34,7 +34,7 @@ module config_regs
   output logic                     busy
 );
 
-  localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 16;
 
   typedef struct packed {
     logic        cleared;
@@ -128,9 +128,10 @@ module config_regs
   // ==========================================================================
   // Up to six answers a cycle are packed behind the tail in slot order. The
   // queue takes two full cycles of packets, which with one answer leaving
-  // every two cycles covers the bound that the interface gives. An answer
-  // beyond that is counted as lost. The depth is no power of two, so the
-  // pointers wrap by one subtraction.
+  // every two cycles covers the bound that the interface gives, and four
+  // more. An answer beyond that is counted as lost. The depth is a power of
+  // two, so that every value of a pointer names an entry; the wrap by one
+  // subtraction is kept for any depth.
   localparam int INDEX_W = $clog2(QUEUE_DEPTH);
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 

@@ -35,7 +35,7 @@ package ats_ref_pkg;
   // bounds: packets in any window of cycles, and answers not yet delivered.
   localparam int ANSWER_WINDOW  = 24;
   localparam int ANSWER_BURST   = 12;
-  localparam int ANSWERS_HELD   = 17;
+  localparam int ANSWERS_HELD   = 21;
   // The count of freed numbers that a tracker entry keeps is 12 bits wide.
   localparam int FREED_SPAN     = 4096;
 
