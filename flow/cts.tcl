@@ -172,7 +172,10 @@ clock_tree_synthesis \
 # In replay the event port's registers must lie near the mean arrival of
 # clk_mem's port registers, most of which are on the core tree, so the
 # memory tree is delayed towards its latency target. A chain of buffers
-# between the pin-side buffer and the test mux adds the delay.
+# between the pin-side buffer and the test mux adds the delay. The count is
+# rounded to the nearest, since routing takes some 8 ps off the estimate and
+# a chain that stops a buffer short leaves the event port registers outside
+# the port window.
 proc memory_latency {} {
     estimate_parasitics -placement
     set latest 0.0
@@ -206,7 +209,7 @@ set latency $start_latency
 if {$latency < $memory_tree_latency} {
     delay_memory_branch
     set step [expr {[memory_latency] - $latency}]
-    set count [expr {int(($memory_tree_latency - $latency) / max($step, 1.0))}]
+    set count [expr {int(round(($memory_tree_latency - $latency) / max($step, 1.0)))}]
     while {$memory_delays < min($count, $memory_delay_most)} {
         delay_memory_branch
     }

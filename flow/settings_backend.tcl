@@ -31,7 +31,7 @@ set memory_branch_buffer BUFx12f_ASAP7_75t_SL
 
 # Latest arrival at the memory tree's registers from the clk_mem port, slow
 # corner (ps). It lies near the core tree's port registers, and the FIFO
-# macro, about 15 ps later, stays below the 350 ps limit.
+# macro, about 20 ps later, stays below the 350 ps limit.
 set memory_tree_latency  315.0
 set memory_delay_buffer  BUFx4_ASAP7_75t_SL
 set memory_delay_most    12
