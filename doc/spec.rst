@@ -14,9 +14,10 @@ of the device's translation cache. Every header that enters one of its six
 slots gets a verdict after a fixed latency of six cycles, and notable findings
 leave as 64-bit event records. The block is one flat level, ``ats_tracer``, in
 ASAP7, closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) and checked
-for hold at the fast corner. It holds about 50,000 standard cells and 14 SRAM
-macros. What is seen at its ports and registers is specified in
-doc/interface.rst. This document covers how the block is built.
+for hold at the fast corner. It was planned at the requirement's 50,000
+cells and held 137,526 standard cells after synthesis in run 13, beside 14
+SRAM macros. What is seen at its ports and registers is specified in ats_tracer
+Ports, Records and Registers. This document covers how the block is built.
 
 Headers arrive on the west edge and flow east through classification, the
 mirror lookups and the ordering checks, and verdicts and records leave on the
@@ -53,7 +54,7 @@ The units and their planned sizes are listed below. Each estimate is counted
 from the unit's state and ports.
 
 =======================================  ======================================  ========  ===============
-Unit                                     Modules                                 Estimate  First synthesis
+Unit                                     Modules                                 Estimate  Run 01
 =======================================  ======================================  ========  ===============
 Ingest and configuration                 ``ingest``, ``slot_decoder`` (6),       4,000     4,978
                                          ``config_regs``
@@ -80,9 +81,10 @@ Ingest and configuration                 six 145-bit port registers, six decoder
                                          compare, four set hashes, the R2 slot records
 Request tracker                          1,024 tag-valid flops with one set and one clear port per bank,
                                          a 2-deep completion queue and a 4-deep request buffer per bank
-Mirror, lookups and large table          four 4-way tag compares, eight 4-deep write queues searched at
-                                         R4, eight large entries searched by four slots, 128 lost-entry
-                                         flags and round-robin pointers
+Mirror, lookups and large table          four 4-way tag compares, 4-deep write queues searched at R4
+                                         (eight in the estimate, two in the RTL), eight large entries
+                                         searched by four slots, 128 lost-entry flags and round-robin
+                                         pointers
 Invalidation engine                      32 invalidations of about 100 bits, one range comparator each,
                                          a free list of 61 numbers, the pass control
 Ordering checker                         32 entries at about 350 cells (requester, tag, entry, 32-bit mask,
@@ -93,20 +95,22 @@ Event formatter, FIFO and port           eight holding slots, the merge queue, d
 
 ``CAM_DEPTH`` moves size most, by about 350 cells an entry, within its accepted
 range of 24 to 48. Cells are counted at the first synthesis, and ``CAM_DEPTH``
-is then set within that range to come nearest 50,000. If the count is still
-off, the planned size is corrected. The design is neither padded nor cut.
+is then set within that range to come nearest the requirement's 50,000 cells.
+If the count is still off, the planned size is corrected. The design is
+neither padded nor cut.
 
-The last column of the first table comes from the first synthesis of the whole
-RTL with the hierarchy kept, at ``CAM_DEPTH`` = 32, at the slow corner with the
-flow's own settings. The flat netlist of the same RTL held 108,210 cells, about
-twice the estimate. The engine and the checker differ most. The engine keeps a
-second bank of 32 range comparators for the check of fills against open ranges
-(section 7), and the per-slot fan-out of closed numbers. The checker costs about
-760 cells an entry, since every entry compares its requester and tag against
-four inserts and two completions in each cycle. ``CAM_DEPTH`` is therefore set
-to 24, the end of its range nearest 50,000, which saves about 6,000 cells. The
-planned size is corrected to about 100,000 cells, and the outline in section 15
-is computed from the synthesized netlist.
+The last column of the first table comes from run 01 (commit babdf52), the
+first synthesis of the whole RTL with the hierarchy kept, at ``CAM_DEPTH`` =
+32, at the slow corner with the flow's own settings. The flat netlist of the
+same RTL held 108,210 cells in that run, about twice the estimate. The engine
+and the checker differ most. The engine keeps a second bank of 32 range
+comparators for the check of fills against open ranges (section 7), and the
+per-slot fan-out of closed numbers. The checker costs about 760 cells an
+entry, since every entry compares its requester and tag against four inserts
+and two completions in each cycle. ``CAM_DEPTH`` is therefore set to 24, the
+end of its range nearest 50,000, which saves about 6,000 cells. The planned
+size is corrected to about 100,000 cells, and the outline in section 15 is
+computed from the synthesized netlist.
 
 The estimate holds about 15,000 flip-flops. As scan flops (SDFHx1, 0.365 um2)
 they take 5,500 um2, and the remaining 39,000 cells at an average of
@@ -303,10 +307,11 @@ with three kills costs the engine four writes, and a running pass leaves it
 one frame in two, a write every four cycles, apart from writes that merge
 into the pass's own frame.
 
-Fills and invalidation updates write all eight replica halves through a
-4-deep write queue on each half. The lookups search these queues at R4, so a
-write is seen before it reaches the macro. A fill that finds its queue full
-waits for room. Translations larger than 4 KiB go to an
+Fills and invalidation updates write all eight replica halves through two
+4-deep write queues, one for the a halves and one for the b halves, because
+the four replicas of a half take the same writes. The lookups search these
+queues at R4, so a write is seen before it reaches the macro. A fill that
+finds its queue full waits for room. Translations larger than 4 KiB go to an
 8-entry large-translation table in flops, which all four lookups search and
 which compares every new invalidation range itself. A large fill is checked
 against the ranges in use as a small one is (section 7).
@@ -412,13 +417,13 @@ clear, so reads on large translations keep exact marks.
 ============
 
 The event formatter merges up to eight sources a cycle through a small queue
-into the FIFO, one record a cycle. Sources 0 to 3 are the violation records
-of the verdict unit, 4 the checker's ordering records, 5 the engine's late
-ordering records, 6 checker replacements, and 7 configuration answers and
-clearing reports. Every point that can drop a record counts what it drops,
-and a lost-records event reports the counts once space is free. Untracked
-headers are reported as periodic counts, not one record each. The last four
-FIFO entries are kept for configuration answers.
+into the FIFO, one record a cycle. Sources 0 to 3 are the violation records of
+the verdict unit, 4 the checker's ordering records, 5 the checker's late
+ordering records, found by the engine's pass, 6 checker replacements, and 7
+configuration answers and clearing reports. Every point that can drop a record
+counts what it drops, and a lost-records event reports the counts once space
+is free. Untracked headers are reported as periodic counts, not one record
+each. The last four FIFO entries are kept for configuration answers.
 
 Configuration answers wait in a 16-entry queue in ``config_regs``, which takes
 up to six answers a cycle in slot order. It hands one answer to the
@@ -502,9 +507,10 @@ on the same buffers in both modes.
 The glitch-free mux has two enable flops on each side, clocked on the falling
 edge of their own source. The gating, combining and test-mux gates are kit
 cells with fixed instance names, so that the constraints can reach their
-pins. While rst_core_n is asserted the enable flops follow mode_replay
-directly, so a block held in reset can change mode with the old clock
-stopped.
+pins. While rst_core_n is asserted the enable flops of the side that
+mode_replay deselects are cleared at once, without an edge, so a block held
+in reset can leave a stopped clock. The selected side still opens after two
+falling edges of its own clock.
 
 11.2 Modes
 ----------
@@ -531,8 +537,11 @@ Mode    u_link_gate/B        u_mem_gate/B        scan_mode
 ======  ===================  ==================  =========
 live    1                    0                   0
 replay  0                    1                   0
-shift   (not set)            (not set)           1
+shift   1                    0                   1
 ======  ===================  ==================  =========
+
+In shift mode_replay is held low, so the switch is taken as settled on the
+link side, as in live.
 
 clk_link and clk_mem are asynchronous in live mode. Their crossings (the FIFO
 pointers, the reset handshakes) are bounded by set_max_delay
@@ -566,7 +575,7 @@ The macros hold state that no reset reaches. After rst_core_n is released a
 clearing pass writes every replica row and every index row, which takes 256
 cycles. Headers are not accepted until it ends. The same pass runs after a
 write to HASH_SEED and reports its end by an event record. The exact cycle
-counts are given in doc/interface.rst.
+counts are given in ats_tracer Ports, Records and Registers, section 9.
 
 13 Clock Gating and Idle Power
 ==============================
@@ -580,7 +589,7 @@ wake register, so the enable has a full cycle less the root insertion. After
 64 cycles without headers, every unit that has drained closes its root gate.
 Registers with a load enable are not gated further. The plan had them behind
 leaf gates inferred by synthesis, but the synthesis script infers none, and
-the root gates alone meet the idle target (6.1% of full load in run 06).
+the root gates alone meet the idle target (4.3% of full load in run 13).
 
 The target is that 64 cycles after the last header the standard-cell power is
 at most 15% of full load. The budget below is an estimate from the kit's
@@ -630,7 +639,7 @@ planned 6,600 um2 of cells and 9,550.5 um2 of macros:
 * core area = (6,600 + 9,550.5) / 0.54 = 29,908 um2
 * width = sqrt(29,908 / 1.4) = 146.2 um, height = 1.4 x 146.2 = 204.6 um
 
-The first placement below uses a core of 146 um by 205 um. With 7,300 um2 of
+The first placement used a core of 146 um by 205 um. With 7,300 um2 of
 cells the same rule gives 149.3 um by 209.0 um. The outline is recomputed from
 the first synthesis and fixed at RTL freeze.
 
@@ -641,85 +650,92 @@ At RTL freeze (commit 73dc3da) synthesis gave 16,943.9 um2 of cells, so:
 
 Rounded up to the site and row grid, the core is 187.218 um by 262.170 um.
 With a 2.16 um margin the die is 191.538 um by 266.490 um (0.0510 mm2). The
-floorplan script holds these figures. The places below are those of the
-first placement, and the script takes them from the core's edges and height,
-so they move with the outline.
+floorplan script holds these figures. It takes the places below from the
+core's edges and height, so they moved with the outline. They are given at
+the frozen outline.
 
 15.2 Placement
 --------------
 
 The placement is listed below, in core coordinates with the origin at the
-south-west corner. The fakeram and fakeregfile pins all lie on the west edge
-of an unflipped macro (on M4), so macros are paired with their pins facing a
-shared channel.
+south-west corner, as the floorplan of run 13 placed it. The fakeram and
+fakeregfile pins all lie on the west edge of an unflipped macro (on M4), so
+macros are paired with their pins facing a shared channel.
 
 ==================================  ===================================================================
 Region                              Place
 ==================================  ===================================================================
-Header pins                         west edge, slot 0 at the south to slot 5 at the north, 34 um a slot
+Header pins                         west edge, slot 0 at the south to slot 5 at the north, 43.695 um a
+                                    slot (a sixth of the core height)
 Ingest                              west strip, x 0 to 34
-Mirror replica k (k = 0 to 3)       slot k's band, y 34k to 34k + 33.6, half a flipped (MY) at x 34.00
-                                    to 42.36, half b unflipped at x 53.60 to 61.96, slot k's lookup
-                                    logic in the 11.24 um channel between them
-Request tracker                     y 121 to 205, flush with the north edge, x 64 to 146: bank 0 (MY)
-                                    at 64.00, bank 1 at 88.22, bank 2 (MY) at 104.94, bank 3 at 129.16
-Tracker channels                    x 80.72 to 88.22 (banks 0 and 1) and x 121.66 to 129.16 (banks 2
-                                    and 3), 7.5 um each, banks 1 and 2 back to back
-Untranslated index                  flush with the south edge, x 101.6 to 118.3, pins facing west to
-                                    the engine
+Mirror replica k (k = 0 to 3)       centred in slot k's band, y 5.09 to 38.69 for replica 0 and
+                                    43.7 um higher for each next one, half a flipped (MY) at x 34.016
+                                    to 42.376, half b unflipped at x 53.36 to 61.72, slot k's lookup
+                                    logic in the 10.98 um channel between them
+Request tracker                     y 178.13 to 262.13, flush with the north edge, x 105.338 to
+                                    187.218: bank 0 (MY) at 105.338, bank 1 at 129.558, bank 2 (MY) at
+                                    146.278, bank 3 at 170.498
+Tracker channels                    x 122.058 to 129.558 (banks 0 and 1) and x 162.998 to 170.498
+                                    (banks 2 and 3), 7.5 um each, banks 1 and 2 back to back
+Untranslated index                  flush with the south edge, x 142.858 to 159.578, pins facing west
+                                    to the engine
 Engine, checker, verdict merge      centre and south-east, between the replicas and the index
-Event FIFO and memory domain        flush with the east edge (unflipped, pins facing west), below the tracker
+Event FIFO and memory domain        flush with the east edge at x 178.832 to 187.192 and y 134.544 to
+                                    168.144 (unflipped, pins facing west), below the tracker
 Verdict and event pins              east edge
 Clock, reset, mode and scan pins    north edge, x 34 to 62, between the host-to-device slots and the
                                     tracker, with clk_mem at the east end (x 61 to 62)
 ==================================  ===================================================================
 
-The tracker starts at x 64, 2.04 um east of replica 3's half b (which ends at
-x 61.96), and its four banks and two channels take 4 x 16.72 + 2 x 7.5 =
-81.88 um of the 82 um up to the east edge. Macros get a halo on their pin
-sides for hold buffers, because their pins need 50 ps of hold at every
-corner. Channels between macros get soft blockages where they would otherwise
-fill with logic. Every macro is placed unflipped or MY, never rotated.
+The tracker's four banks and two channels take 4 x 16.72 + 2 x 7.5 =
+81.88 um, so the tracker starts at x 105.338, 43.6 um east of replica 3's
+half b. Macros get a halo on their pin sides for hold buffers, because their
+pins need 50 ps of hold at every corner. Channels between macros get soft
+blockages where they would otherwise fill with logic. Every macro is placed
+unflipped or MY, never rotated.
 
 The router reaches the macros' M4 pins from the M5 tracks, and a pin edge
 that meets those tracks at the wrong offset leaves every pin with spacing
 violations. Half a of each replica and the event FIFO therefore move by less
 than one M5 pitch (0.048 um), so that their pin edges meet the tracks as half
-b's does. At the frozen outline the FIFO moves 0.026 um west.
+b's does. In the floorplan of run 13 half a moves 0.016 um east and the FIFO
+0.026 um west.
 
 15.3 Header pins
 ----------------
 
 The west edge carries 870 header pins (6 valid, 768 record and 96 metadata
-bits), 145 a slot. On 205 um that is one pin per 0.236 um. The pins are on
-M4, whose pitch is 0.048 um, so a slot's 145 pins take its 34 um band at about
-4.9 tracks a pin, and even at four tracks (0.192 um) all 870 pins need only
-167 um. A slot's pins lie in the band of the replica and lookup logic that
-read them. The order of the pins within each band is the pin placer's, and it
-is handed over as the header pin order.
+bits), 145 a slot, on M4, whose pitch is 0.048 um. The pins of each slot are
+placed as one group in a fixed order (hdr_valid[k], then hdr_meta[16k] to
+hdr_meta[16k+15], then hdr_tlp[128k] to hdr_tlp[128k+127]) at two tracks
+(0.096 um), so they take 13.824 um of the slot's 43.695 um band. A slot's
+pins lie in the band of the replica and lookup logic that read them. The pin
+placer chooses where the group lies within the band, and the order is handed
+over as the header pin order.
 
 16 Power Grid and IR Drop
 =========================
 
-Signals route on M1 to M7. M8 and M9 carry the chip grid, drawn in the block
-at the chip's strap pitch. The block's own grid has M1 and M2 rails, M5 and M6
-straps with the macro connections on M5, and M7 straps. Static IR drop is
-judged at the typical corner at the workload's power, fed from the chip's
-bump sites on M9, taken on a 40 um grid for each rail and each modelled by its
-pad footprint. The straps are 0.12 um wide on M5, 0.288 um on M6 and 0.544 um
-on M7, all at a 5.4 um pitch, and 1.6 um on M8 and M9 at 40 um, so every bump
-site lands on an M9 strap. Over the macros, M5 straps at 2.16 um take the
-macros' M4 supply bars up to the M6 straps. The M7 straps were first drawn at
-10.8 um, and the first full pass (run 04) then dropped 3.6% on each rail at the
-workload's 153 mW, against the estimate of 68 mW below.
+Signals route on M2 to M7, and M1 holds only the cell pins and rails. M8 and
+M9 carry the chip grid, drawn in the block at the chip's strap pitch. The
+block's own grid has M1 and M2 rails, M5 and M6 straps with the macro
+connections on M5, and M7 straps. Static IR drop is judged at the typical
+corner at the workload's power, fed from the chip's bump sites on M9, taken on
+a 40 um grid for each rail and each modelled by its pad footprint. The straps
+are 0.12 um wide on M5, 0.288 um on M6 and 0.544 um on M7, all at a 5.4 um
+pitch, and 1.6 um on M8 and M9 at 40 um, so every bump site lands on an M9
+strap. Over the macros, M5 straps at 2.16 um take the macros' M4 supply bars
+up to the M6 straps. The M7 straps were first drawn at 10.8 um, and the first
+full pass (run 04) then dropped 3.6% on each rail at the workload's 153 mW,
+against the estimate of 68 mW below.
 
 The limit is 3% per rail. The budget is taken from the slow corner's supply,
 3% of 0.63 V = 18.9 mV, which is stricter than 3% of the typical 0.70 V.
 The load is about 25 mW of cells and 43 mW of macros (2 mW for each of the
 nine fakeregfile_128x64 and 5 mW for each of the five fakeram_256x128, both
-estimates), so 68 mW or 97 mA at 0.70 V. The core holds about 4 x 5 = 20
-bump sites a rail, so each feeds about 5 mA. The drop is shared out as
-follows.
+estimates), so 68 mW or 97 mA at 0.70 V. The frozen die carries 5 M9 and 7 M8
+straps a rail and holds about 5 x 7 = 35 bump sites a rail, so each feeds
+about 3 mA. The drop is shared out as follows.
 
 ==============================================  =========
 Level                                           Share
@@ -747,26 +763,30 @@ at most 350 ps and the skew at most 80 ps, in live and in replay.
 The clk_mem tree clocks the event FIFO's read side, its macro and the event
 port, all near the east edge. Its skew is at most 80 ps, and its insertion is
 at most 350 ps, counted from the clk_mem port, because that target names no
-mux inputs to start from as clk_core's does. clk_mem enters at the east end of the north pins,
-nearest the FIFO. A buffer at the pin splits the port net into a core branch,
-to the memory-side gate and the clock switch's memory-side flops at the mux,
-and a memory branch, to the memory test mux beside the pin. The tree builder
-balances a tree against every branch behind its gates, so it would delay the
-memory sinks to the core tree's latency behind the memory-side gate. The
-memory branch is therefore joined to the port only once the other trees are
-built, and its tree is then built on its own from the test mux.
+mux inputs to start from as clk_core's does. clk_mem enters at the east end of
+the north pins, nearest the FIFO. A buffer at the pin splits the port net into
+a core branch, to the memory-side gate and the clock switch's memory-side
+flops at the mux, and a memory branch, to the memory test mux beside the pin.
+The tree builder balances a tree against every branch behind its gates, so it
+would delay the memory sinks to the core tree's latency behind the memory-side
+gate. The memory branch is therefore joined to the port only once the other
+trees are built, and its tree is then built on its own from the test mux.
 
 In replay the port registers of clk_mem are mostly the header registers on the
 core tree, and the sign-off's clock check holds every port register within 5%
 of the period (62.5 ps) of their mean arrival. Built alone, the memory tree
-missed that by far: on the routed layout of 76f8cda the event port registers
+missed that by far. On the routed layout of 76f8cda the event port registers
 were clocked at 187 ps against a mean of 333.5 ps. A chain of buffers between
-the pin-side buffer and the test mux therefore delays the memory tree until
-its latest register is at 315 ps from the port at the slow corner. The FIFO
-macro's clock pin, about 15 ps later, stays below the 350 ps limit. On the
-routed layout of b07ac49 the event port registers are clocked at 289.0 ps
-against a mean of 340.8 ps at the slow corner, and at 192.5 ps against
-223.7 ps at the fast one.
+the pin-side buffer and the test mux therefore delays the memory tree towards
+a latest register arrival of 315 ps from the port at the slow corner, as
+estimated at placement. The chain adds whole buffers without passing the
+target, and in run 13 four of them brought the estimate to 294.4 ps. On the
+routed layout of run 13 (d65586e) the memory tree's registers, the event
+port's among them, are clocked 284.7 to 287.7 ps after the port at the slow
+corner and 186.9 to 191.9 ps at the fast one, against a mean arrival of the
+clk_mem port registers in replay of <run13:mean_mem_replay_ss> ps and
+<run13:mean_mem_replay_ff> ps. The FIFO macro's clock pin, at 307.6 ps, stays
+below the 350 ps limit.
 
 The insertion budget of the longest branch is derived below from the kit's
 slow Liberty data, with the 5% late derate.
@@ -887,9 +907,9 @@ window must cover a completion in a lower slot of the same cycle, R4 must search
 the writes of the last two edges beside the write queue, requests must take their
 number at R3 where completions look up their ITag, and a number is freed only
 once no way, queued write or write-back still holds it. The rules that answer
-every finding of both models are stated in the protocol model document
-(doc/protocol_model.rst), section 5, and the design follows them. Its section 6
-says what each model leaves out.
+every finding of both models are stated in ats_tracer Protocol Models,
+section 5, and the design follows them. Its section 6 says what each model
+leaves out.
 
 20 Targets
 ==========
