@@ -74,8 +74,8 @@ shift   0            1          1        scan_clk         scan_clk
 
 mode_replay may change only while the link is idle (no hdr_valid bit set for
 the last 64 cycles and none during the change), and both clk_link and clk_mem
-must run during the change. While rst_core_n is asserted the mux follows
-mode_replay at once, so a block held in reset can change mode with the old
+must run during the change. While rst_core_n is asserted the mux lets go of
+the old clock at once, so a block held in reset can change mode with the old
 clock stopped. Headers may be sent again from the eighth cycle of the new
 clock after mode_replay changes. No clk_core phase is shorter than 500 ps through
 a change in either direction.
@@ -152,8 +152,9 @@ Bits      Field       Content
 
 The tracer reads neither the stamp nor, in slots 0 to 3, the cpl dwords
 field. Record bits that no kind below defines are reserved and unread, and
-so are the read and write bits of a page request. In the final netlist these
-are 100 inputs, listed with their reasons in the sign-off configuration.
+so are the read and write bits of a page request. In the final netlist of
+run 13 these are <run13:unread_inputs> inputs, listed with their reasons in
+the sign-off configuration.
 
 4.3 Translation request (slots 0 to 3)
 --------------------------------------
@@ -575,7 +576,7 @@ once. The count is 12 bits wide, so a request that stays outstanding across
 5.5 Ordering checker
 --------------------
 
-The ordering checker holds up to CAM_DEPTH (32) outstanding translated reads,
+The ordering checker holds up to CAM_DEPTH (24) outstanding translated reads,
 keyed by requester and tag. A read on a pending translation carries the ITag
 of that invalidation, and a read on a translation that becomes pending later
 gets the ITag too. A K_READ_CPL with the same requester and tag that is the
