@@ -46,9 +46,10 @@ below. Testbench runs are named by their plusarg where the name is fixed.
      - serious
      - One circular pass in two-cycle frames (read, write back). Fills merge
        into their row's write-back or take a frame, and the pass yields at
-       most every other frame, so marking ends within 1,024 cycles. A 4-deep
-       write queue on each replica half, searched at R4. A fill that finds
-       its queue full is untracked.
+       most every other frame, so marking ends within 1,024 cycles. Two
+       4-deep write queues, one for each half position and shared by its
+       four replicas, searched at R4. A fill that finds its queue full waits
+       for room (finding 27).
      - Testbench case with back-to-back translation completions in both
        host-to-device slots during an invalidation, with an assertion on the
        marking time
@@ -197,8 +198,10 @@ below. Testbench runs are named by their plusarg where the name is fixed.
      - The engine and checker stay clocked after the last header while a pass
        runs.
      - moderate
-     - Comparators enabled only for ranges being marked, the engine's own
-       root gate, and the range registers behind inferred leaf gates.
+     - Comparators enabled only for ranges being marked, and the engine's
+       own root gate. The planned leaf gates are not inferred, so a pass in
+       the idle window keeps the engine's flops clocked (specification,
+       section 13).
      - Idle-power script, on a window that starts 64 cycles after the last
        header whatever is still running
    * - 19
@@ -347,9 +350,10 @@ stay in the bench. The cases name their letter in their failure messages.
        (4 of 5, 4 of 6 and 4 of 12 answered), though the interface says that
        every packet is answered.
      - moderate
-     - An answer queue, derived in the specification, section 9, from
-       the two-cycle drain: 12 entries first, 16 since finding 40. The interface, section 7, states the sender's
-       bound under which every packet is answered.
+     - An answer queue, derived in the specification, section 9, from the
+       two-cycle drain, with 12 entries at first and 16 since finding 40.
+       The interface, section 7, states the sender's bound under which every
+       packet is answered.
      - +test=events case d, with 5, 6 and twice 6 packets
    * - 31
      - The reference model took a shared way as dead once its second
@@ -370,7 +374,8 @@ stay in the bench. The cases name their letter in their failure messages.
      - The model predicts each outcome that the specification fixes and
        settles an uncertain fill from its first verdict. The remaining window
        is stated in the interface, section 8. The workload run prints the
-       share of loosely checked verdicts, 13.35% before and 1.99% after.
+       share of loosely checked verdicts, 13.35% on the frozen RTL and
+       <run13:loose_pct> in run 13.
      - +test=review case f reaches both outcomes, and the workload's FIGURE
        line loose_verdict_share_pct
    * - 33
@@ -381,7 +386,7 @@ stay in the bench. The cases name their letter in their failure messages.
      - A 64-bit xorshift generator seeded from +seed replaces every draw, with
        one draw a statement so that argument order cannot differ.
      - Checksum lines of the first 1,000 draws and of every header, equal in
-       both simulators in all 12 runs
+       both simulators in all 12 runs at commit 941b831
    * - 34
      - Mutants 9, 20 and 29 of the whole draw and 92, 93 and 109 of the
        control draw survived, and the tail overlay of a source read and the
@@ -406,9 +411,9 @@ stay in the bench. The cases name their letter in their failure messages.
      - +test=events, the seed_mark case in three rounds
    * - 36
      - clk_mem insertion was measured from the memory test mux, which the
-       port net reached 265 ps after the port. From the port, the last sink
-       (the event FIFO macro) was clocked 371.7 ps after it at SS, against
-       350 ps.
+       port net reached 264.3 ps after the port on the routed layout of
+       013a2c0. From the port, the last sink (the event FIFO macro) was
+       clocked 371.3 ps after it at SS, against 350 ps.
      - serious
      - The own clock check counts clk_mem from its port and prints the
        port-to-mux delays. clk_mem takes the east end of the north pins, a
@@ -435,27 +440,28 @@ stay in the bench. The cases name their letter in their failure messages.
      - ``make readme-picture``
    * - 39
      - Loaded as the chip team would, the SS Liberty view gives vd_valid[4]
-       681 ps from the clock pin, while the block's own timing with its SPEF
-       and derates gives 731 ps (435 against 464 ps at FF). A top timed from
-       the view sees about 50 ps more margin than there is; the budget is still
-       met by 73.7 ps.
+       <run13:lib_vd4_ss> ps from the clock pin, while the block's own timing
+       with its SPEF and derates gives <run13:own_vd4_ss> ps
+       (<run13:lib_vd4_ff> against <run13:own_vd4_ff> ps at FF). A top timed
+       from the view sees about <run13:lib_vd_gap> ps more margin than there
+       is. The budget is still met by <run13:vd_margin> ps.
      - moderate
-     - Open. The 5% late derate of the constraints accounts for about 35 ps
-       of it if the view is written without derates; the rest is not
-       explained.
-     - Timing session on the hand-off views of 2cfce68 (integration notes,
-       section 5.2)
+     - Open. The 5% late derate of the constraints accounts for about
+       <run13:derate_part> ps of it if the view is written without derates.
+       The rest is not explained.
+     - Timing session on the hand-off views of run 13, commit d65586e
+       (integration notes, section 5.2)
    * - 40
      - The equivalence of the stitched netlist against the RTL, which CI
-       runs, found no relation between the registers within its 1,200 s
-       budget once the answer queue had 12 entries. Its pointers can hold
-       12 to 15 in states that no reset reaches, where the RTL reads an
-       unknown entry and synthesis is free to choose.
+       runs, found no relation between the registers within its 900 s
+       budget (nor within 1,200 s) once the answer queue had 12 entries.
+       Its pointers can hold 12 to 15 in states that no reset reaches, where
+       the RTL reads an unknown entry and synthesis is free to choose.
      - moderate
-     - Fixed: the queue has 16 entries, so that every pointer value names
+     - Fixed. The queue has 16 entries, so that every pointer value names
        an entry. The specification, section 9, derives the depth again (12
        entries needed under the packet bound, four spare) and the
        interface, section 7, raises the bound of records not yet taken from
-       17 to 21; the bench's reference model follows it.
-     - CI's equivalence step: EQUIVALENT in 45 s on the stitched netlist of
-       the 16-entry queue; with a 5 s budget it is INCONCLUSIVE and fails
+       17 to 21. The bench's reference model follows it.
+     - CI's equivalence step, EQUIVALENT in 45 s on the stitched netlist at
+       commit d65586e. With a 5 s budget it is INCONCLUSIVE and fails
