@@ -1,5 +1,9 @@
+.. ============================================================================
+.. protocol_model.rst : Murphi models of the ATS ordering rules
+.. ============================================================================
+
 ==============================
-ats_tracer protocol models
+ats_tracer Protocol Models
 ==============================
 
 1 Design
@@ -277,12 +281,14 @@ check covers it.
 7 Results
 =========
 
-The results of the last ``make model`` are listed below (4 threads, rumur
-2025.02.02, -O2 -mcx16). Times are the range of two runs on a shared machine, and
-the message model's is of one run after completion counts were added. Both models
-fail within a second on the plan as first written. The message model also fails
-within a second (233 states, verdict differs from the reference) when the tracer
-closes an ITag at its first completion.
+The results of ``make model`` on the models as they stand since commit f672634 are
+listed below (4 threads, rumur 2025.02.02, -O2 -mcx16). The message model's row is
+of one run at f672634, which added completion counts. The pipeline model has not
+changed since commit 533b296, and its time is the range of two runs there on a
+shared machine. It passed again in 52 s at f672634. Both models fail within a second
+on the plan as first written. The message model also fails within a second (233
+states, verdict differs from the reference) when the tracer closes an ITag at its
+first completion.
 
 .. list-table::
    :header-rows: 1
