@@ -19,8 +19,8 @@ edge to the trigger block, which takes the verdicts, and to the trace-memory
 fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
-The figures below come from the layout of commit 2cfce68, unless a row
-names another run.
+The figures below come from the layout of run 13 (commit d65586e), unless a
+row names another run.
 
 2 Hand-off Views
 ================
@@ -76,10 +76,10 @@ Edge   Pins                                            Layer  Offset (um)
 =====  ==============================================  =====  =======================
 west   hdr_valid, hdr_meta, hdr_tlp (870)              M4     y 31.500 to 235.020
 east   vd_valid, vd_code (30)                          M4     y 123.852 to 126.636
-east   ev_data, ev_ready, ev_valid (66)                M4     y 129.804 to 156.780
+east   ev_data, ev_ready, ev_valid (66)                M4     y 130.860 to 155.532
 north  scan_in (16), scan_en                           M5     x 36.204 to 37.740
-north  scan_mode                                       M5     x 45.228
-north  scan_out (16), clk_link, mode_replay, resets,   M5     x 60.780 to 63.084
+north  scan_mode                                       M5     x 42.156
+north  scan_out (16), clk_link, mode_replay, resets,   M5     x 61.164 to 63.084
        scan_clk
 north  clk_mem                                         M5     x 64.140
 south  none
@@ -97,8 +97,8 @@ Slot  Offset y (um)
 0     31.500 to 45.324
 1     75.180 to 89.004
 2     118.860 to 132.684
-3     162.540 to 176.364
-4     191.148 to 204.972
+3     160.908 to 174.732
+4     177.516 to 191.340
 5     221.196 to 235.020
 ====  =====================
 
@@ -109,8 +109,8 @@ deeper, so that the chip's router reaches each pin from outside the die.
 4 Power Grid
 ============
 
-The block routes its signals on M1 to M7 and leaves M8 and M9 to the chip
-grid, which it draws at the chip's strap pitch. Its supply pins are these M8
+The block routes its signals on M2 to M7, with M1 for the cell pins and
+rails, and leaves M8 and M9 to the chip grid, which it draws at the chip's strap pitch. Its supply pins are these M8
 and M9 straps. It has no power ring. The chip's own M8 and M9 straps must
 continue them on the same tracks, as listed below (centres from the die
 origin).
@@ -168,9 +168,9 @@ by the own clock check with the SPEF.
 =========  ================================  =========  =========
 Pin        Mux input                         Slow (ps)  Fast (ps)
 =========  ================================  =========  =========
-clk_link   core, u_link_gate/A               80.8       57.8
-clk_mem    core, u_mem_gate/A                88.7       58.9
-clk_mem    memory, u_mem_test_mux/A1         126.2      77.0
+clk_link   core, u_link_gate/A               93.0       66.0
+clk_mem    core, u_mem_gate/A                94.8       64.3
+clk_mem    memory, u_mem_test_mux/A1         125.1      76.6
 =========  ================================  =========  =========
 
 The arrivals at the sinks of each tree, measured from the clock pin, are
@@ -183,14 +183,14 @@ pin, both at the worse corner. Both trees are held to 80 ps of skew and
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 Mode    Tree    Clock     Sinks                  Slow (ps)       Fast (ps)       Skew (ps)  Insertion (ps)
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
-live    core    clk_link  20,453 registers,      300.1 to 398.0  199.7 to 263.7  48.6       317.3
+live    core    clk_link  20,650 registers,      312.8 to 410.1  210.0 to 273.3  46.8       317.1
                           13 macros
-live    memory  clk_mem   197 registers,         256.7 to 318.6  168.8 to 205.3  20.7       318.6
+live    memory  clk_mem   197 registers,         244.2 to 307.6  163.1 to 203.0  22.8       307.6
                           1 macro
-replay  core    clk_mem   as in live             306.7 to 406.8  201.0 to 265.5  48.7       318.1
-replay  memory  clk_mem   as in live             256.7 to 318.6  168.8 to 205.3  20.7       318.6
-shift   core    scan_clk  as in live             305.1 to 400.8  178.5 to 238.4
-shift   memory  scan_clk  as in live             166.9 to 213.9  108.8 to 136.3
+replay  core    clk_mem   as in live             314.0 to 413.4  208.9 to 272.7  46.8       318.7
+replay  memory  clk_mem   as in live             244.2 to 307.6  163.1 to 203.0  22.8       307.6
+shift   core    scan_clk  as in live             306.9 to 400.8  181.6 to 239.8
+shift   memory  scan_clk  as in live             156.8 to 205.6  104.1 to 135.1
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 
 The port budgets count from the mean clock arrival at the registers of each
@@ -236,14 +236,14 @@ every data port               shift   scan_clk     0 ps / 2.0 ns        2.0 ns
 
 The reference registers are listed below.
 
-======  ========  ==================================================
+======  ========  =============================================================
 Mode    Clock     Reference register (clock pin)
-======  ========  ==================================================
-live    clk_link  ``u_engine.left_q[11]$_DFF_P_/CLK``
-live    clk_mem   ``u_event_fifo.lost_hold[2]$_DFFE_PP_/CLK``
-replay  clk_mem   ``u_mirror.u_large.mark_number[0]$_DFF_P_/CLK``
-shift   scan_clk  ``u_tracker.tag_valid[547]$_DFF_P_/CLK``
-======  ========  ==================================================
+======  ========  =============================================================
+live    clk_link  ``u_mirror.g_slot[2].u_lookup.r2_evicted_set[4]$_DFF_P_/CLK``
+live    clk_mem   ``u_event_port.skid_record[12]$_DFFE_PP_/CLK``
+replay  clk_mem   ``u_engine.inv_new_base[19]$_DFF_P_/CLK``
+shift   scan_clk  ``u_tracker.tag_valid[147]$_DFF_P_/CLK``
+======  ========  =============================================================
 
 Measured from the block's clock pin instead, as the Liberty views give them
 at zero input slew and 5 fF, the verdict outputs leave up to 681 ps after
@@ -335,7 +335,7 @@ while the logic behind it is in reset.
 8 Test
 ======
 
-The block has 16 scan chains of 20,642 scan flops in all, stitched by
+The block has 16 scan chains of 20,839 scan flops in all, stitched by
 location and numbered from the west. Chain k runs from scan_in[k] to
 scan_out[k] and stays within one clock tree, so no chain needs a lockup
 latch. The lengths are listed below.
@@ -343,15 +343,15 @@ latch. The lengths are listed below.
 ==========================================  ===========  ==============
 Chains                                      Flops each   Tree
 ==========================================  ===========  ==============
-0 to 2, 4 to 6, 8 to 10, 12, 13             1,363        clk_core
-3, 7, 11, 15                                1,364        clk_core
+0, 1, 3, 5, 6, 8, 10, 11, 13                1,376        clk_core
+2, 4, 7, 9, 12, 15                          1,377        clk_core
 14                                          193          memory root
 ==========================================  ===========  ==============
 
 The chains shift on scan_clk at 200 MHz while scan_mode and scan_en are 1.
 scan_mode selects scan_clk for both trees, makes every clock gate transparent
 and holds the reset synchronizers released. scan_en has its own buffer tree.
-scan_out is low while scan_mode is 0. Of the 20,654 registers, the 12 off
+scan_out is low while scan_mode is 0. Of the 20,851 registers, the 12 off
 the chains are the clock switch's four enable flops and the eight flops of
 the reset synchronizers. Only shift is constrained, and capture with scan_en
 at 0 and scan_mode at 1 is not timed.
