@@ -60,8 +60,8 @@ The Liberty views are written from the live-mode constraints, one corner to a
 session, and without a driving cell on the ports, so that the chip's own
 drivers apply. Their clock pins carry the block's tree as clock-tree path
 arcs, so the views must be timed with propagated clocks (with ideal clocks
-the timer drops the tree, and vd_valid[0] reads 286 ps in place of 649 ps at
-SS). No arc of the views passes through a macro, so none rests on the
+the timer drops the tree, and vd_valid[0] reads <views:vd0_ideal_ss> ps in
+place of <views:vd0_propagated_ss> ps at SS). No arc of the views passes through a macro, so none rests on the
 macros' typical-only views, and each library's comment says so. The views
 hold no power data and the LEF holds no antenna data.
 
@@ -128,11 +128,12 @@ Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
-slow supply (3% of 0.63 V, 18.9 mV). Run 11 (commit 013a2c0) read 18.5 mV,
-2.64% of the 0.70 V typical supply, so the block takes all but 0.4 mV of its
-share. The drops above the bump sites (the bumps, the package and the
-board) add to these 18.5 mV, and the chip's limit must leave room for them.
-The workload drew 153.9 mW at TT in the same run. Both figures rest on the
+slow supply (3% of 0.63 V, 18.9 mV). Run 13 read <run13:ir_vdd_mv> mV,
+<run13:ir_vdd_pct> of the 0.70 V typical supply, so the block takes all but
+<run13:ir_margin_mv> mV of its share. The drops above the bump sites (the
+bumps, the package and the board) add to this drop, and the chip's limit
+must leave room for them. The workload drew <run13:power_tt_mw> mW at TT in
+the same run. Both figures rest on the
 macros' typical-only views and are estimates.
 
 5 Clocks and Port Timing
@@ -198,17 +199,17 @@ clock, each register's arrival taken midway between its early and late
 arrival. These means are listed below, measured from the clock pin with the
 SPEF.
 
-======  ========  ===========  ===========
-Mode    Clock     Slow (ps)    Fast (ps)
-======  ========  ===========  ===========
-live    clk_link  335.7        226.2
-live    clk_mem   279.2        182.5
-replay  clk_mem   342.8        227.3
-shift   scan_clk  338.1        202.1
-======  ========  ===========  ===========
+======  ========  ===========================  ===========================
+Mode    Clock     Slow (ps)                    Fast (ps)
+======  ========  ===========================  ===========================
+live    clk_link  <run13:mean_live_link_ss>     <run13:mean_live_link_ff>
+live    clk_mem   <run13:mean_live_mem_ss>      <run13:mean_live_mem_ff>
+replay  clk_mem   <run13:mean_replay_mem_ss>    <run13:mean_replay_mem_ff>
+shift   scan_clk  <run13:mean_shift_scan_ss>    <run13:mean_shift_scan_ff>
+======  ========  ===========================  ===========================
 
-In the SS Liberty view the clk_link tree spans 303 ps to 364 ps for a rising
-edge at zero input slew. The chip must balance its own trees to clock its
+In the SS Liberty view the clk_link tree spans <views:link_tree_min_ss> ps to
+<views:link_tree_max_ss> ps for a rising edge at zero input slew. The chip must balance its own trees to clock its
 registers on the header, verdict and event ports at the mean arrival, the
 mean insertion after the block's clock pin.
 
@@ -246,26 +247,32 @@ shift   scan_clk  ``u_tracker.tag_valid[147]$_DFF_P_/CLK``
 ======  ========  =============================================================
 
 Measured from the block's clock pin instead, as the Liberty views give them
-at zero input slew and 5 fF, the verdict outputs leave up to 681 ps after
-clk_link at SS and the header inputs need 207 ps of hold at FF. Both meet
-the budgets above once the chip's registers are clocked at the mean arrival
-of section 5.1. The routed block timed with its SPEF and derates gives
-731 ps for the latest verdict output (vd_valid[4]) at SS, so the SS view
-reads up to 50 ps early on the verdict port.
+at zero input slew and 5 fF, the verdict outputs leave up to
+<views:vd_latest_ss> ps after clk_link at SS and the header inputs need
+<views:hdr_hold_ff> ps of hold at FF. Both meet the budgets above once the
+chip's registers are clocked at the mean arrival of section 5.1. The routed
+block timed with its SPEF and derates gives <run13:vd_latest_ss> ps for the
+latest verdict output (<run13:vd_latest_pin>) at SS, so the SS view reads
+up to <views:vd_early_ss> ps early on the verdict port.
 
 5.3 Slack
 ---------
 
-The worst slack of each mode and corner is listed below. No path fails, so
-the total negative slack is zero throughout.
+The worst slack of each mode and corner is listed below, as the router's
+timer reports it at the finish stage and as the sign-off times it. In the
+finish stage's report no path fails, so the total negative slack is zero
+throughout.
 
-======  ===============  ===============  ==============  ==============
-Mode    Setup, SS (ps)   Setup, FF (ps)   Hold, SS (ps)   Hold, FF (ps)
-======  ===============  ===============  ==============  ==============
-live    +31.53           +231.10          +23.95          +8.97
-replay  +128.14          +400.80          +23.95          +8.97
-shift   +496.12          +762.21          +23.95          +8.97
-======  ===============  ===============  ==============  ==============
+======  ========  =======================  =======================  =======================  =======================
+Mode    Timer     Setup, SS (ps)           Setup, FF (ps)           Hold, SS (ps)            Hold, FF (ps)
+======  ========  =======================  =======================  =======================  =======================
+live    finish    +40.32                   +264.41                  +26.88                   +9.27
+live    sign-off  <run13:setup_live_ss>    <run13:setup_live_ff>    <run13:hold_live_ss>     <run13:hold_live_ff>
+replay  finish    +149.82                  +386.33                  +26.88                   +9.27
+replay  sign-off  <run13:setup_replay_ss>  <run13:setup_replay_ff>  <run13:hold_replay_ss>   <run13:hold_replay_ff>
+shift   finish    +455.84                  +753.77                  +26.88                   +9.27
+shift   sign-off  <run13:setup_shift_ss>   <run13:setup_shift_ff>   <run13:hold_shift_ss>    <run13:hold_shift_ff>
+======  ========  =======================  =======================  =======================  =======================
 
 6 Requirements on the Chip
 ==========================
@@ -365,7 +372,8 @@ register among them. The sign-off times them.
 ==============
 
 The known limits of the block are listed below, each with the run or
-document that gives its figure. Own checks are those of commit 2cfce68.
+document that gives its figure. Own checks are those of run 13 (commit
+d65586e).
 
 ==========================  ======================================================  ====================
 Limit                       Figure                                                  Source
@@ -374,8 +382,8 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
                             three earlier fills are still draining, and is then     section 5.4
                             counted as untracked
 Order-free windows          near the free of an invalidation number and for a       interface,
-                            shared way, either outcome is accepted (1.99% of the    section 8, bench
-                            workload's verdicts)                                    at b3beced
+                            shared way, either outcome is accepted                  section 8, bench
+                            (<run13:loose_pct> of the workload's verdicts)          of run 13
 Reads held at a HASH_SEED   every read held on a 4 KiB translation takes the ITags  interface,
 write                       still marking, so an uncovered read may get an E_ORDER  section 8
 Marks across a seed write   an early completion followed by a seed write loses the  design
@@ -383,9 +391,9 @@ Marks across a seed write   an early completion followed by a seed write loses t
                             cannot mark reads held across it. Neither is tested
 Large-table replacement     entries are replaced round robin even while a read      design
                             held in the checker names them. Not verified
-No leaf clock gates         idle power 4.4% of full load (2.02 of 45.8 mW) with     own checks
+No leaf clock gates         idle power 4.3% of full load (1.99 of 46.8 mW) with     own checks
                             root gates only
-Workload power far above    153.9 mW at TT against 68 mW                            run 11, 013a2c0
+Workload power far above    <run13:power_tt_mw> mW at TT against 68 mW              run 13, d65586e
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
@@ -394,8 +402,9 @@ No clock named clk_core     the constraints time the mux output as the clock it 
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
                             and the sign-off times them
 GDS incomplete              the macros are empty cells and there is no metal fill   section 2
-Size                        133,325 cells after synthesis, about 2.7 times the      own checks
-                            plan's 50,000
-DRC and LVS coverage        DRC on 108 of the die's 540 windows, LVS by tracing     run 11, 013a2c0
-                            metal to the cells' pins
+Size                        137,526 cells after synthesis, about 2.75 times the     synthesis, run 13
+                            50,000 of the requirements and 1.4 times the
+                            corrected plan of 100,000 (specification, section 3)
+DRC and LVS coverage        DRC on <run13:drc_windows> of the die's 540 windows,    run 13, d65586e
+                            LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================
