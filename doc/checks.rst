@@ -79,34 +79,37 @@ window, in which the last header arrives, and no hdr_valid rises in it.
 ========================
 
 Each check was seen to fail once on a bad input, as listed below. The inputs
-were made by hand from the clock tree database and netlist of one build and
-are not kept, except where a limit or an earlier layout is named.
+were made by hand from the database or netlist of the build named and are
+not kept. A row that names no build sets a limit or the frozen area, so its
+result is the same on every build at the frozen outline.
 
 ==================  ===============================================  ==============================================
 Check               Bad input                                        Result
 ==================  ===============================================  ==============================================
 clock_trees_live    core root buffer clkbuf_0__020642_ swapped       core skew 175.4 ps, insertion 417.6 ps, FAIL
-                    from BUFx24 SLVT to BUFx2 RVT
+                    from BUFx24 SLVT to BUFx2 RVT, on the clock
+                    tree database of e52e1e6
 clock_trees_live    the routed layout of 013a2c0, whose memory       memory insertion from the port 371.3 ps,
                     tree was balanced against the core tree          FAIL
 clock_trees_live    ``CLOCK_INSERTION_LIMIT=200`` on the clock tree  core insertion 315.9 ps, memory 220.7 ps,
                     database of 76f8cda                              FAIL
-clock_trees_live    ``CLOCK_INSERTION_LIMIT=400``                    limits exceed the targets, FAIL
-slvt_share          every RVT cell of the DEF renamed to its SLVT    87.32%, FAIL
-                    twin
-outline             the DEF without its rows above y = 130 um        aspect 0.696, starting utilization 108.53%,
-                                                                     FAIL
+clock_trees_live    ``CLOCK_INSERTION_LIMIT=400``                    limits exceed the targets, FAIL before the
+                                                                     layout is read
+slvt_share          every RVT cell of the DEF of e52e1e6 renamed     87.32%, FAIL
+                    to its SLVT twin
+outline             the DEF of e52e1e6 without its rows above        aspect 0.696, starting utilization 108.53%,
+                    y = 130 um                                       FAIL
 outline             frozen netlist's area given as 28,000 um2        starting utilization 57.05%, FAIL
                     (``CHECK_FROZEN_AREA``)
 idle_power          enables of seven root gates tied to 1 in the     50.7% (21.2 of 41.8 mW), FAIL
-                    netlist
+                    netlist of e52e1e6
 reset_unknowns      the gate that drives vd_valid[0] fed from an     every one of 1,097 samples unknown, FAIL
-                    undriven net
-clock_switch        B input of u_clk_mux.u_link_gate tied to 1       640 phases under 500 ps, shortest 130 ps,
-                                                                     FAIL
-scan_shift          SI of u_engine.range_q[1169] tied to 0           chain 15 broken, 18,117 of 19,398 flops
-                                                                     shifted, FAIL
-equiv-ci            a 5 s budget for the equivalence                 INCONCLUSIVE (budget exhausted), FAIL
+                    undriven net in the netlist of e52e1e6
+clock_switch        B input of u_clk_mux.u_link_gate tied to 1 in    640 phases under 500 ps, shortest 130 ps,
+                    the netlist of e52e1e6                           FAIL
+scan_shift          SI of u_engine.range_q[1169] tied to 0 in the    chain 15 broken, 18,117 of 19,398 flops
+                    netlist of e52e1e6                               shifted, FAIL
+equiv-ci            a 5 s budget for the equivalence at d65586e      INCONCLUSIVE (budget exhausted), FAIL
                                                                      (make exits 2)
 ==================  ===============================================  ==============================================
 
