@@ -59,11 +59,12 @@ clocks.
 The Liberty views are written from the live-mode constraints, one corner to a
 session, and without a driving cell on the ports, so that the chip's own
 drivers apply. Their clock pins carry the block's tree as clock-tree path
-arcs, so the views must be timed with propagated clocks (with ideal clocks
-the timer drops the tree, and vd_valid[0] reads <views:vd0_ideal_ss> ps in
-place of <views:vd0_propagated_ss> ps at SS). No arc of the views passes through a macro, so none rests on the
-macros' typical-only views, and each library's comment says so. The views
-hold no power data and the LEF holds no antenna data.
+arcs, so the views must be timed with propagated clocks (with ideal clocks the
+timer drops the tree, and vd_valid[0] reads <views:vd0_ideal_ss> ps in place
+of <views:vd0_propagated_ss> ps at SS). No arc of the views passes through a
+macro, so none rests on the macros' typical-only views, and each library's
+comment says so. The views hold no power data and the LEF holds no antenna
+data.
 
 3 Pins
 ======
@@ -109,11 +110,11 @@ deeper, so that the chip's router reaches each pin from outside the die.
 4 Power Grid
 ============
 
-The block routes its signals on M2 to M7, with M1 for the cell pins and
-rails, and leaves M8 and M9 to the chip grid, which it draws at the chip's strap pitch. Its supply pins are these M8
-and M9 straps. It has no power ring. The chip's own M8 and M9 straps must
-continue them on the same tracks, as listed below (centres from the die
-origin).
+The block routes its signals on M2 to M7, with M1 for the cell pins and rails,
+and leaves M8 and M9 to the chip grid, which it draws at the chip's strap
+pitch. Its supply pins are these M8 and M9 straps. It has no power ring. The
+chip's own M8 and M9 straps must continue them on the same tracks, as listed
+below (centres from the die origin).
 
 =====  ==========  ==========  =========  ================  ===========  ======================
 Layer  Direction   Width (um)  Pitch      VSS centres (um)  VDD centres  Extent (um)
@@ -131,10 +132,10 @@ drop from those sites to the cell pins. The specification takes it from the
 slow supply (3% of 0.63 V, 18.9 mV). Run 13 read <run13:ir_vdd_mv> mV,
 <run13:ir_vdd_pct> of the 0.70 V typical supply, so the block takes all but
 <run13:ir_margin_mv> mV of its share. The drops above the bump sites (the
-bumps, the package and the board) add to this drop, and the chip's limit
-must leave room for them. The workload drew <run13:power_tt_mw> mW at TT in
-the same run. Both figures rest on the
-macros' typical-only views and are estimates.
+bumps, the package and the board) add to this drop, and the chip's limit must
+leave room for them. The workload drew <run13:power_tt_mw> mW at TT in the
+same run. Both figures rest on the macros' typical-only views and are
+estimates.
 
 5 Clocks and Port Timing
 ========================
@@ -202,16 +203,17 @@ SPEF.
 ======  ========  ===========================  ===========================
 Mode    Clock     Slow (ps)                    Fast (ps)
 ======  ========  ===========================  ===========================
-live    clk_link  <run13:mean_live_link_ss>     <run13:mean_live_link_ff>
-live    clk_mem   <run13:mean_live_mem_ss>      <run13:mean_live_mem_ff>
-replay  clk_mem   <run13:mean_replay_mem_ss>    <run13:mean_replay_mem_ff>
-shift   scan_clk  <run13:mean_shift_scan_ss>    <run13:mean_shift_scan_ff>
+live    clk_link  <run13:mean_live_link_ss>    <run13:mean_live_link_ff>
+live    clk_mem   <run13:mean_live_mem_ss>     <run13:mean_live_mem_ff>
+replay  clk_mem   <run13:mean_replay_mem_ss>   <run13:mean_replay_mem_ff>
+shift   scan_clk  <run13:mean_shift_scan_ss>   <run13:mean_shift_scan_ff>
 ======  ========  ===========================  ===========================
 
 In the SS Liberty view the clk_link tree spans <views:link_tree_min_ss> ps to
-<views:link_tree_max_ss> ps for a rising edge at zero input slew. The chip must balance its own trees to clock its
-registers on the header, verdict and event ports at the mean arrival, the
-mean insertion after the block's clock pin.
+<views:link_tree_max_ss> ps for a rising edge at zero input slew. The chip
+must balance its own trees to clock its registers on the header, verdict and
+event ports at the mean arrival, the mean insertion after the block's clock
+pin.
 
 5.2 Port budgets
 ----------------
