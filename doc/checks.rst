@@ -79,34 +79,37 @@ window, in which the last header arrives, and no hdr_valid rises in it.
 ========================
 
 Each check was seen to fail once on a bad input, as listed below. The inputs
-were made by hand from the clock tree database and netlist of one build and
-are not kept, except where a limit or an earlier layout is named.
+were made by hand from the database or netlist of the build named and are
+not kept. A row that names no build sets a limit or the frozen area, so its
+result is the same on every build at the frozen outline.
 
 ==================  ===============================================  ==============================================
 Check               Bad input                                        Result
 ==================  ===============================================  ==============================================
 clock_trees_live    core root buffer clkbuf_0__020642_ swapped       core skew 175.4 ps, insertion 417.6 ps, FAIL
-                    from BUFx24 SLVT to BUFx2 RVT
+                    from BUFx24 SLVT to BUFx2 RVT, on the clock
+                    tree database of e52e1e6
 clock_trees_live    the routed layout of 013a2c0, whose memory       memory insertion from the port 371.3 ps,
                     tree was balanced against the core tree          FAIL
 clock_trees_live    ``CLOCK_INSERTION_LIMIT=200`` on the clock tree  core insertion 315.9 ps, memory 220.7 ps,
                     database of 76f8cda                              FAIL
-clock_trees_live    ``CLOCK_INSERTION_LIMIT=400``                    limits exceed the targets, FAIL
-slvt_share          every RVT cell of the DEF renamed to its SLVT    87.32%, FAIL
-                    twin
-outline             the DEF without its rows above y = 130 um        aspect 0.696, starting utilization 108.53%,
-                                                                     FAIL
+clock_trees_live    ``CLOCK_INSERTION_LIMIT=400``                    limits exceed the targets, FAIL before the
+                                                                     layout is read
+slvt_share          every RVT cell of the DEF of e52e1e6 renamed     87.32%, FAIL
+                    to its SLVT twin
+outline             the DEF of e52e1e6 without its rows above        aspect 0.696, starting utilization 108.53%,
+                    y = 130 um                                       FAIL
 outline             frozen netlist's area given as 28,000 um2        starting utilization 57.05%, FAIL
                     (``CHECK_FROZEN_AREA``)
 idle_power          enables of seven root gates tied to 1 in the     50.7% (21.2 of 41.8 mW), FAIL
-                    netlist
+                    netlist of e52e1e6
 reset_unknowns      the gate that drives vd_valid[0] fed from an     every one of 1,097 samples unknown, FAIL
-                    undriven net
-clock_switch        B input of u_clk_mux.u_link_gate tied to 1       640 phases under 500 ps, shortest 130 ps,
-                                                                     FAIL
-scan_shift          SI of u_engine.range_q[1169] tied to 0           chain 15 broken, 18,117 of 19,398 flops
-                                                                     shifted, FAIL
-equiv-ci            a 5 s budget for the equivalence                 INCONCLUSIVE (budget exhausted), FAIL
+                    undriven net in the netlist of e52e1e6
+clock_switch        B input of u_clk_mux.u_link_gate tied to 1 in    640 phases under 500 ps, shortest 130 ps,
+                    the netlist of e52e1e6                           FAIL
+scan_shift          SI of u_engine.range_q[1169] tied to 0 in the    chain 15 broken, 18,117 of 19,398 flops
+                    netlist of e52e1e6                               shifted, FAIL
+equiv-ci            a 5 s budget for the equivalence at d65586e      INCONCLUSIVE (budget exhausted), FAIL
                                                                      (make exits 2)
 ==================  ===============================================  ==============================================
 
@@ -118,24 +121,24 @@ therefore read the database.
 4 Figures
 =========
 
-The figures below come from ``make own-checks`` on the routed database of
-the back-end flow at commit c664ded, whose flow inputs equal those of the
-release layout (2cfce68), with its SPEF, all at the slow corner where a
-corner applies. The release run (run 12) runs the same checks again.
+The figures below are the own checks of run 13 (commit d65586e). They come
+from ``make own-checks`` on the routed database of a flow build of d65586e
+whose netlist and SPEF equal those of run 13 byte for byte, all at the slow
+corner where a corner applies.
 
 ==================  ====================================================================
 Check               Figure
 ==================  ====================================================================
-clock_trees_live    core skew 48.6 ps, insertion 317.3 ps. Memory skew 20.7 ps,
-                    insertion from the port 318.6 ps. PASS
-clock_trees_replay  core skew 48.7 ps, insertion 318.1 ps. Memory as in live. PASS
-slvt_share          9,194 of 154,100 cells, 5.97%. PASS
+clock_trees_live    core skew 46.8 ps, insertion 317.1 ps. Memory skew 22.8 ps,
+                    insertion from the port 307.6 ps. PASS
+clock_trees_replay  core skew 46.8 ps, insertion 318.7 ps. Memory as in live. PASS
+slvt_share          9,629 of 160,031 cells, 6.02%. PASS
 outline             core 187.22 um by 262.17 um, aspect 1.400, starting utilization
-                    53.98% from the frozen netlist (55.67% from the current one). PASS
-idle_power          2.02 mW idle against 45.8 mW at full load, 4.4%. PASS
+                    53.98% from the frozen netlist (56.49% from the current one). PASS
+idle_power          1.99 mW idle against 46.8 mW at full load, 4.3%. PASS
 reset_unknowns      1,097 samples in each mode, none unknown. PASS
 clock_switch        3,063 clk_core phases, shortest 0.500 ns. PASS
-scan_shift          16 chains, 20,642 flops. PASS
+scan_shift          16 chains, 20,839 flops. PASS
 ==================  ====================================================================
 
 The clock checks' information lines of that run give the port-to-mux delays
@@ -145,9 +148,9 @@ On the layout of 013a2c0 it was reached 264.3 ps after the clk_mem port.
 =========  =============================  ========
 Clock      Mux input                      Delay
 =========  =============================  ========
-clk_link   core (u_link_gate/A)           80.8 ps
-clk_mem    core (u_mem_gate/A)            88.7 ps
-clk_mem    memory (u_mem_test_mux/A1)     126.2 ps
+clk_link   core (u_link_gate/A)           93.0 ps
+clk_mem    core (u_mem_gate/A)            94.8 ps
+clk_mem    memory (u_mem_test_mux/A1)     125.1 ps
 =========  =============================  ========
 
 5 Netlist Runs

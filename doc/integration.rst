@@ -19,8 +19,8 @@ edge to the trigger block, which takes the verdicts, and to the trace-memory
 fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
-The figures below come from the layout of commit 2cfce68, unless a row
-names another run.
+The figures below come from the layout of run 13 (commit d65586e), unless a
+row names another run.
 
 2 Hand-off Views
 ================
@@ -59,11 +59,12 @@ clocks.
 The Liberty views are written from the live-mode constraints, one corner to a
 session, and without a driving cell on the ports, so that the chip's own
 drivers apply. Their clock pins carry the block's tree as clock-tree path
-arcs, so the views must be timed with propagated clocks (with ideal clocks
-the timer drops the tree, and vd_valid[0] reads 286 ps in place of 649 ps at
-SS). No arc of the views passes through a macro, so none rests on the
-macros' typical-only views, and each library's comment says so. The views
-hold no power data and the LEF holds no antenna data.
+arcs, so the views must be timed with propagated clocks (with ideal clocks the
+timer drops the tree, and vd_valid[0] reads <views:vd0_ideal_ss> ps in place
+of <views:vd0_propagated_ss> ps at SS). No arc of the views passes through a
+macro, so none rests on the macros' typical-only views, and each library's
+comment says so. The views hold no power data and the LEF holds no antenna
+data.
 
 3 Pins
 ======
@@ -76,10 +77,10 @@ Edge   Pins                                            Layer  Offset (um)
 =====  ==============================================  =====  =======================
 west   hdr_valid, hdr_meta, hdr_tlp (870)              M4     y 31.500 to 235.020
 east   vd_valid, vd_code (30)                          M4     y 123.852 to 126.636
-east   ev_data, ev_ready, ev_valid (66)                M4     y 129.804 to 156.780
+east   ev_data, ev_ready, ev_valid (66)                M4     y 130.860 to 155.532
 north  scan_in (16), scan_en                           M5     x 36.204 to 37.740
-north  scan_mode                                       M5     x 45.228
-north  scan_out (16), clk_link, mode_replay, resets,   M5     x 60.780 to 63.084
+north  scan_mode                                       M5     x 42.156
+north  scan_out (16), clk_link, mode_replay, resets,   M5     x 61.164 to 63.084
        scan_clk
 north  clk_mem                                         M5     x 64.140
 south  none
@@ -97,8 +98,8 @@ Slot  Offset y (um)
 0     31.500 to 45.324
 1     75.180 to 89.004
 2     118.860 to 132.684
-3     162.540 to 176.364
-4     191.148 to 204.972
+3     160.908 to 174.732
+4     177.516 to 191.340
 5     221.196 to 235.020
 ====  =====================
 
@@ -109,11 +110,11 @@ deeper, so that the chip's router reaches each pin from outside the die.
 4 Power Grid
 ============
 
-The block routes its signals on M1 to M7 and leaves M8 and M9 to the chip
-grid, which it draws at the chip's strap pitch. Its supply pins are these M8
-and M9 straps. It has no power ring. The chip's own M8 and M9 straps must
-continue them on the same tracks, as listed below (centres from the die
-origin).
+The block routes its signals on M2 to M7, with M1 for the cell pins and rails,
+and leaves M8 and M9 to the chip grid, which it draws at the chip's strap
+pitch. Its supply pins are these M8 and M9 straps. It has no power ring. The
+chip's own M8 and M9 straps must continue them on the same tracks, as listed
+below (centres from the die origin).
 
 =====  ==========  ==========  =========  ================  ===========  ======================
 Layer  Direction   Width (um)  Pitch      VSS centres (um)  VDD centres  Extent (um)
@@ -128,12 +129,13 @@ Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
-slow supply (3% of 0.63 V, 18.9 mV). Run 11 (commit 013a2c0) read 18.5 mV,
-2.64% of the 0.70 V typical supply, so the block takes all but 0.4 mV of its
-share. The drops above the bump sites (the bumps, the package and the
-board) add to these 18.5 mV, and the chip's limit must leave room for them.
-The workload drew 153.9 mW at TT in the same run. Both figures rest on the
-macros' typical-only views and are estimates.
+slow supply (3% of 0.63 V, 18.9 mV). Run 13 read <run13:ir_vdd_mv> mV,
+<run13:ir_vdd_pct> of the 0.70 V typical supply, so the block takes all but
+<run13:ir_margin_mv> mV of its share. The drops above the bump sites (the
+bumps, the package and the board) add to this drop, and the chip's limit must
+leave room for them. The workload drew <run13:power_tt_mw> mW at TT in the
+same run. Both figures rest on the macros' typical-only views and are
+estimates.
 
 5 Clocks and Port Timing
 ========================
@@ -168,9 +170,9 @@ by the own clock check with the SPEF.
 =========  ================================  =========  =========
 Pin        Mux input                         Slow (ps)  Fast (ps)
 =========  ================================  =========  =========
-clk_link   core, u_link_gate/A               80.8       57.8
-clk_mem    core, u_mem_gate/A                88.7       58.9
-clk_mem    memory, u_mem_test_mux/A1         126.2      77.0
+clk_link   core, u_link_gate/A               93.0       66.0
+clk_mem    core, u_mem_gate/A                94.8       64.3
+clk_mem    memory, u_mem_test_mux/A1         125.1      76.6
 =========  ================================  =========  =========
 
 The arrivals at the sinks of each tree, measured from the clock pin, are
@@ -183,14 +185,14 @@ pin, both at the worse corner. Both trees are held to 80 ps of skew and
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 Mode    Tree    Clock     Sinks                  Slow (ps)       Fast (ps)       Skew (ps)  Insertion (ps)
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
-live    core    clk_link  20,453 registers,      300.1 to 398.0  199.7 to 263.7  48.6       317.3
+live    core    clk_link  20,650 registers,      312.8 to 410.1  210.0 to 273.3  46.8       317.1
                           13 macros
-live    memory  clk_mem   197 registers,         256.7 to 318.6  168.8 to 205.3  20.7       318.6
+live    memory  clk_mem   197 registers,         244.2 to 307.6  163.1 to 203.0  22.8       307.6
                           1 macro
-replay  core    clk_mem   as in live             306.7 to 406.8  201.0 to 265.5  48.7       318.1
-replay  memory  clk_mem   as in live             256.7 to 318.6  168.8 to 205.3  20.7       318.6
-shift   core    scan_clk  as in live             305.1 to 400.8  178.5 to 238.4
-shift   memory  scan_clk  as in live             166.9 to 213.9  108.8 to 136.3
+replay  core    clk_mem   as in live             314.0 to 413.4  208.9 to 272.7  46.8       318.7
+replay  memory  clk_mem   as in live             244.2 to 307.6  163.1 to 203.0  22.8       307.6
+shift   core    scan_clk  as in live             306.9 to 400.8  181.6 to 239.8
+shift   memory  scan_clk  as in live             156.8 to 205.6  104.1 to 135.1
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 
 The port budgets count from the mean clock arrival at the registers of each
@@ -198,19 +200,20 @@ clock, each register's arrival taken midway between its early and late
 arrival. These means are listed below, measured from the clock pin with the
 SPEF.
 
-======  ========  ===========  ===========
-Mode    Clock     Slow (ps)    Fast (ps)
-======  ========  ===========  ===========
-live    clk_link  335.7        226.2
-live    clk_mem   279.2        182.5
-replay  clk_mem   342.8        227.3
-shift   scan_clk  338.1        202.1
-======  ========  ===========  ===========
+======  ========  ===========================  ===========================
+Mode    Clock     Slow (ps)                    Fast (ps)
+======  ========  ===========================  ===========================
+live    clk_link  <run13:mean_live_link_ss>    <run13:mean_live_link_ff>
+live    clk_mem   <run13:mean_live_mem_ss>     <run13:mean_live_mem_ff>
+replay  clk_mem   <run13:mean_replay_mem_ss>   <run13:mean_replay_mem_ff>
+shift   scan_clk  <run13:mean_shift_scan_ss>   <run13:mean_shift_scan_ff>
+======  ========  ===========================  ===========================
 
-In the SS Liberty view the clk_link tree spans 303 ps to 364 ps for a rising
-edge at zero input slew. The chip must balance its own trees to clock its
-registers on the header, verdict and event ports at the mean arrival, the
-mean insertion after the block's clock pin.
+In the SS Liberty view the clk_link tree spans <views:link_tree_min_ss> ps to
+<views:link_tree_max_ss> ps for a rising edge at zero input slew. The chip
+must balance its own trees to clock its registers on the header, verdict and
+event ports at the mean arrival, the mean insertion after the block's clock
+pin.
 
 5.2 Port budgets
 ----------------
@@ -236,36 +239,42 @@ every data port               shift   scan_clk     0 ps / 2.0 ns        2.0 ns
 
 The reference registers are listed below.
 
-======  ========  ==================================================
+======  ========  =============================================================
 Mode    Clock     Reference register (clock pin)
-======  ========  ==================================================
-live    clk_link  ``u_engine.left_q[11]$_DFF_P_/CLK``
-live    clk_mem   ``u_event_fifo.lost_hold[2]$_DFFE_PP_/CLK``
-replay  clk_mem   ``u_mirror.u_large.mark_number[0]$_DFF_P_/CLK``
-shift   scan_clk  ``u_tracker.tag_valid[547]$_DFF_P_/CLK``
-======  ========  ==================================================
+======  ========  =============================================================
+live    clk_link  ``u_mirror.g_slot[2].u_lookup.r2_evicted_set[4]$_DFF_P_/CLK``
+live    clk_mem   ``u_event_port.skid_record[12]$_DFFE_PP_/CLK``
+replay  clk_mem   ``u_engine.inv_new_base[19]$_DFF_P_/CLK``
+shift   scan_clk  ``u_tracker.tag_valid[147]$_DFF_P_/CLK``
+======  ========  =============================================================
 
 Measured from the block's clock pin instead, as the Liberty views give them
-at zero input slew and 5 fF, the verdict outputs leave up to 681 ps after
-clk_link at SS and the header inputs need 207 ps of hold at FF. Both meet
-the budgets above once the chip's registers are clocked at the mean arrival
-of section 5.1. The routed block timed with its SPEF and derates gives
-731 ps for the latest verdict output (vd_valid[4]) at SS, so the SS view
-reads up to 50 ps early on the verdict port.
+at zero input slew and 5 fF, the verdict outputs leave up to
+<views:vd_latest_ss> ps after clk_link at SS and the header inputs need
+<views:hdr_hold_ff> ps of hold at FF. Both meet the budgets above once the
+chip's registers are clocked at the mean arrival of section 5.1. The routed
+block timed with its SPEF and derates gives <run13:vd_latest_ss> ps for the
+latest verdict output (<run13:vd_latest_pin>) at SS, so the SS view reads
+up to <views:vd_early_ss> ps early on the verdict port.
 
 5.3 Slack
 ---------
 
-The worst slack of each mode and corner is listed below. No path fails, so
-the total negative slack is zero throughout.
+The worst slack of each mode and corner is listed below, as the router's
+timer reports it at the finish stage and as the sign-off times it. In the
+finish stage's report no path fails, so the total negative slack is zero
+throughout.
 
-======  ===============  ===============  ==============  ==============
-Mode    Setup, SS (ps)   Setup, FF (ps)   Hold, SS (ps)   Hold, FF (ps)
-======  ===============  ===============  ==============  ==============
-live    +31.53           +231.10          +23.95          +8.97
-replay  +128.14          +400.80          +23.95          +8.97
-shift   +496.12          +762.21          +23.95          +8.97
-======  ===============  ===============  ==============  ==============
+======  ========  =======================  =======================  =======================  =======================
+Mode    Timer     Setup, SS (ps)           Setup, FF (ps)           Hold, SS (ps)            Hold, FF (ps)
+======  ========  =======================  =======================  =======================  =======================
+live    finish    +40.32                   +264.41                  +26.88                   +9.27
+live    sign-off  <run13:setup_live_ss>    <run13:setup_live_ff>    <run13:hold_live_ss>     <run13:hold_live_ff>
+replay  finish    +149.82                  +386.33                  +26.88                   +9.27
+replay  sign-off  <run13:setup_replay_ss>  <run13:setup_replay_ff>  <run13:hold_replay_ss>   <run13:hold_replay_ff>
+shift   finish    +455.84                  +753.77                  +26.88                   +9.27
+shift   sign-off  <run13:setup_shift_ss>   <run13:setup_shift_ff>   <run13:hold_shift_ss>    <run13:hold_shift_ff>
+======  ========  =======================  =======================  =======================  =======================
 
 6 Requirements on the Chip
 ==========================
@@ -335,7 +344,7 @@ while the logic behind it is in reset.
 8 Test
 ======
 
-The block has 16 scan chains of 20,642 scan flops in all, stitched by
+The block has 16 scan chains of 20,839 scan flops in all, stitched by
 location and numbered from the west. Chain k runs from scan_in[k] to
 scan_out[k] and stays within one clock tree, so no chain needs a lockup
 latch. The lengths are listed below.
@@ -343,15 +352,15 @@ latch. The lengths are listed below.
 ==========================================  ===========  ==============
 Chains                                      Flops each   Tree
 ==========================================  ===========  ==============
-0 to 2, 4 to 6, 8 to 10, 12, 13             1,363        clk_core
-3, 7, 11, 15                                1,364        clk_core
+0, 1, 3, 5, 6, 8, 10, 11, 13                1,376        clk_core
+2, 4, 7, 9, 12, 15                          1,377        clk_core
 14                                          193          memory root
 ==========================================  ===========  ==============
 
 The chains shift on scan_clk at 200 MHz while scan_mode and scan_en are 1.
 scan_mode selects scan_clk for both trees, makes every clock gate transparent
 and holds the reset synchronizers released. scan_en has its own buffer tree.
-scan_out is low while scan_mode is 0. Of the 20,654 registers, the 12 off
+scan_out is low while scan_mode is 0. Of the 20,851 registers, the 12 off
 the chains are the clock switch's four enable flops and the eight flops of
 the reset synchronizers. Only shift is constrained, and capture with scan_en
 at 0 and scan_mode at 1 is not timed.
@@ -365,7 +374,8 @@ register among them. The sign-off times them.
 ==============
 
 The known limits of the block are listed below, each with the run or
-document that gives its figure. Own checks are those of commit 2cfce68.
+document that gives its figure. Own checks are those of run 13 (commit
+d65586e).
 
 ==========================  ======================================================  ====================
 Limit                       Figure                                                  Source
@@ -374,8 +384,8 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
                             three earlier fills are still draining, and is then     section 5.4
                             counted as untracked
 Order-free windows          near the free of an invalidation number and for a       interface,
-                            shared way, either outcome is accepted (1.99% of the    section 8, bench
-                            workload's verdicts)                                    at b3beced
+                            shared way, either outcome is accepted                  section 8, bench
+                            (<run13:loose_pct> of the workload's verdicts)          of run 13
 Reads held at a HASH_SEED   every read held on a 4 KiB translation takes the ITags  interface,
 write                       still marking, so an uncovered read may get an E_ORDER  section 8
 Marks across a seed write   an early completion followed by a seed write loses the  design
@@ -383,9 +393,9 @@ Marks across a seed write   an early completion followed by a seed write loses t
                             cannot mark reads held across it. Neither is tested
 Large-table replacement     entries are replaced round robin even while a read      design
                             held in the checker names them. Not verified
-No leaf clock gates         idle power 4.4% of full load (2.02 of 45.8 mW) with     own checks
+No leaf clock gates         idle power 4.3% of full load (1.99 of 46.8 mW) with     own checks
                             root gates only
-Workload power far above    153.9 mW at TT against 68 mW                            run 11, 013a2c0
+Workload power far above    <run13:power_tt_mw> mW at TT against 68 mW              run 13, d65586e
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
@@ -394,8 +404,9 @@ No clock named clk_core     the constraints time the mux output as the clock it 
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
                             and the sign-off times them
 GDS incomplete              the macros are empty cells and there is no metal fill   section 2
-Size                        133,325 cells after synthesis, about 2.7 times the      own checks
-                            plan's 50,000
-DRC and LVS coverage        DRC on 108 of the die's 540 windows, LVS by tracing     run 11, 013a2c0
-                            metal to the cells' pins
+Size                        137,526 cells after synthesis, about 2.75 times the     synthesis, run 13
+                            50,000 of the requirements and 1.4 times the
+                            corrected plan of 100,000 (specification, section 3)
+DRC and LVS coverage        DRC on <run13:drc_windows> of the die's 540 windows,    run 13, d65586e
+                            LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================
