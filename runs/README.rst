@@ -58,6 +58,18 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 12   2cfce68  route, repaired      +27.4     0         +10.2      -           0    -
 12   2cfce68  ECO                  +31.6     0         +9.0       -           0    -
 12   2cfce68  finish, extracted    +31.5     0         +9.0       -           0    30,971
+13   d65586e  synthesis            -252.2    -189,164  -          -           -    27,533
+13   d65586e  placement, repair    +47.3     0         -          -           -    30,649
+13   d65586e  clock trees          +7.4      0         +10.0      -           -    31,251
+13   d65586e  global route         -15.5     -22.2     +2.6       613 tracks  -    -
+13   d65586e  route, repaired      +25.4     0         +10.2      -           0    -
+13   d65586e  ECO                  +27.9     0         +10.1      -           0    -
+13   d65586e  finish, extracted    +40.3     0         +9.3       -           0    31,524
+14   53147ab  clock trees          +5.3      0         +10.0      -           -    31,233
+14   53147ab  global route         -11.7     -207.0    +0.9       643 tracks  -    -
+14   53147ab  route, repaired      +25.2     0         +10.0      -           0    -
+14   53147ab  ECO                  +20.7     0         +10.1      -           0    -
+14   53147ab  finish, extracted    +31.4     0         +9.6       -           0    31,490
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
@@ -67,7 +79,10 @@ over it on 73 edges, with no edge short of tracks in either. Run 05 changed
 the RTL and has no layout row of its own. Run 11 built the layout of run 10
 again, and its rows would equal those. The rows of run 12 come from the
 flow's build of commit c664ded, whose flow inputs equal those of 2cfce68.
-Synthesis slack is by ideal clocks before any repair.
+Synthesis slack is by ideal clocks before any repair. The rows of runs 13
+and 14 come from the flow's builds of d65586e and 53147ab, whose netlists and
+SPEF are byte-equal to those of the runs. Run 14 changes only the clock tree
+stage and later, so its synthesis and placement rows equal run 13's.
 
 Records:
 
@@ -85,3 +100,6 @@ Records:
   the outline goal, SIGNOFF PASS
 * ``r12_signoff_fixed_rtl.rst``: whole sign-off of the fixed RTL, 23 checks passed
   when it was stopped unfinished
+* ``r13_signoff_stopped_port_window.rst``: whole sign-off of the 16-entry answer
+  queue, stopped for the event port's replay window, and the delay chain fix
+* ``r14_signoff_record.rst``: whole recorded sign-off of 53147ab
