@@ -15,9 +15,10 @@ slots gets a verdict after a fixed latency of six cycles, and notable findings
 leave as 64-bit event records. The block is one flat level, ``ats_tracer``, in
 ASAP7, closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) and checked
 for hold at the fast corner. It was planned at the requirement's 50,000
-cells and held 137,526 standard cells after synthesis in run 13, beside 14
-SRAM macros. What is seen at its ports and registers is specified in ats_tracer
-Ports, Records and Registers. This document covers how the block is built.
+cells and held 137,526 standard cells after synthesis in run 14 (53147ab),
+beside 14 SRAM macros. What is seen at its ports and registers is specified
+in ats_tracer Ports, Records and Registers. This document covers how the
+block is built.
 
 Headers arrive on the west edge and flow east through classification, the
 mirror lookups and the ordering checks, and verdicts and records leave on the
@@ -589,7 +590,8 @@ wake register, so the enable has a full cycle less the root insertion. After
 64 cycles without headers, every unit that has drained closes its root gate.
 Registers with a load enable are not gated further. The plan had them behind
 leaf gates inferred by synthesis, but the synthesis script infers none, and
-the root gates alone meet the idle target (4.3% of full load in run 13).
+the root gates alone meet the idle target (4.3% of full load in run 14
+(53147ab)).
 
 The target is that 64 cycles after the last header the standard-cell power is
 at most 15% of full load. The budget below is an estimate from the kit's
@@ -658,9 +660,9 @@ the frozen outline.
 --------------
 
 The placement is listed below, in core coordinates with the origin at the
-south-west corner, as the floorplan of run 13 placed it. The fakeram and
-fakeregfile pins all lie on the west edge of an unflipped macro (on M4), so
-macros are paired with their pins facing a shared channel.
+south-west corner, as the floorplan of run 14 (53147ab) placed it. The
+fakeram and fakeregfile pins all lie on the west edge of an unflipped macro
+(on M4), so macros are paired with their pins facing a shared channel.
 
 ==================================  ===================================================================
 Region                              Place
@@ -698,8 +700,8 @@ The router reaches the macros' M4 pins from the M5 tracks, and a pin edge
 that meets those tracks at the wrong offset leaves every pin with spacing
 violations. Half a of each replica and the event FIFO therefore move by less
 than one M5 pitch (0.048 um), so that their pin edges meet the tracks as half
-b's does. In the floorplan of run 13 half a moves 0.016 um east and the FIFO
-0.026 um west.
+b's does. In the floorplan of run 14 (53147ab) half a moves 0.016 um east and
+the FIFO 0.026 um west.
 
 15.3 Header pins
 ----------------
@@ -779,14 +781,23 @@ missed that by far. On the routed layout of 76f8cda the event port registers
 were clocked at 187 ps against a mean of 333.5 ps. A chain of buffers between
 the pin-side buffer and the test mux therefore delays the memory tree towards
 a latest register arrival of 315 ps from the port at the slow corner, as
-estimated at placement. The chain adds whole buffers without passing the
-target, and in run 13 four of them brought the estimate to 294.4 ps. On the
-routed layout of run 13 (d65586e) the memory tree's registers, the event
-port's among them, are clocked 284.7 to 287.7 ps after the port at the slow
-corner and 186.9 to 191.9 ps at the fast one, against a mean arrival of the
-clk_mem port registers in replay of <run13:mean_mem_replay_ss> ps and
-<run13:mean_mem_replay_ff> ps. The FIFO macro's clock pin, at 307.6 ps, stays
-below the 350 ps limit.
+estimated at placement. The first buffer gives the delay of one step, about
+22 ps, and the count of buffers is the shortfall at the tree over that step,
+rounded to the nearest. A count rounded down stopped the chain of d65586e at
+four buffers and 294.4 ps. Routing takes about 7 ps off the estimate, so on
+its routed layout the event port registers lay 64.9 ps before the replay
+mean of 349.6 ps, outside the 62.5 ps window. Rounded to the nearest, the
+chain passes the target by at most half a step, and the FIFO macro, about
+20 ps after the registers, stays below the 350 ps limit.
+
+In run 14 (53147ab) five buffers bring the estimate from 207.8 ps to
+316.2 ps. On its routed layout the memory tree's registers, the event port's
+among them, are clocked 306.4 to 309.3 ps after the port at the slow corner
+and 200.4 to 205.7 ps at the fast one, and the FIFO macro's clock pin at
+329.2 ps. The event port registers lie 41.9 ps before the replay mean of
+348.3 ps at SS. The sign-off of run 14 gives the mean arrival of the clk_mem
+port registers in replay as <run14:mean_mem_replay_ss> ps at SS and
+<run14:mean_mem_replay_ff> ps at FF.
 
 The insertion budget of the longest branch is derived below from the kit's
 slow Liberty data, with the 5% late derate.
