@@ -19,7 +19,7 @@ edge to the trigger block, which takes the verdicts, and to the trace-memory
 fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
-The figures below come from the layout of run 13 (commit d65586e), unless a
+The figures below come from the layout of run 14 (commit 53147ab), unless a
 row names another run.
 
 2 Hand-off Views
@@ -129,11 +129,11 @@ Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
-slow supply (3% of 0.63 V, 18.9 mV). Run 13 read <run13:ir_vdd_mv> mV,
-<run13:ir_vdd_pct> of the 0.70 V typical supply, so the block takes all but
-<run13:ir_margin_mv> mV of its share. The drops above the bump sites (the
+slow supply (3% of 0.63 V, 18.9 mV). Run 14 read <run14:ir_vdd_mv> mV,
+<run14:ir_vdd_pct> of the 0.70 V typical supply, so the block takes all but
+<run14:ir_margin_mv> mV of its share. The drops above the bump sites (the
 bumps, the package and the board) add to this drop, and the chip's limit must
-leave room for them. The workload drew <run13:power_tt_mw> mW at TT in the
+leave room for them. The workload drew <run14:power_tt_mw> mW at TT in the
 same run. Both figures rest on the macros' typical-only views and are
 estimates.
 
@@ -161,7 +161,7 @@ shift, drives the core tree. A buffer at the clk_mem pin splits the port net
 into that core branch and a memory branch, which reaches the memory test mux
 beside the pin. The memory tree clocks the event FIFO's read side, its macro
 and the event port. It is built on its own from the memory test mux, behind
-a chain of four delay buffers that brings the event port's registers near
+a chain of five delay buffers that brings the event port's registers near
 the mean arrival of clk_mem in replay.
 
 The pins reach the mux inputs of u_clk_mux after the delays below, measured
@@ -170,9 +170,9 @@ by the own clock check with the SPEF.
 =========  ================================  =========  =========
 Pin        Mux input                         Slow (ps)  Fast (ps)
 =========  ================================  =========  =========
-clk_link   core, u_link_gate/A               93.0       66.0
-clk_mem    core, u_mem_gate/A                94.8       64.3
-clk_mem    memory, u_mem_test_mux/A1         125.1      76.6
+clk_link   core, u_link_gate/A               92.4       65.5
+clk_mem    core, u_mem_gate/A                93.6       63.3
+clk_mem    memory, u_mem_test_mux/A1         147.2      90.8
 =========  ================================  =========  =========
 
 The arrivals at the sinks of each tree, measured from the clock pin, are
@@ -185,14 +185,14 @@ pin, both at the worse corner. Both trees are held to 80 ps of skew and
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 Mode    Tree    Clock     Sinks                  Slow (ps)       Fast (ps)       Skew (ps)  Insertion (ps)
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
-live    core    clk_link  20,650 registers,      312.8 to 410.1  210.0 to 273.3  46.8       317.1
+live    core    clk_link  20,650 registers,      312.3 to 408.0  209.5 to 271.5  46.8       315.6
                           13 macros
-live    memory  clk_mem   197 registers,         244.2 to 307.6  163.1 to 203.0  22.8       307.6
+live    memory  clk_mem   197 registers,         263.5 to 329.2  175.2 to 216.8  22.8       329.2
                           1 macro
-replay  core    clk_mem   as in live             314.0 to 413.4  208.9 to 272.7  46.8       318.7
-replay  memory  clk_mem   as in live             244.2 to 307.6  163.1 to 203.0  22.8       307.6
-shift   core    scan_clk  as in live             306.9 to 400.8  181.6 to 239.8
-shift   memory  scan_clk  as in live             156.8 to 205.6  104.1 to 135.1
+replay  core    clk_mem   as in live             313.1 to 410.7  208.0 to 270.3  46.8       317.1
+replay  memory  clk_mem   as in live             263.5 to 329.2  175.2 to 216.8  22.8       329.2
+shift   core    scan_clk  as in live             307.5 to 399.8  181.9 to 238.9
+shift   memory  scan_clk  as in live             156.3 to 205.0  103.4 to 134.7
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 
 The port budgets count from the mean clock arrival at the registers of each
@@ -203,10 +203,10 @@ SPEF.
 ======  ========  ===========================  ===========================
 Mode    Clock     Slow (ps)                    Fast (ps)
 ======  ========  ===========================  ===========================
-live    clk_link  <run13:mean_live_link_ss>    <run13:mean_live_link_ff>
-live    clk_mem   <run13:mean_live_mem_ss>     <run13:mean_live_mem_ff>
-replay  clk_mem   <run13:mean_replay_mem_ss>   <run13:mean_replay_mem_ff>
-shift   scan_clk  <run13:mean_shift_scan_ss>   <run13:mean_shift_scan_ff>
+live    clk_link  <run14:mean_live_link_ss>    <run14:mean_live_link_ff>
+live    clk_mem   <run14:mean_live_mem_ss>     <run14:mean_live_mem_ff>
+replay  clk_mem   <run14:mean_replay_mem_ss>   <run14:mean_replay_mem_ff>
+shift   scan_clk  <run14:mean_shift_scan_ss>   <run14:mean_shift_scan_ff>
 ======  ========  ===========================  ===========================
 
 In the SS Liberty view the clk_link tree spans <views:link_tree_min_ss> ps to
@@ -242,10 +242,10 @@ The reference registers are listed below.
 ======  ========  =============================================================
 Mode    Clock     Reference register (clock pin)
 ======  ========  =============================================================
-live    clk_link  ``u_mirror.g_slot[2].u_lookup.r2_evicted_set[4]$_DFF_P_/CLK``
-live    clk_mem   ``u_event_port.skid_record[12]$_DFFE_PP_/CLK``
-replay  clk_mem   ``u_engine.inv_new_base[19]$_DFF_P_/CLK``
-shift   scan_clk  ``u_tracker.tag_valid[147]$_DFF_P_/CLK``
+live    clk_link  ``u_engine.itag_of_q[0]$_DFFE_PP_/CLK``
+live    clk_mem   ``u_event_port.ev_data[28]$_DFFE_PP_/CLK``
+replay  clk_mem   ``u_engine.note_q[271]$_DFF_P_/CLK``
+shift   scan_clk  ``u_engine.close_itags_q[1]$_DFF_P_/CLK``
 ======  ========  =============================================================
 
 Measured from the block's clock pin instead, as the Liberty views give them
@@ -253,8 +253,8 @@ at zero input slew and 5 fF, the verdict outputs leave up to
 <views:vd_latest_ss> ps after clk_link at SS and the header inputs need
 <views:hdr_hold_ff> ps of hold at FF. Both meet the budgets above once the
 chip's registers are clocked at the mean arrival of section 5.1. The routed
-block timed with its SPEF and derates gives <run13:vd_latest_ss> ps for the
-latest verdict output (<run13:vd_latest_pin>) at SS, so the SS view reads
+block timed with its SPEF and derates gives <run14:vd_latest_ss> ps for the
+latest verdict output (<run14:vd_latest_pin>) at SS, so the SS view reads
 up to <views:vd_early_ss> ps early on the verdict port.
 
 5.3 Slack
@@ -268,12 +268,12 @@ throughout.
 ======  ========  =======================  =======================  =======================  =======================
 Mode    Timer     Setup, SS (ps)           Setup, FF (ps)           Hold, SS (ps)            Hold, FF (ps)
 ======  ========  =======================  =======================  =======================  =======================
-live    finish    +40.32                   +264.41                  +26.88                   +9.27
-live    sign-off  <run13:setup_live_ss>    <run13:setup_live_ff>    <run13:hold_live_ss>     <run13:hold_live_ff>
-replay  finish    +149.82                  +386.33                  +26.88                   +9.27
-replay  sign-off  <run13:setup_replay_ss>  <run13:setup_replay_ff>  <run13:hold_replay_ss>   <run13:hold_replay_ff>
-shift   finish    +455.84                  +753.77                  +26.88                   +9.27
-shift   sign-off  <run13:setup_shift_ss>   <run13:setup_shift_ff>   <run13:hold_shift_ss>    <run13:hold_shift_ff>
+live    finish    +31.38                   +259.92                  +26.65                   +9.57
+live    sign-off  <run14:setup_live_ss>    <run14:setup_live_ff>    <run14:hold_live_ss>     <run14:hold_live_ff>
+replay  finish    +82.98                   +383.89                  +26.65                   +9.57
+replay  sign-off  <run14:setup_replay_ss>  <run14:setup_replay_ff>  <run14:hold_replay_ss>   <run14:hold_replay_ff>
+shift   finish    +419.92                  +732.60                  +26.65                   +9.57
+shift   sign-off  <run14:setup_shift_ss>   <run14:setup_shift_ff>   <run14:hold_shift_ss>    <run14:hold_shift_ff>
 ======  ========  =======================  =======================  =======================  =======================
 
 6 Requirements on the Chip
@@ -374,8 +374,8 @@ register among them. The sign-off times them.
 ==============
 
 The known limits of the block are listed below, each with the run or
-document that gives its figure. Own checks are those of run 13 (commit
-d65586e).
+document that gives its figure. Own checks are those of run 14 (commit
+53147ab).
 
 ==========================  ======================================================  ====================
 Limit                       Figure                                                  Source
@@ -385,7 +385,7 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
                             counted as untracked
 Order-free windows          near the free of an invalidation number and for a       interface,
                             shared way, either outcome is accepted                  section 8, bench
-                            (<run13:loose_pct> of the workload's verdicts)          of run 13
+                            (<run14:loose_pct> of the workload's verdicts)          of run 14
 Reads held at a HASH_SEED   every read held on a 4 KiB translation takes the ITags  interface,
 write                       still marking, so an uncovered read may get an E_ORDER  section 8
 Marks across a seed write   an early completion followed by a seed write loses the  design
@@ -393,9 +393,9 @@ Marks across a seed write   an early completion followed by a seed write loses t
                             cannot mark reads held across it. Neither is tested
 Large-table replacement     entries are replaced round robin even while a read      design
                             held in the checker names them. Not verified
-No leaf clock gates         idle power 4.3% of full load (1.99 of 46.8 mW) with     own checks
+No leaf clock gates         idle power 4.3% of full load (2.02 of 46.8 mW) with     own checks
                             root gates only
-Workload power far above    <run13:power_tt_mw> mW at TT against 68 mW              run 13, d65586e
+Workload power far above    <run14:power_tt_mw> mW at TT against 68 mW              run 14 (53147ab)
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
@@ -404,9 +404,9 @@ No clock named clk_core     the constraints time the mux output as the clock it 
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
                             and the sign-off times them
 GDS incomplete              the macros are empty cells and there is no metal fill   section 2
-Size                        137,526 cells after synthesis, about 2.75 times the     synthesis, run 13
+Size                        137,526 cells after synthesis, about 2.75 times the     synthesis, run 14
                             50,000 of the requirements and 1.4 times the
                             corrected plan of 100,000 (specification, section 3)
-DRC and LVS coverage        DRC on <run13:drc_windows> of the die's 540 windows,    run 13, d65586e
+DRC and LVS coverage        DRC on <run14:drc_windows> of the die's 540 windows,    run 14 (53147ab)
                             LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================
