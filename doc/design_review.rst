@@ -375,7 +375,7 @@ stay in the bench. The cases name their letter in their failure messages.
        settles an uncertain fill from its first verdict. The remaining window
        is stated in the interface, section 8. The workload run prints the
        share of loosely checked verdicts, 13.35% on the frozen RTL and
-       <run13:loose_pct> in run 13.
+       <run14:loose_pct> in run 14.
      - +test=review case f reaches both outcomes, and the workload's FIGURE
        line loose_verdict_share_pct
    * - 33
@@ -440,16 +440,16 @@ stay in the bench. The cases name their letter in their failure messages.
      - ``make readme-picture``
    * - 39
      - Loaded as the chip team would, the SS Liberty view gives vd_valid[4]
-       <run13:lib_vd4_ss> ps from the clock pin, while the block's own timing
-       with its SPEF and derates gives <run13:own_vd4_ss> ps
-       (<run13:lib_vd4_ff> against <run13:own_vd4_ff> ps at FF). A top timed
-       from the view sees about <run13:lib_vd_gap> ps more margin than there
-       is. The budget is still met by <run13:vd_margin> ps.
+       <run14:lib_vd4_ss> ps from the clock pin, while the block's own timing
+       with its SPEF and derates gives <run14:own_vd4_ss> ps
+       (<run14:lib_vd4_ff> against <run14:own_vd4_ff> ps at FF). A top timed
+       from the view sees about <run14:lib_vd_gap> ps more margin than there
+       is. The budget is still met by <run14:vd_margin> ps.
      - moderate
      - Open. The 5% late derate of the constraints accounts for about
-       <run13:derate_part> ps of it if the view is written without derates.
+       <run14:derate_part> ps of it if the view is written without derates.
        The rest is not explained.
-     - Timing session on the hand-off views of run 13, commit d65586e
+     - Timing session on the hand-off views of run 14, commit 53147ab
        (integration notes, section 5.2)
    * - 40
      - The equivalence of the stitched netlist against the RTL, which CI
@@ -464,4 +464,5 @@ stay in the bench. The cases name their letter in their failure messages.
        interface, section 7, raises the bound of records not yet taken from
        17 to 21. The bench's reference model follows it.
      - CI's equivalence step, EQUIVALENT in 45 s on the stitched netlist at
-       commit d65586e. With a 5 s budget it is INCONCLUSIVE and fails
+       commit d65586e, which 53147ab keeps byte for byte. With a 5 s budget
+       it is INCONCLUSIVE and fails
