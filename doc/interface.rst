@@ -722,7 +722,7 @@ Two translation requests to one tracker bank in one cycle   The lower slot is ta
 Two completions to one tracker bank in one cycle            Both are served, slot 4 before slot 5
 Translation request and completion of one tag in one cycle  Order free. A completion in a later cycle sees the
                                                             request
-Fill whose bound is before an invalidation request that    The translation is covered: pending, then stale
+Fill whose bound is before an invalidation request that     The translation is covered: pending, then stale
 covers its page
 Translation completion after such a request, while the      Not mirrored, and the page (every page of a large
 invalidation is marking or retiring                         translation) gets V_UNTRACKED (section 5.4)
