@@ -153,7 +153,7 @@ Bits      Field       Content
 The tracer reads neither the stamp nor, in slots 0 to 3, the cpl dwords
 field. Record bits that no kind below defines are reserved and unread, and
 so are the read and write bits of a page request. In the final netlist of
-run 13 these are <run13:unread_inputs> inputs, listed with their reasons in
+run 14 these are <run14:unread_inputs> inputs, listed with their reasons in
 the sign-off configuration.
 
 4.3 Translation request (slots 0 to 3)
@@ -722,7 +722,7 @@ Two translation requests to one tracker bank in one cycle   The lower slot is ta
 Two completions to one tracker bank in one cycle            Both are served, slot 4 before slot 5
 Translation request and completion of one tag in one cycle  Order free. A completion in a later cycle sees the
                                                             request
-Fill whose bound is before an invalidation request that    The translation is covered: pending, then stale
+Fill whose bound is before an invalidation request that     The translation is covered: pending, then stale
 covers its page
 Translation completion after such a request, while the      Not mirrored, and the page (every page of a large
 invalidation is marking or retiring                         translation) gets V_UNTRACKED (section 5.4)
