@@ -466,3 +466,18 @@ stay in the bench. The cases name their letter in their failure messages.
      - CI's equivalence step, EQUIVALENT in 45 s on the stitched netlist at
        commit d65586e, which 53147ab keeps byte for byte. With a 5 s budget
        it is INCONCLUSIVE and fails
+   * - 41
+     - On the routed layout of d65586e the memory tree's delay chain had
+       stopped at four buffers, because its count was rounded down (294.4 ps
+       at the tree against a target of 315 ps). The event port registers
+       were clocked 284.7 to 287.7 ps after the clk_mem port at SS, 64.9 ps
+       before the mean arrival of clk_mem's port registers in replay
+       (349.6 ps), against a window of 62.5 ps.
+     - serious
+     - Fixed. The count of delay buffers is rounded to the nearest, so the
+       chain passes the target by at most half a step. On 53147ab five
+       buffers give 316.2 ps at the tree, the event port registers lie
+       41.9 ps before a mean of 348.3 ps at SS, and the FIFO macro is
+       329.2 ps from the port (specification, section 17).
+     - Sign-off's clock check (port skew) in run 14; own checks
+       clock_trees_live and clock_trees_replay
