@@ -30,10 +30,12 @@ set memory_test_mux      u_clk_mux.u_mem_test_mux
 set memory_branch_buffer BUFx12f_ASAP7_75t_SL
 
 # Latest arrival at the memory tree's registers from the clk_mem port, slow
-# corner (ps). It lies near the core tree's port registers, and the FIFO
-# macro, about 20 ps later, stays below the 350 ps limit.
-set memory_tree_latency  315.0
-set memory_delay_buffer  BUFx4_ASAP7_75t_SL
+# corner (ps). Sign-off reads the event port registers in replay 66.5 ps
+# before the mean of clk_mem's port registers at 315 ps (window 62.5 ps), so
+# the target is 330 ps. The FIFO macro, about 20 ps later, must stay below the
+# 350 ps limit, so the chain takes the smaller steps of BUFx2.
+set memory_tree_latency  330.0
+set memory_delay_buffer  BUFx2_ASAP7_75t_SL
 set memory_delay_most    12
 
 # Skew limit of both trees in both functional modes (ps)
