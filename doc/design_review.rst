@@ -375,7 +375,7 @@ stay in the bench. The cases name their letter in their failure messages.
        settles an uncertain fill from its first verdict. The remaining window
        is stated in the interface, section 8. The workload run prints the
        share of loosely checked verdicts, 13.35% on the frozen RTL and
-       <run14:loose_pct> in run 14.
+       1.988% in run 14.
      - +test=review case f reaches both outcomes, and the workload's FIGURE
        line loose_verdict_share_pct
    * - 33
@@ -440,15 +440,15 @@ stay in the bench. The cases name their letter in their failure messages.
      - ``make readme-picture``
    * - 39
      - Loaded as the chip team would, the SS Liberty view gives vd_valid[4]
-       <run14:lib_vd4_ss> ps from the clock pin, while the block's own timing
-       with its SPEF and derates gives <run14:own_vd4_ss> ps
-       (<run14:lib_vd4_ff> against <run14:own_vd4_ff> ps at FF). A top timed
-       from the view sees about <run14:lib_vd_gap> ps more margin than there
-       is. The budget is still met by <run14:vd_margin> ps.
+       644.9 ps from the clock pin, while the block's own timing with its
+       SPEF and derates gives 700.3 ps (383.7 against 412.9 ps at FF). A top
+       timed from the view sees 55.4 ps more margin than the block's own
+       timing gives.
      - moderate
-     - Open. The 5% late derate of the constraints accounts for about
-       <run14:derate_part> ps of it if the view is written without derates.
-       The rest is not explained.
+     - Explained, not changed. The view leaves out the clk_link driving
+       cell that the constraints set (22.2 ps at SS) and the 5% late derate
+       (32.3 ps), which the chip's own constraints put back; 0.9 ps is left.
+       The integration notes, section 5.2, state it.
      - Timing session on the hand-off views of run 14, commit 53147ab
        (integration notes, section 5.2)
    * - 40

@@ -60,8 +60,8 @@ The Liberty views are written from the live-mode constraints, one corner to a
 session, and without a driving cell on the ports, so that the chip's own
 drivers apply. Their clock pins carry the block's tree as clock-tree path
 arcs, so the views must be timed with propagated clocks (with ideal clocks the
-timer drops the tree, and vd_valid[0] reads <views:vd0_ideal_ss> ps in place
-of <views:vd0_propagated_ss> ps at SS). No arc of the views passes through a
+timer drops the tree, and vd_valid[0] reads 278.0 ps in place
+of 645.5 ps at SS). No arc of the views passes through a
 macro, so none rests on the macros' typical-only views, and each library's
 comment says so. The views hold no power data and the LEF holds no antenna
 data.
@@ -129,11 +129,11 @@ Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
-slow supply (3% of 0.63 V, 18.9 mV). Run 14 read <run14:ir_vdd_mv> mV,
-<run14:ir_vdd_pct> of the 0.70 V typical supply, so the block takes all but
-<run14:ir_margin_mv> mV of its share. The drops above the bump sites (the
+slow supply (3% of 0.63 V, 18.9 mV). Run 14 read 18.5 mV,
+2.64% of the 0.70 V typical supply, so the block takes all but
+0.4 mV of its share. The drops above the bump sites (the
 bumps, the package and the board) add to this drop, and the chip's limit must
-leave room for them. The workload drew <run14:power_tt_mw> mW at TT in the
+leave room for them. The workload drew 155.3 mW at TT in the
 same run. Both figures rest on the macros' typical-only views and are
 estimates.
 
@@ -161,7 +161,8 @@ shift, drives the core tree. A buffer at the clk_mem pin splits the port net
 into that core branch and a memory branch, which reaches the memory test mux
 beside the pin. The memory tree clocks the event FIFO's read side, its macro
 and the event port. It is built on its own from the memory test mux, behind
-a chain of five delay buffers that brings the event port's registers near
+a chain of delay buffers (five on the layout of run 14, eight since) that
+brings the event port's registers near
 the mean arrival of clk_mem in replay.
 
 The pins reach the mux inputs of u_clk_mux after the delays below, measured
@@ -197,20 +198,22 @@ shift   memory  scan_clk  as in live             156.3 to 205.0  103.4 to 134.7
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, each register's arrival taken midway between its early and late
-arrival. These means are listed below, measured from the clock pin with the
-SPEF.
+arrival. These means are listed below as the sign-off of run 14 gives them,
+measured from the clock pin with its own extraction. The replay port window
+of clk_mem failed there by 4.0 ps (event port registers 66.5 ps before the
+mean, against 62.5 ps), and the memory tree was delayed after it.
 
 ======  ========  ===========================  ===========================
 Mode    Clock     Slow (ps)                    Fast (ps)
 ======  ========  ===========================  ===========================
-live    clk_link  <run14:mean_live_link_ss>    <run14:mean_live_link_ff>
-live    clk_mem   <run14:mean_live_mem_ss>     <run14:mean_live_mem_ff>
-replay  clk_mem   <run14:mean_replay_mem_ss>   <run14:mean_replay_mem_ff>
-shift   scan_clk  <run14:mean_shift_scan_ss>   <run14:mean_shift_scan_ff>
+live    clk_link  353.0                        238.6
+live    clk_mem   288.1                        192.0
+replay  clk_mem   352.5                        235.6
+shift   scan_clk  337.3                        203.7
 ======  ========  ===========================  ===========================
 
-In the SS Liberty view the clk_link tree spans <views:link_tree_min_ss> ps to
-<views:link_tree_max_ss> ps for a rising edge at zero input slew. The chip
+In the SS Liberty view the clk_link tree spans 310.3 ps to
+367.4 ps for a rising edge at zero input slew. The chip
 must balance its own trees to clock its registers on the header, verdict and
 event ports at the mean arrival, the mean insertion after the block's clock
 pin.
@@ -250,12 +253,21 @@ shift   scan_clk  ``u_engine.close_itags_q[1]$_DFF_P_/CLK``
 
 Measured from the block's clock pin instead, as the Liberty views give them
 at zero input slew and 5 fF, the verdict outputs leave up to
-<views:vd_latest_ss> ps after clk_link at SS and the header inputs need
-<views:hdr_hold_ff> ps of hold at FF. Both meet the budgets above once the
+678.5 ps after clk_link at SS and the header inputs need
+208.4 ps of hold at FF. Both meet the budgets above once the
 chip's registers are clocked at the mean arrival of section 5.1. The routed
-block timed with its SPEF and derates gives <run14:vd_latest_ss> ps for the
-latest verdict output (<run14:vd_latest_pin>) at SS, so the SS view reads
-up to <views:vd_early_ss> ps early on the verdict port.
+block timed with its SPEF and derates gives 735.7 ps for the
+latest verdict output (vd_valid[2]) at SS, so the SS view reads
+up to 57.2 ps early on the verdict port, because the view leaves out the
+clk_link driving cell and the 5% late derate of the block's constraints.
+
+The hand-off constraints give each port budget a -reference_pin register.
+For an output budget the router's timer and the sign-off take that
+register's early clock arrival, while a plain OpenSTA session takes its late
+one, so there the output budgets read 18 to 56 ps more slack (replay ev_valid
+at SS +138.6 against +85.0 ps on the views of run 14). A chip team timing
+with plain OpenSTA must subtract the spread of the reference register's
+arrival, about 57 ps at SS and 34 ps at FF.
 
 5.3 Slack
 ---------
@@ -269,11 +281,11 @@ throughout.
 Mode    Timer     Setup, SS (ps)           Setup, FF (ps)           Hold, SS (ps)            Hold, FF (ps)
 ======  ========  =======================  =======================  =======================  =======================
 live    finish    +31.38                   +259.92                  +26.65                   +9.57
-live    sign-off  <run14:setup_live_ss>    <run14:setup_live_ff>    <run14:hold_live_ss>     <run14:hold_live_ff>
+live    sign-off  +38.2                    +267.6                   +26.6                    +9.4
 replay  finish    +82.98                   +383.89                  +26.65                   +9.57
-replay  sign-off  <run14:setup_replay_ss>  <run14:setup_replay_ff>  <run14:hold_replay_ss>   <run14:hold_replay_ff>
+replay  sign-off  +137.6                   +395.0                   +26.6                    +9.4
 shift   finish    +419.92                  +732.60                  +26.65                   +9.57
-shift   sign-off  <run14:setup_shift_ss>   <run14:setup_shift_ff>   <run14:hold_shift_ss>    <run14:hold_shift_ff>
+shift   sign-off  +436.1                   +738.7                   +26.6                    +9.4
 ======  ========  =======================  =======================  =======================  =======================
 
 6 Requirements on the Chip
@@ -385,7 +397,7 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
                             counted as untracked
 Order-free windows          near the free of an invalidation number and for a       interface,
                             shared way, either outcome is accepted                  section 8, bench
-                            (<run14:loose_pct> of the workload's verdicts)          of run 14
+                            (1.988% of the workload's verdicts)                     of run 14
 Reads held at a HASH_SEED   every read held on a 4 KiB translation takes the ITags  interface,
 write                       still marking, so an uncovered read may get an E_ORDER  section 8
 Marks across a seed write   an early completion followed by a seed write loses the  design
@@ -395,7 +407,7 @@ Large-table replacement     entries are replaced round robin even while a read  
                             held in the checker names them. Not verified
 No leaf clock gates         idle power 4.3% of full load (2.02 of 46.8 mW) with     own checks
                             root gates only
-Workload power far above    <run14:power_tt_mw> mW at TT against 68 mW              run 14 (53147ab)
+Workload power far above    155.3 mW at TT against 68 mW                            run 14 (53147ab)
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
@@ -407,6 +419,6 @@ GDS incomplete              the macros are empty cells and there is no metal fil
 Size                        137,526 cells after synthesis, about 2.75 times the     synthesis, run 14
                             50,000 of the requirements and 1.4 times the
                             corrected plan of 100,000 (specification, section 3)
-DRC and LVS coverage        DRC on <run14:drc_windows> of the die's 540 windows,    run 14 (53147ab)
+DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    run 14 (53147ab)
                             LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================

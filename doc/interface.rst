@@ -153,7 +153,7 @@ Bits      Field       Content
 The tracer reads neither the stamp nor, in slots 0 to 3, the cpl dwords
 field. Record bits that no kind below defines are reserved and unread, and
 so are the read and write bits of a page request. In the final netlist of
-run 14 these are <run14:unread_inputs> inputs, listed with their reasons in
+run 14 these are 100 inputs, listed with their reasons in
 the sign-off configuration.
 
 4.3 Translation request (slots 0 to 3)

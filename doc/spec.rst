@@ -780,24 +780,24 @@ of the period (62.5 ps) of their mean arrival. Built alone, the memory tree
 missed that by far. On the routed layout of 76f8cda the event port registers
 were clocked at 187 ps against a mean of 333.5 ps. A chain of buffers between
 the pin-side buffer and the test mux therefore delays the memory tree towards
-a latest register arrival of 315 ps from the port at the slow corner, as
-estimated at placement. The first buffer gives the delay of one step, about
-22 ps, and the count of buffers is the shortfall at the tree over that step,
-rounded to the nearest. A count rounded down stopped the chain of d65586e at
-four buffers and 294.4 ps. Routing takes about 7 ps off the estimate, so on
-its routed layout the event port registers lay 64.9 ps before the replay
-mean of 349.6 ps, outside the 62.5 ps window. Rounded to the nearest, the
-chain passes the target by at most half a step, and the FIFO macro, about
-20 ps after the registers, stays below the 350 ps limit.
+a latest register arrival at the slow corner, as estimated at placement. The
+first buffer gives the delay of one step, and the count of buffers is the
+shortfall at the tree over that step, rounded to the nearest.
 
-In run 14 (53147ab) five buffers bring the estimate from 207.8 ps to
-316.2 ps. On its routed layout the memory tree's registers, the event port's
-among them, are clocked 306.4 to 309.3 ps after the port at the slow corner
-and 200.4 to 205.7 ps at the fast one, and the FIFO macro's clock pin at
-329.2 ps. The event port registers lie 41.9 ps before the replay mean of
-348.3 ps at SS. The sign-off of run 14 gives the mean arrival of the clk_mem
-port registers in replay as <run14:mean_mem_replay_ss> ps at SS and
-<run14:mean_mem_replay_ff> ps at FF.
+The target and the step were set by three runs. A count rounded down stopped
+the chain of d65586e (run 13) at four BUFx4 and 294.4 ps against a target of
+315 ps, and the event port registers lay 64.9 ps before the replay mean by
+the project's own derated reading. Rounded to the nearest, five BUFx4 gave
+316.2 ps on 53147ab (run 14), but sign-off, which reads arrivals without
+derates and on its own extraction, still put the event port registers at
+286.0 ps against a mean of 352.5 ps, 66.5 ps and so 4.0 ps outside the
+window. A sixth BUFx4 would take the FIFO macro, which the tree clocks about
+20 ps after its registers, past the 350 ps insertion limit. The target is
+therefore 330 ps, reached in steps of BUFx2 of about 15 ps: eight buffers give
+331.8 ps at the tree on the flow build of the current commit, the memory
+tree's registers are clocked 323.7 to 326.5 ps after the port at the slow
+corner (own clock check, derated), and the FIFO macro at 346.5 ps, 3.5 ps
+inside the limit.
 
 The insertion budget of the longest branch is derived below from the kit's
 slow Liberty data, with the 5% late derate.
