@@ -23,7 +23,23 @@ by `make readme-picture`.
 
 ## Status
 
-«STATUS»
+The design is **not signed off**, and release 1.0 has not been made.
+Run 14, the recorded whole sign-off (`make signoff SIGNOFF_FLAGS=--record`)
+of commit 53147ab on a clean checkout, gave **SIGNOFF FAIL** on one item of
+28: the event port registers lay 66.5 ps before the mean arrival of
+clk_mem's port registers in replay at SS, against a window of 62.5 ps. The
+other 27 checks passed, the die area goal among them, and so did all eight
+own checks; `runs/signoff.csv` holds its figures. `signoff/pending` is
+empty.
+
+The memory tree's delay chain was changed for that item (design review,
+finding 41; run 14's record, section 3). All eight own checks pass on the flow build of the change; sign-off's clock check of it (`signoff run --only clocks`) was started but had not ended when the work had to land, so the fix is not yet judged by sign-off. A recorded whole
+run of the current commit, and after it the release run (`make signoff
+SIGNOFF_FLAGS=--release`, which compares its figures with the record, allows
+nothing open and cannot be combined with `--record`), remain to be made. No
+tag is set, and `doc/release.rst` gives the release's views and state. Run
+11 gave SIGNOFF PASS on the frozen RTL before the fixes of design review
+section 4 (commit 013a2c0).
 
 The RTL was frozen at commit 73dc3da, and the outline fixed from that netlist
 at 54% starting utilization and 1.4 to 1: core 187.218 x 262.170 um, die
@@ -61,7 +77,7 @@ its figures. The own checks ran at the end of the same run.
 | Hold, FF, all modes | no negative slack | +9.4 ps | run 14, 53147ab |
 | Slew and capacitance limits | pass | 19 of 19 items | run 14, 53147ab |
 | Clock crossings | every crossing listed | 9 of 9 items | run 14, 53147ab |
-| Port skew at the port registers | within 5% of the period | **FAIL** in replay at SS: 66.5 of 62.5 ps (event port registers early); 17 of 18 items pass. «CLOCKS_FIX» | run 14, 53147ab |
+| Port skew at the port registers | within 5% of the period | **FAIL** in replay at SS: 66.5 of 62.5 ps (event port registers early); 17 of 18 items pass. The delay chain change after it is not yet judged by sign-off. | run 14, 53147ab |
 | Routing | no violations | 6 of 6 items; global route 643 tracks over on 613 edges, none short (flow) | run 14, 53147ab |
 | clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 46.8 ps, 315.6 ps (live); 46.8 ps, 317.1 ps (replay) | own checks, run 14 |
 | clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 329.2 ps (346.5 ps on the flow build of the fix) | own checks, run 14 |
@@ -77,7 +93,9 @@ its figures. The own checks ran at the end of the same run.
 
 ### Open items
 
-«OPEN_LEAD»
+The first open item is the replay port window of clk_mem, failed by
+run 14 and changed since, which needs a recorded whole run of the current
+commit and then the release run.
 The items below are weaknesses that no sign-off check or own check fails,
 found by tests, probes or reading the design.
 
