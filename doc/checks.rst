@@ -121,21 +121,20 @@ therefore read the database.
 4 Figures
 =========
 
-The figures below are the own checks, run 14 (commit 53147ab). They come
-from ``make own-checks`` on the routed database of a flow build of 53147ab
-from the same inputs as run 14, all at the slow corner where a corner
-applies.
+The figures below are the own checks of run 15 (commit 0dd43da), which
+``make signoff`` ran on that run's routed database after the sign-off, all
+at the slow corner where a corner applies.
 
 ==================  ====================================================================
 Check               Figure
 ==================  ====================================================================
-clock_trees_live    core skew 46.8 ps, insertion 315.6 ps. Memory skew 22.8 ps,
-                    insertion from the port 329.2 ps. PASS
-clock_trees_replay  core skew 46.8 ps, insertion 317.1 ps. Memory as in live. PASS
-slvt_share          12,258 of 159,988 cells, 7.66%. PASS
+clock_trees_live    core skew 45.7 ps, insertion 316.3 ps. Memory skew 22.8 ps,
+                    insertion from the port 346.5 ps. PASS
+clock_trees_replay  core skew 45.7 ps, insertion 317.8 ps. Memory as in live. PASS
+slvt_share          12,734 of 159,578 cells, 7.98%. PASS
 outline             core 187.22 um by 262.17 um, aspect 1.400, starting utilization
                     53.98% from the frozen netlist (56.49% from the current one). PASS
-idle_power          2.02 mW idle against 46.8 mW at full load, 4.3%. PASS
+idle_power          2.03 mW idle against 46.8 mW at full load, 4.3%. PASS
 reset_unknowns      1,097 samples in each mode, none unknown. PASS
 clock_switch        3,063 clk_core phases, shortest 0.500 ns. PASS
 scan_shift          16 chains, 20,839 flops. PASS
@@ -143,15 +142,15 @@ scan_shift          16 chains, 20,839 flops. PASS
 
 The clock checks' information lines of that run give the port-to-mux delays
 below, at the slow corner. The memory mux input lies behind the delay chain
-of five buffers. On the layout of 013a2c0 it was reached 264.3 ps after the
+of eight buffers. On the layout of 013a2c0 it was reached 264.3 ps after the
 clk_mem port.
 
 =========  =============================  ========
 Clock      Mux input                      Delay
 =========  =============================  ========
 clk_link   core (u_link_gate/A)           92.4 ps
-clk_mem    core (u_mem_gate/A)            93.6 ps
-clk_mem    memory (u_mem_test_mux/A1)     147.2 ps
+clk_mem    core (u_mem_gate/A)            94.1 ps
+clk_mem    memory (u_mem_test_mux/A1)     163.8 ps
 =========  =============================  ========
 
 5 Netlist Runs

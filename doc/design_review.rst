@@ -375,7 +375,7 @@ stay in the bench. The cases name their letter in their failure messages.
        settles an uncertain fill from its first verdict. The remaining window
        is stated in the interface, section 8. The workload run prints the
        share of loosely checked verdicts, 13.35% on the frozen RTL and
-       1.988% in run 14.
+       1.988% in run 15.
      - +test=review case f reaches both outcomes, and the workload's FIGURE
        line loose_verdict_share_pct
    * - 33
@@ -443,14 +443,15 @@ stay in the bench. The cases name their letter in their failure messages.
        644.9 ps from the clock pin, while the block's own timing with its
        SPEF and derates gives 700.3 ps (383.7 against 412.9 ps at FF). A top
        timed from the view sees 55.4 ps more margin than the block's own
-       timing gives.
+       timing gives (57.7 ps on the views of run 15).
      - moderate
      - Explained, not changed. The view leaves out the clk_link driving
        cell that the constraints set (22.2 ps at SS) and the 5% late derate
        (32.3 ps), which the chip's own constraints put back; 0.9 ps is left.
+       On the views of run 15 the split is 22.1, 34.4 and 1.2 ps.
        The integration notes, section 5.2, state it.
-     - Timing session on the hand-off views of run 14, commit 53147ab
-       (integration notes, section 5.2)
+     - Timing sessions on the hand-off views of run 14 (53147ab) and run 15
+       (0dd43da) (integration notes, section 5.2)
    * - 40
      - The equivalence of the stitched netlist against the RTL, which CI
        runs, found no relation between the registers within its 900 s
@@ -474,10 +475,13 @@ stay in the bench. The cases name their letter in their failure messages.
        before the mean arrival of clk_mem's port registers in replay
        (349.6 ps), against a window of 62.5 ps.
      - serious
-     - Fixed. The count of delay buffers is rounded to the nearest, so the
-       chain passes the target by at most half a step. On 53147ab five
-       buffers give 316.2 ps at the tree, the event port registers lie
-       41.9 ps before a mean of 348.3 ps at SS, and the FIFO macro is
-       329.2 ps from the port (specification, section 17).
-     - Sign-off's clock check (port skew) in run 14; own checks
+     - Fixed in two steps. The count of delay buffers is rounded to the
+       nearest, so the chain passes the target by at most half a step. On
+       53147ab five BUFx4 gave 316.2 ps at the tree, and sign-off, which
+       reads arrivals without derates, still put the event port registers
+       66.5 ps before the mean (run 14). The target is now 330 ps in BUFx2
+       steps: on 0dd43da eight buffers give 331.8 ps, sign-off reads
+       52.1 ps against a mean of 353.9 ps, and the FIFO macro is 346.5 ps
+       from the port (specification, section 17).
+     - Sign-off's clock check (port skew) in run 15, passed; own checks
        clock_trees_live and clock_trees_replay

@@ -19,7 +19,7 @@ edge to the trigger block, which takes the verdicts, and to the trace-memory
 fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
-The figures below come from the layout of run 14 (commit 53147ab), unless a
+The figures below come from the layout of run 15 (commit 0dd43da), unless a
 row names another run.
 
 2 Hand-off Views
@@ -129,11 +129,11 @@ Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
-slow supply (3% of 0.63 V, 18.9 mV). Run 14 read 18.5 mV,
+slow supply (3% of 0.63 V, 18.9 mV). Run 15 read 18.5 mV,
 2.64% of the 0.70 V typical supply, so the block takes all but
 0.4 mV of its share. The drops above the bump sites (the
 bumps, the package and the board) add to this drop, and the chip's limit must
-leave room for them. The workload drew 155.3 mW at TT in the
+leave room for them. The workload drew 155.2 mW at TT in the
 same run. Both figures rest on the macros' typical-only views and are
 estimates.
 
@@ -161,19 +161,18 @@ shift, drives the core tree. A buffer at the clk_mem pin splits the port net
 into that core branch and a memory branch, which reaches the memory test mux
 beside the pin. The memory tree clocks the event FIFO's read side, its macro
 and the event port. It is built on its own from the memory test mux, behind
-a chain of delay buffers (five on the layout of run 14, eight since) that
-brings the event port's registers near
+a chain of eight delay buffers that brings the event port's registers near
 the mean arrival of clk_mem in replay.
 
 The pins reach the mux inputs of u_clk_mux after the delays below, measured
-by the own clock check with the SPEF.
+by the own clock check of run 15 with the SPEF.
 
 =========  ================================  =========  =========
 Pin        Mux input                         Slow (ps)  Fast (ps)
 =========  ================================  =========  =========
-clk_link   core, u_link_gate/A               92.4       65.5
-clk_mem    core, u_mem_gate/A                93.6       63.3
-clk_mem    memory, u_mem_test_mux/A1         147.2      90.8
+clk_link   core, u_link_gate/A               92.4       65.4
+clk_mem    core, u_mem_gate/A                94.1       63.8
+clk_mem    memory, u_mem_test_mux/A1         163.8      96.5
 =========  ================================  =========  =========
 
 The arrivals at the sinks of each tree, measured from the clock pin, are
@@ -181,39 +180,40 @@ listed below. Each range runs from the earliest early arrival to the latest
 late one. Skew is the spread of the late arrivals, and insertion the latest
 arrival after the core mux input or, for the memory tree, after the clk_mem
 pin, both at the worse corner. Both trees are held to 80 ps of skew and
-350 ps of insertion in live and replay.
+350 ps of insertion in live and replay. The figures come from the finish
+stage and the own clock check of run 15.
 
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 Mode    Tree    Clock     Sinks                  Slow (ps)       Fast (ps)       Skew (ps)  Insertion (ps)
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
-live    core    clk_link  20,650 registers,      312.3 to 408.0  209.5 to 271.5  46.8       315.6
+live    core    clk_link  20,650 registers,      312.7 to 408.6  209.5 to 271.6  45.7       316.3
                           13 macros
-live    memory  clk_mem   197 registers,         263.5 to 329.2  175.2 to 216.8  22.8       329.2
+live    memory  clk_mem   197 registers,         277.1 to 346.5  180.7 to 223.1  22.8       346.5
                           1 macro
-replay  core    clk_mem   as in live             313.1 to 410.7  208.0 to 270.3  46.8       317.1
-replay  memory  clk_mem   as in live             263.5 to 329.2  175.2 to 216.8  22.8       329.2
-shift   core    scan_clk  as in live             307.5 to 399.8  181.9 to 238.9
-shift   memory  scan_clk  as in live             156.3 to 205.0  103.4 to 134.7
+replay  core    clk_mem   as in live             313.8 to 411.8  208.4 to 271.1  45.7       317.8
+replay  memory  clk_mem   as in live             277.1 to 346.5  180.7 to 223.1  22.8       346.5
+shift   core    scan_clk  as in live             301.1 to 392.8  177.8 to 234.4
+shift   memory  scan_clk  as in live             157.4 to 206.3  104.7 to 135.6
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, each register's arrival taken midway between its early and late
-arrival. These means are listed below as the sign-off of run 14 gives them,
+arrival. These means are listed below as the sign-off of run 15 gives them,
 measured from the clock pin with its own extraction. The replay port window
-of clk_mem failed there by 4.0 ps (event port registers 66.5 ps before the
-mean, against 62.5 ps), and the memory tree was delayed after it.
+of clk_mem is the tightest (event port registers 52.1 ps before the mean,
+against 62.5 ps).
 
 ======  ========  ===========================  ===========================
 Mode    Clock     Slow (ps)                    Fast (ps)
 ======  ========  ===========================  ===========================
-live    clk_link  353.0                        238.6
-live    clk_mem   288.1                        192.0
-replay  clk_mem   352.5                        235.6
-shift   scan_clk  337.3                        203.7
+live    clk_link  351.1                        236.7
+live    clk_mem   303.7                        197.9
+replay  clk_mem   353.9                        236.4
+shift   scan_clk  339.5                        202.8
 ======  ========  ===========================  ===========================
 
-In the SS Liberty view the clk_link tree spans 310.3 ps to
-367.4 ps for a rising edge at zero input slew. The chip
+In the SS Liberty view the clk_link tree spans 310.7 ps to
+368.1 ps for a rising edge at zero input slew. The chip
 must balance its own trees to clock its registers on the header, verdict and
 event ports at the mean arrival, the mean insertion after the block's clock
 pin.
@@ -245,27 +245,27 @@ The reference registers are listed below.
 ======  ========  =============================================================
 Mode    Clock     Reference register (clock pin)
 ======  ========  =============================================================
-live    clk_link  ``u_engine.itag_of_q[0]$_DFFE_PP_/CLK``
-live    clk_mem   ``u_event_port.ev_data[28]$_DFFE_PP_/CLK``
-replay  clk_mem   ``u_engine.note_q[271]$_DFF_P_/CLK``
-shift   scan_clk  ``u_engine.close_itags_q[1]$_DFF_P_/CLK``
+live    clk_link  ``u_engine.range_q[1165]$_DFFE_PP_/CLK``
+live    clk_mem   ``u_event_port.skid_record[14]$_DFFE_PP_/CLK``
+replay  clk_mem   ``u_engine.untracked_q[31]$_DFF_P_/CLK``
+shift   scan_clk  ``u_tracker.tag_valid[88]$_DFF_P_/CLK``
 ======  ========  =============================================================
 
 Measured from the block's clock pin instead, as the Liberty views give them
 at zero input slew and 5 fF, the verdict outputs leave up to
-678.5 ps after clk_link at SS and the header inputs need
-208.4 ps of hold at FF. Both meet the budgets above once the
+685.7 ps after clk_link at SS and the header inputs need
+215.6 ps of hold at FF. Both meet the budgets above once the
 chip's registers are clocked at the mean arrival of section 5.1. The routed
-block timed with its SPEF and derates gives 735.7 ps for the
-latest verdict output (vd_valid[2]) at SS, so the SS view reads
-up to 57.2 ps early on the verdict port, because the view leaves out the
+block timed with its SPEF and derates gives 743.3 ps for the
+latest verdict output (vd_valid[4]) at SS, so the SS view reads
+up to 57.7 ps early on the verdict port, because the view leaves out the
 clk_link driving cell and the 5% late derate of the block's constraints.
 
 The hand-off constraints give each port budget a -reference_pin register.
 For an output budget the router's timer and the sign-off take that
 register's early clock arrival, while a plain OpenSTA session takes its late
-one, so there the output budgets read 18 to 56 ps more slack (replay ev_valid
-at SS +138.6 against +85.0 ps on the views of run 14). A chip team timing
+one, so there the output budgets read 6 to 57 ps more slack (replay ev_valid
+at SS +140.6 against +83.8 ps on the views of run 15). A chip team timing
 with plain OpenSTA must subtract the spread of the reference register's
 arrival, about 57 ps at SS and 34 ps at FF.
 
@@ -280,12 +280,12 @@ throughout.
 ======  ========  =======================  =======================  =======================  =======================
 Mode    Timer     Setup, SS (ps)           Setup, FF (ps)           Hold, SS (ps)            Hold, FF (ps)
 ======  ========  =======================  =======================  =======================  =======================
-live    finish    +31.38                   +259.92                  +26.65                   +9.57
-live    sign-off  +38.2                    +267.6                   +26.6                    +9.4
-replay  finish    +82.98                   +383.89                  +26.65                   +9.57
-replay  sign-off  +137.6                   +395.0                   +26.6                    +9.4
-shift   finish    +419.92                  +732.60                  +26.65                   +9.57
-shift   sign-off  +436.1                   +738.7                   +26.6                    +9.4
+live    finish    +30.41                   +252.80                  +26.83                   +9.64
+live    sign-off  +38.5                    +266.5                   +26.4                    +9.4
+replay  finish    +83.75                   +385.96                  +26.83                   +9.64
+replay  sign-off  +140.6                   +404.3                   +26.4                    +9.4
+shift   finish    +434.99                  +743.48                  +26.83                   +9.64
+shift   sign-off  +437.8                   +742.9                   +26.4                    +9.4
 ======  ========  =======================  =======================  =======================  =======================
 
 6 Requirements on the Chip
@@ -386,8 +386,8 @@ register among them. The sign-off times them.
 ==============
 
 The known limits of the block are listed below, each with the run or
-document that gives its figure. Own checks are those of run 14 (commit
-53147ab).
+document that gives its figure. Own checks are those of run 15 (commit
+0dd43da).
 
 ==========================  ======================================================  ====================
 Limit                       Figure                                                  Source
@@ -397,7 +397,7 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
                             counted as untracked
 Order-free windows          near the free of an invalidation number and for a       interface,
                             shared way, either outcome is accepted                  section 8, bench
-                            (1.988% of the workload's verdicts)                     of run 14
+                            (1.988% of the workload's verdicts)                     of run 15
 Reads held at a HASH_SEED   every read held on a 4 KiB translation takes the ITags  interface,
 write                       still marking, so an uncovered read may get an E_ORDER  section 8
 Marks across a seed write   an early completion followed by a seed write loses the  design
@@ -405,20 +405,23 @@ Marks across a seed write   an early completion followed by a seed write loses t
                             cannot mark reads held across it. Neither is tested
 Large-table replacement     entries are replaced round robin even while a read      design
                             held in the checker names them. Not verified
-No leaf clock gates         idle power 4.3% of full load (2.02 of 46.8 mW) with     own checks
+No leaf clock gates         idle power 4.3% of full load (2.03 of 46.8 mW) with     own checks
                             root gates only
-Workload power far above    155.3 mW at TT against 68 mW                            run 14 (53147ab)
+Workload power far above    155.2 mW at TT against 68 mW                            run 15 (0dd43da)
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
+Memory tree insertion       the FIFO macro's read clock 346.5 ps after the clk_mem  run 15, own check
+                            pin against 350 ps (348.5 ps in a plain OpenSTA         and hand-off load
+                            session), so the tree has little room to move
 No clock named clk_core     the constraints time the mux output as the clock it     run 07
                             passes
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
                             and the sign-off times them
 GDS incomplete              the macros are empty cells and there is no metal fill   section 2
-Size                        137,526 cells after synthesis, about 2.75 times the     synthesis, run 14
+Size                        137,512 cells after synthesis, about 2.75 times the     synthesis, run 15
                             50,000 of the requirements and 1.4 times the
                             corrected plan of 100,000 (specification, section 3)
-DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    run 14 (53147ab)
+DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    run 15 (0dd43da)
                             LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================

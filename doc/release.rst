@@ -12,26 +12,23 @@ ats_tracer Release 1.0 Note
 Release 1.0 of ats_tracer is the flat ASAP7 block of the ATS translation
 tracer, laid out at its frozen outline of 191.538 um by 266.490 um with 14
 SRAM macros, for the live (clk_link, 1.0 GHz), replay (clk_mem, 800 MHz) and
-shift (scan_clk, 200 MHz) modes. Its candidate is the current commit of the
-main line, whose RTL equals that of 53147ab and whose memory tree's delay
-chain takes BUFx2 steps to a target of 330 ps.
+shift (scan_clk, 200 MHz) modes. Its layout is that of commit 0dd43da, whose
+RTL equals that of 53147ab and whose memory tree's delay chain takes eight
+BUFx2 steps to a target of 330 ps.
 
-The release is **not made** and no tag is set. Run 14, the recorded whole
-sign-off of 53147ab, gave SIGNOFF FAIL on one item: the event port registers
-lay 66.5 ps before the mean arrival of clk_mem's port registers in replay at
-SS, against 62.5 ps. The other 27 checks and all eight own checks passed,
-and ``runs/signoff.csv`` holds its figures. The delay chain was then changed
-for it (run 14's record, section 3). A recorded whole run of that change,
-and after it the release run (``make signoff SIGNOFF_FLAGS=--release``,
-which compares its figures with the record and allows nothing open, and
-which the sign-off command refuses together with ``--record``), remain to be
-made.
+The block is signed off. Run 15, the recorded whole sign-off of 0dd43da on a
+clean checkout, gave SIGNOFF PASS with all 28 checks, and all eight own
+checks passed. ``runs/signoff.csv`` holds its figures. The release commit
+changes only documents, run records and one comment of the layout settings
+after it. Its release run (``make signoff SIGNOFF_FLAGS=--release``, which
+compares its figures with the record and allows nothing open) is run 16, and
+the tag ``v1.0`` is set only once it passes.
 
 2 Views
 =======
 
 ``make`` builds the views below from a clean checkout into
-``build/ats_tracer/handoff/``. Run 14 built them so, from an empty build
+``build/ats_tracer/handoff/``. Run 15 built them so, from an empty build
 folder, before its sign-off started. The integration notes describe each view and how to use it.
 
 =======================================  ==========================================================
@@ -49,21 +46,21 @@ Header pin order                         ``header_pins.csv``
 3 Figures
 =========
 
-The main figures of run 14 on commit 53147ab are listed below. The README
+The main figures of run 15 on commit 0dd43da are listed below. The README
 gives every target against its measured result.
 
 ========================================  ================================
-Figure                                    Run 14 (53147ab)
+Figure                                    Run 15 (0dd43da)
 ========================================  ================================
-Verdict                                   SIGNOFF FAIL (clocks, 1 item)
-Setup slack at SS, live / replay / shift  +38.2 / +137.6 / +436.1 ps
+Verdict                                   SIGNOFF PASS, 28 of 28 checks
+Setup slack at SS, live / replay / shift  +38.5 / +140.6 / +437.8 ps
 Hold slack at FF, every mode              +9.4 ps
-Port window of clk_mem, replay at SS      66.5 ps (limit 62.5 ps)
+Port window of clk_mem, replay at SS      52.1 ps (limit 62.5 ps)
 IR drop, VDD                              18.5 mV (2.64%)
-clk_mem insertion from its port           329.2 ps (own check, run 14)
+clk_mem insertion from its port           346.5 ps (own check, limit 350 ps)
 Die                                       191.538 x 266.490 um
 Cells after synthesis                     137,512
-Workload power at TT                      155.3 mW
+Workload power at TT                      155.2 mW
 ========================================  ================================
 
 4 Known Limits
@@ -73,19 +70,19 @@ The known limits, each with its figure, are listed in the integration
 notes, section 9, and in the README's open items. The ones that a chip team
 meets first are the typical-only macro views (paths, power and IR drop
 through the macros are estimates), the empty macro cells in the GDS, the
-Liberty view's verdict outputs about 55 ps earlier than the block's own
+Liberty view's verdict outputs about 58 ps earlier than the block's own
 timing at SS (design review, finding 39), the output budgets that a plain
-OpenSTA session reads 18 to 56 ps too optimistic from the hand-off
-constraints, and the workload power far above the estimate.
+OpenSTA session reads 6 to 57 ps too optimistic from the hand-off
+constraints, the FIFO macro's clock 3.5 ps inside the 350 ps insertion
+limit, and the workload power far above the estimate.
 
 5 Views Loaded
 ==============
 
-Each view of the layout of 53147ab (run 14's layout) was loaded once as the
-chip team would, in fresh sessions and by hand, without a checker script.
-Each comparison that found nothing was seen to find a moved pin or label in
-a copy. What was read and what matched is listed below. The views of the
-delay chain change after run 14 have not been loaded.
+Each view of the layout of 0dd43da, as run 15 built it, was loaded once as
+the chip team would, in fresh sessions and by hand, without a checker
+script. Each comparison that found nothing was seen to find a moved pin or
+label in a copy. What was read and what matched is listed below.
 
 =========================  ==================================================  ===========================================
 View                       Read                                                Result
@@ -99,19 +96,23 @@ GDS                        the layout viewer                                   o
                                                                                the LEF's; supply pin shapes on M9 only;
                                                                                macros are empty cells
 Header pin order           against the LEF                                     870 pins, 145 a slot, 0 mismatches
-Netlist, SPEF and SDCs     a fresh OpenSTA session a mode and corner, SS and   live setup +31.72 ps at SS against the
-                           FF                                                  finish report's +31.38, hold +9.57 ps at
-                                                                               FF equal; output budgets 18 to 56 ps more
-                                                                               slack than the router's timer, because
-                                                                               OpenSTA takes the reference register's
-                                                                               late arrival; 333 unannotated drivers,
-                                                                               all without load
+Netlist, SPEF and SDCs     a fresh OpenSTA session a mode and corner, SS and   live setup +30.48 ps at SS against the
+                           FF                                                  finish report's +30.41, hold +9.63 ps at
+                                                                               FF against +9.64; output budgets 6 to 57
+                                                                               ps more slack than the router's timer,
+                                                                               because OpenSTA takes the reference
+                                                                               register's late arrival; 333 unannotated
+                                                                               drivers, all without load
+Memory tree                the same sessions, replay at SS and FF              event port registers 277.1 to 327.6 ps
+                                                                               from clk_mem, FIFO macro 348.5 ps late;
+                                                                               earliest event port register 45.9 ps
+                                                                               before the derated port-register mean
 Liberty SS, TT, FF         a wrapper top in a fresh OpenSTA session            1,014 pins each (1,006 bits, 8 buses); the
                                                                                FF view has the fast clock-to-output
-                                                                               (vd_valid[0] 589.8 / 449.4 / 371.3 ps);
-                                                                               vd_valid[4] 55.4 ps earlier than the
-                                                                               block at SS, 22.2 ps of it the clk_link
-                                                                               driving cell and 32.3 ps the late derate
+                                                                               (vd_valid[0] 592.3 / 448.2 / 367.7 ps);
+                                                                               vd_valid[4] 57.7 ps earlier than the
+                                                                               block at SS, 22.1 ps of it the clk_link
+                                                                               driving cell and 34.4 ps the late derate
 =========================  ==================================================  ===========================================
 
 Not read: a timing session at TT on the netlist, and DRC or LVS of the

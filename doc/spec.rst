@@ -15,7 +15,7 @@ slots gets a verdict after a fixed latency of six cycles, and notable findings
 leave as 64-bit event records. The block is one flat level, ``ats_tracer``, in
 ASAP7, closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) and checked
 for hold at the fast corner. It was planned at the requirement's 50,000
-cells and held 137,526 standard cells after synthesis in run 14 (53147ab),
+cells and held 137,512 standard cells after synthesis in run 15 (0dd43da),
 beside 14 SRAM macros. What is seen at its ports and registers is specified
 in ats_tracer Ports, Records and Registers. This document covers how the
 block is built.
@@ -590,8 +590,8 @@ wake register, so the enable has a full cycle less the root insertion. After
 64 cycles without headers, every unit that has drained closes its root gate.
 Registers with a load enable are not gated further. The plan had them behind
 leaf gates inferred by synthesis, but the synthesis script infers none, and
-the root gates alone meet the idle target (4.3% of full load in run 14
-(53147ab)).
+the root gates alone meet the idle target (4.3% of full load in run 15
+(0dd43da)).
 
 The target is that 64 cycles after the last header the standard-cell power is
 at most 15% of full load. The budget below is an estimate from the kit's
@@ -794,10 +794,11 @@ derates and on its own extraction, still put the event port registers at
 window. A sixth BUFx4 would take the FIFO macro, which the tree clocks about
 20 ps after its registers, past the 350 ps insertion limit. The target is
 therefore 330 ps, reached in steps of BUFx2 of about 15 ps: eight buffers give
-331.8 ps at the tree on the flow build of the current commit, the memory
-tree's registers are clocked 323.7 to 326.5 ps after the port at the slow
-corner (own clock check, derated), and the FIFO macro at 346.5 ps, 3.5 ps
-inside the limit.
+331.8 ps at the tree on 0dd43da (run 15), the memory tree's registers are
+clocked 323.7 to 326.5 ps after the port at the slow corner (own clock check,
+derated), and the FIFO macro at 346.5 ps, 3.5 ps inside the limit. Sign-off
+puts the event port registers at 301.7 ps against a mean of 353.9 ps, 52.1 ps
+and so 10.4 ps inside the window.
 
 The insertion budget of the longest branch is derived below from the kit's
 slow Liberty data, with the 5% late derate.

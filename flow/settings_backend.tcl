@@ -30,10 +30,11 @@ set memory_test_mux      u_clk_mux.u_mem_test_mux
 set memory_branch_buffer BUFx12f_ASAP7_75t_SL
 
 # Latest arrival at the memory tree's registers from the clk_mem port, slow
-# corner (ps). Sign-off reads the event port registers in replay 66.5 ps
-# before the mean of clk_mem's port registers at 315 ps (window 62.5 ps), so
-# the target is 330 ps. The FIFO macro, about 20 ps later, must stay below the
-# 350 ps limit, so the chain takes the smaller steps of BUFx2.
+# corner (ps). With a target of 316 ps, sign-off read the event port
+# registers in replay 66.5 ps before the mean of clk_mem's port registers at
+# 352.5 ps (window 62.5 ps), so the target is 330 ps. The FIFO macro, about
+# 20 ps later, must stay below the 350 ps limit, so the chain takes the
+# smaller steps of BUFx2.
 set memory_tree_latency  330.0
 set memory_delay_buffer  BUFx2_ASAP7_75t_SL
 set memory_delay_most    12

@@ -70,6 +70,11 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 14   53147ab  route, repaired      +25.2     0         +10.0      -           0    -
 14   53147ab  ECO                  +20.7     0         +10.1      -           0    -
 14   53147ab  finish, extracted    +31.4     0         +9.6       -           0    31,490
+15   0dd43da  clock trees          +5.3      0         +10.0      -           -    31,224
+15   0dd43da  global route         -24.8     -134.2    +0.5       649 tracks  -    -
+15   0dd43da  route, repaired      +27.0     0         +10.2      -           0    -
+15   0dd43da  ECO                  +18.4     0         +10.2      -           0    -
+15   0dd43da  finish, extracted    +30.4     0         +9.6       -           0    31,434
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
@@ -81,8 +86,9 @@ again, and its rows would equal those. The rows of run 12 come from the
 flow's build of commit c664ded, whose flow inputs equal those of 2cfce68.
 Synthesis slack is by ideal clocks before any repair. The rows of runs 13
 and 14 come from the flow's builds of d65586e and 53147ab, whose netlists and
-SPEF are byte-equal to those of the runs. Run 14 changes only the clock tree
-stage and later, so its synthesis and placement rows equal run 13's.
+SPEF are byte-equal to those of the runs. Runs 14 and 15 change only the
+clock tree stage and later, so their synthesis and placement rows equal run
+13's. The rows of run 15 come from its own build.
 
 Records:
 
@@ -103,3 +109,4 @@ Records:
 * ``r13_signoff_stopped_port_window.rst``: whole sign-off of the 16-entry answer
   queue, stopped for the event port's replay window, and the delay chain fix
 * ``r14_signoff_record.rst``: whole recorded sign-off of 53147ab
+* ``r15_signoff_record.rst``: whole recorded sign-off of 0dd43da, SIGNOFF PASS

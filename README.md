@@ -12,8 +12,8 @@ scan_clk, to be signed off at SS 0.63 V 100 C with hold also at FF.
 
 ![Placement of the release layout](doc/layout.png)
 
-The picture shows the finished placement of the layout of commit 53147ab,
-which run 14 signed off, by kind of cell: logic in blue, registers in pale
+The picture shows the finished placement of the layout of commit 0dd43da,
+which run 15 signed off, by kind of cell: logic in blue, registers in pale
 blue, clock cells in red and repair buffers in green, with fill dimmed and
 no routing. The header pins are on the west edge, the eight mirror replica
 halves stand in two columns beside their slots, the four tracker banks lie
@@ -23,23 +23,21 @@ by `make readme-picture`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made.
-Run 14, the recorded whole sign-off (`make signoff SIGNOFF_FLAGS=--record`)
-of commit 53147ab on a clean checkout, gave **SIGNOFF FAIL** on one item of
-28: the event port registers lay 66.5 ps before the mean arrival of
-clk_mem's port registers in replay at SS, against a window of 62.5 ps. The
-other 27 checks passed, the die area goal among them, and so did all eight
-own checks; `runs/signoff.csv` holds its figures. `signoff/pending` is
-empty.
+The design is **signed off**. Run 15, the recorded whole sign-off (`make
+signoff SIGNOFF_FLAGS=--record`) of commit 0dd43da on a clean checkout, gave
+**SIGNOFF PASS** with all 28 checks passed, the die area goal among them,
+and all eight own checks passed at the end of the same run.
+`runs/signoff.csv` holds its figures, and `signoff/pending` is empty. The
+commits after 0dd43da change documents, the run records and one comment in
+the layout settings, so the layout and every figure stay those of run 15.
 
-The memory tree's delay chain was changed for that item (design review,
-finding 41; run 14's record, section 3). All eight own checks pass on the flow build of the change; sign-off's clock check of it (`signoff run --only clocks`) was started but had not ended when the work had to land, so the fix is not yet judged by sign-off. A recorded whole
-run of the current commit, and after it the release run (`make signoff
-SIGNOFF_FLAGS=--release`, which compares its figures with the record, allows
-nothing open and cannot be combined with `--record`), remain to be made. No
-tag is set, and `doc/release.rst` gives the release's views and state. Run
-11 gave SIGNOFF PASS on the frozen RTL before the fixes of design review
-section 4 (commit 013a2c0).
+Release 1.0 is this commit. Its release run (`make signoff
+SIGNOFF_FLAGS=--release`, which compares its figures with the record and
+allows nothing open) is run 16 on a clean checkout; the tag `v1.0` is set
+only if it passes, and its record then follows in `runs/`.
+`doc/release.rst` is the release note. Run 14 (53147ab) had failed one item,
+the replay port window of clk_mem, and the memory tree's delay chain was
+changed for it (design review, finding 41).
 
 The RTL was frozen at commit 73dc3da, and the outline fixed from that netlist
 at 54% starting utilization and 1.4 to 1: core 187.218 x 262.170 um, die
@@ -49,55 +47,52 @@ that a reading of commit 656db83 asked for changed the RTL after the freeze
 answer queue then went from 12 to 16 entries so that CI's equivalence
 decides (finding 40). They fill the fixed core to 56.49% after synthesis.
 The memory tree's delay chain was rounded to the nearest buffer after run 13
-(finding 41). The block is flat, so every sign-off timing figure is already
+and set to 330 ps in BUFx2 steps after run 14 (finding 41). The block is flat, so every sign-off timing figure is already
 the flat figure.
 
 ### Targets and results
 
-Each figure names the run and commit that made it. Run 14 is the whole
-sign-off (`make signoff SIGNOFF_FLAGS=--record`) of commit 53147ab on a clean
+Each figure names the run and commit that made it. Run 15 is the whole
+sign-off (`make signoff SIGNOFF_FLAGS=--record`) of commit 0dd43da on a clean
 checkout, whose RTL, constraints and layout scripts are those of the release;
-its lines are in `runs/r14_signoff_record.rst`, and `runs/signoff.csv` holds
+its lines are in `runs/r15_signoff_record.rst`, and `runs/signoff.csv` holds
 its figures. The own checks ran at the end of the same run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, live | at least 6 headers/ns | 6.000 headers/ns | run 14, 53147ab |
-| Verdict latency | at most 8 cycles | 6 cycles | run 14, 53147ab |
-| Bench runs | all pass | 12 of 12 pass | run 14, 53147ab |
-| Loosely checked verdicts, workload | shown | 1.988% (13.35% on the frozen RTL) | run 14, 53147ab |
-| Mutants caught | 85% all, 70% control | 93% all (28 of 30), 90% control (18 of 20) | run 14, 53147ab |
-| Coverage | 90% lines and branches | 99.62% lines, 98.33% branches | run 14, 53147ab |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | run 14, 53147ab |
-| Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 12 of 64,661 points on random cycles | run 14, 53147ab |
+| Throughput, live | at least 6 headers/ns | 6.000 headers/ns | run 15, 0dd43da |
+| Verdict latency | at most 8 cycles | 6 cycles | run 15, 0dd43da |
+| Bench runs | all pass | 12 of 12 pass | run 15, 0dd43da |
+| Loosely checked verdicts, workload | shown | 1.988% (13.35% on the frozen RTL) | run 15, 0dd43da |
+| Mutants caught | 85% all, 70% control | 93% all (28 of 30), 90% control (18 of 20) | run 15, 0dd43da |
+| Coverage | 90% lines and branches | 99.62% lines, 98.33% branches | run 15, 0dd43da |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | run 15, 0dd43da |
+| Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,661 points on random cycles | run 15, 0dd43da |
 | Equivalence, RTL against the stitched netlist (CI) | proved | EQUIVALENT in 45 s (INCONCLUSIVE and failing with a 5 s budget) | local CI, d65586e (stitched netlist equal on 53147ab) |
-| Size | about 50,000 cells (requirement) | 137,512 cells, 20,851 registers after synthesis | run 14, 53147ab |
-| Outline, frozen | 54% start, 1.4 to 1 | 53.98% (frozen netlist), 56.49% (current), 1.400, die 51,043 um2 | own checks and die area goal, run 14 |
-| Setup, SS, all modes | no negative slack | +38.2 ps (live), +137.6 ps (replay), +436.1 ps (shift) | run 14, 53147ab |
-| Hold, FF, all modes | no negative slack | +9.4 ps | run 14, 53147ab |
-| Slew and capacitance limits | pass | 19 of 19 items | run 14, 53147ab |
-| Clock crossings | every crossing listed | 9 of 9 items | run 14, 53147ab |
-| Port skew at the port registers | within 5% of the period | **FAIL** in replay at SS: 66.5 of 62.5 ps (event port registers early); 17 of 18 items pass. The delay chain change after it is not yet judged by sign-off. | run 14, 53147ab |
-| Routing | no violations | 6 of 6 items; global route 643 tracks over on 613 edges, none short (flow) | run 14, 53147ab |
-| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 46.8 ps, 315.6 ps (live); 46.8 ps, 317.1 ps (replay) | own checks, run 14 |
-| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 329.2 ps (346.5 ps on the flow build of the fix) | own checks, run 14 |
-| SLVT share | at most 28% | 7.66% | own checks, run 14 |
-| Idle power, 64 cycles after the last header | at most 15% of full load | 4.3% (2.02 of 46.8 mW) | own checks, run 14 |
-| Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | own checks, run 14 |
-| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063 | own checks, run 14 |
-| Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops | own checks, run 14 |
-| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% VSS | run 14, 53147ab |
-| DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | run 14, 53147ab |
-| Power, workload at TT | estimate 68 mW | 155.3 mW (106.4 mW in the macros) | run 14, 53147ab |
-| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, clocks failed (run 14); SIGNOFF PASS on the frozen RTL (run 11, 013a2c0) | runs 14 and 11 |
+| Size | about 50,000 cells (requirement) | 137,512 cells, 20,851 registers after synthesis | run 15, 0dd43da |
+| Outline, frozen | 54% start, 1.4 to 1 | 53.98% (frozen netlist), 56.49% (current), 1.400, die 51,043 um2 | own checks and die area goal, run 15 |
+| Setup, SS, all modes | no negative slack | +38.5 ps (live), +140.6 ps (replay), +437.8 ps (shift) | run 15, 0dd43da |
+| Hold, FF, all modes | no negative slack | +9.4 ps | run 15, 0dd43da |
+| Slew and capacitance limits | pass | 19 of 19 items | run 15, 0dd43da |
+| Clock crossings | every crossing listed | 9 of 9 items | run 15, 0dd43da |
+| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.1 of 62.5 ps (event port registers earliest; 66.5 ps in run 14 before the chain change) | run 15, 0dd43da |
+| Routing | no violations | 6 of 6 items; global route 649 tracks over on 615 edges, none short (flow) | run 15, 0dd43da |
+| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 45.7 ps, 316.3 ps (live); 45.7 ps, 317.8 ps (replay) | own checks, run 15 |
+| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.5 ps | own checks, run 15 |
+| SLVT share | at most 28% | 7.98% | own checks, run 15 |
+| Idle power, 64 cycles after the last header | at most 15% of full load | 4.3% (2.03 of 46.8 mW) | own checks, run 15 |
+| Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | own checks, run 15 |
+| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063 | own checks, run 15 |
+| Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops | own checks, run 15 |
+| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | run 15, 0dd43da |
+| DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | run 15, 0dd43da |
+| Power, workload at TT | estimate 68 mW | 155.2 mW (106.4 mW in the macros) | run 15, 0dd43da |
+| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks | run 15, 0dd43da |
 
 ### Open items
 
-The first open item is the replay port window of clk_mem, failed by
-run 14 and changed since, which needs a recorded whole run of the current
-commit and then the release run.
-The items below are weaknesses that no sign-off check or own check fails,
-found by tests, probes or reading the design.
+No sign-off check or own check fails. The items below are weaknesses found
+by tests, probes or reading the design, and limits of the kit's views.
 
 - A fill can still be dropped at the mirror's input, which holds two fills
   besides the one being taken, when three earlier fills are still draining.
@@ -107,7 +102,7 @@ found by tests, probes or reading the design.
   free, a shared way between its second invalidation's completion and its
   retirement, and a covered way still unmarked when its invalidation
   completes. The workload run checks 1.988% of its verdicts loosely (FIGURE
-  `loose_verdict_share_pct`, run 14, down from 13.35% on the frozen RTL).
+  `loose_verdict_share_pct`, run 15, down from 13.35% on the frozen RTL).
   The unmarked-at-close window has no directed case, and the reference model
   follows only one second covering invalidation of a way.
 - At a HASH_SEED write every 4 KiB read held in the ordering checker takes
@@ -119,7 +114,7 @@ found by tests, probes or reading the design.
   names them; this is not verified. Large entries covered by two
   invalidations, and the tail overlay of a source read (the overlay of the
   held fill on `probe_sources` in the engine), are not reached by any test.
-- Four mutants of the fixed draw survive (run 14). Number 20 (a stuck note
+- Four mutants of the fixed draw survive (run 15). Number 20 (a stuck note
   bit of the engine's large mark) changes the ports only in the seed-write
   case, where the interface already requires the E_ORDER that it adds.
   Number 29 (a tracker queue read skipped) needs six fills in four cycles,
@@ -138,25 +133,27 @@ found by tests, probes or reading the design.
   registers must lie within 62.5 ps of clk_mem's mean port-register arrival
   in replay by sign-off's reading without derates, and the FIFO macro, clocked
   about 20 ps after them, within 350 ps of the port by the own check's
-  derated one. On the flow build of the fix the macro is 3.5 ps inside its
-  limit. The chain must be set again if the core tree moves.
+  derated one. In run 15 the event port registers lie 52.1 ps before the
+  mean (10.4 ps inside the window) and the macro 346.5 ps from the port
+  (3.5 ps inside its limit, 1.5 ps in a plain OpenSTA session on the
+  hand-off views). The chain must be set again if the core tree moves.
 - Synthesis infers no leaf clock gates, which the plan had; the root gates
   alone meet the idle target.
-- The power of the workload was 155.3 mW at TT in run 14, 106.4 mW
+- The power of the workload was 155.2 mW at TT in run 15, 106.4 mW
   of it in the macros, far above the specification's estimate of 68 mW.
-- The SS Liberty view gives vd_valid[4] 55.4 ps earlier than the block's
+- The SS Liberty view gives vd_valid[4] 57.7 ps earlier than the block's
   own timing. The driving cell that the hand-off constraints put on clk_link
-  accounts for 22.2 ps and the 5% late derate for 32.3 ps (design review,
-  finding 39, load of the views of 53147ab).
+  accounts for 22.1 ps and the 5% late derate for 34.4 ps (design review,
+  finding 39, load of the views of 0dd43da).
 - In a plain OpenSTA session the hand-off constraints' output budgets read
-  18 to 56 ps more slack than the block's own timing (replay ev_valid at SS
-  +138.6 against +85.0 ps on the views of 53147ab), because that timer takes
+  6 to 57 ps more slack than the block's own timing (replay ev_valid at SS
+  +140.6 against +83.8 ps on the views of 0dd43da), because that timer takes
   the late clock arrival of the -reference_pin register where the router's
   timer and sign-off take the early one. The integration notes, section
   5.2, give the spread to subtract.
 - A plain OpenSTA session on the hand-off views leaves the registers behind
   the clock gates untimed in shift (41,865 endpoints on the views of
-  53147ab), because a gate whose test enable is held at 1 passes no edge
+  0dd43da), because a gate whose test enable is held at 1 passes no edge
   there; sign-off times them. Its check_setup also warns of several clocks
   on 20,663 register clock pins in live and replay, which is not explained.
 - The macros are empty cells in the GDS, since the kit has no layout for
@@ -166,11 +163,11 @@ found by tests, probes or reading the design.
   devices.
 - The constraints time the mux output as the clock that it passes, and define
   no clock named clk_core; the limits mark that clock optional.
-- The size is about 2.75 times the requirement's 50,000 cells (137,526 after
-  synthesis), within the locked bound of 150,000 cells without buffers.
-- Hold at FF is +9.4 ps in run 14, below the flow's 10 ps repair margin;
-  the flow's own figure after its last repair was +9.57 ps.
-- Global routing of 53147ab ends with 643 tracks over capacity on 613 gcell
+- The size is about 2.75 times the requirement's 50,000 cells (137,512
+  standard cells and 14 macros after synthesis), within the locked bound of 150,000 cells without buffers.
+- Hold at FF is +9.4 ps in run 15, below the flow's 10 ps repair margin;
+  the flow's own figure after its last repair was +9.64 ps.
+- Global routing of 0dd43da ends with 649 tracks over capacity on 615 gcell
   edges (none short of tracks), against 91 on 2cfce68, and detailed routing
   still ends clean.
 
