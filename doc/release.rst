@@ -20,9 +20,10 @@ The block is signed off. Run 15, the recorded whole sign-off of 0dd43da on a
 clean checkout, gave SIGNOFF PASS with all 28 checks, and all eight own
 checks passed. ``runs/signoff.csv`` holds its figures. The release commit
 changes only documents, run records and one comment of the layout settings
-after it. Its release run (``make signoff SIGNOFF_FLAGS=--release``, which
-compares its figures with the record and allows nothing open) is run 16, and
-the tag ``v1.0`` is set only once it passes.
+after it. Its release run, run 16 (``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of the release commit bc9579d, which compares its
+figures with the record and allows nothing open), gave SIGNOFF PASS, and the
+release commit is tagged ``v1.0``.
 
 2 Views
 =======

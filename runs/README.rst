@@ -110,3 +110,4 @@ Records:
   queue, stopped for the event port's replay window, and the delay chain fix
 * ``r14_signoff_record.rst``: whole recorded sign-off of 53147ab
 * ``r15_signoff_record.rst``: whole recorded sign-off of 0dd43da, SIGNOFF PASS
+* ``r16_release_run.rst``: release run of bc9579d

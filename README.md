@@ -31,10 +31,12 @@ and all eight own checks passed at the end of the same run.
 commits after 0dd43da change documents, the run records and one comment in
 the layout settings, so the layout and every figure stay those of run 15.
 
-Release 1.0 is this commit. Its release run (`make signoff
-SIGNOFF_FLAGS=--release`, which compares its figures with the record and
-allows nothing open) is run 16 on a clean checkout; the tag `v1.0` is set
-only if it passes, and its record then follows in `runs/`.
+Release 1.0 is commit bc9579d, tagged `v1.0`. Its release run, run 16
+(`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of bc9579d,
+which compares its figures with the record and allows nothing open), gave
+**SIGNOFF PASS** with all 28 checks, and its layout was byte-equal to run
+15's (`runs/r16_release_run.rst`). The commits after bc9579d add only that
+record and this paragraph.
 `doc/release.rst` is the release note. Run 14 (53147ab) had failed one item,
 the replay port window of clk_mem, and the memory tree's delay chain was
 changed for it (design review, finding 41).
