@@ -22,8 +22,8 @@ checks passed. ``runs/signoff.csv`` holds its figures. The release commit
 changes only documents, run records and one comment of the layout settings
 after it. Its release run, run 16 (``make signoff SIGNOFF_FLAGS=--release``
 on a clean checkout of the release commit bc9579d, which compares its
-figures with the record and allows nothing open), gave SIGNOFF PASS, and the
-release commit is tagged ``v1.0``.
+figures with the record and allows nothing open), gave SIGNOFF PASS.
+Release 1.0 is that commit, bc9579d. The repository holds no tag for it.
 
 2 Views
 =======

@@ -33,8 +33,8 @@ to ``u_mirror.g_slot[0].u_lookup.r3_large_shared``), which decodes the size
 into a mask and compares eight entries in one cycle.
 
 The CI gate passed in all three modes (no unmatched query, no unconstrained
-endpoint, legal macros, one supply). The placed timing is within the 5% of the
-period that the milestone allows, with 47 ps to spare.
+endpoint, legal macros, one supply). The placed design meets the
+specification's setup target at the slow corner, with 46.7 ps of slack.
 
 2 Not Checked Here
 ==================

@@ -31,7 +31,7 @@ and all eight own checks passed at the end of the same run.
 commits after 0dd43da change documents, the run records and one comment in
 the layout settings, so the layout and every figure stay those of run 15.
 
-Release 1.0 is commit bc9579d, tagged `v1.0`. Its release run, run 16
+Release 1.0 is commit bc9579d. Its release run, run 16
 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of bc9579d,
 which compares its figures with the record and allows nothing open), gave
 **SIGNOFF PASS** with all 28 checks, and its layout was byte-equal to run
