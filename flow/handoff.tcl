@@ -254,11 +254,57 @@ if {$view eq "sdc"} {
             dict set arrivals $clock [get_full_name [lindex $words $at+1]]
         }
     }
+
+    # Clock mux arcs that pass none of their clocks under the case analysis
+    set mux_cells [get_cells -quiet u_clk_mux.u_*]
+    if {![llength $mux_cells]} {
+        error "the netlist has no cell of the clock mux u_clk_mux"
+    }
+    set closed {}
+    foreach cell $mux_cells {
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            set passing [lmap clock [get_property $input clocks] {get_name $clock}]
+            if {![llength $passing]} {
+                continue
+            }
+            foreach output $outputs {
+                set passed [lmap clock [get_property $output clocks] {get_name $clock}]
+                set open 0
+                foreach clock $passing {
+                    if {$clock in $passed} {
+                        set open 1
+                    }
+                }
+                if {!$open} {
+                    lappend closed [list [get_full_name $cell] \
+                        [lindex [split [get_full_name $input] /] end] [lindex [split [get_full_name $output] /] end]]
+                }
+            }
+        }
+    }
+
     set text [inline_constraints constraints/$mode.sdc $arrivals]
     set banner [lsearch -all -regexp $text {^# =+$}]
     set text [linsert $text [expr {[lindex $banner 1] + 1}] \
         "" "# Written from constraints/$mode.sdc of the routed layout, with the" \
-        "# environment written in and the port registers resolved."]
+        "# environment written in, the port registers resolved and the clock" \
+        "# mux arcs that the case analysis closes disabled."]
+
+    # The timer's check of clocks per register pin reads the clock network
+    # without the case analysis, so each closed arc is also cut by name.
+    set case_end [lindex [lsearch -all -regexp $text {^set_case_analysis}] end]
+    if {$case_end eq ""} {
+        error "constraints/$mode.sdc holds no case analysis to follow"
+    }
+    set cuts [lmap arc [lsort -index 0 $closed] {
+        lassign $arc cell from to
+        format "set_disable_timing -from %s -to %s \[get_cells {%s}\]" $from $to $cell
+    }]
+    if {[llength $cuts]} {
+        set text [linsert $text [expr {$case_end + 1}] \
+            "# the clock mux arcs closed by the case analysis above pass no clock" {*}$cuts]
+    }
     set clocks_end [lindex [lsearch -all -regexp $text {^set_clock_uncertainty}] end]
     if {$clocks_end eq ""} {
         error "constraints/$mode.sdc sets no clock uncertainty to follow"
@@ -268,7 +314,8 @@ if {$view eq "sdc"} {
     set file [open $handoff_dir/$mode.sdc w]
     puts $file [join $text \n]
     close $file
-    puts "Constraints of $mode: [llength $text] lines, port registers [dict values $arrivals]"
+    puts "Constraints of $mode: [llength $text] lines, port registers [dict values $arrivals],\
+        closed mux arcs [lmap arc $closed {join $arc /}]"
 }
 
 # ----------------------------------------------------------------------------
