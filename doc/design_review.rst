@@ -485,3 +485,170 @@ stay in the bench. The cases name their letter in their failure messages.
        from the port (specification, section 17).
      - Sign-off's clock check (port skew) in run 15, passed; own checks
        clock_trees_live and clock_trees_replay
+
+5 Review of the Release 1.1 Change
+==================================
+
+The change of release 1.1 (the HASH_SEED rules of the interface, section 8)
+was read by a reviewer who had no part in it, with the requirements, the
+interface and the planned change, before any layout work. The reviewer
+worked the cases cycle by cycle through the ordering checker, the
+invalidation engine's pass and the clearing pass, and ran nothing. Findings
+42 to 47 are faults of the planned change, 48 to 50 faults of its rule, and
+51 and 52 faults of release 1.0 that the reading found on the way. The
+directed rounds of the bench (+test=cases, which runs the seed-write rounds)
+name their case in their failure messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 42
+     - An invalidation completes early, and its pass ends its round on a
+       row holding a covered read just before the write (the row's last
+       compare one cycle before the clear, or in its first cycle). The clear
+       drops that row's late decision, and the planned flush no longer
+       counted the invalidation as marking, so the read got no E_ORDER.
+     - serious
+     - Fixed. The flush counts a completed invalidation that was marking in
+       the cycle before the clear as well (a copy of the marking bits one
+       cycle old).
+     - Round "a, write N cycles after the request", N = 508 to 524: every
+       covered read gets one E_ORDER and never none; 508 to 514 fail on 1.0
+   * - 43
+     - The same case for an invalidation that is still open: the seed ITags
+       of release 1.0 left out a range whose round ended in the cycle before
+       the clear, so a covered read on its last row got no E_ORDER at its
+       later completion.
+     - serious
+     - Fixed in 1.1. The seed ITags include the ITags that were marking one
+       cycle before the clear and are still outstanding.
+     - The same sweep
+   * - 44
+     - A read that carries an invalidation's ITag is reported at its early
+       completion (late = 0), but was also made suspect, so a write before
+       the end of the round reported it again (late = 1). The same double
+       followed from rule B with an invalidation of page 0 and no PASID.
+     - moderate
+     - Fixed. A read that meets the closing ITags is not made suspect. With
+       two early completions in one cycle, of which the read carries one,
+       its late report for the other is order free.
+     - Round "a, read that carried the ITag"
+   * - 45
+     - A late report from the pass is waiting when the flush reaches the
+       same read, and the flush counted a lost record (E_LOST).
+     - minor
+     - Fixed. The flush passes over a read that has a late report waiting.
+     - Not reached by a directed round (needs the last row's late decision
+       in the flush's cycle)
+   * - 46
+     - A read in a higher slot of an early completion's own header cycle
+       hits a row that the pass has passed (V_PASS). It is made suspect and
+       is flushed, though it came after the completion.
+     - minor
+     - Not fixed. The checker does not see the completion's slot. The
+       interface, section 8, makes the case order free.
+     - The reference model accepts both outcomes
+   * - 47
+     - A read waits for the pass only because of a completion whose round
+       has ended, and is flushed whenever another completed invalidation is
+       still marking at the write.
+     - minor
+     - Not fixed. The interface, section 8, states when a read waits and
+       makes the case order free.
+     - Probe +test=seed_behind (not in the bench list, because it depends
+       on the pass speed)
+   * - 48
+     - The flush replaced the number of a late mark that the pass made in
+       the same cycle, so that read's record named another ITag.
+     - minor
+     - Fixed. The pass's number is kept, and the flush then uses it.
+     - Not reached by a directed round
+   * - 49
+     - The limit of rule B was stated for reads on large translations only.
+       An invalidation whose last completion comes within five cycles of
+       its request is reported for no read held at the write, and for no
+       read on a large translation in release 1.0 either.
+     - moderate
+     - Stated as an outcome in the interface, section 8.
+     - Probe +test=seed_limit: gaps of 1, 3 and 5 cycles give no record,
+       6 and 7 give one
+   * - 50
+     - Rule B has no end. A read whose completion never frees its entry (a
+       completion taken as V_OTHER or V_BAD, say) takes every later ITag
+       and is reported at every later completion.
+     - moderate
+     - Partly fixed. Every E_ORDER record of a read held at a write carries
+       bit 53 (seed), so the trace shows which records were made without a
+       range check. The read still leaves the checker only when freed or
+       replaced, as before.
+     - Every seed-write round checks bit 53
+   * - 51
+     - Wording of the planned rule: it asked for the double of finding 44,
+       gave no bound for the flush, named an internal number for the ITag,
+       and did not say that only invalidations taken with a number count.
+     - minor
+     - Fixed in the interface, sections 5.5 and 8.
+     - -
+   * - 52
+     - Release 1.0, without any HASH_SEED write: a record compared by the
+       pass in cycle X0 whose invalidation's last completion comes in X0 to
+       X0 + 2 gets its mark after the close, so the covered read gets no
+       E_ORDER, and the mark stays in the read's mask until the ITag is
+       used again.
+     - serious
+     - Not fixed in release 1.1, whose change covers the HASH_SEED write
+       only. Found by reading. Listed in the README's open items.
+     - No directed case yet
+
+6 Reading of the Release 1.0 Hand-off
+=====================================
+
+A reading of commit 4371772 and one ``make signoff`` on a clean checkout of
+it (SIGNOFF PASS, record 23 of 23, all own checks passed) found the points
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 53
+     - A plain timing session on the hand-off views warns of several clocks
+       on 20,663 register clock pins in live and replay.
+     - minor
+     - Explained and fixed. The warning comes from the check of clocks per
+       register pin, which reads the clock network without the case
+       analysis; the timer gave one clock on each of the 20,865 register
+       clock pins. The view writer now also cuts, by set_disable_timing,
+       each clock mux arc that the case analysis closes (one in live and
+       replay, three in shift), and slack is unchanged.
+     - A session on the hand-off netlist and each mode's SDC: no warning,
+       one clock on each register pin (release record)
+   * - 54
+     - The README and the release note say that bc9579d is tagged v1.0, but
+       the repository holds no tag.
+     - minor
+     - Fixed. Each release is named by its commit alone.
+     - -
+   * - 55
+     - The README gives the workload power (155.2 mW, 106.4 mW in the
+       macros) without its parts, against the 68 mW estimate.
+     - minor
+     - Fixed. The README and the release note give the parts of the same
+       report, and what the comparison shows.
+     - Power-only run 17
+   * - 56
+     - The record of run 03 speaks of a period "that the milestone allows".
+     - minor
+     - Fixed. It gives the slack against the specification's setup target.
+     - -

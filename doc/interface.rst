@@ -593,7 +593,7 @@ late = 1 when the completion came before the invalidation's pass reached the
 read's translation. The pass then reports the read when it gets there,
 within 1,024 cycles of the invalidation request, even if the read has
 completed or been replaced in the meantime. Reads held at a HASH_SEED write
-while an invalidation is still marking are reported by the rule in section 8.
+are reported by the rules in section 8, with bit 53 (seed) set.
 
 6 Event Records
 ===============
@@ -617,8 +617,8 @@ Record               Code  Fields
 ===================  ====  =================================================================
 E_VIOLATION          1     [59:57] slot, [56:53] verdict, [52:37] requester, [36:27] tag,
                            [26:0] record bits [102:76] (address bits [38:12])
-E_ORDER              2     [59] late, [58:54] ITag, [52:37] requester, [36:27] tag,
-                           [26:18] mirror entry {set, way}
+E_ORDER              2     [59] late, [58:54] ITag, [53] seed, [52:37] requester,
+                           [36:27] tag, [26:18] mirror entry {set, way}
 E_LOST               3     [31:0] records lost since the last E_LOST, saturating
 E_UNTRACKED          4     [31:0] untracked headers and fills in the period
 E_CONFIG_ANSWER      5     [59:52] register, [51:44] sequence, [31:0] data
@@ -762,13 +762,50 @@ and the lost-entry marks. The request tracker, the outstanding invalidations
 and the ordering checker keep their state, and fills of headers accepted
 before the write are dropped. The pass ends with E_CLEARED (cause 1).
 
-An invalidation that is still marking at the write (section 5.4) can no
-longer be matched against the translations that the pass has not reached. A
-translated read held in the ordering checker on a 4 KiB translation at the
-write therefore takes the ITag of every such invalidation, and is reported by
-E_ORDER when that ITag closes whether or not the invalidation covers its
-translation. A read on a large translation takes only the ITags of the
-invalidations that cover it.
+The clear empties the index, the mirror and the large table, so the pass can
+no longer match a read held in the ordering checker against the translation
+that it hit, and the checker keeps no address of its reads. From release 1.1
+the checker therefore reports such reads without a range check, as listed
+below. A read counts as held at the write when it is in the checker at the
+write, or is a read of header cycles t - 2 to t, which reach the checker
+after the write. Reads that have completed or been replaced but are still
+kept for a late report (section 5.5) count too. Every E_ORDER record of a
+read held at a HASH_SEED write has bit 53 (seed) set, since it may name an
+invalidation that does not cover the read.
+
+The outcomes for a HASH_SEED write in cycle t are listed below.
+
+==========================================================  =====================================================
+Case                                                        Outcome
+==========================================================  =====================================================
+Invalidation still marking at the write, not complete       Every read held on a 4 KiB translation takes its
+before cycle t (its completion may be in cycle t)           ITag, and gets E_ORDER (late = 0, seed = 1) when the
+                                                            ITag closes, covered or not. A read on a large
+                                                            translation takes it only if the invalidation
+                                                            covers it (marked at the request)
+Invalidation whose pass ended its round in cycle t - 1      As for one still marking
+Invalidation completed before cycle t while its pass was    Every read still waiting for the pass, covered or
+still marking (early completion, late report owed)          not, gets one E_ORDER (late = 1, seed = 1) within
+                                                            30 cycles of t, with the ITag of one of the
+                                                            invalidations in this state (order free which)
+Read that carried an invalidation's ITag at its early       Reported at the completion (late = 0) and not again
+completion
+Read that already has a late report waiting at the write    Gets no second late report
+Invalidation requested in cycle t - 1 or later, taken       Every read held at the write takes its ITag while it
+with a number                                               stays held, and gets E_ORDER (late = 0, seed = 1)
+                                                            when the ITag closes, covered or not
+Read entered after the write                                Not affected, marked by the pass as usual
+Last completion within five cycles of the request, for a    The read is not reported (the request's ITag
+read held at the write or a read on a large translation     reaches such reads five cycles after the request)
+==========================================================  =====================================================
+
+A read waits for the pass when it was held on a 4 KiB translation at an early
+completion whose ITag it did not carry, and the pass has not visited its row
+since. It stops waiting when the pass visits its row, or when no completed
+invalidation is still marking. The last case makes two outcomes order free: a
+read in a higher slot of the completion's own header cycle may be reported,
+and a read that waits only because of a completion whose round has ended is
+reported when another completed invalidation is still marking at the write.
 
 9 Resets
 ========
