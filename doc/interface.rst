@@ -769,9 +769,11 @@ the checker therefore reports such reads without a range check, as listed
 below. A read counts as held at the write when it is in the checker at the
 write, or is a read of header cycles t - 2 to t, which reach the checker
 after the write. Reads that have completed or been replaced but are still
-kept for a late report (section 5.5) count too. Every E_ORDER record of a
-read held at a HASH_SEED write has bit 53 (seed) set, since it may name an
-invalidation that does not cover the read.
+kept for a late report (section 5.5) count too. Every E_ORDER record that
+a read held at a HASH_SEED write gets for a completion in cycle t or later,
+and every record of the flush below, has bit 53 (seed) set, since it may
+name an invalidation that does not cover the read. Records for completions
+before cycle t have it clear.
 
 The outcomes for a HASH_SEED write in cycle t are listed below.
 
@@ -806,6 +808,9 @@ invalidation is still marking. The last case makes two outcomes order free: a
 read in a higher slot of the completion's own header cycle may be reported,
 and a read that waits only because of a completion whose round has ended is
 reported when another completed invalidation is still marking at the write.
+A read on a row that the pass visits within a cycle of the write may be
+reported by the flush even when the pass has reported it, or has found it
+uncovered (order free).
 
 9 Resets
 ========
