@@ -788,8 +788,9 @@ before cycle t (its completion may be in cycle t)           ITag, and gets E_ORD
 Invalidation whose pass ended its round in cycle t - 1      As for one still marking
 Invalidation completed before cycle t while its pass was    Every read still waiting for the pass, covered or
 still marking (early completion, late report owed)          not, gets one E_ORDER (late = 1, seed = 1) within
-                                                            30 cycles of t, with the ITag of one of the
-                                                            invalidations in this state (order free which)
+                                                            100 cycles of t while ev_ready is high, with the
+                                                            ITag of one of the invalidations in this state
+                                                            (order free which)
 Read that carried an invalidation's ITag at its early       Reported at the completion (late = 0) and not again
 completion
 Read that already has a late report waiting at the write    Gets no second late report
