@@ -603,8 +603,15 @@ name their case in their failure messages.
        used again.
      - serious
      - Not fixed in release 1.1, whose change covers the HASH_SEED write
-       only. Found by reading. Listed in the README's open items.
-     - No directed case yet
+       only. Found by reading and shown by a probe on both releases, which
+       also found a verdict fault: at the last record of a round, a write
+       to a covered translation after the completion got V_PASS at two
+       offsets. Listed in the README's open items.
+     - Probe +test=probe_mark_close (not in the bench list, fails on 1.0
+       and 1.1): completion 24 and 25 cycles after the request on row 10
+       gives no E_ORDER and a wrong one at the ITag's reuse; with
+       +probe_last_row, 515 to 517 on the last row, and V_PASS at 515 and
+       516
 
 6 Reading of the Release 1.0 Hand-off
 =====================================
