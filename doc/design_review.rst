@@ -526,9 +526,13 @@ name their case in their failure messages.
        the clear, so a covered read on its last row got no E_ORDER at its
        later completion.
      - serious
-     - Fixed in 1.1. The seed ITags include the ITags that were marking one
-       cycle before the clear and are still outstanding.
-     - The same sweep
+     - Mostly fixed in 1.1. Every read held at the write is reported at
+       any later completion, so only a completion in the write's own
+       header cycle still misses the read. Taking the ITags that were
+       marking one cycle before the clear would close that too, but
+       rebuilt 32 selects of 64 ranges each on the routed layout, so it
+       was left out of the change.
+     - The same sweep (the flush and later completions)
    * - 44
      - A read that carries an invalidation's ITag is reported at its early
        completion (late = 0), but was also made suspect, so a write before
@@ -570,18 +574,24 @@ name their case in their failure messages.
      - Fixed. The pass's number is kept, and the flush then uses it.
      - Not reached by a directed round
    * - 49
-     - The limit of rule B was stated for reads on large translations only.
-       An invalidation whose last completion comes within five cycles of
-       its request is reported for no read held at the write, and for no
-       read on a large translation in release 1.0 either.
+     - The planned rule B gave held reads the ITag of each new
+       invalidation through the large table's report, which reaches the
+       checker six cycles after the request. An invalidation whose last
+       completion came within five cycles of its request was reported for
+       no held read. Reads on large translations that are not held at a
+       write have the same limit in release 1.0.
      - moderate
-     - Stated as an outcome in the interface, section 8.
-     - Probe +test=seed_limit: gaps of 1, 3 and 5 cycles give no record,
-       6 and 7 give one
+     - Fixed for held reads. The change reports a held read at the
+       completion itself, whenever the invalidation was requested, which
+       also keeps the 768 mask registers of the checker as they are.
+       Large reads outside a write keep the release 1.0 limit (see finding
+       52).
+     - Probe +test=seed_limit: every gap from 1 to 7 cycles gives one
+       record
    * - 50
      - Rule B has no end. A read whose completion never frees its entry (a
-       completion taken as V_OTHER or V_BAD, say) takes every later ITag
-       and is reported at every later completion.
+       completion taken as V_OTHER or V_BAD, say) is reported at every
+       later completion.
      - moderate
      - Partly fixed. Every E_ORDER record of a read held at a write carries
        bit 53 (seed), so the trace shows which records were made without a

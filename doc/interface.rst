@@ -785,21 +785,24 @@ before cycle t (its completion may be in cycle t)           ITag, and gets E_ORD
                                                             ITag closes, covered or not. A read on a large
                                                             translation takes it only if the invalidation
                                                             covers it (marked at the request)
-Invalidation whose pass ended its round in cycle t - 1      As for one still marking
+Invalidation whose pass ended its round in cycle t - 1      Its ITag is not taken. A completion after cycle t
+                                                            reports every held read by the last case below. A
+                                                            completion in cycle t itself misses a covered read
+                                                            on the round's last row (design review, finding 43)
 Invalidation completed before cycle t while its pass was    Every read still waiting for the pass, covered or
 still marking (early completion, late report owed)          not, gets one E_ORDER (late = 1, seed = 1) within
                                                             100 cycles of t while ev_ready is high, with the
                                                             ITag of one of the invalidations in this state
                                                             (order free which)
 Read that carried an invalidation's ITag at its early       Reported at the completion (late = 0) and not again
-completion
+completion, or was reported at it as a read held at an
+earlier write
 Read that already has a late report waiting at the write    Gets no second late report
-Invalidation requested in cycle t - 1 or later, taken       Every read held at the write takes its ITag while it
-with a number                                               stays held, and gets E_ORDER (late = 0, seed = 1)
-                                                            when the ITag closes, covered or not
+Invalidation completion that closes an ITag after the       Every read held at the write gets one E_ORDER
+write, whenever the invalidation was requested              (late = 0, seed = 1) while it stays held, covered
+                                                            or not. It names the closing ITag, or one that the
+                                                            read carries when several close in the cycle
 Read entered after the write                                Not affected, marked by the pass as usual
-Last completion within five cycles of the request, for a    The read is not reported (the request's ITag
-read held at the write or a read on a large translation     reaches such reads five cycles after the request)
 ==========================================================  =====================================================
 
 A read waits for the pass when it was held on a 4 KiB translation at an early

@@ -407,28 +407,28 @@ with an event record, by a new read with the same requester and tag.
 The checker keeps its entries across a HASH_SEED write, but the clearing pass
 empties the index and the large table, so the marking of every range stops
 there. At the first cycle of the pass the engine therefore hands the checker
-the ITags of the ranges still marking, including a range whose round ended
-in the cycle before, since the clear drops the decisions of the last rows
-in the pass pipeline. Every held read on a 4 KiB translation takes them, as
-do the reads of the write's header cycle and the two before it, which reach
-the checker up to two cycles later. A read that such a range does not cover
-is then reported as well when its ITag closes. The large table reports the
-entries covered in its last cycle before the clear, so reads on large
-translations keep exact marks.
+the ITags of the ranges still marking. Every held read on a 4 KiB
+translation takes them, as do the reads of the write's header cycle and the
+two before it, which reach the checker up to two cycles later. A read that
+such a range does not cover is then reported as well when its ITag closes.
+The large table reports the entries covered in its last cycle before the
+clear, so reads on large translations keep exact marks.
 
 Release 1.1 closes the two remaining gaps of the write, as a change on the
 routed release 1.0 layout. In the same first cycle the engine checks for
-invalidations that have completed while their range was still marking. Such
+invalidations that have completed while their range was still marking, or
+was marking in the cycle before, since the clear drops the decisions of the
+last rows in the pass pipeline. Such
 an invalidation owes late reports that the pass can no longer make, so a
 flush travels with the checker notes and reports every read that still waits
 for the pass (suspect or kept), with the ITag of the lowest such number. A
 read that carried the completing ITag is not made suspect, because it has
 had its report. The checker then marks every entry that it holds, four
-cycles into the pass (unmapped). The large table reports every new
-invalidation, covering or not, and an unmapped read takes each such ITag
-until it leaves, since no pass can find its translation any more. Every
-E_ORDER record of an unmapped read carries the seed bit, and the interface,
-section 8, lists the outcomes.
+cycles into the pass (unmapped). Since no pass can find an unmapped read's
+translation any more, every completion that closes an ITag reports it,
+with the ITag that it carries or else the lowest closing one, until it
+leaves. Every E_ORDER record of an unmapped read carries the seed bit, and
+the interface, section 8, lists the outcomes.
 
 9 Event Path
 ============
