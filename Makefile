@@ -50,7 +50,7 @@ early: $(BUILD)/stitch.def
 # Release 1.0 and its change (eco.mk) are signed off side by side, and the
 # project's own measurements (checks.mk) run on both layouts whatever the
 # sign-off command decided. Any of the four failing fails the target.
-signoff: gds handoff sources eco-gds eco-handoff
+signoff: gds handoff sources eco-frozen-check eco-gds eco-handoff
 	@mkdir -p build/signoff
 	( $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/full \
 	    > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.status ) & \

@@ -13,7 +13,7 @@ ECO_SOURCES := $(shell git ls-files rtl tb tests design.json 2>/dev/null)
 ECO_LIBERTY := $(SYNTH_LIBS)
 
 .PHONY: eco-src eco-synth eco-changes eco-layout eco-gds eco-handoff eco-bench eco-mutants \
-        eco-own-checks eco-ci
+        eco-own-checks eco-frozen eco-frozen-check
 
 eco-src:      $(ECO)/src.sum
 eco-synth:    $(ECO)/synth.v
@@ -61,8 +61,21 @@ $(ECO)/changes.sum: $(BUILD)/finish.sum $(ECO)/synth.sum scripts/eco_netlist.py 
 
 $(ECO)/changes.tcl: $(ECO)/changes.sum $(BUILD)/finish.v $(ECO)/synth.v
 	$(call timed,eco_changes,$(PYTHON_EXE) scripts/eco_netlist.py --routed $(BUILD)/finish.v \
-	    --new $(ECO)/synth.v $(addprefix --liberty ,$(ECO_LIBERTY) $(SYNTH_MACRO_LIBS)) \
-	    --hold scan_en=0 --hold scan_mode=0 --prefix eco1_ --output $@)
+	    --new $(ECO)/synth.v --liberty $(ECO_LIBERTY) $(SYNTH_MACRO_LIBS) \
+	    --hold scan_en=0 --hold scan_mode=0 --prefix eco1 --output $@)
+
+# The frozen-layout exceptions of the sign-off follow from the change list.
+# make eco-frozen writes the committed copy, and the sign-off target fails
+# while it differs from the one just built.
+$(ECO)/frozen.toml: $(ECO)/changes.tcl scripts/eco_frozen.py
+	$(PYTHON_EXE) scripts/eco_frozen.py --changes $< --output $@
+
+eco-frozen: $(ECO)/frozen.toml
+	cp $< signoff/$(ECO_NAME).frozen.toml
+
+eco-frozen-check: $(ECO)/frozen.toml
+	@cmp $< signoff/$(ECO_NAME).frozen.toml || \
+	    { echo "signoff/$(ECO_NAME).frozen.toml differs from the change list: make eco-frozen"; exit 1; }
 
 $(ECO)/eco.sum: $(ECO)/changes.sum flow/eco1.tcl $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
 	$(call content_stamp,$(PNR_THREADS) eco1 $$($(call backend_settings_of,ECO on the routed design|Timing repair|Detailed route) | sha256sum))
