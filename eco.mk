@@ -127,8 +127,10 @@ $(ECO_HANDOFF)/$(TOP)_%.lib: $(ECO)/finish.odb $(ECO)/finish.spef flow/handoff.t
 # ----------------------------------------------------------------------------
 # Function and own checks of the change
 # ----------------------------------------------------------------------------
+# Coverage of the patched sources is left to the whole sign-off, to keep CI
+# near its 20 minutes.
 eco-bench: $(ECO)/src.sum $(ECO)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco1_bench
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
 
 eco-mutants: $(ECO)/src.sum $(ECO)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only mutants --out build/signoff/eco1_mutants

@@ -64,6 +64,18 @@ Cells after synthesis                     137,512
 Workload power at TT                      155.2 mW
 ========================================  ================================
 
+The power splits as follows in the power-only run 17 of the same layout,
+which gave the same total. The standard cells take 48.9 mW (34.3 mW
+internal, 14.4 mW switching, 0.2 mW leakage; 13.7 mW of it in the clock
+network, 26.7 mW in registers, 8.5 mW in combinational logic). The macros
+take 106.4 mW: 63.4 mW from their own Liberty models and 43.0 mW from the
+specification's per-instance figures (2 mW for each 128x64 two-port file,
+5 mW for each 256x128 RAM), which sign-off adds on top. Against the 68 mW
+estimate (25 mW of cells, 43 mW of macros) the cells take about twice their
+share, and the macros count both parts. With either macro part alone the
+block would read 91.9 or 112.2 mW. The IR analysis counts both, which is the
+pessimistic side.
+
 4 Known Limits
 ==============
 

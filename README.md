@@ -141,8 +141,16 @@ by tests, probes or reading the design, and limits of the kit's views.
   hand-off views). The chain must be set again if the core tree moves.
 - Synthesis infers no leaf clock gates, which the plan had; the root gates
   alone meet the idle target.
-- The power of the workload was 155.2 mW at TT in run 15, 106.4 mW
-  of it in the macros, far above the specification's estimate of 68 mW.
+- The power of the workload was 155.2 mW at TT in run 15, far above the
+  specification's estimate of 68 mW (25 mW of cells, 43 mW of macros). The
+  power-only run 17 of the same layout splits it: the standard cells take
+  48.9 mW (34.3 mW internal, 14.4 mW switching, 0.2 mW leakage; 13.7 mW in
+  the clock network, 26.7 mW in registers, 8.5 mW in combinational logic),
+  and the macros 106.4 mW, of which 63.4 mW is their own Liberty power and
+  43.0 mW the specification's per-instance figures that sign-off adds on
+  top. The cells take about twice their share, and the macros count both
+  parts: with either part alone the block would read 91.9 or 112.2 mW. The
+  IR analysis counts both, which is the pessimistic side.
 - The SS Liberty view gives vd_valid[4] 57.7 ps earlier than the block's
   own timing. The driving cell that the hand-off constraints put on clk_link
   accounts for 22.1 ps and the 5% late derate for 34.4 ps (design review,
@@ -156,8 +164,12 @@ by tests, probes or reading the design, and limits of the kit's views.
 - A plain OpenSTA session on the hand-off views leaves the registers behind
   the clock gates untimed in shift (41,865 endpoints on the views of
   0dd43da), because a gate whose test enable is held at 1 passes no edge
-  there; sign-off times them. Its check_setup also warns of several clocks
-  on 20,663 register clock pins in live and replay, which is not explained.
+  there; sign-off times them. Its check_setup warned of several clocks on
+  20,663 register clock pins in live and replay, because that check reads
+  the clock network without the case analysis; the timer gave one clock on
+  each of the 20,865 register clock pins. The hand-off SDCs now also cut
+  each clock mux arc that the case analysis closes, and the warning is gone
+  (design review, finding 53).
 - The macros are empty cells in the GDS, since the kit has no layout for
   them, the kit has no metal fill, the LEF holds no antenna data and the
   Liberty no power data. The DRC deck ran on 108 of the die's 540
