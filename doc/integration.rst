@@ -20,7 +20,8 @@ fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
 The figures below come from the layout of run 15 (commit 0dd43da), unless a
-row names another run.
+row names another run. Release 1.1 is a logic change made on that routed
+layout, and section 10 gives what it changes for the chip.
 
 2 Hand-off Views
 ================
@@ -398,11 +399,11 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
 Order-free windows          near the free of an invalidation number and for a       interface,
                             shared way, either outcome is accepted                  section 8, bench
                             (1.988% of the workload's verdicts)                     of run 15
-Reads held at a HASH_SEED   every read held on a 4 KiB translation takes the ITags  interface,
-write                       still marking, so an uncovered read may get an E_ORDER  section 8
-Marks across a seed write   an early completion followed by a seed write loses the  design
-                            late E_ORDER, and invalidations after a seed write
-                            cannot mark reads held across it. Neither is tested
+Reads held at a HASH_SEED   from release 1.1, every read held at the write is       interface,
+write                       reported at each later completion that closes an ITag,  section 8
+                            covered or not, with E_ORDER bit 53 set
+Completion beside the       a completion within two cycles of the pass's mark of a  design review,
+pass's mark                 covered read loses its E_ORDER, in 1.0 and 1.1          finding 52
 Large-table replacement     entries are replaced round robin even while a read      design
                             held in the checker names them. Not verified
 No leaf clock gates         idle power 4.3% of full load (2.03 of 46.8 mW) with     own checks
@@ -425,3 +426,30 @@ Size                        137,512 cells after synthesis, about 2.75 times the 
 DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    run 15 (0dd43da)
                             LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================
+
+10 Release 1.1
+==============
+
+Release 1.1 changes the ordering checker's reports across a HASH_SEED write
+(ats_tracer Ports, Records and Registers, section 8) as a change on the
+routed layout of release 1.0. Ports, pins, pin order, outline, clock tree
+and every placed cell of release 1.0 stay as they were. ``make`` builds the
+views of both releases, those of release 1.1 into
+``build/ats_tracer_eco1/handoff/``, and the views of release 1.1 are the ones
+now handed over.
+
+The change is seen at the ports in E_ORDER records only: bit 53 (seed) marks
+a record of a read held at a HASH_SEED write, which may name an invalidation
+that does not cover the read, and such reads now get records at later
+completions and at the write itself (rule A's late reports). A trace
+reader that checks the reserved bits of E_ORDER must accept bit 53.
+
+The change adds 90 registers (the checker's unmapped flags, a one-cycle
+copy of the engine's marking bits and a flush delay) that are not on any
+scan chain, so the 16 chains keep their 20,839 flops and those 90 registers
+are not observed by scan. The LEF and the pin order are byte-equal to those
+of release 1.0. The SDCs differ only in the register whose clock arrival
+stands for each mode's mean (section 5.2), which the view writer picks
+again from the changed layout. The GDS, the netlist, the SPEF and the
+Liberty views are new.
+

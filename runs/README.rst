@@ -75,6 +75,11 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 15   0dd43da  route, repaired      +27.0     0         +10.2      -           0    -
 15   0dd43da  ECO                  +18.4     0         +10.2      -           0    -
 15   0dd43da  finish, extracted    +30.4     0         +9.6       -           0    31,434
+18   493a713  change, placed       -670.8    -75,148   +8.4       -           -    -
+18   493a713  change, buffered     -633.2    -45,614   +8.4       -           -    -
+18   493a713  change, repaired     +15.5     0         +9.8       -           -    -
+18   493a713  change, routed       +2.1      0         +8.8       -           0    -
+18   493a713  finish, extracted    +26.2     0         +8.9       -           0    31,604
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
@@ -88,7 +93,11 @@ Synthesis slack is by ideal clocks before any repair. The rows of runs 13
 and 14 come from the flow's builds of d65586e and 53147ab, whose netlists and
 SPEF are byte-equal to those of the runs. Runs 14 and 15 change only the
 clock tree stage and later, so their synthesis and placement rows equal run
-13's. The rows of run 15 come from its own build.
+13's. The rows of run 15 come from its own build. Run 17 measured power
+alone and has no layout row. The rows of run 18 are those of release 1.1's
+change on the release 1.0 layout, whose stages before it equal run 15's;
+"change" rows are read on global-route parasitics after the new cells are
+placed, after slew repair, after timing repair and after routing.
 
 Records:
 
@@ -111,3 +120,6 @@ Records:
 * ``r14_signoff_record.rst``: whole recorded sign-off of 53147ab
 * ``r15_signoff_record.rst``: whole recorded sign-off of 0dd43da, SIGNOFF PASS
 * ``r16_release_run.rst``: release run of bc9579d
+* ``r17_power_parts.rst``: parts of the release 1.0 workload power
+* ``r18_release_1_1_signoff.rst``: release 1.1's change and the whole
+  sign-off of both layouts from one clean ``make signoff``
