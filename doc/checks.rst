@@ -14,7 +14,9 @@ several targets of the specification are not among its checks. The scripts
 in ``scripts/`` measure those. Each check is a make target (``check-NAME``),
 and ``OWN_CHECKS`` lists them for ``make signoff``. ``make own-checks`` runs
 them all and fails on a failing check that signoff/pending does not list
-under its name, a key without a colon.
+under its name, a key without a colon. ``make eco-own-checks`` runs the same
+checks on the layout of release 1.1, with the patched testbench for the
+netlist runs, and ``make signoff`` runs both sets.
 
 The layout checks read the database of ``CHECK_STAGE`` (finish unless set)
 in the router's Tcl shell, with the SPEF of the finish stage or, before
