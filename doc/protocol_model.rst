@@ -277,6 +277,9 @@ check covers it.
   accepts this case and counts it as a known imprecision.
 * Coverage of an invalidation that found no free number is lost, and reads that it
   made stale can pass.
+* Neither model has a HASH_SEED write or a clearing pass, so the rules of release
+  1.1 for reads across a write (interface, section 8) are checked by the
+  testbench's directed rounds and reference model alone.
 
 7 Results
 =========

@@ -12,34 +12,33 @@ scan_clk, to be signed off at SS 0.63 V 100 C with hold also at FF.
 
 ![Placement of the release layout](doc/layout.png)
 
-The picture shows the finished placement of the layout of commit 0dd43da,
-which run 15 signed off, by kind of cell: logic in blue, registers in pale
-blue, clock cells in red and repair buffers in green, with fill dimmed and
-no routing. The header pins are on the west edge, the eight mirror replica
-halves stand in two columns beside their slots, the four tracker banks lie
-along the north edge, the untranslated index to the south and the event FIFO
-on the east edge, with the macros' pin edges marked in yellow. It is drawn
-by `make readme-picture`.
+The picture shows the finished placement of release 1.1's layout (run 18,
+commit 493a713), which is release 1.0's layout (run 15, commit 0dd43da) with
+the cells of the change added beside their loads, by kind of cell: logic in
+blue, registers in pale blue, clock cells in red and repair buffers in
+green, with fill dimmed and no routing. The header pins are on the west
+edge, the eight mirror replica halves stand in two columns beside their
+slots, the four tracker banks lie along the north edge, the untranslated
+index to the south and the event FIFO on the east edge, with the macros' pin
+edges marked in yellow. It is drawn by `make readme-picture
+README_PICTURE_DEF=build/ats_tracer_eco1/finish.def`.
 
 ## Status
 
-The design is **signed off**. Run 15, the recorded whole sign-off (`make
-signoff SIGNOFF_FLAGS=--record`) of commit 0dd43da on a clean checkout, gave
-**SIGNOFF PASS** with all 28 checks passed, the die area goal among them,
-and all eight own checks passed at the end of the same run.
-`runs/signoff.csv` holds its figures, and `signoff/pending` is empty. The
-commits after 0dd43da change documents, the run records and one comment in
-the layout settings, so the layout and every figure stay those of run 15.
+Release 1.0 is commit bc9579d and is **signed off**: run 15, the recorded
+whole sign-off of commit 0dd43da on a clean checkout, gave **SIGNOFF PASS**
+with all 28 checks and all eight own checks, and run 16, its release run
+(`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of bc9579d),
+gave **SIGNOFF PASS** with its layout byte-equal to run 15's
+(`doc/release.rst`).
 
-Release 1.0 is commit bc9579d. Its release run, run 16
-(`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of bc9579d,
-which compares its figures with the record and allows nothing open), gave
-**SIGNOFF PASS** with all 28 checks, and its layout was byte-equal to run
-15's (`runs/r16_release_run.rst`). The commits after bc9579d add only that
-record and this paragraph.
-`doc/release.rst` is the release note. Run 14 (53147ab) had failed one item,
-the replay port window of clk_mem, and the memory tree's delay chain was
-changed for it (design review, finding 41).
+Release 1.1 changes the ordering checker's reports across a HASH_SEED write
+(interface, section 8) as a logic change on the routed layout of release
+1.0: a patch of the RTL and testbench (`eco/eco1.patch`) that `make` applies
+to a copy of the sources, and a scripted stage on the routed database
+(`flow/eco1.tcl`), with its own sign-off configuration
+(`signoff/ats_tracer_eco1.toml`) under the same locked limits. Its layout is
+the one now handed over. RUN18_STATUS
 
 The RTL was frozen at commit 73dc3da, and the outline fixed from that netlist
 at 54% starting utilization and 1.4 to 1: core 187.218 x 262.170 um, die
@@ -54,42 +53,46 @@ the flat figure.
 
 ### Targets and results
 
-Each figure names the run and commit that made it. Run 15 is the whole
-sign-off (`make signoff SIGNOFF_FLAGS=--record`) of commit 0dd43da on a clean
-checkout, whose RTL, constraints and layout scripts are those of the release;
-its lines are in `runs/r15_signoff_record.rst`, and `runs/signoff.csv` holds
-its figures. The own checks ran at the end of the same run.
+Each figure names the run that made it. Run 15 is the recorded whole
+sign-off of commit 0dd43da, release 1.0's layout, on a clean checkout
+(`runs/r15_signoff_record.rst`). Run 18 is one `make signoff
+SIGNOFF_FLAGS=--record` of commit 493a713 on a clean checkout, which rebuilt
+both layouts and signed them off side by side
+(`runs/r18_release_1_1_signoff.rst`); its release 1.0 half reads the same
+layout as run 15. `runs/signoff.csv` holds the recorded figures of both
+configurations. The own checks ran on the layouts of the same build.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Release 1.0 (run 15, 0dd43da) | Release 1.1 (run 18, 493a713) |
 |---|---|---|---|
-| Throughput, live | at least 6 headers/ns | 6.000 headers/ns | run 15, 0dd43da |
-| Verdict latency | at most 8 cycles | 6 cycles | run 15, 0dd43da |
-| Bench runs | all pass | 12 of 12 pass | run 15, 0dd43da |
-| Loosely checked verdicts, workload | shown | 1.988% (13.35% on the frozen RTL) | run 15, 0dd43da |
-| Mutants caught | 85% all, 70% control | 93% all (28 of 30), 90% control (18 of 20) | run 15, 0dd43da |
-| Coverage | 90% lines and branches | 99.62% lines, 98.33% branches | run 15, 0dd43da |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | run 15, 0dd43da |
-| Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,661 points on random cycles | run 15, 0dd43da |
-| Equivalence, RTL against the stitched netlist (CI) | proved | EQUIVALENT in 45 s (INCONCLUSIVE and failing with a 5 s budget) | local CI, d65586e (stitched netlist equal on 53147ab) |
-| Size | about 50,000 cells (requirement) | 137,512 cells, 20,851 registers after synthesis | run 15, 0dd43da |
-| Outline, frozen | 54% start, 1.4 to 1 | 53.98% (frozen netlist), 56.49% (current), 1.400, die 51,043 um2 | own checks and die area goal, run 15 |
-| Setup, SS, all modes | no negative slack | +38.5 ps (live), +140.6 ps (replay), +437.8 ps (shift) | run 15, 0dd43da |
-| Hold, FF, all modes | no negative slack | +9.4 ps | run 15, 0dd43da |
-| Slew and capacitance limits | pass | 19 of 19 items | run 15, 0dd43da |
-| Clock crossings | every crossing listed | 9 of 9 items | run 15, 0dd43da |
-| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.1 of 62.5 ps (event port registers earliest; 66.5 ps in run 14 before the chain change) | run 15, 0dd43da |
-| Routing | no violations | 6 of 6 items; global route 649 tracks over on 615 edges, none short (flow) | run 15, 0dd43da |
-| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 45.7 ps, 316.3 ps (live); 45.7 ps, 317.8 ps (replay) | own checks, run 15 |
-| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.5 ps | own checks, run 15 |
-| SLVT share | at most 28% | 7.98% | own checks, run 15 |
-| Idle power, 64 cycles after the last header | at most 15% of full load | 4.3% (2.03 of 46.8 mW) | own checks, run 15 |
-| Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | own checks, run 15 |
-| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063 | own checks, run 15 |
-| Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops | own checks, run 15 |
-| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | run 15, 0dd43da |
-| DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | run 15, 0dd43da |
-| Power, workload at TT | estimate 68 mW | 155.2 mW (106.4 mW in the macros) | run 15, 0dd43da |
-| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks | run 15, 0dd43da |
+| Throughput, live | at least 6 headers/ns | 6.000 headers/ns | R18_RATE |
+| Verdict latency | at most 8 cycles | 6 cycles | R18_LATENCY |
+| Bench runs | all pass | 12 of 12 pass | R18_BENCH |
+| Loosely checked verdicts, workload | shown | 1.988% (13.35% on the frozen RTL) | R18_LOOSE |
+| Mutants caught | 85% all, 70% control | 93% all (28 of 30), 90% control (18 of 20) | R18_MUTANTS |
+| Coverage | 90% lines and branches | 99.62% lines, 98.33% branches | R18_COVERAGE |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | R18_GATESIM |
+| Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,661 points on random cycles | R18_EQUIV |
+| Equivalence, RTL against the stitched netlist (CI) | proved | EQUIVALENT in 45 s (local CI, d65586e) | not run (CI proves release 1.0's stitched netlist) |
+| Size | about 50,000 cells (requirement) | 137,512 cells, 20,851 registers after synthesis | R18_SIZE |
+| Cells added, moved, nets routed again by the change | own goals: at most 3,200, 0, 8,000 | - | R18_FROZEN |
+| Outline, frozen | 54% start, 1.4 to 1 | 53.98% (frozen netlist), 56.49% (current), 1.400, die 51,043 um2 | 56.43% (patched netlist), 1.400, die 51,043 um2 (own check, run 18) |
+| Setup, SS, all modes | no negative slack | +38.5 ps (live), +140.6 ps (replay), +437.8 ps (shift) | R18_SETUP |
+| Hold, FF, all modes | no negative slack | +9.4 ps | R18_HOLD |
+| Slew and capacitance limits | pass | 19 of 19 items | R18_ELECTRICAL |
+| Clock crossings | every crossing listed | 9 of 9 items | R18_CROSSINGS |
+| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.1 of 62.5 ps | R18_CLOCKS |
+| Routing | no violations | 6 of 6 items | R18_ROUTING |
+| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 45.7 ps, 316.3 ps (live); 45.7 ps, 317.8 ps (replay) | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) |
+| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.5 ps | 22.8 ps, 346.7 ps |
+| SLVT share | at most 28% | 7.98% | 8.65% |
+| Idle power, 64 cycles after the last header | at most 15% of full load | 4.3% (2.03 of 46.8 mW) | 4.4% (2.04 of 46.8 mW) |
+| Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | 1,097 samples known in live and replay |
+| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063 | shortest 0.500 ns of 3,063 |
+| Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops | 16 chains, 20,839 flops (the 90 new registers are not scan flops) |
+| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | R18_IR |
+| DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | R18_DECKS |
+| Power, workload at TT | estimate 68 mW | 155.2 mW (cells 48.9, macros 63.4 + 43.0; run 17) | R18_POWER |
+| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks | R18_VERDICT |
 
 ### Open items
 
@@ -107,11 +110,22 @@ by tests, probes or reading the design, and limits of the kit's views.
   `loose_verdict_share_pct`, run 15, down from 13.35% on the frozen RTL).
   The unmarked-at-close window has no directed case, and the reference model
   follows only one second covering invalidation of a way.
-- At a HASH_SEED write every 4 KiB read held in the ordering checker takes
-  the ITags still marking, so a read that the invalidation does not cover can
-  get an E_ORDER (interface, section 8). An early completion followed by a
-  seed write loses its late E_ORDER, and an invalidation after a seed write
-  cannot mark reads held across it. Neither of these two is tested or fixed.
+- Release 1.1 reports every read held across a HASH_SEED write at each
+  later completion that closes an ITag, covered or not, and flushes the late
+  reports that an early completion still owed at the write, marking all
+  such records with E_ORDER bit 53 (interface, section 8). The over-report
+  is by design, since the checker keeps no address of its reads. A read
+  whose completion never frees its entry is reported at every later
+  completion (design review, finding 50). An open invalidation whose pass
+  ends its round in the cycle before the write and that completes in the
+  write's own cycle still misses a covered read on the round's last row
+  (finding 43).
+- A probe (`+test=probe_mark_close`, outside the bench list) shows on both
+  releases that an invalidation completing within two cycles of its pass's
+  mark of a covered read loses that read's E_ORDER, and that a later
+  invalidation reusing the ITag then reports the read wrongly; at the last
+  record of a round a covered write also got V_PASS (design review, finding
+  52). It is not fixed.
 - Large-table entries are replaced round robin even while a checker read
   names them; this is not verified. Large entries covered by two
   invalidations, and the tail overlay of a source read (the overlay of the
@@ -180,7 +194,13 @@ by tests, probes or reading the design, and limits of the kit's views.
 - The size is about 2.75 times the requirement's 50,000 cells (137,512
   standard cells and 14 macros after synthesis), within the locked bound of 150,000 cells without buffers.
 - Hold at FF is +9.4 ps in run 15, below the flow's 10 ps repair margin;
-  the flow's own figure after its last repair was +9.64 ps.
+  the flow's own figure after its last repair was +9.64 ps. On release 1.1
+  the flow reads +8.91 ps, on a scan path of the engine (closed_q[20] to
+  closed_q[18]), after the change's repair had reached +9.82 ps on
+  estimated parasitics.
+- The 90 registers that release 1.1 adds are plain flops outside the 16
+  scan chains, so scan does not observe them, and one tie cell whose load
+  the change moved now drives nothing.
 - Global routing of 0dd43da ends with 649 tracks over capacity on 615 gcell
   edges (none short of tracks), against 91 on 2cfce68, and detailed routing
   still ends clean.
