@@ -18,14 +18,14 @@ the same total as run 15, 155.23 mW at TT on the workload run, with 100% of
 The report's figures and the sums over ``power/instances.tsv`` are listed
 below, in mW.
 
-=====================================  ========  =========  =======  ======
-Part                                   Internal  Switching  Leakage  Total
-=====================================  ========  =========  =======  ======
-Standard cells                         34.29     14.36      0.21     48.86
-Macros, own Liberty power              61.41     0.14       1.80     63.36
-Macros, specification's figures       -         -          -        43.00
-Block                                  -         -          -        155.23
-=====================================  ========  =========  =======  ======
+======================================  ========  =========  =======  ======
+Part                                    Internal  Switching  Leakage  Total
+======================================  ========  =========  =======  ======
+Standard cells                          34.29     14.36      0.21     48.86
+Macros, own Liberty power               61.41     0.14       1.80     63.36
+Macros, specification's figures         -         -          -        43.00
+Block                                   -         -          -        155.23
+======================================  ========  =========  =======  ======
 
 By kind of cell the standard cells split into 13.66 mW in the clock network,
 26.73 mW in registers and 8.47 mW in combinational logic. Sign-off adds the

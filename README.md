@@ -38,7 +38,7 @@ Release 1.1 changes the ordering checker's reports across a HASH_SEED write
 to a copy of the sources, and a scripted stage on the routed database
 (`flow/eco1.tcl`), with its own sign-off configuration
 (`signoff/ats_tracer_eco1.toml`) under the same locked limits. Its layout is
-the one now handed over. RUN18_STATUS
+the one now handed over. Run 18, one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 493a713 (`runs/r18_release_1_1_signoff.rst`), rebuilt both layouts and ran both sign-offs side by side. Its release 1.0 half gave **SIGNOFF PASS** with all 28 checks and the figures of run 15 to the digit. Its release 1.1 half had not ended when the work was landed and was stopped there: it had passed 24 checks, none had failed, and the timing checks clocks, sdc, constrained and exceptions, the goals and the record were still open, so release 1.1 has no verdict and is **not yet signed off**. All eight own checks passed on both layouts of the same build. Release 1.1 has no release run yet, and no release commit is named for it.
 
 The RTL was frozen at commit 73dc3da, and the outline fixed from that netlist
 at 54% starting utilization and 1.4 to 1: core 187.218 x 262.170 um, die
@@ -64,24 +64,24 @@ configurations. The own checks ran on the layouts of the same build.
 
 | Target | Specification | Release 1.0 (run 15, 0dd43da) | Release 1.1 (run 18, 493a713) |
 |---|---|---|---|
-| Throughput, live | at least 6 headers/ns | 6.000 headers/ns | R18_RATE |
-| Verdict latency | at most 8 cycles | 6 cycles | R18_LATENCY |
-| Bench runs | all pass | 12 of 12 pass | R18_BENCH |
-| Loosely checked verdicts, workload | shown | 1.988% (13.35% on the frozen RTL) | R18_LOOSE |
-| Mutants caught | 85% all, 70% control | 93% all (28 of 30), 90% control (18 of 20) | R18_MUTANTS |
-| Coverage | 90% lines and branches | 99.62% lines, 98.33% branches | R18_COVERAGE |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | R18_GATESIM |
-| Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,661 points on random cycles | R18_EQUIV |
+| Throughput, live | at least 6 headers/ns | 6.000 headers/ns | 6.000 headers/ns |
+| Verdict latency | at most 8 cycles | 6 cycles | 6 cycles |
+| Bench runs | all pass | 12 of 12 pass | 12 of 12 pass, the seed-write rounds in the run `cases` |
+| Loosely checked verdicts, workload | shown | 1.988% (13.35% on the frozen RTL) | 1.988% |
+| Mutants caught | 85% all, 70% control | 93% all (28 of 30), 90% control (18 of 20) | pass; the same four survivors (20, 29, 92, 93) |
+| Coverage | 90% lines and branches | 99.62% lines, 98.33% branches | pass, 3 of 3 items (percentages not read) |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
+| Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,661 points on random cycles | pass, 11 of 64,931 points on random cycles |
 | Equivalence, RTL against the stitched netlist (CI) | proved | EQUIVALENT in 45 s (local CI, d65586e) | not run (CI proves release 1.0's stitched netlist) |
-| Size | about 50,000 cells (requirement) | 137,512 cells, 20,851 registers after synthesis | R18_SIZE |
-| Cells added, moved, nets routed again by the change | own goals: at most 3,200, 0, 8,000 | - | R18_FROZEN |
+| Size | about 50,000 cells (requirement) | 137,512 cells, 20,851 registers after synthesis | 136,652 cells, 20,941 registers after synthesis (synthesis report) |
+| Cells added, moved, nets routed again by the change | own goals: at most 3,200, 0, 8,000 | - | 2,797 added (2,070 of the change list), 0 moved, 7,722 routed again |
 | Outline, frozen | 54% start, 1.4 to 1 | 53.98% (frozen netlist), 56.49% (current), 1.400, die 51,043 um2 | 56.43% (patched netlist), 1.400, die 51,043 um2 (own check, run 18) |
-| Setup, SS, all modes | no negative slack | +38.5 ps (live), +140.6 ps (replay), +437.8 ps (shift) | R18_SETUP |
-| Hold, FF, all modes | no negative slack | +9.4 ps | R18_HOLD |
-| Slew and capacitance limits | pass | 19 of 19 items | R18_ELECTRICAL |
-| Clock crossings | every crossing listed | 9 of 9 items | R18_CROSSINGS |
-| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.1 of 62.5 ps | R18_CLOCKS |
-| Routing | no violations | 6 of 6 items | R18_ROUTING |
+| Setup, SS, all modes | no negative slack | +38.5 ps (live), +140.6 ps (replay), +437.8 ps (shift) | +39.2 ps (live), +137.7 ps (replay), +435.9 ps (shift) |
+| Hold, FF, all modes | no negative slack | +9.4 ps | +9.1 ps |
+| Slew and capacitance limits | pass | 19 of 19 items | 19 of 19 items |
+| Clock crossings | every crossing listed | 9 of 9 items | 9 of 9 items |
+| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.1 of 62.5 ps | not read: the clocks check was still running when run 18 was stopped |
+| Routing | no violations | 6 of 6 items | 6 of 6 items; the change routed 6,081 nets again, clean |
 | clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 45.7 ps, 316.3 ps (live); 45.7 ps, 317.8 ps (replay) | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) |
 | clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.5 ps | 22.8 ps, 346.7 ps |
 | SLVT share | at most 28% | 7.98% | 8.65% |
@@ -89,10 +89,10 @@ configurations. The own checks ran on the layouts of the same build.
 | Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | 1,097 samples known in live and replay |
 | Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063 | shortest 0.500 ns of 3,063 |
 | Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops | 16 chains, 20,839 flops (the 90 new registers are not scan flops) |
-| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | R18_IR |
-| DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | R18_DECKS |
-| Power, workload at TT | estimate 68 mW | 155.2 mW (cells 48.9, macros 63.4 + 43.0; run 17) | R18_POWER |
-| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks | R18_VERDICT |
+| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS |
+| DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins |
+| Power, workload at TT | estimate 68 mW | 155.2 mW (cells 48.9, macros 63.4 + 43.0; run 17) | 155.6 mW (cells 49.2, macros 63.4 + 43.0) |
+| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks | not reached: 24 checks passed, none failed, 6 open when stopped |
 
 ### Open items
 
@@ -195,9 +195,9 @@ by tests, probes or reading the design, and limits of the kit's views.
   standard cells and 14 macros after synthesis), within the locked bound of 150,000 cells without buffers.
 - Hold at FF is +9.4 ps in run 15, below the flow's 10 ps repair margin;
   the flow's own figure after its last repair was +9.64 ps. On release 1.1
-  the flow reads +8.91 ps, on a scan path of the engine (closed_q[20] to
-  closed_q[18]), after the change's repair had reached +9.82 ps on
-  estimated parasitics.
+  sign-off reads +9.1 ps (run 18) and the flow +8.91 ps, on a scan path of
+  the engine (closed_q[20] to closed_q[18]), after the change's repair had
+  reached +9.82 ps on estimated parasitics.
 - The 90 registers that release 1.1 adds are plain flops outside the 16
   scan chains, so scan does not observe them, and one tie cell whose load
   the change moved now drives nothing.
