@@ -13,7 +13,7 @@ session, layout of run 15), then release 1.1's change on it, and signed off
 both configurations side by side with seven cores each; its own-check step
 had not started. A 24 GB swap file was added to the machine 25
 minutes into the sign-off, when the two runs together left under 1 GB of
-memory free; at most 3.5 GB of it was used.
+memory free; up to 8.9 GB of it was used.
 
 1 Failing Cases on Release 1.0
 ==============================
