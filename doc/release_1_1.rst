@@ -20,10 +20,11 @@ builds them. The change is a patch of the RTL and the testbench
 ``signoff/ats_tracer_eco1.toml``. Run 18, one ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout of commit 493a713, rebuilt both
 layouts and signed them off side by side. Release 1.0 gave SIGNOFF PASS
-again. Release 1.1's sign-off was stopped unfinished, with no check failed
-and the timing checks clocks, sdc, constrained and exceptions still open
-(``runs/r18_release_1_1_signoff.rst``), so release 1.1 is not yet signed off
-and has had no release run; no release commit is named for it.
+again, and release 1.1's sign-off was stopped unfinished
+(``runs/r18_release_1_1_signoff.rst``). Run 20, the recorded sign-off of
+release 1.1 alone on run 18's build, gave SIGNOFF PASS with all 29 checks
+(``runs/r19_release_1_1_record.rst``). Release 1.1 has had no release run
+yet, so no release commit is named for it.
 
 2 What Changed
 ==============

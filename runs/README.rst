@@ -97,7 +97,8 @@ clock tree stage and later, so their synthesis and placement rows equal run
 alone and has no layout row. The rows of run 18 are those of release 1.1's
 change on the release 1.0 layout, whose stages before it equal run 15's;
 "change" rows are read on global-route parasitics after the new cells are
-placed, after slew repair, after timing repair and after routing.
+placed, after slew repair, after timing repair and after routing. Runs 19
+and 20 signed off run 18's build and have no layout row.
 
 Records:
 
@@ -123,3 +124,5 @@ Records:
 * ``r17_power_parts.rst``: parts of the release 1.0 workload power
 * ``r18_release_1_1_signoff.rst``: release 1.1's change and the whole
   sign-off of both layouts from one clean ``make signoff``
+* ``r19_release_1_1_record.rst``: recorded sign-off of release 1.1, run 19
+  stopped by memory and run 20

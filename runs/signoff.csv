@@ -20,3 +20,24 @@ ats_tracer,setup_slack_ns,0.038485
 ats_tracer,synth_cells,137512
 ats_tracer,timed_endpoints,130180
 ats_tracer,wire_length_um,1.44165e+06
+ats_tracer-eco1,bench_cycles,4931
+ats_tracer-eco1,bench_fullload_end_ns,4667.1
+ats_tracer-eco1,bench_fullload_start_ns,667.1
+ats_tracer-eco1,bench_header_rate_gps,6
+ats_tracer-eco1,bench_idle_end_ns,4931.1
+ats_tracer-eco1,bench_idle_start_ns,4731.1
+ats_tracer-eco1,bench_loose_verdict_share_pct,1.988
+ats_tracer-eco1,bench_verdict_latency_cycles,6
+ats_tracer-eco1,cell_area_um2,21809
+ats_tracer-eco1,core_area_um2,49082.9
+ats_tracer-eco1,die_area_um2,51043
+ats_tracer-eco1,excepted_endpoints,104
+ats_tracer-eco1,exceptions,31
+ats_tracer-eco1,hold_slack_ns,0.009105
+ats_tracer-eco1,max_delays_ns,1
+ats_tracer-eco1,period_ns,1
+ats_tracer-eco1,power_mw,155.587
+ats_tracer-eco1,setup_slack_ns,0.039216
+ats_tracer-eco1,synth_cells,136638
+ats_tracer-eco1,timed_endpoints,130453
+ats_tracer-eco1,wire_length_um,1.49298e+06

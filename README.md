@@ -38,7 +38,17 @@ Release 1.1 changes the ordering checker's reports across a HASH_SEED write
 to a copy of the sources, and a scripted stage on the routed database
 (`flow/eco1.tcl`), with its own sign-off configuration
 (`signoff/ats_tracer_eco1.toml`) under the same locked limits. Its layout is
-the one now handed over. Run 18, one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 493a713 (`runs/r18_release_1_1_signoff.rst`), rebuilt both layouts and ran both sign-offs side by side. Its release 1.0 half gave **SIGNOFF PASS** with all 28 checks and the figures of run 15 to the digit. Its release 1.1 half had not ended when the work was landed and was stopped there: it had passed 24 checks, none had failed, and the timing checks clocks, sdc, constrained and exceptions, the goals and the record were still open, so release 1.1 has no verdict and is **not yet signed off**. All eight own checks passed on both layouts of the same build. Release 1.1 has no release run yet, and no release commit is named for it.
+the one now handed over. Run 18, one `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 493a713
+(`runs/r18_release_1_1_signoff.rst`), rebuilt both layouts and ran both
+sign-offs side by side. Its release 1.0 half gave **SIGNOFF PASS** with all
+28 checks and the figures of run 15 to the digit, and its release 1.1 half
+was stopped unfinished for landing. Run 20 then signed off release 1.1
+alone on run 18's build with `--record` (`runs/r19_release_1_1_record.rst`)
+and gave **SIGNOFF PASS** with all 29 checks; `runs/signoff.csv` holds its
+figures. All eight own checks passed on both layouts of that build. Release
+1.1 has had no release run and no clean `make signoff` that passed both
+configurations in one run, so no release commit is named for it yet.
 
 The RTL was frozen at commit 73dc3da, and the outline fixed from that netlist
 at 54% starting utilization and 1.4 to 1: core 187.218 x 262.170 um, die
@@ -59,10 +69,12 @@ sign-off of commit 0dd43da, release 1.0's layout, on a clean checkout
 SIGNOFF_FLAGS=--record` of commit 493a713 on a clean checkout, which rebuilt
 both layouts and signed them off side by side
 (`runs/r18_release_1_1_signoff.rst`); its release 1.0 half reads the same
-layout as run 15. `runs/signoff.csv` holds the recorded figures of both
+layout as run 15. Run 20 is the recorded sign-off of release 1.1 alone on
+run 18's build (`runs/r19_release_1_1_record.rst`), and gives the release
+1.1 figures of the sign-off checks. `runs/signoff.csv` holds the recorded figures of both
 configurations. The own checks ran on the layouts of the same build.
 
-| Target | Specification | Release 1.0 (run 15, 0dd43da) | Release 1.1 (run 18, 493a713) |
+| Target | Specification | Release 1.0 (run 15, 0dd43da) | Release 1.1 (runs 18 and 20, 493a713) |
 |---|---|---|---|
 | Throughput, live | at least 6 headers/ns | 6.000 headers/ns | 6.000 headers/ns |
 | Verdict latency | at most 8 cycles | 6 cycles | 6 cycles |
@@ -80,7 +92,7 @@ configurations. The own checks ran on the layouts of the same build.
 | Hold, FF, all modes | no negative slack | +9.4 ps | +9.1 ps |
 | Slew and capacitance limits | pass | 19 of 19 items | 19 of 19 items |
 | Clock crossings | every crossing listed | 9 of 9 items | 9 of 9 items |
-| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.1 of 62.5 ps | not read: the clocks check was still running when run 18 was stopped |
+| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.1 of 62.5 ps | 18 of 18 items; replay at SS 52.7 of 62.5 ps (run 20) |
 | Routing | no violations | 6 of 6 items | 6 of 6 items; the change routed 6,081 nets again, clean |
 | clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 45.7 ps, 316.3 ps (live); 45.7 ps, 317.8 ps (replay) | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) |
 | clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.5 ps | 22.8 ps, 346.7 ps |
@@ -92,7 +104,7 @@ configurations. The own checks ran on the layouts of the same build.
 | IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS |
 | DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins |
 | Power, workload at TT | estimate 68 mW | 155.2 mW (cells 48.9, macros 63.4 + 43.0; run 17) | 155.6 mW (cells 49.2, macros 63.4 + 43.0) |
-| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks | not reached: 24 checks passed, none failed, 6 open when stopped |
+| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks | SIGNOFF PASS, 29 of 29 checks (run 20, release 1.1 alone on run 18's build) |
 
 ### Open items
 
@@ -201,6 +213,9 @@ by tests, probes or reading the design, and limits of the kit's views.
 - The 90 registers that release 1.1 adds are plain flops outside the 16
   scan chains, so scan does not observe them, and one tie cell whose load
   the change moved now drives nothing.
+- CI took 1,350 s on the landing of commit 6c5cc66, over its aim of 20
+  minutes, since it runs release 1.1's bench and mutants beside release
+  1.0's.
 - Global routing of 0dd43da ends with 649 tracks over capacity on 615 gcell
   edges (none short of tracks), against 91 on 2cfce68, and detailed routing
   still ends clean.
