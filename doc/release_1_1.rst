@@ -23,8 +23,11 @@ layouts and signed them off side by side. Release 1.0 gave SIGNOFF PASS
 again, and release 1.1's sign-off was stopped unfinished
 (``runs/r18_release_1_1_signoff.rst``). Run 20, the recorded sign-off of
 release 1.1 alone on run 18's build, gave SIGNOFF PASS with all 29 checks
-(``runs/r19_release_1_1_record.rst``). Release 1.1 has had no release run
-yet, so no release commit is named for it.
+(``runs/r19_release_1_1_record.rst``). Release 1.1 is commit d4c26bb: run
+21, its release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of d4c26bb with an empty build folder), gave SIGNOFF PASS for both
+configurations and passed all own checks on both layouts, with layouts
+byte-equal to run 18's (``runs/r21_release_1_1_release_run.rst``).
 
 2 What Changed
 ==============

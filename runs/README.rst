@@ -126,3 +126,4 @@ Records:
   sign-off of both layouts from one clean ``make signoff``
 * ``r19_release_1_1_record.rst``: recorded sign-off of release 1.1, run 19
   stopped by memory and run 20
+* ``r21_release_1_1_release_run.rst``: release run of d4c26bb, release 1.1

@@ -46,9 +46,16 @@ sign-offs side by side. Its release 1.0 half gave **SIGNOFF PASS** with all
 was stopped unfinished for landing. Run 20 then signed off release 1.1
 alone on run 18's build with `--record` (`runs/r19_release_1_1_record.rst`)
 and gave **SIGNOFF PASS** with all 29 checks; `runs/signoff.csv` holds its
-figures. All eight own checks passed on both layouts of that build. Release
-1.1 has had no release run and no clean `make signoff` that passed both
-configurations in one run, so no release commit is named for it yet.
+figures. All eight own checks passed on both layouts of that build.
+
+Release 1.1 is commit d4c26bb and is **signed off**: run 21, its release run
+(`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of d4c26bb with
+an empty build folder, `runs/r21_release_1_1_release_run.rst`), rebuilt both
+layouts and gave **SIGNOFF PASS** for release 1.0 (29 checks, record 23 of
+23 against run 15) and for release 1.1 (30 checks, record 23 of 23 against
+run 20) in one run, with all eight own checks passing on both layouts. Its
+databases, SPEF and every view but the GDS are byte-equal to run 18's, and
+the GDS differs only in its dates.
 
 The RTL was frozen at commit 73dc3da, and the outline fixed from that netlist
 at 54% starting utilization and 1.4 to 1: core 187.218 x 262.170 um, die
@@ -72,7 +79,9 @@ both layouts and signed them off side by side
 layout as run 15. Run 20 is the recorded sign-off of release 1.1 alone on
 run 18's build (`runs/r19_release_1_1_record.rst`), and gives the release
 1.1 figures of the sign-off checks. `runs/signoff.csv` holds the recorded figures of both
-configurations. The own checks ran on the layouts of the same build.
+configurations. The own checks ran on the layouts of the same build. Run
+21, the release run of d4c26bb, gave every figure of both columns again to
+the digit, from byte-equal layouts.
 
 | Target | Specification | Release 1.0 (run 15, 0dd43da) | Release 1.1 (runs 18 and 20, 493a713) |
 |---|---|---|---|
@@ -104,7 +113,7 @@ configurations. The own checks ran on the layouts of the same build.
 | IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS |
 | DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins |
 | Power, workload at TT | estimate 68 mW | 155.2 mW (cells 48.9, macros 63.4 + 43.0; run 17) | 155.6 mW (cells 49.2, macros 63.4 + 43.0) |
-| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks | SIGNOFF PASS, 29 of 29 checks (run 20, release 1.1 alone on run 18's build) |
+| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 of 28 checks | SIGNOFF PASS, 29 of 29 checks (run 20, release 1.1 alone on run 18's build); 30 of 30 with the record check in release run 21 (d4c26bb), beside release 1.0's 29 of 29 |
 
 ### Open items
 
@@ -213,9 +222,9 @@ by tests, probes or reading the design, and limits of the kit's views.
 - The 90 registers that release 1.1 adds are plain flops outside the 16
   scan chains, so scan does not observe them, and one tie cell whose load
   the change moved now drives nothing.
-- CI took 1,350 s on the landing of commit 6c5cc66, over its aim of 20
-  minutes, since it runs release 1.1's bench and mutants beside release
-  1.0's.
+- CI took 1,350 s on the landing of commit 6c5cc66 and 1,291 s on that of
+  d4c26bb, over its aim of 20 minutes, since it runs release 1.1's bench and
+  mutants beside release 1.0's.
 - Global routing of 0dd43da ends with 649 tracks over capacity on 615 gcell
   edges (none short of tracks), against 91 on 2cfce68, and detailed routing
   still ends clean.
