@@ -122,6 +122,11 @@ change adds the ones below.
   its E_ORDER in both releases (design review, finding 52), shown by the
   probe ``+test=probe_mark_close``, which fails and is outside the bench list.
 * The 90 new registers are not on a scan chain.
+* The memory tree keeps less margin than in release 1.0's run 15: the
+  event port registers lie 52.7 ps before clk_mem's mean arrival in replay
+  at SS (9.8 ps inside the 62.5 ps window, against 10.4 ps), and the FIFO
+  macro 346.7 ps from the port (3.3 ps inside the 350 ps limit, against
+  3.5 ps), in runs 20 and 21.
 * Hold at FF is +9.1 ps at sign-off, below the flow's 10 ps margin, on a
   scan path of the engine (closed_q[20] to closed_q[18]) that is 0.3 ps
   below release 1.0's worst path; the change's repair reached +9.8 ps only on

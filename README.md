@@ -174,6 +174,15 @@ by tests, probes or reading the design, and limits of the kit's views.
   mean (10.4 ps inside the window) and the macro 346.5 ps from the port
   (3.5 ps inside its limit, 1.5 ps in a plain OpenSTA session on the
   hand-off views). The chain must be set again if the core tree moves.
+  On release 1.1 (runs 20 and 21) the window is 52.7 ps (9.8 ps inside,
+  0.6 ps less than run 15) and the macro 346.7 ps from the port (3.3 ps
+  inside, 0.2 ps less), so both limits hold but run 15's margins are not
+  kept in full. The mean port-register arrival moved 0.7 ps later (353.9
+  to 354.6 ps) and the event port's earliest register 0.2 ps; the change
+  added its 90 registers to the core tree and touched no
+  cell of the memory tree, which is the likely cause but was not traced.
+  No tree change was made for it, since [frozen] clock_tree keeps the
+  tree.
 - Synthesis infers no leaf clock gates, which the plan had; the root gates
   alone meet the idle target.
 - The power of the workload was 155.2 mW at TT in run 15, far above the
