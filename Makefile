@@ -74,11 +74,12 @@ signoff: gds handoff sources eco-frozen-check eco-gds eco-handoff
 # ----------------------------------------------------------------------------
 # The bench, coverage and mutant checks need only the sources, so they run
 # beside the flow for release 1.0 and for its change, and the job fails if
-# any side fails.
+# any side fails. Each release's bench and mutants run side by side in one
+# make, which brings the patched copy up to date once for both.
 ci:
 	mkdir -p build/ci
-	( $(MAKE) bench && $(MAKE) mutants ) > build/ci/function.log 2>&1 & function=$$!; \
-	( $(MAKE) eco-bench && $(MAKE) eco-mutants ) > build/ci/eco1_function.log 2>&1 & change=$$!; \
+	$(MAKE) -j2 -Otarget bench mutants > build/ci/function.log 2>&1 & function=$$!; \
+	$(MAKE) -j2 -Otarget eco-bench eco-mutants > build/ci/eco1_function.log 2>&1 & change=$$!; \
 	$(MAKE) flow-ci check-floorplan early; layout=$$?; \
 	$(MAKE) equiv-ci || layout=1; \
 	wait $$function; status=$$?; \
