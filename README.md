@@ -90,7 +90,7 @@ the digit, from byte-equal layouts.
 | Bench runs | all pass | 12 of 12 pass | 12 of 12 pass, the seed-write rounds in the run `cases` |
 | Loosely checked verdicts, workload | shown | 1.988% (13.35% on the frozen RTL) | 1.988% |
 | Mutants caught | 85% all, 70% control | 93% all (28 of 30), 90% control (18 of 20) | pass; the same four survivors (20, 29, 92, 93) |
-| Coverage | 90% lines and branches | 99.62% lines, 98.33% branches | pass, 3 of 3 items (percentages not read) |
+| Coverage | 90% lines and branches | 99.62% lines, 98.33% branches | 99.63% lines, 98.35% branches (release run 21, d4c26bb) |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
 | Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,661 points on random cycles | pass, 11 of 64,931 points on random cycles |
 | Equivalence, RTL against the stitched netlist (CI) | proved | EQUIVALENT in 45 s (local CI, d65586e) | not run (CI proves release 1.0's stitched netlist) |
@@ -232,8 +232,13 @@ by tests, probes or reading the design, and limits of the kit's views.
   scan chains, so scan does not observe them, and one tie cell whose load
   the change moved now drives nothing.
 - CI took 1,350 s on the landing of commit 6c5cc66 and 1,291 s on that of
-  d4c26bb, over its aim of 20 minutes, since it runs release 1.1's bench and
-  mutants beside release 1.0's.
+  d4c26bb, over its aim of 20 minutes, since it ran each release's mutants
+  after its bench. CI now runs them side by side: a local run of `.ci/run`
+  with an empty HOME on a clean checkout took 1,283 s before that change and
+  855 s after it. The coverage check of release 1.1's patched sources is
+  still left out of CI, since a local run with it took 2,610 s (2,608 s in
+  that check); the whole sign-off runs it (99.63% lines, 98.35% branches in
+  run 21).
 - Global routing of 0dd43da ends with 649 tracks over capacity on 615 gcell
   edges (none short of tracks), against 91 on 2cfce68, and detailed routing
   still ends clean.
