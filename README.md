@@ -235,7 +235,7 @@ by tests, probes or reading the design, and limits of the kit's views.
   d4c26bb, over its aim of 20 minutes, since it ran each release's mutants
   after its bench. CI now runs them side by side: a local run of `.ci/run`
   with an empty HOME on a clean checkout took 1,283 s before that change and
-  855 s after it. The coverage check of release 1.1's patched sources is
+  855 s and 931 s in two runs after it (commits 44991e0 and e208139). The coverage check of release 1.1's patched sources is
   still left out of CI, since a local run with it took 2,610 s (2,608 s in
   that check); the whole sign-off runs it (99.63% lines, 98.35% branches in
   run 21).
