@@ -2,6 +2,10 @@
 # eco.mk : release 1.1 change on the routed release 1.0 layout
 # ============================================================================
 
+# The Makefile no longer includes this file. The change that it applies is
+# part of rtl/ and tb/ now, so it runs only at commit d4c26bb, where rtl/
+# holds release 1.0 and the Makefile includes it.
+
 ECO_NAME    := $(TOP)_eco1
 ECO         := build/$(ECO_NAME)
 ECO_SRC     := $(ECO)/src

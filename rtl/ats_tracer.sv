@@ -427,6 +427,7 @@ module ats_tracer
   logic [ITAG_COUNT-1:0]                   mark_set;
   logic                                    mark_late;
   logic [ITAG_W-1:0]                       mark_late_itag;
+  logic                                    late_flush;
   logic                                    visit_valid;
   logic [7:0]                              visit_row;
   logic [H2D_SLOTS-1:0]                    lmark_valid;
@@ -487,6 +488,7 @@ module ats_tracer
     .mark_set            (mark_set),
     .mark_late           (mark_late),
     .mark_late_itag      (mark_late_itag),
+    .late_flush          (late_flush),
     .visit_valid         (visit_valid),
     .visit_row           (visit_row),
     .lmark_valid         (lmark_valid),
@@ -549,6 +551,7 @@ module ats_tracer
     .mark_set         (mark_set),
     .mark_late        (mark_late),
     .mark_late_itag   (mark_late_itag),
+    .late_flush       (late_flush),
     .visit_valid      (visit_valid),
     .visit_row        (visit_row),
     .lmark_valid      (lmark_valid),

@@ -75,6 +75,7 @@ module inv_engine
   output logic [ITAG_COUNT-1:0]                  mark_set,
   output logic                                   mark_late,
   output logic [ITAG_W-1:0]                      mark_late_itag,
+  output logic                                   late_flush,
   output logic                                   visit_valid,
   output logic [7:0]                             visit_row,
   output logic                                   settle,
@@ -1318,13 +1319,30 @@ module inv_engine
     visit_after_row_q <= visit_row_q;
   end
 
+  // An invalidation that completed before a HASH_SEED write, while its pass
+  // was still marking, owes late reports that the pass can no longer make,
+  // because the clear empties the index. At the first cycle of the clear
+  // the checker is told to report every read still waiting for the pass.
+  // The clear also drops the decisions of the last two compared rows, so a
+  // number that finished its lap in the cycle before still counts.
+  logic [INV_NUMBERS-1:0] marking_before_q;
+  logic [INV_NUMBERS-1:0] unfinished_closed;
+  logic                   flush_now;
+
+  always_ff @(posedge clk) begin
+    marking_before_q <= marking_q;
+  end
+
+  assign unfinished_closed = (closed_q | closing_numbers) & (marking_q | marking_before_q);
+  assign flush_now         = clear_active && clear_row == '0 && unfinished_closed != '0;
+
   always_comb begin
     note_new               = '0;
     note_new.mark          = decided_q.mark;
     note_new.entry         = decided_q.entry;
     note_new.set           = decided_q.set;
-    note_new.late          = decided_q.late;
-    note_new.late_number   = decided_q.late_number;
+    note_new.late          = decided_q.late || flush_now;
+    note_new.late_number   = decided_q.late ? decided_q.late_number : lowest_number(unfinished_closed);
     note_new.visit         = visit_after_q;
     note_new.row           = visit_after_row_q;
     note_new.large_mark    = large_mark_valid;
@@ -1340,10 +1358,22 @@ module inv_engine
     end
   end
 
+  // The flush travels beside the notes, whose late bit it sets.
+  logic [MARK_DELAY-1:0] flush_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      flush_q <= '0;
+    end else begin
+      flush_q <= {flush_q[MARK_DELAY-2:0], flush_now};
+    end
+  end
+
   assign mark_valid     = note_q[MARK_DELAY-1].mark;
   assign mark_entry     = note_q[MARK_DELAY-1].entry;
   assign mark_set       = note_q[MARK_DELAY-1].set;
   assign mark_late      = note_q[MARK_DELAY-1].late;
+  assign late_flush     = flush_q[MARK_DELAY-1];
   // A number that closed early is not freed before its late marks are out,
   // so its ITag is looked up on the way out, off the decide path.
   assign mark_late_itag = itag_of_codes[note_q[MARK_DELAY-1].late_number];

@@ -40,6 +40,7 @@ module order_cam
   input  logic [ITAG_COUNT-1:0]                 mark_set,
   input  logic                                  mark_late,
   input  logic [ITAG_W-1:0]                     mark_late_itag,
+  input  logic                                  late_flush,
   input  logic                                  visit_valid,
   input  logic [7:0]                            visit_row,
   input  logic                                  settle,
@@ -97,6 +98,7 @@ module order_cam
   logic [CAM_DEPTH-1:0]                 report_q;
   logic [CAM_DEPTH-1:0]                 late_q;
   logic [CAM_DEPTH-1:0][ITAG_W-1:0]     report_itag_q;
+  logic [CAM_DEPTH-1:0]                 unmapped_q;
 
   logic [CAM_DEPTH-1:0]                 occupied;
 
@@ -208,6 +210,20 @@ module order_cam
     end
     if (seed_mark) begin
       seed_set_q <= seed_itags;
+    end
+  end
+
+  // Reads held at the write have lost their translations to the clear, so
+  // no pass can find them. Each is marked a cycle after the last insert of
+  // the window, and from then on is reported at every invalidation
+  // completion while it stays held. Its records carry the mark.
+  logic seed_arm_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      seed_arm_q <= 1'b0;
+    end else begin
+      seed_arm_q <= seed_left_q == 2'd1;
     end
   end
 
@@ -368,6 +384,7 @@ module order_cam
   logic [CAM_DEPTH-1:0]                 freed;
   logic [CAM_DEPTH-1:0]                 released;
   logic [CAM_DEPTH-1:0]                 order_hit;
+  logic [CAM_DEPTH-1:0]                 seed_hit;
   logic [CAM_DEPTH-1:0][ITAG_W-1:0]     order_itag;
   logic [CAM_DEPTH-1:0]                 late_hit;
   logic [CAM_DEPTH-1:0]                 mark_hit;
@@ -375,6 +392,10 @@ module order_cam
   logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] seed_set;
   logic [CAM_DEPTH-1:0]                 visit_hit;
   logic [CAM_DEPTH-1:0]                 report_lost;
+
+  logic [ITAG_W-1:0] closing_first;
+
+  assign closing_first = lowest_itag(cls_itags);
 
   always_comb begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
@@ -389,10 +410,12 @@ module order_cam
       meet          = content_q[e].mask & cls_itags;
       order_hit[e]  = cls_valid && valid_q[e] && !freed[e] && meet != '0;
       order_itag[e] = lowest_itag(meet);
+      seed_hit[e]   = cls_valid && valid_q[e] && !freed[e] && meet == '0 && unmapped_q[e];
       mark_hit[e]   = mark_valid && valid_q[e] && !content_q[e].in_large &&
                       content_q[e].entry == mark_entry;
-      late_hit[e]   = mark_valid && mark_late && (suspect_q[e] || done_q[e]) &&
-                      !content_q[e].in_large && content_q[e].entry == mark_entry;
+      late_hit[e]   = mark_late && (suspect_q[e] || done_q[e]) && !content_q[e].in_large &&
+                      (late_flush ? !(report_q[e] && late_q[e]) :
+                                    mark_valid && content_q[e].entry == mark_entry);
       large_set[e]  = '0;
       for (int j = 0; j < H2D_SLOTS; j++) begin
         if (lmark_valid[j] && valid_q[e] && content_q[e].in_large &&
@@ -403,7 +426,7 @@ module order_cam
       seed_set[e]   = (valid_q[e] && !content_q[e].in_large) ? seed_add : '0;
       visit_hit[e]  = visit_valid && !content_q[e].in_large &&
                       content_q[e].entry[ENTRY_W-1:1] == visit_row;
-      report_lost[e] = report_q[e] && (order_hit[e] || late_hit[e]);
+      report_lost[e] = report_q[e] && (order_hit[e] || seed_hit[e] || late_hit[e]);
     end
   end
 
@@ -436,6 +459,7 @@ module order_cam
   end
 
   function automatic logic [EVENT_W-1:0] order_event(input logic               late,
+                                                      input logic               unmapped,
                                                       input logic [ITAG_W-1:0]  itag,
                                                       input logic [KEY_W-1:0]   key,
                                                       input logic [ENTRY_W-1:0] entry);
@@ -444,6 +468,7 @@ module order_cam
     record[63:60] = E_ORDER;
     record[59]    = late;
     record[58:54] = itag;
+    record[53]    = unmapped;
     record[52:37] = key[KEY_W-1:TAG_W];
     record[36:27] = key[TAG_W-1:0];
     record[26:18] = entry;
@@ -461,7 +486,8 @@ module order_cam
   end
 
   always_ff @(posedge clk) begin
-    drain_record_q <= order_event(late_send, report_itag_q[drain_index],
+    drain_record_q <= order_event(late_send, unmapped_q[drain_index],
+                                  report_itag_q[drain_index],
                                   content_q[drain_index].key, content_q[drain_index].entry);
   end
 
@@ -547,13 +573,15 @@ module order_cam
           suspect_q[e] <= 1'b0;
           done_q[e]    <= 1'b0;
         end
-        if (cls_valid && cls_early && valid_q[e] && !freed[e] && !content_q[e].in_large) begin
+        // A read that carried a closing ITag has had its report.
+        if (cls_valid && cls_early && valid_q[e] && !freed[e] && !content_q[e].in_large &&
+            !order_hit[e] && !seed_hit[e]) begin
           suspect_q[e] <= 1'b1;
         end
         if (order_taken[e] || late_taken[e]) begin
           report_q[e] <= 1'b0;
         end
-        if ((order_hit[e] || late_hit[e]) && !report_q[e]) begin
+        if ((order_hit[e] || seed_hit[e] || late_hit[e]) && !report_q[e]) begin
           report_q[e] <= 1'b1;
         end
         if (written) begin
@@ -567,10 +595,24 @@ module order_cam
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
+      if (candidate_used[0] && candidate[0][e] || candidate_used[1] && candidate[1][e] ||
+          candidate_used[2] && candidate[2][e] || candidate_used[3] && candidate[3][e]) begin
+        unmapped_q[e] <= 1'b0;
+      end else if (seed_arm_q && occupied[e]) begin
+        unmapped_q[e] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CAM_DEPTH; e++) begin
       if (!report_q[e]) begin
         if (order_hit[e]) begin
           late_q[e]        <= 1'b0;
           report_itag_q[e] <= order_itag[e];
+        end else if (seed_hit[e]) begin
+          late_q[e]        <= 1'b0;
+          report_itag_q[e] <= closing_first;
         end else if (late_hit[e]) begin
           late_q[e]        <= 1'b1;
           report_itag_q[e] <= mark_late_itag;

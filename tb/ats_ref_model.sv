@@ -29,6 +29,9 @@ package ats_ref_pkg;
   localparam int CLEAR_DONE     = CLEAR_CYCLES + 2;
   localparam int CAM_MIN        = 24;
   localparam int CAM_MAX        = 48;
+  // A pass takes at least two cycles a row, so a range is surely still
+  // marking this long after its request.
+  localparam int MARK_MIN       = 512;
   // A source that made a record this recently may still hold it.
   localparam int SOURCE_BUSY    = 10;
   // Every configuration packet is answered while the sender keeps to these
@@ -331,6 +334,9 @@ package ats_ref_pkg;
     bit          uncertain;      // the read may not be in the checker
     logic [31:0] itags;
     logic [31:0] seed_itags;     // taken at a seed write, covering or not
+    logic [31:0] seed_sure;      // of those, ranges surely still marking at the write
+    longint      held_since;     // first seed write the read was held across, -1 none
+    logic [31:0] early_loose;    // early completions it was held at, not covering
     logic [35:0] upage;
     logic [35:0] umask;
     logic [19:0] pasid;
@@ -412,6 +418,8 @@ package ats_ref_pkg;
     int          itag_inv [32];
     logic [31:0] itag_closed_now;
     cam_t        cam [$];
+    cam_t        early_gone [$];
+    int          loose_orders;
     freed_way_t  freed_ways [$];
     int          cam_depth_min;
     int          cam_depth_max;
@@ -449,6 +457,7 @@ package ats_ref_pkg;
       cam_depth_max  = CAM_MAX;
       untracked_sure = 0;
       untracked_maybe = 0;
+      loose_orders   = 0;
       period_restarted = 1'b0;
       foreach (source_cycle[i]) source_cycle[i] = -100;
       reset_state();
@@ -475,6 +484,7 @@ package ats_ref_pkg;
       foreach (itag_inv[i]) itag_inv[i] = -1;
       itag_closed_now = '0;
       cam.delete();
+      early_gone.delete();
       freed_ways.delete();
       fill_queue.delete();
       fill_ready_at = -100;
@@ -813,14 +823,110 @@ package ats_ref_pkg;
     endfunction
 
     // Reads held on a 4 KiB translation take the ITag of every range that
-    // may still be marking, whether it covers them or not.
+    // may still be marking, whether it covers them or not. A completion in
+    // the write's own cycle counts as not complete, and one that came in a
+    // lower slot has closed its ITag already, so it is reported here. Reads
+    // on large translations, and 4 KiB reads on a range whose lap may have
+    // ended, may or may not be reported for it, because the rule does not
+    // say whether such a completion comes later than the write.
     function void take_seed_itags(int c);
-      if (cam[c].set < 0)
-        return;
+      logic [31:0] closed_now;
+      int          first;
+      logic [63:0] care;
+      bit          sure;
+      if (cam[c].held_since < 0)
+        cam[c].held_since = cycle;
+      // a record made in the write's own cycle is one of a held read
+      if (cam[c].order_cycle == cycle && cam[c].order_event >= 0)
+        events[cam[c].order_event].value[53] = 1'b1;
+      closed_now = '0;
+      sure       = (cam[c].set >= 0);
       foreach (invs[i])
-        if (invs[i].numbered && !invs[i].closed && itag_inv[invs[i].itag] == i &&
-            cycle < invs[i].arrival + MARK_BOUND && !cam[c].itags[invs[i].itag])
+        if (cam[c].set >= 0 && invs[i].numbered && !invs[i].closed && itag_inv[invs[i].itag] == i &&
+            cycle < invs[i].arrival + MARK_BOUND && !cam[c].itags[invs[i].itag]) begin
           cam[c].seed_itags[invs[i].itag] = 1'b1;
+          if (cycle < invs[i].arrival + MARK_MIN)
+            cam[c].seed_sure[invs[i].itag] = 1'b1;
+        end else if (invs[i].numbered && invs[i].closed && invs[i].close_cycle == cycle) begin
+          closed_now[invs[i].itag] = 1'b1;
+          if (cycle >= invs[i].arrival + MARK_MIN || invs[i].number_unsure) sure = 1'b0;
+        end
+      if (closed_now == 0 || cam[c].order_cycle == cycle)
+        return;
+      first = 0;
+      while (!closed_now[first]) first++;
+      care = '1;
+      if (!cam[c].entry_known) care[26:18] = '0;
+      if (!sure && $countones(closed_now) > 1) care[58:54] = '0;
+      cam[c].order_event = expect_event(order_record(1'b0, first[4:0], cam[c]), care,
+                                        cam[c].uncertain || !sure, SOURCE_ORDER, cycle);
+      cam[c].order_cycle = cycle;
+      if (!sure) loose_orders++;
+    endfunction
+
+    // An early completion's pass can no longer reach the reads on rows ahead
+    // of it, so they are reported at the write with late = 1. The model does
+    // not know the pass's row, so a read that the range does not cover may
+    // or may not be reported. A covered one already has its record.
+    function void report_early_reads();
+      logic [31:0] waiting;
+      int          count;
+      int          first;
+      waiting = '0;
+      count   = 0;
+      foreach (invs[i])
+        if (invs[i].numbered && invs[i].closed && invs[i].close_cycle < cycle &&
+            cycle < invs[i].arrival + MARK_BOUND) begin
+          waiting[invs[i].itag] = 1'b1;
+          count++;
+        end
+      if (count == 0) begin
+        early_gone.delete();
+        return;
+      end
+      first = 0;
+      while (!waiting[first]) first++;
+      // A late report still owed leaves now with seed = 1 and the ITag of any
+      // early completion, or came from the pass before the write with seed = 0.
+      foreach (events[i])
+        if (!events[i].matched && events[i].value[63:60] == E_ORDER && events[i].care[59] == 1'b0) begin
+          events[i].care[53] = 1'b0;
+          if (count > 1) events[i].care[58:54] = '0;
+        end
+      // a read waiting for an ended lap is reported if another is still marking
+      foreach (cam[c])
+        if (cam[c].set >= 0 && cam[c].early_loose != 0) begin
+          expect_early_record(cam[c], first, count == 1);
+          cam[c].early_loose = '0;
+        end
+      foreach (early_gone[g])
+        if (early_gone[g].early_loose != 0)
+          expect_early_record(early_gone[g], first, count == 1);
+      early_gone.delete();
+    endfunction
+
+    function void expect_early_record(cam_t entry, int itag, bit itag_known);
+      logic [63:0] record;
+      logic [63:0] care;
+      if (entry.order_cycle == cycle)
+        return;
+      care = '1;
+      if (!entry.entry_known) care[26:18] = '0;
+      if (!itag_known) care[58:54] = '0;
+      record = order_record(1'b1, itag[4:0], entry);
+      record[53] = 1'b1;
+      void'(expect_event(record, care, 1'b1, SOURCE_ORDER, cycle));
+      loose_orders++;
+    endfunction
+
+    // A read that leaves the checker while an early completion's pass still
+    // owes it a report is kept here until the next seed write or the pass's end.
+    function void note_gone(cam_t entry);
+      if (entry.early_loose == 0)
+        return;
+      early_gone = early_gone.find(item) with (item.insert_cycle + MARK_BOUND > cycle);
+      entry.insert_cycle = cycle;
+      early_gone.push_back(entry);
     endfunction
 
     // The clearing pass frees every closed number at once.
@@ -828,6 +934,12 @@ package ats_ref_pkg;
       foreach (invs[i])
         if (invs[i].numbered && invs[i].closed && invs[i].cleared_at < 0 && cycle < free_sure(i))
           invs[i].cleared_at = cycle;
+      report_early_reads();
+      // The rule sets the seed bit from the write on. Records of the two
+      // cycles before it may be made after the write too, so either is taken.
+      foreach (events[i])
+        if (events[i].value[63:60] == E_ORDER && events[i].cycle >= cycle - 2 && events[i].cycle < cycle)
+          events[i].care[53] = 1'b0;
       foreach (cam[c])
         take_seed_itags(c);
       seed_cycle   = cycle;
@@ -1636,6 +1748,9 @@ package ats_ref_pkg;
       entry.large_index = large_index;
       entry.itags       = '0;
       entry.seed_itags  = '0;
+      entry.seed_sure   = '0;
+      entry.held_since  = -1;
+      entry.early_loose = '0;
       entry.upage       = upage;
       entry.umask       = umask;
       entry.pasid       = pasid;
@@ -1661,6 +1776,7 @@ package ats_ref_pkg;
           if (cam[i].order_event >= 0 && events[cam[i].order_event].care[59] == 1'b0)
             events[cam[i].order_event].optional = 1'b1;
           note_freed(cam[i]);
+          note_gone(cam[i]);
           cam.delete(i);
           break;
         end
@@ -1676,6 +1792,12 @@ package ats_ref_pkg;
         untracked_maybe++;
       end
       entry.uncertain = uncertain;
+      // a 4 KiB read above an early completion of its own cycle may be owed a report too
+      if (set >= 0 && itag_closed_now != 0)
+        foreach (invs[i])
+          if (invs[i].numbered && invs[i].closed && invs[i].close_cycle == cycle &&
+              itag_closed_now[invs[i].itag] && cycle < invs[i].arrival + MARK_BOUND)
+            entry.early_loose[invs[i].itag] = 1'b1;
       cam.push_back(entry);
       if (cycle == seed_cycle)
         take_seed_itags(cam.size() - 1);
@@ -1718,6 +1840,7 @@ package ats_ref_pkg;
           if (cam[i].order_event >= 0 && cam[i].order_cycle == cycle)
             events[cam[i].order_event].optional = 1'b1;
           note_freed(cam[i]);
+          note_gone(cam[i]);
           cam.delete(i);
           return;
         end
@@ -1730,6 +1853,7 @@ package ats_ref_pkg;
       record[59]    = late;
       record[58:54] = itag;
       record[52:37] = entry.requester;
+      record[53]    = (entry.held_since >= 0);
       record[36:27] = entry.tag;
       record[26:18] = entry.entry;
       return record;
@@ -1836,6 +1960,58 @@ package ats_ref_pkg;
       return mask | only(V_PASS);
     endfunction
 
+    // A read held across a seed write has lost its translation to the clear,
+    // so it is reported at every closing completion, covered or not, with
+    // late = 0. It names the lowest closing ITag that it carries, else any
+    // closing one. Whether it carries an ITag is certain only for a mark
+    // made before the write: a covering range requested before t - 1 (t for
+    // a 4 KiB read, which takes every still marking ITag at the write) or a
+    // seed ITag of a range surely still marking. A later range may reach the
+    // read through a mirror or large entry refilled since.
+    function void expect_held_record(int c, logic [31:0] closing, logic [31:0] hit,
+                                     logic [31:0] seed_hit);
+      logic [31:0] counted;
+      logic [31:0] certain;
+      logic [31:0] carried;
+      logic [31:0] maybe;
+      logic [63:0] care;
+      int          first;
+      counted = '0;
+      certain = '0;
+      carried = '0;
+      maybe   = '0;
+      for (int t = 0; t < 32; t++)
+        if (closing[t] && invs[itag_inv[t]].numbered) begin
+          int inv;
+          inv = itag_inv[t];
+          counted[t] = 1'b1;
+          if (!invs[inv].number_unsure) certain[t] = 1'b1;
+          if (seed_hit[t] && cam[c].seed_sure[t])
+            carried[t] = 1'b1;
+          else if (hit[t] && invs[inv].arrival < cam[c].held_since - ((cam[c].set >= 0) ? 0 : 1))
+            carried[t] = 1'b1;
+          else if (hit[t] || seed_hit[t] || invs[inv].arrival >= cam[c].held_since - 1)
+            maybe[t] = 1'b1;
+        end
+      if (counted == 0)
+        return;
+      care = '1;
+      if (!cam[c].entry_known) care[26:18] = '0;
+      first = 0;
+      if (carried != 0) begin
+        while (!carried[first]) first++;
+        // a lower ITag that the read may carry could be named instead
+        for (int t = 0; t < first; t++)
+          if (maybe[t]) care[58:54] = '0;
+      end else begin
+        while (!counted[first]) first++;
+        if ($countones(counted) > 1) care[58:54] = '0;
+      end
+      cam[c].order_event = expect_event(order_record(1'b0, first[4:0], cam[c]), care,
+                                        cam[c].uncertain || certain == 0, SOURCE_ORDER, cycle);
+      cam[c].order_cycle = cycle;
+    endfunction
+
     function verdict_mask_t do_inv_cpl(logic [127:0] tlp);
       logic [31:0] vector;
       logic [31:0] closing;
@@ -1880,10 +2056,26 @@ package ats_ref_pkg;
         bit          early;
         logic [31:0] seed_hit;
         logic [31:0] either;
+        logic [31:0] sure;
         hit      = cam[i].itags & closing;
         seed_hit = cam[i].seed_itags & closing;
         either   = hit | seed_hit;
+        sure     = hit | (seed_hit & cam[i].seed_sure);
+
+        // an early completion may owe an uncovered 4 KiB read a report at a later seed write
+        if (cam[i].set >= 0)
+          for (int t = 0; t < 32; t++)
+            if (closing[t] && !sure[t] && invs[itag_inv[t]].numbered &&
+                cycle < invs[itag_inv[t]].arrival + MARK_BOUND)
+              cam[i].early_loose[t] = 1'b1;
+
         cam[i].seed_itags &= ~closing;
+        cam[i].seed_sure  &= ~closing;
+        cam[i].itags      &= ~closing;
+        if (cam[i].held_since >= 0) begin
+          expect_held_record(i, closing, hit, seed_hit);
+          continue;
+        end
         if (either == 0)
           continue;
         first = 0;
@@ -1895,13 +2087,12 @@ package ats_ref_pkg;
         // reported now if already marked, else late when the pass gets there
         if (early)
           care[59] = 1'b0;
-        // the checker may hold no seed ITag of a range whose marking ended
-        if (seed_hit != 0)
+        // with several ITags, one that the read may not hold leaves the choice open
+        if ((either & ~sure) != 0 && $countones(either) > 1)
           care[58:54] = '0;
         cam[i].order_event = expect_event(order_record(1'b0, first[4:0], cam[i]), care,
-                                          cam[i].uncertain || hit == 0, SOURCE_ORDER, cycle);
+                                          cam[i].uncertain || sure == 0, SOURCE_ORDER, cycle);
         cam[i].order_cycle = cycle;
-        cam[i].itags &= ~closing;
       end
 
       for (int t = 0; t < 32; t++)

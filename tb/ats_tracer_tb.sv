@@ -542,6 +542,22 @@ module ats_tracer_tb;
     $display("generator checksum %016h over the first %0d draws of seed %0d", sum, CHECK_DRAWS, seed);
   endfunction
 
+  // E_ORDER records that the model expects only loosely: optional, or with
+  // the late bit or the ITag left open
+  function automatic void print_order_looseness();
+    int total;
+    int loose;
+    total = 0;
+    loose = 0;
+    foreach (model.events[i])
+      if (model.events[i].value[63:60] == E_ORDER) begin
+        total++;
+        if (model.events[i].optional || model.events[i].care[59:54] != 6'h3F) loose++;
+      end
+    $display("order records expected %0d, loosely %0d, of them at seed writes %0d",
+             total, loose, model.loose_orders);
+  endfunction
+
   task automatic finish_run();
     string counts;
     counts = "";
@@ -552,6 +568,7 @@ module ats_tracer_tb;
     $display("cycles %0d, verdicts %0d, records %0d, lost %0d, untracked %0d",
              cycle, verdicts_seen, records_seen, lost_reported, untracked_reported);
     $display("traffic checksum %016h over %0d headers", traffic_checksum, traffic_headers);
+    print_order_looseness();
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -578,7 +595,7 @@ module ats_tracer_tb;
     A_CYCLE, A_TRAFFIC, A_READY, A_READY_PERCENT, A_STRICT, A_SLACK, A_CORE_RESET,
     A_MEM_RESET, A_CHECKPOINT, A_RESTART, A_ANSWERS, A_CHECK_ANSWERS, A_LEARN_DEPTH,
     A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED,
-    A_COVERAGE
+    A_COVERAGE, A_SEED, A_PROBE
   } action_t;
 
   typedef struct {
@@ -702,6 +719,8 @@ module ats_tracer_tb;
         A_FIGURES:       print_figures();
         A_DIRECTED:      directed_action(entry.argument);
         A_COVERAGE:      coverage_action(entry.argument);
+        A_SEED:          seed_action(entry.argument);
+        A_PROBE:         probe_action(entry.argument);
         default: ;
       endcase
     end
@@ -1563,6 +1582,8 @@ module ats_tracer_tb;
   `include "ats_review_cases.svh"
   `include "ats_directed_cases.svh"
   `include "ats_coverage_cases.svh"
+  `include "ats_seed_cases.svh"
+  `include "ats_probe_cases.svh"
 
   function automatic void plan_test(string name);
     case (name)
@@ -1575,10 +1596,15 @@ module ats_tracer_tb;
       "reset_mem":    test_reset_mem();
       "replay":       test_mixed(70, 2500);
       "mixed":        test_mixed(85, 3000);
-      "cases":        begin test_cases(); test_queued_fill(); end
+      "cases":        begin test_cases(); test_queued_fill(); test_seed_write(); end
       "stress":       test_stress();
       "review":       begin test_review(); test_free_window(); end
       "seed_mark":    test_seed_mark();
+      "seed_write":   test_seed_write();
+      "seed_limit":   test_seed_limit();
+      "seed_behind":  test_seed_behind();
+      "seed_lap":     test_seed_lap();
+      "probe_mark_close": test_probe_mark_close();
       default:        fail({"unknown test ", name});
     endcase
   endfunction
