@@ -401,12 +401,12 @@ requests of one translation.
 
 The rules for translated requests follow. A hit is a mirror way in the page's
 set whose tag matches and whose state is not invalid, or a large-table entry
-whose range holds the page. A mirror hit is taken before a large-table hit.
-A page can hold more than one way of its set, one for each untranslated page
-and PASID that translates to it (section 5.4). Each of these ways is then
-judged alone by the rules below, and the request gets the first of V_PASS,
-V_UNRESOLVED, V_NO_PERMISSION and V_STALE that one of them gives, because the
-device may have used any of the translations.
+whose range holds the page. A page can have several hits: a way of its set
+for each untranslated page and PASID that translates to it (section 5.4),
+and large-table entries. Each hit is judged alone by the rules below, and
+the request gets the first of V_PASS, V_UNRESOLVED, V_NO_PERMISSION and
+V_STALE that one of them gives, because the device may have used any of the
+translations.
 
 ==============  ==================================================================  ================
 Kind            Condition                                                           Verdict
@@ -422,18 +422,20 @@ K_TRANSLATED    miss, and the set (or the large table) has lost an entry        
 K_TRANSLATED    miss                                                                V_NOT_TRANSLATED
 ==============  ==================================================================  ================
 
-An invalidation counts as complete from its last invalidation completion,
-for headers in later cycles and in higher slots of the same cycle. A set has
-lost an entry when a fill replaced a live way in it, when a fill meant for it
-was refused, or when a fill was dropped under the rule in section 5.4. The
-large table has lost an entry when a fill replaced a live entry in it, or
-when a fill meant for it was dropped under the rule in section 5.4. Both marks last until the next clearing
-pass. A translated read with verdict V_PASS is entered into the ordering
-checker. When the checker is full the verdict stays V_PASS and the read is
-counted as untracked. A read that more than one live way of its page could
-serve is counted as untracked in the same way, because an invalidation of
-one of the translations does not tell whether the read used it. A live way is
-valid, or pending on an invalidation that is not complete.
+An invalidation counts as complete from its last invalidation completion, for
+headers in later cycles and in higher slots of the same cycle. A set has lost
+an entry when a fill replaced a live way in it, when a fill meant for it was
+refused, or when a fill was dropped under the rule in section 5.4. The large
+table has lost an entry when a fill replaced a live entry in it, or when a
+fill meant for it was dropped under the rule in section 5.4. Both marks last
+until the next clearing pass. A translated read with verdict V_PASS is
+entered into the ordering checker on a hit that gives V_PASS, a mirror way
+before a large-table entry and the lowest large-table entry first. When the
+checker is full the verdict stays V_PASS and the read is counted as
+untracked. A read that more than one live way of its page could serve is
+counted as untracked in the same way, because an invalidation of one of the
+translations does not tell whether the read used it. A live way is valid, or
+pending on an invalidation that is not complete.
 
 The rules for invalidations follow.
 
@@ -485,7 +487,8 @@ The large table holds 8 entries, replaced in round-robin order.
 
 A fill never takes a way that a tracked read names, from the read's lookup
 until its ordering checker entry is freed, kept entries included (section
-5.5). In the choice above such a way is passed over, and the round-robin
+5.5). In the choice above such a way is passed over, except the way that
+holds the fill's own translation, which is rewritten, and the round-robin
 victim is then the first way after the pointer that no read names. When
 every way of the set is named, the fill is refused and counted as untracked,
 and the set has lost an entry. A fill that replaces a live way also makes
@@ -538,7 +541,8 @@ events, and its number is then free. When an invalidation retires, every
 live translation in its range is made stale.
 
 A translation that is already pending when a second invalidation covers it
-keeps its first invalidation and is marked shared. A translated request that
+keeps its first invalidation and is marked shared. When both passes reach it
+in the same visit, either may be kept as the first. A translated request that
 hits it gets V_UNRESOLVED until one of the two completes. Once the first
 completes, the hit gets V_STALE. When the second completes first, the hit
 gets V_UNRESOLVED or V_STALE until the second has retired, and V_STALE from
@@ -554,14 +558,15 @@ has not yet marked when the invalidation completes is in the same window
 until that invalidation has retired.
 
 A fill whose untranslated page lies in the range of an invalidation that is
-still marking or retiring is not mirrored. Every way of the set with the
-page's tag is made invalid and the set has lost an entry, so translated
-requests to the page get V_UNTRACKED. A large translation is not mirrored in
-the same way when its untranslated range overlaps the range of such an
-invalidation and the PASIDs match as for a cover. The large table has then
-lost an entry, so translated requests that miss get V_UNTRACKED. Every live
-translation that overlaps the range of an unretired invalidation is therefore
-older than that invalidation, which keeps the marking exact.
+still marking or retiring, with the PASIDs matching as for a cover, is not
+mirrored. Every way of the set with the page's tag is made invalid and the
+set has lost an entry, so translated requests to the page get V_UNTRACKED. A
+large translation is not mirrored in the same way when its untranslated range
+overlaps the range of such an invalidation and the PASIDs match as for a
+cover. The large table has then lost an entry, so translated requests that
+miss get V_UNTRACKED. Every live translation that overlaps the range of an
+unretired invalidation is therefore older than that invalidation, which keeps
+the marking exact.
 
 A fill is dropped in the same way when any invalidation retired between its
 translation request and its translation completion, because that
@@ -580,11 +585,13 @@ The ordering checker holds up to CAM_DEPTH (24) outstanding translated reads,
 keyed by requester and tag. A read on a pending translation carries the ITag
 of that invalidation, and a read on a translation that becomes pending later
 gets the ITag too. A K_READ_CPL with the same requester and tag that is the
-last of its read frees the entry. A new read with the same requester and tag
-replaces the entry and is reported by E_CAM_REPLACED. A read stays tied to
-the translation that it hit, because no fill takes its way while it is held
-(section 5.4). An invalidation of that translation marks the read, and an
-invalidation of a translation filled into the same set later never does.
+last of its read frees the entry. An entry stays in use until its E_ORDER
+records have left the checker, where they wait while the event FIFO has no
+room. A new read with the same requester and tag replaces the entry and is
+reported by E_CAM_REPLACED. A read stays tied to the translation that it hit,
+because no fill takes its way while it is held (section 5.4). An invalidation
+of that translation marks the read, and an invalidation of a translation
+filled into the same set later never does.
 
 Every read on a covered translation that is outstanding when the last
 invalidation completion closes its ITag is reported once by an E_ORDER
@@ -650,7 +657,8 @@ E_CLEARED            a clearing pass ends
 
 The untracked count holds headers with verdict V_UNTRACKED, refused fills
 and reads that found the ordering checker full. Records of one source leave
-in the order they were made. Between sources the order is free.
+in the order they were made. E_VIOLATION records of one cycle leave in slot
+order. Between sources the order is free.
 
 The event FIFO holds 128 records. Its last four entries are kept for
 configuration answers, so other records are dropped while four or fewer
@@ -670,9 +678,13 @@ Address  Name            Bits    Reset      Content
 8'h01    HASH_SEED       [31:0]  0          seed of the set hash, and every write starts a clearing pass
 8'h02    FILTER_ID       [15:0]  0          requester ID that is traced
 8'h03    FILTER_MASK     [15:0]  0          ID bits compared, 0 traces every requester
-8'h04    UNTRACKED_TIME  [15:0]  1024       cycles between E_UNTRACKED records, 0 stops them
+8'h04    UNTRACKED_TIME  [15:0]  1024       cycles between E_UNTRACKED records, 0 stops them and
+                                            discards the count
 8'h05    STATUS          [31:0]  read only  [6:0] free invalidation numbers, [15:8] checker entries
-                                            in use, [16] invalidation pass running, [31:24] CAM_DEPTH
+                                            in use, counting the reads of headers at least six
+                                            cycles before the packet and the read completions at
+                                            least seven cycles before it, [16] invalidation pass
+                                            running, [31:24] CAM_DEPTH
 =======  ==============  ======  =========  ==========================================================
 
 Every configuration packet is answered by one E_CONFIG_ANSWER record that
