@@ -1585,29 +1585,199 @@ module ats_tracer_tb;
   `include "ats_seed_cases.svh"
   `include "ats_probe_cases.svh"
 
-  function automatic void plan_test(string name);
+  // Each test is planned in a block of its own, so that the C++ of one
+  // test's plan is compiled apart from the others.
+  bit plan_wanted = 1'b0;
+  bit plan_made   = 1'b0;
+
+  function automatic bit known_test(string name);
     case (name)
-      "workload":     test_workload();
-      "ordering":     begin test_ordering(); test_second_close(); end
-      "invalidation": begin test_invalidation(); test_large_in_use(); test_large_branches(); test_source_tail(); end
-      "tracker":      begin test_tracker(); test_tables(); test_tracker_queues(); test_checker_entries(); test_fill_forwarding(); test_numbers(); test_queue_full(); test_late_second_record(); test_aliases(); test_queue_races(); test_late_entries(); test_kill_backlog(); end
-      "events":       begin test_events(); test_answers_full(); test_answer_burst(); test_untracked_restart(); test_answer_crowd(); test_seed_mark(); end
-      "reset_core":   begin test_reset_core(); test_reset_drop(); end
-      "reset_mem":    test_reset_mem();
-      "replay":       test_mixed(70, 2500);
-      "mixed":        test_mixed(85, 3000);
-      "cases":        begin test_cases(); test_queued_fill(); test_seed_write(); end
-      "stress":       test_stress();
-      "review":       begin test_review(); test_free_window(); end
-      "seed_mark":    test_seed_mark();
-      "seed_write":   test_seed_write();
-      "seed_limit":   test_seed_limit();
-      "seed_behind":  test_seed_behind();
-      "seed_lap":     test_seed_lap();
-      "probe_mark_close": test_probe_mark_close();
-      default:        fail({"unknown test ", name});
+      "workload", "ordering", "invalidation", "tracker",
+      "events", "reset_core", "reset_mem", "replay",
+      "mixed", "cases", "stress", "review",
+      "seed_mark", "seed_write", "seed_limit", "seed_behind",
+      "seed_lap", "probe_mark_close":
+        return 1'b1;
+      default:
+        return 1'b0;
     endcase
   endfunction
+
+  initial begin
+    wait (plan_wanted);
+    if (!known_test(test_name)) begin
+      fail({"unknown test ", test_name});
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "workload") begin
+      test_workload();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "ordering") begin
+      test_ordering();
+      test_second_close();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "invalidation") begin
+      test_invalidation();
+      test_large_in_use();
+      test_large_branches();
+      test_source_tail();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "tracker") begin
+      test_tracker();
+      test_tables();
+      test_tracker_queues();
+      test_checker_entries();
+      test_fill_forwarding();
+      test_numbers();
+      test_queue_full();
+      test_late_second_record();
+      test_aliases();
+      test_queue_races();
+      test_late_entries();
+      test_kill_backlog();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "events") begin
+      test_events();
+      test_answers_full();
+      test_answer_burst();
+      test_untracked_restart();
+      test_answer_crowd();
+      test_seed_mark();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_reset_drop();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "reset_mem") begin
+      test_reset_mem();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "replay") begin
+      test_mixed(70, 2500);
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "mixed") begin
+      test_mixed(85, 3000);
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "cases") begin
+      test_cases();
+      test_queued_fill();
+      test_seed_write();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "stress") begin
+      test_stress();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "review") begin
+      test_review();
+      test_free_window();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "seed_mark") begin
+      test_seed_mark();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "seed_write") begin
+      test_seed_write();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "seed_limit") begin
+      test_seed_limit();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "seed_behind") begin
+      test_seed_behind();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "seed_lap") begin
+      test_seed_lap();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "probe_mark_close") begin
+      test_probe_mark_close();
+      plan_made = 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Run
@@ -1677,7 +1847,8 @@ module ats_tracer_tb;
     end
 
     plan_cycle = cycle;
-    plan_test(test_name);
+    plan_wanted = 1'b1;
+    wait (plan_made);
     execute_plan();
 
     drain(3000);
