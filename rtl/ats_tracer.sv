@@ -318,7 +318,7 @@ module ats_tracer
   logic [STATE_W-1:0]                    upd_state;
   logic [INV_NUMBERS-1:0]                closed_before;
   logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0] closed_by_slot;
-  logic [INV_NUMBERS-1:0]                shared_numbers;
+  logic [2**SET_W-1:0][2**WAY_W-1:0]     shared_ways;
   logic                                  ahead_valid;
   logic [7:0]                            pass_row;
   logic [7:0]                            start_row;
@@ -390,7 +390,7 @@ module ats_tracer
     .upd_state           (upd_state),
     .closed_before       (closed_before),
     .closed_by_slot      (closed_by_slot),
-    .shared_numbers      (shared_numbers),
+    .shared_ways         (shared_ways),
     .ahead_valid         (ahead_valid),
     .pass_row            (pass_row),
     .start_row           (start_row),
@@ -445,7 +445,7 @@ module ats_tracer
     .inv_code            (inv_code),
     .closed_before       (closed_before),
     .closed_by_slot      (closed_by_slot),
-    .shared_numbers      (shared_numbers),
+    .shared_ways         (shared_ways),
     .ahead_valid         (ahead_valid),
     .pass_row            (pass_row),
     .start_row           (start_row),

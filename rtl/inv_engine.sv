@@ -18,7 +18,7 @@ module inv_engine
   // closed numbers and unresolved window, to the lookups
   output logic [INV_NUMBERS-1:0]                 closed_before,
   output logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0]  closed_by_slot,
-  output logic [INV_NUMBERS-1:0]                 shared_numbers,
+  output logic [2**SET_W-1:0][2**WAY_W-1:0]     shared_ways,
   output logic                                   ahead_valid,
   output logic [7:0]                             pass_row,
   output logic [7:0]                             start_row,
@@ -148,6 +148,8 @@ module inv_engine
     logic                    late;
     logic [INV_NUMBER_W-1:0] late_number;
     logic [ITAG_COUNT-1:0]   set;
+    logic                    share;
+    logic                    shared;
     logic [ENTRY_W-1:0]      entry;
     logic [63:0]             record;
   } decided_t;
@@ -268,7 +270,6 @@ module inv_engine
   logic [INV_NUMBERS-1:0]                    marking_q;
   logic [INV_NUMBERS-1:0]                    closed_q;
   logic [INV_NUMBERS-1:0]                    young_q;
-  logic [INV_NUMBERS-1:0]                    shared_q;
   logic [INV_NUMBERS-1:0]                    retire_q;
   logic [2:0]                                retire_count_q;
   logic [INV_NUMBERS-1:0][ITAG_W-1:0]        itag_of_q;
@@ -965,6 +966,8 @@ module inv_engine
     decided.set         = decide_itags;
     decided.late        = decide_late != '0;
     decided.late_number = lowest_number(decide_late);
+    decided.share       = decide_pending || decide_shared;
+    decided.shared      = decide_shared;
     if (decide_stale) begin
       decided.record[REC_LIVE]                     = 1'b0;
       decided.record[REC_NUMBER +: INV_NUMBER_W]   = NO_NUMBER;
@@ -979,7 +982,8 @@ module inv_engine
     // must not take the ITags of the old record. A refused fill writes a dead
     // record, and the reads of the old one still take them.
     if (!compared_q.valid || compared_q.superseded || fill_hits_decide) begin
-      decided.upd = 1'b0;
+      decided.upd   = 1'b0;
+      decided.share = 1'b0;
     end
     if (compared_q.renewed || (fill_hits_decide && fill_record[REC_LIVE])) begin
       decided.set = '0;
@@ -990,6 +994,7 @@ module inv_engine
     if (reset_q || clear_active) begin
       decided_q.valid <= 1'b0;
       decided_q.upd   <= 1'b0;
+      decided_q.share <= 1'b0;
       decided_q.mark  <= 1'b0;
     end else begin
       decided_q <= decided;
@@ -1005,6 +1010,26 @@ module inv_engine
   assign upd_valid = decided_q.upd;
   assign upd_entry = decided_q.entry;
   assign upd_state = decided_q.state;
+
+  // --------------------------------------------------------------------------
+  // Shared ways
+  // --------------------------------------------------------------------------
+  // Sharing belongs to the translation, so it is kept per way beside the
+  // replicas and written at the edge that queues the way's state. A record
+  // that turns pending writes its bit afresh and a later visit can only set
+  // it, because the second range may have left the pass by then. The bit is
+  // read only while the way is pending, and every way becomes pending through
+  // a state write here, so a bit left over from an older translation is
+  // never seen.
+  logic [2**SET_W-1:0][2**WAY_W-1:0] shared_ways_q;
+
+  always_ff @(posedge clk) begin
+    if (decided_q.share) begin
+      shared_ways_q[decided_q.entry[ENTRY_W-1:WAY_W]][decided_q.entry[WAY_W-1:0]] <= decided_q.shared;
+    end
+  end
+
+  assign shared_ways = shared_ways_q;
 
   // --------------------------------------------------------------------------
   // Untranslated index
@@ -1051,7 +1076,6 @@ module inv_engine
   logic [INV_NUMBERS-1:0] closing_numbers;
   logic [INV_NUMBERS-1:0] numbers_taken;
   logic                   numbers_freed;
-  logic [INV_NUMBERS-1:0] shared_new;
   logic                   wrap;
 
   assign numbers_freed = clear_active ? (closed_q | closing_numbers) != '0 :
@@ -1073,18 +1097,6 @@ module inv_engine
 
   assign closing_numbers = closed_this_q;
   assign wrap            = row_done && frame_row_q.row == 8'hFF;
-
-  // A record that two open numbers cover keeps the number it has, or takes
-  // the lowest of them, and that number is marked shared.
-  always_comb begin
-    logic [INV_NUMBER_W-1:0] target;
-    target     = decide_pending ? lowest_number(decide_open) : decide_number;
-    shared_new = '0;
-    if (compared_q.valid && !compared_q.superseded && decide_shared &&
-        target < INV_NUMBER_W'(INV_NUMBERS)) begin
-      shared_new[target] = 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -1159,7 +1171,6 @@ module inv_engine
       allocated_q    <= '0;
       closed_q       <= '0;
       young_q        <= '0;
-      shared_q       <= '0;
       retire_q       <= '0;
       retire_count_q <= '0;
     end else if (clear_active) begin
@@ -1168,7 +1179,6 @@ module inv_engine
       allocated_q    <= (allocated_q & ~closed_q & ~closing_numbers) | numbers_taken;
       closed_q       <= '0;
       young_q        <= '0;
-      shared_q       <= '0;
       retire_q       <= '0;
       retire_count_q <= '0;
     end else begin
@@ -1176,7 +1186,6 @@ module inv_engine
       freed = (retire_count_q == 3'd1) ? retire_q : '0;
       allocated_q <= (allocated_q & ~freed) | numbers_taken;
       closed_q <= (closed_q | closing_numbers) & ~freed;
-      shared_q <= (shared_q | shared_new) & ~freed;
       if (wrap) begin
         retire_q       <= closed_q & ~young_q;
         retire_count_q <= 3'(FREE_DELAY);
@@ -1252,7 +1261,6 @@ module inv_engine
   assign pass_row       = fresh_q ? last_start_q : row_delay_q[ROW_DELAY-1];
   assign start_row      = last_start_q;
   assign closed_before  = closed_q;
-  assign shared_numbers = shared_q;
 
   // --------------------------------------------------------------------------
   // CAM inserts, ITag of each looked-up number, R5

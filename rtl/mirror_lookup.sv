@@ -22,6 +22,7 @@ module mirror_lookup
   input  logic                                      r2_is_write,
   output logic [SET_W-1:0]                          lookup_set,
   input  logic                                      evicted,
+  input  logic [2**WAY_W-1:0]                       shared_ways,
 
   // R2 fill probe, on a cycle without a lookup
   input  logic [MTAG_W-1:0]                         probe_tag,
@@ -46,7 +47,6 @@ module mirror_lookup
 
   // R3 closed numbers and pass window
   input  logic [INV_NUMBERS-1:0]                    closed,
-  input  logic [INV_NUMBERS-1:0]                    shared,
   input  logic                                      ahead_valid,
   input  logic [7:0]                                pass_row,
   input  logic [7:0]                                start_row,
@@ -77,8 +77,8 @@ module mirror_lookup
     end
   end
 
-  // A second copy of the set addresses the evicted flags, to keep their
-  // 128-way select off the forwarding compare
+  // A second copy of the set addresses the evicted and shared flags, to keep
+  // their 128-way selects off the forwarding compare
   logic [SET_W-1:0] r2_evicted_set;
 
   always_ff @(posedge clk) begin
@@ -179,6 +179,7 @@ module mirror_lookup
   logic [SET_W-1:0]                   r3_set;
   logic                               r3_is_write;
   logic                               r3_evicted;
+  logic [WAYS-1:0]                    r3_shared;
   logic [WAYS-1:0]                    r3_live;
   logic [WAYS-1:0]                    r3_stale;
   logic [WAYS-1:0][STATE_W-1:0]       r3_state;
@@ -202,6 +203,7 @@ module mirror_lookup
     r3_set          <= r2_set;
     r3_is_write     <= r2_is_write;
     r3_evicted      <= evicted;
+    r3_shared       <= shared_ways;
     r3_live         <= way_live;
     r3_stale        <= way_stale;
     r3_state        <= way_state;
@@ -215,16 +217,13 @@ module mirror_lookup
   end
 
   // --------------------------------------------------------------------------
-  // Closed and shared numbers
+  // Closed numbers
   // --------------------------------------------------------------------------
-  // Both sets are indexed by the state code, so pending n (code n + 3) needs
-  // no subtraction. A shared number marks records that a second open
-  // invalidation also covers, so they cannot be judged until it closes.
+  // The set is indexed by the state code, so pending n (code n + 3) needs no
+  // subtraction.
   logic [2**STATE_W-1:0] closed_by_state;
-  logic [2**STATE_W-1:0] shared_by_state;
 
   assign closed_by_state = {closed, 3'b000};
-  assign shared_by_state = {shared, 3'b000};
 
   // --------------------------------------------------------------------------
   // Pass window
@@ -275,7 +274,7 @@ module mirror_lookup
       way_pending[w]    = r3_state[w] >= S_PENDING;
       way_closed[w]     = r3_live[w] && way_pending[w] && closed_by_state[r3_state[w]];
       way_open[w]       = r3_live[w] && !way_closed[w];
-      shared_pending    = way_pending[w] && shared_by_state[r3_state[w]];
+      shared_pending    = way_pending[w] && r3_shared[w];
       ahead             = row_ahead[w / 2];
       way_denied[w]     = way_open[w] && r3_is_write && !r3_write[w];
       way_unresolved[w] = way_open[w] && !way_denied[w] && (shared_pending || ahead);
