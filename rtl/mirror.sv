@@ -63,7 +63,7 @@ module mirror
   input  logic [STATE_W-1:0]                        upd_state,
   input  logic [INV_NUMBERS-1:0]                    closed_before,
   input  logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0]     closed_by_slot,
-  input  logic [INV_NUMBERS-1:0]                    shared_numbers,
+  input  logic [2**SET_W-1:0][2**WAY_W-1:0]         shared_ways,
   input  logic                                      ahead_valid,
   input  logic [7:0]                                pass_row,
   input  logic [7:0]                                start_row,
@@ -1023,6 +1023,7 @@ module mirror
   logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0] closed_for_slot;
   logic [D2H_SLOTS-1:0][SET_W-1:0]       lookup_set;
   logic [D2H_SLOTS-1:0]                  lookup_evicted;
+  logic [D2H_SLOTS-1:0][WAYS-1:0]        lookup_shared;
 
   always_comb begin
     for (int k = 0; k < D2H_SLOTS; k++) begin
@@ -1033,6 +1034,7 @@ module mirror
     end
     for (int k = 0; k < D2H_SLOTS; k++) begin
       lookup_evicted[k] = evicted_q[lookup_set[k]] || large_lost;
+      lookup_shared[k]  = shared_ways[lookup_set[k]];
     end
   end
 
@@ -1051,6 +1053,7 @@ module mirror
       .r2_is_write     (r2_slot[k].is_write),
       .lookup_set      (lookup_set[k]),
       .evicted         (lookup_evicted[k]),
+      .shared_ways     (lookup_shared[k]),
       .probe_tag       (probe_fill.tpage[TPAGE_W-1:SET_W]),
       .probe_equal     (lookup_equal[k]),
       .probe_state     (lookup_state[k]),
@@ -1067,7 +1070,6 @@ module mirror
       .large_shared    (large_shared[k]),
       .large_write     (large_write[k]),
       .closed          (closed_for_slot[k]),
-      .shared          (shared_numbers),
       .ahead_valid     (ahead_valid),
       .pass_row        (pass_row),
       .start_row       (start_row),
