@@ -148,6 +148,7 @@ module inv_engine
     logic                    late;
     logic [INV_NUMBER_W-1:0] late_number;
     logic [ITAG_COUNT-1:0]   set;
+    logic [INV_NUMBERS-1:0]  open;
     logic                    share;
     logic                    shared;
     logic [ENTRY_W-1:0]      entry;
@@ -964,6 +965,7 @@ module inv_engine
     decided.record      = compared_q.record;
     decided.mark        = compared_q.valid && (decide_open != '0 || decide_closed != '0);
     decided.set         = decide_itags;
+    decided.open        = decide_open;
     decided.late        = decide_late != '0;
     decided.late_number = lowest_number(decide_late);
     decided.share       = decide_pending || decide_shared;
@@ -986,7 +988,8 @@ module inv_engine
       decided.share = 1'b0;
     end
     if (compared_q.renewed || (fill_hits_decide && fill_record[REC_LIVE])) begin
-      decided.set = '0;
+      decided.set  = '0;
+      decided.open = '0;
     end
   end
 
@@ -1227,16 +1230,32 @@ module inv_engine
   end
 
   logic                              ahead_next;
+  logic                              tail_done;
+  logic                              tail_after;
   logic [ROW_DELAY-1:0]              ahead_delay_q;
   logic [ROW_DELAY-1:0][ROW_W-1:0]   row_delay_q;
   logic                              ahead_now_q;
+  logic [INV_NUMBERS-1:0]            marking_before_q;
+
+  always_ff @(posedge clk) begin
+    marking_before_q <= marking_q;
+  end
 
   // Closed and unfinished after this edge, so that the lookups of the
   // completion's own header cycle see it.
+  //
+  // A completion in the cycle that compares the last record of a lap, or in
+  // the cycle after, finds the marking over while the updates of the last
+  // rows are not yet seen by the lookups. Its window joins the delay line
+  // part way, so that it closes in the same cycle as one opened just before.
   always_comb begin
     ahead_next = (marking_q & ~marking_done & (numbers_closing | ~open_q)) != '0;
+    tail_done  = (numbers_closing & marking_done) != '0;
+    tail_after = (numbers_closing & marking_before_q & ~marking_q) != '0;
     if (clear_active) begin
       ahead_next = 1'b0;
+      tail_done  = 1'b0;
+      tail_after = 1'b0;
     end
   end
 
@@ -1250,7 +1269,7 @@ module inv_engine
       row_delay_q   <= '0;
     end else begin
       ahead_now_q   <= ahead_next;
-      ahead_delay_q <= {ahead_delay_q[ROW_DELAY-2:0], ahead_now_q};
+      ahead_delay_q <= {ahead_delay_q[ROW_DELAY-2:0], ahead_now_q} | ROW_DELAY'({tail_after, tail_done});
       row_delay_q   <= {row_delay_q[ROW_DELAY-2:0], fresh_q ? last_start_q : finished_q};
     end
   end
@@ -1278,9 +1297,22 @@ module inv_engine
   // --------------------------------------------------------------------------
   // The CAM takes the closes at R6, after the reads of the same header cycle
   // have been written at edge 6, so that a read in a lower slot is found.
+  //
+  // A record decided in the cycle of a completion, with the number still
+  // open, would be marked a cycle after the close reaches the CAM, and a
+  // record compared in that cycle is decided late for it. The close then
+  // counts as early, a cycle after it was taken, so that the CAM holds its
+  // reads for the late marks of those records.
   logic [3:0]                  close_valid_q;
   logic [3:0]                  close_early_q;
   logic [3:0][ITAG_COUNT-1:0]  close_itags_q;
+  logic [INV_NUMBERS-1:0]      flight_numbers;
+  logic                        flight_late;
+  logic                        late_for_closed;
+
+  assign flight_numbers  = decided_q.mark ? decided_q.open & closed_this_q : '0;
+  assign flight_late     = flight_numbers != '0;
+  assign late_for_closed = compared_q.valid && (decide_late & closed_this_q) != '0;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -1288,7 +1320,9 @@ module inv_engine
       close_early_q <= '0;
     end else begin
       close_valid_q <= {close_valid_q[2:0], close_all != '0};
-      close_early_q <= {close_early_q[2:0], (numbers_closing & marking_q & ~marking_done) != '0};
+      close_early_q <= {close_early_q[2:1],
+                        close_early_q[0] || flight_late || late_for_closed,
+                        (numbers_closing & marking_q & ~marking_done) != '0};
     end
   end
 
@@ -1333,24 +1367,23 @@ module inv_engine
   // the checker is told to report every read still waiting for the pass.
   // The clear also drops the decisions of the last two compared rows, so a
   // number that finished its lap in the cycle before still counts.
-  logic [INV_NUMBERS-1:0] marking_before_q;
   logic [INV_NUMBERS-1:0] unfinished_closed;
   logic                   flush_now;
-
-  always_ff @(posedge clk) begin
-    marking_before_q <= marking_q;
-  end
 
   assign unfinished_closed = (closed_q | closing_numbers) & (marking_q | marking_before_q);
   assign flush_now         = clear_active && clear_row == '0 && unfinished_closed != '0;
 
+  // A mark decided while its number closed would reach the CAM after the
+  // close, so its closing ITags are taken off and it goes as a late mark.
   always_comb begin
     note_new               = '0;
     note_new.mark          = decided_q.mark;
     note_new.entry         = decided_q.entry;
-    note_new.set           = decided_q.set;
-    note_new.late          = decided_q.late || flush_now;
-    note_new.late_number   = decided_q.late ? decided_q.late_number : lowest_number(unfinished_closed);
+    note_new.set           = decided_q.set & ~(close_valid_q[0] ? close_itags_q[0] : '0);
+    note_new.late          = decided_q.late || flight_late || flush_now;
+    note_new.late_number   = decided_q.late ? decided_q.late_number :
+                             flight_late    ? lowest_number(flight_numbers) :
+                                              lowest_number(unfinished_closed);
     note_new.visit         = visit_after_q;
     note_new.row           = visit_after_row_q;
     note_new.large_mark    = large_mark_valid;
