@@ -407,12 +407,13 @@ module order_cam
         end
       end
       released[e]   = freed[e] || replaced[e];
-      meet          = content_q[e].mask & cls_itags;
+      mark_hit[e]   = mark_valid && valid_q[e] && !content_q[e].in_large &&
+                      content_q[e].entry == mark_entry;
+      // A mark that arrives with the close was decided before it.
+      meet          = (content_q[e].mask | (mark_hit[e] ? mark_set : '0)) & cls_itags;
       order_hit[e]  = cls_valid && valid_q[e] && !freed[e] && meet != '0;
       order_itag[e] = lowest_itag(meet);
       seed_hit[e]   = cls_valid && valid_q[e] && !freed[e] && meet == '0 && unmapped_q[e];
-      mark_hit[e]   = mark_valid && valid_q[e] && !content_q[e].in_large &&
-                      content_q[e].entry == mark_entry;
       late_hit[e]   = mark_late && (suspect_q[e] || done_q[e]) && !content_q[e].in_large &&
                       (late_flush ? !(report_q[e] && late_q[e]) :
                                     mark_valid && content_q[e].entry == mark_entry);
@@ -625,8 +626,8 @@ module order_cam
         end else if (candidate_used[1] && candidate[1][e]) begin
           content_q[e] <= candidate_content[1];
         end else begin
-          content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
-                               (mark_hit[e] ? mark_set : '0) | large_set[e] | seed_set[e];
+          content_q[e].mask <= ((content_q[e].mask | (mark_hit[e] ? mark_set : '0)) &
+                                ~(cls_valid ? cls_itags : '0)) | large_set[e] | seed_set[e];
         end
       end else begin
         if (candidate_used[2] && candidate[2][e]) begin
@@ -634,8 +635,8 @@ module order_cam
         end else if (candidate_used[3] && candidate[3][e]) begin
           content_q[e] <= candidate_content[3];
         end else begin
-          content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
-                               (mark_hit[e] ? mark_set : '0) | large_set[e] | seed_set[e];
+          content_q[e].mask <= ((content_q[e].mask | (mark_hit[e] ? mark_set : '0)) &
+                                ~(cls_valid ? cls_itags : '0)) | large_set[e] | seed_set[e];
         end
       end
     end
