@@ -200,13 +200,16 @@ way is valid, or pending on a number that is not closed. A read that two or
 more live ways could serve keeps its verdict but is not entered into the
 checker and is counted as untracked, and it names no way for a fill.
 
-The state of a way holds one number, and a second open number that covers
-the record only sets the shared mark of the first. When the second number
-closes first, the way therefore stays pending on the first and live until
-the second number's retiring lap writes the record stale. In the same way a
-covered record that is still valid when its number closes stays live until
-the pass writes it stale. The interface gives both as a window, from the
-close to the retirement, in which the way may count as live or not.
+The state of a way holds one number, and a second open number that covers the
+record only sets the way's shared bit, one of 512 flops in the engine that
+the lookups read beside the evicted flags. The bit is written with the way's
+state when the record turns pending, and is read only while the way is
+pending, so it belongs to the translation and not to the number. When the
+second number closes first, the way therefore stays pending on the first and
+live until the second number's retiring lap writes the record stale. In the
+same way a covered record that is still valid when its number closes stays
+live until the pass writes it stale. The interface gives both as a window,
+from the close to the retirement, in which the way may count as live or not.
 
 A fill that replaces a live way makes invalid every other way of the set with
 the replaced way's tag, and a refused fill makes invalid every way with its
@@ -388,6 +391,19 @@ of the pass gets V_UNRESOLVED, and a read that the pass finds outstanding on a
 covered entry is reported as a late ordering violation. Reads on rows ahead
 of the pass are held in the checker until the pass reaches them, even if they
 complete in the meantime.
+
+A record's mark reaches the checker four cycles after its update, so that the
+reads that looked up the old state are entered first, and the close of a
+completion reaches it at R6. A completion in the cycle after the decision
+meets the mark in the checker's cycle of the close, and the close then
+compares the masks with that mark included. A completion in the cycle of the
+decision would meet the mark a cycle too late, so the engine takes the
+closing ITags off that mark, sends it as a late mark and counts the close as
+early. A completion in the cycle that compares the last record of a lap finds
+the marking over, but that record's decision is late for it, so this close
+counts as early too. The last rows of a lap are seen by the lookups three
+cycles after their compare, so a completion in the cycle of the lap's last
+compare, or in the cycle after, keeps the unresolved window open until then.
 
 The comparators are enabled only for ranges that are being marked or closed,
 and the engine has its own root gate, to avoid clocking the 32 range
@@ -916,7 +932,7 @@ M1    A translation requested after an            A fill whose page lies in the 
 M2    A fill whose request came before an open    Same fix. A fill is dropped too when any number was freed after
       invalidation landed valid, and a read on    its request, from a count of freed numbers kept with the tracker
       it was never reported                       entry (section 7)
-M3    A record covered by two open invalidations  The record keeps its first number, which is marked shared, and
+M3    A record covered by two open invalidations  The record keeps its first number and is marked shared, and
       passed after the second one completed       a hit on it gets V_UNRESOLVED until that number closes. The
                                                   retiring pass makes every live record in the range stale
 M4    An invalidation that found no free number   The ITag is held outstanding without a number, and its
