@@ -18,7 +18,7 @@ module inv_engine
   // closed numbers and unresolved window, to the lookups
   output logic [INV_NUMBERS-1:0]                 closed_before,
   output logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0]  closed_by_slot,
-  output logic [INV_NUMBERS-1:0]                 shared_numbers,
+  output logic [2**SET_W-1:0][2**WAY_W-1:0]     shared_ways,
   output logic                                   ahead_valid,
   output logic [7:0]                             pass_row,
   output logic [7:0]                             start_row,
@@ -148,6 +148,9 @@ module inv_engine
     logic                    late;
     logic [INV_NUMBER_W-1:0] late_number;
     logic [ITAG_COUNT-1:0]   set;
+    logic [INV_NUMBERS-1:0]  open;
+    logic                    share;
+    logic                    shared;
     logic [ENTRY_W-1:0]      entry;
     logic [63:0]             record;
   } decided_t;
@@ -268,7 +271,6 @@ module inv_engine
   logic [INV_NUMBERS-1:0]                    marking_q;
   logic [INV_NUMBERS-1:0]                    closed_q;
   logic [INV_NUMBERS-1:0]                    young_q;
-  logic [INV_NUMBERS-1:0]                    shared_q;
   logic [INV_NUMBERS-1:0]                    retire_q;
   logic [2:0]                                retire_count_q;
   logic [INV_NUMBERS-1:0][ITAG_W-1:0]        itag_of_q;
@@ -963,8 +965,11 @@ module inv_engine
     decided.record      = compared_q.record;
     decided.mark        = compared_q.valid && (decide_open != '0 || decide_closed != '0);
     decided.set         = decide_itags;
+    decided.open        = decide_open;
     decided.late        = decide_late != '0;
     decided.late_number = lowest_number(decide_late);
+    decided.share       = decide_pending || decide_shared;
+    decided.shared      = decide_shared;
     if (decide_stale) begin
       decided.record[REC_LIVE]                     = 1'b0;
       decided.record[REC_NUMBER +: INV_NUMBER_W]   = NO_NUMBER;
@@ -979,10 +984,12 @@ module inv_engine
     // must not take the ITags of the old record. A refused fill writes a dead
     // record, and the reads of the old one still take them.
     if (!compared_q.valid || compared_q.superseded || fill_hits_decide) begin
-      decided.upd = 1'b0;
+      decided.upd   = 1'b0;
+      decided.share = 1'b0;
     end
     if (compared_q.renewed || (fill_hits_decide && fill_record[REC_LIVE])) begin
-      decided.set = '0;
+      decided.set  = '0;
+      decided.open = '0;
     end
   end
 
@@ -990,6 +997,7 @@ module inv_engine
     if (reset_q || clear_active) begin
       decided_q.valid <= 1'b0;
       decided_q.upd   <= 1'b0;
+      decided_q.share <= 1'b0;
       decided_q.mark  <= 1'b0;
     end else begin
       decided_q <= decided;
@@ -1005,6 +1013,26 @@ module inv_engine
   assign upd_valid = decided_q.upd;
   assign upd_entry = decided_q.entry;
   assign upd_state = decided_q.state;
+
+  // --------------------------------------------------------------------------
+  // Shared ways
+  // --------------------------------------------------------------------------
+  // Sharing belongs to the translation, so it is kept per way beside the
+  // replicas and written at the edge that queues the way's state. A record
+  // that turns pending writes its bit afresh and a later visit can only set
+  // it, because the second range may have left the pass by then. The bit is
+  // read only while the way is pending, and every way becomes pending through
+  // a state write here, so a bit left over from an older translation is
+  // never seen.
+  logic [2**SET_W-1:0][2**WAY_W-1:0] shared_ways_q;
+
+  always_ff @(posedge clk) begin
+    if (decided_q.share) begin
+      shared_ways_q[decided_q.entry[ENTRY_W-1:WAY_W]][decided_q.entry[WAY_W-1:0]] <= decided_q.shared;
+    end
+  end
+
+  assign shared_ways = shared_ways_q;
 
   // --------------------------------------------------------------------------
   // Untranslated index
@@ -1051,7 +1079,6 @@ module inv_engine
   logic [INV_NUMBERS-1:0] closing_numbers;
   logic [INV_NUMBERS-1:0] numbers_taken;
   logic                   numbers_freed;
-  logic [INV_NUMBERS-1:0] shared_new;
   logic                   wrap;
 
   assign numbers_freed = clear_active ? (closed_q | closing_numbers) != '0 :
@@ -1073,18 +1100,6 @@ module inv_engine
 
   assign closing_numbers = closed_this_q;
   assign wrap            = row_done && frame_row_q.row == 8'hFF;
-
-  // A record that two open numbers cover keeps the number it has, or takes
-  // the lowest of them, and that number is marked shared.
-  always_comb begin
-    logic [INV_NUMBER_W-1:0] target;
-    target     = decide_pending ? lowest_number(decide_open) : decide_number;
-    shared_new = '0;
-    if (compared_q.valid && !compared_q.superseded && decide_shared &&
-        target < INV_NUMBER_W'(INV_NUMBERS)) begin
-      shared_new[target] = 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -1159,7 +1174,6 @@ module inv_engine
       allocated_q    <= '0;
       closed_q       <= '0;
       young_q        <= '0;
-      shared_q       <= '0;
       retire_q       <= '0;
       retire_count_q <= '0;
     end else if (clear_active) begin
@@ -1168,7 +1182,6 @@ module inv_engine
       allocated_q    <= (allocated_q & ~closed_q & ~closing_numbers) | numbers_taken;
       closed_q       <= '0;
       young_q        <= '0;
-      shared_q       <= '0;
       retire_q       <= '0;
       retire_count_q <= '0;
     end else begin
@@ -1176,7 +1189,6 @@ module inv_engine
       freed = (retire_count_q == 3'd1) ? retire_q : '0;
       allocated_q <= (allocated_q & ~freed) | numbers_taken;
       closed_q <= (closed_q | closing_numbers) & ~freed;
-      shared_q <= (shared_q | shared_new) & ~freed;
       if (wrap) begin
         retire_q       <= closed_q & ~young_q;
         retire_count_q <= 3'(FREE_DELAY);
@@ -1218,16 +1230,32 @@ module inv_engine
   end
 
   logic                              ahead_next;
+  logic                              tail_done;
+  logic                              tail_after;
   logic [ROW_DELAY-1:0]              ahead_delay_q;
   logic [ROW_DELAY-1:0][ROW_W-1:0]   row_delay_q;
   logic                              ahead_now_q;
+  logic [INV_NUMBERS-1:0]            marking_before_q;
+
+  always_ff @(posedge clk) begin
+    marking_before_q <= marking_q;
+  end
 
   // Closed and unfinished after this edge, so that the lookups of the
   // completion's own header cycle see it.
+  //
+  // A completion in the cycle that compares the last record of a lap, or in
+  // the cycle after, finds the marking over while the updates of the last
+  // rows are not yet seen by the lookups. Its window joins the delay line
+  // part way, so that it closes in the same cycle as one opened just before.
   always_comb begin
     ahead_next = (marking_q & ~marking_done & (numbers_closing | ~open_q)) != '0;
+    tail_done  = (numbers_closing & marking_done) != '0;
+    tail_after = (numbers_closing & marking_before_q & ~marking_q) != '0;
     if (clear_active) begin
       ahead_next = 1'b0;
+      tail_done  = 1'b0;
+      tail_after = 1'b0;
     end
   end
 
@@ -1241,7 +1269,7 @@ module inv_engine
       row_delay_q   <= '0;
     end else begin
       ahead_now_q   <= ahead_next;
-      ahead_delay_q <= {ahead_delay_q[ROW_DELAY-2:0], ahead_now_q};
+      ahead_delay_q <= {ahead_delay_q[ROW_DELAY-2:0], ahead_now_q} | ROW_DELAY'({tail_after, tail_done});
       row_delay_q   <= {row_delay_q[ROW_DELAY-2:0], fresh_q ? last_start_q : finished_q};
     end
   end
@@ -1252,7 +1280,6 @@ module inv_engine
   assign pass_row       = fresh_q ? last_start_q : row_delay_q[ROW_DELAY-1];
   assign start_row      = last_start_q;
   assign closed_before  = closed_q;
-  assign shared_numbers = shared_q;
 
   // --------------------------------------------------------------------------
   // CAM inserts, ITag of each looked-up number, R5
@@ -1270,9 +1297,22 @@ module inv_engine
   // --------------------------------------------------------------------------
   // The CAM takes the closes at R6, after the reads of the same header cycle
   // have been written at edge 6, so that a read in a lower slot is found.
+  //
+  // A record decided in the cycle of a completion, with the number still
+  // open, would be marked a cycle after the close reaches the CAM, and a
+  // record compared in that cycle is decided late for it. The close then
+  // counts as early, a cycle after it was taken, so that the CAM holds its
+  // reads for the late marks of those records.
   logic [3:0]                  close_valid_q;
   logic [3:0]                  close_early_q;
   logic [3:0][ITAG_COUNT-1:0]  close_itags_q;
+  logic [INV_NUMBERS-1:0]      flight_numbers;
+  logic                        flight_late;
+  logic                        late_for_closed;
+
+  assign flight_numbers  = decided_q.mark ? decided_q.open & closed_this_q : '0;
+  assign flight_late     = flight_numbers != '0;
+  assign late_for_closed = compared_q.valid && (decide_late & closed_this_q) != '0;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -1280,7 +1320,9 @@ module inv_engine
       close_early_q <= '0;
     end else begin
       close_valid_q <= {close_valid_q[2:0], close_all != '0};
-      close_early_q <= {close_early_q[2:0], (numbers_closing & marking_q & ~marking_done) != '0};
+      close_early_q <= {close_early_q[2:1],
+                        close_early_q[0] || flight_late || late_for_closed,
+                        (numbers_closing & marking_q & ~marking_done) != '0};
     end
   end
 
@@ -1325,24 +1367,23 @@ module inv_engine
   // the checker is told to report every read still waiting for the pass.
   // The clear also drops the decisions of the last two compared rows, so a
   // number that finished its lap in the cycle before still counts.
-  logic [INV_NUMBERS-1:0] marking_before_q;
   logic [INV_NUMBERS-1:0] unfinished_closed;
   logic                   flush_now;
-
-  always_ff @(posedge clk) begin
-    marking_before_q <= marking_q;
-  end
 
   assign unfinished_closed = (closed_q | closing_numbers) & (marking_q | marking_before_q);
   assign flush_now         = clear_active && clear_row == '0 && unfinished_closed != '0;
 
+  // A mark decided while its number closed would reach the CAM after the
+  // close, so its closing ITags are taken off and it goes as a late mark.
   always_comb begin
     note_new               = '0;
     note_new.mark          = decided_q.mark;
     note_new.entry         = decided_q.entry;
-    note_new.set           = decided_q.set;
-    note_new.late          = decided_q.late || flush_now;
-    note_new.late_number   = decided_q.late ? decided_q.late_number : lowest_number(unfinished_closed);
+    note_new.set           = decided_q.set & ~(close_valid_q[0] ? close_itags_q[0] : '0);
+    note_new.late          = decided_q.late || flight_late || flush_now;
+    note_new.late_number   = decided_q.late ? decided_q.late_number :
+                             flight_late    ? lowest_number(flight_numbers) :
+                                              lowest_number(unfinished_closed);
     note_new.visit         = visit_after_q;
     note_new.row           = visit_after_row_q;
     note_new.large_mark    = large_mark_valid;
