@@ -217,8 +217,9 @@ a cycle and wait for the queue and the engine rather than being lost.
 
 A fill never takes a way that a tracked read names, in the checker or between
 its lookup and its insert, so a checker entry always names the translation
-that its read used. The victim choice masks those ways, and a fill that finds
-every way named is refused and counted as untracked.
+that its read used. A translated write names no way. The victim choice
+masks those ways, and a fill that finds every way named is refused and
+counted as untracked.
 
 The checker reports the ways of the fill's set that its entries and its
 inserts name, and the mirror adds the reads in its R4 registers, in the cycle

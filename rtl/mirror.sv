@@ -427,14 +427,24 @@ module mirror
   // to the allocation reach the CAM only after the fill has chosen, so the
   // CAM refuses them instead. A read that two live ways could serve is not
   // entered and names no way.
-  logic [WAYS-1:0] lookup_named;
+  logic [WAYS-1:0]      lookup_named;
+  logic [D2H_SLOTS-1:0] r3_write;
+  logic [D2H_SLOTS-1:0] r4_write;
 
   assign named_set = probe_fill.set;
+
+  // A translated write never enters the checker, so it names no way
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      r3_write[k] <= r2_slot[k].is_write;
+    end
+    r4_write <= r3_write;
+  end
 
   always_comb begin
     lookup_named = '0;
     for (int k = 0; k < D2H_SLOTS; k++) begin
-      if (lk_valid[k] && lk_code[k] == V_PASS && !lk_large[k] && !lk_multiple[k] &&
+      if (lk_valid[k] && !r4_write[k] && lk_code[k] == V_PASS && !lk_large[k] && !lk_multiple[k] &&
           lk_entry[k][ENTRY_W-1:WAY_W] == probe_fill.set) begin
         lookup_named[lk_entry[k][WAY_W-1:0]] = 1'b1;
       end
