@@ -209,11 +209,15 @@ the pass writes it stale. The interface gives both as a window, from the
 close to the retirement, in which the way may count as live or not.
 
 A fill that replaces a live way makes invalid every other way of the set with
-the replaced way's tag, and a refused fill makes invalid every way with its
-own tag. Each such kill is a state write into the queue and a record write in
-the engine that clears the live bit and the number and keeps the source, so
-that the pass still finds the reads that name the way. Kills leave at most one
-a cycle and wait for the queue and the engine rather than being lost.
+the replaced way's tag, and a refused fill, or one that finds every way
+named, makes invalid every way with its own tag. The fill's way and all of its
+kills enter the write queues in one cycle, one item for each way, so a lookup
+sees the set either before or after the fill. Each kill is also a record
+write in the engine that clears the live bit and the number and keeps the
+source, so that the pass still finds the reads that name the way. The engine
+takes these writes one a cycle, and waits rather than losing one. Until the
+engine has taken a kill, state updates of that way are kept out of the write
+queues, because the pass may still find its record live.
 
 A fill never takes a way that a tracked read names, in the checker or between
 its lookup and its insert, so a checker entry always names the translation
@@ -246,6 +250,11 @@ Choice of way after the last answer                                1
 Total                                                              12
 =================================================================  ======
 
+For the choice a way pending on a closed number counts as stale. The closed
+bit of each held way and the tag compares between the ways are registered a
+cycle ahead of the choice, so a small fill chooses at the earliest in its
+second cycle in the allocation stage, which is within the bound below.
+
 The fill is written to the queue in the cycle of its choice, and a lookup
 whose R2 stage is in the next cycle sees it. A translated request 6 + 12 + 1 =
 19 cycles after its translation completion therefore sees the fill, which is
@@ -256,8 +265,8 @@ buffer free.
 
 The engine's fill buffer holds two entries, a head and a tail, and every fill
 and every kill of the mirror takes one. A fill that has chosen its way waits
-in the allocation stage until the tail is free and its write queue has room,
-as a kill does, and is never dropped there. The named ways and the set's
+in the allocation stage until the tail is free and both write queues have
+room for two items, and is never dropped there. The named ways and the set's
 state are taken afresh in every cycle of that wait, as during the hold, so
 the wait changes no choice that the interface fixes. Without the wait, a fill
 that found the tail taken by the kills of the fill ahead of it would be
@@ -288,7 +297,7 @@ Last departure after the second source read, tail free               2
 Total, to the next fill's commit                           6k + 7    6k + 18
 =========================================================  ========  ========
 
-Without a hold the next fill reaches its choice, three cycles after the
+Without a hold the next fill reaches its choice, four cycles after the
 earlier fill is done, before the last departure, so the departures alone set
 its commit. A lookup sees the next fill in the cycle after its commit and the
 earlier one from c + 1, so the next fill is seen at most 6k + 8 or 6k + 19
@@ -312,8 +321,8 @@ into the pass's own frame.
 Fills and invalidation updates write all eight replica halves through two
 4-deep write queues, one for the a halves and one for the b halves, because
 the four replicas of a half take the same writes. The lookups search these
-queues at R4, so a write is seen before it reaches the macro. A fill that
-finds its queue full waits for room. Translations larger than 4 KiB go to an
+queues at R4, so a write is seen before it reaches the macro. A fill waits
+until both queues have room for two items. Translations larger than 4 KiB go to an
 8-entry large-translation table in flops, which all four lookups search and
 which compares every new invalidation range itself. A large fill is checked
 against the ranges in use as a small one is (section 7).

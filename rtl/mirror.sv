@@ -383,11 +383,10 @@ module mirror
   logic                           alloc_uses_victim;
   logic                           alloc_found;
   logic [WAYS-1:0]                alloc_aliases;
-  logic                           alloc_room;
-  logic                           alloc_commit;
   logic                           alloc_lost;
   logic                           alloc_done;
   logic                           refused;
+  logic                           refused_q;
   logic                           need_source;
   logic                           deciding;
   logic                           fill_issue;
@@ -401,12 +400,10 @@ module mirror
   logic [WAYS-1:0]                match_q;
   logic                           decided_q;
   logic [WAYS-1:0]                kill_left_q;
-  logic                           kill_mode;
-  logic [WAYS-1:0]                kill_set;
+  logic                           kill_decide;
   logic [WAY_W-1:0]               kill_way;
   logic                           kill_issue;
   logic                           kill_commit;
-  logic [WAYS-1:0]                kill_rest;
   logic [WAYS-1:0]                kill_next;
 
   logic [SETS-1:0][WAY_W-1:0]     victim_q;
@@ -479,32 +476,53 @@ module mirror
     end
   end
 
+  // Closed numbers and equal tags of the held set
+  // A way pending on a closed number counts as stale. Its closed bit and the
+  // tag compares of the set are registered a cycle ahead of the choice, which
+  // keeps the number select and the tag compare off the way choice. A small
+  // fill therefore never chooses in its first cycle here, and a number closed
+  // in the cycle before the choice is seen a cycle later.
+  logic [2**STATE_W-1:0]          closed_by_state;
+  logic [WAYS-1:0]                state_closed_q;
+  logic                           update_closed_q;
+  logic [WAYS-1:0]                way_closed;
+  logic [WAYS-1:0][WAYS-1:0]      same_tag_q;
+
+  assign closed_by_state = {closed_before, 3'b000};
+
+  always_ff @(posedge clk) begin
+    update_closed_q <= closed_by_state[upd_state];
+    for (int w = 0; w < WAYS; w++) begin
+      state_closed_q[w] <= closed_by_state[alloc_merged[w]];
+      for (int v = 0; v < WAYS; v++) begin
+        same_tag_q[w][v] <= alloc_tags[w] == alloc_tags[v];
+      end
+    end
+  end
+
   // A fill rewrites the way that holds its page for its own untranslated
   // page and PASID, else takes the lowest invalid or stale way, else the
   // first way from the set's round-robin pointer on. Apart from its own
   // translation's way, it passes over every way that a tracked read names,
   // and finds no way when all are. The sources of the ways that hold the
   // page are read from the index while the fill is held.
-  logic [2**STATE_W-1:0] closed_by_state;
-
-  assign closed_by_state = {closed_before, 3'b000};
-
   always_comb begin
     logic [WAYS-1:0]              free;
     logic [WAY_W-1:0]             victim;
     logic                         victim_found;
-    logic [STATE_W-1:0]           victim_state;
-    logic                         victim_open;
 
     alloc_merged = alloc_state;
+    way_closed   = state_closed_q;
     if (late_update) begin
       alloc_merged[late_update_way] = late_update_state;
+      way_closed[late_update_way]   = update_closed_q;
     end
 
     for (int w = 0; w < WAYS; w++) begin
       alloc_cand[w]  = alloc_equal[w] && alloc_merged[w] != S_INVALID;
       alloc_holds[w] = alloc_cand[w] && match_q[w];
-      free[w]        = (alloc_merged[w] == S_INVALID || alloc_merged[w] == S_STALE) && !alloc_named[w];
+      free[w]        = (alloc_merged[w] == S_INVALID || alloc_merged[w] == S_STALE || way_closed[w])
+                    && !alloc_named[w];
     end
 
     victim       = alloc_victim;
@@ -530,13 +548,11 @@ module mirror
       end
     end
 
-    // A replaced way that is still live may be in use by the device, so
-    // every other way with its tag goes too.
-    victim_state = alloc_merged[victim];
-    victim_open  = !(victim_state >= S_PENDING && closed_by_state[victim_state]);
+    // The round-robin victim is never free, so it is live and may be in use
+    // by the device, and every other way with its tag goes too.
     for (int w = 0; w < WAYS; w++) begin
-      alloc_aliases[w] = alloc_uses_victim && victim_open && WAY_W'(w) != victim
-                      && alloc_merged[w] != S_INVALID && alloc_tags[w] == alloc_tags[victim];
+      alloc_aliases[w] = alloc_uses_victim && WAY_W'(w) != victim
+                      && alloc_merged[w] != S_INVALID && same_tag_q[w][victim];
     end
   end
 
@@ -580,50 +596,69 @@ module mirror
   // --------------------------------------------------------------------------
   // Fill and kills
   // --------------------------------------------------------------------------
-  // A refused or aged fill is not mirrored, and every way that holds its
-  // page is made invalid. The fill is checked once, at its first cycle here,
-  // which is also the only cycle of a large fill.
-  // A kill waits for room rather than being lost, because a way left live
-  // could be marked again by the pass.
+  // A fill that the engine refused, that aged, or that finds every way named
+  // is not mirrored, and every way that holds its page is made invalid. The
+  // engine's check comes once, in the first cycle here, which is also the
+  // only cycle of a large fill.
   //
-  // A chosen fill also waits for room in its queue and in the engine, which
-  // the kills of the previous fill may still fill. The named ways and the
-  // state are taken afresh in every cycle of the wait, as in the hold.
-  assign refused     = alloc_first && (fill_refused || alloc_aged);
+  // The replicas take a fill's way and all of its kills through the write
+  // queues in one cycle, so that no lookup sees the set half written. The
+  // engine then takes the fill and the kills one a cycle, and a state update
+  // of a killed way that the engine has not yet taken is kept out of the
+  // queues, because the pass may still find that record live. A kill waits
+  // for the engine rather than being lost, because the pass could otherwise
+  // mark the way again.
+  //
+  // A chosen fill waits for room in both queues and in the engine, which the
+  // kills of the previous fill may still fill. The named ways and the state
+  // are taken afresh in every cycle of the wait, as in the hold.
+  logic group_room;
+
+  assign refused     = (alloc_first && (fill_refused || alloc_aged)) || refused_q;
   assign need_source = alloc_valid && !alloc_large && !refused && alloc_cand != '0 && !known_q;
-  assign deciding    = alloc_valid && !decided_q && (!need_source || clear_active);
-  assign kill_mode   = alloc_valid && (decided_q || (deciding && refused && !alloc_large));
-  assign kill_set    = decided_q ? kill_left_q : alloc_cand;
+  assign deciding    = alloc_valid && !decided_q && (!need_source || clear_active)
+                    && (alloc_large || !alloc_first);
+  assign group_room  = queue_count_q[0] <= 3'(QUEUE_DEPTH - 2) && queue_count_q[1] <= 3'(QUEUE_DEPTH - 2);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear_active || alloc_done) begin
+      refused_q <= 1'b0;
+    end else if (alloc_first && (fill_refused || alloc_aged)) begin
+      refused_q <= 1'b1;
+    end
+  end
 
   always_comb begin
     kill_way = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (kill_set[w]) begin
+      if (kill_left_q[w]) begin
         kill_way = WAY_W'(w);
       end
     end
   end
 
+  assign kill_issue  = decided_q && kill_left_q != '0 && !clear_active;
+  assign kill_commit = kill_issue && fill_ready;
+  assign fill_issue  = deciding && !alloc_large && !refused && alloc_found && group_room && !clear_active;
+  assign fill_commit = fill_issue && fill_ready;
+  assign kill_decide = deciding && !alloc_large && (refused || !alloc_found) && group_room && !clear_active;
+  assign fill_wait   = deciding && !alloc_large && !clear_active && !fill_commit && !kill_decide;
+
   always_comb begin
-    kill_rest = kill_set;
-    if (kill_commit) begin
-      kill_rest[kill_way] = 1'b0;
-    end
-    if (kill_mode) begin
-      kill_next = kill_rest;
+    if (decided_q) begin
+      kill_next = kill_left_q;
+      if (kill_commit) begin
+        kill_next[kill_way] = 1'b0;
+      end
     end else if (fill_commit) begin
       kill_next = alloc_aliases;
+    end else if (kill_decide) begin
+      kill_next = alloc_cand;
     end else begin
       kill_next = '0;
     end
   end
 
-  assign alloc_room  = queue_count_q[kill_mode ? kill_way[1] : alloc_way[1]] != 3'(QUEUE_DEPTH);
-  assign kill_issue  = kill_mode && kill_set != '0 && alloc_room && !clear_active;
-  assign kill_commit = kill_issue && fill_ready;
-  assign fill_issue  = deciding && !alloc_large && !refused && alloc_found && alloc_room && !clear_active;
-  assign fill_commit = fill_issue && fill_ready;
-  assign fill_wait   = deciding && !alloc_large && !refused && alloc_found && !clear_active && !fill_commit;
   assign alloc_done  = clear_active || (alloc_valid && (deciding || decided_q) && !fill_wait && kill_next == '0);
 
   always_ff @(posedge clk) begin
@@ -649,11 +684,10 @@ module mirror
   // A killed way keeps the source of its record and only loses its live
   // bit, so that the pass still finds the reads that name it.
   assign fill_valid   = kill_issue || fill_issue;
-  assign fill_kill    = kill_mode;
-  assign fill_entry   = {alloc_fill.set, kill_mode ? kill_way : alloc_way};
-  assign fill_record  = {NO_NUMBER, !kill_mode, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
-  assign alloc_commit = fill_valid && fill_ready;
-  assign alloc_lost   = deciding && (alloc_large ? clear_active || refused : refused || !alloc_found || clear_active);
+  assign fill_kill    = decided_q;
+  assign fill_entry   = {alloc_fill.set, decided_q ? kill_way : alloc_way};
+  assign fill_record  = {NO_NUMBER, !decided_q, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
+  assign alloc_lost   = (deciding && (clear_active || (alloc_large && refused))) || kill_decide;
 
   // way taken from another page, for the CAM
   always_ff @(posedge clk) begin
@@ -730,8 +764,9 @@ module mirror
   // --------------------------------------------------------------------------
   // Half a holds ways 0 and 1, half b ways 2 and 3. The four replicas of a
   // half always take the same writes, so one queue drives all four. A state
-  // update is queued ahead of a fill of the same cycle, and always finds room
-  // because a fill or kill waits while the queue is full.
+  // update is queued ahead of the fill and kills of the same cycle, one item
+  // for each way written, and always finds room because a fill or kill waits
+  // until both queues have room for two.
   write_t [1:0][QUEUE_DEPTH-1:0]  queue_q;
   write_t [1:0][QUEUE_DEPTH-1:0]  queue_d;
   logic   [1:0][2:0]              queue_count_q;
@@ -742,30 +777,52 @@ module mirror
   logic   [1:0]                   queue_pop;
 
   write_t                         update_item;
-  write_t                         fill_item;
+  logic                           update_hidden;
+  write_t [1:0][1:0]              group_item;
+  logic   [1:0][1:0]              group_push;
 
-  assign update_item = '{full: 1'b0,
-                          lane: upd_entry[0],
-                          set:  upd_entry[ENTRY_W-1:WAY_W],
-                          data: (MTAG_W + 1)'(upd_state)};
-  assign fill_item   = '{full: !kill_mode,
-                          lane: fill_entry[0],
-                          set:  alloc_fill.set,
-                          data: kill_mode ? (MTAG_W + 1)'(S_INVALID)
-                                          : {alloc_fill.tpage[TPAGE_W-1:SET_W], alloc_fill.write}};
+  assign update_item   = '{full: 1'b0,
+                            lane: upd_entry[0],
+                            set:  upd_entry[ENTRY_W-1:WAY_W],
+                            data: (MTAG_W + 1)'(upd_state)};
+  assign update_hidden = decided_q && kill_left_q[upd_entry[WAY_W-1:0]]
+                      && upd_entry[ENTRY_W-1:WAY_W] == alloc_fill.set;
+
+  // fill and kills of one choice, by way
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic written;
+        logic killed;
+        written = fill_commit && alloc_way == WAY_W'(2 * h + lane);
+        killed  = (fill_commit && alloc_aliases[2 * h + lane]) || (kill_decide && alloc_cand[2 * h + lane]);
+        group_push[h][lane] = written || killed;
+        group_item[h][lane] = '{full: written,
+                                lane: lane[0],
+                                set:  alloc_fill.set,
+                                data: written ? {alloc_fill.tpage[TPAGE_W-1:SET_W], alloc_fill.write}
+                                              : (MTAG_W + 1)'(S_INVALID)};
+      end
+    end
+  end
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       logic [2:0] base;
       logic       update_push;
-      logic       fill_push;
       write_t     first;
+      write_t     second;
+      write_t     third;
 
       queue_pop[h] = queue_count_q[h] != '0;
       base         = queue_count_q[h] - {2'b00, queue_pop[h]};
-      update_push  = upd_valid && upd_entry[1] == h[0];
-      fill_push    = alloc_commit && fill_entry[1] == h[0];
-      first        = update_push ? update_item : fill_item;
+      update_push  = upd_valid && !update_hidden && upd_entry[1] == h[0];
+      third        = group_item[h][1];
+      second       = group_push[h][0] ? group_item[h][0] : group_item[h][1];
+      first        = update_push ? update_item : second;
+      if (!update_push) begin
+        second = third;
+      end
 
       for (int pos = 0; pos < QUEUE_DEPTH; pos++) begin
         write_t shifted;
@@ -778,11 +835,13 @@ module mirror
           queue_d[h][pos] = shifted;
         end else if (pos == 32'(base)) begin
           queue_d[h][pos] = first;
+        end else if (pos == 32'(base) + 1) begin
+          queue_d[h][pos] = second;
         end else begin
-          queue_d[h][pos] = fill_item;
+          queue_d[h][pos] = third;
         end
       end
-      queue_count_d[h] = base + {2'b00, update_push} + {2'b00, fill_push};
+      queue_count_d[h] = base + {2'b00, update_push} + {2'b00, group_push[h][0]} + {2'b00, group_push[h][1]};
     end
   end
 
