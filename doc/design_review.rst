@@ -161,8 +161,8 @@ below. Testbench runs are named by their plusarg where the name is fixed.
        need one bank twice, and clearing the tag on the first completion makes
        the second unexpected.
      - moderate
-     - The tag is cleared by the last completion (byte count), and each bank
-       has a 2-deep completion queue.
+     - The tag is cleared by the last completion (byte count), and
+       completions wait for their banks in a 4-deep queue.
      - Testbench case of split completions and of two completions to one bank
        in one cycle
    * - 14

@@ -81,7 +81,7 @@ Unit                                     Basis
 Ingest and configuration                 six 145-bit port registers, six decoders with a 16-bit filter
                                          compare, four set hashes, the R2 slot records
 Request tracker                          1,024 tag-valid flops with one set and one clear port per bank,
-                                         a 2-deep completion queue and a 4-deep request buffer per bank
+                                         a 4-deep completion queue, a 4-deep request buffer per bank
 Mirror, lookups and large table          four 4-way tag compares, 4-deep write queues searched at R4
                                          (eight in the estimate, two in the RTL), eight large entries
                                          searched by four slots, 128 lost-entry flags and round-robin
@@ -157,10 +157,18 @@ and completions are decided within L without waiting for the macro.
 
 Each bank takes one translation request and one completion per cycle.
 Completion reads have priority at the macro. A request is written through a
-4-deep request buffer that completions search, and completions that meet in
-one bank wait in a 2-deep completion queue. A tag is cleared by the last
+4-deep request buffer that completions search. A tag is cleared by the last
 completion of its request, found from the byte count. The mirror fill follows
 the tracker read and is off the verdict path.
+
+Completions that need a fill wait in one 4-deep queue in the order of their
+completions, slot 4 before slot 5 in a cycle, and leave it in that order, so
+the mirror takes the fills in completion order whatever their banks. In each
+cycle the oldest completion reads its bank, and the next one too when its
+bank is another. A completion whose row is still in the request buffer waits
+until that write has drained, and the completions behind it wait as well. A
+completion that finds the queue full is dropped, which can happen only behind
+four fills that have not yet reached the mirror.
 
 6 Mirror and Large Table
 ========================

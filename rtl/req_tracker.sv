@@ -36,7 +36,7 @@ module req_tracker
   localparam int BANKS        = 4;
   localparam int ROWS         = 256;
   localparam int BUFFER_DEPTH = 4;
-  localparam int QUEUE_DEPTH  = 2;
+  localparam int QUEUE_DEPTH  = 4;
 
   // tracker entry as stored in a bank row
   typedef struct packed {
@@ -70,6 +70,7 @@ module req_tracker
 
   // completion waiting for its bank read
   typedef struct packed {
+    logic [1:0]           bank;
     logic [7:0]           row;
     logic                 waiting;
     logic [1:0]           index;
@@ -374,6 +375,8 @@ module req_tracker
   // ==========================================================================
   // The newest buffered write of the row wins. A completion that finds its
   // row buffered waits until that entry has drained, and then reads the bank.
+  // The wait and the entry are kept apart from the arrival, because they
+  // depend on this cycle's drain.
   logic [H2D_SLOTS-1:0]        buffered;
   logic [H2D_SLOTS-1:0]        search_hit;
   logic [H2D_SLOTS-1:0][1:0]   search_index;
@@ -408,9 +411,10 @@ module req_tracker
           search_index[port] = index;
         end
       end
-      arriving[port] = '{row:     c4_slot[port].tag[9:2],
-                         waiting: search_hit[port],
-                         index:   search_index[port],
+      arriving[port] = '{bank:    c4_slot[port].tag[1:0],
+                         row:     c4_slot[port].tag[9:2],
+                         waiting: 1'b0,
+                         index:   '0,
                          tpage:   c4_slot[port].tpage,
                          size:    c4_slot[port].size,
                          write:   c4_slot[port].write};
@@ -418,124 +422,125 @@ module req_tracker
   end
 
   // ==========================================================================
-  // Completion queues
+  // Completion queue
   // ==========================================================================
-  // Each bank reads for one completion a cycle. Fill port 0 takes banks 0 and
-  // 1, port 1 banks 2 and 3, in turn. A completion is read at once when its
-  // port has nothing queued and its row is not buffered, else it waits in its
-  // bank's queue. One that finds the queue full is reported to the mirror,
-  // which marks its set as lost.
-  fill_t [BANKS-1:0][QUEUE_DEPTH-1:0]   queue;
-  logic [BANKS-1:0]                     queue_head;
-  logic [BANKS-1:0][1:0]                queue_count;
-  logic [BANKS-1:0]                     ready;
-  logic [H2D_SLOTS-1:0]                 turn;
-  logic [BANKS-1:0]                     queue_read;
-  logic [BANKS-1:0]                     bank_read;
-  logic [H2D_SLOTS-1:0]                 direct;
-  logic [H2D_SLOTS-1:0]                 grant_valid;
-  logic [H2D_SLOTS-1:0]                 grant_odd;
-  fill_t [H2D_SLOTS-1:0]                grant_fill;
-  logic [BANKS-1:0][H2D_SLOTS-1:0]      arrival_kept;
-  logic [H2D_SLOTS-1:0]                 arrival_dropped;
+  // Fills leave in the order of their completions, slot 4 before slot 5, so
+  // that the mirror takes them in that order. The oldest two of the queue
+  // and the new arrivals read their banks in a cycle, the second only in
+  // another bank than the first, and never ahead of an older one. A
+  // completion whose row is still buffered waits until that write has
+  // drained, and the ones behind it wait too. An arrival that finds the
+  // queue full is reported to the mirror, which marks its set as lost.
+  fill_t [QUEUE_DEPTH-1:0]     queue;
+  logic [2:0]                  queue_count;
+  fill_t [QUEUE_DEPTH+1:0]     line;
+  logic [QUEUE_DEPTH+1:0]      line_valid;
+  logic [QUEUE_DEPTH+1:0]      line_waiting;
+  logic [H2D_SLOTS-1:0]        arrival_valid;
+  fill_t [H2D_SLOTS-1:0]       arrival;
+  logic [H2D_SLOTS-1:0]        arrival_buffered;
+  logic [H2D_SLOTS-1:0]        arrival_port;
+  fill_t [H2D_SLOTS-1:0]       head;
+  logic [H2D_SLOTS-1:0]        head_valid;
+  logic [H2D_SLOTS-1:0]        head_blocked;
+  logic [H2D_SLOTS-1:0]        grant_valid;
+  logic [1:0]                  issued;
+  logic [BANKS-1:0]            bank_read;
+  logic [H2D_SLOTS-1:0]        arrival_dropped;
 
+  // arrivals in slot order
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      ready[bank] = queue_count[bank] != 2'd0 && !queue[bank][queue_head[bank]].waiting;
-    end
-
-    queue_read = '0;
-    bank_read  = '0;
-    direct     = '0;
-    for (int port = 0; port < H2D_SLOTS; port++) begin
-      grant_valid[port] = ready[2*port] || ready[2*port+1];
-      grant_odd[port]   = ready[2*port+1] && (turn[port] || !ready[2*port]);
-      if (grant_valid[port]) begin
-        queue_read[2*port + int'(grant_odd[port])] = 1'b1;
-      end
-      for (int arrival = 0; arrival < H2D_SLOTS; arrival++) begin
-        logic [1:0] bank;
-        bank = c4_slot[arrival].tag[1:0];
-        if (!grant_valid[port] && needs_fill[arrival] && bank[1] == 1'(port)
-            && queue_count[bank] == 2'd0 && !buffered[arrival]) begin
-          grant_valid[port] = 1'b1;
-          grant_odd[port]   = bank[0];
-          direct[arrival]   = 1'b1;
-        end
-      end
-      if (grant_valid[port]) begin
-        bank_read[2*port + int'(grant_odd[port])] = 1'b1;
-      end
-    end
-
+    arrival_valid[0]    = needs_fill[0] || needs_fill[1];
+    arrival[0]          = needs_fill[0] ? arriving[0] : arriving[1];
+    arrival_buffered[0] = needs_fill[0] ? buffered[0] : buffered[1];
+    arrival_port[0]     = !needs_fill[0];
+    arrival_valid[1]    = needs_fill[0] && needs_fill[1];
+    arrival[1]          = arriving[1];
+    arrival_buffered[1] = buffered[1];
+    arrival_port[1]     = 1'b1;
   end
 
+  // The two oldest completions, from the queue or arriving. An arrival is
+  // held back by any buffered write of its row, which keeps the drain out of
+  // the choice.
   always_comb begin
-    for (int port = 0; port < H2D_SLOTS; port++) begin
-      grant_fill[port] = queue[2*port + int'(grant_odd[port])]
-                              [queue_head[2*port + int'(grant_odd[port])]];
-      for (int arrival = 0; arrival < H2D_SLOTS; arrival++) begin
-        if (direct[arrival] && c4_slot[arrival].tag[1] == 1'(port)) begin
-          grant_fill[port] = arriving[arrival];
-        end
+    for (int k = 0; k < H2D_SLOTS; k++) begin
+      if (queue_count > 3'(k)) begin
+        head[k]         = queue[k];
+        head_valid[k]   = 1'b1;
+        head_blocked[k] = queue[k].waiting;
+      end else if (queue_count == 3'(k)) begin
+        head[k]         = arrival[0];
+        head_valid[k]   = arrival_valid[0];
+        head_blocked[k] = arrival_buffered[0];
+      end else begin
+        head[k]         = arrival[1];
+        head_valid[k]   = arrival_valid[1];
+        head_blocked[k] = arrival_buffered[1];
+      end
+    end
+    grant_valid[0] = head_valid[0] && !head_blocked[0];
+    grant_valid[1] = grant_valid[0] && head_valid[1] && !head_blocked[1] && head[1].bank != head[0].bank;
+    issued         = {1'b0, grant_valid[0]} + {1'b0, grant_valid[1]};
+
+    bank_read = '0;
+    for (int k = 0; k < H2D_SLOTS; k++) begin
+      if (grant_valid[k]) begin
+        bank_read[head[k].bank] = 1'b1;
       end
     end
   end
 
+  // The queue and the arrivals in one line, oldest first, with the waits
+  // that end at this cycle's drain. What is not read moves up the line, and
+  // an arrival beyond the queue's depth is dropped.
   always_comb begin
-    // Arrivals in slot order: read at once, kept or dropped
+    for (int pos = 0; pos < QUEUE_DEPTH + H2D_SLOTS; pos++) begin
+      if (pos < 32'(queue_count)) begin
+        line[pos]         = queue[pos];
+        line_valid[pos]   = 1'b1;
+        line_waiting[pos] = queue[pos].waiting
+                         && !(drain[queue[pos].bank] && queue[pos].index == buffer_head[queue[pos].bank]);
+      end else if (pos == 32'(queue_count)) begin
+        line[pos]         = arrival[0];
+        line[pos].index   = search_index[arrival_port[0]];
+        line_valid[pos]   = arrival_valid[0];
+        line_waiting[pos] = search_hit[arrival_port[0]];
+      end else begin
+        line[pos]         = arrival[1];
+        line[pos].index   = search_index[1];
+        line_valid[pos]   = arrival_valid[1] && pos == 32'(queue_count) + 1;
+        line_waiting[pos] = search_hit[1];
+      end
+    end
+
     arrival_dropped = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic [1:0] occupancy;
-      occupancy = queue_count[bank] - 2'(queue_read[bank]);
-      for (int port = 0; port < H2D_SLOTS; port++) begin
-        arrival_kept[bank][port] = 1'b0;
-        if (needs_fill[port] && !direct[port] && c4_slot[port].tag[1:0] == 2'(bank)) begin
-          if (occupancy < 2'(QUEUE_DEPTH)) begin
-            arrival_kept[bank][port] = 1'b1;
-            occupancy                = occupancy + 2'd1;
-          end else begin
-            arrival_dropped[port] = 1'b1;
-          end
-        end
+    for (int k = 0; k < H2D_SLOTS; k++) begin
+      if (arrival_valid[k] && 32'(queue_count) + k >= QUEUE_DEPTH + 32'(issued)) begin
+        arrival_dropped[arrival_port[k]] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      queue_head  <= '0;
       queue_count <= '0;
-      turn        <= '0;
     end else begin
-      for (int port = 0; port < H2D_SLOTS; port++) begin
-        if (ready[2*port] && ready[2*port+1]) begin
-          turn[port] <= !turn[port];
+      logic [2:0] count;
+      count = '0;
+      for (int pos = 0; pos < QUEUE_DEPTH + H2D_SLOTS; pos++) begin
+        if (line_valid[pos] && pos >= 32'(issued) && count < 3'(QUEUE_DEPTH)) begin
+          count = count + 3'd1;
         end
       end
-      for (int bank = 0; bank < BANKS; bank++) begin
-        logic [1:0] count;
-        logic       head;
-        count = queue_count[bank];
-        head  = queue_head[bank];
-        if (queue_read[bank]) begin
-          head  = !head;
-          count = count - 2'd1;
-        end
-        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-          if (drain[bank] && queue[bank][entry].index == buffer_head[bank]) begin
-            queue[bank][entry].waiting <= 1'b0;
-          end
-        end
-        for (int port = 0; port < H2D_SLOTS; port++) begin
-          if (arrival_kept[bank][port]) begin
-            queue[bank][head ^ count[0]] <= arriving[port];
-            count = count + 2'd1;
-          end
-        end
-        queue_head[bank]  <= head;
-        queue_count[bank] <= count;
-      end
+      queue_count <= count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pos = 0; pos < QUEUE_DEPTH; pos++) begin
+      queue[pos]         <= line[pos + 32'(issued)];
+      queue[pos].waiting <= line_waiting[pos + 32'(issued)];
     end
   end
 
@@ -551,10 +556,8 @@ module req_tracker
       logic blocked;
       blocked = 1'b0;
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (2'(entry) < queue_count[bank]
-            && !queue[bank][1'(queue_head[bank] + 1'(entry))].waiting
-            && queue[bank][1'(queue_head[bank] + 1'(entry))].row
-               == buffer[bank][buffer_head[bank]].row) begin
+        if (3'(entry) < queue_count && !queue[entry].waiting && queue[entry].bank == 2'(bank)
+            && queue[entry].row == buffer[bank][buffer_head[bank]].row) begin
           blocked = 1'b1;
         end
       end
@@ -567,8 +570,15 @@ module req_tracker
     logic [7:0]   row;
     logic [127:0] wdata;
 
-    assign row   = bank_read[bank] ? grant_fill[bank / 2].row
-                                   : buffer[bank][buffer_head[bank]].row;
+    always_comb begin
+      row = buffer[bank][buffer_head[bank]].row;
+      for (int k = H2D_SLOTS - 1; k >= 0; k--) begin
+        if (grant_valid[k] && head[k].bank == 2'(bank)) begin
+          row = head[k].row;
+        end
+      end
+    end
+
     assign wdata = {{(128 - ENTRY_BITS){1'b0}}, buffer[bank][buffer_head[bank]].entry};
 
     sram_sp_256x128 u_bank (
@@ -604,9 +614,9 @@ module req_tracker
   // Fill output
   // ==========================================================================
   // The read data of a bank is used in the cycle after its grant, straight
-  // from the macro, so that a fill reaches the mirror early enough.
+  // from the macro, so that a fill reaches the mirror early enough. Port 0
+  // carries the older fill of a cycle.
   logic [H2D_SLOTS-1:0]        read_valid;
-  logic [H2D_SLOTS-1:0]        read_odd;
   fill_t [H2D_SLOTS-1:0]       read_fill;
 
   always_ff @(posedge clk) begin
@@ -620,10 +630,7 @@ module req_tracker
   end
 
   always_ff @(posedge clk) begin
-    for (int port = 0; port < H2D_SLOTS; port++) begin
-      read_odd[port]  <= grant_odd[port];
-      read_fill[port] <= grant_fill[port];
-    end
+    read_fill <= head;
   end
 
   // A dropped fill is shown to the mirror on its port in a cycle without a
@@ -659,7 +666,7 @@ module req_tracker
   always_comb begin
     for (int port = 0; port < H2D_SLOTS; port++) begin
       entry_t entry;
-      entry = entry_t'(bank_rdata[2*port + int'(read_odd[port])][ENTRY_BITS-1:0]);
+      entry = entry_t'(bank_rdata[read_fill[port].bank][ENTRY_BITS-1:0]);
       fill_in_valid[port]       = read_valid[port];
       fill_in_drop[port]        = drop_waiting[port] && !read_valid[port];
       fill_in_tpage[port]       = read_valid[port] ? read_fill[port].tpage : drop_tpage[port];
@@ -680,8 +687,9 @@ module req_tracker
   always_comb begin
     busy = !local_rst_n || (|s3_request) || (|b3_valid) || (|c3_valid) || (|s4_request)
         || (|c4_valid) || (|pending_clear) || (|read_valid) || (|dropped) || (|drop_waiting);
+    busy = busy || queue_count != 3'd0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      busy = busy || queue_count[bank] != 2'd0 || buffer_count[bank] != 3'd0;
+      busy = busy || buffer_count[bank] != 3'd0;
     end
   end
 
