@@ -425,12 +425,12 @@ module req_tracker
   // Completion queue
   // ==========================================================================
   // Fills leave in the order of their completions, slot 4 before slot 5, so
-  // that the mirror takes them in that order. The oldest two of the queue
-  // and the new arrivals read their banks in a cycle, the second only in
-  // another bank than the first, and never ahead of an older one. A
-  // completion whose row is still buffered waits until that write has
-  // drained, and the ones behind it wait too. An arrival that finds the
-  // queue full is reported to the mirror, which marks its set as lost.
+  // that the mirror takes them in that order. In each cycle the oldest
+  // completion, queued or arriving, reads its bank, and the next one too
+  // when its bank is another. A completion whose row is still buffered waits
+  // until that write has drained, and the ones behind it wait too. An
+  // arrival that finds the queue full is reported to the mirror, which marks
+  // its set as lost.
   fill_t [QUEUE_DEPTH-1:0]     queue;
   logic [2:0]                  queue_count;
   fill_t [QUEUE_DEPTH+1:0]     line;
