@@ -151,9 +151,11 @@ edge 5 and drives the port from edge 6.
 
 Outstanding translation requests are held by tag in four fakeram_256x128
 banks. The bank is tag[1:0] and the row tag[9:2]. An entry holds the
-untranslated page, the PASID and its valid bit, the no-write bit and the
-requester. Tag-valid bits are kept in flops, 256 per bank, so that tag reuse
-and completions are decided within L without waiting for the macro.
+untranslated page, the PASID and its valid bit and the count of freed
+numbers at the request (section 7). The mirrored write permission comes from
+the completion's W bit alone. Tag-valid bits are kept in flops, 256 per
+bank, so that tag reuse and completions are decided within L without waiting
+for the macro.
 
 Each bank takes one translation request and one completion per cycle.
 Completion reads have priority at the macro. A request is written through a

@@ -41,7 +41,6 @@ module req_tracker
   // tracker entry as stored in a bank row
   typedef struct packed {
     logic [11:0]          freed_count;
-    logic                 no_write;
     logic                 pasid_valid;
     logic [PASID_W-1:0]   pasid;
     logic [UPAGE_W-1:0]   upage;
@@ -191,7 +190,6 @@ module req_tracker
       if (winner[slot]) begin
         b3_row[r2_slot[slot].tag[1:0]]                <= r2_slot[slot].tag[9:2];
         b3_entry[r2_slot[slot].tag[1:0]].freed_count  <= freed_count;
-        b3_entry[r2_slot[slot].tag[1:0]].no_write     <= r2_slot[slot].no_write;
         b3_entry[r2_slot[slot].tag[1:0]].pasid_valid  <= r2_slot[slot].pasid_valid;
         b3_entry[r2_slot[slot].tag[1:0]].pasid        <= r2_slot[slot].pasid;
         b3_entry[r2_slot[slot].tag[1:0]].upage        <= r2_slot[slot].page[UPAGE_W-1:0];
@@ -676,7 +674,7 @@ module req_tracker
       fill_in_upage[port]       = entry.upage;
       fill_in_pasid[port]       = entry.pasid;
       fill_in_pasid_valid[port] = entry.pasid_valid;
-      fill_in_write[port]       = read_fill[port].write && !entry.no_write;
+      fill_in_write[port]       = read_fill[port].write;
       fill_in_freed[port]       = entry.freed_count;
     end
   end
