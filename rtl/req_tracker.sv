@@ -494,12 +494,7 @@ module req_tracker
   // an arrival beyond the queue's depth is dropped.
   always_comb begin
     for (int pos = 0; pos < QUEUE_DEPTH + H2D_SLOTS; pos++) begin
-      if (pos < 32'(queue_count)) begin
-        line[pos]         = queue[pos];
-        line_valid[pos]   = 1'b1;
-        line_waiting[pos] = queue[pos].waiting
-                         && !(drain[queue[pos].bank] && queue[pos].index == buffer_head[queue[pos].bank]);
-      end else if (pos == 32'(queue_count)) begin
+      if (pos == 32'(queue_count)) begin
         line[pos]         = arrival[0];
         line[pos].index   = search_index[arrival_port[0]];
         line_valid[pos]   = arrival_valid[0];
@@ -509,6 +504,14 @@ module req_tracker
         line[pos].index   = search_index[1];
         line_valid[pos]   = arrival_valid[1] && pos == 32'(queue_count) + 1;
         line_waiting[pos] = search_hit[1];
+      end
+    end
+    for (int pos = 0; pos < QUEUE_DEPTH; pos++) begin
+      if (pos < 32'(queue_count)) begin
+        line[pos]         = queue[pos];
+        line_valid[pos]   = 1'b1;
+        line_waiting[pos] = queue[pos].waiting
+                         && !(drain[queue[pos].bank] && queue[pos].index == buffer_head[queue[pos].bank]);
       end
     end
 
