@@ -81,7 +81,7 @@ Unit                                     Basis
 Ingest and configuration                 six 145-bit port registers, six decoders with a 16-bit filter
                                          compare, four set hashes, the R2 slot records
 Request tracker                          1,024 tag-valid flops with one set and one clear port per bank,
-                                         a 2-deep completion queue and a 4-deep request buffer per bank
+                                         a 4-deep completion queue, a 4-deep request buffer per bank
 Mirror, lookups and large table          four 4-way tag compares, 4-deep write queues searched at R4
                                          (eight in the estimate, two in the RTL), eight large entries
                                          searched by four slots, 128 lost-entry flags and round-robin
@@ -151,16 +151,26 @@ edge 5 and drives the port from edge 6.
 
 Outstanding translation requests are held by tag in four fakeram_256x128
 banks. The bank is tag[1:0] and the row tag[9:2]. An entry holds the
-untranslated page, the PASID and its valid bit, the no-write bit and the
-requester. Tag-valid bits are kept in flops, 256 per bank, so that tag reuse
-and completions are decided within L without waiting for the macro.
+untranslated page, the PASID and its valid bit and the count of freed
+numbers at the request (section 7). The mirrored write permission comes from
+the completion's W bit alone. Tag-valid bits are kept in flops, 256 per
+bank, so that tag reuse and completions are decided within L without waiting
+for the macro.
 
 Each bank takes one translation request and one completion per cycle.
 Completion reads have priority at the macro. A request is written through a
-4-deep request buffer that completions search, and completions that meet in
-one bank wait in a 2-deep completion queue. A tag is cleared by the last
+4-deep request buffer that completions search. A tag is cleared by the last
 completion of its request, found from the byte count. The mirror fill follows
 the tracker read and is off the verdict path.
+
+Completions that need a fill wait in one 4-deep queue in the order of their
+completions, slot 4 before slot 5 in a cycle, and leave it in that order, so
+the mirror takes the fills in completion order whatever their banks. In each
+cycle the oldest completion reads its bank, and the next one too when its
+bank is another. A completion whose row is still in the request buffer waits
+until that write has drained, and the completions behind it wait as well. A
+completion that finds the queue full is dropped, which can happen only behind
+four fills that have not yet reached the mirror.
 
 6 Mirror and Large Table
 ========================
@@ -212,16 +222,21 @@ live until the pass writes it stale. The interface gives both as a window,
 from the close to the retirement, in which the way may count as live or not.
 
 A fill that replaces a live way makes invalid every other way of the set with
-the replaced way's tag, and a refused fill makes invalid every way with its
-own tag. Each such kill is a state write into the queue and a record write in
-the engine that clears the live bit and the number and keeps the source, so
-that the pass still finds the reads that name the way. Kills leave at most one
-a cycle and wait for the queue and the engine rather than being lost.
+the replaced way's tag, and a refused fill, or one that finds every way
+named, makes invalid every way with its own tag. The fill's way and all of its
+kills enter the write queues in one cycle, one item for each way, so a lookup
+sees the set either before or after the fill. Each kill is also a record
+write in the engine that clears the live bit and the number and keeps the
+source, so that the pass still finds the reads that name the way. The engine
+takes these writes one a cycle, and waits rather than losing one. Until the
+engine has taken a kill, state updates of that way are kept out of the write
+queues, because the pass may still find its record live.
 
 A fill never takes a way that a tracked read names, in the checker or between
 its lookup and its insert, so a checker entry always names the translation
-that its read used. The victim choice masks those ways, and a fill that finds
-every way named is refused and counted as untracked.
+that its read used. A translated write names no way. The victim choice
+masks those ways, and a fill that finds every way named is refused and
+counted as untracked.
 
 The checker reports the ways of the fill's set that its entries and its
 inserts name, and the mirror adds the reads in its R4 registers, in the cycle
@@ -248,6 +263,11 @@ Choice of way after the last answer                                1
 Total                                                              12
 =================================================================  ======
 
+For the choice a way pending on a closed number counts as stale. The closed
+bit of each held way and the tag compares between the ways are registered a
+cycle ahead of the choice, so a small fill chooses at the earliest in its
+second cycle in the allocation stage, which is within the bound below.
+
 The fill is written to the queue in the cycle of its choice, and a lookup
 whose R2 stage is in the next cycle sees it. A translated request 6 + 12 + 1 =
 19 cycles after its translation completion therefore sees the fill, which is
@@ -258,8 +278,8 @@ buffer free.
 
 The engine's fill buffer holds two entries, a head and a tail, and every fill
 and every kill of the mirror takes one. A fill that has chosen its way waits
-in the allocation stage until the tail is free and its write queue has room,
-as a kill does, and is never dropped there. The named ways and the set's
+in the allocation stage until the tail is free and both write queues have
+room for two items, and is never dropped there. The named ways and the set's
 state are taken afresh in every cycle of that wait, as during the hold, so
 the wait changes no choice that the interface fixes. Without the wait, a fill
 that found the tail taken by the kills of the fill ahead of it would be
@@ -290,7 +310,7 @@ Last departure after the second source read, tail free               2
 Total, to the next fill's commit                           6k + 7    6k + 18
 =========================================================  ========  ========
 
-Without a hold the next fill reaches its choice, three cycles after the
+Without a hold the next fill reaches its choice, four cycles after the
 earlier fill is done, before the last departure, so the departures alone set
 its commit. A lookup sees the next fill in the cycle after its commit and the
 earlier one from c + 1, so the next fill is seen at most 6k + 8 or 6k + 19
@@ -314,8 +334,8 @@ into the pass's own frame.
 Fills and invalidation updates write all eight replica halves through two
 4-deep write queues, one for the a halves and one for the b halves, because
 the four replicas of a half take the same writes. The lookups search these
-queues at R4, so a write is seen before it reaches the macro. A fill that
-finds its queue full waits for room. Translations larger than 4 KiB go to an
+queues at R4, so a write is seen before it reaches the macro. A fill waits
+until both queues have room for two items. Translations larger than 4 KiB go to an
 8-entry large-translation table in flops, which all four lookups search and
 which compares every new invalidation range itself. A large fill is checked
 against the ranges in use as a small one is (section 7).
