@@ -193,7 +193,7 @@ module ats_tracer
   logic [EVENT_W-1:0]                    config_event_record;
   logic [2:0]                            config_lost;
 
-  logic [7:0]                            slot_free;
+  logic [7:4]                            slot_free;
   logic [6:0]                            free_numbers;
   logic                                  pass_running;
   logic [7:0]                            cam_used;
@@ -580,7 +580,7 @@ module ats_tracer
   // ==========================================================================
   logic [3:0]                            violation_valid;
   logic [3:0][EVENT_W-1:0]               violation_record;
-  logic [3:0]                            lost_inc;
+  logic [4:0]                            lost_inc;
   logic [3:0]                            untracked_inc;
 
   verdict u_verdict (
@@ -620,8 +620,8 @@ module ats_tracer
   // ==========================================================================
   // Event formatter, FIFO and port
   // ==========================================================================
-  logic [7:0]                            source_valid;
-  logic [7:0][EVENT_W-1:0]               source_record;
+  logic [7:4]                            source_valid;
+  logic [7:4][EVENT_W-1:0]               source_record;
   logic                                  push;
   logic [EVENT_W-1:0]                    push_record;
   logic [7:0]                            fifo_level;
@@ -632,15 +632,17 @@ module ats_tracer
   logic                                  fifo_out_ready;
   logic                                  delivered;
   logic                                  read_rst_n;
+  logic                                  mem_reset_core_n;
 
-  assign source_valid  = {config_event_valid, replace_valid, late_valid, order_valid,
-                          violation_valid};
-  assign source_record = {config_event_record, replace_record, late_record, order_record,
-                          violation_record};
+  assign source_valid  = {config_event_valid, replace_valid, late_valid, order_valid};
+  assign source_record = {config_event_record, replace_record, late_record, order_record};
 
   event_fmt u_event_fmt (
     .clk               (clk_event),
     .rst_n             (core_rst_n),
+    .mem_rst_n         (mem_reset_core_n),
+    .violation_valid   (violation_valid),
+    .violation_record  (violation_record),
     .src_valid         (source_valid),
     .src_record        (source_record),
     .lost_inc          (lost_inc),
@@ -672,6 +674,7 @@ module ats_tracer
     .out_ready   (fifo_out_ready),
     .delivered   (delivered),
     .read_rst_n  (read_rst_n),
+    .mem_reset_n (mem_reset_core_n),
     .rst_core_n  (rst_core_n),
     .rst_mem_n   (rst_mem_n),
     .scan_mode   (scan_mode)

@@ -21,6 +21,7 @@ module event_fifo (
   input  logic        out_ready,
   input  logic        delivered,
   output logic        read_rst_n,
+  output logic        mem_reset_n,
 
   // raw resets for the cross-domain synchronizers
   input  logic        rst_core_n,
@@ -69,6 +70,7 @@ module event_fifo (
   );
 
   assign write_rst_n = wrst_n & mem_reset_in_core_n;
+  assign mem_reset_n = mem_reset_in_core_n;
   assign read_rst_n  = rrst_n & core_reset_in_mem_n;
 
   // Both side resets are registered before they fan out, to keep the
@@ -218,7 +220,9 @@ module event_fifo (
   // --------------------------------------------------------------------------
   // The read side counts what a core reset discards and passes the count to
   // the core side by a request toggle. The count is held stable until the
-  // core side has answered.
+  // core side has answered. Both ends of the toggle are reset by the memory
+  // reset alone, each through its own domain's copy, because a core reset is
+  // what makes the count and must leave the handshake running.
 
   logic [7:0] discarded;
   logic [7:0] lost_mem;
@@ -255,7 +259,7 @@ module event_fifo (
 
   sync_2ff u_lost_request_sync (
     .clk   (wclk),
-    .rst_n (wrst_n),
+    .rst_n (mem_reset_in_core_n),
     .d     (lost_request),
     .q     (lost_request_core)
   );
@@ -268,7 +272,7 @@ module event_fifo (
   );
 
   always_ff @(posedge wclk) begin
-    if (!wrst_n) begin
+    if (!mem_reset_in_core_n) begin
       lost_answer <= 1'b0;
     end else begin
       lost_answer <= lost_request_core;
@@ -278,10 +282,10 @@ module event_fifo (
   assign taken      = (lost_request_core != lost_answer) ? lost_hold : 8'd0;
   assign lost_total = {1'b0, taken} + {1'b0, flushed};
 
-  // The loss count is registered, and only a core reset clears it, because
-  // a memory reset is what produces it
+  // The loss count is registered, and only both resets at once clear it,
+  // because a reset of either domain alone produces it
   always_ff @(posedge wclk) begin
-    if (!wrst_n) begin
+    if (!wrst_n && !mem_reset_in_core_n) begin
       lost <= '0;
     end else begin
       lost <= lost_total[8] ? 8'hFF : lost_total[7:0];

@@ -5,51 +5,66 @@
 module event_fmt
   import ats_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   mem_rst_n,
 
-  // sources
-  input  logic [7:0]       src_valid,
-  input  logic [7:0][63:0] src_record,
-  input  logic [3:0]       lost_inc,
-  input  logic [3:0]       untracked_inc,
-  input  logic [15:0]      untracked_time,
-  input  logic             untracked_restart,
-  output logic [7:0]       slot_free,
-  output logic             busy,
+  // violation records of the four lowest slots with one, in slot order
+  input  logic [3:0]             violation_valid,
+  input  logic [3:0][63:0]       violation_record,
+
+  // checker and configuration sources
+  input  logic [7:4]             src_valid,
+  input  logic [7:4][63:0]       src_record,
+  output logic [7:4]             slot_free,
+
+  input  logic [4:0]             lost_inc,
+  input  logic [3:0]             untracked_inc,
+  input  logic [15:0]            untracked_time,
+  input  logic                   untracked_restart,
+  output logic                   busy,
 
   // FIFO write side
-  output logic             push,
-  output logic [63:0]      push_record,
-  input  logic [7:0]       fifo_level,
-  input  logic             fifo_ready,
-  input  logic [7:0]       fifo_lost
+  output logic                   push,
+  output logic [63:0]            push_record,
+  input  logic [7:0]             fifo_level,
+  input  logic                   fifo_ready,
+  input  logic [7:0]             fifo_lost
 );
 
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int SOURCES       = 8;
-  localparam int CONFIG_SLOT   = 7;
-  localparam int REQUESTERS    = 9;     // slots 0 to 6, lost, untracked
-  localparam int LOST_REQ      = 7;
-  localparam int UNTRACKED_REQ = 8;
-  localparam int FIFO_DEPTH    = 128;
-  localparam int RESERVED      = 4;     // entries kept for configuration answers
+  localparam int CONFIG_SLOT = 7;
+  localparam int FIFO_DEPTH  = 128;
+  localparam int RESERVED    = 4;     // entries kept for configuration answers
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_W     = 4;
+  localparam int VIOLATIONS  = 4;
+
+  // round-robin turns
+  localparam int TURNS          = 5;
+  localparam int TURN_QUEUE     = 0;
+  localparam int TURN_UNTRACKED = 4;  // turns 1 to 3 are sources 4 to 6
 
   // --------------------------------------------------------------------------
-  // Local reset
+  // Local resets
   // --------------------------------------------------------------------------
   // The synchronized core reset is registered here before it fans out, which
   // keeps the shared reset net off the pick and count paths. The unit leaves
-  // reset one cycle after the rest of the core domain, so records and counts
-  // offered in that cycle are taken with rst_n to avoid losing them.
+  // reset one cycle after the rest of the core domain.
+  //
+  // The loss count survives a reset of either domain alone, because the
+  // records lost to that reset are counted into it. Only both resets at once
+  // clear it.
 
   logic reset_n;
+  logic count_reset_n;
 
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_n       <= rst_n;
+    count_reset_n <= rst_n || mem_rst_n;
   end
 
   // --------------------------------------------------------------------------
@@ -57,13 +72,17 @@ module event_fmt
   // --------------------------------------------------------------------------
   // The FIFO level is registered, so the two most recent pushes are added.
   // The sum is compared against three thresholds to keep it off the adder.
+  // Nothing is picked from the cycle in which the core reset arrives, so that
+  // a loss count never leaves in a record that the reset then discards.
 
   logic       push_previous;
   logic [1:0] in_flight;
   logic       space_general;
   logic       space_config;
+  logic       pick_enable;
 
-  assign in_flight = 2'(push) + 2'(push_previous);
+  assign in_flight   = 2'(push) + 2'(push_previous);
+  assign pick_enable = fifo_ready && rst_n && reset_n;
 
   always_comb begin
     case (in_flight)
@@ -76,8 +95,144 @@ module event_fmt
       2'd1:    space_config = fifo_level < 8'(FIFO_DEPTH - 1);
       default: space_config = fifo_level < 8'(FIFO_DEPTH - 2);
     endcase
-    space_general = space_general && fifo_ready;
-    space_config  = space_config && fifo_ready;
+    space_general = space_general && pick_enable;
+    space_config  = space_config && pick_enable;
+  end
+
+  // --------------------------------------------------------------------------
+  // Violation queue
+  // --------------------------------------------------------------------------
+  // A cycle's records are written in slot order behind the tail. Each record
+  // counts the records of lower slots on its own, so the slots are placed in
+  // parallel. The room is taken from the registered count, so a record leaving
+  // in the same cycle frees its entry for the next cycle only.
+
+  logic [59:0]                queue [QUEUE_DEPTH];
+  logic [QUEUE_W-1:0]         queue_head;
+  logic [QUEUE_W-1:0]         queue_tail;
+  logic [QUEUE_W:0]           queue_count;
+  logic [QUEUE_W:0]           queue_room;
+  logic [VIOLATIONS-1:0][1:0] queue_ahead;
+  logic [VIOLATIONS-1:0]      queue_accept;
+  logic [2:0]                 queue_accepted;
+  logic [2:0]                 queue_dropped;
+  logic                       queue_drain;
+
+  assign queue_room = (QUEUE_W + 1)'(QUEUE_DEPTH) - queue_count;
+
+  always_comb begin
+    queue_accepted = '0;
+    queue_dropped  = '0;
+    for (int slot = 0; slot < VIOLATIONS; slot++) begin
+      queue_ahead[slot] = '0;
+      for (int lower = 0; lower < slot; lower++) begin
+        queue_ahead[slot] = queue_ahead[slot] + 2'(violation_valid[lower]);
+      end
+      queue_accept[slot] = violation_valid[slot] && reset_n
+                        && (QUEUE_W + 1)'(queue_ahead[slot]) < queue_room;
+      queue_accepted     = queue_accepted + 3'(queue_accept[slot]);
+      queue_dropped      = queue_dropped + 3'(violation_valid[slot] && !queue_accept[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_head  <= queue_head + QUEUE_W'(queue_drain);
+      queue_tail  <= queue_tail + QUEUE_W'(queue_accepted);
+      queue_count <= queue_count + (QUEUE_W + 1)'(queue_accepted) - (QUEUE_W + 1)'(queue_drain);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < VIOLATIONS; slot++) begin
+      if (queue_accept[slot]) begin
+        queue[queue_tail + QUEUE_W'(queue_ahead[slot])] <= violation_record[slot][59:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checker slots
+  // --------------------------------------------------------------------------
+  // Sources 4 to 6 get two entries each. A record is taken exactly when the
+  // source offers it while slot_free is high, and slot_free is a register, so
+  // it is high while at least one entry was free at the start of the cycle.
+
+  logic [7:4]       take;
+  logic [7:4]       drain;
+  logic [6:4]       head_valid;
+  logic [6:4]       spare_valid;
+  logic [6:4][63:0] head_record;
+  logic [6:4][63:0] spare_record;
+  logic [6:4]       head_next;
+  logic [6:4]       spare_next;
+
+  assign take = src_valid & slot_free;
+
+  always_comb begin
+    for (int k = 4; k < CONFIG_SLOT; k++) begin
+      if (drain[k]) begin
+        head_next[k]  = spare_valid[k] || take[k];
+        spare_next[k] = 1'b0;
+      end else begin
+        head_next[k]  = head_valid[k] || take[k];
+        spare_next[k] = spare_valid[k] || (head_valid[k] && take[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid  <= '0;
+      spare_valid <= '0;
+    end else begin
+      head_valid  <= head_next;
+      spare_valid <= spare_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 4; k < CONFIG_SLOT; k++) begin
+      if (drain[k] && spare_valid[k]) begin
+        head_record[k] <= spare_record[k];
+      end else if (take[k] && (drain[k] || !head_valid[k])) begin
+        head_record[k] <= src_record[k];
+      end
+      if (take[k] && head_valid[k] && !drain[k]) begin
+        spare_record[k] <= src_record[k];
+      end
+    end
+  end
+
+  // The configuration source offers a record only while its slot is free,
+  // and the slot takes one record, so answers move every two cycles
+  logic        config_valid;
+  logic [63:0] config_record;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_valid <= 1'b0;
+    end else begin
+      config_valid <= (config_valid && !drain[CONFIG_SLOT]) || take[CONFIG_SLOT];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take[CONFIG_SLOT]) begin
+      config_record <= src_record[CONFIG_SLOT];
+    end
+  end
+
+  // Low through a reset, so that no source hands over a record meanwhile
+  always_ff @(posedge clk) begin
+    for (int k = 4; k < CONFIG_SLOT; k++) begin
+      slot_free[k] <= rst_n && !spare_next[k];
+    end
+    slot_free[CONFIG_SLOT] <= rst_n && !((config_valid && !drain[CONFIG_SLOT]) || take[CONFIG_SLOT]);
   end
 
   // --------------------------------------------------------------------------
@@ -92,7 +247,6 @@ module event_fmt
   logic        lost_waiting;
   logic        untracked_waiting;
   logic [15:0] untracked_timer;
-  logic        push_lost;
   logic        push_untracked;
   logic        untracked_off;
   logic        untracked_due;
@@ -118,125 +272,56 @@ module event_fmt
   // A configuration answer goes first, because it alone may use the reserved
   // entries, and a loss count next. The others take turns: requests above the
   // last one served win, then the lowest.
-  //
-  // The ordering checker's three sources offer from registers and see their
-  // slot free a cycle late, so they can offer a second record into a full
-  // slot. Such a slot is served right after a configuration answer, which
-  // makes room for the record instead of dropping it. It delays a loss count
-  // by a cycle at most, because the source then waits for a free slot.
 
-  localparam logic [SOURCES-1:0] CHECKER_SOURCES = 8'b0111_0000;
-
-  logic [SOURCES-1:0]    slot_valid;
-  logic [63:0]           slot_record [SOURCES];
-  logic [REQUESTERS-1:0] request;
-  logic [REQUESTERS-1:0] request_above;
-  logic [SOURCES-1:0]    request_again;
-  logic [REQUESTERS-1:0] above_mask;
-  logic                  pick_config;
-  logic                  pick_any;
-  logic [3:0]            pick;
+  logic [TURNS-1:0] turn_request;
+  logic [TURNS-1:0] turn_above;
+  logic [TURNS-1:0] turn_pick;
+  logic [TURNS-1:0] above_mask;
+  logic             pick_config;
+  logic             pick_lost;
+  logic             pick_any;
 
   always_comb begin
-    for (int i = 0; i < CONFIG_SLOT; i++) begin
-      request[i] = slot_valid[i] && space_general;
-    end
-    request[LOST_REQ]       = lost_waiting && space_general;
-    request[UNTRACKED_REQ]  = untracked_due && space_general;
-    request_above           = request & above_mask;
-    request_above[LOST_REQ] = 1'b0;
-    request_again           = src_valid & slot_valid & CHECKER_SOURCES & {SOURCES{space_general}};
-  end
+    turn_request[TURN_QUEUE]     = queue_count != '0;
+    turn_request[3:1]            = head_valid;
+    turn_request[TURN_UNTRACKED] = untracked_due;
+    turn_request                 = turn_request & {TURNS{space_general}};
+    turn_above                   = turn_request & above_mask;
 
-  always_comb begin
-    pick_config = slot_valid[CONFIG_SLOT] && space_config;
-    pick_any    = pick_config || request != '0;
-    pick        = 4'(CONFIG_SLOT);
-    if (!pick_config && request_again != '0) begin
-      for (int i = CONFIG_SLOT - 1; i >= 0; i--) begin
-        if (request_again[i]) begin
-          pick = 4'(i);
-        end
-      end
-    end else if (!pick_config && request[LOST_REQ]) begin
-      pick = 4'(LOST_REQ);
-    end else if (!pick_config) begin
-      for (int i = REQUESTERS - 1; i >= 0; i--) begin
-        if (request_above != '0 ? request_above[i] : request[i]) begin
-          pick = 4'(i);
+    pick_config = config_valid && space_config;
+    pick_lost   = !pick_config && lost_waiting && space_general;
+
+    turn_pick = '0;
+    if (!pick_config && !pick_lost) begin
+      for (int i = TURNS - 1; i >= 0; i--) begin
+        if (turn_above != '0 ? turn_above[i] : turn_request[i]) begin
+          turn_pick    = '0;
+          turn_pick[i] = 1'b1;
         end
       end
     end
+    pick_any = pick_config || pick_lost || turn_pick != '0;
   end
 
-  logic [SOURCES-1:0] drain;
-  logic               emit_lost;
-  logic               emit_untracked;
+  logic emit_untracked;
 
-  always_comb begin
-    drain = '0;
-    if (pick_config) begin
-      drain[CONFIG_SLOT] = 1'b1;
-    end else if (pick_any && pick < 4'(CONFIG_SLOT)) begin
-      drain[pick[2:0]] = 1'b1;
-    end
-  end
-
-  assign emit_lost      = !pick_config && pick_any && pick == 4'(LOST_REQ);
-  assign emit_untracked = !pick_config && pick_any && pick == 4'(UNTRACKED_REQ);
+  assign queue_drain        = turn_pick[TURN_QUEUE];
+  assign drain[6:4]         = turn_pick[3:1];
+  assign drain[CONFIG_SLOT] = pick_config;
+  assign emit_untracked     = turn_pick[TURN_UNTRACKED];
 
   logic [63:0] picked_record;
 
+  // The picks are exclusive, so the record is an AND-OR of the candidates
   always_comb begin
-    if (emit_lost) begin
-      picked_record = {E_LOST, 28'd0, lost_count};
-    end else if (emit_untracked) begin
-      picked_record = {E_UNTRACKED, 28'd0, untracked_count};
-    end else begin
-      picked_record = slot_record[pick[2:0]];
+    picked_record = ({64{pick_config}} & config_record)
+                  | ({64{pick_lost}} & {E_LOST, 28'd0, lost_count})
+                  | ({64{queue_drain}} & {E_VIOLATION, queue[queue_head]})
+                  | ({64{emit_untracked}} & {E_UNTRACKED, 28'd0, untracked_count});
+    for (int k = 4; k < CONFIG_SLOT; k++) begin
+      picked_record = picked_record | ({64{drain[k]}} & head_record[k]);
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Holding slots
-  // --------------------------------------------------------------------------
-  // A record that finds its source's slot still full is dropped and counted.
-
-  logic [SOURCES-1:0] load;
-  logic [SOURCES-1:0] dropped;
-  logic [SOURCES-1:0] dropped_last;
-  logic [3:0]         dropped_count;
-
-  assign load    = src_valid & (~slot_valid | drain);
-  assign dropped = src_valid & slot_valid & ~drain;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      slot_valid   <= load & {SOURCES{rst_n}};
-      dropped_last <= '0;
-    end else begin
-      slot_valid   <= (slot_valid & ~drain) | load;
-      dropped_last <= dropped;
-    end
-  end
-
-  // Drops are counted a cycle late, off the pick logic
-  always_comb begin
-    dropped_count = '0;
-    for (int k = 0; k < SOURCES; k++) begin
-      dropped_count = dropped_count + 4'(dropped_last[k]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SOURCES; k++) begin
-      if (load[k]) begin
-        slot_record[k] <= src_record[k];
-      end
-    end
-  end
-
-  assign slot_free = ~slot_valid;
 
   // --------------------------------------------------------------------------
   // Loss and untracked counters
@@ -244,7 +329,14 @@ module event_fmt
   // A cycle's increments are registered first and reach the counters one
   // cycle later, so the wide adders stay off the pick logic. A record that
   // the FIFO refuses is held and offered again, so no count is given back.
+  //
+  // In the first cycle of a core reset the records still held here are added,
+  // because the reset then discards them. The state is cleared at the end of
+  // that cycle, so the sum is zero for the rest of the reset.
 
+  logic [2:0]  dropped_last;
+  logic [5:0]  held;
+  logic [5:0]  held_last;
   logic [8:0]  lost_add;
   logic [3:0]  untracked_add;
   logic [8:0]  lost_fresh;
@@ -254,30 +346,50 @@ module event_fmt
   logic        lost_fresh_any;
   logic        untracked_fresh_any;
 
+  always_comb begin
+    held = 6'(queue_count) + 6'(config_valid) + 6'(push);
+    for (int k = 4; k < CONFIG_SLOT; k++) begin
+      held = held + 6'(head_valid[k]) + 6'(spare_valid[k]);
+    end
+    if (reset_n) begin
+      held = '0;
+    end
+  end
+
   // The FIFO's loss count comes from the other end of the block and is
   // registered here first
   logic [7:0] fifo_lost_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fifo_lost_q <= '0;
+    if (!count_reset_n) begin
+      fifo_lost_q  <= '0;
+      dropped_last <= '0;
+      held_last    <= '0;
     end else begin
-      fifo_lost_q <= fifo_lost;
+      fifo_lost_q  <= fifo_lost;
+      dropped_last <= queue_dropped;
+      held_last    <= held;
     end
   end
 
-  assign lost_add      = 9'(dropped_count) + 9'(lost_inc) + 9'(fifo_lost_q);
+  assign lost_add      = 9'(dropped_last) + 9'(held_last) + 9'(lost_inc) + 9'(fifo_lost_q);
   assign untracked_add = untracked_off ? 4'd0 : untracked_inc;
 
   always_ff @(posedge clk) begin
+    if (!count_reset_n) begin
+      lost_fresh     <= '0;
+      lost_fresh_any <= 1'b0;
+    end else begin
+      lost_fresh     <= lost_add;
+      lost_fresh_any <= lost_add != 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost_fresh          <= '0;
-      lost_fresh_any      <= 1'b0;
       untracked_fresh     <= '0;
       untracked_fresh_any <= 1'b0;
     end else begin
-      lost_fresh          <= lost_add;
-      lost_fresh_any      <= lost_add != 9'd0;
       untracked_fresh     <= untracked_add;
       untracked_fresh_any <= untracked_add != 4'd0;
     end
@@ -287,21 +399,24 @@ module event_fmt
   assign untracked_kept = 33'(untracked_fresh) + 33'(untracked_count);
 
   always_ff @(posedge clk) begin
+    if (!count_reset_n) begin
+      lost_count   <= '0;
+      lost_waiting <= 1'b0;
+    end else if (pick_lost) begin
+      lost_count   <= 32'(lost_fresh);
+      lost_waiting <= lost_fresh_any;
+    end else begin
+      lost_count   <= lost_kept[32] ? 32'hFFFF_FFFF : lost_kept[31:0];
+      lost_waiting <= lost_waiting || lost_fresh_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lost_count        <= '0;
       untracked_count   <= '0;
-      lost_waiting      <= 1'b0;
       untracked_waiting <= 1'b0;
       untracked_timer   <= '0;
     end else begin
-      if (emit_lost) begin
-        lost_count   <= 32'(lost_fresh);
-        lost_waiting <= lost_fresh_any;
-      end else begin
-        lost_count   <= lost_kept[32] ? 32'hFFFF_FFFF : lost_kept[31:0];
-        lost_waiting <= lost_waiting || lost_fresh_any;
-      end
-
       if (untracked_off) begin
         untracked_count   <= '0;
         untracked_waiting <= 1'b0;
@@ -339,16 +454,14 @@ module event_fmt
     if (!reset_n) begin
       push           <= 1'b0;
       push_previous  <= 1'b0;
-      push_lost      <= 1'b0;
       push_untracked <= 1'b0;
       above_mask     <= '1;
     end else begin
       push           <= hold || pick_any;
       push_previous  <= push;
-      push_lost      <= hold ? push_lost : emit_lost;
       push_untracked <= hold ? push_untracked : emit_untracked;
-      if (pick_any && !pick_config && !emit_lost) begin
-        above_mask <= ~((REQUESTERS'(2) << pick) - REQUESTERS'(1));
+      if (turn_pick != '0) begin
+        above_mask <= ~((turn_pick << 1) - TURNS'(1));
       end
     end
   end
@@ -360,10 +473,12 @@ module event_fmt
   end
 
   // Inputs count too, so that a gated clock opens for them
-  assign busy = !reset_n || |slot_valid || |dropped_last || push || push_previous
-             || lost_waiting || untracked_waiting
+  assign busy = !reset_n || !count_reset_n || queue_count != '0 || head_valid != '0
+             || config_valid || dropped_last != '0 || held_last != '0
+             || push || push_previous || lost_waiting || untracked_waiting
              || lost_fresh_any || untracked_fresh_any
-             || |src_valid || lost_inc != 4'd0 || untracked_inc != 4'd0 || fifo_lost != 8'd0
+             || violation_valid != '0 || src_valid != '0
+             || lost_inc != 5'd0 || untracked_inc != 4'd0 || fifo_lost != 8'd0
              || fifo_lost_q != 8'd0;
 
 endmodule

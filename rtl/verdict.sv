@@ -39,7 +39,7 @@ module verdict
 
   output logic [3:0]                            event_valid,
   output logic [3:0][EVENT_W-1:0]               event_record,
-  output logic [3:0]                            lost_inc,
+  output logic [4:0]                            lost_inc,
   output logic [3:0]                            untracked_inc,
 
   output logic                                  busy
@@ -260,7 +260,8 @@ module verdict
     end
   end
 
-  // A cycle with more than 15 of either saturates at 15
+  // A cycle loses at most 2 + 7 + 7 records, which the sum holds in full.
+  // A cycle with more than 15 untracked counts saturates at 15.
   logic [4:0] lost_sum;
   logic [4:0] untracked_sum;
 
@@ -275,7 +276,7 @@ module verdict
       untracked_inc <= '0;
     end else begin
       event_valid   <= source_valid;
-      lost_inc      <= lost_sum[4] ? 4'hF : lost_sum[3:0];
+      lost_inc      <= lost_sum;
       untracked_inc <= untracked_sum[4] ? 4'hF : untracked_sum[3:0];
     end
   end
@@ -285,6 +286,6 @@ module verdict
   end
 
   assign busy = (|r3_valid) || (|r4_valid) || (|r5_valid) || (|r6_valid) || (|ins_valid)
-             || (|event_valid) || lost_inc != 4'd0 || untracked_inc != 4'd0;
+             || (|event_valid) || lost_inc != 5'd0 || untracked_inc != 4'd0;
 
 endmodule
