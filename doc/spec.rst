@@ -90,8 +90,8 @@ Invalidation engine                      32 invalidations of about 100 bits, one
                                          a free list of 61 numbers, the pass control
 Ordering checker                         32 entries at about 350 cells (requester, tag, entry, 32-bit mask,
                                          searches by requester and tag and by entry)
-Event formatter, FIFO and port           eight holding slots, the merge queue, drop counters, Gray
-                                         pointers and synchronizers
+Event formatter, FIFO and port           a 16-record violation queue, seven holding entries, drop
+                                         counters, Gray pointers and synchronizers
 =======================================  =================================================================
 
 ``CAM_DEPTH`` moves size most, by about 350 cells an entry, within its accepted
@@ -433,14 +433,34 @@ the interface, section 8, lists the outcomes.
 9 Event Path
 ============
 
-The event formatter merges up to eight sources a cycle through a small queue
-into the FIFO, one record a cycle. Sources 0 to 3 are the violation records of
-the verdict unit, 4 the checker's ordering records, 5 the checker's late
-ordering records, found by the engine's pass, 6 checker replacements, and 7
-configuration answers and clearing reports. Every point that can drop a record
-counts what it drops, and a lost-records event reports the counts once space
-is free. Untracked headers are reported as periodic counts, not one record
-each. The last four FIFO entries are kept for configuration answers.
+The event formatter merges up to eight sources a cycle into the FIFO, one
+record a cycle. Sources 0 to 3 are the violation records of the verdict unit,
+4 the checker's ordering records, 5 the checker's late ordering records, found
+by the engine's pass, 6 checker replacements, and 7 configuration answers and
+clearing reports. Every point that can drop a record counts what it drops,
+and a lost-records event reports the counts once space is free. Untracked
+headers are reported as periodic counts, not one record each. The last four
+FIFO entries are kept for configuration answers.
+
+The places in front of the FIFO are listed below.
+
+==========================  =======  ===========================================
+Sources                     Records  Taken
+==========================  =======  ===========================================
+0 to 3, violations          16       up to four a cycle in slot order, dropped
+                                     and counted when the queue is full
+4 to 6, checker             2 each   when the source offers and slot_free is high
+7, configuration            1        when the source offers and slot_free is high
+==========================  =======  ===========================================
+
+The violation queue compares each record's place against the count at the
+start of the cycle, so a record that leaves in a cycle frees its entry for the
+next cycle. At two records a cycle and one out, 20 records need 11 places, and
+16 also hold two cycles of four. A configuration answer goes first, then a loss
+count, and the queue, sources 4 to 6 and the untracked count take turns.
+slot_free is a register, low when both entries of a checker source are taken
+at the start of the cycle, so it has no path from the source's valid. A source
+that finds it low keeps its record, so the formatter drops no checker record.
 
 Configuration answers wait in a 16-entry queue in ``config_regs``, which takes
 up to six answers a cycle in slot order. It hands one answer to the
@@ -584,9 +604,13 @@ the reset is controllable in test.
 A reset of either domain also resets both sides of the event FIFO. Each reset
 is synchronized into the other domain, and the write side holds off until the
 read side confirms its clear. Records lost to the reset are counted into the
-next lost-records event. The event port holds ev_valid low while its domain or
-the FIFO is in reset, and vd_valid is forced low by the core reset in the same
-way.
+next lost-records event. The loss count survives a reset of either domain
+alone, the records that a core reset discards from the formatter are added to
+it, and only both resets at once clear it. Both ends of the toggle that
+carries the read side's discard count are reset by the memory reset alone,
+each through its own domain's copy, so a core reset leaves the handshake
+running. The event port holds ev_valid low while its domain or the FIFO is in
+reset, and vd_valid is forced low by the core reset in the same way.
 
 The macros hold state that no reset reaches. After rst_core_n is released a
 clearing pass writes every replica row and every index row, which takes 256
