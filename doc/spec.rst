@@ -604,9 +604,11 @@ the reset is controllable in test.
 A reset of either domain also resets both sides of the event FIFO. Each reset
 is synchronized into the other domain, and the write side holds off until the
 read side confirms its clear. Records lost to the reset are counted into the
-next lost-records event. The loss count survives a reset of either domain
-alone, the records that a core reset discards from the formatter are added to
-it, and only both resets at once clear it. Both ends of the toggle that
+next lost-records event. A reset of either domain also discards the records
+held in front of the FIFO and adds them to the loss count, and violation
+records made before the FIFO takes records again are dropped and counted. The
+loss count survives a reset of either domain alone, and only both resets at
+once clear it. Both ends of the toggle that
 carries the read side's discard count are reset by the memory reset alone,
 each through its own domain's copy, so a core reset leaves the handshake
 running. The event port holds ev_valid low while its domain or the FIFO is in

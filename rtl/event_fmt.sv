@@ -51,19 +51,23 @@ module event_fmt
   // --------------------------------------------------------------------------
   // Local resets
   // --------------------------------------------------------------------------
-  // The synchronized core reset is registered here before it fans out, which
-  // keeps the shared reset net off the pick and count paths. The unit leaves
+  // The synchronized resets are registered here before they fan out, which
+  // keeps the shared reset nets off the pick and count paths. The unit leaves
   // reset one cycle after the rest of the core domain.
   //
-  // The loss count survives a reset of either domain alone, because the
-  // records lost to that reset are counted into it. Only both resets at once
-  // clear it.
+  // A reset of either domain clears the event FIFO, so it also clears the
+  // records held here, and they are counted as lost. The untracked count
+  // follows the core reset alone. The loss count survives a reset of either
+  // domain alone, because the records lost to that reset are counted into
+  // it, and only both resets at once clear it.
 
   logic reset_n;
+  logic clear_n;
   logic count_reset_n;
 
   always_ff @(posedge clk) begin
     reset_n       <= rst_n;
+    clear_n       <= rst_n && mem_rst_n;
     count_reset_n <= rst_n || mem_rst_n;
   end
 
@@ -72,8 +76,8 @@ module event_fmt
   // --------------------------------------------------------------------------
   // The FIFO level is registered, so the two most recent pushes are added.
   // The sum is compared against three thresholds to keep it off the adder.
-  // Nothing is picked from the cycle in which the core reset arrives, so that
-  // a loss count never leaves in a record that the reset then discards.
+  // Nothing is picked from the cycle in which a reset arrives, so that a loss
+  // count never leaves in a record that the reset then discards.
 
   logic       push_previous;
   logic [1:0] in_flight;
@@ -82,7 +86,7 @@ module event_fmt
   logic       pick_enable;
 
   assign in_flight   = 2'(push) + 2'(push_previous);
-  assign pick_enable = fifo_ready && rst_n && reset_n;
+  assign pick_enable = fifo_ready && rst_n && mem_rst_n && clear_n;
 
   always_comb begin
     case (in_flight)
@@ -105,7 +109,8 @@ module event_fmt
   // A cycle's records are written in slot order behind the tail. Each record
   // counts the records of lower slots on its own, so the slots are placed in
   // parallel. The room is taken from the registered count, so a record leaving
-  // in the same cycle frees its entry for the next cycle only.
+  // in the same cycle frees its entry for the next cycle only. Records made
+  // while the FIFO is in reset or clearing are dropped.
 
   logic [59:0]                queue [QUEUE_DEPTH];
   logic [QUEUE_W-1:0]         queue_head;
@@ -128,7 +133,7 @@ module event_fmt
       for (int lower = 0; lower < slot; lower++) begin
         queue_ahead[slot] = queue_ahead[slot] + 2'(violation_valid[lower]);
       end
-      queue_accept[slot] = violation_valid[slot] && reset_n
+      queue_accept[slot] = violation_valid[slot] && clear_n && fifo_ready
                         && (QUEUE_W + 1)'(queue_ahead[slot]) < queue_room;
       queue_accepted     = queue_accepted + 3'(queue_accept[slot]);
       queue_dropped      = queue_dropped + 3'(violation_valid[slot] && !queue_accept[slot]);
@@ -136,7 +141,7 @@ module event_fmt
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!clear_n) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
@@ -186,7 +191,7 @@ module event_fmt
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!clear_n) begin
       head_valid  <= '0;
       spare_valid <= '0;
     end else begin
@@ -214,7 +219,7 @@ module event_fmt
   logic [63:0] config_record;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!clear_n) begin
       config_valid <= 1'b0;
     end else begin
       config_valid <= (config_valid && !drain[CONFIG_SLOT]) || take[CONFIG_SLOT];
@@ -227,12 +232,14 @@ module event_fmt
     end
   end
 
-  // Low through a reset, so that no source hands over a record meanwhile
+  // Low through a reset of either domain, so that no source hands over a
+  // record meanwhile
   always_ff @(posedge clk) begin
     for (int k = 4; k < CONFIG_SLOT; k++) begin
-      slot_free[k] <= rst_n && !spare_next[k];
+      slot_free[k] <= rst_n && mem_rst_n && !spare_next[k];
     end
-    slot_free[CONFIG_SLOT] <= rst_n && !((config_valid && !drain[CONFIG_SLOT]) || take[CONFIG_SLOT]);
+    slot_free[CONFIG_SLOT] <= rst_n && mem_rst_n
+                           && !((config_valid && !drain[CONFIG_SLOT]) || take[CONFIG_SLOT]);
   end
 
   // --------------------------------------------------------------------------
@@ -330,7 +337,7 @@ module event_fmt
   // cycle later, so the wide adders stay off the pick logic. A record that
   // the FIFO refuses is held and offered again, so no count is given back.
   //
-  // In the first cycle of a core reset the records still held here are added,
+  // In the first cycle of a reset the records still held here are added,
   // because the reset then discards them. The state is cleared at the end of
   // that cycle, so the sum is zero for the rest of the reset.
 
@@ -351,7 +358,7 @@ module event_fmt
     for (int k = 4; k < CONFIG_SLOT; k++) begin
       held = held + 6'(head_valid[k]) + 6'(spare_valid[k]);
     end
-    if (reset_n) begin
+    if (clear_n) begin
       held = '0;
     end
   end
@@ -451,7 +458,7 @@ module event_fmt
   assign hold = push && !fifo_ready;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!clear_n) begin
       push           <= 1'b0;
       push_previous  <= 1'b0;
       push_untracked <= 1'b0;
@@ -473,7 +480,7 @@ module event_fmt
   end
 
   // Inputs count too, so that a gated clock opens for them
-  assign busy = !reset_n || !count_reset_n || queue_count != '0 || head_valid != '0
+  assign busy = !clear_n || !count_reset_n || queue_count != '0 || head_valid != '0
              || config_valid || dropped_last != '0 || held_last != '0
              || push || push_previous || lost_waiting || untracked_waiting
              || lost_fresh_any || untracked_fresh_any
