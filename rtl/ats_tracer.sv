@@ -626,7 +626,7 @@ module ats_tracer
   logic [EVENT_W-1:0]                    push_record;
   logic [7:0]                            fifo_level;
   logic                                  fifo_ready;
-  logic [7:0]                            fifo_lost;
+  logic [8:0]                            fifo_lost;
   logic                                  fifo_out_valid;
   logic [EVENT_W-1:0]                    fifo_out_record;
   logic                                  fifo_out_ready;

@@ -10,7 +10,7 @@ module event_fifo (
   input  logic [63:0] push_record,
   output logic [7:0]  level,
   output logic        ready,
-  output logic [7:0]  lost,
+  output logic [8:0]  lost,
   output logic        busy,
 
   // memory side
@@ -288,7 +288,7 @@ module event_fifo (
     if (!wrst_n && !mem_reset_in_core_n) begin
       lost <= '0;
     end else begin
-      lost <= lost_total[8] ? 8'hFF : lost_total[7:0];
+      lost <= lost_total;
     end
   end
 
@@ -296,6 +296,6 @@ module event_fifo (
   // that arrives while the clock is stopped still reaches this side. The
   // clock also runs while records are held, which keeps level current.
   assign busy = !write_rst_n || !ready || level != 8'd0 || (lost_request_core != lost_answer)
-             || flushed != 8'd0 || lost != 8'd0;
+             || flushed != 8'd0 || lost != 9'd0;
 
 endmodule

@@ -29,7 +29,7 @@ module event_fmt
   output logic [63:0]            push_record,
   input  logic [7:0]             fifo_level,
   input  logic                   fifo_ready,
-  input  logic [7:0]             fifo_lost
+  input  logic [8:0]             fifo_lost
 );
 
   // --------------------------------------------------------------------------
@@ -344,9 +344,9 @@ module event_fmt
   logic [2:0]  dropped_last;
   logic [5:0]  held;
   logic [5:0]  held_last;
-  logic [8:0]  lost_add;
+  logic [9:0]  lost_add;
   logic [3:0]  untracked_add;
-  logic [8:0]  lost_fresh;
+  logic [9:0]  lost_fresh;
   logic [3:0]  untracked_fresh;
   logic [32:0] lost_kept;
   logic [32:0] untracked_kept;
@@ -365,7 +365,7 @@ module event_fmt
 
   // The FIFO's loss count comes from the other end of the block and is
   // registered here first
-  logic [7:0] fifo_lost_q;
+  logic [8:0] fifo_lost_q;
 
   always_ff @(posedge clk) begin
     if (!count_reset_n) begin
@@ -379,7 +379,7 @@ module event_fmt
     end
   end
 
-  assign lost_add      = 9'(dropped_last) + 9'(held_last) + 9'(lost_inc) + 9'(fifo_lost_q);
+  assign lost_add      = 10'(dropped_last) + 10'(held_last) + 10'(lost_inc) + 10'(fifo_lost_q);
   assign untracked_add = untracked_off ? 4'd0 : untracked_inc;
 
   always_ff @(posedge clk) begin
@@ -388,7 +388,7 @@ module event_fmt
       lost_fresh_any <= 1'b0;
     end else begin
       lost_fresh     <= lost_add;
-      lost_fresh_any <= lost_add != 9'd0;
+      lost_fresh_any <= lost_add != 10'd0;
     end
   end
 
@@ -485,7 +485,7 @@ module event_fmt
              || push || push_previous || lost_waiting || untracked_waiting
              || lost_fresh_any || untracked_fresh_any
              || violation_valid != '0 || src_valid != '0
-             || lost_inc != 5'd0 || untracked_inc != 4'd0 || fifo_lost != 8'd0
-             || fifo_lost_q != 8'd0;
+             || lost_inc != 5'd0 || untracked_inc != 4'd0 || fifo_lost != 9'd0
+             || fifo_lost_q != 9'd0;
 
 endmodule
