@@ -608,11 +608,13 @@ next lost-records event. A reset of either domain also discards the records
 held in front of the FIFO and adds them to the loss count, and violation
 records made before the FIFO takes records again are dropped and counted. The
 loss count survives a reset of either domain alone, and only both resets at
-once clear it. Both ends of the toggle that
-carries the read side's discard count are reset by the memory reset alone,
-each through its own domain's copy, so a core reset leaves the handshake
-running. The event port holds ev_valid low while its domain or the FIFO is in
-reset, and vd_valid is forced low by the core reset in the same way.
+once clear it. An E_LOST record that a reset discards from the FIFO is counted
+as one lost record, and the count that it carried is not reported again. Both
+ends of the toggle that carries the read side's discard count are reset by the
+memory reset alone, each through its own domain's copy, so a core reset leaves
+the handshake running. The event port holds ev_valid low while its domain or
+the FIFO is in reset, and vd_valid is forced low by the core reset in the same
+way.
 
 The macros hold state that no reset reaches. After rst_core_n is released a
 clearing pass writes every replica row and every index row, which takes 256
