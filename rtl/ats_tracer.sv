@@ -522,6 +522,7 @@ module ats_tracer
   logic [EVENT_W-1:0]                    replace_record;
   logic [2:0]                            cam_untracked;
   logic [2:0]                            cam_lost;
+  logic [LARGE_ENTRIES-1:0]              large_named;
 
   order_cam #(
     .CAM_DEPTH (CAM_DEPTH)
@@ -569,6 +570,7 @@ module ats_tracer
     .late_record      (late_record),
     .replace_valid    (replace_valid),
     .replace_record   (replace_record),
+    .large_named      (large_named),
     .untracked_inc    (cam_untracked),
     .lost_inc         (cam_lost),
     .used_entries     (cam_used),

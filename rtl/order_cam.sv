@@ -61,6 +61,9 @@ module order_cam
   output logic                                  replace_valid,
   output logic [EVENT_W-1:0]                    replace_record,
 
+  // large-table entries that checker entries in use are tied to
+  output logic [LARGE_ENTRIES-1:0]              large_named,
+
   output logic [2:0]                            untracked_inc,
   output logic [2:0]                            lost_inc,
   output logic [7:0]                            used_entries,
@@ -153,6 +156,25 @@ module order_cam
     for (int k = 0; k < D2H_SLOTS; k++) begin
       if (ins_valid[k] && !ins_large[k] && ins_entry[k][ENTRY_W-1:WAY_W] == named_set) begin
         named_ways[ins_entry[k][WAY_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // Large-table entries named by entries in use and by this cycle's inserts
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      large_named <= '0;
+    end else begin
+      large_named <= '0;
+      for (int e = 0; e < CAM_DEPTH; e++) begin
+        if (occupied[e] && content_q[e].in_large) begin
+          large_named[content_q[e].entry[2:0]] <= 1'b1;
+        end
+      end
+      for (int k = 0; k < D2H_SLOTS; k++) begin
+        if (ins_valid[k] && ins_large[k]) begin
+          large_named[ins_entry[k][2:0]] <= 1'b1;
+        end
       end
     end
   end
