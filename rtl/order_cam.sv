@@ -70,10 +70,12 @@ module order_cam
   output logic                                  busy
 );
 
-  localparam int LOWER     = CAM_DEPTH / 2;
-  localparam int INDEX_W   = $clog2(CAM_DEPTH);
-  localparam int KEY_W     = REQ_ID_W + TAG_W;
-  localparam int CANDIDATES = 4;
+  localparam int INDEX_W  = $clog2(CAM_DEPTH);
+  localparam int LEVELS   = $clog2(CAM_DEPTH);
+  localparam int KEY_W    = REQ_ID_W + TAG_W;
+  localparam int BATCHES  = 6;
+  localparam int REPLACES = 8;
+  localparam int LOST_W   = 16;
 
   typedef struct packed {
     logic [KEY_W-1:0]       key;
@@ -81,6 +83,14 @@ module order_cam
     logic [ENTRY_W-1:0]     entry;
     logic [ITAG_COUNT-1:0]  mask;
   } content_t;
+
+  // One close, or one late mark, and the reports that it owes
+  typedef struct packed {
+    logic                                 late;
+    logic [CAM_DEPTH-1:0]                 members;
+    logic [CAM_DEPTH-1:0][ITAG_W-1:0]     itag;
+    logic [CAM_DEPTH-1:0]                 seed;
+  } batch_t;
 
   // --------------------------------------------------------------------------
   // Local reset
@@ -94,18 +104,33 @@ module order_cam
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
-  content_t [CAM_DEPTH-1:0]             content_q;
-  logic [CAM_DEPTH-1:0]                 valid_q;
-  logic [CAM_DEPTH-1:0]                 suspect_q;
-  logic [CAM_DEPTH-1:0]                 done_q;
-  logic [CAM_DEPTH-1:0]                 report_q;
-  logic [CAM_DEPTH-1:0]                 late_q;
-  logic [CAM_DEPTH-1:0][ITAG_W-1:0]     report_itag_q;
-  logic [CAM_DEPTH-1:0]                 unmapped_q;
+  content_t [CAM_DEPTH-1:0]                  content_q;
+  logic [CAM_DEPTH-1:0]                      valid_q;
+  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0]      suspect_q;
+  logic [CAM_DEPTH-1:0]                      kept_q;
+  logic [CAM_DEPTH-1:0]                      unmapped_q;
+  batch_t [BATCHES-1:0]                      batch_q;
+  logic [$clog2(BATCHES+1)-1:0]              batch_count_q;
 
-  logic [CAM_DEPTH-1:0]                 occupied;
+  logic [CAM_DEPTH-1:0]                      referenced;
+  logic [CAM_DEPTH-1:0]                      referenced_late;
+  logic [CAM_DEPTH-1:0]                      in_use;
+  logic [CAM_DEPTH-1:0]                      free;
 
-  assign occupied = valid_q | done_q | report_q;
+  // An entry is in use while it holds a read, waits for a late report or
+  // owes a record.
+  always_comb begin
+    referenced      = '0;
+    referenced_late = '0;
+    for (int b = 0; b < BATCHES; b++) begin
+      referenced = referenced | batch_q[b].members;
+      if (batch_q[b].late) begin
+        referenced_late = referenced_late | batch_q[b].members;
+      end
+    end
+    in_use = valid_q | kept_q | referenced;
+    free   = ~in_use;
+  end
 
   function automatic logic [ITAG_W-1:0] lowest_itag(input logic [ITAG_COUNT-1:0] vector);
     logic [ITAG_W-1:0] index;
@@ -119,36 +144,31 @@ module order_cam
   endfunction
 
   // --------------------------------------------------------------------------
-  // Read completions, aligned with the closes at R6
+  // Read completions, aligned with the inserts at R5
   // --------------------------------------------------------------------------
-  logic [1:0][H2D_SLOTS-1:0]              rdc_valid_q;
-  logic [1:0][H2D_SLOTS-1:0][KEY_W-1:0]   rdc_key_q;
+  logic [H2D_SLOTS-1:0]              rdc_valid_q;
+  logic [H2D_SLOTS-1:0][KEY_W-1:0]   rdc_key_q;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       rdc_valid_q <= '0;
     end else begin
-      rdc_valid_q <= {rdc_valid_q[0], rdc_valid & rdc_last};
+      rdc_valid_q <= rdc_valid & rdc_last;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    rdc_key_q[1] <= rdc_key_q[0];
     for (int j = 0; j < H2D_SLOTS; j++) begin
-      rdc_key_q[0][j] <= {rdc_requester[j], rdc_tag[j]};
+      rdc_key_q[j] <= {rdc_requester[j], rdc_tag[j]};
     end
   end
 
   // --------------------------------------------------------------------------
-  // Ways named by tracked reads
+  // Ways and large entries named by entries in use
   // --------------------------------------------------------------------------
   // A fill must not take a way that a tracked read names, or the pass would
-  // mark that read for the new page. Held entries still wait for a late
-  // report on their way, so they count too.
+  // mark that read for the new page.
   always_comb begin
     named_ways = '0;
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      if ((valid_q[e] || done_q[e]) && !content_q[e].in_large &&
+      if (in_use[e] && !content_q[e].in_large &&
           content_q[e].entry[ENTRY_W-1:WAY_W] == named_set) begin
         named_ways[content_q[e].entry[WAY_W-1:0]] = 1'b1;
       end
@@ -160,22 +180,27 @@ module order_cam
     end
   end
 
-  // Large-table entries named by entries in use and by this cycle's inserts
+  logic [LARGE_ENTRIES-1:0] large_named_next;
+
+  always_comb begin
+    large_named_next = '0;
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      if (in_use[e] && content_q[e].in_large) begin
+        large_named_next[content_q[e].entry[2:0]] = 1'b1;
+      end
+    end
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      if (ins_valid[k] && ins_large[k]) begin
+        large_named_next[ins_entry[k][2:0]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       large_named <= '0;
     end else begin
-      large_named <= '0;
-      for (int e = 0; e < CAM_DEPTH; e++) begin
-        if (occupied[e] && content_q[e].in_large) begin
-          large_named[content_q[e].entry[2:0]] <= 1'b1;
-        end
-      end
-      for (int k = 0; k < D2H_SLOTS; k++) begin
-        if (ins_valid[k] && ins_large[k]) begin
-          large_named[ins_entry[k][2:0]] <= 1'b1;
-        end
-      end
+      large_named <= large_named_next;
     end
   end
 
@@ -262,8 +287,75 @@ module order_cam
   end
 
   // --------------------------------------------------------------------------
-  // Inserts: replacement and free entries
+  // Frees, closes, marks and visits
   // --------------------------------------------------------------------------
+  // Completions are taken with the inserts of their header cycle and the
+  // closes a cycle later, so a close sees every read held in its own header
+  // cycle, even one that completes in the next.
+  logic [CAM_DEPTH-1:0]                 freed;
+  logic [CAM_DEPTH-1:0]                 order_hit;
+  logic [CAM_DEPTH-1:0]                 seed_hit;
+  logic [CAM_DEPTH-1:0][ITAG_W-1:0]     order_itag;
+  logic [CAM_DEPTH-1:0]                 late_hit;
+  logic [CAM_DEPTH-1:0]                 mark_hit;
+  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] large_set;
+  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] seed_set;
+  logic [CAM_DEPTH-1:0]                 visit_hit;
+  logic [CAM_DEPTH-1:0]                 suspect_now;
+  logic [CAM_DEPTH-1:0]                 close_touch;
+  logic [ITAG_COUNT-1:0]                late_itag_bit;
+  logic [ITAG_W-1:0]                    closing_first;
+
+  assign closing_first = lowest_itag(cls_itags);
+
+  always_comb begin
+    late_itag_bit = '0;
+    late_itag_bit[mark_late_itag] = 1'b1;
+  end
+
+  always_comb begin
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      logic [ITAG_COUNT-1:0] meet;
+      freed[e] = 1'b0;
+      for (int j = 0; j < H2D_SLOTS; j++) begin
+        if (rdc_valid_q[j] && valid_q[e] && content_q[e].key == rdc_key_q[j]) begin
+          freed[e] = 1'b1;
+        end
+      end
+      meet           = content_q[e].mask & cls_itags;
+      order_hit[e]   = cls_valid && valid_q[e] && meet != '0;
+      order_itag[e]  = lowest_itag(meet);
+      seed_hit[e]    = cls_valid && valid_q[e] && meet == '0 && unmapped_q[e];
+      // held at an early close whose ITag it did not carry: waits for the pass
+      suspect_now[e] = cls_valid && cls_early && valid_q[e] && !content_q[e].in_large &&
+                       meet == '0 && !unmapped_q[e];
+      close_touch[e] = order_hit[e] || seed_hit[e] || suspect_now[e];
+      mark_hit[e]    = mark_valid && valid_q[e] && !content_q[e].in_large &&
+                       content_q[e].entry == mark_entry;
+      late_hit[e]    = mark_late && !content_q[e].in_large &&
+                       (late_flush ? suspect_q[e] != '0 && !referenced_late[e] :
+                                     mark_valid && content_q[e].entry == mark_entry &&
+                                     (suspect_q[e] & late_itag_bit) != '0);
+      large_set[e]   = '0;
+      for (int j = 0; j < H2D_SLOTS; j++) begin
+        if (lmark_valid[j] && valid_q[e] && content_q[e].in_large &&
+            lmark_entries[j][content_q[e].entry[2:0]]) begin
+          large_set[e] = large_set[e] | lmark_set[j];
+        end
+      end
+      seed_set[e]    = (valid_q[e] && !content_q[e].in_large) ? seed_add : '0;
+      visit_hit[e]   = visit_valid && !content_q[e].in_large &&
+                       content_q[e].entry[ENTRY_W-1:1] == visit_row;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Inserts
+  // --------------------------------------------------------------------------
+  // A replacement keeps the replaced read's entry unless that entry must stay
+  // for a record or a late report. Other reads take the lowest free entries
+  // in slot order, found from a saturating count of the free entries below
+  // each one.
   logic [D2H_SLOTS-1:0][KEY_W-1:0]        ins_key;
   logic [D2H_SLOTS-1:0]                   ins_live;
   logic [D2H_SLOTS-1:0]                   ins_dropped;
@@ -271,16 +363,23 @@ module order_cam
   logic [D2H_SLOTS-1:0][CAM_DEPTH-1:0]    replace_hit;
   logic [CAM_DEPTH-1:0]                   replaced;
   logic [D2H_SLOTS-1:0]                   replace_event;
+  logic [D2H_SLOTS-1:0]                   ins_reuse;
+  logic [D2H_SLOTS-1:0]                   ins_new;
+  logic [D2H_SLOTS-1:0]                   ins_placed;
   content_t [D2H_SLOTS-1:0]               ins_content;
+  logic [CAM_DEPTH-1:0]                   reusable;
 
   always_comb begin
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      reusable[e] = !kept_q[e] && !referenced[e] && !close_touch[e] && !late_hit[e];
+    end
     for (int k = 0; k < D2H_SLOTS; k++) begin
-      ins_key[k]           = {ins_requester[k], ins_tag[k]};
-      ins_content[k].key   = ins_key[k];
+      ins_key[k]              = {ins_requester[k], ins_tag[k]};
+      ins_content[k].key      = ins_key[k];
       ins_content[k].in_large = ins_large[k];
-      ins_content[k].entry = ins_entry[k];
-      ins_content[k].mask  = (ins_pending_open[k] ? ins_itag_mask[k] : '0) |
-                             (ins_large[k] ? '0 : seed_add);
+      ins_content[k].entry    = ins_entry[k];
+      ins_content[k].mask     = (ins_pending_open[k] ? ins_itag_mask[k] : '0) |
+                                (ins_large[k] ? '0 : seed_add);
     end
     // A read with the key of a later read in the same cycle is replaced at once.
     for (int k = 0; k < D2H_SLOTS; k++) begin
@@ -300,186 +399,251 @@ module order_cam
       end
       replaced         = replaced | replace_hit[k];
       replace_event[k] = ins_dropped[k] || replace_hit[k] != '0;
+      ins_reuse[k]     = ins_write[k] && (replace_hit[k] & reusable) != '0;
+      ins_new[k]       = ins_write[k] && !ins_reuse[k];
     end
   end
 
-  // Four candidates: the lowest and highest free entry of each half. The
-  // n-th inserting slot takes the n-th distinct candidate, taking the halves
-  // in turn and starting with the one that had more free entries in the last
-  // cycle. A half that fills up alone would leave only two places a cycle.
-  logic                                  lower_first_q;
-  logic [CANDIDATES-1:0][CAM_DEPTH-1:0]  candidate;
-  logic [CANDIDATES-1:0]                 candidate_valid;
-  logic [CANDIDATES-1:0][1:0]            candidate_rank;
-  logic [D2H_SLOTS-1:0][1:0]             ins_rank;
-  logic [D2H_SLOTS-1:0][CANDIDATES-1:0]  pick;
-  logic [D2H_SLOTS-1:0]                  ins_placed;
-  content_t [CANDIDATES-1:0]             candidate_content;
-  logic [CANDIDATES-1:0]                 candidate_used;
-
-  function automatic int candidate_order(input int c, input logic lower_first);
-    case (c)
-      0:       return lower_first ? 0 : 1;
-      1:       return lower_first ? 2 : 3;
-      2:       return lower_first ? 1 : 0;
-      default: return lower_first ? 3 : 2;
-    endcase
+  // Count of free entries below each entry, saturating at four
+  function automatic logic [3:0] count_add(input logic [3:0] a, input logic [3:0] b);
+    logic [3:0] sum;
+    sum[0] = a[0] | b[0];
+    sum[1] = a[1] | b[1] | (a[0] & b[0]);
+    sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+    sum[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
+    return sum;
   endfunction
 
-  always_ff @(posedge clk) begin
-    lower_first_q <= $countones(~occupied[LOWER-1:0]) >= $countones(~occupied[CAM_DEPTH-1:LOWER]);
-  end
+  logic [LEVELS:0][CAM_DEPTH-1:0][3:0]    free_prefix;
+  logic [CAM_DEPTH-1:0][3:0]              free_below;
+  logic [3:0]                             free_total;
+  logic [D2H_SLOTS-1:0][CAM_DEPTH-1:0]    rank_entry;
 
   always_comb begin
-    candidate = '0;
-    for (int e = LOWER - 1; e >= 0; e--) begin
-      if (!occupied[e]) begin
-        candidate[0] = '0;
-        candidate[0][e] = 1'b1;
-      end
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      free_prefix[0][e] = {3'b000, free[e]};
     end
-    for (int e = 0; e < LOWER; e++) begin
-      if (!occupied[e]) begin
-        candidate[1] = '0;
-        candidate[1][e] = 1'b1;
-      end
-    end
-    for (int e = CAM_DEPTH - 1; e >= LOWER; e--) begin
-      if (!occupied[e]) begin
-        candidate[2] = '0;
-        candidate[2][e] = 1'b1;
-      end
-    end
-    for (int e = LOWER; e < CAM_DEPTH; e++) begin
-      if (!occupied[e]) begin
-        candidate[3] = '0;
-        candidate[3][e] = 1'b1;
-      end
-    end
-    candidate_valid[0] = candidate[0] != '0;
-    candidate_valid[1] = candidate[1] != '0 && candidate[1] != candidate[0];
-    candidate_valid[2] = candidate[2] != '0;
-    candidate_valid[3] = candidate[3] != '0 && candidate[3] != candidate[2];
-
-    for (int c = 0; c < CANDIDATES; c++) begin
-      logic [1:0] count;
-      count = '0;
-      for (int b = 0; b < CANDIDATES; b++) begin
-        if (candidate_order(b, lower_first_q) < candidate_order(c, lower_first_q)) begin
-          count = count + {1'b0, candidate_valid[b]};
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int e = 0; e < CAM_DEPTH; e++) begin
+        if (((e >> l) & 1) == 1) begin
+          free_prefix[l + 1][e] = count_add(free_prefix[l][e], free_prefix[l][((e >> l) << l) - 1]);
+        end else begin
+          free_prefix[l + 1][e] = free_prefix[l][e];
         end
       end
-      candidate_rank[c] = count;
     end
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      free_below[e] = (e == 0) ? 4'b0000 : free_prefix[LEVELS][(e == 0) ? 0 : e - 1];
+    end
+    free_total = free_prefix[LEVELS][CAM_DEPTH - 1];
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      rank_entry[0][e] = free[e] && !free_below[e][0];
+      rank_entry[1][e] = free[e] && free_below[e][0] && !free_below[e][1];
+      rank_entry[2][e] = free[e] && free_below[e][1] && !free_below[e][2];
+      rank_entry[3][e] = free[e] && free_below[e][2] && !free_below[e][3];
+    end
+  end
+
+  // The n-th new read of the cycle takes the entry of rank n.
+  logic [D2H_SLOTS-1:0][1:0]   ins_rank;
+  logic [D2H_SLOTS-1:0]        rank_used;
+  content_t [D2H_SLOTS-1:0]    rank_content;
+  logic [CAM_DEPTH-1:0]        written;
+  content_t [CAM_DEPTH-1:0]    written_content;
+
+  always_comb begin
     for (int k = 0; k < D2H_SLOTS; k++) begin
       logic [1:0] count;
       count = '0;
       for (int b = 0; b < k; b++) begin
-        count = count + {1'b0, ins_write[b]};
+        count = count + {1'b0, ins_new[b]};
       end
-      ins_rank[k] = count;
+      ins_rank[k]   = count;
+      ins_placed[k] = ins_reuse[k] || (ins_new[k] && free_total[count]);
     end
-
-    pick = '0;
+    rank_used    = '0;
+    rank_content = '0;
     for (int k = 0; k < D2H_SLOTS; k++) begin
-      for (int c = 0; c < CANDIDATES; c++) begin
-        pick[k][c] = ins_write[k] && candidate_valid[c] && candidate_rank[c] == ins_rank[k];
+      if (ins_new[k]) begin
+        rank_used[ins_rank[k]]    = 1'b1;
+        rank_content[ins_rank[k]] = ins_content[k];
       end
-      ins_placed[k] = pick[k] != '0;
     end
-
-    candidate_content = '0;
-    candidate_used    = '0;
-    for (int c = 0; c < CANDIDATES; c++) begin
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      written[e]         = 1'b0;
+      written_content[e] = '0;
+      for (int i = 0; i < D2H_SLOTS; i++) begin
+        if (rank_used[i] && rank_entry[i][e]) begin
+          written[e]         = 1'b1;
+          written_content[e] = rank_content[i];
+        end
+      end
       for (int k = 0; k < D2H_SLOTS; k++) begin
-        if (pick[k][c]) begin
-          candidate_content[c] = ins_content[k];
-          candidate_used[c]    = 1'b1;
+        if (ins_reuse[k] && replace_hit[k][e]) begin
+          written[e]         = 1'b1;
+          written_content[e] = ins_content[k];
         end
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Frees, closes, marks and visits
+  // Owed reports
   // --------------------------------------------------------------------------
-  logic [CAM_DEPTH-1:0]                 freed;
-  logic [CAM_DEPTH-1:0]                 released;
-  logic [CAM_DEPTH-1:0]                 order_hit;
-  logic [CAM_DEPTH-1:0]                 seed_hit;
-  logic [CAM_DEPTH-1:0][ITAG_W-1:0]     order_itag;
-  logic [CAM_DEPTH-1:0]                 late_hit;
-  logic [CAM_DEPTH-1:0]                 mark_hit;
-  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] large_set;
-  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] seed_set;
-  logic [CAM_DEPTH-1:0]                 visit_hit;
-  logic [CAM_DEPTH-1:0]                 report_lost;
-
-  logic [ITAG_W-1:0] closing_first;
-
-  assign closing_first = lowest_itag(cls_itags);
+  // Every close and every late mark that hits an entry becomes a batch, and
+  // batches leave in the order they were made. Each member keeps its ITag
+  // and seed bit, and its entry stays in use until the record is out. When
+  // every batch is taken a new one joins the last if it has the same kind
+  // and no member in common, and is otherwise dropped and counted.
+  logic [CAM_DEPTH-1:0]                 normal_members;
+  logic [CAM_DEPTH-1:0]                 late_members;
+  logic [CAM_DEPTH-1:0][ITAG_W-1:0]     normal_itag;
+  logic [CAM_DEPTH-1:0]                 member_seed;
 
   always_comb begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      logic [ITAG_COUNT-1:0] meet;
-      freed[e] = 1'b0;
-      for (int j = 0; j < H2D_SLOTS; j++) begin
-        if (rdc_valid_q[1][j] && valid_q[e] && content_q[e].key == rdc_key_q[1][j]) begin
-          freed[e] = 1'b1;
-        end
-      end
-      released[e]   = freed[e] || replaced[e];
-      meet          = content_q[e].mask & cls_itags;
-      order_hit[e]  = cls_valid && valid_q[e] && !freed[e] && meet != '0;
-      order_itag[e] = lowest_itag(meet);
-      seed_hit[e]   = cls_valid && valid_q[e] && !freed[e] && meet == '0 && unmapped_q[e];
-      mark_hit[e]   = mark_valid && valid_q[e] && !content_q[e].in_large &&
-                      content_q[e].entry == mark_entry;
-      late_hit[e]   = mark_late && (suspect_q[e] || done_q[e]) && !content_q[e].in_large &&
-                      (late_flush ? !(report_q[e] && late_q[e]) :
-                                    mark_valid && content_q[e].entry == mark_entry);
-      large_set[e]  = '0;
-      for (int j = 0; j < H2D_SLOTS; j++) begin
-        if (lmark_valid[j] && valid_q[e] && content_q[e].in_large &&
-            lmark_entries[j][content_q[e].entry[2:0]]) begin
-          large_set[e] = large_set[e] | lmark_set[j];
-        end
-      end
-      seed_set[e]   = (valid_q[e] && !content_q[e].in_large) ? seed_add : '0;
-      visit_hit[e]  = visit_valid && !content_q[e].in_large &&
-                      content_q[e].entry[ENTRY_W-1:1] == visit_row;
-      report_lost[e] = report_q[e] && (order_hit[e] || seed_hit[e] || late_hit[e]);
+      normal_members[e] = order_hit[e] || seed_hit[e];
+      late_members[e]   = late_hit[e];
+      normal_itag[e]    = order_hit[e] ? order_itag[e] : closing_first;
+      member_seed[e]    = unmapped_q[e] || seed_arm_q || late_flush;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Report drain, one record a cycle
-  // --------------------------------------------------------------------------
-  // Both sources share one entry select and one record register. An order
-  // record goes first, and a late one takes the cycles that it leaves.
-  logic [CAM_DEPTH-1:0]  order_ready;
-  logic [CAM_DEPTH-1:0]  late_ready;
-  logic [CAM_DEPTH-1:0]  drain_ready;
+  logic                  drain_load;
+  logic                  head_empty;
+  logic                  batch_pop;
+  logic [CAM_DEPTH-1:0]  drain_pick;
   logic [INDEX_W-1:0]    drain_index;
-  logic                  order_send;
-  logic                  late_send;
-  logic [EVENT_W-1:0]    drain_record_q;
+  logic                  drain_take;
 
-  assign order_ready = report_q & ~late_q;
-  assign late_ready  = report_q & late_q;
-  assign order_send  = order_free && order_ready != '0;
-  assign late_send   = !order_send && late_free && late_ready != '0;
-  assign drain_ready = order_send ? order_ready : late_ready;
+  assign head_empty = batch_q[0].members == '0;
+  assign batch_pop  = batch_count_q != '0 && head_empty;
+  assign drain_take = drain_load && !head_empty;
 
   always_comb begin
     drain_index = '0;
+    drain_pick  = '0;
     for (int e = CAM_DEPTH - 1; e >= 0; e--) begin
-      if (drain_ready[e]) begin
+      if (batch_q[0].members[e]) begin
         drain_index = INDEX_W'(e);
+      end
+    end
+    if (drain_take) begin
+      drain_pick[drain_index] = 1'b1;
+    end
+  end
+
+  batch_t [BATCHES-1:0]              batch_shifted;
+  batch_t [BATCHES-1:0]              batch_next;
+  logic [$clog2(BATCHES+1)-1:0]      kept_count;
+  logic [$clog2(BATCHES+1)-1:0]      after_normal;
+  logic [$clog2(BATCHES+1)-1:0]      normal_target;
+  logic [$clog2(BATCHES+1)-1:0]      late_target;
+  logic                              normal_push;
+  logic                              late_push;
+  logic                              normal_room;
+  logic                              late_room;
+  logic [CAM_DEPTH-1:0]              batch_dropped;
+
+  always_comb begin
+    for (int b = 0; b < BATCHES; b++) begin
+      if (batch_pop) begin
+        batch_shifted[b] = (b + 1 < BATCHES) ? batch_q[(b + 1 < BATCHES) ? b + 1 : b] : '0;
+      end else begin
+        batch_shifted[b] = batch_q[b];
+      end
+    end
+    batch_shifted[0].members = batch_shifted[0].members & ~drain_pick;
+    kept_count = batch_count_q - {{($clog2(BATCHES+1)-1){1'b0}}, batch_pop};
+
+    normal_push   = normal_members != '0;
+    normal_target = kept_count;
+    normal_room   = kept_count < BATCHES;
+    if (!normal_room) begin
+      normal_target = kept_count - 1'b1;
+      normal_room   = !batch_shifted[BATCHES-1].late &&
+                      (batch_shifted[BATCHES-1].members & normal_members) == '0;
+    end
+    after_normal = kept_count + {{($clog2(BATCHES+1)-1){1'b0}},
+                                 normal_push && kept_count < BATCHES};
+
+    late_push   = late_members != '0;
+    late_target = after_normal;
+    late_room   = after_normal < BATCHES;
+    if (!late_room) begin
+      late_target = after_normal - 1'b1;
+      late_room   = batch_shifted[BATCHES-1].late &&
+                    (batch_shifted[BATCHES-1].members & late_members) == '0 &&
+                    !(normal_push && normal_target == after_normal - 1'b1);
+    end
+
+    batch_next    = batch_shifted;
+    batch_dropped = '0;
+    if (normal_push) begin
+      if (normal_room) begin
+        for (int b = 0; b < BATCHES; b++) begin
+          if (normal_target == b) begin
+            batch_next[b].late    = 1'b0;
+            batch_next[b].members = batch_next[b].members | normal_members;
+            for (int e = 0; e < CAM_DEPTH; e++) begin
+              if (normal_members[e]) begin
+                batch_next[b].itag[e] = normal_itag[e];
+                batch_next[b].seed[e] = member_seed[e];
+              end
+            end
+          end
+        end
+      end else begin
+        batch_dropped = batch_dropped | normal_members;
+      end
+    end
+    if (late_push) begin
+      if (late_room) begin
+        for (int b = 0; b < BATCHES; b++) begin
+          if (late_target == b) begin
+            batch_next[b].late    = 1'b1;
+            batch_next[b].members = batch_next[b].members | late_members;
+            for (int e = 0; e < CAM_DEPTH; e++) begin
+              if (late_members[e]) begin
+                batch_next[b].itag[e] = mark_late_itag;
+                batch_next[b].seed[e] = member_seed[e];
+              end
+            end
+          end
+        end
+      end else begin
+        batch_dropped = batch_dropped | late_members;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      batch_count_q <= '0;
+      for (int b = 0; b < BATCHES; b++) begin
+        batch_q[b].members <= '0;
+        batch_q[b].late    <= 1'b0;
+      end
+    end else begin
+      batch_count_q <= after_normal + {{($clog2(BATCHES+1)-1){1'b0}},
+                                       late_push && after_normal < BATCHES};
+      for (int b = 0; b < BATCHES; b++) begin
+        batch_q[b].members <= batch_next[b].members;
+        batch_q[b].late    <= batch_next[b].late;
+      end
+    end
+    for (int b = 0; b < BATCHES; b++) begin
+      batch_q[b].itag <= batch_next[b].itag;
+      batch_q[b].seed <= batch_next[b].seed;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Order records
+  // --------------------------------------------------------------------------
+  // Both sources share one record register, so that reports leave in the
+  // order of their batches. The register is offered only while the
+  // formatter's holding slot for its kind is free, and it is taken then.
   function automatic logic [EVENT_W-1:0] order_event(input logic               late,
                                                       input logic               unmapped,
                                                       input logic [ITAG_W-1:0]  itag,
@@ -497,71 +661,126 @@ module order_cam
     return record;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      order_valid <= 1'b0;
-      late_valid  <= 1'b0;
-    end else begin
-      order_valid <= order_send;
-      late_valid  <= late_send;
-    end
-  end
+  logic                drain_valid_q;
+  logic                drain_late_q;
+  logic [EVENT_W-1:0]  drain_record_q;
 
-  always_ff @(posedge clk) begin
-    drain_record_q <= order_event(late_send, unmapped_q[drain_index],
-                                  report_itag_q[drain_index],
-                                  content_q[drain_index].key, content_q[drain_index].entry);
-  end
-
+  assign order_valid  = drain_valid_q && !drain_late_q && order_free;
+  assign late_valid   = drain_valid_q && drain_late_q && late_free;
   assign order_record = drain_record_q;
   assign late_record  = drain_record_q;
+  assign drain_load   = !drain_valid_q || order_valid || late_valid;
 
-  // replaced reads, lowest slot first
-  logic [REQ_ID_W-1:0]     replace_requester;
-  logic [TAG_W-1:0]        replace_tag;
-  logic                    replace_any;
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      drain_valid_q <= 1'b0;
+      drain_late_q  <= 1'b0;
+    end else if (drain_load) begin
+      drain_valid_q <= drain_take;
+      drain_late_q  <= batch_q[0].late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_take) begin
+      drain_record_q <= order_event(batch_q[0].late, batch_q[0].seed[drain_index],
+                                    batch_q[0].itag[drain_index],
+                                    content_q[drain_index].key, content_q[drain_index].entry);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replacement records
+  // --------------------------------------------------------------------------
+  // The replaced keys of a cycle are queued in slot order a cycle later.
+  // The head of the queue is the record offered.
+  logic [D2H_SLOTS-1:0]                 replace_event_q;
+  logic [D2H_SLOTS-1:0][KEY_W-1:0]      replace_key_q;
+  logic [REPLACES-1:0][KEY_W-1:0]       replace_queue_q;
+  logic [$clog2(REPLACES+1)-1:0]        replace_count_q;
+  logic [2:0]                           replace_lost;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      replace_event_q <= '0;
+    end else begin
+      replace_event_q <= replace_event;
+    end
+    replace_key_q <= ins_key;
+  end
+
+  assign replace_valid = replace_count_q != '0 && replace_free;
 
   always_comb begin
-    replace_any       = replace_event != '0;
-    replace_requester = '0;
-    replace_tag       = '0;
-    for (int k = D2H_SLOTS - 1; k >= 0; k--) begin
-      if (replace_event[k]) begin
-        replace_requester = ins_requester[k];
-        replace_tag       = ins_tag[k];
+    replace_record        = '0;
+    replace_record[63:60] = E_CAM_REPLACED;
+    replace_record[52:37] = replace_queue_q[0][KEY_W-1:TAG_W];
+    replace_record[36:27] = replace_queue_q[0][TAG_W-1:0];
+  end
+
+  logic [REPLACES-1:0][KEY_W-1:0]  replace_queue_next;
+  logic [$clog2(REPLACES+1)-1:0]   replace_count_next;
+
+  always_comb begin
+    logic [$clog2(REPLACES+1)-1:0] position;
+    for (int r = 0; r < REPLACES; r++) begin
+      if (replace_valid) begin
+        replace_queue_next[r] = replace_queue_q[(r + 1 < REPLACES) ? r + 1 : r];
+      end else begin
+        replace_queue_next[r] = replace_queue_q[r];
       end
     end
+    position     = replace_count_q - {{($clog2(REPLACES+1)-1){1'b0}}, replace_valid};
+    replace_lost = '0;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      if (replace_event_q[k]) begin
+        if (position < REPLACES) begin
+          for (int r = 0; r < REPLACES; r++) begin
+            if (position == r) begin
+              replace_queue_next[r] = replace_key_q[k];
+            end
+          end
+          position = position + 1'b1;
+        end else begin
+          replace_lost = replace_lost + 3'd1;
+        end
+      end
+    end
+    replace_count_next = position;
   end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      replace_valid <= 1'b0;
+      replace_count_q <= '0;
     end else begin
-      replace_valid <= replace_any && replace_free;
+      replace_count_q <= replace_count_next;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    replace_record        <= '0;
-    replace_record[63:60] <= E_CAM_REPLACED;
-    replace_record[52:37] <= replace_requester;
-    replace_record[36:27] <= replace_tag;
+    replace_queue_q <= replace_queue_next;
   end
 
   // --------------------------------------------------------------------------
   // Entry state
   // --------------------------------------------------------------------------
-  logic [CAM_DEPTH-1:0] order_taken;
-  logic [CAM_DEPTH-1:0] late_taken;
+  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] suspect_next;
 
   always_comb begin
-    order_taken = '0;
-    late_taken  = '0;
-    if (order_send) begin
-      order_taken[drain_index] = 1'b1;
-    end
-    if (late_send) begin
-      late_taken[drain_index] = 1'b1;
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      suspect_next[e] = suspect_q[e];
+      // Once no closed invalidation is left unfinished, no late report can
+      // follow, so every waiting read is let go.
+      if (visit_hit[e] || settle || late_flush) begin
+        suspect_next[e] = '0;
+      end
+      if (late_hit[e]) begin
+        suspect_next[e] = suspect_next[e] & ~late_itag_bit;
+      end
+      // Each close of an ITag states afresh which reads wait for its pass.
+      if (cls_valid) begin
+        suspect_next[e] = (suspect_next[e] & ~cls_itags) | (suspect_now[e] ? cls_itags : '0);
+      end
+      if (written[e]) begin
+        suspect_next[e] = '0;
+      end
     end
   end
 
@@ -569,58 +788,25 @@ module order_cam
     if (reset_q) begin
       valid_q   <= '0;
       suspect_q <= '0;
-      done_q    <= '0;
-      report_q  <= '0;
+      kept_q    <= '0;
     end else begin
       for (int e = 0; e < CAM_DEPTH; e++) begin
-        logic written;
-        written = 1'b0;
-        for (int c = 0; c < CANDIDATES; c++) begin
-          if (candidate_used[c] && candidate[c][e]) begin
-            written = 1'b1;
-          end
-        end
-
-        // A suspect read that completes stays as done until the pass has
-        // looked at its row, so that a late violation can still be reported.
-        if (released[e]) begin
+        if (written[e]) begin
+          valid_q[e] <= 1'b1;
+        end else if (freed[e] || replaced[e]) begin
           valid_q[e] <= 1'b0;
-          if (suspect_q[e]) begin
-            done_q[e] <= 1'b1;
-          end
         end
-        // Once no closed invalidation is left unfinished, no late report can
-        // follow, so every held read is let go.
-        if (visit_hit[e] || settle) begin
-          suspect_q[e] <= 1'b0;
-          done_q[e]    <= 1'b0;
-        end
-        // A read that carried a closing ITag has had its report.
-        if (cls_valid && cls_early && valid_q[e] && !freed[e] && !content_q[e].in_large &&
-            !order_hit[e] && !seed_hit[e]) begin
-          suspect_q[e] <= 1'b1;
-        end
-        if (order_taken[e] || late_taken[e]) begin
-          report_q[e] <= 1'b0;
-        end
-        if ((order_hit[e] || seed_hit[e] || late_hit[e]) && !report_q[e]) begin
-          report_q[e] <= 1'b1;
-        end
-        if (written) begin
-          valid_q[e]   <= 1'b1;
-          suspect_q[e] <= 1'b0;
-          done_q[e]    <= 1'b0;
-        end
+        suspect_q[e] <= suspect_next[e];
+        kept_q[e]    <= suspect_next[e] != '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      if (candidate_used[0] && candidate[0][e] || candidate_used[1] && candidate[1][e] ||
-          candidate_used[2] && candidate[2][e] || candidate_used[3] && candidate[3][e]) begin
+      if (written[e]) begin
         unmapped_q[e] <= 1'b0;
-      end else if (seed_arm_q && occupied[e]) begin
+      end else if (seed_arm_q && in_use[e]) begin
         unmapped_q[e] <= 1'b1;
       end
     end
@@ -628,37 +814,11 @@ module order_cam
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      if (!report_q[e]) begin
-        if (order_hit[e]) begin
-          late_q[e]        <= 1'b0;
-          report_itag_q[e] <= order_itag[e];
-        end else if (seed_hit[e]) begin
-          late_q[e]        <= 1'b0;
-          report_itag_q[e] <= closing_first;
-        end else if (late_hit[e]) begin
-          late_q[e]        <= 1'b1;
-          report_itag_q[e] <= mark_late_itag;
-        end
-      end
-
-      if (e < LOWER) begin
-        if (candidate_used[0] && candidate[0][e]) begin
-          content_q[e] <= candidate_content[0];
-        end else if (candidate_used[1] && candidate[1][e]) begin
-          content_q[e] <= candidate_content[1];
-        end else begin
-          content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
-                               (mark_hit[e] ? mark_set : '0) | large_set[e] | seed_set[e];
-        end
+      if (written[e]) begin
+        content_q[e] <= written_content[e];
       end else begin
-        if (candidate_used[2] && candidate[2][e]) begin
-          content_q[e] <= candidate_content[2];
-        end else if (candidate_used[3] && candidate[3][e]) begin
-          content_q[e] <= candidate_content[3];
-        end else begin
-          content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
-                               (mark_hit[e] ? mark_set : '0) | large_set[e] | seed_set[e];
-        end
+        content_q[e].mask <= (content_q[e].mask & ~(cls_valid ? cls_itags : '0)) |
+                             (mark_hit[e] ? mark_set : '0) | large_set[e] | seed_set[e];
       end
     end
   end
@@ -667,37 +827,43 @@ module order_cam
   // Counts and activity
   // --------------------------------------------------------------------------
   logic [D2H_SLOTS-1:0] ins_unplaced;
-  logic [INDEX_W:0]     report_lost_count;
-  logic [INDEX_W+1:0]   lost_total;
-  logic [CAM_DEPTH-1:0] report_lost_q;
-  logic [D2H_SLOTS-1:0] replace_event_q;
-  logic                 replace_sent_q;
-  logic [2:0]           replace_lost;
+  logic [CAM_DEPTH-1:0] batch_dropped_q;
+  logic [CAM_DEPTH-1:0] freed_q;
+  logic [2:0]           replace_lost_q;
+  logic [LOST_W-1:0]    lost_waiting_q;
+  logic [LOST_W-1:0]    lost_sum;
+  logic [2:0]           lost_out;
 
   assign ins_unplaced = (ins_write & ~ins_placed) | ins_released;
 
-  // The losses are counted a cycle late to keep the sum off the compare path.
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      report_lost_q   <= '0;
-      replace_event_q <= '0;
-      replace_sent_q  <= 1'b0;
-    end else begin
-      report_lost_q   <= report_lost;
-      replace_event_q <= replace_event;
-      replace_sent_q  <= replace_any && replace_free;
-    end
-  end
+  // Drops are counted a cycle late to keep the sum off the compare path.
+  // The count leaves at most six a cycle, which the verdict unit's sum of
+  // the cycle's losses always holds, and saturates far beyond any burst.
+  logic [LOST_W:0] lost_fresh;
 
   always_comb begin
-    report_lost_count = '0;
-    for (int e = 0; e < CAM_DEPTH; e++) begin
-      report_lost_count = report_lost_count + {{INDEX_W{1'b0}}, report_lost_q[e]};
-    end
-    replace_lost = 3'($countones(replace_event_q)) - {2'b00, replace_sent_q};
-    lost_total   = {1'b0, report_lost_count} + (INDEX_W + 2)'(replace_lost);
+    lost_fresh = (LOST_W + 1)'(lost_waiting_q) + (LOST_W + 1)'(replace_lost_q) +
+                 (LOST_W + 1)'($countones(batch_dropped_q));
+    lost_sum   = lost_fresh[LOST_W] ? '1 : lost_fresh[LOST_W-1:0];
+    lost_out   = (lost_sum > LOST_W'(6)) ? 3'd6 : 3'(lost_sum);
   end
 
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      batch_dropped_q <= '0;
+      replace_lost_q  <= '0;
+      lost_waiting_q  <= '0;
+      freed_q         <= '0;
+    end else begin
+      batch_dropped_q <= batch_dropped;
+      replace_lost_q  <= replace_lost;
+      lost_waiting_q  <= lost_sum - LOST_W'(lost_out);
+      freed_q         <= freed & ~written;
+    end
+  end
+
+  // A completion frees its entry for the inserts of the next header cycle,
+  // while STATUS counts it a cycle later.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       untracked_inc <= '0;
@@ -707,10 +873,11 @@ module order_cam
     end else begin
       untracked_inc <= 3'({1'b0, ins_unplaced[0]} + {1'b0, ins_unplaced[1]} +
                           {1'b0, ins_unplaced[2]} + {1'b0, ins_unplaced[3]});
-      lost_inc      <= (lost_total > 7) ? 3'd7 : 3'(lost_total);
-      used_entries  <= 8'($countones(occupied));
-      busy          <= report_q != '0 || rdc_valid_q != '0 || ins_valid != '0 ||
-                       order_valid || late_valid || replace_valid ||
+      lost_inc      <= lost_out;
+      used_entries  <= 8'($countones(in_use | freed_q));
+      busy          <= batch_count_q != '0 || drain_valid_q || replace_count_q != '0 ||
+                       replace_event_q != '0 || lost_sum != '0 || batch_dropped_q != '0 ||
+                       rdc_valid_q != '0 || ins_valid != '0 ||
                        refill_valid || refill_valid_q != '0;
     end
   end
