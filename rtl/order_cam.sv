@@ -73,8 +73,10 @@ module order_cam
   localparam int INDEX_W  = $clog2(CAM_DEPTH);
   localparam int LEVELS   = $clog2(CAM_DEPTH);
   localparam int KEY_W    = REQ_ID_W + TAG_W;
-  localparam int BATCHES  = 6;
-  localparam int REPLACES = 8;
+  localparam int BATCHES  = 4;
+  localparam int BATCH_W  = $clog2(BATCHES);
+  localparam int EARLIES  = 4;
+  localparam int REPLACES = 4;
   localparam int LOST_W   = 16;
 
   typedef struct packed {
@@ -83,14 +85,6 @@ module order_cam
     logic [ENTRY_W-1:0]     entry;
     logic [ITAG_COUNT-1:0]  mask;
   } content_t;
-
-  // One close, or one late mark, and the reports that it owes
-  typedef struct packed {
-    logic                                 late;
-    logic [CAM_DEPTH-1:0]                 members;
-    logic [CAM_DEPTH-1:0][ITAG_W-1:0]     itag;
-    logic [CAM_DEPTH-1:0]                 seed;
-  } batch_t;
 
   // --------------------------------------------------------------------------
   // Local reset
@@ -106,11 +100,21 @@ module order_cam
   // --------------------------------------------------------------------------
   content_t [CAM_DEPTH-1:0]                  content_q;
   logic [CAM_DEPTH-1:0]                      valid_q;
-  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0]      suspect_q;
-  logic [CAM_DEPTH-1:0]                      kept_q;
   logic [CAM_DEPTH-1:0]                      unmapped_q;
-  batch_t [BATCHES-1:0]                      batch_q;
-  logic [$clog2(BATCHES+1)-1:0]              batch_count_q;
+
+  // early closes and the reads held at each that wait for the pass
+  logic [EARLIES-1:0][ITAG_COUNT-1:0]        early_itags_q;
+  logic [EARLIES-1:0][CAM_DEPTH-1:0]         early_held_q;
+  logic [CAM_DEPTH-1:0]                      kept;
+
+  // owed reports, one batch for each close or late mark
+  logic [BATCHES-1:0]                        batch_late_q;
+  logic [BATCHES-1:0][CAM_DEPTH-1:0]         batch_members_q;
+  logic [BATCHES-1:0][CAM_DEPTH-1:0]         batch_seed_q;
+  logic [BATCHES-1:0][CAM_DEPTH-1:0][ITAG_W-1:0] batch_itag_q;
+  logic [BATCHES-1:0][ITAG_W-1:0]            batch_late_itag_q;
+  logic [BATCH_W-1:0]                        batch_head_q;
+  logic [BATCH_W:0]                          batch_count_q;
 
   logic [CAM_DEPTH-1:0]                      referenced;
   logic [CAM_DEPTH-1:0]                      referenced_late;
@@ -123,12 +127,16 @@ module order_cam
     referenced      = '0;
     referenced_late = '0;
     for (int b = 0; b < BATCHES; b++) begin
-      referenced = referenced | batch_q[b].members;
-      if (batch_q[b].late) begin
-        referenced_late = referenced_late | batch_q[b].members;
+      referenced = referenced | batch_members_q[b];
+      if (batch_late_q[b]) begin
+        referenced_late = referenced_late | batch_members_q[b];
       end
     end
-    in_use = valid_q | kept_q | referenced;
+    kept = '0;
+    for (int r = 0; r < EARLIES; r++) begin
+      kept = kept | early_held_q[r];
+    end
+    in_use = valid_q | kept | referenced;
     free   = ~in_use;
   end
 
@@ -304,6 +312,7 @@ module order_cam
   logic [CAM_DEPTH-1:0]                 suspect_now;
   logic [CAM_DEPTH-1:0]                 close_touch;
   logic [ITAG_COUNT-1:0]                late_itag_bit;
+  logic [EARLIES-1:0]                   early_late;
   logic [ITAG_W-1:0]                    closing_first;
 
   assign closing_first = lowest_itag(cls_itags);
@@ -311,6 +320,9 @@ module order_cam
   always_comb begin
     late_itag_bit = '0;
     late_itag_bit[mark_late_itag] = 1'b1;
+    for (int r = 0; r < EARLIES; r++) begin
+      early_late[r] = (early_itags_q[r] & late_itag_bit) != '0;
+    end
   end
 
   always_comb begin
@@ -332,10 +344,15 @@ module order_cam
       close_touch[e] = order_hit[e] || seed_hit[e] || suspect_now[e];
       mark_hit[e]    = mark_valid && valid_q[e] && !content_q[e].in_large &&
                        content_q[e].entry == mark_entry;
+      late_hit[e]    = 1'b0;
+      for (int r = 0; r < EARLIES; r++) begin
+        if (early_late[r] && early_held_q[r][e]) begin
+          late_hit[e] = 1'b1;
+        end
+      end
       late_hit[e]    = mark_late && !content_q[e].in_large &&
-                       (late_flush ? suspect_q[e] != '0 && !referenced_late[e] :
-                                     mark_valid && content_q[e].entry == mark_entry &&
-                                     (suspect_q[e] & late_itag_bit) != '0);
+                       (late_flush ? kept[e] && !referenced_late[e] :
+                                     mark_valid && content_q[e].entry == mark_entry && late_hit[e]);
       large_set[e]   = '0;
       for (int j = 0; j < H2D_SLOTS; j++) begin
         if (lmark_valid[j] && valid_q[e] && content_q[e].in_large &&
@@ -371,7 +388,7 @@ module order_cam
 
   always_comb begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      reusable[e] = !kept_q[e] && !referenced[e] && !close_touch[e] && !late_hit[e];
+      reusable[e] = !kept[e] && !referenced[e] && !close_touch[e] && !late_hit[e];
     end
     for (int k = 0; k < D2H_SLOTS; k++) begin
       ins_key[k]              = {ins_requester[k], ins_tag[k]};
@@ -445,11 +462,10 @@ module order_cam
   end
 
   // The n-th new read of the cycle takes the entry of rank n.
-  logic [D2H_SLOTS-1:0][1:0]   ins_rank;
-  logic [D2H_SLOTS-1:0]        rank_used;
-  content_t [D2H_SLOTS-1:0]    rank_content;
-  logic [CAM_DEPTH-1:0]        written;
-  content_t [CAM_DEPTH-1:0]    written_content;
+  logic [D2H_SLOTS-1:0][1:0]             ins_rank;
+  logic [CAM_DEPTH-1:0][D2H_SLOTS-1:0]   written_by;
+  logic [CAM_DEPTH-1:0]                  written;
+  content_t [CAM_DEPTH-1:0]              written_content;
 
   always_comb begin
     for (int k = 0; k < D2H_SLOTS; k++) begin
@@ -461,29 +477,16 @@ module order_cam
       ins_rank[k]   = count;
       ins_placed[k] = ins_reuse[k] || (ins_new[k] && free_total[count]);
     end
-    rank_used    = '0;
-    rank_content = '0;
-    for (int k = 0; k < D2H_SLOTS; k++) begin
-      if (ins_new[k]) begin
-        rank_used[ins_rank[k]]    = 1'b1;
-        rank_content[ins_rank[k]] = ins_content[k];
-      end
-    end
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      written[e]         = 1'b0;
       written_content[e] = '0;
-      for (int i = 0; i < D2H_SLOTS; i++) begin
-        if (rank_used[i] && rank_entry[i][e]) begin
-          written[e]         = 1'b1;
-          written_content[e] = rank_content[i];
-        end
-      end
       for (int k = 0; k < D2H_SLOTS; k++) begin
-        if (ins_reuse[k] && replace_hit[k][e]) begin
-          written[e]         = 1'b1;
-          written_content[e] = ins_content[k];
+        written_by[e][k] = (ins_reuse[k] && replace_hit[k][e]) ||
+                           (ins_new[k] && rank_entry[ins_rank[k]][e]);
+        if (written_by[e][k]) begin
+          written_content[e] = written_content[e] | ins_content[k];
         end
       end
+      written[e] = written_by[e] != '0;
     end
   end
 
@@ -491,10 +494,11 @@ module order_cam
   // Owed reports
   // --------------------------------------------------------------------------
   // Every close and every late mark that hits an entry becomes a batch, and
-  // batches leave in the order they were made. Each member keeps its ITag
-  // and seed bit, and its entry stays in use until the record is out. When
-  // every batch is taken a new one joins the last if it has the same kind
-  // and no member in common, and is otherwise dropped and counted.
+  // batches leave in the order they were made. Each member keeps its seed
+  // bit, a close's member its ITag too, and its entry stays in use until the
+  // record is out. When every batch is taken a new one joins the last if it
+  // is of the same kind, late ones of the same ITag, and no read is in both.
+  // Otherwise it is dropped and counted.
   logic [CAM_DEPTH-1:0]                 normal_members;
   logic [CAM_DEPTH-1:0]                 late_members;
   logic [CAM_DEPTH-1:0][ITAG_W-1:0]     normal_itag;
@@ -510,21 +514,21 @@ module order_cam
   end
 
   logic                  drain_load;
-  logic                  head_empty;
+  logic [CAM_DEPTH-1:0]  head_members;
   logic                  batch_pop;
   logic [CAM_DEPTH-1:0]  drain_pick;
   logic [INDEX_W-1:0]    drain_index;
   logic                  drain_take;
 
-  assign head_empty = batch_q[0].members == '0;
-  assign batch_pop  = batch_count_q != '0 && head_empty;
-  assign drain_take = drain_load && !head_empty;
+  assign head_members = batch_members_q[batch_head_q];
+  assign batch_pop    = batch_count_q != '0 && head_members == '0;
+  assign drain_take   = drain_load && head_members != '0;
 
   always_comb begin
     drain_index = '0;
     drain_pick  = '0;
     for (int e = CAM_DEPTH - 1; e >= 0; e--) begin
-      if (batch_q[0].members[e]) begin
+      if (head_members[e]) begin
         drain_index = INDEX_W'(e);
       end
     end
@@ -533,108 +537,89 @@ module order_cam
     end
   end
 
-  batch_t [BATCHES-1:0]              batch_shifted;
-  batch_t [BATCHES-1:0]              batch_next;
-  logic [$clog2(BATCHES+1)-1:0]      kept_count;
-  logic [$clog2(BATCHES+1)-1:0]      after_normal;
-  logic [$clog2(BATCHES+1)-1:0]      normal_target;
-  logic [$clog2(BATCHES+1)-1:0]      late_target;
-  logic                              normal_push;
-  logic                              late_push;
-  logic                              normal_room;
-  logic                              late_room;
-  logic [CAM_DEPTH-1:0]              batch_dropped;
+  logic [BATCH_W:0]      count_left;
+  logic [BATCH_W:0]      count_normal;
+  logic [BATCH_W-1:0]    tail_index;
+  logic                  normal_push;
+  logic                  normal_fresh;
+  logic                  normal_join;
+  logic [BATCH_W-1:0]    normal_index;
+  logic                  late_push;
+  logic                  late_fresh;
+  logic                  late_join;
+  logic [BATCH_W-1:0]    late_index;
+  logic [CAM_DEPTH-1:0]  batch_dropped;
 
   always_comb begin
-    for (int b = 0; b < BATCHES; b++) begin
-      if (batch_pop) begin
-        batch_shifted[b] = (b + 1 < BATCHES) ? batch_q[(b + 1 < BATCHES) ? b + 1 : b] : '0;
-      end else begin
-        batch_shifted[b] = batch_q[b];
-      end
-    end
-    batch_shifted[0].members = batch_shifted[0].members & ~drain_pick;
-    kept_count = batch_count_q - {{($clog2(BATCHES+1)-1){1'b0}}, batch_pop};
+    count_left   = batch_count_q - (BATCH_W + 1)'(batch_pop);
+    tail_index   = batch_head_q - 1'b1;
 
-    normal_push   = normal_members != '0;
-    normal_target = kept_count;
-    normal_room   = kept_count < BATCHES;
-    if (!normal_room) begin
-      normal_target = kept_count - 1'b1;
-      normal_room   = !batch_shifted[BATCHES-1].late &&
-                      (batch_shifted[BATCHES-1].members & normal_members) == '0;
-    end
-    after_normal = kept_count + {{($clog2(BATCHES+1)-1){1'b0}},
-                                 normal_push && kept_count < BATCHES};
+    normal_push  = normal_members != '0;
+    normal_fresh = normal_push && count_left < BATCHES;
+    normal_join  = normal_push && !normal_fresh && !batch_late_q[tail_index] &&
+                   (batch_members_q[tail_index] & normal_members) == '0;
+    normal_index = normal_fresh ? batch_head_q + BATCH_W'(batch_count_q) : tail_index;
+    count_normal = count_left + (BATCH_W + 1)'(normal_fresh);
 
-    late_push   = late_members != '0;
-    late_target = after_normal;
-    late_room   = after_normal < BATCHES;
-    if (!late_room) begin
-      late_target = after_normal - 1'b1;
-      late_room   = batch_shifted[BATCHES-1].late &&
-                    (batch_shifted[BATCHES-1].members & late_members) == '0 &&
-                    !(normal_push && normal_target == after_normal - 1'b1);
-    end
+    late_push    = late_members != '0;
+    late_fresh   = late_push && count_normal < BATCHES;
+    late_join    = late_push && !late_fresh && !normal_fresh && !normal_join &&
+                   batch_late_q[tail_index] && batch_late_itag_q[tail_index] == mark_late_itag &&
+                   (batch_members_q[tail_index] & late_members) == '0;
+    late_index   = late_fresh ? batch_head_q + BATCH_W'(batch_count_q) + BATCH_W'(normal_fresh) :
+                                tail_index;
 
-    batch_next    = batch_shifted;
     batch_dropped = '0;
-    if (normal_push) begin
-      if (normal_room) begin
-        for (int b = 0; b < BATCHES; b++) begin
-          if (normal_target == b) begin
-            batch_next[b].late    = 1'b0;
-            batch_next[b].members = batch_next[b].members | normal_members;
-            for (int e = 0; e < CAM_DEPTH; e++) begin
-              if (normal_members[e]) begin
-                batch_next[b].itag[e] = normal_itag[e];
-                batch_next[b].seed[e] = member_seed[e];
-              end
-            end
-          end
-        end
-      end else begin
-        batch_dropped = batch_dropped | normal_members;
-      end
+    if (normal_push && !normal_fresh && !normal_join) begin
+      batch_dropped = batch_dropped | normal_members;
     end
-    if (late_push) begin
-      if (late_room) begin
-        for (int b = 0; b < BATCHES; b++) begin
-          if (late_target == b) begin
-            batch_next[b].late    = 1'b1;
-            batch_next[b].members = batch_next[b].members | late_members;
-            for (int e = 0; e < CAM_DEPTH; e++) begin
-              if (late_members[e]) begin
-                batch_next[b].itag[e] = mark_late_itag;
-                batch_next[b].seed[e] = member_seed[e];
-              end
-            end
-          end
-        end
-      end else begin
-        batch_dropped = batch_dropped | late_members;
-      end
+    if (late_push && !late_fresh && !late_join) begin
+      batch_dropped = batch_dropped | late_members;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      batch_count_q <= '0;
-      for (int b = 0; b < BATCHES; b++) begin
-        batch_q[b].members <= '0;
-        batch_q[b].late    <= 1'b0;
-      end
+      batch_head_q    <= '0;
+      batch_count_q   <= '0;
+      batch_members_q <= '0;
+      batch_late_q    <= '0;
     end else begin
-      batch_count_q <= after_normal + {{($clog2(BATCHES+1)-1){1'b0}},
-                                       late_push && after_normal < BATCHES};
+      batch_head_q  <= batch_head_q + BATCH_W'(batch_pop);
+      batch_count_q <= count_normal + (BATCH_W + 1)'(late_fresh);
       for (int b = 0; b < BATCHES; b++) begin
-        batch_q[b].members <= batch_next[b].members;
-        batch_q[b].late    <= batch_next[b].late;
+        logic [CAM_DEPTH-1:0] members;
+        members = batch_members_q[b];
+        if (batch_head_q == BATCH_W'(b)) begin
+          members = members & ~drain_pick;
+        end
+        if ((normal_fresh || normal_join) && normal_index == BATCH_W'(b)) begin
+          members         = members | normal_members;
+          batch_late_q[b] <= 1'b0;
+        end
+        if ((late_fresh || late_join) && late_index == BATCH_W'(b)) begin
+          members         = members | late_members;
+          batch_late_q[b] <= 1'b1;
+        end
+        batch_members_q[b] <= members;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < BATCHES; b++) begin
-      batch_q[b].itag <= batch_next[b].itag;
-      batch_q[b].seed <= batch_next[b].seed;
+      for (int e = 0; e < CAM_DEPTH; e++) begin
+        if ((normal_fresh || normal_join) && normal_index == BATCH_W'(b) && normal_members[e]) begin
+          batch_itag_q[b][e] <= normal_itag[e];
+          batch_seed_q[b][e] <= member_seed[e];
+        end
+        if ((late_fresh || late_join) && late_index == BATCH_W'(b) && late_members[e]) begin
+          batch_seed_q[b][e] <= member_seed[e];
+        end
+      end
+      if (late_fresh && late_index == BATCH_W'(b)) begin
+        batch_late_itag_q[b] <= mark_late_itag;
+      end
     end
   end
 
@@ -671,20 +656,26 @@ module order_cam
   assign late_record  = drain_record_q;
   assign drain_load   = !drain_valid_q || order_valid || late_valid;
 
+  logic               head_late;
+  logic [ITAG_W-1:0]  head_itag;
+
+  assign head_late = batch_late_q[batch_head_q];
+  assign head_itag = head_late ? batch_late_itag_q[batch_head_q] :
+                                 batch_itag_q[batch_head_q][drain_index];
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       drain_valid_q <= 1'b0;
       drain_late_q  <= 1'b0;
     end else if (drain_load) begin
       drain_valid_q <= drain_take;
-      drain_late_q  <= batch_q[0].late;
+      drain_late_q  <= head_late;
     end
   end
 
   always_ff @(posedge clk) begin
     if (drain_take) begin
-      drain_record_q <= order_event(batch_q[0].late, batch_q[0].seed[drain_index],
-                                    batch_q[0].itag[drain_index],
+      drain_record_q <= order_event(head_late, batch_seed_q[batch_head_q][drain_index], head_itag,
                                     content_q[drain_index].key, content_q[drain_index].entry);
     end
   end
@@ -693,7 +684,7 @@ module order_cam
   // Replacement records
   // --------------------------------------------------------------------------
   // The replaced keys of a cycle are queued in slot order a cycle later.
-  // The head of the queue is the record offered.
+  // The head of the queue is the record offered, and taken.
   logic [D2H_SLOTS-1:0]                 replace_event_q;
   logic [D2H_SLOTS-1:0][KEY_W-1:0]      replace_key_q;
   logic [REPLACES-1:0][KEY_W-1:0]       replace_queue_q;
@@ -761,34 +752,9 @@ module order_cam
   // --------------------------------------------------------------------------
   // Entry state
   // --------------------------------------------------------------------------
-  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] suspect_next;
-
-  always_comb begin
-    for (int e = 0; e < CAM_DEPTH; e++) begin
-      suspect_next[e] = suspect_q[e];
-      // Once no closed invalidation is left unfinished, no late report can
-      // follow, so every waiting read is let go.
-      if (visit_hit[e] || settle || late_flush) begin
-        suspect_next[e] = '0;
-      end
-      if (late_hit[e]) begin
-        suspect_next[e] = suspect_next[e] & ~late_itag_bit;
-      end
-      // Each close of an ITag states afresh which reads wait for its pass.
-      if (cls_valid) begin
-        suspect_next[e] = (suspect_next[e] & ~cls_itags) | (suspect_now[e] ? cls_itags : '0);
-      end
-      if (written[e]) begin
-        suspect_next[e] = '0;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      valid_q   <= '0;
-      suspect_q <= '0;
-      kept_q    <= '0;
+      valid_q <= '0;
     end else begin
       for (int e = 0; e < CAM_DEPTH; e++) begin
         if (written[e]) begin
@@ -796,8 +762,57 @@ module order_cam
         end else if (freed[e] || replaced[e]) begin
           valid_q[e] <= 1'b0;
         end
-        suspect_q[e] <= suspect_next[e];
-        kept_q[e]    <= suspect_next[e] != '0;
+      end
+    end
+  end
+
+  // Each close of an early ITag takes a free record with the reads held at
+  // it that did not carry the ITag. A close restates its ITags, so older
+  // records drop them. Once no closed invalidation is left unfinished, no
+  // late report can follow, so every waiting read is let go. With every
+  // record taken a further close joins the last, so its reads may then be
+  // reported for the other closes of that record too.
+  logic [EARLIES-1:0][ITAG_COUNT-1:0]  early_left;
+  logic [EARLIES-1:0]                  early_free;
+  logic [EARLIES-1:0]                  early_take;
+  logic                                early_new;
+
+  always_comb begin
+    for (int r = 0; r < EARLIES; r++) begin
+      early_left[r] = early_itags_q[r] & ~(cls_valid ? cls_itags : '0);
+      early_free[r] = early_left[r] == '0 || early_held_q[r] == '0;
+    end
+    early_new  = cls_valid && cls_early && suspect_now != '0;
+    early_take = '0;
+    for (int r = EARLIES - 1; r >= 0; r--) begin
+      if (early_free[r]) begin
+        early_take    = '0;
+        early_take[r] = early_new;
+      end
+    end
+    if (early_free == '0) begin
+      early_take[EARLIES-1] = early_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      early_itags_q <= '0;
+      early_held_q  <= '0;
+    end else begin
+      for (int r = 0; r < EARLIES; r++) begin
+        logic [CAM_DEPTH-1:0] held;
+        held = early_held_q[r] & ~visit_hit;
+        if (settle || late_flush || early_left[r] == '0) begin
+          held = '0;
+        end
+        if (early_take[r]) begin
+          early_itags_q[r] <= (early_free[r] ? '0 : early_left[r]) | cls_itags;
+          early_held_q[r]  <= (early_free[r] ? '0 : held) | suspect_now;
+        end else begin
+          early_itags_q[r] <= early_left[r];
+          early_held_q[r]  <= held;
+        end
       end
     end
   end
