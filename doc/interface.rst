@@ -588,10 +588,12 @@ gets the ITag too. A K_READ_CPL with the same requester and tag that is the
 last of its read frees the entry. An entry stays in use until its E_ORDER
 records have left the checker, where they wait while the event FIFO has no
 room. A new read with the same requester and tag replaces the entry and is
-reported by E_CAM_REPLACED. A read stays tied to the translation that it hit,
-because no fill takes its way while it is held (section 5.4). An invalidation
-of that translation marks the read, and an invalidation of a translation
-filled into the same set later never does.
+reported by E_CAM_REPLACED. The new read takes the old read's entry, or a
+free one when that entry stays in use for the old read's records or late
+report. A read stays tied to the translation that it hit, because no fill
+takes its way while it is held (section 5.4). An invalidation of that
+translation marks the read, and an invalidation of a translation filled into
+the same set later never does.
 
 Every read on a covered translation that is outstanding when the last
 invalidation completion closes its ITag is reported once by an E_ORDER
@@ -601,6 +603,20 @@ read's translation. The pass then reports the read when it gets there,
 within 1,024 cycles of the invalidation request, even if the read has
 completed or been replaced in the meantime. Reads held at a HASH_SEED write
 are reported by the rules in section 8, with bit 53 (seed) set.
+
+The checker keeps the reads that wait for the pass for the early completions
+of up to four header cycles at a time. When a fifth such cycle comes while
+all four still have reads waiting, it is kept with the fourth, and a read
+waiting for either may then be reported late for the ITags of both.
+
+E_ORDER records wait in groups, one for each header cycle whose completions
+close ITags and one for each step of the pass that reports reads late, and
+the checker holds four groups. A group made while four are held joins the
+newest if both are late with the same ITag, or neither is late, and no read
+is in both. Its records then leave in any order with those of the newest.
+Otherwise its records are dropped and counted (section 6.3). Up to four
+E_CAM_REPLACED records wait in the same way, and a further one is dropped
+and counted.
 
 6 Event Records
 ===============
