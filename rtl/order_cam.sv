@@ -520,18 +520,25 @@ module order_cam
   logic [INDEX_W-1:0]    drain_index;
   logic                  drain_take;
 
+  // The lowest member of every batch is found before the head is chosen, to
+  // keep the head select off the priority encoder.
+  logic [BATCHES-1:0][INDEX_W-1:0] lowest_member;
+
   assign head_members = batch_members_q[batch_head_q];
   assign batch_pop    = batch_count_q != '0 && head_members == '0;
   assign drain_take   = drain_load && head_members != '0;
 
   always_comb begin
-    drain_index = '0;
-    drain_pick  = '0;
-    for (int e = CAM_DEPTH - 1; e >= 0; e--) begin
-      if (head_members[e]) begin
-        drain_index = INDEX_W'(e);
+    for (int b = 0; b < BATCHES; b++) begin
+      lowest_member[b] = '0;
+      for (int e = CAM_DEPTH - 1; e >= 0; e--) begin
+        if (batch_members_q[b][e]) begin
+          lowest_member[b] = INDEX_W'(e);
+        end
       end
     end
+    drain_index = lowest_member[batch_head_q];
+    drain_pick  = '0;
     if (drain_take) begin
       drain_pick[drain_index] = 1'b1;
     end
@@ -843,6 +850,7 @@ module order_cam
   // --------------------------------------------------------------------------
   logic [D2H_SLOTS-1:0] ins_unplaced;
   logic [CAM_DEPTH-1:0] batch_dropped_q;
+  logic [INDEX_W:0]     dropped_count_q;
   logic [CAM_DEPTH-1:0] freed_q;
   logic [2:0]           replace_lost_q;
   logic [LOST_W-1:0]    lost_waiting_q;
@@ -851,14 +859,14 @@ module order_cam
 
   assign ins_unplaced = (ins_write & ~ins_placed) | ins_released;
 
-  // Drops are counted a cycle late to keep the sum off the compare path.
-  // The count leaves at most six a cycle, which the verdict unit's sum of
+  // Drops are counted two cycles late to keep the sums off the compare
+  // path. The count leaves at most six a cycle, which the verdict unit's sum of
   // the cycle's losses always holds, and saturates far beyond any burst.
   logic [LOST_W:0] lost_fresh;
 
   always_comb begin
     lost_fresh = (LOST_W + 1)'(lost_waiting_q) + (LOST_W + 1)'(replace_lost_q) +
-                 (LOST_W + 1)'($countones(batch_dropped_q));
+                 (LOST_W + 1)'(dropped_count_q);
     lost_sum   = lost_fresh[LOST_W] ? '1 : lost_fresh[LOST_W-1:0];
     lost_out   = (lost_sum > LOST_W'(6)) ? 3'd6 : 3'(lost_sum);
   end
@@ -866,11 +874,13 @@ module order_cam
   always_ff @(posedge clk) begin
     if (reset_q) begin
       batch_dropped_q <= '0;
+      dropped_count_q <= '0;
       replace_lost_q  <= '0;
       lost_waiting_q  <= '0;
       freed_q         <= '0;
     end else begin
       batch_dropped_q <= batch_dropped;
+      dropped_count_q <= (INDEX_W + 1)'($countones(batch_dropped_q));
       replace_lost_q  <= replace_lost;
       lost_waiting_q  <= lost_sum - LOST_W'(lost_out);
       freed_q         <= freed & ~written;
@@ -892,6 +902,7 @@ module order_cam
       used_entries  <= 8'($countones(in_use | freed_q));
       busy          <= batch_count_q != '0 || drain_valid_q || replace_count_q != '0 ||
                        replace_event_q != '0 || lost_sum != '0 || batch_dropped_q != '0 ||
+                       dropped_count_q != '0 ||
                        rdc_valid_q != '0 || ins_valid != '0 ||
                        refill_valid || refill_valid_q != '0;
     end
