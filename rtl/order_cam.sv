@@ -140,12 +140,29 @@ module order_cam
     free   = ~in_use;
   end
 
+  // Lowest set bit, isolated by the two's complement and then encoded, which
+  // keeps the encoder a few gates deep instead of a chain of selects
   function automatic logic [ITAG_W-1:0] lowest_itag(input logic [ITAG_COUNT-1:0] vector);
-    logic [ITAG_W-1:0] index;
-    index = '0;
-    for (int i = ITAG_COUNT - 1; i >= 0; i--) begin
-      if (vector[i]) begin
-        index = ITAG_W'(i);
+    logic [ITAG_COUNT-1:0] lowest;
+    logic [ITAG_W-1:0]     index;
+    lowest = vector & (~vector + 1'b1);
+    index  = '0;
+    for (int i = 0; i < ITAG_COUNT; i++) begin
+      if (lowest[i]) begin
+        index = index | ITAG_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [INDEX_W-1:0] lowest_entry(input logic [CAM_DEPTH-1:0] vector);
+    logic [CAM_DEPTH-1:0] lowest;
+    logic [INDEX_W-1:0]   index;
+    lowest = vector & (~vector + 1'b1);
+    index  = '0;
+    for (int i = 0; i < CAM_DEPTH; i++) begin
+      if (lowest[i]) begin
+        index = index | INDEX_W'(i);
       end
     end
     return index;
@@ -530,12 +547,7 @@ module order_cam
 
   always_comb begin
     for (int b = 0; b < BATCHES; b++) begin
-      lowest_member[b] = '0;
-      for (int e = CAM_DEPTH - 1; e >= 0; e--) begin
-        if (batch_members_q[b][e]) begin
-          lowest_member[b] = INDEX_W'(e);
-        end
-      end
+      lowest_member[b] = lowest_entry(batch_members_q[b]);
     end
     drain_index = lowest_member[batch_head_q];
     drain_pick  = '0;
