@@ -345,6 +345,7 @@ module order_cam
   always_comb begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
       logic [ITAG_COUNT-1:0] meet;
+      logic                  waiting;
       freed[e] = 1'b0;
       for (int j = 0; j < H2D_SLOTS; j++) begin
         if (rdc_valid_q[j] && valid_q[e] && content_q[e].key == rdc_key_q[j]) begin
@@ -361,15 +362,16 @@ module order_cam
       close_touch[e] = order_hit[e] || seed_hit[e] || suspect_now[e];
       mark_hit[e]    = mark_valid && valid_q[e] && !content_q[e].in_large &&
                        content_q[e].entry == mark_entry;
-      late_hit[e]    = 1'b0;
+      // held at the close of the late mark's ITag
+      waiting        = 1'b0;
       for (int r = 0; r < EARLIES; r++) begin
         if (early_late[r] && early_held_q[r][e]) begin
-          late_hit[e] = 1'b1;
+          waiting = 1'b1;
         end
       end
       late_hit[e]    = mark_late && !content_q[e].in_large &&
                        (late_flush ? kept[e] && !referenced_late[e] :
-                                     mark_valid && content_q[e].entry == mark_entry && late_hit[e]);
+                                     mark_valid && content_q[e].entry == mark_entry && waiting);
       large_set[e]   = '0;
       for (int j = 0; j < H2D_SLOTS; j++) begin
         if (lmark_valid[j] && valid_q[e] && content_q[e].in_large &&
