@@ -209,13 +209,12 @@
     wait_cycles(16);
   endfunction
 
-  function automatic void test_probe_mark_close();
+  function automatic void probe_sweep(bit last_row);
     int set;
     int way;
     int first;
     int last;
-    error_limit = 400;
-    if ($test$plusargs("probe_last_row")) begin
+    if (last_row) begin
       set   = 127;
       way   = 3;
       first = 506;
@@ -228,4 +227,9 @@
     end
     for (int offset = first; offset <= last; offset++)
       probe_round(offset - first, offset, set, way);
+  endfunction
+
+  function automatic void test_probe_mark_close();
+    error_limit = 400;
+    probe_sweep($test$plusargs("probe_last_row"));
   endfunction

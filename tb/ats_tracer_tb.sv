@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module ats_tracer_tb;
+module ats_tracer_tb #(
+  parameter int CAM_DEPTH = 24
+);
   import ats_pkg::*;
   import ats_ref_pkg::*;
   import ats_traffic_pkg::*;
@@ -80,7 +82,9 @@ module ats_tracer_tb;
   logic         ev_ready    = 1'b0;
   logic [63:0]  ev_data;
 
-  ats_tracer dut (
+  ats_tracer #(
+    .CAM_DEPTH   (CAM_DEPTH)
+  ) dut (
     .clk_link    (clk_link),
     .clk_mem     (clk_mem),
     .scan_clk    (scan_clk),
@@ -579,8 +583,12 @@ module ats_tracer_tb;
   // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
+  // A long test raises the limit while its plan is made.
+  real watchdog_ns = 100000.0;
+
   initial begin
-    #100000;
+    #1000;
+    while ($realtime < watchdog_ns) #1000;
     fail("watchdog expired");
     finish_run();
   end
@@ -595,7 +603,7 @@ module ats_tracer_tb;
     A_CYCLE, A_TRAFFIC, A_READY, A_READY_PERCENT, A_STRICT, A_SLACK, A_CORE_RESET,
     A_MEM_RESET, A_CHECKPOINT, A_RESTART, A_ANSWERS, A_CHECK_ANSWERS, A_LEARN_DEPTH,
     A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED,
-    A_COVERAGE, A_SEED, A_PROBE
+    A_COVERAGE, A_SEED, A_PROBE, A_REPAIR
   } action_t;
 
   typedef struct {
@@ -721,6 +729,7 @@ module ats_tracer_tb;
         A_COVERAGE:      coverage_action(entry.argument);
         A_SEED:          seed_action(entry.argument);
         A_PROBE:         probe_action(entry.argument);
+        A_REPAIR:        repair_action(entry.argument);
         default: ;
       endcase
     end
@@ -1584,6 +1593,7 @@ module ats_tracer_tb;
   `include "ats_coverage_cases.svh"
   `include "ats_seed_cases.svh"
   `include "ats_probe_cases.svh"
+  `include "ats_repair_event_cases.svh"
 
   function automatic void plan_test(string name);
     case (name)
@@ -1605,6 +1615,14 @@ module ats_tracer_tb;
       "seed_behind":  test_seed_behind();
       "seed_lap":     test_seed_lap();
       "probe_mark_close": test_probe_mark_close();
+      "fix_event_burst":      begin error_limit = 400; test_event_burst(); end
+      "fix_order_lost_count": begin error_limit = 400; test_order_lost_count(); end
+      "fix_reset_lost_count": begin error_limit = 400; test_reset_lost_count(); end
+      "fix_reset_handshake":  begin error_limit = 400; test_reset_handshake(); end
+      "fix_violation_order":  begin error_limit = 400; test_violation_order(); end
+      "fix_checker_room":     begin error_limit = 400; test_checker_room(); end
+      "fix_close_after_done": begin error_limit = 400; test_close_after_done(); end
+      "repairs_events":   test_repairs_events();
       default:        fail({"unknown test ", name});
     endcase
   endfunction

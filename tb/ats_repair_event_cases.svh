@@ -1,0 +1,763 @@
+// ============================================================================
+// ats_repair_event_cases.svh : event records, resets and checker entries
+// ============================================================================
+
+  // ==========================================================================
+  // Records of a round
+  // ==========================================================================
+  localparam int REPAIR_OPEN  = 0;
+  localparam int REPAIR_CHECK = 1;
+
+  // A bound of -1 leaves that count unchecked.
+  typedef struct {
+    string       name;
+    int          violations_low;
+    int          violations_high;
+    int          orders_low;
+    int          orders_high;
+    int          replaced_low;
+    int          replaced_high;
+    int          untracked_low;
+    int          untracked_high;
+    int          lost_low;
+    int          lost_high;
+    int          made_low;
+    int          made_high;
+    bit          in_order;
+    logic [7:0]  status_sequence;
+    int          status_low;
+    int          status_high;
+    logic [9:0]  order_tag;
+    int          tag_low;
+    int          tag_high;
+    int          tag_itag;
+    int          tag_late;
+  } repair_check_t;
+
+  typedef struct {
+    logic [63:0] record;
+    longint      cycle;
+  } repair_seen_t;
+
+  repair_check_t repair_checks [$];
+  repair_seen_t  repair_records [$];
+  bit            repair_open     = 1'b0;
+  int            repair_failures = 0;
+
+  always @(posedge clk_mem)
+    if (repair_open && rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1)
+      repair_records.push_back('{record: ev_data, cycle: cycle});
+
+  function automatic repair_check_t repair_expect(string name);
+    repair_check_t item;
+    item.name            = name;
+    item.violations_low  = -1;
+    item.violations_high = -1;
+    item.orders_low      = -1;
+    item.orders_high     = -1;
+    item.replaced_low    = -1;
+    item.replaced_high   = -1;
+    item.untracked_low   = -1;
+    item.untracked_high  = -1;
+    item.lost_low        = -1;
+    item.lost_high       = -1;
+    item.made_low        = -1;
+    item.made_high       = -1;
+    item.in_order        = 1'b0;
+    item.status_sequence = '0;
+    item.status_low      = -1;
+    item.status_high     = -1;
+    item.order_tag       = '0;
+    item.tag_low         = -1;
+    item.tag_high        = -1;
+    item.tag_itag        = -1;
+    item.tag_late        = -1;
+    return item;
+  endfunction
+
+  function automatic void repair_fail(string name, string message);
+    repair_failures++;
+    fail($sformatf("case %s: %s", name, message));
+  endfunction
+
+  function automatic void repair_bound(string name, string what, int seen, int low, int high);
+    if (high < 0)
+      return;
+    if (seen < low || seen > high)
+      repair_fail(name, (low == high) ? $sformatf("%s %0d, expected %0d", what, seen, low)
+                                      : $sformatf("%s %0d, expected %0d to %0d", what, seen, low, high));
+  endfunction
+
+  function automatic void repair_check();
+    repair_check_t item;
+    int          violations;
+    int          orders;
+    int          replaced;
+    int          untracked;
+    int          lost;
+    int          delivered;
+    int          status;
+    int          named;
+    logic [26:0] last_key;
+    bit          keyed;
+    item       = repair_checks.pop_front();
+    violations = 0;
+    orders     = 0;
+    replaced   = 0;
+    untracked  = 0;
+    lost       = 0;
+    delivered  = 0;
+    status     = -1;
+    named     = 0;
+    keyed      = 1'b0;
+    last_key   = '0;
+    foreach (repair_records[i]) begin
+      logic [63:0] record;
+      record = repair_records[i].record;
+      if (record[63:60] == E_LOST) begin
+        lost += int'(record[31:0]);
+        continue;
+      end
+      delivered++;
+      case (record[63:60])
+        E_VIOLATION: begin
+          violations++;
+          if (item.in_order && keyed && record[26:0] <= last_key)
+            repair_fail(item.name, $sformatf("E_VIOLATION %016h at cycle %0d after %07h, made later",
+                                             record, repair_records[i].cycle, last_key));
+          last_key = record[26:0];
+          keyed    = 1'b1;
+        end
+        E_ORDER: begin
+          orders++;
+          if (record[36:27] == item.order_tag && record[52:37] == DEVICE_ID) begin
+            named++;
+            if (item.tag_itag >= 0 && record[58:54] != 5'(item.tag_itag))
+              repair_fail(item.name, $sformatf("E_ORDER %016h names ITag %0d, expected %0d",
+                                               record, record[58:54], item.tag_itag));
+            if (item.tag_late >= 0 && record[59] != item.tag_late[0])
+              repair_fail(item.name, $sformatf("E_ORDER %016h has late = %0d, expected %0d",
+                                               record, record[59], item.tag_late));
+          end
+        end
+        E_CAM_REPLACED: replaced++;
+        E_UNTRACKED:    untracked += int'(record[31:0]);
+        E_CONFIG_ANSWER:
+          if (record[59:52] == R_STATUS && record[51:44] == item.status_sequence)
+            status = int'(record[15:8]);
+        default: ;
+      endcase
+    end
+    $display("REPAIR %s: violations %0d, orders %0d, replaced %0d, untracked %0d, lost %0d, delivered %0d%s",
+             item.name, violations, orders, replaced, untracked, lost, delivered,
+             (item.status_high >= 0) ? $sformatf(", STATUS[15:8] %0d", status) : "");
+    repair_bound(item.name, "E_VIOLATION records", violations, item.violations_low, item.violations_high);
+    repair_bound(item.name, "E_ORDER records", orders, item.orders_low, item.orders_high);
+    repair_bound(item.name, "E_CAM_REPLACED records", replaced, item.replaced_low, item.replaced_high);
+    repair_bound(item.name, "E_UNTRACKED total", untracked, item.untracked_low, item.untracked_high);
+    repair_bound(item.name, "E_LOST total", lost, item.lost_low, item.lost_high);
+    repair_bound(item.name, "records delivered and counted lost", delivered + lost, item.made_low,
+                 item.made_high);
+    if (item.status_high >= 0 && status < 0)
+      repair_fail(item.name, $sformatf("no answer to the STATUS read %02h", item.status_sequence));
+    else
+      repair_bound(item.name, "STATUS[15:8]", status, item.status_low, item.status_high);
+    repair_bound(item.name, $sformatf("E_ORDER records for tag %03h", item.order_tag), named,
+                 item.tag_low, item.tag_high);
+    repair_records.delete();
+    repair_open = 1'b0;
+  endfunction
+
+  task automatic repair_action(int what);
+    case (what)
+      REPAIR_OPEN: begin
+        repair_records.delete();
+        repair_open = 1'b1;
+      end
+      REPAIR_CHECK: repair_check();
+      default:      fail($sformatf("unknown repair action %0d", what));
+    endcase
+  endtask
+
+  function automatic void repair_plan_check(repair_check_t item);
+    repair_checks.push_back(item);
+    act(A_REPAIR, REPAIR_CHECK);
+  endfunction
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+  // Violation n is a translated write to a page that no fill reaches, so its
+  // record's address field rises with n.
+  localparam logic [31:0] REPAIR_PAGES  = 32'h0040_0000;
+  localparam logic [35:0] REPAIR_ASIDE  = 36'h0_7E80_0000;
+  localparam logic [35:0] REPAIR_SOURCE = 36'h0_7EC0_0000;
+  localparam int          REPAIR_SETTLE = 200;
+
+  function automatic void repair_reset();
+    seed_reset();
+  endfunction
+
+  function automatic header_t violation_of(int number);
+    return write_of(REPAIR_PAGES + 32'(number));
+  endfunction
+
+  // Sends one cycle for each mask, a violation in every slot whose bit is
+  // set, numbered from first. Returns the number after the last.
+  function automatic int violations(string name, logic [3:0] masks [$], int first);
+    int number;
+    number = first;
+    foreach (masks[c]) begin
+      for (int k = 0; k < D2H_SLOTS; k++)
+        if (masks[c][k]) begin
+          demand(name, k, violation_of(number), only(V_NOT_TRANSLATED), "translated write, no translation");
+          number++;
+        end
+      next();
+    end
+    return number;
+  endfunction
+
+  function automatic void reads_held(string name, logic [9:0] first, int count, logic [31:0] page);
+    for (int i = 0; i < count; i++) begin
+      demand(name, i % D2H_SLOTS, read_of(first + 10'(i), page), only(V_PASS), "read held");
+      next();
+    end
+  endfunction
+
+  function automatic void reads_done(logic [9:0] first, int count);
+    for (int i = 0; i < count; i += 2) begin
+      put(4, hdr_read_cpl(first + 10'(i)));
+      if (i + 1 < count) put(5, hdr_read_cpl(first + 10'(i + 1)));
+      next();
+    end
+  endfunction
+
+  function automatic void status_read(logic [7:0] sequence_number);
+    put(0, hdr_config(R_STATUS, 1'b0, sequence_number));
+    next();
+  endfunction
+
+  // ==========================================================================
+  // fix_event_burst: records wait in front of the FIFO while it has room
+  // ==========================================================================
+  function automatic void burst_round(string name, logic [3:0] masks [$]);
+    repair_check_t item;
+    int            made;
+    act(A_REPAIR, REPAIR_OPEN);
+    made = violations(name, masks, 0);
+    wait_cycles(REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.violations_low  = made;
+    item.violations_high = made;
+    item.lost_low        = 0;
+    item.lost_high       = 0;
+    repair_plan_check(item);
+  endfunction
+
+  // Reads A and B held, then their keys come again around a read with a new key.
+  function automatic void replace_round(string name, int slot_a, int slot_new, int slot_b, int gap,
+                                        bit with_new);
+    repair_check_t item;
+    logic [31:0]   page;
+    page = test_page(33, 50);
+    repair_reset();
+    map_apart(name, 10'h060, page, REPAIR_SOURCE);
+    wait_cycles(FILL_SETTLE);
+    demand(name, 0, read_of(10'h200, page), only(V_PASS), "read A");
+    demand(name, 1, read_of(10'h201, page), only(V_PASS), "read B");
+    next();
+    wait_cycles(10);
+    act(A_REPAIR, REPAIR_OPEN);
+    demand(name, slot_a, read_of(10'h200, page), only(V_PASS), "read with A's key");
+    if (gap == 0) begin
+      demand(name, slot_b, read_of(10'h201, page), only(V_PASS), "read with B's key");
+      next();
+    end else begin
+      next();
+      if (with_new) begin
+        demand(name, slot_new, read_of(10'h202, page), only(V_PASS), "read with a new key");
+        next();
+      end
+      if (gap > 1 + with_new) wait_cycles(gap - 1 - with_new);
+      demand(name, slot_b, read_of(10'h201, page), only(V_PASS), "read with B's key");
+      next();
+    end
+    wait_cycles(REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.replaced_low  = 2;
+    item.replaced_high = 2;
+    item.lost_low      = 0;
+    item.lost_high     = 0;
+    repair_plan_check(item);
+    reads_done(10'h200, 3);
+    wait_cycles(16);
+  endfunction
+
+  // Reads held at a HASH_SEED write are reported at every later close. The
+  // invalidations cover nothing and close after their pass, one every
+  // spacing cycles.
+  function automatic void seed_close_round(string name, int reads, int closes, int spacing,
+                                           bit count_only, bit held_back);
+    repair_check_t item;
+    logic [31:0]   page [2];
+    int            made;
+    page[0] = test_page(100, 51);
+    page[1] = test_page(110, 52);
+    repair_reset();
+    map_apart(name, 10'h061, page[0], REPAIR_SOURCE + 36'h1);
+    map_apart(name, 10'h062, page[1], REPAIR_SOURCE + 36'h2);
+    wait_cycles(FILL_SETTLE);
+    for (int i = 0; i < reads; i++) begin
+      demand(name, i % D2H_SLOTS, read_of(10'h210 + 10'(i), page[i % 2]), only(V_PASS), "read held");
+      next();
+    end
+    wait_cycles(10);
+    set_register(R_HASH_SEED, 32'd0);
+    wait_cycles(CLEAR_DONE + 8);
+    for (int i = 0; i < closes; i++) begin
+      demand(name, 4, hdr_inv_req(5'(10 + i), REPAIR_ASIDE + 36'(16 * i)), only(V_PASS), "invalidation");
+      next();
+    end
+    wait_cycles(MARK_BOUND + 8);
+
+    // the FIFO full of violations while the closes report
+    made = 0;
+    if (held_back) begin
+      act(A_STRICT, 0);
+      act(A_READY, 2);
+    end
+    act(A_REPAIR, REPAIR_OPEN);
+    if (held_back) begin
+      for (int i = 0; i < 200; i++) begin
+        demand(name, 0, violation_of(i), only(V_NOT_TRANSLATED), "translated write, no translation");
+        next();
+      end
+      made = 200;
+    end
+    for (int i = 0; i < closes; i++) begin
+      demand(name, 1, hdr_inv_cpl(32'h1 << (10 + i)), only(V_PASS), "closing completion");
+      next();
+      if (spacing > 1) wait_cycles(spacing - 1);
+    end
+    if (held_back) begin
+      wait_cycles(40);
+      act(A_READY, 0);
+      wait_cycles(2 * REPAIR_SETTLE);
+    end else begin
+      wait_cycles(REPAIR_SETTLE);
+    end
+    item = repair_expect(name);
+    made += reads * closes;
+    item.made_low  = made;
+    item.made_high = made;
+    if (!count_only) begin
+      item.orders_low  = reads * closes;
+      item.orders_high = reads * closes;
+      item.lost_low    = 0;
+      item.lost_high   = 0;
+    end
+    repair_plan_check(item);
+    reads_done(10'h210, reads);
+    wait_cycles(16);
+    if (held_back) begin
+      act(A_CHECKPOINT, 0);
+      act(A_STRICT, 1);
+    end
+  endfunction
+
+  function automatic void test_event_burst();
+    logic [3:0] masks [$];
+    repair_reset();
+    masks = '{4'b0011, 4'b0011};
+    burst_round("event burst, slots 0 and 1 in two cycles", masks);
+    masks = '{4'b1100, 4'b1100};
+    burst_round("event burst, slots 2 and 3 in two cycles", masks);
+    masks = '{4'b0011, 4'b1100};
+    burst_round("event burst, slots 0 and 1, then 2 and 3", masks);
+    masks = '{4'b0111, 4'b1000};
+    burst_round("event burst, three then one", masks);
+    masks = '{4'b1111, 4'b1111};
+    burst_round("event burst, four a cycle for two cycles", masks);
+    masks.delete();
+    repeat (10) masks.push_back(4'b0011);
+    burst_round("event burst, twenty at two a cycle", masks);
+    masks.delete();
+    repeat (10) masks.push_back(4'b1010);
+    burst_round("event burst, twenty at two a cycle in slots 1 and 3", masks);
+
+    replace_round("replacements, slots 1, 2 and 3", 1, 2, 3, 2, 1'b1);
+    replace_round("replacements, slots 0, 1 and 2", 0, 1, 2, 2, 1'b1);
+    replace_round("replacements, slots 3, 2 and 1", 3, 2, 1, 2, 1'b1);
+    replace_round("replacements in consecutive cycles", 1, 0, 3, 1, 1'b0);
+    replace_round("replacements two cycles apart", 2, 0, 0, 2, 1'b0);
+    replace_round("replacements in one cycle", 0, 0, 1, 0, 1'b0);
+
+    seed_close_round("eight held reads, four closes a cycle apart", 8, 4, 1, 1'b0, 1'b0);
+    seed_close_round("eight held reads, two closes a cycle apart", 8, 2, 1, 1'b0, 1'b0);
+    seed_close_round("eight held reads, four closes two cycles apart", 8, 4, 2, 1'b0, 1'b0);
+    seed_close_round("full checker held, one close", CAM_DEPTH, 1, 1, 1'b0, 1'b0);
+  endfunction
+
+  // ==========================================================================
+  // fix_order_lost_count: every dropped record is counted
+  // ==========================================================================
+  // Six violations a cycle: four are recorded, two counted lost.
+  function automatic void crowd_round(string name, int cycles, int extra);
+    repair_check_t item;
+    act(A_REPAIR, REPAIR_OPEN);
+    for (int c = 0; c < cycles; c++) begin
+      for (int k = 0; k < D2H_SLOTS; k++)
+        demand(name, k, violation_of(4 * c + k), only(V_NOT_TRANSLATED), "translated write, no translation");
+      for (int k = 0; k < extra; k++)
+        demand(name, 4 + k, hdr_inv_cpl(32'h1), only(V_BAD), "invalidation completion in a host slot");
+      next();
+    end
+    wait_cycles(REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.violations_low  = 4 * cycles;
+    item.violations_high = 4 * cycles;
+    item.lost_low        = extra * cycles;
+    item.lost_high       = extra * cycles;
+    repair_plan_check(item);
+  endfunction
+
+  function automatic void test_order_lost_count();
+    seed_close_round("lost count, eight held reads, two closes", 8, 2, 1, 1'b1, 1'b0);
+    seed_close_round("lost count, eight held reads, four closes", 8, 4, 1, 1'b1, 1'b0);
+    seed_close_round("lost count, four closes into a full FIFO", 8, 4, 1, 1'b1, 1'b1);
+    repair_reset();
+    crowd_round("lost count, six violations a cycle", 3, 2);
+    crowd_round("lost count, five violations a cycle", 2, 1);
+  endfunction
+
+  // ==========================================================================
+  // fix_reset_lost_count and fix_reset_handshake: counts across a reset
+  // ==========================================================================
+  // With ev_ready low, count violations are made one a cycle, and a reset of
+  // one domain clears the FIFO. The count may differ by four (interface,
+  // section 9).
+  function automatic void reset_count_round(string name, int count, bit core);
+    repair_check_t item;
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 0);
+    act(A_SLACK, 4);
+    act(A_READY, 2);
+    act(A_REPAIR, REPAIR_OPEN);
+    for (int i = 0; i < count; i++) begin
+      demand(name, 0, violation_of(i), only(V_NOT_TRANSLATED), "translated write, no translation");
+      next();
+    end
+    wait_cycles(20);
+    if (core) begin
+      act(A_CORE_RESET, 0);
+      wait_cycles(4);
+      act(A_CORE_RESET, 1);
+      wait_cycles(CLEAR_DONE + 16);
+    end else begin
+      act(A_MEM_RESET, 0);
+      wait_cycles(4);
+      act(A_MEM_RESET, 1);
+      wait_cycles(40);
+    end
+    act(A_READY, 0);
+    wait_cycles(2 * REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.lost_low  = (count > 4) ? count - 4 : 0;
+    item.lost_high = count + 4;
+    repair_plan_check(item);
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 1);
+  endfunction
+
+  function automatic void test_reset_lost_count();
+    repair_reset();
+    reset_count_round("core reset, 300 records made, 124 held", 300, 1'b1);
+    reset_count_round("core reset, 130 records made", 130, 1'b1);
+    reset_count_round("core reset, 200 records made", 200, 1'b1);
+    reset_count_round("memory reset, 100 records held", 100, 1'b0);
+  endfunction
+
+  function automatic void test_reset_handshake();
+    int core_held [7];
+    int mixed_held [5];
+    bit mixed_core [5];
+    core_held  = '{40, 40, 0, 40, 0, 0, 40};
+    mixed_held = '{40, 40, 0, 0, 40};
+    mixed_core = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    repair_reset();
+    foreach (core_held[i])
+      reset_count_round($sformatf("core reset %0d of seven, %0d records held", i + 1, core_held[i]),
+                        core_held[i], 1'b1);
+    for (int i = 0; i < 3; i++)
+      reset_count_round($sformatf("memory reset %0d of three, %0d records held", i + 1, 40 * (1 - i % 2)),
+                        40 * (1 - i % 2), 1'b0);
+    foreach (mixed_held[i])
+      reset_count_round($sformatf("%s reset, %0d records held, after the other domain's",
+                                  mixed_core[i] ? "core" : "memory", mixed_held[i]),
+                        mixed_held[i], mixed_core[i]);
+  endfunction
+
+  // ==========================================================================
+  // fix_violation_order: cycle order, and slot order within a cycle
+  // ==========================================================================
+  function automatic void order_round(string name, logic [3:0] masks [$]);
+    repair_check_t item;
+    int            made;
+    act(A_REPAIR, REPAIR_OPEN);
+    made = violations(name, masks, 0);
+    wait_cycles(REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.in_order  = 1'b1;
+    item.made_low  = made;
+    item.made_high = made;
+    repair_plan_check(item);
+  endfunction
+
+  function automatic void test_violation_order();
+    logic [3:0]  masks [$];
+    logic [15:0] shift;
+    repair_reset();
+    masks = '{4'b0011, 4'b0111, 4'b1000};
+    order_round("order, slots 0 and 1, then 0 to 2, then 3", masks);
+    masks = '{4'b1110, 4'b0001, 4'b1001};
+    order_round("order, slots 1 to 3, then 0, then 0 and 3", masks);
+    masks = '{4'b1111, 4'b1111, 4'b1111};
+    order_round("order, four a cycle", masks);
+    masks = '{4'b1000, 4'b0100, 4'b0010, 4'b0001};
+    order_round("order, one a cycle from slot 3 down", masks);
+
+    // longer traffic, about two a cycle
+    masks.delete();
+    shift = 16'hACE1;
+    for (int c = 0; c < 48; c++) begin
+      shift = {shift[14:0], shift[15] ^ shift[13] ^ shift[12] ^ shift[10]};
+      masks.push_back(shift[3:0] & shift[7:4] | shift[11:8] & 4'b0101);
+    end
+    order_round("order, 48 cycles of mixed slots", masks);
+  endfunction
+
+  // ==========================================================================
+  // fix_checker_room: entries in use, untracked counts and replacements
+  // ==========================================================================
+  // Each round starts from a core reset with UNTRACKED_TIME at 16 and holds
+  // the given reads, one a cycle, on one page. Case reads then go in the
+  // given slots in one cycle: a slot's key is a held read's when its bit in
+  // replace is set, a new key otherwise. STATUS is read once every header of
+  // the case counts.
+  localparam logic [7:0] ROOM_STATUS = 8'hD5;
+
+  function automatic void room_start(string name, int held, logic [31:0] page);
+    repair_reset();
+    set_register(R_UNTRACKED_TIME, 32'd16);
+    map_apart(name, 10'h063, page, REPAIR_SOURCE + 36'h3);
+    wait_cycles(FILL_SETTLE);
+    reads_held(name, 10'h220, held, page);
+    wait_cycles(10);
+  endfunction
+
+  function automatic void room_finish(string name, int in_use_low, int in_use_high, int untracked,
+                                      int replaced_low, int replaced_high);
+    repair_check_t item;
+    wait_cycles(10);
+    status_read(ROOM_STATUS);
+    wait_cycles(80);
+    item = repair_expect(name);
+    item.status_sequence = ROOM_STATUS;
+    item.status_low      = in_use_low;
+    item.status_high     = in_use_high;
+    item.untracked_low   = untracked;
+    item.untracked_high  = untracked;
+    item.replaced_low    = replaced_low;
+    item.replaced_high   = replaced_high;
+    item.lost_low        = 0;
+    item.lost_high       = 0;
+    repair_plan_check(item);
+  endfunction
+
+  function automatic void room_round(string name, int held, logic [3:0] slots, logic [3:0] replace,
+                                     int in_use, int untracked);
+    logic [31:0] page;
+    int          fresh;
+    int          reused;
+    page   = test_page(31, 53);
+    fresh  = 0;
+    reused = 0;
+    room_start(name, held, page);
+    act(A_REPAIR, REPAIR_OPEN);
+    for (int k = 0; k < D2H_SLOTS; k++)
+      if (slots[k]) begin
+        if (replace[k]) begin
+          demand(name, k, read_of(10'h220 + 10'(reused), page), only(V_PASS), "read with a held read's key");
+          reused++;
+        end else begin
+          demand(name, k, read_of(10'h300 + 10'(fresh), page), only(V_PASS), "read with a new key");
+          fresh++;
+        end
+      end
+    next();
+    room_finish(name, in_use, in_use, untracked, reused, reused);
+  endfunction
+
+  // A read completion of one held read in cycle t, and a read in t + gap
+  // with that read's key (same_key) or a new one, in slot 0. A gap of 0
+  // puts both in one cycle, the read in the lower slot.
+  function automatic void room_free_round(string name, int held, int gap, bit same_key,
+                                          int in_use_low, int in_use_high, int untracked,
+                                          int replaced_low, int replaced_high);
+    logic [31:0] page;
+    logic [9:0]  tag;
+    page = test_page(31, 54);
+    tag  = same_key ? 10'h220 : 10'h300;
+    room_start(name, held, page);
+    act(A_REPAIR, REPAIR_OPEN);
+    if (gap < 0) begin
+      demand(name, 0, read_of(tag, page), only(V_PASS), "read");
+      next();
+      wait_cycles(-gap - 1);
+    end
+    put(4, hdr_read_cpl(10'h220));
+    if (gap == 0)
+      demand(name, 0, read_of(tag, page), only(V_PASS), "read");
+    next();
+    if (gap > 0) begin
+      wait_cycles(gap - 1);
+      demand(name, 0, read_of(tag, page), only(V_PASS), "read");
+      next();
+    end
+    room_finish(name, in_use_low, in_use_high, untracked, replaced_low, replaced_high);
+  endfunction
+
+  function automatic void test_checker_room();
+    int depth;
+    depth = CAM_DEPTH;
+
+    // replacements in a full or nearly full checker
+    room_round($sformatf("%0d held, one replaced", depth), depth, 4'b0001, 4'b0001, depth, 0);
+    room_round($sformatf("%0d held, one replaced in slot 3", depth), depth, 4'b1000, 4'b1000, depth, 0);
+    room_round($sformatf("%0d held, two replaced", depth), depth, 4'b0011, 4'b0011, depth, 0);
+    room_round($sformatf("%0d held, two replaced", depth - 1), depth - 1, 4'b1010, 4'b1010, depth - 1, 0);
+    room_round($sformatf("%0d held, three replaced", depth), depth, 4'b0111, 4'b0111, depth, 0);
+    room_round($sformatf("%0d held, three replaced", depth - 1), depth - 1, 4'b1110, 4'b1110, depth - 1, 0);
+    room_round($sformatf("%0d held, three replaced", depth - 2), depth - 2, 4'b1101, 4'b1101, depth - 2, 0);
+    room_round($sformatf("%0d held, four replaced", depth), depth, 4'b1111, 4'b1111, depth, 0);
+
+    // a replacement and a new key in one cycle, every pair of slots
+    for (int first = 0; first < D2H_SLOTS; first++)
+      for (int second = 0; second < D2H_SLOTS; second++)
+        if (first != second)
+          room_round($sformatf("%0d held, replacement in slot %0d, new key in slot %0d", depth - 1, first,
+                               second), depth - 1, 4'(1 << first) | 4'(1 << second), 4'(1 << first), depth, 0);
+
+    // four new keys, and one more than there is room for
+    room_round($sformatf("%0d held, four new keys", depth - 4), depth - 4, 4'b1111, 4'b0000, depth, 0);
+    room_round($sformatf("%0d held, four new keys", depth - 3), depth - 3, 4'b1111, 4'b0000, depth, 1);
+    room_round($sformatf("%0d held, one new key", depth), depth, 4'b0001, 4'b0000, depth, 1);
+
+    // a key read again after its last completion
+    room_free_round("key read again the cycle after its completion", 1, 1, 1'b1, 1, 1, 0, 0, 0);
+    room_free_round("key read again two cycles after its completion", 1, 2, 1'b1, 1, 1, 0, 0, 0);
+    room_free_round("key read again in its completion's cycle", 1, 0, 1'b1, 0, 1, 0, 0, 1);
+    room_free_round("key read again the cycle before its completion", 1, -1, 1'b1, 0, 0, 0, 1, 1);
+
+    // a new key after a completion in a full checker
+    room_free_round($sformatf("%0d held, new key the cycle after a completion", depth), depth, 1, 1'b0,
+                    depth, depth, 0, 0, 0);
+    room_free_round($sformatf("%0d held, new key two cycles after a completion", depth), depth, 2, 1'b0,
+                    depth, depth, 0, 0, 0);
+    room_free_round($sformatf("%0d held, new key in a completion's cycle", depth), depth, 0, 1'b0,
+                    depth - 1, depth - 1, 1, 0, 0);
+  endfunction
+
+  // ==========================================================================
+  // fix_close_after_done: no report for a read that completed before the close
+  // ==========================================================================
+  // Page U (PASID 3) sits on set 120, index row 240, which the pass reaches
+  // some 480 cycles after its start. ITag 1 covers another page and closes
+  // early, ITag 2 covers U. R's last completion is in cycle t and ITag 2's
+  // in t + gap, both long before the pass reaches row 240. With early
+  // clear, ITag 1 is left out.
+  function automatic void close_round(string name, int gap, bit early);
+    repair_check_t item;
+    logic [31:0]   page;
+    logic [35:0]   upage;
+    logic [9:0]    tag;
+    longint        start;
+    page  = test_page(120, 55);
+    upage = REPAIR_SOURCE + 36'h40;
+    tag   = 10'h240;
+    repair_reset();
+    demand(name, 0, hdr_trans_req(10'h064, upage, 1'b1, 20'h00003), only(V_PASS), "translation request");
+    next();
+    wait_cycles(2);
+    demand(name, 4, hdr_trans_cpl(10'h064, page), only(V_PASS), "translation completion");
+    next();
+    wait_cycles(FILL_APART + FILL_SETTLE);
+
+    act(A_REPAIR, REPAIR_OPEN);
+    if (early)
+      demand(name, 4, hdr_inv_req(5'd1, REPAIR_ASIDE), only(V_PASS), "invalidation A, another page");
+    next();
+    start = plan_cycle;
+    wait_cycles(1);
+    demand(name, 5, hdr_inv_req(5'd2, upage, 1'b0, 1'b1, 20'h00003), only(V_PASS), "invalidation B over U");
+    next();
+    wait_cycles(3);
+    demand(name, 0, read_of(tag, page), only(V_PASS), "read R on U");
+    next();
+    wait_until(start + 20);
+    if (early)
+      demand(name, 1, hdr_inv_cpl(32'h0000_0002), only(V_PASS), "early completion of A");
+    next();
+    wait_until(start + 40 + ((gap < 0) ? gap : 0));
+    if (gap < 0) begin
+      demand(name, 2, hdr_inv_cpl(32'h0000_0004), only(V_PASS), "completion of B");
+      next();
+      wait_cycles(-gap - 1);
+    end
+    put(4, hdr_read_cpl(tag));
+    if (gap == 0)
+      demand(name, 2, hdr_inv_cpl(32'h0000_0004), only(V_PASS), "completion of B");
+    next();
+    if (gap > 0) begin
+      wait_cycles(gap - 1);
+      demand(name, 2, hdr_inv_cpl(32'h0000_0004), only(V_PASS), "completion of B");
+      next();
+    end
+    wait_until(start + MARK_BOUND + 16);
+    item = repair_expect(name);
+    item.order_tag = tag;
+    item.tag_itag  = 2;
+    item.tag_late  = 1;
+    item.tag_low   = (gap < 0) ? 1 : 0;
+    item.tag_high  = (gap > 0) ? 0 : 1;
+    item.orders_low  = item.tag_low;
+    item.orders_high = item.tag_high;
+    repair_plan_check(item);
+  endfunction
+
+  function automatic void test_close_after_done();
+    for (int gap = 1; gap <= 20; gap++)
+      close_round($sformatf("close %0d cycles after the read's completion", gap), gap, 1'b1);
+    close_round("close in the read's completion cycle", 0, 1'b1);
+    close_round("close the cycle before the read's completion", -1, 1'b1);
+    close_round("close 1 cycle after the read's completion, no early close", 1, 1'b0);
+    close_round("close 5 cycles after the read's completion, no early close", 5, 1'b0);
+  endfunction
+
+  // ==========================================================================
+  // Group
+  // ==========================================================================
+  function automatic void test_repairs_events();
+    error_limit = 1000;
+    watchdog_ns = 1.0e6;
+    test_event_burst();
+    test_order_lost_count();
+    test_reset_lost_count();
+    test_reset_handshake();
+    test_violation_order();
+    test_checker_room();
+    test_close_after_done();
+    probe_sweep(1'b0);
+    probe_sweep(1'b1);
+  endfunction
