@@ -188,7 +188,8 @@
   // Stimulus helpers
   // ==========================================================================
   // Violation n is a translated write to a page that no fill reaches, so its
-  // record's address field rises with n.
+  // record's address field rises with n. Numbers run on through the test, so
+  // that every record is told apart.
   localparam logic [31:0] REPAIR_PAGES  = 32'h0040_0000;
   localparam logic [35:0] REPAIR_ASIDE  = 36'h0_7E80_0000;
   localparam logic [35:0] REPAIR_SOURCE = 36'h0_7EC0_0000;
@@ -198,24 +199,28 @@
     seed_reset();
   endfunction
 
-  function automatic header_t violation_of(int number);
-    return write_of(REPAIR_PAGES + 32'(number));
+  int repair_number = 0;
+
+  function automatic void violation(string name, int slot);
+    demand(name, slot, write_of(REPAIR_PAGES + 32'(repair_number)), only(V_NOT_TRANSLATED),
+           "translated write, no translation");
+    repair_number++;
   endfunction
 
   // Sends one cycle for each mask, a violation in every slot whose bit is
-  // set, numbered from first. Returns the number after the last.
-  function automatic int violations(string name, logic [3:0] masks [$], int first);
-    int number;
-    number = first;
+  // set. Returns the number of violations.
+  function automatic int violations(string name, logic [3:0] masks [$]);
+    int count;
+    count = 0;
     foreach (masks[c]) begin
       for (int k = 0; k < D2H_SLOTS; k++)
         if (masks[c][k]) begin
-          demand(name, k, violation_of(number), only(V_NOT_TRANSLATED), "translated write, no translation");
-          number++;
+          violation(name, k);
+          count++;
         end
       next();
     end
-    return number;
+    return count;
   endfunction
 
   function automatic void reads_held(string name, logic [9:0] first, int count, logic [31:0] page);
@@ -245,7 +250,7 @@
     repair_check_t item;
     int            made;
     act(A_REPAIR, REPAIR_OPEN);
-    made = violations(name, masks, 0);
+    made = violations(name, masks);
     wait_cycles(REPAIR_SETTLE);
     item = repair_expect(name);
     item.violations_low  = made;
@@ -330,7 +335,7 @@
     act(A_REPAIR, REPAIR_OPEN);
     if (held_back) begin
       for (int i = 0; i < 200; i++) begin
-        demand(name, 0, violation_of(i), only(V_NOT_TRANSLATED), "translated write, no translation");
+        violation(name, 0);
         next();
       end
       made = 200;
@@ -408,7 +413,7 @@
     act(A_REPAIR, REPAIR_OPEN);
     for (int c = 0; c < cycles; c++) begin
       for (int k = 0; k < D2H_SLOTS; k++)
-        demand(name, k, violation_of(4 * c + k), only(V_NOT_TRANSLATED), "translated write, no translation");
+        violation(name, k);
       for (int k = 0; k < extra; k++)
         demand(name, 4 + k, hdr_inv_cpl(32'h1), only(V_BAD), "invalidation completion in a host slot");
       next();
@@ -445,7 +450,7 @@
     act(A_READY, 2);
     act(A_REPAIR, REPAIR_OPEN);
     for (int i = 0; i < count; i++) begin
-      demand(name, 0, violation_of(i), only(V_NOT_TRANSLATED), "translated write, no translation");
+      violation(name, 0);
       next();
     end
     wait_cycles(20);
@@ -505,7 +510,7 @@
     repair_check_t item;
     int            made;
     act(A_REPAIR, REPAIR_OPEN);
-    made = violations(name, masks, 0);
+    made = violations(name, masks);
     wait_cycles(REPAIR_SETTLE);
     item = repair_expect(name);
     item.in_order  = 1'b1;
