@@ -32,8 +32,11 @@ package ats_ref_pkg;
   // A pass takes at least two cycles a row, so a range is surely still
   // marking this long after its request.
   localparam int MARK_MIN       = 512;
-  // A source that made a record this recently may still hold it.
-  localparam int SOURCE_BUSY    = 10;
+  // Records wait in front of the event FIFO, which takes one a cycle. Up to
+  // this many waiting, the backlog of twenty violation records at two a
+  // cycle, every record is delivered while the FIFO has room. Beyond it a
+  // record may be dropped, and is then counted.
+  localparam int FRONT_HELD     = 10;
   // Every configuration packet is answered while the sender keeps to these
   // bounds: packets in any window of cycles, and answers not yet delivered.
   localparam int ANSWER_WINDOW  = 24;
@@ -441,7 +444,7 @@ package ats_ref_pkg;
     longint      block_from;
     longint      block_until;
     bit          bank_taken [4];
-    longint      source_cycle [8];
+    int          front_backlog;
     longint      mem_risk_until;
     int          untracked_sure;
     int          untracked_maybe;
@@ -459,7 +462,7 @@ package ats_ref_pkg;
       untracked_maybe = 0;
       loose_orders   = 0;
       period_restarted = 1'b0;
-      foreach (source_cycle[i]) source_cycle[i] = -100;
+      front_backlog  = 0;
       reset_state();
     endfunction
 
@@ -520,6 +523,7 @@ package ats_ref_pkg;
     // counted as lost, and those of headers in flight may never be made.
     function void assert_core_reset(longint now);
       core_in_reset = 1'b1;
+      front_backlog = 0;
       reset_state();
       foreach (events[i])
         if (!events[i].matched) begin
@@ -568,13 +572,15 @@ package ats_ref_pkg;
       item.optional = optional;
       item.matched  = 1'b0;
       item.dropped  = 1'b0;
-      // The answer path holds every answer within the interface's bounds.
+      // The answer path holds every answer within the interface's bounds, and
+      // E_ORDER records wait in the checker.
       item.at_risk  = (cycle <= mem_risk_until) ||
-                      (source != SOURCE_CONFIG && source_cycle[source] > cycle - SOURCE_BUSY);
+                      (source != SOURCE_CONFIG && source != SOURCE_ORDER && front_backlog > FRONT_HELD);
+      if (source != SOURCE_CONFIG)
+        front_backlog++;
       item.pass_reports = 1'b0;
       item.source   = source;
       item.cycle    = when;
-      source_cycle[source] = cycle;
       events.push_back(item);
       return events.size() - 1;
     endfunction
@@ -584,6 +590,8 @@ package ats_ref_pkg;
     // ------------------------------------------------------------------------
     function void begin_cycle(longint now);
       cycle = now;
+      if (front_backlog > 0)
+        front_backlog--;
       replica_reads = 0;
       foreach (bank_taken[i]) bank_taken[i] = 1'b0;
       itag_closed_now = '0;
@@ -609,7 +617,8 @@ package ats_ref_pkg;
     endfunction
 
     // Called by the bench once it has seen every verdict of a cycle: at most
-    // four violation records a cycle, lowest slots first.
+    // four violation records a cycle, lowest slots first. They are one
+    // source, so they leave in cycle order and in slot order within a cycle.
     function void rank_records(longint header_cycle);
       int rank;
       int first;
@@ -620,13 +629,8 @@ package ats_ref_pkg;
       for (int i = first; i < events.size(); i++)
         if (events[i].cycle == header_cycle && events[i].value[63:60] == E_VIOLATION &&
             !events[i].optional) begin
-          if (rank >= 4) begin
+          if (rank >= 4)
             events[i].dropped = 1'b1;
-          end else begin
-            events[i].source = rank;
-            events[i].at_risk = events[i].at_risk || (source_cycle[rank] > header_cycle - SOURCE_BUSY);
-            source_cycle[rank] = header_cycle;
-          end
           rank++;
         end
     endfunction

@@ -371,6 +371,7 @@ module ats_tracer_tb #(
   // Records of one source keep their order, and sources may interleave.
   // Records before this index are all matched or dropped.
   int first_open;
+  int violation_last;
 
   function automatic void match_record(logic [63:0] record);
     int found;
@@ -393,12 +394,15 @@ module ats_tracer_tb #(
       status_seen = record[31:0];
     if (record[63:60] == E_CONFIG_ANSWER && record[59:52] == R_FILTER_ID)
       answers_seen++;
-    if (record[63:60] == E_VIOLATION)
-      for (int i = first_open; i < found; i++)
-        if (!model.events[i].matched && !model.events[i].optional && !model.events[i].dropped &&
-            !model.events[i].at_risk && model.events[i].value[63:60] == E_VIOLATION &&
-            model.events[i].source == model.events[found].source)
-          fail($sformatf("record %016h overtook %016h of its source", record, model.events[i].value));
+    // A missing record is judged by the accounts, so only the records that
+    // arrive are held to their order.
+    if (record[63:60] == E_VIOLATION) begin
+      if (found < violation_last)
+        fail($sformatf("record %016h left after %016h, which was made later", record,
+                       model.events[violation_last].value));
+      else
+        violation_last = found;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1668,6 +1672,7 @@ module ats_tracer_tb #(
     status_seen        = '0;
     foreach (due[i, k]) due[i][k].valid = 1'b0;
     first_open = 0;
+    violation_last = -1;
 
     // Both resets fall after time 0, so that their asynchronous clears act.
     #0.01;
