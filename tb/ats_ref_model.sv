@@ -37,6 +37,9 @@ package ats_ref_pkg;
   // cycle, every record is delivered while the FIFO has room. Beyond it a
   // record may be dropped, and is then counted.
   localparam int FRONT_HELD     = 10;
+  // A freed checker entry stays in use until its E_ORDER records have left,
+  // which the model follows for at most this many cycles.
+  localparam int ORDER_LINGER   = 1024;
   // Every configuration packet is answered while the sender keeps to these
   // bounds: packets in any window of cycles, and answers not yet delivered.
   localparam int ANSWER_WINDOW  = 24;
@@ -350,6 +353,12 @@ package ats_ref_pkg;
     longint      insert_cycle;
   } cam_t;
 
+  // A freed checker entry whose E_ORDER record has not yet left
+  typedef struct {
+    int          order_event;
+    longint      expires;
+  } lingering_t;
+
   // A read whose verdict tells whether an uncertain fill was taken
   typedef struct {
     bit          valid;
@@ -421,6 +430,7 @@ package ats_ref_pkg;
     int          itag_inv [32];
     logic [31:0] itag_closed_now;
     cam_t        cam [$];
+    lingering_t  lingering [$];
     cam_t        early_gone [$];
     int          loose_orders;
     freed_way_t  freed_ways [$];
@@ -487,6 +497,7 @@ package ats_ref_pkg;
       foreach (itag_inv[i]) itag_inv[i] = -1;
       itag_closed_now = '0;
       cam.delete();
+      lingering.delete();
       early_gone.delete();
       freed_ways.delete();
       fill_queue.delete();
@@ -1732,6 +1743,24 @@ package ats_ref_pkg;
       return count;
     endfunction
 
+    // Freed entries whose last E_ORDER record has not been seen at the port
+    // may still be in use.
+    function int cam_lingering();
+      lingering_t kept [$];
+      foreach (lingering[i])
+        if (cycle < lingering[i].expires && !events[lingering[i].order_event].matched &&
+            !events[lingering[i].order_event].dropped)
+          kept.push_back(lingering[i]);
+      lingering = kept;
+      return lingering.size();
+    endfunction
+
+    function void note_lingering(cam_t entry);
+      if (entry.order_event < 0 || events[entry.order_event].matched || events[entry.order_event].dropped)
+        return;
+      lingering.push_back('{order_event: entry.order_event, expires: cycle + ORDER_LINGER});
+    endfunction
+
     function verdict_mask_t cam_insert(logic [127:0] tlp, verdict_mask_t mask, logic [8:0] entry_number,
                                        bit entry_known, int set, int way, int large_index, int inv,
                                        logic [35:0] upage, logic [35:0] umask,
@@ -1781,6 +1810,7 @@ package ats_ref_pkg;
             events[cam[i].order_event].optional = 1'b1;
           note_freed(cam[i]);
           note_gone(cam[i]);
+          note_lingering(cam[i]);
           cam.delete(i);
           break;
         end
@@ -1791,7 +1821,7 @@ package ats_ref_pkg;
         else untracked_maybe++;
         return mask;
       end
-      if (cam.size() >= cam_depth_min) begin
+      if (cam.size() + cam_lingering() >= cam_depth_min) begin
         uncertain = 1'b1;
         untracked_maybe++;
       end
@@ -1845,6 +1875,7 @@ package ats_ref_pkg;
             events[cam[i].order_event].optional = 1'b1;
           note_freed(cam[i]);
           note_gone(cam[i]);
+          note_lingering(cam[i]);
           cam.delete(i);
           return;
         end

@@ -500,7 +500,7 @@ module ats_tracer_tb #(
     slot_used[0]   = 1'b1;
     step();
     entries_min = model.cam_sure();
-    entries_max = model.cam.size();
+    entries_max = model.cam.size() + model.cam_lingering();
     free_min    = INV_NUMBERS - model.numbers_in_use(1'b1);
     free_max    = INV_NUMBERS - model.numbers_in_use(1'b0);
     wait_for_status();
