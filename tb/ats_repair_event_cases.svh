@@ -431,6 +431,7 @@
     seed_close_round("lost count, eight held reads, two closes", 8, 2, 1, 1'b1, 1'b0);
     seed_close_round("lost count, eight held reads, four closes", 8, 4, 1, 1'b1, 1'b0);
     seed_close_round("lost count, four closes into a full FIFO", 8, 4, 1, 1'b1, 1'b1);
+    seed_close_round("lost count, full checker, four closes into a full FIFO", CAM_DEPTH, 4, 1, 1'b1, 1'b1);
     repair_reset();
     crowd_round("lost count, six violations a cycle", 3, 2);
     crowd_round("lost count, five violations a cycle", 2, 1);
