@@ -147,6 +147,14 @@ by tests, probes or reading the design, and limits of the kit's views.
   invalidation reusing the ITag then reports the read wrongly; at the last
   record of a round a covered write also got V_PASS (design review, finding
   52). It is not fixed.
+- With the event FIFO full, the first record made after it filled waits in
+  the formatter instead of being dropped (interface, section 6.3), and a
+  memory reset alone then lets it out after the clear, while the E_LOST
+  total stays exact. The reference model takes such a record as dropped, so
+  the directed cases reset the memory domain only while the FIFO is below
+  its limit. Section 6.3 does not yet say which records of a longer burst
+  may be dropped before the FIFO is full, and the reference model holds a
+  record sure while at most ten wait in front of the FIFO.
 - Large-table entries are replaced round robin even while a checker read
   names them; this is not verified. Large entries covered by two
   invalidations, and the tail overlay of a source read (the overlay of the
