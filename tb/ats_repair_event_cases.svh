@@ -556,6 +556,9 @@
   function automatic void room_start(string name, int held, logic [31:0] page);
     repair_reset();
     set_register(R_UNTRACKED_TIME, 32'd16);
+    act(A_STATUS_CLEAR, 0);
+    read_register(R_STATUS);
+    act(A_LEARN_DEPTH, 0);
     map_apart(name, 10'h063, page, REPAIR_SOURCE + 36'h3);
     wait_cycles(FILL_SETTLE);
     reads_held(name, 10'h220, held, page);
