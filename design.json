@@ -78,7 +78,8 @@
       "+test=mixed +seed=2",
       "+test=cases",
       "+test=stress",
-      "+test=review"
+      "+test=review",
+      "+test=repairs_events"
     ]
   },
   "spec": "doc/spec.rst",
