@@ -32,8 +32,14 @@ package ats_ref_pkg;
   // A pass takes at least two cycles a row, so a range is surely still
   // marking this long after its request.
   localparam int MARK_MIN       = 512;
-  // A source that made a record this recently may still hold it.
-  localparam int SOURCE_BUSY    = 10;
+  // Records wait in front of the event FIFO, which takes one a cycle. Up to
+  // this many waiting, the backlog of twenty violation records at two a
+  // cycle, every record is delivered while the FIFO has room. Beyond it a
+  // record may be dropped, and is then counted.
+  localparam int FRONT_HELD     = 10;
+  // A freed checker entry stays in use until its E_ORDER records have left,
+  // which the model follows for at most this many cycles.
+  localparam int ORDER_LINGER   = 1024;
   // Every configuration packet is answered while the sender keeps to these
   // bounds: packets in any window of cycles, and answers not yet delivered.
   localparam int ANSWER_WINDOW  = 24;
@@ -347,6 +353,12 @@ package ats_ref_pkg;
     longint      insert_cycle;
   } cam_t;
 
+  // A freed checker entry whose E_ORDER record has not yet left
+  typedef struct {
+    int          order_event;
+    longint      expires;
+  } lingering_t;
+
   // A read whose verdict tells whether an uncertain fill was taken
   typedef struct {
     bit          valid;
@@ -418,6 +430,7 @@ package ats_ref_pkg;
     int          itag_inv [32];
     logic [31:0] itag_closed_now;
     cam_t        cam [$];
+    lingering_t  lingering [$];
     cam_t        early_gone [$];
     int          loose_orders;
     freed_way_t  freed_ways [$];
@@ -441,7 +454,7 @@ package ats_ref_pkg;
     longint      block_from;
     longint      block_until;
     bit          bank_taken [4];
-    longint      source_cycle [8];
+    int          front_backlog;
     longint      mem_risk_until;
     int          untracked_sure;
     int          untracked_maybe;
@@ -459,7 +472,7 @@ package ats_ref_pkg;
       untracked_maybe = 0;
       loose_orders   = 0;
       period_restarted = 1'b0;
-      foreach (source_cycle[i]) source_cycle[i] = -100;
+      front_backlog  = 0;
       reset_state();
     endfunction
 
@@ -484,6 +497,7 @@ package ats_ref_pkg;
       foreach (itag_inv[i]) itag_inv[i] = -1;
       itag_closed_now = '0;
       cam.delete();
+      lingering.delete();
       early_gone.delete();
       freed_ways.delete();
       fill_queue.delete();
@@ -520,6 +534,7 @@ package ats_ref_pkg;
     // counted as lost, and those of headers in flight may never be made.
     function void assert_core_reset(longint now);
       core_in_reset = 1'b1;
+      front_backlog = 0;
       reset_state();
       foreach (events[i])
         if (!events[i].matched) begin
@@ -568,13 +583,15 @@ package ats_ref_pkg;
       item.optional = optional;
       item.matched  = 1'b0;
       item.dropped  = 1'b0;
-      // The answer path holds every answer within the interface's bounds.
+      // The answer path holds every answer within the interface's bounds, and
+      // E_ORDER records wait in the checker.
       item.at_risk  = (cycle <= mem_risk_until) ||
-                      (source != SOURCE_CONFIG && source_cycle[source] > cycle - SOURCE_BUSY);
+                      (source != SOURCE_CONFIG && source != SOURCE_ORDER && front_backlog > FRONT_HELD);
+      if (source != SOURCE_CONFIG)
+        front_backlog++;
       item.pass_reports = 1'b0;
       item.source   = source;
       item.cycle    = when;
-      source_cycle[source] = cycle;
       events.push_back(item);
       return events.size() - 1;
     endfunction
@@ -584,6 +601,8 @@ package ats_ref_pkg;
     // ------------------------------------------------------------------------
     function void begin_cycle(longint now);
       cycle = now;
+      if (front_backlog > 0)
+        front_backlog--;
       replica_reads = 0;
       foreach (bank_taken[i]) bank_taken[i] = 1'b0;
       itag_closed_now = '0;
@@ -609,7 +628,8 @@ package ats_ref_pkg;
     endfunction
 
     // Called by the bench once it has seen every verdict of a cycle: at most
-    // four violation records a cycle, lowest slots first.
+    // four violation records a cycle, lowest slots first. They are one
+    // source, so they leave in cycle order and in slot order within a cycle.
     function void rank_records(longint header_cycle);
       int rank;
       int first;
@@ -620,13 +640,8 @@ package ats_ref_pkg;
       for (int i = first; i < events.size(); i++)
         if (events[i].cycle == header_cycle && events[i].value[63:60] == E_VIOLATION &&
             !events[i].optional) begin
-          if (rank >= 4) begin
+          if (rank >= 4)
             events[i].dropped = 1'b1;
-          end else begin
-            events[i].source = rank;
-            events[i].at_risk = events[i].at_risk || (source_cycle[rank] > header_cycle - SOURCE_BUSY);
-            source_cycle[rank] = header_cycle;
-          end
           rank++;
         end
     endfunction
@@ -1728,6 +1743,24 @@ package ats_ref_pkg;
       return count;
     endfunction
 
+    // Freed entries whose last E_ORDER record has not been seen at the port
+    // may still be in use.
+    function int cam_lingering();
+      lingering_t kept [$];
+      foreach (lingering[i])
+        if (cycle < lingering[i].expires && !events[lingering[i].order_event].matched &&
+            !events[lingering[i].order_event].dropped)
+          kept.push_back(lingering[i]);
+      lingering = kept;
+      return lingering.size();
+    endfunction
+
+    function void note_lingering(cam_t entry);
+      if (entry.order_event < 0 || events[entry.order_event].matched || events[entry.order_event].dropped)
+        return;
+      lingering.push_back('{order_event: entry.order_event, expires: cycle + ORDER_LINGER});
+    endfunction
+
     function verdict_mask_t cam_insert(logic [127:0] tlp, verdict_mask_t mask, logic [8:0] entry_number,
                                        bit entry_known, int set, int way, int large_index, int inv,
                                        logic [35:0] upage, logic [35:0] umask,
@@ -1777,6 +1810,7 @@ package ats_ref_pkg;
             events[cam[i].order_event].optional = 1'b1;
           note_freed(cam[i]);
           note_gone(cam[i]);
+          note_lingering(cam[i]);
           cam.delete(i);
           break;
         end
@@ -1787,7 +1821,7 @@ package ats_ref_pkg;
         else untracked_maybe++;
         return mask;
       end
-      if (cam.size() >= cam_depth_min) begin
+      if (cam.size() + cam_lingering() >= cam_depth_min) begin
         uncertain = 1'b1;
         untracked_maybe++;
       end
@@ -1841,6 +1875,7 @@ package ats_ref_pkg;
             events[cam[i].order_event].optional = 1'b1;
           note_freed(cam[i]);
           note_gone(cam[i]);
+          note_lingering(cam[i]);
           cam.delete(i);
           return;
         end

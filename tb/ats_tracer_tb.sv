@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module ats_tracer_tb;
+module ats_tracer_tb #(
+  parameter int CAM_DEPTH = 24
+);
   import ats_pkg::*;
   import ats_ref_pkg::*;
   import ats_traffic_pkg::*;
@@ -80,7 +82,9 @@ module ats_tracer_tb;
   logic         ev_ready    = 1'b0;
   logic [63:0]  ev_data;
 
-  ats_tracer dut (
+  ats_tracer #(
+    .CAM_DEPTH   (CAM_DEPTH)
+  ) dut (
     .clk_link    (clk_link),
     .clk_mem     (clk_mem),
     .scan_clk    (scan_clk),
@@ -367,6 +371,7 @@ module ats_tracer_tb;
   // Records of one source keep their order, and sources may interleave.
   // Records before this index are all matched or dropped.
   int first_open;
+  int violation_last;
 
   function automatic void match_record(logic [63:0] record);
     int found;
@@ -389,12 +394,15 @@ module ats_tracer_tb;
       status_seen = record[31:0];
     if (record[63:60] == E_CONFIG_ANSWER && record[59:52] == R_FILTER_ID)
       answers_seen++;
-    if (record[63:60] == E_VIOLATION)
-      for (int i = first_open; i < found; i++)
-        if (!model.events[i].matched && !model.events[i].optional && !model.events[i].dropped &&
-            !model.events[i].at_risk && model.events[i].value[63:60] == E_VIOLATION &&
-            model.events[i].source == model.events[found].source)
-          fail($sformatf("record %016h overtook %016h of its source", record, model.events[i].value));
+    // A missing record is judged by the accounts, so only the records that
+    // arrive are held to their order.
+    if (record[63:60] == E_VIOLATION) begin
+      if (found < violation_last)
+        fail($sformatf("record %016h left after %016h, which was made later", record,
+                       model.events[violation_last].value));
+      else
+        violation_last = found;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -492,7 +500,7 @@ module ats_tracer_tb;
     slot_used[0]   = 1'b1;
     step();
     entries_min = model.cam_sure();
-    entries_max = model.cam.size();
+    entries_max = model.cam.size() + model.cam_lingering();
     free_min    = INV_NUMBERS - model.numbers_in_use(1'b1);
     free_max    = INV_NUMBERS - model.numbers_in_use(1'b0);
     wait_for_status();
@@ -579,8 +587,12 @@ module ats_tracer_tb;
   // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
+  // A long test raises the limit while its plan is made.
+  real watchdog_ns = 100000.0;
+
   initial begin
-    #100000;
+    #1000;
+    while ($realtime < watchdog_ns) #1000;
     fail("watchdog expired");
     finish_run();
   end
@@ -595,7 +607,7 @@ module ats_tracer_tb;
     A_CYCLE, A_TRAFFIC, A_READY, A_READY_PERCENT, A_STRICT, A_SLACK, A_CORE_RESET,
     A_MEM_RESET, A_CHECKPOINT, A_RESTART, A_ANSWERS, A_CHECK_ANSWERS, A_LEARN_DEPTH,
     A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED,
-    A_COVERAGE, A_SEED, A_PROBE
+    A_COVERAGE, A_SEED, A_PROBE, A_REPAIR
   } action_t;
 
   typedef struct {
@@ -721,6 +733,7 @@ module ats_tracer_tb;
         A_COVERAGE:      coverage_action(entry.argument);
         A_SEED:          seed_action(entry.argument);
         A_PROBE:         probe_action(entry.argument);
+        A_REPAIR:        repair_action(entry.argument);
         default: ;
       endcase
     end
@@ -1584,6 +1597,7 @@ module ats_tracer_tb;
   `include "ats_coverage_cases.svh"
   `include "ats_seed_cases.svh"
   `include "ats_probe_cases.svh"
+  `include "ats_repair_event_cases.svh"
 
   // Each test is planned in a block of its own, so that the C++ of one
   // test's plan is compiled apart from the others.
@@ -1596,7 +1610,9 @@ module ats_tracer_tb;
       "events", "reset_core", "reset_mem", "replay",
       "mixed", "cases", "stress", "review",
       "seed_mark", "seed_write", "seed_limit", "seed_behind",
-      "seed_lap", "probe_mark_close":
+      "seed_lap", "probe_mark_close", "fix_event_burst", "fix_order_lost_count",
+      "fix_reset_lost_count", "fix_reset_handshake", "fix_violation_order", "fix_checker_room",
+      "fix_close_after_done", "repairs_events":
         return 1'b1;
       default:
         return 1'b0;
@@ -1779,6 +1795,77 @@ module ats_tracer_tb;
     end
   end
 
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "fix_event_burst") begin
+      error_limit = 400;
+      test_event_burst();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "fix_order_lost_count") begin
+      error_limit = 400;
+      test_order_lost_count();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "fix_reset_lost_count") begin
+      error_limit = 400;
+      test_reset_lost_count();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "fix_reset_handshake") begin
+      error_limit = 400;
+      test_reset_handshake();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "fix_violation_order") begin
+      error_limit = 400;
+      test_violation_order();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "fix_checker_room") begin
+      error_limit = 400;
+      test_checker_room();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "fix_close_after_done") begin
+      error_limit = 400;
+      test_close_after_done();
+      plan_made = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (plan_wanted);
+    if (test_name == "repairs_events") begin
+      test_repairs_events();
+      plan_made = 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1820,6 +1907,7 @@ module ats_tracer_tb;
     status_seen        = '0;
     foreach (due[i, k]) due[i][k].valid = 1'b0;
     first_open = 0;
+    violation_last = -1;
 
     // Both resets fall after time 0, so that their asynchronous clears act.
     #0.01;
