@@ -595,7 +595,8 @@ module ats_tracer_tb;
     A_CYCLE, A_TRAFFIC, A_READY, A_READY_PERCENT, A_STRICT, A_SLACK, A_CORE_RESET,
     A_MEM_RESET, A_CHECKPOINT, A_RESTART, A_ANSWERS, A_CHECK_ANSWERS, A_LEARN_DEPTH,
     A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED,
-    A_COVERAGE, A_SEED, A_PROBE
+    A_COVERAGE, A_SEED, A_PROBE,
+    A_REPAIR_TABLES
   } action_t;
 
   typedef struct {
@@ -721,6 +722,7 @@ module ats_tracer_tb;
         A_COVERAGE:      coverage_action(entry.argument);
         A_SEED:          seed_action(entry.argument);
         A_PROBE:         probe_action(entry.argument);
+        A_REPAIR_TABLES: repair_table_action(entry.argument);
         default: ;
       endcase
     end
@@ -1584,6 +1586,7 @@ module ats_tracer_tb;
   `include "ats_coverage_cases.svh"
   `include "ats_seed_cases.svh"
   `include "ats_probe_cases.svh"
+  `include "ats_repair_table_cases.svh"
 
   function automatic void plan_test(string name);
     case (name)
@@ -1605,6 +1608,19 @@ module ats_tracer_tb;
       "seed_behind":  test_seed_behind();
       "seed_lap":     test_seed_lap();
       "probe_mark_close": test_probe_mark_close();
+      "fix_write_permission":   test_fix_write_permission();
+      "fix_large_mark":         test_fix_large_mark();
+      "fix_fill_mix":           test_fix_fill_mix();
+      "fix_global_large":       test_fix_global_large();
+      "fix_write_naming":       test_fix_write_naming();
+      "fix_hit_rule":           test_fix_hit_rule();
+      "fix_fill_order":         test_fix_fill_order();
+      "fix_shared_translation": test_fix_shared_translation();
+      "fix_refused_fill":       test_fix_refused_fill();
+      "fix_stale_large_cover":  test_fix_stale_large_cover();
+      "fix_stale_way_choice":   test_fix_stale_way_choice();
+      "fix_large_named":        test_fix_large_named();
+      "repairs_tables":         test_repairs_tables();
       default:        fail({"unknown test ", name});
     endcase
   endfunction
