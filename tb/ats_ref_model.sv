@@ -374,7 +374,6 @@ package ats_ref_pkg;
     logic [35:0] upage;
     logic [19:0] pasid;
     bit          pasid_valid;
-    bit          no_write;
     longint      cycle;
   } request_t;
 
@@ -980,7 +979,6 @@ package ats_ref_pkg;
       tracker[tag].upage       = page[35:0];
       tracker[tag].pasid       = tlp[66:47];
       tracker[tag].pasid_valid = tlp[46];
-      tracker[tag].no_write    = tlp[67];
       tracker[tag].cycle       = cycle;
       return only(V_PASS);
     endfunction
@@ -1126,7 +1124,7 @@ package ats_ref_pkg;
       int          in_range;
       int          overtaken;
       tpage = tlp[107:76];
-      write = tlp[64] && !tracker[tag].no_write;
+      write = tlp[64];
       sure  = queue_fill(set_kills(tpage, tlp[62]), set_holds(tpage, tlp[62]));
       if (!sure)
         untracked_maybe++;
