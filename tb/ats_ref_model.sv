@@ -409,6 +409,11 @@ package ats_ref_pkg;
     longint      lost_cycle [128];
     bit          set_unsure [128];
     int          round_robin [128];
+    // a set as it was before its latest fill, seen by lookups before the bound
+    way_t        prior [128][4];
+    longint      prior_until [128];
+    bit          looking_back;
+    bit          prior_doubt;
     large_t      large_entries [8];
     int          large_next;
     bit          large_lost;
@@ -507,6 +512,7 @@ package ats_ref_pkg;
         lost_cycle[s]    = -100;
         set_unsure[s]    = 1'b0;
         round_robin[s]   = 0;
+        prior_until[s]   = -100;
         ghosts[s].delete();
       end
       foreach (large_entries[i]) large_entries[i] = empty_large;
@@ -1070,6 +1076,8 @@ package ats_ref_pkg;
             mirror[s][w].fill_cycle++;
         if (lost_cycle[s] + FILL_SETTLE > cycle)
           lost_cycle[s]++;
+        if (prior_until[s] > cycle)
+          prior_until[s]++;
       end
       foreach (large_entries[i])
         if (large_entries[i].used && large_entries[i].fill_cycle + FILL_SETTLE > cycle)
@@ -1173,14 +1181,28 @@ package ats_ref_pkg;
         return;
       end
       set = mirror_set(tpage, seen_seed);
+      keep_prior(set);
+      kill_tag(set, tpage[31:7]);
+      evicted[set] = 1'b1;
+      lost_cycle[set] = fill_at;
+    endfunction
+
+    function void kill_tag(int set, logic [24:0] mtag);
       for (int w = 0; w < 4; w++)
-        if (mirror[set][w].used && mirror[set][w].mtag == tpage[31:7]) begin
+        if (mirror[set][w].used && mirror[set][w].mtag == mtag) begin
           mirror[set][w] = '{default: '0};
           mirror[set][w].inv = -1;
           mirror[set][w].shared_inv = -1;
         end
-      evicted[set] = 1'b1;
-      lost_cycle[set] = fill_at;
+    endfunction
+
+    // The set before the fill stays visible until the fill's bound. Of two
+    // fills that close together the older state is kept.
+    function void keep_prior(int set);
+      if (cycle >= prior_until[set])
+        prior[set] = mirror[set];
+      if (fill_at + FILL_SETTLE > prior_until[set])
+        prior_until[set] = fill_at + FILL_SETTLE;
     endfunction
 
     // If the fill was dropped, every way of its set is still there.
@@ -1382,6 +1404,7 @@ package ats_ref_pkg;
         evicted_maybe[set] = 1'b1;
         set_unsure[set]    = 1'b1;
       end
+      keep_prior(set);
 
       // the way of the same untranslated page and PASID is rewritten
       way   = -1;
@@ -1634,8 +1657,12 @@ package ats_ref_pkg;
       if (page[51:32] != 0)
         return only(V_UNTRACKED);
 
-      replica_reads++;
       set  = mirror_set(page[31:0], seen_seed);
+      if (!looking_back) begin
+        replica_reads++;
+        if (cycle < prior_until[set])
+          return look_back(tlp, insert, set);
+      end
       miss = (evicted[set] || large_lost) ? only(V_UNTRACKED) : only(V_NOT_TRANSLATED);
       if (evicted_maybe[set] || large_lost_maybe)
         miss |= only(V_UNTRACKED);
@@ -1674,7 +1701,7 @@ package ats_ref_pkg;
           index = i;
 
       // the verdict of a lone uncertain way tells whether its fill was taken
-      if (matching == 1 && index < 0 && mirror[set][way].learnable && mirror[set][way].uncertain &&
+      if (!looking_back && matching == 1 && index < 0 && mirror[set][way].learnable && mirror[set][way].uncertain &&
           !mirror[set][way].maybe_gone && !mirror[set][way].disputed && !ghost_of(set, page[31:7]) &&
           cycle >= mirror[set][way].fill_cycle + FILL_SETTLE)
         last_learn = '{valid: 1'b1, set: set, way: way, mtag: mirror[set][way].mtag,
@@ -1715,6 +1742,31 @@ package ats_ref_pkg;
       return miss;
     endfunction
 
+    // Before a fill's bound a lookup may see its set before or after the
+    // fill. A read is entered once, on the state that lets it pass, and as
+    // one that may not be in the checker when the two states differ.
+    function verdict_mask_t look_back(logic [127:0] tlp, bit insert, int set);
+      way_t          now [4];
+      verdict_mask_t later;
+      verdict_mask_t earlier;
+      now          = mirror[set];
+      looking_back = 1'b1;
+      mirror[set]  = prior[set];
+      earlier       = lookup(tlp, 1'b0);
+      mirror[set]  = now;
+      later        = lookup(tlp, 1'b0);
+      if (insert) begin
+        prior_doubt = (earlier != later);
+        if (!later[V_PASS] && earlier[V_PASS])
+          mirror[set] = prior[set];
+        void'(lookup(tlp, 1'b1));
+        mirror[set] = now;
+        prior_doubt = 1'b0;
+      end
+      looking_back = 1'b0;
+      return later | earlier;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Ordering checker
     // ------------------------------------------------------------------------
@@ -1734,7 +1786,7 @@ package ats_ref_pkg;
       bit   uncertain;
       if (!mask[V_PASS])
         return mask;
-      uncertain = (mask != only(V_PASS)) || insert_doubt;
+      uncertain = (mask != only(V_PASS)) || insert_doubt || prior_doubt;
       entry = '{default: '0};
 
       entry.requester   = tlp[35:20];
