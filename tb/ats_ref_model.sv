@@ -1447,6 +1447,12 @@ package ats_ref_pkg;
           evicted[set]    = 1'b1;
           lost_cycle[set] = fill_at;
           set_unsure[set] = set_unsure[set] || doubt;
+          // the refused fill makes invalid every way with its own tag
+          for (int w = 0; w < 4; w++)
+            if (mirror[set][w].used && mirror[set][w].mtag == entry.mtag) begin
+              if (doubt) mirror[set][w].maybe_gone = 1'b1;
+              else kill_tag(set, entry.mtag);
+            end
           return;
         end
         round_robin[set] = (way + 1) % 4;
