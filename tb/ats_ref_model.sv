@@ -1291,6 +1291,17 @@ package ats_ref_pkg;
       return inv >= 0 && invs[inv].closed;
     endfunction
 
+    // A way pending on an invalidation that completed after its pass is
+    // stale for the way choice of a fill in a later cycle.
+    function bit way_closed_sure(int set, int way);
+      int inv;
+      inv = mirror[set][way].inv;
+      if (inv < 0 || mirror[set][way].disputed || mirror[set][way].uncertain || mirror[set][way].maybe_gone)
+        return 1'b0;
+      return invs[inv].closed && cycle > invs[inv].close_cycle &&
+             invs[inv].close_cycle >= invs[inv].arrival + MARK_BOUND;
+    endfunction
+
     function longint stale_sure(int inv);
       longint marked;
       marked = invs[inv].arrival + MARK_BOUND;
@@ -1418,7 +1429,7 @@ package ats_ref_pkg;
       if (way < 0)
         for (int w = 0; w < 4; w++) begin
           named = way_named(set, w);
-          if ((!mirror[set][w].used || way_stale_sure(set, w)) && named == 0) begin
+          if ((!mirror[set][w].used || way_stale_sure(set, w) || way_closed_sure(set, w)) && named == 0) begin
             way = w;
             break;
           end
