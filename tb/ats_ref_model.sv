@@ -1653,6 +1653,22 @@ package ats_ref_pkg;
              only(V_UNTRACKED) | only(V_NOT_TRANSLATED);
     endfunction
 
+    function verdict_mask_t large_mask(int index, bit is_write, verdict_mask_t miss);
+      verdict_mask_t mask;
+      mask = hit_mask(is_write, large_entries[index].write, large_entries[index].inv, 1'b1);
+      if (large_entries[index].disputed)
+        mask = wide_mask();
+      if (large_entries[index].uncertain || cycle < large_entries[index].fill_cycle + FILL_SETTLE)
+        mask |= miss;
+      return mask;
+    endfunction
+
+    function void large_insert(logic [127:0] tlp, int index, verdict_mask_t mask);
+      void'(cam_insert(tlp, mask, 9'(index), mask == only(V_PASS), -1, -1, index, large_entries[index].inv,
+                       large_entries[index].ubase, large_entries[index].mask,
+                       large_entries[index].pasid_valid, large_entries[index].pasid));
+    endfunction
+
     function verdict_mask_t lookup(logic [127:0] tlp, bit insert);
       logic [51:0]   page;
       bit            is_write;
@@ -1668,6 +1684,10 @@ package ats_ref_pkg;
       verdict_mask_t mask;
       verdict_mask_t way_verdicts;
       verdict_mask_t miss;
+      verdict_mask_t mirror_verdicts;
+      verdict_mask_t large_verdicts;
+      verdict_mask_t entry_verdicts;
+      int            large_hits;
       page     = tlp[127:76];
       is_write = tlp[6];
 
@@ -1712,46 +1732,54 @@ package ats_ref_pkg;
         way = live_way;
       else if (live_sure == 1)
         way = sure_way;
-      index = -1;
+      // every large-table entry that holds the page is a hit of its own, and
+      // a read takes the lowest one that lets it pass
+      index      = -1;
+      large_hits = 0;
+      large_verdicts = '0;
       foreach (large_entries[i])
-        if (large_entries[i].used && ((page[31:0] & ~large_entries[i].mask[31:0]) == large_entries[i].tbase))
-          index = i;
+        if (large_entries[i].used && ((page[31:0] & ~large_entries[i].mask[31:0]) == large_entries[i].tbase)) begin
+          entry_verdicts = large_mask(i, is_write, miss);
+          large_verdicts = (large_hits == 0) ? entry_verdicts : best_of(large_verdicts, entry_verdicts);
+          large_hits++;
+          if (index < 0 && entry_verdicts[V_PASS])
+            index = i;
+        end
 
       // the verdict of a lone uncertain way tells whether its fill was taken
-      if (!looking_back && matching == 1 && index < 0 && mirror[set][way].learnable && mirror[set][way].uncertain &&
+      if (!looking_back && matching == 1 && large_hits == 0 && mirror[set][way].learnable && mirror[set][way].uncertain &&
           !mirror[set][way].maybe_gone && !mirror[set][way].disputed && !ghost_of(set, page[31:7]) &&
           cycle >= mirror[set][way].fill_cycle + FILL_SETTLE)
         last_learn = '{valid: 1'b1, set: set, way: way, mtag: mirror[set][way].mtag,
                        fill_cycle: mirror[set][way].fill_cycle};
 
-      // a read that more than one live way could serve is counted, not tracked,
-      // and a way that may or may not be live leaves either
+      // Each hit is judged alone and the best verdict wins. A read that more
+      // than one live way could serve is counted, not tracked, and a way that
+      // may or may not be live leaves either. A mirror way takes the read
+      // before a large-table entry.
       if (way >= 0) begin
-        if (insert && !is_write && live_sure > 1) begin
-          if (mask == only(V_PASS)) untracked_sure++;
-          else if (mask[V_PASS]) untracked_maybe++;
-        end else if (insert && !is_write) begin
+        mirror_verdicts = mask;
+        if (large_hits > 0)
+          mask = best_of(mask, large_verdicts);
+        if (insert && !is_write && mirror_verdicts[V_PASS] && live_sure > 1) begin
+          if (mirror_verdicts == only(V_PASS)) untracked_sure++;
+          else untracked_maybe++;
+        end else if (insert && !is_write && mirror_verdicts[V_PASS]) begin
           insert_doubt = live > 1;
-          if (insert_doubt && mask[V_PASS]) untracked_maybe++;
-          mask = cam_insert(tlp, mask, {set[6:0], way[1:0]}, !set_unsure[set] && (live <= 1 || live_sure == 1),
-                            set, way, -1, mirror[set][way].inv, mirror[set][way].upage, '0,
-                            mirror[set][way].pasid_valid, mirror[set][way].pasid);
+          if (insert_doubt) untracked_maybe++;
+          void'(cam_insert(tlp, mirror_verdicts, {set[6:0], way[1:0]}, !set_unsure[set] && (live <= 1 || live_sure == 1),
+                           set, way, -1, mirror[set][way].inv, mirror[set][way].upage, '0,
+                           mirror[set][way].pasid_valid, mirror[set][way].pasid));
           insert_doubt = 1'b0;
-        end
+        end else if (insert && !is_write && index >= 0)
+          large_insert(tlp, index, large_mask(index, is_write, miss));
         return mask;
       end
 
-      if (index >= 0) begin
-        mask = hit_mask(is_write, large_entries[index].write, large_entries[index].inv, 1'b1);
-        if (large_entries[index].disputed)
-          mask = wide_mask();
-        if (large_entries[index].uncertain || cycle < large_entries[index].fill_cycle + FILL_SETTLE)
-          mask |= miss;
-        if (insert && !is_write)
-          mask = cam_insert(tlp, mask, 9'(index), 1'b1, -1, -1, index, large_entries[index].inv,
-                            large_entries[index].ubase, large_entries[index].mask,
-                            large_entries[index].pasid_valid, large_entries[index].pasid);
-        return mask;
+      if (large_hits > 0) begin
+        if (insert && !is_write && index >= 0)
+          large_insert(tlp, index, large_mask(index, is_write, miss));
+        return large_verdicts;
       end
       foreach (ghosts[set][i])
         if (ghosts[set][i].mtag == page[31:7])
