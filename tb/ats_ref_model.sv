@@ -1241,21 +1241,63 @@ package ats_ref_pkg;
           mirror[set][w].disputed = 1'b1;
     endfunction
 
+    // 2: an outstanding read surely names the large entry, 1: it may, 0: none does
+    function int large_named(int index);
+      int named;
+      named = 0;
+      foreach (cam[i])
+        if (cam[i].set < 0 && cam[i].large_index == index) begin
+          if (!cam[i].uncertain && cycle >= cam[i].insert_cycle + FILL_SETTLE)
+            return 2;
+          named = 1;
+        end
+      return named;
+    endfunction
+
+    // Entries are replaced in round-robin order, passing over those that a
+    // held read names, and a fill that finds every entry named is refused.
     function void fill_large(logic [9:0] tag, logic [31:0] tpage, logic [35:0] mask, bit write, bit sure);
       large_t entry;
+      int     index;
+      int     named;
+      bit     doubt;
       entry = '{default: '0};
       if (!sure)
         large_lost_maybe = 1'b1;
+      index = -1;
+      doubt = 1'b0;
+      for (int i = 0; i < LARGE_ENTRIES && index < 0; i++) begin
+        named = large_named((large_next + i) % LARGE_ENTRIES);
+        if (named == 1) begin
+          doubt = 1'b1;
+          large_entries[(large_next + i) % LARGE_ENTRIES].disputed = 1'b1;
+        end
+        if (named == 0)
+          index = (large_next + i) % LARGE_ENTRIES;
+      end
+      if (index < 0) begin
+        if (doubt) begin
+          untracked_maybe++;
+          large_lost_maybe = 1'b1;
+        end else begin
+          untracked_sure++;
+          large_lost = 1'b1;
+        end
+        return;
+      end
+
       // Replacing a stale entry loses nothing, and one that has just closed
       // may not be stale yet.
-      if (large_entries[large_next].used) begin
-        if (large_entries[large_next].disputed || (large_entries[large_next].inv >= 0 &&
-            invs[large_entries[large_next].inv].closed &&
-            cycle < invs[large_entries[large_next].inv].close_cycle + FILL_SETTLE))
+      if (large_entries[index].used) begin
+        if (large_entries[index].disputed || (large_entries[index].inv >= 0 &&
+            invs[large_entries[index].inv].closed &&
+            cycle < invs[large_entries[index].inv].close_cycle + FILL_SETTLE))
           large_lost_maybe = 1'b1;
-        else if (large_entries[large_next].inv < 0 || !invs[large_entries[large_next].inv].closed)
+        else if (large_entries[index].inv < 0 || !invs[large_entries[index].inv].closed)
           large_lost = 1'b1;
       end
+      if (doubt)
+        large_lost_maybe = 1'b1;
       entry.used        = 1'b1;
       entry.tbase       = tpage & ~mask[31:0];
       entry.mask        = mask;
@@ -1266,9 +1308,9 @@ package ats_ref_pkg;
       entry.fill_cycle  = fill_at;
       entry.inv         = -1;
       entry.disputed    = 1'b0;
-      entry.uncertain   = !sure;
-      large_entries[large_next] = entry;
-      large_next = (large_next + 1) % LARGE_ENTRIES;
+      entry.uncertain   = !sure || doubt;
+      large_entries[index] = entry;
+      large_next = (index + 1) % LARGE_ENTRIES;
     endfunction
 
     function bit way_stale_sure(int set, int way);
