@@ -533,7 +533,7 @@
     next();
     need(name, 0, read_of(10'h2A4, pasid_small), only(V_PASS), "read on the 4 KiB translation with PASID 7");
     next();
-    read_tags = '{10'h2A0, 10'h2A1, 10'h2A2, 10'h2A3, 10'h2A4};
+    read_tags = '{10'h2A0, 10'h2A1, 10'h2A2, 10'h2A3, 10'h2A4, 10'h2A9, 10'h2AA};
 
     open_orders();
     need(name, 4, inv_large(1, base_source, 1'b1, 20'h00004, 1'b1), only(V_PASS), "global invalidation with PASID 4");
@@ -594,7 +594,8 @@
   // ==========================================================================
   // Only a tracked read keeps a fill off its way. A write to way 0's page
   // around the fifth fill of a full set must leave way 0 the round-robin
-  // victim.
+  // victim. A write ahead of the fill's completion in link order sees the
+  // set before the fill.
   function automatic void write_naming_round(int round, int delay);
     string       name;
     int          set;
