@@ -304,6 +304,7 @@ package ats_ref_pkg;
     bit          write;
     longint      fill_cycle;
     int          inv;
+    int          shared_inv;     // a second open invalidation that covers it, -1 none
   } large_t;
 
   typedef struct {
@@ -504,6 +505,7 @@ package ats_ref_pkg;
       empty_way.shared_inv = -1;
       empty_large     = '{default: '0};
       empty_large.inv = -1;
+      empty_large.shared_inv = -1;
       for (int s = 0; s < 128; s++) begin
         for (int w = 0; w < 4; w++)
           mirror[s][w] = empty_way;
@@ -1307,6 +1309,7 @@ package ats_ref_pkg;
       entry.write       = write;
       entry.fill_cycle  = fill_at;
       entry.inv         = -1;
+      entry.shared_inv  = -1;
       entry.disputed    = 1'b0;
       entry.uncertain   = !sure || doubt;
       large_entries[index] = entry;
@@ -1695,9 +1698,25 @@ package ats_ref_pkg;
              only(V_UNTRACKED) | only(V_NOT_TRANSLATED);
     endfunction
 
+    // A large entry is marked at the invalidation request, so a second
+    // covering invalidation makes a pending entry shared from the next cycle
+    // on. A write that the entry does not permit stays V_NO_PERMISSION.
+    function verdict_mask_t large_shared_mask(verdict_mask_t mask, int inv, int shared_inv);
+      if (shared_inv < 0 || invs[inv].closed)
+        return mask;
+      if (invs[shared_inv].closed && cycle >= retire_sure(shared_inv))
+        return only(V_STALE);
+      if (mask == only(V_PASS))
+        mask = only(V_UNRESOLVED);
+      if (invs[shared_inv].closed)
+        mask |= only(V_STALE);
+      return mask;
+    endfunction
+
     function verdict_mask_t large_mask(int index, bit is_write, verdict_mask_t miss);
       verdict_mask_t mask;
       mask = hit_mask(is_write, large_entries[index].write, large_entries[index].inv, 1'b1);
+      mask = large_shared_mask(mask, large_entries[index].inv, large_entries[index].shared_inv);
       if (large_entries[index].disputed)
         mask = wide_mask();
       if (large_entries[index].uncertain || cycle < large_entries[index].fill_cycle + FILL_SETTLE)
@@ -2086,8 +2105,13 @@ package ats_ref_pkg;
             large_lost_maybe = 1'b1;
           end else if (large_entries[i].inv < 0)
             large_entries[i].inv = index;
-          else if (!invs[large_entries[i].inv].closed)
-            large_entries[i].disputed = 1'b1;
+          else if (!invs[large_entries[i].inv].closed) begin
+            // either may be kept as the first when both arrive in one cycle
+            if (large_entries[i].shared_inv >= 0 || invs[large_entries[i].inv].arrival == cycle)
+              large_entries[i].disputed = 1'b1;
+            else
+              large_entries[i].shared_inv = index;
+          end
         end
       foreach (cam[i])
         if (covers(index, cam[i].upage, cam[i].umask, cam[i].pasid_valid, cam[i].pasid)) begin
