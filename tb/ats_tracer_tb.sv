@@ -1625,6 +1625,17 @@ module ats_tracer_tb;
     endcase
   endfunction
 
+  // A run may name several tests, separated by commas, which run in turn.
+  function automatic void plan_tests(string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        plan_test(names.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1693,7 +1704,7 @@ module ats_tracer_tb;
     end
 
     plan_cycle = cycle;
-    plan_test(test_name);
+    plan_tests(test_name);
     execute_plan();
 
     drain(3000);
