@@ -236,6 +236,15 @@
     wait_cycles(TABLES_APART - 3);
   endfunction
 
+  // Loops of the plan compare against tables_bound(), which adds a variable
+  // that stays zero, so that Verilator emits each loop once instead of
+  // unrolling its rounds into the C++ of the plan.
+  int tables_zero = 0;
+
+  function automatic int tables_bound(int count);
+    return count + tables_zero;
+  endfunction
+
   // The next header goes out in the given cycle, which must lie ahead.
   function automatic void tables_at(longint target);
     if (plan_cycle >= target)
@@ -297,7 +306,7 @@
     verdict_mask_t wanted;
     name = "write_permission";
     tables_begin();
-    for (int r = 0; r < 8; r++) begin
+    for (int r = 0; r < tables_bound(8); r++) begin
       no_write = r[0];
       write    = !r[1];
       size     = r[2];
@@ -343,13 +352,13 @@
     int          delay;
     name = "large_mark";
     tables_begin();
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < tables_bound(7); i++) begin
       base[i]   = 32'h0020_0000 + 32'h10 * 32'(i);
       source[i] = 36'h0_8200_0000 + 36'h10 * 36'(i);
       fill_large(name, 10'h050 + 10'(i), base[i], source[i]);
     end
     wait_cycles(4);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < tables_bound(6); i++) begin
       need(name, i % 4, read_of(10'h250 + 10'(i), base[i] + 32'(i % 4)), only(V_PASS), "read held on the translation");
       read_tags.push_back(10'h250 + 10'(i));
       if (i % 4 == 3) next();
@@ -358,7 +367,7 @@
     wait_cycles(8);
 
     open_orders();
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < tables_bound(6); i++) begin
       delay = i + 1;
       need(name, 0, write_of(base[i] + 32'h1), only(V_PASS), "write in the cycle of the request");
       need(name, 4, inv_of(1 + i, source[i] + 36'h1), only(V_PASS), "covering invalidation of an inner page");
@@ -399,7 +408,7 @@
     need(name, 0, write_of(base[6] + 32'h2), only(V_PASS), "write in the cycle of the second request");
     need(name, 5, inv_of(11, source[6] + 36'h3), only(V_PASS), "second covering invalidation");
     next();
-    for (int i = 1; i <= 3; i++) begin
+    for (int i = 1; i <= tables_bound(3); i++) begin
       need(name, i, write_of(base[6] + 32'(i)), only(V_UNRESOLVED),
            $sformatf("write %0d cycles after the second request", i));
       next();
@@ -446,7 +455,7 @@
     tag    = 10'h080 + 10'(8 * round);
     next_other = 0;
     fill_page(name, tag, page, source);
-    for (int way = 1; way < 4; way++)
+    for (int way = 1; way < tables_bound(4); way++)
       if (way == alias_way)
         fill_page(name, tag + 10'd1, page, source + 36'h1, 1'b0);
       else begin
@@ -471,12 +480,12 @@
     int round;
     tables_begin();
     round = 0;
-    for (int delay = 1; delay <= 20; delay++) begin
+    for (int delay = 1; delay <= tables_bound(20); delay++) begin
       fill_mix_round(round, 3, delay);
       round++;
     end
-    for (int alias_way = 1; alias_way <= 2; alias_way++)
-      for (int delay = 3; delay <= 15; delay += 4) begin
+    for (int alias_way = 1; alias_way <= tables_bound(2); alias_way++)
+      for (int delay = 3; delay <= tables_bound(15); delay += 4) begin
         fill_mix_round(round, alias_way, delay);
         round++;
       end
@@ -606,14 +615,14 @@
     set    = 3 + 5 * round;
     source = 36'h0_8500_0000 + 36'h8 * 36'(round);
     tag    = 10'h100 + 10'(8 * round);
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < tables_bound(5); i++)
       page[i] = test_page(set, 1 + i);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < tables_bound(4); i++)
       fill_page(name, tag + 10'(i), page[i], source + 36'(i));
     // the request goes three cycles ahead of the fifth fill's completion
     need(name, 0, hdr_trans_req(tag + 10'd4, source + 36'h4), only(V_PASS), "translation request");
     next();
-    for (int step = 1; step <= 3; step++) begin
+    for (int step = 1; step <= tables_bound(3); step++) begin
       if (step - 3 == delay)
         need(name, 1 + round % 3, write_of(page[0]), only(V_PASS),
              (delay == 0) ? "write in the cycle of the fifth fill" : $sformatf("write %0d cycles before the fifth fill", -delay));
@@ -643,7 +652,7 @@
     int delays [9];
     delays = '{-2, 0, 1, 2, 3, 4, 6, 9, 14};
     tables_begin();
-    foreach (delays[i])
+    for (int i = 0; i < tables_bound(9); i++)
       write_naming_round(i, delays[i]);
     tables_end();
   endfunction
@@ -753,7 +762,7 @@
     source     = 36'h0_8700_0000 + 36'h8 * 36'(round);
     first_tag  = {8'(8'h20 + 2 * round), 2'(first_bank)};
     second_tag = {8'(8'h21 + 2 * round), 2'(second_bank)};
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < tables_bound(6); i++)
       page[i] = test_page(set, 1 + i);
 
     need(name, 0, hdr_trans_req(first_tag, source), only(V_PASS), "request of the slot 4 fill");
@@ -793,7 +802,7 @@
     name   = "fill_order";
     set    = 3 + 6 * round;
     source = 36'h0_8700_0000 + 36'h8 * 36'(round);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < tables_bound(6); i++) begin
       page[i] = test_page(set, 1 + i);
       tag[i]  = {8'(8'h40 + 8 * (round % 3) + i), 2'((i == 2) ? later_bank : (i < 2) ? first_bank : i - 3)};
     end
@@ -832,14 +841,13 @@
     int round;
     tables_begin();
     round = 0;
-    for (int first_bank = 0; first_bank < 4; first_bank++)
-      for (int second_bank = 0; second_bank < 4; second_bank++) begin
+    for (int first_bank = 0; first_bank < tables_bound(4); first_bank++)
+      for (int second_bank = 0; second_bank < tables_bound(4); second_bank++) begin
         fill_order_round(round, first_bank, second_bank);
         round++;
       end
-    fill_queue_round(round, 3, 0);
-    fill_queue_round(round + 1, 0, 3);
-    fill_queue_round(round + 2, 1, 2);
+    for (int pair = 0; pair < tables_bound(3); pair++)
+      fill_queue_round(round + pair, (pair == 0) ? 3 : pair - 1, (pair == 0) ? 0 : 4 - pair);
     tables_end();
   endfunction
 
@@ -916,11 +924,11 @@
     set    = 40 + 9 * round;
     source = 36'h0_8900_0000 + 36'h8 * 36'(round);
     tag    = 10'h0A0 + 10'(8 * round);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < tables_bound(4); i++) begin
       page[i] = test_page(set, 1 + i);
       fill_page(name, tag + 10'(i), page[i], source + 36'(i));
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < tables_bound(4); i++) begin
       need(name, i, read_of(10'h2D0 + 10'(4 * round + i), page[i]), only(V_PASS), "read that names its way");
       read_tags.push_back(10'h2D0 + 10'(4 * round + i));
     end
@@ -928,7 +936,7 @@
     wait_cycles(FILL_SETTLE + 4);
     fill_now(name, tag + 10'd4, page[target], source + 36'h5);
     tables_at(tables_filled + FILL_SETTLE);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < tables_bound(4); i++)
       need(name, i, write_of(page[i]), (i == target) ? only(V_UNTRACKED) : only(V_PASS),
            (i == target) ? $sformatf("write to way %0d's page at the refused fill's bound", target)
                          : "write to a named way's page");
@@ -957,10 +965,8 @@
 
   function automatic void test_fix_refused_fill();
     tables_begin();
-    refused_round(0, 0, 1'b0);
-    refused_round(1, 1, 1'b0);
-    refused_round(2, 2, 1'b0);
-    refused_round(3, 3, 1'b1);
+    for (int round = 0; round < tables_bound(4); round++)
+      refused_round(round, round, round == 3);
     tables_end();
   endfunction
 
@@ -986,11 +992,11 @@
     wide  = '{32'h0050_0000, 32'h0050_0010, 32'h0050_0020};
     lone  = test_page(50, 1);
     tables_begin();
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < tables_bound(3); i++)
       fill_large(name, 10'h0C0 + 10'(i), wide[i], source + 36'(4 * i));
     fill_page(name, 10'h0C3, lone, source + 36'hC);
     wait_cycles(4);
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < tables_bound(3); i++)
       need(name, i, read_of(10'h300 + 10'(i), wide[i] + 32'(i)), only(V_PASS), "read held on a large translation");
     need(name, 3, read_of(10'h303, lone), only(V_PASS), "read held on the 4 KiB translation");
     next();
@@ -1001,7 +1007,7 @@
     need(name, 4, inv_of(1, source | 36'h7, 1'b1), only(V_PASS), "I1 over all four");
     next();
     start = plan_cycle;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < tables_bound(3); i++)
       need_order(name, 10'h300 + 10'(i), 1, 1, 0, ENTRY_LARGE, "read on a large translation at I1's close");
     need_order(name, 10'h303, 1, 1, 0, mirror_set(lone, model.seen_seed), "read on the 4 KiB translation at I1's close");
     tables_at(start + MARK_BOUND);
@@ -1072,11 +1078,11 @@
     stale_source = 36'h0_8C00_0000;
     live_source  = 36'h0_8C01_0000;
     tables_begin();
-    for (int r = 0; r < 5; r++) begin
+    for (int r = 0; r < tables_bound(5); r++) begin
       set[r] = 60 + 11 * r;
-      for (int i = 0; i < 5; i++)
+      for (int i = 0; i < tables_bound(5); i++)
         page[r][i] = test_page(set[r], 1 + i);
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < tables_bound(4); i++)
         fill_page(name, 10'h0E0 + 10'(5 * r + i), page[r][i],
                   (i == 1) ? stale_source + 36'(r) : live_source + 36'(4 * r + i));
     end
@@ -1087,7 +1093,7 @@
 
     // the fifth pages are requested before the completion, one bank a slot
     tables_at(start + MARK_BOUND - 4);
-    for (int r = 0; r < 5; r++) begin
+    for (int r = 0; r < tables_bound(5); r++) begin
       need(name, r % 4, hdr_trans_req(10'h0E0 + 10'(5 * r + 4), live_source + 36'h100 + 36'(r)), only(V_PASS),
            "request of the fifth page");
       if (r % 4 == 3) next();
@@ -1097,7 +1103,7 @@
     need(name, 0, hdr_inv_cpl(32'h1 << 1), only(V_PASS), "its completion after the pass");
     next();
     closed = plan_cycle;
-    for (int r = 0; r < 5; r++) begin
+    for (int r = 0; r < tables_bound(5); r++) begin
       tables_at(closed + delays[r]);
       if (r == 0)
         need(name, 0, write_of(page[0][1]), only(V_STALE), "write to way 1's page after the completion");
@@ -1106,7 +1112,7 @@
       next();
       filled[r] = plan_cycle;
     end
-    for (int r = 0; r < 5; r++) begin
+    for (int r = 0; r < tables_bound(5); r++) begin
       if (plan_cycle + 1 < filled[r] + 45) tables_at(filled[r] + 45);
       need(name, 0, write_of(page[r][0]), only(V_PASS),
            $sformatf("write to way 0's page, fill %0d cycles after the completion", delays[r]));
@@ -1138,11 +1144,11 @@
     longint      start;
     name = "large_named";
     tag  = 10'h100 + 10'(16 * round);
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < tables_bound(9); i++) begin
       base[i]   = 32'h0060_0000 + 32'h100 * 32'(round) + 32'h10 * 32'(i);
       source[i] = 36'h0_8D00_0000 + 36'h100 * 36'(round) + 36'h10 * 36'(i);
     end
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < tables_bound(9); i++) begin
       if (i == 8)
         fill_now(name, tag + 10'(i), base[i] | 32'h1, source[i] + 36'h2, 1'b1, 1'b1);
       else
@@ -1155,7 +1161,7 @@
       end
     end
     tables_at(tables_filled + FILL_SETTLE + 2);
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < tables_bound(9); i++) begin
       need(name, i % 4, write_of(base[i] + 32'h2), (i == held) ? only(V_UNTRACKED) : only(V_PASS),
            (i < held) ? "write to a named large translation" :
            (i == held) ? "write to the translation the eighth later fill replaced" : "write to a later large translation");
@@ -1167,7 +1173,7 @@
     need(name, 5, inv_large(2, source[held - 1]), only(V_PASS), "invalidation of the last named translation's range");
     next();
     start = plan_cycle;
-    for (int i = 0; i < held; i++)
+    for (int i = 0; i < tables_bound(held); i++)
       need_order(name, 10'h320 + 10'(4 * round + i), (i == held - 1) ? 1 : 0, 2, 0, ENTRY_LARGE,
                  (i == held - 1) ? "read on the invalidated named translation" : "read on another named translation");
     tables_at(start + MARK_BOUND);
@@ -1188,26 +1194,9 @@
 
   function automatic void test_fix_large_named();
     tables_begin();
-    large_named_round(0, 1);
-    clear_tables();
-    large_named_round(1, 2);
+    for (int round = 0; round < tables_bound(2); round++) begin
+      if (round > 0) clear_tables();
+      large_named_round(round, 1 + round);
+    end
     tables_end();
-  endfunction
-
-  // ==========================================================================
-  // Group
-  // ==========================================================================
-  function automatic void test_repairs_tables();
-    test_fix_write_permission();
-    test_fix_large_mark();
-    test_fix_fill_mix();
-    test_fix_global_large();
-    test_fix_write_naming();
-    test_fix_hit_rule();
-    test_fix_fill_order();
-    test_fix_shared_translation();
-    test_fix_refused_fill();
-    test_fix_stale_large_cover();
-    test_fix_stale_way_choice();
-    test_fix_large_named();
   endfunction

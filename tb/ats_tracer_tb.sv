@@ -1620,18 +1620,36 @@ module ats_tracer_tb;
       "fix_stale_large_cover":  test_fix_stale_large_cover();
       "fix_stale_way_choice":   test_fix_stale_way_choice();
       "fix_large_named":        test_fix_large_named();
-      "repairs_tables":         test_repairs_tables();
       default:        fail({"unknown test ", name});
     endcase
   endfunction
 
-  // A run may name several tests, separated by commas, which run in turn.
+  // A group names the tests that it runs. Each test's plan is emitted once
+  // for the simulator, whether it is run alone or in its group.
+  function automatic string test_group(string name);
+    case (name)
+      "repairs_tables": return {"fix_write_permission,fix_large_mark,fix_fill_mix,fix_global_large,",
+                                "fix_write_naming,fix_hit_rule,fix_fill_order,fix_shared_translation,",
+                                "fix_refused_fill,fix_stale_large_cover,fix_stale_way_choice,fix_large_named"};
+      default:          return name;
+    endcase
+  endfunction
+
+  // A run may name several tests or groups, separated by commas, which run in turn.
   function automatic void plan_tests(string names);
-    int first;
-    first = 0;
+    string expanded;
+    int    first;
+    expanded = "";
+    first    = 0;
     for (int i = 0; i <= names.len(); i++)
       if (i == names.len() || names[i] == ",") begin
-        plan_test(names.substr(first, i - 1));
+        expanded = {expanded, (expanded == "") ? "" : ",", test_group(names.substr(first, i - 1))};
+        first    = i + 1;
+      end
+    first = 0;
+    for (int i = 0; i <= expanded.len(); i++)
+      if (i == expanded.len() || expanded[i] == ",") begin
+        plan_test(expanded.substr(first, i - 1));
         first = i + 1;
       end
   endfunction
