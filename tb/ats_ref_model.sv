@@ -1624,6 +1624,9 @@ package ats_ref_pkg;
         return mask;
       if (invs[shared_inv].closed && cycle >= retire_sure(shared_inv))
         return only(V_STALE);
+      // a write that the way does not permit is judged before sharing
+      if (mask == only(V_NO_PERMISSION))
+        return invs[shared_inv].closed ? (mask | only(V_STALE)) : mask;
       if (cycle >= invs[shared_inv].arrival + MARK_BOUND && cycle >= invs[inv].arrival + MARK_BOUND)
         mask = only(V_UNRESOLVED);
       else
