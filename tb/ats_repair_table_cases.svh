@@ -854,21 +854,24 @@
   // ==========================================================================
   // Sharing kept per translation
   // ==========================================================================
-  // Invalidation A covers the translations of U, U + 5 and U + 9. Once it
-  // has marked them, B covers U + 5 alone and C U + 9 alone. Only those two
-  // translations are shared, so a write to U's translation passes.
+  // Invalidation A covers the translations of U, U + 5, U + 7 (read-only)
+  // and U + 9. Once it has marked them, B covers U + 5 alone, C U + 9 alone
+  // and D U + 7 alone. Only those three translations are shared, so a write
+  // to U's translation passes, and a write to the read-only one is judged
+  // by its permission first.
   function automatic void test_fix_shared_translation();
     string       name;
     logic [35:0] source;
-    logic [31:0] page [3];
+    logic [31:0] page [4];
     longint      start;
     name   = "shared_translation";
     source = 36'h0_8800_0000;
-    page   = '{test_page(30, 1), test_page(31, 1), test_page(32, 1)};
+    page   = '{test_page(30, 1), test_page(31, 1), test_page(32, 1), test_page(33, 1)};
     tables_begin();
     fill_page(name, 10'h090, page[0], source);
     fill_page(name, 10'h091, page[1], source + 36'h5);
     fill_page(name, 10'h092, page[2], source + 36'h9);
+    fill_page(name, 10'h093, page[3], source + 36'h7, 1'b0);
 
     need(name, 4, inv_of(1, source | 36'h3F, 1'b1), only(V_PASS), "A over U to U + 127");
     next();
@@ -879,6 +882,8 @@
     need(name, 4, inv_of(2, source + 36'h5), only(V_PASS), "B over U + 5");
     need(name, 5, inv_of(3, source + 36'h9), only(V_PASS), "C over U + 9");
     next();
+    need(name, 4, inv_of(4, source + 36'h7), only(V_PASS), "D over U + 7");
+    next();
     start = plan_cycle;
     tables_at(start + MARK_BOUND);
     need(name, 0, write_of(page[0]), only(V_PASS), "write to U's translation after B's pass");
@@ -887,6 +892,7 @@
     need(name, 3, read_of(10'h2C0, page[0]), only(V_PASS), "read of U's translation after B's pass");
     next();
     need(name, 2, write_of(page[0]), only(V_PASS), "write to U's translation a cycle later");
+    need(name, 3, write_of(page[3]), only(V_NO_PERMISSION), "write to U + 7's read-only translation after D's pass");
     next();
     wait_cycles(8);
     put(4, hdr_read_cpl(10'h2C0));
@@ -897,9 +903,10 @@
     need(name, 0, write_of(page[0]), only(V_STALE), "write to U's translation after A");
     need(name, 1, write_of(page[1]), only(V_STALE), "write to U + 5's translation after A");
     need(name, 2, write_of(page[2]), only(V_STALE), "write to U + 9's translation after A");
+    need(name, 3, write_of(page[3]), only(V_STALE), "write to U + 7's translation after A");
     next();
     wait_cycles(4);
-    need(name, 1, hdr_inv_cpl(32'h0000_000C), only(V_PASS), "B and C complete");
+    need(name, 1, hdr_inv_cpl(32'h0000_001C), only(V_PASS), "B, C and D complete");
     next();
     need(name, 3, write_of(page[1]), only(V_STALE), "write to U + 5's translation after B");
     next();
