@@ -165,6 +165,15 @@ by tests, probes or reading the design, and limits of the kit's views.
 - The Murphi models treat a fill as one step and model no fill buffer, kill
   or answer queue, so the fill-path fixes after the freeze are checked by the
   testbench alone.
+- The reference model keeps one earlier state of a set while fills into it
+  are before their bounds, the oldest, so a lookup between two close fills of
+  one set is judged against the states before the first and after the last.
+  A read that a mirror way and a large-table entry could both take is tied
+  to the mirror way. The table cases (`+test=repairs_tables`) state every
+  outcome at the ports and do not rely on these parts of the model. They do
+  not reach a large fill refused because all eight entries are named, or a
+  fill held in a bank's queue by buffered requests while a later completion
+  of the other port goes ahead.
 - The memory tree's delay chain is set for a latest register 330 ps after
   the clk_mem port at placement, between two limits: the event port's
   registers must lie within 62.5 ps of clk_mem's mean port-register arrival
