@@ -284,7 +284,8 @@
     clear_tables();
   endfunction
 
-  // Every number that a case used has retired before the next case fills.
+  // A short idle spell ends each case. The next case's clearing pass retires
+  // the numbers that this one used.
   function automatic void tables_end();
     wait_cycles(64);
   endfunction
@@ -299,7 +300,6 @@
     string         name;
     logic [31:0]   page;
     logic [35:0]   source;
-    logic [9:0]    read_tags [$];
     bit            no_write;
     bit            write;
     bit            size;
@@ -513,7 +513,6 @@
     logic [31:0] beside_large;
     logic [9:0]  read_tags [$];
     longint      start;
-    longint      closed;
     name = "global_large";
     base_source  = 36'h0_8400_0000;
     plain_large  = 32'h0030_0000;
@@ -582,7 +581,6 @@
     tables_at(start + MARK_BOUND + 4);
     need(name, 0, hdr_inv_cpl(32'h0000_00FE), only(V_PASS), "every invalidation completes");
     next();
-    closed = plan_cycle;
     need(name, 0, write_of(plain_large + 32'h2), only(V_STALE), "write to the large translation without PASID");
     need(name, 1, write_of(pasid_large + 32'h3), only(V_STALE), "write to the large translation with PASID 7");
     need(name, 2, write_of(other_large + 32'h1), only(V_PASS), "write to the large translation of another PASID");
@@ -671,7 +669,6 @@
     logic [31:0] double_high;
     logic [31:0] locked_small;
     logic [31:0] open_small;
-    longint      closed;
     name   = "hit_rule";
     source = 36'h0_8600_0000;
     wide  = 32'h0040_0000;
@@ -714,7 +711,6 @@
     need(name, 0, hdr_inv_cpl(32'h1 << 1), only(V_PASS), "its completion after the pass");
     need(name, 1, write_of(wide + 32'h1), only(V_PASS), "write to T + 1 above the completion");
     next();
-    closed = plan_cycle;
     need(name, 3, write_of(wide + 32'h1), only(V_PASS), "write to T + 1 in the cycle after the completion");
     next();
     need(name, 0, read_of(10'h2B0, wide + 32'h1), only(V_PASS), "read of T + 1, on the large translation");
@@ -753,7 +749,7 @@
   function automatic void fill_order_round(int round, int first_bank, int second_bank);
     string       name;
     int          set;
-    logic [31:0] page [6];
+    logic [31:0] page [5];
     logic [35:0] source;
     logic [9:0]  first_tag;
     logic [9:0]  second_tag;
@@ -762,7 +758,7 @@
     source     = 36'h0_8700_0000 + 36'h8 * 36'(round);
     first_tag  = {8'(8'h20 + 2 * round), 2'(first_bank)};
     second_tag = {8'(8'h21 + 2 * round), 2'(second_bank)};
-    for (int i = 0; i < tables_bound(6); i++)
+    for (int i = 0; i < tables_bound(5); i++)
       page[i] = test_page(set, 1 + i);
 
     need(name, 0, hdr_trans_req(first_tag, source), only(V_PASS), "request of the slot 4 fill");
