@@ -433,60 +433,63 @@
   // ==========================================================================
   // A lookup against a fill that kills an alias
   // ==========================================================================
-  // Way 0 holds page P from source A with W, way k holds P from source B
-  // without it, and the other two ways other pages. The fifth fill replaces
-  // way 0 and kills way k. A write to P before the fill's bound sees the set
-  // before the fill (V_PASS) or after it (V_UNTRACKED), never way k alone.
-  function automatic void fill_mix_round(int round, int alias_way, int delay);
+  // Way 0 holds page P from source A with W, the ways in the alias mask hold
+  // P from other sources without it, and the other ways other pages. The
+  // fifth fill replaces way 0 and kills the aliases. A write to P before the
+  // fill's bound sees the set before the fill (V_PASS) or after it
+  // (V_UNTRACKED), never an alias alone.
+  function automatic void fill_mix_round(int round, logic [3:0] aliases, int delay);
     string       name;
     int          set;
     logic [31:0] page;
-    logic [31:0] other [2];
+    logic [31:0] other [3];
     logic [31:0] fifth;
     logic [35:0] source;
     logic [9:0]  tag;
-    int          next_other;
+    int          others;
     name   = "fill_mix";
-    set    = 2 + 4 * round;
+    set    = 2 + 3 * round;
     page   = test_page(set, 1);
-    other  = '{test_page(set, 2), test_page(set, 3)};
+    other  = '{test_page(set, 2), test_page(set, 3), test_page(set, 5)};
     fifth  = test_page(set, 4);
     source = 36'h0_8300_0000 + 36'h8 * 36'(round);
     tag    = 10'h080 + 10'(8 * round);
-    next_other = 0;
+    others = 0;
     fill_page(name, tag, page, source);
     for (int way = 1; way < tables_bound(4); way++)
-      if (way == alias_way)
-        fill_page(name, tag + 10'd1, page, source + 36'h1, 1'b0);
+      if (aliases[way])
+        fill_page(name, tag + 10'(way), page, source + 36'(way), 1'b0);
       else begin
-        fill_page(name, tag + 10'd2 + 10'(next_other), other[next_other], source + 36'h2 + 36'(next_other));
-        next_other++;
+        fill_page(name, tag + 10'(way), other[others], source + 36'(way));
+        others++;
       end
     fill_now(name, tag + 10'd4, fifth, source + 36'h4);
     tables_at(tables_filled + delay);
     need(name, round % 4, write_of(page),
          (delay < FILL_SETTLE) ? either(V_PASS, V_UNTRACKED) : only(V_UNTRACKED),
-         $sformatf("write %0d cycles after the fill that kills way %0d", delay, alias_way));
+         $sformatf("write %0d cycles after the fill that kills the ways %b", delay, aliases));
     next();
     tables_at(tables_filled + 26);
     need(name, 0, write_of(page), only(V_UNTRACKED), "write to the replaced page after the bound");
     need(name, 1, write_of(fifth), only(V_PASS), "write to the fifth page");
-    need(name, 2, write_of(other[0]), only(V_PASS), "write to a page kept");
-    need(name, 3, write_of(other[1]), only(V_PASS), "write to a page kept");
+    for (int i = 0; i < others; i++)
+      need(name, 2 + i, write_of(other[i]), only(V_PASS), "write to a page kept");
     next();
   endfunction
 
   function automatic void test_fix_fill_mix();
-    int round;
+    logic [3:0] masks [5];
+    int         round;
+    masks = '{4'b1000, 4'b0010, 4'b0100, 4'b0110, 4'b1110};
     tables_begin();
     round = 0;
     for (int delay = 1; delay <= tables_bound(20); delay++) begin
-      fill_mix_round(round, 3, delay);
+      fill_mix_round(round, masks[0], delay);
       round++;
     end
-    for (int alias_way = 1; alias_way <= tables_bound(2); alias_way++)
-      for (int delay = 3; delay <= tables_bound(15); delay += 4) begin
-        fill_mix_round(round, alias_way, delay);
+    for (int mask = 1; mask < tables_bound(5); mask++)
+      for (int delay = 3; delay <= tables_bound(19); delay += 4) begin
+        fill_mix_round(round, masks[mask], delay);
         round++;
       end
     tables_end();
