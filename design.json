@@ -78,7 +78,7 @@
       "+test=mixed +seed=2",
       "+test=cases",
       "+test=stress",
-      "+test=review"
+      "+test=review,repairs_tables"
     ]
   },
   "spec": "doc/spec.rst",
