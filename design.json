@@ -76,10 +76,9 @@
       "+test=reset_mem",
       "+test=replay",
       "+test=mixed +seed=2",
-      "+test=cases",
+      "+test=cases,repairs_events",
       "+test=stress",
-      "+test=review",
-      "+test=repairs_events"
+      "+test=review,repairs_tables"
     ]
   },
   "spec": "doc/spec.rst",

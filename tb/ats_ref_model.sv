@@ -310,6 +310,7 @@ package ats_ref_pkg;
     bit          write;
     longint      fill_cycle;
     int          inv;
+    int          shared_inv;     // a second open invalidation that covers it, -1 none
   } large_t;
 
   typedef struct {
@@ -386,7 +387,6 @@ package ats_ref_pkg;
     logic [35:0] upage;
     logic [19:0] pasid;
     bit          pasid_valid;
-    bit          no_write;
     longint      cycle;
   } request_t;
 
@@ -422,6 +422,11 @@ package ats_ref_pkg;
     longint      lost_cycle [128];
     bit          set_unsure [128];
     int          round_robin [128];
+    // a set as it was before its latest fill, seen by lookups before the bound
+    way_t        prior [128][4];
+    longint      prior_until [128];
+    bit          looking_back;
+    bit          prior_doubt;
     large_t      large_entries [8];
     int          large_next;
     bit          large_lost;
@@ -514,6 +519,7 @@ package ats_ref_pkg;
       empty_way.shared_inv = -1;
       empty_large     = '{default: '0};
       empty_large.inv = -1;
+      empty_large.shared_inv = -1;
       for (int s = 0; s < 128; s++) begin
         for (int w = 0; w < 4; w++)
           mirror[s][w] = empty_way;
@@ -522,6 +528,7 @@ package ats_ref_pkg;
         lost_cycle[s]    = -100;
         set_unsure[s]    = 1'b0;
         round_robin[s]   = 0;
+        prior_until[s]   = -100;
         ghosts[s].delete();
       end
       foreach (large_entries[i]) large_entries[i] = empty_large;
@@ -995,7 +1002,6 @@ package ats_ref_pkg;
       tracker[tag].upage       = page[35:0];
       tracker[tag].pasid       = tlp[66:47];
       tracker[tag].pasid_valid = tlp[46];
-      tracker[tag].no_write    = tlp[67];
       tracker[tag].cycle       = cycle;
       return only(V_PASS);
     endfunction
@@ -1087,6 +1093,8 @@ package ats_ref_pkg;
             mirror[s][w].fill_cycle++;
         if (lost_cycle[s] + FILL_SETTLE > cycle)
           lost_cycle[s]++;
+        if (prior_until[s] > cycle)
+          prior_until[s]++;
       end
       foreach (large_entries[i])
         if (large_entries[i].used && large_entries[i].fill_cycle + FILL_SETTLE > cycle)
@@ -1141,7 +1149,7 @@ package ats_ref_pkg;
       int          in_range;
       int          overtaken;
       tpage = tlp[107:76];
-      write = tlp[64] && !tracker[tag].no_write;
+      write = tlp[64];
       sure  = queue_fill(set_kills(tpage, tlp[62]), set_holds(tpage, tlp[62]));
       if (!sure)
         untracked_maybe++;
@@ -1190,14 +1198,28 @@ package ats_ref_pkg;
         return;
       end
       set = mirror_set(tpage, seen_seed);
+      keep_prior(set);
+      kill_tag(set, tpage[31:7]);
+      evicted[set] = 1'b1;
+      lost_cycle[set] = fill_at;
+    endfunction
+
+    function void kill_tag(int set, logic [24:0] mtag);
       for (int w = 0; w < 4; w++)
-        if (mirror[set][w].used && mirror[set][w].mtag == tpage[31:7]) begin
+        if (mirror[set][w].used && mirror[set][w].mtag == mtag) begin
           mirror[set][w] = '{default: '0};
           mirror[set][w].inv = -1;
           mirror[set][w].shared_inv = -1;
         end
-      evicted[set] = 1'b1;
-      lost_cycle[set] = fill_at;
+    endfunction
+
+    // The set before the fill stays visible until the fill's bound. Of two
+    // fills that close together the older state is kept.
+    function void keep_prior(int set);
+      if (cycle >= prior_until[set])
+        prior[set] = mirror[set];
+      if (fill_at + FILL_SETTLE > prior_until[set])
+        prior_until[set] = fill_at + FILL_SETTLE;
     endfunction
 
     // If the fill was dropped, every way of its set is still there.
@@ -1236,21 +1258,63 @@ package ats_ref_pkg;
           mirror[set][w].disputed = 1'b1;
     endfunction
 
+    // 2: an outstanding read surely names the large entry, 1: it may, 0: none does
+    function int large_named(int index);
+      int named;
+      named = 0;
+      foreach (cam[i])
+        if (cam[i].set < 0 && cam[i].large_index == index) begin
+          if (!cam[i].uncertain && cycle >= cam[i].insert_cycle + FILL_SETTLE)
+            return 2;
+          named = 1;
+        end
+      return named;
+    endfunction
+
+    // Entries are replaced in round-robin order, passing over those that a
+    // held read names, and a fill that finds every entry named is refused.
     function void fill_large(logic [9:0] tag, logic [31:0] tpage, logic [35:0] mask, bit write, bit sure);
       large_t entry;
+      int     index;
+      int     named;
+      bit     doubt;
       entry = '{default: '0};
       if (!sure)
         large_lost_maybe = 1'b1;
+      index = -1;
+      doubt = 1'b0;
+      for (int i = 0; i < LARGE_ENTRIES && index < 0; i++) begin
+        named = large_named((large_next + i) % LARGE_ENTRIES);
+        if (named == 1) begin
+          doubt = 1'b1;
+          large_entries[(large_next + i) % LARGE_ENTRIES].disputed = 1'b1;
+        end
+        if (named == 0)
+          index = (large_next + i) % LARGE_ENTRIES;
+      end
+      if (index < 0) begin
+        if (doubt) begin
+          untracked_maybe++;
+          large_lost_maybe = 1'b1;
+        end else begin
+          untracked_sure++;
+          large_lost = 1'b1;
+        end
+        return;
+      end
+
       // Replacing a stale entry loses nothing, and one that has just closed
       // may not be stale yet.
-      if (large_entries[large_next].used) begin
-        if (large_entries[large_next].disputed || (large_entries[large_next].inv >= 0 &&
-            invs[large_entries[large_next].inv].closed &&
-            cycle < invs[large_entries[large_next].inv].close_cycle + FILL_SETTLE))
+      if (large_entries[index].used) begin
+        if (large_entries[index].disputed || (large_entries[index].inv >= 0 &&
+            invs[large_entries[index].inv].closed &&
+            cycle < invs[large_entries[index].inv].close_cycle + FILL_SETTLE))
           large_lost_maybe = 1'b1;
-        else if (large_entries[large_next].inv < 0 || !invs[large_entries[large_next].inv].closed)
+        else if (large_entries[index].inv < 0 || !invs[large_entries[index].inv].closed)
           large_lost = 1'b1;
       end
+      if (doubt)
+        large_lost_maybe = 1'b1;
       entry.used        = 1'b1;
       entry.tbase       = tpage & ~mask[31:0];
       entry.mask        = mask;
@@ -1260,10 +1324,11 @@ package ats_ref_pkg;
       entry.write       = write;
       entry.fill_cycle  = fill_at;
       entry.inv         = -1;
+      entry.shared_inv  = -1;
       entry.disputed    = 1'b0;
-      entry.uncertain   = !sure;
-      large_entries[large_next] = entry;
-      large_next = (large_next + 1) % LARGE_ENTRIES;
+      entry.uncertain   = !sure || doubt;
+      large_entries[index] = entry;
+      large_next = (index + 1) % LARGE_ENTRIES;
     endfunction
 
     function bit way_stale_sure(int set, int way);
@@ -1284,6 +1349,17 @@ package ats_ref_pkg;
       if (shared_inv >= 0 && invs[shared_inv].closed)
         return 1'b1;
       return inv >= 0 && invs[inv].closed;
+    endfunction
+
+    // A way pending on an invalidation that completed after its pass is
+    // stale for the way choice of a fill in a later cycle.
+    function bit way_closed_sure(int set, int way);
+      int inv;
+      inv = mirror[set][way].inv;
+      if (inv < 0 || mirror[set][way].disputed || mirror[set][way].uncertain || mirror[set][way].maybe_gone)
+        return 1'b0;
+      return invs[inv].closed && cycle > invs[inv].close_cycle &&
+             invs[inv].close_cycle >= invs[inv].arrival + MARK_BOUND;
     endfunction
 
     function longint stale_sure(int inv);
@@ -1399,6 +1475,7 @@ package ats_ref_pkg;
         evicted_maybe[set] = 1'b1;
         set_unsure[set]    = 1'b1;
       end
+      keep_prior(set);
 
       // the way of the same untranslated page and PASID is rewritten
       way   = -1;
@@ -1412,7 +1489,7 @@ package ats_ref_pkg;
       if (way < 0)
         for (int w = 0; w < 4; w++) begin
           named = way_named(set, w);
-          if ((!mirror[set][w].used || way_stale_sure(set, w)) && named == 0) begin
+          if ((!mirror[set][w].used || way_stale_sure(set, w) || way_closed_sure(set, w)) && named == 0) begin
             way = w;
             break;
           end
@@ -1441,6 +1518,12 @@ package ats_ref_pkg;
           evicted[set]    = 1'b1;
           lost_cycle[set] = fill_at;
           set_unsure[set] = set_unsure[set] || doubt;
+          // the refused fill makes invalid every way with its own tag
+          for (int w = 0; w < 4; w++)
+            if (mirror[set][w].used && mirror[set][w].mtag == entry.mtag) begin
+              if (doubt) mirror[set][w].maybe_gone = 1'b1;
+              else kill_tag(set, entry.mtag);
+            end
           return;
         end
         round_robin[set] = (way + 1) % 4;
@@ -1556,6 +1639,9 @@ package ats_ref_pkg;
         return mask;
       if (invs[shared_inv].closed && cycle >= retire_sure(shared_inv))
         return only(V_STALE);
+      // a write that the way does not permit is judged before sharing
+      if (mask == only(V_NO_PERMISSION))
+        return invs[shared_inv].closed ? (mask | only(V_STALE)) : mask;
       if (cycle >= invs[shared_inv].arrival + MARK_BOUND && cycle >= invs[inv].arrival + MARK_BOUND)
         mask = only(V_UNRESOLVED);
       else
@@ -1630,6 +1716,38 @@ package ats_ref_pkg;
              only(V_UNTRACKED) | only(V_NOT_TRANSLATED);
     endfunction
 
+    // A large entry is marked at the invalidation request, so a second
+    // covering invalidation makes a pending entry shared from the next cycle
+    // on. A write that the entry does not permit stays V_NO_PERMISSION.
+    function verdict_mask_t large_shared_mask(verdict_mask_t mask, int inv, int shared_inv);
+      if (shared_inv < 0 || invs[inv].closed)
+        return mask;
+      if (invs[shared_inv].closed && cycle >= retire_sure(shared_inv))
+        return only(V_STALE);
+      if (mask == only(V_PASS))
+        mask = only(V_UNRESOLVED);
+      if (invs[shared_inv].closed)
+        mask |= only(V_STALE);
+      return mask;
+    endfunction
+
+    function verdict_mask_t large_mask(int index, bit is_write, verdict_mask_t miss);
+      verdict_mask_t mask;
+      mask = hit_mask(is_write, large_entries[index].write, large_entries[index].inv, 1'b1);
+      mask = large_shared_mask(mask, large_entries[index].inv, large_entries[index].shared_inv);
+      if (large_entries[index].disputed)
+        mask = wide_mask();
+      if (large_entries[index].uncertain || cycle < large_entries[index].fill_cycle + FILL_SETTLE)
+        mask |= miss;
+      return mask;
+    endfunction
+
+    function void large_insert(logic [127:0] tlp, int index, verdict_mask_t mask);
+      void'(cam_insert(tlp, mask, 9'(index), mask == only(V_PASS), -1, -1, index, large_entries[index].inv,
+                       large_entries[index].ubase, large_entries[index].mask,
+                       large_entries[index].pasid_valid, large_entries[index].pasid));
+    endfunction
+
     function verdict_mask_t lookup(logic [127:0] tlp, bit insert);
       logic [51:0]   page;
       bit            is_write;
@@ -1645,14 +1763,22 @@ package ats_ref_pkg;
       verdict_mask_t mask;
       verdict_mask_t way_verdicts;
       verdict_mask_t miss;
+      verdict_mask_t mirror_verdicts;
+      verdict_mask_t large_verdicts;
+      verdict_mask_t entry_verdicts;
+      int            large_hits;
       page     = tlp[127:76];
       is_write = tlp[6];
 
       if (page[51:32] != 0)
         return only(V_UNTRACKED);
 
-      replica_reads++;
       set  = mirror_set(page[31:0], seen_seed);
+      if (!looking_back) begin
+        replica_reads++;
+        if (cycle < prior_until[set])
+          return look_back(tlp, insert, set);
+      end
       miss = (evicted[set] || large_lost) ? only(V_UNTRACKED) : only(V_NOT_TRANSLATED);
       if (evicted_maybe[set] || large_lost_maybe)
         miss |= only(V_UNTRACKED);
@@ -1685,51 +1811,84 @@ package ats_ref_pkg;
         way = live_way;
       else if (live_sure == 1)
         way = sure_way;
-      index = -1;
+      // every large-table entry that holds the page is a hit of its own, and
+      // a read takes the lowest one that lets it pass
+      index      = -1;
+      large_hits = 0;
+      large_verdicts = '0;
       foreach (large_entries[i])
-        if (large_entries[i].used && ((page[31:0] & ~large_entries[i].mask[31:0]) == large_entries[i].tbase))
-          index = i;
+        if (large_entries[i].used && ((page[31:0] & ~large_entries[i].mask[31:0]) == large_entries[i].tbase)) begin
+          entry_verdicts = large_mask(i, is_write, miss);
+          large_verdicts = (large_hits == 0) ? entry_verdicts : best_of(large_verdicts, entry_verdicts);
+          large_hits++;
+          if (index < 0 && entry_verdicts[V_PASS])
+            index = i;
+        end
 
       // the verdict of a lone uncertain way tells whether its fill was taken
-      if (matching == 1 && index < 0 && mirror[set][way].learnable && mirror[set][way].uncertain &&
+      if (!looking_back && matching == 1 && large_hits == 0 && mirror[set][way].learnable && mirror[set][way].uncertain &&
           !mirror[set][way].maybe_gone && !mirror[set][way].disputed && !ghost_of(set, page[31:7]) &&
           cycle >= mirror[set][way].fill_cycle + FILL_SETTLE)
         last_learn = '{valid: 1'b1, set: set, way: way, mtag: mirror[set][way].mtag,
                        fill_cycle: mirror[set][way].fill_cycle};
 
-      // a read that more than one live way could serve is counted, not tracked,
-      // and a way that may or may not be live leaves either
+      // Each hit is judged alone and the best verdict wins. A read that more
+      // than one live way could serve is counted, not tracked, and a way that
+      // may or may not be live leaves either. A mirror way takes the read
+      // before a large-table entry.
       if (way >= 0) begin
-        if (insert && !is_write && live_sure > 1) begin
-          if (mask == only(V_PASS)) untracked_sure++;
-          else if (mask[V_PASS]) untracked_maybe++;
-        end else if (insert && !is_write) begin
+        mirror_verdicts = mask;
+        if (large_hits > 0)
+          mask = best_of(mask, large_verdicts);
+        if (insert && !is_write && mirror_verdicts[V_PASS] && live_sure > 1) begin
+          if (mirror_verdicts == only(V_PASS)) untracked_sure++;
+          else untracked_maybe++;
+        end else if (insert && !is_write && mirror_verdicts[V_PASS]) begin
           insert_doubt = live > 1;
-          if (insert_doubt && mask[V_PASS]) untracked_maybe++;
-          mask = cam_insert(tlp, mask, {set[6:0], way[1:0]}, !set_unsure[set] && (live <= 1 || live_sure == 1),
-                            set, way, -1, mirror[set][way].inv, mirror[set][way].upage, '0,
-                            mirror[set][way].pasid_valid, mirror[set][way].pasid);
+          if (insert_doubt) untracked_maybe++;
+          void'(cam_insert(tlp, mirror_verdicts, {set[6:0], way[1:0]}, !set_unsure[set] && (live <= 1 || live_sure == 1),
+                           set, way, -1, mirror[set][way].inv, mirror[set][way].upage, '0,
+                           mirror[set][way].pasid_valid, mirror[set][way].pasid));
           insert_doubt = 1'b0;
-        end
+        end else if (insert && !is_write && index >= 0)
+          large_insert(tlp, index, large_mask(index, is_write, miss));
         return mask;
       end
 
-      if (index >= 0) begin
-        mask = hit_mask(is_write, large_entries[index].write, large_entries[index].inv, 1'b1);
-        if (large_entries[index].disputed)
-          mask = wide_mask();
-        if (large_entries[index].uncertain || cycle < large_entries[index].fill_cycle + FILL_SETTLE)
-          mask |= miss;
-        if (insert && !is_write)
-          mask = cam_insert(tlp, mask, 9'(index), 1'b1, -1, -1, index, large_entries[index].inv,
-                            large_entries[index].ubase, large_entries[index].mask,
-                            large_entries[index].pasid_valid, large_entries[index].pasid);
-        return mask;
+      if (large_hits > 0) begin
+        if (insert && !is_write && index >= 0)
+          large_insert(tlp, index, large_mask(index, is_write, miss));
+        return large_verdicts;
       end
       foreach (ghosts[set][i])
         if (ghosts[set][i].mtag == page[31:7])
           return miss | wide_mask();
       return miss;
+    endfunction
+
+    // Before a fill's bound a lookup may see its set before or after the
+    // fill. A read is entered once, on the state that lets it pass, and as
+    // one that may not be in the checker when the two states differ.
+    function verdict_mask_t look_back(logic [127:0] tlp, bit insert, int set);
+      way_t          now [4];
+      verdict_mask_t later;
+      verdict_mask_t earlier;
+      now          = mirror[set];
+      looking_back = 1'b1;
+      mirror[set]  = prior[set];
+      earlier       = lookup(tlp, 1'b0);
+      mirror[set]  = now;
+      later        = lookup(tlp, 1'b0);
+      if (insert) begin
+        prior_doubt = (earlier != later);
+        if (!later[V_PASS] && earlier[V_PASS])
+          mirror[set] = prior[set];
+        void'(lookup(tlp, 1'b1));
+        mirror[set] = now;
+        prior_doubt = 1'b0;
+      end
+      looking_back = 1'b0;
+      return later | earlier;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1769,7 +1928,7 @@ package ats_ref_pkg;
       bit   uncertain;
       if (!mask[V_PASS])
         return mask;
-      uncertain = (mask != only(V_PASS)) || insert_doubt;
+      uncertain = (mask != only(V_PASS)) || insert_doubt || prior_doubt;
       entry = '{default: '0};
 
       entry.requester   = tlp[35:20];
@@ -1984,8 +2143,13 @@ package ats_ref_pkg;
             large_lost_maybe = 1'b1;
           end else if (large_entries[i].inv < 0)
             large_entries[i].inv = index;
-          else if (!invs[large_entries[i].inv].closed)
-            large_entries[i].disputed = 1'b1;
+          else if (!invs[large_entries[i].inv].closed) begin
+            // either may be kept as the first when both arrive in one cycle
+            if (large_entries[i].shared_inv >= 0 || invs[large_entries[i].inv].arrival == cycle)
+              large_entries[i].disputed = 1'b1;
+            else
+              large_entries[i].shared_inv = index;
+          end
         end
       foreach (cam[i])
         if (covers(index, cam[i].upage, cam[i].umask, cam[i].pasid_valid, cam[i].pasid)) begin
