@@ -330,9 +330,12 @@ module ats_tracer
   logic [H2D_SLOTS-1:0][PASID_W-1:0]       inv_new_pasid;
   logic [H2D_SLOTS-1:0]                    inv_new_pasid_valid;
   logic [H2D_SLOTS-1:0]                    inv_new_global;
+  logic [H2D_SLOTS-1:0]                    inv_accept;
+  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]  inv_accept_number;
   logic [H2D_SLOTS-1:0]                    large_mark_valid;
   logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] large_mark_entries;
-  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]  large_mark_number;
+  logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]    large_mark_set;
+  logic [LARGE_ENTRIES-1:0]                large_named;
 
   logic [D2H_SLOTS-1:0]                   lk_valid;
   verdict_t [D2H_SLOTS-1:0]               lk_code;
@@ -401,9 +404,13 @@ module ats_tracer
     .inv_new_pasid       (inv_new_pasid),
     .inv_new_pasid_valid (inv_new_pasid_valid),
     .inv_new_global      (inv_new_global),
+    .inv_accept          (inv_accept),
+    .inv_accept_number   (inv_accept_number),
+    .inv_slot            (r2_slot[SLOTS-1:D2H_SLOTS]),
     .large_mark_valid    (large_mark_valid),
     .large_mark_entries  (large_mark_entries),
-    .large_mark_number   (large_mark_number),
+    .large_mark_set      (large_mark_set),
+    .large_named         (large_named),
     .lk_valid            (lk_valid),
     .lk_code             (lk_code),
     .lk_entry            (lk_entry),
@@ -430,9 +437,6 @@ module ats_tracer
   logic                                    late_flush;
   logic                                    visit_valid;
   logic [7:0]                              visit_row;
-  logic [H2D_SLOTS-1:0]                    lmark_valid;
-  logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] lmark_entries;
-  logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]    lmark_set;
   logic                                    settle;
   logic                                    seed_mark;
   logic [ITAG_COUNT-1:0]                   seed_itags;
@@ -456,6 +460,8 @@ module ats_tracer
     .inv_new_pasid       (inv_new_pasid),
     .inv_new_pasid_valid (inv_new_pasid_valid),
     .inv_new_global      (inv_new_global),
+    .inv_accept          (inv_accept),
+    .inv_accept_number   (inv_accept_number),
     .fill_next_valid     (fill_next_valid),
     .fill_next_record    (fill_next_record),
     .fill_next_mask      (fill_next_mask),
@@ -477,9 +483,9 @@ module ats_tracer
     .upd_state           (upd_state),
     .lk_number           (lk_number),
     .ins_itag_mask       (ins_itag_mask),
-    .large_mark_valid    (large_mark_valid),
-    .large_mark_entries  (large_mark_entries),
-    .large_mark_number   (large_mark_number),
+    .large_mark_valid    ('0),
+    .large_mark_entries  ('0),
+    .large_mark_number   ('0),
     .cls_valid           (cls_valid),
     .cls_itags           (cls_itags),
     .cls_early           (cls_early),
@@ -491,9 +497,9 @@ module ats_tracer
     .late_flush          (late_flush),
     .visit_valid         (visit_valid),
     .visit_row           (visit_row),
-    .lmark_valid         (lmark_valid),
-    .lmark_entries       (lmark_entries),
-    .lmark_set           (lmark_set),
+    .lmark_valid         (),
+    .lmark_entries       (),
+    .lmark_set           (),
     .seed_mark           (seed_mark),
     .seed_itags          (seed_itags),
     .settle              (settle),
@@ -522,7 +528,6 @@ module ats_tracer
   logic [EVENT_W-1:0]                    replace_record;
   logic [2:0]                            cam_untracked;
   logic [2:0]                            cam_lost;
-  logic [LARGE_ENTRIES-1:0]              large_named;
 
   order_cam #(
     .CAM_DEPTH (CAM_DEPTH)
@@ -555,9 +560,9 @@ module ats_tracer
     .late_flush       (late_flush),
     .visit_valid      (visit_valid),
     .visit_row        (visit_row),
-    .lmark_valid      (lmark_valid),
-    .lmark_entries    (lmark_entries),
-    .lmark_set        (lmark_set),
+    .lmark_valid      (large_mark_valid),
+    .lmark_entries    (large_mark_entries),
+    .lmark_set        (large_mark_set),
     .seed_mark        (seed_mark),
     .seed_itags       (seed_itags),
     .settle           (settle),

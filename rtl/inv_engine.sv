@@ -32,6 +32,10 @@ module inv_engine
   output logic [H2D_SLOTS-1:0]                   inv_new_pasid_valid,
   output logic [H2D_SLOTS-1:0]                   inv_new_global,
 
+  // invalidations accepted at R2, before their register, to the large table
+  output logic [H2D_SLOTS-1:0]                   inv_accept,
+  output logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0] inv_accept_number,
+
   // fills from the mirror
   input  logic                                   fill_next_valid,
   input  logic [63:0]                            fill_next_record,
@@ -444,6 +448,9 @@ module inv_engine
 
     close_all = slot_close[0] | slot_close[1] | slot_close[2] | slot_close[3];
   end
+
+  assign inv_accept        = accept;
+  assign inv_accept_number = accept_number;
 
   // --------------------------------------------------------------------------
   // Closed numbers of each slot, R3

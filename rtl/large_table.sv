@@ -18,18 +18,30 @@ module large_table
   input  logic                                      fill_pasid_valid,
   input  logic                                      fill_write,
   input  logic                                      fill_dropped,
+  output logic                                      fill_refused,
   output logic                                      lost,
 
-  // search by the four lookups
-  input  logic [D2H_SLOTS-1:0][TPAGE_W-1:0]         search_page,
-  output logic [D2H_SLOTS-1:0]                      search_live,
-  output logic [D2H_SLOTS-1:0]                      search_stale,
-  output logic [D2H_SLOTS-1:0][2:0]                 search_index,
-  output logic [D2H_SLOTS-1:0][STATE_W-1:0]         search_state,
-  output logic [D2H_SLOTS-1:0]                      search_write,
-  output logic [D2H_SLOTS-1:0]                      search_shared,
+  // entries that tracked reads name
+  input  logic [LARGE_ENTRIES-1:0]                  held_named,
+  input  logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]   lookup_named,
+  output logic [LARGE_ENTRIES-1:0]                  recent_fill,
 
-  // invalidations, slot 4 ahead of slot 5
+  // search by the four lookups at R2, results at R3
+  input  logic [D2H_SLOTS-1:0][TPAGE_W-1:0]         search_page,
+  output logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]   hit_live,
+  output logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]   hit_stale,
+  output logic [LARGE_ENTRIES-1:0][STATE_W-1:0]     entry_state,
+  output logic [LARGE_ENTRIES-1:0]                  entry_pending,
+  output logic [LARGE_ENTRIES-1:0]                  entry_closed,
+  output logic [LARGE_ENTRIES-1:0]                  entry_shared,
+  output logic [LARGE_ENTRIES-1:0]                  entry_write,
+
+  // invalidations accepted at R2, slot 4 ahead of slot 5
+  input  logic [H2D_SLOTS-1:0]                      inv_accept,
+  input  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    inv_accept_number,
+  input  slot_info_t [H2D_SLOTS-1:0]                inv_slot,
+
+  // the same invalidations a cycle later, for the fill check
   input  logic [H2D_SLOTS-1:0]                      inv_new_valid,
   input  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    inv_new_number,
   input  logic [H2D_SLOTS-1:0][UPAGE_W-1:0]         inv_new_base,
@@ -37,15 +49,19 @@ module large_table
   input  logic [H2D_SLOTS-1:0][PASID_W-1:0]         inv_new_pasid,
   input  logic [H2D_SLOTS-1:0]                      inv_new_pasid_valid,
   input  logic [H2D_SLOTS-1:0]                      inv_new_global,
-  input  logic [INV_NUMBERS-1:0]                    closed_before,
 
-  // entries covered by each new invalidation
+  // numbers closed before this cycle and closing in it
+  input  logic [INV_NUMBERS-1:0]                    closed_before,
+  input  logic [INV_NUMBERS-1:0]                    closed_this,
+
+  // entries covered by each new invalidation, to the checker
   output logic [H2D_SLOTS-1:0]                      mark_valid,
   output logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0]   mark_entries,
-  output logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    mark_number
+  output logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]      mark_set
 );
 
-  localparam int INDEX_W = $clog2(LARGE_ENTRIES);
+  localparam int INDEX_W    = $clog2(LARGE_ENTRIES);
+  localparam int MARK_DELAY = 4;
 
   // --------------------------------------------------------------------------
   // Entries
@@ -66,6 +82,7 @@ module large_table
   logic [LARGE_ENTRIES-1:0]               is_valid;
   logic [LARGE_ENTRIES-1:0]               is_stale;
   logic [LARGE_ENTRIES-1:0]               is_live;
+  logic [LARGE_ENTRIES-1:0]               is_pending;
   logic [LARGE_ENTRIES-1:0][UPAGE_W-1:0]  mask;
 
   // Mask bit b is set below the size. The size is split into eights, so the
@@ -78,119 +95,169 @@ module large_table
     return result;
   endfunction
 
+  function automatic logic pasids_match(input logic               inv_pasid_valid,
+                                        input logic [PASID_W-1:0] inv_pasid,
+                                        input logic               inv_global,
+                                        input logic               own_pasid_valid,
+                                        input logic [PASID_W-1:0] own_pasid);
+    logic both;
+    logic neither;
+    both    = inv_pasid_valid && own_pasid_valid && inv_pasid == own_pasid;
+    neither = !inv_pasid_valid && !own_pasid_valid;
+    return inv_global || both || neither;
+  endfunction
+
   always_comb begin
     for (int e = 0; e < LARGE_ENTRIES; e++) begin
-      is_valid[e] = state_q[e] == S_VALID;
-      is_stale[e] = state_q[e] == S_STALE;
-      is_live[e]  = state_q[e] != S_INVALID && !is_stale[e];
-      mask[e]     = range_mask(size_q[e]);
+      is_valid[e]   = state_q[e] == S_VALID;
+      is_stale[e]   = state_q[e] == S_STALE;
+      is_pending[e] = state_q[e] >= S_PENDING;
+      is_live[e]    = is_valid[e] || is_pending[e];
+      mask[e]       = range_mask(size_q[e]);
     end
   end
 
   // --------------------------------------------------------------------------
   // Search
   // --------------------------------------------------------------------------
+  // Every entry of the page is reported, live and stale apart, and each
+  // lookup judges them side by side. The entry fields are the same for all
+  // four lookups, so they are registered once.
+  logic [2**STATE_W-1:0]    closed_by_state;
+  logic [LARGE_ENTRIES-1:0] closed_soon;
+
+  assign closed_by_state = {closed_before | closed_this, 3'b000};
+
   always_comb begin
+    for (int e = 0; e < LARGE_ENTRIES; e++) begin
+      closed_soon[e] = is_pending[e] && closed_by_state[state_q[e]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int k = 0; k < D2H_SLOTS; k++) begin
-      logic [LARGE_ENTRIES-1:0] page_hit;
-      search_live[k]  = 1'b0;
-      search_stale[k] = 1'b0;
-      search_index[k] = '0;
-      search_state[k] = S_INVALID;
-      search_write[k] = 1'b0;
-      search_shared[k] = 1'b0;
-
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
-        page_hit[e] = ((search_page[k] ^ tbase_q[e]) & ~mask[e][TPAGE_W-1:0]) == '0;
-      end
-
-      // lowest live entry, else lowest stale entry
-      for (int e = LARGE_ENTRIES - 1; e >= 0; e--) begin
-        if (page_hit[e] && is_stale[e] && !search_live[k]) begin
-          search_stale[k] = 1'b1;
-          search_index[k] = INDEX_W'(e);
-          search_state[k] = state_q[e];
-          search_write[k] = write_q[e];
-          search_shared[k] = shared_q[e];
-        end
-      end
-      for (int e = LARGE_ENTRIES - 1; e >= 0; e--) begin
-        if (page_hit[e] && is_live[e]) begin
-          search_live[k]  = 1'b1;
-          search_index[k] = INDEX_W'(e);
-          search_state[k] = state_q[e];
-          search_write[k] = write_q[e];
-          search_shared[k] = shared_q[e];
-        end
+        logic page_hit;
+        page_hit        = ((search_page[k] ^ tbase_q[e]) & ~mask[e][TPAGE_W-1:0]) == '0;
+        hit_live[k][e]  <= page_hit && is_live[e];
+        hit_stale[k][e] <= page_hit && is_stale[e];
       end
     end
+    entry_state   <= state_q;
+    entry_pending <= is_pending;
+    entry_closed  <= closed_soon;
+    entry_shared  <= shared_q & is_pending;
+    entry_write   <= write_q;
   end
 
   // --------------------------------------------------------------------------
   // Cover by new invalidations
   // --------------------------------------------------------------------------
+  // Entries are covered in the cycle in which the engine accepts the
+  // invalidation, so that a request of the next header cycle sees the cover.
   // A valid entry is written pending with the older of the new numbers. An
   // entry that also falls under another open invalidation is flagged shared,
   // because one state field names one number, and lookups report it
-  // unresolved until that number closes.
+  // unresolved until that number closes. A stale entry keeps its state but
+  // is still reported to the checker, whose reads on it are then outstanding
+  // at the new close.
   logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] covered;
   logic [LARGE_ENTRIES-1:0]                covered_any;
   logic [LARGE_ENTRIES-1:0]                becomes_shared;
+  logic [STATE_W-1:0]                      pending_first;
+  logic [STATE_W-1:0]                      pending_second;
+
+  assign pending_first  = S_PENDING + inv_accept_number[0];
+  assign pending_second = S_PENDING + inv_accept_number[1];
 
   always_comb begin
     for (int i = 0; i < H2D_SLOTS; i++) begin
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
         logic range_hit;
         logic pasid_hit;
-        range_hit = ((inv_new_base[i] ^ ubase_q[e]) & ~(inv_new_mask[i] | mask[e])) == '0;
-        if (inv_new_pasid_valid[i]) begin
-          pasid_hit = pasid_valid_q[e] && (inv_new_global[i] || pasid_q[e] == inv_new_pasid[i]);
-        end else begin
-          pasid_hit = !pasid_valid_q[e];
-        end
-        covered[i][e] = inv_new_valid[i] && is_live[e] && range_hit && pasid_hit;
+        range_hit = ((inv_slot[i].page[UPAGE_W-1:0] ^ ubase_q[e]) & ~(inv_slot[i].range_mask | mask[e])) == '0;
+        pasid_hit = pasids_match(inv_slot[i].pasid_valid, inv_slot[i].pasid, inv_slot[i].inv_global,
+                                 pasid_valid_q[e], pasid_q[e]);
+        covered[i][e] = inv_accept[i] && (is_live[e] || is_stale[e]) && range_hit && pasid_hit;
       end
     end
     for (int e = 0; e < LARGE_ENTRIES; e++) begin
       covered_any[e]    = covered[0][e] || covered[1][e];
-      becomes_shared[e] = is_valid[e] ? covered[0][e] && covered[1][e] : covered_any[e];
+      becomes_shared[e] = is_valid[e] ? covered[0][e] && covered[1][e] : is_pending[e] && covered_any[e];
     end
   end
 
   // --------------------------------------------------------------------------
   // Close
   // --------------------------------------------------------------------------
-  // The closed set is indexed by the state code, so pending n (code n + 3)
-  // needs no subtraction.
-  logic [2**STATE_W-1:0]   closed_by_state;
-  logic [LARGE_ENTRIES-1:0] closing;
-
-  assign closed_by_state = {closed_before, 3'b000};
-
   // The close is registered and applied a cycle later, to keep the number
   // select off the state update. A pending entry changes only by a close or a
-  // fill, so an entry still pending then still holds the closed number, and a
-  // lookup in between sees its number closed and reports it stale.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < LARGE_ENTRIES; e++) begin
-      closing[e] <= state_q[e] >= S_PENDING && closed_by_state[state_q[e]];
-    end
-  end
+  // fill, so an entry still pending then and not written since still holds
+  // the closed number.
+  logic [LARGE_ENTRIES-1:0] filled_q;
+  logic [LARGE_ENTRIES-1:0] filled_before_q;
+
+  assign recent_fill = filled_q | filled_before_q;
 
   // --------------------------------------------------------------------------
   // Allocation
   // --------------------------------------------------------------------------
-  // Entries are replaced in plain round-robin order. Replacing a live entry,
-  // or dropping a fill, loses a translation that the device may still use.
-  logic [INDEX_W-1:0] fill_index;
+  // Entries are replaced in round-robin order, passing over entries that a
+  // read names. Such a read is in the checker, waiting for its insert, or at
+  // the lookup's last stage. A read judged in the fill's cycle or the one
+  // before is not seen here, so the lookup counts it as untracked when its
+  // entry was written in the two cycles after its search. Replacing a live
+  // entry, refusing a fill or dropping one loses a translation that the
+  // device may still use.
+  logic [LARGE_ENTRIES-1:0] lookup_named_q;
+  logic [LARGE_ENTRIES-1:0] lookup_named_any;
+  logic [LARGE_ENTRIES-1:0] named;
+  logic [INDEX_W-1:0]       fill_index;
+  logic                     fill_found;
+  logic                     fill_write_now;
 
-  assign fill_index = victim_q;
-  assign lost       = lost_q;
+  always_comb begin
+    lookup_named_any = '0;
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      lookup_named_any = lookup_named_any | lookup_named[k];
+    end
+  end
+
+  assign named = held_named | lookup_named_any | lookup_named_q;
+
+  always_comb begin
+    fill_index = victim_q;
+    fill_found = 1'b0;
+    for (int step = LARGE_ENTRIES - 1; step >= 0; step--) begin
+      logic [INDEX_W-1:0] index;
+      index = victim_q + INDEX_W'(step);
+      if (!named[index]) begin
+        fill_index = index;
+        fill_found = 1'b1;
+      end
+    end
+  end
+
+  assign fill_write_now = fill_valid && fill_found;
+  assign fill_refused   = fill_valid && !fill_found;
+  assign lost           = lost_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_named_q  <= '0;
+      filled_q        <= '0;
+      filled_before_q <= '0;
+    end else begin
+      lookup_named_q  <= lookup_named_any;
+      filled_q        <= fill_write_now ? LARGE_ENTRIES'(1) << fill_index : '0;
+      filled_before_q <= filled_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       lost_q <= 1'b0;
-    end else if ((fill_valid && is_live[fill_index]) || fill_dropped) begin
+    end else if (fill_refused || (fill_write_now && is_live[fill_index]) || fill_dropped) begin
       lost_q <= 1'b1;
     end
   end
@@ -199,37 +266,45 @@ module large_table
   // New invalidations meeting the fill
   // --------------------------------------------------------------------------
   // The engine checked the fill against the ranges in use a cycle earlier.
-  // An invalidation that arrives in the fill's own cycle finds no live entry
-  // to cover, so the fill is written pending on it here instead.
+  // Invalidations registered or accepted in the fill's own cycle find no
+  // live entry to cover, so the fill is written pending on the first of them
+  // that covers it instead, the registered ones being older.
   logic [UPAGE_W-1:0]   fill_mask;
-  logic [H2D_SLOTS-1:0] fill_covered;
-  logic [STATE_W-1:0]   pending_first;
-  logic [STATE_W-1:0]   pending_second;
+  logic [H2D_SLOTS-1:0] fill_covered_new;
+  logic [H2D_SLOTS-1:0] fill_covered_accept;
   logic [STATE_W-1:0]   fill_state;
+  logic                 fill_shared;
 
-  assign fill_mask      = range_mask(fill_size);
-  assign pending_first  = S_PENDING + inv_new_number[0];
-  assign pending_second = S_PENDING + inv_new_number[1];
+  assign fill_mask = range_mask(fill_size);
 
   always_comb begin
     for (int i = 0; i < H2D_SLOTS; i++) begin
-      logic range_hit;
-      logic pasid_hit;
-      range_hit = ((inv_new_base[i] ^ fill_upage) & ~(inv_new_mask[i] | fill_mask)) == '0;
-      if (inv_new_pasid_valid[i]) begin
-        pasid_hit = fill_pasid_valid && (inv_new_global[i] || fill_pasid == inv_new_pasid[i]);
-      end else begin
-        pasid_hit = !fill_pasid_valid;
-      end
-      fill_covered[i] = inv_new_valid[i] && range_hit && pasid_hit;
+      logic new_range_hit;
+      logic new_pasid_hit;
+      logic accept_range_hit;
+      logic accept_pasid_hit;
+      new_range_hit    = ((inv_new_base[i] ^ fill_upage) & ~(inv_new_mask[i] | fill_mask)) == '0;
+      new_pasid_hit    = pasids_match(inv_new_pasid_valid[i], inv_new_pasid[i], inv_new_global[i],
+                                      fill_pasid_valid, fill_pasid);
+      accept_range_hit = ((inv_slot[i].page[UPAGE_W-1:0] ^ fill_upage) &
+                          ~(inv_slot[i].range_mask | fill_mask)) == '0;
+      accept_pasid_hit = pasids_match(inv_slot[i].pasid_valid, inv_slot[i].pasid, inv_slot[i].inv_global,
+                                      fill_pasid_valid, fill_pasid);
+      fill_covered_new[i]    = inv_new_valid[i] && new_range_hit && new_pasid_hit;
+      fill_covered_accept[i] = inv_accept[i] && accept_range_hit && accept_pasid_hit;
     end
-    if (fill_covered[0]) begin
+    if (fill_covered_new[0]) begin
+      fill_state = S_PENDING + inv_new_number[0];
+    end else if (fill_covered_new[1]) begin
+      fill_state = S_PENDING + inv_new_number[1];
+    end else if (fill_covered_accept[0]) begin
       fill_state = pending_first;
-    end else if (fill_covered[1]) begin
+    end else if (fill_covered_accept[1]) begin
       fill_state = pending_second;
     end else begin
       fill_state = S_VALID;
     end
+    fill_shared = $countones({fill_covered_new, fill_covered_accept}) > 1;
   end
 
   // --------------------------------------------------------------------------
@@ -242,7 +317,7 @@ module large_table
       victim_q <= '0;
     end else begin
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
-        if (closing[e] && state_q[e] >= S_PENDING) begin
+        if (entry_closed[e] && !filled_q[e] && is_pending[e]) begin
           state_q[e] <= S_STALE;
         end else if (is_valid[e] && covered[0][e]) begin
           state_q[e] <= pending_first;
@@ -250,9 +325,9 @@ module large_table
           state_q[e] <= pending_second;
         end
       end
-      if (fill_valid) begin
+      if (fill_write_now) begin
         state_q[fill_index] <= fill_state;
-        victim_q            <= victim_q + 1'b1;
+        victim_q            <= fill_index + 1'b1;
       end
     end
   end
@@ -262,8 +337,8 @@ module large_table
       shared_q <= '0;
     end else begin
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
-        if (fill_valid && fill_index == INDEX_W'(e)) begin
-          shared_q[e] <= fill_covered[0] && fill_covered[1];
+        if (fill_write_now && fill_index == INDEX_W'(e)) begin
+          shared_q[e] <= fill_shared;
         end else if (becomes_shared[e]) begin
           shared_q[e] <= 1'b1;
         end
@@ -272,7 +347,7 @@ module large_table
   end
 
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
+    if (fill_write_now) begin
       tbase_q[fill_index]       <= fill_tpage & ~fill_mask[TPAGE_W-1:0];
       ubase_q[fill_index]       <= fill_upage & ~fill_mask;
       size_q[fill_index]        <= fill_size;
@@ -285,21 +360,42 @@ module large_table
   // --------------------------------------------------------------------------
   // Mark report
   // --------------------------------------------------------------------------
-  // The report of the last cover before a clear still goes out, because the
-  // checker keeps its reads across a HASH_SEED write.
+  // The mark reaches the checker four cycles after the cover, together with
+  // the reads of the invalidation's own header cycle, which looked up the
+  // entry before the cover, and one cycle ahead of the earliest close of the
+  // ITag. The ITag travels as its code and the report of the last cover
+  // before a clear still goes out, because the checker keeps its reads
+  // across a HASH_SEED write.
+  logic [MARK_DELAY-1:0][H2D_SLOTS-1:0]                    mark_valid_q;
+  logic [MARK_DELAY-1:0][H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] mark_entries_q;
+  logic [MARK_DELAY-1:0][H2D_SLOTS-1:0][ITAG_W-1:0]        mark_itag_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mark_valid <= '0;
+      mark_valid_q <= '0;
     end else begin
-      for (int i = 0; i < H2D_SLOTS; i++) begin
-        mark_valid[i] <= |covered[i];
+      mark_valid_q[0] <= {covered[1] != '0, covered[0] != '0};
+      for (int d = 1; d < MARK_DELAY; d++) begin
+        mark_valid_q[d] <= mark_valid_q[d-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    mark_entries <= covered;
-    mark_number  <= inv_new_number;
+    mark_entries_q[0] <= covered;
+    mark_itag_q[0]    <= {inv_slot[1].itag, inv_slot[0].itag};
+    for (int d = 1; d < MARK_DELAY; d++) begin
+      mark_entries_q[d] <= mark_entries_q[d-1];
+      mark_itag_q[d]    <= mark_itag_q[d-1];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < H2D_SLOTS; i++) begin
+      mark_valid[i]   = mark_valid_q[MARK_DELAY-1][i];
+      mark_entries[i] = mark_entries_q[MARK_DELAY-1][i];
+      mark_set[i]     = ITAG_COUNT'(1) << mark_itag_q[MARK_DELAY-1][i];
+    end
   end
 
 endmodule

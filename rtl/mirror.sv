@@ -69,6 +69,9 @@ module mirror
   input  logic [7:0]                                start_row,
 
   // new invalidations, for the large table
+  input  logic [H2D_SLOTS-1:0]                      inv_accept,
+  input  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    inv_accept_number,
+  input  slot_info_t [H2D_SLOTS-1:0]                inv_slot,
   input  logic [H2D_SLOTS-1:0]                      inv_new_valid,
   input  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    inv_new_number,
   input  logic [H2D_SLOTS-1:0][UPAGE_W-1:0]         inv_new_base,
@@ -78,7 +81,8 @@ module mirror
   input  logic [H2D_SLOTS-1:0]                      inv_new_global,
   output logic [H2D_SLOTS-1:0]                      large_mark_valid,
   output logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0]   large_mark_entries,
-  output logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]    large_mark_number,
+  output logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]      large_mark_set,
+  input  logic [LARGE_ENTRIES-1:0]                  large_named,
 
   // lookup results at R4
   output logic [D2H_SLOTS-1:0]                      lk_valid,
@@ -386,6 +390,7 @@ module mirror
   logic                           alloc_room;
   logic                           alloc_commit;
   logic                           alloc_lost;
+  logic                           large_refused;
   logic                           alloc_done;
   logic                           refused;
   logic                           need_source;
@@ -643,7 +648,8 @@ module mirror
   assign fill_entry   = {alloc_fill.set, kill_mode ? kill_way : alloc_way};
   assign fill_record  = {NO_NUMBER, !kill_mode, alloc_fill.pasid_valid, alloc_fill.pasid, alloc_fill.upage};
   assign alloc_commit = fill_valid && fill_ready;
-  assign alloc_lost   = deciding && (alloc_large ? clear_active || refused : refused || !alloc_found || clear_active);
+  assign alloc_lost   = deciding && (alloc_large ? clear_active || refused || large_refused
+                                                  : refused || !alloc_found || clear_active);
 
   // way taken from another page, for the CAM
   always_ff @(posedge clk) begin
@@ -966,18 +972,24 @@ module mirror
   // --------------------------------------------------------------------------
   // Large table
   // --------------------------------------------------------------------------
-  logic [D2H_SLOTS-1:0][TPAGE_W-1:0]   search_page;
-  logic [D2H_SLOTS-1:0]                large_live;
-  logic [D2H_SLOTS-1:0]                large_stale;
-  logic [D2H_SLOTS-1:0][2:0]           large_index;
-  logic [D2H_SLOTS-1:0][STATE_W-1:0]   large_state;
-  logic [D2H_SLOTS-1:0]                large_shared;
-  logic [D2H_SLOTS-1:0]                large_write;
-  logic                                large_lost;
+  logic [D2H_SLOTS-1:0][TPAGE_W-1:0]                    search_page;
+  logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]              large_live;
+  logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]              large_stale;
+  logic [LARGE_ENTRIES-1:0][STATE_W-1:0]                large_state;
+  logic [LARGE_ENTRIES-1:0]                             large_pending;
+  logic [LARGE_ENTRIES-1:0]                             large_closed;
+  logic [LARGE_ENTRIES-1:0]                             large_shared;
+  logic [LARGE_ENTRIES-1:0]                             large_write;
+  logic [LARGE_ENTRIES-1:0]                             large_recent;
+  logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]              large_lookup_named;
+  logic [INV_NUMBERS-1:0]                               closed_this;
+  logic                                                 large_lost;
 
   always_comb begin
+    closed_this = '0;
     for (int k = 0; k < D2H_SLOTS; k++) begin
       search_page[k] = r2_slot[k].page[TPAGE_W-1:0];
+      closed_this    = closed_this | closed_by_slot[k];
     end
   end
 
@@ -993,14 +1005,22 @@ module mirror
     .fill_pasid_valid    (alloc_fill.pasid_valid),
     .fill_write          (alloc_fill.write),
     .fill_dropped        (large_dropped),
+    .fill_refused        (large_refused),
     .lost                (large_lost),
+    .held_named          (large_named),
+    .lookup_named        (large_lookup_named),
+    .recent_fill         (large_recent),
     .search_page         (search_page),
-    .search_live         (large_live),
-    .search_stale        (large_stale),
-    .search_index        (large_index),
-    .search_state        (large_state),
-    .search_shared       (large_shared),
-    .search_write        (large_write),
+    .hit_live            (large_live),
+    .hit_stale           (large_stale),
+    .entry_state         (large_state),
+    .entry_pending       (large_pending),
+    .entry_closed        (large_closed),
+    .entry_shared        (large_shared),
+    .entry_write         (large_write),
+    .inv_accept          (inv_accept),
+    .inv_accept_number   (inv_accept_number),
+    .inv_slot            (inv_slot),
     .inv_new_valid       (inv_new_valid),
     .inv_new_number      (inv_new_number),
     .inv_new_base        (inv_new_base),
@@ -1009,9 +1029,10 @@ module mirror
     .inv_new_pasid_valid (inv_new_pasid_valid),
     .inv_new_global      (inv_new_global),
     .closed_before       (closed_before),
+    .closed_this         (closed_this),
     .mark_valid          (large_mark_valid),
     .mark_entries        (large_mark_entries),
-    .mark_number         (large_mark_number)
+    .mark_set            (large_mark_set)
   );
 
   // --------------------------------------------------------------------------
@@ -1021,15 +1042,17 @@ module mirror
   // cycle, because those come first in link order. A miss counts as lost
   // when its set or the large table has lost a translation.
   logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0] closed_for_slot;
+  logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0] closed_lower;
   logic [D2H_SLOTS-1:0][SET_W-1:0]       lookup_set;
   logic [D2H_SLOTS-1:0]                  lookup_evicted;
 
   always_comb begin
     for (int k = 0; k < D2H_SLOTS; k++) begin
-      closed_for_slot[k] = closed_before;
+      closed_lower[k] = '0;
       for (int j = 0; j < k; j++) begin
-        closed_for_slot[k] = closed_for_slot[k] | closed_by_slot[j];
+        closed_lower[k] = closed_lower[k] | closed_by_slot[j];
       end
+      closed_for_slot[k] = closed_before | closed_lower[k];
     end
     for (int k = 0; k < D2H_SLOTS; k++) begin
       lookup_evicted[k] = evicted_q[lookup_set[k]] || large_lost;
@@ -1062,11 +1085,14 @@ module mirror
       .queue_data      (candidate_data),
       .large_live      (large_live[k]),
       .large_stale     (large_stale[k]),
-      .large_index     (large_index[k]),
-      .large_state     (large_state[k]),
-      .large_shared    (large_shared[k]),
-      .large_write     (large_write[k]),
+      .large_state     (large_state),
+      .large_pending   (large_pending),
+      .large_closed    (large_closed),
+      .large_shared    (large_shared),
+      .large_write     (large_write),
+      .large_recent    (large_recent),
       .closed          (closed_for_slot[k]),
+      .closed_lower    (closed_lower[k]),
       .shared          (shared_numbers),
       .ahead_valid     (ahead_valid),
       .pass_row        (pass_row),
@@ -1077,7 +1103,8 @@ module mirror
       .lk_large        (lk_large[k]),
       .lk_pending_open (lk_pending_open[k]),
       .lk_multiple     (lk_multiple[k]),
-      .lk_number       (lk_number[k])
+      .lk_number       (lk_number[k]),
+      .lk_large_named  (large_lookup_named[k])
     );
   end
 

@@ -36,16 +36,19 @@ module mirror_lookup
   input  logic [1:0][CANDIDATES-1:0]                queue_full,
   input  logic [1:0][CANDIDATES-1:0][MTAG_W:0]      queue_data,
 
-  // R2 large table result
-  input  logic                                      large_live,
-  input  logic                                      large_stale,
-  input  logic [2:0]                                large_index,
-  input  logic [STATE_W-1:0]                        large_state,
-  input  logic                                      large_write,
-  input  logic                                      large_shared,
+  // R3 large table entries of the page, and R4 entries written lately
+  input  logic [LARGE_ENTRIES-1:0]                  large_live,
+  input  logic [LARGE_ENTRIES-1:0]                  large_stale,
+  input  logic [LARGE_ENTRIES-1:0][STATE_W-1:0]     large_state,
+  input  logic [LARGE_ENTRIES-1:0]                  large_pending,
+  input  logic [LARGE_ENTRIES-1:0]                  large_closed,
+  input  logic [LARGE_ENTRIES-1:0]                  large_shared,
+  input  logic [LARGE_ENTRIES-1:0]                  large_write,
+  input  logic [LARGE_ENTRIES-1:0]                  large_recent,
 
   // R3 closed numbers and pass window
   input  logic [INV_NUMBERS-1:0]                    closed,
+  input  logic [INV_NUMBERS-1:0]                    closed_lower,
   input  logic [INV_NUMBERS-1:0]                    shared,
   input  logic                                      ahead_valid,
   input  logic [7:0]                                pass_row,
@@ -58,7 +61,8 @@ module mirror_lookup
   output logic                                      lk_large,
   output logic                                      lk_pending_open,
   output logic                                      lk_multiple,
-  output logic [INV_NUMBER_W-1:0]                   lk_number
+  output logic [INV_NUMBER_W-1:0]                   lk_number,
+  output logic [LARGE_ENTRIES-1:0]                  lk_large_named
 );
 
   localparam int WAYS = 2**WAY_W;
@@ -183,12 +187,6 @@ module mirror_lookup
   logic [WAYS-1:0]                    r3_stale;
   logic [WAYS-1:0][STATE_W-1:0]       r3_state;
   logic [WAYS-1:0]                    r3_write;
-  logic                               r3_large_live;
-  logic                               r3_large_stale;
-  logic [2:0]                         r3_large_index;
-  logic [STATE_W-1:0]                 r3_large_state;
-  logic                               r3_large_write;
-  logic                               r3_large_shared;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,12 +204,6 @@ module mirror_lookup
     r3_stale        <= way_stale;
     r3_state        <= way_state;
     r3_write        <= way_write;
-    r3_large_live   <= large_live;
-    r3_large_stale  <= large_stale;
-    r3_large_index  <= large_index;
-    r3_large_state  <= large_state;
-    r3_large_write  <= large_write;
-    r3_large_shared <= large_shared;
   end
 
   // --------------------------------------------------------------------------
@@ -294,7 +286,6 @@ module mirror_lookup
   logic               main_stale;
   logic [WAYS-1:0]    best_ways;
   logic [WAY_W-1:0]   live_way;
-  logic [WAY_W-1:0]   stale_way;
 
   always_comb begin
     main_live  = |r3_live;
@@ -308,75 +299,79 @@ module mirror_lookup
     end else begin
       best_ways = way_closed;
     end
-    live_way  = '0;
-    stale_way = '0;
+    live_way = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (best_ways[w]) begin
         live_way = WAY_W'(w);
       end
-      if (r3_stale[w]) begin
-        stale_way = WAY_W'(w);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Verdict of each large-table entry
+  // --------------------------------------------------------------------------
+  // Every entry that holds the page is judged alone, in parallel, as a way
+  // is. The table registers whether an entry's number is closed by this
+  // cycle, so only the closes of lower slots in this cycle are looked up here.
+  localparam int LARGE_W = $clog2(LARGE_ENTRIES);
+
+  logic [2**STATE_W-1:0]    lower_by_state;
+  logic [LARGE_ENTRIES-1:0] large_open;
+  logic [LARGE_ENTRIES-1:0] large_pass;
+  logic [LARGE_ENTRIES-1:0] large_unresolved;
+  logic [LARGE_ENTRIES-1:0] large_denied;
+  logic [LARGE_ENTRIES-1:0] large_dead;
+  logic [LARGE_W-1:0]       large_index;
+
+  assign lower_by_state = {closed_lower, 3'b000};
+
+  always_comb begin
+    for (int e = 0; e < LARGE_ENTRIES; e++) begin
+      logic closed_now;
+      closed_now          = large_pending[e] && (large_closed[e] || lower_by_state[large_state[e]]);
+      large_open[e]       = large_live[e] && !closed_now;
+      large_dead[e]       = large_stale[e] || (large_live[e] && closed_now);
+      large_denied[e]     = large_open[e] && r3_is_write && !large_write[e];
+      large_unresolved[e] = large_open[e] && !large_denied[e] && large_shared[e];
+      large_pass[e]       = large_open[e] && !large_denied[e] && !large_shared[e];
+    end
+    large_index = '0;
+    for (int e = LARGE_ENTRIES - 1; e >= 0; e--) begin
+      if (large_pass[e]) begin
+        large_index = LARGE_W'(e);
       end
     end
   end
 
-  logic               any_live;
-  logic [STATE_W-1:0] hit_state;
-  logic               large_pending;
-  logic               large_closed;
-
-  assign any_live      = main_live || r3_large_live;
-  assign hit_state     = main_live ? r3_state[live_way] : r3_large_state;
-  assign large_pending = r3_large_state >= S_PENDING;
-  assign large_closed  = large_pending && closed_by_state[r3_large_state];
-
   // --------------------------------------------------------------------------
   // Verdict of the lookup
   // --------------------------------------------------------------------------
+  // The best class over all hits gives the code. A read that passes is
+  // entered on its lowest passing way, else on its lowest passing entry.
+  logic                 any_pass;
+  logic                 any_unresolved;
+  logic                 any_denied;
+  logic                 any_stale;
   verdict_t             code;
   logic [ENTRY_W-1:0]   entry;
   logic                 hit_large;
   logic                 pending_open;
+  logic [STATE_W-1:0]   hit_state;
+
+  assign any_pass       = way_pass != '0 || large_pass != '0;
+  assign any_unresolved = way_unresolved != '0 || large_unresolved != '0;
+  assign any_denied     = way_denied != '0 || large_denied != '0;
+  assign any_stale      = way_closed != '0 || main_stale || large_dead != '0;
 
   always_comb begin
-    code         = V_PASS;
-    entry        = {r3_set, live_way};
-    hit_large    = 1'b0;
-    pending_open = 1'b0;
-
-    if (!r3_active) begin
+    if (!r3_active || any_pass) begin
       code = V_PASS;
-    end else if (main_live) begin
-      if (way_pass != '0) begin
-        code         = V_PASS;
-        pending_open = way_pending[live_way];
-      end else if (way_unresolved != '0) begin
-        code = V_UNRESOLVED;
-      end else if (way_denied != '0) begin
-        code = V_NO_PERMISSION;
-      end else begin
-        code = V_STALE;
-      end
-    end else if (any_live) begin
-      entry     = ENTRY_W'(r3_large_index);
-      hit_large = 1'b1;
-      if (large_closed) begin
-        code = V_STALE;
-      end else if (r3_is_write && !r3_large_write) begin
-        code = V_NO_PERMISSION;
-      end else if (large_pending && r3_large_shared) begin
-        code = V_UNRESOLVED;
-      end else begin
-        code         = V_PASS;
-        pending_open = large_pending;
-      end
-    end else if (main_stale) begin
-      code  = V_STALE;
-      entry = {r3_set, stale_way};
-    end else if (r3_large_stale) begin
-      code      = V_STALE;
-      entry     = ENTRY_W'(r3_large_index);
-      hit_large = 1'b1;
+    end else if (any_unresolved) begin
+      code = V_UNRESOLVED;
+    end else if (any_denied) begin
+      code = V_NO_PERMISSION;
+    end else if (any_stale) begin
+      code = V_STALE;
     end else if (r3_evicted) begin
       code = V_UNTRACKED;
     end else begin
@@ -384,22 +379,41 @@ module mirror_lookup
     end
   end
 
+  always_comb begin
+    hit_large = way_pass == '0 && large_pass != '0;
+    if (hit_large) begin
+      entry        = ENTRY_W'(large_index);
+      pending_open = large_pending[large_index];
+      hit_state    = large_state[large_index];
+    end else begin
+      entry        = {r3_set, live_way};
+      pending_open = way_pass != '0 && way_pending[live_way];
+      hit_state    = r3_state[live_way];
+    end
+  end
+
   // --------------------------------------------------------------------------
   // R4 registers
   // --------------------------------------------------------------------------
+  logic                     multiple_q;
+  logic [LARGE_ENTRIES-1:0] large_named_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_valid        <= 1'b0;
       lk_code         <= V_PASS;
       lk_pending_open <= 1'b0;
       lk_large        <= 1'b0;
-      lk_multiple     <= 1'b0;
+      multiple_q      <= 1'b0;
+      large_named_q   <= '0;
     end else begin
       lk_valid        <= r3_active;
       lk_code         <= code;
       lk_pending_open <= pending_open;
       lk_large        <= hit_large;
-      lk_multiple     <= r3_active && main_live && multiple;
+      multiple_q      <= r3_active && main_live && multiple;
+      large_named_q   <= (r3_active && hit_large && !r3_is_write && !(main_live && multiple))
+                         ? LARGE_ENTRIES'(1) << large_index : '0;
     end
   end
 
@@ -407,5 +421,13 @@ module mirror_lookup
     lk_entry  <= entry;
     lk_number <= hit_state - S_PENDING;
   end
+
+  // A read on a large entry that was written after its search names the new
+  // translation, so it is counted as untracked instead of entered.
+  logic refilled;
+
+  assign refilled       = (large_named_q & large_recent) != '0;
+  assign lk_multiple    = multiple_q || refilled;
+  assign lk_large_named = large_named_q & ~large_recent;
 
 endmodule
