@@ -483,7 +483,10 @@ way, and when there is none it replaces the way named by the set's
 round-robin pointer and sets the pointer to the way after it. Two
 untranslated pages (or PASIDs) that translate to one translated page
 therefore hold a way each. The clearing pass sets every pointer to way 0.
-The large table holds 8 entries, replaced in round-robin order.
+The large table holds 8 entries, replaced in round-robin order. Its victim
+is the first entry from the pointer on that no tracked read names, and the
+pointer moves to the entry after it. When all eight are named, the fill is
+refused and counted as untracked, and the large table has lost an entry.
 
 A fill never takes a way that a tracked read names, from the read's lookup
 until its ordering checker entry is freed, kept entries included (section

@@ -317,6 +317,21 @@ finds its queue full waits for room. Translations larger than 4 KiB go to an
 which compares every new invalidation range itself. A large fill is checked
 against the ranges in use as a small one is (section 7).
 
+The table covers its entries in the cycle in which the engine accepts an
+invalidation (R2 of the request), so a request of the next header cycle
+sees the entry pending, or shared when a second invalidation covers it. A
+stale entry keeps its state but is still reported, because a read held on
+it is outstanding at the new close. The report reaches the checker four
+cycles after the cover with the request's ITag, after the reads of the
+request's own header cycle have been entered and a cycle ahead of the
+earliest close. Every entry that holds a page is reported to the lookups,
+which judge each one beside the mirror ways. The table registers each
+entry's close once for all four lookups, so that a lookup decodes only the
+closes of lower slots of its own cycle. Replacement passes over the entries
+that checker entries in use name and over those named by reads still on
+their way to the checker. A read that looked its entry up too late to be
+seen by the fill that takes the entry is counted as untracked.
+
 7 Invalidation Engine
 =====================
 
@@ -364,11 +379,12 @@ engine in its probe cycle together with its range mask, and the engine widens
 each range comparison by the fill's own free page bits, so the fill is refused when
 its range and a range in use agree above the wider of the two sizes and the
 PASIDs match. A refused large fill is not written and marks the large table as
-having lost an entry. The table is written in the cycle after the check, and
-an invalidation whose range reaches the table in that same cycle finds no live
-entry to cover. The table therefore compares the fill with the new ranges of
-that cycle and writes it pending on the first one that covers it, shared when
-both do. Every live large entry is then older than each range in use that
+having lost an entry. The table is written in the cycle after the check and
+covers its entries in the cycle in which the engine accepts an invalidation,
+so an invalidation accepted in the fill's cycle or in the cycle before finds
+no live entry to cover. The table therefore compares the fill with those
+ranges and writes it pending on the first one that covers it, the older
+first, shared when two do. Every live large entry is then older than each range in use that
 overlaps it, which is the rule that small fills keep.
 
 A function may answer an invalidation with several completions, one on each

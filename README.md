@@ -147,10 +147,9 @@ by tests, probes or reading the design, and limits of the kit's views.
   invalidation reusing the ITag then reports the read wrongly; at the last
   record of a round a covered write also got V_PASS (design review, finding
   52). It is not fixed.
-- Large-table entries are replaced round robin even while a checker read
-  names them; this is not verified. Large entries covered by two
-  invalidations, and the tail overlay of a source read (the overlay of the
-  held fill on `probe_sources` in the engine), are not reached by any test.
+- Large entries covered by two invalidations, and the tail overlay of a
+  source read (the overlay of the held fill on `probe_sources` in the
+  engine), are not reached by any test.
 - Four mutants of the fixed draw survive (run 15). Number 20 (a stuck note
   bit of the engine's large mark) changes the ports only in the seed-write
   case, where the interface already requires the E_ORDER that it adds.
