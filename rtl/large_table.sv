@@ -60,7 +60,6 @@ module large_table
   output logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]      mark_set
 );
 
-  localparam int INDEX_W    = $clog2(LARGE_ENTRIES);
   localparam int MARK_DELAY = 4;
 
   // --------------------------------------------------------------------------
@@ -76,7 +75,7 @@ module large_table
   logic [LARGE_ENTRIES-1:0]               pasid_valid_q;
   logic [LARGE_ENTRIES-1:0]               write_q;
   logic [LARGE_ENTRIES-1:0]               shared_q;
-  logic [INDEX_W-1:0]                     victim_q;
+  logic [LARGE_ENTRIES-1:0]               ahead_q;
   logic                                   lost_q;
 
   logic [LARGE_ENTRIES-1:0]               is_valid;
@@ -211,10 +210,30 @@ module large_table
   // device may still use.
   logic [LARGE_ENTRIES-1:0] lookup_named_q;
   logic [LARGE_ENTRIES-1:0] lookup_named_any;
-  logic [LARGE_ENTRIES-1:0] named;
-  logic [INDEX_W-1:0]       fill_index;
+  logic [LARGE_ENTRIES-1:0] unnamed;
+  logic [LARGE_ENTRIES-1:0] unnamed_ahead;
+  logic [LARGE_ENTRIES-1:0] first_ahead;
+  logic [LARGE_ENTRIES-1:0] first_any;
+  logic [LARGE_ENTRIES-1:0] fill_select;
+  logic [LARGE_ENTRIES-1:0] fill_take;
+  logic [LARGE_ENTRIES-1:0] ahead_next;
   logic                     fill_found;
   logic                     fill_write_now;
+
+  // The pointer is kept as the mask of entries at or after it, so the
+  // choice is two lowest-bit picks and no adder.
+  function automatic logic [LARGE_ENTRIES-1:0] above_any(input logic [LARGE_ENTRIES-1:0] vector);
+    logic [LARGE_ENTRIES-1:0] above;
+    above[0] = 1'b0;
+    for (int e = 1; e < LARGE_ENTRIES; e++) begin
+      above[e] = above[e-1] || vector[e-1];
+    end
+    return above;
+  endfunction
+
+  function automatic logic [LARGE_ENTRIES-1:0] lowest_bit(input logic [LARGE_ENTRIES-1:0] vector);
+    return vector & ~above_any(vector);
+  endfunction
 
   always_comb begin
     lookup_named_any = '0;
@@ -223,24 +242,20 @@ module large_table
     end
   end
 
-  assign named = held_named | lookup_named_any | lookup_named_q;
-
-  always_comb begin
-    fill_index = victim_q;
-    fill_found = 1'b0;
-    for (int step = LARGE_ENTRIES - 1; step >= 0; step--) begin
-      logic [INDEX_W-1:0] index;
-      index = victim_q + INDEX_W'(step);
-      if (!named[index]) begin
-        fill_index = index;
-        fill_found = 1'b1;
-      end
-    end
-  end
+  assign unnamed       = ~(held_named | lookup_named_any | lookup_named_q);
+  assign unnamed_ahead = unnamed & ahead_q;
+  assign first_ahead   = lowest_bit(unnamed_ahead);
+  assign first_any     = lowest_bit(unnamed);
+  assign fill_select   = (unnamed_ahead != '0) ? first_ahead : first_any;
+  assign fill_found    = unnamed != '0;
 
   assign fill_write_now = fill_valid && fill_found;
+  assign fill_take      = fill_valid ? fill_select : '0;
   assign fill_refused   = fill_valid && !fill_found;
   assign lost           = lost_q;
+
+  // entries after the victim, or every entry when the victim is the last
+  assign ahead_next = fill_select[LARGE_ENTRIES-1] ? '1 : above_any(fill_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,7 +264,7 @@ module large_table
       filled_before_q <= '0;
     end else begin
       lookup_named_q  <= lookup_named_any;
-      filled_q        <= fill_write_now ? LARGE_ENTRIES'(1) << fill_index : '0;
+      filled_q        <= fill_take;
       filled_before_q <= filled_q;
     end
   end
@@ -257,7 +272,7 @@ module large_table
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       lost_q <= 1'b0;
-    end else if (fill_refused || (fill_write_now && is_live[fill_index]) || fill_dropped) begin
+    end else if (fill_refused || (fill_take & is_live) != '0 || fill_dropped) begin
       lost_q <= 1'b1;
     end
   end
@@ -313,11 +328,13 @@ module large_table
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      state_q  <= '0;
-      victim_q <= '0;
+      state_q <= '0;
+      ahead_q <= '1;
     end else begin
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
-        if (entry_closed[e] && !filled_q[e] && is_pending[e]) begin
+        if (fill_take[e]) begin
+          state_q[e] <= fill_state;
+        end else if (entry_closed[e] && !filled_q[e] && is_pending[e]) begin
           state_q[e] <= S_STALE;
         end else if (is_valid[e] && covered[0][e]) begin
           state_q[e] <= pending_first;
@@ -326,8 +343,7 @@ module large_table
         end
       end
       if (fill_write_now) begin
-        state_q[fill_index] <= fill_state;
-        victim_q            <= fill_index + 1'b1;
+        ahead_q <= ahead_next;
       end
     end
   end
@@ -337,7 +353,7 @@ module large_table
       shared_q <= '0;
     end else begin
       for (int e = 0; e < LARGE_ENTRIES; e++) begin
-        if (fill_write_now && fill_index == INDEX_W'(e)) begin
+        if (fill_take[e]) begin
           shared_q[e] <= fill_shared;
         end else if (becomes_shared[e]) begin
           shared_q[e] <= 1'b1;
@@ -347,13 +363,15 @@ module large_table
   end
 
   always_ff @(posedge clk) begin
-    if (fill_write_now) begin
-      tbase_q[fill_index]       <= fill_tpage & ~fill_mask[TPAGE_W-1:0];
-      ubase_q[fill_index]       <= fill_upage & ~fill_mask;
-      size_q[fill_index]        <= fill_size;
-      pasid_q[fill_index]       <= fill_pasid;
-      pasid_valid_q[fill_index] <= fill_pasid_valid;
-      write_q[fill_index]       <= fill_write;
+    for (int e = 0; e < LARGE_ENTRIES; e++) begin
+      if (fill_take[e]) begin
+        tbase_q[e]       <= fill_tpage & ~fill_mask[TPAGE_W-1:0];
+        ubase_q[e]       <= fill_upage & ~fill_mask;
+        size_q[e]        <= fill_size;
+        pasid_q[e]       <= fill_pasid;
+        pasid_valid_q[e] <= fill_pasid_valid;
+        write_q[e]       <= fill_write;
+      end
     end
   end
 
