@@ -584,8 +584,9 @@ name their case in their failure messages.
      - Fixed for held reads. The change reports a held read at the
        completion itself, whenever the invalidation was requested, which
        also keeps the 768 mask registers of the checker as they are.
-       Large reads outside a write keep the release 1.0 limit (see finding
-       52).
+       Large reads outside a write are reported from a gap of one cycle,
+       because the large table now covers at the engine's acceptance and
+       reports to the checker four cycles later with the request's ITag.
      - Probe +test=seed_limit: every gap from 1 to 7 cycles gives one
        record
    * - 50
