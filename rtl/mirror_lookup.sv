@@ -380,14 +380,14 @@ module mirror_lookup
   end
 
   always_comb begin
-    hit_large = way_pass == '0 && large_pass != '0;
+    hit_large = r3_active && way_pass == '0 && large_pass != '0;
     if (hit_large) begin
       entry        = ENTRY_W'(large_index);
       pending_open = large_pending[large_index];
       hit_state    = large_state[large_index];
     end else begin
       entry        = {r3_set, live_way};
-      pending_open = way_pass != '0 && way_pending[live_way];
+      pending_open = r3_active && way_pass != '0 && way_pending[live_way];
       hit_state    = r3_state[live_way];
     end
   end
@@ -412,7 +412,7 @@ module mirror_lookup
       lk_pending_open <= pending_open;
       lk_large        <= hit_large;
       multiple_q      <= r3_active && main_live && multiple;
-      large_named_q   <= (r3_active && hit_large && !r3_is_write && !(main_live && multiple))
+      large_named_q   <= (hit_large && !r3_is_write && !(main_live && multiple))
                          ? LARGE_ENTRIES'(1) << large_index : '0;
     end
   end
@@ -422,8 +422,9 @@ module mirror_lookup
     lk_number <= hit_state - S_PENDING;
   end
 
-  // A read on a large entry that was written after its search names the new
-  // translation, so it is counted as untracked instead of entered.
+  // A read whose large entry was rewritten in its search cycle or the next
+  // one would name another translation, so it is counted as untracked
+  // instead of entered.
   logic refilled;
 
   assign refilled       = (large_named_q & large_recent) != '0;
