@@ -30,7 +30,7 @@ module large_table
   input  logic [D2H_SLOTS-1:0][TPAGE_W-1:0]         search_page,
   output logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]   hit_live,
   output logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]   hit_stale,
-  output logic [LARGE_ENTRIES-1:0][STATE_W-1:0]     entry_state,
+  output logic [LARGE_ENTRIES-1:0][INV_NUMBER_W-1:0] entry_number,
   output logic [LARGE_ENTRIES-1:0]                  entry_pending,
   output logic [LARGE_ENTRIES-1:0]                  entry_closed,
   output logic [LARGE_ENTRIES-1:0]                  entry_shared,
@@ -121,7 +121,8 @@ module large_table
   // --------------------------------------------------------------------------
   // Every entry of the page is reported, live and stale apart, and each
   // lookup judges them side by side. The entry fields are the same for all
-  // four lookups, so they are registered once.
+  // four lookups, so they are registered once, a pending entry's number
+  // among them.
   logic [2**STATE_W-1:0]    closed_by_state;
   logic [LARGE_ENTRIES-1:0] closed_soon;
 
@@ -142,7 +143,9 @@ module large_table
         hit_stale[k][e] <= page_hit && is_stale[e];
       end
     end
-    entry_state   <= state_q;
+    for (int e = 0; e < LARGE_ENTRIES; e++) begin
+      entry_number[e] <= INV_NUMBER_W'(state_q[e] - S_PENDING);
+    end
     entry_pending <= is_pending;
     entry_closed  <= closed_soon;
     entry_shared  <= shared_q & is_pending;

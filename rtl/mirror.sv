@@ -975,7 +975,7 @@ module mirror
   logic [D2H_SLOTS-1:0][TPAGE_W-1:0]                    search_page;
   logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]              large_live;
   logic [D2H_SLOTS-1:0][LARGE_ENTRIES-1:0]              large_stale;
-  logic [LARGE_ENTRIES-1:0][STATE_W-1:0]                large_state;
+  logic [LARGE_ENTRIES-1:0][INV_NUMBER_W-1:0]           large_number;
   logic [LARGE_ENTRIES-1:0]                             large_pending;
   logic [LARGE_ENTRIES-1:0]                             large_closed;
   logic [LARGE_ENTRIES-1:0]                             large_shared;
@@ -1013,7 +1013,7 @@ module mirror
     .search_page         (search_page),
     .hit_live            (large_live),
     .hit_stale           (large_stale),
-    .entry_state         (large_state),
+    .entry_number        (large_number),
     .entry_pending       (large_pending),
     .entry_closed        (large_closed),
     .entry_shared        (large_shared),
@@ -1085,7 +1085,7 @@ module mirror
       .queue_data      (candidate_data),
       .large_live      (large_live[k]),
       .large_stale     (large_stale[k]),
-      .large_state     (large_state),
+      .large_number    (large_number),
       .large_pending   (large_pending),
       .large_closed    (large_closed),
       .large_shared    (large_shared),

@@ -39,7 +39,7 @@ module mirror_lookup
   // R3 large table entries of the page, and R4 entries written lately
   input  logic [LARGE_ENTRIES-1:0]                  large_live,
   input  logic [LARGE_ENTRIES-1:0]                  large_stale,
-  input  logic [LARGE_ENTRIES-1:0][STATE_W-1:0]     large_state,
+  input  logic [LARGE_ENTRIES-1:0][INV_NUMBER_W-1:0] large_number,
   input  logic [LARGE_ENTRIES-1:0]                  large_pending,
   input  logic [LARGE_ENTRIES-1:0]                  large_closed,
   input  logic [LARGE_ENTRIES-1:0]                  large_shared,
@@ -313,22 +313,27 @@ module mirror_lookup
   // Every entry that holds the page is judged alone, in parallel, as a way
   // is. The table registers whether an entry's number is closed by this
   // cycle, so only the closes of lower slots in this cycle are looked up here.
+  // The number of the entered entry is taken by a one-hot select, to keep an
+  // encoder and a subtractor off the path from those closes.
   localparam int LARGE_W = $clog2(LARGE_ENTRIES);
 
-  logic [2**STATE_W-1:0]    lower_by_state;
-  logic [LARGE_ENTRIES-1:0] large_open;
-  logic [LARGE_ENTRIES-1:0] large_pass;
-  logic [LARGE_ENTRIES-1:0] large_unresolved;
-  logic [LARGE_ENTRIES-1:0] large_denied;
-  logic [LARGE_ENTRIES-1:0] large_dead;
-  logic [LARGE_W-1:0]       large_index;
+  logic [2**INV_NUMBER_W-1:0]  lower_by_number;
+  logic [LARGE_ENTRIES-1:0]    large_open;
+  logic [LARGE_ENTRIES-1:0]    large_pass;
+  logic [LARGE_ENTRIES-1:0]    large_unresolved;
+  logic [LARGE_ENTRIES-1:0]    large_denied;
+  logic [LARGE_ENTRIES-1:0]    large_dead;
+  logic [LARGE_ENTRIES-1:0]    large_first;
+  logic [LARGE_W-1:0]          large_index;
+  logic [INV_NUMBER_W-1:0]     large_pick;
+  logic                        large_pick_pending;
 
-  assign lower_by_state = {closed_lower, 3'b000};
+  assign lower_by_number = (2**INV_NUMBER_W)'(closed_lower);
 
   always_comb begin
     for (int e = 0; e < LARGE_ENTRIES; e++) begin
       logic closed_now;
-      closed_now          = large_pending[e] && (large_closed[e] || lower_by_state[large_state[e]]);
+      closed_now          = large_pending[e] && (large_closed[e] || lower_by_number[large_number[e]]);
       large_open[e]       = large_live[e] && !closed_now;
       large_dead[e]       = large_stale[e] || (large_live[e] && closed_now);
       large_denied[e]     = large_open[e] && r3_is_write && !large_write[e];
@@ -340,6 +345,20 @@ module mirror_lookup
       if (large_pass[e]) begin
         large_index = LARGE_W'(e);
       end
+    end
+    for (int e = 0; e < LARGE_ENTRIES; e++) begin
+      logic lower_pass;
+      lower_pass = 1'b0;
+      for (int f = 0; f < e; f++) begin
+        lower_pass = lower_pass || large_pass[f];
+      end
+      large_first[e] = large_pass[e] && !lower_pass;
+    end
+    large_pick         = '0;
+    large_pick_pending = 1'b0;
+    for (int e = 0; e < LARGE_ENTRIES; e++) begin
+      large_pick         = large_pick | (large_first[e] ? large_number[e] : '0);
+      large_pick_pending = large_pick_pending || (large_first[e] && large_pending[e]);
     end
   end
 
@@ -356,7 +375,7 @@ module mirror_lookup
   logic [ENTRY_W-1:0]   entry;
   logic                 hit_large;
   logic                 pending_open;
-  logic [STATE_W-1:0]   hit_state;
+  logic [STATE_W-1:0]   live_state;
 
   assign any_pass       = way_pass != '0 || large_pass != '0;
   assign any_unresolved = way_unresolved != '0 || large_unresolved != '0;
@@ -381,14 +400,13 @@ module mirror_lookup
 
   always_comb begin
     hit_large = r3_active && way_pass == '0 && large_pass != '0;
+    live_state = r3_state[live_way];
     if (hit_large) begin
       entry        = ENTRY_W'(large_index);
-      pending_open = large_pending[large_index];
-      hit_state    = large_state[large_index];
+      pending_open = large_pick_pending;
     end else begin
       entry        = {r3_set, live_way};
       pending_open = r3_active && way_pass != '0 && way_pending[live_way];
-      hit_state    = r3_state[live_way];
     end
   end
 
@@ -419,7 +437,7 @@ module mirror_lookup
 
   always_ff @(posedge clk) begin
     lk_entry  <= entry;
-    lk_number <= hit_state - S_PENDING;
+    lk_number <= hit_large ? large_pick : INV_NUMBER_W'(live_state - S_PENDING);
   end
 
   // A read whose large entry was rewritten in its search cycle or the next
