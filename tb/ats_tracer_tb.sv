@@ -379,12 +379,24 @@ module ats_tracer_tb #(
     while (first_open < model.events.size() &&
            (model.events[first_open].matched || model.events[first_open].dropped))
       first_open++;
-    for (int i = first_open; i < model.events.size(); i++)
-      if (!model.events[i].matched && !model.events[i].dropped &&
-          (record & model.events[i].care) == (model.events[i].value & model.events[i].care)) begin
-        found = i;
-        break;
-      end
+    // Violation records keep their order, so among equal ones a record
+    // takes the first after the last violation matched. An equal one left
+    // behind was dropped, which the accounts judge.
+    if (record[63:60] == E_VIOLATION)
+      for (int i = (violation_last > first_open) ? violation_last + 1 : first_open;
+           i < model.events.size(); i++)
+        if (!model.events[i].matched && !model.events[i].dropped &&
+            (record & model.events[i].care) == (model.events[i].value & model.events[i].care)) begin
+          found = i;
+          break;
+        end
+    if (found < 0)
+      for (int i = first_open; i < model.events.size(); i++)
+        if (!model.events[i].matched && !model.events[i].dropped &&
+            (record & model.events[i].care) == (model.events[i].value & model.events[i].care)) begin
+          found = i;
+          break;
+        end
     if (found < 0) begin
       fail($sformatf("unexpected event record %016h", record));
       return;
