@@ -92,9 +92,27 @@ check-idle-power: $(CHECK_DB) $(CHECK_SPEF) $(CHECK_NETLIST) $(CELL_MODELS)
 	    --layout-tool "$(PNR_RUN)" --netlist $(CHECK_NETLIST) --folder $(CHECK_DIR)/idle_power \
 	    $(addprefix --file ,$(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES)))
 
-check-clock-switch: $(CHECK_NETLIST) $(CELL_MODELS)
+# The clock switch runs once for each corner, with the routed delays of that
+# corner and the triple value that is the corner's extreme.
+SDF_CORNERS := SS:max FF:min
+SDF_DIR     := $(CHECK_DIR)/sdf
+SDF_FILES   := $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(CHECK_STAGE)_$(firstword $(subst :, ,$(corner))).sdf)
+
+# A corner whose SDF cannot be written, a missing database or SPEF among
+# the causes, leaves a failing verdict in the check's log, so that no earlier
+# verdict stands.
+$(SDF_DIR)/$(CHECK_STAGE)_%.sdf: $(wildcard $(CHECK_DB) $(CHECK_SPEF)) flow/sdf.tcl
+	@mkdir -p $(@D) $(CHECK_DIR)
+	@echo "sdf $*"
+	@env SDF_CORNER=$* SDF_LAYOUT=$(CHECK_DB) SDF_SPEF=$(CHECK_SPEF) SDF_FILE=$@ \
+	    $(PNR_RUN) flow/sdf.tcl > $(SDF_DIR)/$(CHECK_STAGE)_$*.log 2>&1 && test -s $@ || \
+	    { rm -f $@; tail -n 20 $(SDF_DIR)/$(CHECK_STAGE)_$*.log; \
+	      echo "FAIL clock_switch no SDF of corner $*" > $(CHECK_DIR)/clock_switch.log; exit 1; }
+
+check-clock-switch: $(CHECK_NETLIST) $(CELL_MODELS) $(SDF_FILES)
 	$(call own_check,clock_switch,$(PYTHON_EXE) scripts/clock_switch.py --simulator "$(CHECK_SIM)" \
 	    --netlist $(CHECK_NETLIST) --cells $(CELL_MODELS) --bench tests/clk_switch/clk_switch_tb.sv \
+	    $(foreach corner,$(SDF_CORNERS),--sdf $(corner)=$(SDF_DIR)/$(CHECK_STAGE)_$(firstword $(subst :, ,$(corner))).sdf) \
 	    --folder $(CHECK_DIR)/clock_switch)
 
 check-reset-unknowns: $(CHECK_NETLIST) $(CELL_MODELS)

@@ -22,8 +22,9 @@ The layout checks read the database of ``CHECK_STAGE`` (finish unless set)
 in the router's Tcl shell, with the SPEF of the finish stage or, before
 routing, parasitics estimated from the placement. The simulations run the
 stage's netlist four-state from X, with the kit's cell models and their LVT
-and SLVT twins, the testbench's macro models and no specify blocks. Only
-``tools/`` names the simulator.
+and SLVT twins, the testbench's macro models and no specify blocks. The clock
+switch check is the exception, because it runs with routed delays (section
+2.1). Only ``tools/`` names the simulator.
 
 Each log in ``build/ats_tracer/checks/`` ends in one line, ``PASS NAME
 FIGURE`` or ``FAIL NAME FIGURE``. A missing file, a report line that cannot
@@ -62,7 +63,9 @@ reset_unknowns      no control output unknown after reset      vd_valid, ev_vali
                                                                after it, in live and replay, with the header
                                                                records unknown
 clock_switch        no clk_core phase under 500 ps, live to    the clock switch testbench on the netlist's
-                    replay and back (section 11.2)             clk_mux cells and every cell in front of them
+                    replay and back (section 11.2)             clk_mux cells and every cell in front of them,
+                                                               with the routed delays of the slow and the fast
+                                                               corner (section 2.1)
 scan_shift          16 chains, every scan flop shifted         a random stream through each chain. The chain
                     (section 14)                               lengths must add up to the netlist's scan flops
 ==================  =========================================  ===============================================
@@ -76,6 +79,28 @@ tightened with ``CLOCK_SKEW_LIMIT`` and ``CLOCK_INSERTION_LIMIT`` (ps), and a
 limit above the target fails the check. The idle
 window is judged only when it opens at least 64 cycles after the full-load
 window, in which the last header arrives, and no hdr_valid rises in it.
+
+2.1 Clock Switch with Routed Delays
+-----------------------------------
+
+The router writes one SDF for each corner from the stage's database and the
+finish SPEF (``flow/sdf.tcl``, one session for each corner, with the drivers,
+loads and derates of the environment constraints and no mode's case
+analysis). The clear arcs of the enable flops are timed too, because the
+testbench switches under reset. The check keeps the entries of the
+extracted cells and the wires between them, and runs the testbench once
+with the late values of SS and once with the early values of FF, with the
+specify paths on and the timing checks off.
+
+Each run must apply every cell, path and wire of the kept SDF, so an SDF that
+is missing, that cannot be written or that the simulator applies only in part
+fails the check. Every change of clk_core at the mux output ends a phase,
+and every phase must last at least 500 ps. The testbench prints the shortest
+phase in steady state (more than 10 ns after the last change of
+mode_replay, rst_core_n, scan_mode or a clock's run) apart from the shortest
+around a switch. A runt pulse of the switch therefore shows apart from the
+duty cycle of the delayed clock path. The clock tree after the mux is not
+simulated, so the phases at the registers are not measured.
 
 3 Failure on a Bad Input
 ========================
@@ -107,8 +132,11 @@ idle_power          enables of seven root gates tied to 1 in the     50.7% (21.2
                     netlist of e52e1e6
 reset_unknowns      the gate that drives vd_valid[0] fed from an     every one of 1,097 samples unknown, FAIL
                     undriven net in the netlist of e52e1e6
-clock_switch        B input of u_clk_mux.u_link_gate tied to 1 in    640 phases under 500 ps, shortest 130 ps,
-                    the netlist of e52e1e6                           FAIL
+clock_switch        B input of u_clk_mux.u_link_gate tied to 1 in    1,543 phases under 500 ps at each corner,
+                    the netlist of 354f425                           shortest 112 ps at SS and 122 ps at FF, FAIL
+clock_switch        path A to Y of u_clk_mux.u_link_gate renamed     SS SDF not annotated in full (paths 170 of
+                    C to Y in the SS SDF of 354f425                  171), FAIL
+clock_switch        ``CHECK_SPEF`` naming a missing file             no SDF of corner SS, FAIL
 scan_shift          SI of u_engine.range_q[1169] tied to 0 in the    chain 15 broken, 18,117 of 19,398 flops
                     netlist of e52e1e6                               shifted, FAIL
 equiv-ci            a 5 s budget for the equivalence at d65586e      INCONCLUSIVE (budget exhausted), FAIL
@@ -138,7 +166,9 @@ outline             core 187.22 um by 262.17 um, aspect 1.400, starting utilizat
                     53.98% from the frozen netlist (56.49% from the current one). PASS
 idle_power          2.03 mW idle against 46.8 mW at full load, 4.3%. PASS
 reset_unknowns      1,097 samples in each mode, none unknown. PASS
-clock_switch        3,063 clk_core phases, shortest 0.500 ns. PASS
+clock_switch        3,063 clk_core phases, shortest 0.500 ns, simulated without delays.
+                    PASS. With routed delays on the routed layout of 354f425, 0.484 ns
+                    at SS and 0.489 ns at FF (section 4.1). FAIL
 scan_shift          16 chains, 20,839 flops. PASS
 ==================  ====================================================================
 
@@ -154,6 +184,39 @@ clk_link   core (u_link_gate/A)           92.4 ps
 clk_mem    core (u_mem_gate/A)            94.1 ps
 clk_mem    memory (u_mem_test_mux/A1)     163.8 ps
 =========  =============================  ========
+
+4.1 Clock Switch Phases
+-----------------------
+
+On the routed layout of 354f425 the clock switch check gives the figures
+below. Every low phase of clk_core is short, in steady state as well as
+around a switch, so the miss is set by the duty cycle of the clock path and
+not by the switch.
+
+======  ======  ================  ================  ===================
+Corner  Phases  Shortest, steady  Shortest, switch  Phases under 500 ps
+======  ======  ================  ================  ===================
+SS      3,000   0.484 ns          0.484 ns          752
+FF      3,044   0.489 ns          0.489 ns          764
+======  ======  ================  ================  ===================
+
+Every cell and wire from the clk_link pin to the mux output passes the
+falling edge later than the rising one, and the low phase loses the sum of
+the differences. The late SS values along that path are listed below.
+
+=================================  ========  ========
+Stage                              Rise      Fall
+=================================  ========  ========
+clk_link pin to clkbuf_0_clk_link  14.17 ps  12.34 ps
+clkbuf_0_clk_link (BUFx24)         26.90 ps  28.59 ps
+clkbuf_leaf_0_clk_link (BUFx12f)   21.56 ps  27.28 ps
+u_link_gate, A to Y (AND2x4)       15.73 ps  18.36 ps
+u_func_or, A to Y (OR2x6)          20.08 ps  24.79 ps
+u_core_test_mux, A1 to Y (AO22x2)  23.93 ps  28.13 ps
+=================================  ========  ========
+
+The fall is about 16 ps later than the rise in all, which the shortest phase
+of 484 ps shows. The miss stands in signoff/pending.
 
 5 Netlist Runs
 ==============
@@ -174,8 +237,9 @@ mid-traffic, with an access    and ``reset_mem``
 in the first cycle after it
 ends
 Clock switch live to replay    ``tests/clk_switch/run.sh`` on   clock_switch, on the clk_mux cells of
-and back, and under reset      the clk_mux RTL, by hand         finish.v and every cell in front of them
-with clk_link stopped
+and back, and under reset      the clk_mux RTL, by hand         finish.v and every cell in front of them,
+with clk_link stopped                                           with the SS and FF delays of finish.odb
+                                                                and finish.spef
 Scan shift through every       none, the RTL has no chains      scan_shift, finish.v
 chain
 Four-state run after reset     none                             reset_unknowns, finish.v, live and replay

@@ -546,19 +546,28 @@ Every mode's constraints create clk_link and clk_mem on their ports, and the
 shift constraints create scan_clk as well. A generated clock at the mux
 output, if one is used, is named clk_core. A constant on mode_replay does not
 pass the mux's enable flops, so each mode sets case analysis on the enable
-inputs of the two gating cells (u_clk_mux/u_link_gate/B and
+input of the deselected side's gating cell (u_clk_mux/u_link_gate/B or
 u_clk_mux/u_mem_gate/B) and on the test mux selects, each with a comment.
+The selected side's enable is left free, as listed below.
 
 ======  ===================  ==================  =========
 Mode    u_link_gate/B        u_mem_gate/B        scan_mode
 ======  ===================  ==================  =========
-live    1                    0                   0
-replay  0                    1                   0
+live    free                 0                   0
+replay  0                    free                0
 shift   1                    0                   1
 ======  ===================  ==================  =========
 
-In shift mode_replay is held low, so the switch is taken as settled on the
-link side, as in live.
+The free enable makes the timer check its gate as a clock gating check. The
+enable is launched on the falling edge of the gate's own clock, and it must
+settle before the next rising edge at the gate (setup) and change only after
+the falling edge there (hold). Setup therefore has half a period less the
+setup uncertainty (470 ps for clk_link, 587.5 ps for clk_mem), from which the
+clock latency of the enable flops beyond that of the gate, their clock to
+output delay and the inverter before the gate are taken. Both checks are
+timed at the slow and the fast corner. In shift mode_replay is held low, so
+the switch is taken as settled on the link side, as in live, and scan_mode
+closes the functional side of the test mux.
 
 clk_link and clk_mem are asynchronous in live mode. Their crossings (the FIFO
 pointers, the reset handshakes) are bounded by set_max_delay
@@ -568,8 +577,9 @@ never by clock groups.
 Mode select changes only while the link is idle and is static for timing.
 Both source clocks must run during a switch, because each side's enable flops
 need edges of their own clock to let go. The clock-switch simulation runs live
-to replay and back, and a switch under reset with clk_link stopped, and
-checks that no clk_core phase is shorter than 500 ps.
+to replay and back, and a switch under reset with clk_link stopped, on the
+routed netlist with its extracted delays at SS and at FF, and checks that no
+clk_core phase at the mux output is shorter than 500 ps.
 
 12 Resets
 =========

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# clock_switch.py : clock switch simulation on the netlist's clk_mux cells
+# clock_switch.py : clock switch simulation with routed delays
 # ============================================================================
 
 import argparse
@@ -27,6 +27,45 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def sdf_plain(name):
+    return re.sub(r"\\(.)", r"\1", name.strip())
+
+
+SDF_CELL = re.compile(r'^ \(CELL\n  \(CELLTYPE "[^"]*"\)\n  \(INSTANCE ?([^)\n]*)\)\n', re.M)
+SDF_WIRE = re.compile(r"^ *\(INTERCONNECT (\S+) (\S+) .*\)$", re.M)
+
+
+# The chosen cells' entries of a whole layout's SDF, and the wires between
+# them and the ports
+def sdf_subset(source, chosen, ports, target):
+    text = source.read_text()
+    starts = list(SDF_CELL.finditer(text))
+    if not starts:
+        cannot_run(NAME, f"no CELL entry in {source}")
+    ending = text.rindex(")")
+    head = text[:starts[0].start()]
+    cells = []
+    wires = []
+    for number, start in enumerate(starts):
+        end = starts[number + 1].start() if number + 1 < len(starts) else ending
+        instance = sdf_plain(start.group(1))
+        if instance == "":
+            for wire in SDF_WIRE.finditer(text, start.start(), end):
+                ends = [sdf_plain(pin) for pin in wire.groups()]
+                if all(pin.rpartition("/")[0] in chosen or pin in ports for pin in ends):
+                    wires.append(wire.group(0))
+        elif instance in chosen:
+            cells.append(text[start.start():end].rstrip("\n"))
+    top = [" (CELL", '  (CELLTYPE "clk_mux")', "  (INSTANCE)", "  (DELAY", "   (ABSOLUTE",
+           *wires, "   )", "  )", " )"]
+    target.write_text(head + "\n".join(top + cells) + "\n)\n")
+    return len(cells), len(wires)
+
+
+def delayed_cells(sdf):
+    return {sdf_plain(match.group(1)) for match in SDF_CELL.finditer(sdf.read_text())}
+
+
 # Output pins of every cell model
 def directions(models):
     outputs = {}
@@ -43,14 +82,28 @@ def main():
     parser.add_argument("--cells", required=True, help="cell models")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--folder", required=True)
+    parser.add_argument("--sdf", action="append", required=True, metavar="CORNER:MTM=FILE",
+                        help="routed delays of one corner and the triple value it takes")
     arguments = parser.parse_args()
 
     folder = Path(arguments.folder)
     folder.mkdir(parents=True, exist_ok=True)
-    for file in (arguments.netlist, arguments.cells, arguments.bench):
+    corners = []
+    for given in arguments.sdf:
+        match = re.fullmatch(r"(\w+):(min|typ|max)=(.+)", given)
+        if match is None:
+            cannot_run(NAME, f"--sdf {given} is not CORNER:MTM=FILE")
+        corners.append(match.groups())
+    for file in (arguments.netlist, arguments.cells, arguments.bench, *[file for _, _, file in corners]):
         if not Path(file).is_file():
             cannot_run(NAME, f"missing {file}")
-    outputs = directions(Path(arguments.cells).read_text())
+    models = Path(arguments.cells).read_text()
+    outputs = directions(models)
+    # Cells with a specify path, which the SDF must give delays
+    timed = set()
+    for module, body in re.findall(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule", models, re.S | re.M):
+        if re.search(r"^\s*specify\b.*?[=*]>.*?^\s*endspecify", body, re.S | re.M):
+            timed.add(module)
 
     # Instances with their raw text and pins
     instances = {}
@@ -127,20 +180,55 @@ def main():
     for name in sorted(chosen):
         print(f"  {instances[name][0]:28s} {name}")
 
-    status, text = simulate(NAME, arguments.simulator, "clk_switch_tb",
-                            [arguments.bench, str(extracted), arguments.cells],
-                            folder / "clock_switch.log", timeout=600)
-    print(text.rstrip())
-    phases = re.search(r"clk_core phases checked: (\d+), shortest ([0-9.]+) ns", text)
-    passed = status == 0 and text.rstrip().splitlines()[-1:] == ["PASS"] and phases is not None
-    short = [float(value) for value in re.findall(r"clk_core phase of ([0-9.]+) ns", text)]
-    if phases:
-        figure = f"shortest clk_core phase {phases.group(2)} ns of {phases.group(1)}"
-    elif short:
-        figure = f"{len(short)} clk_core phases under 0.5 ns, shortest {min(short):.3f} ns, run cut off (exit {status})"
-    else:
-        figure = f"no phase count, exit {status}"
-    verdict(NAME, passed, figure)
+    # One run for each corner, with the routed delays of the cells kept
+    results = []
+    for corner, mtm, sdf in corners:
+        kept = folder / f"clk_mux_{corner}.sdf"
+        cells, wires = sdf_subset(Path(sdf), chosen, set(ports), kept)
+        print(f"{corner}: {cells} cells and {wires} wires of {sdf} kept in {kept}")
+        missing = sorted(name for name in chosen - delayed_cells(kept) if instances[name][0] in timed)
+        if missing:
+            cannot_run(NAME, f"{corner}: {len(missing)} timed cells have no delays in {sdf}, "
+                             f"such as {missing[0]}")
+        status, text = simulate(NAME, arguments.simulator, "clk_switch_tb",
+                                [arguments.bench, str(extracted), arguments.cells],
+                                folder / f"clock_switch_{corner}.log", timeout=600,
+                                sdf=(mtm, "clk_switch_tb.dut", str(kept)))
+        print(text.rstrip())
+        results.append((corner, status, text, cells, wires))
+
+    passed = True
+    figures = []
+    for corner, status, text, cells, wires in results:
+        annotated = re.search(r"^SDF annotated: cells (\d+) of (\d+), paths (\d+) of (\d+), "
+                              r"wires (\d+) of (\d+), instances short of full (\d+)$", text, re.M)
+        phases = re.search(r"clk_core phases checked: (\d+), shortest ([0-9.]+) ns, "
+                           r"in steady state ([0-9.]+) ns, around a switch ([0-9.]+) ns", text)
+        short = [float(value) for value in re.findall(r"clk_core phase of ([0-9.]+) ns", text)]
+        if annotated is None:
+            passed = False
+            figures.append(f"{corner} no annotation count, exit {status}")
+            continue
+        matched, listed, applied, paths, joined, listed_wires, partial = (int(value) for value in annotated.groups())
+        # The file's first entry holds the wires
+        if (matched != listed or listed != cells + 1 or applied != paths or paths == 0
+                or joined != listed_wires or listed_wires != wires or partial):
+            passed = False
+            figures.append(f"{corner} SDF not annotated in full (cells {matched} of {cells + 1}, paths "
+                           f"{applied} of {paths}, wires {joined} of {wires}, {partial} instances short)")
+            continue
+        ok = status == 0 and "PASS" in text.splitlines() and phases is not None
+        passed = passed and ok
+        if phases:
+            figures.append(f"{corner} shortest clk_core phase {phases.group(2)} ns of {phases.group(1)} "
+                           f"({phases.group(3)} ns in steady state, {phases.group(4)} ns around a switch), "
+                           f"{len(short)} under 0.5 ns")
+        elif short:
+            figures.append(f"{corner} {len(short)} clk_core phases under 0.5 ns, shortest {min(short):.3f} ns, "
+                           f"run cut off (exit {status})")
+        else:
+            figures.append(f"{corner} no phase count, exit {status}")
+    verdict(NAME, passed, "; ".join(figures))
 
 
 if __name__ == "__main__":

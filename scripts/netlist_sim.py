@@ -19,14 +19,18 @@ def verdict(name, ok, figure):
     sys.exit(0 if ok else 1)
 
 
-# A window is (from_ps, to_ps, activity file, scope).
-def simulate(name, simulator, top, files, log, plusargs=(), window=None, folder=None, timeout=3600):
+# A window is (from_ps, to_ps, activity file, scope), and delays are
+# (min, typ or max, scope, SDF file).
+def simulate(name, simulator, top, files, log, plusargs=(), window=None, folder=None, timeout=3600,
+             sdf=None):
     for file in files:
         if not Path(file).is_file():
             cannot_run(name, f"missing {file}")
     command = shlex.split(simulator)
     if window:
         command += ["-w", *[str(item) for item in window]]
+    if sdf:
+        command += ["-sdf", sdf[0], sdf[1], str(Path(sdf[2]).resolve())]
     command += [top, *[str(Path(file).resolve()) for file in files], *plusargs]
     Path(log).parent.mkdir(parents=True, exist_ok=True)
     try:

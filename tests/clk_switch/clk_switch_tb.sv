@@ -54,19 +54,41 @@ module clk_switch_tb;
   // Phase monitor
   // --------------------------------------------------------------------------
   // Every change of clk_core ends a phase. The monitor pauses only while
-  // scan_mode changes, because that select is static in every mode.
+  // scan_mode changes, because that select is static in every mode. A phase
+  // that ends more than SETTLE after the last change of a control or of a
+  // clock's run is counted in steady state, and any other around a switch,
+  // so that the duty cycle of the delayed clock path shows apart from the
+  // switch itself.
+
+  localparam realtime SETTLE = 10.0ns;
 
   int      errors   = 0;
   int      phases   = 0;
   logic    watching = 1'b0;
   realtime last_change;
-  realtime shortest = 1000.0ns;
+  realtime last_control;
+  realtime shortest        = 1000.0ns;
+  realtime shortest_steady = 1000.0ns;
+  realtime shortest_switch = 1000.0ns;
+
+  always @(posedge mode_replay or negedge mode_replay or posedge rst_core_n or negedge rst_core_n
+           or posedge link_run or negedge link_run or posedge mem_run or negedge mem_run
+           or posedge scan_mode or negedge scan_mode) begin
+    last_control = $realtime;
+  end
 
   always @(clk_core) begin
     if (watching) begin
       phases++;
       if ($realtime - last_change < shortest) begin
         shortest = $realtime - last_change;
+      end
+      if ($realtime - last_control > SETTLE) begin
+        if ($realtime - last_change < shortest_steady) begin
+          shortest_steady = $realtime - last_change;
+        end
+      end else if ($realtime - last_change < shortest_switch) begin
+        shortest_switch = $realtime - last_change;
       end
       // Half a picosecond absorbs rounding of the time arithmetic
       if ($realtime - last_change < MIN_PHASE - 0.0005ns) begin
@@ -99,14 +121,19 @@ module clk_switch_tb;
     end
   endtask
 
-  task automatic expect_mem_root(input string what, input logic scan);
-    repeat (20) begin
-      #0.101ns;
-      if (clk_mem_root !== (scan ? scan_clk : clk_mem)) begin
-        errors++;
-        $display("FAIL: %s: clk_mem_root does not follow %s", what, scan ? "scan_clk" : "clk_mem");
-        break;
-      end
+  // The memory root lags its source by the delay chain, so its period is
+  // checked rather than its level
+  task automatic expect_mem_root(input string what, input realtime period);
+    realtime first;
+    realtime now;
+    @(posedge clk_mem_root);
+    first = $realtime;
+    repeat (4) @(posedge clk_mem_root);
+    now = $realtime;
+    if ((now - first) / 4.0 < period - 0.001ns || (now - first) / 4.0 > period + 0.001ns) begin
+      errors++;
+      $display("FAIL: %s: clk_mem_root period %0.3f ns, expected %0.3f ns",
+               what, (now - first) / 4.0 / 1.0ns, period / 1.0ns);
     end
   endtask
 
@@ -123,7 +150,7 @@ module clk_switch_tb;
     #10ns;
     watching = 1'b1;
     expect_period("live after reset", 2 * LINK_HALF);
-    expect_mem_root("live", 1'b0);
+    expect_mem_root("live", 2 * MEM_HALF);
 
     // live to replay and back, both clocks running, at offsets that walk
     // across both clock phases
@@ -188,12 +215,13 @@ module clk_switch_tb;
     wait (clk_core == 1'b0);
     watching  = 1'b0;
     scan_mode = 1'b1;
-    #0.001ns;
+    #1.0ns;
     watching  = 1'b1;
     expect_period("shift", 2 * SCAN_HALF);
-    expect_mem_root("shift", 1'b1);
+    expect_mem_root("shift", 2 * SCAN_HALF);
 
-    $display("clk_core phases checked: %0d, shortest %0.3f ns", phases, shortest / 1.0ns);
+    $display("clk_core phases checked: %0d, shortest %0.3f ns, in steady state %0.3f ns, around a switch %0.3f ns",
+             phases, shortest / 1.0ns, shortest_steady / 1.0ns, shortest_switch / 1.0ns);
     if (errors == 0 && phases > 1000) begin
       $display("PASS");
       $finish;
