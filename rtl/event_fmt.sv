@@ -42,6 +42,8 @@ module event_fmt
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_W     = 4;
   localparam int VIOLATIONS  = 4;
+  localparam int BANKS       = 4;
+  localparam int ROWS        = QUEUE_DEPTH / BANKS;
 
   // round-robin turns
   localparam int TURNS          = 5;
@@ -111,6 +113,10 @@ module event_fmt
   // parallel. The room is taken from the registered count, so a record leaving
   // in the same cycle frees its entry for the next cycle only. Records made
   // while the FIFO is in reset or clearing are dropped.
+  //
+  // Entry e lies in bank e mod 4. A cycle's records go to consecutive
+  // entries, so each bank takes at most one of them through its own select,
+  // and an entry needs only a write enable.
 
   logic [59:0]                queue [QUEUE_DEPTH];
   logic [QUEUE_W-1:0]         queue_head;
@@ -152,10 +158,33 @@ module event_fmt
     end
   end
 
+  // Bank writes
+  logic [BANKS-1:0][VIOLATIONS-1:0] bank_select;
+  logic [BANKS-1:0][59:0]           bank_record;
+  logic [BANKS-1:0]                 bank_write;
+  logic [BANKS-1:0][1:0]            bank_row;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_record[bank] = '0;
+      for (int slot = 0; slot < VIOLATIONS; slot++) begin
+        bank_select[bank][slot] = queue_accept[slot]
+                               && 2'(queue_tail[1:0] + queue_ahead[slot]) == 2'(bank);
+        if (bank_select[bank][slot]) begin
+          bank_record[bank] = bank_record[bank] | violation_record[slot][59:0];
+        end
+      end
+      bank_write[bank] = bank_select[bank] != '0;
+      bank_row[bank]   = queue_tail[3:2] + 2'(2'(bank) < queue_tail[1:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < VIOLATIONS; slot++) begin
-      if (queue_accept[slot]) begin
-        queue[queue_tail + QUEUE_W'(queue_ahead[slot])] <= violation_record[slot][59:0];
+    for (int row = 0; row < ROWS; row++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank_write[bank] && bank_row[bank] == 2'(row)) begin
+          queue[row * BANKS + bank] <= bank_record[bank];
+        end
       end
     end
   end
