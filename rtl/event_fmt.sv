@@ -207,6 +207,23 @@ module event_fmt
 
   assign take = src_valid & slot_free;
 
+  // Each source fills only the fields of its formats, and the checker's
+  // codes (and the late bit of E_ORDER) are fixed, so only those fields are
+  // read back from the entries and synthesis keeps no register for the
+  // other bits. The configuration source also sends E_CLEARED.
+  localparam logic [7:4][63:0] SOURCE_FIELDS = {
+    {{20{1'b1}}, 12'd0, {32{1'b1}}},         // E_CONFIG_ANSWER, E_CLEARED
+    {11'd0, {26{1'b1}}, 27'd0},              // E_CAM_REPLACED
+    {5'd0, {41{1'b1}}, 18'd0},               // late E_ORDER
+    {5'd0, {41{1'b1}}, 18'd0}                // E_ORDER
+  };
+  localparam logic [7:4][63:0] SOURCE_FIXED = {
+    64'd0,
+    {E_CAM_REPLACED, 60'd0},
+    {E_ORDER, 1'b1, 59'd0},
+    {E_ORDER, 60'd0}
+  };
+
   always_comb begin
     for (int k = 4; k < CONFIG_SLOT; k++) begin
       if (drain[k]) begin
@@ -350,12 +367,14 @@ module event_fmt
 
   // The picks are exclusive, so the record is an AND-OR of the candidates
   always_comb begin
-    picked_record = ({64{pick_config}} & config_record)
+    picked_record = ({64{pick_config}} & ((config_record & SOURCE_FIELDS[CONFIG_SLOT])
+                                          | SOURCE_FIXED[CONFIG_SLOT]))
                   | ({64{pick_lost}} & {E_LOST, 28'd0, lost_count})
                   | ({64{queue_drain}} & {E_VIOLATION, queue[queue_head]})
                   | ({64{emit_untracked}} & {E_UNTRACKED, 28'd0, untracked_count});
     for (int k = 4; k < CONFIG_SLOT; k++) begin
-      picked_record = picked_record | ({64{drain[k]}} & head_record[k]);
+      picked_record = picked_record
+                    | ({64{drain[k]}} & ((head_record[k] & SOURCE_FIELDS[k]) | SOURCE_FIXED[k]));
     end
   end
 
