@@ -440,6 +440,7 @@ module ats_tracer
   inv_engine u_engine (
     .clk                 (clk_engine),
     .rst_n               (core_rst_n),
+    .scan_mode           (scan_mode),
     .r2_slot             (r2_slot),
     .inv_valid           (),
     .inv_code            (inv_code),

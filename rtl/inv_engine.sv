@@ -7,6 +7,7 @@ module inv_engine
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_mode,
 
   // headers at R2
   input  slot_info_t [SLOTS-1:0]                 r2_slot,
@@ -1153,19 +1154,42 @@ module inv_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < INV_NUMBERS; n++) begin
+  //
+  // Each number's registers sit behind a leaf gate that opens only in the
+  // cycle that writes them, so they need no hold select. The enable comes
+  // from registers through one compare.
+  localparam int NEW_SLOT_W = (H2D_SLOTS > 1) ? $clog2(H2D_SLOTS) : 1;
+
+  for (genvar n = 0; n < INV_NUMBERS; n++) begin : g_number
+    logic [H2D_SLOTS-1:0]  number_write;
+    logic [NEW_SLOT_W-1:0] number_slot;
+    logic                  number_clk;
+
+    always_comb begin
+      number_slot = '0;
       for (int j = 0; j < H2D_SLOTS; j++) begin
-        if (inv_new_valid[j] && inv_new_number[j] == INV_NUMBER_W'(n)) begin
-          itag_of_q[n] <= accept_itag_q[j];
-          start_q[n]   <= accept_start_q;
-          range_q[n]   <= '{base:         inv_new_base[j],
-                            size:         inv_new_size[j],
-                            pasid:        inv_new_pasid[j],
-                            pasid_valid:  inv_new_pasid_valid[j],
-                            global_scope: inv_new_global[j]};
+        number_write[j] = inv_new_valid[j] && inv_new_number[j] == INV_NUMBER_W'(n);
+        if (number_write[j]) begin
+          number_slot = NEW_SLOT_W'(j);
         end
       end
+    end
+
+    clk_gate u_number_gate (
+      .clk       (clk),
+      .enable    (number_write != '0),
+      .scan_mode (scan_mode),
+      .gclk      (number_clk)
+    );
+
+    always_ff @(posedge number_clk) begin
+      itag_of_q[n] <= accept_itag_q[number_slot];
+      start_q[n]   <= accept_start_q;
+      range_q[n]   <= '{base:         inv_new_base[number_slot],
+                        size:         inv_new_size[number_slot],
+                        pasid:        inv_new_pasid[number_slot],
+                        pasid_valid:  inv_new_pasid_valid[number_slot],
+                        global_scope: inv_new_global[number_slot]};
     end
   end
 
