@@ -644,6 +644,7 @@ module ats_tracer
     .clk               (clk_event),
     .rst_n             (core_rst_n),
     .mem_rst_n         (mem_reset_core_n),
+    .scan_mode         (scan_mode),
     .violation_valid   (violation_valid),
     .violation_record  (violation_record),
     .src_valid         (source_valid),

@@ -8,6 +8,7 @@ module event_fmt
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   mem_rst_n,
+  input  logic                   scan_mode,
 
   // violation records of the four lowest slots with one, in slot order
   input  logic [3:0]             violation_valid,
@@ -43,7 +44,6 @@ module event_fmt
   localparam int QUEUE_W     = 4;
   localparam int VIOLATIONS  = 4;
   localparam int BANKS       = 4;
-  localparam int ROWS        = QUEUE_DEPTH / BANKS;
 
   // round-robin turns
   localparam int TURNS          = 5;
@@ -115,8 +115,8 @@ module event_fmt
   // while the FIFO is in reset or clearing are dropped.
   //
   // Entry e lies in bank e mod 4. A cycle's records go to consecutive
-  // entries, so each bank takes at most one of them through its own select,
-  // and an entry needs only a write enable.
+  // entries, so each bank takes at most one of them through its own select.
+  // Every entry sits behind a leaf gate that opens when its bank writes it.
 
   logic [59:0]                queue [QUEUE_DEPTH];
   logic [QUEUE_W-1:0]         queue_head;
@@ -179,13 +179,21 @@ module event_fmt
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < ROWS; row++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (bank_write[bank] && bank_row[bank] == 2'(row)) begin
-          queue[row * BANKS + bank] <= bank_record[bank];
-        end
-      end
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    localparam int BANK = entry % BANKS;
+    localparam int ROW  = entry / BANKS;
+
+    logic entry_clk;
+
+    clk_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (bank_write[BANK] && bank_row[BANK] == 2'(ROW)),
+      .scan_mode (scan_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= bank_record[BANK];
     end
   end
 
