@@ -227,6 +227,7 @@ module ats_tracer
   ) u_config (
     .clk               (clk_config),
     .rst_n             (core_rst_n),
+    .scan_mode         (scan_mode),
     .d1_slot           (d1_slot),
     .clear_done        (clear_done),
     .clear_cause       (clear_cause),

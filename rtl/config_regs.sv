@@ -9,6 +9,7 @@ module config_regs
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_mode,
 
   input  slot_info_t [SLOTS-1:0]   d1_slot,
   input  logic                     clear_done,
@@ -130,8 +131,8 @@ module config_regs
   // queue takes two full cycles of packets, which with one answer leaving
   // every two cycles covers the bound that the interface gives, and four
   // more. An answer beyond that is counted as lost. The depth is a power of
-  // two, so that every value of a pointer names an entry; the wrap by one
-  // subtraction is kept for any depth.
+  // two, so that every value of a pointer names an entry, and the banks
+  // below take the entry from the pointer's bits.
   localparam int INDEX_W = $clog2(QUEUE_DEPTH);
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
@@ -178,22 +179,62 @@ module config_regs
     end
   end
 
+  // Entry e lies in bank e mod 8. A cycle's answers take consecutive
+  // entries, so each bank takes at most one of them through its own select.
+  // Every entry sits behind a leaf gate that opens when its bank writes it.
+  // The cleared record goes to the tail and never meets an answer, because
+  // headers are refused for the whole pass.
+  localparam int BANKS  = 8;
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int ROWS   = QUEUE_DEPTH / BANKS;
+  localparam int ROW_W  = $clog2(ROWS);
+
+  logic [BANKS-1:0]             bank_write;
+  logic [BANKS-1:0][ROW_W-1:0]  bank_row;
+  answer_t [BANKS-1:0]          bank_answer;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_answer[bank] = '0;
+      bank_write[bank]  = 1'b0;
+      if (cleared_in && tail[BANK_W-1:0] == BANK_W'(bank)) begin
+        bank_answer[bank] = cleared_answer;
+        bank_write[bank]  = 1'b1;
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (accept[slot] && BANK_W'(tail[BANK_W-1:0] + BANK_W'(ahead[slot])) == BANK_W'(bank)) begin
+          bank_answer[bank] = bank_answer[bank] | answer[slot];
+          bank_write[bank]  = 1'b1;
+        end
+      end
+      bank_row[bank] = tail[INDEX_W-1:BANK_W] + ROW_W'(BANK_W'(bank) < tail[BANK_W-1:0]);
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    localparam int BANK = entry % BANKS;
+    localparam int ROW  = entry / BANKS;
+
+    logic entry_clk;
+
+    clk_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (bank_write[BANK] && bank_row[BANK] == ROW_W'(ROW)),
+      .scan_mode (scan_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= bank_answer[BANK];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head  <= '0;
       tail  <= '0;
       count <= '0;
     end else begin
-      // The cleared record never meets an answer, because headers are
-      // refused for the whole pass.
-      if (cleared_in) begin
-        queue[tail] <= cleared_answer;
-      end
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (accept[slot]) begin
-          queue[wrap((INDEX_W + 1)'(tail) + (INDEX_W + 1)'(ahead[slot]))] <= answer[slot];
-        end
-      end
       if (take) begin
         head <= wrap((INDEX_W + 1)'(head) + 1'b1);
       end
