@@ -272,6 +272,7 @@ module ats_tracer
   req_tracker u_tracker (
     .clk                 (clk_tracker),
     .rst_n               (core_rst_n),
+    .scan_mode           (scan_mode),
     .r2_slot             (r2_slot),
     .freed_count         (freed_count),
     .trk_code            (trk_code),

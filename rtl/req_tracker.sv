@@ -7,6 +7,7 @@ module req_tracker
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_mode,
 
   input  slot_info_t [SLOTS-1:0]                 r2_slot,
   input  logic [11:0]                            freed_count,
@@ -593,16 +594,32 @@ module req_tracker
 
   end
 
+  // Each buffer entry sits behind a leaf gate that opens when its bank
+  // writes it, so the entries need no hold select.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_buffer
+    for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_entry
+      logic entry_clk;
+
+      clk_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (local_rst_n && write_entry[bank]
+                    && 2'(buffer_head[bank] + buffer_count[bank][1:0]) == 2'(index)),
+        .scan_mode (scan_mode),
+        .gclk      (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        buffer[bank][index] <= '{row: b3_row[bank], entry: b3_entry[bank]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       buffer_head  <= '0;
       buffer_count <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (write_entry[bank]) begin
-          buffer[bank][2'(buffer_head[bank] + buffer_count[bank][1:0])] <=
-            '{row: b3_row[bank], entry: b3_entry[bank]};
-        end
         if (drain[bank]) begin
           buffer_head[bank] <= buffer_head[bank] + 2'd1;
         end
