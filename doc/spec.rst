@@ -668,11 +668,12 @@ a leaf gate enabled by that slot's hdr_valid. Root gates, one per unit, sit
 just after the mux and cover R2 onward. They wake from hdr_valid through the
 wake register, so the enable has a full cycle less the root insertion. After
 64 cycles without headers, every unit that has drained closes its root gate.
-Three register files that are written rarely have leaf gates in the RTL, so
+Four register files that are written rarely have leaf gates in the RTL, so
 that their registers need no hold select: the range, ITag and start row of
 each of the engine's 61 invalidation numbers, each of the 16 entries of the
-event formatter's violation queue and each of the 16 entries of the
-configuration answer queue. Each gate opens only in the cycle that writes its
+event formatter's violation queue, each of the 16 entries of the
+configuration answer queue and each of the 16 entries of the tracker's
+request write buffers. Each gate opens only in the cycle that writes its
 registers. Other registers with a load enable are not gated
 further. The plan had them behind leaf gates inferred by synthesis, but the
 synthesis script infers none, and the root gates alone meet the idle target
