@@ -406,7 +406,7 @@ Completion beside the       a completion within two cycles of the pass's mark of
 pass's mark                 covered read loses its E_ORDER, in 1.0 and 1.1          finding 52
 Large-table replacement     entries are replaced round robin even while a read      design
                             held in the checker names them. Not verified
-No leaf clock gates         idle power 4.3% of full load (2.03 of 46.8 mW) with     own checks
+Few leaf clock gates        idle power 4.3% of full load (2.03 of 46.8 mW) with     own checks
                             root gates only
 Workload power far above    155.2 mW at TT against 68 mW                            run 15 (0dd43da)
 the estimate

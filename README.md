@@ -183,8 +183,9 @@ by tests, probes or reading the design, and limits of the kit's views.
   cell of the memory tree, which is the likely cause but was not traced.
   No tree change was made for it, since [frozen] clock_tree keeps the
   tree.
-- Synthesis infers no leaf clock gates, which the plan had; the root gates
-  alone meet the idle target.
+- Synthesis infers no leaf clock gates, which the plan had. Leaf gates are
+  instantiated only for four rarely written register files (specification,
+  section 13), and the root gates alone met the idle target.
 - The power of the workload was 155.2 mW at TT in run 15, far above the
   specification's estimate of 68 mW (25 mW of cells, 43 mW of macros). The
   power-only run 17 of the same layout splits it: the standard cells take
