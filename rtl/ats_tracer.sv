@@ -227,6 +227,7 @@ module ats_tracer
   ) u_config (
     .clk               (clk_config),
     .rst_n             (core_rst_n),
+    .scan_mode         (scan_mode),
     .d1_slot           (d1_slot),
     .clear_done        (clear_done),
     .clear_cause       (clear_cause),
@@ -271,6 +272,7 @@ module ats_tracer
   req_tracker u_tracker (
     .clk                 (clk_tracker),
     .rst_n               (core_rst_n),
+    .scan_mode           (scan_mode),
     .r2_slot             (r2_slot),
     .freed_count         (freed_count),
     .trk_code            (trk_code),
@@ -444,6 +446,7 @@ module ats_tracer
   inv_engine u_engine (
     .clk                 (clk_engine),
     .rst_n               (core_rst_n),
+    .scan_mode           (scan_mode),
     .r2_slot             (r2_slot),
     .inv_valid           (),
     .inv_code            (inv_code),
@@ -648,6 +651,7 @@ module ats_tracer
     .clk               (clk_event),
     .rst_n             (core_rst_n),
     .mem_rst_n         (mem_reset_core_n),
+    .scan_mode         (scan_mode),
     .violation_valid   (violation_valid),
     .violation_record  (violation_record),
     .src_valid         (source_valid),

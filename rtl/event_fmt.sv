@@ -8,6 +8,7 @@ module event_fmt
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   mem_rst_n,
+  input  logic                   scan_mode,
 
   // violation records of the four lowest slots with one, in slot order
   input  logic [3:0]             violation_valid,
@@ -42,6 +43,7 @@ module event_fmt
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_W     = 4;
   localparam int VIOLATIONS  = 4;
+  localparam int BANKS       = 4;
 
   // round-robin turns
   localparam int TURNS          = 5;
@@ -111,6 +113,10 @@ module event_fmt
   // parallel. The room is taken from the registered count, so a record leaving
   // in the same cycle frees its entry for the next cycle only. Records made
   // while the FIFO is in reset or clearing are dropped.
+  //
+  // Entry e lies in bank e mod 4. A cycle's records go to consecutive
+  // entries, so each bank takes at most one of them through its own select.
+  // Every entry sits behind a leaf gate that opens when its bank writes it.
 
   logic [59:0]                queue [QUEUE_DEPTH];
   logic [QUEUE_W-1:0]         queue_head;
@@ -152,11 +158,42 @@ module event_fmt
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < VIOLATIONS; slot++) begin
-      if (queue_accept[slot]) begin
-        queue[queue_tail + QUEUE_W'(queue_ahead[slot])] <= violation_record[slot][59:0];
+  // Bank writes
+  logic [BANKS-1:0][VIOLATIONS-1:0] bank_select;
+  logic [BANKS-1:0][59:0]           bank_record;
+  logic [BANKS-1:0]                 bank_write;
+  logic [BANKS-1:0][1:0]            bank_row;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_record[bank] = '0;
+      for (int slot = 0; slot < VIOLATIONS; slot++) begin
+        bank_select[bank][slot] = queue_accept[slot]
+                               && 2'(queue_tail[1:0] + queue_ahead[slot]) == 2'(bank);
+        if (bank_select[bank][slot]) begin
+          bank_record[bank] = bank_record[bank] | violation_record[slot][59:0];
+        end
       end
+      bank_write[bank] = bank_select[bank] != '0;
+      bank_row[bank]   = queue_tail[3:2] + 2'(2'(bank) < queue_tail[1:0]);
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    localparam int BANK = entry % BANKS;
+    localparam int ROW  = entry / BANKS;
+
+    logic entry_clk;
+
+    clk_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (bank_write[BANK] && bank_row[BANK] == 2'(ROW)),
+      .scan_mode (scan_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= bank_record[BANK];
     end
   end
 
@@ -177,6 +214,23 @@ module event_fmt
   logic [6:4]       spare_next;
 
   assign take = src_valid & slot_free;
+
+  // Each source fills only the fields of its formats, and the checker's
+  // codes (and the late bit of E_ORDER) are fixed, so only those fields are
+  // read back from the entries and synthesis keeps no register for the
+  // other bits. The configuration source also sends E_CLEARED.
+  localparam logic [7:4][63:0] SOURCE_FIELDS = {
+    {{20{1'b1}}, 12'd0, {32{1'b1}}},         // E_CONFIG_ANSWER, E_CLEARED
+    {11'd0, {26{1'b1}}, 27'd0},              // E_CAM_REPLACED
+    {5'd0, {41{1'b1}}, 18'd0},               // late E_ORDER
+    {5'd0, {41{1'b1}}, 18'd0}                // E_ORDER
+  };
+  localparam logic [7:4][63:0] SOURCE_FIXED = {
+    64'd0,
+    {E_CAM_REPLACED, 60'd0},
+    {E_ORDER, 1'b1, 59'd0},
+    {E_ORDER, 60'd0}
+  };
 
   always_comb begin
     for (int k = 4; k < CONFIG_SLOT; k++) begin
@@ -321,12 +375,14 @@ module event_fmt
 
   // The picks are exclusive, so the record is an AND-OR of the candidates
   always_comb begin
-    picked_record = ({64{pick_config}} & config_record)
+    picked_record = ({64{pick_config}} & ((config_record & SOURCE_FIELDS[CONFIG_SLOT])
+                                          | SOURCE_FIXED[CONFIG_SLOT]))
                   | ({64{pick_lost}} & {E_LOST, 28'd0, lost_count})
                   | ({64{queue_drain}} & {E_VIOLATION, queue[queue_head]})
                   | ({64{emit_untracked}} & {E_UNTRACKED, 28'd0, untracked_count});
     for (int k = 4; k < CONFIG_SLOT; k++) begin
-      picked_record = picked_record | ({64{drain[k]}} & head_record[k]);
+      picked_record = picked_record
+                    | ({64{drain[k]}} & ((head_record[k] & SOURCE_FIELDS[k]) | SOURCE_FIXED[k]));
     end
   end
 
