@@ -209,27 +209,19 @@
     wait_cycles(16);
   endfunction
 
-  function automatic void probe_sweep(bit last_row);
+  function automatic void probe_sweep(bit last_row, int first, int last);
     int set;
     int way;
-    int first;
-    int last;
-    if (last_row) begin
-      set   = 127;
-      way   = 3;
-      first = 506;
-      last  = 524;
-    end else begin
-      set   = 5;
-      way   = 0;
-      first = 4;
-      last  = 40;
-    end
+    set = last_row ? 127 : 5;
+    way = last_row ? 3 : 0;
     for (int offset = first; offset <= last; offset++)
       probe_round(offset - first, offset, set, way);
   endfunction
 
   function automatic void test_probe_mark_close();
     error_limit = 400;
-    probe_sweep($test$plusargs("probe_last_row"));
+    if ($test$plusargs("probe_last_row"))
+      probe_sweep(1'b1, 506, 524);
+    else
+      probe_sweep(1'b0, 4, 40);
   endfunction

@@ -757,6 +757,9 @@
   // ==========================================================================
   // Group
   // ==========================================================================
+  // The probe sweeps run over the offsets around the cases of the design
+  // review's finding 52 (24 and 25 on row 10, 514 and 515 on the last row),
+  // to keep the run short. +test=probe_mark_close sweeps the full ranges.
   function automatic void test_repairs_events();
     error_limit = 1000;
     watchdog_ns = 1.0e6;
@@ -767,6 +770,6 @@
     test_violation_order();
     test_checker_room();
     test_close_after_done();
-    probe_sweep(1'b0);
-    probe_sweep(1'b1);
+    probe_sweep(1'b0, 20, 30);
+    probe_sweep(1'b1, 510, 520);
   endfunction
