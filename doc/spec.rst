@@ -449,12 +449,72 @@ registers while a pass runs with the link idle.
 ==================
 
 The checker (``order_cam``) holds up to ``CAM_DEPTH`` outstanding translated
-reads: requester, tag, mirror entry and a 32-bit mask of covering ITags. A
+reads. Each entry holds the requester and tag, the mirror entry or
+large-table entry that the read hit, and a 32-bit mask of covering ITags. A
 completion whose ITags meet any mask is an ordering violation, and those mask
-columns are then cleared. A read that finds the checker full is counted as
-untracked, and so is a read that more than one live way of its page could
-serve. An entry is freed by the last completion of its read, or replaced,
-with an event record, by a new read with the same requester and tag.
+columns are then cleared. A mark that arrives in the cycle of a close was
+decided before it, so the close compares the masks with that mark included.
+
+An entry is in use while it holds a read, while its read waits for the pass
+after an early close, and while it owes an E_ORDER record. Read completions
+are registered so that they meet the inserts of their own header cycle at
+R5, and the last completion of a read frees its entry for the inserts of the
+next header cycle. STATUS counts the free a cycle later.
+
+A new read with the requester and tag of a held read replaces it, with an
+E_CAM_REPLACED record, and takes the old read's entry unless that entry stays
+in use for the old read's record or late report. Of two reads with one key in
+one cycle, the lower slot's read is replaced at once. The other new reads of
+a cycle take the lowest free entries in slot order, found from a count of the
+free entries below each entry that saturates at four, so any free entry can
+be taken. A read is counted as untracked when it finds no free entry, when
+more than one live way of its page could serve it, and when a fill has taken
+its way or its large-table entry before its insert (section 6).
+
+The checker hands the mirror the ways of a fill's set that its entries in use
+and its inserts name (section 6). In the same way it hands the large table,
+registered, the large-table entries that they name (large_named), which
+replacement then passes over.
+
+Work that waits in the checker is held in the places listed below.
+
+===================  =========  ==============================================
+Place                Count      Contents
+===================  =========  ==============================================
+Entries              CAM_DEPTH  one outstanding read each
+Early-close records  4          the ITags of an early close and the reads held
+                                at it that did not carry them
+Record groups        4          the E_ORDER records owed by one close or by one
+                                late mark of the pass
+Replacement queue    4          the keys of waiting E_CAM_REPLACED records
+===================  =========  ==============================================
+
+Every close and every late mark that hits entries makes a group, and groups
+leave in the order they were made. A member keeps its seed bit, and a member
+of a close keeps its ITag as well. When all four groups are taken, a new
+group joins the newest if both are closes, or both are late marks of one
+ITag, and they share no read. Otherwise its records are dropped and counted.
+The lowest member of every group is found before the head group is chosen.
+One record a cycle moves from the head group into a record register that both
+E_ORDER sources share, so that late and other reports leave in group order.
+The register is offered while the formatter's places for its kind are free,
+and it is taken when offered.
+
+An early close takes a free early-close record with its ITags and the reads
+held at it that did not carry them, and those reads wait there for the pass.
+A late mark reports a read only when a record with the mark's ITag holds it,
+so a late report names only reads held at that ITag's own close. A
+close restates its ITags, so older records drop them. A read leaves its
+record when the pass visits its row, and every record empties once no closed
+invalidation is unfinished. When all four records are taken, a further early
+close joins the last, so its reads may also be reported for that record's
+other ITags.
+
+Replaced keys enter the queue in slot order a cycle after their inserts, and
+a key that finds the queue full is dropped and counted. The checker's drops
+are counted two cycles late, to keep the sums off the compare path. At most
+six a cycle go to the verdict unit's sum of the cycle's losses, and the rest
+wait in a 16-bit count.
 
 The checker keeps its entries across a HASH_SEED write, but the clearing pass
 empties the index and the large table, so the marking of every range stops
@@ -466,21 +526,19 @@ such a range does not cover is then reported as well when its ITag closes.
 The large table reports the entries covered in its last cycle before the
 clear, so reads on large translations keep exact marks.
 
-Release 1.1 closes the two remaining gaps of the write, as a change on the
-routed release 1.0 layout. In the same first cycle the engine checks for
-invalidations that have completed while their range was still marking, or
-was marking in the cycle before, since the clear drops the decisions of the
-last rows in the pass pipeline. Such
-an invalidation owes late reports that the pass can no longer make, so a
-flush travels with the checker notes and reports every read that still waits
-for the pass (suspect or kept), with the ITag of the lowest such number. A
-read that carried the completing ITag is not made suspect, because it has
-had its report. The checker then marks every entry that it holds, four
-cycles into the pass (unmapped). Since no pass can find an unmapped read's
-translation any more, every completion that closes an ITag reports it,
-with the ITag that it carries or else the lowest closing one, until it
-leaves. Every E_ORDER record of an unmapped read carries the seed bit, and
-the interface, section 8, lists the outcomes.
+In the same first cycle the engine checks for invalidations that have
+completed while their range was still marking, or was marking in the cycle
+before, since the clear drops the decisions of the last rows in the pass
+pipeline. Such an invalidation owes late reports that the pass can no longer
+make, so a flush travels with the checker notes and reports every read held
+in an early-close record, apart from one whose late report already waits,
+with the ITag of the lowest such number. A read that carried the completing
+ITag is not held for the pass, because it has had its report. The checker
+then marks every entry in use, four cycles into the pass (unmapped). Since no
+pass can find an unmapped read's translation any more, every completion that
+closes an ITag reports it, with the ITag that it carries or else the lowest
+closing one, until it leaves. Every E_ORDER record of an unmapped read
+carries the seed bit, and the interface, section 8, lists the outcomes.
 
 9 Event Path
 ============
