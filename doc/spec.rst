@@ -204,11 +204,13 @@ a new fill only while its probe and allocation stages are empty, so the answer
 stays true until the fill chooses its way. This limits the mirror to one fill
 every three cycles, and the engine takes at most one a frame in any case.
 
-Each lookup judges every live way of the page at R3 and takes the best
-verdict, in the order V_PASS, V_UNRESOLVED, V_NO_PERMISSION, V_STALE. A live
-way is valid, or pending on a number that is not closed. A read that two or
-more live ways could serve keeps its verdict but is not entered into the
-checker and is counted as untracked, and it names no way for a fill.
+Each lookup judges every way of the page and every large-table entry that
+holds it at R3, each hit alone, and takes the best verdict, in the order
+V_PASS, V_UNRESOLVED, V_NO_PERMISSION, V_STALE. A live way is valid, or
+pending on a number that is not closed. A read that passes is entered on its
+lowest passing way, else on its lowest passing large-table entry. A read that
+two or more live ways could serve keeps its verdict but is not entered into
+the checker and is counted as untracked, and it names no way for a fill.
 
 The state of a way holds one number, and a second open number that covers the
 record only sets the way's shared bit, one of 512 flops in the engine that
@@ -232,11 +234,12 @@ takes these writes one a cycle, and waits rather than losing one. Until the
 engine has taken a kill, state updates of that way are kept out of the write
 queues, because the pass may still find its record live.
 
-A fill never takes a way that a tracked read names, in the checker or between
-its lookup and its insert, so a checker entry always names the translation
-that its read used. A translated write names no way. The victim choice
-masks those ways, and a fill that finds every way named is refused and
-counted as untracked.
+Apart from the way of its own translation, which it rewrites, a fill never
+takes a way that a tracked read names, in the checker or between its lookup
+and its insert, so a checker entry always names the translation that its
+read used. A translated write never enters the checker, so it names no way.
+The victim choice masks the named ways, and a fill that finds every way named
+is refused and counted as untracked.
 
 The checker reports the ways of the fill's set that its entries and its
 inserts name, and the mirror adds the reads in its R4 registers, in the cycle
@@ -272,9 +275,8 @@ The fill is written to the queue in the cycle of its choice, and a lookup
 whose R2 stage is in the next cycle sees it. A translated request 6 + 12 + 1 =
 19 cycles after its translation completion therefore sees the fill, which is
 the bound that the interface gives (ats_tracer Ports, Records and Registers,
-section 5.4). Before the source check the bound was 8 cycles. It holds for a
-fill that finds the probe and allocation stages empty and the engine's fill
-buffer free.
+section 5.4). It holds for a fill that finds the probe and allocation stages
+empty and the engine's fill buffer free.
 
 The engine's fill buffer holds two entries, a head and a tail, and every fill
 and every kill of the mirror takes one. A fill that has chosen its way waits
@@ -350,10 +352,16 @@ request's own header cycle have been entered and a cycle ahead of the
 earliest close. Every entry that holds a page is reported to the lookups,
 which judge each one beside the mirror ways. The table registers each
 entry's close once for all four lookups, so that a lookup decodes only the
-closes of lower slots of its own cycle. Replacement passes over the entries
-that checker entries in use name and over those named by reads still on
-their way to the checker. A read that looked its entry up too late to be
-seen by the fill that takes the entry is counted as untracked.
+closes of lower slots of its own cycle.
+
+Entries are replaced in round-robin order. The victim is the first entry
+from the pointer on that no read names, found by two lowest-bit picks on the
+pointer kept as a mask, and the pointer moves to the entry after it. The
+named entries are those that checker entries in use name (large_named) and
+those named by reads still on their way to the checker. A fill that finds all
+eight named is refused, counted as untracked, and marks the table as having
+lost an entry. A read that looked its entry up too late to be seen by the
+fill that takes the entry is counted as untracked.
 
 7 Invalidation Engine
 =====================
