@@ -449,9 +449,9 @@ counts as early too. The last rows of a lap are seen by the lookups three
 cycles after their compare, so a completion in the cycle of the lap's last
 compare, or in the cycle after, keeps the unresolved window open until then.
 
-The comparators are enabled only for ranges that are being marked or closed,
-and the engine has its own root gate, to avoid clocking the 32 range
-registers while a pass runs with the link idle.
+The comparators are enabled only for ranges that are being marked or closed.
+The engine has its own root gate, and the registers of its numbers are
+clocked only in the cycle that writes them (section 13).
 
 8 Ordering Checker
 ==================
@@ -566,7 +566,8 @@ The places in front of the FIFO are listed below.
 Sources                     Records  Taken
 ==========================  =======  ===========================================
 0 to 3, violations          16       up to four a cycle in slot order, dropped
-                                     and counted when the queue is full
+                                     and counted when the queue is full or the
+                                     FIFO is not ready
 4 to 6, checker             2 each   when the source offers and slot_free is high
 7, configuration            1        when the source offers and slot_free is high
 ==========================  =======  ===========================================
@@ -574,14 +575,18 @@ Sources                     Records  Taken
 The violation queue compares each record's place against the count at the
 start of the cycle, so a record that leaves in a cycle frees its entry for the
 next cycle. At two records a cycle and one out, 20 records need 11 places, and
-16 also hold two cycles of four. A configuration answer goes first, then a loss
+16 also hold two cycles of four. Entry e lies in bank e mod 4, and the records
+of one cycle take consecutive entries, so each bank takes at most one record
+a cycle through a single select. Only the fields of each source's formats are
+kept in its entries, and the codes of the checker sources are fixed. A configuration answer goes first, then a loss
 count, and the queue, sources 4 to 6 and the untracked count take turns.
 slot_free is a register, low when both entries of a checker source are taken
 at the start of the cycle, so it has no path from the source's valid. A source
 that finds it low keeps its record, so the formatter drops no checker record.
 
 Configuration answers wait in a 16-entry queue in ``config_regs``, which takes
-up to six answers a cycle in slot order. It hands one answer to the
+up to six answers a cycle in slot order, banked by entry modulo eight as the
+violation queue is by four. It hands one answer to the
 formatter every two cycles, because the formatter's slot for source 7 is
 refilled only in the cycle after it is seen empty, and the formatter moves
 that answer into the FIFO at once while the FIFO has room. The interface
@@ -760,16 +765,23 @@ a leaf gate enabled by that slot's hdr_valid. Root gates, one per unit, sit
 just after the mux and cover R2 onward. They wake from hdr_valid through the
 wake register, so the enable has a full cycle less the root insertion. After
 64 cycles without headers, every unit that has drained closes its root gate.
-Four register files that are written rarely have leaf gates in the RTL, so
-that their registers need no hold select: the range, ITag and start row of
-each of the engine's 61 invalidation numbers, each of the 16 entries of the
-event formatter's violation queue, each of the 16 entries of the
-configuration answer queue and each of the 16 entries of the tracker's
-request write buffers. Each gate opens only in the cycle that writes its
-registers. Other registers with a load enable are not gated
-further. The plan had them behind leaf gates inferred by synthesis, but the
-synthesis script infers none, and the root gates alone meet the idle target
-(4.3% of full load in run 15 (0dd43da)).
+Four register files that are written rarely have leaf gates in the RTL, as
+listed below. Each gate opens only in the cycle that writes its registers, so
+the registers take their new value directly and need no hold select.
+
+=================================  =======  ===============================
+Register file                      Gates    Gated registers
+=================================  =======  ===============================
+Engine's invalidation numbers      61       range, ITag and start row
+Event formatter's violation queue  16       one record each
+Configuration answer queue         16       one answer each
+Tracker's request write buffers    16       one entry each, four a bank
+=================================  =======  ===============================
+
+Other registers with a load enable are not gated further, because synthesis
+infers no clock gates. In run 15 (0dd43da), whose RTL had none of the four
+gated register files, the root gates and the port registers' leaf gates gave
+4.3% of full load in the idle window.
 
 The target is that 64 cycles after the last header the standard-cell power is
 at most 15% of full load. The budget below is an estimate from the kit's
@@ -790,8 +802,8 @@ Budget                                                    3.75 mW
 =============================================  =========  =========
 
 An invalidation pass may still run in the idle window. The engine then keeps
-its root gate open, and without leaf gates its 3,600 state flops stay clocked,
-about 4.3 mW by the rates above. The idle-power check measures only the
+its root gate open, and its registers other than the numbers' stay clocked.
+The idle-power check measures only the
 workload's idle window, and an idle window with a pass running through all of
 it is not measured on its own.
 
