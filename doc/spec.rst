@@ -170,7 +170,8 @@ cycle the oldest completion reads its bank, and the next one too when its
 bank is another. A completion whose row is still in the request buffer waits
 until that write has drained, and the completions behind it wait as well. A
 completion that finds the queue full is dropped, which can happen only behind
-four fills that have not yet reached the mirror.
+four fills that have not yet reached the mirror, and the mirror marks its set
+as having lost an entry.
 
 6 Mirror and Large Table
 ========================
@@ -577,16 +578,20 @@ start of the cycle, so a record that leaves in a cycle frees its entry for the
 next cycle. At two records a cycle and one out, 20 records need 11 places, and
 16 also hold two cycles of four. Entry e lies in bank e mod 4, and the records
 of one cycle take consecutive entries, so each bank takes at most one record
-a cycle through a single select. Only the fields of each source's formats are
-kept in its entries, and the codes of the checker sources are fixed. A configuration answer goes first, then a loss
-count, and the queue, sources 4 to 6 and the untracked count take turns.
+a cycle through a single select.
+
 slot_free is a register, low when both entries of a checker source are taken
 at the start of the cycle, so it has no path from the source's valid. A source
 that finds it low keeps its record, so the formatter drops no checker record.
+The places of sources 4 to 7 keep only the fields that their sources' formats
+use, and the codes of sources 4 to 6 (with the late bit of source 5) are
+fixed. A configuration
+answer goes first, then a loss count, and the queue, sources 4 to 6 and the
+untracked count take turns.
 
 Configuration answers wait in a 16-entry queue in ``config_regs``, which takes
-up to six answers a cycle in slot order, banked by entry modulo eight as the
-violation queue is by four. It hands one answer to the
+up to six answers a cycle in slot order. Entry e lies in bank e mod 8, so each
+bank takes at most one answer a cycle. The queue hands one answer to the
 formatter every two cycles, because the formatter's slot for source 7 is
 refilled only in the cycle after it is seen empty, and the formatter moves
 that answer into the FIFO at once while the FIFO has room. The interface
@@ -1133,8 +1138,8 @@ SLVT cells                             at most 28%, clock cells included        
 Static IR drop                         at most 3% per rail                           sign-off IR
 Idle power                             standard-cell power 64 cycles after the last  own script on the workload
                                        header at most 15% of full load               activity
-Clock switching                        no clk_core phase under 500 ps, live to       own simulation of clk_mux
-                                       replay and back
+Clock switching                        no clk_core phase under 500 ps, live to       own simulation of the routed
+                                       replay and back                               clk_mux cells at SS and FF
 Outline                                54% start, 1.4 to 1                           own script, die area goal
                                                                                      from RTL freeze
 Layers                                 signals on M1 to M7, chip grid on M8 and M9   sign-off routing
