@@ -185,9 +185,12 @@ below. Testbench runs are named by their plusarg where the name is fixed.
        nearly empty, and untracked reads alone exceed the drain of 0.8
        records/ns.
      - moderate
-     - Counters at every drop point, periodic counts for untracked reads, and
-       FIFO space kept for configuration answers.
-     - Testbench run with ev_ready held low
+     - Records wait in front of the FIFO, violation records in a 16-entry
+       queue and each checker source in two places, counters at every drop
+       point, periodic counts for untracked reads, and FIFO space kept for
+       configuration answers (specification, section 9).
+     - Testbench run with ev_ready held low, and the repairs_events cases
+       fix_event_burst and fix_order_lost_count
    * - 17
      - After a new hash seed, page T is looked up in another set and misses.
      - moderate
@@ -198,10 +201,10 @@ below. Testbench runs are named by their plusarg where the name is fixed.
      - The engine and checker stay clocked after the last header while a pass
        runs.
      - moderate
-     - Comparators enabled only for ranges being marked, and the engine's
-       own root gate. The planned leaf gates are not inferred, so a pass in
-       the idle window keeps the engine's flops clocked (specification,
-       section 13).
+     - Comparators enabled only for ranges being marked, the engine's own
+       root gate, and a leaf gate on the registers of each invalidation
+       number. A pass in the idle window keeps the engine's other flops
+       clocked (specification, section 13).
      - Idle-power script, on a window that starts 64 cycles after the last
        header whatever is still running
    * - 19
@@ -243,9 +246,12 @@ the case.
        invalidation completes at cycle 100 with the pass at row 50. R ends at
        cycle 150, and when the pass reaches row 200 nothing is left to report.
      - serious
-     - A checker entry on a row ahead of an early completion's pass is kept
-       after its read ends, and the pass reports it with E_ORDER late = 1.
-     - +test=review case 1, and the case model_early_completion_read_done
+     - A read held at an early completion on a row ahead of its pass is kept
+       in one of four early-close records after its read ends, and the pass
+       reports it with E_ORDER late = 1. A read that ends before the
+       completion is not held, so the pass never reports it.
+     - +test=review case 1, the case model_early_completion_read_done, and
+       fix_close_after_done in the run +test=cases,repairs_events
    * - 22
      - Page U is invalidated and completes at cycle 50. The device asks for U
        again, and the fresh translation arrives at cycle 300 while the pass
@@ -260,10 +266,12 @@ the case.
      - Invalidation A covers page U and a wider B covers it too. The way keeps
        one number, so whichever of them completes first can leave U passing.
      - serious
-     - The record keeps its first number, which is marked shared, and a hit
-       gets V_UNRESOLVED and is not tracked. The retiring pass of either
-       number writes the record stale.
-     - +test=review case 3, in both orders, and the case model_double_cover
+     - The record keeps its first number, and the way is marked shared by a
+       bit of its own, so other ways pending on that number are not shared.
+       A hit gets V_UNRESOLVED and is not tracked. The retiring pass of
+       either number writes the record stale.
+     - +test=review case 3, in both orders, the case model_double_cover, and
+       fix_shared_translation in the run +test=review,repairs_tables
    * - 24
      - Page A of PASID 1 and page B of PASID 2 both translate to T. B's fill
        overwrote A's record, so after B's invalidation a legal use of A's
@@ -272,19 +280,25 @@ the case.
      - One way for each untranslated page and PASID. A fill whose tag is
        already in the set is held while the index rows of those ways are read,
        and rewrites only the way of its own source. A request gets the best
-       verdict over all live ways of its page, and a read that two of them
-       could serve is counted as untracked. Replacing a live way, or refusing
+       verdict over all live ways of its page and the large-table entries
+       that hold it, and a read that two live ways could serve is counted as
+       untracked. Replacing a live way, or refusing
        a fill, makes invalid every other way with that tag.
-     - +test=review case 4, and the shared-page case of +test=tracker
+     - +test=review case 4, the shared-page case of +test=tracker, and
+       fix_hit_rule in the run +test=review,repairs_tables
    * - 25
      - Read R names entry 5, and a fill of page Q takes entry 5. Q's
        invalidation then reports R falsely, and an invalidation of R's own
        page finds no record and misses R.
      - serious
      - A fill never takes a way that a tracked read names, from its lookup
-       until its checker entry is freed. When every way is named, the fill is
-       refused and counted as untracked.
-     - +test=review case 5
+       until its checker entry is freed, except the way of its own
+       translation. Only reads name ways. When every way is named, the fill
+       is refused and counted as untracked, and every way with its tag is
+       made invalid. The large table passes over the entries that tracked
+       reads name in the same way and refuses a fill when all eight are.
+     - +test=review case 5, and fix_write_naming, fix_refused_fill and
+       fix_large_named in the run +test=review,repairs_tables
    * - 26
      - A device that uses TC0 and TC1 answers ITag 4 with a Completion Count
        of 2. The TC0 completion closed the range, a legal translated write on
@@ -320,8 +334,9 @@ stay in the bench. The cases name their letter in their failure messages.
        the reference model took such a fill as sure.
      - serious
      - A fill that has chosen its way waits in the allocation stage until the
-       engine's buffer and its write queue have room, as a kill does, and is
-       never dropped there. A fill can be lost only at the mirror's input,
+       engine's buffer has room and both write queues have room for two
+       items, and is never dropped there. Its kills enter the queues in the
+       same cycle. A fill can be lost only at the mirror's input,
        whose window is stated in the interface, section 5.4, and the model
        predicts it.
      - +test=tracker case a, four rounds at gaps of 8 to 11 cycles
@@ -581,14 +596,14 @@ name their case in their failure messages.
        no held read. Reads on large translations that are not held at a
        write have the same limit in release 1.0.
      - moderate
-     - Fixed for held reads. The change reports a held read at the
-       completion itself, whenever the invalidation was requested, which
-       also keeps the 768 mask registers of the checker as they are.
-       Large reads outside a write are reported from a gap of one cycle,
-       because the large table now covers at the engine's acceptance and
-       reports to the checker four cycles later with the request's ITag.
+     - Fixed. A read held at a write is reported at the completion itself,
+       whenever the invalidation was requested, with no further mask
+       registers in the checker. A large read outside a write is reported
+       from a gap of one cycle, because the large table covers at the
+       engine's acceptance and reports to the checker four cycles later
+       with the request's ITag (specification, section 6).
      - Probe +test=seed_limit: every gap from 1 to 7 cycles gives one
-       record
+       record. fix_large_mark in the run +test=review,repairs_tables
    * - 50
      - Rule B has no end. A read whose completion never frees its entry (a
        completion taken as V_OTHER or V_BAD, say) is reported at every
@@ -596,8 +611,9 @@ name their case in their failure messages.
      - moderate
      - Partly fixed. Every E_ORDER record of a read held at a write carries
        bit 53 (seed), so the trace shows which records were made without a
-       range check. The read still leaves the checker only when freed or
-       replaced, as before.
+       range check. The read leaves the checker only when its last
+       completion frees it or a read with its key replaces it, and its
+       entry stays in use until its records have left.
      - Every seed-write round checks bit 53
    * - 51
      - Wording of the planned rule: it asked for the double of finding 44,
@@ -613,16 +629,23 @@ name their case in their failure messages.
        E_ORDER, and the mark stays in the read's mask until the ITag is
        used again.
      - serious
-     - Not fixed in release 1.1, whose change covers the HASH_SEED write
-       only. Found by reading and shown by a probe on both releases, which
-       also found a verdict fault: at the last record of a round, a write
-       to a covered translation after the completion got V_PASS at two
-       offsets. Listed in the README's open items.
-     - Probe +test=probe_mark_close (not in the bench list, fails on 1.0
-       and 1.1): completion 24 and 25 cycles after the request on row 10
-       gives no E_ORDER and a wrong one at the ITag's reuse; with
-       +probe_last_row, 515 to 517 on the last row, and V_PASS at 515 and
-       516
+     - Fixed. The checker compares a close against the masks with the mark
+       of its own cycle included, and the mask drops the closing ITags after
+       the mark is added. A mark decided in the cycle of the completion has
+       the closing ITags taken off and goes as a late mark, and the close
+       then counts as early. A completion in the cycle of a round's last
+       compare, or in the cycle after, keeps the unresolved window open
+       until the lookups see the last rows (specification, section 7). The
+       probe also found a verdict fault at the last record of a round, a
+       write to a covered translation after the completion that got V_PASS,
+       which the same window closes.
+     - Probe +test=probe_mark_close, without +probe_last_row over
+       completions 4 to 40 cycles after the request on row 10 and with it
+       over 506 to 524 on the last row: every covered read one E_ORDER, none
+       at the ITag's reuse, every write after the completion V_STALE or
+       V_UNRESOLVED. The bench list runs both sweeps over the failing
+       offsets and their neighbours (20 to 30 and 510 to 520) in the
+       repairs_events group of the run +test=cases,repairs_events
 
 6 Reading of the Release 1.0 Hand-off
 =====================================
