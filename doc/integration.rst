@@ -21,7 +21,9 @@ specified in ats_tracer Ports, Records and Registers.
 
 The figures below come from the layout of run 15 (commit 0dd43da), unless a
 row names another run. Release 1.1 is a logic change made on that routed
-layout, and section 10 gives what it changes for the chip.
+layout. The present RTL has not been laid out, so every figure of a layout in
+these notes is that of the run named, and section 10 gives what release 1.1
+and the present RTL change for the chip.
 
 2 Hand-off Views
 ================
@@ -241,7 +243,8 @@ ev_valid, ev_data             live,   clk_mem                           560 ps
 every data port               shift   scan_clk     0 ps / 2.0 ns        2.0 ns
 ============================  ======  ===========  ===================  ============
 
-The reference registers are listed below.
+The reference registers of the layout of run 15 are listed below. The view
+writer picks them again from each new layout.
 
 ======  ========  =============================================================
 Mode    Clock     Reference register (clock pin)
@@ -339,26 +342,29 @@ Reset           Effect
 rst_core_n      hdr_* ignored from the assertion until the clearing pass ends.
                 vd_valid and vd_code low from the assertion, so headers in flight
                 get no verdict. Tracker, mirror, index, large table, invalidations,
-                checker and registers cleared. Both sides of the event FIFO cleared
-                and the records held counted as lost. ev_valid low until the FIFO
-                clear ends
+                checker and registers cleared. Both sides of the event FIFO cleared,
+                and the records held in it and in front of it counted as lost.
+                ev_valid low until the FIFO clear ends
 rst_mem_n       ev_valid and ev_data low until the FIFO clear ends. Both sides of
-                the event FIFO cleared and the records held counted as lost.
-                hdr_*, vd_* and the core state unchanged, so tracing goes on, and
-                records made during the clear are dropped and counted
+                the event FIFO cleared, and the records held in it and in front of
+                it counted as lost. hdr_*, vd_* and the tables unchanged, so
+                tracing goes on, and records made during the clear are dropped and
+                counted
 ==============  ====================================================================
 
 With both clocks running, the FIFO takes records again within 32 clk_mem
 cycles after either release. The lost count reaches the next E_LOST record
 and can differ from the records actually lost by up to four, because the
-pointers cross the domains through synchronizers. No port takes a transfer
+pointers cross the domains through synchronizers. The count survives a
+reset of either domain alone, and only both resets at once clear it. No port takes a transfer
 while the logic behind it is in reset.
 
 8 Test
 ======
 
-The block has 16 scan chains of 20,839 scan flops in all, stitched by
-location and numbered from the west. Chain k runs from scan_in[k] to
+On the layout of run 15 the block has 16 scan chains of 20,839 scan flops in
+all, stitched by location and numbered from the west. A new layout stitches
+its chains again, so their lengths change with the RTL. Chain k runs from scan_in[k] to
 scan_out[k] and stays within one clock tree, so no chain needs a lockup
 latch. The lengths are listed below.
 
@@ -388,7 +394,7 @@ register among them. The sign-off times them.
 
 The known limits of the block are listed below, each with the run or
 document that gives its figure. Own checks are those of run 15 (commit
-0dd43da).
+0dd43da) unless a row names another layout.
 
 ==========================  ======================================================  ====================
 Limit                       Figure                                                  Source
@@ -399,11 +405,23 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
 Order-free windows          near the free of an invalidation number and for a       interface,
                             shared way, either outcome is accepted                  section 8, bench
                             (1.988% of the workload's verdicts)                     of run 15
-Reads held at a HASH_SEED   from release 1.1, every read held at the write is       interface,
-write                       reported at each later completion that closes an ITag,  section 8
-                            covered or not, with E_ORDER bit 53 set
-Few leaf clock gates        idle power 4.3% of full load (2.03 of 46.8 mW) with     own checks
-                            root gates only
+Reads held at a HASH_SEED   every read held at the write is reported at each        interface,
+write                       later completion that closes an ITag, covered or not,   section 8
+                            with E_ORDER bit 53 set
+Event bursts                records beyond the places in front of the event FIFO    interface,
+                            are dropped and counted: E_VIOLATION records once 16    sections 5.5
+                            wait, the E_ORDER records of a fifth record group that  and 6.3
+                            cannot join the newest, and E_CAM_REPLACED records
+                            once four wait
+Few leaf clock gates        leaf gates on the port registers and on four rarely     specification,
+                            written register files only. Idle power 4.3% of full    section 13, own
+                            load (2.03 of 46.8 mW) in run 15, whose RTL had the     checks of run 15
+                            port registers' leaf gates only
+Clock switch phases         with the routed delays of the layout of 354f425 the     own clock-switch
+                            shortest clk_core phase is 0.484 ns at SS and 0.489 ns  check, sign-off
+                            at FF against 500 ps, in steady state as around a       pending items
+                            switch. The gating checks of both mux gates are met at
+                            SS and FF
 Workload power far above    155.2 mW at TT against 68 mW                            run 15 (0dd43da)
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
@@ -416,27 +434,27 @@ No clock named clk_core     the constraints time the mux output as the clock it 
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
                             and the sign-off times them
 GDS incomplete              the macros are empty cells and there is no metal fill   section 2
-Size                        137,512 cells after synthesis, about 2.75 times the     synthesis, run 15
-                            50,000 of the requirements and 1.4 times the
+Size                        137,512 cells after synthesis in run 15, about 2.75     synthesis, run 15
+                            times the 50,000 of the requirements and 1.4 times the
                             corrected plan of 100,000 (specification, section 3)
 DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    run 15 (0dd43da)
                             LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================
 
-10 Release 1.1
-==============
+10 Releases and the Present RTL
+===============================
 
-Release 1.1 changes the ordering checker's reports across a HASH_SEED write
-(ats_tracer Ports, Records and Registers, section 8) as a change on the
-routed layout of release 1.0. Ports, pins, pin order, outline, clock tree
-and every placed cell of release 1.0 stay as they were. ``make`` builds the
-views of both releases, those of release 1.1 into
-``build/ats_tracer_eco1/handoff/``, and the views of release 1.1 are the ones
-now handed over.
+Release 1.1 (commit d4c26bb) changes the ordering checker's reports across a
+HASH_SEED write (ats_tracer Ports, Records and Registers, section 8) as a
+change on the routed layout of release 1.0. Ports, pins, pin order, outline,
+clock tree and every placed cell of release 1.0 stay as they were. At commit
+d4c26bb ``make`` builds the views of both releases, those of release 1.1
+into ``build/ats_tracer_eco1/handoff/``, and the views of release 1.1 are the
+ones handed over.
 
 The change is seen at the ports in E_ORDER records only: bit 53 (seed) marks
 a record of a read held at a HASH_SEED write, which may name an invalidation
-that does not cover the read, and such reads now get records at later
+that does not cover the read, and such reads get records at later
 completions and at the write itself (rule A's late reports). A trace
 reader that checks the reserved bits of E_ORDER must accept bit 53.
 
@@ -449,3 +467,22 @@ stands for each mode's mean (section 5.2), which the view writer picks
 again from the changed layout. The GDS, the netlist, the SPEF and the
 Liberty views are new.
 
+The present RTL holds the change of release 1.1 in its sources, and
+``make`` builds one layout from them by the ordinary flow into
+``build/ats_tracer/handoff/``. Its ports and register map are those of
+release 1.1. It differs at the ports only where the interface fixes the
+outcome, in records and verdicts:
+
+* Records wait in the places in front of the event FIFO and are dropped only
+  as the interface, section 6.3, states, and E_VIOLATION records of one cycle
+  leave in slot order.
+* Every dropped record is counted, also across a reset of either domain.
+* Every hit of a translated request, mirror way or large-table entry, is
+  judged alone, and the mirrored write permission is the completion's W.
+* A large-table entry is covered at the invalidation's acceptance, and an
+  entry that a held read names is not replaced.
+* An invalidation completion next to the pass's mark of a covered read
+  reports that read once (design review, finding 52).
+
+These notes give no layout figure, cell count or scan chain of the present
+RTL, since none has been measured.
