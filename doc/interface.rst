@@ -426,8 +426,9 @@ An invalidation counts as complete from its last invalidation completion, for
 headers in later cycles and in higher slots of the same cycle. A set has lost
 an entry when a fill replaced a live way in it, when a fill meant for it was
 refused, or when a fill was dropped under the rule in section 5.4. The large
-table has lost an entry when a fill replaced a live entry in it, or when a
-fill meant for it was dropped under the rule in section 5.4. Both marks last
+table has lost an entry when a fill replaced a live entry in it, when a fill
+meant for it was refused, or when one was dropped under the rule in section
+5.4. Both marks last
 until the next clearing pass. A translated read with verdict V_PASS is
 entered into the ordering checker on a hit that gives V_PASS, a mirror way
 before a large-table entry and the lowest large-table entry first. When the
