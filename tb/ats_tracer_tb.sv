@@ -4,12 +4,18 @@
 
 `timescale 1ns/1ps
 
-module ats_tracer_tb #(
-  parameter int CAM_DEPTH = 24
-);
+module ats_tracer_tb;
   import ats_pkg::*;
   import ats_ref_pkg::*;
   import ats_traffic_pkg::*;
+
+  // The design's CAM_DEPTH. A netlist has no parameters, so another depth is
+  // given only by a define (+define+BENCH_CAM_DEPTH=48) when the RTL runs.
+`ifdef BENCH_CAM_DEPTH
+  localparam int CAM_DEPTH = `BENCH_CAM_DEPTH;
+`else
+  localparam int CAM_DEPTH = 24;
+`endif
 
   // --------------------------------------------------------------------------
   // Run options
@@ -82,9 +88,13 @@ module ats_tracer_tb #(
   logic         ev_ready    = 1'b0;
   logic [63:0]  ev_data;
 
+`ifdef BENCH_CAM_DEPTH
   ats_tracer #(
     .CAM_DEPTH   (CAM_DEPTH)
   ) dut (
+`else
+  ats_tracer dut (
+`endif
     .clk_link    (clk_link),
     .clk_mem     (clk_mem),
     .scan_clk    (scan_clk),
