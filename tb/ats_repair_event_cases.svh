@@ -21,6 +21,8 @@
     int          untracked_high;
     int          lost_low;
     int          lost_high;
+    int          lost_records_low;
+    int          lost_records_high;
     int          made_low;
     int          made_high;
     bit          in_order;
@@ -61,6 +63,8 @@
     item.untracked_high  = -1;
     item.lost_low        = -1;
     item.lost_high       = -1;
+    item.lost_records_low  = -1;
+    item.lost_records_high = -1;
     item.made_low        = -1;
     item.made_high       = -1;
     item.in_order        = 1'b0;
@@ -95,6 +99,7 @@
     int          replaced;
     int          untracked;
     int          lost;
+    int          lost_records;
     int          delivered;
     int          status;
     int          named;
@@ -106,6 +111,7 @@
     replaced   = 0;
     untracked  = 0;
     lost       = 0;
+    lost_records = 0;
     delivered  = 0;
     status     = -1;
     named     = 0;
@@ -116,6 +122,7 @@
       record = repair_records[i].record;
       if (record[63:60] == E_LOST) begin
         lost += int'(record[31:0]);
+        lost_records++;
         continue;
       end
       delivered++;
@@ -148,14 +155,15 @@
         default: ;
       endcase
     end
-    $display("REPAIR %s: violations %0d, orders %0d, replaced %0d, untracked %0d, lost %0d, delivered %0d%s",
-             item.name, violations, orders, replaced, untracked, lost, delivered,
+    $display("REPAIR %s: violations %0d, orders %0d, replaced %0d, untracked %0d, lost %0d in %0d E_LOST, delivered %0d%s",
+             item.name, violations, orders, replaced, untracked, lost, lost_records, delivered,
              (item.status_high >= 0) ? $sformatf(", STATUS[15:8] %0d", status) : "");
     repair_bound(item.name, "E_VIOLATION records", violations, item.violations_low, item.violations_high);
     repair_bound(item.name, "E_ORDER records", orders, item.orders_low, item.orders_high);
     repair_bound(item.name, "E_CAM_REPLACED records", replaced, item.replaced_low, item.replaced_high);
     repair_bound(item.name, "E_UNTRACKED total", untracked, item.untracked_low, item.untracked_high);
     repair_bound(item.name, "E_LOST total", lost, item.lost_low, item.lost_high);
+    repair_bound(item.name, "E_LOST records", lost_records, item.lost_records_low, item.lost_records_high);
     repair_bound(item.name, "records delivered and counted lost", delivered + lost, item.made_low,
                  item.made_high);
     if (item.status_high >= 0 && status < 0)
@@ -752,6 +760,215 @@
     close_round("close the cycle before the read's completion", -1, 1'b1);
     close_round("close 1 cycle after the read's completion, no early close", 1, 1'b0);
     close_round("close 5 cycles after the read's completion, no early close", 5, 1'b0);
+  endfunction
+
+  // ==========================================================================
+  // fix_itag_reuse_late: a reused ITag leaves the late reports of its last use
+  // ==========================================================================
+  // Read R on page U (set 120, index row 240) is held on B's translation. B
+  // (ITag 2) closes early at +40, so R is owed one late E_ORDER with ITag 2
+  // when B's pass reaches row 240, some 480 cycles on. R's completion comes
+  // at done_at, and invalidation C, on another page with ITag reuse_itag, is
+  // requested at reuse_at and closes at close_at. With with_a, A (ITag 1,
+  // another page) closes with B in one completion. A reuse_at of 0 leaves C
+  // out.
+  function automatic void reuse_round(string name, int done_at, int reuse_at, int close_at,
+                                      int reuse_itag, bit with_a);
+    repair_check_t item;
+    logic [31:0]   page;
+    logic [35:0]   upage;
+    logic [9:0]    tag;
+    longint        start;
+    int            last;
+    page  = test_page(120, 55);
+    upage = REPAIR_SOURCE + 36'h40;
+    tag   = 10'h240;
+    repair_reset();
+    demand(name, 0, hdr_trans_req(10'h064, upage, 1'b1, 20'h00003), only(V_PASS), "translation request");
+    next();
+    wait_cycles(2);
+    demand(name, 4, hdr_trans_cpl(10'h064, page), only(V_PASS), "translation completion");
+    next();
+    wait_cycles(FILL_APART + FILL_SETTLE);
+
+    act(A_REPAIR, REPAIR_OPEN);
+    if (with_a)
+      demand(name, 4, hdr_inv_req(5'd1, REPAIR_ASIDE + 36'h100), only(V_PASS), "invalidation A, another page");
+    next();
+    start = plan_cycle;
+    demand(name, 5, hdr_inv_req(5'd2, upage, 1'b0, 1'b1, 20'h00003), only(V_PASS), "invalidation B over U");
+    next();
+    wait_cycles(3);
+    demand(name, 0, read_of(tag, page), only(V_PASS), "read R on U");
+    next();
+    wait_until(start + 40);
+    demand(name, 2, hdr_inv_cpl(with_a ? 32'h0000_0006 : 32'h0000_0004), only(V_PASS), "early close of B");
+    next();
+
+    // R's completion and C, in cycle order
+    last = (reuse_at > 0 && close_at > done_at) ? close_at : done_at;
+    for (int c = 41; c <= last; c++) begin
+      bit busy;
+      busy = (c == done_at) || (reuse_at > 0 && (c == reuse_at || c == close_at));
+      if (!busy)
+        continue;
+      wait_until(start + c);
+      if (c == done_at)
+        put(4, hdr_read_cpl(tag));
+      if (reuse_at > 0 && c == reuse_at)
+        demand(name, 5, hdr_inv_req(5'(reuse_itag), REPAIR_ASIDE), only(V_PASS), "invalidation C, ITag reused");
+      if (reuse_at > 0 && c == close_at)
+        demand(name, 1, hdr_inv_cpl(32'h1 << reuse_itag), only(V_PASS), "early close of C");
+      next();
+    end
+    wait_until(start + MARK_BOUND + 16);
+    item = repair_expect(name);
+    item.order_tag   = tag;
+    item.tag_itag    = 2;
+    item.tag_late    = 1;
+    item.tag_low     = 1;
+    item.tag_high    = 1;
+    item.orders_low  = 1;
+    item.orders_high = 1;
+    item.lost_low    = 0;
+    item.lost_high   = 0;
+    repair_plan_check(item);
+  endfunction
+
+  function automatic void test_fix_itag_reuse_late();
+    reuse_round("no reuse, R completes at +50", 50, 0, 0, 2, 1'b0);
+    reuse_round("ITag 2 reused at +60, closed at +70, R completes at +50", 50, 60, 70, 2, 1'b0);
+    reuse_round("ITag 2 reused at +51, closed at +52, R completes at +50", 50, 51, 52, 2, 1'b0);
+    reuse_round("ITag 2 reused at +41, closed at +60, R completes at +50", 50, 41, 60, 2, 1'b0);
+    reuse_round("ITag 2 reused at +200, closed at +210, R completes at +50", 50, 200, 210, 2, 1'b0);
+    reuse_round("ITag 2 reused at +60, closed at +70, R completes at +69", 69, 60, 70, 2, 1'b0);
+    reuse_round("ITag 2 reused at +60, closed at +70, R completes at +70", 70, 60, 70, 2, 1'b0);
+    reuse_round("ITag 2 reused at +60, closed at +70, R completes at +71", 71, 60, 70, 2, 1'b0);
+    reuse_round("A and B close together, no reuse", 50, 0, 0, 2, 1'b1);
+    reuse_round("A and B close together, ITag 2 reused at +60, closed at +70", 50, 60, 70, 2, 1'b1);
+    reuse_round("A and B close together, ITag 1 reused at +60, closed at +70", 50, 60, 70, 1, 1'b1);
+  endfunction
+
+  // ==========================================================================
+  // fix_reset_lost_records: E_LOST counts in the FIFO survive a reset
+  // ==========================================================================
+  // Four violations a cycle drop records and fill the FIFO with E_LOST
+  // records. Every record made is delivered or counted, within four over the
+  // reset (interface, section 9). With ev_ready high, rst_mem_n is low for
+  // reset_len cycles from burst cycle reset_at.
+  function automatic void stream_reset_round(string name, int cycles, int per_cycle, int reset_at,
+                                             int reset_len);
+    repair_check_t item;
+    int            last;
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 0);
+    act(A_SLACK, 4);
+    act(A_REPAIR, REPAIR_OPEN);
+    last = (reset_at + reset_len > cycles) ? reset_at + reset_len : cycles;
+    for (int c = 0; c < last; c++) begin
+      if (c == reset_at)
+        act(A_MEM_RESET, 0);
+      if (c == reset_at + reset_len)
+        act(A_MEM_RESET, 1);
+      if (c < cycles)
+        for (int k = 0; k < per_cycle; k++)
+          violation(name, k);
+      next();
+    end
+    act(A_MEM_RESET, 1);
+    wait_cycles(2 * REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.made_low  = per_cycle * cycles - 4;
+    item.made_high = per_cycle * cycles + 4;
+    repair_plan_check(item);
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 1);
+  endfunction
+
+  // With ev_ready low, the burst fills the FIFO, then one domain is reset.
+  // Every record made is counted lost.
+  function automatic void held_reset_round(string name, int cycles, int per_cycle, bit core);
+    repair_check_t item;
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 0);
+    act(A_SLACK, 4);
+    act(A_READY, 2);
+    act(A_REPAIR, REPAIR_OPEN);
+    for (int c = 0; c < cycles; c++) begin
+      for (int k = 0; k < per_cycle; k++)
+        violation(name, k);
+      next();
+    end
+    wait_cycles(20);
+    if (core) begin
+      act(A_CORE_RESET, 0);
+      wait_cycles(4);
+      act(A_CORE_RESET, 1);
+      wait_cycles(CLEAR_DONE + 16);
+    end else begin
+      act(A_MEM_RESET, 0);
+      wait_cycles(4);
+      act(A_MEM_RESET, 1);
+      wait_cycles(40);
+    end
+    act(A_READY, 0);
+    wait_cycles(2 * REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.lost_low  = per_cycle * cycles - 4;
+    item.lost_high = per_cycle * cycles + 4;
+    repair_plan_check(item);
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 1);
+  endfunction
+
+  function automatic void test_fix_reset_lost_records();
+    repair_reset();
+    stream_reset_round("four a cycle for 60 cycles, memory reset at 30 for 4", 60, 4, 30, 4);
+    stream_reset_round("four a cycle for 60 cycles, memory reset at 10 for 1", 60, 4, 10, 1);
+    stream_reset_round("four a cycle for 80 cycles, memory reset at 40 for 10", 80, 4, 40, 10);
+    stream_reset_round("four a cycle for 60 cycles, memory reset at 59 for 4", 60, 4, 59, 4);
+    stream_reset_round("four a cycle for 60 cycles, memory reset at 62 for 4", 60, 4, 62, 4);
+    stream_reset_round("two a cycle for 60 cycles, memory reset at 40 for 4", 60, 2, 40, 4);
+    stream_reset_round("one a cycle for 60 cycles, memory reset at 20 for 3", 60, 1, 20, 3);
+    held_reset_round("four a cycle for 40 cycles held, core reset", 40, 4, 1'b1);
+    held_reset_round("two a cycle for 40 cycles held, core reset", 40, 2, 1'b1);
+    held_reset_round("four a cycle for 40 cycles held, memory reset", 40, 4, 1'b0);
+    held_reset_round("one a cycle for 40 cycles held, core reset", 40, 1, 1'b1);
+  endfunction
+
+  // ==========================================================================
+  // fix_lost_starving: E_LOST leaves the queue its turns while the FIFO has room
+  // ==========================================================================
+  // The FIFO stays far from full, so drops come only from the queue of 16.
+  // The queue must still pass records on in at least every other cycle of
+  // the burst, so at most half the burst's pushes carry E_LOST records, and
+  // the records delivered and counted lost are exactly those made.
+  function automatic void starve_round(string name, int cycles, logic [3:0] mask);
+    repair_check_t item;
+    logic [3:0]    masks [$];
+    int            made;
+    repeat (cycles) masks.push_back(mask);
+    act(A_REPAIR, REPAIR_OPEN);
+    made = violations(name, masks);
+    wait_cycles(REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.made_low          = made;
+    item.made_high         = made;
+    item.violations_low    = cycles / 2 + 8;
+    item.violations_high   = made;
+    item.lost_records_low  = 0;
+    item.lost_records_high = cycles / 2 + 2;
+    repair_plan_check(item);
+  endfunction
+
+  function automatic void test_fix_lost_starving();
+    repair_reset();
+    starve_round("four a cycle for 60 cycles", 60, 4'b1111);
+    starve_round("four a cycle for 20 cycles", 20, 4'b1111);
+    starve_round("three a cycle for 60 cycles", 60, 4'b0111);
+    starve_round("three a cycle for 60 cycles, slots 1 to 3", 60, 4'b1110);
+    starve_round("two a cycle for 60 cycles", 60, 4'b0011);
+    starve_round("two a cycle for 60 cycles, slots 1 and 3", 60, 4'b1010);
   endfunction
 
   // ==========================================================================

@@ -1632,7 +1632,8 @@ module ats_tracer_tb #(
       "fix_close_after_done", "repairs_events", "fix_write_permission", "fix_large_mark",
       "fix_fill_mix", "fix_global_large", "fix_write_naming", "fix_hit_rule",
       "fix_fill_order", "fix_shared_translation", "fix_refused_fill", "fix_stale_large_cover",
-      "fix_stale_way_choice", "fix_large_named":
+      "fix_stale_way_choice", "fix_large_named", "fix_itag_reuse_late", "fix_reset_lost_records",
+      "fix_lost_starving":
         return 1'b1;
       default:
         return 1'b0;
@@ -1823,6 +1824,30 @@ module ats_tracer_tb #(
     wait (plan_wanted && !plan_made && plan_name == "fix_close_after_done");
     error_limit = 400;
     test_close_after_done();
+    plan_made = 1'b1;
+  end
+
+  initial forever begin
+    wait (plan_wanted && !plan_made && plan_name == "fix_itag_reuse_late");
+    error_limit = 400;
+    watchdog_ns = 1.0e6;
+    test_fix_itag_reuse_late();
+    plan_made = 1'b1;
+  end
+
+  initial forever begin
+    wait (plan_wanted && !plan_made && plan_name == "fix_reset_lost_records");
+    error_limit = 400;
+    watchdog_ns = 1.0e6;
+    test_fix_reset_lost_records();
+    plan_made = 1'b1;
+  end
+
+  initial forever begin
+    wait (plan_wanted && !plan_made && plan_name == "fix_lost_starving");
+    error_limit = 400;
+    watchdog_ns = 1.0e6;
+    test_fix_lost_starving();
     plan_made = 1'b1;
   end
 
