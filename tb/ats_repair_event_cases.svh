@@ -309,12 +309,16 @@
 
   // Reads held at a HASH_SEED write are reported at every later close. The
   // invalidations cover nothing and close after their pass, one every
-  // spacing cycles.
+  // spacing cycles. More than four closes can make more record groups than
+  // the checker holds, and the reference model keeps no groups, so such a
+  // round checks only the count made.
   function automatic void seed_close_round(string name, int reads, int closes, int spacing,
                                            bit count_only, bit held_back);
     repair_check_t item;
     logic [31:0]   page [2];
     int            made;
+    bit            loose;
+    loose = held_back || closes > 4;
     page[0] = test_page(100, 51);
     page[1] = test_page(110, 52);
     repair_reset();
@@ -336,10 +340,10 @@
 
     // the FIFO full of violations while the closes report
     made = 0;
-    if (held_back) begin
+    if (loose)
       act(A_STRICT, 0);
+    if (held_back)
       act(A_READY, 2);
-    end
     act(A_REPAIR, REPAIR_OPEN);
     if (held_back) begin
       for (int i = 0; i < 200; i++) begin
@@ -373,7 +377,7 @@
     repair_plan_check(item);
     reads_done(10'h210, reads);
     wait_cycles(16);
-    if (held_back) begin
+    if (loose) begin
       act(A_CHECKPOINT, 0);
       act(A_STRICT, 1);
     end
@@ -440,6 +444,8 @@
     seed_close_round("lost count, eight held reads, four closes", 8, 4, 1, 1'b1, 1'b0);
     seed_close_round("lost count, four closes into a full FIFO", 8, 4, 1, 1'b1, 1'b1);
     seed_close_round("lost count, full checker, four closes into a full FIFO", CAM_DEPTH, 4, 1, 1'b1, 1'b1);
+    seed_close_round("lost count, six closes a cycle apart, open FIFO", 8, 6, 1, 1'b1, 1'b0);
+    seed_close_round("lost count, eight closes two cycles apart, open FIFO", 8, 8, 2, 1'b1, 1'b0);
     repair_reset();
     crowd_round("lost count, six violations a cycle", 3, 2);
     crowd_round("lost count, five violations a cycle", 2, 1);
