@@ -413,6 +413,10 @@ Event bursts                records beyond the places in front of the event FIFO
                             wait, the E_ORDER records of a fifth record group that  and 6.3
                             cannot join the newest, and E_CAM_REPLACED records
                             once four wait
+Record groups in the        the reference model keeps no E_ORDER record groups, so  testbench,
+reference model             a round with more than four closes whose groups may     fix_order_lost_count
+                            not join runs non-strict and checks only the records
+                            made (delivered plus counted lost)
 Few leaf clock gates        leaf gates on the port registers and on four rarely     specification,
                             written register files only. Idle power 4.3% of full    section 13, own
                             load (2.03 of 46.8 mW) in run 15, whose RTL had the     checks of run 15
