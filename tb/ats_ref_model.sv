@@ -32,11 +32,22 @@ package ats_ref_pkg;
   // A pass takes at least two cycles a row, so a range is surely still
   // marking this long after its request.
   localparam int MARK_MIN       = 512;
-  // Records wait in front of the event FIFO, which takes one a cycle. Up to
-  // this many waiting, the backlog of twenty violation records at two a
-  // cycle, every record is delivered while the FIFO has room. Beyond it a
-  // record may be dropped, and is then counted.
-  localparam int FRONT_HELD     = 10;
+  // E_VIOLATION records wait in a queue of 16 in front of the event FIFO,
+  // which passes one on a cycle while the FIFO has more than four entries
+  // free, that is while it holds fewer than 124.
+  localparam int FRONT_QUEUE    = 16;
+  localparam int FIFO_OPEN      = 124;
+  // The write side sees a record taken at the port up to TAKEN_LAG cycles
+  // late. A header's records reach the queue after its verdict, by when up
+  // to TAKEN_AHEAD more records may have been taken.
+  localparam int TAKEN_LAG      = 8;
+  localparam int TAKEN_AHEAD    = 3;
+  // E_LOST and E_UNTRACKED records are known only when they arrive, so the
+  // FIFO is taken to hold this many of them besides.
+  localparam int COUNT_HELD     = 2;
+  // The E_LOST record of a drop takes the FIFO's turn in one of the next
+  // two cycles, so the fullest queue gives up both.
+  localparam int LOST_LAG       = 2;
   // A freed checker entry stays in use until its E_ORDER records have left,
   // which the model follows for at most this many cycles.
   localparam int ORDER_LINGER   = 1024;
@@ -459,11 +470,25 @@ package ats_ref_pkg;
     longint      block_from;
     longint      block_until;
     bit          bank_taken [4];
-    int          front_backlog;
     longint      mem_risk_until;
     int          untracked_sure;
     int          untracked_maybe;
     bit          period_restarted;
+
+    // Violation queue and FIFO level, as bounds over the allowed timings
+    int          queue_low;
+    int          queue_high;
+    longint      violations_made;
+    longint      drops_low;
+    longint      drops_high;
+    longint      others_low;
+    longint      others_high;
+    longint      port_taken;
+    longint      port_violations;
+    longint      taken_ring [TAKEN_LAG + 1];
+    longint      front_last_made;
+    int          writes_owed;
+    int          lost_wait;
 
     expected_event_t events [$];
 
@@ -477,7 +502,12 @@ package ats_ref_pkg;
       untracked_maybe = 0;
       loose_orders   = 0;
       period_restarted = 1'b0;
-      front_backlog  = 0;
+      violations_made = 0;
+      port_taken      = 0;
+      port_violations = 0;
+      others_low      = 0;
+      foreach (taken_ring[i]) taken_ring[i] = 0;
+      settle_front();
       reset_state();
     endfunction
 
@@ -541,7 +571,6 @@ package ats_ref_pkg;
     // counted as lost, and those of headers in flight may never be made.
     function void assert_core_reset(longint now);
       core_in_reset = 1'b1;
-      front_backlog = 0;
       reset_state();
       foreach (events[i])
         if (!events[i].matched) begin
@@ -549,6 +578,8 @@ package ats_ref_pkg;
           if (events[i].cycle >= now - 12)
             events[i].optional = 1'b1;
         end
+      settle_front();
+      lost_wait = LOST_LAG;
     endfunction
 
     function void release_core_reset(longint now);
@@ -569,10 +600,14 @@ package ats_ref_pkg;
             events[i].at_risk = 1'b1;
         end
       mem_risk_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      settle_front();
+      lost_wait = LOST_LAG;
     endfunction
 
     function void release_mem_reset(longint now);
       mem_risk_until = now + 48;
+      settle_front();
+      lost_wait = LOST_LAG;
     endfunction
 
     function logic [63:0] cleared_record(bit cause);
@@ -591,11 +626,14 @@ package ats_ref_pkg;
       item.matched  = 1'b0;
       item.dropped  = 1'b0;
       // The answer path holds every answer within the interface's bounds, and
-      // E_ORDER records wait in the checker.
-      item.at_risk  = (cycle <= mem_risk_until) ||
-                      (source != SOURCE_CONFIG && source != SOURCE_ORDER && front_backlog > FRONT_HELD);
-      if (source != SOURCE_CONFIG)
-        front_backlog++;
+      // the checker's records wait in the checker. Violation records are
+      // judged by the queue in rank_records.
+      item.at_risk  = (cycle <= mem_risk_until);
+      if (source != 0) begin
+        others_high++;
+        writes_owed++;
+        front_last_made = cycle;
+      end
       item.pass_reports = 1'b0;
       item.source   = source;
       item.cycle    = when;
@@ -608,8 +646,9 @@ package ats_ref_pkg;
     // ------------------------------------------------------------------------
     function void begin_cycle(longint now);
       cycle = now;
-      if (front_backlog > 0)
-        front_backlog--;
+      taken_ring[now % (TAKEN_LAG + 1)] = port_taken;
+      if (untracked_time != 0 && now % untracked_time == 0 && writes_owed == 0)
+        writes_owed = 1;
       replica_reads = 0;
       foreach (bank_taken[i]) bank_taken[i] = 1'b0;
       itag_closed_now = '0;
@@ -649,8 +688,92 @@ package ats_ref_pkg;
             !events[i].optional) begin
           if (rank >= 4)
             events[i].dropped = 1'b1;
+          else
+            queue_record(i, rank);
           rank++;
         end
+      pass_queue(rank < 4 ? rank : 4, rank > 4);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Violation queue in front of the FIFO
+    // ------------------------------------------------------------------------
+    // queue_low and queue_high bound the records waiting, over every read
+    // pointer delay and record arrival that the interface allows. A record
+    // is sure when even the fullest queue keeps it, counting the records of
+    // lower slots in its cycle. The FIFO takes one record a cycle, so a
+    // record of another source can take the queue's turn. The fullest queue
+    // gives its turn to an owed E_LOST record, and to every other record
+    // made, while it holds records.
+    function void queue_record(int index, int rank);
+      if (queue_high + rank >= FRONT_QUEUE)
+        events[index].at_risk = 1'b1;
+    endfunction
+
+    function void pass_queue(int count, bit dropped);
+      longint level_low;
+      longint level_high;
+      longint taken_late;
+      int     waiting;
+      waiting     = queue_low;
+      taken_late = taken_ring[(cycle + 1) % (TAKEN_LAG + 1)];
+      level_high = violations_made - drops_low - queue_low + others_high + COUNT_HELD - taken_late;
+      level_low  = violations_made - drops_high - queue_high + others_low - port_taken - TAKEN_AHEAD;
+      if (count > 0)
+        front_last_made = cycle;
+      violations_made += count;
+      if (queue_high + count > FRONT_QUEUE) begin
+        drops_high += queue_high + count - FRONT_QUEUE;
+        dropped     = 1'b1;
+      end
+      if (queue_low + count > FRONT_QUEUE)
+        drops_low += queue_low + count - FRONT_QUEUE;
+      queue_high = (queue_high + count > FRONT_QUEUE) ? FRONT_QUEUE : queue_high + count;
+      queue_low  = (queue_low + count > FRONT_QUEUE)  ? FRONT_QUEUE : queue_low + count;
+
+      // One record passed on, surely or perhaps. A record is sure to pass
+      // only in a later cycle than the one it arrived in, because the path
+      // into the queue may take a cycle more than the verdict.
+      if (level_high < FIFO_OPEN && queue_high > 0 && lost_wait > 0)
+        lost_wait--;
+      else if (level_high < FIFO_OPEN && queue_high > 0 && writes_owed > 0)
+        writes_owed--;
+      else if (waiting > 0 && level_high < FIFO_OPEN)
+        queue_high--;
+      if (queue_low > 0 && level_low < FIFO_OPEN)
+        queue_low--;
+      if (dropped)
+        lost_wait = LOST_LAG;
+    endfunction
+
+    // Every record at the port, in the order taken
+    function void note_taken(logic [63:0] record);
+      port_taken++;
+      if (record[63:60] == E_VIOLATION)
+        port_violations++;
+      else
+        others_low++;
+      if (record[63:60] == E_LOST || record[63:60] == E_UNTRACKED)
+        others_high++;
+    endfunction
+
+    // The queue and the FIFO are empty: at a reset, or once the port has
+    // been idle with nothing made for a while. Records of other sources
+    // that have not arrived may still be made.
+    function void settle_front(int from = 0);
+      queue_low   = 0;
+      queue_high  = 0;
+      drops_low   = violations_made - port_violations;
+      drops_high  = drops_low;
+      others_high = others_low;
+      writes_owed = 0;
+      lost_wait   = 0;
+      for (int i = from; i < events.size(); i++)
+        if (events[i].source != 0 && !events[i].matched && !events[i].dropped) begin
+          others_high++;
+          writes_owed++;
+        end
+      front_last_made = cycle;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -301,10 +301,17 @@ module ats_tracer_tb #(
   // The core reset reaches the event port through a synchronizer, so the
   // port is judged from the fourth memory clock of that reset on.
   int core_reset_edges;
+  int quiet_edges;
 
   always @(negedge clk_mem) begin
     if (seen_valid === 1'b1 && seen_ready === 1'b1 && rst_mem_n === 1'b1)
       take_record(seen_data);
+
+    // An empty port with nothing made for a while shows an empty front and
+    // FIFO, so the model's bounds of both start afresh.
+    quiet_edges = (ev_valid === 1'b0 && rst_mem_n === 1'b1 && rst_core_n === 1'b1) ? quiet_edges + 1 : 0;
+    if (quiet_edges >= 32 && model.cycle - model.front_last_made >= 32)
+      model.settle_front(first_open);
 
     core_reset_edges = (rst_core_n === 1'b0) ? core_reset_edges + 1 : 0;
     if (core_reset_edges > 4 && ev_valid !== 1'b0)
@@ -338,6 +345,7 @@ module ats_tracer_tb #(
 
   function automatic void take_record(logic [63:0] record);
     records_seen++;
+    model.note_taken(record);
     if (trace_records)
       $display("record %016h at cycle %0d", record, cycle);
     case (record[63:60])
@@ -1980,6 +1988,7 @@ module ats_tracer_tb #(
     foreach (due[i, k]) due[i][k].valid = 1'b0;
     first_open = 0;
     violation_last = -1;
+    quiet_edges = 0;
 
     // Both resets fall after time 0, so that their asynchronous clears act.
     #0.01;
