@@ -715,7 +715,7 @@ package ats_ref_pkg;
       longint level_high;
       longint taken_late;
       int     waiting;
-      waiting     = queue_low;
+      waiting    = queue_high;
       taken_late = taken_ring[(cycle + 1) % (TAKEN_LAG + 1)];
       level_high = violations_made - drops_low - queue_low + others_high + COUNT_HELD - taken_late;
       level_low  = violations_made - drops_high - queue_high + others_low - port_taken - TAKEN_AHEAD;
