@@ -39,7 +39,8 @@ package ats_ref_pkg;
   localparam int FIFO_OPEN      = 124;
   // The write side sees a record taken at the port up to TAKEN_LAG cycles
   // late. A header's records reach the queue after its verdict, by when up
-  // to TAKEN_AHEAD more records may have been taken.
+  // to TAKEN_AHEAD more records may have been taken, which the model counts
+  // as slack while the FIFO may be full.
   localparam int TAKEN_LAG      = 8;
   localparam int TAKEN_AHEAD    = 3;
   // E_LOST and E_UNTRACKED records are known only when they arrive, so the
@@ -475,12 +476,11 @@ package ats_ref_pkg;
     int          untracked_maybe;
     bit          period_restarted;
 
-    // Violation queue and FIFO level, as bounds over the allowed timings
-    int          queue_low;
-    int          queue_high;
+    // Violation queue and FIFO level
+    int          queue_held;
+    int          queue_slack;
     longint      violations_made;
-    longint      drops_low;
-    longint      drops_high;
+    longint      queue_drops;
     longint      others_low;
     longint      others_high;
     longint      port_taken;
@@ -681,6 +681,7 @@ package ats_ref_pkg;
       int first;
       rank  = 0;
       first = events.size();
+      queue_slack = front_slack();
       while (first > 0 && events[first - 1].cycle >= header_cycle - 16)
         first--;
       for (int i = first; i < events.size(); i++)
@@ -698,52 +699,55 @@ package ats_ref_pkg;
     // ------------------------------------------------------------------------
     // Violation queue in front of the FIFO
     // ------------------------------------------------------------------------
-    // queue_low and queue_high bound the records waiting, over every read
-    // pointer delay and record arrival that the interface allows. A record
-    // is sure when even the fullest queue keeps it, counting the records of
-    // lower slots in its cycle. The FIFO takes one record a cycle, so a
-    // record of another source can take the queue's turn. The fullest queue
-    // gives its turn to an owed E_LOST record, and to every other record
-    // made, while it holds records.
+    // The model follows the fullest queue that the allowed timings give: it
+    // sees the port's reads TAKEN_LAG cycles late, takes every record of
+    // another source as written at once, and gives the FIFO's turn to each
+    // of them and to the E_LOST record of a drop while it holds records. A
+    // record is sure when that queue keeps it, counting the records of lower
+    // slots in its cycle. While the FIFO may be full, a read seen earlier
+    // lets the queue keep a record that the fullest one drops and drop a
+    // later one that it keeps, so the reads within the lag count as slack.
     function void queue_record(int index, int rank);
-      if (queue_high + rank >= FRONT_QUEUE)
+      if (queue_held + rank >= FRONT_QUEUE - queue_slack)
         events[index].at_risk = 1'b1;
     endfunction
 
     function void pass_queue(int count, bit dropped);
-      longint level_low;
-      longint level_high;
-      longint taken_late;
+      longint level;
       int     waiting;
-      waiting    = queue_high;
-      taken_late = taken_ring[(cycle + 1) % (TAKEN_LAG + 1)];
-      level_high = violations_made - drops_low - queue_low + others_high + COUNT_HELD - taken_late;
-      level_low  = violations_made - drops_high - queue_high + others_low - port_taken - TAKEN_AHEAD;
+      waiting = queue_held;
+      level   = violations_made - queue_drops - queue_held + others_high + COUNT_HELD - taken_late();
       if (count > 0)
         front_last_made = cycle;
       violations_made += count;
-      if (queue_high + count > FRONT_QUEUE) begin
-        drops_high += queue_high + count - FRONT_QUEUE;
-        dropped     = 1'b1;
+      if (queue_held + count > FRONT_QUEUE) begin
+        queue_drops += queue_held + count - FRONT_QUEUE;
+        dropped      = 1'b1;
       end
-      if (queue_low + count > FRONT_QUEUE)
-        drops_low += queue_low + count - FRONT_QUEUE;
-      queue_high = (queue_high + count > FRONT_QUEUE) ? FRONT_QUEUE : queue_high + count;
-      queue_low  = (queue_low + count > FRONT_QUEUE)  ? FRONT_QUEUE : queue_low + count;
+      queue_held = (queue_held + count > FRONT_QUEUE) ? FRONT_QUEUE : queue_held + count;
 
-      // One record passed on, surely or perhaps. A record is sure to pass
-      // only in a later cycle than the one it arrived in, because the path
-      // into the queue may take a cycle more than the verdict.
-      if (level_high < FIFO_OPEN && queue_high > 0 && lost_wait > 0)
+      // A record passes on only in a later cycle than the one it arrived in,
+      // because the path into the queue may take a cycle more than the verdict.
+      if (level < FIFO_OPEN && queue_held > 0 && lost_wait > 0)
         lost_wait--;
-      else if (level_high < FIFO_OPEN && queue_high > 0 && writes_owed > 0)
+      else if (level < FIFO_OPEN && queue_held > 0 && writes_owed > 0)
         writes_owed--;
-      else if (waiting > 0 && level_high < FIFO_OPEN)
-        queue_high--;
-      if (queue_low > 0 && level_low < FIFO_OPEN)
-        queue_low--;
+      else if (level < FIFO_OPEN && waiting > 0)
+        queue_held--;
       if (dropped)
         lost_wait = LOST_LAG;
+    endfunction
+
+    function longint taken_late();
+      return taken_ring[(cycle + 1) % (TAKEN_LAG + 1)];
+    endfunction
+
+    function int front_slack();
+      longint backlog;
+      backlog = violations_made - queue_drops + others_high + COUNT_HELD - taken_late();
+      if (backlog + FRONT_QUEUE < FIFO_OPEN)
+        return 0;
+      return int'(port_taken - taken_late()) + TAKEN_AHEAD;
     endfunction
 
     // Every record at the port, in the order taken
@@ -761,10 +765,8 @@ package ats_ref_pkg;
     // been idle with nothing made for a while. Records of other sources
     // that have not arrived may still be made.
     function void settle_front(int from = 0);
-      queue_low   = 0;
-      queue_high  = 0;
-      drops_low   = violations_made - port_violations;
-      drops_high  = drops_low;
+      queue_held  = 0;
+      queue_drops = violations_made - port_violations;
       others_high = others_low;
       writes_owed = 0;
       lost_wait   = 0;
