@@ -380,6 +380,41 @@ module ats_tracer_tb #(
   // Records before this index are all matched or dropped.
   int first_open;
   int violation_last;
+  int first_unclosed;
+
+  function automatic bit takes_record(logic [63:0] record, int i);
+    return !model.events[i].matched && !model.events[i].dropped &&
+           (record & model.events[i].care) == (model.events[i].value & model.events[i].care);
+  endfunction
+
+  function automatic bit same_record(int a, int b);
+    return model.events[a].value == model.events[b].value && model.events[a].care == model.events[b].care;
+  endfunction
+
+  // Equal violation records cannot be told apart, so a sure event left
+  // unmatched takes the match of an equal at-risk one before it when only
+  // equal records were matched in between. The records matched keep their
+  // order, and the at-risk one is then counted as lost.
+  function automatic bit shift_equal(int sure);
+    for (int i = sure - 1; i >= first_unclosed; i--) begin
+      if (model.events[i].value[63:60] != E_VIOLATION || !model.events[i].matched)
+        continue;
+      if (!same_record(i, sure))
+        return 1'b0;
+      if (model.events[i].at_risk) begin
+        model.events[i].matched    = 1'b0;
+        model.events[sure].matched = 1'b1;
+        if (i < first_open) first_open = i;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit sure_violation(int i);
+    return model.events[i].value[63:60] == E_VIOLATION && !model.events[i].matched &&
+           !model.events[i].dropped && !model.events[i].optional && !model.events[i].at_risk;
+  endfunction
 
   function automatic void match_record(logic [63:0] record);
     int found;
@@ -393,15 +428,13 @@ module ats_tracer_tb #(
     if (record[63:60] == E_VIOLATION)
       for (int i = (violation_last > first_open) ? violation_last + 1 : first_open;
            i < model.events.size(); i++)
-        if (!model.events[i].matched && !model.events[i].dropped &&
-            (record & model.events[i].care) == (model.events[i].value & model.events[i].care)) begin
+        if (takes_record(record, i)) begin
           found = i;
           break;
         end
     if (found < 0)
       for (int i = first_open; i < model.events.size(); i++)
-        if (!model.events[i].matched && !model.events[i].dropped &&
-            (record & model.events[i].care) == (model.events[i].value & model.events[i].care)) begin
+        if (takes_record(record, i)) begin
           found = i;
           break;
         end
@@ -417,11 +450,15 @@ module ats_tracer_tb #(
     // A missing record is judged by the accounts, so only the records that
     // arrive are held to their order.
     if (record[63:60] == E_VIOLATION) begin
-      if (found < violation_last)
+      if (found < violation_last) begin
         fail($sformatf("record %016h left after %016h, which was made later", record,
                        model.events[violation_last].value));
-      else
+      end else begin
+        for (int i = (violation_last > first_unclosed) ? violation_last + 1 : first_unclosed; i < found; i++)
+          if (sure_violation(i))
+            void'(shift_equal(i));
         violation_last = found;
+      end
     end
   endfunction
 
@@ -435,6 +472,9 @@ module ats_tracer_tb #(
     longint may;
     must = 0;
     may  = 0;
+    for (int i = first_unclosed; i < model.events.size(); i++)
+      if (sure_violation(i))
+        void'(shift_equal(i));
     foreach (model.events[i]) begin
       if (model.events[i].matched)
         continue;
@@ -498,6 +538,7 @@ module ats_tracer_tb #(
     drain(2000);
     check_records();
     foreach (model.events[i]) model.events[i].matched = 1'b1;
+    first_unclosed = model.events.size();
     lost_reported = 0;
     lost_slack = 0;
   endtask
@@ -1988,6 +2029,7 @@ module ats_tracer_tb #(
     foreach (due[i, k]) due[i][k].valid = 1'b0;
     first_open = 0;
     violation_last = -1;
+    first_unclosed = 0;
     quiet_edges = 0;
 
     // Both resets fall after time 0, so that their asynchronous clears act.
