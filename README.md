@@ -124,6 +124,17 @@ by tests, probes or reading the design, and limits of the kit's views.
   besides the one being taken, when three earlier fills are still draining.
   The interface (section 5.4) states the window and the reference model
   predicts it, but no directed case reaches a drop.
+- The reference model follows the violation queue in front of the event
+  FIFO (interface, section 6.3) by its fullest allowed occupancy. It takes
+  the FIFO's write side to see port reads up to 8 cycles late, the E_LOST
+  record of a drop to take the FIFO's turn in one of the next two cycles,
+  and every other record to take one turn. These timings are bounds chosen
+  by the testbench, not values the interface gives. While the FIFO may be
+  full, the reads within that lag are slack, so records near the queue's
+  limit are at risk although the RTL keeps most of them (events: 369 at
+  risk, 342 lost). In the saturated stress run nearly every violation
+  record is at risk, so a dropped record there is checked only by the
+  E_LOST total.
 - The interface leaves some outcomes order free: fills near a number's
   free, a shared way between its second invalidation's completion and its
   retirement, and a covered way still unmarked when its invalidation
