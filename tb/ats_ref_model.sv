@@ -647,6 +647,7 @@ package ats_ref_pkg;
     function void begin_cycle(longint now);
       cycle = now;
       taken_ring[now % (TAKEN_LAG + 1)] = port_taken;
+      // at most one E_UNTRACKED record a period
       if (untracked_time != 0 && now % untracked_time == 0 && writes_owed == 0)
         writes_owed = 1;
       replica_reads = 0;
