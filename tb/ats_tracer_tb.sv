@@ -1675,10 +1675,11 @@ module ats_tracer_tb;
 
   // Each test is planned in a block of its own, so that the C++ of one
   // test's plan is compiled apart from the others. plan_tests hands the
-  // blocks one name at a time.
-  string plan_name   = "";
-  bit    plan_wanted = 1'b0;
-  bit    plan_made   = 1'b0;
+  // blocks one name at a time, and each block compares the name outside its
+  // wait, because the simulator's C++ cannot hold a string in a wait.
+  string plan_name  = "";
+  int    plan_count = 0;
+  bit    plan_made  = 1'b0;
 
   function automatic bit known_test(string name);
     case (name)
@@ -1699,293 +1700,587 @@ module ats_tracer_tb;
     endcase
   endfunction
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && !known_test(plan_name));
-    fail({"unknown test ", plan_name});
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (!known_test(plan_name)) begin
+        fail({"unknown test ", plan_name});
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "workload");
-    test_workload();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "workload") begin
+        test_workload();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "ordering");
-    test_ordering();
-    test_second_close();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "ordering") begin
+        test_ordering();
+        test_second_close();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "invalidation");
-    test_invalidation();
-    test_large_in_use();
-    test_large_branches();
-    test_source_tail();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "invalidation") begin
+        test_invalidation();
+        test_large_in_use();
+        test_large_branches();
+        test_source_tail();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "tracker");
-    test_tracker();
-    test_tables();
-    test_tracker_queues();
-    test_checker_entries();
-    test_fill_forwarding();
-    test_numbers();
-    test_queue_full();
-    test_late_second_record();
-    test_aliases();
-    test_queue_races();
-    test_late_entries();
-    test_kill_backlog();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "tracker") begin
+        test_tracker();
+        test_tables();
+        test_tracker_queues();
+        test_checker_entries();
+        test_fill_forwarding();
+        test_numbers();
+        test_queue_full();
+        test_late_second_record();
+        test_aliases();
+        test_queue_races();
+        test_late_entries();
+        test_kill_backlog();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "events");
-    test_events();
-    test_answers_full();
-    test_answer_burst();
-    test_untracked_restart();
-    test_answer_crowd();
-    test_seed_mark();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "events") begin
+        test_events();
+        test_answers_full();
+        test_answer_burst();
+        test_untracked_restart();
+        test_answer_crowd();
+        test_seed_mark();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "reset_core");
-    test_reset_core();
-    test_reset_drop();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "reset_core") begin
+        test_reset_core();
+        test_reset_drop();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "reset_mem");
-    test_reset_mem();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "reset_mem") begin
+        test_reset_mem();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "replay");
-    test_mixed(70, 2500);
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "replay") begin
+        test_mixed(70, 2500);
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "mixed");
-    test_mixed(85, 3000);
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "mixed") begin
+        test_mixed(85, 3000);
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "cases");
-    test_cases();
-    test_queued_fill();
-    test_seed_write();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "cases") begin
+        test_cases();
+        test_queued_fill();
+        test_seed_write();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "stress");
-    test_stress();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "stress") begin
+        test_stress();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "review");
-    test_review();
-    test_free_window();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "review") begin
+        test_review();
+        test_free_window();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "seed_mark");
-    test_seed_mark();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "seed_mark") begin
+        test_seed_mark();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "seed_write");
-    test_seed_write();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "seed_write") begin
+        test_seed_write();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "seed_limit");
-    test_seed_limit();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "seed_limit") begin
+        test_seed_limit();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "seed_behind");
-    test_seed_behind();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "seed_behind") begin
+        test_seed_behind();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "seed_lap");
-    test_seed_lap();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "seed_lap") begin
+        test_seed_lap();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "probe_mark_close");
-    test_probe_mark_close();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "probe_mark_close") begin
+        test_probe_mark_close();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_event_burst");
-    error_limit = 400;
-    test_event_burst();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_event_burst") begin
+        error_limit = 400;
+        test_event_burst();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_order_lost_count");
-    error_limit = 400;
-    test_order_lost_count();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_order_lost_count") begin
+        error_limit = 400;
+        test_order_lost_count();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_reset_lost_count");
-    error_limit = 400;
-    test_reset_lost_count();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_reset_lost_count") begin
+        error_limit = 400;
+        test_reset_lost_count();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_reset_handshake");
-    error_limit = 400;
-    test_reset_handshake();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_reset_handshake") begin
+        error_limit = 400;
+        test_reset_handshake();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_violation_order");
-    error_limit = 400;
-    test_violation_order();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_violation_order") begin
+        error_limit = 400;
+        test_violation_order();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_checker_room");
-    error_limit = 400;
-    test_checker_room();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_checker_room") begin
+        error_limit = 400;
+        test_checker_room();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_close_after_done");
-    error_limit = 400;
-    test_close_after_done();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_close_after_done") begin
+        error_limit = 400;
+        test_close_after_done();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_itag_reuse_late");
-    error_limit = 400;
-    watchdog_ns = 1.0e6;
-    test_fix_itag_reuse_late();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_itag_reuse_late") begin
+        error_limit = 400;
+        watchdog_ns = 1.0e6;
+        test_fix_itag_reuse_late();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_reset_lost_records");
-    error_limit = 400;
-    watchdog_ns = 1.0e6;
-    test_fix_reset_lost_records();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_reset_lost_records") begin
+        error_limit = 400;
+        watchdog_ns = 1.0e6;
+        test_fix_reset_lost_records();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_lost_starving");
-    error_limit = 400;
-    watchdog_ns = 1.0e6;
-    test_fix_lost_starving();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_lost_starving") begin
+        error_limit = 400;
+        watchdog_ns = 1.0e6;
+        test_fix_lost_starving();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "repairs_events");
-    test_repairs_events();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "repairs_events") begin
+        test_repairs_events();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_write_permission");
-    test_fix_write_permission();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_write_permission") begin
+        test_fix_write_permission();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_large_mark");
-    test_fix_large_mark();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_large_mark") begin
+        test_fix_large_mark();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_fill_mix");
-    test_fix_fill_mix();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_fill_mix") begin
+        test_fix_fill_mix();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_global_large");
-    test_fix_global_large();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_global_large") begin
+        test_fix_global_large();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_write_naming");
-    test_fix_write_naming();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_write_naming") begin
+        test_fix_write_naming();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_hit_rule");
-    test_fix_hit_rule();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_hit_rule") begin
+        test_fix_hit_rule();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_fill_order");
-    test_fix_fill_order();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_fill_order") begin
+        test_fix_fill_order();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_shared_translation");
-    test_fix_shared_translation();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_shared_translation") begin
+        test_fix_shared_translation();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_refused_fill");
-    test_fix_refused_fill();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_refused_fill") begin
+        test_fix_refused_fill();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_stale_large_cover");
-    test_fix_stale_large_cover();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_stale_large_cover") begin
+        test_fix_stale_large_cover();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_stale_way_choice");
-    test_fix_stale_way_choice();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_stale_way_choice") begin
+        test_fix_stale_way_choice();
+        plan_made = 1'b1;
+      end
+    end
   end
 
-  initial forever begin
-    wait (plan_wanted && !plan_made && plan_name == "fix_large_named");
-    test_fix_large_named();
-    plan_made = 1'b1;
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_large_named") begin
+        test_fix_large_named();
+        plan_made = 1'b1;
+      end
+    end
   end
 
   // A group names the tests that it runs. Each test's plan is emitted once
@@ -2013,11 +2308,10 @@ module ats_tracer_tb;
     first = 0;
     for (int i = 0; i <= expanded.len(); i++)
       if (i == expanded.len() || expanded[i] == ",") begin
-        plan_name   = expanded.substr(first, i - 1);
-        plan_made   = 1'b0;
-        plan_wanted = 1'b1;
+        plan_name  = expanded.substr(first, i - 1);
+        plan_made  = 1'b0;
+        plan_count = plan_count + 1;
         wait (plan_made);
-        plan_wanted = 1'b0;
         first = i + 1;
       end
   endtask
