@@ -430,12 +430,14 @@ module ats_tracer
   logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]    ins_itag_mask;
   logic                                    cls_valid;
   logic [ITAG_COUNT-1:0]                   cls_itags;
+  logic [INV_NUMBERS-1:0]                  cls_numbers;
   logic                                    cls_early;
   logic                                    mark_valid;
   logic [ENTRY_W-1:0]                      mark_entry;
   logic [ITAG_COUNT-1:0]                   mark_set;
   logic                                    mark_late;
   logic [ITAG_W-1:0]                       mark_late_itag;
+  logic [INV_NUMBER_W-1:0]                 mark_late_number;
   logic                                    late_flush;
   logic                                    visit_valid;
   logic [7:0]                              visit_row;
@@ -491,12 +493,14 @@ module ats_tracer
     .large_mark_number   ('0),
     .cls_valid           (cls_valid),
     .cls_itags           (cls_itags),
+    .cls_numbers         (cls_numbers),
     .cls_early           (cls_early),
     .mark_valid          (mark_valid),
     .mark_entry          (mark_entry),
     .mark_set            (mark_set),
     .mark_late           (mark_late),
     .mark_late_itag      (mark_late_itag),
+    .mark_late_number    (mark_late_number),
     .late_flush          (late_flush),
     .visit_valid         (visit_valid),
     .visit_row           (visit_row),
@@ -554,12 +558,14 @@ module ats_tracer
     .rdc_last         (rc_last),
     .cls_valid        (cls_valid),
     .cls_itags        (cls_itags),
+    .cls_numbers      (cls_numbers),
     .cls_early        (cls_early),
     .mark_valid       (mark_valid),
     .mark_entry       (mark_entry),
     .mark_set         (mark_set),
     .mark_late        (mark_late),
     .mark_late_itag   (mark_late_itag),
+    .mark_late_number (mark_late_number),
     .late_flush       (late_flush),
     .visit_valid      (visit_valid),
     .visit_row        (visit_row),

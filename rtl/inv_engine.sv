@@ -74,12 +74,14 @@ module inv_engine
   // to the ordering CAM
   output logic                                   cls_valid,
   output logic [ITAG_COUNT-1:0]                  cls_itags,
+  output logic [INV_NUMBERS-1:0]                 cls_numbers,
   output logic                                   cls_early,
   output logic                                   mark_valid,
   output logic [ENTRY_W-1:0]                     mark_entry,
   output logic [ITAG_COUNT-1:0]                  mark_set,
   output logic                                   mark_late,
   output logic [ITAG_W-1:0]                      mark_late_itag,
+  output logic [INV_NUMBER_W-1:0]                mark_late_number,
   output logic                                   late_flush,
   output logic                                   visit_valid,
   output logic [7:0]                             visit_row,
@@ -1337,6 +1339,7 @@ module inv_engine
   logic [3:0]                  close_valid_q;
   logic [3:0]                  close_early_q;
   logic [3:0][ITAG_COUNT-1:0]  close_itags_q;
+  logic [2:0][INV_NUMBERS-1:0] close_numbers_q;
   logic [INV_NUMBERS-1:0]      flight_numbers;
   logic                        flight_late;
   logic                        late_for_closed;
@@ -1358,12 +1361,14 @@ module inv_engine
   end
 
   always_ff @(posedge clk) begin
-    close_itags_q <= {close_itags_q[2:0], close_all};
+    close_itags_q   <= {close_itags_q[2:0], close_all};
+    close_numbers_q <= {close_numbers_q[1:0], closed_this_q};
   end
 
-  assign cls_valid = close_valid_q[3];
-  assign cls_early = close_early_q[3];
-  assign cls_itags = close_itags_q[3];
+  assign cls_valid   = close_valid_q[3];
+  assign cls_early   = close_early_q[3];
+  assign cls_itags   = close_itags_q[3];
+  assign cls_numbers = close_numbers_q[2];
 
   // --------------------------------------------------------------------------
   // Marks to the CAM, four cycles after the update
@@ -1448,7 +1453,8 @@ module inv_engine
   assign late_flush     = flush_q[MARK_DELAY-1];
   // A number that closed early is not freed before its late marks are out,
   // so its ITag is looked up on the way out, off the decide path.
-  assign mark_late_itag = itag_of_codes[note_q[MARK_DELAY-1].late_number];
+  assign mark_late_itag   = itag_of_codes[note_q[MARK_DELAY-1].late_number];
+  assign mark_late_number = note_q[MARK_DELAY-1].late_number;
   assign visit_valid    = note_q[MARK_DELAY-1].visit;
   assign visit_row      = note_q[MARK_DELAY-1].row;
 

@@ -34,12 +34,14 @@ module order_cam
   // from the invalidation engine
   input  logic                                  cls_valid,
   input  logic [ITAG_COUNT-1:0]                 cls_itags,
+  input  logic [INV_NUMBERS-1:0]                cls_numbers,
   input  logic                                  cls_early,
   input  logic                                  mark_valid,
   input  logic [ENTRY_W-1:0]                    mark_entry,
   input  logic [ITAG_COUNT-1:0]                 mark_set,
   input  logic                                  mark_late,
   input  logic [ITAG_W-1:0]                     mark_late_itag,
+  input  logic [INV_NUMBER_W-1:0]               mark_late_number,
   input  logic                                  late_flush,
   input  logic                                  visit_valid,
   input  logic [7:0]                            visit_row,
@@ -103,7 +105,7 @@ module order_cam
   logic [CAM_DEPTH-1:0]                      unmapped_q;
 
   // early closes and the reads held at each that wait for the pass
-  logic [EARLIES-1:0][ITAG_COUNT-1:0]        early_itags_q;
+  logic [EARLIES-1:0][INV_NUMBERS-1:0]       early_numbers_q;
   logic [EARLIES-1:0][CAM_DEPTH-1:0]         early_held_q;
   logic [CAM_DEPTH-1:0]                      kept;
 
@@ -328,17 +330,18 @@ module order_cam
   logic [CAM_DEPTH-1:0]                 visit_hit;
   logic [CAM_DEPTH-1:0]                 suspect_now;
   logic [CAM_DEPTH-1:0]                 close_touch;
-  logic [ITAG_COUNT-1:0]                late_itag_bit;
+  logic [INV_NUMBERS-1:0]               late_number_bit;
   logic [EARLIES-1:0]                   early_late;
   logic [ITAG_W-1:0]                    closing_first;
 
   assign closing_first = lowest_itag(cls_itags);
 
   always_comb begin
-    late_itag_bit = '0;
-    late_itag_bit[mark_late_itag] = 1'b1;
+    for (int n = 0; n < INV_NUMBERS; n++) begin
+      late_number_bit[n] = mark_late_number == INV_NUMBER_W'(n);
+    end
     for (int r = 0; r < EARLIES; r++) begin
-      early_late[r] = (early_itags_q[r] & late_itag_bit) != '0;
+      early_late[r] = (early_numbers_q[r] & late_number_bit) != '0;
     end
   end
 
@@ -363,7 +366,7 @@ module order_cam
       suspect_now[e] = cls_valid && cls_early && valid_q[e] && !content_q[e].in_large &&
                        meet == '0 && !unmapped_q[e];
       close_touch[e] = order_hit[e] || seed_hit[e] || suspect_now[e];
-      // held at the close of the late mark's ITag
+      // held at the close of the late mark's invalidation
       waiting        = 1'b0;
       for (int r = 0; r < EARLIES; r++) begin
         if (early_late[r] && early_held_q[r][e]) begin
@@ -788,21 +791,23 @@ module order_cam
     end
   end
 
-  // Each close of an early ITag takes a free record with the reads held at
-  // it that did not carry the ITag. A close restates its ITags, so older
-  // records drop them. Once no closed invalidation is left unfinished, no
-  // late report can follow, so every waiting read is let go. With every
-  // record taken a further close joins the last, so its reads may then be
-  // reported for the other closes of that record too.
-  logic [EARLIES-1:0][ITAG_COUNT-1:0]  early_left;
+  // Each early close takes a free record with the reads held at it that did
+  // not carry its ITags. Records are keyed by invalidation number, because
+  // the host may reuse an ITag as soon as it completes, while the number
+  // stays taken until its pass has finished marking. A held read goes only
+  // at a visit of its row, at settle or at a flush. A close restates its
+  // numbers, so older records drop them. With every record taken a further
+  // close joins the last, so its reads may then be reported for the other
+  // closes of that record too.
+  logic [EARLIES-1:0][INV_NUMBERS-1:0] early_left;
   logic [EARLIES-1:0]                  early_free;
   logic [EARLIES-1:0]                  early_take;
   logic                                early_new;
 
   always_comb begin
     for (int r = 0; r < EARLIES; r++) begin
-      early_left[r] = early_itags_q[r] & ~(cls_valid ? cls_itags : '0);
-      early_free[r] = early_left[r] == '0 || early_held_q[r] == '0;
+      early_left[r] = early_numbers_q[r] & ~(cls_valid ? cls_numbers : '0);
+      early_free[r] = early_held_q[r] == '0;
     end
     early_new  = cls_valid && cls_early && suspect_now != '0;
     early_take = '0;
@@ -819,21 +824,21 @@ module order_cam
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      early_itags_q <= '0;
-      early_held_q  <= '0;
+      early_numbers_q <= '0;
+      early_held_q    <= '0;
     end else begin
       for (int r = 0; r < EARLIES; r++) begin
         logic [CAM_DEPTH-1:0] held;
         held = early_held_q[r] & ~visit_hit;
-        if (settle || late_flush || early_left[r] == '0) begin
+        if (settle || late_flush) begin
           held = '0;
         end
         if (early_take[r]) begin
-          early_itags_q[r] <= (early_free[r] ? '0 : early_left[r]) | cls_itags;
-          early_held_q[r]  <= (early_free[r] ? '0 : held) | suspect_now;
+          early_numbers_q[r] <= (early_free[r] ? '0 : early_left[r]) | cls_numbers;
+          early_held_q[r]    <= (early_free[r] ? '0 : held) | suspect_now;
         end else begin
-          early_itags_q[r] <= early_left[r];
-          early_held_q[r]  <= held;
+          early_numbers_q[r] <= early_left[r];
+          early_held_q[r]    <= held;
         end
       end
     end
