@@ -491,8 +491,8 @@ Work that waits in the checker is held in the places listed below.
 Place                Count      Contents
 ===================  =========  ==============================================
 Entries              CAM_DEPTH  one outstanding read each
-Early-close records  4          the ITags of an early close and the reads held
-                                at it that did not carry them
+Early-close records  4          the invalidation numbers of an early close and
+                                the reads held at it that did not carry its ITags
 Record groups        4          the E_ORDER records owed by one close or by one
                                 late mark of the pass
 Replacement queue    4          the keys of waiting E_CAM_REPLACED records
@@ -509,15 +509,19 @@ E_ORDER sources share, so that late and other reports leave in group order.
 The register is offered while the formatter's places for its kind are free,
 and it is taken when offered.
 
-An early close takes a free early-close record with its ITags and the reads
-held at it that did not carry them, and those reads wait there for the pass.
-A late mark reports a read only when a record with the mark's ITag holds it,
-so a late report names only reads held at that ITag's own close. A
-close restates its ITags, so older records drop them. A read leaves its
-record when the pass visits its row, and every record empties once no closed
-invalidation is unfinished. When all four records are taken, a further early
-close joins the last, so its reads may also be reported for that record's
-other ITags.
+An early close takes a free early-close record with its invalidation numbers
+and the reads held at it that did not carry its ITags, and those reads wait
+there for the pass. A late mark reports a read only when a record with the
+mark's number holds it, so a late report names only reads held at that
+invalidation's own close. Records are keyed by number rather than by ITag
+because the host may reuse an ITag as soon as its invalidation completes,
+while the number stays taken until its pass has finished marking. A new
+close of a reused ITag therefore leaves the older records alone. A close
+restates its numbers, so older records drop them. A read leaves its record
+only when the pass visits its row, when no closed invalidation is unfinished
+(settle), or at the flush of a HASH_SEED write, and a record is free once it
+holds no read. When all four records are taken, a further early close joins
+the last, so its reads may also be reported for that record's other numbers.
 
 Replaced keys enter the queue in slot order a cycle after their inserts, and
 a key that finds the queue full is dropped and counted. The checker's drops
