@@ -637,6 +637,8 @@ module ats_tracer
   logic [7:0]                            fifo_level;
   logic                                  fifo_ready;
   logic [8:0]                            fifo_lost;
+  logic                                  push_lost;
+  logic                                  lost_passed;
   logic                                  fifo_out_valid;
   logic [EVENT_W-1:0]                    fifo_out_record;
   logic                                  fifo_out_ready;
@@ -664,9 +666,11 @@ module ats_tracer
     .busy              (fmt_busy),
     .push              (push),
     .push_record       (push_record),
+    .push_lost         (push_lost),
     .fifo_level        (fifo_level),
     .fifo_ready        (fifo_ready),
-    .fifo_lost         (fifo_lost)
+    .fifo_lost         (fifo_lost),
+    .fifo_passed       (lost_passed)
   );
 
   event_fifo u_event_fifo (
@@ -674,6 +678,8 @@ module ats_tracer
     .wrst_n      (core_rst_n),
     .push        (push),
     .push_record (push_record),
+    .push_mark   (push_lost),
+    .mark_passed (lost_passed),
     .level       (fifo_level),
     .ready       (fifo_ready),
     .lost        (fifo_lost),

@@ -8,6 +8,8 @@ module event_fifo (
   input  logic        wrst_n,
   input  logic        push,
   input  logic [63:0] push_record,
+  input  logic        push_mark,
+  output logic        mark_passed,
   output logic [7:0]  level,
   output logic        ready,
   output logic [8:0]  lost,
@@ -159,6 +161,34 @@ module event_fifo (
     ready <= write_reset_n && write_rst_n && read_active_core;
   end
 
+  // Marked record
+  // The write side keeps the position of one marked record and reports when
+  // the delivered pointer has passed it. A reset drops the mark without a
+  // report, because the record is then flushed or discarded.
+  logic       mark_held;
+  logic [7:0] mark_position;
+  logic [7:0] mark_distance;
+  logic       mark_gone;
+
+  assign mark_distance = delivered_core - mark_position - 8'd1;
+  assign mark_gone     = mark_held && !mark_distance[7];
+
+  always_ff @(posedge wclk) begin
+    if (!write_reset_n) begin
+      mark_held   <= 1'b0;
+      mark_passed <= 1'b0;
+    end else begin
+      mark_held   <= (write_enable && push_mark) || (mark_held && !mark_gone);
+      mark_passed <= mark_gone;
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (write_enable && push_mark) begin
+      mark_position <= write_pointer;
+    end
+  end
+
   // The records still held count as lost when a memory reset reaches this
   // side. The registered level misses only the last write. The count is
   // registered before it meets the loss count of a core reset.
@@ -296,6 +326,6 @@ module event_fifo (
   // that arrives while the clock is stopped still reaches this side. The
   // clock also runs while records are held, which keeps level current.
   assign busy = !write_rst_n || !ready || level != 8'd0 || (lost_request_core != lost_answer)
-             || flushed != 8'd0 || lost != 9'd0;
+             || flushed != 8'd0 || lost != 9'd0 || mark_held || mark_passed;
 
 endmodule

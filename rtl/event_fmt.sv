@@ -28,9 +28,11 @@ module event_fmt
   // FIFO write side
   output logic                   push,
   output logic [63:0]            push_record,
+  output logic                   push_lost,
   input  logic [7:0]             fifo_level,
   input  logic                   fifo_ready,
-  input  logic [8:0]             fifo_lost
+  input  logic [8:0]             fifo_lost,
+  input  logic                   fifo_passed
 );
 
   // --------------------------------------------------------------------------
@@ -304,6 +306,8 @@ module event_fmt
   // and discards the counts.
 
   logic [31:0] lost_count;
+  logic [31:0] lost_sent;
+  logic        lost_out;
   logic [31:0] untracked_count;
   logic        lost_waiting;
   logic        untracked_waiting;
@@ -332,7 +336,8 @@ module event_fmt
   // --------------------------------------------------------------------------
   // A configuration answer goes first, because it alone may use the reserved
   // entries, and a loss count next. The others take turns: requests above the
-  // last one served win, then the lowest.
+  // last one served win, then the lowest. A loss count waits while the last
+  // E_LOST record is still in the FIFO, so the FIFO never holds two.
 
   logic [TURNS-1:0] turn_request;
   logic [TURNS-1:0] turn_above;
@@ -350,7 +355,7 @@ module event_fmt
     turn_above                   = turn_request & above_mask;
 
     pick_config = config_valid && space_config;
-    pick_lost   = !pick_config && lost_waiting && space_general;
+    pick_lost   = !pick_config && lost_waiting && !lost_out && space_general;
 
     turn_pick = '0;
     if (!pick_config && !pick_lost) begin
@@ -404,7 +409,9 @@ module event_fmt
   logic [3:0]  untracked_add;
   logic [9:0]  lost_fresh;
   logic [3:0]  untracked_fresh;
-  logic [32:0] lost_kept;
+  logic [31:0] lost_back;
+  logic        lost_restore;
+  logic [33:0] lost_kept;
   logic [32:0] untracked_kept;
   logic        lost_fresh_any;
   logic        untracked_fresh_any;
@@ -458,7 +465,30 @@ module event_fmt
     end
   end
 
-  assign lost_kept      = 33'(lost_fresh) + 33'(lost_count);
+  // E_LOST in the FIFO
+  // The count of the last E_LOST record is kept until the FIFO reports that
+  // the record has been delivered. A reset before that report discards the
+  // record, so its count is added back in the first cycle of the reset.
+  assign lost_restore = lost_out && !clear_n && !fifo_passed;
+  assign lost_back    = {32{lost_restore}} & lost_sent;
+
+  always_ff @(posedge clk) begin
+    if (!count_reset_n) begin
+      lost_out <= 1'b0;
+    end else if (pick_lost) begin
+      lost_out <= 1'b1;
+    end else if (!clear_n || fifo_passed) begin
+      lost_out <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_lost) begin
+      lost_sent <= lost_count;
+    end
+  end
+
+  assign lost_kept      = 34'(lost_fresh) + 34'(lost_count) + 34'(lost_back);
   assign untracked_kept = 33'(untracked_fresh) + 33'(untracked_count);
 
   always_ff @(posedge clk) begin
@@ -469,8 +499,8 @@ module event_fmt
       lost_count   <= 32'(lost_fresh);
       lost_waiting <= lost_fresh_any;
     end else begin
-      lost_count   <= lost_kept[32] ? 32'hFFFF_FFFF : lost_kept[31:0];
-      lost_waiting <= lost_waiting || lost_fresh_any;
+      lost_count   <= (lost_kept[33:32] != 2'd0) ? 32'hFFFF_FFFF : lost_kept[31:0];
+      lost_waiting <= lost_waiting || lost_fresh_any || lost_restore;
     end
   end
 
@@ -518,11 +548,13 @@ module event_fmt
       push           <= 1'b0;
       push_previous  <= 1'b0;
       push_untracked <= 1'b0;
+      push_lost      <= 1'b0;
       above_mask     <= '1;
     end else begin
       push           <= hold || pick_any;
       push_previous  <= push;
       push_untracked <= hold ? push_untracked : emit_untracked;
+      push_lost      <= hold ? push_lost : pick_lost;
       if (turn_pick != '0) begin
         above_mask <= ~((turn_pick << 1) - TURNS'(1));
       end
@@ -538,10 +570,10 @@ module event_fmt
   // Inputs count too, so that a gated clock opens for them
   assign busy = !clear_n || !count_reset_n || queue_count != '0 || head_valid != '0
              || config_valid || dropped_last != '0 || held_last != '0
-             || push || push_previous || lost_waiting || untracked_waiting
+             || push || push_previous || lost_waiting || lost_out || untracked_waiting
              || lost_fresh_any || untracked_fresh_any
              || violation_valid != '0 || src_valid != '0
              || lost_inc != 5'd0 || untracked_inc != 4'd0 || fifo_lost != 9'd0
-             || fifo_lost_q != 9'd0;
+             || fifo_lost_q != 9'd0 || fifo_passed;
 
 endmodule
