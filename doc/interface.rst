@@ -691,7 +691,8 @@ dropped when the queue already holds 16 records, counting those of lower
 slots in its own cycle. The ordering checker keeps its records until a place
 is free (section 5.5). Every dropped record is counted, and an E_LOST record
 with the count goes ahead of other records once more than four entries are
-free.
+free and no earlier E_LOST record is still in the FIFO. Records dropped
+meanwhile are counted in the next one.
 
 7 Configuration Registers
 =========================
@@ -891,9 +892,11 @@ A reset of either domain clears both sides of the event FIFO. The write side
 holds off until the read side confirms its clear, and ev_valid stays low
 until then. With both clocks running the FIFO takes records again within 32
 clk_mem cycles after the release. Records lost to the clear are counted into
-the next E_LOST record. The count can
-differ from the records actually lost by up to four, because the pointers
-cross the clock domains through synchronizers.
+the next E_LOST record, and so is the count of an E_LOST record that the
+clear discards. The count can differ from the records actually lost by up to
+four, because the pointers cross the clock domains through synchronizers. A
+reset that arrives within about four clk_core cycles after an E_LOST record has
+been taken at the event port can count that record's count again.
 
 No port takes a transfer while the logic behind it is in reset. ev_valid and
 vd_valid are forced low asynchronously by their domain's reset, so a reset

@@ -589,6 +589,12 @@ fixed. A configuration
 answer goes first, then a loss count, and the queue, sources 4 to 6 and the
 untracked count take turns.
 
+The FIFO holds at most one E_LOST record. The formatter keeps the count of
+the E_LOST record that it wrote until the FIFO's write side sees the
+delivered pointer pass the record's position, and it picks no other E_LOST
+record meanwhile. Drops in that time add to the next count, so during a
+sustained burst of drops the other sources keep their turns.
+
 Configuration answers wait in a 16-entry queue in ``config_regs``, which takes
 up to six answers a cycle in slot order. Entry e lies in bank e mod 8, so each
 bank takes at most one answer a cycle. The queue hands one answer to the
@@ -746,8 +752,11 @@ next lost-records event. A reset of either domain also discards the records
 held in front of the FIFO and adds them to the loss count, and violation
 records made before the FIFO takes records again are dropped and counted. The
 loss count survives a reset of either domain alone, and only both resets at
-once clear it. An E_LOST record that a reset discards from the FIFO is counted
-as one lost record, and the count that it carried is not reported again. Both
+once clear it. When a reset arrives before the FIFO has reported the delivery
+of the E_LOST record in it, the formatter adds the record's count back into
+the loss count, and the record itself is counted as one lost record. A reset
+within the few cycles between the record's delivery and the report, which
+crosses the clock domains, counts the record's count twice. Both
 ends of the toggle that carries the read side's discard count are reset by the
 memory reset alone, each through its own domain's copy, so a core reset leaves
 the handshake running. The event port holds ev_valid low while its domain or
