@@ -895,7 +895,7 @@ clk_mem cycles after the release. Records lost to the clear are counted into
 the next E_LOST record, and so is the count of an E_LOST record that the
 clear discards. The count can differ from the records actually lost by up to
 four, because the pointers cross the clock domains through synchronizers. A
-reset that arrives within about four clk_core cycles after an E_LOST record has
+reset that arrives within four clk_core cycles after an E_LOST record has
 been taken at the event port can count that record's count again.
 
 No port takes a transfer while the logic behind it is in reset. ev_valid and
