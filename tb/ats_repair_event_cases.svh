@@ -993,6 +993,8 @@
     test_violation_order();
     test_checker_room();
     test_close_after_done();
+    test_fix_itag_reuse_late();
+    test_fix_lost_starving();
     probe_sweep(1'b0, 20, 30);
     probe_sweep(1'b1, 510, 520);
   endfunction
