@@ -66,11 +66,6 @@ module inv_engine
   input  logic [D2H_SLOTS-1:0][INV_NUMBER_W-1:0] lk_number,
   output logic [D2H_SLOTS-1:0][ITAG_COUNT-1:0]   ins_itag_mask,
 
-  // large-table marks from the mirror, one per host-to-device slot
-  input  logic [H2D_SLOTS-1:0]                   large_mark_valid,
-  input  logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] large_mark_entries,
-  input  logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0] large_mark_number,
-
   // to the ordering CAM
   output logic                                   cls_valid,
   output logic [ITAG_COUNT-1:0]                  cls_itags,
@@ -86,9 +81,6 @@ module inv_engine
   output logic                                   visit_valid,
   output logic [7:0]                             visit_row,
   output logic                                   settle,
-  output logic [H2D_SLOTS-1:0]                   lmark_valid,
-  output logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] lmark_entries,
-  output logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]   lmark_set,
   output logic                                   seed_mark,
   output logic [ITAG_COUNT-1:0]                  seed_itags,
 
@@ -170,9 +162,6 @@ module inv_engine
     logic [INV_NUMBER_W-1:0] late_number;
     logic                    visit;
     logic [ROW_W-1:0]        row;
-    logic [H2D_SLOTS-1:0]                    large_mark;
-    logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] large_entries;
-    logic [H2D_SLOTS-1:0][INV_NUMBER_W-1:0]  large_number;
   } cam_note_t;
 
   // --------------------------------------------------------------------------
@@ -1422,9 +1411,6 @@ module inv_engine
                                               lowest_number(unfinished_closed);
     note_new.visit         = visit_after_q;
     note_new.row           = visit_after_row_q;
-    note_new.large_mark    = large_mark_valid;
-    note_new.large_entries = large_mark_entries;
-    note_new.large_number  = large_mark_number;
   end
 
   always_ff @(posedge clk) begin
@@ -1472,18 +1458,6 @@ module inv_engine
 
   assign settle = !ahead_valid && window_history_q == '0;
 
-  // Large marks travel as numbers and take their ITag on the way out, which
-  // is cheaper than carrying two 32-bit sets through the delay.
-  always_comb begin
-    for (int j = 0; j < H2D_SLOTS; j++) begin
-      lmark_valid[j]   = note_q[MARK_DELAY-1].large_mark[j];
-      lmark_entries[j] = note_q[MARK_DELAY-1].large_entries[j];
-      for (int i = 0; i < ITAG_COUNT; i++) begin
-        lmark_set[j][i] = open_itag(note_q[MARK_DELAY-1].large_number[j]) == {1'b1, ITAG_W'(i)};
-      end
-    end
-  end
-
   // The clearing pass empties the index before the pass has marked every
   // read of a range still marking, so at its first cycle the checker is
   // given the ITags of those ranges for every read that it holds.
@@ -1519,7 +1493,7 @@ module inv_engine
                    decided_q.valid || fill_held_q || retire_count_q != '0 ||
                    close_valid_q != '0 || r3_judged_q != '0 || ahead_valid;
     for (int d = 0; d < MARK_DELAY; d++) begin
-      pipes_active = pipes_active || note_q[d].mark || note_q[d].visit || note_q[d].large_mark != '0;
+      pipes_active = pipes_active || note_q[d].mark || note_q[d].visit;
     end
   end
 
