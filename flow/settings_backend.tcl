@@ -53,10 +53,12 @@ set clock_trunk_layers  M5-M7
 # Setup is repaired in the main mode of the flow, and hold in every mode.
 set other_modes         {replay shift}
 
-# Margins in ps. Hold keeps 10 ps because flat timing at the top reads a
-# few ps worse than the block alone.
+# Margins in ps. Hold keeps 15 ps. Sign-off, which derates every clock
+# cell by 5%, reads the input paths of shift at FF about 7 ps below the
+# router's timer, whose budgets count from a register behind a leaf gate,
+# and flat timing at the top reads a few ps worse again.
 set repair_setup_margin 10.0
-set repair_hold_margin  10.0
+set repair_hold_margin  15.0
 
 # ----------------------------------------------------------------------------
 # Global route
