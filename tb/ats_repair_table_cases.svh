@@ -433,6 +433,13 @@
   // ==========================================================================
   // A lookup against a fill that kills an alias
   // ==========================================================================
+  // Pages 2, 3 and 5 of the set go to the ways that hold other pages. Each
+  // is made where it is used, because Verilator keeps only the first element
+  // when an assignment pattern of function calls fills an unpacked array.
+  function automatic logic [31:0] fill_mix_other(int set, int index);
+    return test_page(set, (index < 2) ? 2 + index : 5);
+  endfunction
+
   // Way 0 holds page P from source A with W, the ways in the alias mask hold
   // P from other sources without it, and the other ways other pages. The
   // fifth fill replaces way 0 and kills the aliases. A write to P before the
@@ -442,7 +449,6 @@
     string       name;
     int          set;
     logic [31:0] page;
-    logic [31:0] other [3];
     logic [31:0] fifth;
     logic [35:0] source;
     logic [9:0]  tag;
@@ -450,7 +456,6 @@
     name   = "fill_mix";
     set    = 2 + 3 * round;
     page   = test_page(set, 1);
-    other  = '{test_page(set, 2), test_page(set, 3), test_page(set, 5)};
     fifth  = test_page(set, 4);
     source = 36'h0_8300_0000 + 36'h8 * 36'(round);
     tag    = 10'h080 + 10'(8 * round);
@@ -460,7 +465,7 @@
       if (aliases[way])
         fill_page(name, tag + 10'(way), page, source + 36'(way), 1'b0);
       else begin
-        fill_page(name, tag + 10'(way), other[others], source + 36'(way));
+        fill_page(name, tag + 10'(way), fill_mix_other(set, others), source + 36'(way));
         others++;
       end
     fill_now(name, tag + 10'd4, fifth, source + 36'h4);
@@ -473,7 +478,7 @@
     need(name, 0, write_of(page), only(V_UNTRACKED), "write to the replaced page after the bound");
     need(name, 1, write_of(fifth), only(V_PASS), "write to the fifth page");
     for (int i = 0; i < others; i++)
-      need(name, 2 + i, write_of(other[i]), only(V_PASS), "write to a page kept");
+      need(name, 2 + i, write_of(fill_mix_other(set, i)), only(V_PASS), "write to a page kept");
     next();
   endfunction
 
@@ -865,7 +870,8 @@
     longint      start;
     name   = "shared_translation";
     source = 36'h0_8800_0000;
-    page   = '{test_page(30, 1), test_page(31, 1), test_page(32, 1), test_page(33, 1)};
+    for (int i = 0; i < 4; i++)
+      page[i] = test_page(30 + i, 1);
     tables_begin();
     fill_page(name, 10'h090, page[0], source);
     fill_page(name, 10'h091, page[1], source + 36'h5);
