@@ -693,3 +693,66 @@ below.
      - minor
      - Fixed. It gives the slack against the specification's setup target.
      - -
+
+7 Reading of the Repaired Design
+================================
+
+The repaired design (the checker's record groups, the violation queue, the
+large table's named entries, the per-way shared bits and the leaf clock
+gates) was read by a reviewer who had no part in it, with the requirements
+and the interface. The reviewer worked cases cycle by cycle through the RTL
+and confirmed each finding with a directed simulation. The directed cases
+named below are in the repairs_events group, which runs in
++test=cases,repairs_events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 57
+     - Invalidation B (ITag 2) closes before its pass reaches read R, R
+       completes, and the host reuses ITag 2 for invalidation C, which
+       closes. The checker's early-close record was keyed by ITag, so C's
+       close let R go, and B's pass then found nothing: the late E_ORDER
+       that section 5.5 of the interface requires was lost. The same with a
+       record that held two ITags.
+     - serious
+     - Fixed. The early-close records hold invalidation numbers, a late
+       mark reports a read only from a record that holds its number, and
+       held reads go only at a visit, at settle or at a flush.
+     - +test=fix_itag_reuse_late (in the group)
+   * - 58
+     - A reset of either domain alone discarded the E_LOST records in the
+       event FIFO with the counts they carried: 216 of 240 records
+       delivered or counted after a memory reset, 56 of 160 after a core
+       reset, against the interface's four.
+     - moderate
+     - Fixed in part. The FIFO holds one E_LOST record at a time, and its
+       count is kept until the record has left and is added back at a
+       reset. A reset within four cycles after an E_LOST record leaves the
+       port counts that record's count twice (interface, section 9), so
+       one round still reads 365 against 316 to 324.
+     - +test=fix_reset_lost_records (outside the bench list, fails in that
+       round)
+   * - 59
+     - During sustained drops an E_LOST record was picked in every cycle,
+       so the violation queue and the checker's places were not served: 22
+       of 240 violation records delivered while the FIFO held at most 19.
+     - moderate
+     - Fixed by the single E_LOST record of finding 58, which leaves about
+       once per FIFO round trip.
+     - +test=fix_lost_starving (in the group)
+   * - 60
+     - The reference model keeps no record groups of the checker, so a
+       strict round with more than four closes in a group's drain time
+       fails against a design that drops the fifth group as section 5.5
+       allows.
+     - minor (testbench)
+     - Not modelled. Such rounds run count-only: records delivered and
+       counted lost must equal those made.
+     - fix_order_lost_count, rounds of six and eight closes
