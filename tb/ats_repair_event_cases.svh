@@ -34,6 +34,7 @@
     int          tag_high;
     int          tag_itag;
     int          tag_late;
+    bit          lost_last;
   } repair_check_t;
 
   typedef struct {
@@ -76,6 +77,7 @@
     item.tag_high        = -1;
     item.tag_itag        = -1;
     item.tag_late        = -1;
+    item.lost_last       = 1'b0;
     return item;
   endfunction
 
@@ -166,6 +168,14 @@
     repair_bound(item.name, "E_LOST records", lost_records, item.lost_records_low, item.lost_records_high);
     repair_bound(item.name, "records delivered and counted lost", delivered + lost, item.made_low,
                  item.made_high);
+    if (item.lost_last) begin
+      int after;
+      after = 0;
+      for (int i = repair_records.size() - 1; i >= 0 && repair_records[i].record[63:60] != E_LOST; i--)
+        after++;
+      if (after != 0 || repair_records.size() == 0)
+        repair_fail(item.name, $sformatf("%0d records delivered after the last E_LOST, expected 0", after));
+    end
     if (item.status_high >= 0 && status < 0)
       repair_fail(item.name, $sformatf("no answer to the STATUS read %02h", item.status_sequence));
     else
@@ -978,6 +988,66 @@
   endfunction
 
   // ==========================================================================
+  // fix_lost_mark_far: an E_LOST record far behind the read pointer
+  // ==========================================================================
+  // With ev_ready low, one violation a cycle fills the FIFO and the queue
+  // and drops the rest. Taking open_cycles of records lets the first E_LOST in at the tail,
+  // some 110 entries behind the read pointer, and a second burst drops more.
+  // Taking as many again must not let a second E_LOST in while the first is
+  // still in the FIFO (interface, section 6), so the second one follows the
+  // last E_VIOLATION record.
+  function automatic void far_mark_round(string name, int first_cycles, int second_cycles,
+                                         int open_cycles);
+    repair_check_t item;
+    int            made;
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 0);
+    act(A_SLACK, 4);
+    act(A_READY, 2);
+    act(A_REPAIR, REPAIR_OPEN);
+    made = 0;
+    for (int c = 0; c < first_cycles; c++) begin
+      violation(name, c % D2H_SLOTS);
+      made++;
+      next();
+    end
+    wait_cycles(20);
+    act(A_READY, 0);
+    wait_cycles(open_cycles);
+    act(A_READY, 2);
+    wait_cycles(20);
+    for (int c = 0; c < second_cycles; c++) begin
+      violation(name, c % D2H_SLOTS);
+      made++;
+      next();
+    end
+    wait_cycles(20);
+    act(A_READY, 0);
+    wait_cycles(open_cycles);
+    act(A_READY, 2);
+    wait_cycles(20);
+    act(A_READY, 0);
+    wait_cycles(2 * REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.made_low          = made;
+    item.made_high         = made;
+    item.in_order          = 1'b1;
+    item.lost_records_low  = 2;
+    item.lost_records_high = 2;
+    item.lost_last         = 1'b1;
+    repair_plan_check(item);
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 1);
+  endfunction
+
+  function automatic void test_fix_lost_mark_far();
+    repair_reset();
+    far_mark_round("160 made held, 12 cycles taken, 30 more, 12 taken", 160, 30, 12);
+    far_mark_round("160 made held, 24 cycles taken, 40 more, 24 taken", 160, 40, 24);
+    far_mark_round("200 made held, 10 cycles taken, 20 more, 10 taken", 200, 20, 10);
+  endfunction
+
+  // ==========================================================================
   // Group
   // ==========================================================================
   // The probe sweeps run over the offsets around the cases of the design
@@ -995,6 +1065,7 @@
     test_close_after_done();
     test_fix_itag_reuse_late();
     test_fix_lost_starving();
+    test_fix_lost_mark_far();
     probe_sweep(1'b0, 20, 30);
     probe_sweep(1'b1, 510, 520);
   endfunction
