@@ -1212,3 +1212,76 @@
     end
     tables_end();
   endfunction
+
+  // ==========================================================================
+  // Large-table pick of the pending state
+  // ==========================================================================
+  // Reads in every slot hit only a large translation, A not pending and B
+  // pending on invalidation 5. Invalidation 0 covers neither, so its
+  // completion reports no read, and the completion of 5 reports each read
+  // on B once (interface, section 5.5). With after set, the reads come
+  // before invalidation 0 is requested.
+  function automatic void large_pick_round(int round, bit after);
+    string       name;
+    logic [31:0] base [2];
+    logic [35:0] source [2];
+    logic [9:0]  read_tags [$];
+    name      = $sformatf("large_pick, round %0d", round);
+    base[0]   = 32'h0030_0000 + 32'h100 * 32'(round);
+    base[1]   = base[0] + 32'h10;
+    source[0] = 36'h0_8300_0000 + 36'h100 * 36'(round);
+    source[1] = source[0] + 36'h10;
+    fill_large(name, 10'h0A0 + 10'(2 * round), base[0], source[0]);
+    fill_large(name, 10'h0A1 + 10'(2 * round), base[1], source[1]);
+    wait_cycles(4);
+
+    open_orders();
+    need(name, 5, inv_of(5, source[1] + 36'h1), only(V_PASS), "invalidation 5 covering B");
+    next();
+    wait_cycles(8);
+    if (!after) begin
+      need(name, 4, inv_of(0, 36'h0_83F0_0000), only(V_PASS), "invalidation 0 on another page");
+      next();
+      wait_cycles(8);
+    end
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      need(name, k, read_of(10'h2A0 + 10'(k), base[0] + 32'(k)), only(V_PASS),
+           $sformatf("read in slot %0d on A, not pending", k));
+      need_order(name, 10'h2A0 + 10'(k), 0, -1, -1, ENTRY_ANY,
+                 $sformatf("read in slot %0d on A, not pending", k));
+      read_tags.push_back(10'h2A0 + 10'(k));
+    end
+    next();
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      need(name, k, read_of(10'h2B0 + 10'(k), base[1] + 32'(3 - k)), only(V_PASS),
+           $sformatf("read in slot %0d on B, pending", k));
+      need_order(name, 10'h2B0 + 10'(k), 1, 5, 0, ENTRY_LARGE,
+                 $sformatf("read in slot %0d on B, pending", k));
+      read_tags.push_back(10'h2B0 + 10'(k));
+    end
+    next();
+    wait_cycles(8);
+    if (after) begin
+      need(name, 4, inv_of(0, 36'h0_83F0_0000), only(V_PASS), "invalidation 0 on another page");
+      next();
+      wait_cycles(8);
+    end
+    need(name, 0, hdr_inv_cpl(32'h1), only(V_PASS), "invalidation 0 completes");
+    next();
+    wait_cycles(8);
+    need(name, 2, hdr_inv_cpl(32'h1 << 5), only(V_PASS), "invalidation 5 completes");
+    next();
+    wait_cycles(100);
+    check_orders();
+    complete_reads(read_tags);
+    wait_cycles(MARK_BOUND);
+  endfunction
+
+  function automatic void test_fix_large_pick();
+    tables_begin();
+    for (int round = 0; round < tables_bound(2); round++) begin
+      if (round > 0) clear_tables();
+      large_pick_round(round, round[0]);
+    end
+    tables_end();
+  endfunction

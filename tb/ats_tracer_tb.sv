@@ -1693,7 +1693,7 @@ module ats_tracer_tb;
       "fix_fill_mix", "fix_global_large", "fix_write_naming", "fix_hit_rule",
       "fix_fill_order", "fix_shared_translation", "fix_refused_fill", "fix_stale_large_cover",
       "fix_stale_way_choice", "fix_large_named", "fix_itag_reuse_late", "fix_reset_lost_records",
-      "fix_lost_starving", "fix_lost_mark_far":
+      "fix_lost_starving", "fix_lost_mark_far", "fix_large_pick":
         return 1'b1;
       default:
         return 1'b0;
@@ -2298,13 +2298,27 @@ module ats_tracer_tb;
     end
   end
 
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_large_pick") begin
+        test_fix_large_pick();
+        plan_made = 1'b1;
+      end
+    end
+  end
+
   // A group names the tests that it runs. Each test's plan is emitted once
   // for the simulator, whether it is run alone or in its group.
   function automatic string test_group(string name);
     case (name)
       "repairs_tables": return {"fix_write_permission,fix_large_mark,fix_fill_mix,fix_global_large,",
                                 "fix_write_naming,fix_hit_rule,fix_fill_order,fix_shared_translation,",
-                                "fix_refused_fill,fix_stale_large_cover,fix_stale_way_choice,fix_large_named"};
+                                "fix_refused_fill,fix_stale_large_cover,fix_stale_way_choice,fix_large_named,",
+                                "fix_large_pick"};
       default:          return name;
     endcase
   endfunction
