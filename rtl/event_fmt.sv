@@ -120,7 +120,7 @@ module event_fmt
   // entries, so each bank takes at most one of them through its own select.
   // Every entry sits behind a leaf gate that opens when its bank writes it.
 
-  logic [59:0]                queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][59:0] queue;
   logic [QUEUE_W-1:0]         queue_head;
   logic [QUEUE_W-1:0]         queue_tail;
   logic [QUEUE_W:0]           queue_count;
