@@ -124,3 +124,8 @@ what   = "unread_input"
 names  = ["hdr_tlp[586]", "hdr_tlp[587]", "hdr_tlp[714]", "hdr_tlp[715]"]
 reason = "record bits [75:74] of slots 4 and 5 are reserved in every host-to-device kind (ats_tracer Ports, Records and Registers, sections 4.4, 4.6 and 4.8)"
 
+
+[[allow]]
+what   = "unread_input"
+names  = ["hdr_tlp[67]", "hdr_tlp[195]", "hdr_tlp[323]", "hdr_tlp[451]"]
+reason = "record bit 67 of slots 0 to 3 is the no-write bit of a translation request, which the mirror does not keep because the mirrored write permission is the completion's W alone, or the last bit of a page request, which gets V_PASS unchecked (ats_tracer Ports, Records and Registers, sections 4.1, 4.8 and 5.3)"
