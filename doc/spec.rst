@@ -704,28 +704,38 @@ Every mode's constraints create clk_link and clk_mem on their ports, and the
 shift constraints create scan_clk as well. A generated clock at the mux
 output, if one is used, is named clk_core. A constant on mode_replay does not
 pass the mux's enable flops, so each mode sets case analysis on the enable
-input of the deselected side's gating cell (u_clk_mux/u_link_gate/B or
+inputs of the two gating cells (u_clk_mux/u_link_gate/B and
 u_clk_mux/u_mem_gate/B) and on the test mux selects, each with a comment.
-The selected side's enable is left free, as listed below.
 
 ======  ===================  ==================  =========
 Mode    u_link_gate/B        u_mem_gate/B        scan_mode
 ======  ===================  ==================  =========
-live    free                 0                   0
-replay  0                    free                0
+live    1                    0                   0
+replay  0                    1                   0
 shift   1                    0                   1
 ======  ===================  ==================  =========
 
-The free enable makes the timer check its gate as a clock gating check. The
-enable is launched on the falling edge of the gate's own clock, and it must
-settle before the next rising edge at the gate (setup) and change only after
-the falling edge there (hold). Setup therefore has half a period less the
-setup uncertainty (470 ps for clk_link, 587.5 ps for clk_mem), from which the
+In shift mode_replay is held low, so the switch is taken as settled on the
+link side, as in live.
+
+The case analysis leaves the clock gating check of each gate untimed. That
+check takes the enable from the falling edge of the gate's own clock to the
+next rising edge at the gate, so setup has half a period less the setup
+uncertainty (470 ps for clk_link, 587.5 ps for clk_mem), from which the
 clock latency of the enable flops beyond that of the gate, their clock to
-output delay and the inverter before the gate are taken. Both checks are
-timed at the slow and the fast corner. In shift mode_replay is held low, so
-the switch is taken as settled on the link side, as in live, and scan_mode
-closes the functional side of the test mux.
+output delay and the inverter before the gate are taken. With the selected
+side's enable left free, sign-off times both checks, but its crossing check
+then sees the switch's crossing from link_enable into the memory side in no
+mode and fails, so the constraints keep both enables held. The checks were
+timed by the router's timer in a session of their own on the layout of
+commit 354f425 with the selected side's enable free:
+
+=========================  ===========  ==========  ===========  ==========
+Gate, mode                 SS setup     SS hold     FF setup     FF hold
+=========================  ===========  ==========  ===========  ==========
+u_link_gate, live          +53.3 ps     +338.3 ps   +247.3 ps    +178.7 ps
+u_mem_gate, replay         +112.7 ps    +398.9 ps   +340.1 ps    +200.5 ps
+=========================  ===========  ==========  ===========  ==========
 
 clk_link and clk_mem are asynchronous in live mode. Their crossings (the FIFO
 pointers, the reset handshakes) are bounded by set_max_delay
