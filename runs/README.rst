@@ -80,6 +80,18 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 18   493a713  change, repaired     +15.5     0         +9.8       -           -    -
 18   493a713  change, routed       +2.1      0         +8.8       -           0    -
 18   493a713  finish, extracted    +26.2     0         +8.9       -           0    31,604
+22   181719f  placement, repair    +79.3     0         -          -           -    31,451
+22   181719f  clock trees          +9.6      0         +10.0      -           -    32,267
+22   181719f  global route         +4.2      0         -0.95      122 tracks  -    -
+22   181719f  route, repaired      +24.8     0         +10.0      -           0    -
+22   181719f  finish, extracted    +12.1     0         +10.2      -           0    32,622
+23   8178094  synthesis            -404.5    -149,581  -          -           -    28,475
+23   8178094  placement, repair    +82.8     0         -          -           -    31,686
+23   8178094  clock trees          +11.3     0         +15.0      -           -    32,564
+23   8178094  global route         -2.9      -2.9      -1.1       203 tracks  -    -
+23   8178094  route, repaired      +26.5     0         +15.0      -           0    -
+23   8178094  ECO                  +23.5     0         +15.0      -           0    32,903
+23   8178094  finish, extracted    +32.4     0         +12.7      -           0    32,903
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
@@ -98,7 +110,10 @@ alone and has no layout row. The rows of run 18 are those of release 1.1's
 change on the release 1.0 layout, whose stages before it equal run 15's;
 "change" rows are read on global-route parasitics after the new cells are
 placed, after slew repair, after timing repair and after routing. Runs 19
-and 20 signed off run 18's build and have no layout row.
+and 20 signed off run 18's build and have no layout row, and run 21 rebuilt
+run 18's layouts byte for byte. Runs 22 and 23 are layouts of the repaired
+design by the ordinary flow from synthesis, run 22 with a hold margin of
+10 ps and runs 23 and 24 with 15 ps.
 
 Records:
 
@@ -127,3 +142,8 @@ Records:
 * ``r19_release_1_1_record.rst``: recorded sign-off of release 1.1, run 19
   stopped by memory and run 20
 * ``r21_release_1_1_release_run.rst``: release run of d4c26bb, release 1.1
+* ``r22_repairs_trial_layout.rst``: first layout of the repaired design, the
+  size cut and the hold margin
+* ``r23_repairs_signoff_stopped.rst``: whole sign-off of the repaired design,
+  stopped at its first failures (unread inputs, the RTL reader, mutants)
+* ``r24_repairs_signoff.rst``: whole recorded sign-off of the repaired design
