@@ -19,11 +19,12 @@ edge to the trigger block, which takes the verdicts, and to the trace-memory
 fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
-The figures below come from the layout of run 15 (commit 0dd43da), unless a
-row names another run. Release 1.1 is a logic change made on that routed
-layout. The present RTL has not been laid out, so every figure of a layout in
-these notes is that of the run named, and section 10 gives what release 1.1
-and the present RTL change for the chip.
+The present RTL was laid out by the ordinary flow in run 24, whose
+sign-off and own checks give the figures of the known limits (section 9).
+The port budgets, reference registers and scan figures of sections 5 and 8
+are those of run 15 (commit 0dd43da), the layout of release 1.0, unless a
+row names another run, and must be read again on run 24's views. Section 10
+gives what release 1.1 and the present RTL change for the chip.
 
 2 Hand-off Views
 ================
@@ -418,27 +419,26 @@ reference model             a round with more than four closes whose groups may 
                             not join runs non-strict and checks only the records
                             made (delivered plus counted lost)
 Few leaf clock gates        leaf gates on the port registers and on four rarely     specification,
-                            written register files only. Idle power 4.3% of full    section 13, own
-                            load (2.03 of 46.8 mW) in run 15, whose RTL had the     checks of run 15
-                            port registers' leaf gates only
-Clock switch phases         with the routed delays of the layout of 354f425 the     own clock-switch
-                            shortest clk_core phase is 0.484 ns at SS and 0.489 ns  check, sign-off
-                            at FF against 500 ps, in steady state as around a       pending items
-                            switch. The gating checks of both mux gates are met at
-                            SS and FF
+                            written register files only. Idle power 4.7% of full    section 13, own
+                            load (1.84 of 38.8 mW)                                  checks of run 24
+Clock switch phases         with the routed delays the shortest clk_core phase is   own clock-switch
+                            0.486 ns at SS and 0.495 ns at FF against 500 ps, in    check of run 24,
+                            steady state as around a switch                         sign-off pending
+Clock-mux gating checks     not timed by sign-off, since both enables are held by   specification,
+                            case analysis; with them free the router's timer gave   section 11.2
+                            +53.3 ps setup at SS for the link gate on 354f425
 Workload power far above    155.2 mW at TT against 68 mW                            run 15 (0dd43da)
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
-Memory tree insertion       the FIFO macro's read clock 346.5 ps after the clk_mem  run 15, own check
-                            pin against 350 ps (348.5 ps in a plain OpenSTA         and hand-off load
-                            session), so the tree has little room to move
+Memory tree insertion       the FIFO macro's read clock 336.7 ps after the clk_mem  run 24, own check
+                            pin against 350 ps
 No clock named clk_core     the constraints time the mux output as the clock it     run 07
                             passes
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
                             and the sign-off times them
 GDS incomplete              the macros are empty cells and there is no metal fill   section 2
-Size                        137,512 cells after synthesis in run 15, about 2.75     synthesis, run 15
+Size                        142,187 cells after synthesis in run 24, about 2.8      synthesis, run 24
                             times the 50,000 of the requirements and 1.4 times the
                             corrected plan of 100,000 (specification, section 3)
 DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    run 15 (0dd43da)

@@ -92,6 +92,13 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 23   8178094  route, repaired      +26.5     0         +15.0      -           0    -
 23   8178094  ECO                  +23.5     0         +15.0      -           0    32,903
 23   8178094  finish, extracted    +32.4     0         +12.7      -           0    32,903
+24   230beeb  synthesis            -404.5    -149,581  -          -           -    28,475
+24   230beeb  placement, repair    +38.3     0         -          -           -    31,657
+24   230beeb  clock trees          +14.7     0         +1.0       -           -    32,319
+24   230beeb  global route         -5.8      -13.1     -13.9      189 tracks  -    -
+24   230beeb  route, repaired      +28.3     0         +15.0      -           0    -
+24   230beeb  ECO                  +23.9     0         +15.0      -           0    32,978
+24   230beeb  finish, extracted    +31.4     0         +12.7      -           0    32,978
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
