@@ -153,4 +153,5 @@ Records:
   size cut and the hold margin
 * ``r23_repairs_signoff_stopped.rst``: whole sign-off of the repaired design,
   stopped at its first failures (unread inputs, the RTL reader, mutants)
-* ``r24_repairs_signoff.rst``: whole recorded sign-off of the repaired design
+* ``r24_repairs_signoff.rst``: whole sign-off of the repaired design, stopped
+  unfinished for landing with every ended check passed
