@@ -9,7 +9,8 @@ Run 24: Whole Sign-off of the Repaired Design
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` ran on a clean
 checkout of commit ``230beeb`` with an empty build folder from 07:45. The
 flow reached GDS and the hand-off views at 08:02, and the sign-off ran from
-08:02 until it was stopped for landing at @@STOP@@. The commit holds the fixes
+08:02 until it was stopped for landing (the record was written at 10:04,
+with the clocks check's audits at 862 of the ports in live). The commit holds the fixes
 of run 23's four failures. Synthesis gave the same cell count as in run 23,
 and the layout differs from run 23's through the constraints of the
 clock-mux gates, which synthesis and the flow read. The run was stopped
