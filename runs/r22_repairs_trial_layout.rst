@@ -34,13 +34,13 @@ and the tracker's write buffer were put behind leaf clock gates, which
 removes the enable select of each bit, and the formatter reads back only the
 fields of each source's formats. Size then passed at commit ``181719f``.
 
-=====================================  ==========  ==========
-Figure                                 first merge  181719f
-=====================================  ==========  ==========
-Cells, buffers and ties aside          153,020     139,233
-Cells after synthesis                  154,458     139,680
-Placed area, utilization               not run     31,451 um2, 64%
-=====================================  ==========  ==========
+=====================================  ===========  ===============
+Figure                                 First merge  181719f
+=====================================  ===========  ===============
+Cells, buffers and ties aside          153,020      139,233
+Cells after synthesis                  154,458      139,680
+Placed area, utilization               not run      31,451 um2, 64%
+=====================================  ===========  ===============
 
 For ``181719f`` the size check passed with ``synth_cells`` 1.3968e+05, and
 the count without buffers and ties was read from the same netlist.
@@ -50,16 +50,16 @@ the count without buffers and ties was read from the same netlist.
 
 The flow's own timing at each stage, at SS in live unless named:
 
-=====================  ========  ========  ===========================
+=====================  ========  =========  ===========================
 Stage                  WNS (ps)  Hold (ps)  Other
-=====================  ========  ========  ===========================
-Placement, repaired    +79.3     -         area 31,451 um2, 64%
-Clock trees            +9.6      +10.0     FF hold after repair
-Global route           +4.2      -0.95     FF; 122 tracks over on 120
-                                           gcell edges
-Route, repaired        +24.8     +10.0     DRC 0
-Finish, extracted      +12.1     +10.2     area 32,622 um2, 66%
-=====================  ========  ========  ===========================
+=====================  ========  =========  ===========================
+Placement, repaired    +79.3     -          area 31,451 um2, 64%
+Clock trees            +9.6      +10.0      FF hold after repair
+Global route           +4.2      -0.95      FF; 122 tracks over on 120
+                                            gcell edges
+Route, repaired        +24.8     +10.0      DRC 0
+Finish, extracted      +12.1     +10.2      area 32,622 um2, 66%
+=====================  ========  =========  ===========================
 
 The own checks on this layout: clock trees pass (core skew 56.1 ps,
 insertion 317.8 ps live and 318.9 ps replay, memory skew 18.8 ps, insertion

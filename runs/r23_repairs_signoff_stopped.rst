@@ -45,19 +45,19 @@ same commit, 585 s) failed on mutants::
 2 Causes and fixes
 ==================
 
-=====================  ==========================================  ===========
-Failure                Cause and fix                               Commit
-=====================  ==========================================  ===========
-Unread inputs          record bit 67 of slots 0 to 3, the no-write  05568bf
+=====================  ==============================================  ===========
+Failure                Cause and fix                                   Commit
+=====================  ==============================================  ===========
+Unread inputs          record bit 67 of slots 0 to 3, the no-write     05568bf
                        bit of a translation request, is unread
                        since the mirrored write permission is the
                        completion's W alone; listed with its reason
-RTL reader             the violation queue was an unpacked array    1ebbeda
+RTL reader             the violation queue was an unpacked array       1ebbeda
                        whose entries each have a gated clock; the
                        RTL reader inferred a memory that it could
                        not map to registers. The queue is a packed
                        array now
-Crossings              with the enables of the clock-mux gates      230beeb
+Crossings              with the enables of the clock-mux gates         230beeb
                        free in live and replay (to time their
                        gating checks), the crossing from
                        link_enable into the memory side was found
@@ -65,11 +65,11 @@ Crossings              with the enables of the clock-mux gates      230beeb
                        analysis again, and the gating checks are
                        left to the router's timer figures in the
                        specification, section 11.2
-Mutants                survivors 3 (a slot's large-entry pick) and  fea3bcd,
-                       9 (the FIFO's E_LOST mark distance) got      eaa952d
+Mutants                survivors 3 (a slot's large-entry pick) and     fea3bcd,
+                       9 (the FIFO's E_LOST mark distance) got         eaa952d
                        directed cases; a local mutants run then
                        caught 27 of 30 and 15 of 20
-=====================  ==========================================  ===========
+=====================  ==============================================  ===========
 
 3 Not run
 =========
