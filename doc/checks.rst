@@ -151,44 +151,41 @@ therefore read the database.
 4 Figures
 =========
 
-The figures below are the own checks of run 15 (commit 0dd43da), which
-``make signoff`` ran on that run's routed database after the sign-off, all
-at the slow corner where a corner applies.
+The figures below are the own checks of run 25 (commit 9c2aabe), which
+``make own-checks`` ran on that run's routed database, all at the slow corner
+where a corner applies. The layout of run 25 is byte-equal to run 24's.
 
 ==================  ====================================================================
 Check               Figure
 ==================  ====================================================================
-clock_trees_live    core skew 45.7 ps, insertion 316.3 ps. Memory skew 22.8 ps,
-                    insertion from the port 346.5 ps. PASS
-clock_trees_replay  core skew 45.7 ps, insertion 317.8 ps. Memory as in live. PASS
-slvt_share          12,734 of 159,578 cells, 7.98%. PASS
+clock_trees_live    core skew 48.4 ps, insertion 325.1 ps. Memory skew 15.5 ps,
+                    insertion from the port 336.7 ps. PASS
+clock_trees_replay  core skew 48.4 ps, insertion 323.5 ps. Memory as in live. PASS
+slvt_share          15,858 of 170,456 cells, 9.30%. PASS
 outline             core 187.22 um by 262.17 um, aspect 1.400, starting utilization
-                    53.98% from the frozen netlist (56.49% from the current one). PASS
-idle_power          2.03 mW idle against 46.8 mW at full load, 4.3%. PASS
+                    53.98% from the frozen netlist (58.41% from the current one). PASS
+idle_power          1.84 mW idle against 38.8 mW at full load, 4.7%. PASS
 reset_unknowns      1,097 samples in each mode, none unknown. PASS
-clock_switch        3,063 clk_core phases, shortest 0.500 ns, simulated without delays.
-                    PASS. With routed delays on the routed layout of 354f425, 0.484 ns
-                    at SS and 0.489 ns at FF (section 4.1). FAIL
-scan_shift          16 chains, 20,839 flops. PASS
+clock_switch        with the routed delays, shortest clk_core phase 0.486 ns at SS and
+                    0.495 ns at FF (section 4.1). FAIL, listed in signoff/pending
+scan_shift          16 chains, 23,279 flops. PASS
 ==================  ====================================================================
 
 The clock checks' information lines of that run give the port-to-mux delays
-below, at the slow corner. The memory mux input lies behind the delay chain
-of eight buffers. On the layout of 013a2c0 it was reached 264.3 ps after the
-clk_mem port.
+below. The memory mux input lies behind the delay chain of eight buffers.
 
-=========  =============================  ========
-Clock      Mux input                      Delay
-=========  =============================  ========
-clk_link   core (u_link_gate/A)           92.4 ps
-clk_mem    core (u_mem_gate/A)            94.1 ps
-clk_mem    memory (u_mem_test_mux/A1)     163.8 ps
-=========  =============================  ========
+=========  =============================  ========  ========
+Clock      Mux input                      Slow      Fast
+=========  =============================  ========  ========
+clk_link   core (u_link_gate/A)           87.7 ps   59.5 ps
+clk_mem    core (u_mem_gate/A)            93.1 ps   61.8 ps
+clk_mem    memory (u_mem_test_mux/A1)     166.8 ps  97.7 ps
+=========  =============================  ========  ========
 
 4.1 Clock Switch Phases
 -----------------------
 
-On the routed layout of 354f425 the clock switch check gives the figures
+On the routed layout of run 25 the clock switch check gives the figures
 below. Every low phase of clk_core is short, in steady state as well as
 around a switch, so the miss is set by the duty cycle of the clock path and
 not by the switch.
@@ -196,27 +193,30 @@ not by the switch.
 ======  ======  ================  ================  ===================
 Corner  Phases  Shortest, steady  Shortest, switch  Phases under 500 ps
 ======  ======  ================  ================  ===================
-SS      3,000   0.484 ns          0.484 ns          752
-FF      3,044   0.489 ns          0.489 ns          764
+SS      3,022   0.486 ns          0.486 ns          757
+FF      3,044   0.495 ns          0.495 ns          766
 ======  ======  ================  ================  ===================
 
 Every cell and wire from the clk_link pin to the mux output passes the
 falling edge later than the rising one, and the low phase loses the sum of
-the differences. The late SS values along that path are listed below.
+the differences. The late SS values along that path, from the check's SDF,
+are listed below.
 
 =================================  ========  ========
 Stage                              Rise      Fall
 =================================  ========  ========
-clk_link pin to clkbuf_0_clk_link  14.17 ps  12.34 ps
-clkbuf_0_clk_link (BUFx24)         26.90 ps  28.59 ps
-clkbuf_leaf_0_clk_link (BUFx12f)   21.56 ps  27.28 ps
-u_link_gate, A to Y (AND2x4)       15.73 ps  18.36 ps
-u_func_or, A to Y (OR2x6)          20.08 ps  24.79 ps
-u_core_test_mux, A1 to Y (AO22x2)  23.93 ps  28.13 ps
+clk_link pin to clkbuf_0_clk_link  12.26 ps  10.78 ps
+clkbuf_0_clk_link (BUFx24)         26.18 ps  27.96 ps
+wire to clkbuf_leaf_0_clk_link     16.14 ps  16.10 ps
+clkbuf_leaf_0_clk_link (BUFx8)     28.75 ps  33.02 ps
+u_link_gate, A to Y (AND2x4)       15.50 ps  18.77 ps
+u_func_or, A to Y (OR2x2)          17.73 ps  20.62 ps
+u_core_test_mux, A1 to Y (AO22x2)  23.73 ps  27.69 ps
 =================================  ========  ========
 
-The fall is about 16 ps later than the rise in all, which the shortest phase
-of 484 ps shows. The miss stands in signoff/pending.
+The fall is 14.7 ps later than the rise in all (155.4 against 140.7 ps,
+with 0.4 ps of short wires), which the shortest phase of 486 ps shows. The
+miss stands in signoff/pending.
 
 5 Netlist Runs
 ==============
