@@ -21,10 +21,11 @@ specified in ats_tracer Ports, Records and Registers.
 
 The present RTL was laid out by the ordinary flow in run 24, whose
 sign-off and own checks give the figures of the known limits (section 9).
-The port budgets, reference registers and scan figures of sections 5 and 8
-are those of run 15 (commit 0dd43da), the layout of release 1.0, unless a
-row names another run, and must be read again on run 24's views. Section 10
-gives what release 1.1 and the present RTL change for the chip.
+Run 25 built the same layout again from a clean checkout of commit 9c2aabe,
+with the same DEF and SPEF. The pins, straps, clock trees, port timing and
+scan chains of sections 3 to 5 and 8 were read from run 25's hand-off views,
+its finish stage and its own clock check, unless a row names another run.
+Section 10 gives what release 1.1 and the present RTL change for the chip.
 
 2 Hand-off Views
 ================
@@ -64,8 +65,8 @@ The Liberty views are written from the live-mode constraints, one corner to a
 session, and without a driving cell on the ports, so that the chip's own
 drivers apply. Their clock pins carry the block's tree as clock-tree path
 arcs, so the views must be timed with propagated clocks (with ideal clocks the
-timer drops the tree, and vd_valid[0] reads 278.0 ps in place
-of 645.5 ps at SS). No arc of the views passes through a
+timer drops the tree, and vd_valid[0] reads 282.9 ps in place of 657.4 ps at
+SS in run 25's view). No arc of the views passes through a
 macro, so none rests on the macros' typical-only views, and each library's
 comment says so. The views hold no power data and the LEF holds no antenna
 data.
@@ -73,22 +74,32 @@ data.
 3 Pins
 ======
 
-Every pin is 0.024 um wide and 0.084 um deep and lies on the edge given
-below. Offsets are pin centres from the die's south-west corner.
+The block has 1,006 signal pins, 966 on M4 and 40 on M5. Every pin is
+0.024 um wide and 0.084 um deep and lies on the edge given below. Offsets are
+pin centres from the die's south-west corner, as run 25's LEF gives them.
 
 =====  ==============================================  =====  =======================
 Edge   Pins                                            Layer  Offset (um)
 =====  ==============================================  =====  =======================
 west   hdr_valid, hdr_meta, hdr_tlp (870)              M4     y 31.500 to 235.020
 east   vd_valid, vd_code (30)                          M4     y 123.852 to 126.636
-east   ev_data, ev_ready, ev_valid (66)                M4     y 130.860 to 155.532
-north  scan_in (16), scan_en                           M5     x 36.204 to 37.740
-north  scan_mode                                       M5     x 42.156
-north  scan_out (16), clk_link, mode_replay, resets,   M5     x 61.164 to 63.084
-       scan_clk
+east   ev_data (64)                                    M4     y 129.900 to 155.628
+east   ev_ready                                        M4     y 162.828
+east   ev_valid                                        M4     y 163.308
+north  scan_out (16)                                   M5     x 36.204 to 37.644
+north  scan_in[6] to scan_in[9]                        M5     x 37.740 to 38.028
+north  scan_mode                                       M5     x 54.444
+north  scan_in (the other 12), scan_en, scan_clk,      M5     x 61.452 to 63.084
+       resets, mode_replay, clk_link
 north  clk_mem                                         M5     x 64.140
 south  none
 =====  ==============================================  =====  =======================
+
+Only the header pins have a fixed order. The verdict, event, scan and control
+pins are placed freely within their region of the edge, so their order
+changes with the layout and the LEF gives each of them. On run 25's layout,
+for example, the scan outputs run scan_out[0], scan_out[10] to
+scan_out[15], then scan_out[1] to scan_out[9] from the west.
 
 The header bus must reach the west edge in slot order, since each slot's pins
 sit beside the logic that reads them. The slots lie as follows, each in the
@@ -102,14 +113,18 @@ Slot  Offset y (um)
 0     31.500 to 45.324
 1     75.180 to 89.004
 2     118.860 to 132.684
-3     160.908 to 174.732
+3     162.540 to 176.364
 4     177.516 to 191.340
 5     221.196 to 235.020
 ====  =====================
 
+Every row of ``header_pins.csv`` of run 25 agrees with the LEF in order,
+slot, edge, offset and layer.
+
 The abstract blocks M1 to M7 over the whole die, except for a notch at each
 pin that is one spacing wider than the pin on each side and one spacing
 deeper, so that the chip's router reaches each pin from outside the die.
+No pin of run 25's LEF touches an obstruction.
 
 4 Power Grid
 ============
@@ -118,16 +133,18 @@ The block routes its signals on M2 to M7, with M1 for the cell pins and rails,
 and leaves M8 and M9 to the chip grid, which it draws at the chip's strap
 pitch. Its supply pins are these M8 and M9 straps. It has no power ring. The
 chip's own M8 and M9 straps must continue them on the same tracks, as listed
-below (centres from the die origin).
+below (centres from the die origin). The table was read from run 25's LEF,
+and the GDS holds the same straps on M8 and M9 and no other metal there.
 
-=====  ==========  ==========  =========  ================  ===========  ======================
+=====  ==========  ==========  =========  ================  ===========  =========================
 Layer  Direction   Width (um)  Pitch      VSS centres (um)  VDD centres  Extent (um)
-=====  ==========  ==========  =========  ================  ===========  ======================
-M8     horizontal  1.6         40 um      y = 7.16 + 40n,   VSS + 2.6    x 2.888 to 187.736,
-                                          n = 0 to 6                     7 straps a rail
+=====  ==========  ==========  =========  ================  ===========  =========================
+M8     horizontal  1.6         40 um      y = 7.16 + 40n,   VSS + 2.6    VSS x 2.888 to 187.032,
+                                          n = 0 to 6                     VDD x 3.592 to 187.736,
+                                                                         7 straps a rail
 M9     vertical    1.6         40 um      x = 7.16 + 40n,   VSS + 2.6    y 2.151 to 264.339,
                                           n = 0 to 4                     5 straps a rail
-=====  ==========  ==========  =========  ================  ===========  ======================
+=====  ==========  ==========  =========  ================  ===========  =========================
 
 Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
@@ -169,14 +186,14 @@ a chain of eight delay buffers that brings the event port's registers near
 the mean arrival of clk_mem in replay.
 
 The pins reach the mux inputs of u_clk_mux after the delays below, measured
-by the own clock check of run 15 with the SPEF.
+by the own clock check of run 25 with the SPEF.
 
 =========  ================================  =========  =========
 Pin        Mux input                         Slow (ps)  Fast (ps)
 =========  ================================  =========  =========
-clk_link   core, u_link_gate/A               92.4       65.4
-clk_mem    core, u_mem_gate/A                94.1       63.8
-clk_mem    memory, u_mem_test_mux/A1         163.8      96.5
+clk_link   core, u_link_gate/A               87.7       59.5
+clk_mem    core, u_mem_gate/A                93.1       61.8
+clk_mem    memory, u_mem_test_mux/A1         166.8      97.7
 =========  ================================  =========  =========
 
 The arrivals at the sinks of each tree, measured from the clock pin, are
@@ -184,40 +201,51 @@ listed below. Each range runs from the earliest early arrival to the latest
 late one. Skew is the spread of the late arrivals, and insertion the latest
 arrival after the core mux input or, for the memory tree, after the clk_mem
 pin, both at the worse corner. Both trees are held to 80 ps of skew and
-350 ps of insertion in live and replay. The figures come from the finish
-stage and the own clock check of run 15.
+350 ps of insertion in live and replay. The ranges come from the finish
+stage's clock report of run 25, and the skew and insertion from its own clock
+check. The 13 macros of the core tree have 22 clock pins.
 
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 Mode    Tree    Clock     Sinks                  Slow (ps)       Fast (ps)       Skew (ps)  Insertion (ps)
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
-live    core    clk_link  20,650 registers,      312.7 to 408.6  209.5 to 271.6  45.7       316.3
+live    core    clk_link  23,090 registers,      314.4 to 412.7  205.5 to 274.0  48.4       325.1
                           13 macros
-live    memory  clk_mem   197 registers,         277.1 to 346.5  180.7 to 223.1  22.8       346.5
+live    memory  clk_mem   197 registers,         275.6 to 336.7  177.3 to 212.1  15.5       336.7
                           1 macro
-replay  core    clk_mem   as in live             313.8 to 411.8  208.4 to 271.1  45.7       317.8
-replay  memory  clk_mem   as in live             277.1 to 346.5  180.7 to 223.1  22.8       346.5
-shift   core    scan_clk  as in live             301.1 to 392.8  177.8 to 234.4
-shift   memory  scan_clk  as in live             157.4 to 206.3  104.7 to 135.6
+replay  core    clk_mem   as in live             315.6 to 416.6  205.6 to 275.4  48.4       323.5
+replay  memory  clk_mem   as in live             275.6 to 336.7  177.3 to 212.1  15.5       336.7
+shift   core    scan_clk  as in live             366.9 to 471.3  206.9 to 275.4
+shift   memory  scan_clk  as in live             157.0 to 198.1  101.7 to 125.1
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, each register's arrival taken midway between its early and late
-arrival. These means are listed below as the sign-off of run 15 gives them,
-measured from the clock pin with its own extraction. The replay port window
-of clk_mem is the tightest (event port registers 52.1 ps before the mean,
-against 62.5 ps).
+arrival. These means are listed below as the sign-off of run 25 gives them,
+measured from the clock pin with its own extraction, and as a plain OpenSTA
+session reads them from run 25's netlist, SPEF and hand-off constraints over
+the registers and macros of each clock. The sign-off also gives the tightest
+port window, which is TBD-SIGNOFF.
 
-======  ========  ===========================  ===========================
-Mode    Clock     Slow (ps)                    Fast (ps)
-======  ========  ===========================  ===========================
-live    clk_link  351.1                        236.7
-live    clk_mem   303.7                        197.9
-replay  clk_mem   353.9                        236.4
-shift   scan_clk  339.5                        202.8
-======  ========  ===========================  ===========================
+======  ========  ===============  ===============  ===============  ===============
+Mode    Clock     Sign-off,        Sign-off,        OpenSTA,         OpenSTA,
+                  slow (ps)        fast (ps)        slow (ps)        fast (ps)
+======  ========  ===============  ===============  ===============  ===============
+live    clk_link  TBD-SIGNOFF      TBD-SIGNOFF      358.0            235.3
+live    clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      300.9            193.1
+replay  clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      360.1            235.8
+shift   scan_clk  TBD-SIGNOFF      TBD-SIGNOFF      not timed        not timed
+======  ========  ===============  ===============  ===============  ===============
 
-In the SS Liberty view the clk_link tree spans 310.7 ps to
-368.1 ps for a rising edge at zero input slew. The chip
+In shift the OpenSTA session clocks only the 214 registers ahead of the clock
+gates (section 8), so it gives no mean there.
+
+In replay the memory tree clocks the event port's 131 registers 275.8 to
+327.4 ps after the clk_mem pin at SS (177.6 to 210.3 ps at FF), and the FIFO
+macro's read clock at most 338.3 ps after it (212.9 ps at FF), as the same
+OpenSTA sessions read them.
+
+In run 25's SS Liberty view the clk_link tree spans 315.0 ps to 374.5 ps for
+a rising edge at zero input slew. The chip
 must balance its own trees to clock its registers on the header, verdict and
 event ports at the mean arrival, the mean insertion after the block's clock
 pin.
@@ -244,54 +272,91 @@ ev_valid, ev_data             live,   clk_mem                           560 ps
 every data port               shift   scan_clk     0 ps / 2.0 ns        2.0 ns
 ============================  ======  ===========  ===================  ============
 
-The reference registers of the layout of run 15 are listed below. The view
-writer picks them again from each new layout.
+The reference registers in the hand-off constraints of run 25 are listed
+below. The view writer picks them again from each new layout.
 
 ======  ========  =============================================================
 Mode    Clock     Reference register (clock pin)
 ======  ========  =============================================================
-live    clk_link  ``u_engine.range_q[1165]$_DFFE_PP_/CLK``
-live    clk_mem   ``u_event_port.skid_record[14]$_DFFE_PP_/CLK``
-replay  clk_mem   ``u_engine.untracked_q[31]$_DFF_P_/CLK``
-shift   scan_clk  ``u_tracker.tag_valid[88]$_DFF_P_/CLK``
+live    clk_link  ``u_config.queue[612]$_DFF_P_/CLK``
+live    clk_mem   ``u_event_port.skid_record[26]$_DFFE_PP_/CLK``
+replay  clk_mem   ``u_config.queue[595]$_DFF_P_/CLK``
+shift   scan_clk  ``u_mirror.u_large.tbase_q[250]$_DFFE_PP_/CLK``
 ======  ========  =============================================================
 
-Measured from the block's clock pin instead, as the Liberty views give them
-at zero input slew and 5 fF, the verdict outputs leave up to
-685.7 ps after clk_link at SS and the header inputs need
-215.6 ps of hold at FF. Both meet the budgets above once the
-chip's registers are clocked at the mean arrival of section 5.1. The routed
-block timed with its SPEF and derates gives 743.3 ps for the
-latest verdict output (vd_valid[4]) at SS, so the SS view reads
-up to 57.7 ps early on the verdict port, because the view leaves out the
-clk_link driving cell and the 5% late derate of the block's constraints.
+Measured from the block's clock pin instead, as run 25's Liberty views give
+them at zero input slew and 5 fF, the verdict outputs leave up to 669.3 ps
+after clk_link at SS (vd_code[9]) and the header inputs need 202.4 ps of hold
+at FF (hdr_tlp[272]). Both meet the budgets above once the chip's registers
+are clocked at the mean arrival of section 5.1. The routed block timed with
+its SPEF and derates gives 722.8 ps for the latest verdict output
+(vd_code[9]) at SS, so the SS view reads up to 53.6 ps early on the verdict
+port, because the view leaves out the clk_link driving cell and the 5% late
+derate of the block's constraints. The steps below split that difference for
+vd_code[9], each timed in plain OpenSTA on run 25's views.
+
+=================================================  ===============
+Timing at SS                                       vd_code[9] (ps)
+=================================================  ===============
+routed block with the hand-off constraints         722.8
+the same without a driving cell on the clock pins  703.3
+the same without the late derate as well           669.8
+SS Liberty view                                    669.3
+=================================================  ===============
+
+The clk_link driving cell accounts for 19.5 ps and the late derate for
+33.5 ps, and 0.5 ps is left between the block and its view.
 
 The hand-off constraints give each port budget a -reference_pin register.
 For an output budget the router's timer and the sign-off take that
-register's early clock arrival, while a plain OpenSTA session takes its late
-one, so there the output budgets read 6 to 57 ps more slack (replay ev_valid
-at SS +140.6 against +83.8 ps on the views of run 15). A chip team timing
-with plain OpenSTA must subtract the spread of the reference register's
-arrival, about 57 ps at SS and 34 ps at FF.
+register's early clock arrival and credit the clock path that it shares with
+the launching register, while a plain OpenSTA session takes its late arrival
+with no such credit. On the event outputs of run 25 that the finish stage
+reports, plain OpenSTA reads 0.3 to 6.3 ps more slack in live at SS (0.3 to
+4.4 ps at FF), where the reference register shares the memory tree with the
+event port, and 64.4 ps more in replay at SS (40.7 ps at FF), where the
+reference register sits on the core tree. A chip team timing with plain
+OpenSTA must subtract the spread of the reference register's arrival, listed
+below for run 25's hand-off constraints.
+
+======  ========  ==================  ==================
+Mode    Clock     Spread, SS (ps)     Spread, FF (ps)
+======  ========  ==================  ==================
+live    clk_link  57.1                35.2
+live    clk_mem   47.0                27.9
+replay  clk_mem   59.6                36.4
+======  ========  ==================  ==================
 
 5.3 Slack
 ---------
 
 The worst slack of each mode and corner is listed below, as the router's
-timer reports it at the finish stage and as the sign-off times it. In the
-finish stage's report no path fails, so the total negative slack is zero
-throughout.
+timer reports it at the finish stage of run 25, as a plain OpenSTA session
+times run 25's netlist, SPEF and hand-off constraints, and as the sign-off
+times it. In the finish stage's report no path fails, so the total negative
+slack is zero throughout, and the OpenSTA sessions find none either.
 
-======  ========  =======================  =======================  =======================  =======================
-Mode    Timer     Setup, SS (ps)           Setup, FF (ps)           Hold, SS (ps)            Hold, FF (ps)
-======  ========  =======================  =======================  =======================  =======================
-live    finish    +30.41                   +252.80                  +26.83                   +9.64
-live    sign-off  +38.5                    +266.5                   +26.4                    +9.4
-replay  finish    +83.75                   +385.96                  +26.83                   +9.64
-replay  sign-off  +140.6                   +404.3                   +26.4                    +9.4
-shift   finish    +434.99                  +743.48                  +26.83                   +9.64
-shift   sign-off  +437.8                   +742.9                   +26.4                    +9.4
-======  ========  =======================  =======================  =======================  =======================
+======  ========  ==============  ==============  ==============  ==============
+Mode    Timer     Setup, SS (ps)  Setup, FF (ps)  Hold, SS (ps)   Hold, FF (ps)
+======  ========  ==============  ==============  ==============  ==============
+live    finish    +31.38          +248.81         +34.12          +13.18
+live    OpenSTA   +36.13          +248.47         +34.17          +13.17
+live    sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+replay  finish    +37.04          +332.45         +34.12          +13.18
+replay  OpenSTA   +101.46         +373.16         +34.17          +13.17
+replay  sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+shift   finish    +455.85         +750.27         +34.12          +12.74
+shift   OpenSTA   +455.80         +750.28         +43.70          +16.61
+shift   sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+======  ========  ==============  ==============  ==============  ==============
+
+The worst setup path at SS ends at an event output in live and replay
+(ev_data[13] at the finish stage in live, ev_data[35] otherwise), and in
+shift it is a bounded crossing between the clock switch's enable flops.
+The OpenSTA session reads more slack on the replay event outputs, because it
+takes the late arrival of the reference register (section 5.2), and more
+hold slack in shift, because it leaves the registers behind the clock gates
+untimed there (section 8).
 
 6 Requirements on the Chip
 ==========================
@@ -363,24 +428,25 @@ while the logic behind it is in reset.
 8 Test
 ======
 
-On the layout of run 15 the block has 16 scan chains of 20,839 scan flops in
-all, stitched by location and numbered from the west. A new layout stitches
-its chains again, so their lengths change with the RTL. Chain k runs from scan_in[k] to
-scan_out[k] and stays within one clock tree, so no chain needs a lockup
-latch. The lengths are listed below.
+The block has 16 scan chains, stitched by location. The core chains are
+numbered from the west, and chain 13, the memory root's, lies among the
+eastern ones. A new layout stitches its chains again, so their lengths change
+with the RTL. Chain k runs from scan_in[k] to scan_out[k] and stays within
+one clock tree, so no chain needs a lockup latch. The lengths below were
+traced in run 25's routed netlist, 23,279 scan flops in all.
 
 ==========================================  ===========  ==============
 Chains                                      Flops each   Tree
 ==========================================  ===========  ==============
-0, 1, 3, 5, 6, 8, 10, 11, 13                1,376        clk_core
-2, 4, 7, 9, 12, 15                          1,377        clk_core
-14                                          193          memory root
+0 to 12, 14                                 1,539        clk_core
+15                                          1,540        clk_core
+13                                          193          memory root
 ==========================================  ===========  ==============
 
 The chains shift on scan_clk at 200 MHz while scan_mode and scan_en are 1.
 scan_mode selects scan_clk for both trees, makes every clock gate transparent
 and holds the reset synchronizers released. scan_en has its own buffer tree.
-scan_out is low while scan_mode is 0. Of the 20,851 registers, the 12 off
+scan_out is low while scan_mode is 0. Of the 23,291 registers, the 12 off
 the chains are the clock switch's four enable flops and the eight flops of
 the reset synchronizers. Only shift is constrained, and capture with scan_en
 at 0 and scan_mode at 1 is not timed.
@@ -388,7 +454,10 @@ at 0 and scan_mode at 1 is not timed.
 Shift slack is given in section 5.3. A plain OpenSTA session passes no
 rising edge through a clock gate whose test enable is held at 1, so in shift
 it leaves the registers behind the gates untimed, the shift reference
-register among them. The sign-off times them.
+register among them. On run 25's views it clocks 214 registers in shift and
+reports 46,919 unconstrained endpoints, and it times none of the shift port
+budgets, because their reference register has no clock arrival. The
+sign-off times them.
 
 9 Known Limits
 ==============
@@ -488,5 +557,5 @@ outcome, in records and verdicts:
 * An invalidation completion next to the pass's mark of a covered read
   reports that read once (design review, finding 52).
 
-These notes give no layout figure, cell count or scan chain of the present
-RTL, since none has been measured.
+The layout figures and scan chains of sections 3 to 5 and 8 are those of
+the present RTL, as run 25 read them.
