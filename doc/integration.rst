@@ -242,13 +242,16 @@ gates (section 8), so it gives no mean there.
 In replay the memory tree clocks the event port's 131 registers 275.8 to
 327.4 ps after the clk_mem pin at SS (177.6 to 210.3 ps at FF), and the FIFO
 macro's read clock at most 338.3 ps after it (212.9 ps at FF), as the same
-OpenSTA sessions read them.
+OpenSTA sessions read them. Taken midway between its early and late arrival,
+the earliest event port register (ev_data[46]) sits 60.8 ps before the replay
+mean at SS and 44.4 ps before it at FF, so the replay port window of clk_mem
+keeps only 1.7 ps of its 62.5 ps in these sessions. The header registers lie
+within 10.1 ps before and 26.2 ps after the mean.
 
 In run 25's SS Liberty view the clk_link tree spans 315.0 ps to 374.5 ps for
-a rising edge at zero input slew. The chip
-must balance its own trees to clock its registers on the header, verdict and
-event ports at the mean arrival, the mean insertion after the block's clock
-pin.
+a rising edge at zero input slew. The chip must balance its own trees to
+clock its registers on the header, verdict and event ports at the mean
+arrival, the mean insertion after the block's clock pin.
 
 5.2 Port budgets
 ----------------
