@@ -1048,6 +1048,99 @@
   endfunction
 
   // ==========================================================================
+  // held_replace: a replaced read whose entry waits for its late report
+  // ==========================================================================
+  // Read R on page U (set 120, index row 240) is entered before B's pass
+  // marks U, and B closes early at +40, so R's entry waits for the pass some
+  // 480 cycles on. Another page is filled after the close, and a read on it
+  // with R's key at again_at replaces R and must take a free entry, so STATUS
+  // counts both entries until R completes. With full, CAM_DEPTH - 2 reads
+  // are held before R and one after it, so that R sits in the entry below
+  // the last, and the new read finds no free entry and is counted untracked.
+  // R's late report names ITag 2 either way.
+  localparam logic [7:0] HELD_STATUS = 8'hD6;
+
+  function automatic void held_replace_round(string name, int again_at, int slot, bit full);
+    repair_check_t item;
+    logic [31:0]   page;
+    logic [31:0]   filler;
+    logic [31:0]   other;
+    logic [35:0]   upage;
+    logic [9:0]    tag;
+    longint        start;
+    page   = test_page(120, 55);
+    filler = test_page(31, 53);
+    other  = test_page(31, 54);
+    upage  = REPAIR_SOURCE + 36'h40;
+    tag    = 10'h240;
+    repair_reset();
+    set_register(R_UNTRACKED_TIME, 32'd16);
+    demand(name, 0, hdr_trans_req(10'h064, upage, 1'b1, 20'h00003), only(V_PASS), "translation request");
+    next();
+    wait_cycles(2);
+    demand(name, 4, hdr_trans_cpl(10'h064, page), only(V_PASS), "translation completion");
+    next();
+    wait_cycles(FILL_APART + FILL_SETTLE);
+    if (full) begin
+      map_apart(name, 10'h063, filler, REPAIR_SOURCE + 36'h3);
+      wait_cycles(FILL_SETTLE);
+      reads_held(name, 10'h220, CAM_DEPTH - 2, filler);
+      wait_cycles(10);
+    end
+
+    act(A_REPAIR, REPAIR_OPEN);
+    next();
+    start = plan_cycle;
+    demand(name, 5, hdr_inv_req(5'd2, upage, 1'b0, 1'b1, 20'h00003), only(V_PASS), "invalidation B over U");
+    next();
+    wait_cycles(3);
+    demand(name, 0, read_of(tag, page), only(V_PASS), "read R on U");
+    next();
+    if (full)
+      reads_held(name, 10'h220 + 10'(CAM_DEPTH - 2), 1, filler);
+    wait_until(start + 40);
+    demand(name, 2, hdr_inv_cpl(32'h0000_0004), only(V_PASS), "early close of B");
+    next();
+    map_apart(name, 10'h065, other, REPAIR_SOURCE + 36'h5);
+    wait_cycles(FILL_SETTLE);
+    wait_until(start + again_at);
+    demand(name, slot, read_of(tag, other), only(V_PASS), "read with R's key on another page");
+    next();
+    wait_cycles(10);
+    status_read(HELD_STATUS);
+    wait_cycles(40);
+    put(4, hdr_read_cpl(tag));
+    next();
+    wait_until(start + MARK_BOUND + 16);
+    item = repair_expect(name);
+    item.status_sequence = HELD_STATUS;
+    item.status_low      = full ? CAM_DEPTH : 2;
+    item.status_high     = full ? CAM_DEPTH : 2;
+    item.replaced_low    = 1;
+    item.replaced_high   = 1;
+    item.untracked_low   = full ? 1 : 0;
+    item.untracked_high  = full ? 1 : 0;
+    item.lost_low        = 0;
+    item.lost_high       = 0;
+    item.order_tag       = tag;
+    item.tag_itag        = 2;
+    item.tag_late        = 1;
+    item.tag_low         = 1;
+    item.tag_high        = 1;
+    repair_plan_check(item);
+    if (full) begin
+      reads_done(10'h220, CAM_DEPTH - 1);
+      wait_cycles(16);
+    end
+  endfunction
+
+  function automatic void test_held_replace();
+    held_replace_round("R's key read again at +200", 200, 0, 1'b0);
+    held_replace_round("R's key read again at +300 in slot 3", 300, 3, 1'b0);
+    held_replace_round("R's key read again at +300, checker full", 300, 1, 1'b1);
+  endfunction
+
+  // ==========================================================================
   // Group
   // ==========================================================================
   // The probe sweeps run over the offsets around the cases of the design
@@ -1066,6 +1159,7 @@
     test_fix_itag_reuse_late();
     test_fix_lost_starving();
     test_fix_lost_mark_far();
+    test_held_replace();
     probe_sweep(1'b0, 20, 30);
     probe_sweep(1'b1, 510, 520);
   endfunction
