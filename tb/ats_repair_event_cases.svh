@@ -1141,6 +1141,89 @@
   endfunction
 
   // ==========================================================================
+  // close_wait: a group of E_ORDER records waits behind a full event FIFO
+  // ==========================================================================
+  // Reads 250 to 258 (even tags) on page U carry ITag 2 of B, whose
+  // completion comes at +620, after its pass, so that each read is reported
+  // with late = 0 and ITag 2. Fifteen reads on another page are held first,
+  // so the five reads on U sit in entries 15 to 19. With ev_ready low from
+  // +450 to +800 and the FIFO full of violations, the group fills the two
+  // places for E_ORDER records in front of the FIFO and the rest waits in
+  // the checker. A round checks the record of one tag.
+  localparam int CLOSE_HELD_BELOW = 15;
+
+  function automatic void close_wait_round(string name, logic [9:0] tag);
+    repair_check_t item;
+    logic [31:0]   page;
+    logic [31:0]   filler;
+    logic [35:0]   upage;
+    longint        start;
+    logic [3:0]    masks [$];
+    int            made;
+    page   = test_page(120, 55);
+    filler = test_page(31, 53);
+    upage  = REPAIR_SOURCE + 36'h40;
+    repair_reset();
+    demand(name, 0, hdr_trans_req(10'h064, upage, 1'b1, 20'h00003), only(V_PASS), "translation request");
+    next();
+    wait_cycles(2);
+    demand(name, 4, hdr_trans_cpl(10'h064, page), only(V_PASS), "translation completion");
+    next();
+    wait_cycles(FILL_APART + FILL_SETTLE);
+    map_apart(name, 10'h063, filler, REPAIR_SOURCE + 36'h3);
+    wait_cycles(FILL_SETTLE);
+    reads_held(name, 10'h220, CLOSE_HELD_BELOW, filler);
+    wait_cycles(10);
+
+    act(A_REPAIR, REPAIR_OPEN);
+    next();
+    start = plan_cycle;
+    demand(name, 5, hdr_inv_req(5'd2, upage, 1'b0, 1'b1, 20'h00003), only(V_PASS), "invalidation B over U");
+    next();
+    wait_cycles(3);
+    for (int i = 0; i < 5; i++) begin
+      demand(name, i % 2, read_of(10'h250 + 10'(2 * i), page), only(V_PASS), "read on U");
+      if (i % 2 == 1) next();
+    end
+    next();
+
+    // FIFO full at B's completion
+    wait_until(start + 450);
+    act(A_STRICT, 0);
+    act(A_READY, 2);
+    for (int c = 0; c < 160; c++)
+      masks.push_back(4'b0001);
+    made = violations(name, masks);
+    wait_until(start + 620);
+    demand(name, 2, hdr_inv_cpl(32'h0000_0004), only(V_PASS), "completion of B");
+    next();
+    wait_until(start + 800);
+    act(A_READY, 0);
+    for (int i = 0; i < 5; i++) begin
+      put(4, hdr_read_cpl(10'h250 + 10'(2 * i)));
+      next();
+    end
+    wait_cycles(2 * REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.order_tag   = tag;
+    item.tag_itag    = 2;
+    item.tag_late    = 0;
+    item.tag_low     = 1;
+    item.tag_high    = 1;
+    item.orders_low  = 5;
+    item.orders_high = 5;
+    repair_plan_check(item);
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 1);
+  endfunction
+
+  function automatic void test_close_wait();
+    for (int i = 0; i < 5; i++)
+      close_wait_round($sformatf("E_ORDER group of ITag 2 held, record of tag %03h", 10'h250 + 10'(2 * i)),
+                       10'h250 + 10'(2 * i));
+  endfunction
+
+  // ==========================================================================
   // Group
   // ==========================================================================
   // The probe sweeps run over the offsets around the cases of the design
@@ -1160,6 +1243,7 @@
     test_fix_lost_starving();
     test_fix_lost_mark_far();
     test_held_replace();
+    test_close_wait();
     probe_sweep(1'b0, 20, 30);
     probe_sweep(1'b1, 510, 520);
   endfunction
