@@ -1141,6 +1141,114 @@
   endfunction
 
   // ==========================================================================
+  // late_pair: two late groups of different ITags wait at once
+  // ==========================================================================
+  // B covers four pages from U on. Reads 240 to 248 (even tags) on U and
+  // reads 230 to 232 on the other three are entered before B's pass marks
+  // them, and B closes early at +40. The pass reports the three reads late
+  // on rows 40, 60 and 80, each as a group of its own, and these leave at
+  // once, so that the group of the reads on U (row 240) is the fourth since
+  // the reset. Page V is filled after B's close, reads 241 and 243 on V are
+  // entered before C over V marks them, and C closes early at +250. With
+  // ev_ready low from +252 to +800 and the FIFO full of violations, U's
+  // group fills the two places for late records in front of the FIFO and
+  // still owes records when C's group is made. Every late record must name
+  // its own ITag. A round checks the record of one tag.
+  function automatic void late_pair_round(string name, logic [9:0] tag);
+    repair_check_t item;
+    logic [31:0]   page;
+    logic [31:0]   other;
+    logic [31:0]   ahead [3];
+    logic [35:0]   upage;
+    logic [35:0]   vpage;
+    longint        start;
+    logic [3:0]    masks [$];
+    int            made;
+    page  = test_page(120, 55);
+    other = test_page(31, 54);
+    upage = REPAIR_SOURCE + 36'h40;
+    vpage = REPAIR_SOURCE + 36'h5;
+    for (int i = 0; i < 3; i++)
+      ahead[i] = test_page(20 + 10 * i, 56 + i);
+    repair_reset();
+    for (int i = 0; i < 4; i++) begin
+      demand(name, 0, hdr_trans_req(10'h064 + 10'(i), upage + 36'(i), 1'b1, 20'h00003), only(V_PASS),
+             "translation request");
+      next();
+      wait_cycles(2);
+      demand(name, 4, hdr_trans_cpl(10'h064 + 10'(i), (i == 0) ? page : ahead[i - 1]), only(V_PASS),
+             "translation completion");
+      next();
+      wait_cycles(FILL_APART);
+    end
+    wait_cycles(FILL_SETTLE);
+
+    act(A_REPAIR, REPAIR_OPEN);
+    next();
+    start = plan_cycle;
+    demand(name, 5, hdr_inv_req(5'd2, upage | 36'h1, 1'b1, 1'b1, 20'h00003), only(V_PASS),
+           "invalidation B over U and the three pages after it");
+    next();
+    wait_cycles(3);
+    for (int i = 0; i < 5; i++) begin
+      demand(name, i % 2, read_of(10'h240 + 10'(2 * i), page), only(V_PASS), "read on U");
+      if (i % 2 == 1) next();
+    end
+    next();
+    for (int i = 0; i < 3; i++)
+      demand(name, i, read_of(10'h230 + 10'(i), ahead[i]), only(V_PASS), "read ahead of U");
+    next();
+    wait_until(start + 40);
+    demand(name, 2, hdr_inv_cpl(32'h0000_0004), only(V_PASS), "early close of B");
+    next();
+    map_apart(name, 10'h065, other, vpage);
+    wait_until(start + 200);
+    demand(name, 1, read_of(10'h241, other), only(V_PASS), "read 241 on V");
+    demand(name, 2, read_of(10'h243, other), only(V_PASS), "read 243 on V");
+    next();
+    wait_until(start + 210);
+    demand(name, 5, hdr_inv_req(5'd3, vpage), only(V_PASS), "invalidation C over V");
+    next();
+    wait_until(start + 250);
+    demand(name, 2, hdr_inv_cpl(32'h0000_0008), only(V_PASS), "early close of C");
+    next();
+
+    // FIFO full while both passes report
+    act(A_STRICT, 0);
+    act(A_READY, 2);
+    for (int c = 0; c < 160; c++)
+      masks.push_back(4'b0001);
+    made = violations(name, masks);
+    wait_until(start + 800);
+    act(A_READY, 0);
+    for (int i = 0; i < 7; i++) begin
+      put(4, hdr_read_cpl((i < 5) ? 10'h240 + 10'(2 * i) : 10'h241 + 10'(2 * (i - 5))));
+      next();
+    end
+    reads_done(10'h230, 3);
+    wait_cycles(2 * REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.order_tag   = tag;
+    item.tag_itag    = tag[0] ? 3 : 2;
+    item.tag_late    = 1;
+    item.tag_low     = 1;
+    item.tag_high    = 1;
+    item.orders_low  = 10;
+    item.orders_high = 10;
+    repair_plan_check(item);
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 1);
+  endfunction
+
+  localparam logic [9:0] LATE_TAGS [7] = '{10'h240, 10'h242, 10'h244, 10'h246, 10'h248, 10'h241, 10'h243};
+
+  function automatic void test_late_pair();
+    for (int i = 0; i < 7; i++)
+      late_pair_round($sformatf("late groups of ITags 2 and 3 held, record of tag %03h", LATE_TAGS[i]),
+                      LATE_TAGS[i]);
+  endfunction
+
+  // ==========================================================================
   // close_wait: a group of E_ORDER records waits behind a full event FIFO
   // ==========================================================================
   // Reads 250 to 258 (even tags) on page U carry ITag 2 of B, whose
@@ -1243,6 +1351,7 @@
     test_fix_lost_starving();
     test_fix_lost_mark_far();
     test_held_replace();
+    test_late_pair();
     test_close_wait();
     probe_sweep(1'b0, 20, 30);
     probe_sweep(1'b1, 510, 520);
