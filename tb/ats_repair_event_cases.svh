@@ -8,7 +8,8 @@
   localparam int REPAIR_OPEN  = 0;
   localparam int REPAIR_CHECK = 1;
 
-  // A bound of -1 leaves that count unchecked.
+  // A bound of -1 leaves that count unchecked. The tag checks cover the
+  // E_ORDER records of tag_span tags from order_tag on.
   typedef struct {
     string       name;
     int          violations_low;
@@ -30,10 +31,12 @@
     int          status_low;
     int          status_high;
     logic [9:0]  order_tag;
+    int          tag_span;
     int          tag_low;
     int          tag_high;
     int          tag_itag;
     int          tag_late;
+    int          tag_seed;
     bit          lost_last;
   } repair_check_t;
 
@@ -73,10 +76,12 @@
     item.status_low      = -1;
     item.status_high     = -1;
     item.order_tag       = '0;
+    item.tag_span        = 1;
     item.tag_low         = -1;
     item.tag_high        = -1;
     item.tag_itag        = -1;
     item.tag_late        = -1;
+    item.tag_seed        = -1;
     item.lost_last       = 1'b0;
     return item;
   endfunction
@@ -139,7 +144,7 @@
         end
         E_ORDER: begin
           orders++;
-          if (record[36:27] == item.order_tag && record[52:37] == DEVICE_ID) begin
+          if (record[36:27] - item.order_tag < 10'(item.tag_span) && record[52:37] == DEVICE_ID) begin
             named++;
             if (item.tag_itag >= 0 && record[58:54] != 5'(item.tag_itag))
               repair_fail(item.name, $sformatf("E_ORDER %016h names ITag %0d, expected %0d",
@@ -147,6 +152,9 @@
             if (item.tag_late >= 0 && record[59] != item.tag_late[0])
               repair_fail(item.name, $sformatf("E_ORDER %016h has late = %0d, expected %0d",
                                                record, record[59], item.tag_late));
+            if (item.tag_seed >= 0 && record[53] != item.tag_seed[0])
+              repair_fail(item.name, $sformatf("E_ORDER %016h has seed = %0d, expected %0d",
+                                               record, record[53], item.tag_seed));
           end
         end
         E_CAM_REPLACED: replaced++;
@@ -180,8 +188,11 @@
       repair_fail(item.name, $sformatf("no answer to the STATUS read %02h", item.status_sequence));
     else
       repair_bound(item.name, "STATUS[15:8]", status, item.status_low, item.status_high);
-    repair_bound(item.name, $sformatf("E_ORDER records for tag %03h", item.order_tag), named,
-                 item.tag_low, item.tag_high);
+    repair_bound(item.name, (item.tag_span > 1) ?
+                 $sformatf("E_ORDER records for tags %03h to %03h", item.order_tag,
+                           item.order_tag + 10'(item.tag_span - 1)) :
+                 $sformatf("E_ORDER records for tag %03h", item.order_tag),
+                 named, item.tag_low, item.tag_high);
     repair_records.delete();
     repair_open = 1'b0;
   endfunction
@@ -1332,6 +1343,104 @@
   endfunction
 
   // ==========================================================================
+  // close_seed: a waiting E_ORDER group across a HASH_SEED write
+  // ==========================================================================
+  // A covers four pages from W on and B covers U. Reads 230 to 232 on three
+  // of A's pages and reads 250 to 256 on U are entered before the passes
+  // mark them, and A closes early at +16, so the pass reports the reads on
+  // A's pages late on rows 40, 60 and 80, each as a group of its own, and
+  // these leave at once. B's pass marks the reads on U at row 240, and B
+  // completes at +620, so their group is the checker's fourth since the
+  // reset. With ev_ready low from +450 to +800 and the FIFO full of
+  // violations, most of the group still waits at a HASH_SEED write at +640.
+  // B completed before the write, so every record of the group must have
+  // seed = 0 (interface, section 8) with ITag 2 and late = 0.
+  function automatic void close_seed_round(string name);
+    repair_check_t item;
+    logic [31:0]   page;
+    logic [31:0]   ahead [3];
+    logic [35:0]   upage;
+    logic [35:0]   wpage;
+    longint        start;
+    logic [3:0]    masks [$];
+    int            made;
+    page  = test_page(120, 55);
+    upage = REPAIR_SOURCE + 36'h40;
+    wpage = REPAIR_SOURCE + 36'h80;
+    for (int i = 0; i < 3; i++)
+      ahead[i] = test_page(20 + 10 * i, 56 + i);
+    repair_reset();
+    for (int i = 0; i < 4; i++) begin
+      demand(name, 0, hdr_trans_req(10'h064 + 10'(i), (i == 0) ? upage : wpage + 36'(i), 1'b1, 20'h00003),
+             only(V_PASS), "translation request");
+      next();
+      wait_cycles(2);
+      demand(name, 4, hdr_trans_cpl(10'h064 + 10'(i), (i == 0) ? page : ahead[i - 1]), only(V_PASS),
+             "translation completion");
+      next();
+      wait_cycles(FILL_APART);
+    end
+    wait_cycles(FILL_SETTLE);
+
+    act(A_REPAIR, REPAIR_OPEN);
+    next();
+    start = plan_cycle;
+    demand(name, 4, hdr_inv_req(5'd1, wpage | 36'h1, 1'b1, 1'b1, 20'h00003), only(V_PASS),
+           "invalidation A over four pages from W");
+    demand(name, 5, hdr_inv_req(5'd2, upage, 1'b0, 1'b1, 20'h00003), only(V_PASS), "invalidation B over U");
+    next();
+    wait_cycles(3);
+    for (int i = 0; i < 3; i++)
+      demand(name, i, read_of(10'h230 + 10'(i), ahead[i]), only(V_PASS), "read on A's pages");
+    next();
+    for (int i = 0; i < 7; i++) begin
+      demand(name, i % 2, read_of(10'h250 + 10'(i), page), only(V_PASS), "read on U");
+      if (i % 2 == 1) next();
+    end
+    next();
+    wait_until(start + 16);
+    demand(name, 2, hdr_inv_cpl(32'h0000_0002), only(V_PASS), "early close of A");
+    next();
+
+    // FIFO full at B's completion and at the write
+    wait_until(start + 450);
+    act(A_STRICT, 0);
+    act(A_READY, 2);
+    for (int c = 0; c < 160; c++)
+      masks.push_back(4'b0001);
+    made = violations(name, masks);
+    wait_until(start + 620);
+    demand(name, 2, hdr_inv_cpl(32'h0000_0004), only(V_PASS), "completion of B");
+    next();
+    wait_until(start + 640);
+    put(0, hdr_config(R_HASH_SEED, 1'b1, 8'h5C, 32'h0));
+    next();
+    wait_until(start + 800);
+    act(A_READY, 0);
+    wait_until(start + 640 + CLEAR_DONE + 8);
+    reads_done(10'h230, 3);
+    reads_done(10'h250, 7);
+    wait_cycles(2 * REPAIR_SETTLE);
+    item = repair_expect(name);
+    item.order_tag   = 10'h250;
+    item.tag_span    = 7;
+    item.tag_itag    = 2;
+    item.tag_late    = 0;
+    item.tag_seed    = 0;
+    item.tag_low     = 7;
+    item.tag_high    = 7;
+    item.orders_low  = 10;
+    item.orders_high = 10;
+    repair_plan_check(item);
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 1);
+  endfunction
+
+  function automatic void test_close_seed();
+    close_seed_round("E_ORDER group of ITag 2 held across a HASH_SEED write");
+  endfunction
+
+  // ==========================================================================
   // Group
   // ==========================================================================
   // The probe sweeps run over the offsets around the cases of the design
@@ -1353,6 +1462,7 @@
     test_held_replace();
     test_late_pair();
     test_close_wait();
+    test_close_seed();
     probe_sweep(1'b0, 20, 30);
     probe_sweep(1'b1, 510, 520);
   endfunction

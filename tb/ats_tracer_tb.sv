@@ -1694,7 +1694,7 @@ module ats_tracer_tb;
       "fix_fill_order", "fix_shared_translation", "fix_refused_fill", "fix_stale_large_cover",
       "fix_stale_way_choice", "fix_large_named", "fix_itag_reuse_late", "fix_reset_lost_records",
       "fix_lost_starving", "fix_lost_mark_far", "fix_large_pick", "held_replace",
-      "late_pair", "close_wait":
+      "late_pair", "close_wait", "close_seed":
         return 1'b1;
       default:
         return 1'b0;
@@ -2152,6 +2152,12 @@ module ats_tracer_tb;
         error_limit = 400;
         watchdog_ns = 1.0e6;
         test_close_wait();
+        plan_made = 1'b1;
+      end
+      if (plan_name == "close_seed") begin
+        error_limit = 400;
+        watchdog_ns = 1.0e6;
+        test_close_seed();
         plan_made = 1'b1;
       end
     end
