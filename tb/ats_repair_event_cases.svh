@@ -1159,13 +1159,13 @@
   // them, and B closes early at +40. The pass reports the three reads late
   // on rows 40, 60 and 80, each as a group of its own, and these leave at
   // once, so that the group of the reads on U (row 240) is the fourth since
-  // the reset. Page V is filled after B's close, reads 241 and 243 on V are
+  // the reset. Page V is filled after B's close, reads 250 and 251 on V are
   // entered before C over V marks them, and C closes early at +250. With
   // ev_ready low from +252 to +800 and the FIFO full of violations, U's
   // group fills the two places for late records in front of the FIFO and
   // still owes records when C's group is made. Every late record must name
-  // its own ITag. A round checks the record of one tag.
-  function automatic void late_pair_round(string name, logic [9:0] tag);
+  // its own ITag. A round checks the records of the reads on U or on V.
+  function automatic void late_pair_round(string name, bit on_v);
     repair_check_t item;
     logic [31:0]   page;
     logic [31:0]   other;
@@ -1214,8 +1214,8 @@
     next();
     map_apart(name, 10'h065, other, vpage);
     wait_until(start + 200);
-    demand(name, 1, read_of(10'h241, other), only(V_PASS), "read 241 on V");
-    demand(name, 2, read_of(10'h243, other), only(V_PASS), "read 243 on V");
+    demand(name, 1, read_of(10'h250, other), only(V_PASS), "read 250 on V");
+    demand(name, 2, read_of(10'h251, other), only(V_PASS), "read 251 on V");
     next();
     wait_until(start + 210);
     demand(name, 5, hdr_inv_req(5'd3, vpage), only(V_PASS), "invalidation C over V");
@@ -1233,17 +1233,19 @@
     wait_until(start + 800);
     act(A_READY, 0);
     for (int i = 0; i < 7; i++) begin
-      put(4, hdr_read_cpl((i < 5) ? 10'h240 + 10'(2 * i) : 10'h241 + 10'(2 * (i - 5))));
+      put(4, hdr_read_cpl((i < 5) ? 10'h240 + 10'(2 * i) : 10'h250 + 10'(i - 5)));
       next();
     end
     reads_done(10'h230, 3);
     wait_cycles(2 * REPAIR_SETTLE);
     item = repair_expect(name);
-    item.order_tag   = tag;
-    item.tag_itag    = tag[0] ? 3 : 2;
+    item.order_tag   = on_v ? 10'h250 : 10'h240;
+    item.tag_span    = on_v ? 2 : 9;
+    item.tag_itag    = on_v ? 3 : 2;
     item.tag_late    = 1;
-    item.tag_low     = 1;
-    item.tag_high    = 1;
+    item.tag_seed    = 0;
+    item.tag_low     = on_v ? 2 : 5;
+    item.tag_high    = on_v ? 2 : 5;
     item.orders_low  = 10;
     item.orders_high = 10;
     repair_plan_check(item);
@@ -1251,12 +1253,9 @@
     act(A_STRICT, 1);
   endfunction
 
-  localparam logic [9:0] LATE_TAGS [7] = '{10'h240, 10'h242, 10'h244, 10'h246, 10'h248, 10'h241, 10'h243};
-
   function automatic void test_late_pair();
-    for (int i = 0; i < 7; i++)
-      late_pair_round($sformatf("late groups of ITags 2 and 3 held, record of tag %03h", LATE_TAGS[i]),
-                      LATE_TAGS[i]);
+    late_pair_round("late groups of ITags 2 and 3 held, records of the reads on U", 1'b0);
+    late_pair_round("late groups of ITags 2 and 3 held, records of the reads on V", 1'b1);
   endfunction
 
   // ==========================================================================
@@ -1268,10 +1267,10 @@
   // so the five reads on U sit in entries 15 to 19. With ev_ready low from
   // +450 to +800 and the FIFO full of violations, the group fills the two
   // places for E_ORDER records in front of the FIFO and the rest waits in
-  // the checker. A round checks the record of one tag.
+  // the checker.
   localparam int CLOSE_HELD_BELOW = 15;
 
-  function automatic void close_wait_round(string name, logic [9:0] tag);
+  function automatic void close_wait_round(string name);
     repair_check_t item;
     logic [31:0]   page;
     logic [31:0]   filler;
@@ -1324,11 +1323,13 @@
     end
     wait_cycles(2 * REPAIR_SETTLE);
     item = repair_expect(name);
-    item.order_tag   = tag;
+    item.order_tag   = 10'h250;
+    item.tag_span    = 9;
     item.tag_itag    = 2;
     item.tag_late    = 0;
-    item.tag_low     = 1;
-    item.tag_high    = 1;
+    item.tag_seed    = 0;
+    item.tag_low     = 5;
+    item.tag_high    = 5;
     item.orders_low  = 5;
     item.orders_high = 5;
     repair_plan_check(item);
@@ -1337,9 +1338,7 @@
   endfunction
 
   function automatic void test_close_wait();
-    for (int i = 0; i < 5; i++)
-      close_wait_round($sformatf("E_ORDER group of ITag 2 held, record of tag %03h", 10'h250 + 10'(2 * i)),
-                       10'h250 + 10'(2 * i));
+    close_wait_round("E_ORDER group of ITag 2 held in entries 15 to 19");
   endfunction
 
   // ==========================================================================
