@@ -1321,6 +1321,7 @@
       put(4, hdr_read_cpl(10'h250 + 10'(2 * i)));
       next();
     end
+    reads_done(10'h220, CLOSE_HELD_BELOW);
     wait_cycles(2 * REPAIR_SETTLE);
     item = repair_expect(name);
     item.order_tag   = 10'h250;
