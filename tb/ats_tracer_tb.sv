@@ -679,7 +679,7 @@ module ats_tracer_tb;
     A_MEM_RESET, A_CHECKPOINT, A_RESTART, A_ANSWERS, A_CHECK_ANSWERS, A_LEARN_DEPTH,
     A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED,
     A_COVERAGE, A_SEED, A_PROBE, A_REPAIR,
-    A_REPAIR_TABLES
+    A_REPAIR_TABLES, A_MUTANT
   } action_t;
 
   typedef struct {
@@ -807,6 +807,7 @@ module ats_tracer_tb;
         A_PROBE:         probe_action(entry.argument);
         A_REPAIR:        repair_action(entry.argument);
         A_REPAIR_TABLES: repair_table_action(entry.argument);
+        A_MUTANT:        mutant_action(entry.argument);
         default: ;
       endcase
     end
@@ -1672,6 +1673,7 @@ module ats_tracer_tb;
   `include "ats_probe_cases.svh"
   `include "ats_repair_event_cases.svh"
   `include "ats_repair_table_cases.svh"
+  `include "ats_mutant_cases.svh"
 
   // Each test is planned in a block of its own, so that the C++ of one
   // test's plan is compiled apart from the others. plan_tests hands the
@@ -1694,6 +1696,8 @@ module ats_tracer_tb;
       "fix_fill_order", "fix_shared_translation", "fix_refused_fill", "fix_stale_large_cover",
       "fix_stale_way_choice", "fix_large_named", "fix_itag_reuse_late", "fix_reset_lost_records",
       "fix_lost_starving", "fix_lost_mark_far", "fix_large_pick":
+        return 1'b1;
+      "fifo_reserve":
         return 1'b1;
       default:
         return 1'b0;
@@ -2318,7 +2322,7 @@ module ats_tracer_tb;
       "repairs_tables": return {"fix_write_permission,fix_large_mark,fix_fill_mix,fix_global_large,",
                                 "fix_write_naming,fix_hit_rule,fix_fill_order,fix_shared_translation,",
                                 "fix_refused_fill,fix_stale_large_cover,fix_stale_way_choice,fix_large_named,",
-                                "fix_large_pick"};
+                                "fix_large_pick,fifo_reserve"};
       default:          return name;
     endcase
   endfunction

@@ -1,0 +1,142 @@
+// ============================================================================
+// ats_mutant_cases.svh : FIFO reserve, shared ways and lap-end closes
+// ============================================================================
+
+  // ==========================================================================
+  // Records of a case
+  // ==========================================================================
+  localparam int MUTANT_OPEN    = 0;
+  localparam int MUTANT_RESERVE = 1;
+
+  logic [63:0] mutant_records [$];
+  bit          mutant_open = 1'b0;
+
+  always @(posedge clk_mem)
+    if (mutant_open && rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1)
+      mutant_records.push_back(ev_data);
+
+  task automatic mutant_action(int what);
+    case (what)
+      MUTANT_OPEN: begin
+        mutant_records.delete();
+        mutant_open = 1'b1;
+      end
+      MUTANT_RESERVE: reserve_check();
+      default:        fail($sformatf("unknown mutant case action %0d", what));
+    endcase
+  endtask
+
+  // ==========================================================================
+  // fifo_reserve: other records never take the last four entries
+  // ==========================================================================
+  // With ev_ready low, RESERVE_FLOOD violations one a cycle fill the FIFO to
+  // 124 records and the queue in front of it to 16. The rest are counted.
+  // Two bursts of twelve FILTER_ID reads then come 24 cycles apart. The
+  // first four answers take the reserved entries, one waits in front of the
+  // FIFO and 16 in the answer queue, so the last three of the second burst
+  // are counted too.
+  localparam int          RESERVE_FLOOD   = 200;
+  localparam int          RESERVE_KEPT    = 124 + 16;
+  localparam int          RESERVE_BURST   = 12;
+  localparam int          RESERVE_ANSWERS = 21;
+  localparam logic [31:0] RESERVE_PAGES   = 32'h0050_0000;
+
+  function automatic void reserve_check();
+    int          violations;
+    int          answers;
+    int          lost;
+    int          others;
+    logic [26:0] key;
+    violations = 0;
+    answers    = 0;
+    lost       = 0;
+    others     = 0;
+    foreach (mutant_records[i]) begin
+      logic [63:0] record;
+      record = mutant_records[i];
+      case (record[63:60])
+        E_VIOLATION: begin
+          key = 27'(RESERVE_PAGES + 32'(violations));
+          if (record[26:0] != key)
+            fail($sformatf("case fifo_reserve: E_VIOLATION %016h, expected address field %07h",
+                           record, key));
+          violations++;
+        end
+        E_CONFIG_ANSWER: begin
+          if (record[59:52] != R_FILTER_ID || record[51:44] != 8'(answers))
+            fail($sformatf("case fifo_reserve: E_CONFIG_ANSWER %016h, expected the answer of sequence %0d",
+                           record, answers));
+          answers++;
+        end
+        E_LOST:  lost += int'(record[31:0]);
+        default: others++;
+      endcase
+    end
+    $display("MUTANT fifo_reserve: violations %0d, answers %0d, lost %0d, others %0d",
+             violations, answers, lost, others);
+    if (violations != RESERVE_KEPT)
+      fail($sformatf("case fifo_reserve: %0d E_VIOLATION records delivered, expected %0d",
+                     violations, RESERVE_KEPT));
+    if (answers != RESERVE_ANSWERS)
+      fail($sformatf("case fifo_reserve: %0d E_CONFIG_ANSWER records delivered, expected %0d",
+                     answers, RESERVE_ANSWERS));
+    if (lost != RESERVE_FLOOD - RESERVE_KEPT + 2 * RESERVE_BURST - RESERVE_ANSWERS)
+      fail($sformatf("case fifo_reserve: E_LOST counted %0d, expected %0d", lost,
+                     RESERVE_FLOOD - RESERVE_KEPT + 2 * RESERVE_BURST - RESERVE_ANSWERS));
+    if (others != 0)
+      fail($sformatf("case fifo_reserve: %0d records of other codes", others));
+    mutant_records.delete();
+    mutant_open = 1'b0;
+  endfunction
+
+  function automatic void reserve_burst(int first);
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < SLOTS; k++)
+        put(k, hdr_config(R_FILTER_ID, 1'b0, 8'(first + SLOTS * c + k)));
+      next();
+    end
+  endfunction
+
+  function automatic void test_fifo_reserve();
+    string  name;
+    longint burst;
+    name = "fifo_reserve";
+    seed_reset();
+    act(A_STRICT, 0);
+    act(A_READY, 2);
+    act(A_MUTANT, MUTANT_OPEN);
+    for (int i = 0; i < RESERVE_FLOOD; i++) begin
+      demand(name, 0, write_of(RESERVE_PAGES + 32'(i)), only(V_NOT_TRANSLATED), "translated write, no translation");
+      next();
+    end
+    wait_cycles(20);
+
+    // answers into the reserved entries
+    burst = plan_cycle;
+    reserve_burst(0);
+    wait_until(burst + 24);
+    reserve_burst(RESERVE_BURST);
+    wait_cycles(40);
+
+    act(A_READY, 0);
+    wait_cycles(400);
+    act(A_MUTANT, MUTANT_RESERVE);
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 1);
+  endfunction
+
+  // ==========================================================================
+  // Plans
+  // ==========================================================================
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fifo_reserve") begin
+        test_fifo_reserve();
+        plan_made = 1'b1;
+      end
+    end
+  end
