@@ -126,6 +126,55 @@
   endfunction
 
   // ==========================================================================
+  // shared_ways: sharing is kept for each way of a set
+  // ==========================================================================
+  // The four ways of set 112 hold translations of U to U + 3. A covers all
+  // four, and once it has marked them B covers U and C covers U + 2. Ways 0
+  // and 2 are then shared and ways 1 and 3 pending on A alone.
+  localparam int SHARED_SET = 112;
+
+  function automatic void test_shared_ways();
+    string       name;
+    logic [35:0] source;
+    logic [31:0] page [4];
+    longint      start;
+    name   = "shared_ways";
+    source = 36'h0_8A00_0000;
+    for (int w = 0; w < 4; w++)
+      page[w] = test_page(SHARED_SET, 1 + w);
+    tables_begin();
+    for (int w = 0; w < tables_bound(4); w++)
+      fill_page(name, 10'h0B0 + 10'(w), page[w], source + 36'(w));
+
+    need(name, 4, inv_of(1, source | 36'h3F, 1'b1), only(V_PASS), "A over U to U + 127");
+    next();
+    start = plan_cycle;
+    tables_at(start + MARK_BOUND);
+    for (int w = 0; w < tables_bound(4); w++)
+      need(name, w, write_of(page[w]), only(V_PASS), $sformatf("write to way %0d, pending on A", w));
+    need(name, 4, inv_of(2, source), only(V_PASS), "B over U");
+    need(name, 5, inv_of(3, source + 36'h2), only(V_PASS), "C over U + 2");
+    next();
+    start = plan_cycle;
+    tables_at(start + MARK_BOUND);
+    for (int w = 0; w < tables_bound(4); w++)
+      need(name, w, write_of(page[w]), w[0] ? only(V_PASS) : only(V_UNRESOLVED),
+           $sformatf("write to way %0d after the passes of B and C", w));
+    next();
+    wait_cycles(8);
+
+    need(name, 0, hdr_inv_cpl(32'h1 << 1), only(V_PASS), "A completes");
+    next();
+    for (int w = 0; w < tables_bound(4); w++)
+      need(name, w, write_of(page[w]), only(V_STALE), $sformatf("write to way %0d after A", w));
+    next();
+    wait_cycles(4);
+    need(name, 1, hdr_inv_cpl(32'h0000_000C), only(V_PASS), "B and C complete");
+    next();
+    tables_end();
+  endfunction
+
+  // ==========================================================================
   // Plans
   // ==========================================================================
   initial begin
@@ -136,6 +185,19 @@
       seen = plan_count;
       if (plan_name == "fifo_reserve") begin
         test_fifo_reserve();
+        plan_made = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "shared_ways") begin
+        test_shared_ways();
         plan_made = 1'b1;
       end
     end
