@@ -175,6 +175,94 @@
   endfunction
 
   // ==========================================================================
+  // lap_end_close: a close as the pass ends the lap of a high number
+  // ==========================================================================
+  // Open invalidations in slot 5 hold numbers 60 down to 40, and a clearing
+  // pass then sets the pass back to row 0 while they stay open. The covering
+  // invalidation in slot 5 takes number 39, and its lap ends on way 3 of set
+  // 127. Its completion sweeps across the cycle that compares that record,
+  // as the probe rounds do for number 0.
+  localparam int          LAP_HELD    = 21;
+  localparam int          LAP_ITAG    = 10;
+  localparam logic [35:0] LAP_COVERED = 36'h0_7D60_0000;
+  localparam logic [35:0] LAP_ASIDE   = 36'h0_7DC0_0000;
+  localparam logic [35:0] LAP_HOLD    = 36'h0_7DE0_0000;
+
+  function automatic void lap_end_round(int round, int offset);
+    probe_round_t item;
+    logic [9:0]   tag;
+    logic [31:0]  page;
+    logic [35:0]  upage;
+    logic [31:0]  held;
+    int           itag;
+    longint       request;
+    longint       reuse;
+    tag   = 10'h140 + 10'(round);
+    itag  = 1 + round % 8;
+    page  = test_page(127, 70 + round);
+    upage = LAP_COVERED + 36'(round);
+    held  = '0;
+    item.name   = $sformatf("number 39 completed %0d cycles after the request", offset);
+    item.offset = offset;
+    item.tag    = tag;
+    item.itag   = itag;
+    item.entry  = {7'd127, 2'd3};
+    probe_rounds.push_back(item);
+
+    seed_reset();
+    for (int i = 0; i < LAP_HELD; i++) begin
+      demand(item.name, 5, hdr_inv_req(5'(LAP_ITAG + i), LAP_HOLD + 36'(16 * i)), only(V_PASS),
+             "open invalidation that holds a number");
+      held[LAP_ITAG + i] = 1'b1;
+      next();
+      next();
+    end
+    clear_tables();
+    for (int below = 0; below < 3; below++)
+      map_apart(item.name, 10'h2A0 + 10'(below), test_page(127, 40 + below), LAP_ASIDE + 36'(below));
+    map_apart(item.name, 10'h210 + 10'(round), page, upage);
+    wait_cycles(FILL_SETTLE);
+    act(A_PROBE, PROBE_OPEN);
+    demand(item.name, 0, read_of(tag, page), only(V_PASS), "covered read on the last record of the lap");
+    next();
+    wait_cycles(8);
+
+    demand(item.name, 5, hdr_inv_req(5'(itag), upage), only(V_PASS), "covering invalidation, number 39");
+    next();
+    request = plan_cycle;
+    wait_until(request + offset - 1);
+    act(A_PROBE, PROBE_CLOSE);
+    demand(item.name, 0, hdr_inv_cpl(32'h1 << itag), only(V_PASS), "last completion of the covering ITag");
+    next();
+    act(A_PROBE, PROBE_WRITE);
+    demand(item.name, 0, write_of(page), with_code(only(V_STALE), V_UNRESOLVED),
+           "write to the covered page after the completion");
+    next();
+    wait_until(request + MARK_BOUND + 16);
+    act(A_PROBE, PROBE_FIRST);
+
+    demand(item.name, 5, hdr_inv_req(5'(itag), LAP_ASIDE + 36'h100), only(V_PASS), "reused ITag, not covering");
+    next();
+    reuse = plan_cycle;
+    wait_until(reuse + PROBE_REUSE_GAP - 1);
+    demand(item.name, 0, hdr_inv_cpl(32'h1 << itag), only(V_PASS), "last completion of the reused ITag");
+    next();
+    wait_cycles(PROBE_WINDOW + 20);
+    act(A_PROBE, PROBE_REUSE);
+    put(4, hdr_read_cpl(tag));
+    demand(item.name, 1, hdr_inv_cpl(held), only(V_PASS), "completion of the open invalidations");
+    next();
+    wait_cycles(16);
+  endfunction
+
+  function automatic void test_lap_end_close();
+    error_limit = 400;
+    watchdog_ns = 1.0e6;
+    for (int offset = 512; offset <= 518; offset++)
+      lap_end_round(offset - 512, offset);
+  endfunction
+
+  // ==========================================================================
   // Plans
   // ==========================================================================
   initial begin
@@ -198,6 +286,19 @@
       seen = plan_count;
       if (plan_name == "shared_ways") begin
         test_shared_ways();
+        plan_made = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "lap_end_close") begin
+        test_lap_end_close();
         plan_made = 1'b1;
       end
     end

@@ -1697,7 +1697,7 @@ module ats_tracer_tb;
       "fix_stale_way_choice", "fix_large_named", "fix_itag_reuse_late", "fix_reset_lost_records",
       "fix_lost_starving", "fix_lost_mark_far", "fix_large_pick":
         return 1'b1;
-      "fifo_reserve", "shared_ways":
+      "fifo_reserve", "shared_ways", "lap_end_close":
         return 1'b1;
       default:
         return 1'b0;
@@ -2322,7 +2322,7 @@ module ats_tracer_tb;
       "repairs_tables": return {"fix_write_permission,fix_large_mark,fix_fill_mix,fix_global_large,",
                                 "fix_write_naming,fix_hit_rule,fix_fill_order,fix_shared_translation,",
                                 "fix_refused_fill,fix_stale_large_cover,fix_stale_way_choice,fix_large_named,",
-                                "fix_large_pick,fifo_reserve,shared_ways"};
+                                "fix_large_pick,fifo_reserve,shared_ways,lap_end_close"};
       default:          return name;
     endcase
   endfunction
