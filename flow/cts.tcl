@@ -254,7 +254,7 @@ proc tree_nets {root} {
             }
         }
     }
-    list $leaves [lsort -unique $branches]
+    list $leaves [lsort -unique $branches] $parent
 }
 
 proc driver_location {net} {
@@ -289,9 +289,17 @@ foreach {iterm root} $macro_clocks {
         set box   [$iterm getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        lassign [tree_nets $root] leaves branches
+        lassign [tree_nets $root] leaves branches parent
         if {![llength $branches]} {
             set branches [list $root]
+        }
+        # The memory tree's delay chain sets its registers late in the port
+        # window, so its macro hangs a level higher to stay within the
+        # insertion limit.
+        if {$root eq [$memory_root getName]} {
+            set branches [lsort -unique [lmap net $branches {
+                expr {[dict exists $parent $net] ? [dict get $parent $net] : $net}
+            }]]
         }
         lassign [nearest $branches $pin_x $pin_y] branch distance
         set name   clkbuf_macro_[dict size $macro_buffers]
@@ -309,6 +317,42 @@ foreach {iterm root} $macro_clocks {
 }
 global_connect
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan clock to the core test mux
+# ----------------------------------------------------------------------------
+# scan_clk is a clock of shift only, so repair in the main mode treated its
+# long way to the core test mux as data and strung two small inverters on
+# it. The core tree of shift then came 50 ps late and left the event port
+# outside the shift port window. A root buffer at the pin and a buffer beside
+# the mux carry it instead, and repair leaves these nets alone.
+set pin_box [[lindex [[$block findBTerm $scan_port] getBPins] 0] getBBox]
+set scan_x  [expr {max([$core_box xMin], min([$core_box xMax], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+set scan_y  [expr {max([$core_box yMin], min([$core_box yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+set core_mux_box [[$block findInst $core_test_mux] getBBox]
+
+set scan_input [[$block findInst $core_test_mux] findITerm B1]
+set scan_net   [$scan_input getNet]
+set scan_nets  [list [$scan_net getName]]
+$scan_input disconnect
+foreach master $scan_clock_buffers location [list [list $scan_x $scan_y] \
+        [list [$core_mux_box xMin] [$core_mux_box yMin]]] {
+    set name   clkbuf_scan_[llength $scan_nets]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $scan_net
+    [$buffer findITerm Y] connect $output
+    move_to $buffer $location
+    set scan_net $output
+    lappend scan_nets [$output getName]
+}
+$scan_input connect $scan_net
+global_connect
+detailed_placement
+check_placement
+set_dont_touch [get_nets $scan_nets]
+puts "Scan clock nets kept: $scan_nets"
 
 # ----------------------------------------------------------------------------
 # Repair against the built tree

@@ -30,14 +30,20 @@ set memory_test_mux      u_clk_mux.u_mem_test_mux
 set memory_branch_buffer BUFx12f_ASAP7_75t_SL
 
 # Latest arrival at the memory tree's registers from the clk_mem port, slow
-# corner (ps). With a target of 316 ps, sign-off read the event port
-# registers in replay 66.5 ps before the mean of clk_mem's port registers at
-# 352.5 ps (window 62.5 ps), so the target is 330 ps. The FIFO macro, about
-# 20 ps later, must stay below the 350 ps limit, so the chain takes the
-# smaller steps of BUFx2.
-set memory_tree_latency  330.0
+# corner (ps). With a target of 330 ps (eight buffers), sign-off read the
+# event port registers in replay 63.6 ps before the mean of clk_mem's port
+# registers at 363.0 ps (window 62.5 ps), so the target is one BUFx2 step
+# later, which gives nine. The FIFO macro hangs a level higher in the tree
+# (cts.tcl), so that it stays below the 350 ps limit.
+set memory_tree_latency  346.5
 set memory_delay_buffer  BUFx2_ASAP7_75t_SL
 set memory_delay_most    12
+
+# scan_clk reaches the core test mux at the register centre through a root
+# buffer at its pin and a buffer beside the mux.
+set scan_port            scan_clk
+set core_test_mux        u_clk_mux.u_core_test_mux
+set scan_clock_buffers   {BUFx24_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 # Skew limit of both trees in both functional modes (ps)
 set clock_skew_limit    80.0
