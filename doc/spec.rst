@@ -1015,8 +1015,26 @@ therefore 330 ps, reached in steps of BUFx2 of about 15 ps: eight buffers give
 331.8 ps at the tree on 0dd43da (run 15), the memory tree's registers are
 clocked 323.7 to 326.5 ps after the port at the slow corner (own clock check,
 derated), and the FIFO macro at 346.5 ps, 3.5 ps inside the limit. Sign-off
-puts the event port registers at 301.7 ps against a mean of 353.9 ps, 52.1 ps
+put the event port registers at 301.7 ps against a mean of 353.9 ps, 52.1 ps
 and so 10.4 ps inside the window.
+
+The repaired RTL has a larger core tree, and on the layout of 9c2aabe (run 25)
+sign-off's timing put the earliest event port register at 299.4 ps against a
+replay mean of 363.0 ps, 1.1 ps outside the window. The target is now 346.5
+ps, one BUFx2 step later, and nine buffers give 346.5 ps at the tree. The
+FIFO macro's own buffer is driven from one level higher in the memory tree
+than the other macros' buffers, which clocks it about 15 ps earlier than
+the nearest branch would, so it stays inside the insertion limit while
+the registers move later.
+
+scan_clk enters among the north pins and reaches the memory test mux beside
+them and the core test mux at the register centre. It is a clock in shift
+only, so repair in the main mode once treated that long way as data and
+strung two small inverters on it, and the shift core tree came about 90 ps
+late. The event port registers then lay 254.9 ps before the shift mean,
+against a window of 250 ps (5% of 5 ns). A root buffer (BUFx24) at the pin
+and a buffer (BUFx8) beside the core test mux now carry scan_clk, and their
+nets are kept from repair.
 
 The insertion budget of the longest branch is derived below from the kit's
 slow Liberty data, with the 5% late derate.
