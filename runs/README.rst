@@ -99,6 +99,13 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 24   230beeb  route, repaired      +28.3     0         +15.0      -           0    -
 24   230beeb  ECO                  +23.9     0         +15.0      -           0    32,978
 24   230beeb  finish, extracted    +31.4     0         +12.7      -           0    32,978
+26   fcc28a8  synthesis            -404.5    -149,581  -          -           -    28,475
+26   fcc28a8  placement, repair    +38.3     0         -          -           -    31,657
+26   fcc28a8  clock trees          +11.2     0         +15.0      -           -    32,606
+26   fcc28a8  global route         +0.2      0         -8.5       108 tracks  -    -
+26   fcc28a8  route, repaired      +22.7     0         +15.0      -           0    -
+26   fcc28a8  ECO                  +20.9     0         +14.9      -           0    32,988
+26   fcc28a8  finish, extracted    +30.8     0         +10.4      -           0    32,988
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
@@ -120,7 +127,10 @@ placed, after slew repair, after timing repair and after routing. Runs 19
 and 20 signed off run 18's build and have no layout row, and run 21 rebuilt
 run 18's layouts byte for byte. Runs 22 and 23 are layouts of the repaired
 design by the ordinary flow from synthesis, run 22 with a hold margin of
-10 ps and runs 23 and 24 with 15 ps.
+10 ps and runs 23 and 24 with 15 ps. Run 25 built run 24's layout again byte
+for byte from commit 9c2aabe and has no row of its own. Run 26 changes the
+clock tree stage and later, so its synthesis and placement rows equal run
+24's.
 
 Records:
 
