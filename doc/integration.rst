@@ -19,13 +19,17 @@ edge to the trigger block, which takes the verdicts, and to the trace-memory
 fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
-The present RTL was laid out by the ordinary flow in run 24, whose
-sign-off and own checks give the figures of the known limits (section 9).
-Run 25 built the same layout again from a clean checkout of commit 9c2aabe,
-with the same DEF and SPEF. The pins, straps, clock trees, port timing and
-scan chains of sections 3 to 5 and 8 were read from run 25's hand-off views,
-its finish stage and its own clock check, unless a row names another run.
-Section 10 gives what release 1.1 and the present RTL change for the chip.
+The present RTL was laid out by the present flow in run 26, from a clean
+checkout of commit fcc28a8. The clock trees of that layout differ from those
+of runs 24 and 25 in the memory tree and in the way of scan_clk to the core
+test mux (section 5.1), and its pins and straps are those of run 25. The pins,
+straps, clock trees, port timing and scan chains of sections 3 to 5 and 8
+were read from run 26's hand-off views, its finish stage and the own clock
+check of its layout, unless a row names another run. The own-check figures
+were measured on a trial build of commit a0360b6, whose finish database,
+netlist and SPEF are byte-equal to run 26's. The known limits (section 9)
+name the run of each figure. Section 10 gives what release 1.1 and the
+present RTL change for the chip.
 
 2 Hand-off Views
 ================
@@ -65,8 +69,8 @@ The Liberty views are written from the live-mode constraints, one corner to a
 session, and without a driving cell on the ports, so that the chip's own
 drivers apply. Their clock pins carry the block's tree as clock-tree path
 arcs, so the views must be timed with propagated clocks (with ideal clocks the
-timer drops the tree, and vd_valid[0] reads 282.9 ps in place of 657.4 ps at
-SS in run 25's view). No arc of the views passes through a
+timer drops the tree, and vd_valid[0] reads 284.0 ps in place of 657.9 ps at
+SS in run 26's view). No arc of the views passes through a
 macro, so none rests on the macros' typical-only views, and each library's
 comment says so. The views hold no power data and the LEF holds no antenna
 data.
@@ -76,7 +80,7 @@ data.
 
 The block has 1,006 signal pins, 966 on M4 and 40 on M5. Every pin is
 0.024 um wide and 0.084 um deep and lies on the edge given below. Offsets are
-pin centres from the die's south-west corner, as run 25's LEF gives them.
+pin centres from the die's south-west corner, as run 26's LEF gives them.
 
 =====  ==============================================  =====  =======================
 Edge   Pins                                            Layer  Offset (um)
@@ -97,7 +101,7 @@ south  none
 
 Only the header pins have a fixed order. The verdict, event, scan and control
 pins are placed freely within their region of the edge, so their order
-changes with the layout and the LEF gives each of them. On run 25's layout,
+changes with the layout and the LEF gives each of them. On run 26's layout,
 for example, the scan outputs run scan_out[0], scan_out[10] to
 scan_out[15], then scan_out[1] to scan_out[9] from the west.
 
@@ -118,13 +122,13 @@ Slot  Offset y (um)
 5     221.196 to 235.020
 ====  =====================
 
-Every row of ``header_pins.csv`` of run 25 agrees with the LEF in order,
+Every row of ``header_pins.csv`` of run 26 agrees with the LEF in order,
 slot, edge, offset and layer.
 
 The abstract blocks M1 to M7 over the whole die, except for a notch at each
 pin that is one spacing wider than the pin on each side and one spacing
 deeper, so that the chip's router reaches each pin from outside the die.
-No pin of run 25's LEF touches an obstruction.
+No pin of run 26's LEF touches an obstruction.
 
 4 Power Grid
 ============
@@ -133,7 +137,7 @@ The block routes its signals on M2 to M7, with M1 for the cell pins and rails,
 and leaves M8 and M9 to the chip grid, which it draws at the chip's strap
 pitch. Its supply pins are these M8 and M9 straps. It has no power ring. The
 chip's own M8 and M9 straps must continue them on the same tracks, as listed
-below (centres from the die origin). The table was read from run 25's LEF,
+below (centres from the die origin). The table was read from run 26's LEF,
 and the GDS holds the same straps on M8 and M9 and no other metal there.
 
 =====  ==========  ==========  =========  ================  ===========  =========================
@@ -178,23 +182,37 @@ scan_clk   200 MHz     from the test controller, every register in shift
 
 The trees inside the block start at its clock pins. clk_link and the core
 branch of clk_mem meet at the clock switch, whose output, or scan_clk in
-shift, drives the core tree. A buffer at the clk_mem pin splits the port net
-into that core branch and a memory branch, which reaches the memory test mux
-beside the pin. The memory tree clocks the event FIFO's read side, its macro
-and the event port. It is built on its own from the memory test mux, behind
-a chain of eight delay buffers that brings the event port's registers near
-the mean arrival of clk_mem in replay.
+shift, drives the core tree. scan_clk reaches the core test mux at the
+register centre through two clock buffers of its own, clkbuf_scan_1 (BUFx24)
+at the pin and clkbuf_scan_2 (BUFx8) beside the mux, and the memory test mux
+beside the pin directly.
+
+A buffer at the clk_mem pin splits the port net into that core branch and a
+memory branch, which reaches the memory test mux through a chain of nine
+delay buffers (BUFx2). The chain brings the event port's registers near the
+mean arrival of clk_mem in replay. The memory tree is built on its own from
+the memory test mux and clocks the event FIFO's read side, its macro and the
+event port. Its 197 registers sit behind four buffer levels. The FIFO
+macro's read clock has its own buffer (clkbuf_macro_1), which is driven from
+the second level, one level higher than the branch nearest to the macro, so
+the macro is clocked about 20 ps before the registers and stays inside the
+insertion limit.
 
 The pins reach the mux inputs of u_clk_mux after the delays below, measured
-by the own clock check of run 25 with the SPEF.
+by the own clock check of run 26's layout with the SPEF.
 
 =========  ================================  =========  =========
 Pin        Mux input                         Slow (ps)  Fast (ps)
 =========  ================================  =========  =========
-clk_link   core, u_link_gate/A               87.7       59.5
-clk_mem    core, u_mem_gate/A                93.1       61.8
-clk_mem    memory, u_mem_test_mux/A1         166.8      97.7
+clk_link   core, u_link_gate/A               88.9       60.5
+clk_mem    core, u_mem_gate/A                92.8       61.6
+clk_mem    memory, u_mem_test_mux/A1         182.5      107.1
 =========  ================================  =========  =========
+
+In shift, plain OpenSTA sessions of run 26 put scan_clk at the core test mux
+(u_core_test_mux/B1) 90.6 ps after its pin at SS and 61.8 ps at FF, and at
+the memory test mux 13.4 ps after it (7.0 ps at FF), late arrivals with the
+5% derate.
 
 The arrivals at the sinks of each tree, measured from the clock pin, are
 listed below. Each range runs from the earliest early arrival to the latest
@@ -202,27 +220,29 @@ late one. Skew is the spread of the late arrivals, and insertion the latest
 arrival after the core mux input or, for the memory tree, after the clk_mem
 pin, both at the worse corner. Both trees are held to 80 ps of skew and
 350 ps of insertion in live and replay. The ranges come from the finish
-stage's clock report of run 25, and the skew and insertion from its own clock
-check. The 13 macros of the core tree have 22 clock pins.
+stage's clock report of run 26, and the skew and insertion from the own clock
+check of its layout. The 13 macros of the core tree have 22 clock pins. In
+the memory tree the registers are the latest sinks, and the FIFO macro's
+read clock arrives 321.3 ps after the clk_mem pin at SS (201.5 ps at FF).
 
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 Mode    Tree    Clock     Sinks                  Slow (ps)       Fast (ps)       Skew (ps)  Insertion (ps)
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
-live    core    clk_link  23,090 registers,      314.4 to 412.7  205.5 to 274.0  48.4       325.1
+live    core    clk_link  23,090 registers,      314.1 to 412.2  205.8 to 272.9  47.2       323.3
                           13 macros
-live    memory  clk_mem   197 registers,         275.6 to 336.7  177.3 to 212.1  15.5       336.7
+live    memory  clk_mem   197 registers,         278.4 to 343.5  176.2 to 220.6  22.2       343.5
                           1 macro
-replay  core    clk_mem   as in live             315.6 to 416.6  205.6 to 275.4  48.4       323.5
-replay  memory  clk_mem   as in live             275.6 to 336.7  177.3 to 212.1  15.5       336.7
-shift   core    scan_clk  as in live             366.9 to 471.3  206.9 to 275.4
-shift   memory  scan_clk  as in live             157.0 to 198.1  101.7 to 125.1
+replay  core    clk_mem   as in live             314.0 to 414.7  204.8 to 273.1  47.2       321.8
+replay  memory  clk_mem   as in live             278.4 to 343.5  176.2 to 220.6  22.2       343.5
+shift   core    scan_clk  as in live             283.6 to 377.6  187.2 to 251.5
+shift   memory  scan_clk  as in live             131.7 to 175.0  87.5 to 119.6
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, each register's arrival taken midway between its early and late
-arrival. These means are listed below as the sign-off of run 25 gives them,
+arrival. These means are listed below as the sign-off of run 26 gives them,
 measured from the clock pin with its own extraction, and as a plain OpenSTA
-session reads them from run 25's netlist, SPEF and hand-off constraints over
+session reads them from run 26's netlist, SPEF and hand-off constraints over
 the registers and macros of each clock. The sign-off also gives the tightest
 port window, which is TBD-SIGNOFF.
 
@@ -230,25 +250,26 @@ port window, which is TBD-SIGNOFF.
 Mode    Clock     Sign-off,        Sign-off,        OpenSTA,         OpenSTA,
                   slow (ps)        fast (ps)        slow (ps)        fast (ps)
 ======  ========  ===============  ===============  ===============  ===============
-live    clk_link  TBD-SIGNOFF      TBD-SIGNOFF      358.0            235.3
-live    clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      300.9            193.1
-replay  clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      360.1            235.8
+live    clk_link  TBD-SIGNOFF      TBD-SIGNOFF      358.0            235.6
+live    clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      317.3            203.5
+replay  clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      358.9            235.0
 shift   scan_clk  TBD-SIGNOFF      TBD-SIGNOFF      not timed        not timed
 ======  ========  ===============  ===============  ===============  ===============
 
 In shift the OpenSTA session clocks only the 214 registers ahead of the clock
 gates (section 8), so it gives no mean there.
 
-In replay the memory tree clocks the event port's 131 registers 275.8 to
-327.4 ps after the clk_mem pin at SS (177.6 to 210.3 ps at FF), and the FIFO
-macro's read clock at most 338.3 ps after it (212.9 ps at FF), as the same
+In replay the memory tree clocks the event port's 131 registers 290.5 to
+345.0 ps after the clk_mem pin at SS (187.1 to 221.1 ps at FF), and the FIFO
+macro's read clock at most 323.3 ps after it (202.6 ps at FF), as the same
 OpenSTA sessions read them. Taken midway between its early and late arrival,
-the earliest event port register (ev_data[46]) sits 60.8 ps before the replay
-mean at SS and 44.4 ps before it at FF, so the replay port window of clk_mem
-keeps only 1.7 ps of its 62.5 ps in these sessions. The header registers lie
-within 10.1 ps before and 26.2 ps after the mean.
+the earliest event port register (ev_data[42], with skid_record[38] and the
+memory reset synchronizer's output stage within 0.1 ps) sits 43.6 ps before
+the replay mean at SS and 33.4 ps before it at FF, so the replay port window
+of clk_mem keeps 18.9 ps of its 62.5 ps in these sessions. The header
+registers lie within 8.9 ps before and 22.5 ps after the mean at SS.
 
-In run 25's SS Liberty view the clk_link tree spans 315.0 ps to 374.5 ps for
+In run 26's SS Liberty view the clk_link tree spans 314.7 ps to 373.9 ps for
 a rising edge at zero input slew. The chip must balance its own trees to
 clock its registers on the header, verdict and event ports at the mean
 arrival, the mean insertion after the block's clock pin.
@@ -275,91 +296,93 @@ ev_valid, ev_data             live,   clk_mem                           560 ps
 every data port               shift   scan_clk     0 ps / 2.0 ns        2.0 ns
 ============================  ======  ===========  ===================  ============
 
-The reference registers in the hand-off constraints of run 25 are listed
+The reference registers in the hand-off constraints of run 26 are listed
 below. The view writer picks them again from each new layout.
 
 ======  ========  =============================================================
 Mode    Clock     Reference register (clock pin)
 ======  ========  =============================================================
-live    clk_link  ``u_config.queue[612]$_DFF_P_/CLK``
-live    clk_mem   ``u_event_port.skid_record[26]$_DFFE_PP_/CLK``
-replay  clk_mem   ``u_config.queue[595]$_DFF_P_/CLK``
-shift   scan_clk  ``u_mirror.u_large.tbase_q[250]$_DFFE_PP_/CLK``
+live    clk_link  ``u_config.queue[759]$_DFF_P_/CLK``
+live    clk_mem   ``u_event_port.ev_data[61]$_DFFE_PP_/CLK``
+replay  clk_mem   ``u_cam.early_held_q[87]$_DFF_P_/CLK``
+shift   scan_clk  ``u_config.queue[702]$_DFF_P_/CLK``
 ======  ========  =============================================================
 
-Measured from the block's clock pin instead, as run 25's Liberty views give
-them at zero input slew and 5 fF, the verdict outputs leave up to 669.3 ps
-after clk_link at SS (vd_code[9]) and the header inputs need 202.4 ps of hold
-at FF (hdr_tlp[272]). Both meet the budgets above once the chip's registers
+Measured from the block's clock pin instead, as run 26's Liberty views give
+them at zero input slew and 5 fF, the verdict outputs leave up to 686.9 ps
+after clk_link at SS (vd_code[2]) and the header inputs need 207.8 ps of hold
+at FF (hdr_tlp[275]). Both meet the budgets above once the chip's registers
 are clocked at the mean arrival of section 5.1. The routed block timed with
-its SPEF and derates gives 722.8 ps for the latest verdict output
-(vd_code[9]) at SS, so the SS view reads up to 53.6 ps early on the verdict
+its SPEF and derates gives 742.3 ps for the latest verdict output
+(vd_code[2]) at SS, so the SS view reads up to 55.4 ps early on the verdict
 port, because the view leaves out the clk_link driving cell and the 5% late
 derate of the block's constraints. The steps below split that difference for
-vd_code[9], each timed in plain OpenSTA on run 25's views.
+vd_code[2], each timed in plain OpenSTA on run 26's views.
 
 =================================================  ===============
-Timing at SS                                       vd_code[9] (ps)
+Timing at SS                                       vd_code[2] (ps)
 =================================================  ===============
-routed block with the hand-off constraints         722.8
-the same without a driving cell on the clock pins  703.3
-the same without the late derate as well           669.8
-SS Liberty view                                    669.3
+routed block with the hand-off constraints         742.3
+the same without a driving cell on the clock pins  722.7
+the same without the late derate as well           688.3
+SS Liberty view                                    686.9
 =================================================  ===============
 
-The clk_link driving cell accounts for 19.5 ps and the late derate for
-33.5 ps, and 0.5 ps is left between the block and its view.
+The clk_link driving cell accounts for 19.6 ps and the late derate for
+34.4 ps, and 1.4 ps is left between the block and its view.
 
 The hand-off constraints give each port budget a -reference_pin register.
 For an output budget the router's timer and the sign-off take that
 register's early clock arrival and credit the clock path that it shares with
 the launching register, while a plain OpenSTA session takes its late arrival
-with no such credit. On the event outputs of run 25 that the finish stage
-reports, plain OpenSTA reads 0.3 to 6.3 ps more slack in live at SS (0.3 to
-4.4 ps at FF), where the reference register shares the memory tree with the
-event port, and 64.4 ps more in replay at SS (40.7 ps at FF), where the
+with no such credit. On the event outputs of run 26 that the finish stage
+reports, plain OpenSTA reads 0.4 to 5.8 ps more slack in live at SS (0.4 to
+3.8 ps at FF), where the reference register shares the memory tree with the
+event port, and 60.9 ps more in replay at SS (38.2 ps at FF), where the
 reference register sits on the core tree. A chip team timing with plain
 OpenSTA must subtract the spread of the reference register's arrival, listed
-below for run 25's hand-off constraints.
+below for run 26's hand-off constraints.
 
 ======  ========  ==================  ==================
 Mode    Clock     Spread, SS (ps)     Spread, FF (ps)
 ======  ========  ==================  ==================
-live    clk_link  57.1                35.2
-live    clk_mem   47.0                27.9
-replay  clk_mem   59.6                36.4
+live    clk_link  55.6                34.2
+live    clk_mem   49.6                29.1
+replay  clk_mem   56.1                34.0
 ======  ========  ==================  ==================
 
 5.3 Slack
 ---------
 
 The worst slack of each mode and corner is listed below, as the router's
-timer reports it at the finish stage of run 25, as a plain OpenSTA session
-times run 25's netlist, SPEF and hand-off constraints, and as the sign-off
+timer reports it at the finish stage of run 26, as a plain OpenSTA session
+times run 26's netlist, SPEF and hand-off constraints, and as the sign-off
 times it. In the finish stage's report no path fails, so the total negative
 slack is zero throughout, and the OpenSTA sessions find none either.
 
 ======  ========  ==============  ==============  ==============  ==============
 Mode    Timer     Setup, SS (ps)  Setup, FF (ps)  Hold, SS (ps)   Hold, FF (ps)
 ======  ========  ==============  ==============  ==============  ==============
-live    finish    +31.38          +248.81         +34.12          +13.18
-live    OpenSTA   +36.13          +248.47         +34.17          +13.17
+live    finish    +30.78          +247.99         +35.99          +13.67
+live    OpenSTA   +30.85          +247.40         +35.99          +13.65
 live    sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
-replay  finish    +37.04          +332.45         +34.12          +13.18
-replay  OpenSTA   +101.46         +373.16         +34.17          +13.17
+replay  finish    +43.21          +379.65         +35.99          +13.67
+replay  OpenSTA   +104.08         +395.64         +35.99          +13.65
 replay  sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
-shift   finish    +455.85         +750.27         +34.12          +12.74
-shift   OpenSTA   +455.80         +750.28         +43.70          +16.61
+shift   finish    +665.43         +848.95         +35.99          +10.42
+shift   OpenSTA   +665.34         +848.91         +44.77          +17.89
 shift   sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
 ======  ========  ==============  ==============  ==============  ==============
 
-The worst setup path at SS ends at an event output in live and replay
-(ev_data[13] at the finish stage in live, ev_data[35] otherwise), and in
-shift it is a bounded crossing between the clock switch's enable flops.
-The OpenSTA session reads more slack on the replay event outputs, because it
-takes the late arrival of the reference register (section 5.2), and more
-hold slack in shift, because it leaves the registers behind the clock gates
-untimed there (section 8).
+The worst setup path at SS runs between two registers of the invalidation
+engine in live (u_engine.allocated_q[37] to u_engine.free_numbers[4]), ends
+at an event output in replay (ev_data[58]), and in shift is a bounded
+crossing between the clock switch's enable flops. The OpenSTA session reads
+more slack on the replay event outputs, because it takes the late arrival of
+the reference register (section 5.2), and more hold slack in shift, because
+it leaves the registers behind the clock gates untimed there (section 8). In
+replay at FF its worst setup path therefore runs from ev_ready (to
+u_event_port.ev_data[7]), while the finish stage's ends at ev_data[58].
 
 6 Requirements on the Chip
 ==========================
@@ -436,7 +459,7 @@ numbered from the west, and chain 13, the memory root's, lies among the
 eastern ones. A new layout stitches its chains again, so their lengths change
 with the RTL. Chain k runs from scan_in[k] to scan_out[k] and stays within
 one clock tree, so no chain needs a lockup latch. The lengths below were
-traced in run 25's routed netlist, 23,279 scan flops in all.
+traced in run 26's routed netlist, 23,279 scan flops in all.
 
 ==========================================  ===========  ==============
 Chains                                      Flops each   Tree
@@ -457,7 +480,7 @@ at 0 and scan_mode at 1 is not timed.
 Shift slack is given in section 5.3. A plain OpenSTA session passes no
 rising edge through a clock gate whose test enable is held at 1, so in shift
 it leaves the registers behind the gates untimed, the shift reference
-register among them. On run 25's views it clocks 214 registers in shift and
+register among them. On run 26's views it clocks 214 registers in shift and
 reports 46,919 unconstrained endpoints, and it times none of the shift port
 budgets, because their reference register has no clock arrival. The
 sign-off times them.
@@ -494,8 +517,9 @@ Few leaf clock gates        leaf gates on the port registers and on four rarely 
                             written register files only. Idle power 4.7% of full    section 13, own
                             load (1.84 of 38.8 mW)                                  checks of run 24
 Clock switch phases         with the routed delays the shortest clk_core phase is   own clock-switch
-                            0.486 ns at SS and 0.495 ns at FF against 500 ps, in    check of run 24,
-                            steady state as around a switch                         sign-off pending
+                            0.485 ns at SS and 0.494 ns at FF against 500 ps, in    check of run 26's
+                            steady state as around a switch                         layout, sign-off
+                                                                                    pending
 Clock-mux gating checks     not timed by sign-off, since both enables are held by   specification,
                             case analysis; with them free the router's timer gave   section 11.2
                             +53.3 ps setup at SS for the link gate on 354f425
@@ -503,8 +527,9 @@ Workload power far above    155.2 mW at TT against 68 mW                        
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
-Memory tree insertion       the FIFO macro's read clock 336.7 ps after the clk_mem  run 24, own check
-                            pin against 350 ps
+Memory tree insertion       the memory tree's registers at most 343.5 ps after the  own clock check of
+                            clk_mem pin against 350 ps, the FIFO macro's read       run 26's layout
+                            clock 321.3 ps after it
 No clock named clk_core     the constraints time the mux output as the clock it     run 07
                             passes
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
@@ -561,4 +586,4 @@ outcome, in records and verdicts:
   reports that read once (design review, finding 52).
 
 The layout figures and scan chains of sections 3 to 5 and 8 are those of
-the present RTL, as run 25 read them.
+the present RTL, as run 26 read them.
