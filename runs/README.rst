@@ -165,3 +165,5 @@ Records:
   stopped at its first failures (unread inputs, the RTL reader, mutants)
 * ``r24_repairs_signoff.rst``: whole sign-off of the repaired design, stopped
   unfinished for landing with every ended check passed
+* ``r25_signoff_port_windows.rst``: sign-off of 9c2aabe, whose timing put the
+  event port outside the replay and shift port windows, and the clock tree fix
