@@ -104,6 +104,7 @@ report. Run 26 built and signed off that layout.
 
 The routing, IR drop, clocks, sdc, constrained, exceptions, goals and record
 checks of this run had not ended when it was set to the lowest priority at
-11:29 to leave the machine to run 26, and it was stopped before landing. No
+11:29 to leave the machine to run 26, and it was stopped at 12:20, when
+the machine ran short of memory with run 26 and a CI run beside it. No
 figure was written to ``runs/signoff.csv``. The layout of this run is not
 the one handed off.
