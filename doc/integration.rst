@@ -154,11 +154,11 @@ Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
-slow supply (3% of 0.63 V, 18.9 mV). Run 15 read 18.5 mV,
-2.64% of the 0.70 V typical supply, so the block takes all but
-0.4 mV of its share. The drops above the bump sites (the
-bumps, the package and the board) add to this drop, and the chip's limit must
-leave room for them. The workload drew 155.2 mW at TT in the
+slow supply (3% of 0.63 V, 18.9 mV). The sign-off of run 26 read 18.0 mV
+on VDD (2.58% of the 0.70 V typical supply) and 17.4 mV on VSS (2.48%), so
+the block takes all but 0.9 mV of its share. The drops above the bump sites
+(the bumps, the package and the board) add to this drop, and the chip's
+limit must leave room for them. The workload drew 147.3 mW at TT in the
 same run. Both figures rest on the macros' typical-only views and are
 estimates.
 
@@ -365,13 +365,13 @@ Mode    Timer     Setup, SS (ps)  Setup, FF (ps)  Hold, SS (ps)   Hold, FF (ps)
 ======  ========  ==============  ==============  ==============  ==============
 live    finish    +30.78          +247.99         +35.99          +13.67
 live    OpenSTA   +30.85          +247.40         +35.99          +13.65
-live    sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+live    sign-off  +40.7           +256.2          +35.7           +12.6
 replay  finish    +43.21          +379.65         +35.99          +13.67
 replay  OpenSTA   +104.08         +395.64         +35.99          +13.65
-replay  sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+replay  sign-off  +111.9          +394.9          +35.7           +12.6
 shift   finish    +665.43         +848.95         +35.99          +10.42
 shift   OpenSTA   +665.34         +848.91         +44.77          +17.89
-shift   sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+shift   sign-off  +676.7          +853.4          +35.7           +12.6
 ======  ========  ==============  ==============  ==============  ==============
 
 The worst setup path at SS runs between two registers of the invalidation
@@ -489,8 +489,8 @@ sign-off times them.
 ==============
 
 The known limits of the block are listed below, each with the run or
-document that gives its figure. Own checks are those of run 15 (commit
-0dd43da) unless a row names another layout.
+document that gives its figure. Own checks and sign-off figures are those
+of run 26 (commit fcc28a8).
 
 ==========================  ======================================================  ====================
 Limit                       Figure                                                  Source
@@ -500,7 +500,7 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
                             counted as untracked
 Order-free windows          near the free of an invalidation number and for a       interface,
                             shared way, either outcome is accepted                  section 8, bench
-                            (1.988% of the workload's verdicts)                     of run 15
+                            (1.913% of the workload's verdicts)                     of run 26
 Reads held at a HASH_SEED   every read held at the write is reported at each        interface,
 write                       later completion that closes an ITag, covered or not,   section 8
                             with E_ORDER bit 53 set
@@ -515,15 +515,16 @@ reference model             a round with more than four closes whose groups may 
                             made (delivered plus counted lost)
 Few leaf clock gates        leaf gates on the port registers and on four rarely     specification,
                             written register files only. Idle power 4.7% of full    section 13, own
-                            load (1.84 of 38.8 mW)                                  checks of run 24
+                            load (1.84 of 38.8 mW)                                  checks of run 26
 Clock switch phases         with the routed delays the shortest clk_core phase is   own clock-switch
                             0.485 ns at SS and 0.494 ns at FF against 500 ps, in    check of run 26's
                             steady state as around a switch                         layout, sign-off
                                                                                     pending
 Clock-mux gating checks     not timed by sign-off, since both enables are held by   specification,
                             case analysis; with them free the router's timer gave   section 11.2
-                            +53.3 ps setup at SS for the link gate on 354f425
-Workload power far above    155.2 mW at TT against 68 mW                            run 15 (0dd43da)
+                            +18.2 ps setup at SS for the link gate on run 26's
+                            layout
+Workload power far above    147.3 mW at TT against 68 mW                            sign-off, run 26
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
@@ -535,10 +536,10 @@ No clock named clk_core     the constraints time the mux output as the clock it 
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
                             and the sign-off times them
 GDS incomplete              the macros are empty cells and there is no metal fill   section 2
-Size                        142,187 cells after synthesis in run 24, about 2.8      synthesis, run 24
+Size                        142,187 cells after synthesis in run 26, about 2.8      synthesis, run 26
                             times the 50,000 of the requirements and 1.4 times the
                             corrected plan of 100,000 (specification, section 3)
-DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    run 15 (0dd43da)
+DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    sign-off, run 26
                             LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================
 
