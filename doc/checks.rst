@@ -152,8 +152,8 @@ therefore read the database.
 =========
 
 The figures below are the own checks of run 26 (commit fcc28a8), which
-``make signoff`` ran on that run's routed database after the sign-off, all at
-the slow corner where a corner applies.
+``make own-checks`` ran on a copy of that run's build folder while its
+sign-off ran, all at the slow corner where a corner applies.
 
 ==================  ====================================================================
 Check               Figure

@@ -25,9 +25,8 @@ of runs 24 and 25 in the memory tree and in the way of scan_clk to the core
 test mux (section 5.1), and its pins and straps are those of run 25. The pins,
 straps, clock trees, port timing and scan chains of sections 3 to 5 and 8
 were read from run 26's hand-off views, its finish stage and the own clock
-check of its layout, unless a row names another run. The own-check figures
-were measured on a trial build of commit a0360b6, whose finish database,
-netlist and SPEF are byte-equal to run 26's. The known limits (section 9)
+check of its layout, unless a row names another run. The own checks ran
+on a copy of run 26's build folder at the same commit. The known limits (section 9)
 name the run of each figure. Section 10 gives what release 1.1 and the
 present RTL change for the chip.
 
