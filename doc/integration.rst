@@ -242,17 +242,20 @@ clock, each register's arrival taken midway between its early and late
 arrival. These means are listed below as the sign-off of run 26 gives them,
 measured from the clock pin with its own extraction, and as a plain OpenSTA
 session reads them from run 26's netlist, SPEF and hand-off constraints over
-the registers and macros of each clock. The sign-off also gives the tightest
-port window, which is TBD-SIGNOFF.
+the registers and macros of each clock. The sign-off figure is the arrival
+of the register that its timing sessions name as nearest the mean (the
+reference register). Those sessions put the earliest event port register
+(skid_record[38]) 46.1 ps before the replay mean at SS, against a window of
+62.5 ps, and 168.6 ps before the shift mean, against 250 ps.
 
 ======  ========  ===============  ===============  ===============  ===============
 Mode    Clock     Sign-off,        Sign-off,        OpenSTA,         OpenSTA,
                   slow (ps)        fast (ps)        slow (ps)        fast (ps)
 ======  ========  ===============  ===============  ===============  ===============
-live    clk_link  TBD-SIGNOFF      TBD-SIGNOFF      358.0            235.6
-live    clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      317.3            203.5
-replay  clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      358.9            235.0
-shift   scan_clk  TBD-SIGNOFF      TBD-SIGNOFF      not timed        not timed
+live    clk_link  361.4            239.1            358.0            235.6
+live    clk_mem   318.3            204.7            317.3            203.5
+replay  clk_mem   361.7            238.1            358.9            235.0
+shift   scan_clk  327.3            218.2            not timed        not timed
 ======  ========  ===============  ===============  ===============  ===============
 
 In shift the OpenSTA session clocks only the 214 registers ahead of the clock
