@@ -185,12 +185,20 @@ the independent reading or by reasoning, and limits of the kit's views.
   An open invalidation whose pass ends its round in the cycle before the
   write and that completes in the write's own cycle still misses a covered
   read on the round's last row (finding 43).
-- Mutants of the draw that survive (run 24): 22 and 24 in the checker's
-  entry reuse and late-group ITag, 28 (bit 39 of the engine's lap-tail
-  test), and in control logic 92, 101, 108, 109 and 110. Directed cases
-  written for 22, 24 and 109 catch the same change made by hand in a copy of
-  the RTL but not the sign-off's mutants, so they were not added. No
-  survivor is argued away.
+- One mutant of the draw survives (run 26): control mutant 92, the match
+  of the event formatter's space test for two records in flight
+  (`rtl/event_fmt.sv`, `space_config`), made to take the test for one. The
+  two tests differ only at a FIFO level of 126 or 127 with two records in
+  flight and an answer waiting, and other records stop entering at 124, so
+  no run of the bench reaches that state (the highest level seen in that
+  arm was 122). No directed case reaches it either; the survivor stays
+  listed. Directed cases for the other survivors of run 24 (22, 24, 28,
+  101, 108, 109, 110) were added to the groups repairs_events and
+  repairs_tables, and each was seen to fail on the mutated element made by
+  hand. Some of them reach their element only through the entry, group or
+  pass cycle at which the design happens to place a read, so a change of
+  allocation order or pass speed can leave them passing without reaching
+  it.
 - The Murphi models treat a fill as one step and model no fill buffer, kill,
   answer queue or record group, so the fill-path and event-path repairs are
   checked by the testbench alone.
@@ -221,13 +229,15 @@ the independent reading or by reasoning, and limits of the kit's views.
   and LVS traced metal to the cells' pins without extracting devices.
 - The constraints time the mux output as the clock that it passes, and
   define no clock named clk_core; the limits mark that clock optional.
-- The hand-off views were loaded in a plain OpenSTA session for release 1.0
-  (views of 0dd43da, design review, findings 39 and 53): the SS Liberty view
-  gave vd_valid[4] 57.7 ps earlier than the block's own timing (22.1 ps from
-  the driving cell on clk_link, 34.4 ps from the 5% late derate), the output
-  budgets read 6 to 57 ps more slack than the block's timing, and shift left
-  the registers behind the clock gates untimed. The views of run 24 were
-  written the same way and were not loaded in such a session.
+- The hand-off views of run 26 were loaded in fresh plain OpenSTA and
+  layout-viewer sessions (integration notes, sections 2 to 5 and 8). The SS
+  Liberty view gives the latest verdict output 55.4 ps earlier than the
+  block's own timing (19.6 ps from the driving cell on clk_link, 34.4 ps
+  from the 5% late derate), plain OpenSTA reads the replay event outputs
+  60.9 ps more optimistic than the router's timer because it takes the
+  reference register's late arrival, and in shift it times only 214
+  registers and no port budget, because it passes no edge through a clock
+  gate whose test enable is held.
 - Global routing ends with 189 tracks on 178 gcell edges tracks over capacity (none short of
   tracks), and detailed routing ends clean (run 24).
 - CI took 994 s on the landing of commit 354f425. A local run of `.ci/run`
