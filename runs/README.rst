@@ -167,3 +167,5 @@ Records:
   unfinished for landing with every ended check passed
 * ``r25_signoff_port_windows.rst``: sign-off of 9c2aabe, whose timing put the
   event port outside the replay and shift port windows, and the clock tree fix
+* ``r26_clock_windows_signoff.rst``: whole sign-off of fcc28a8 with the clock
+  tree fix, SIGNOFF PASS

@@ -12,8 +12,8 @@ scan_clk, to be signed off at SS 0.63 V 100 C with hold also at FF.
 
 ![Placement of the layout](doc/layout.png)
 
-The picture shows the finished placement of run 24's layout (commit
-230beeb), by kind of cell: logic in blue, registers in pale blue, clock
+The picture shows the finished placement of run 26's layout (commit
+fcc28a8), by kind of cell: logic in blue, registers in pale blue, clock
 cells in red and repair buffers in green, with fill dimmed and no routing.
 The header pins are on the west edge, the eight mirror replica halves stand
 in two columns beside their slots, the four tracker banks lie along the
@@ -33,21 +33,14 @@ way choice, the tracker's fill order and write permission, per-translation
 sharing and a close next to the pass's mark (design review, finding 52)
 follow the interface. Each repair has a directed case that fails on release
 1.1 and passes now, in the bench groups repairs_events and repairs_tables.
-The layout was built again from these sources by the ordinary flow.
-
-The whole sign-off of this layout is **not finished**. Run 24, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 230beeb
-(`runs/r24_repairs_signoff.rst`), passed every one of the 20 checks that had
-ended when it was stopped for landing (size, structure, placement, design,
-bench, equivalence, coverage, grid, LVS, crossings, the RTL-against-netlist
-check, gate-level runs, DRC, mutants, macros, power, parasitics,
-electrical, slack and corners). Routing, antennas, IR drop, clocks and the
-constraint checks (sdc, constrained, exceptions), the goals and the record
-had not ended; they are listed as open, and the design is not signed off.
-Run 23, the sign-off of the commit before the last fixes, is recorded in
-`runs/r23_repairs_signoff_stopped.rst`. All own checks pass on run 24's
-layout but the clock switch's 500 ps phase, which is listed in
-`signoff/pending`.
+The layout was built again from these sources by the ordinary flow, with
+the clock trees set again so that the event port's registers lie inside
+the replay and shift port windows (`runs/r25_signoff_port_windows.rst`).
+Run 26, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+fcc28a8 (`runs/r26_clock_windows_signoff.rst`), gave **SIGNOFF PASS, 27 checks passed and 7 not applicable**.
+All own checks pass on run 26's layout but the clock switch's 500 ps phase,
+which is listed in `signoff/pending`. Commits after fcc28a8 change
+documents, run records and the text of the pending row only.
 
 Releases 1.0 (commit bc9579d, release run 16) and 1.1 (commit d4c26bb,
 release run 21) were signed off and are described in `doc/release.rst` and
@@ -67,56 +60,55 @@ figure is already the flat figure.
 
 ### Targets and results
 
-Each figure names the run that made it. Run 24 is the recorded whole
-sign-off of commit 230beeb on a clean checkout
-(`runs/r24_repairs_signoff.rst`), and `runs/signoff.csv` holds its figures
-beside those of the releases. The release 1.1 column is that of runs 20 and
+Each figure names the run that made it. Run 26 is the recorded whole
+sign-off of commit fcc28a8 on a clean checkout
+(`runs/r26_clock_windows_signoff.rst`), and `runs/signoff.csv` holds its
+figures beside those of the releases. The release 1.1 column is that of runs 20 and
 21 (`runs/r19_release_1_1_record.rst`, `runs/r21_release_1_1_release_run.rst`).
 
-| Target | Specification | Release 1.1 (runs 20 and 21, d4c26bb) | Repaired design (run 24, 230beeb) |
+| Target | Specification | Release 1.1 (runs 20 and 21, d4c26bb) | Repaired design (run 26, fcc28a8) |
 |---|---|---|---|
 | Throughput, live | at least 6 headers/ns | 6.000 headers/ns | 6.000 headers/ns |
 | Verdict latency | at most 8 cycles | 6 cycles | 6 cycles |
 | Bench runs | all pass | 12 of 12 pass, the seed-write rounds in the run `cases` | 12 of 12 pass; the repair cases run in `cases,repairs_events` and `review,repairs_tables` |
 | Loosely checked verdicts, workload | shown | 1.988% | 1.913% |
-| Mutants caught | 26 of 30 all, 14 of 20 control | pass; four survivors (20, 29, 92, 93) | pass: 27 of 30 all, 15 of 20 control; survivors 22, 24, 28 and 92, 101, 108, 109, 110 |
+| Mutants caught | 26 of 30 all, 14 of 20 control | pass; four survivors (20, 29, 92, 93) | pass: 30 of 30 all, 19 of 20 control; survivor 92 |
 | Coverage | 90% lines and branches | 99.63% lines, 98.35% branches (run 21) | pass, 3 of 3 items |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
 | Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,931 points on random cycles | pass, 15 of 71,985 points on random cycles |
-| Equivalence, RTL against the stitched netlist (CI) | proved | not run (CI proved release 1.0's stitched netlist) | EQUIVALENT (local CI of 700066c) |
+| Equivalence, RTL against the stitched netlist (CI) | proved | not run (CI proved release 1.0's stitched netlist) | EQUIVALENT (local CI of a2e1e3f) |
 | Size | about 50,000 cells (requirement); at most 150,000 without buffers and ties (limits) | 136,652 cells, 20,941 registers after synthesis | 142,187 cells (141,804 without buffers and ties), 23,291 registers after synthesis |
 | Outline, frozen | 54% start, 1.4 to 1 | 56.43% (patched netlist), 1.400, die 51,043 um2 | 53.98% start (58.41% this netlist), 1.400, die 51,043 um2 (own check) |
-| Setup, SS, all modes | no negative slack | +39.2 ps (live), +137.7 ps (replay), +435.9 ps (shift) | +43.0 ps (live), +108.8 ps (replay), +476.4 ps (shift) |
-| Hold, FF, all modes | no negative slack | +9.1 ps | +12.2 ps |
+| Setup, SS, all modes | no negative slack | +39.2 ps (live), +137.7 ps (replay), +435.9 ps (shift) | +40.7 ps (live), +111.9 ps (replay), +676.7 ps (shift) |
+| Hold, FF, all modes | no negative slack | +9.1 ps | +12.6 ps |
 | Slew and capacitance limits | pass | 19 of 19 items | 19 of 19 items |
 | Clock crossings | every crossing listed | 9 of 9 items | 9 of 9 items |
-| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.7 of 62.5 ps (run 20) | not ended when run 24 was stopped (the clocks check) |
-| Routing | no violations | 6 of 6 items | not ended when run 24 was stopped; the flow's own check: 0 DRC violations after detailed routing |
-| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) | 48.4 ps, 325.1 ps (live); 48.4 ps, 323.5 ps (replay) |
-| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.7 ps | 15.5 ps, 336.7 ps |
-| SLVT share | at most 28% | 8.65% | 9.30% |
+| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.7 of 62.5 ps (run 20) | 18 of 18 items; replay at SS 46.1 of 62.5 ps, shift at SS 168.6 of 250 ps (run 26) |
+| Routing | no violations | 6 of 6 items | 6 of 6 items |
+| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) | 47.2 ps, 323.3 ps (live); 47.2 ps, 321.8 ps (replay) |
+| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.7 ps | 22.2 ps, 343.5 ps |
+| SLVT share | at most 28% | 8.65% | 9.15% |
 | Idle power, 64 cycles after the last header | at most 15% of full load | 4.4% (2.04 of 46.8 mW) | 4.7% (1.84 of 38.8 mW) |
 | Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | 1,097 samples known in live and replay |
-| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063, without delays | **not met**: shortest 0.486 ns at SS, 0.495 ns at FF, with the routed delays (pending) |
+| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063, without delays | **not met**: shortest 0.485 ns at SS, 0.494 ns at FF, with the routed delays (pending) |
 | Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops (90 registers outside the chains) | 16 chains, 23,279 flops |
-| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | not ended when run 24 was stopped; VDD 2.58% (18.0 mV) in its report, VSS not reached |
+| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | 2.58% (18.0 mV) VDD, 2.48% (17.4 mV) VSS |
 | DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins |
-| Power, workload at TT | estimate 68 mW | 155.6 mW (cells 49.2, macros 63.4 + 43.0) | power check passed; 147 mW in the IR report (cells 41.1 and macros 63.3 mW by the instance report, with the specification's 43.0 mW of macro figures on top) |
-| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 of 29 checks (run 20); 30 of 30 in release run 21 | not finished: 20 of 20 ended checks passed when run 24 was stopped for landing |
+| Power, workload at TT | estimate 68 mW | 155.6 mW (cells 49.2, macros 63.4 + 43.0) | 147.3 mW (cells 41.0, macros 63.3 + 43.0) |
+| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 of 29 checks (run 20); 30 of 30 in release run 21 | SIGNOFF PASS, 27 checks passed and 7 not applicable (run 26) |
 
 ### Open items
 
-The sign-off checks of run 24 that had not ended (routing, antennas, IR
-drop, clocks, sdc, constrained, exceptions, goals, record) are open. The
-items below are misses of the own checks, weaknesses found by tests, probes,
-the independent reading or by reasoning, and limits of the kit's views.
+The items below are misses of the own checks, weaknesses found by tests,
+probes, the independent reading or by reasoning, and limits of the kit's
+views.
 
 - The clock-switch check reads the shortest clk_core phase at the mux output
-  with the routed delays at 0.486 ns at SS and 0.495 ns at FF,
-  against the specification's 500 ps (run 24, listed in `signoff/pending`).
+  with the routed delays at 0.485 ns at SS and 0.494 ns at FF,
+  against the specification's 500 ps (run 26, listed in `signoff/pending`).
   Every low phase is short, in steady state as around a switch, because the
   cells and wires from the clk_link pin to the mux output pass the falling
-  edge about 16 ps later than the rising one at SS. Meeting it needs a
+  edge 14.8 ps later than the rising one at SS. Meeting it needs a
   clock path of balanced inverting stages, which is not built. Only the mux
   output is simulated, with ideal 50% source clocks and the timing checks
   off.
@@ -125,9 +117,11 @@ the independent reading or by reasoning, and limits of the kit's views.
   the selected side's enable free the sign-off's crossing check found the
   switch's crossing from link_enable into the memory side in no mode and
   failed (run 23). With the enables free, the router's timer gave setup
-  +53.3 ps and hold +338.3 ps at SS for the link gate in live, and +112.7
-  and +398.9 ps for the memory gate in replay, on the layout of 354f425
-  (specification, section 11.2).
+  +18.2 ps and hold +373.2 ps at SS for the link gate in live (+232.4 and
+  +193.6 ps at FF), and +131.1 and +377.7 ps for the memory gate in replay
+  (+346.7 and +195.4 ps at FF), on run 26's layout (specification, section
+  11.2). The link gate's setup margin is small, since its enable flops sit
+  on a long balanced branch of the clk_link tree.
 - A reset of either domain within four cycles after an E_LOST record leaves
   the event port counts that record's count twice, because the report of its
   delivery is still crossing between the clocks (interface, section 9).
@@ -168,7 +162,7 @@ the independent reading or by reasoning, and limits of the kit's views.
   a shared way between its second invalidation's completion and its
   retirement, and a covered way still unmarked when its invalidation
   completes. The workload run checks 1.913% of its verdicts loosely
-  (run 24). The unmarked-at-close window has no directed case, and the
+  (run 26). The unmarked-at-close window has no directed case, and the
   reference model follows only one second covering invalidation of a way.
 - A fill can still be dropped at the mirror's input, which holds two fills
   besides the one being taken, when three earlier fills are still draining.
@@ -202,26 +196,28 @@ the independent reading or by reasoning, and limits of the kit's views.
 - The Murphi models treat a fill as one step and model no fill buffer, kill,
   answer queue or record group, so the fill-path and event-path repairs are
   checked by the testbench alone.
-- The memory tree's delay chain is set for a latest register 330 ps after
-  the clk_mem port at placement. In run 24 the FIFO macro is 336.7 ps from
-  the port (13.3 ps inside the 350 ps limit). The event port registers'
-  window in replay (62.5 ps) comes from sign-off's clocks check, which had
-  not ended in run 24. The chain must be set again if the core tree moves.
+- The memory tree's delay chain is set for a latest register 346.5 ps
+  after the clk_mem port at placement, by nine BUFx2, and its latest
+  register is 343.5 ps from the port in run 26, 6.5 ps inside the 350 ps
+  limit. The FIFO macro hangs a level higher (321.3 ps). The target is
+  absolute while the replay port window follows the core tree's mean
+  (run 26: earliest event port register 46.1 ps before it at SS, window
+  62.5 ps), so the chain must be set again whenever the core tree moves.
 - The leaf clock gates are instantiated on the port registers and on four
   rarely written register files (specification, section 13); synthesis
-  infers none. Idle power is 4.7% (1.84 of 38.8 mW) of full load (run 24).
-- The power of the workload is about 147 mW at TT (run 24, IR report), far
+  infers none. Idle power is 4.7% (1.84 of 38.8 mW) of full load (run 26).
+- The power of the workload is 147.3 mW at TT (run 26), far
   above the specification's estimate of 68 mW (25 mW of cells, 43 mW of
   macros); in run 17 the macros took 106.4 mW of release 1.0's 155.2 mW,
   63.4 mW of it their own Liberty power and 43.0 mW the specification's
   per-instance figures that sign-off adds on top. The IR analysis counts
   both, which is the pessimistic side.
-- Hold at FF is +12.2 ps in run 24. The flow repairs hold to 15 ps, since on
+- Hold at FF is +12.6 ps in run 26. The flow repairs hold to 15 ps, since on
   run 22's layout sign-off read an input path of shift at FF 6.9 ps below
   the router's timer (+3.3 against +10.2 ps); the flow's own figure after
-  its last repair was +12.7 ps.
+  its last repair was +10.4 ps in shift.
 - The size is about 2.8 times the requirement's 50,000 cells
-  (142,187 standard cells and 14 macros after synthesis, run 24),
+  (142,187 standard cells and 14 macros after synthesis, run 26),
   within the locked bound of 150,000 cells without buffers and ties.
 - The macros are empty cells in the GDS, since the kit has no layout for
   them, the kit has no metal fill, the LEF holds no antenna data and the
@@ -238,12 +234,12 @@ the independent reading or by reasoning, and limits of the kit's views.
   reference register's late arrival, and in shift it times only 214
   registers and no port budget, because it passes no edge through a clock
   gate whose test enable is held.
-- Global routing ends with 189 tracks on 178 gcell edges tracks over capacity (none short of
-  tracks), and detailed routing ends clean (run 24).
-- CI took 994 s on the landing of commit 354f425. A local run of `.ci/run`
-  with an empty HOME on a clean checkout of 700066c took 672 s, after the
-  testbench plans each test in a block of its own, which cut the coverage
-  build from over half an hour to a few minutes.
+- Global routing ends with 103 tracks over capacity on 101 gcell edges
+  (none short of tracks), and detailed routing ends clean (run 26).
+- CI took 777 s on the landing of commit 9c2aabe. A local run of `.ci/run`
+  with an empty HOME on a clean checkout of a2e1e3f took 1,017 s on a
+  machine shared with a sign-off. The bench runs take 91 s in all, and
+  sign-off notes that over 40 s makes the gate-level and mutant runs slow.
 
 
 ## Using it
