@@ -685,10 +685,11 @@ configuration answers, so other records wait in front of it while four or
 fewer entries are free. The places in front of the FIFO hold 16 E_VIOLATION
 records in a queue, two records of each of the ordering checker's three
 sources (E_ORDER, late E_ORDER and E_CAM_REPLACED) and one configuration
-answer. In every cycle the queue takes the cycle's E_VIOLATION records in
-slot order before it passes its oldest record on. A record is therefore
-dropped when the queue already holds 16 records, counting those of lower
-slots in its own cycle. The ordering checker keeps its records until a place
+answer. The FIFO takes one record a cycle: a configuration answer first,
+then an E_LOST record, and the other sources in turn. The queue passes on
+its oldest record from the cycle after it took it, so a record is dropped
+when the queue holds 16 records at the start of its cycle, counting those of
+lower slots in its own cycle. The ordering checker keeps its records until a place
 is free (section 5.5). Every dropped record is counted, and an E_LOST record
 with the count goes ahead of other records once more than four entries are
 free and no earlier E_LOST record is still in the FIFO. Records dropped
