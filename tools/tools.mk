@@ -8,7 +8,9 @@
 SYNTH         := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_THREADS := 4
-SYNTH_EFFORT  := medium
+# High effort also builds at medium and keeps the better netlist. On the
+# repaired RTL it gave 147,252 cells against 152,946 and a better estimate.
+SYNTH_EFFORT  := high
 SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 
 # ----------------------------------------------------------------------------
