@@ -637,8 +637,7 @@ module ats_tracer
   logic [7:0]                            fifo_level;
   logic                                  fifo_ready;
   logic [8:0]                            fifo_lost;
-  logic                                  push_lost;
-  logic                                  lost_passed;
+  logic                                  lost_taken;
   logic                                  fifo_out_valid;
   logic [EVENT_W-1:0]                    fifo_out_record;
   logic                                  fifo_out_ready;
@@ -666,11 +665,10 @@ module ats_tracer
     .busy              (fmt_busy),
     .push              (push),
     .push_record       (push_record),
-    .push_lost         (push_lost),
     .fifo_level        (fifo_level),
     .fifo_ready        (fifo_ready),
     .fifo_lost         (fifo_lost),
-    .fifo_passed       (lost_passed)
+    .lost_taken        (lost_taken)
   );
 
   event_fifo u_event_fifo (
@@ -678,8 +676,7 @@ module ats_tracer
     .wrst_n      (core_rst_n),
     .push        (push),
     .push_record (push_record),
-    .push_mark   (push_lost),
-    .mark_passed (lost_passed),
+    .lost_taken  (lost_taken),
     .level       (fifo_level),
     .ready       (fifo_ready),
     .lost        (fifo_lost),
@@ -690,6 +687,7 @@ module ats_tracer
     .out_record  (fifo_out_record),
     .out_ready   (fifo_out_ready),
     .delivered   (delivered),
+    .port_code   (ev_data[63:60]),
     .read_rst_n  (read_rst_n),
     .mem_reset_n (mem_reset_core_n),
     .rst_core_n  (rst_core_n),

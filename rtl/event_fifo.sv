@@ -2,14 +2,15 @@
 // event_fifo.sv : event record FIFO from clk_core to clk_mem
 // ============================================================================
 
-module event_fifo (
+module event_fifo
+  import ats_pkg::*;
+(
   // core side
   input  logic        wclk,
   input  logic        wrst_n,
   input  logic        push,
   input  logic [63:0] push_record,
-  input  logic        push_mark,
-  output logic        mark_passed,
+  output logic        lost_taken,
   output logic [7:0]  level,
   output logic        ready,
   output logic [8:0]  lost,
@@ -22,6 +23,7 @@ module event_fifo (
   output logic [63:0] out_record,
   input  logic        out_ready,
   input  logic        delivered,
+  input  logic [3:0]  port_code,
   output logic        read_rst_n,
   output logic        mem_reset_n,
 
@@ -161,34 +163,6 @@ module event_fifo (
     ready <= write_reset_n && write_rst_n && read_active_core;
   end
 
-  // Marked record
-  // The write side keeps the position of one marked record and reports when
-  // the delivered pointer has passed it. A reset drops the mark without a
-  // report, because the record is then flushed or discarded.
-  logic       mark_held;
-  logic [7:0] mark_position;
-  logic [7:0] mark_distance;
-  logic       mark_gone;
-
-  assign mark_distance = delivered_core - mark_position - 8'd1;
-  assign mark_gone     = mark_held && !mark_distance[7];
-
-  always_ff @(posedge wclk) begin
-    if (!write_reset_n) begin
-      mark_held   <= 1'b0;
-      mark_passed <= 1'b0;
-    end else begin
-      mark_held   <= (write_enable && push_mark) || (mark_held && !mark_gone);
-      mark_passed <= mark_gone;
-    end
-  end
-
-  always_ff @(posedge wclk) begin
-    if (write_enable && push_mark) begin
-      mark_position <= write_pointer;
-    end
-  end
-
   // The records still held count as lost when a memory reset reaches this
   // side. The registered level misses only the last write. The count is
   // registered before it meets the loss count of a core reset.
@@ -322,10 +296,72 @@ module event_fifo (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // E_LOST records taken at the port
+  // --------------------------------------------------------------------------
+  // The read side flips a toggle for every E_LOST record that the port
+  // delivers, and the write side gives a pulse for every flip it sees. Both
+  // ends stay out of a reset of either domain alone, so that the report of a
+  // record taken just before that reset still arrives. Both resets at once
+  // clear both ends, through one combined reset synchronized in each domain,
+  // so that the ends never disagree.
+
+  logic both_reset_core_n;
+  logic both_reset_mem_n;
+  logic port_lost;
+  logic lost_toggle;
+  logic lost_toggle_core;
+  logic lost_toggle_seen;
+
+  reset_sync u_both_reset_in_core (
+    .clk       (wclk),
+    .arst_n    (rst_core_n | rst_mem_n),
+    .scan_mode (scan_mode),
+    .rst_n     (both_reset_core_n)
+  );
+
+  reset_sync u_both_reset_in_mem (
+    .clk       (rclk),
+    .arst_n    (rst_core_n | rst_mem_n),
+    .scan_mode (scan_mode),
+    .rst_n     (both_reset_mem_n)
+  );
+
+  // delivered follows the transfer by one edge, and so does port_lost
+  always_ff @(posedge rclk) begin
+    port_lost <= port_code == E_LOST;
+  end
+
+  always_ff @(posedge rclk) begin
+    if (!both_reset_mem_n) begin
+      lost_toggle <= 1'b0;
+    end else if (delivered && port_lost) begin
+      lost_toggle <= !lost_toggle;
+    end
+  end
+
+  sync_2ff u_lost_taken_sync (
+    .clk   (wclk),
+    .rst_n (both_reset_core_n),
+    .d     (lost_toggle),
+    .q     (lost_toggle_core)
+  );
+
+  always_ff @(posedge wclk) begin
+    if (!both_reset_core_n) begin
+      lost_toggle_seen <= 1'b0;
+      lost_taken       <= 1'b0;
+    end else begin
+      lost_toggle_seen <= lost_toggle_core;
+      lost_taken       <= lost_toggle_core != lost_toggle_seen;
+    end
+  end
+
   // The unregistered reset opens a gated write clock, so that a memory reset
   // that arrives while the clock is stopped still reaches this side. The
   // clock also runs while records are held, which keeps level current.
   assign busy = !write_rst_n || !ready || level != 8'd0 || (lost_request_core != lost_answer)
-             || flushed != 8'd0 || lost != 9'd0 || mark_held || mark_passed;
+             || flushed != 8'd0 || lost != 9'd0 || lost_toggle_core != lost_toggle_seen
+             || lost_taken;
 
 endmodule

@@ -28,11 +28,10 @@ module event_fmt
   // FIFO write side
   output logic                   push,
   output logic [63:0]            push_record,
-  output logic                   push_lost,
   input  logic [7:0]             fifo_level,
   input  logic                   fifo_ready,
   input  logic [8:0]             fifo_lost,
-  input  logic                   fifo_passed
+  input  logic                   lost_taken
 );
 
   // --------------------------------------------------------------------------
@@ -466,19 +465,32 @@ module event_fmt
   end
 
   // E_LOST in the FIFO
-  // The count of the last E_LOST record is kept until the FIFO reports that
-  // the record has been delivered. A reset before that report discards the
-  // record, so its count is added back in the first cycle of the reset.
-  assign lost_restore = lost_out && !clear_n && !fifo_passed;
+  // The count of the last E_LOST record is kept until the port has taken the
+  // record. A clear discards the record unless the port took it first, and
+  // the report of a take just before the clear may still be crossing. So
+  // the count is added back only in the second cycle in which the FIFO is
+  // ready again, because the read side confirms its clear after that report.
+  logic lost_cleared;
+  logic ready_last;
+
+  assign lost_restore = lost_out && lost_cleared && fifo_ready && ready_last && !lost_taken;
   assign lost_back    = {32{lost_restore}} & lost_sent;
 
   always_ff @(posedge clk) begin
+    ready_last <= fifo_ready;
+  end
+
+  always_ff @(posedge clk) begin
     if (!count_reset_n) begin
-      lost_out <= 1'b0;
+      lost_out     <= 1'b0;
+      lost_cleared <= 1'b0;
     end else if (pick_lost) begin
-      lost_out <= 1'b1;
-    end else if (!clear_n || fifo_passed) begin
-      lost_out <= 1'b0;
+      lost_out     <= 1'b1;
+    end else if (lost_taken || lost_restore) begin
+      lost_out     <= 1'b0;
+      lost_cleared <= 1'b0;
+    end else if (!clear_n) begin
+      lost_cleared <= lost_out;
     end
   end
 
@@ -548,13 +560,11 @@ module event_fmt
       push           <= 1'b0;
       push_previous  <= 1'b0;
       push_untracked <= 1'b0;
-      push_lost      <= 1'b0;
       above_mask     <= '1;
     end else begin
       push           <= hold || pick_any;
       push_previous  <= push;
       push_untracked <= hold ? push_untracked : emit_untracked;
-      push_lost      <= hold ? push_lost : pick_lost;
       if (turn_pick != '0) begin
         above_mask <= ~((turn_pick << 1) - TURNS'(1));
       end
@@ -574,6 +584,6 @@ module event_fmt
              || lost_fresh_any || untracked_fresh_any
              || violation_valid != '0 || src_valid != '0
              || lost_inc != 5'd0 || untracked_inc != 4'd0 || fifo_lost != 9'd0
-             || fifo_lost_q != 9'd0 || fifo_passed;
+             || fifo_lost_q != 9'd0 || lost_taken;
 
 endmodule
