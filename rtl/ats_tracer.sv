@@ -638,6 +638,7 @@ module ats_tracer
   logic                                  fifo_ready;
   logic [8:0]                            fifo_lost;
   logic                                  lost_taken;
+  logic                                  both_reset_core_n;
   logic                                  fifo_out_valid;
   logic [EVENT_W-1:0]                    fifo_out_record;
   logic                                  fifo_out_ready;
@@ -652,6 +653,7 @@ module ats_tracer
     .clk               (clk_event),
     .rst_n             (core_rst_n),
     .mem_rst_n         (mem_reset_core_n),
+    .both_rst_n        (both_reset_core_n),
     .scan_mode         (scan_mode),
     .violation_valid   (violation_valid),
     .violation_record  (violation_record),
@@ -680,6 +682,7 @@ module ats_tracer
     .level       (fifo_level),
     .ready       (fifo_ready),
     .lost        (fifo_lost),
+    .both_rst_n  (both_reset_core_n),
     .busy        (fifo_busy),
     .rclk        (clk_mem_root),
     .rrst_n      (mem_rst_n),

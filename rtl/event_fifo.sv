@@ -14,6 +14,7 @@ module event_fifo
   output logic [7:0]  level,
   output logic        ready,
   output logic [8:0]  lost,
+  output logic        both_rst_n,
   output logic        busy,
 
   // memory side
@@ -289,7 +290,7 @@ module event_fifo
   // The loss count is registered, and only both resets at once clear it,
   // because a reset of either domain alone produces it
   always_ff @(posedge wclk) begin
-    if (!wrst_n && !mem_reset_in_core_n) begin
+    if (!both_rst_n) begin
       lost <= '0;
     end else begin
       lost <= lost_total;
@@ -304,9 +305,10 @@ module event_fifo
   // ends stay out of a reset of either domain alone, so that the report of a
   // record taken just before that reset still arrives. Both resets at once
   // clear both ends, through one combined reset synchronized in each domain,
-  // so that the ends never disagree.
+  // so that the ends never disagree. The core copy also clears the loss
+  // counts, because two resets that only meet in their synchronizers are not
+  // both resets at once.
 
-  logic both_reset_core_n;
   logic both_reset_mem_n;
   logic port_lost;
   logic lost_toggle;
@@ -317,7 +319,7 @@ module event_fifo
     .clk       (wclk),
     .arst_n    (rst_core_n | rst_mem_n),
     .scan_mode (scan_mode),
-    .rst_n     (both_reset_core_n)
+    .rst_n     (both_rst_n)
   );
 
   reset_sync u_both_reset_in_mem (
@@ -342,13 +344,13 @@ module event_fifo
 
   sync_2ff u_lost_taken_sync (
     .clk   (wclk),
-    .rst_n (both_reset_core_n),
+    .rst_n (both_rst_n),
     .d     (lost_toggle),
     .q     (lost_toggle_core)
   );
 
   always_ff @(posedge wclk) begin
-    if (!both_reset_core_n) begin
+    if (!both_rst_n) begin
       lost_toggle_seen <= 1'b0;
       lost_taken       <= 1'b0;
     end else begin

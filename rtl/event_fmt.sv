@@ -8,6 +8,7 @@ module event_fmt
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   mem_rst_n,
+  input  logic                   both_rst_n,
   input  logic                   scan_mode,
 
   // violation records of the four lowest slots with one, in slot order
@@ -62,7 +63,8 @@ module event_fmt
   // records held here, and they are counted as lost. The untracked count
   // follows the core reset alone. The loss count survives a reset of either
   // domain alone, because the records lost to that reset are counted into
-  // it, and only both resets at once clear it.
+  // it, and only both resets at once clear it. That reset comes from the
+  // two reset pins combined before one synchronizer.
 
   logic reset_n;
   logic clear_n;
@@ -71,7 +73,7 @@ module event_fmt
   always_ff @(posedge clk) begin
     reset_n       <= rst_n;
     clear_n       <= rst_n && mem_rst_n;
-    count_reset_n <= rst_n || mem_rst_n;
+    count_reset_n <= both_rst_n;
   end
 
   // --------------------------------------------------------------------------
