@@ -53,9 +53,16 @@ module event_fifo
   // --------------------------------------------------------------------------
   // A reset of either domain clears both sides. Each raw reset is
   // synchronized into the other domain here, beside the domain's own reset.
+  //
+  // The loss counts and the reports that carry them across survive a reset
+  // of either domain alone. Only both reset pins low at once clear them,
+  // through one combined reset synchronized into each domain, so that both
+  // ends of every report are cleared together, and two resets that meet
+  // only in their synchronizers clear nothing.
 
   logic mem_reset_in_core_n;
   logic core_reset_in_mem_n;
+  logic both_reset_mem_n;
   logic write_rst_n;
   logic write_reset_n;
   logic read_reset_n;
@@ -72,6 +79,20 @@ module event_fifo
     .arst_n    (rst_core_n),
     .scan_mode (scan_mode),
     .rst_n     (core_reset_in_mem_n)
+  );
+
+  reset_sync u_both_reset_in_core (
+    .clk       (wclk),
+    .arst_n    (rst_core_n | rst_mem_n),
+    .scan_mode (scan_mode),
+    .rst_n     (both_rst_n)
+  );
+
+  reset_sync u_both_reset_in_mem (
+    .clk       (rclk),
+    .arst_n    (rst_core_n | rst_mem_n),
+    .scan_mode (scan_mode),
+    .rst_n     (both_reset_mem_n)
   );
 
   assign write_rst_n = wrst_n & mem_reset_in_core_n;
@@ -225,9 +246,7 @@ module event_fifo
   // --------------------------------------------------------------------------
   // The read side counts what a core reset discards and passes the count to
   // the core side by a request toggle. The count is held stable until the
-  // core side has answered. Both ends of the toggle are reset by the memory
-  // reset alone, each through its own domain's copy, because a core reset is
-  // what makes the count and must leave the handshake running.
+  // core side has answered.
 
   logic [7:0] discarded;
   logic [7:0] lost_mem;
@@ -242,7 +261,7 @@ module event_fifo
   assign lost_pending = lost_request != lost_answer_mem;
 
   always_ff @(posedge rclk) begin
-    if (!rrst_n) begin
+    if (!both_reset_mem_n) begin
       lost_mem     <= '0;
       lost_hold    <= '0;
       lost_request <= 1'b0;
@@ -264,20 +283,20 @@ module event_fifo
 
   sync_2ff u_lost_request_sync (
     .clk   (wclk),
-    .rst_n (mem_reset_in_core_n),
+    .rst_n (both_rst_n),
     .d     (lost_request),
     .q     (lost_request_core)
   );
 
   sync_2ff u_lost_answer_sync (
     .clk   (rclk),
-    .rst_n (rrst_n),
+    .rst_n (both_reset_mem_n),
     .d     (lost_answer),
     .q     (lost_answer_mem)
   );
 
   always_ff @(posedge wclk) begin
-    if (!mem_reset_in_core_n) begin
+    if (!both_rst_n) begin
       lost_answer <= 1'b0;
     end else begin
       lost_answer <= lost_request_core;
@@ -303,31 +322,12 @@ module event_fifo
   // The read side flips a toggle for every E_LOST record that the port
   // delivers, and the write side gives a pulse for every flip it sees. Both
   // ends stay out of a reset of either domain alone, so that the report of a
-  // record taken just before that reset still arrives. Both resets at once
-  // clear both ends, through one combined reset synchronized in each domain,
-  // so that the ends never disagree. The core copy also clears the loss
-  // counts, because two resets that only meet in their synchronizers are not
-  // both resets at once.
+  // record taken just before that reset still arrives.
 
-  logic both_reset_mem_n;
   logic port_lost;
   logic lost_toggle;
   logic lost_toggle_core;
   logic lost_toggle_seen;
-
-  reset_sync u_both_reset_in_core (
-    .clk       (wclk),
-    .arst_n    (rst_core_n | rst_mem_n),
-    .scan_mode (scan_mode),
-    .rst_n     (both_rst_n)
-  );
-
-  reset_sync u_both_reset_in_mem (
-    .clk       (rclk),
-    .arst_n    (rst_core_n | rst_mem_n),
-    .scan_mode (scan_mode),
-    .rst_n     (both_reset_mem_n)
-  );
 
   // delivered follows the transfer by one edge, and so does port_lost
   always_ff @(posedge rclk) begin
