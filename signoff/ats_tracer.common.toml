@@ -49,6 +49,11 @@ from   = ["u_event_fifo.lost_request", "u_event_fifo.lost_answer", "u_event_fifo
 reason = "request and answer toggles of the lost count, and the read side's ready level"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_event_fifo.lost_toggle"]
+reason = "toggle of the read side, flipped once for every E_LOST record that the event port delivers"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_event_fifo.lost_hold"]
 to     = ["u_event_fifo.lost"]
