@@ -469,9 +469,10 @@ module event_fmt
   // E_LOST in the FIFO
   // The count of the last E_LOST record is kept until the port has taken the
   // record. A clear discards the record unless the port took it first, and
-  // the report of a take just before the clear may still be crossing. So
-  // the count is added back only in the second cycle in which the FIFO is
-  // ready again, because the read side confirms its clear after that report.
+  // the report of a take just before the clear may still be crossing. The
+  // read side confirms its clear two clk_mem edges or more after such a
+  // take, so the count is added back in the second cycle in which the FIFO
+  // is ready again, which allows for a report that resolves a cycle late.
   logic lost_cleared;
   logic ready_last;
 
