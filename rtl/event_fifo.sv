@@ -2,17 +2,19 @@
 // event_fifo.sv : event record FIFO from clk_core to clk_mem
 // ============================================================================
 
-module event_fifo (
+module event_fifo
+  import ats_pkg::*;
+(
   // core side
   input  logic        wclk,
   input  logic        wrst_n,
   input  logic        push,
   input  logic [63:0] push_record,
-  input  logic        push_mark,
-  output logic        mark_passed,
+  output logic        lost_taken,
   output logic [7:0]  level,
   output logic        ready,
   output logic [8:0]  lost,
+  output logic        both_rst_n,
   output logic        busy,
 
   // memory side
@@ -22,6 +24,7 @@ module event_fifo (
   output logic [63:0] out_record,
   input  logic        out_ready,
   input  logic        delivered,
+  input  logic [3:0]  port_code,
   output logic        read_rst_n,
   output logic        mem_reset_n,
 
@@ -50,9 +53,16 @@ module event_fifo (
   // --------------------------------------------------------------------------
   // A reset of either domain clears both sides. Each raw reset is
   // synchronized into the other domain here, beside the domain's own reset.
+  //
+  // The loss counts and the reports that carry them across survive a reset
+  // of either domain alone. Only both reset pins low at once clear them,
+  // through one combined reset synchronized into each domain, so that both
+  // ends of every report are cleared together, and two resets that meet
+  // only in their synchronizers clear nothing.
 
   logic mem_reset_in_core_n;
   logic core_reset_in_mem_n;
+  logic both_reset_mem_n;
   logic write_rst_n;
   logic write_reset_n;
   logic read_reset_n;
@@ -69,6 +79,20 @@ module event_fifo (
     .arst_n    (rst_core_n),
     .scan_mode (scan_mode),
     .rst_n     (core_reset_in_mem_n)
+  );
+
+  reset_sync u_both_reset_in_core (
+    .clk       (wclk),
+    .arst_n    (rst_core_n | rst_mem_n),
+    .scan_mode (scan_mode),
+    .rst_n     (both_rst_n)
+  );
+
+  reset_sync u_both_reset_in_mem (
+    .clk       (rclk),
+    .arst_n    (rst_core_n | rst_mem_n),
+    .scan_mode (scan_mode),
+    .rst_n     (both_reset_mem_n)
   );
 
   assign write_rst_n = wrst_n & mem_reset_in_core_n;
@@ -161,34 +185,6 @@ module event_fifo (
     ready <= write_reset_n && write_rst_n && read_active_core;
   end
 
-  // Marked record
-  // The write side keeps the position of one marked record and reports when
-  // the delivered pointer has passed it. A reset drops the mark without a
-  // report, because the record is then flushed or discarded.
-  logic       mark_held;
-  logic [7:0] mark_position;
-  logic [7:0] mark_distance;
-  logic       mark_gone;
-
-  assign mark_distance = delivered_core - mark_position - 8'd1;
-  assign mark_gone     = mark_held && !mark_distance[7];
-
-  always_ff @(posedge wclk) begin
-    if (!write_reset_n) begin
-      mark_held   <= 1'b0;
-      mark_passed <= 1'b0;
-    end else begin
-      mark_held   <= (write_enable && push_mark) || (mark_held && !mark_gone);
-      mark_passed <= mark_gone;
-    end
-  end
-
-  always_ff @(posedge wclk) begin
-    if (write_enable && push_mark) begin
-      mark_position <= write_pointer;
-    end
-  end
-
   // The records still held count as lost when a memory reset reaches this
   // side. The registered level misses only the last write. The count is
   // registered before it meets the loss count of a core reset.
@@ -250,9 +246,7 @@ module event_fifo (
   // --------------------------------------------------------------------------
   // The read side counts what a core reset discards and passes the count to
   // the core side by a request toggle. The count is held stable until the
-  // core side has answered. Both ends of the toggle are reset by the memory
-  // reset alone, each through its own domain's copy, because a core reset is
-  // what makes the count and must leave the handshake running.
+  // core side has answered.
 
   logic [7:0] discarded;
   logic [7:0] lost_mem;
@@ -267,7 +261,7 @@ module event_fifo (
   assign lost_pending = lost_request != lost_answer_mem;
 
   always_ff @(posedge rclk) begin
-    if (!rrst_n) begin
+    if (!both_reset_mem_n) begin
       lost_mem     <= '0;
       lost_hold    <= '0;
       lost_request <= 1'b0;
@@ -289,20 +283,20 @@ module event_fifo (
 
   sync_2ff u_lost_request_sync (
     .clk   (wclk),
-    .rst_n (mem_reset_in_core_n),
+    .rst_n (both_rst_n),
     .d     (lost_request),
     .q     (lost_request_core)
   );
 
   sync_2ff u_lost_answer_sync (
     .clk   (rclk),
-    .rst_n (rrst_n),
+    .rst_n (both_reset_mem_n),
     .d     (lost_answer),
     .q     (lost_answer_mem)
   );
 
   always_ff @(posedge wclk) begin
-    if (!mem_reset_in_core_n) begin
+    if (!both_rst_n) begin
       lost_answer <= 1'b0;
     end else begin
       lost_answer <= lost_request_core;
@@ -315,10 +309,53 @@ module event_fifo (
   // The loss count is registered, and only both resets at once clear it,
   // because a reset of either domain alone produces it
   always_ff @(posedge wclk) begin
-    if (!wrst_n && !mem_reset_in_core_n) begin
+    if (!both_rst_n) begin
       lost <= '0;
     end else begin
       lost <= lost_total;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // E_LOST records taken at the port
+  // --------------------------------------------------------------------------
+  // The read side flips a toggle for every E_LOST record that the port
+  // delivers, and the write side gives a pulse for every flip it sees. Both
+  // ends stay out of a reset of either domain alone, so that the report of a
+  // record taken just before that reset still arrives.
+
+  logic port_lost;
+  logic lost_toggle;
+  logic lost_toggle_core;
+  logic lost_toggle_seen;
+
+  // delivered follows the transfer by one edge, and so does port_lost
+  always_ff @(posedge rclk) begin
+    port_lost <= port_code == E_LOST;
+  end
+
+  always_ff @(posedge rclk) begin
+    if (!both_reset_mem_n) begin
+      lost_toggle <= 1'b0;
+    end else if (delivered && port_lost) begin
+      lost_toggle <= !lost_toggle;
+    end
+  end
+
+  sync_2ff u_lost_taken_sync (
+    .clk   (wclk),
+    .rst_n (both_rst_n),
+    .d     (lost_toggle),
+    .q     (lost_toggle_core)
+  );
+
+  always_ff @(posedge wclk) begin
+    if (!both_rst_n) begin
+      lost_toggle_seen <= 1'b0;
+      lost_taken       <= 1'b0;
+    end else begin
+      lost_toggle_seen <= lost_toggle_core;
+      lost_taken       <= lost_toggle_core != lost_toggle_seen;
     end
   end
 
@@ -326,6 +363,7 @@ module event_fifo (
   // that arrives while the clock is stopped still reaches this side. The
   // clock also runs while records are held, which keeps level current.
   assign busy = !write_rst_n || !ready || level != 8'd0 || (lost_request_core != lost_answer)
-             || flushed != 8'd0 || lost != 9'd0 || mark_held || mark_passed;
+             || flushed != 8'd0 || lost != 9'd0 || lost_toggle_core != lost_toggle_seen
+             || lost_taken;
 
 endmodule

@@ -8,6 +8,7 @@ module event_fmt
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   mem_rst_n,
+  input  logic                   both_rst_n,
   input  logic                   scan_mode,
 
   // violation records of the four lowest slots with one, in slot order
@@ -28,11 +29,10 @@ module event_fmt
   // FIFO write side
   output logic                   push,
   output logic [63:0]            push_record,
-  output logic                   push_lost,
   input  logic [7:0]             fifo_level,
   input  logic                   fifo_ready,
   input  logic [8:0]             fifo_lost,
-  input  logic                   fifo_passed
+  input  logic                   lost_taken
 );
 
   // --------------------------------------------------------------------------
@@ -63,7 +63,8 @@ module event_fmt
   // records held here, and they are counted as lost. The untracked count
   // follows the core reset alone. The loss count survives a reset of either
   // domain alone, because the records lost to that reset are counted into
-  // it, and only both resets at once clear it.
+  // it, and only both resets at once clear it. That reset comes from the
+  // two reset pins combined before one synchronizer.
 
   logic reset_n;
   logic clear_n;
@@ -72,7 +73,7 @@ module event_fmt
   always_ff @(posedge clk) begin
     reset_n       <= rst_n;
     clear_n       <= rst_n && mem_rst_n;
-    count_reset_n <= rst_n || mem_rst_n;
+    count_reset_n <= both_rst_n;
   end
 
   // --------------------------------------------------------------------------
@@ -466,19 +467,33 @@ module event_fmt
   end
 
   // E_LOST in the FIFO
-  // The count of the last E_LOST record is kept until the FIFO reports that
-  // the record has been delivered. A reset before that report discards the
-  // record, so its count is added back in the first cycle of the reset.
-  assign lost_restore = lost_out && !clear_n && !fifo_passed;
+  // The count of the last E_LOST record is kept until the port has taken the
+  // record. A clear discards the record unless the port took it first, and
+  // the report of a take just before the clear may still be crossing. The
+  // read side confirms its clear two clk_mem edges or more after such a
+  // take, so the count is added back in the second cycle in which the FIFO
+  // is ready again, which allows for a report that resolves a cycle late.
+  logic lost_cleared;
+  logic ready_last;
+
+  assign lost_restore = lost_out && lost_cleared && fifo_ready && ready_last && !lost_taken;
   assign lost_back    = {32{lost_restore}} & lost_sent;
 
   always_ff @(posedge clk) begin
+    ready_last <= fifo_ready;
+  end
+
+  always_ff @(posedge clk) begin
     if (!count_reset_n) begin
-      lost_out <= 1'b0;
+      lost_out     <= 1'b0;
+      lost_cleared <= 1'b0;
     end else if (pick_lost) begin
-      lost_out <= 1'b1;
-    end else if (!clear_n || fifo_passed) begin
-      lost_out <= 1'b0;
+      lost_out     <= 1'b1;
+    end else if (lost_taken || lost_restore) begin
+      lost_out     <= 1'b0;
+      lost_cleared <= 1'b0;
+    end else if (!clear_n) begin
+      lost_cleared <= lost_out;
     end
   end
 
@@ -548,13 +563,11 @@ module event_fmt
       push           <= 1'b0;
       push_previous  <= 1'b0;
       push_untracked <= 1'b0;
-      push_lost      <= 1'b0;
       above_mask     <= '1;
     end else begin
       push           <= hold || pick_any;
       push_previous  <= push;
       push_untracked <= hold ? push_untracked : emit_untracked;
-      push_lost      <= hold ? push_lost : pick_lost;
       if (turn_pick != '0) begin
         above_mask <= ~((turn_pick << 1) - TURNS'(1));
       end
@@ -574,6 +587,6 @@ module event_fmt
              || lost_fresh_any || untracked_fresh_any
              || violation_valid != '0 || src_valid != '0
              || lost_inc != 5'd0 || untracked_inc != 4'd0 || fifo_lost != 9'd0
-             || fifo_lost_q != 9'd0 || fifo_passed;
+             || fifo_lost_q != 9'd0 || lost_taken;
 
 endmodule
