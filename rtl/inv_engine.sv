@@ -146,6 +146,7 @@ module inv_engine
     logic                    mark;
     logic                    late;
     logic [INV_NUMBER_W-1:0] late_number;
+    logic [INV_NUMBERS-1:0]  late_rest;
     logic [ITAG_COUNT-1:0]   set;
     logic [INV_NUMBERS-1:0]  open;
     logic                    share;
@@ -546,6 +547,8 @@ module inv_engine
   logic [1:0][ROW_W-1:0]     history_row_q;
 
   logic                      pass_needed;
+  logic                      pass_hold;
+  logic                      fill_hold;
   logic [ROW_W-1:0]          fill_row;
   logic                      fill_conflict;
   logic                      start_pass;
@@ -575,10 +578,10 @@ module inv_engine
     if (!clear_active && !phase_q) begin
       if (probe_turn) begin
         start_probe = 1'b1;
-      end else if (pass_needed && (yielded_q || !fill_held_q || fill_taken_q || fill_conflict ||
-                                   fill_row == pass_ptr_q)) begin
+      end else if (pass_needed && !pass_hold &&
+                   (yielded_q || !fill_held_q || fill_taken_q || fill_conflict || fill_row == pass_ptr_q)) begin
         start_pass = 1'b1;
-      end else if (fill_held_q && !fill_taken_q && !fill_conflict) begin
+      end else if (fill_held_q && !fill_taken_q && !fill_conflict && !fill_hold) begin
         start_fill = 1'b1;
       end
     end
@@ -967,6 +970,7 @@ module inv_engine
     decided.open        = decide_open;
     decided.late        = decide_late != '0;
     decided.late_number = lowest_number(decide_late);
+    decided.late_rest   = compared_q.valid ? decide_late & (decide_late - 1'b1) : '0;
     decided.share       = decide_pending || decide_shared;
     decided.shared      = decide_shared;
     if (decide_stale) begin
@@ -998,6 +1002,7 @@ module inv_engine
       decided_q.upd   <= 1'b0;
       decided_q.share <= 1'b0;
       decided_q.mark  <= 1'b0;
+      decided_q.late_rest <= '0;
     end else begin
       decided_q <= decided;
     end
@@ -1398,6 +1403,93 @@ module inv_engine
   assign unfinished_closed = (closed_q | closing_numbers) & (marking_q | marking_before_q);
   assign flush_now         = clear_active && clear_row == '0 && unfinished_closed != '0;
 
+  // Other late numbers of a record
+  // The checker takes one late number a mark, so a record with more than one
+  // sends the lowest with its own mark and queues the rest. The queue sends
+  // one number a cycle in notes that carry no mark. Pass frames stop while
+  // it holds any, and fill frames once it holds two, which bounds it by the
+  // frames already started. Visits wait behind it, or they would let go of
+  // the reads that the queued numbers report.
+  localparam int RESIDUES = 8;
+  localparam int VISITS   = 4;
+
+  logic [RESIDUES-1:0][ENTRY_W-1:0]     residue_entry_q;
+  logic [RESIDUES-1:0][INV_NUMBERS-1:0] residue_numbers_q;
+  logic [$clog2(RESIDUES+1)-1:0]        residue_count_q;
+  logic [VISITS-1:0][ROW_W-1:0]         visit_queue_q;
+  logic [$clog2(VISITS+1)-1:0]          visit_count_q;
+  logic [INV_NUMBERS-1:0]               residue_new;
+  logic                                 residue_push;
+  logic                                 residue_send;
+  logic [INV_NUMBERS-1:0]               residue_left;
+  logic                                 residue_active;
+  logic                                 visit_send;
+  logic                                 visit_queued;
+
+  assign pass_hold      = residue_count_q != '0 || decided_q.late_rest != '0;
+  assign fill_hold      = residue_count_q > 1;
+  assign residue_active = residue_count_q != '0 || visit_count_q != '0;
+
+  always_comb begin
+    residue_new = '0;
+    if (decided_q.mark && decided_q.late) begin
+      residue_new = decided_q.late_rest | flight_numbers;
+    end else if (flight_late) begin
+      residue_new = flight_numbers & (flight_numbers - 1'b1);
+    end
+  end
+
+  assign residue_push = residue_new != '0 && !flush_now;
+  assign residue_send = residue_count_q != '0 && !decided_q.mark && !clear_active;
+  assign residue_left = residue_numbers_q[0] & (residue_numbers_q[0] - 1'b1);
+  // A visit goes only when nothing is queued in front of it.
+  assign visit_queued = visit_after_q && (residue_count_q != '0 || residue_push || visit_count_q != '0);
+  assign visit_send   = residue_count_q == '0 && !residue_push && visit_count_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || clear_active) begin
+      residue_count_q <= '0;
+      visit_count_q   <= '0;
+    end else begin
+      if (residue_push) begin
+        residue_count_q <= residue_count_q + 1'b1;
+      end else if (residue_send && residue_left == '0) begin
+        residue_count_q <= residue_count_q - 1'b1;
+      end
+      visit_count_q <= visit_count_q + ($clog2(VISITS+1))'(visit_queued) - ($clog2(VISITS+1))'(visit_send);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (residue_push) begin
+      residue_entry_q[residue_count_q]   <= decided_q.entry;
+      residue_numbers_q[residue_count_q] <= residue_new;
+    end else if (residue_send) begin
+      if (residue_left == '0) begin
+        for (int r = 0; r < RESIDUES - 1; r++) begin
+          residue_entry_q[r]   <= residue_entry_q[r + 1];
+          residue_numbers_q[r] <= residue_numbers_q[r + 1];
+        end
+      end else begin
+        residue_numbers_q[0] <= residue_left;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [$clog2(VISITS+1)-1:0] position;
+    position = visit_count_q;
+    if (visit_send) begin
+      for (int v = 0; v < VISITS - 1; v++) begin
+        visit_queue_q[v] <= visit_queue_q[v + 1];
+      end
+      position = position - 1'b1;
+    end
+    if (visit_queued) begin
+      visit_queue_q[position] <= visit_after_row_q;
+    end
+  end
+
   // A mark decided while its number closed would reach the CAM after the
   // close, so its closing ITags are taken off and it goes as a late mark.
   always_comb begin
@@ -1409,8 +1501,14 @@ module inv_engine
     note_new.late_number   = decided_q.late ? decided_q.late_number :
                              flight_late    ? lowest_number(flight_numbers) :
                                               lowest_number(unfinished_closed);
-    note_new.visit         = visit_after_q;
-    note_new.row           = visit_after_row_q;
+    if (residue_send) begin
+      note_new.mark        = 1'b1;
+      note_new.entry       = residue_entry_q[0];
+      note_new.late        = 1'b1;
+      note_new.late_number = lowest_number(residue_numbers_q[0]);
+    end
+    note_new.visit         = visit_send || (visit_after_q && !visit_queued);
+    note_new.row           = visit_send ? visit_queue_q[0] : visit_after_row_q;
   end
 
   always_ff @(posedge clk) begin
@@ -1452,11 +1550,11 @@ module inv_engine
     if (reset_q) begin
       window_history_q <= '0;
     end else begin
-      window_history_q <= {window_history_q[2*MARK_DELAY-2:0], ahead_valid};
+      window_history_q <= {window_history_q[2*MARK_DELAY-2:0], ahead_valid || residue_active};
     end
   end
 
-  assign settle = !ahead_valid && window_history_q == '0;
+  assign settle = !ahead_valid && !residue_active && window_history_q == '0;
 
   // The clearing pass empties the index before the pass has marked every
   // read of a range still marking, so at its first cycle the checker is
@@ -1491,7 +1589,7 @@ module inv_engine
   always_comb begin
     pipes_active = frame_read_q.valid || frame_row_q.valid || compared_q.valid ||
                    decided_q.valid || fill_held_q || retire_count_q != '0 ||
-                   close_valid_q != '0 || r3_judged_q != '0 || ahead_valid;
+                   close_valid_q != '0 || r3_judged_q != '0 || ahead_valid || residue_active;
     for (int d = 0; d < MARK_DELAY; d++) begin
       pipes_active = pipes_active || note_q[d].mark || note_q[d].visit;
     end
