@@ -1406,10 +1406,10 @@ module inv_engine
   // Other late numbers of a record
   // The checker takes one late number a mark, so a record with more than one
   // sends the lowest with its own mark and queues the rest. The queue sends
-  // one number a cycle in notes that carry no mark. Pass frames stop while
-  // it holds any, and fill frames once it holds two, which bounds it by the
-  // frames already started. Visits wait behind it, or they would let go of
-  // the reads that the queued numbers report.
+  // one number a cycle in notes that carry no mark. Visits wait behind it,
+  // or they would let go of the reads that the queued numbers report. Pass
+  // frames stop while two records or two visits wait, and fill frames while
+  // three records wait, so the frames already started fit in both queues.
   localparam int RESIDUES = 8;
   localparam int VISITS   = 4;
 
@@ -1426,8 +1426,8 @@ module inv_engine
   logic                                 visit_send;
   logic                                 visit_queued;
 
-  assign pass_hold      = residue_count_q != '0 || decided_q.late_rest != '0;
-  assign fill_hold      = residue_count_q > 1;
+  assign pass_hold      = residue_count_q > 1 || visit_count_q > 1;
+  assign fill_hold      = residue_count_q > 2;
   assign residue_active = residue_count_q != '0 || visit_count_q != '0;
 
   always_comb begin
