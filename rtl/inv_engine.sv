@@ -547,6 +547,7 @@ module inv_engine
   logic [1:0][ROW_W-1:0]     history_row_q;
 
   logic                      pass_needed;
+  logic                      pass_wait;
   logic                      pass_hold;
   logic                      fill_hold;
   logic [ROW_W-1:0]          fill_row;
@@ -579,7 +580,8 @@ module inv_engine
       if (probe_turn) begin
         start_probe = 1'b1;
       end else if (pass_needed && !pass_hold &&
-                   (yielded_q || !fill_held_q || fill_taken_q || fill_conflict || fill_row == pass_ptr_q)) begin
+                   (yielded_q || (!pass_wait && (!fill_held_q || fill_taken_q || fill_conflict ||
+                                                 fill_row == pass_ptr_q)))) begin
         start_pass = 1'b1;
       end else if (fill_held_q && !fill_taken_q && !fill_conflict && !fill_hold) begin
         start_fill = 1'b1;
@@ -724,7 +726,7 @@ module inv_engine
         history_row_q   <= {history_row_q[0], frame_new.row};
         if (start_pass) begin
           yielded_q <= 1'b0;
-        end else if (start_fill || start_probe) begin
+        end else if (start_fill || start_probe || (pass_needed && pass_wait)) begin
           yielded_q <= 1'b1;
         end
       end
@@ -1406,10 +1408,14 @@ module inv_engine
   // Other late numbers of a record
   // The checker takes one late number a mark, so a record with more than one
   // sends the lowest with its own mark and queues the rest. The queue sends
-  // one number a cycle in notes that carry no mark. Visits wait behind it,
-  // or they would let go of the reads that the queued numbers report. Pass
-  // frames stop while two records or two visits wait, and fill frames while
-  // three records wait, so the frames already started fit in both queues.
+  // one number a cycle in notes that carry no mark. A visit waits while a
+  // queued record is on its row, or it would let go of the reads that the
+  // queued numbers report. While anything waits, and for eight cycles after
+  // the queue last moved, the pass gives up every frame that it may yield.
+  // Records of a lap that are late for two numbers then queue no faster than
+  // they leave, and the lap stays within its bound. Pass
+  // and fill frames stop while three records or two visits wait, so the
+  // frames already started fit in both queues.
   localparam int RESIDUES = 8;
   localparam int VISITS   = 4;
 
@@ -1418,6 +1424,7 @@ module inv_engine
   logic [$clog2(RESIDUES+1)-1:0]        residue_count_q;
   logic [VISITS-1:0][ROW_W-1:0]         visit_queue_q;
   logic [$clog2(VISITS+1)-1:0]          visit_count_q;
+  logic [2:0]                           residue_recent_q;
   logic [INV_NUMBERS-1:0]               residue_new;
   logic                                 residue_push;
   logic                                 residue_send;
@@ -1426,8 +1433,9 @@ module inv_engine
   logic                                 visit_send;
   logic                                 visit_queued;
 
-  assign pass_hold      = residue_count_q > 1 || visit_count_q > 1;
-  assign fill_hold      = residue_count_q > 2;
+  assign pass_wait      = residue_count_q != '0 || visit_count_q != '0 || residue_recent_q != '0;
+  assign pass_hold      = residue_count_q > 2 || visit_count_q > 1;
+  assign fill_hold      = pass_hold;
   assign residue_active = residue_count_q != '0 || visit_count_q != '0;
 
   always_comb begin
@@ -1442,15 +1450,31 @@ module inv_engine
   assign residue_push = residue_new != '0 && !flush_now;
   assign residue_send = residue_count_q != '0 && !decided_q.mark && !clear_active;
   assign residue_left = residue_numbers_q[0] & (residue_numbers_q[0] - 1'b1);
-  // A visit goes only when nothing is queued in front of it.
-  assign visit_queued = visit_after_q && (residue_count_q != '0 || residue_push || visit_count_q != '0);
-  assign visit_send   = residue_count_q == '0 && !residue_push && visit_count_q != '0;
+  function automatic logic row_waits(input logic [ROW_W-1:0] row);
+    logic waits;
+    waits = residue_push && decided_q.entry[ENTRY_W-1:1] == row;
+    for (int r = 0; r < RESIDUES; r++) begin
+      if (residue_count_q > r && residue_entry_q[r][ENTRY_W-1:1] == row) begin
+        waits = 1'b1;
+      end
+    end
+    return waits;
+  endfunction
+
+  assign visit_queued = visit_after_q && (visit_count_q != '0 || row_waits(visit_after_row_q));
+  assign visit_send   = visit_count_q != '0 && !row_waits(visit_queue_q[0]);
 
   always_ff @(posedge clk) begin
     if (reset_q || clear_active) begin
-      residue_count_q <= '0;
-      visit_count_q   <= '0;
+      residue_count_q  <= '0;
+      visit_count_q    <= '0;
+      residue_recent_q <= '0;
     end else begin
+      if (residue_push || residue_send) begin
+        residue_recent_q <= '1;
+      end else if (residue_recent_q != '0) begin
+        residue_recent_q <= residue_recent_q - 1'b1;
+      end
       if (residue_push) begin
         residue_count_q <= residue_count_q + 1'b1;
       end else if (residue_send && residue_left == '0) begin
