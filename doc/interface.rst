@@ -539,7 +539,11 @@ and the PASIDs match. The PASIDs match when the invalidation is global, when
 both carry the same PASID, or when neither carries one. A covered translation
 becomes pending on the invalidation and stale once the invalidation is
 complete. An invalidation is marking from its request until the pass has
-gone once round the index, which takes at most 1,024 cycles. It is retiring
+gone once round the index, which takes at most 1,024 cycles. A lap on which
+translations are late for more than one invalidation each (section 5.5) can
+take longer, because the pass gives up frames to report them. While three
+such translations wait to be reported, fills also wait, and a fill can then
+be seen after its bound. It is retiring
 from its completion until the pass has gone round once more after both
 events, and its number is then free. When an invalidation retires, every
 live translation in its range is made stale.
@@ -604,8 +608,10 @@ invalidation completion closes its ITag is reported once by an E_ORDER
 record. The record has late = 0 when the read carried the ITag at the completion. It has
 late = 1 when the completion came before the invalidation's pass reached the
 read's translation. The pass then reports the read when it gets there,
-within 1,024 cycles of the invalidation request, even if the read has
-completed or been replaced in the meantime. Reads held at a HASH_SEED write
+within 1,024 cycles of the invalidation request unless section 5.4 allows a
+longer lap, even if the read has completed or been replaced in the meantime.
+A read on a translation that is late for several invalidations in this way
+gets one record for each of them. Reads held at a HASH_SEED write
 are reported by the rules in section 8, with bit 53 (seed) set.
 
 The checker keeps the reads that wait for the pass for the early completions
@@ -615,7 +621,8 @@ waiting for either may then be reported late for the ITags of both.
 
 E_ORDER records wait in groups, one for each header cycle whose completions
 close ITags and one for each step of the pass that reports reads late, and
-the checker holds four groups. A group made while four are held joins the
+the checker holds four groups. The pass takes one step for each invalidation
+for which a translation is late. A group made while four are held joins the
 newest if both are late with the same ITag, or neither is late, and no read
 is in both. Its records then leave in any order with those of the newest.
 Otherwise its records are dropped and counted (section 6.3). Up to four

@@ -382,7 +382,8 @@ stale and its live bit is cleared. Fills merge into the write-back of their
 row or take a frame of their own. The mirror's source reads take a frame
 without a write-back, ahead of fill frames. The pass yields at most every
 other frame to fills and source reads, so 256 rows take at most 1,024 cycles
-and an invalidation is fully marked within 1,024 cycles of its arrival.
+and an invalidation is fully marked within 1,024 cycles of its arrival. The
+queue of late numbers below can stop the pass for longer.
 
 A closed number stays in the pass until it is freed, so its retiring lap
 writes stale every live record in its range, including one pending on
@@ -449,6 +450,22 @@ the marking over, but that record's decision is late for it, so this close
 counts as early too. The last rows of a lap are seen by the lookups three
 cycles after their compare, so a completion in the cycle of the lap's last
 compare, or in the cycle after, keeps the unresolved window open until then.
+
+A record can be late for several invalidations in one visit, when more than
+one range that covers it closed before the pass got there or closed in the
+cycle of its decision. The checker takes one late number a mark, so the
+record's own mark carries the lowest number and the others wait in a queue
+of eight records. The queue sends one number a cycle, lowest first, in the
+cycles whose note carries no mark. The visit of a row waits in a queue of
+four while a queued record is on that row, because the visit lets go of the
+reads that those numbers report, and settle waits until both queues are
+empty. While the queue holds anything, and for eight cycles after it last
+moved, the pass gives up every frame that it may yield, so records that are
+late for two invalidations queue no faster than they leave and the lap stays
+close to 1,024 cycles. Pass and fill frames stop while three records or two
+visits wait, which leaves room for the frames already started. Records late
+for three or more invalidations, or fill frames that take the yielded frames,
+can therefore lengthen the lap beyond 1,024 cycles, and fills can then wait.
 
 The comparators are enabled only for ranges that are being marked or closed.
 The engine has its own root gate, and the registers of its numbers are
