@@ -462,8 +462,9 @@ reads that those numbers report, and settle waits until both queues are
 empty. While the queue holds anything, and for eight cycles after it last
 moved, the pass gives up every frame that it may yield, so records that are
 late for two invalidations queue no faster than they leave and the lap stays
-close to 1,024 cycles. Pass and fill frames stop while three records or two
-visits wait, which leaves room for the frames already started. Records late
+close to 1,024 cycles. Pass frames stop while three records or two visits
+wait, and fill frames while three records wait, which leaves room for the
+frames already started. Records late
 for three or more invalidations, or fill frames that take the yielded frames,
 can therefore lengthen the lap beyond 1,024 cycles, and fills can then wait.
 

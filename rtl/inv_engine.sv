@@ -1411,11 +1411,11 @@ module inv_engine
   // one number a cycle in notes that carry no mark. A visit waits while a
   // queued record is on its row, or it would let go of the reads that the
   // queued numbers report. While anything waits, and for eight cycles after
-  // the queue last moved, the pass gives up every frame that it may yield.
-  // Records of a lap that are late for two numbers then queue no faster than
-  // they leave, and the lap stays within its bound. Pass
-  // and fill frames stop while three records or two visits wait, so the
-  // frames already started fit in both queues.
+  // the queue last moved, the pass gives up every frame that it may yield,
+  // so records late for two numbers queue no faster than they leave. Pass
+  // frames stop while three records or two visits wait, and fill frames
+  // while three records wait, so the frames already started fit in both
+  // queues.
   localparam int RESIDUES = 8;
   localparam int VISITS   = 4;
 
@@ -1435,7 +1435,7 @@ module inv_engine
 
   assign pass_wait      = residue_count_q != '0 || visit_count_q != '0 || residue_recent_q != '0;
   assign pass_hold      = residue_count_q > 2 || visit_count_q > 1;
-  assign fill_hold      = pass_hold;
+  assign fill_hold      = residue_count_q > 2;
   assign residue_active = residue_count_q != '0 || visit_count_q != '0;
 
   always_comb begin
@@ -1450,6 +1450,7 @@ module inv_engine
   assign residue_push = residue_new != '0 && !flush_now;
   assign residue_send = residue_count_q != '0 && !decided_q.mark && !clear_active;
   assign residue_left = residue_numbers_q[0] & (residue_numbers_q[0] - 1'b1);
+
   function automatic logic row_waits(input logic [ROW_W-1:0] row);
     logic waits;
     waits = residue_push && decided_q.entry[ENTRY_W-1:1] == row;
