@@ -1451,19 +1451,25 @@ module inv_engine
   assign residue_send = residue_count_q != '0 && !decided_q.mark && !clear_active;
   assign residue_left = residue_numbers_q[0] & (residue_numbers_q[0] - 1'b1);
 
-  function automatic logic row_waits(input logic [ROW_W-1:0] row);
-    logic waits;
-    waits = residue_push && decided_q.entry[ENTRY_W-1:1] == row;
+  // rows with queued records
+  logic new_row_waits;
+  logic head_row_waits;
+
+  always_comb begin
+    new_row_waits  = residue_push && decided_q.entry[ENTRY_W-1:1] == visit_after_row_q;
+    head_row_waits = residue_push && decided_q.entry[ENTRY_W-1:1] == visit_queue_q[0];
     for (int r = 0; r < RESIDUES; r++) begin
-      if (residue_count_q > r && residue_entry_q[r][ENTRY_W-1:1] == row) begin
-        waits = 1'b1;
+      if (residue_count_q > r && residue_entry_q[r][ENTRY_W-1:1] == visit_after_row_q) begin
+        new_row_waits = 1'b1;
+      end
+      if (residue_count_q > r && residue_entry_q[r][ENTRY_W-1:1] == visit_queue_q[0]) begin
+        head_row_waits = 1'b1;
       end
     end
-    return waits;
-  endfunction
+  end
 
-  assign visit_queued = visit_after_q && (visit_count_q != '0 || row_waits(visit_after_row_q));
-  assign visit_send   = visit_count_q != '0 && !row_waits(visit_queue_q[0]);
+  assign visit_queued = visit_after_q && (visit_count_q != '0 || new_row_waits);
+  assign visit_send   = visit_count_q != '0 && !head_row_waits;
 
   always_ff @(posedge clk) begin
     if (reset_q || clear_active) begin
