@@ -147,6 +147,7 @@ module inv_engine
     logic                    late;
     logic [INV_NUMBER_W-1:0] late_number;
     logic [INV_NUMBERS-1:0]  late_rest;
+    logic                    late_many;
     logic [ITAG_COUNT-1:0]   set;
     logic [INV_NUMBERS-1:0]  open;
     logic                    share;
@@ -973,6 +974,7 @@ module inv_engine
     decided.late        = decide_late != '0;
     decided.late_number = lowest_number(decide_late);
     decided.late_rest   = compared_q.valid ? decide_late & (decide_late - 1'b1) : '0;
+    decided.late_many   = decided.late_rest != '0;
     decided.share       = decide_pending || decide_shared;
     decided.shared      = decide_shared;
     if (decide_stale) begin
@@ -1005,6 +1007,7 @@ module inv_engine
       decided_q.share <= 1'b0;
       decided_q.mark  <= 1'b0;
       decided_q.late_rest <= '0;
+      decided_q.late_many <= 1'b0;
     end else begin
       decided_q <= decided;
     end
@@ -1429,6 +1432,7 @@ module inv_engine
   logic                                 residue_push;
   logic                                 residue_send;
   logic [INV_NUMBERS-1:0]               residue_left;
+  logic                                 residue_head_any;
   logic                                 residue_active;
   logic                                 visit_send;
   logic                                 visit_queued;
@@ -1447,9 +1451,13 @@ module inv_engine
     end
   end
 
-  assign residue_push = residue_new != '0 && !flush_now;
-  assign residue_send = residue_count_q != '0 && !decided_q.mark && !clear_active;
-  assign residue_left = residue_numbers_q[0] & (residue_numbers_q[0] - 1'b1);
+  // A record that closed in flight is queued whether or not it has a second
+  // number, because counting them would put a carry chain on the queue's
+  // write enable. A record queued without numbers leaves without a mark.
+  assign residue_push     = decided_q.mark && (decided_q.late_many || flight_late) && !clear_active;
+  assign residue_send     = residue_count_q != '0 && !decided_q.mark && !clear_active;
+  assign residue_left     = residue_numbers_q[0] & (residue_numbers_q[0] - 1'b1);
+  assign residue_head_any = residue_numbers_q[0] != '0;
 
   // rows with queued records
   logic new_row_waits;
@@ -1532,7 +1540,7 @@ module inv_engine
     note_new.late_number   = decided_q.late ? decided_q.late_number :
                              flight_late    ? lowest_number(flight_numbers) :
                                               lowest_number(unfinished_closed);
-    if (residue_send) begin
+    if (residue_send && residue_head_any) begin
       note_new.mark        = 1'b1;
       note_new.entry       = residue_entry_q[0];
       note_new.late        = 1'b1;
