@@ -464,9 +464,9 @@ moved, the pass gives up every frame that it may yield, so records that are
 late for two invalidations queue no faster than they leave and the lap stays
 close to 1,024 cycles. Pass frames stop while three records or two visits
 wait, and fill frames while three records wait, which leaves room for the
-frames already started. Records late
-for three or more invalidations, or fill frames that take the yielded frames,
-can therefore lengthen the lap beyond 1,024 cycles, and fills can then wait.
+frames already started. Records late for three or more invalidations, or
+fill frames that take the yielded frames, can therefore lengthen the lap
+beyond 1,024 cycles, and fills wait while three records are queued.
 
 The comparators are enabled only for ranges that are being marked or closed.
 The engine has its own root gate, and the registers of its numbers are
