@@ -76,6 +76,7 @@ module large_table
   logic [LARGE_ENTRIES-1:0]               write_q;
   logic [LARGE_ENTRIES-1:0]               shared_q;
   logic [LARGE_ENTRIES-1:0]               ahead_q;
+  logic [LARGE_ENTRIES-1:0][INV_NUMBERS-1:0] cover_q;
   logic                                   lost_q;
 
   logic [LARGE_ENTRIES-1:0]               is_valid;
@@ -201,6 +202,38 @@ module large_table
 
   assign recent_fill = filled_q | filled_before_q;
 
+  // Every number that covers an entry is kept with it, and a live entry
+  // turns stale once any of them is closed, as a way does when a retiring
+  // pass reaches it. An entry pending on one invalidation and shared with a
+  // second that completes first is thereby stale before the second retires.
+  // The compare is registered, so it is ignored for an entry filled since.
+  logic [H2D_SLOTS-1:0][INV_NUMBERS-1:0]     accept_numbers;
+  logic [H2D_SLOTS-1:0][INV_NUMBERS-1:0]     new_numbers;
+  logic [INV_NUMBERS-1:0]                    fill_cover;
+  logic [LARGE_ENTRIES-1:0][INV_NUMBERS-1:0] cover_added;
+  logic [LARGE_ENTRIES-1:0]                  cover_closed_q;
+
+  always_comb begin
+    for (int i = 0; i < H2D_SLOTS; i++) begin
+      accept_numbers[i] = INV_NUMBERS'(64'(1) << inv_accept_number[i]);
+      new_numbers[i]    = INV_NUMBERS'(64'(1) << inv_new_number[i]);
+    end
+    for (int e = 0; e < LARGE_ENTRIES; e++) begin
+      cover_added[e] = '0;
+      for (int i = 0; i < H2D_SLOTS; i++) begin
+        if (covered[i][e]) begin
+          cover_added[e] = cover_added[e] | accept_numbers[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LARGE_ENTRIES; e++) begin
+      cover_closed_q[e] <= (cover_q[e] & closed_before) != '0;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Allocation
   // --------------------------------------------------------------------------
@@ -323,6 +356,15 @@ module large_table
       fill_state = S_VALID;
     end
     fill_shared = $countones({fill_covered_new, fill_covered_accept}) > 1;
+    fill_cover  = '0;
+    for (int i = 0; i < H2D_SLOTS; i++) begin
+      if (fill_covered_new[i]) begin
+        fill_cover = fill_cover | new_numbers[i];
+      end
+      if (fill_covered_accept[i]) begin
+        fill_cover = fill_cover | accept_numbers[i];
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -338,6 +380,8 @@ module large_table
         if (fill_take[e]) begin
           state_q[e] <= fill_state;
         end else if (entry_closed[e] && !filled_q[e] && is_pending[e]) begin
+          state_q[e] <= S_STALE;
+        end else if (cover_closed_q[e] && !filled_q[e] && is_live[e]) begin
           state_q[e] <= S_STALE;
         end else if (is_valid[e] && covered[0][e]) begin
           state_q[e] <= pending_first;
@@ -361,6 +405,16 @@ module large_table
         end else if (becomes_shared[e]) begin
           shared_q[e] <= 1'b1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LARGE_ENTRIES; e++) begin
+      if (fill_take[e]) begin
+        cover_q[e] <= fill_cover;
+      end else if (covered_any[e]) begin
+        cover_q[e] <= cover_q[e] | cover_added[e];
       end
     end
   end
