@@ -347,7 +347,11 @@ The table covers its entries in the cycle in which the engine accepts an
 invalidation (R2 of the request), so a request of the next header cycle
 sees the entry pending, or shared when a second invalidation covers it. A
 stale entry keeps its state but is still reported, because a read held on
-it is outstanding at the new close. The report reaches the checker four
+it is outstanding at the new close. Each entry keeps the set of numbers that
+have covered it, written at the cover and at the fill, and a live entry is
+written stale two cycles after any of them is closed, as a retiring lap does
+for a record. An entry shared by two invalidations is therefore stale soon
+after either of them completes. The report reaches the checker four
 cycles after the cover with the request's ITag, after the reads of the
 request's own header cycle have been entered and a cycle ahead of the
 earliest close. Every entry that holds a page is reported to the lookups,

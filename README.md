@@ -138,13 +138,10 @@ views.
   48 records, counted exactly. Records of a joined group lose their order
   among themselves. The reference model keeps no groups, so such rounds are
   checked by their counts alone (finding 60).
-- A large-table entry shared by two invalidations whose second completes
-  first stays V_UNRESOLVED until the first completes, because no retiring
-  pass visits the large table, so the interface's V_STALE once the second
-  has retired (section 5.4) is not met for large entries. After a HASH_SEED
-  clear, reads still held keep naming their large entries, which fills then
-  pass over, and a read that a live way and a live large entry could both
-  serve is entered on the way and is not counted as untracked.
+- After a HASH_SEED clear, reads still held keep naming their large
+  entries, which fills then pass over, and a read that a live way and a
+  live large entry could both serve is entered on the way and is not
+  counted as untracked.
 - At CAM_DEPTH 48 the block synthesizes to about 170,000 cells (a trial
   placement of the checker's repair), over the size bound, and the round
   "full checker, four closes into a full FIFO" of `fix_order_lost_count`
