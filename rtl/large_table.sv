@@ -413,7 +413,7 @@ module large_table
     for (int e = 0; e < LARGE_ENTRIES; e++) begin
       if (fill_take[e]) begin
         cover_q[e] <= fill_cover;
-      end else if (covered_any[e]) begin
+      end else begin
         cover_q[e] <= cover_q[e] | cover_added[e];
       end
     end
