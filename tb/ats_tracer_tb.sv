@@ -676,6 +676,7 @@ module ats_tracer_tb;
   // tests keeps the C++ that Verilator emits for them small.
   typedef enum int {
     A_CYCLE, A_TRAFFIC, A_READY, A_READY_PERCENT, A_STRICT, A_SLACK, A_CORE_RESET,
+    A_FIX_EVENT,
     A_MEM_RESET, A_CHECKPOINT, A_RESTART, A_ANSWERS, A_CHECK_ANSWERS, A_LEARN_DEPTH,
     A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED,
     A_COVERAGE, A_SEED, A_PROBE, A_REPAIR,
@@ -804,6 +805,7 @@ module ats_tracer_tb;
         A_DIRECTED:      directed_action(entry.argument);
         A_COVERAGE:      coverage_action(entry.argument);
         A_SEED:          seed_action(entry.argument);
+        A_FIX_EVENT:     fix_event_action(entry.argument);
         A_PROBE:         probe_action(entry.argument);
         A_REPAIR:        repair_action(entry.argument);
         A_REPAIR_TABLES: repair_table_action(entry.argument);
@@ -1672,6 +1674,7 @@ module ats_tracer_tb;
   `include "ats_seed_cases.svh"
   `include "ats_probe_cases.svh"
   `include "ats_repair_event_cases.svh"
+  `include "ats_fix_event_cases.svh"
   `include "ats_repair_table_cases.svh"
   `include "ats_mutant_cases.svh"
 
@@ -1685,6 +1688,8 @@ module ats_tracer_tb;
 
   function automatic bit known_test(string name);
     case (name)
+      "fix_reset_taken_lost":
+        return 1'b1;
       "workload", "ordering", "invalidation", "tracker",
       "events", "reset_core", "reset_mem", "replay",
       "mixed", "cases", "stress", "review",
@@ -2186,6 +2191,21 @@ module ats_tracer_tb;
     forever begin
       wait (plan_count > seen);
       seen = plan_count;
+      if (plan_name == "fix_reset_taken_lost") begin
+        error_limit = 400;
+        watchdog_ns = 1.0e6;
+        test_fix_reset_taken_lost();
+        plan_made = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
       if (plan_name == "fix_write_permission") begin
         test_fix_write_permission();
         plan_made = 1'b1;
@@ -2357,6 +2377,7 @@ module ats_tracer_tb;
                                 "fix_write_naming,fix_hit_rule,fix_fill_order,fix_shared_translation,",
                                 "fix_refused_fill,fix_stale_large_cover,fix_stale_way_choice,fix_large_named,",
                                 "fix_large_pick,fifo_reserve,shared_ways,lap_end_close"};
+      "repairs_late":   return "fix_reset_taken_lost,fix_reset_lost_records";
       default:          return name;
     endcase
   endfunction

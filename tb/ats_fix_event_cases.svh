@@ -1,0 +1,175 @@
+// ============================================================================
+// ats_fix_event_cases.svh : resets after E_LOST and full checker keys
+// ============================================================================
+
+  localparam int FIX_EVENT_TAKEN = 0;
+
+  // ==========================================================================
+  // Reset around an E_LOST record at the port
+  // ==========================================================================
+  // TAKEN_AT_PORT asserts the reset at the first falling clk_core edge after
+  // the E_LOST record is taken, or delay clk_core cycles after that edge.
+  // TAKEN_HELD keeps ev_ready low while the E_LOST record is offered and
+  // asserts the reset delay cycles after it was first offered, so the clear
+  // discards it. TAKEN_INSIDE asserts the reset delay cycles after ev_ready
+  // rises, while the E_LOST record still waits in the FIFO.
+  localparam int TAKEN_AT_PORT      = 0;
+  localparam int TAKEN_HELD         = 1;
+  localparam int TAKEN_INSIDE       = 2;
+  localparam int TAKEN_RECORDS      = 200;
+  localparam int TAKEN_RESET_CYCLES = 10;
+  localparam int TAKEN_BUDGET       = 400;
+
+  typedef struct {
+    int mode;
+    int delay;
+    bit core;
+  } taken_round_t;
+
+  taken_round_t taken_rounds [$];
+  bit           taken_armed   = 1'b0;
+  bit           taken_seen    = 1'b0;
+  bit           taken_holding = 1'b0;
+  bit           taken_at_once = 1'b0;
+  bit           taken_core    = 1'b0;
+  longint       taken_cycle   = 0;
+
+  function automatic void taken_reset_assert(bit core);
+    if (core) core_reset_drive = 1'b0;
+    else mem_reset_drive = 1'b0;
+  endfunction
+
+  // The bench sees a record taken at the next falling edge of clk_mem, and
+  // the model drops every record not yet seen when the core reset is
+  // asserted. The port is therefore held from the take, or from the cycle
+  // before the reset, in core reset rounds. A delay of 0 must reach the
+  // reset drive before the next bench edge.
+  always @(posedge clk_mem)
+    if (taken_armed && !taken_seen && rst_mem_n === 1'b1 && ev_valid === 1'b1 &&
+        ev_ready === 1'b1 && ev_data[63:60] == E_LOST) begin
+      taken_seen  = 1'b1;
+      taken_cycle = cycle;
+      if (taken_core)
+        ready_mode = 2;
+      if (taken_at_once)
+        taken_reset_assert(taken_core);
+    end
+
+  // The ready value for the next edge is set at the falling edge, so holding
+  // it from here keeps the offered E_LOST record from being taken.
+  always @(ev_valid or ev_data)
+    if (taken_holding && ev_valid === 1'b1 && ev_data[63:60] == E_LOST) begin
+      ready_mode = 2;
+      if (!taken_seen) begin
+        taken_seen  = 1'b1;
+        taken_cycle = cycle;
+      end
+    end
+
+  // Steps exactly TAKEN_BUDGET cycles, so that the plan keeps its count.
+  task automatic taken_lost_action();
+    taken_round_t round;
+    longint       low_at;
+    int           steps;
+    round         = taken_rounds.pop_front();
+    low_at        = -1;
+    steps         = 0;
+    taken_core    = round.core;
+    taken_seen    = (round.mode == TAKEN_INSIDE);
+    taken_cycle   = cycle;
+    taken_at_once = (round.mode == TAKEN_AT_PORT && round.delay == 0);
+    taken_holding = (round.mode == TAKEN_HELD);
+    taken_armed   = (round.mode == TAKEN_AT_PORT);
+    ready_mode    = 0;
+
+    while (steps < TAKEN_BUDGET) begin
+      if (round.core && taken_seen && low_at < 0 && cycle + 1 >= taken_cycle + round.delay)
+        ready_mode = 2;
+      if (taken_seen && low_at < 0 && !taken_at_once && cycle == taken_cycle + round.delay)
+        taken_reset_assert(round.core);
+      if (low_at >= 0 && cycle + 1 == low_at + TAKEN_RESET_CYCLES) begin
+        core_reset_drive = 1'b1;
+        mem_reset_drive  = 1'b1;
+        taken_holding    = 1'b0;
+        ready_mode       = 0;
+      end
+      step();
+      steps++;
+      if (low_at < 0 && (round.core ? rst_core_n : rst_mem_n) === 1'b0)
+        low_at = cycle;
+    end
+
+    taken_armed   = 1'b0;
+    taken_at_once = 1'b0;
+    if (!taken_seen)
+      fail($sformatf("no E_LOST record %s within %0d cycles",
+                     (round.mode == TAKEN_HELD) ? "offered" : "taken", TAKEN_BUDGET));
+    else if (low_at < 0)
+      fail("the reset of a taken E_LOST round was never asserted");
+    taken_holding    = 1'b0;
+    core_reset_drive = 1'b1;
+    mem_reset_drive  = 1'b1;
+    ready_mode       = 0;
+  endtask
+
+  // With ev_ready low, TAKEN_RECORDS violations one a cycle fill the FIFO to
+  // 124 records and the queue in front of it to 16, and 60 are counted. Every
+  // record made is then delivered or counted once, within four (interface,
+  // sections 6.3 and 9). A core reset adds its E_CLEARED record.
+  function automatic void taken_round(string name, int mode, int delay, bit core);
+    repair_check_t item;
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 0);
+    act(A_SLACK, 4);
+    act(A_READY, 2);
+    act(A_REPAIR, REPAIR_OPEN);
+    for (int i = 0; i < TAKEN_RECORDS; i++) begin
+      violation(name, 0);
+      next();
+    end
+    wait_cycles(20);
+
+    taken_rounds.push_back('{mode: mode, delay: delay, core: core});
+    act(A_FIX_EVENT, FIX_EVENT_TAKEN);
+    plan_cycle += TAKEN_BUDGET;
+    wait_cycles(core ? CLEAR_DONE + 16 : 40);
+    wait_cycles(2 * REPAIR_SETTLE);
+
+    item = repair_expect(name);
+    item.made_low  = TAKEN_RECORDS + int'(core) - 4;
+    item.made_high = TAKEN_RECORDS + int'(core) + 4;
+    if (mode == TAKEN_AT_PORT) begin
+      item.violations_low  = FIFO_OPEN;
+      item.violations_high = FIFO_OPEN + FRONT_QUEUE;
+    end
+    repair_plan_check(item);
+    act(A_CHECKPOINT, 0);
+    act(A_STRICT, 1);
+  endfunction
+
+  function automatic void test_fix_reset_taken_lost();
+    repair_reset();
+    for (int domain = 0; domain < 2; domain++) begin
+      string reset_name;
+      reset_name = (domain == 0) ? "core" : "memory";
+      for (int delay = 0; delay <= 3; delay++)
+        taken_round($sformatf("%s reset %0d cycles after E_LOST is taken", reset_name, delay),
+                    TAKEN_AT_PORT, delay, domain == 0);
+      taken_round($sformatf("%s reset 6 cycles after E_LOST is taken", reset_name),
+                  TAKEN_AT_PORT, 6, domain == 0);
+      taken_round($sformatf("%s reset while E_LOST is offered and not taken", reset_name),
+                  TAKEN_HELD, 3, domain == 0);
+      taken_round($sformatf("%s reset while E_LOST waits in the FIFO", reset_name),
+                  TAKEN_INSIDE, 60, domain == 0);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Actions
+  // ==========================================================================
+  task automatic fix_event_action(int what);
+    case (what)
+      FIX_EVENT_TAKEN: taken_lost_action();
+      default:         fail($sformatf("unknown event case action %0d", what));
+    endcase
+  endtask
