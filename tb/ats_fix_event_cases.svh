@@ -165,6 +165,113 @@
   endfunction
 
   // ==========================================================================
+  // One requester and tag more than once in a cycle
+  // ==========================================================================
+  // A round holds the given reads (tags from 10'h220) and then sends keys[],
+  // four slots a cycle: KEY_NEW and KEY_OTHER are keys that no held read
+  // has, KEY_HELD is the first held read's key. In link order a read that
+  // finds the checker full is counted as untracked and not entered, and a
+  // read whose key has an entry replaces it and gives E_CAM_REPLACED
+  // (interface, sections 5.3 and 5.5).
+  localparam int KEY_NONE  = 0;
+  localparam int KEY_NEW   = 1;
+  localparam int KEY_OTHER = 2;
+  localparam int KEY_HELD  = 3;
+
+  function automatic logic [9:0] key_tag(int key);
+    case (key)
+      KEY_NEW:   return 10'h300;
+      KEY_OTHER: return 10'h301;
+      default:   return 10'h220;
+    endcase
+  endfunction
+
+  function automatic void key_round(string name, int held, int keys [$], int in_use, int untracked,
+                                    int replaced);
+    logic [31:0] page;
+    page = test_page(31, 57);
+    room_start(name, held, page);
+    act(A_REPAIR, REPAIR_OPEN);
+    for (int i = 0; i < keys.size(); i++) begin
+      if (keys[i] != KEY_NONE)
+        demand(name, i % D2H_SLOTS, read_of(key_tag(keys[i]), page), only(V_PASS), "read");
+      if (i % D2H_SLOTS == D2H_SLOTS - 1)
+        next();
+    end
+    room_finish(name, in_use, in_use, untracked, replaced, replaced);
+  endfunction
+
+  function automatic string slot_list(int keys [$]);
+    string text;
+    text = "";
+    foreach (keys[i])
+      if (keys[i] != KEY_NONE)
+        text = {text, (text == "") ? "" : ",", $sformatf("%0d", i)};
+    return text;
+  endfunction
+
+  function automatic void test_fix_full_same_key();
+    int depth;
+    int keys [$];
+    depth = CAM_DEPTH;
+
+    // a new key twice in one cycle, every pair of slots
+    for (int first = 0; first < D2H_SLOTS; first++)
+      for (int second = first + 1; second < D2H_SLOTS; second++) begin
+        keys = '{KEY_NONE, KEY_NONE, KEY_NONE, KEY_NONE};
+        keys[first]  = KEY_NEW;
+        keys[second] = KEY_NEW;
+        key_round($sformatf("%0d held, one new key in slots %s", depth, slot_list(keys)), depth, keys,
+                  depth, 2, 0);
+      end
+
+    // three and four reads of one new key in a full checker
+    keys = '{KEY_NEW, KEY_NEW, KEY_NEW, KEY_NONE};
+    key_round($sformatf("%0d held, one new key in slots 0,1,2", depth), depth, keys, depth, 3, 0);
+    keys = '{KEY_NEW, KEY_NONE, KEY_NEW, KEY_NEW};
+    key_round($sformatf("%0d held, one new key in slots 0,2,3", depth), depth, keys, depth, 3, 0);
+    keys = '{KEY_NEW, KEY_NEW, KEY_NEW, KEY_NEW};
+    key_round($sformatf("%0d held, one new key in all four slots", depth), depth, keys, depth, 4, 0);
+
+    // a held key between two reads of a new key
+    keys = '{KEY_NEW, KEY_HELD, KEY_NEW, KEY_NONE};
+    key_round($sformatf("%0d held, new key in slots 0 and 2, held key in slot 1", depth), depth, keys,
+              depth, 2, 1);
+
+    // the same new key in the next cycle and two cycles on
+    keys = '{KEY_NEW, KEY_NONE, KEY_NONE, KEY_NONE, KEY_NEW, KEY_NONE, KEY_NONE, KEY_NONE};
+    key_round($sformatf("%0d held, one new key in slot 0 of two cycles", depth), depth, keys, depth, 2, 0);
+    keys = '{KEY_NONE, KEY_NONE, KEY_NONE, KEY_NEW, KEY_NONE, KEY_NONE, KEY_NONE, KEY_NONE,
+             KEY_NEW, KEY_NONE, KEY_NONE, KEY_NONE};
+    key_round($sformatf("%0d held, one new key in slot 3, then slot 0 two cycles on", depth), depth, keys,
+              depth, 2, 0);
+
+    // room for one: the first read is entered and the second replaces it
+    for (int first = 0; first < D2H_SLOTS; first++)
+      for (int second = first + 1; second < D2H_SLOTS; second++) begin
+        keys = '{KEY_NONE, KEY_NONE, KEY_NONE, KEY_NONE};
+        keys[first]  = KEY_NEW;
+        keys[second] = KEY_NEW;
+        key_round($sformatf("%0d held, one new key in slots %s", depth - 1, slot_list(keys)), depth - 1,
+                  keys, depth, 0, 1);
+      end
+    keys = '{KEY_NEW, KEY_NEW, KEY_NONE, KEY_NEW};
+    key_round($sformatf("%0d held, one new key in slots 0,1,3", depth - 1), depth - 1, keys, depth, 0, 2);
+    keys = '{KEY_NEW, KEY_OTHER, KEY_NEW, KEY_NONE};
+    key_round($sformatf("%0d held, new key in slots 0 and 2, another in slot 1", depth - 1), depth - 1,
+              keys, depth, 1, 1);
+    keys = '{KEY_NEW, KEY_NONE, KEY_NONE, KEY_NONE, KEY_NEW, KEY_NONE, KEY_NONE, KEY_NONE};
+    key_round($sformatf("%0d held, one new key in slot 0 of two cycles", depth - 1), depth - 1, keys,
+              depth, 0, 1);
+
+    // plenty of room, and a held key twice in a full checker
+    keys = '{KEY_NONE, KEY_NEW, KEY_NONE, KEY_NEW};
+    key_round("4 held, one new key in slots 1,3", 4, keys, 5, 0, 1);
+    keys = '{KEY_HELD, KEY_NONE, KEY_NONE, KEY_HELD};
+    key_round($sformatf("%0d held, a held key in slots 0,3", depth), depth, keys, depth, 0, 2);
+  endfunction
+
+  // ==========================================================================
   // Actions
   // ==========================================================================
   task automatic fix_event_action(int what);

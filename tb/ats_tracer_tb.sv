@@ -1688,7 +1688,7 @@ module ats_tracer_tb;
 
   function automatic bit known_test(string name);
     case (name)
-      "fix_reset_taken_lost":
+      "fix_reset_taken_lost", "fix_full_same_key":
         return 1'b1;
       "workload", "ordering", "invalidation", "tracker",
       "events", "reset_core", "reset_mem", "replay",
@@ -2197,6 +2197,12 @@ module ats_tracer_tb;
         test_fix_reset_taken_lost();
         plan_made = 1'b1;
       end
+      if (plan_name == "fix_full_same_key") begin
+        error_limit = 400;
+        watchdog_ns = 1.0e6;
+        test_fix_full_same_key();
+        plan_made = 1'b1;
+      end
     end
   end
 
@@ -2377,7 +2383,7 @@ module ats_tracer_tb;
                                 "fix_write_naming,fix_hit_rule,fix_fill_order,fix_shared_translation,",
                                 "fix_refused_fill,fix_stale_large_cover,fix_stale_way_choice,fix_large_named,",
                                 "fix_large_pick,fifo_reserve,shared_ways,lap_end_close"};
-      "repairs_late":   return "fix_reset_taken_lost,fix_reset_lost_records";
+      "repairs_late":   return "fix_reset_taken_lost,fix_full_same_key,fix_reset_lost_records";
       default:          return name;
     endcase
   endfunction
