@@ -24,6 +24,7 @@
     int mode;
     int delay;
     bit core;
+    int phase;
   } taken_round_t;
 
   taken_round_t taken_rounds [$];
@@ -33,24 +34,28 @@
   bit           taken_at_once = 1'b0;
   bit           taken_core    = 1'b0;
   longint       taken_cycle   = 0;
+  longint       taken_falls   = 0;
+
+  always @(negedge clk_mem)
+    taken_falls++;
 
   function automatic void taken_reset_assert(bit core);
     if (core) core_reset_drive = 1'b0;
     else mem_reset_drive = 1'b0;
   endfunction
 
-  // The bench sees a record taken at the next falling edge of clk_mem, and
-  // the model drops every record not yet seen when the core reset is
-  // asserted. The port is therefore held from the take, or from the cycle
-  // before the reset, in core reset rounds. A delay of 0 must reach the
-  // reset drive before the next bench edge.
+  // The bench hands a record taken at the port to the model at the next
+  // falling clk_mem edge, and the model drops every record not yet handed
+  // over when a reset is asserted. The port is therefore held from the take,
+  // or from two cycles before the reset, so that only the E_LOST record can
+  // be in between. A delay of 0 must reach the reset drive before the next
+  // bench edge.
   always @(posedge clk_mem)
     if (taken_armed && !taken_seen && rst_mem_n === 1'b1 && ev_valid === 1'b1 &&
         ev_ready === 1'b1 && ev_data[63:60] == E_LOST) begin
       taken_seen  = 1'b1;
       taken_cycle = cycle;
-      if (taken_core)
-        ready_mode = 2;
+      ready_mode  = 2;
       if (taken_at_once)
         taken_reset_assert(taken_core);
     end
@@ -66,24 +71,52 @@
       end
     end
 
+  // The bench skips the hand-over when rst_mem_n has fallen after the
+  // transfer, so an E_LOST record taken just before a memory reset is handed
+  // over here.
+  bit          taken_active = 1'b0;
+  bit          taken_moved  = 1'b0;
+  logic [63:0] taken_record = '0;
+
+  always @(posedge clk_mem) begin
+    taken_moved  = taken_active && rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1;
+    taken_record = ev_data;
+  end
+
+  always @(negedge clk_mem)
+    if (taken_moved && rst_mem_n !== 1'b1) begin
+      taken_moved = 1'b0;
+      take_record(taken_record);
+    end
+
   // Steps exactly TAKEN_BUDGET cycles, so that the plan keeps its count.
   task automatic taken_lost_action();
     taken_round_t round;
     longint       low_at;
     int           steps;
-    round         = taken_rounds.pop_front();
-    low_at        = -1;
-    steps         = 0;
+    round  = taken_rounds.pop_front();
+    low_at = -1;
+    steps  = 0;
+
+    // ev_ready rises at the next falling clk_mem edge, and the take follows
+    // a fixed number of cycles later, so the four phases of that edge give
+    // the four phases of the take against clk_core.
+    while (round.phase >= 0 && steps < TAKEN_BUDGET && (taken_falls + 1) % 4 != round.phase) begin
+      step();
+      steps++;
+    end
+
     taken_core    = round.core;
     taken_seen    = (round.mode == TAKEN_INSIDE);
     taken_cycle   = cycle;
     taken_at_once = (round.mode == TAKEN_AT_PORT && round.delay == 0);
     taken_holding = (round.mode == TAKEN_HELD);
     taken_armed   = (round.mode == TAKEN_AT_PORT);
+    taken_active  = 1'b1;
     ready_mode    = 0;
 
     while (steps < TAKEN_BUDGET) begin
-      if (round.core && taken_seen && low_at < 0 && cycle + 1 >= taken_cycle + round.delay)
+      if (taken_seen && low_at < 0 && cycle + 1 >= taken_cycle + round.delay)
         ready_mode = 2;
       if (taken_seen && low_at < 0 && !taken_at_once && cycle == taken_cycle + round.delay)
         taken_reset_assert(round.core);
@@ -101,6 +134,7 @@
 
     taken_armed   = 1'b0;
     taken_at_once = 1'b0;
+    taken_active  = 1'b0;
     if (!taken_seen)
       fail($sformatf("no E_LOST record %s within %0d cycles",
                      (round.mode == TAKEN_HELD) ? "offered" : "taken", TAKEN_BUDGET));
@@ -116,7 +150,7 @@
   // 124 records and the queue in front of it to 16, and 60 are counted. Every
   // record made is then delivered or counted once, within four (interface,
   // sections 6.3 and 9). A core reset adds its E_CLEARED record.
-  function automatic void taken_round(string name, int mode, int delay, bit core);
+  function automatic void taken_round(string name, int mode, int delay, bit core, int phase = -1);
     repair_check_t item;
     act(A_CHECKPOINT, 0);
     act(A_STRICT, 0);
@@ -129,11 +163,10 @@
     end
     wait_cycles(20);
 
-    taken_rounds.push_back('{mode: mode, delay: delay, core: core});
+    taken_rounds.push_back('{mode: mode, delay: delay, core: core, phase: phase});
     act(A_FIX_EVENT, FIX_EVENT_TAKEN);
     plan_cycle += TAKEN_BUDGET;
-    wait_cycles(core ? CLEAR_DONE + 16 : 40);
-    wait_cycles(2 * REPAIR_SETTLE);
+    wait_cycles(core ? CLEAR_DONE + REPAIR_SETTLE : REPAIR_SETTLE);
 
     item = repair_expect(name);
     item.made_low  = TAKEN_RECORDS + int'(core) - 4;
@@ -152,11 +185,12 @@
     for (int domain = 0; domain < 2; domain++) begin
       string reset_name;
       reset_name = (domain == 0) ? "core" : "memory";
-      for (int delay = 0; delay <= 3; delay++)
+      for (int phase = 0; phase < 4; phase++)
+        taken_round($sformatf("%s reset 0 cycles after E_LOST is taken, phase %0d", reset_name, phase),
+                    TAKEN_AT_PORT, 0, domain == 0, phase);
+      for (int delay = 1; delay <= 6; delay += (delay < 3) ? 1 : 3)
         taken_round($sformatf("%s reset %0d cycles after E_LOST is taken", reset_name, delay),
                     TAKEN_AT_PORT, delay, domain == 0);
-      taken_round($sformatf("%s reset 6 cycles after E_LOST is taken", reset_name),
-                  TAKEN_AT_PORT, 6, domain == 0);
       taken_round($sformatf("%s reset while E_LOST is offered and not taken", reset_name),
                   TAKEN_HELD, 3, domain == 0);
       taken_round($sformatf("%s reset while E_LOST waits in the FIFO", reset_name),
