@@ -72,14 +72,15 @@
     end
 
   // The bench skips the hand-over when rst_mem_n has fallen after the
-  // transfer, so an E_LOST record taken just before a memory reset is handed
-  // over here.
-  bit          taken_active = 1'b0;
+  // transfer. A count record taken just before a memory reset needs no
+  // match, so it is handed over here. A skipped violation record stays
+  // among those that may be lost.
   bit          taken_moved  = 1'b0;
   logic [63:0] taken_record = '0;
 
   always @(posedge clk_mem) begin
-    taken_moved  = taken_active && rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1;
+    taken_moved  = rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1 &&
+                   (ev_data[63:60] == E_LOST || ev_data[63:60] == E_UNTRACKED);
     taken_record = ev_data;
   end
 
@@ -112,7 +113,6 @@
     taken_at_once = (round.mode == TAKEN_AT_PORT && round.delay == 0);
     taken_holding = (round.mode == TAKEN_HELD);
     taken_armed   = (round.mode == TAKEN_AT_PORT);
-    taken_active  = 1'b1;
     ready_mode    = 0;
 
     while (steps < TAKEN_BUDGET) begin
@@ -134,7 +134,6 @@
 
     taken_armed   = 1'b0;
     taken_at_once = 1'b0;
-    taken_active  = 1'b0;
     if (!taken_seen)
       fail($sformatf("no E_LOST record %s within %0d cycles",
                      (round.mode == TAKEN_HELD) ? "offered" : "taken", TAKEN_BUDGET));
