@@ -76,7 +76,7 @@
       "+test=reset_mem",
       "+test=replay",
       "+test=mixed +seed=2",
-      "+test=cases,repairs_events",
+      "+test=cases,repairs_events,repairs_late",
       "+test=stress",
       "+test=review,repairs_tables"
     ]
