@@ -679,7 +679,8 @@ module ats_tracer_tb;
     A_MEM_RESET, A_CHECKPOINT, A_RESTART, A_ANSWERS, A_CHECK_ANSWERS, A_LEARN_DEPTH,
     A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED,
     A_COVERAGE, A_SEED, A_PROBE, A_REPAIR,
-    A_REPAIR_TABLES, A_MUTANT
+    A_REPAIR_TABLES, A_MUTANT,
+    A_FIX_ORDER
   } action_t;
 
   typedef struct {
@@ -808,6 +809,7 @@ module ats_tracer_tb;
         A_REPAIR:        repair_action(entry.argument);
         A_REPAIR_TABLES: repair_table_action(entry.argument);
         A_MUTANT:        mutant_action(entry.argument);
+        A_FIX_ORDER:     fix_order_action(entry.argument);
         default: ;
       endcase
     end
@@ -1674,6 +1676,7 @@ module ats_tracer_tb;
   `include "ats_repair_event_cases.svh"
   `include "ats_repair_table_cases.svh"
   `include "ats_mutant_cases.svh"
+  `include "ats_fix_order_cases.svh"
 
   // Each test is planned in a block of its own, so that the C++ of one
   // test's plan is compiled apart from the others. plan_tests hands the
@@ -1699,6 +1702,8 @@ module ats_tracer_tb;
       "late_pair", "close_wait", "close_seed":
         return 1'b1;
       "fifo_reserve", "shared_ways", "lap_end_close":
+        return 1'b1;
+      "fix_early_close_many", "fix_late_pair_visit", "fix_large_retire_stale":
         return 1'b1;
       default:
         return 1'b0;
@@ -2349,6 +2354,45 @@ module ats_tracer_tb;
     end
   end
 
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_early_close_many") begin
+        test_fix_early_close_many();
+        plan_made = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_late_pair_visit") begin
+        test_fix_late_pair_visit();
+        plan_made = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (plan_count > seen);
+      seen = plan_count;
+      if (plan_name == "fix_large_retire_stale") begin
+        test_fix_large_retire_stale();
+        plan_made = 1'b1;
+      end
+    end
+  end
+
   // A group names the tests that it runs. Each test's plan is emitted once
   // for the simulator, whether it is run alone or in its group.
   function automatic string test_group(string name);
@@ -2357,6 +2401,7 @@ module ats_tracer_tb;
                                 "fix_write_naming,fix_hit_rule,fix_fill_order,fix_shared_translation,",
                                 "fix_refused_fill,fix_stale_large_cover,fix_stale_way_choice,fix_large_named,",
                                 "fix_large_pick,fifo_reserve,shared_ways,lap_end_close"};
+      "repairs_late":   return "fix_early_close_many,fix_late_pair_visit,fix_large_retire_stale";
       default:          return name;
     endcase
   endfunction
