@@ -2418,6 +2418,19 @@ package ats_ref_pkg;
         cam[i].order_event = expect_event(order_record(1'b0, first[4:0], cam[i]), care,
                                           cam[i].uncertain || sure == 0, SOURCE_ORDER, cycle);
         cam[i].order_cycle = cycle;
+
+        // A read that the pass has not yet reached is reported late once for
+        // every ITag that closes, so further closing ITags of the cycle may
+        // each give a record of their own. Whether the pass got there first
+        // is not followed, so these records are optional.
+        for (int t = first + 1; t < 32; t++)
+          if (either[t] && cycle < invs[itag_inv[t]].arrival + MARK_BOUND) begin
+            logic [63:0] also_care;
+            also_care        = care;
+            also_care[58:54] = '1;
+            also_care[59]    = 1'b0;
+            void'(expect_event(order_record(1'b1, t[4:0], cam[i]), also_care, 1'b1, SOURCE_ORDER, cycle));
+          end
       end
 
       for (int t = 0; t < 32; t++)
