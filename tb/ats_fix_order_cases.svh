@@ -237,8 +237,12 @@
     next();
     wait_cycles(REPAIR_SETTLE);
     item = fix_order_expect(name, EARLY_READ, 2);
-    if (r_done > 3254)
+    if (r_done >= 3254)
       fix_order_add(item, EARLY_READ, 2, 1);
+
+    // a read completion in the close's own cycle leaves the report free
+    if (r_done == 3254)
+      item.all_due = 1'b0;
     fix_order_plan_check(item);
     act(A_CHECKPOINT, 0);
   endfunction
@@ -251,6 +255,7 @@
     early_many_round("A and C1 to C4 closed early, R done before B's close", 4, 3248);
     early_many_round("A and C1 to C5 closed early, R done before B's close", 5, 3248);
     early_many_round("A and C1 to C3 closed early, R done the cycle before B's close", 3, 3253);
+    early_many_round("A and C1 to C3 closed early, R done in B's close cycle", 3, 3254);
     early_many_round("A and C1 to C3 closed early, R done two cycles after B's close", 3, 3256);
     early_many_round("A and C1 to C5 closed early, R done two cycles after B's close", 5, 3256);
   endfunction
