@@ -78,7 +78,8 @@
       "+test=mixed +seed=2",
       "+test=cases,repairs_events",
       "+test=stress",
-      "+test=review,repairs_tables"
+      "+test=review,repairs_tables",
+      "+test=repairs_late"
     ]
   },
   "spec": "doc/spec.rst",
