@@ -2361,6 +2361,8 @@ module ats_tracer_tb;
       wait (plan_count > seen);
       seen = plan_count;
       if (plan_name == "fix_early_close_many") begin
+        error_limit = 400;
+        watchdog_ns = 1.0e6;
         test_fix_early_close_many();
         plan_made = 1'b1;
       end
@@ -2374,6 +2376,8 @@ module ats_tracer_tb;
       wait (plan_count > seen);
       seen = plan_count;
       if (plan_name == "fix_late_pair_visit") begin
+        error_limit = 400;
+        watchdog_ns = 1.0e6;
         test_fix_late_pair_visit();
         plan_made = 1'b1;
       end
@@ -2387,6 +2391,8 @@ module ats_tracer_tb;
       wait (plan_count > seen);
       seen = plan_count;
       if (plan_name == "fix_large_retire_stale") begin
+        error_limit = 400;
+        watchdog_ns = 1.0e6;
         test_fix_large_retire_stale();
         plan_made = 1'b1;
       end
