@@ -78,7 +78,8 @@
       "+test=mixed +seed=2",
       "+test=cases,repairs_events,repairs_late",
       "+test=stress",
-      "+test=review,repairs_tables"
+      "+test=review,repairs_tables",
+      "+test=repairs_order"
     ]
   },
   "spec": "doc/spec.rst",
