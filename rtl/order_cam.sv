@@ -77,7 +77,6 @@ module order_cam
   localparam int KEY_W    = REQ_ID_W + TAG_W;
   localparam int BATCHES  = 4;
   localparam int BATCH_W  = $clog2(BATCHES);
-  localparam int EARLIES  = 4;
   localparam int REPLACES = 4;
   localparam int LOST_W   = 16;
 
@@ -104,10 +103,9 @@ module order_cam
   logic [CAM_DEPTH-1:0]                      valid_q;
   logic [CAM_DEPTH-1:0]                      unmapped_q;
 
-  // early closes and the reads held at each that wait for the pass
-  logic [EARLIES-1:0][INV_NUMBERS-1:0]       early_numbers_q;
-  logic [EARLIES-1:0][CAM_DEPTH-1:0]         early_held_q;
-  logic [CAM_DEPTH-1:0]                      kept;
+  // numbers of the early closes at which each read was held, until the pass
+  logic [CAM_DEPTH-1:0][INV_NUMBERS-1:0]     early_numbers_q;
+  logic [CAM_DEPTH-1:0]                      kept_q;
 
   // owed reports, one batch for each close or late mark
   logic [BATCHES-1:0]                        batch_late_q;
@@ -134,11 +132,7 @@ module order_cam
         referenced_late = referenced_late | batch_members_q[b];
       end
     end
-    kept = '0;
-    for (int r = 0; r < EARLIES; r++) begin
-      kept = kept | early_held_q[r];
-    end
-    in_use = valid_q | kept | referenced;
+    in_use = valid_q | kept_q | referenced;
     free   = ~in_use;
   end
 
@@ -331,7 +325,6 @@ module order_cam
   logic [CAM_DEPTH-1:0]                 suspect_now;
   logic [CAM_DEPTH-1:0]                 close_touch;
   logic [INV_NUMBERS-1:0]               late_number_bit;
-  logic [EARLIES-1:0]                   early_late;
   logic [ITAG_W-1:0]                    closing_first;
 
   assign closing_first = lowest_itag(cls_itags);
@@ -339,9 +332,6 @@ module order_cam
   always_comb begin
     for (int n = 0; n < INV_NUMBERS; n++) begin
       late_number_bit[n] = mark_late_number == INV_NUMBER_W'(n);
-    end
-    for (int r = 0; r < EARLIES; r++) begin
-      early_late[r] = (early_numbers_q[r] & late_number_bit) != '0;
     end
   end
 
@@ -367,14 +357,9 @@ module order_cam
                        meet == '0 && !unmapped_q[e];
       close_touch[e] = order_hit[e] || seed_hit[e] || suspect_now[e];
       // held at the close of the late mark's invalidation
-      waiting        = 1'b0;
-      for (int r = 0; r < EARLIES; r++) begin
-        if (early_late[r] && early_held_q[r][e]) begin
-          waiting = 1'b1;
-        end
-      end
+      waiting        = (early_numbers_q[e] & late_number_bit) != '0;
       late_hit[e]    = mark_late && !content_q[e].in_large &&
-                       (late_flush ? kept[e] && !referenced_late[e] :
+                       (late_flush ? kept_q[e] && !referenced_late[e] :
                                      mark_valid && content_q[e].entry == mark_entry && waiting);
       large_set[e]   = '0;
       for (int j = 0; j < H2D_SLOTS; j++) begin
@@ -411,7 +396,7 @@ module order_cam
 
   always_comb begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      reusable[e] = !kept[e] && !referenced[e] && !close_touch[e] && !late_hit[e];
+      reusable[e] = !kept_q[e] && !referenced[e] && !close_touch[e] && !late_hit[e];
     end
     for (int k = 0; k < D2H_SLOTS; k++) begin
       ins_key[k]              = {ins_requester[k], ins_tag[k]};
@@ -791,56 +776,36 @@ module order_cam
     end
   end
 
-  // Each early close takes a free record with the reads held at it that did
-  // not carry its ITags. Records are keyed by invalidation number, because
-  // the host may reuse an ITag as soon as it completes, while the number
-  // stays taken until its pass has finished marking. A held read goes only
-  // at a visit of its row, at settle or at a flush. A close restates its
-  // numbers, so older records drop them. With every record taken a further
-  // close joins the last, so its reads may then be reported for the other
-  // closes of that record too.
-  logic [EARLIES-1:0][INV_NUMBERS-1:0] early_left;
-  logic [EARLIES-1:0]                  early_free;
-  logic [EARLIES-1:0]                  early_take;
-  logic                                early_new;
+  // Each read keeps the numbers of the early closes at which it was held
+  // without their ITags. Numbers and not ITags are kept, because the host
+  // may reuse an ITag as soon as it completes, while the number stays taken
+  // until its pass has finished marking. A close restates its numbers, so a
+  // read drops any that it kept from their earlier use. A read lets all go
+  // at a visit of its row, at settle or at a flush.
+  logic [CAM_DEPTH-1:0][INV_NUMBERS-1:0] early_numbers_next;
+  logic [CAM_DEPTH-1:0]                  kept_next;
+  logic [INV_NUMBERS-1:0]                closing_numbers;
+
+  assign closing_numbers = cls_valid ? cls_numbers : '0;
 
   always_comb begin
-    for (int r = 0; r < EARLIES; r++) begin
-      early_left[r] = early_numbers_q[r] & ~(cls_valid ? cls_numbers : '0);
-      early_free[r] = early_held_q[r] == '0;
-    end
-    early_new  = cls_valid && cls_early && suspect_now != '0;
-    early_take = '0;
-    for (int r = EARLIES - 1; r >= 0; r--) begin
-      if (early_free[r]) begin
-        early_take    = '0;
-        early_take[r] = early_new;
-      end
-    end
-    if (early_free == '0) begin
-      early_take[EARLIES-1] = early_new;
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      logic [INV_NUMBERS-1:0] left;
+      logic                   release_all;
+      release_all = visit_hit[e] || settle || late_flush;
+      left        = release_all ? '0 : early_numbers_q[e] & ~closing_numbers;
+      early_numbers_next[e] = left | (suspect_now[e] ? cls_numbers : '0);
+      kept_next[e]          = left != '0 || (suspect_now[e] && cls_numbers != '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       early_numbers_q <= '0;
-      early_held_q    <= '0;
+      kept_q          <= '0;
     end else begin
-      for (int r = 0; r < EARLIES; r++) begin
-        logic [CAM_DEPTH-1:0] held;
-        held = early_held_q[r] & ~visit_hit;
-        if (settle || late_flush) begin
-          held = '0;
-        end
-        if (early_take[r]) begin
-          early_numbers_q[r] <= (early_free[r] ? '0 : early_left[r]) | cls_numbers;
-          early_held_q[r]    <= (early_free[r] ? '0 : held) | suspect_now;
-        end else begin
-          early_numbers_q[r] <= early_left[r];
-          early_held_q[r]    <= held;
-        end
-      end
+      early_numbers_q <= early_numbers_next;
+      kept_q          <= kept_next;
     end
   end
 
