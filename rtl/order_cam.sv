@@ -384,7 +384,9 @@ module order_cam
   logic [D2H_SLOTS-1:0][KEY_W-1:0]        ins_key;
   logic [D2H_SLOTS-1:0]                   ins_live;
   logic [D2H_SLOTS-1:0]                   ins_dropped;
-  logic [D2H_SLOTS-1:0]                   ins_write;
+  logic [D2H_SLOTS-1:0]                   ins_prior;
+  logic [D2H_SLOTS-1:0][1:0]              ins_prev;
+  logic [D2H_SLOTS-1:0]                   ins_chained;
   logic [D2H_SLOTS-1:0][CAM_DEPTH-1:0]    replace_hit;
   logic [CAM_DEPTH-1:0]                   replaced;
   logic [D2H_SLOTS-1:0]                   replace_event;
@@ -406,26 +408,40 @@ module order_cam
       ins_content[k].mask     = (ins_pending_open[k] ? ins_itag_mask[k] : '0) |
                                 (ins_large[k] ? '0 : seed_add);
     end
-    // A read with the key of a later read in the same cycle is replaced at once.
+    // Reads of one key in one cycle follow each other in slot order. Each
+    // replaces the one before it when that one was placed, and only the last
+    // is written. A read that follows a released one needs an entry of its
+    // own.
     for (int k = 0; k < D2H_SLOTS; k++) begin
       ins_dropped[k] = 1'b0;
-      for (int j = k + 1; j < D2H_SLOTS; j++) begin
-        if (ins_valid[k] && ins_valid[j] && ins_key[k] == ins_key[j]) begin
-          ins_dropped[k] = 1'b1;
+      ins_prior[k]   = 1'b0;
+      ins_prev[k]    = '0;
+      for (int j = 0; j < D2H_SLOTS; j++) begin
+        if (j != k && ins_valid[k] && ins_valid[j] && ins_key[k] == ins_key[j]) begin
+          if (j > k) begin
+            ins_dropped[k] = 1'b1;
+          end else begin
+            ins_prior[k] = 1'b1;
+            ins_prev[k]  = 2'(j);
+          end
         end
       end
-      ins_live[k]  = ins_valid[k] && !ins_dropped[k];
-      ins_write[k] = ins_live[k] && !ins_released[k];
+      ins_live[k]    = ins_valid[k] && !ins_dropped[k];
+      ins_chained[k] = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        if (ins_prior[k] && ins_prev[k] == 2'(j) && !ins_released[j]) begin
+          ins_chained[k] = 1'b1;
+        end
+      end
     end
     replaced = '0;
     for (int k = 0; k < D2H_SLOTS; k++) begin
       for (int e = 0; e < CAM_DEPTH; e++) begin
-        replace_hit[k][e] = ins_live[k] && valid_q[e] && content_q[e].key == ins_key[k];
+        replace_hit[k][e] = ins_valid[k] && valid_q[e] && content_q[e].key == ins_key[k];
       end
-      replaced         = replaced | replace_hit[k];
-      replace_event[k] = ins_dropped[k] || replace_hit[k] != '0;
-      ins_reuse[k]     = ins_write[k] && (replace_hit[k] & reusable) != '0;
-      ins_new[k]       = ins_write[k] && !ins_reuse[k];
+      replaced     = replaced | replace_hit[k];
+      ins_reuse[k] = !ins_prior[k] && (replace_hit[k] & reusable) != '0;
+      ins_new[k]   = ins_valid[k] && !ins_released[k] && !ins_chained[k] && !ins_reuse[k];
     end
   end
 
@@ -469,8 +485,13 @@ module order_cam
     end
   end
 
-  // The n-th new read of the cycle takes the entry of rank n.
+  // The n-th new read of the cycle takes the entry of rank n, and a read
+  // that follows a placed one of its key takes that one's entry. A read is
+  // replaced, and reported, only when it was placed.
   logic [D2H_SLOTS-1:0][1:0]             ins_rank;
+  logic [D2H_SLOTS-1:0]                  ins_keeps_old;
+  logic [D2H_SLOTS-1:0][1:0]             ins_target;
+  logic [D2H_SLOTS-1:0]                  ins_room;
   logic [CAM_DEPTH-1:0][D2H_SLOTS-1:0]   written_by;
   logic [CAM_DEPTH-1:0]                  written;
   content_t [CAM_DEPTH-1:0]              written_content;
@@ -482,14 +503,24 @@ module order_cam
       for (int b = 0; b < k; b++) begin
         count = count + {1'b0, ins_new[b]};
       end
-      ins_rank[k]   = count;
-      ins_placed[k] = ins_reuse[k] || (ins_new[k] && free_total[count]);
+      ins_rank[k]      = count;
+      ins_keeps_old[k] = ins_reuse[k];
+      ins_target[k]    = count;
+      for (int j = 0; j < k; j++) begin
+        if (ins_chained[k] && ins_prev[k] == 2'(j)) begin
+          ins_keeps_old[k] = ins_keeps_old[j];
+          ins_target[k]    = ins_target[j];
+        end
+      end
+      ins_room[k]      = ins_keeps_old[k] || free_total[ins_target[k]];
+      ins_placed[k]    = ins_valid[k] && !ins_released[k] && ins_room[k];
+      replace_event[k] = ins_prior[k] ? ins_chained[k] && ins_room[k] : replace_hit[k] != '0;
     end
     for (int e = 0; e < CAM_DEPTH; e++) begin
       written_content[e] = '0;
       for (int k = 0; k < D2H_SLOTS; k++) begin
-        written_by[e][k] = (ins_reuse[k] && replace_hit[k][e]) ||
-                           (ins_new[k] && rank_entry[ins_rank[k]][e]);
+        written_by[e][k] = ins_live[k] && !ins_released[k] &&
+                           (ins_keeps_old[k] ? replace_hit[k][e] : rank_entry[ins_target[k]][e]);
         if (written_by[e][k]) begin
           written_content[e] = written_content[e] | ins_content[k];
         end
@@ -842,7 +873,7 @@ module order_cam
   logic [LOST_W-1:0]    lost_sum;
   logic [2:0]           lost_out;
 
-  assign ins_unplaced = (ins_write & ~ins_placed) | ins_released;
+  assign ins_unplaced = ins_valid & ~ins_placed;
 
   // Drops are counted two cycles late to keep the sums off the compare
   // path. The count leaves at most six a cycle, which the verdict unit's sum of
