@@ -488,7 +488,6 @@ module order_cam
   // The n-th new read of the cycle takes the entry of rank n, and a read
   // that follows a placed one of its key takes that one's entry. A read is
   // replaced, and reported, only when it was placed.
-  logic [D2H_SLOTS-1:0][1:0]             ins_rank;
   logic [D2H_SLOTS-1:0]                  ins_keeps_old;
   logic [D2H_SLOTS-1:0][1:0]             ins_target;
   logic [D2H_SLOTS-1:0]                  ins_room;
@@ -503,7 +502,6 @@ module order_cam
       for (int b = 0; b < k; b++) begin
         count = count + {1'b0, ins_new[b]};
       end
-      ins_rank[k]      = count;
       ins_keeps_old[k] = ins_reuse[k];
       ins_target[k]    = count;
       for (int j = 0; j < k; j++) begin
@@ -819,25 +817,25 @@ module order_cam
 
   assign closing_numbers = cls_valid ? cls_numbers : '0;
 
+  // The reset is folded into the per-entry terms, to keep one gate a bit.
   always_comb begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      logic [INV_NUMBERS-1:0] left;
-      logic                   release_all;
-      release_all = visit_hit[e] || settle || late_flush;
-      left        = release_all ? '0 : early_numbers_q[e] & ~closing_numbers;
-      early_numbers_next[e] = left | (suspect_now[e] ? cls_numbers : '0);
-      kept_next[e]          = left != '0 || (suspect_now[e] && cls_numbers != '0);
+      logic keep;
+      logic take;
+      keep = !(reset_q || visit_hit[e] || settle || late_flush);
+      take = !reset_q && suspect_now[e];
+      for (int n = 0; n < INV_NUMBERS; n++) begin
+        early_numbers_next[e][n] = (early_numbers_q[e][n] && keep && !closing_numbers[n]) ||
+                                   (take && cls_numbers[n]);
+      end
+      kept_next[e] = ((early_numbers_q[e] & ~closing_numbers) != '0 && keep) ||
+                     (take && cls_numbers != '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
-      early_numbers_q <= '0;
-      kept_q          <= '0;
-    end else begin
-      early_numbers_q <= early_numbers_next;
-      kept_q          <= kept_next;
-    end
+    early_numbers_q <= early_numbers_next;
+    kept_q          <= kept_next;
   end
 
   always_ff @(posedge clk) begin
