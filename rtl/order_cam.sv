@@ -810,7 +810,8 @@ module order_cam
   // may reuse an ITag as soon as it completes, while the number stays taken
   // until its pass has finished marking. A close restates its numbers, so a
   // read drops any that it kept from their earlier use. A read lets all go
-  // at a visit of its row, at settle or at a flush.
+  // at a visit of its row, at settle or at a flush, and its entry stays in
+  // use until then, even when a restated close has taken all its numbers.
   logic [CAM_DEPTH-1:0][INV_NUMBERS-1:0] early_numbers_next;
   logic [CAM_DEPTH-1:0]                  kept_next;
   logic [INV_NUMBERS-1:0]                closing_numbers;
@@ -828,8 +829,7 @@ module order_cam
         early_numbers_next[e][n] = (early_numbers_q[e][n] && keep && !closing_numbers[n]) ||
                                    (take && cls_numbers[n]);
       end
-      kept_next[e] = ((early_numbers_q[e] & ~closing_numbers) != '0 && keep) ||
-                     (take && cls_numbers != '0);
+      kept_next[e] = (kept_q[e] && keep) || take;
     end
   end
 
