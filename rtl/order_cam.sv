@@ -77,7 +77,6 @@ module order_cam
   localparam int KEY_W    = REQ_ID_W + TAG_W;
   localparam int BATCHES  = 4;
   localparam int BATCH_W  = $clog2(BATCHES);
-  localparam int EARLIES  = 4;
   localparam int REPLACES = 4;
   localparam int LOST_W   = 16;
 
@@ -104,10 +103,9 @@ module order_cam
   logic [CAM_DEPTH-1:0]                      valid_q;
   logic [CAM_DEPTH-1:0]                      unmapped_q;
 
-  // early closes and the reads held at each that wait for the pass
-  logic [EARLIES-1:0][INV_NUMBERS-1:0]       early_numbers_q;
-  logic [EARLIES-1:0][CAM_DEPTH-1:0]         early_held_q;
-  logic [CAM_DEPTH-1:0]                      kept;
+  // numbers of the early closes at which each read was held, until the pass
+  logic [CAM_DEPTH-1:0][INV_NUMBERS-1:0]     early_numbers_q;
+  logic [CAM_DEPTH-1:0]                      kept_q;
 
   // owed reports, one batch for each close or late mark
   logic [BATCHES-1:0]                        batch_late_q;
@@ -134,11 +132,7 @@ module order_cam
         referenced_late = referenced_late | batch_members_q[b];
       end
     end
-    kept = '0;
-    for (int r = 0; r < EARLIES; r++) begin
-      kept = kept | early_held_q[r];
-    end
-    in_use = valid_q | kept | referenced;
+    in_use = valid_q | kept_q | referenced;
     free   = ~in_use;
   end
 
@@ -331,7 +325,6 @@ module order_cam
   logic [CAM_DEPTH-1:0]                 suspect_now;
   logic [CAM_DEPTH-1:0]                 close_touch;
   logic [INV_NUMBERS-1:0]               late_number_bit;
-  logic [EARLIES-1:0]                   early_late;
   logic [ITAG_W-1:0]                    closing_first;
 
   assign closing_first = lowest_itag(cls_itags);
@@ -339,9 +332,6 @@ module order_cam
   always_comb begin
     for (int n = 0; n < INV_NUMBERS; n++) begin
       late_number_bit[n] = mark_late_number == INV_NUMBER_W'(n);
-    end
-    for (int r = 0; r < EARLIES; r++) begin
-      early_late[r] = (early_numbers_q[r] & late_number_bit) != '0;
     end
   end
 
@@ -367,14 +357,9 @@ module order_cam
                        meet == '0 && !unmapped_q[e];
       close_touch[e] = order_hit[e] || seed_hit[e] || suspect_now[e];
       // held at the close of the late mark's invalidation
-      waiting        = 1'b0;
-      for (int r = 0; r < EARLIES; r++) begin
-        if (early_late[r] && early_held_q[r][e]) begin
-          waiting = 1'b1;
-        end
-      end
+      waiting        = (early_numbers_q[e] & late_number_bit) != '0;
       late_hit[e]    = mark_late && !content_q[e].in_large &&
-                       (late_flush ? kept[e] && !referenced_late[e] :
+                       (late_flush ? kept_q[e] && !referenced_late[e] :
                                      mark_valid && content_q[e].entry == mark_entry && waiting);
       large_set[e]   = '0;
       for (int j = 0; j < H2D_SLOTS; j++) begin
@@ -399,7 +384,9 @@ module order_cam
   logic [D2H_SLOTS-1:0][KEY_W-1:0]        ins_key;
   logic [D2H_SLOTS-1:0]                   ins_live;
   logic [D2H_SLOTS-1:0]                   ins_dropped;
-  logic [D2H_SLOTS-1:0]                   ins_write;
+  logic [D2H_SLOTS-1:0]                   ins_prior;
+  logic [D2H_SLOTS-1:0][1:0]              ins_prev;
+  logic [D2H_SLOTS-1:0]                   ins_chained;
   logic [D2H_SLOTS-1:0][CAM_DEPTH-1:0]    replace_hit;
   logic [CAM_DEPTH-1:0]                   replaced;
   logic [D2H_SLOTS-1:0]                   replace_event;
@@ -411,7 +398,7 @@ module order_cam
 
   always_comb begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      reusable[e] = !kept[e] && !referenced[e] && !close_touch[e] && !late_hit[e];
+      reusable[e] = !kept_q[e] && !referenced[e] && !close_touch[e] && !late_hit[e];
     end
     for (int k = 0; k < D2H_SLOTS; k++) begin
       ins_key[k]              = {ins_requester[k], ins_tag[k]};
@@ -421,26 +408,40 @@ module order_cam
       ins_content[k].mask     = (ins_pending_open[k] ? ins_itag_mask[k] : '0) |
                                 (ins_large[k] ? '0 : seed_add);
     end
-    // A read with the key of a later read in the same cycle is replaced at once.
+    // Reads of one key in one cycle follow each other in slot order. Each
+    // replaces the one before it when that one was placed, and only the last
+    // is written. A read that follows a released one needs an entry of its
+    // own.
     for (int k = 0; k < D2H_SLOTS; k++) begin
       ins_dropped[k] = 1'b0;
-      for (int j = k + 1; j < D2H_SLOTS; j++) begin
-        if (ins_valid[k] && ins_valid[j] && ins_key[k] == ins_key[j]) begin
-          ins_dropped[k] = 1'b1;
+      ins_prior[k]   = 1'b0;
+      ins_prev[k]    = '0;
+      for (int j = 0; j < D2H_SLOTS; j++) begin
+        if (j != k && ins_valid[k] && ins_valid[j] && ins_key[k] == ins_key[j]) begin
+          if (j > k) begin
+            ins_dropped[k] = 1'b1;
+          end else begin
+            ins_prior[k] = 1'b1;
+            ins_prev[k]  = 2'(j);
+          end
         end
       end
-      ins_live[k]  = ins_valid[k] && !ins_dropped[k];
-      ins_write[k] = ins_live[k] && !ins_released[k];
+      ins_live[k]    = ins_valid[k] && !ins_dropped[k];
+      ins_chained[k] = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        if (ins_prior[k] && ins_prev[k] == 2'(j) && !ins_released[j]) begin
+          ins_chained[k] = 1'b1;
+        end
+      end
     end
     replaced = '0;
     for (int k = 0; k < D2H_SLOTS; k++) begin
       for (int e = 0; e < CAM_DEPTH; e++) begin
-        replace_hit[k][e] = ins_live[k] && valid_q[e] && content_q[e].key == ins_key[k];
+        replace_hit[k][e] = ins_valid[k] && valid_q[e] && content_q[e].key == ins_key[k];
       end
-      replaced         = replaced | replace_hit[k];
-      replace_event[k] = ins_dropped[k] || replace_hit[k] != '0;
-      ins_reuse[k]     = ins_write[k] && (replace_hit[k] & reusable) != '0;
-      ins_new[k]       = ins_write[k] && !ins_reuse[k];
+      replaced     = replaced | replace_hit[k];
+      ins_reuse[k] = !ins_prior[k] && (replace_hit[k] & reusable) != '0;
+      ins_new[k]   = ins_valid[k] && !ins_released[k] && !ins_chained[k] && !ins_reuse[k];
     end
   end
 
@@ -484,8 +485,12 @@ module order_cam
     end
   end
 
-  // The n-th new read of the cycle takes the entry of rank n.
-  logic [D2H_SLOTS-1:0][1:0]             ins_rank;
+  // The n-th new read of the cycle takes the entry of rank n, and a read
+  // that follows a placed one of its key takes that one's entry. A read is
+  // replaced, and reported, only when it was placed.
+  logic [D2H_SLOTS-1:0]                  ins_keeps_old;
+  logic [D2H_SLOTS-1:0][1:0]             ins_target;
+  logic [D2H_SLOTS-1:0]                  ins_room;
   logic [CAM_DEPTH-1:0][D2H_SLOTS-1:0]   written_by;
   logic [CAM_DEPTH-1:0]                  written;
   content_t [CAM_DEPTH-1:0]              written_content;
@@ -497,14 +502,23 @@ module order_cam
       for (int b = 0; b < k; b++) begin
         count = count + {1'b0, ins_new[b]};
       end
-      ins_rank[k]   = count;
-      ins_placed[k] = ins_reuse[k] || (ins_new[k] && free_total[count]);
+      ins_keeps_old[k] = ins_reuse[k];
+      ins_target[k]    = count;
+      for (int j = 0; j < k; j++) begin
+        if (ins_chained[k] && ins_prev[k] == 2'(j)) begin
+          ins_keeps_old[k] = ins_keeps_old[j];
+          ins_target[k]    = ins_target[j];
+        end
+      end
+      ins_room[k]      = ins_keeps_old[k] || free_total[ins_target[k]];
+      ins_placed[k]    = ins_valid[k] && !ins_released[k] && ins_room[k];
+      replace_event[k] = ins_prior[k] ? ins_chained[k] && ins_room[k] : replace_hit[k] != '0;
     end
     for (int e = 0; e < CAM_DEPTH; e++) begin
       written_content[e] = '0;
       for (int k = 0; k < D2H_SLOTS; k++) begin
-        written_by[e][k] = (ins_reuse[k] && replace_hit[k][e]) ||
-                           (ins_new[k] && rank_entry[ins_rank[k]][e]);
+        written_by[e][k] = ins_live[k] && !ins_released[k] &&
+                           (ins_keeps_old[k] ? replace_hit[k][e] : rank_entry[ins_target[k]][e]);
         if (written_by[e][k]) begin
           written_content[e] = written_content[e] | ins_content[k];
         end
@@ -791,57 +805,37 @@ module order_cam
     end
   end
 
-  // Each early close takes a free record with the reads held at it that did
-  // not carry its ITags. Records are keyed by invalidation number, because
-  // the host may reuse an ITag as soon as it completes, while the number
-  // stays taken until its pass has finished marking. A held read goes only
-  // at a visit of its row, at settle or at a flush. A close restates its
-  // numbers, so older records drop them. With every record taken a further
-  // close joins the last, so its reads may then be reported for the other
-  // closes of that record too.
-  logic [EARLIES-1:0][INV_NUMBERS-1:0] early_left;
-  logic [EARLIES-1:0]                  early_free;
-  logic [EARLIES-1:0]                  early_take;
-  logic                                early_new;
+  // Each read keeps the numbers of the early closes at which it was held
+  // without their ITags. Numbers and not ITags are kept, because the host
+  // may reuse an ITag as soon as it completes, while the number stays taken
+  // until its pass has finished marking. A close restates its numbers, so a
+  // read drops any that it kept from their earlier use. A read lets all go
+  // at a visit of its row, at settle or at a flush, and its entry stays in
+  // use until then, even when a restated close has taken all its numbers.
+  logic [CAM_DEPTH-1:0][INV_NUMBERS-1:0] early_numbers_next;
+  logic [CAM_DEPTH-1:0]                  kept_next;
+  logic [INV_NUMBERS-1:0]                closing_numbers;
 
+  assign closing_numbers = cls_valid ? cls_numbers : '0;
+
+  // The reset is folded into the per-entry terms, to keep one gate a bit.
   always_comb begin
-    for (int r = 0; r < EARLIES; r++) begin
-      early_left[r] = early_numbers_q[r] & ~(cls_valid ? cls_numbers : '0);
-      early_free[r] = early_held_q[r] == '0;
-    end
-    early_new  = cls_valid && cls_early && suspect_now != '0;
-    early_take = '0;
-    for (int r = EARLIES - 1; r >= 0; r--) begin
-      if (early_free[r]) begin
-        early_take    = '0;
-        early_take[r] = early_new;
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      logic keep;
+      logic take;
+      keep = !(reset_q || visit_hit[e] || settle || late_flush);
+      take = !reset_q && suspect_now[e];
+      for (int n = 0; n < INV_NUMBERS; n++) begin
+        early_numbers_next[e][n] = (early_numbers_q[e][n] && keep && !closing_numbers[n]) ||
+                                   (take && cls_numbers[n]);
       end
-    end
-    if (early_free == '0) begin
-      early_take[EARLIES-1] = early_new;
+      kept_next[e] = (kept_q[e] && keep) || take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
-      early_numbers_q <= '0;
-      early_held_q    <= '0;
-    end else begin
-      for (int r = 0; r < EARLIES; r++) begin
-        logic [CAM_DEPTH-1:0] held;
-        held = early_held_q[r] & ~visit_hit;
-        if (settle || late_flush) begin
-          held = '0;
-        end
-        if (early_take[r]) begin
-          early_numbers_q[r] <= (early_free[r] ? '0 : early_left[r]) | cls_numbers;
-          early_held_q[r]    <= (early_free[r] ? '0 : held) | suspect_now;
-        end else begin
-          early_numbers_q[r] <= early_left[r];
-          early_held_q[r]    <= held;
-        end
-      end
-    end
+    early_numbers_q <= early_numbers_next;
+    kept_q          <= kept_next;
   end
 
   always_ff @(posedge clk) begin
@@ -877,7 +871,7 @@ module order_cam
   logic [LOST_W-1:0]    lost_sum;
   logic [2:0]           lost_out;
 
-  assign ins_unplaced = (ins_write & ~ins_placed) | ins_released;
+  assign ins_unplaced = ins_valid & ~ins_placed;
 
   // Drops are counted two cycles late to keep the sums off the compare
   // path. The count leaves at most six a cycle, which the verdict unit's sum of
