@@ -732,13 +732,10 @@ named below are in the repairs_events group, which runs in
        delivered or counted after a memory reset, 56 of 160 after a core
        reset, against the interface's four.
      - moderate
-     - Fixed in part. The FIFO holds one E_LOST record at a time, and its
-       count is kept until the record has left and is added back at a
-       reset. A reset within four cycles after an E_LOST record leaves the
-       port counts that record's count twice (interface, section 9), so
-       one round still reads 365 against 316 to 324.
-     - +test=fix_reset_lost_records (outside the bench list, fails in that
-       round)
+     - Fixed. The FIFO holds one E_LOST record at a time, and its count
+       is kept until the port is seen to take the record and is added back
+       after a clear that discards it (finding 61).
+     - +test=fix_reset_lost_records (group repairs_late)
    * - 59
      - During sustained drops an E_LOST record was picked in every cycle,
        so the violation queue and the checker's places were not served: 22
@@ -756,3 +753,75 @@ named below are in the repairs_events group, which runs in
      - Not modelled. Such rounds run count-only: records delivered and
        counted lost must equal those made.
      - fix_order_lost_count, rounds of six and eight closes
+
+8 Simulation of the Repaired Design at Its Ports
+================================================
+
+The repaired design was simulated at its ports, at CAM_DEPTH 24 and 48,
+against the interface. The faults found are listed below. Each has a
+directed case, in the group repairs_late (run with cases and repairs_events)
+or repairs_order (a bench run of its own), that fails on the design before
+its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 61
+     - 200 violation records with ev_ready low, then the E_LOST record
+       (count 60) taken at the port and a reset of either domain 0 or 1
+       cycles later: E_LOST counts of 136 to 138 in all, against 76. The
+       formatter kept the record's count until the FIFO's report of its
+       delivery had crossed into the core domain, and added it back at a
+       reset in that window.
+     - moderate
+     - Fixed. The read side flips a toggle for every E_LOST record that
+       the port delivers, and the formatter keeps the count until the
+       toggle's report arrives. A count is added back only in the second
+       ready cycle after a clear. The loss counts and both cross-domain
+       reports are cleared only by both reset pins low at once.
+     - +test=fix_reset_taken_lost
+   * - 62
+     - With five or more header cycles of early closes waiting, a read
+       waiting for invalidation A was reported late for invalidation B,
+       at whose close it had already completed. The checker kept the reads
+       that wait for the pass in four early-close records and joined a
+       fifth close to the fourth.
+     - moderate
+     - Fixed. Each entry keeps the numbers of the early closes at which
+       its read was held, and a late mark reports a read only when it holds
+       the mark's number.
+     - +test=fix_early_close_many
+   * - 63
+     - Two invalidations covering one translation closed before their
+       pass reached it, in one completion or a few cycles apart: one late
+       E_ORDER record, for the lower number, and nothing counted. A visit
+       of the pass carried one late number.
+     - moderate
+     - Fixed. The engine queues a record's other late numbers and sends
+       one late mark for each, so every invalidation gets its own record.
+       The pass gives up frames while the queue holds anything, so a lap
+       can exceed 1,024 cycles (interface, section 5.4).
+     - +test=fix_late_pair_visit
+   * - 64
+     - Two reads of one new key in one cycle on a full checker gave an
+       E_CAM_REPLACED record, although the first read found the checker
+       full and was not entered.
+     - minor
+     - Fixed. Reads of one key in one cycle replace each other in slot
+       order only when the earlier one was placed.
+     - +test=fix_full_same_key
+   * - 65
+     - A large translation shared by invalidations A and B stayed
+       V_UNRESOLVED after B completed first and retired, until A
+       completed. No retiring pass visits the large table.
+     - moderate
+     - Fixed. Each large entry keeps the numbers of every invalidation
+       that covered it and turns stale once any of them is closed, which
+       the interface allows from the close on.
+     - +test=fix_large_retire_stale

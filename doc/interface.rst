@@ -614,11 +614,6 @@ A read on a translation that is late for several invalidations in this way
 gets one record for each of them. Reads held at a HASH_SEED write
 are reported by the rules in section 8, with bit 53 (seed) set.
 
-The checker keeps the reads that wait for the pass for the early completions
-of up to four header cycles at a time. When a fifth such cycle comes while
-all four still have reads waiting, it is kept with the fourth, and a read
-waiting for either may then be reported late for the ITags of both.
-
 E_ORDER records wait in groups, one for each header cycle whose completions
 close ITags and one for each step of the pass that reports reads late, and
 the checker holds four groups. The pass takes one step for each invalidation
@@ -902,9 +897,7 @@ until then. With both clocks running the FIFO takes records again within 32
 clk_mem cycles after the release. Records lost to the clear are counted into
 the next E_LOST record, and so is the count of an E_LOST record that the
 clear discards. The count can differ from the records actually lost by up to
-four, because the pointers cross the clock domains through synchronizers. A
-reset that arrives within four clk_core cycles after an E_LOST record has
-been taken at the event port can count that record's count again.
+four, because the pointers cross the clock domains through synchronizers.
 
 No port takes a transfer while the logic behind it is in reset. ev_valid and
 vd_valid are forced low asynchronously by their domain's reset, so a reset

@@ -494,8 +494,10 @@ next header cycle. STATUS counts the free a cycle later.
 
 A new read with the requester and tag of a held read replaces it, with an
 E_CAM_REPLACED record, and takes the old read's entry unless that entry stays
-in use for the old read's record or late report. Of two reads with one key in
-one cycle, the lower slot's read is replaced at once. The other new reads of
+in use for the old read's record or late report. Reads of one key in one
+cycle follow each other in slot order. Each replaces the one before it only
+when that one was placed, and takes its entry, so only the last is written,
+and a read that finds the checker full replaces nothing. The other new reads of
 a cycle take the lowest free entries in slot order, found from a count of the
 free entries below each entry that saturates at four, so any free entry can
 be taken. A read is counted as untracked when it finds no free entry, when
@@ -513,8 +515,8 @@ Work that waits in the checker is held in the places listed below.
 Place                Count      Contents
 ===================  =========  ==============================================
 Entries              CAM_DEPTH  one outstanding read each
-Early-close records  4          the invalidation numbers of an early close and
-                                the reads held at it that did not carry its ITags
+Early-close numbers  CAM_DEPTH  the invalidation numbers of the early closes at
+                                which each read was held without their ITags
 Record groups        4          the E_ORDER records owed by one close or by one
                                 late mark of the pass
 Replacement queue    4          the keys of waiting E_CAM_REPLACED records
@@ -531,19 +533,18 @@ E_ORDER sources share, so that late and other reports leave in group order.
 The register is offered while the formatter's places for its kind are free,
 and it is taken when offered.
 
-An early close takes a free early-close record with its invalidation numbers
-and the reads held at it that did not carry its ITags, and those reads wait
-there for the pass. A late mark reports a read only when a record with the
-mark's number holds it, so a late report names only reads held at that
-invalidation's own close. Records are keyed by number rather than by ITag
-because the host may reuse an ITag as soon as its invalidation completes,
-while the number stays taken until its pass has finished marking. A new
-close of a reused ITag therefore leaves the older records alone. A close
-restates its numbers, so older records drop them. A read leaves its record
-only when the pass visits its row, when no closed invalidation is unfinished
-(settle), or at the flush of a HASH_SEED write, and a record is free once it
-holds no read. When all four records are taken, a further early close joins
-the last, so its reads may also be reported for that record's other numbers.
+At an early close, every read held without the closing ITags takes the
+close's invalidation numbers into its own early-close bits, one for each of
+the 61 numbers, and waits there for the pass. A late mark reports a read only
+when the read holds the mark's number, so a late report names only reads
+held at that invalidation's own close, however many early closes wait. The
+bits are kept by number rather than by ITag because the host may reuse an
+ITag as soon as its invalidation completes, while the number stays taken
+until its pass has finished marking. A close restates its numbers, so every
+read first drops them. A read lets all its numbers go when the pass visits
+its row, when no closed invalidation is unfinished (settle), or at the flush
+of a HASH_SEED write. An entry that holds early-close numbers stays in use
+until then.
 
 Replaced keys enter the queue in slot order a cycle after their inserts, and
 a key that finds the queue full is dropped and counted. The checker's drops
@@ -565,8 +566,8 @@ In the same first cycle the engine checks for invalidations that have
 completed while their range was still marking, or was marking in the cycle
 before, since the clear drops the decisions of the last rows in the pass
 pipeline. Such an invalidation owes late reports that the pass can no longer
-make, so a flush travels with the checker notes and reports every read held
-in an early-close record, apart from one whose late report already waits,
+make, so a flush travels with the checker notes and reports every read kept
+for an early close, apart from one whose late report already waits,
 with the ITag of the lowest such number. A read that carried the completing
 ITag is not held for the pass, because it has had its report. The checker
 then marks every entry in use, four cycles into the pass (unmapped). Since no
@@ -615,10 +616,11 @@ fixed. A configuration
 answer goes first, then a loss count, and the queue, sources 4 to 6 and the
 untracked count take turns.
 
-The FIFO holds at most one E_LOST record. The formatter keeps the count of
-the E_LOST record that it wrote until the FIFO's write side sees the
-delivered pointer pass the record's position, and it picks no other E_LOST
-record meanwhile. Drops in that time add to the next count, so during a
+The FIFO holds at most one E_LOST record. The read side flips a toggle for
+every E_LOST record that the event port delivers, and the toggle crosses
+into the core domain through a synchronizer. The formatter keeps the count
+of the E_LOST record that it wrote until that report arrives, and it picks no
+other E_LOST record meanwhile. Drops in that time add to the next count, so during a
 sustained burst of drops the other sources keep their turns.
 
 Configuration answers wait in a 16-entry queue in ``config_regs``, which takes
@@ -790,15 +792,17 @@ read side confirms its clear. Records lost to the reset are counted into the
 next lost-records event. A reset of either domain also discards the records
 held in front of the FIFO and adds them to the loss count, and violation
 records made before the FIFO takes records again are dropped and counted. The
-loss count survives a reset of either domain alone, and only both resets at
-once clear it. When a reset arrives before the FIFO has reported the delivery
-of the E_LOST record in it, the formatter adds the record's count back into
-the loss count, and the record itself is counted as one lost record. A reset
-within the few cycles between the record's delivery and the report, which
-crosses the clock domains, counts the record's count twice. Both
-ends of the toggle that carries the read side's discard count are reset by the
-memory reset alone, each through its own domain's copy, so a core reset leaves
-the handshake running. The event port holds ev_valid low while its domain or
+loss count survives a reset of either domain alone, and only both reset pins
+low at once clear it, through a synchronizer of their combined reset in each
+domain. The delivery toggle of E_LOST records and the handshake that carries
+the read side's discard count are cleared the same way, so a report made
+just before a reset of one domain still arrives. When a clear discards the
+E_LOST record before its delivery has been reported, the formatter adds the
+record's count back into the loss count in the second cycle in which the
+FIFO is ready again, and the record itself is counted as one lost record. The
+read side confirms its clear at least two clk_mem edges after any delivery,
+so a delivered record's report arrives first and its count is not added
+back. The event port holds ev_valid low while its domain or
 the FIFO is in reset, and vd_valid is forced low by the core reset in the same
 way.
 

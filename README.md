@@ -122,14 +122,40 @@ views.
   (+346.7 and +195.4 ps at FF), on run 26's layout (specification, section
   11.2). The link gate's setup margin is small, since its enable flops sit
   on a long balanced branch of the clk_link tree.
-- A reset of either domain within four cycles after an E_LOST record leaves
-  the event port counts that record's count twice, because the report of its
-  delivery is still crossing between the clocks (interface, section 9).
-  The directed case `+test=fix_reset_lost_records` keeps the interface's
-  bound of four and fails in that round (365 records delivered and counted,
-  316 to 324 expected); it is outside the bench list (design review,
-  finding 58). A discarded E_LOST record is itself counted as one lost
-  record.
+- The loss counts, the E_LOST delivery toggle and the discard handshake
+  are cleared through a synchronizer of the two reset pins ORed, so both
+  pins must be asserted together at power-up, and a pin released in the
+  same instant as the other is asserted could glitch that reset and clear
+  the counts. Sign-off does not judge reset-domain crossings. A memory
+  reset that discards an E_LOST record counts up to four records more than
+  were lost, within the interface's bound. A record can still be taken at
+  the event port up to about half a clk_mem cycle after rst_core_n falls;
+  the testbench allows it, and the core reset rounds of
+  `fix_reset_taken_lost` hold ev_ready low there, so they do not test it.
+- A translation late for several invalidations in one visit gets one late
+  mark, and one E_ORDER record, per invalidation through the engine's queue
+  of late numbers (eight records, four visits). While the queue holds
+  anything the pass gives up frames, so a lap can take more than 1,024
+  cycles and fills wait while three records are queued (interface, section
+  5.4). A lap in which every record was late for two invalidations took
+  1,028 cycles in a probe. The queue sizes rest on reasoning, not proof, and
+  the RTL has no assertion on them. The reference model treats the second
+  late record as optional, so only `fix_late_pair_visit` catches its loss.
+- Two ITags closed in one completion after their passes, both carried by
+  a held read, give one E_ORDER record (the lower ITag), while the same
+  closes before the pass give one record each. A read that carries one
+  closing ITag and is covered by another invalidation closing early in the
+  same cycle is reported once, with late = 0, and is not held for the
+  other's late mark. Neither case has a directed test.
+- A fill frame on a row that the pass has not yet reached also makes late
+  marks, so a held read in a set that a fill touches can be reported late
+  more than once for one invalidation (three records per ITag in a probe of
+  six reads); the late-number queue repeats this for every extra number.
+- A large translation completion followed 0 to 3 cycles later by a
+  covering invalidation is dropped and counted as untracked, while the
+  reference model takes it as mirrored; the interface does not fix the cycle
+  in which a large fill is checked against the ranges, and no bench run
+  reaches the window.
 - The ordering checker holds its owed E_ORDER records in four groups and
   its E_CAM_REPLACED records in a queue of four (interface, section 5.5).
   A fifth group of records made while four wait is dropped and counted,
@@ -143,7 +169,7 @@ views.
   live large entry could both serve is entered on the way and is not
   counted as untracked.
 - At CAM_DEPTH 48 the block synthesizes to about 170,000 cells (a trial
-  placement of the checker's repair), over the size bound, and the round
+  placement of an earlier checker repair), over the size bound, and the round
   "full checker, four closes into a full FIFO" of `fix_order_lost_count`
   reads 379 of 392 records when it counts them. The bench runs at the
   default depth of 24.
