@@ -96,7 +96,7 @@ if {[llength $clock_gates] > 0} {
 # Build and write
 # ----------------------------------------------------------------------------
 file delete -force $stages_dir $hints_dir
-synthesize -effort $env(SYNTH_EFFORT) -stages $stages_dir
+synthesize -effort $env(SYNTH_EFFORT) -goal $env(SYNTH_GOAL) -stages $stages_dir
 
 write_netlist $netlist
 write_hints $hints_dir

@@ -8,9 +8,11 @@
 SYNTH         := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_THREADS := 4
-# High effort also builds at medium and keeps the better netlist. On the
-# repaired RTL it gave 147,252 cells against 152,946 and a better estimate.
+# High effort for area: the repaired RTL gave 152,606 cells at the balanced
+# goal, over the size limit of 150,000, and 144,775 with the area goal, for
+# 5 ps less slack after placement.
 SYNTH_EFFORT  := high
+SYNTH_GOAL    := area
 SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 
 # ----------------------------------------------------------------------------
