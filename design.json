@@ -78,8 +78,7 @@
       "+test=mixed +seed=2",
       "+test=cases,repairs_events,repairs_late",
       "+test=stress",
-      "+test=review,repairs_tables",
-      "+test=repairs_order"
+      "+test=review,repairs_tables,repairs_order"
     ]
   },
   "spec": "doc/spec.rst",
