@@ -35,7 +35,7 @@ handoff: $(HANDOFF_VIEWS)
 # ----------------------------------------------------------------------------
 # Every stage after the tree times all three modes, so each reads their SDCs.
 $(BUILD)/cts.sum:    $(BUILD)/place.sum flow/cts.tcl    $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
-$(BUILD)/route.sum:  $(BUILD)/cts.sum   flow/route.tcl  $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
+$(BUILD)/route.sum:  $(BUILD)/cts.sum   flow/route.tcl flow/route_repair.tcl $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
 $(BUILD)/eco.sum:    $(BUILD)/route.sum flow/eco.tcl    $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
 $(BUILD)/finish.sum: $(BUILD)/eco.sum   flow/finish.tcl $(BACKEND_SETTINGS) $(MODE_SDC_FILES) FORCE
 

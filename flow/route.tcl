@@ -75,10 +75,10 @@ detailed_route \
 check_antennas -report_file $report_dir/antenna.rpt
 check_placement
 
+# Violations left by the router are repaired on the nets that they name
+set violations [source flow/route_repair.tcl]
+
 # A route that ends with violations is kept for a look, not passed on.
-set report [open $report_dir/drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
 if {$violations > 0} {
     write_def $build_dir/route_failed.def
     error "detailed routing left $violations violations, see $report_dir/drc.rpt"
