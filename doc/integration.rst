@@ -19,14 +19,15 @@ edge to the trigger block, which takes the verdicts, and to the trace-memory
 fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
-The present RTL was laid out by the present flow in run 26, from a clean
-checkout of commit fcc28a8. The clock trees of that layout differ from those
-of runs 24 and 25 in the memory tree and in the way of scan_clk to the core
-test mux (section 5.1), and its pins and straps are those of run 25. The pins,
-straps, clock trees, port timing and scan chains of sections 3 to 5 and 8
-were read from run 26's hand-off views, its finish stage and the own clock
-check of its layout, unless a row names another run. The own checks ran
-on a copy of run 26's build folder at the same commit. The known limits (section 9)
+The present RTL was laid out by the present flow in run 28, at commit
+6cd72ed. Its netlist, placement and clock trees are new. Against run 26, its
+straps are unchanged, its verdict, event, scan and control pins and header
+slot 3 lie elsewhere on their edges (section 3), and scan_clk reaches the core
+test mux through smaller buffers (section 5.1). The pins, straps, clock
+trees, port timing and scan chains of sections 3 to 5 and 8 were read from
+run 28's hand-off views, its finish stage and the own clock check of its
+layout, unless a row names another run. The own checks ran on a copy of
+run 28's build folder at the same commit. The known limits (section 9)
 name the run of each figure. Section 10 gives what release 1.1 and the
 present RTL change for the chip.
 
@@ -68,8 +69,8 @@ The Liberty views are written from the live-mode constraints, one corner to a
 session, and without a driving cell on the ports, so that the chip's own
 drivers apply. Their clock pins carry the block's tree as clock-tree path
 arcs, so the views must be timed with propagated clocks (with ideal clocks the
-timer drops the tree, and vd_valid[0] reads 284.0 ps in place of 657.9 ps at
-SS in run 26's view). No arc of the views passes through a
+timer drops the tree, and vd_valid[0] reads 279.1 ps in place of 662.1 ps at
+SS in run 28's view). No arc of the views passes through a
 macro, so none rests on the macros' typical-only views, and each library's
 comment says so. The views hold no power data and the LEF holds no antenna
 data.
@@ -79,30 +80,32 @@ data.
 
 The block has 1,006 signal pins, 966 on M4 and 40 on M5. Every pin is
 0.024 um wide and 0.084 um deep and lies on the edge given below. Offsets are
-pin centres from the die's south-west corner, as run 26's LEF gives them.
+pin centres from the die's south-west corner, as run 28's LEF gives them.
 
 =====  ==============================================  =====  =======================
 Edge   Pins                                            Layer  Offset (um)
 =====  ==============================================  =====  =======================
 west   hdr_valid, hdr_meta, hdr_tlp (870)              M4     y 31.500 to 235.020
 east   vd_valid, vd_code (30)                          M4     y 123.852 to 126.636
-east   ev_data (64)                                    M4     y 129.900 to 155.628
-east   ev_ready                                        M4     y 162.828
-east   ev_valid                                        M4     y 163.308
-north  scan_out (16)                                   M5     x 36.204 to 37.644
-north  scan_in[6] to scan_in[9]                        M5     x 37.740 to 38.028
-north  scan_mode                                       M5     x 54.444
-north  scan_in (the other 12), scan_en, scan_clk,      M5     x 61.452 to 63.084
-       resets, mode_replay, clk_link
-north  clk_mem                                         M5     x 64.140
+east   ev_data (64)                                    M4     y 131.244 to 150.156
+east   ev_ready                                        M4     y 169.068
+east   ev_valid                                        M4     y 169.164
+north  scan_in[1] to scan_in[9], scan_in[14],          M5     x 36.204 to 37.164
+       scan_in[15]
+north  scan_mode                                       M5     x 42.156
+north  scan_out (16), scan_in (the other 5), scan_en,  M5     x 60.108 to 62.508
+       scan_clk, rst_mem_n
+north  rst_core_n, clk_link, mode_replay, clk_mem      M5     x 62.892 to 63.180
 south  none
 =====  ==============================================  =====  =======================
 
 Only the header pins have a fixed order. The verdict, event, scan and control
 pins are placed freely within their region of the edge, so their order
-changes with the layout and the LEF gives each of them. On run 26's layout,
-for example, the scan outputs run scan_out[0], scan_out[10] to
-scan_out[15], then scan_out[1] to scan_out[9] from the west.
+changes with the layout and the LEF gives each of them. On run 28's layout,
+for example, the scan outputs run scan_out[0], scan_out[10] to scan_out[15],
+scan_out[2], scan_out[1], scan_out[3] to scan_out[5], scan_out[7],
+scan_out[8], scan_out[6] and scan_out[9] from the west, with five scan
+inputs, scan_en and scan_clk among them.
 
 The header bus must reach the west edge in slot order, since each slot's pins
 sit beside the logic that reads them. The slots lie as follows, each in the
@@ -116,18 +119,18 @@ Slot  Offset y (um)
 0     31.500 to 45.324
 1     75.180 to 89.004
 2     118.860 to 132.684
-3     162.540 to 176.364
+3     146.220 to 160.044
 4     177.516 to 191.340
 5     221.196 to 235.020
 ====  =====================
 
-Every row of ``header_pins.csv`` of run 26 agrees with the LEF in order,
+Every row of ``header_pins.csv`` of run 28 agrees with the LEF in order,
 slot, edge, offset and layer.
 
 The abstract blocks M1 to M7 over the whole die, except for a notch at each
 pin that is one spacing wider than the pin on each side and one spacing
 deeper, so that the chip's router reaches each pin from outside the die.
-No pin of run 26's LEF touches an obstruction.
+No pin of run 28's LEF touches an obstruction.
 
 4 Power Grid
 ============
@@ -136,7 +139,7 @@ The block routes its signals on M2 to M7, with M1 for the cell pins and rails,
 and leaves M8 and M9 to the chip grid, which it draws at the chip's strap
 pitch. Its supply pins are these M8 and M9 straps. It has no power ring. The
 chip's own M8 and M9 straps must continue them on the same tracks, as listed
-below (centres from the die origin). The table was read from run 26's LEF,
+below (centres from the die origin). The table was read from run 28's LEF,
 and the GDS holds the same straps on M8 and M9 and no other metal there.
 
 =====  ==========  ==========  =========  ================  ===========  =========================
@@ -153,12 +156,13 @@ Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
-slow supply (3% of 0.63 V, 18.9 mV). The sign-off of run 26 read 18.0 mV
-on VDD (2.58% of the 0.70 V typical supply) and 17.4 mV on VSS (2.48%), so
-the block takes all but 0.9 mV of its share. The drops above the bump sites
+slow supply (3% of 0.63 V, 18.9 mV). The sign-off of run 28 read
+TBD-SIGNOFF mV on VDD (TBD-SIGNOFF% of the 0.70 V typical supply) and
+TBD-SIGNOFF mV on VSS (TBD-SIGNOFF%), so the block takes all but
+TBD-SIGNOFF mV of its share. The drops above the bump sites
 (the bumps, the package and the board) add to this drop, and the chip's
-limit must leave room for them. The workload drew 147.3 mW at TT in the
-same run. Both figures rest on the macros' typical-only views and are
+limit must leave room for them. The workload drew TBD-SIGNOFF mW at TT in
+the same run. Both figures rest on the macros' typical-only views and are
 estimates.
 
 5 Clocks and Port Timing
