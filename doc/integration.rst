@@ -186,8 +186,8 @@ scan_clk   200 MHz     from the test controller, every register in shift
 The trees inside the block start at its clock pins. clk_link and the core
 branch of clk_mem meet at the clock switch, whose output, or scan_clk in
 shift, drives the core tree. scan_clk reaches the core test mux at the
-register centre through two clock buffers of its own, clkbuf_scan_1 (BUFx24)
-at the pin and clkbuf_scan_2 (BUFx8) beside the mux, and the memory test mux
+register centre through two clock buffers of its own, clkbuf_scan_1 (BUFx3)
+at the pin and clkbuf_scan_2 (BUFx2) beside the mux, and the memory test mux
 beside the pin directly.
 
 A buffer at the clk_mem pin splits the port net into that core branch and a
@@ -195,26 +195,26 @@ memory branch, which reaches the memory test mux through a chain of nine
 delay buffers (BUFx2). The chain brings the event port's registers near the
 mean arrival of clk_mem in replay. The memory tree is built on its own from
 the memory test mux and clocks the event FIFO's read side, its macro and the
-event port. Its 197 registers sit behind four buffer levels. The FIFO
+event port. Its 201 registers sit behind four buffer levels. The FIFO
 macro's read clock has its own buffer (clkbuf_macro_1), which is driven from
 the second level, one level higher than the branch nearest to the macro, so
-the macro is clocked about 20 ps before the registers and stays inside the
+the macro is clocked about 15 ps before the registers and stays inside the
 insertion limit.
 
 The pins reach the mux inputs of u_clk_mux after the delays below, measured
-by the own clock check of run 26's layout with the SPEF.
+by the own clock check of run 28's layout with the SPEF.
 
 =========  ================================  =========  =========
 Pin        Mux input                         Slow (ps)  Fast (ps)
 =========  ================================  =========  =========
-clk_link   core, u_link_gate/A               88.9       60.5
-clk_mem    core, u_mem_gate/A                92.8       61.6
-clk_mem    memory, u_mem_test_mux/A1         182.5      107.1
+clk_link   core, u_link_gate/A               99.2       66.9
+clk_mem    core, u_mem_gate/A                103.4      68.0
+clk_mem    memory, u_mem_test_mux/A1         184.4      108.0
 =========  ================================  =========  =========
 
-In shift, plain OpenSTA sessions of run 26 put scan_clk at the core test mux
-(u_core_test_mux/B1) 90.6 ps after its pin at SS and 61.8 ps at FF, and at
-the memory test mux 13.4 ps after it (7.0 ps at FF), late arrivals with the
+In shift, plain OpenSTA sessions of run 28 put scan_clk at the core test mux
+(u_core_test_mux/B1) 151.8 ps after its pin at SS and 76.2 ps at FF, and at
+the memory test mux 6.9 ps after it (3.5 ps at FF), late arrivals with the
 5% derate.
 
 The arrivals at the sinks of each tree, measured from the clock pin, are
@@ -223,59 +223,60 @@ late one. Skew is the spread of the late arrivals, and insertion the latest
 arrival after the core mux input or, for the memory tree, after the clk_mem
 pin, both at the worse corner. Both trees are held to 80 ps of skew and
 350 ps of insertion in live and replay. The ranges come from the finish
-stage's clock report of run 26, and the skew and insertion from the own clock
+stage's clock report of run 28, and the skew and insertion from the own clock
 check of its layout. The 13 macros of the core tree have 22 clock pins. In
 the memory tree the registers are the latest sinks, and the FIFO macro's
-read clock arrives 321.3 ps after the clk_mem pin at SS (201.5 ps at FF).
+read clock arrives 329.6 ps after the clk_mem pin at SS (208.3 ps at FF).
 
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 Mode    Tree    Clock     Sinks                  Slow (ps)       Fast (ps)       Skew (ps)  Insertion (ps)
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
-live    core    clk_link  23,090 registers,      314.1 to 412.2  205.8 to 272.9  47.2       323.3
+live    core    clk_link  25,395 registers,      317.0 to 425.0  210.3 to 275.5  53.2       325.8
                           13 macros
-live    memory  clk_mem   197 registers,         278.4 to 343.5  176.2 to 220.6  22.2       343.5
+live    memory  clk_mem   201 registers,         286.0 to 345.9  182.4 to 221.8  16.2       345.9
                           1 macro
-replay  core    clk_mem   as in live             314.0 to 414.7  204.8 to 273.1  47.2       321.8
-replay  memory  clk_mem   as in live             278.4 to 343.5  176.2 to 220.6  22.2       343.5
-shift   core    scan_clk  as in live             283.6 to 377.6  187.2 to 251.5
-shift   memory  scan_clk  as in live             131.7 to 175.0  87.5 to 119.6
+replay  core    clk_mem   as in live             320.2 to 429.9  211.6 to 277.3  53.2       326.5
+replay  memory  clk_mem   as in live             286.0 to 345.9  182.4 to 221.8  16.2       345.9
+shift   core    scan_clk  as in live             332.7 to 439.6  198.2 to 260.4
+shift   memory  scan_clk  as in live             131.9 to 167.7  89.9 to 116.2
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, each register's arrival taken midway between its early and late
-arrival. These means are listed below as the sign-off of run 26 gives them,
+arrival. These means are listed below as the sign-off of run 28 gives them,
 measured from the clock pin with its own extraction, and as a plain OpenSTA
-session reads them from run 26's netlist, SPEF and hand-off constraints over
+session reads them from run 28's netlist, SPEF and hand-off constraints over
 the registers and macros of each clock. The sign-off figure is the arrival
 of the register that its timing sessions name as nearest the mean (the
 reference register). Those sessions put the earliest event port register
-(skid_record[38]) 46.1 ps before the replay mean at SS, against a window of
-62.5 ps, and 168.6 ps before the shift mean, against 250 ps.
+(TBD-SIGNOFF) TBD-SIGNOFF ps before the replay mean at SS, against a window
+of 62.5 ps, and TBD-SIGNOFF ps before the shift mean, against 250 ps.
 
 ======  ========  ===============  ===============  ===============  ===============
 Mode    Clock     Sign-off,        Sign-off,        OpenSTA,         OpenSTA,
                   slow (ps)        fast (ps)        slow (ps)        fast (ps)
 ======  ========  ===============  ===============  ===============  ===============
-live    clk_link  361.4            239.1            358.0            235.6
-live    clk_mem   318.3            204.7            317.3            203.5
-replay  clk_mem   361.7            238.1            358.9            235.0
-shift   scan_clk  327.3            218.2            not timed        not timed
+live    clk_link  TBD-SIGNOFF      TBD-SIGNOFF      369.3            244.1
+live    clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      320.4            205.8
+replay  clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      372.9            245.3
+shift   scan_clk  TBD-SIGNOFF      TBD-SIGNOFF      not timed        not timed
 ======  ========  ===============  ===============  ===============  ===============
 
-In shift the OpenSTA session clocks only the 214 registers ahead of the clock
+In shift the OpenSTA session clocks only the 218 registers ahead of the clock
 gates (section 8), so it gives no mean there.
 
-In replay the memory tree clocks the event port's 131 registers 290.5 to
-345.0 ps after the clk_mem pin at SS (187.1 to 221.1 ps at FF), and the FIFO
-macro's read clock at most 323.3 ps after it (202.6 ps at FF), as the same
+In replay the memory tree clocks the event port's 131 registers 294.6 to
+347.2 ps after the clk_mem pin at SS (190.1 to 222.3 ps at FF), and the FIFO
+macro's read clock at most 331.5 ps after it (209.2 ps at FF), as the same
 OpenSTA sessions read them. Taken midway between its early and late arrival,
-the earliest event port register (ev_data[42], with skid_record[38] and the
-memory reset synchronizer's output stage within 0.1 ps) sits 43.6 ps before
-the replay mean at SS and 33.4 ps before it at FF, so the replay port window
-of clk_mem keeps 18.9 ps of its 62.5 ps in these sessions. The header
-registers lie within 8.9 ps before and 22.5 ps after the mean at SS.
+the earliest event port register sits 53.5 ps before the replay mean at SS
+(the memory reset synchronizer's output stage, with skid_record[45] and
+ev_data[44] within 0.3 ps) and 40.6 ps before it at FF (skid_record[45]), so
+the replay port window of clk_mem keeps 9.0 ps of its 62.5 ps in these
+sessions. The header registers lie within 11.5 ps before and 15.2 ps after
+the mean at SS.
 
-In run 26's SS Liberty view the clk_link tree spans 314.7 ps to 373.9 ps for
+In run 28's SS Liberty view the clk_link tree spans 314.6 ps to 383.0 ps for
 a rising edge at zero input slew. The chip must balance its own trees to
 clock its registers on the header, verdict and event ports at the mean
 arrival, the mean insertion after the block's clock pin.
