@@ -303,93 +303,92 @@ ev_valid, ev_data             live,   clk_mem                           560 ps
 every data port               shift   scan_clk     0 ps / 2.0 ns        2.0 ns
 ============================  ======  ===========  ===================  ============
 
-The reference registers in the hand-off constraints of run 26 are listed
+The reference registers in the hand-off constraints of run 28 are listed
 below. The view writer picks them again from each new layout.
 
 ======  ========  =============================================================
 Mode    Clock     Reference register (clock pin)
 ======  ========  =============================================================
-live    clk_link  ``u_config.queue[759]$_DFF_P_/CLK``
-live    clk_mem   ``u_event_port.ev_data[61]$_DFFE_PP_/CLK``
-replay  clk_mem   ``u_cam.early_held_q[87]$_DFF_P_/CLK``
-shift   scan_clk  ``u_config.queue[702]$_DFF_P_/CLK``
+live    clk_link  ``u_ingest.r2_record[708]$_DFF_P_/CLK``
+live    clk_mem   ``u_event_fifo.u_write_sync.stage1[4]$_DFF_P_/CLK``
+replay  clk_mem   ``u_ingest.r2_record[138]$_DFF_P_/CLK``
+shift   scan_clk  ``u_engine.decided_q[67]$_DFFE_PP_/CLK``
 ======  ========  =============================================================
 
-Measured from the block's clock pin instead, as run 26's Liberty views give
-them at zero input slew and 5 fF, the verdict outputs leave up to 686.9 ps
-after clk_link at SS (vd_code[2]) and the header inputs need 207.8 ps of hold
-at FF (hdr_tlp[275]). Both meet the budgets above once the chip's registers
+Measured from the block's clock pin instead, as run 28's Liberty views give
+them at zero input slew and 5 fF, the verdict outputs leave up to 691.6 ps
+after clk_link at SS (vd_code[5]) and the header inputs need 215.8 ps of hold
+at FF (hdr_tlp[592]). Both meet the budgets above once the chip's registers
 are clocked at the mean arrival of section 5.1. The routed block timed with
-its SPEF and derates gives 742.3 ps for the latest verdict output
-(vd_code[2]) at SS, so the SS view reads up to 55.4 ps early on the verdict
+its SPEF and derates gives 750.4 ps for the latest verdict output
+(vd_code[5]) at SS, so the SS view reads up to 58.8 ps early on the verdict
 port, because the view leaves out the clk_link driving cell and the 5% late
 derate of the block's constraints. The steps below split that difference for
-vd_code[2], each timed in plain OpenSTA on run 26's views.
+vd_code[5], each timed in plain OpenSTA on run 28's views.
 
 =================================================  ===============
-Timing at SS                                       vd_code[2] (ps)
+Timing at SS                                       vd_code[5] (ps)
 =================================================  ===============
-routed block with the hand-off constraints         742.3
-the same without a driving cell on the clock pins  722.7
-the same without the late derate as well           688.3
-SS Liberty view                                    686.9
+routed block with the hand-off constraints         750.4
+the same without a driving cell on the clock pins  727.6
+the same without the late derate as well           693.0
+SS Liberty view                                    691.6
 =================================================  ===============
 
-The clk_link driving cell accounts for 19.6 ps and the late derate for
-34.4 ps, and 1.4 ps is left between the block and its view.
+The clk_link driving cell accounts for 22.8 ps and the late derate for
+34.6 ps, and 1.4 ps is left between the block and its view.
 
 The hand-off constraints give each port budget a -reference_pin register.
 For an output budget the router's timer and the sign-off take that
 register's early clock arrival and credit the clock path that it shares with
 the launching register, while a plain OpenSTA session takes its late arrival
-with no such credit. On the event outputs of run 26 that the finish stage
-reports, plain OpenSTA reads 0.4 to 5.8 ps more slack in live at SS (0.4 to
-3.8 ps at FF), where the reference register shares the memory tree with the
-event port, and 60.9 ps more in replay at SS (38.2 ps at FF), where the
-reference register sits on the core tree. A chip team timing with plain
-OpenSTA must subtract the spread of the reference register's arrival, listed
-below for run 26's hand-off constraints.
+with no such credit. On the event outputs of run 28 that the finish stage
+reports, plain OpenSTA reads 5.5 to 5.6 ps more slack in live at SS (3.5 to
+3.6 ps at FF), where the reference register shares the memory tree with the
+event port, and 65.0 to 65.1 ps more in replay at SS (42.9 to 43.0 ps at FF),
+where the reference register sits on the core tree. A chip team timing with
+plain OpenSTA must subtract the spread of the reference register's arrival,
+listed below for run 28's hand-off constraints.
 
 ======  ========  ==================  ==================
 Mode    Clock     Spread, SS (ps)     Spread, FF (ps)
 ======  ========  ==================  ==================
-live    clk_link  55.6                34.2
-live    clk_mem   49.6                29.1
-replay  clk_mem   56.1                34.0
+live    clk_link  54.7                33.9
+live    clk_mem   50.2                29.4
+replay  clk_mem   56.8                34.6
 ======  ========  ==================  ==================
 
 5.3 Slack
 ---------
 
 The worst slack of each mode and corner is listed below, as the router's
-timer reports it at the finish stage of run 26, as a plain OpenSTA session
-times run 26's netlist, SPEF and hand-off constraints, and as the sign-off
+timer reports it at the finish stage of run 28, as a plain OpenSTA session
+times run 28's netlist, SPEF and hand-off constraints, and as the sign-off
 times it. In the finish stage's report no path fails, so the total negative
 slack is zero throughout, and the OpenSTA sessions find none either.
 
 ======  ========  ==============  ==============  ==============  ==============
 Mode    Timer     Setup, SS (ps)  Setup, FF (ps)  Hold, SS (ps)   Hold, FF (ps)
 ======  ========  ==============  ==============  ==============  ==============
-live    finish    +30.78          +247.99         +35.99          +13.67
-live    OpenSTA   +30.85          +247.40         +35.99          +13.65
-live    sign-off  +40.7           +256.2          +35.7           +12.6
-replay  finish    +43.21          +379.65         +35.99          +13.67
-replay  OpenSTA   +104.08         +395.64         +35.99          +13.65
-replay  sign-off  +111.9          +394.9          +35.7           +12.6
-shift   finish    +665.43         +848.95         +35.99          +10.42
-shift   OpenSTA   +665.34         +848.91         +44.77          +17.89
-shift   sign-off  +676.7          +853.4          +35.7           +12.6
+live    finish    +27.99          +250.65         +34.61          +13.34
+live    OpenSTA   +33.51          +250.29         +34.66          +13.31
+live    sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+replay  finish    +24.24          +361.45         +34.61          +13.34
+replay  OpenSTA   +89.28          +404.38         +34.66          +13.31
+replay  sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+shift   finish    +502.85         +772.42         +34.61          +13.34
+shift   OpenSTA   +502.93         +772.37         +43.08          +18.44
+shift   sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
 ======  ========  ==============  ==============  ==============  ==============
 
-The worst setup path at SS runs between two registers of the invalidation
-engine in live (u_engine.allocated_q[37] to u_engine.free_numbers[4]), ends
-at an event output in replay (ev_data[58]), and in shift is a bounded
-crossing between the clock switch's enable flops. The OpenSTA session reads
-more slack on the replay event outputs, because it takes the late arrival of
-the reference register (section 5.2), and more hold slack in shift, because
-it leaves the registers behind the clock gates untimed there (section 8). In
-replay at FF its worst setup path therefore runs from ev_ready (to
-u_event_port.ev_data[7]), while the finish stage's ends at ev_data[58].
+The worst setup path at SS ends at an event output (ev_data[62]) in live and
+in replay, and in shift is a bounded crossing between the clock switch's
+enable flops (u_clk_mux.mem_enable to u_clk_mux.link_meta). The OpenSTA
+session reads more slack on the event outputs, because it takes the late
+arrival of the reference register (section 5.2), and more hold slack in
+shift, because it leaves the registers behind the clock gates untimed there
+(section 8). In replay at FF the worst setup path of both timers ends at
+ev_data[12].
 
 6 Requirements on the Chip
 ==========================
