@@ -461,33 +461,33 @@ while the logic behind it is in reset.
 ======
 
 The block has 16 scan chains, stitched by location. The core chains are
-numbered from the west, and chain 13, the memory root's, lies among the
+numbered from the west, and chain 14, the memory root's, lies among the
 eastern ones. A new layout stitches its chains again, so their lengths change
 with the RTL. Chain k runs from scan_in[k] to scan_out[k] and stays within
 one clock tree, so no chain needs a lockup latch. The lengths below were
-traced in run 26's routed netlist, 23,279 scan flops in all.
+traced in run 28's routed netlist, 25,584 scan flops in all.
 
 ==========================================  ===========  ==============
 Chains                                      Flops each   Tree
 ==========================================  ===========  ==============
-0 to 12, 14                                 1,539        clk_core
-15                                          1,540        clk_core
-13                                          193          memory root
+0, 2, 5, 7, 10, 12                          1,692        clk_core
+1, 3, 4, 6, 8, 9, 11, 13, 15                1,693        clk_core
+14                                          195          memory root
 ==========================================  ===========  ==============
 
 The chains shift on scan_clk at 200 MHz while scan_mode and scan_en are 1.
 scan_mode selects scan_clk for both trees, makes every clock gate transparent
 and holds the reset synchronizers released. scan_en has its own buffer tree.
-scan_out is low while scan_mode is 0. Of the 23,291 registers, the 12 off
-the chains are the clock switch's four enable flops and the eight flops of
+scan_out is low while scan_mode is 0. Of the 25,600 registers, the 16 off
+the chains are the clock switch's four enable flops and the twelve flops of
 the reset synchronizers. Only shift is constrained, and capture with scan_en
 at 0 and scan_mode at 1 is not timed.
 
 Shift slack is given in section 5.3. A plain OpenSTA session passes no
 rising edge through a clock gate whose test enable is held at 1, so in shift
 it leaves the registers behind the gates untimed, the shift reference
-register among them. On run 26's views it clocks 214 registers in shift and
-reports 46,919 unconstrained endpoints, and it times none of the shift port
+register among them. On run 28's views it clocks 218 registers in shift and
+reports 51,524 unconstrained endpoints, and it times none of the shift port
 budgets, because their reference register has no clock arrival. The
 sign-off times them.
 
@@ -495,8 +495,8 @@ sign-off times them.
 ==============
 
 The known limits of the block are listed below, each with the run or
-document that gives its figure. Own checks and sign-off figures are those
-of run 26 (commit fcc28a8).
+document that gives its figure. Own checks are those of run 28 (commit
+6cd72ed), and sign-off figures those of run 26 (commit fcc28a8).
 
 ==========================  ======================================================  ====================
 Limit                       Figure                                                  Source
@@ -520,10 +520,10 @@ reference model             a round with more than four closes whose groups may 
                             not join runs non-strict and checks only the records
                             made (delivered plus counted lost)
 Few leaf clock gates        leaf gates on the port registers and on four rarely     specification,
-                            written register files only. Idle power 4.7% of full    section 13, own
-                            load (1.84 of 38.8 mW)                                  checks of run 26
+                            written register files only. Idle power 4.6% of full    section 13, own
+                            load (1.98 of 42.8 mW)                                  checks of run 28
 Clock switch phases         with the routed delays the shortest clk_core phase is   own clock-switch
-                            0.485 ns at SS and 0.494 ns at FF against 500 ps, in    check of run 26's
+                            0.485 ns at SS and 0.494 ns at FF against 500 ps, in    check of run 28's
                             steady state as around a switch                         layout, sign-off
                                                                                     pending
 Clock-mux gating checks     not timed by sign-off, since both enables are held by   specification,
@@ -534,9 +534,9 @@ Workload power far above    147.3 mW at TT against 68 mW                        
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
-Memory tree insertion       the memory tree's registers at most 343.5 ps after the  own clock check of
-                            clk_mem pin against 350 ps, the FIFO macro's read       run 26's layout
-                            clock 321.3 ps after it
+Memory tree insertion       the memory tree's registers at most 345.9 ps after the  own clock check of
+                            clk_mem pin against 350 ps, the FIFO macro's read       run 28's layout
+                            clock 329.6 ps after it
 No clock named clk_core     the constraints time the mux output as the clock it     run 07
                             passes
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
@@ -593,4 +593,4 @@ outcome, in records and verdicts:
   reports that read once (design review, finding 52).
 
 The layout figures and scan chains of sections 3 to 5 and 8 are those of
-the present RTL, as run 26 read them.
+the present RTL, as run 28 read them.
