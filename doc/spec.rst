@@ -752,7 +752,7 @@ side's enable left free, sign-off times both checks, but its crossing check
 then sees the switch's crossing from link_enable into the memory side in no
 mode and fails, so the constraints keep both enables held. The checks were
 timed by the router's timer in a session of their own on the layout of
-run 26 (commit fcc28a8) with the selected side's enable free. The enable
+run 28 (commit 6cd72ed) with the selected side's enable free. The enable
 flops of the link side sit on a long branch of the clk_link tree, which the
 tree builder balanced against the core tree, so most of the link gate's
 setup budget goes to that branch's latency:
@@ -760,8 +760,8 @@ setup budget goes to that branch's latency:
 =========================  ===========  ==========  ===========  ==========
 Gate, mode                 SS setup     SS hold     FF setup     FF hold
 =========================  ===========  ==========  ===========  ==========
-u_link_gate, live          +18.2 ps     +373.2 ps   +232.4 ps    +193.6 ps
-u_mem_gate, replay         +131.1 ps    +377.7 ps   +346.7 ps    +195.4 ps
+u_link_gate, live          +24.2 ps     +367.0 ps   +233.9 ps    +191.4 ps
+u_mem_gate, replay         +132.5 ps    +374.5 ps   +345.5 ps    +195.3 ps
 =========================  ===========  ==========  ===========  ==========
 
 clk_link and clk_mem are asynchronous in live mode. Their crossings (the FIFO
