@@ -157,11 +157,11 @@ the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
 slow supply (3% of 0.63 V, 18.9 mV). The sign-off of run 28 read
-TBD-SIGNOFF mV on VDD (TBD-SIGNOFF% of the 0.70 V typical supply) and
-TBD-SIGNOFF mV on VSS (TBD-SIGNOFF%), so the block takes all but
-TBD-SIGNOFF mV of its share. The drops above the bump sites
+18.5 mV on VDD (2.64% of the 0.70 V typical supply) and
+17.8 mV on VSS (2.54%), so the block takes all but
+0.4 mV of its share. The drops above the bump sites
 (the bumps, the package and the board) add to this drop, and the chip's
-limit must leave room for them. The workload drew TBD-SIGNOFF mW at TT in
+limit must leave room for them. The workload drew 151.7 mW at TT in
 the same run. Both figures rest on the macros' typical-only views and are
 estimates.
 
@@ -249,17 +249,17 @@ session reads them from run 28's netlist, SPEF and hand-off constraints over
 the registers and macros of each clock. The sign-off figure is the arrival
 of the register that its timing sessions name as nearest the mean (the
 reference register). Those sessions put the earliest event port register
-(TBD-SIGNOFF) TBD-SIGNOFF ps before the replay mean at SS, against a window
-of 62.5 ps, and TBD-SIGNOFF ps before the shift mean, against 250 ps.
+(skid_record[45]) 58.1 ps before the replay mean at SS, against a window
+of 62.5 ps, and 236.9 ps before the shift mean, against 250 ps.
 
 ======  ========  ===============  ===============  ===============  ===============
 Mode    Clock     Sign-off,        Sign-off,        OpenSTA,         OpenSTA,
                   slow (ps)        fast (ps)        slow (ps)        fast (ps)
 ======  ========  ===============  ===============  ===============  ===============
-live    clk_link  TBD-SIGNOFF      TBD-SIGNOFF      369.3            244.1
-live    clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      320.4            205.8
-replay  clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      372.9            245.3
-shift   scan_clk  TBD-SIGNOFF      TBD-SIGNOFF      not timed        not timed
+live    clk_link  369.2            245.1            369.3            244.1
+live    clk_mem   319.8            205.9            320.4            205.8
+replay  clk_mem   376.6            249.4            372.9            245.3
+shift   scan_clk  390.4            237.0            not timed        not timed
 ======  ========  ===============  ===============  ===============  ===============
 
 In shift the OpenSTA session clocks only the 218 registers ahead of the clock
@@ -372,13 +372,13 @@ Mode    Timer     Setup, SS (ps)  Setup, FF (ps)  Hold, SS (ps)   Hold, FF (ps)
 ======  ========  ==============  ==============  ==============  ==============
 live    finish    +27.99          +250.65         +34.61          +13.34
 live    OpenSTA   +33.51          +250.29         +34.66          +13.31
-live    sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+live    sign-off  +39.12          +251.35         +34.15          +12.59
 replay  finish    +24.24          +361.45         +34.61          +13.34
 replay  OpenSTA   +89.28          +404.38         +34.66          +13.31
-replay  sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+replay  sign-off  +99.80          +411.57         +34.15          +12.59
 shift   finish    +502.85         +772.42         +34.61          +13.34
 shift   OpenSTA   +502.93         +772.37         +43.08          +18.44
-shift   sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+shift   sign-off  +522.62         +780.08         +32.16          +12.06
 ======  ========  ==============  ==============  ==============  ==============
 
 The worst setup path at SS ends at an event output (ev_data[62]) in live and
@@ -496,7 +496,7 @@ sign-off times them.
 
 The known limits of the block are listed below, each with the run or
 document that gives its figure. Own checks are those of run 28 (commit
-6cd72ed), and sign-off figures those of run 26 (commit fcc28a8).
+6cd72ed), and sign-off figures those of run 28 as well.
 
 ==========================  ======================================================  ====================
 Limit                       Figure                                                  Source
@@ -506,7 +506,7 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
                             counted as untracked
 Order-free windows          near the free of an invalidation number and for a       interface,
                             shared way, either outcome is accepted                  section 8, bench
-                            (1.913% of the workload's verdicts)                     of run 26
+                            (1.913% of the workload's verdicts)                     of run 28
 Reads held at a HASH_SEED   every read held at the write is reported at each        interface,
 write                       later completion that closes an ITag, covered or not,   section 8
                             with E_ORDER bit 53 set
@@ -528,9 +528,9 @@ Clock switch phases         with the routed delays the shortest clk_core phase i
                                                                                     pending
 Clock-mux gating checks     not timed by sign-off, since both enables are held by   specification,
                             case analysis; with them free the router's timer gave   section 11.2
-                            +18.2 ps setup at SS for the link gate on run 26's
+                            +24.2 ps setup at SS for the link gate on run 28's
                             layout
-Workload power far above    147.3 mW at TT against 68 mW                            sign-off, run 26
+Workload power far above    151.7 mW at TT against 68 mW                            sign-off, run 28
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
@@ -542,10 +542,10 @@ No clock named clk_core     the constraints time the mux output as the clock it 
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
                             and the sign-off times them
 GDS incomplete              the macros are empty cells and there is no metal fill   section 2
-Size                        142,187 cells after synthesis in run 26, about 2.8      synthesis, run 26
+Size                        144,775 cells after synthesis in run 28, about 2.9      synthesis, run 28
                             times the 50,000 of the requirements and 1.4 times the
                             corrected plan of 100,000 (specification, section 3)
-DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    sign-off, run 26
+DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    sign-off, run 28
                             LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================
 

@@ -84,17 +84,17 @@ beside those of the releases; the own checks ran on a copy of its build. The rel
 | Throughput, live | at least 6 headers/ns | 6.000 headers/ns | 6.000 headers/ns |
 | Verdict latency | at most 8 cycles | 6 cycles | 6 cycles |
 | Bench runs | all pass | 12 of 12 pass, the seed-write rounds in the run `cases` | 12 of 12 pass; the repair cases run in `cases,repairs_events,repairs_late` and `review,repairs_tables,repairs_order` |
-| Loosely checked verdicts, workload | shown | 1.988% | TBD-LOOSE |
+| Loosely checked verdicts, workload | shown | 1.988% | 1.913% |
 | Mutants caught | 26 of 30 all, 14 of 20 control | pass; four survivors (20, 29, 92, 93) | pass, one survivor (92) |
 | Coverage | 90% lines and branches | 99.63% lines, 98.35% branches (run 21) | pass, 3 of 3 items |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
 | Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,931 points on random cycles | pass, 15 of 78,912 points on random cycles |
-| Equivalence, RTL against the stitched netlist (CI) | proved | not run (CI proved release 1.0's stitched netlist) | TBD-CIEQ |
+| Equivalence, RTL against the stitched netlist (CI) | proved | not run (CI proved release 1.0's stitched netlist) | EQUIVALENT (local CI of f48cf06) |
 | Size | about 50,000 cells (requirement); at most 150,000 without buffers and ties (limits) | 136,652 cells, 20,941 registers after synthesis | 144,775 cells (144,450 without buffers and ties), 25,600 registers after synthesis |
 | Outline, frozen | 54% start, 1.4 to 1 | 56.43% (patched netlist), 1.400, die 51,043 um2 | 53.98% start (60.53% this netlist), 1.400, die 51,043 um2 (own check) |
-| Setup, SS, all modes | no negative slack | +39.2 ps (live), +137.7 ps (replay), +435.9 ps (shift) | TBD-SETUP |
-| Hold, FF, all modes | no negative slack | +9.1 ps | TBD-HOLD |
-| Slew and capacitance limits | pass | 19 of 19 items | TBD-ELEC |
+| Setup, SS, all modes | no negative slack | +39.2 ps (live), +137.7 ps (replay), +435.9 ps (shift) | +39.1 ps (live), +99.8 ps (replay), +522.6 ps (shift) |
+| Hold, FF, all modes | no negative slack | +9.1 ps | +12.1 ps (shift; +12.6 ps in live and replay) |
+| Slew and capacitance limits | pass | 19 of 19 items | 19 of 19 items |
 | Clock crossings | every crossing listed | 9 of 9 items | 10 of 10 items |
 | Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.7 of 62.5 ps (run 20) | TBD-PORT |
 | Routing | no violations | 6 of 6 items | TBD-ROUTING |
@@ -105,9 +105,9 @@ beside those of the releases; the own checks ran on a copy of its build. The rel
 | Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | 1,097 samples known in live and replay |
 | Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063, without delays | **not met**: shortest 0.485 ns at SS, 0.494 ns at FF, with the routed delays (pending) |
 | Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops (90 registers outside the chains) | 16 chains, 25,584 flops |
-| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | TBD-IR |
+| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS |
 | DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins |
-| Power, workload at TT | estimate 68 mW | 155.6 mW (cells 49.2, macros 63.4 + 43.0) | TBD-POWER |
+| Power, workload at TT | estimate 68 mW | 155.6 mW (cells 49.2, macros 63.4 + 43.0) | 151.7 mW (cells 45.4, macros 63.3 + 43.0) |
 | Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 of 29 checks (run 20); 30 of 30 in release run 21 | TBD-WHOLE |
 
 ### Open items
@@ -240,25 +240,25 @@ views.
   absolute while the replay port window follows the core tree's mean,
   which moved 14 ps later with the repairs (plain OpenSTA on run 28: mean
   372.9 ps, earliest event port register 53.5 ps before it at SS, window
-  62.5 ps; sign-off TBD-PWREPLAY), so the chain must be set again whenever
+  62.5 ps; sign-off 58.1 ps), so the chain must be set again whenever
   the core tree moves, and the window now has little room.
 - Repair in run 28 resized the two scan clock buffers that the tree stage
   places on scan_clk's way to the core test mux from BUFx24 and BUFx8 to
   BUFx3 and BUFx2, because only their nets are kept from repair. scan_clk
   reaches the core test mux 151.8 ps after its pin at SS (90.6 ps in run
   26), the core tree of shift ends 439.6 ps after the pin, and the event
-  port sits TBD-PWSHIFT before the shift mean against a window of 250 ps.
+  port sits 236.9 ps before the shift mean against a window of 250 ps.
   Keeping the instances as well would need a new layout.
 - The leaf clock gates are instantiated on the port registers and on four
   rarely written register files (specification, section 13); synthesis
   infers none. Idle power is 4.6% (1.98 of 42.8 mW) of full load (run 28).
-- The power of the workload is TBD-POWERMW at TT (run 28), far
+- The power of the workload is 151.7 mW at TT (run 28), far
   above the specification's estimate of 68 mW (25 mW of cells, 43 mW of
   macros); in run 17 the macros took 106.4 mW of release 1.0's 155.2 mW,
   63.4 mW of it their own Liberty power and 43.0 mW the specification's
   per-instance figures that sign-off adds on top. The IR analysis counts
   both, which is the pessimistic side.
-- Hold at FF is TBD-HOLDFF in run 28. The flow repairs hold to 15 ps, since on
+- Hold at FF is +12.1 ps in run 28. The flow repairs hold to 15 ps, since on
   run 22's layout sign-off read an input path of shift at FF 6.9 ps below
   the router's timer (+3.3 against +10.2 ps); the flow's own figure after
   its last repair was +13.3 ps.
@@ -289,10 +289,11 @@ views.
   Detailed routing left three end-of-line violations on M5 between two nets
   into mirror macro pins after its last round, and the route step's repair
   routed those two nets again in 15 s, clean.
-- CI took 777 s on the landing of commit 9c2aabe. A local run of `.ci/run`
-  with an empty HOME on a clean checkout of a2e1e3f took 1,017 s on a
-  machine shared with a sign-off. The bench runs take 91 s in all, and
-  sign-off notes that over 40 s makes the gate-level and mutant runs slow.
+- CI took 664 s on the landing of commit 9a2fb3a. A local run of `.ci/run`
+  with an empty HOME on a clean checkout of f48cf06 took 678 s on a
+  machine shared with a sign-off. The bench runs take 95 s in all (run 28),
+  and sign-off notes that over 40 s makes the gate-level and mutant runs
+  slow.
 
 
 ## Using it
