@@ -106,6 +106,13 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 26   fcc28a8  route, repaired      +22.7     0         +15.0      -           0    -
 26   fcc28a8  ECO                  +20.9     0         +14.9      -           0    32,988
 26   fcc28a8  finish, extracted    +30.8     0         +10.4      -           0    32,988
+28   6cd72ed  synthesis            -262.7    -307,576  -          -           -    29,517
+28   6cd72ed  placement, repair    +33.9     0         -          -           -    33,047
+28   6cd72ed  clock trees          +3.8      0         +15.0      -           -    33,989
+28   6cd72ed  global route         -18.9     -45.0     -3.1       165 tracks  -    -
+28   6cd72ed  route, repaired      +27.6     0         +12.9      -           0    -
+28   6cd72ed  ECO                  +29.6     0         +15.0      -           0    34,437
+28   6cd72ed  finish, extracted    +28.0     0         +13.3      -           0    34,437
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
@@ -130,7 +137,9 @@ design by the ordinary flow from synthesis, run 22 with a hold margin of
 10 ps and runs 23 and 24 with 15 ps. Run 25 built run 24's layout again byte
 for byte from commit 9c2aabe and has no row of its own. Run 26 changes the
 clock tree stage and later, so its synthesis and placement rows equal run
-24's.
+24's. Run 27 stopped in the tree stage and has no row. Run 28's stages up to
+global route ran at commit 53a84cf and the rest at 6cd72ed; its "route,
+repaired" row is read after the route step's repair of three violations.
 
 Records:
 
@@ -169,3 +178,7 @@ Records:
   event port outside the replay and shift port windows, and the clock tree fix
 * ``r26_clock_windows_signoff.rst``: whole sign-off of fcc28a8 with the clock
   tree fix, SIGNOFF PASS
+* ``r27_repairs_synthesis_size.rst``: first layout run of the second repairs,
+  stopped because the balanced synthesis goal went over the size limit
+* ``r28_repairs_signoff.rst``: whole sign-off of the second repairs, with the
+  route step's repair of three violations
