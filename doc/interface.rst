@@ -539,14 +539,14 @@ and the PASIDs match. The PASIDs match when the invalidation is global, when
 both carry the same PASID, or when neither carries one. A covered translation
 becomes pending on the invalidation and stale once the invalidation is
 complete. An invalidation is marking from its request until the pass has
-gone once round the index, which takes at most 1,024 cycles. A lap on which
-translations are late for more than one invalidation each (section 5.5) can
-take longer, because the pass gives up frames to report them. While three
-such translations wait to be reported, fills also wait, and a fill can then
-be seen after its bound. It is retiring
+gone once round the index, which takes at most 1,024 cycles. It is retiring
 from its completion until the pass has gone round once more after both
 events, and its number is then free. When an invalidation retires, every
-live translation in its range is made stale.
+live translation in its range is made stale. A lap on which translations are
+late for more than one invalidation each (section 5.5) can take longer than
+1,024 cycles, because the pass gives up frames to report them. While three
+such translations wait to be reported, fills also wait, and a fill can then
+be seen after its bound.
 
 A translation that is already pending when a second invalidation covers it
 keeps its first invalidation and is marked shared. When both passes reach it
