@@ -36,7 +36,43 @@ the sign-off ran from then on.
 1 Result
 ========
 
-TBD-RESULT-BLOCK
+The sign-off ended at 22:47 with these lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 42 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 107 s
+    PASS  structure    7 of 7 items passed, 111 s
+    PASS  design       14 of 14 items passed, 154 s
+    PASS  bench        17 of 17 items passed, 286 s
+    PASS  coverage     3 of 3 items passed, 344 s
+    PASS  equiv        6 of 6 items passed, 359 s
+    PASS  grid         7 of 7 items passed, 974 s
+    PASS  rtl          7 of 7 items passed, 1205 s
+    PASS  drc          3 of 3 items passed, 1402 s
+    PASS  lvs          7 of 7 items passed, 1438 s
+    PASS  crossings    10 of 10 items passed, 1593 s
+    PASS  gatesim      24 of 24 items passed, 1664 s
+    PASS  mutants      2 of 2 items passed, 1672 s
+    PASS  power        5 of 5 items passed, 2032 s
+    PASS  macros       11 of 11 items passed, 2434 s
+    PASS  ir           2 of 2 items passed, 2531 s
+    PASS  parasitics   3 of 3 items passed, 2619 s
+    PASS  electrical   19 of 19 items passed, 2619 s
+    PASS  slack        60 of 60 items passed, 2628 s
+    PASS  corners      14 of 14 items passed, 2629 s
+    PASS  exceptions   3 of 3 items passed, 9282 s
+    PASS  constrained  26 of 26 items passed, 9282 s
+    PASS  clocks       18 of 18 items passed, 9282 s
+    PASS  sdc          34 of 34 items passed, 9283 s
+    PASS  routing      6 of 6 items passed, 9699 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ats_tracer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Lock passed, since the checkout stood beside the project folder.
 

@@ -46,7 +46,8 @@ synthesis at high effort for area, since the balanced goal gave 152,606
 cells, over the size limit (`runs/r27_repairs_synthesis_size.rst`), and
 with a route step that routes again the nets of any violation that
 detailed routing leaves. Run 28, `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout (`runs/r28_repairs_signoff.rst`), gave **TBD-RESULT**.
+clean checkout (`runs/r28_repairs_signoff.rst`), gave **SIGNOFF PASS, 28
+checks passed and 6 not applicable**.
 Its flow ran to global route at commit 53a84cf and from detailed routing at
 6cd72ed, which adds the route step; 3b809cf between them changes only the
 bench list. The own checks pass on run 28's layout but the clock switch's
@@ -96,8 +97,8 @@ beside those of the releases; the own checks ran on a copy of its build. The rel
 | Hold, FF, all modes | no negative slack | +9.1 ps | +12.1 ps (shift; +12.6 ps in live and replay) |
 | Slew and capacitance limits | pass | 19 of 19 items | 19 of 19 items |
 | Clock crossings | every crossing listed | 9 of 9 items | 10 of 10 items |
-| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.7 of 62.5 ps (run 20) | TBD-PORT |
-| Routing | no violations | 6 of 6 items | TBD-ROUTING |
+| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.7 of 62.5 ps (run 20) | 18 of 18 items; replay at SS 58.1 of 62.5 ps, shift at SS 236.9 of 250 ps (run 28) |
+| Routing | no violations | 6 of 6 items | 6 of 6 items |
 | clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) | 53.2 ps, 325.8 ps (live); 53.2 ps, 326.5 ps (replay) |
 | clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.7 ps | 16.2 ps, 345.9 ps |
 | SLVT share | at most 28% | 8.65% | 11.68% |
@@ -108,7 +109,7 @@ beside those of the releases; the own checks ran on a copy of its build. The rel
 | IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS |
 | DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins |
 | Power, workload at TT | estimate 68 mW | 155.6 mW (cells 49.2, macros 63.4 + 43.0) | 151.7 mW (cells 45.4, macros 63.3 + 43.0) |
-| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 of 29 checks (run 20); 30 of 30 in release run 21 | TBD-WHOLE |
+| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 of 29 checks (run 20); 30 of 30 in release run 21 | SIGNOFF PASS, 28 checks passed and 6 not applicable (run 28) |
 
 ### Open items
 
