@@ -131,6 +131,8 @@ module inv_engine
 
   typedef struct packed {
     logic                    valid;
+    logic                    pass;
+    logic                    own;
     logic                    superseded;
     logic                    renewed;
     logic [ENTRY_W-1:0]      entry;
@@ -777,6 +779,7 @@ module inv_engine
   // source, which only the fill that took the way wrote.
   logic [127:0] row_read;
   logic [63:0]  merged_record;
+  logic         merged_half_q;
 
   assign row_read      = row_forward ? index_wdata : index_rdata;
   assign merged_record = fill_kill_q ? {fill_record_q[63:57], row_read[64*fill_entry_q[0] +: 57]}
@@ -784,7 +787,8 @@ module inv_engine
 
   always_ff @(posedge clk) begin
     if (phase_q && frame_read_q.valid) begin
-      row_q <= row_read;
+      row_q         <= row_read;
+      merged_half_q <= fill_entry_q[0];
       if (frame_read_q.merge) begin
         if (fill_entry_q[0]) begin
           row_q[127:64] <= merged_record;
@@ -900,6 +904,8 @@ module inv_engine
   end
 
   always_ff @(posedge clk) begin
+    compared_q.pass        <= frame_row_q.pass;
+    compared_q.own         <= frame_row_q.merge && merged_half_q == compare_half;
     compared_q.superseded  <= frame_row_q.superseded[compare_half] || fill_hits_compare;
     compared_q.renewed     <= frame_row_q.renewed[compare_half] || (fill_hits_compare && fill_record[REC_LIVE]);
     compared_q.entry       <= {frame_row_q.row, compare_half};
@@ -925,6 +931,7 @@ module inv_engine
   decided_t                decided_q;
   logic [63:0]             held_record_q;
   logic                    fill_hits_decide;
+  logic                    decide_active;
 
   assign decide_number        = compared_q.record[REC_NUMBER +: INV_NUMBER_W];
   assign decide_live          = compared_q.record[REC_LIVE];
@@ -941,6 +948,12 @@ module inv_engine
                                 ((decide_number != NO_NUMBER && decide_others != '0) ||
                                  (decide_pending && (decide_open & (decide_open - 1'b1)) != '0));
   assign fill_hits_decide     = fill_take && fill_entry == compared_q.entry;
+
+  // A fill frame decides only the record that it merges. The pass decides
+  // the other one of the row when it gets there, or has already done so in
+  // this lap, and marks or late reports from the fill frame would report
+  // its reads twice.
+  assign decide_active        = compared_q.valid && (compared_q.pass || compared_q.own);
 
   // Number vectors padded to the full code space, so that NO_NUMBER and the
   // two codes above the last number read as zero instead of past the end
@@ -968,16 +981,18 @@ module inv_engine
     decided.valid       = compared_q.valid;
     decided.entry       = compared_q.entry;
     decided.record      = compared_q.record;
-    decided.mark        = compared_q.valid && (decide_open != '0 || decide_closed != '0);
+    decided.mark        = decide_active && (decide_open != '0 || decide_closed != '0);
     decided.set         = decide_itags;
     decided.open        = decide_open;
-    decided.late        = decide_late != '0;
+    decided.late        = decide_active && decide_late != '0;
     decided.late_number = lowest_number(decide_late);
-    decided.late_rest   = compared_q.valid ? decide_late & (decide_late - 1'b1) : '0;
+    decided.late_rest   = decide_active ? decide_late & (decide_late - 1'b1) : '0;
     decided.late_many   = decided.late_rest != '0;
-    decided.share       = decide_pending || decide_shared;
+    decided.share       = decide_active && (decide_pending || decide_shared);
     decided.shared      = decide_shared;
-    if (decide_stale) begin
+    if (!decide_active) begin
+      decided.upd = 1'b0;
+    end else if (decide_stale) begin
       decided.record[REC_LIVE]                     = 1'b0;
       decided.record[REC_NUMBER +: INV_NUMBER_W]   = NO_NUMBER;
       decided.state                                = S_STALE;
@@ -1345,7 +1360,7 @@ module inv_engine
 
   assign flight_numbers  = decided_q.mark ? decided_q.open & closed_this_q : '0;
   assign flight_late     = flight_numbers != '0;
-  assign late_for_closed = compared_q.valid && (decide_late & closed_this_q) != '0;
+  assign late_for_closed = decide_active && (decide_late & closed_this_q) != '0;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -1379,10 +1394,19 @@ module inv_engine
   // The second record's mark is decided a cycle after row_done, so the
   // visit waits one more cycle. Otherwise it would release a held read on
   // that record before the late mark could report it.
-  logic             visit_pending_q;
-  logic             visit_after_q;
-  logic [ROW_W-1:0] visit_row_q;
-  logic [ROW_W-1:0] visit_after_row_q;
+  //
+  // A number taken after the frame started is not in its ranges, and its
+  // close can reach the CAM before the visit. The visit is then left out,
+  // so that the reads on the row keep that number until its own pass gets
+  // there. They keep the others until the next visit of the row or settle.
+  logic                   visit_pending_q;
+  logic                   visit_after_q;
+  logic [ROW_W-1:0]       visit_row_q;
+  logic [ROW_W-1:0]       visit_after_row_q;
+  logic [INV_NUMBERS-1:0] visit_ranges_q;
+  logic [INV_NUMBERS-1:0] visit_after_ranges_q;
+  logic                   visit_younger;
+  logic                   visit_ok;
 
   always_ff @(posedge clk) begin
     if (reset_q || clear_active) begin
@@ -1392,9 +1416,14 @@ module inv_engine
       visit_pending_q <= row_done;
       visit_after_q   <= visit_pending_q;
     end
-    visit_row_q       <= frame_row_q.row;
-    visit_after_row_q <= visit_row_q;
+    visit_row_q          <= frame_row_q.row;
+    visit_after_row_q    <= visit_row_q;
+    visit_ranges_q       <= frame_row_q.ranges;
+    visit_after_ranges_q <= visit_ranges_q;
   end
+
+  assign visit_younger = ((marking_q | closed_q) & ~visit_after_ranges_q) != '0;
+  assign visit_ok      = visit_after_q && !visit_younger;
 
   // An invalidation that completed before a HASH_SEED write, while its pass
   // was still marking, owes late reports that the pass can no longer make,
@@ -1476,7 +1505,7 @@ module inv_engine
     end
   end
 
-  assign visit_queued = visit_after_q && (visit_count_q != '0 || new_row_waits);
+  assign visit_queued = visit_ok && (visit_count_q != '0 || new_row_waits);
   assign visit_send   = visit_count_q != '0 && !head_row_waits;
 
   always_ff @(posedge clk) begin
@@ -1546,7 +1575,7 @@ module inv_engine
       note_new.late        = 1'b1;
       note_new.late_number = lowest_number(residue_numbers_q[0]);
     end
-    note_new.visit         = visit_send || (visit_after_q && !visit_queued);
+    note_new.visit         = visit_send || (visit_ok && !visit_queued);
     note_new.row           = visit_send ? visit_queue_q[0] : visit_after_row_q;
   end
 
