@@ -2419,17 +2419,22 @@ package ats_ref_pkg;
                                           cam[i].uncertain || sure == 0, SOURCE_ORDER, cycle);
         cam[i].order_cycle = cycle;
 
-        // A read that the pass has not yet reached is reported late once for
-        // every ITag that closes, so further closing ITags of the cycle may
-        // each give a record of their own. Whether the pass got there first
-        // is not followed, so these records are optional.
+        // Every further closing ITag gives a record of its own. One whose
+        // pass has surely gone round was carried, so its record is due with
+        // late = 0, unless the first record may take its ITag. Whether a pass
+        // still running got there first is not followed, so its record is
+        // optional and may have either late value.
         for (int t = first + 1; t < 32; t++)
-          if (either[t] && cycle < invs[itag_inv[t]].arrival + MARK_BOUND) begin
+          if (either[t]) begin
             logic [63:0] also_care;
+            bit          also_early;
+            also_early       = cycle < invs[itag_inv[t]].arrival + MARK_BOUND;
             also_care        = care;
             also_care[58:54] = '1;
-            also_care[59]    = 1'b0;
-            void'(expect_event(order_record(1'b1, t[4:0], cam[i]), also_care, 1'b1, SOURCE_ORDER, cycle));
+            also_care[59]    = !also_early;
+            void'(expect_event(order_record(also_early, t[4:0], cam[i]), also_care,
+                               also_early || care[58:54] != '1 || cam[i].uncertain || !sure[t],
+                               SOURCE_ORDER, cycle));
           end
       end
 
