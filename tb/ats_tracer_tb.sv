@@ -1710,6 +1710,8 @@ module ats_tracer_tb;
         return 1'b1;
       "fix_early_close_many", "fix_late_pair_visit", "fix_large_retire_stale":
         return 1'b1;
+      "fix_pass_row_meet", "fix_close_two_itags", "fix_close_mixed_late":
+        return 1'b1;
       default:
         return 1'b0;
     endcase
@@ -2425,6 +2427,8 @@ module ats_tracer_tb;
     end
   end
 
+  `include "ats_meet_cases.svh"
+
   // A group names the tests that it runs. Each test's plan is emitted once
   // for the simulator, whether it is run alone or in its group.
   function automatic string test_group(string name);
@@ -2435,6 +2439,8 @@ module ats_tracer_tb;
                                 "fix_large_pick,fifo_reserve,shared_ways,lap_end_close"};
       "repairs_late":   return "fix_reset_taken_lost,fix_full_same_key,fix_reset_lost_records";
       "repairs_order":  return "fix_early_close_many,fix_late_pair_visit,fix_large_retire_stale";
+      "repairs_meet":   return {"fix_pass_row_meet,fix_close_two_itags,fix_close_mixed_late,",
+                                "fix_fill_late_once,fix_lap_bound"};
       default:          return name;
     endcase
   endfunction
