@@ -681,7 +681,8 @@ module ats_tracer_tb;
     A_STATUS_CLEAR, A_CHECK_CAM_EMPTY, A_WINDOW, A_IDLE_WINDOW, A_FIGURES, A_DIRECTED,
     A_COVERAGE, A_SEED, A_PROBE, A_REPAIR,
     A_REPAIR_TABLES, A_MUTANT,
-    A_FIX_ORDER
+    A_FIX_ORDER,
+    A_FIX_LAP
   } action_t;
 
   typedef struct {
@@ -812,6 +813,7 @@ module ats_tracer_tb;
         A_REPAIR_TABLES: repair_table_action(entry.argument);
         A_MUTANT:        mutant_action(entry.argument);
         A_FIX_ORDER:     fix_order_action(entry.argument);
+        A_FIX_LAP:       fix_lap_action(entry.argument);
         default: ;
       endcase
     end
@@ -1680,6 +1682,7 @@ module ats_tracer_tb;
   `include "ats_repair_table_cases.svh"
   `include "ats_mutant_cases.svh"
   `include "ats_fix_order_cases.svh"
+  `include "ats_lap_cases.svh"
 
   // Each test is planned in a block of its own, so that the C++ of one
   // test's plan is compiled apart from the others. plan_tests hands the
@@ -1709,6 +1712,8 @@ module ats_tracer_tb;
       "fifo_reserve", "shared_ways", "lap_end_close":
         return 1'b1;
       "fix_early_close_many", "fix_late_pair_visit", "fix_large_retire_stale":
+        return 1'b1;
+      "fix_fill_late_once", "fix_lap_bound":
         return 1'b1;
       default:
         return 1'b0;
@@ -2435,6 +2440,8 @@ module ats_tracer_tb;
                                 "fix_large_pick,fifo_reserve,shared_ways,lap_end_close"};
       "repairs_late":   return "fix_reset_taken_lost,fix_full_same_key,fix_reset_lost_records";
       "repairs_order":  return "fix_early_close_many,fix_late_pair_visit,fix_large_retire_stale";
+      "repairs_meet":   return {"fix_pass_row_meet,fix_close_two_itags,fix_close_mixed_late,",
+                                "fix_fill_late_once,fix_lap_bound"};
       default:          return name;
     endcase
   endfunction
