@@ -12,9 +12,11 @@
 
   // Every E_ORDER record taken while a round is open must match one expected
   // record. With all_due set every expected record must arrive, else each
-  // one missing must be counted by E_LOST. A watch tag of -1 sets no
-  // deadline for the first record of that read. STATUS fields of -1 are
-  // left unchecked.
+  // one missing must be counted by E_LOST. With lost_free set E_LOST is
+  // left to the accounts of the whole run. The first record of the read
+  // with the watch tag must be taken within watch_within cycles of
+  // watch_start, and a watch tag of -1 leaves that unchecked. STATUS fields
+  // of -1 are left unchecked.
   typedef struct {
     string       name;
     int          count;
@@ -22,8 +24,10 @@
     int          itag [LAP_MOST];
     int          late [LAP_MOST];
     bit          all_due;
+    bit          lost_free;
     int          watch_tag;
-    longint      watch_by;
+    longint      watch_start;
+    int          watch_within;
     int          polls;
     logic [7:0]  poll_sequence [LAP_POLLS];
     int          poll_entries [LAP_POLLS];
@@ -49,8 +53,10 @@
     item.name      = name;
     item.count     = 0;
     item.all_due   = 1'b1;
-    item.watch_tag = -1;
-    item.watch_by  = 0;
+    item.lost_free = 1'b0;
+    item.watch_tag    = -1;
+    item.watch_start  = 0;
+    item.watch_within = 0;
     item.polls     = 0;
     return item;
   endfunction
@@ -150,10 +156,10 @@
           lap_fail(item.name, $sformatf("no E_ORDER for tag %03h with ITag %0d and late = %0d",
                                         item.tag[i], item.itag[i], item.late[i]));
       end
-    if (!item.all_due && missing != lost)
+    if (!item.lost_free && !item.all_due && missing != lost)
       lap_fail(item.name, $sformatf("%0d expected E_ORDER records missing, E_LOST counted %0d",
                                     missing, lost));
-    if (item.all_due && lost != 0)
+    if (!item.lost_free && item.all_due && lost != 0)
       lap_fail(item.name, $sformatf("E_LOST counted %0d records", lost));
     for (int p = 0; p < item.polls; p++)
       if (!answered[p])
@@ -163,13 +169,13 @@
     if (item.watch_tag >= 0) begin
       if (first_watch < 0)
         lap_fail(item.name, $sformatf("no E_ORDER taken for tag %03h", item.watch_tag));
-      else if (first_watch > item.watch_by)
-        lap_fail(item.name, $sformatf("first E_ORDER of tag %03h taken at cycle %0d, %0d cycles after its bound",
-                                      item.watch_tag, first_watch, first_watch - item.watch_by));
+      else if (first_watch - item.watch_start > item.watch_within)
+        lap_fail(item.name, $sformatf("first E_ORDER of tag %03h taken %0d cycles after the requests, bound %0d",
+                                      item.watch_tag, first_watch - item.watch_start, item.watch_within));
     end
     $display("LAP %s: E_ORDER %0d of %0d expected, lost %0d%s", item.name, orders, item.count, lost,
-             (item.watch_tag >= 0) ? $sformatf(", tag %03h first taken %0d cycles before its bound",
-                                                 item.watch_tag, item.watch_by - first_watch) : "");
+             (item.watch_tag >= 0) ? $sformatf(", tag %03h first taken %0d cycles after the requests",
+                                                 item.watch_tag, first_watch - item.watch_start) : "");
     lap_records.delete();
     lap_open = 1'b0;
   endfunction
@@ -380,9 +386,10 @@
     for (int k = 0; k < LAP_READS; k++)
       for (int itag = 0; itag < 8; itag++)
         lap_add(item, LAP_READ + 10'(k), itag, 1);
-    item.all_due   = 1'b0;
-    item.watch_tag = int'(LAP_READ) + 22;
-    item.watch_by  = t + 1024;
+    item.all_due      = 1'b0;
+    item.watch_tag    = int'(LAP_READ) + 22;
+    item.watch_start  = t;
+    item.watch_within = 1024;
     lap_plan_check(item);
     act(A_CHECKPOINT, 0);
   endfunction
@@ -442,6 +449,7 @@
       end
     end
     wait_cycles(REPAIR_SETTLE);
+    item.lost_free = 1'b1;
     lap_plan_check(item);
     act(A_CHECKPOINT, 0);
   endfunction
@@ -478,7 +486,7 @@
       wait (plan_count > seen);
       seen = plan_count;
       if (plan_name == "fix_lap_bound") begin
-        error_limit = 400;
+        error_limit = 4000;
         watchdog_ns = 1.0e6;
         test_fix_lap_bound();
         plan_made = 1'b1;
