@@ -45,8 +45,12 @@
   bit          lap_open = 1'b0;
 
   always @(posedge clk_mem)
-    if (lap_open && rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1)
-      lap_records.push_back('{cycle, ev_data});
+    if (lap_open && rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1) begin
+      lap_record_t taken;
+      taken.taken = cycle;
+      taken.value = ev_data;
+      lap_records.push_back(taken);
+    end
 
   function automatic lap_expect_t lap_expect(string name);
     lap_expect_t item;
