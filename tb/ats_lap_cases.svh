@@ -7,6 +7,7 @@
   // ==========================================================================
   localparam int LAP_OPEN  = 0;
   localparam int LAP_CHECK = 1;
+  localparam int LAP_START = 2;
   localparam int LAP_MOST  = 192;
   localparam int LAP_POLLS = 4;
 
@@ -14,9 +15,9 @@
   // record. With all_due set every expected record must arrive, else each
   // one missing must be counted by E_LOST. With lost_free set E_LOST is
   // left to the accounts of the whole run. The first record of the read
-  // with the watch tag must be taken within watch_within cycles of
-  // watch_start, and a watch tag of -1 leaves that unchecked. STATUS fields
-  // of -1 are left unchecked.
+  // with the watch tag must be taken within watch_within cycles of the
+  // header cycle marked by LAP_START, and a watch tag of -1 leaves that
+  // unchecked. STATUS fields of -1 are left unchecked.
   typedef struct {
     string       name;
     int          count;
@@ -26,7 +27,6 @@
     bit          all_due;
     bit          lost_free;
     int          watch_tag;
-    longint      watch_start;
     int          watch_within;
     int          polls;
     logic [7:0]  poll_sequence [LAP_POLLS];
@@ -43,6 +43,7 @@
   lap_expect_t lap_checks [$];
   lap_record_t lap_records [$];
   bit          lap_open = 1'b0;
+  longint      lap_start = 0;
 
   always @(posedge clk_mem)
     if (lap_open && rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1) begin
@@ -59,7 +60,6 @@
     item.all_due   = 1'b1;
     item.lost_free = 1'b0;
     item.watch_tag    = -1;
-    item.watch_start  = 0;
     item.watch_within = 0;
     item.polls     = 0;
     return item;
@@ -159,6 +159,8 @@
         if (item.all_due)
           lap_fail(item.name, $sformatf("no E_ORDER for tag %03h with ITag %0d and late = %0d",
                                         item.tag[i], item.itag[i], item.late[i]));
+        else
+          $display("LAP %s: no E_ORDER for tag %03h with ITag %0d", item.name, item.tag[i], item.itag[i]);
       end
     if (!item.lost_free && !item.all_due && missing != lost)
       lap_fail(item.name, $sformatf("%0d expected E_ORDER records missing, E_LOST counted %0d",
@@ -173,13 +175,13 @@
     if (item.watch_tag >= 0) begin
       if (first_watch < 0)
         lap_fail(item.name, $sformatf("no E_ORDER taken for tag %03h", item.watch_tag));
-      else if (first_watch - item.watch_start > item.watch_within)
+      else if (first_watch - lap_start > item.watch_within)
         lap_fail(item.name, $sformatf("first E_ORDER of tag %03h taken %0d cycles after the requests, bound %0d",
-                                      item.watch_tag, first_watch - item.watch_start, item.watch_within));
+                                      item.watch_tag, first_watch - lap_start, item.watch_within));
     end
     $display("LAP %s: E_ORDER %0d of %0d expected, lost %0d%s", item.name, orders, item.count, lost,
              (item.watch_tag >= 0) ? $sformatf(", tag %03h first taken %0d cycles after the requests",
-                                                 item.watch_tag, first_watch - item.watch_start) : "");
+                                                 item.watch_tag, first_watch - lap_start) : "");
     lap_records.delete();
     lap_open = 1'b0;
   endfunction
@@ -191,6 +193,7 @@
         lap_open = 1'b1;
       end
       LAP_CHECK: lap_check();
+      LAP_START: lap_start = cycle + 1;
       default:   fail($sformatf("unknown lap case action %0d", what));
     endcase
   endtask
@@ -353,6 +356,7 @@
     wait_cycles(4);
 
     t = plan_cycle + 1;
+    act(A_FIX_LAP, LAP_START);
     for (int c = 0; c < 4; c++) begin
       demand(name, swap ? 5 : 4, hdr_inv_req(5'(2 * c), LAP_SOURCE | 36'h3F, 1'b1), only(V_PASS), "invalidation");
       demand(name, swap ? 4 : 5, hdr_inv_req(5'(2 * c + 1), LAP_SOURCE | 36'h3F, 1'b1), only(V_PASS), "invalidation");
@@ -392,7 +396,6 @@
         lap_add(item, LAP_READ + 10'(k), itag, 1);
     item.all_due      = 1'b0;
     item.watch_tag    = int'(LAP_READ) + 22;
-    item.watch_start  = t;
     item.watch_within = 1024;
     lap_plan_check(item);
     act(A_CHECKPOINT, 0);
