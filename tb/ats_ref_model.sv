@@ -641,6 +641,27 @@ package ats_ref_pkg;
       return events.size() - 1;
     endfunction
 
+    // A translation that one close leaves late for several invalidations
+    // makes one group a step when the pass reaches it, and the checker holds
+    // four groups. The records of a read that may get more than four late
+    // records from one close may therefore be dropped and counted.
+    localparam int LATE_GROUPS = 4;
+
+    function void risk_late_groups(int first);
+      for (int i = first; i < events.size(); i++) begin
+        int count;
+        if (events[i].source != SOURCE_ORDER || (events[i].care[59] && !events[i].value[59]))
+          continue;
+        count = 0;
+        for (int j = first; j < events.size(); j++)
+          if (events[j].source == SOURCE_ORDER && events[j].value[52:27] == events[i].value[52:27] &&
+              !(events[j].care[59] && !events[j].value[59]))
+            count++;
+        if (count > LATE_GROUPS)
+          events[i].at_risk = 1'b1;
+      end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Cycle bookkeeping
     // ------------------------------------------------------------------------
@@ -851,7 +872,12 @@ package ats_ref_pkg;
           K_READ_CPL:   mask = do_completion(tlp, meta);
           K_TRANSLATED: mask = lookup(tlp, 1'b1);
           K_INV_REQ:    mask = do_inv_req(tlp);
-          K_INV_CPL:    mask = do_inv_cpl(tlp);
+          K_INV_CPL: begin
+            int first;
+            first = events.size();
+            mask  = do_inv_cpl(tlp);
+            risk_late_groups(first);
+          end
           K_PAGE_REQ:   mask = only(V_PASS);
           K_PRG_RESP:   mask = only(V_PASS);
           default:      mask = only(V_OTHER);
