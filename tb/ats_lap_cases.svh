@@ -8,7 +8,7 @@
   localparam int LAP_OPEN  = 0;
   localparam int LAP_CHECK = 1;
   localparam int LAP_START = 2;
-  localparam int LAP_MOST  = 192;
+  localparam int LAP_MOST  = 600;
   localparam int LAP_POLLS = 4;
 
   // Every E_ORDER record taken while a round is open must match one expected
@@ -47,21 +47,21 @@
 
   always @(posedge clk_mem)
     if (lap_open && rst_mem_n === 1'b1 && ev_valid === 1'b1 && ev_ready === 1'b1) begin
-      lap_record_t taken;
-      taken.taken = cycle;
-      taken.value = ev_data;
-      lap_records.push_back(taken);
+      lap_record_t entry;
+      entry.taken = cycle;
+      entry.value = ev_data;
+      lap_records.push_back(entry);
     end
 
   function automatic lap_expect_t lap_expect(string name);
     lap_expect_t item;
-    item.name      = name;
-    item.count     = 0;
-    item.all_due   = 1'b1;
-    item.lost_free = 1'b0;
+    item.name         = name;
+    item.count        = 0;
+    item.all_due      = 1'b1;
+    item.lost_free    = 1'b0;
     item.watch_tag    = -1;
     item.watch_within = 0;
-    item.polls     = 0;
+    item.polls        = 0;
     return item;
   endfunction
 
@@ -220,10 +220,10 @@
   // 24 cycles apart from t - 155, and reads on them are held from t - 11.
   // ITag 3 covers [U, U + 8) and completes at t + 3, before the pass reaches
   // any of the six rows. Fills of other pages by requester 0x0108 go into
-  // the same sets 9 cycles apart, per_set of them in each of the sets listed,
-  // the first requested at t + fill_at and completed in fill_slot. With
-  // rotate the fills take the sets in turn, else each set takes its own in a
-  // row.
+  // the same sets 9 cycles apart, so that none is dropped at the mirror's
+  // input. Each of the sets listed takes per_set of them, the first
+  // requested at t + fill_at and completed in fill_slot. With rotate the
+  // fills take the sets in turn, else each set takes its own in a row.
   localparam logic [35:0] ONCE_SOURCE = 36'h0_0090_0000;
   localparam logic [35:0] ONCE_OTHER  = 36'h0_00A0_0000;
   localparam logic [9:0]  ONCE_READ   = 10'h320;
@@ -406,12 +406,16 @@
   // t + 12. From t + 13 on, requester 0x0108 fills another page every 30
   // cycles, into sets 112 to 127, and writes it in the 28 cycles after its
   // completion. No pass is unfinished from t + 1,024 + 12 on, so no write
-  // outside every range may get V_UNRESOLVED from then. Before the fill's
-  // bound a write may miss, and a fill near a retirement may be dropped.
-  function automatic void lap_fills_round(string name, int fills);
+  // outside every range may get V_UNRESOLVED from then. Each fill has none
+  // ahead of it, so its bound is 19 cycles after its completion. Before the
+  // bound a write may miss, and a fill near a retirement may be dropped,
+  // which leaves V_UNTRACKED. With spacing above zero, reads are held on
+  // every spacing-th translation, and each gets up to 24 late records.
+  function automatic void lap_fills_round(string name, int fills, int spacing);
     lap_expect_t item;
     longint      t;
     bit          polled;
+    int          reads;
     repair_reset();
     for (int i = 0; i < 200; i++) begin
       lap_translate(name, 10'h100 + 10'(i), LAP_SOURCE + 36'(i), test_page(8 + i / 2, i % 2));
@@ -420,7 +424,17 @@
     wait_cycles(FILL_SETTLE);
 
     act(A_FIX_LAP, LAP_OPEN);
-    item = lap_expect(name);
+    item  = lap_expect(name);
+    reads = 0;
+    if (spacing > 0)
+      for (int i = 0; i < 200; i += spacing) begin
+        demand(name, reads % D2H_SLOTS, read_of(LAP_READ + 10'h20 + 10'(reads), test_page(8 + i / 2, i % 2)),
+               only(V_PASS), "read held");
+        next();
+        for (int itag = 0; itag < 24; itag++)
+          lap_add(item, LAP_READ + 10'h20 + 10'(reads), itag, 1);
+        reads++;
+      end
     t = plan_cycle + 1;
     for (int c = 0; c < 12; c++) begin
       demand(name, 4, hdr_inv_req(5'(2 * c), LAP_SOURCE | 36'h7F, 1'b1), only(V_PASS), "invalidation");
@@ -443,11 +457,13 @@
       next();
       for (int w = 0; w < 28; w++) begin
         verdict_mask_t allowed;
-        allowed = only(V_PASS) | only(V_NOT_TRANSLATED) | only(V_UNTRACKED);
+        allowed = only(V_PASS) | only(V_UNTRACKED);
+        if (w + 1 < FILL_SETTLE)
+          allowed |= only(V_NOT_TRANSLATED);
         if (plan_cycle + 1 < t + 1024 + 12)
           allowed |= only(V_UNRESOLVED);
         if (!polled && plan_cycle + 1 >= t + 12 + LAP_RETIRE + 8) begin
-          lap_poll(item, 8'hB3, 0, INV_NUMBERS, 0);
+          lap_poll(item, 8'hB3, reads, INV_NUMBERS, 0);
           polled = 1'b1;
         end
         demand(name, 1, hdr_translated(1'b1, 10'd0, {20'd0, page}, LAP_FILLER), allowed,
@@ -455,7 +471,13 @@
         next();
       end
     end
+    for (int k = 0; k < reads; k += 2) begin
+      put(4, hdr_read_cpl(LAP_READ + 10'h20 + 10'(k)));
+      if (k + 1 < reads) put(5, hdr_read_cpl(LAP_READ + 10'h20 + 10'(k + 1)));
+      next();
+    end
     wait_cycles(REPAIR_SETTLE);
+    item.all_due   = 1'b0;
     item.lost_free = 1'b1;
     lap_plan_check(item);
     act(A_CHECKPOINT, 0);
@@ -465,7 +487,8 @@
     lap_records_round("A: eight ITags late for every translation, reads held", 1'b0, 1'b0);
     lap_records_round("A: ITags swapped between slots 4 and 5", 1'b0, 1'b1);
     lap_records_round("A: reads completed after the close", 1'b1, 1'b0);
-    lap_fills_round("B: 24 ITags late for 200 translations, fills into sets 112 to 127", 80);
+    lap_fills_round("B: 24 ITags late for 200 translations, fills into sets 112 to 127", 80, 0);
+    lap_fills_round("B: reads held on every ninth translation", 80, 9);
   endfunction
 
   // ==========================================================================
@@ -493,7 +516,7 @@
       wait (plan_count > seen);
       seen = plan_count;
       if (plan_name == "fix_lap_bound") begin
-        error_limit = 4000;
+        error_limit = 10000;
         watchdog_ns = 1.0e6;
         test_fix_lap_bound();
         plan_made = 1'b1;
