@@ -898,6 +898,8 @@ clk_mem cycles after the release. Records lost to the clear are counted into
 the next E_LOST record, and so is the count of an E_LOST record that the
 clear discards. The count can differ from the records actually lost by up to
 four, because the pointers cross the clock domains through synchronizers.
+Both reset pins low at the same time also clear the count, so records lost to
+that reset are not counted. At power-up both are asserted together.
 
 No port takes a transfer while the logic behind it is in reset. ev_valid and
 vd_valid are forced low asynchronously by their domain's reset, so a reset

@@ -308,8 +308,6 @@ module ats_tracer_tb;
   // --------------------------------------------------------------------------
   // Event port
   // --------------------------------------------------------------------------
-  // The core reset reaches the event port through a synchronizer, so the
-  // port is judged from the fourth memory clock of that reset on.
   int core_reset_edges;
   int quiet_edges;
 
@@ -324,7 +322,7 @@ module ats_tracer_tb;
       model.settle_front(first_open);
 
     core_reset_edges = (rst_core_n === 1'b0) ? core_reset_edges + 1 : 0;
-    if (core_reset_edges > 4 && ev_valid !== 1'b0)
+    if (core_reset_edges > 0 && ev_valid !== 1'b0)
       fail("ev_valid high during the core reset");
 
     if (rst_mem_n !== 1'b1) begin
