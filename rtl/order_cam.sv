@@ -107,9 +107,9 @@ module order_cam
   logic [CAM_DEPTH-1:0][INV_NUMBERS-1:0]     early_numbers_q;
   logic [CAM_DEPTH-1:0]                      kept_q;
 
-  // further closing ITags that still need a batch
-  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0]      extra_itags_q;
-  logic [CAM_DEPTH-1:0]                      has_extra;
+  // reads that still carry closing ITags for a later record, and those ITags
+  logic [CAM_DEPTH-1:0]                      closing_left_q;
+  logic [ITAG_COUNT-1:0]                     closing_rest_q;
 
   // owed reports, one batch for each close or late mark
   logic [BATCHES-1:0]                        batch_late_q;
@@ -128,9 +128,6 @@ module order_cam
   // An entry is in use while it holds a read, waits for a late report or
   // owes a record.
   always_comb begin
-    for (int e = 0; e < CAM_DEPTH; e++) begin
-      has_extra[e] = extra_itags_q[e] != '0;
-    end
     referenced      = '0;
     referenced_late = '0;
     for (int b = 0; b < BATCHES; b++) begin
@@ -139,7 +136,7 @@ module order_cam
         referenced_late = referenced_late | batch_members_q[b];
       end
     end
-    in_use = valid_q | kept_q | referenced | has_extra;
+    in_use = valid_q | kept_q | referenced | closing_left_q;
     free   = ~in_use;
   end
 
@@ -325,23 +322,22 @@ module order_cam
   logic [CAM_DEPTH-1:0]                 seed_hit;
   logic [CAM_DEPTH-1:0][ITAG_W-1:0]     order_itag;
   logic [CAM_DEPTH-1:0]                 late_hit;
-  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] extra_new;
-  logic [CAM_DEPTH-1:0]                 extra_overlap;
   logic [CAM_DEPTH-1:0]                 mark_hit;
   logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] large_set;
   logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] seed_set;
   logic [CAM_DEPTH-1:0]                 visit_hit;
   logic [CAM_DEPTH-1:0]                 suspect_now;
   logic [CAM_DEPTH-1:0]                 close_touch;
+  logic [CAM_DEPTH-1:0][ITAG_COUNT-1:0] close_clear;
+  logic [CAM_DEPTH-1:0]                 closing_left_next;
   logic [INV_NUMBERS-1:0]               late_number_bit;
   logic [ITAG_W-1:0]                    closing_first;
+  logic [ITAG_COUNT-1:0]                closing_now;
+  logic                                 seed_window;
 
   assign closing_first = lowest_itag(cls_itags);
-
-  // from the seed write until its reads are marked as held at it
-  logic seed_window;
-
-  assign seed_window = seed_mark || seed_left_q != '0 || seed_arm_q;
+  assign closing_now   = cls_valid ? cls_itags : '0;
+  assign seed_window   = seed_mark || seed_left_q != '0 || seed_arm_q;
 
   always_comb begin
     for (int n = 0; n < INV_NUMBERS; n++) begin
@@ -351,7 +347,10 @@ module order_cam
 
   always_comb begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
+      logic [ITAG_COUNT-1:0] carried;
       logic [ITAG_COUNT-1:0] meet;
+      logic [ITAG_COUNT-1:0] meet_first;
+      logic                  one_record;
       logic                  waiting;
       freed[e] = 1'b0;
       for (int j = 0; j < H2D_SLOTS; j++) begin
@@ -361,14 +360,19 @@ module order_cam
       end
       mark_hit[e]    = mark_valid && valid_q[e] && !content_q[e].in_large &&
                        content_q[e].entry == mark_entry;
-      // A mark that arrives with the close was decided before it.
-      meet           = (content_q[e].mask | (mark_hit[e] ? mark_set : '0)) & cls_itags;
-      order_hit[e]   = cls_valid && valid_q[e] && meet != '0;
-      order_itag[e]  = lowest_itag(meet);
-      // one record for each closing ITag that the read carries, except for
-      // a read held at a seed write, which gets one for the close
-      extra_new[e]     = (order_hit[e] && !unmapped_q[e] && !seed_window) ? meet & (meet - 1'b1) : '0;
-      extra_overlap[e] = (extra_itags_q[e] & extra_new[e]) != '0;
+      // A mark that arrives with the close was decided before it. A read gets
+      // a record for each closing ITag that it carries, the lowest at the
+      // close and one more in each following cycle, and keeps the others in
+      // its mask until then. A read held at a seed write gets one.
+      carried        = content_q[e].mask | (mark_hit[e] ? mark_set : '0);
+      meet           = carried & cls_itags;
+      meet_first     = carried & (closing_now | (closing_left_q[e] ? closing_rest_q : '0));
+      one_record     = unmapped_q[e] || seed_window;
+      order_hit[e]   = meet_first != '0 && ((cls_valid && valid_q[e]) || closing_left_q[e]);
+      order_itag[e]  = lowest_itag(meet_first);
+      close_clear[e] = (order_hit[e] && !one_record) ? meet_first & (~meet_first + 1'b1) :
+                                                      closing_now | (one_record ? meet_first : '0);
+      closing_left_next[e] = order_hit[e] && !one_record && (meet_first & (meet_first - 1'b1)) != '0;
       seed_hit[e]    = cls_valid && valid_q[e] && meet == '0 && unmapped_q[e];
       // held at an early close with an ITag that it did not carry: waits for
       // the pass, which cannot report it late for the ITags that it carried
@@ -417,7 +421,8 @@ module order_cam
 
   always_comb begin
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      reusable[e] = !kept_q[e] && !referenced[e] && !has_extra[e] && !close_touch[e] && !late_hit[e];
+      reusable[e] = !kept_q[e] && !referenced[e] && !closing_left_q[e] && !close_touch[e] &&
+                    !late_hit[e];
     end
     for (int k = 0; k < D2H_SLOTS; k++) begin
       ins_key[k]              = {ins_requester[k], ins_tag[k]};
@@ -550,59 +555,21 @@ module order_cam
   // Owed reports
   // --------------------------------------------------------------------------
   // Every close and every late mark that hits an entry becomes a batch, and
-  // so does every further ITag that the reads of a close carry. Batches
-  // leave in the order they were made. Each member keeps its seed bit, a
-  // normal member its ITag too, and its entry stays in use until the record
-  // is out. When every batch is taken a new one joins the last if it is of
-  // the same kind, late ones of the same ITag, and no read is in both.
+  // batches leave in the order they were made. Each member keeps its seed
+  // bit, a close's member its ITag too, and its entry stays in use until the
+  // record is out. When every batch is taken a new one joins the last if it
+  // is of the same kind, late ones of the same ITag, and no read is in both.
   // Otherwise it is dropped and counted.
-  //
-  // Further ITags are made into batches one a cycle, lowest first, in
-  // cycles without a close that hits. The one chosen is registered, and the
-  // next choice passes it over, so that the choice does not wait for the
-  // batch.
-  logic [ITAG_COUNT-1:0]                extra_any;
-  logic [ITAG_COUNT-1:0]                extra_left;
-  logic                                 extra_stage_q;
-  logic [ITAG_W-1:0]                    extra_itag_q;
-
-  always_comb begin
-    extra_any = '0;
-    for (int e = 0; e < CAM_DEPTH; e++) begin
-      extra_any = extra_any | extra_itags_q[e];
-    end
-    extra_left = extra_any;
-    if (extra_stage_q) begin
-      extra_left[extra_itag_q] = 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      extra_stage_q <= 1'b0;
-    end else begin
-      extra_stage_q <= extra_left != '0;
-    end
-    extra_itag_q <= lowest_itag(extra_left);
-  end
-
-  logic [CAM_DEPTH-1:0]                 close_members;
-  logic                                 extra_go;
-  logic [CAM_DEPTH-1:0]                 extra_members;
   logic [CAM_DEPTH-1:0]                 normal_members;
   logic [CAM_DEPTH-1:0]                 late_members;
   logic [CAM_DEPTH-1:0][ITAG_W-1:0]     normal_itag;
   logic [CAM_DEPTH-1:0]                 member_seed;
 
   always_comb begin
-    close_members = order_hit | seed_hit;
-    extra_go      = extra_stage_q && close_members == '0;
     for (int e = 0; e < CAM_DEPTH; e++) begin
-      extra_members[e]  = extra_go && extra_itags_q[e][extra_itag_q];
-      normal_members[e] = close_members[e] || extra_members[e];
+      normal_members[e] = order_hit[e] || seed_hit[e];
       late_members[e]   = late_hit[e];
-      normal_itag[e]    = order_hit[e] ? order_itag[e] :
-                          seed_hit[e]  ? closing_first : extra_itag_q;
+      normal_itag[e]    = order_hit[e] ? order_itag[e] : closing_first;
       member_seed[e]    = unmapped_q[e] || seed_arm_q || late_flush;
     end
   end
@@ -895,19 +862,13 @@ module order_cam
     kept_q          <= kept_next;
   end
 
-  // Further ITags leave as their batches are made.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < CAM_DEPTH; e++) begin
-      logic [ITAG_COUNT-1:0] extra_taken;
-      extra_taken = '0;
-      if (extra_members[e]) begin
-        extra_taken[extra_itag_q] = 1'b1;
-      end
-      if (reset_q) begin
-        extra_itags_q[e] <= '0;
-      end else begin
-        extra_itags_q[e] <= (extra_itags_q[e] & ~extra_taken) | extra_new[e];
-      end
+    if (reset_q) begin
+      closing_left_q <= '0;
+      closing_rest_q <= '0;
+    end else begin
+      closing_left_q <= closing_left_next;
+      closing_rest_q <= (closing_left_next != '0) ? closing_rest_q | closing_now : '0;
     end
   end
 
@@ -927,7 +888,7 @@ module order_cam
         content_q[e] <= written_content[e];
       end else begin
         content_q[e].mask <= ((content_q[e].mask | (mark_hit[e] ? mark_set : '0)) &
-                              ~(cls_valid ? cls_itags : '0)) | large_set[e] | seed_set[e];
+                              ~close_clear[e]) | large_set[e] | seed_set[e];
       end
     end
   end
@@ -937,9 +898,7 @@ module order_cam
   // --------------------------------------------------------------------------
   logic [D2H_SLOTS-1:0] ins_unplaced;
   logic [CAM_DEPTH-1:0] batch_dropped_q;
-  logic [CAM_DEPTH-1:0] overlap_q;
   logic [INDEX_W:0]     dropped_count_q;
-  logic [INDEX_W:0]     overlap_count_q;
   logic [CAM_DEPTH-1:0] freed_q;
   logic [2:0]           replace_lost_q;
   logic [LOST_W-1:0]    lost_waiting_q;
@@ -955,7 +914,7 @@ module order_cam
 
   always_comb begin
     lost_fresh = (LOST_W + 1)'(lost_waiting_q) + (LOST_W + 1)'(replace_lost_q) +
-                 (LOST_W + 1)'(dropped_count_q) + (LOST_W + 1)'(overlap_count_q);
+                 (LOST_W + 1)'(dropped_count_q);
     lost_sum   = lost_fresh[LOST_W] ? '1 : lost_fresh[LOST_W-1:0];
     lost_out   = (lost_sum > LOST_W'(6)) ? 3'd6 : 3'(lost_sum);
   end
@@ -964,16 +923,12 @@ module order_cam
     if (reset_q) begin
       batch_dropped_q <= '0;
       dropped_count_q <= '0;
-      overlap_q       <= '0;
-      overlap_count_q <= '0;
       replace_lost_q  <= '0;
       lost_waiting_q  <= '0;
       freed_q         <= '0;
     end else begin
       batch_dropped_q <= batch_dropped;
       dropped_count_q <= (INDEX_W + 1)'($countones(batch_dropped_q));
-      overlap_q       <= extra_overlap;
-      overlap_count_q <= (INDEX_W + 1)'($countones(overlap_q));
       replace_lost_q  <= replace_lost;
       lost_waiting_q  <= lost_sum - LOST_W'(lost_out);
       freed_q         <= freed & ~written;
@@ -995,8 +950,7 @@ module order_cam
       used_entries  <= 8'($countones(in_use | freed_q));
       busy          <= batch_count_q != '0 || drain_valid_q || replace_count_q != '0 ||
                        replace_event_q != '0 || lost_sum != '0 || batch_dropped_q != '0 ||
-                       dropped_count_q != '0 || overlap_q != '0 || overlap_count_q != '0 ||
-                       has_extra != '0 ||
+                       dropped_count_q != '0 || closing_left_q != '0 ||
                        rdc_valid_q != '0 || ins_valid != '0 ||
                        refill_valid || refill_valid_q != '0;
     end
