@@ -441,6 +441,8 @@ module ats_tracer
   logic                                    late_flush;
   logic                                    visit_valid;
   logic [7:0]                              visit_row;
+  logic [ENTRY_W-1:0]                      held_entry;
+  logic                                    held_found;
   logic                                    settle;
   logic                                    seed_mark;
   logic [ITAG_COUNT-1:0]                   seed_itags;
@@ -501,6 +503,8 @@ module ats_tracer
     .late_flush          (late_flush),
     .visit_valid         (visit_valid),
     .visit_row           (visit_row),
+    .held_entry          (held_entry),
+    .held_found          (held_found),
     .seed_mark           (seed_mark),
     .seed_itags          (seed_itags),
     .settle              (settle),
@@ -563,6 +567,8 @@ module ats_tracer
     .late_flush       (late_flush),
     .visit_valid      (visit_valid),
     .visit_row        (visit_row),
+    .held_entry       (held_entry),
+    .held_found       (held_found),
     .lmark_valid      (large_mark_valid),
     .lmark_entries    (large_mark_entries),
     .lmark_set        (large_mark_set),

@@ -80,6 +80,8 @@ module inv_engine
   output logic                                   late_flush,
   output logic                                   visit_valid,
   output logic [7:0]                             visit_row,
+  output logic [ENTRY_W-1:0]                     held_entry,
+  input  logic                                   held_found,
   output logic                                   settle,
   output logic                                   seed_mark,
   output logic [ITAG_COUNT-1:0]                  seed_itags,
@@ -1439,15 +1441,15 @@ module inv_engine
 
   // Other late numbers of a record
   // The checker takes one late number a mark, so a record with more than one
-  // sends the lowest with its own mark and queues the rest. The queue sends
-  // one number a cycle in notes that carry no mark. A visit waits while a
-  // queued record is on its row, or it would let go of the reads that the
-  // queued numbers report. While anything waits, and for eight cycles after
-  // the queue last moved, the pass gives up every frame that it may yield,
-  // so records late for two numbers queue no faster than they leave. Pass
-  // frames stop while three records or two visits wait, and fill frames
-  // while three records wait, so the frames already started fit in both
-  // queues.
+  // sends the lowest with its own mark and queues the rest, but only when the
+  // checker holds a read on its translation. The queue sends one number a
+  // cycle in notes that carry no mark. A visit waits while a queued record is
+  // on its row, or it would let go of the reads that the queued numbers
+  // report, and a visit that finds the visit queue full is left out. While
+  // anything waits, and for eight cycles after the queue last moved, the
+  // pass gives up every frame that it may yield, which keeps its lap within
+  // 1,024 cycles. Pass frames stop only while four records wait, and fill
+  // frames while six, so the frames already started fit in the queue.
   localparam int RESIDUES = 8;
   localparam int VISITS   = 4;
 
@@ -1467,8 +1469,8 @@ module inv_engine
   logic                                 visit_queued;
 
   assign pass_wait      = residue_count_q != '0 || visit_count_q != '0 || residue_recent_q != '0;
-  assign pass_hold      = residue_count_q > 2 || visit_count_q > 1;
-  assign fill_hold      = residue_count_q > 2;
+  assign pass_hold      = residue_count_q > 3;
+  assign fill_hold      = residue_count_q > 5;
   assign residue_active = residue_count_q != '0 || visit_count_q != '0;
 
   always_comb begin
@@ -1483,7 +1485,9 @@ module inv_engine
   // A record that closed in flight is queued whether or not it has a second
   // number, because counting them would put a carry chain on the queue's
   // write enable. A record queued without numbers leaves without a mark.
-  assign residue_push     = decided_q.mark && (decided_q.late_many || flight_late) && !clear_active;
+  assign held_entry       = decided_q.entry;
+  assign residue_push     = decided_q.mark && (decided_q.late_many || flight_late) && held_found &&
+                            !clear_active;
   assign residue_send     = residue_count_q != '0 && !decided_q.mark && !clear_active;
   assign residue_left     = residue_numbers_q[0] & (residue_numbers_q[0] - 1'b1);
   assign residue_head_any = residue_numbers_q[0] != '0;
@@ -1505,8 +1509,11 @@ module inv_engine
     end
   end
 
-  assign visit_queued = visit_ok && (visit_count_q != '0 || new_row_waits);
+  logic visit_wants;
+
+  assign visit_wants  = visit_ok && (visit_count_q != '0 || new_row_waits);
   assign visit_send   = visit_count_q != '0 && !head_row_waits;
+  assign visit_queued = visit_wants && (visit_count_q != ($clog2(VISITS+1))'(VISITS) || visit_send);
 
   always_ff @(posedge clk) begin
     if (reset_q || clear_active) begin
@@ -1575,7 +1582,7 @@ module inv_engine
       note_new.late        = 1'b1;
       note_new.late_number = lowest_number(residue_numbers_q[0]);
     end
-    note_new.visit         = visit_send || (visit_ok && !visit_queued);
+    note_new.visit         = visit_send || (visit_ok && !visit_wants);
     note_new.row           = visit_send ? visit_queue_q[0] : visit_after_row_q;
   end
 

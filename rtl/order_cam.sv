@@ -45,6 +45,8 @@ module order_cam
   input  logic                                  late_flush,
   input  logic                                  visit_valid,
   input  logic [7:0]                            visit_row,
+  input  logic [ENTRY_W-1:0]                    held_entry,
+  output logic                                  held_found,
   input  logic                                  settle,
   input  logic [H2D_SLOTS-1:0]                  lmark_valid,
   input  logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] lmark_entries,
@@ -188,6 +190,16 @@ module order_cam
   // --------------------------------------------------------------------------
   // Ways and large entries named by entries in use
   // --------------------------------------------------------------------------
+  // reads on one translation, for the engine's queue of late numbers
+  always_comb begin
+    held_found = 1'b0;
+    for (int e = 0; e < CAM_DEPTH; e++) begin
+      if ((valid_q[e] || kept_q[e]) && !content_q[e].in_large && content_q[e].entry == held_entry) begin
+        held_found = 1'b1;
+      end
+    end
+  end
+
   // A fill must not take a way that a tracked read names, or the pass would
   // mark that read for the new page.
   always_comb begin
