@@ -1398,17 +1398,17 @@ module inv_engine
   // that record before the late mark could report it.
   //
   // A number taken after the frame started is not in its ranges, and its
-  // close can reach the CAM before the visit. The visit is then left out,
-  // so that the reads on the row keep that number until its own pass gets
-  // there. They keep the others until the next visit of the row or settle.
-  logic                   visit_pending_q;
-  logic                   visit_after_q;
-  logic [ROW_W-1:0]       visit_row_q;
-  logic [ROW_W-1:0]       visit_after_row_q;
-  logic [INV_NUMBERS-1:0] visit_ranges_q;
-  logic [INV_NUMBERS-1:0] visit_after_ranges_q;
-  logic                   visit_younger;
-  logic                   visit_ok;
+  // close can reach the CAM before the visit when it was taken up to a cycle
+  // after row_done. The visit is then left out, so that the reads on the row
+  // keep that number until its own pass gets there. They keep the others
+  // until the next visit of the row or settle.
+  logic             visit_pending_q;
+  logic             visit_after_q;
+  logic [ROW_W-1:0] visit_row_q;
+  logic [ROW_W-1:0] visit_after_row_q;
+  logic             visit_younger_q;
+  logic             visit_after_younger_q;
+  logic             visit_ok;
 
   always_ff @(posedge clk) begin
     if (reset_q || clear_active) begin
@@ -1418,14 +1418,13 @@ module inv_engine
       visit_pending_q <= row_done;
       visit_after_q   <= visit_pending_q;
     end
-    visit_row_q          <= frame_row_q.row;
-    visit_after_row_q    <= visit_row_q;
-    visit_ranges_q       <= frame_row_q.ranges;
-    visit_after_ranges_q <= visit_ranges_q;
+    visit_row_q           <= frame_row_q.row;
+    visit_after_row_q     <= visit_row_q;
+    visit_younger_q       <= ((marking_q | closed_q) & ~frame_row_q.ranges) != '0 || accept != '0;
+    visit_after_younger_q <= visit_younger_q || accept != '0;
   end
 
-  assign visit_younger = ((marking_q | closed_q) & ~visit_after_ranges_q) != '0;
-  assign visit_ok      = visit_after_q && !visit_younger;
+  assign visit_ok = visit_after_q && !visit_after_younger_q;
 
   // An invalidation that completed before a HASH_SEED write, while its pass
   // was still marking, owes late reports that the pass can no longer make,

@@ -362,6 +362,7 @@ module order_cam
       logic [ITAG_COUNT-1:0] carried;
       logic [ITAG_COUNT-1:0] meet;
       logic [ITAG_COUNT-1:0] meet_first;
+      logic [ITAG_COUNT-1:0] first_bit;
       logic                  one_record;
       logic                  waiting;
       freed[e] = 1'b0;
@@ -382,9 +383,10 @@ module order_cam
       one_record     = unmapped_q[e] || seed_window;
       order_hit[e]   = meet_first != '0 && ((cls_valid && valid_q[e]) || closing_left_q[e]);
       order_itag[e]  = lowest_itag(meet_first);
-      close_clear[e] = (order_hit[e] && !one_record) ? meet_first & (~meet_first + 1'b1) :
+      first_bit      = meet_first & (~meet_first + 1'b1);
+      close_clear[e] = (order_hit[e] && !one_record) ? first_bit :
                                                       closing_now | (one_record ? meet_first : '0);
-      closing_left_next[e] = order_hit[e] && !one_record && (meet_first & (meet_first - 1'b1)) != '0;
+      closing_left_next[e] = order_hit[e] && !one_record && (meet_first & ~first_bit) != '0;
       seed_hit[e]    = cls_valid && valid_q[e] && meet == '0 && unmapped_q[e];
       // held at an early close with an ITag that it did not carry: waits for
       // the pass, which cannot report it late for the ITags that it carried
