@@ -1448,7 +1448,7 @@ module inv_engine
   // anything waits, and for eight cycles after the queue last moved, the
   // pass gives up every frame that it may yield, which keeps its lap within
   // 1,024 cycles. Pass frames stop only while four records wait, and fill
-  // frames while six, so the frames already started fit in the queue.
+  // frames while five, so the frames already started fit in the queue.
   localparam int RESIDUES = 8;
   localparam int VISITS   = 4;
 
@@ -1469,7 +1469,7 @@ module inv_engine
 
   assign pass_wait      = residue_count_q != '0 || visit_count_q != '0 || residue_recent_q != '0;
   assign pass_hold      = residue_count_q > 3;
-  assign fill_hold      = residue_count_q > 5;
+  assign fill_hold      = residue_count_q > 4;
   assign residue_active = residue_count_q != '0 || visit_count_q != '0;
 
   always_comb begin

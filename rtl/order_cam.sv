@@ -380,7 +380,7 @@ module order_cam
       carried        = content_q[e].mask | (mark_hit[e] ? mark_set : '0);
       meet           = carried & cls_itags;
       meet_first     = carried & (closing_now | (closing_left_q[e] ? closing_rest_q : '0));
-      one_record     = unmapped_q[e] || seed_window;
+      one_record     = (unmapped_q[e] || seed_window) && !closing_left_q[e];
       order_hit[e]   = meet_first != '0 && ((cls_valid && valid_q[e]) || closing_left_q[e]);
       order_itag[e]  = lowest_itag(meet_first);
       first_bit      = meet_first & (~meet_first + 1'b1);
