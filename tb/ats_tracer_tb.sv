@@ -1711,9 +1711,9 @@ module ats_tracer_tb;
         return 1'b1;
       "fifo_reserve", "shared_ways", "lap_end_close":
         return 1'b1;
-      "fix_early_close_many", "fix_late_pair_visit", "fix_large_retire_stale":
-        return 1'b1;
       "fix_fill_late_once", "fix_lap_bound":
+        return 1'b1;
+      "fix_early_close_many", "fix_late_pair_visit", "fix_large_retire_stale":
         return 1'b1;
       default:
         return 1'b0;
