@@ -78,7 +78,7 @@
       "+test=mixed +seed=2",
       "+test=cases,repairs_events,repairs_late",
       "+test=stress",
-      "+test=review,repairs_tables,repairs_order"
+      "+test=review,repairs_tables,repairs_order,repairs_meet"
     ]
   },
   "spec": "doc/spec.rst",
