@@ -1709,10 +1709,11 @@ module ats_tracer_tb;
         return 1'b1;
       "fifo_reserve", "shared_ways", "lap_end_close":
         return 1'b1;
+      "fix_fill_late_once", "fix_lap_bound":
+        return 1'b1;
       "fix_early_close_many", "fix_late_pair_visit", "fix_large_retire_stale":
         return 1'b1;
-      "fix_pass_row_meet", "fix_close_two_itags", "fix_close_mixed_late",
-      "fix_fill_late_once", "fix_lap_bound":
+      "fix_pass_row_meet", "fix_close_two_itags", "fix_close_mixed_late":
         return 1'b1;
       default:
         return 1'b0;
