@@ -760,8 +760,8 @@ named below are in the repairs_events group, which runs in
 The repaired design was simulated at its ports, at CAM_DEPTH 24 and 48,
 against the interface. The faults found are listed below. Each has a
 directed case, in the group repairs_late (run with cases and repairs_events)
-or repairs_order (a bench run of its own), that fails on the design before
-its fix.
+or repairs_order (run with review and repairs_tables), that fails on the
+design before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -805,8 +805,7 @@ its fix.
      - moderate
      - Fixed. The engine queues a record's other late numbers and sends
        one late mark for each, so every invalidation gets its own record.
-       The pass gives up frames while the queue holds anything, so a lap
-       can exceed 1,024 cycles (interface, section 5.4).
+       The lap that the queue then took is finding 70.
      - +test=fix_late_pair_visit
    * - 64
      - Two reads of one new key in one cycle on a full checker gave an
@@ -825,3 +824,73 @@ its fix.
        that covered it and turns stale once any of them is closed, which
        the interface allows from the close on.
      - +test=fix_large_retire_stale
+
+9 Simulation of the Second Repairs at Their Ports
+=================================================
+
+The design of the second repairs was simulated at its ports, at CAM_DEPTH
+24 and 48, against the interface. The faults found are listed below. Each
+has a directed case in the group repairs_meet, run with review,
+repairs_tables and repairs_order, that fails on the design before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 66
+     - With the pass starting on row 0 of a read, invalidation B requested
+       one to three cycles after A, and one completion of both: no E_ORDER
+       record for B. The frame of row 0 had started before B was taken,
+       and its visit let go of every early-close number of the reads on
+       the row, B's too, so B's late mark at the end of its lap found no
+       read waiting. With eight invalidations two a cycle, six were lost.
+     - moderate
+     - Fixed. A visit whose frame started before a number that is now
+       marking or closed, or that was taken up to a cycle after the frame's
+       last compare, is left out, so the reads keep their numbers until
+       the next visit of the row or settle.
+     - +test=fix_pass_row_meet
+   * - 67
+     - One completion closing two ITags that a held read carries gave one
+       E_ORDER record, for the lower ITag.
+     - moderate
+     - Fixed. The read keeps its other closing ITags in its mask and is
+       reported for the next one in each following cycle.
+     - +test=fix_close_two_itags
+   * - 68
+     - A read carrying one closing ITag, while another invalidation of the
+       same completion had not yet reached its translation, got one record
+       and no late record for the other. The checker held a read for the
+       pass only when it carried none of the closing ITags.
+     - moderate
+     - Fixed. A read is held whenever it lacks one of the closing ITags.
+     - +test=fix_close_mixed_late
+   * - 69
+     - A fill into the set of a held read whose invalidation had closed
+       before the pass reached it: the read was reported late twice for one
+       ITag, about ten cycles apart. The fill frame made late marks for the
+       other record of its row, which the pass made again.
+     - moderate
+     - Fixed. A fill frame decides only the record that it merges. The
+       other record of the row is left to the pass.
+     - +test=fix_fill_late_once
+   * - 70
+     - Eight invalidations of one range, closed before their pass, over
+       translations with reads held on every fifth: the first record of the
+       last read was taken 1,086 cycles after the requests. With 24 such
+       invalidations and fills every 30 cycles, a write 1,042 cycles after
+       the requests got V_UNRESOLVED. The pass stopped while three records
+       or two visits waited in the queue of late numbers, and fills while
+       three records waited.
+     - moderate
+     - Fixed for these cases. Only records that the checker holds a read
+       on are queued, pass frames stop only while four records wait, fill
+       frames while five, and a full visit queue leaves a visit out. A
+       burst of more translations with held reads, each late for several
+       invalidations, can still stop the pass (README, open items).
+     - +test=fix_lap_bound

@@ -409,7 +409,7 @@ clock switch                 clk_link and clk_mem must both run while mode_repla
 scan_mode                    0 in live and replay, 1 in shift
 scan_en                      0 in live and replay, 1 in shift
 scan_in                      held low in live and replay
-rst_core_n, rst_mem_n        held inactive (high) while shifting
+rst_core_n, rst_mem_n        asserted together at power-up; held inactive (high) while shifting
 shift                        entered with mode_replay at 0 and the switch settled on the link side
 ===========================  ====================================================================
 

@@ -542,11 +542,7 @@ complete. An invalidation is marking from its request until the pass has
 gone once round the index, which takes at most 1,024 cycles. It is retiring
 from its completion until the pass has gone round once more after both
 events, and its number is then free. When an invalidation retires, every
-live translation in its range is made stale. A lap on which translations are
-late for more than one invalidation each (section 5.5) can take longer than
-1,024 cycles, because the pass gives up frames to report them. While three
-such translations wait to be reported, fills also wait, and a fill can then
-be seen after its bound.
+live translation in its range is made stale.
 
 A translation that is already pending when a second invalidation covers it
 keeps its first invalidation and is marked shared. When both passes reach it
@@ -608,16 +604,18 @@ invalidation completion closes its ITag is reported once by an E_ORDER
 record. The record has late = 0 when the read carried the ITag at the completion. It has
 late = 1 when the completion came before the invalidation's pass reached the
 read's translation. The pass then reports the read when it gets there,
-within 1,024 cycles of the invalidation request unless section 5.4 allows a
-longer lap, even if the read has completed or been replaced in the meantime.
-A read on a translation that is late for several invalidations in this way
-gets one record for each of them. Reads held at a HASH_SEED write
+within 1,024 cycles of the invalidation request, even if the read has
+completed or been replaced in the meantime. A read gets one record for each
+ITag that one completion closes, whether it carried them or is late for
+them. Reads held at a HASH_SEED write
 are reported by the rules in section 8, with bit 53 (seed) set.
 
 E_ORDER records wait in groups, one for each header cycle whose completions
 close ITags and one for each step of the pass that reports reads late, and
 the checker holds four groups. The pass takes one step for each invalidation
-for which a translation is late. A group made while four are held joins the
+for which a translation is late. A read that carries several closing ITags
+is reported for the lowest in its close's group and for each further one in
+the group of one of the following cycles. A group made while four are held joins the
 newest if both are late with the same ITag, or neither is late, and no read
 is in both. Its records then leave in any order with those of the newest.
 Otherwise its records are dropped and counted (section 6.3). Up to four

@@ -386,8 +386,7 @@ stale and its live bit is cleared. Fills merge into the write-back of their
 row or take a frame of their own. The mirror's source reads take a frame
 without a write-back, ahead of fill frames. The pass yields at most every
 other frame to fills and source reads, so 256 rows take at most 1,024 cycles
-and an invalidation is fully marked within 1,024 cycles of its arrival. The
-queue of late numbers below can stop the pass for longer.
+and an invalidation is fully marked within 1,024 cycles of its arrival.
 
 A closed number stays in the pass until it is freed, so its retiring lap
 writes stale every live record in its range, including one pending on
@@ -455,22 +454,31 @@ counts as early too. The last rows of a lap are seen by the lookups three
 cycles after their compare, so a completion in the cycle of the lap's last
 compare, or in the cycle after, keeps the unresolved window open until then.
 
+A fill frame decides only the record that it merges. The other record of its
+row is left to the pass, which reaches it once in each invalidation's lap, so
+a fill frame neither marks nor reports a read that the pass marks or reports
+again.
+
 A record can be late for several invalidations in one visit, when more than
 one range that covers it closed before the pass got there or closed in the
 cycle of its decision. The checker takes one late number a mark, so the
-record's own mark carries the lowest number and the others wait in a queue
-of eight records. The queue sends one number a cycle, lowest first, in the
+record's own mark carries the lowest number. When the checker holds a read
+on the record's translation, valid or waiting, the other numbers wait in a
+queue of eight records, which sends one number a cycle, lowest first, in the
 cycles whose note carries no mark. The visit of a row waits in a queue of
 four while a queued record is on that row, because the visit lets go of the
-reads that those numbers report, and settle waits until both queues are
-empty. While the queue holds anything, and for eight cycles after it last
-moved, the pass gives up every frame that it may yield, so records that are
-late for two invalidations queue no faster than they leave and the lap stays
-close to 1,024 cycles. Pass frames stop while three records or two visits
-wait, and fill frames while three records wait, which leaves room for the
-frames already started. Records late for three or more invalidations, or
-fill frames that take the yielded frames, can therefore lengthen the lap
-beyond 1,024 cycles, and fills wait while three records are queued.
+reads that those numbers report, and a visit that finds that queue full is
+left out. Settle waits until both queues are empty. While the queue holds
+anything, and for eight cycles after it last moved, the pass gives up every
+frame that it may yield, which keeps the lap within 1,024 cycles. Pass frames
+stop only while four records wait, and fill frames while five, which leaves
+room for the frames already started.
+
+A visit also lets go of the numbers that reads took at closes after its
+frame started. When a number now marking or closed is missing from the
+frame's ranges, or a number is taken in the cycle of the frame's last
+compare or the next, the visit is left out, and the reads on the row keep
+their numbers until the next visit or settle.
 
 The comparators are enabled only for ranges that are being marked or closed.
 The engine has its own root gate, and the registers of its numbers are
@@ -482,9 +490,16 @@ clocked only in the cycle that writes them (section 13).
 The checker (``order_cam``) holds up to ``CAM_DEPTH`` outstanding translated
 reads. Each entry holds the requester and tag, the mirror entry or
 large-table entry that the read hit, and a 32-bit mask of covering ITags. A
-completion whose ITags meet any mask is an ordering violation, and those mask
-columns are then cleared. A mark that arrives in the cycle of a close was
-decided before it, so the close compares the masks with that mark included.
+completion whose ITags meet any mask is an ordering violation. A mark that
+arrives in the cycle of a close was decided before it, so the close compares
+the masks with that mark included. A read is reported at the close for the
+lowest closing ITag that it carries, and that mask bit is cleared. A read
+that carries more closing ITags keeps them in its mask and is flagged, and
+in each following cycle every flagged read is reported for its next one,
+lowest first, together with any close of that cycle, until none is left. A
+flagged entry stays in use, and a read held at a HASH_SEED write clears all
+its closing ITags at once, since it gets one record for a close (interface,
+section 8).
 
 An entry is in use while it holds a read, while its read waits for the pass
 after an early close, and while it owes an E_ORDER record. Read completions
@@ -516,7 +531,11 @@ Place                Count      Contents
 ===================  =========  ==============================================
 Entries              CAM_DEPTH  one outstanding read each
 Early-close numbers  CAM_DEPTH  the invalidation numbers of the early closes at
-                                which each read was held without their ITags
+                                which each read was held without one of their
+                                ITags
+Closing ITags left   CAM_DEPTH  one flag for each read that still carries
+                                closing ITags, and one 32-bit set of those
+                                ITags for all reads
 Record groups        4          the E_ORDER records owed by one close or by one
                                 late mark of the pass
 Replacement queue    4          the keys of waiting E_CAM_REPLACED records
@@ -533,17 +552,19 @@ E_ORDER sources share, so that late and other reports leave in group order.
 The register is offered while the formatter's places for its kind are free,
 and it is taken when offered.
 
-At an early close, every read held without the closing ITags takes the
-close's invalidation numbers into its own early-close bits, one for each of
-the 61 numbers, and waits there for the pass. A late mark reports a read only
+At an early close, every read held without one of the closing ITags takes
+the close's invalidation numbers into its own early-close bits, one for each
+of the 61 numbers, and waits there for the pass. A read that carried some of
+them takes the numbers of those too, for which no late mark can come, since
+only the pass marks a read and it reaches each translation once in a lap. A late mark reports a read only
 when the read holds the mark's number, so a late report names only reads
 held at that invalidation's own close, however many early closes wait. The
 bits are kept by number rather than by ITag because the host may reuse an
 ITag as soon as its invalidation completes, while the number stays taken
 until its pass has finished marking. A close restates its numbers, so every
 read first drops them. A read lets all its numbers go when the pass visits
-its row, when no closed invalidation is unfinished (settle), or at the flush
-of a HASH_SEED write. An entry that holds early-close numbers stays in use
+its row (section 7), when no closed invalidation is unfinished (settle), or
+at the flush of a HASH_SEED write. An entry that holds early-close numbers stays in use
 until then.
 
 Replaced keys enter the queue in slot order a cycle after their inserts, and

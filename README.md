@@ -143,29 +143,39 @@ views.
   same instant as the other is asserted could glitch that reset and clear
   the counts. Sign-off does not judge reset-domain crossings. A memory
   reset that discards an E_LOST record counts up to four records more than
-  were lost, within the interface's bound. A record can still be taken at
-  the event port up to about half a clk_mem cycle after rst_core_n falls;
-  the testbench allows it, and the core reset rounds of
-  `fix_reset_taken_lost` hold ev_ready low there, so they do not test it.
+  were lost, within the interface's bound.
 - A translation late for several invalidations in one visit gets one late
   mark, and one E_ORDER record, per invalidation through the engine's queue
-  of late numbers (eight records, four visits). While the queue holds
-  anything the pass gives up frames, so a lap can take more than 1,024
-  cycles and fills wait while three records are queued (interface, section
-  5.4). A lap in which every record was late for two invalidations took
-  1,028 cycles in a probe. The queue sizes rest on reasoning, not proof, and
-  the RTL has no assertion on them. The reference model treats the second
-  late record as optional, so only `fix_late_pair_visit` catches its loss.
-- Two ITags closed in one completion after their passes, both carried by
-  a held read, give one E_ORDER record (the lower ITag), while the same
-  closes before the pass give one record each. A read that carries one
-  closing ITag and is covered by another invalidation closing early in the
-  same cycle is reported once, with late = 0, and is not held for the
-  other's late mark. Neither case has a directed test.
-- A fill frame on a row that the pass has not yet reached also makes late
-  marks, so a held read in a set that a fill touches can be reported late
-  more than once for one invalidation (three records per ITag in a probe of
-  six reads); the late-number queue repeats this for every extra number.
+  of late numbers (eight records, four visits), which takes only records
+  that the checker holds a read on. Pass frames stop while four records
+  wait and fill frames while five, so a burst of more than three
+  translations with held reads, each late for several invalidations within
+  a few rows, still stops the pass: its lap can then exceed 1,024 cycles
+  and a fill can wait past its bound (interface, section 5.4). No test
+  reaches that burst; `fix_lap_bound` (eight and 24 invalidations, reads on
+  every fifth and every ninth translation) stays within the bound. The
+  queue sizes rest on reasoning about the frames in flight, and every bench
+  run checks that neither queue overflows. The reference model treats a
+  second late record as optional, and records beyond the four groups as
+  droppable when counted, so only `fix_late_pair_visit` and
+  `fix_lap_bound` catch a loss.
+- A read that carries several ITags that one completion closes keeps the
+  further ones in its mask and is reported for one a cycle after the close.
+  An ITag reused by a new invalidation whose pass marks that read within
+  those cycles is taken for the old one, so its record is lost or made for
+  the old close, uncounted. It needs a read carrying about eight of the
+  closing ITags, since a new invalidation's first mark reaches the checker
+  about seven cycles after the close; no test reaches it.
+- A read held at an early close that carries some of the closing ITags also
+  waits for their numbers. Only the pass marks a read, once a lap, so no
+  late mark can come for them, but a fill that rewrites the read's own way
+  while that invalidation is still marking decides that record again, and a
+  seed-write flush that names one of them gives the read a second record.
+- A visit is left out when a number was taken after its frame started
+  (finding 66), and the reads on its row then keep every early-close number
+  until the next visit of the row or settle. Meanwhile they stay in use,
+  and a seed-write flush or a fill that rewrites their own way can report
+  them again.
 - A large translation completion followed 0 to 3 cycles later by a
   covering invalidation is dropped and counted as untracked, while the
   reference model takes it as mirrored; the interface does not fix the cycle
@@ -263,13 +273,17 @@ views.
   run 22's layout sign-off read an input path of shift at FF 6.9 ps below
   the router's timer (+3.3 against +10.2 ps); the flow's own figure after
   its last repair was +13.3 ps.
-- The size is about 2.9 times the requirement's 50,000 cells
-  (144,775 standard cells and 14 macros after synthesis, run 28), and
-  144,450 without buffers and ties, 3.7% inside the locked bound of 150,000.
-  The repairs added 2,309 registers (the checker's 24 x 61 early-close
-  bits, the large table's 8 x 61 cover bits and the engine's queue), and
-  synthesis at the area goal gives up about 5 ps of placement slack to
-  stay inside the bound.
+- The size is about 3.0 times the requirement's 50,000 cells (149,724
+  cells after synthesis in run 29, 149,710 of them standard cells and 14
+  macros), and 149,339 without buffers and ties, 0.4% inside the locked
+  bound of 150,000, so any further logic needs cells found elsewhere. The
+  third repairs added 62 registers. The second repairs
+  added 2,309 registers (the checker's 24 x 61 early-close bits, the large
+  table's 8 x 61 cover bits and the engine's queue), and synthesis at the
+  area goal gives up about 5 ps of placement slack to stay inside the
+  bound. A checker that kept each read's due late numbers and further
+  closing ITags in registers of their own, with no queue in the engine, met
+  every case of the third repairs but synthesized to 162,256 cells.
 - The macros are empty cells in the GDS, since the kit has no layout for
   them, the kit has no metal fill, the LEF holds no antenna data and the
   Liberty no power data. The DRC deck ran on 108 of the die's 540 windows,
