@@ -41,15 +41,23 @@
   // where the pass starts after the reset. A (ITag 2, page 0x910040 or,
   // with a_covers, 0x910002) arrives at t in slot 4, B (ITag 9, 0x910000 to
   // 0x910007) at t + b_delay in slot 5 (slot 5 of cycle t for 0), and one
-  // completion at t + close_delay closes both.
+  // completion at t + close_delay closes both. The sweep moves A lead
+  // cycles later and B over the cycles around the last compare of the frame
+  // of row 0, with the completion one or two cycles after B (the first cycle
+  // in which a completion can name B).
   localparam logic [9:0]  MEET_ROW_READ   = 10'h384;
   localparam logic [35:0] MEET_ROW_SOURCE = 36'h0_0091_0000;
   localparam logic [31:0] MEET_ROW_PAGE   = 32'h0003_000C;
 
   function automatic void row_meet_round(string name, int b_delay, bit a_covers, int close_delay);
+    row_meet_round_after(name, 0, b_delay, a_covers, close_delay);
+  endfunction
+
+  function automatic void row_meet_round_after(string name, int lead, int b_delay, bit a_covers,
+                                               int close_delay);
     fix_order_t item;
     longint     t;
-    t = meet_setup(name, MEET_ROW_READ, MEET_ROW_SOURCE + 36'h2, MEET_ROW_PAGE);
+    t = meet_setup(name, MEET_ROW_READ, MEET_ROW_SOURCE + 36'h2, MEET_ROW_PAGE) + lead;
 
     header_at(t);
     demand(name, 4, hdr_inv_req(5'd2, MEET_ROW_SOURCE + (a_covers ? 36'h2 : 36'h40)), only(V_PASS),
@@ -104,6 +112,14 @@
     row_meet_round("A covers R, B one cycle after A", 1, 1'b1, 4);
     row_meet_round("A covers R, B two cycles after A", 2, 1'b1, 4);
     row_meet_eight_round("eight invalidations, two a cycle");
+
+    // B near the last compare of row 0's frame
+    for (int lead = 0; lead < 2; lead++)
+      for (int b_delay = 3; b_delay <= 6; b_delay++)
+        for (int close_after = 1; close_after <= 2; close_after++)
+          row_meet_round_after($sformatf("A at t + %0d, B %0d cycles after A, completion %0d after B",
+                                         lead, b_delay, close_after),
+                               lead, b_delay, 1'b0, b_delay + close_after);
   endfunction
 
   // ==========================================================================
