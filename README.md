@@ -38,8 +38,15 @@ invalidation that closed early on one translation its own late E_ORDER
 record, makes no E_CAM_REPLACED record for a second read of one key on a
 full checker, and makes a shared large translation stale once any covering
 invalidation has closed (design review, findings 61 to 65; groups
-repairs_late and repairs_order). Each repair has a directed case that fails
-before it and passes now.
+repairs_late and repairs_order). The third keeps a late read's number when
+the visit of a frame older than that number's request would have let it go,
+reports a read once for every closing ITag that it carries, holds a read
+that lacks one of the closing ITags for the pass, leaves the other record
+of a fill's row to the pass so that no read is reported late twice, and
+queues further late numbers only for translations with held reads, so that
+the pass stops only in a burst that no test reaches (findings 66 to 70;
+group repairs_meet). Each repair has a directed case that fails before it
+and passes now.
 
 The layout was built again from these sources by the ordinary flow, with
 synthesis at high effort for area, since the balanced goal gave 152,606
