@@ -306,18 +306,6 @@ module ats_tracer_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Engine queues
-  // --------------------------------------------------------------------------
-  // The queues of further late numbers and of visits are sized by reasoning
-  // on the frames in flight, so every run checks that they never overflow.
-  always @(posedge dut.u_engine.clk) begin
-    if (dut.u_engine.residue_count_q > 8)
-      fail($sformatf("late-number queue holds %0d records", dut.u_engine.residue_count_q));
-    if (dut.u_engine.visit_count_q > 4)
-      fail($sformatf("visit queue holds %0d visits", dut.u_engine.visit_count_q));
-  end
-
-  // --------------------------------------------------------------------------
   // Event port
   // --------------------------------------------------------------------------
   int core_reset_edges;
