@@ -12,8 +12,8 @@ scan_clk, to be signed off at SS 0.63 V 100 C with hold also at FF.
 
 ![Placement of the layout](doc/layout.png)
 
-The picture shows the finished placement of run 28's layout (commit
-6cd72ed), by kind of cell: logic in blue, registers in pale blue, clock
+The picture shows the finished placement of run 29's layout (commit
+526c4cc), by kind of cell: logic in blue, registers in pale blue, clock
 cells in red and repair buffers in green, with fill dimmed and no routing.
 The header pins are on the west edge, the eight mirror replica halves stand
 in two columns beside their slots, the four tracker banks lie along the
