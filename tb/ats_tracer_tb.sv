@@ -692,7 +692,8 @@ module ats_tracer_tb;
     A_COVERAGE, A_SEED, A_PROBE, A_REPAIR,
     A_REPAIR_TABLES, A_MUTANT,
     A_FIX_ORDER,
-    A_FIX_LAP
+    A_FIX_LAP,
+    A_BURST
   } action_t;
 
   typedef struct {
@@ -824,6 +825,7 @@ module ats_tracer_tb;
         A_MUTANT:        mutant_action(entry.argument);
         A_FIX_ORDER:     fix_order_action(entry.argument);
         A_FIX_LAP:       fix_lap_action(entry.argument);
+        A_BURST:         burst_action(entry.argument);
         default: ;
       endcase
     end
@@ -1693,6 +1695,7 @@ module ats_tracer_tb;
   `include "ats_mutant_cases.svh"
   `include "ats_fix_order_cases.svh"
   `include "ats_lap_cases.svh"
+  `include "ats_burst_cases.svh"
 
   // Each test is planned in a block of its own, so that the C++ of one
   // test's plan is compiled apart from the others. plan_tests hands the
@@ -1726,6 +1729,8 @@ module ats_tracer_tb;
       "fix_early_close_many", "fix_late_pair_visit", "fix_large_retire_stale":
         return 1'b1;
       "fix_pass_row_meet", "fix_close_two_itags", "fix_close_mixed_late":
+        return 1'b1;
+      "probe_late_burst":
         return 1'b1;
       default:
         return 1'b0;
