@@ -157,15 +157,20 @@ views.
   that the checker holds a read on. Pass frames stop while four records
   wait and fill frames while five, so a burst of more than three
   translations with held reads, each late for several invalidations within
-  a few rows, still stops the pass: its lap can then exceed 1,024 cycles
-  and a fill can wait past its bound (interface, section 5.4). No test
-  reaches that burst; `fix_lap_bound` (eight and 24 invalidations, reads on
-  every fifth and every ninth translation) stays within the bound. The
-  queue sizes rest on reasoning about the frames in flight, and every bench
-  run checks that neither queue overflows. The reference model treats a
-  second late record as optional, and records beyond the four groups as
-  droppable when counted, so only `fix_late_pair_visit` and
-  `fix_lap_bound` catch a loss.
+  a few rows, can still stop the pass: its lap could then exceed 1,024
+  cycles and a fill could wait past its bound (interface, section 5.4). No
+  test has seen it. The probe `probe_late_burst` (not in the bench list)
+  holds reads on both ways of 4 to 12 rows, each late for 2 to 8
+  invalidations: every lap ended by 730 cycles after the first request and
+  every fill was seen by its bound, but with one group of records for each
+  late number the four groups filled, and 12% to 46% of the late records
+  were dropped and counted in E_LOST (88 of 192 at 12 rows and eight
+  invalidations), with ev_ready high throughout. The queue sizes rest on
+  reasoning about the frames in flight; a testbench check on them reached
+  into the design by name, which the netlist runs cannot elaborate, and was
+  taken out. The reference model treats a second late record as optional,
+  and records beyond the four groups as droppable when counted, so only
+  `fix_late_pair_visit`, `fix_lap_bound` and the probe catch a loss.
 - A read that carries several ITags that one completion closes keeps the
   further ones in its mask and is reported for one a cycle after the close.
   An ITag reused by a new invalidation whose pass marks that read within
