@@ -126,10 +126,10 @@ views.
 
 - The clock-switch check reads the shortest clk_core phase at the mux output
   with the routed delays at 0.485 ns at SS and 0.494 ns at FF,
-  against the specification's 500 ps (run 28, listed in `signoff/pending`).
+  against the specification's 500 ps (run 29, listed in `signoff/pending`).
   Every low phase is short, in steady state as around a switch, because the
   cells and wires from the clk_link pin to the mux output pass the falling
-  edge later than the rising one at SS (17.2 ps summed over the late values
+  edge later than the rising one at SS (14.3 ps summed over the late values
   of the check's SDF). Meeting it needs a
   clock path of balanced inverting stages, which is not built. Only the mux
   output is simulated, with ideal 50% source clocks and the timing checks
@@ -139,11 +139,11 @@ views.
   the selected side's enable free the sign-off's crossing check found the
   switch's crossing from link_enable into the memory side in no mode and
   failed (run 23). With the enables free, the router's timer gave setup
-  +24.2 ps and hold +367.0 ps at SS for the link gate in live (+233.9 and
-  +191.4 ps at FF), and +132.5 and +374.5 ps for the memory gate in replay
-  (+345.5 and +195.3 ps at FF), on run 28's layout (specification, section
-  11.2). The link gate's setup margin is small, since its enable flops sit
-  on a long balanced branch of the clk_link tree.
+  +49.2 ps and hold +344.1 ps at SS for the link gate in live (+245.9 and
+  +182.0 ps at FF), and +175.0 and +334.2 ps for the memory gate in replay
+  (+364.8 and +178.3 ps at FF), on run 29's layout (specification, section
+  11.2). The link gate's setup margin is the smaller, since its enable
+  flops sit on a long balanced branch of the clk_link tree.
 - The loss counts, the E_LOST delivery toggle and the discard handshake
   are cleared through a synchronizer of the two reset pins ORed, so both
   pins must be asserted together at power-up, and a pin released in the
@@ -274,7 +274,7 @@ views.
   Keeping the instances as well would need a new layout.
 - The leaf clock gates are instantiated on the port registers and on four
   rarely written register files (specification, section 13); synthesis
-  infers none. Idle power is 4.6% (1.98 of 42.8 mW) of full load (run 28).
+  infers none. Idle power is 4.9% (2.14 of 43.8 mW) of full load (run 29).
 - The power of the workload is 151.7 mW at TT (run 28), far
   above the specification's estimate of 68 mW (25 mW of cells, 43 mW of
   macros); in run 17 the macros took 106.4 mW of release 1.0's 155.2 mW,
