@@ -333,7 +333,7 @@ Timing at SS                                       vd_code[8] (ps)
 =================================================  ===============
 routed block with the hand-off constraints         732.5
 the same without a driving cell on the clock pins  709.5
-the same without the late derate as well           675.8
+the same without the late derate as well           675.7
 SS Liberty view                                    674.7
 =================================================  ===============
 
