@@ -258,20 +258,19 @@ views.
   checked by the testbench alone.
 - The memory tree's delay chain is set for a latest register 346.5 ps
   after the clk_mem port at placement, by nine BUFx2, and its latest
-  register is 345.9 ps from the port in run 28, 4.1 ps inside the 350 ps
-  limit. The FIFO macro hangs a level higher (329.6 ps). The target is
-  absolute while the replay port window follows the core tree's mean,
-  which moved 14 ps later with the repairs (plain OpenSTA on run 28: mean
-  372.9 ps, earliest event port register 53.5 ps before it at SS, window
-  62.5 ps; sign-off 58.1 ps), so the chain must be set again whenever
-  the core tree moves, and the window now has little room.
-- Repair in run 28 resized the two scan clock buffers that the tree stage
-  places on scan_clk's way to the core test mux from BUFx24 and BUFx8 to
-  BUFx3 and BUFx2, because only their nets are kept from repair. scan_clk
-  reaches the core test mux 151.8 ps after its pin at SS (90.6 ps in run
-  26), the core tree of shift ends 439.6 ps after the pin, and the event
-  port sits 236.9 ps before the shift mean against a window of 250 ps.
-  Keeping the instances as well would need a new layout.
+  register is 346.8 ps from the port in run 29, 3.2 ps inside the 350 ps
+  limit. The FIFO macro hangs a level higher (326.2 ps). The target is
+  absolute while the replay port window follows the core tree's mean
+  (plain OpenSTA on run 29: mean 358.4 ps, earliest event port register
+  39.4 ps before it at SS, window 62.5 ps; sign-off TBD-SIGNOFF ps), so
+  the chain must be set again whenever the core tree moves.
+- Repair resizes the two scan clock buffers that the tree stage places on
+  scan_clk's way to the core test mux from BUFx24 and BUFx8, because only
+  their nets are kept from repair; run 29's layout keeps the flow and has
+  a BUFx4 and a BUFx2. scan_clk reaches the core test mux 145.2 ps after
+  its pin at SS (90.6 ps in run 26), the core tree of shift ends 425.7 ps
+  after the pin, and the event port sits TBD-SIGNOFF ps before the shift
+  mean against a window of 250 ps.
 - The leaf clock gates are instantiated on the port registers and on four
   rarely written register files (specification, section 13); synthesis
   infers none. Idle power is 4.9% (2.14 of 43.8 mW) of full load (run 29).
@@ -302,20 +301,19 @@ views.
   and LVS traced metal to the cells' pins without extracting devices.
 - The constraints time the mux output as the clock that it passes, and
   define no clock named clk_core; the limits mark that clock optional.
-- The hand-off views of run 28 were loaded in fresh plain OpenSTA and
+- The hand-off views of run 29 were loaded in fresh plain OpenSTA and
   layout-viewer sessions (integration notes, sections 2 to 5 and 8). The SS
-  Liberty view gives the latest verdict output 58.8 ps earlier than the
-  block's own timing (22.8 ps from the driving cell on clk_link, 34.6 ps
+  Liberty view gives the latest verdict output 57.8 ps earlier than the
+  block's own timing (23.0 ps from the driving cell on clk_link, 33.8 ps
   from the 5% late derate), plain OpenSTA reads the replay event outputs
-  65.0 ps more optimistic than the router's timer because it takes the
+  56.0 ps more optimistic than the router's timer because it takes the
   reference register's late arrival, and in shift it times only 218
   registers and no port budget, because it passes no edge through a clock
   gate whose test enable is held.
-- Global routing ends with 128 tracks over capacity on 128 gcell edges
-  (none short of tracks) in run 28, at 70% utilization after finishing.
-  Detailed routing left three end-of-line violations on M5 between two nets
-  into mirror macro pins after its last round, and the route step's repair
-  routed those two nets again in 15 s, clean.
+- Global routing ends with 563 tracks over capacity on 550 gcell edges
+  (none short of tracks) in run 29, at 72% utilization after finishing,
+  against 128 tracks in run 28. Detailed routing ended clean in 117 s
+  without the route step's repair.
 - CI took 664 s on the landing of commit 9a2fb3a. A local run of `.ci/run`
   with an empty HOME on a clean checkout of f48cf06 took 678 s on a
   machine shared with a sign-off. The bench runs take 95 s in all (run 28),
