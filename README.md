@@ -239,7 +239,8 @@ views.
   An open invalidation whose pass ends its round in the cycle before the
   write and that completes in the write's own cycle still misses a covered
   read on the round's last row (finding 43).
-- One mutant of the draw survives (run 28, as in run 26): control mutant 92, the match
+- One mutant of the draw survives (local CI of 734515a; the same element
+  was mutant 92 in runs 26 and 28): control mutant 93, the match
   of the event formatter's space test for two records in flight
   (`rtl/event_fmt.sv`, `space_config`), made to take the test for one. The
   two tests differ only at a FIFO level of 126 or 127 with two records in
@@ -252,7 +253,12 @@ views.
   hand. Some of them reach their element only through the entry, group or
   pass cycle at which the design happens to place a read, so a change of
   allocation order or pass speed can leave them passing without reaching
-  it.
+  it. The third repairs' first draw left control mutant 91 alive, the
+  term that leaves a visit out for a number taken in the cycle of its
+  frame's last compare; rounds of `fix_pass_row_meet` that sweep that
+  cycle now kill it, though only two of their 16 rounds reach it, so a
+  change of the pass's frame timing by about a cycle could leave it alive
+  again.
 - The Murphi models treat a fill as one step and model no fill buffer, kill,
   answer queue or record group, so the fill-path and event-path repairs are
   checked by the testbench alone.
