@@ -113,6 +113,13 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 28   6cd72ed  route, repaired      +27.6     0         +12.9      -           0    -
 28   6cd72ed  ECO                  +29.6     0         +15.0      -           0    34,437
 28   6cd72ed  finish, extracted    +28.0     0         +13.3      -           0    34,437
+29   526c4cc  synthesis            -333.9    -552,857  -          -           -    29,978
+29   526c4cc  placement, repair    +43.2     0         -          -           -    33,629
+29   526c4cc  clock trees          +3.2      0         +15.0      -           -    34,677
+29   526c4cc  global route         -11.8     -58.3     +5.4       580 tracks  -    -
+29   526c4cc  route, repaired      +19.2     0         +14.9      -           0    -
+29   526c4cc  ECO                  +25.6     0         +15.0      -           0    35,373
+29   526c4cc  finish, extracted    +32.0     0         +14.3      -           0    35,373
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
@@ -140,6 +147,8 @@ clock tree stage and later, so its synthesis and placement rows equal run
 24's. Run 27 stopped in the tree stage and has no row. Run 28's stages up to
 global route ran at commit 53a84cf and the rest at 6cd72ed; its "route,
 repaired" row is read after the route step's repair of three violations.
+Run 29's flow ran at commit dbe7c2d, whose flow inputs equal those of
+526c4cc, at which its sign-off ran.
 
 Records:
 
@@ -182,3 +191,4 @@ Records:
   stopped because the balanced synthesis goal went over the size limit
 * ``r28_repairs_signoff.rst``: whole sign-off of the second repairs, with the
   route step's repair of three violations
+* ``r29_meet_repairs_signoff.rst``: whole sign-off of the third repairs
