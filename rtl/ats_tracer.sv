@@ -321,7 +321,7 @@ module ats_tracer
   logic [INV_NUMBERS-1:0]                closed_before;
   logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0] closed_by_slot;
   logic [2**SET_W-1:0][2**WAY_W-1:0]     shared_ways;
-  logic                                  ahead_valid;
+  logic [D2H_SLOTS-1:0]                  ahead_valid;
   logic [7:0]                            pass_row;
   logic [7:0]                            start_row;
 
@@ -339,6 +339,8 @@ module ats_tracer
   logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]    large_mark_set;
   logic [LARGE_ENTRIES-1:0]                large_named;
 
+  logic [D2H_SLOTS-1:0]                   look_valid;
+  logic [D2H_SLOTS-1:0][SET_W-1:0]        look_set;
   logic [D2H_SLOTS-1:0]                   lk_valid;
   verdict_t [D2H_SLOTS-1:0]               lk_code;
   logic [D2H_SLOTS-1:0][ENTRY_W-1:0]      lk_entry;
@@ -413,6 +415,8 @@ module ats_tracer
     .large_mark_entries  (large_mark_entries),
     .large_mark_set      (large_mark_set),
     .large_named         (large_named),
+    .look_valid          (look_valid),
+    .look_set            (look_set),
     .lk_valid            (lk_valid),
     .lk_code             (lk_code),
     .lk_entry            (lk_entry),
@@ -569,6 +573,10 @@ module ats_tracer
     .visit_row        (visit_row),
     .held_entry       (held_entry),
     .held_found       (held_found),
+    .look_valid       (look_valid),
+    .look_set         (look_set),
+    .lk_valid         (lk_valid),
+    .lk_entry         (lk_entry),
     .lmark_valid      (large_mark_valid),
     .lmark_entries    (large_mark_entries),
     .lmark_set        (large_mark_set),

@@ -20,7 +20,7 @@ module inv_engine
   output logic [INV_NUMBERS-1:0]                 closed_before,
   output logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0]  closed_by_slot,
   output logic [2**SET_W-1:0][2**WAY_W-1:0]     shared_ways,
-  output logic                                   ahead_valid,
+  output logic [D2H_SLOTS-1:0]                   ahead_valid,
   output logic [7:0]                             pass_row,
   output logic [7:0]                             start_row,
 
@@ -145,6 +145,7 @@ module inv_engine
 
   typedef struct packed {
     logic                    valid;
+    logic                    pass;
     logic                    upd;
     logic [STATE_W-1:0]      state;
     logic                    mark;
@@ -554,7 +555,6 @@ module inv_engine
   logic                      pass_needed;
   logic                      pass_wait;
   logic                      pass_hold;
-  logic                      fill_hold;
   logic [ROW_W-1:0]          fill_row;
   logic                      fill_conflict;
   logic                      start_pass;
@@ -588,7 +588,7 @@ module inv_engine
                    (yielded_q || (!pass_wait && (!fill_held_q || fill_taken_q || fill_conflict ||
                                                  fill_row == pass_ptr_q)))) begin
         start_pass = 1'b1;
-      end else if (fill_held_q && !fill_taken_q && !fill_conflict && !fill_hold) begin
+      end else if (fill_held_q && !fill_taken_q && !fill_conflict) begin
         start_fill = 1'b1;
       end
     end
@@ -934,6 +934,7 @@ module inv_engine
   logic [63:0]             held_record_q;
   logic                    fill_hits_decide;
   logic                    decide_active;
+  logic                    decide_reports;
 
   assign decide_number        = compared_q.record[REC_NUMBER +: INV_NUMBER_W];
   assign decide_live          = compared_q.record[REC_LIVE];
@@ -951,11 +952,12 @@ module inv_engine
                                  (decide_pending && (decide_open & (decide_open - 1'b1)) != '0));
   assign fill_hits_decide     = fill_take && fill_entry == compared_q.entry;
 
-  // A fill frame decides only the record that it merges. The pass decides
-  // the other one of the row when it gets there, or has already done so in
-  // this lap, and marks or late reports from the fill frame would report
-  // its reads twice.
+  // A fill frame decides only the record that it merges, and makes no late
+  // report. The pass decides the other record of the row when it gets there,
+  // or has already done so in this lap, and its visit is what lets the
+  // waiting reads go, so a late report from the fill frame would come twice.
   assign decide_active        = compared_q.valid && (compared_q.pass || compared_q.own);
+  assign decide_reports       = compared_q.valid && compared_q.pass;
 
   // Number vectors padded to the full code space, so that NO_NUMBER and the
   // two codes above the last number read as zero instead of past the end
@@ -981,14 +983,15 @@ module inv_engine
     pending_number      = lowest_number(decide_open);
     decided             = '0;
     decided.valid       = compared_q.valid;
+    decided.pass        = decide_reports;
     decided.entry       = compared_q.entry;
     decided.record      = compared_q.record;
     decided.mark        = decide_active && (decide_open != '0 || decide_closed != '0);
     decided.set         = decide_itags;
     decided.open        = decide_open;
-    decided.late        = decide_active && decide_late != '0;
+    decided.late        = decide_reports && decide_late != '0;
     decided.late_number = lowest_number(decide_late);
-    decided.late_rest   = decide_active ? decide_late & (decide_late - 1'b1) : '0;
+    decided.late_rest   = decide_reports ? decide_late & (decide_late - 1'b1) : '0;
     decided.late_many   = decided.late_rest != '0;
     decided.share       = decide_active && (decide_pending || decide_shared);
     decided.shared      = decide_shared;
@@ -1020,6 +1023,7 @@ module inv_engine
   always_ff @(posedge clk) begin
     if (reset_q || clear_active) begin
       decided_q.valid <= 1'b0;
+      decided_q.pass  <= 1'b0;
       decided_q.upd   <= 1'b0;
       decided_q.share <= 1'b0;
       decided_q.mark  <= 1'b0;
@@ -1279,11 +1283,17 @@ module inv_engine
   end
 
   logic                              ahead_next;
+  logic                              ahead_kept;
+  logic [INV_NUMBERS-1:0]            ahead_closing;
+  logic [D2H_SLOTS-1:0]              ahead_lower;
   logic                              tail_done;
   logic                              tail_after;
   logic [ROW_DELAY-1:0]              ahead_delay_q;
   logic [ROW_DELAY-1:0][ROW_W-1:0]   row_delay_q;
   logic                              ahead_now_q;
+  logic                              ahead_kept_q;
+  logic [D2H_SLOTS-1:0]              ahead_lower_q;
+  logic                              ahead_any;
   logic [INV_NUMBERS-1:0]            marking_before_q;
 
   always_ff @(posedge clk) begin
@@ -1308,22 +1318,54 @@ module inv_engine
     end
   end
 
+  // In the completion's own header cycle the window holds only for the
+  // lookups of slots above the slot that closed the number, because the
+  // lower slots come first in link order. Windows of earlier cycles hold
+  // for every slot.
+  always_comb begin
+    ahead_kept    = (marking_q & ~marking_done & ~open_q) != '0 ||
+                    {ahead_delay_q[ROW_DELAY-2:0], ahead_now_q} != '0;
+    ahead_closing = numbers_closing & (marking_q | marking_before_q);
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      ahead_lower[k] = 1'b0;
+      for (int n = 0; n < INV_NUMBERS; n++) begin
+        if (ahead_closing[n] && numbers_closer[n] < 2'(k)) begin
+          ahead_lower[k] = 1'b1;
+        end
+      end
+    end
+    if (clear_active) begin
+      ahead_kept  = 1'b0;
+      ahead_lower = '0;
+    end
+  end
+
   // The window closes three cycles late and the pass position lags by three
   // rows' worth of cycles, because the lookups see an update only two cycles
   // after it is presented.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       ahead_now_q   <= 1'b0;
+      ahead_kept_q  <= 1'b0;
+      ahead_lower_q <= '0;
       ahead_delay_q <= '0;
       row_delay_q   <= '0;
     end else begin
       ahead_now_q   <= ahead_next;
+      ahead_kept_q  <= ahead_kept;
+      ahead_lower_q <= ahead_lower;
       ahead_delay_q <= {ahead_delay_q[ROW_DELAY-2:0], ahead_now_q} | ROW_DELAY'({tail_after, tail_done});
       row_delay_q   <= {row_delay_q[ROW_DELAY-2:0], fresh_q ? last_start_q : finished_q};
     end
   end
 
-  assign ahead_valid    = ahead_now_q || (ahead_delay_q != '0);
+  assign ahead_any = ahead_now_q || (ahead_delay_q != '0);
+
+  always_comb begin
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      ahead_valid[k] = ahead_kept_q || ahead_lower_q[k];
+    end
+  end
   // A new invalidation has marked nothing yet, so its window covers every row
   // at once and needs no delay.
   assign pass_row       = fresh_q ? last_start_q : row_delay_q[ROW_DELAY-1];
@@ -1357,10 +1399,12 @@ module inv_engine
   logic [3:0][ITAG_COUNT-1:0]  close_itags_q;
   logic [2:0][INV_NUMBERS-1:0] close_numbers_q;
   logic [INV_NUMBERS-1:0]      flight_numbers;
+  logic                        flight_any;
   logic                        flight_late;
   logic                        late_for_closed;
 
-  assign flight_numbers  = decided_q.mark ? decided_q.open & closed_this_q : '0;
+  assign flight_numbers  = (decided_q.mark && decided_q.pass) ? decided_q.open & closed_this_q : '0;
+  assign flight_any      = decided_q.mark && (decided_q.open & closed_this_q) != '0;
   assign flight_late     = flight_numbers != '0;
   assign late_for_closed = decide_active && (decide_late & closed_this_q) != '0;
 
@@ -1371,7 +1415,7 @@ module inv_engine
     end else begin
       close_valid_q <= {close_valid_q[2:0], close_all != '0};
       close_early_q <= {close_early_q[2:1],
-                        close_early_q[0] || flight_late || late_for_closed,
+                        close_early_q[0] || flight_any || late_for_closed,
                         (numbers_closing & marking_q & ~marking_done) != '0};
     end
   end
@@ -1447,8 +1491,9 @@ module inv_engine
   // report, and a visit that finds the visit queue full is left out. While
   // anything waits, and for eight cycles after the queue last moved, the
   // pass gives up every frame that it may yield, which keeps its lap within
-  // 1,024 cycles. Pass frames stop only while four records wait, and fill
-  // frames while five, so the frames already started fit in the queue.
+  // 1,024 cycles. Pass frames stop while four records wait, so the frames
+  // already started fit in the queue. Fill frames queue nothing and never
+  // stop for it.
   localparam int RESIDUES = 8;
   localparam int VISITS   = 4;
 
@@ -1469,7 +1514,6 @@ module inv_engine
 
   assign pass_wait      = residue_count_q != '0 || visit_count_q != '0 || residue_recent_q != '0;
   assign pass_hold      = residue_count_q > 3;
-  assign fill_hold      = residue_count_q > 4;
   assign residue_active = residue_count_q != '0 || visit_count_q != '0;
 
   always_comb begin
@@ -1624,11 +1668,11 @@ module inv_engine
     if (reset_q) begin
       window_history_q <= '0;
     end else begin
-      window_history_q <= {window_history_q[2*MARK_DELAY-2:0], ahead_valid || residue_active};
+      window_history_q <= {window_history_q[2*MARK_DELAY-2:0], ahead_any || residue_active};
     end
   end
 
-  assign settle = !ahead_valid && !residue_active && window_history_q == '0;
+  assign settle = !ahead_any && !residue_active && window_history_q == '0;
 
   // The clearing pass empties the index before the pass has marked every
   // read of a range still marking, so at its first cycle the checker is
@@ -1663,7 +1707,7 @@ module inv_engine
   always_comb begin
     pipes_active = frame_read_q.valid || frame_row_q.valid || compared_q.valid ||
                    decided_q.valid || fill_held_q || retire_count_q != '0 ||
-                   close_valid_q != '0 || r3_judged_q != '0 || ahead_valid || residue_active;
+                   close_valid_q != '0 || r3_judged_q != '0 || ahead_any || residue_active;
     for (int d = 0; d < MARK_DELAY; d++) begin
       pipes_active = pipes_active || note_q[d].mark || note_q[d].visit;
     end

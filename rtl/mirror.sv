@@ -64,7 +64,7 @@ module mirror
   input  logic [INV_NUMBERS-1:0]                    closed_before,
   input  logic [D2H_SLOTS-1:0][INV_NUMBERS-1:0]     closed_by_slot,
   input  logic [2**SET_W-1:0][2**WAY_W-1:0]         shared_ways,
-  input  logic                                      ahead_valid,
+  input  logic [D2H_SLOTS-1:0]                      ahead_valid,
   input  logic [7:0]                                pass_row,
   input  logic [7:0]                                start_row,
 
@@ -83,6 +83,10 @@ module mirror
   output logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0]   large_mark_entries,
   output logic [H2D_SLOTS-1:0][ITAG_COUNT-1:0]      large_mark_set,
   input  logic [LARGE_ENTRIES-1:0]                  large_named,
+
+  // lookups at R3, for the engine's queue of late numbers
+  output logic [D2H_SLOTS-1:0]                      look_valid,
+  output logic [D2H_SLOTS-1:0][SET_W-1:0]           look_set,
 
   // lookup results at R4
   output logic [D2H_SLOTS-1:0]                      lk_valid,
@@ -1144,6 +1148,8 @@ module mirror
       .r2_mtag         (r2_slot[k].mtag),
       .r2_is_write     (r2_slot[k].is_write),
       .lookup_set      (lookup_set[k]),
+      .look_valid      (look_valid[k]),
+      .look_set        (look_set[k]),
       .evicted         (lookup_evicted[k]),
       .shared_ways     (lookup_shared[k]),
       .probe_tag       (probe_fill.tpage[TPAGE_W-1:SET_W]),
@@ -1165,7 +1171,7 @@ module mirror
       .large_recent    (large_recent),
       .closed          (closed_for_slot[k]),
       .closed_lower    (closed_lower[k]),
-      .ahead_valid     (ahead_valid),
+      .ahead_valid     (ahead_valid[k]),
       .pass_row        (pass_row),
       .start_row       (start_row),
       .lk_valid        (lk_valid[k]),

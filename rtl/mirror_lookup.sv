@@ -21,6 +21,8 @@ module mirror_lookup
   input  logic [MTAG_W-1:0]                         r2_mtag,
   input  logic                                      r2_is_write,
   output logic [SET_W-1:0]                          lookup_set,
+  output logic                                      look_valid,
+  output logic [SET_W-1:0]                          look_set,
   input  logic                                      evicted,
   input  logic [2**WAY_W-1:0]                       shared_ways,
 
@@ -207,6 +209,9 @@ module mirror_lookup
     r3_state        <= way_state;
     r3_write        <= way_write;
   end
+
+  assign look_valid = r3_active;
+  assign look_set   = r3_set;
 
   // --------------------------------------------------------------------------
   // Closed numbers

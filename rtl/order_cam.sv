@@ -47,6 +47,10 @@ module order_cam
   input  logic [7:0]                            visit_row,
   input  logic [ENTRY_W-1:0]                    held_entry,
   output logic                                  held_found,
+  input  logic [D2H_SLOTS-1:0]                  look_valid,
+  input  logic [D2H_SLOTS-1:0][SET_W-1:0]       look_set,
+  input  logic [D2H_SLOTS-1:0]                  lk_valid,
+  input  logic [D2H_SLOTS-1:0][ENTRY_W-1:0]     lk_entry,
   input  logic                                  settle,
   input  logic [H2D_SLOTS-1:0]                  lmark_valid,
   input  logic [H2D_SLOTS-1:0][LARGE_ENTRIES-1:0] lmark_entries,
@@ -191,10 +195,20 @@ module order_cam
   // Ways and large entries named by entries in use
   // --------------------------------------------------------------------------
   // reads on one translation, for the engine's queue of late numbers
+  // A read looked up before the record was decided may still be on its way
+  // in, so lookups at R3 on the record's set, and at R4 and R5 on its way,
+  // count as held too.
   always_comb begin
     held_found = 1'b0;
     for (int e = 0; e < CAM_DEPTH; e++) begin
       if ((valid_q[e] || kept_q[e]) && !content_q[e].in_large && content_q[e].entry == held_entry) begin
+        held_found = 1'b1;
+      end
+    end
+    for (int k = 0; k < D2H_SLOTS; k++) begin
+      if ((look_valid[k] && look_set[k] == held_entry[ENTRY_W-1:WAY_W]) ||
+          (lk_valid[k] && lk_entry[k] == held_entry) ||
+          (ins_valid[k] && !ins_large[k] && ins_entry[k] == held_entry)) begin
         held_found = 1'b1;
       end
     end
