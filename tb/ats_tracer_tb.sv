@@ -681,7 +681,8 @@ module ats_tracer_tb;
     A_REPAIR_TABLES, A_MUTANT,
     A_FIX_ORDER,
     A_FIX_LAP,
-    A_BURST
+    A_BURST,
+    A_FOURTH
   } action_t;
 
   typedef struct {
@@ -814,6 +815,7 @@ module ats_tracer_tb;
         A_FIX_ORDER:     fix_order_action(entry.argument);
         A_FIX_LAP:       fix_lap_action(entry.argument);
         A_BURST:         burst_action(entry.argument);
+        A_FOURTH:        fourth_action(entry.argument);
         default: ;
       endcase
     end
@@ -1684,6 +1686,7 @@ module ats_tracer_tb;
   `include "ats_fix_order_cases.svh"
   `include "ats_lap_cases.svh"
   `include "ats_burst_cases.svh"
+  `include "ats_fourth_cases.svh"
 
   // Each test is planned in a block of its own, so that the C++ of one
   // test's plan is compiled apart from the others. plan_tests hands the
@@ -1719,6 +1722,9 @@ module ats_tracer_tb;
       "fix_pass_row_meet", "fix_close_two_itags", "fix_close_mixed_late":
         return 1'b1;
       "probe_late_burst":
+        return 1'b1;
+      "fix_late_two_itags_inflight", "fix_window_slot_order", "fix_refused_fill_once",
+      "fix_lap_many_late_a", "fix_lap_many_fills_b":
         return 1'b1;
       default:
         return 1'b0;
@@ -2449,6 +2455,8 @@ module ats_tracer_tb;
       "repairs_order":  return "fix_early_close_many,fix_late_pair_visit,fix_large_retire_stale";
       "repairs_meet":   return {"fix_pass_row_meet,fix_close_two_itags,fix_close_mixed_late,",
                                 "fix_fill_late_once,fix_lap_bound"};
+      "repairs_fourth": return {"fix_late_two_itags_inflight,fix_window_slot_order,fix_refused_fill_once,",
+                                "fix_lap_many_fills_b"};
       default:          return name;
     endcase
   endfunction
