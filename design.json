@@ -76,7 +76,7 @@
       "+test=reset_mem",
       "+test=replay",
       "+test=mixed +seed=2",
-      "+test=cases,repairs_events,repairs_late",
+      "+test=cases,repairs_events,repairs_late,repairs_fourth",
       "+test=stress",
       "+test=review,repairs_tables,repairs_order,repairs_meet"
     ]
