@@ -440,6 +440,8 @@ module ats_tracer
   logic [ENTRY_W-1:0]                      mark_entry;
   logic [ITAG_COUNT-1:0]                   mark_set;
   logic                                    mark_late;
+  logic                                    mark_further;
+  logic                                    mark_first_ahead;
   logic [ITAG_W-1:0]                       mark_late_itag;
   logic [INV_NUMBER_W-1:0]                 mark_late_number;
   logic                                    late_flush;
@@ -502,6 +504,8 @@ module ats_tracer
     .mark_entry          (mark_entry),
     .mark_set            (mark_set),
     .mark_late           (mark_late),
+    .mark_further        (mark_further),
+    .mark_first_ahead    (mark_first_ahead),
     .mark_late_itag      (mark_late_itag),
     .mark_late_number    (mark_late_number),
     .late_flush          (late_flush),
@@ -566,6 +570,8 @@ module ats_tracer
     .mark_entry       (mark_entry),
     .mark_set         (mark_set),
     .mark_late        (mark_late),
+    .mark_further     (mark_further),
+    .mark_first_ahead (mark_first_ahead),
     .mark_late_itag   (mark_late_itag),
     .mark_late_number (mark_late_number),
     .late_flush       (late_flush),

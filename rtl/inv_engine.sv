@@ -75,6 +75,8 @@ module inv_engine
   output logic [ENTRY_W-1:0]                     mark_entry,
   output logic [ITAG_COUNT-1:0]                  mark_set,
   output logic                                   mark_late,
+  output logic                                   mark_further,
+  output logic                                   mark_first_ahead,
   output logic [ITAG_W-1:0]                      mark_late_itag,
   output logic [INV_NUMBER_W-1:0]                mark_late_number,
   output logic                                   late_flush,
@@ -169,6 +171,7 @@ module inv_engine
     logic [INV_NUMBER_W-1:0] late_number;
     logic                    visit;
     logic [ROW_W-1:0]        row;
+    logic                    residue;
   } cam_note_t;
 
   // --------------------------------------------------------------------------
@@ -1109,10 +1112,11 @@ module inv_engine
   logic [INV_NUMBERS-1:0] closing_numbers;
   logic [INV_NUMBERS-1:0] numbers_taken;
   logic                   numbers_freed;
+  logic [INV_NUMBERS-1:0] retire_free;
   logic                   wrap;
 
   assign numbers_freed = clear_active ? (closed_q | closing_numbers) != '0 :
-                                        (retire_count_q == 3'd1 && retire_q != '0);
+                                        (retire_count_q == 3'd1 && retire_free != '0);
 
   // free numbers, chosen from the register alone
   always_comb begin
@@ -1239,7 +1243,7 @@ module inv_engine
       retire_count_q <= '0;
     end else begin
       logic [INV_NUMBERS-1:0] freed;
-      freed = (retire_count_q == 3'd1) ? retire_q : '0;
+      freed = (retire_count_q == 3'd1) ? retire_free : '0;
       allocated_q <= (allocated_q & ~freed) | numbers_taken;
       closed_q <= (closed_q | closing_numbers) & ~freed;
       if (wrap) begin
@@ -1486,35 +1490,50 @@ module inv_engine
   // The checker takes one late number a mark, so a record with more than one
   // sends the lowest with its own mark and queues the rest, but only when the
   // checker holds a read on its translation. The queue sends one number a
-  // cycle in notes that carry no mark. A visit waits while a queued record is
-  // on its row, or it would let go of the reads that the queued numbers
-  // report, and a visit that finds the visit queue full is left out. While
-  // anything waits, and for eight cycles after the queue last moved, the
-  // pass gives up every frame that it may yield, which keeps its lap within
-  // 1,024 cycles. Pass frames stop while four records wait, so the frames
-  // already started fit in the queue. Fill frames queue nothing and never
-  // stop for it.
-  localparam int RESIDUES = 8;
-  localparam int VISITS   = 4;
+  // cycle in notes that carry no mark. Records queued one after another with
+  // the same numbers, as a burst of invalidations over one range gives, share
+  // one copy of them, so the queue holds 32 records but only eight sets of
+  // numbers. The head record's numbers still to send are kept apart. While
+  // the first late number of another mark is on its way, the checker keeps
+  // two of its groups of records for it, so a burst of further numbers drops
+  // and counts their own records rather than those of a later row.
+  //
+  // While anything waits, and for eight cycles after the queue last moved,
+  // the pass gives up every frame that it may yield, which keeps its lap
+  // within 1,024 cycles. Pass frames stop only while 28 records or four sets
+  // wait, so that the frames already started fit. Fill frames queue nothing
+  // and never stop for it. A visit while records wait is left out, since it
+  // would let go of the reads that the queued numbers report, and numbers
+  // still queued are not freed.
+  localparam int RESIDUES = 32;
+  localparam int RUNS     = 8;
+  localparam int COUNT_W  = $clog2(RESIDUES + 1);
+  localparam int RUN_W    = $clog2(RUNS + 1);
 
   logic [RESIDUES-1:0][ENTRY_W-1:0]     residue_entry_q;
-  logic [RESIDUES-1:0][INV_NUMBERS-1:0] residue_numbers_q;
-  logic [$clog2(RESIDUES+1)-1:0]        residue_count_q;
-  logic [VISITS-1:0][ROW_W-1:0]         visit_queue_q;
-  logic [$clog2(VISITS+1)-1:0]          visit_count_q;
+  logic [RESIDUES-1:0]                  residue_first_q;
+  logic [COUNT_W-1:0]                   residue_count_q;
+  logic [RUNS-1:0][INV_NUMBERS-1:0]     run_numbers_q;
+  logic [RUN_W-1:0]                     run_count_q;
+  logic [INV_NUMBERS-1:0]               newest_numbers_q;
+  logic [INV_NUMBERS-1:0]               head_left_q;
+  logic                                 head_started_q;
   logic [2:0]                           residue_recent_q;
   logic [INV_NUMBERS-1:0]               residue_new;
   logic                                 residue_push;
+  logic                                 residue_joins;
   logic                                 residue_send;
+  logic [INV_NUMBERS-1:0]               residue_head;
   logic [INV_NUMBERS-1:0]               residue_left;
+  logic                                 residue_pop;
+  logic                                 run_pop;
   logic                                 residue_head_any;
   logic                                 residue_active;
-  logic                                 visit_send;
-  logic                                 visit_queued;
+  logic [INV_NUMBERS-1:0]               residue_numbers;
 
-  assign pass_wait      = residue_count_q != '0 || visit_count_q != '0 || residue_recent_q != '0;
-  assign pass_hold      = residue_count_q > 3;
-  assign residue_active = residue_count_q != '0 || visit_count_q != '0;
+  assign pass_wait      = residue_count_q != '0 || residue_recent_q != '0;
+  assign pass_hold      = residue_count_q > COUNT_W'(RESIDUES - 5) || run_count_q > RUN_W'(RUNS - 5);
+  assign residue_active = residue_count_q != '0;
 
   always_comb begin
     residue_new = '0;
@@ -1531,37 +1550,29 @@ module inv_engine
   assign held_entry       = decided_q.entry;
   assign residue_push     = decided_q.mark && (decided_q.late_many || flight_late) && held_found &&
                             !clear_active;
+  assign residue_joins    = run_count_q != '0 && residue_new == newest_numbers_q;
   assign residue_send     = residue_count_q != '0 && !decided_q.mark && !clear_active;
-  assign residue_left     = residue_numbers_q[0] & (residue_numbers_q[0] - 1'b1);
-  assign residue_head_any = residue_numbers_q[0] != '0;
+  assign residue_head     = head_started_q ? head_left_q : run_numbers_q[0];
+  assign residue_left     = residue_head & (residue_head - 1'b1);
+  assign residue_head_any = residue_head != '0;
+  assign residue_pop      = residue_send && residue_left == '0;
+  assign run_pop          = residue_pop && (residue_count_q == COUNT_W'(1) || residue_first_q[1]);
 
-  // rows with queued records
-  logic new_row_waits;
-  logic head_row_waits;
-
+  // numbers that queued records still name
   always_comb begin
-    new_row_waits  = residue_push && decided_q.entry[ENTRY_W-1:1] == visit_after_row_q;
-    head_row_waits = residue_push && decided_q.entry[ENTRY_W-1:1] == visit_queue_q[0];
-    for (int r = 0; r < RESIDUES; r++) begin
-      if (residue_count_q > r && residue_entry_q[r][ENTRY_W-1:1] == visit_after_row_q) begin
-        new_row_waits = 1'b1;
-      end
-      if (residue_count_q > r && residue_entry_q[r][ENTRY_W-1:1] == visit_queue_q[0]) begin
-        head_row_waits = 1'b1;
+    residue_numbers = head_started_q ? head_left_q : '0;
+    for (int r = 0; r < RUNS; r++) begin
+      if (run_count_q > RUN_W'(r)) begin
+        residue_numbers = residue_numbers | run_numbers_q[r];
       end
     end
   end
 
-  logic visit_wants;
-
-  assign visit_wants  = visit_ok && (visit_count_q != '0 || new_row_waits);
-  assign visit_send   = visit_count_q != '0 && !head_row_waits;
-  assign visit_queued = visit_wants && (visit_count_q != ($clog2(VISITS+1))'(VISITS) || visit_send);
-
   always_ff @(posedge clk) begin
     if (reset_q || clear_active) begin
       residue_count_q  <= '0;
-      visit_count_q    <= '0;
+      run_count_q      <= '0;
+      head_started_q   <= 1'b0;
       residue_recent_q <= '0;
     end else begin
       if (residue_push || residue_send) begin
@@ -1571,40 +1582,47 @@ module inv_engine
       end
       if (residue_push) begin
         residue_count_q <= residue_count_q + 1'b1;
-      end else if (residue_send && residue_left == '0) begin
+        if (!residue_joins) begin
+          run_count_q <= run_count_q + 1'b1;
+        end
+      end else if (residue_pop) begin
         residue_count_q <= residue_count_q - 1'b1;
+        if (run_pop) begin
+          run_count_q <= run_count_q - 1'b1;
+        end
       end
-      visit_count_q <= visit_count_q + ($clog2(VISITS+1))'(visit_queued) - ($clog2(VISITS+1))'(visit_send);
+      if (residue_send) begin
+        head_started_q <= !residue_pop;
+      end
     end
   end
 
+  // A number is freed only once no queued record and no note in flight
+  // names it. One that is not stays closed until the next lap ends.
+  assign retire_free = (residue_recent_q != '0) ? '0 : retire_q & ~residue_numbers;
+
+  // Pushes and sends never meet, because a send needs a cycle without a mark.
   always_ff @(posedge clk) begin
     if (residue_push) begin
-      residue_entry_q[residue_count_q]   <= decided_q.entry;
-      residue_numbers_q[residue_count_q] <= residue_new;
+      residue_entry_q[residue_count_q] <= decided_q.entry;
+      residue_first_q[residue_count_q] <= !residue_joins;
+      if (!residue_joins) begin
+        run_numbers_q[run_count_q] <= residue_new;
+        newest_numbers_q           <= residue_new;
+      end
     end else if (residue_send) begin
-      if (residue_left == '0) begin
+      head_left_q <= residue_left;
+      if (residue_pop) begin
         for (int r = 0; r < RESIDUES - 1; r++) begin
-          residue_entry_q[r]   <= residue_entry_q[r + 1];
-          residue_numbers_q[r] <= residue_numbers_q[r + 1];
+          residue_entry_q[r] <= residue_entry_q[r + 1];
+          residue_first_q[r] <= residue_first_q[r + 1];
         end
-      end else begin
-        residue_numbers_q[0] <= residue_left;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [$clog2(VISITS+1)-1:0] position;
-    position = visit_count_q;
-    if (visit_send) begin
-      for (int v = 0; v < VISITS - 1; v++) begin
-        visit_queue_q[v] <= visit_queue_q[v + 1];
+      if (run_pop) begin
+        for (int r = 0; r < RUNS - 1; r++) begin
+          run_numbers_q[r] <= run_numbers_q[r + 1];
+        end
       end
-      position = position - 1'b1;
-    end
-    if (visit_queued) begin
-      visit_queue_q[position] <= visit_after_row_q;
     end
   end
 
@@ -1623,10 +1641,11 @@ module inv_engine
       note_new.mark        = 1'b1;
       note_new.entry       = residue_entry_q[0];
       note_new.late        = 1'b1;
-      note_new.late_number = lowest_number(residue_numbers_q[0]);
+      note_new.late_number = lowest_number(residue_head);
+      note_new.residue     = 1'b1;
     end
-    note_new.visit         = visit_send || (visit_ok && !visit_wants);
-    note_new.row           = visit_send ? visit_queue_q[0] : visit_after_row_q;
+    note_new.visit         = visit_ok && !residue_active && !residue_push;
+    note_new.row           = visit_after_row_q;
   end
 
   always_ff @(posedge clk) begin
@@ -1652,6 +1671,15 @@ module inv_engine
   assign mark_entry     = note_q[MARK_DELAY-1].entry;
   assign mark_set       = note_q[MARK_DELAY-1].set;
   assign mark_late      = note_q[MARK_DELAY-1].late;
+  assign mark_further   = note_q[MARK_DELAY-1].residue;
+
+  // first late marks on their way to the checker
+  always_comb begin
+    mark_first_ahead = 1'b0;
+    for (int d = 0; d < MARK_DELAY - 1; d++) begin
+      mark_first_ahead = mark_first_ahead || (note_q[d].mark && note_q[d].late && !note_q[d].residue);
+    end
+  end
   assign late_flush     = flush_q[MARK_DELAY-1];
   // A number that closed early is not freed before its late marks are out,
   // so its ITag is looked up on the way out, off the decide path.

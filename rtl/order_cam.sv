@@ -40,6 +40,8 @@ module order_cam
   input  logic [ENTRY_W-1:0]                    mark_entry,
   input  logic [ITAG_COUNT-1:0]                 mark_set,
   input  logic                                  mark_late,
+  input  logic                                  mark_further,
+  input  logic                                  mark_first_ahead,
   input  logic [ITAG_W-1:0]                     mark_late_itag,
   input  logic [INV_NUMBER_W-1:0]               mark_late_number,
   input  logic                                  late_flush,
@@ -653,7 +655,7 @@ module order_cam
     count_normal = count_left + (BATCH_W + 1)'(normal_fresh);
 
     late_push    = late_members != '0;
-    late_fresh   = late_push && count_normal < BATCHES;
+    late_fresh   = late_push && count_normal < ((mark_further && mark_first_ahead) ? BATCHES / 2 : BATCHES);
     late_join    = late_push && !late_fresh && !normal_fresh && !normal_join &&
                    batch_late_q[tail_index] && batch_late_itag_q[tail_index] == mark_late_itag &&
                    (batch_members_q[tail_index] & late_members) == '0;
