@@ -1503,8 +1503,7 @@ module inv_engine
   // within 1,024 cycles. Pass frames stop only while 28 records or four sets
   // wait, so that the frames already started fit. Fill frames queue nothing
   // and never stop for it. A visit while records wait is left out, since it
-  // would let go of the reads that the queued numbers report, and numbers
-  // still queued are not freed.
+  // would let go of the reads that the queued numbers report.
   localparam int RESIDUES = 32;
   localparam int RUNS     = 8;
   localparam int COUNT_W  = $clog2(RESIDUES + 1);
@@ -1529,7 +1528,6 @@ module inv_engine
   logic                                 run_pop;
   logic                                 residue_head_any;
   logic                                 residue_active;
-  logic [INV_NUMBERS-1:0]               residue_numbers;
 
   assign pass_wait      = residue_count_q != '0 || residue_recent_q != '0;
   assign pass_hold      = residue_count_q > COUNT_W'(RESIDUES - 5) || run_count_q > RUN_W'(RUNS - 5);
@@ -1557,16 +1555,6 @@ module inv_engine
   assign residue_head_any = residue_head != '0;
   assign residue_pop      = residue_send && residue_left == '0;
   assign run_pop          = residue_pop && (residue_count_q == COUNT_W'(1) || residue_first_q[1]);
-
-  // numbers that queued records still name
-  always_comb begin
-    residue_numbers = head_started_q ? head_left_q : '0;
-    for (int r = 0; r < RUNS; r++) begin
-      if (run_count_q > RUN_W'(r)) begin
-        residue_numbers = residue_numbers | run_numbers_q[r];
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset_q || clear_active) begin
@@ -1597,9 +1585,10 @@ module inv_engine
     end
   end
 
-  // A number is freed only once no queued record and no note in flight
-  // names it. One that is not stays closed until the next lap ends.
-  assign retire_free = (residue_recent_q != '0) ? '0 : retire_q & ~residue_numbers;
+  // No number is freed while records wait or their notes are on the way,
+  // since those name numbers. Numbers not freed stay closed until the next
+  // lap ends.
+  assign retire_free = (residue_active || residue_recent_q != '0) ? '0 : retire_q;
 
   // Pushes and sends never meet, because a send needs a cycle without a mark.
   always_ff @(posedge clk) begin
