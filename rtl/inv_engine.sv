@@ -1492,7 +1492,7 @@ module inv_engine
   // checker holds a read on its translation. The queue sends one number a
   // cycle in notes that carry no mark. Records queued one after another with
   // the same numbers, as a burst of invalidations over one range gives, share
-  // one copy of them, so the queue holds 32 records but only eight sets of
+  // one copy of them, so the queue holds 24 records but only six sets of
   // numbers. The head record's numbers still to send are kept apart. While
   // the first late number of another mark is on its way, the checker keeps
   // two of its groups of records for it, so a burst of further numbers drops
@@ -1500,12 +1500,12 @@ module inv_engine
   //
   // While anything waits, and for eight cycles after the queue last moved,
   // the pass gives up every frame that it may yield, which keeps its lap
-  // within 1,024 cycles. Pass frames stop only while 28 records or four sets
+  // within 1,024 cycles. Pass frames stop only while 20 records or two sets
   // wait, so that the frames already started fit. Fill frames queue nothing
   // and never stop for it. A visit while records wait is left out, since it
   // would let go of the reads that the queued numbers report.
-  localparam int RESIDUES = 32;
-  localparam int RUNS     = 8;
+  localparam int RESIDUES = 24;
+  localparam int RUNS     = 6;
   localparam int COUNT_W  = $clog2(RESIDUES + 1);
   localparam int RUN_W    = $clog2(RUNS + 1);
 
