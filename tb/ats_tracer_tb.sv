@@ -2455,7 +2455,8 @@ module ats_tracer_tb;
       "repairs_order":  return "fix_early_close_many,fix_late_pair_visit,fix_large_retire_stale";
       "repairs_meet":   return {"fix_pass_row_meet,fix_close_two_itags,fix_close_mixed_late,",
                                 "fix_fill_late_once,fix_lap_bound"};
-      "repairs_fourth": return "fix_late_two_itags_inflight,fix_window_slot_order,fix_refused_fill_once";
+      "repairs_fourth": return {"fix_late_two_itags_inflight,fix_window_slot_order,fix_refused_fill_once,",
+                                "fix_lap_many_late_a,fix_lap_many_fills_b"};
       default:          return name;
     endcase
   endfunction
