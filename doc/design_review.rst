@@ -892,5 +892,65 @@ repairs_tables and repairs_order, that fails on the design before its fix.
        on are queued, pass frames stop only while four records wait, fill
        frames while five, and a full visit queue leaves a visit out. A
        burst of more translations with held reads, each late for several
-       invalidations, can still stop the pass (README, open items).
+       invalidations, could still stop the pass (finding 74).
      - +test=fix_lap_bound
+
+10 Simulation of the Third Repairs at Their Ports
+=================================================
+
+The design of the third repairs was simulated at its ports, at CAM_DEPTH 24
+and 48, against the interface. The faults found are listed below. Each has a
+directed case in the group repairs_fourth, run with cases, repairs_events and
+repairs_late, that fails on the design before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 71
+     - A read looked up one or two cycles before one completion that closed
+       two covering invalidations before the pass reached it: one late
+       E_ORDER record, for the lower ITag, and none for the other, uncounted.
+       The engine queued the further late number only when the checker held
+       a read on the translation at the decision, before that read had been
+       entered.
+     - serious
+     - Fixed. Lookups at R3 on the record's set and at R4 and R5 on its way
+       count as held reads.
+     - +test=fix_late_two_itags_inflight
+   * - 72
+     - A translated request in a lower slot than an invalidation completion
+       of the same cycle got V_UNRESOLVED instead of V_PASS, and a read in
+       that slot was not tracked and gave no E_ORDER record. The unresolved
+       window of the completion's own cycle held for every slot.
+     - serious
+     - Fixed. In its own cycle the window of a completion holds only for
+       the slots above it.
+     - +test=fix_window_slot_order
+   * - 73
+     - A refused fill that rewrote the way of a held read whose invalidation
+       had closed before the pass got there: the read was reported late
+       twice for one ITag. The fill frame decided the read's own record and
+       reported it late, and the pass reported it again.
+     - serious
+     - Fixed. Only pass frames make late reports.
+     - +test=fix_refused_fill_once
+   * - 74
+     - 32 invalidations of one range, closed together before their pass,
+       over 24 held reads: the first records of the last reads came 1,128
+       cycles after the requests, a write 1,060 cycles after them got
+       V_UNRESOLVED, and with fills every 30 cycles a fill was missed five
+       cycles after its bound. Pass frames stopped while four records waited
+       in the queue of further late numbers, and fill frames while five.
+     - moderate
+     - Fixed. Fill frames never stop for the queue. Records with the same
+       numbers share one set of them in a queue of 24 records, the pass stops
+       only while 20 records or two sets wait, and the checker keeps two
+       groups for a first report on its way. Further records beyond the
+       checker's groups are dropped and counted.
+     - +test=fix_lap_many_late_a, +test=fix_lap_many_fills_b

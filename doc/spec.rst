@@ -439,7 +439,11 @@ the invalidation's start row, a lookup that hits a valid entry on a row ahead
 of the pass gets V_UNRESOLVED, and a read that the pass finds outstanding on a
 covered entry is reported as a late ordering violation. Reads on rows ahead
 of the pass are held in the checker until the pass reaches them, even if they
-complete in the meantime.
+complete in the meantime. In the completion's own header cycle the window
+holds only for the lookups of slots above the one that closed the
+invalidation, because lower slots come first in link order. The engine
+registers the window of older closes and, for each slot, that of the closes
+of lower slots.
 
 A record's mark reaches the checker four cycles after its update, so that the
 reads that looked up the old state are entered first, and the close of a
@@ -454,31 +458,43 @@ counts as early too. The last rows of a lap are seen by the lookups three
 cycles after their compare, so a completion in the cycle of the lap's last
 compare, or in the cycle after, keeps the unresolved window open until then.
 
-A fill frame decides only the record that it merges. The other record of its
-row is left to the pass, which reaches it once in each invalidation's lap, so
-a fill frame neither marks nor reports a read that the pass marks or reports
-again.
+A fill frame decides only the record that it merges and makes no late
+report. The other record of its row is left to the pass, which reaches it
+once in each invalidation's lap, and only the pass's visit lets the reads
+that wait for it go, so a late report from a fill frame, also for a refused
+fill that rewrites the read's own way, would come a second time.
 
 A record can be late for several invalidations in one visit, when more than
 one range that covers it closed before the pass got there or closed in the
 cycle of its decision. The checker takes one late number a mark, so the
 record's own mark carries the lowest number. When the checker holds a read
-on the record's translation, valid or waiting, the other numbers wait in a
-queue of eight records, which sends one number a cycle, lowest first, in the
-cycles whose note carries no mark. The visit of a row waits in a queue of
-four while a queued record is on that row, because the visit lets go of the
-reads that those numbers report, and a visit that finds that queue full is
-left out. Settle waits until both queues are empty. While the queue holds
+on the record's translation, valid, waiting or still on its way in (a lookup
+at R3 on the record's set, or at R4 or R5 on its way), the other numbers are
+queued. The queue holds 24 records and six sets of numbers, because records
+queued one after another with the same numbers share one set, as a burst of
+invalidations over one range gives. It sends one number a cycle, lowest
+first, in the cycles whose note carries no mark. While the queue holds
 anything, and for eight cycles after it last moved, the pass gives up every
 frame that it may yield, which keeps the lap within 1,024 cycles. Pass frames
-stop only while four records wait, and fill frames while five, which leaves
-room for the frames already started.
+stop only while 20 records or two sets wait, which leaves room for the frames
+already started, and fill frames never stop for the queue. No number is
+freed while the queue holds anything or a note from it is on the way, and a
+number that is not freed stays closed until the next lap ends.
 
-A visit also lets go of the numbers that reads took at closes after its
-frame started. When a number now marking or closed is missing from the
-frame's ranges, or a number is taken in the cycle of the frame's last
-compare or the next, the visit is left out, and the reads on the row keep
-their numbers until the next visit or settle.
+The checker's groups of records fill faster than the event port empties
+them when many further numbers are sent. While the first late mark of
+another record is in the last three stages before the checker, a further
+number makes a group of its own only while fewer than two are held, and is
+otherwise dropped and counted, so that the later record's first report is
+not lost to the burst.
+
+A visit lets go of the numbers that reads took at early closes, so a visit
+made while the queue holds anything is left out. A visit also lets go of
+the numbers that reads took at closes after its frame started. When a
+number now marking or closed is missing from the frame's ranges, or a number
+is taken in the cycle of the frame's last compare or the next, the visit is
+left out too. The reads on a row whose visit was left out keep their numbers
+until the next visit or settle.
 
 The comparators are enabled only for ranges that are being marked or closed.
 The engine has its own root gate, and the registers of its numbers are
