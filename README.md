@@ -152,25 +152,32 @@ views.
   reset that discards an E_LOST record counts up to four records more than
   were lost, within the interface's bound.
 - A translation late for several invalidations in one visit gets one late
-  mark, and one E_ORDER record, per invalidation through the engine's queue
-  of late numbers (eight records, four visits), which takes only records
-  that the checker holds a read on. Pass frames stop while four records
-  wait and fill frames while five, so a burst of more than three
-  translations with held reads, each late for several invalidations within
-  a few rows, can still stop the pass: its lap could then exceed 1,024
-  cycles and a fill could wait past its bound (interface, section 5.4). No
-  test has seen it. The probe `probe_late_burst` (not in the bench list)
-  holds reads on both ways of 4 to 12 rows, each late for 2 to 8
-  invalidations: every lap ended by 730 cycles after the first request and
-  every fill was seen by its bound, but with one group of records for each
-  late number the four groups filled, and 12% to 46% of the late records
-  were dropped and counted in E_LOST (88 of 192 at 12 rows and eight
-  invalidations), with ev_ready high throughout. The queue sizes rest on
-  reasoning about the frames in flight; a testbench check on them reached
-  into the design by name, which the netlist runs cannot elaborate, and was
-  taken out. The reference model treats a second late record as optional,
-  and records beyond the four groups as droppable when counted, so only
-  `fix_late_pair_visit`, `fix_lap_bound` and the probe catch a loss.
+  mark, and one E_ORDER record, per invalidation. The further numbers go
+  through the engine's queue (24 records, six sets of numbers), which takes
+  only records that the checker holds a read on, or that a lookup still on
+  its way in names. Records share a set of numbers only when they are
+  queued one after another with the same numbers, so a burst in which more
+  than two different sets wait, or more than 20 records, still stops the
+  pass frames until the queue drains. No test has seen a lap exceed
+  1,024 cycles with this queue: `fix_lap_many_late_a` (32 invalidations over 24 held
+  reads, and 16 over 48 at CAM_DEPTH 48) and `fix_lap_many_fills_b` pass.
+  The further numbers leave at one a cycle, faster than the event port
+  takes their records, so the checker's four groups fill and most further
+  records of a burst are dropped and counted in E_LOST (interface, section
+  5.5). The probe `probe_late_burst` (not in the bench list) holds reads on
+  both ways of 4 to 12 rows, each late for 2 to 8 invalidations: every lap
+  ended by 556 cycles after the first request and every fill was seen by its
+  bound, and 12% to 48% of the late records were dropped and counted (93 of
+  192 at 12 rows and eight invalidations), with ev_ready high throughout.
+  While the queue holds anything no number is freed, so a long burst can
+  leave a new invalidation without a free number (V_UNTRACKED); no test
+  reaches it. The queue sizes rest on reasoning about the frames in flight;
+  a testbench check on them reached into the design by name, which the
+  netlist runs cannot elaborate, and was taken out. The reference model
+  treats a second late record as optional, and records beyond the four
+  groups as droppable when counted, so only `fix_late_pair_visit`,
+  `fix_lap_bound`, `fix_late_two_itags_inflight`, the lap tests of the
+  fourth repairs and the probe catch a loss.
 - A read that carries several ITags that one completion closes keeps the
   further ones in its mask and is reported for one a cycle after the close.
   An ITag reused by a new invalidation whose pass marks that read within
@@ -180,14 +187,13 @@ views.
   about seven cycles after the close; no test reaches it.
 - A read held at an early close that carries some of the closing ITags also
   waits for their numbers. Only the pass marks a read, once a lap, so no
-  late mark can come for them, but a fill that rewrites the read's own way
-  while that invalidation is still marking decides that record again, and a
-  seed-write flush that names one of them gives the read a second record.
+  late mark can come for them, but a seed-write flush that names one of
+  them gives the read a second record.
 - A visit is left out when a number was taken after its frame started
-  (finding 66), and the reads on its row then keep every early-close number
-  until the next visit of the row or settle. Meanwhile they stay in use,
-  and a seed-write flush or a fill that rewrites their own way can report
-  them again.
+  (finding 66) or while further late numbers wait, and the reads on its row
+  then keep every early-close number until the next visit of the row or
+  settle. Meanwhile they stay in use, so a burst can fill the checker with
+  reads that have completed, and a seed-write flush can report them again.
 - A large translation completion followed 0 to 3 cycles later by a
   covering invalidation is dropped and counted as untracked, while the
   reference model takes it as mirrored; the interface does not fix the cycle
@@ -208,8 +214,10 @@ views.
 - At CAM_DEPTH 48 the block synthesizes to about 170,000 cells (a trial
   placement of an earlier checker repair), over the size bound, and the round
   "full checker, four closes into a full FIFO" of `fix_order_lost_count`
-  reads 379 of 392 records when it counts them. The bench runs at the
-  default depth of 24.
+  reads 379 of 392 records when it counts them, and the round "R's key read
+  again at +300, checker full" of `held_replace` finds two E_CAM_REPLACED
+  records and no untracked read where it expects one of each, since both
+  rounds fill a checker of 24. The bench runs at the default depth of 24.
 - The reference model follows the violation queue in front of the event
   FIFO by its fullest allowed occupancy, with timing bounds that the
   testbench chooses (port reads seen up to 8 cycles late at the FIFO's
