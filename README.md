@@ -175,7 +175,10 @@ views.
   a testbench check on them reached into the design by name, which the
   netlist runs cannot elaborate, and was taken out. The reference model
   treats a second late record as optional, and records beyond the four
-  groups as droppable when counted, so only `fix_late_pair_visit`,
+  groups as droppable when counted. Where one completion closes two ITags
+  for which a read is late, it expects only the lower ITag's record, so
+  `fix_late_two_itags_inflight` gives it the other as an optional record
+  and checks both itself. Only `fix_late_pair_visit`,
   `fix_lap_bound`, `fix_late_two_itags_inflight`, the lap tests of the
   fourth repairs and the probe catch a loss.
 - A read that carries several ITags that one completion closes keeps the
