@@ -148,7 +148,8 @@ clock tree stage and later, so its synthesis and placement rows equal run
 global route ran at commit 53a84cf and the rest at 6cd72ed; its "route,
 repaired" row is read after the route step's repair of three violations.
 Run 29's flow ran at commit dbe7c2d, whose flow inputs equal those of
-526c4cc, at which its sign-off ran.
+526c4cc, at which its unfinished sign-off ran. Run 30 was stopped in its
+flow and has no row.
 
 Records:
 
@@ -191,4 +192,5 @@ Records:
   stopped because the balanced synthesis goal went over the size limit
 * ``r28_repairs_signoff.rst``: whole sign-off of the second repairs, with the
   route step's repair of three violations
-* ``r29_meet_repairs_signoff.rst``: whole sign-off of the third repairs
+* ``r29_meet_repairs_layout.rst``: layout of the third repairs, whose
+  sign-off was stopped unfinished, and run 30 stopped in its flow
