@@ -562,7 +562,9 @@ leave in the order they were made. A member keeps its seed bit, and a member
 of a close keeps its ITag as well. When all four groups are taken, a new
 group joins the newest if both are closes, or both are late marks of one
 ITag, and they share no read. Otherwise its records are dropped and counted.
-The lowest member of every group is found before the head group is chosen.
+A late mark of a further number takes a new group only while fewer than two
+are taken, when the engine signals that a first late mark is in the last
+three stages before the checker (section 7). The lowest member of every group is found before the head group is chosen.
 One record a cycle moves from the head group into a record register that both
 E_ORDER sources share, so that late and other reports leave in group order.
 The register is offered while the formatter's places for its kind are free,
