@@ -120,6 +120,13 @@ Run  Commit   Stage                WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DR
 29   526c4cc  route, repaired      +19.2     0         +14.9      -           0    -
 29   526c4cc  ECO                  +25.6     0         +15.0      -           0    35,373
 29   526c4cc  finish, extracted    +32.0     0         +14.3      -           0    35,373
+32   1b88edd  synthesis            -349.3    -622,164  -          -           -    30,073
+32   1b88edd  placement, repair    +35.9     0         -          -           -    33,697
+32   1b88edd  clock trees          +5.4      0         +15.0      -           -    34,741
+32   1b88edd  global route         -42.1     -136.0    -1.8       87 tracks   -    -
+32   1b88edd  route, repaired      +26.9     0         +15.0      -           0    -
+32   1b88edd  ECO                  +19.9     0         +15.0      -           0    35,222
+32   1b88edd  finish, extracted    +27.2     0         +12.7      -           0    35,222
 ===  =======  ===================  ========  ========  =========  ==========  ===  ========
 
 Setup is the worst over the stage's scenes at SS, hold the worst at FF over
@@ -149,7 +156,11 @@ global route ran at commit 53a84cf and the rest at 6cd72ed; its "route,
 repaired" row is read after the route step's repair of three violations.
 Run 29's flow ran at commit dbe7c2d, whose flow inputs equal those of
 526c4cc, at which its unfinished sign-off ran. Run 30 was stopped in its
-flow and has no row.
+flow and has no row. Run 31 laid out the fourth repairs before the change of
+the queue of further late numbers (commit 5b4dbcd) and was stopped in its
+sign-off once run 32 had finished its flow, so it has no row. Run 32's flow
+ran at commit 1b88edd, and its sign-off at f61caa9, which changes documents
+only.
 
 Records:
 
