@@ -151,24 +151,24 @@ therefore read the database.
 4 Figures
 =========
 
-The figures below are the own checks of run 29 (commit 526c4cc), which
+The figures below are the own checks of run 32 (commit 1b88edd), which
 ``make own-checks`` ran on a copy of that run's build folder while its
 sign-off ran, all at the slow corner where a corner applies.
 
 ==================  ====================================================================
 Check               Figure
 ==================  ====================================================================
-clock_trees_live    core skew 51.7 ps, insertion 316.3 ps. Memory skew 20.6 ps,
-                    insertion from the port 346.8 ps. PASS
-clock_trees_replay  core skew 51.7 ps, insertion 315.1 ps. Memory as in live. PASS
-slvt_share          29,814 of 182,767 cells, 16.31%. PASS
+clock_trees_live    core skew 52.1 ps, insertion 328.8 ps. Memory skew 18.1 ps,
+                    insertion from the port 343.1 ps. PASS
+clock_trees_replay  core skew 52.1 ps, insertion 326.9 ps. Memory as in live. PASS
+slvt_share          23,716 of 181,270 cells, 13.08%. PASS
 outline             core 187.22 um by 262.17 um, aspect 1.400, starting utilization
-                    53.98% from the frozen netlist (61.47% from the current one). PASS
-idle_power          2.14 mW idle against 43.8 mW at full load, 4.9%. PASS
+                    53.98% from the frozen netlist (61.66% from the current one). PASS
+idle_power          2.13 mW idle against 43.8 mW at full load, 4.9%. PASS
 reset_unknowns      1,097 samples in each mode, none unknown. PASS
-clock_switch        with the routed delays, shortest clk_core phase 0.485 ns at SS and
+clock_switch        with the routed delays, shortest clk_core phase 0.488 ns at SS and
                     0.494 ns at FF (section 4.1). FAIL, listed in signoff/pending
-scan_shift          16 chains, 25,646 flops. PASS
+scan_shift          16 chains, 25,793 flops. PASS
 ==================  ====================================================================
 
 The clock checks' information lines of that run give the port-to-mux delays
@@ -177,15 +177,15 @@ below. The memory mux input lies behind the delay chain of nine buffers.
 =========  =============================  ========  ========
 Clock      Mux input                      Slow      Fast
 =========  =============================  ========  ========
-clk_link   core (u_link_gate/A)           92.8 ps   62.1 ps
-clk_mem    core (u_mem_gate/A)            98.4 ps   65.6 ps
-clk_mem    memory (u_mem_test_mux/A1)     185.9 ps  108.6 ps
+clk_link   core (u_link_gate/A)           103.9 ps  67.2 ps
+clk_mem    core (u_mem_gate/A)            100.8 ps  67.2 ps
+clk_mem    memory (u_mem_test_mux/A1)     185.2 ps  108.3 ps
 =========  =============================  ========  ========
 
 4.1 Clock Switch Phases
 -----------------------
 
-On the routed layout of run 29 the clock switch check gives the figures
+On the routed layout of run 32 the clock switch check gives the figures
 below. Every low phase of clk_core is short, in steady state as well as
 around a switch, so the miss is set by the duty cycle of the clock path and
 not by the switch.
@@ -193,8 +193,8 @@ not by the switch.
 ======  ======  ================  ================  ===================
 Corner  Phases  Shortest, steady  Shortest, switch  Phases under 500 ps
 ======  ======  ================  ================  ===================
-SS      3,044   0.485 ns          0.485 ns          764
-FF      3,084   0.494 ns          0.494 ns          779
+SS      3,044   0.488 ns          0.488 ns          766
+FF      3,072   0.494 ns          0.494 ns          778
 ======  ======  ================  ================  ===================
 
 Every cell and wire from the clk_link pin to the mux output passes the
@@ -205,18 +205,19 @@ are listed below.
 =================================  ========  ========
 Stage                              Rise      Fall
 =================================  ========  ========
-clk_link pin to clkbuf_0_clk_link  14.67 ps  12.75 ps
-clkbuf_0_clk_link (BUFx24)         27.49 ps  29.12 ps
-wire to clkbuf_leaf_0_clk_link     16.95 ps  16.89 ps
-clkbuf_leaf_0_clk_link (BUFx8)     29.10 ps  33.51 ps
-u_link_gate, A to Y (AND2x4)       15.42 ps  18.75 ps
-u_func_or, A to Y (OR2x2)          17.52 ps  20.47 ps
-u_core_test_mux, A1 to Y (AO22x2)  23.17 ps  27.16 ps
+clk_link pin to clkbuf_0_clk_link  22.80 ps  19.41 ps
+clkbuf_0_clk_link (BUFx24)         30.13 ps  32.22 ps
+wire to clkbuf_leaf_0_clk_link     17.02 ps  16.96 ps
+clkbuf_leaf_0_clk_link (BUFx8)     28.93 ps  33.35 ps
+u_link_gate, A to Y (AND2x2)       17.89 ps  20.98 ps
+u_func_or, A to Y (OR2x6)          19.11 ps  23.48 ps
+u_core_test_mux, A1 to Y (AO22x2)  23.56 ps  27.79 ps
 =================================  ========  ========
 
-The fall is 14.3 ps later than the rise in all (158.7 against 144.3 ps,
-short wires aside), and the simulated shortest phase of 485 ps shows a loss
-of about 15 ps. The miss stands in signoff/pending.
+The fall is 14.8 ps later than the rise in all (174.2 against 159.4 ps,
+short wires aside), while the simulated shortest phase of 488 ps shows a loss
+of about 12 ps. The gap between the two figures was not traced. The miss
+stands in signoff/pending.
 
 5 Netlist Runs
 ==============

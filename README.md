@@ -84,8 +84,10 @@ figure is already the flat figure.
 Each figure names the run that made it. Run 28 is the recorded whole
 sign-off of the second repairs on a clean checkout
 (`runs/r28_repairs_signoff.rst`), and `runs/signoff.csv` holds its figures
-beside those of the releases; the own checks ran on a copy of its build. The release 1.1 column is that of runs 20 and
-21 (`runs/r19_release_1_1_record.rst`, `runs/r21_release_1_1_release_run.rst`).
+beside those of the releases. The own-check rows of the run 28 column give
+the own checks of run 32 (commit 1b88edd), which ran on a copy of run 32's
+build. The release 1.1 column is that of runs 20 and 21
+(`runs/r19_release_1_1_record.rst`, `runs/r21_release_1_1_release_run.rst`).
 
 | Target | Specification | Release 1.1 (runs 20 and 21, d4c26bb) | Second repairs (run 28, 6cd72ed) |
 |---|---|---|---|
@@ -99,20 +101,20 @@ beside those of the releases; the own checks ran on a copy of its build. The rel
 | Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,931 points on random cycles | pass, 15 of 78,912 points on random cycles |
 | Equivalence, RTL against the stitched netlist (CI) | proved | not run (CI proved release 1.0's stitched netlist) | EQUIVALENT (local CI of f48cf06) |
 | Size | about 50,000 cells (requirement); at most 150,000 without buffers and ties (limits) | 136,652 cells, 20,941 registers after synthesis | 144,775 cells (144,450 without buffers and ties), 25,600 registers after synthesis |
-| Outline, frozen | 54% start, 1.4 to 1 | 56.43% (patched netlist), 1.400, die 51,043 um2 | 53.98% start (60.53% this netlist), 1.400, die 51,043 um2 (own check) |
+| Outline, frozen | 54% start, 1.4 to 1 | 56.43% (patched netlist), 1.400, die 51,043 um2 | 53.98% start (61.66% this netlist), 1.400, die 51,043 um2 (own check, run 32) |
 | Setup, SS, all modes | no negative slack | +39.2 ps (live), +137.7 ps (replay), +435.9 ps (shift) | +39.1 ps (live), +99.8 ps (replay), +522.6 ps (shift) |
 | Hold, FF, all modes | no negative slack | +9.1 ps | +12.1 ps (shift; +12.6 ps in live and replay) |
 | Slew and capacitance limits | pass | 19 of 19 items | 19 of 19 items |
 | Clock crossings | every crossing listed | 9 of 9 items | 10 of 10 items |
 | Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.7 of 62.5 ps (run 20) | 18 of 18 items; replay at SS 58.1 of 62.5 ps, shift at SS 236.9 of 250 ps (run 28) |
 | Routing | no violations | 6 of 6 items | 6 of 6 items |
-| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) | 53.2 ps, 325.8 ps (live); 53.2 ps, 326.5 ps (replay) |
-| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.7 ps | 16.2 ps, 345.9 ps |
-| SLVT share | at most 28% | 8.65% | 11.68% |
-| Idle power, 64 cycles after the last header | at most 15% of full load | 4.4% (2.04 of 46.8 mW) | 4.6% (1.98 of 42.8 mW) |
-| Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | 1,097 samples known in live and replay |
-| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063, without delays | **not met**: shortest 0.485 ns at SS, 0.494 ns at FF, with the routed delays (pending) |
-| Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops (90 registers outside the chains) | 16 chains, 25,584 flops |
+| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) | 52.1 ps, 328.8 ps (live); 52.1 ps, 326.9 ps (replay) (run 32) |
+| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.7 ps | 18.1 ps, 343.1 ps (run 32) |
+| SLVT share | at most 28% | 8.65% | 13.08% (run 32) |
+| Idle power, 64 cycles after the last header | at most 15% of full load | 4.4% (2.04 of 46.8 mW) | 4.9% (2.13 of 43.8 mW) (run 32) |
+| Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | 1,097 samples known in live and replay (run 32) |
+| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063, without delays | **not met**: shortest 0.488 ns at SS, 0.494 ns at FF, with the routed delays (run 32, pending) |
+| Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops (90 registers outside the chains) | 16 chains, 25,793 flops (run 32) |
 | IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS |
 | DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins |
 | Power, workload at TT | estimate 68 mW | 155.6 mW (cells 49.2, macros 63.4 + 43.0) | 151.7 mW (cells 45.4, macros 63.3 + 43.0) |
@@ -125,11 +127,11 @@ probes, the independent reading or by reasoning, and limits of the kit's
 views.
 
 - The clock-switch check reads the shortest clk_core phase at the mux output
-  with the routed delays at 0.485 ns at SS and 0.494 ns at FF,
-  against the specification's 500 ps (run 29, listed in `signoff/pending`).
+  with the routed delays at 0.488 ns at SS and 0.494 ns at FF,
+  against the specification's 500 ps (run 32, listed in `signoff/pending`).
   Every low phase is short, in steady state as around a switch, because the
   cells and wires from the clk_link pin to the mux output pass the falling
-  edge later than the rising one at SS (14.3 ps summed over the late values
+  edge later than the rising one at SS (14.8 ps summed over the late values
   of the check's SDF). Meeting it needs a
   clock path of balanced inverting stages, which is not built. Only the mux
   output is simulated, with ideal 50% source clocks and the timing checks
@@ -290,7 +292,7 @@ views.
   mean against a window of 250 ps.
 - The leaf clock gates are instantiated on the port registers and on four
   rarely written register files (specification, section 13); synthesis
-  infers none. Idle power is 4.9% (2.14 of 43.8 mW) of full load (run 29).
+  infers none. Idle power is 4.9% (2.13 of 43.8 mW) of full load (run 32).
 - The power of the workload is 151.7 mW at TT (run 28), far
   above the specification's estimate of 68 mW (25 mW of cells, 43 mW of
   macros); in run 17 the macros took 106.4 mW of release 1.0's 155.2 mW,
