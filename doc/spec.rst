@@ -789,7 +789,7 @@ side's enable left free, sign-off times both checks, but its crossing check
 then sees the switch's crossing from link_enable into the memory side in no
 mode and fails, so the constraints keep both enables held. The checks were
 timed by the router's timer in a session of their own on the layout of
-run 29 (commit 526c4cc) with the selected side's enable free. The enable
+run 32 (commit 1b88edd) with the selected side's enable free. The enable
 flops of the link side sit on a long branch of the clk_link tree, which the
 tree builder balanced against the core tree, so most of the link gate's
 setup budget goes to that branch's latency:
@@ -797,8 +797,8 @@ setup budget goes to that branch's latency:
 =========================  ===========  ==========  ===========  ==========
 Gate, mode                 SS setup     SS hold     FF setup     FF hold
 =========================  ===========  ==========  ===========  ==========
-u_link_gate, live          +49.2 ps     +344.1 ps   +245.9 ps    +182.0 ps
-u_mem_gate, replay         +175.0 ps    +334.2 ps   +364.8 ps    +178.3 ps
+u_link_gate, live          +39.1 ps     +358.5 ps   +240.9 ps    +187.3 ps
+u_mem_gate, replay         +159.8 ps    +347.4 ps   +357.1 ps    +184.3 ps
 =========================  ===========  ==========  ===========  ==========
 
 clk_link and clk_mem are asynchronous in live mode. Their crossings (the FIFO

@@ -141,9 +141,9 @@ views.
   the selected side's enable free the sign-off's crossing check found the
   switch's crossing from link_enable into the memory side in no mode and
   failed (run 23). With the enables free, the router's timer gave setup
-  +49.2 ps and hold +344.1 ps at SS for the link gate in live (+245.9 and
-  +182.0 ps at FF), and +175.0 and +334.2 ps for the memory gate in replay
-  (+364.8 and +178.3 ps at FF), on run 29's layout (specification, section
+  +39.1 ps and hold +358.5 ps at SS for the link gate in live (+240.9 and
+  +187.3 ps at FF), and +159.8 and +347.4 ps for the memory gate in replay
+  (+357.1 and +184.3 ps at FF), on run 32's layout (specification, section
   11.2). The link gate's setup margin is the smaller, since its enable
   flops sit on a long balanced branch of the clk_link tree.
 - The loss counts, the E_LOST delivery toggle and the discard handshake
