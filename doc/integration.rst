@@ -19,18 +19,19 @@ edge to the trigger block, which takes the verdicts, and to the trace-memory
 fabric, which takes the event records. Its ports, records and registers are
 specified in ats_tracer Ports, Records and Registers.
 
-The present RTL was laid out by the present flow in run 29, at commit
-526c4cc. Its netlist, placement and clock trees are new. Against run 28, its
-outline and straps are unchanged, its header slots 3 and 4 and its event,
-scan and control pins lie elsewhere on their edges, the verdict pins keep
-their span in another order (section 3), and scan_clk leaves its pin through
-a larger buffer (section 5.1). The pins, straps, clock trees, port timing and
-scan chains of sections 3 to 5 and 8 were read from run 29's hand-off views,
-its finish stage and the own clock check of its layout, unless a row names
-another run. The own checks ran on a copy of run 29's build folder at the
-same commit. Figures that only the sign-off of run 29 gives are marked
-TBD-SIGNOFF. The known limits (section 9) name the run of each figure.
-Section 10 gives what release 1.1 and the present RTL change for the chip.
+The present RTL was laid out by the present flow in run 32, at commit
+1b88edd. Its netlist, placement and clock trees are new. Against run 29, its
+outline and straps are unchanged, its header slot 4, its event pins, its
+scan inputs and outputs, scan_en and clk_mem lie elsewhere on their edges,
+the verdict pins keep their span (section 3), and scan_clk reaches the core
+test mux through buffers of the same sizes (section 5.1). The pins, straps,
+clock trees, port timing and scan chains of sections 3 to 5 and 8 were read
+from run 32's hand-off views, its finish stage and the own clock check of
+its layout, unless a row names another run. The own checks ran on a copy of
+run 32's build folder at the same commit. Figures that only the sign-off of
+run 32 gives are marked TBD-SIGNOFF. The known limits (section 9) name the
+run of each figure. Section 10 gives what release 1.1 and the present RTL
+change for the chip.
 
 2 Hand-off Views
 ================
@@ -70,8 +71,8 @@ The Liberty views are written from the live-mode constraints, one corner to a
 session, and without a driving cell on the ports, so that the chip's own
 drivers apply. Their clock pins carry the block's tree as clock-tree path
 arcs, so the views must be timed with propagated clocks (with ideal clocks the
-timer drops the tree, and vd_valid[0] reads 298.7 ps in place of 666.4 ps at
-SS in run 29's view). No arc of the views passes through a
+timer drops the tree, and vd_valid[0] reads 274.0 ps in place of 655.1 ps at
+SS in run 32's view). No arc of the views passes through a
 macro, so none rests on the macros' typical-only views, and each library's
 comment says so. The views hold no power data and the LEF holds no antenna
 data.
@@ -81,34 +82,33 @@ data.
 
 The block has 1,006 signal pins, 966 on M4 and 40 on M5. Every pin is
 0.024 um wide and 0.084 um deep and lies on the edge given below. Offsets are
-pin centres from the die's south-west corner, as run 29's LEF gives them.
+pin centres from the die's south-west corner, as run 32's LEF gives them.
 
 =====  ==============================================  =====  =======================
 Edge   Pins                                            Layer  Offset (um)
 =====  ==============================================  =====  =======================
 west   hdr_valid, hdr_meta, hdr_tlp (870)              M4     y 31.500 to 235.020
 east   vd_valid, vd_code (30)                          M4     y 123.852 to 126.636
-east   ev_data (64)                                    M4     y 130.092 to 163.212
-east   ev_ready                                        M4     y 172.716
-east   ev_valid                                        M4     y 172.812
-north  scan_in[1] to scan_in[9], scan_in[12] to        M5     x 36.204 to 37.356
-       scan_in[15]
+east   ev_data (64)                                    M4     y 128.748 to 154.956
+east   ev_valid                                        M4     y 167.244
+east   ev_ready                                        M4     y 167.436
+north  scan_in (16), scan_en                           M5     x 36.204 to 37.740
 north  scan_mode                                       M5     x 42.156
-north  scan_out (16), scan_in (the other 3), scan_en,  M5     x 60.300 to 62.796
-       scan_clk, rst_mem_n
+north  scan_out (16), scan_clk, rst_mem_n              M5     x 61.068 to 62.796
 north  rst_core_n, mode_replay, clk_link               M5     x 62.892 to 63.084
-north  clk_mem                                         M5     x 64.140
+north  clk_mem                                         M5     x 64.044
 south  none
 =====  ==============================================  =====  =======================
 
 Only the header pins have a fixed order. The verdict, event, scan and control
 pins are placed freely within their region of the edge, so their order
-changes with the layout and the LEF gives each of them. On run 29's layout,
-for example, the scan outputs run scan_out[0], scan_out[10] to scan_out[15],
-scan_out[1] to scan_out[4], scan_out[9], scan_out[8] and scan_out[5] to
-scan_out[7] from the west, with three scan inputs and scan_en among them.
-The six vd_valid pins lie south of the 24 vd_code pins, with vd_valid[5]
-the southernmost.
+changes with the layout and the LEF gives each of them. On run 32's layout,
+for example, the scan outputs run scan_out[0], scan_out[10] to scan_out[12],
+scan_out[9], scan_out[13] to scan_out[15], scan_out[8], scan_out[1],
+scan_out[2], scan_out[5], scan_out[3], scan_out[4], scan_out[6] and
+scan_out[7] from the west, and every scan input lies west of them. The six
+vd_valid pins lie south of the 24 vd_code pins, with vd_valid[5] the
+southernmost.
 
 The header bus must reach the west edge in slot order, since each slot's pins
 sit beside the logic that reads them. The slots lie as follows, each in the
@@ -123,17 +123,17 @@ Slot  Offset y (um)
 1     75.180 to 89.004
 2     118.860 to 132.684
 3     162.540 to 176.364
-4     205.452 to 219.276
+4     177.516 to 191.340
 5     221.196 to 235.020
 ====  =====================
 
-Every row of ``header_pins.csv`` of run 29 agrees with the LEF in order,
+Every row of ``header_pins.csv`` of run 32 agrees with the LEF in order,
 slot, edge, offset and layer.
 
 The abstract blocks M1 to M7 over the whole die, except for a notch at each
 pin that is one spacing wider than the pin on each side and one spacing
 deeper, so that the chip's router reaches each pin from outside the die.
-No pin of run 29's LEF touches an obstruction.
+No pin of run 32's LEF touches an obstruction.
 
 4 Power Grid
 ============
@@ -142,7 +142,7 @@ The block routes its signals on M2 to M7, with M1 for the cell pins and rails,
 and leaves M8 and M9 to the chip grid, which it draws at the chip's strap
 pitch. Its supply pins are these M8 and M9 straps. It has no power ring. The
 chip's own M8 and M9 straps must continue them on the same tracks, as listed
-below (centres from the die origin). The table was read from run 29's LEF,
+below (centres from the die origin). The table was read from run 32's LEF,
 and the GDS holds the same straps on M8 and M9 and no other metal there.
 
 =====  ==========  ==========  =========  ================  ===========  =========================
@@ -159,7 +159,7 @@ Static IR drop is judged at the typical corner at the workload's power, with
 the supply taken at bump sites on M9 on a 40 um grid for each rail, each
 modelled by its pad footprint. The block's limit of 3% per rail covers the
 drop from those sites to the cell pins. The specification takes it from the
-slow supply (3% of 0.63 V, 18.9 mV). The sign-off of run 29 reads
+slow supply (3% of 0.63 V, 18.9 mV). The sign-off of run 32 reads
 TBD-SIGNOFF on VDD and TBD-SIGNOFF on VSS against that share. The drops
 above the bump sites (the bumps, the package and the board) add to this
 drop, and the chip's limit must leave room for them. The workload draws
@@ -199,23 +199,23 @@ the memory test mux and clocks the event FIFO's read side, its macro and the
 event port. Its 201 registers sit behind four buffer levels. The FIFO
 macro's read clock has its own buffer (clkbuf_macro_1), which is driven from
 the second level, one level higher than the branch nearest to the macro, so
-the macro is clocked about 16 ps before the earliest register and stays
+the macro is clocked about 14 ps before the earliest register and stays
 inside the insertion limit.
 
 The pins reach the mux inputs of u_clk_mux after the delays below, measured
-by the own clock check of run 29's layout with the SPEF.
+by the own clock check of run 32's layout with the SPEF.
 
 =========  ================================  =========  =========
 Pin        Mux input                         Slow (ps)  Fast (ps)
 =========  ================================  =========  =========
-clk_link   core, u_link_gate/A               92.8       62.1
-clk_mem    core, u_mem_gate/A                98.4       65.6
-clk_mem    memory, u_mem_test_mux/A1         185.9      108.6
+clk_link   core, u_link_gate/A               103.9      67.2
+clk_mem    core, u_mem_gate/A                100.8      67.2
+clk_mem    memory, u_mem_test_mux/A1         185.2      108.3
 =========  ================================  =========  =========
 
-In shift, plain OpenSTA sessions of run 29 put scan_clk at the core test mux
-(u_core_test_mux/B1) 145.2 ps after its pin at SS and 76.2 ps at FF, and at
-the memory test mux 7.6 ps after it (3.8 ps at FF), late arrivals with the
+In shift, plain OpenSTA sessions of run 32 put scan_clk at the core test mux
+(u_core_test_mux/B1) 150.0 ps after its pin at SS and 80.3 ps at FF, and at
+the memory test mux 7.1 ps after it (3.6 ps at FF), late arrivals with the
 5% derate.
 
 The arrivals at the sinks of each tree, measured from the clock pin, are
@@ -224,29 +224,29 @@ late one. Skew is the spread of the late arrivals, and insertion the latest
 arrival after the core mux input or, for the memory tree, after the clk_mem
 pin, both at the worse corner. Both trees are held to 80 ps of skew and
 350 ps of insertion in live and replay. The ranges come from the finish
-stage's clock report of run 29, and the skew and insertion from the own clock
+stage's clock report of run 32, and the skew and insertion from the own clock
 check of its layout. The 13 macros of the core tree have 22 clock pins. In
 the memory tree the registers are the latest sinks, and the FIFO macro's
-read clock arrives 326.2 ps after the clk_mem pin at SS (203.4 ps at FF).
+read clock arrives 325.0 ps after the clk_mem pin at SS (203.8 ps at FF).
 
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 Mode    Tree    Clock     Sinks                  Slow (ps)       Fast (ps)       Skew (ps)  Insertion (ps)
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
-live    core    clk_link  25,457 registers,      308.2 to 409.1  205.1 to 271.5  51.7       316.3
+live    core    clk_link  25,604 registers,      325.4 to 432.7  212.6 to 285.1  52.1       328.8
                           13 macros
-live    memory  clk_mem   201 registers,         282.9 to 346.8  178.0 to 220.3  20.6       346.8
+live    memory  clk_mem   201 registers,         281.8 to 343.1  178.2 to 219.5  18.1       343.1
                           1 macro
-replay  core    clk_mem   as in live             309.8 to 413.5  206.4 to 274.2  51.7       315.1
-replay  memory  clk_mem   as in live             282.9 to 346.8  178.0 to 220.3  20.6       346.8
-shift   core    scan_clk  as in live             325.2 to 425.7  198.5 to 262.9
-shift   memory  scan_clk  as in live             128.5 to 168.0  85.2 to 114.3
+replay  core    clk_mem   as in live             319.4 to 427.7  211.4 to 284.5  52.1       326.9
+replay  memory  clk_mem   as in live             281.8 to 343.1  178.2 to 219.5  18.1       343.1
+shift   core    scan_clk  as in live             333.7 to 438.5  203.2 to 272.5
+shift   memory  scan_clk  as in live             127.4 to 164.4  85.5 to 113.5
 ======  ======  ========  =====================  ==============  ==============  =========  ==============
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, each register's arrival taken midway between its early and late
-arrival. These means are listed below as the sign-off of run 29 gives them,
+arrival. These means are listed below as the sign-off of run 32 gives them,
 measured from the clock pin with its own extraction, and as a plain OpenSTA
-session reads them from run 29's netlist, SPEF and hand-off constraints over
+session reads them from run 32's netlist, SPEF and hand-off constraints over
 the registers and macros of each clock. The sign-off figure is the arrival
 of the register that its timing sessions name as nearest the mean (the
 reference register). Those sessions put the earliest event port register
@@ -257,28 +257,29 @@ TBD-SIGNOFF before the shift mean, against 250 ps.
 Mode    Clock     Sign-off,        Sign-off,        OpenSTA,         OpenSTA,
                   slow (ps)        fast (ps)        slow (ps)        fast (ps)
 ======  ========  ===============  ===============  ===============  ===============
-live    clk_link  TBD-SIGNOFF      TBD-SIGNOFF      355.5            235.5
-live    clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      321.2            204.4
-replay  clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      358.4            237.2
+live    clk_link  TBD-SIGNOFF      TBD-SIGNOFF      377.8            248.2
+live    clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      317.5            203.5
+replay  clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      371.8            246.9
 shift   scan_clk  TBD-SIGNOFF      TBD-SIGNOFF      not timed        not timed
 ======  ========  ===============  ===============  ===============  ===============
 
 In shift the OpenSTA session clocks only the 218 registers ahead of the clock
 gates (section 8), so it gives no mean there.
 
-In replay the memory tree clocks the event port's 131 registers 295.2 to
-348.0 ps after the clk_mem pin at SS (188.9 to 220.6 ps at FF), and the FIFO
-macro's read clock at most 327.9 ps after it (204.2 ps at FF), as the same
+In replay the memory tree clocks the event port's 133 registers 291.3 to
+344.5 ps after the clk_mem pin at SS (187.5 to 220.0 ps at FF), and the FIFO
+macro's read clock at most 327.0 ps after it (204.7 ps at FF), as the same
 OpenSTA sessions read them. Taken midway between its early and late arrival,
-the earliest event port register sits 39.4 ps before the replay mean at SS
-and 34.3 ps before it at FF. It is the output stage of the memory reset
-synchronizer (u_mem_reset.stage2, with the core reset's synchronizer in the
-memory domain alike), and the earliest data register, ev_data[60], follows
-within 0.9 ps. The replay port window of clk_mem therefore keeps 23.1 ps of
-its 62.5 ps in these sessions. The header registers lie within 9.7 ps before
-and 15.0 ps after the mean at SS.
+the earliest event port register sits 55.8 ps before the replay mean at SS
+and 44.9 ps before it at FF. At SS it is the output stage of the memory
+reset synchronizer (u_mem_reset.stage2, with the core reset's synchronizer
+in the memory domain alike), and the earliest data register,
+skid_record[7], follows within 0.2 ps. At FF skid_record[7] is the earliest.
+The replay port window of clk_mem therefore keeps 6.7 ps of its 62.5 ps in
+these sessions. The header registers lie within 1.7 ps before and 17.4 ps
+after the mean at SS.
 
-In run 29's SS Liberty view the clk_link tree spans 305.1 ps to 367.7 ps for
+In run 32's SS Liberty view the clk_link tree spans 313.8 ps to 381.1 ps for
 a rising edge at zero input slew. The chip must balance its own trees to
 clock its registers on the header, verdict and event ports at the mean
 arrival, the mean insertion after the block's clock pin.
@@ -305,95 +306,98 @@ ev_valid, ev_data             live,   clk_mem                           560 ps
 every data port               shift   scan_clk     0 ps / 2.0 ns        2.0 ns
 ============================  ======  ===========  ===================  ============
 
-The reference registers in the hand-off constraints of run 29 are listed
+The reference registers in the hand-off constraints of run 32 are listed
 below. The view writer picks them again from each new layout.
 
 ======  ========  =============================================================
 Mode    Clock     Reference register (clock pin)
 ======  ========  =============================================================
-live    clk_link  ``u_verdict.event_valid[3]$_DFF_P_/CLK``
-live    clk_mem   ``u_event_fifo.delivered_pointer[4]$_DFF_P_/CLK``
-replay  clk_mem   ``u_verdict.event_record[96]$_DFF_P_/CLK``
-shift   scan_clk  ``u_mirror.u_large.tbase_q[53]$_DFFE_PP_/CLK``
+live    clk_link  ``u_ingest.r2_record[733]$_DFF_P_/CLK``
+live    clk_mem   ``u_event_fifo.u_write_sync.stage2[2]$_DFF_P_/CLK``
+replay  clk_mem   ``u_event_fifo.lost_toggle_seen$_DFF_P_/CLK``
+shift   scan_clk  ``u_event_fmt.spare_record[20]$_DFFE_PP_/CLK``
 ======  ========  =============================================================
 
-Measured from the block's clock pin instead, as run 29's Liberty views give
-them at zero input slew and 5 fF, the verdict outputs leave up to 674.7 ps
-after clk_link at SS (vd_code[8]) and the header inputs need 214.3 ps of hold
-at FF (hdr_tlp[311]). Both meet the budgets above once the chip's registers
-are clocked at the mean arrival of section 5.1. The routed block timed with
-its SPEF and derates gives 732.5 ps for the latest verdict output
-(vd_code[8]) at SS, so the SS view reads up to 57.8 ps early on the verdict
+Measured from the block's clock pin instead, as run 32's Liberty views give
+them at zero input slew and 5 fF, the verdict outputs leave up to 670.0 ps
+after clk_link at SS (vd_code[18]) and the header inputs need 215.1 ps of
+hold at FF (hdr_tlp[299]). Both meet the budgets above once the chip's
+registers are clocked at the mean arrival of section 5.1. The routed block
+timed with its SPEF and derates gives 737.7 ps for the latest verdict output
+(vd_code[18]) at SS, so the SS view reads up to 67.7 ps early on the verdict
 port, because the view leaves out the clk_link driving cell and the 5% late
 derate of the block's constraints. The steps below split that difference for
-vd_code[8], each timed in plain OpenSTA on run 29's views.
+vd_code[18], each timed in plain OpenSTA on run 32's views.
 
-=================================================  ===============
-Timing at SS                                       vd_code[8] (ps)
-=================================================  ===============
-routed block with the hand-off constraints         732.5
-the same without a driving cell on the clock pins  709.5
-the same without the late derate as well           675.7
-SS Liberty view                                    674.7
-=================================================  ===============
+=================================================  ================
+Timing at SS                                       vd_code[18] (ps)
+=================================================  ================
+routed block with the hand-off constraints         737.7
+the same without a driving cell on the clock pins  705.1
+the same without the late derate as well           671.6
+SS Liberty view                                    670.0
+=================================================  ================
 
-The clk_link driving cell accounts for 23.0 ps and the late derate for
-33.8 ps, and 1.0 ps is left between the block and its view.
+The clk_link driving cell accounts for 32.6 ps and the late derate for
+33.5 ps, and 1.6 ps is left between the block and its view.
 
 The hand-off constraints give each port budget a -reference_pin register.
 For an output budget the router's timer and the sign-off take that
 register's early clock arrival and credit the clock path that it shares with
 the launching register, while a plain OpenSTA session takes its late arrival
-with no such credit. On the event outputs of run 29 that the finish stage
-reports, plain OpenSTA reads 5.9 to 6.0 ps more slack in live at SS (3.8 ps
-at FF), where the reference register shares the memory tree with the event
-port, and 56.0 to 56.1 ps more in replay at SS (38.8 ps at FF), where the
-reference register sits on the core tree. A chip team timing with plain
-OpenSTA must subtract the spread of the reference register's arrival, listed
-below for run 29's hand-off constraints.
+with no such credit. On the event outputs of run 32 that the finish stage
+reports, plain OpenSTA reads 5.6 to 5.7 ps more slack in live at SS (3.5 to
+3.7 ps at FF, and 0.6 ps on ev_data[0]), where the reference register shares
+the memory tree with the event port, and 63.9 to 64.0 ps more in replay at
+SS (42.5 to 42.7 ps at FF), where the reference register sits on the core
+tree. A chip team timing with plain OpenSTA must subtract the spread of the
+reference register's arrival, listed below for run 32's hand-off
+constraints.
 
 ======  ========  ==================  ==================
 Mode    Clock     Spread, SS (ps)     Spread, FF (ps)
 ======  ========  ==================  ==================
-live    clk_link  54.7                33.9
-live    clk_mem   50.0                29.1
-replay  clk_mem   57.6                35.4
+live    clk_link  56.6                34.8
+live    clk_mem   49.9                29.3
+replay  clk_mem   57.3                35.6
 ======  ========  ==================  ==================
 
 5.3 Slack
 ---------
 
 The worst slack of each mode and corner is listed below, as the router's
-timer reports it at the finish stage of run 29, as a plain OpenSTA session
-times run 29's netlist, SPEF and hand-off constraints, and as the sign-off
+timer reports it at the finish stage of run 32, as a plain OpenSTA session
+times run 32's netlist, SPEF and hand-off constraints, and as the sign-off
 times it. In the finish stage's report no path fails, so the total negative
 slack is zero throughout, and the OpenSTA sessions find none either.
 
 ======  ========  ==============  ==============  ==============  ==============
 Mode    Timer     Setup, SS (ps)  Setup, FF (ps)  Hold, SS (ps)   Hold, FF (ps)
 ======  ========  ==============  ==============  ==============  ==============
-live    finish    +32.04          +251.18         +35.02          +14.33
-live    OpenSTA   +35.87          +252.88         +34.99          +14.34
+live    finish    +27.44          +255.44         +34.08          +12.69
+live    OpenSTA   +31.55          +254.85         +34.06          +12.65
 live    sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
-replay  finish    +65.64          +365.58         +34.64          +14.33
-replay  OpenSTA   +121.73         +386.15         +33.39          +14.34
+replay  finish    +27.21          +346.34         +34.08          +12.69
+replay  OpenSTA   +91.22          +388.79         +34.06          +12.65
 replay  sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
-shift   finish    +805.92         +905.67         +32.96          +14.33
-shift   OpenSTA   +805.87         +905.68         +38.87          +16.08
+shift   finish    +762.68         +888.93         +34.08          +12.69
+shift   OpenSTA   +762.33         +888.83         +45.26          +16.61
 shift   sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
 ======  ========  ==============  ==============  ==============  ==============
 
-For both timers the worst setup path at SS runs inside the request tracker
-in live (u_tracker.c4_slot[55] to u_tracker.queue[130]), ends at an event
-output (ev_data[15]) in replay, and in shift is a bounded crossing between
-the clock switch's enable flops (u_clk_mux.mem_enable to
-u_clk_mux.link_meta). The OpenSTA session reads more slack on the event
-outputs, because it takes the late arrival of the reference register
-(section 5.2), and more hold slack in shift, because it leaves the registers
-behind the clock gates untimed there (section 8). In replay at FF the worst
-setup path of the router's timer ends at ev_data[15], and that of the
-OpenSTA session runs from ev_ready to the event port's skid register
-(skid_record[1]).
+For both timers the worst setup path at SS ends at an event output
+(ev_data[41]) in replay and in shift is a bounded crossing between the
+clock switch's enable flops (u_clk_mux.mem_enable to u_clk_mux.link_meta).
+In live the router's timer ends at ev_data[41] as well, while the OpenSTA
+session, which reads more slack there, finds its worst path from the ingest
+to the large table (u_ingest.r2_kind[7] to u_mirror.u_large.state_q[0]),
+which the router's timer puts at +31.45 ps. The OpenSTA session reads more
+slack on the event outputs, because it takes the late arrival of the
+reference register (section 5.2), and more hold slack in shift, because it
+leaves the registers behind the clock gates untimed there (section 8). At
+FF the worst setup path of both timers runs from hdr_valid[5] to the ingest's
+idle counter (u_ingest.idle_count[1]) in live, and ends at ev_valid, from the
+memory reset synchronizer, in replay.
 
 6 Requirements on the Chip
 ==========================
@@ -466,24 +470,24 @@ while the logic behind it is in reset.
 ======
 
 The block has 16 scan chains, stitched by location. The core chains are
-numbered from the west, and chain 12, the memory root's, lies among the
+numbered from the west, and chain 14, the memory root's, lies among the
 eastern ones. A new layout stitches its chains again, so their lengths change
 with the RTL. Chain k runs from scan_in[k] to scan_out[k] and stays within
 one clock tree, so no chain needs a lockup latch. The lengths below were
-traced in run 29's routed netlist, 25,646 scan flops in all.
+traced in run 32's routed netlist, 25,793 scan flops in all.
 
 ==========================================  ===========  ==============
 Chains                                      Flops each   Tree
 ==========================================  ===========  ==============
-0, 3, 7, 11                                 1,696        clk_core
-1, 2, 4, 5, 6, 8, 9, 10, 13, 14, 15         1,697        clk_core
-12                                          195          memory root
+0, 2, 4, 6, 8, 10, 12                       1,706        clk_core
+1, 3, 5, 7, 9, 11, 13, 15                   1,707        clk_core
+14                                          195          memory root
 ==========================================  ===========  ==============
 
 The chains shift on scan_clk at 200 MHz while scan_mode and scan_en are 1.
 scan_mode selects scan_clk for both trees, makes every clock gate transparent
 and holds the reset synchronizers released. scan_en has its own buffer tree.
-scan_out is low while scan_mode is 0. Of the 25,662 registers, the 16 off
+scan_out is low while scan_mode is 0. Of the 25,809 registers, the 16 off
 the chains are the clock switch's four enable flops and the twelve flops of
 the reset synchronizers. Only shift is constrained, and capture with scan_en
 at 0 and scan_mode at 1 is not timed.
@@ -491,8 +495,8 @@ at 0 and scan_mode at 1 is not timed.
 Shift slack is given in section 5.3. A plain OpenSTA session passes no
 rising edge through a clock gate whose test enable is held at 1, so in shift
 it leaves the registers behind the gates untimed, the shift reference
-register among them. On run 29's views it clocks 218 registers in shift and
-reports 51,648 unconstrained endpoints, and it times none of the shift port
+register among them. On run 32's views it clocks 218 registers in shift and
+reports 51,941 unconstrained endpoints, and it times none of the shift port
 budgets, because their reference register has no clock arrival. The
 sign-off times them.
 
@@ -500,8 +504,8 @@ sign-off times them.
 ==============
 
 The known limits of the block are listed below, each with the run or
-document that gives its figure. Own checks are those of run 29 (commit
-526c4cc), and sign-off figures those of run 29 as well, marked TBD-SIGNOFF
+document that gives its figure. Own checks are those of run 32 (commit
+1b88edd), and sign-off figures those of run 32 as well, marked TBD-SIGNOFF
 where that sign-off has not yet given them.
 
 ==========================  ======================================================  ====================
@@ -512,7 +516,7 @@ Fill input loss             a fill can be dropped only at the mirror's input, wh
                             counted as untracked
 Order-free windows          near the free of an invalidation number and for a       interface,
                             shared way, either outcome is accepted                  section 8, workload
-                            (1.913% of the workload's verdicts)                     of run 29's own
+                            (1.913% of the workload's verdicts)                     of run 32's own
                                                                                     checks
 Reads held at a HASH_SEED   every read held at the write is reported at each        interface,
 write                       later completion that closes an ITag, covered or not,   section 8
@@ -528,33 +532,33 @@ reference model             a round with more than four closes whose groups may 
                             made (delivered plus counted lost)
 Few leaf clock gates        leaf gates on the port registers and on four rarely     specification,
                             written register files only. Idle power 4.9% of full    section 13, own
-                            load (2.14 of 43.8 mW)                                  checks of run 29
+                            load (2.13 of 43.8 mW)                                  checks of run 32
 Clock switch phases         with the routed delays the shortest clk_core phase is   own clock-switch
-                            0.485 ns at SS and 0.494 ns at FF against 500 ps, in    check of run 29's
+                            0.488 ns at SS and 0.494 ns at FF against 500 ps, in    check of run 32's
                             steady state as around a switch                         layout, sign-off
                                                                                     pending
 Clock-mux gating checks     not timed by sign-off, since both enables are held by   specification,
                             case analysis. With them free the router's timer gave   section 11.2,
-                            on run 29's layout, +49.2 ps setup and +344.1 ps hold   run 29
-                            at SS (+245.9 and +182.0 ps at FF) for the link gate
-                            in live, and +175.0 and +334.2 ps at SS (+364.8 and
-                            +178.3 ps at FF) for the memory gate in replay
-Workload power far above    TBD-SIGNOFF at TT against 68 mW                         sign-off, run 29
+                            on run 32's layout, +39.1 ps setup and +358.5 ps hold   run 32
+                            at SS (+240.9 and +187.3 ps at FF) for the link gate
+                            in live, and +159.8 and +347.4 ps at SS (+357.1 and
+                            +184.3 ps at FF) for the memory gate in replay
+Workload power far above    TBD-SIGNOFF at TT against 68 mW                         sign-off, run 32
 the estimate
 Macro views typical only    derated by 10%, so paths and power through them are     every run
                             estimates
-Memory tree insertion       the memory tree's registers at most 346.8 ps after the  own clock check of
-                            clk_mem pin against 350 ps, the FIFO macro's read       run 29's layout
-                            clock 326.2 ps after it
+Memory tree insertion       the memory tree's registers at most 343.1 ps after the  own clock check of
+                            clk_mem pin against 350 ps, the FIFO macro's read       run 32's layout
+                            clock 325.0 ps after it
 No clock named clk_core     the constraints time the mux output as the clock it     run 07
                             passes
 Shift in plain OpenSTA      the registers behind the clock gates are left untimed,  section 8
                             and the sign-off times them
 GDS incomplete              the macros are empty cells and there is no metal fill   section 2
-Size                        149,724 cells after synthesis in run 29, about 3.0      synthesis, run 29
+Size                        149,885 cells after synthesis in run 32, about 3.0      synthesis, run 32
                             times the 50,000 of the requirements and 1.5 times the
                             corrected plan of 100,000 (specification, section 3)
-DRC and LVS coverage        DRC on TBD-SIGNOFF of the die's windows,                sign-off, run 29
+DRC and LVS coverage        DRC on TBD-SIGNOFF of the die's windows,                sign-off, run 32
                             LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================
 
@@ -602,4 +606,4 @@ outcome, in records and verdicts:
   reports that read once (design review, finding 52).
 
 The layout figures and scan chains of sections 3 to 5 and 8 are those of
-the present RTL, as run 29 read them.
+the present RTL, as run 32 read them.
