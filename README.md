@@ -277,19 +277,19 @@ views.
   checked by the testbench alone.
 - The memory tree's delay chain is set for a latest register 346.5 ps
   after the clk_mem port at placement, by nine BUFx2, and its latest
-  register is 346.8 ps from the port in run 29, 3.2 ps inside the 350 ps
-  limit. The FIFO macro hangs a level higher (326.2 ps). The target is
+  register is 343.1 ps from the port in run 32, 6.9 ps inside the 350 ps
+  limit. The FIFO macro hangs a level higher (325.0 ps). The target is
   absolute while the replay port window follows the core tree's mean
-  (plain OpenSTA on run 29: mean 358.4 ps, earliest event port register
-  39.4 ps before it at SS, window 62.5 ps; sign-off TBD-SIGNOFF ps), so
+  (plain OpenSTA on run 32: mean 371.8 ps, earliest event port register
+  55.8 ps before it at SS, window 62.5 ps; sign-off TBD-SIGNOFF ps), so
   the chain must be set again whenever the core tree moves.
 - Repair resizes the two scan clock buffers that the tree stage places on
   scan_clk's way to the core test mux from BUFx24 and BUFx8, because only
-  their nets are kept from repair; run 29's layout keeps the flow and has
-  a BUFx4 and a BUFx2. scan_clk reaches the core test mux 145.2 ps after
-  its pin at SS (90.6 ps in run 26), the core tree of shift ends 425.7 ps
-  after the pin, and the event port sits TBD-SIGNOFF ps before the shift
-  mean against a window of 250 ps.
+  their nets are kept from repair; run 32's layout keeps the flow and has
+  a BUFx4 and a BUFx2. scan_clk reaches the core test mux 150.0 ps after
+  its pin at SS in run 32 (90.6 ps in run 26), the core tree of shift ends
+  438.5 ps after the pin, and the event port sits TBD-SIGNOFF ps before the
+  shift mean against a window of 250 ps.
 - The leaf clock gates are instantiated on the port registers and on four
   rarely written register files (specification, section 13); synthesis
   infers none. Idle power is 4.9% (2.13 of 43.8 mW) of full load (run 32).
