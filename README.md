@@ -12,8 +12,8 @@ scan_clk, to be signed off at SS 0.63 V 100 C with hold also at FF.
 
 ![Placement of the layout](doc/layout.png)
 
-The picture shows the finished placement of run 29's layout (commit
-526c4cc), by kind of cell: logic in blue, registers in pale blue, clock
+The picture shows the finished placement of run 32's layout (commit
+1b88edd), by kind of cell: logic in blue, registers in pale blue, clock
 cells in red and repair buffers in green, with fill dimmed and no routing.
 The header pins are on the west edge, the eight mirror replica halves stand
 in two columns beside their slots, the four tracker banks lie along the
@@ -320,18 +320,18 @@ views.
   and LVS traced metal to the cells' pins without extracting devices.
 - The constraints time the mux output as the clock that it passes, and
   define no clock named clk_core; the limits mark that clock optional.
-- The hand-off views of run 29 were loaded in fresh plain OpenSTA and
+- The hand-off views of run 32 were loaded in fresh plain OpenSTA and
   layout-viewer sessions (integration notes, sections 2 to 5 and 8). The SS
-  Liberty view gives the latest verdict output 57.8 ps earlier than the
-  block's own timing (23.0 ps from the driving cell on clk_link, 33.8 ps
+  Liberty view gives the latest verdict output 67.7 ps earlier than the
+  block's own timing (32.6 ps from the driving cell on clk_link, 33.5 ps
   from the 5% late derate), plain OpenSTA reads the replay event outputs
-  56.0 ps more optimistic than the router's timer because it takes the
+  64.0 ps more optimistic than the router's timer because it takes the
   reference register's late arrival, and in shift it times only 218
   registers and no port budget, because it passes no edge through a clock
   gate whose test enable is held.
-- Global routing ends with 563 tracks over capacity on 550 gcell edges
-  (none short of tracks) in run 29, at 72% utilization after finishing,
-  against 128 tracks in run 28. Detailed routing ended clean in 117 s
+- Global routing ends with 87 tracks over capacity on 86 gcell edges
+  (none short of tracks) in run 32, at 72% utilization after finishing,
+  against 563 tracks in run 29. Detailed routing ended clean in 225 s
   without the route step's repair.
 - CI took 664 s on the landing of commit 9a2fb3a. A local run of `.ci/run`
   with an empty HOME on a clean checkout of f48cf06 took 678 s on a
