@@ -158,11 +158,12 @@ views.
   through the engine's queue (24 records, six sets of numbers), which takes
   only records that the checker holds a read on, or that a lookup still on
   its way in names. Records share a set of numbers only when they are
-  queued one after another with the same numbers, so a burst in which more
-  than two different sets wait, or more than 20 records, still stops the
-  pass frames until the queue drains. No test has seen a lap exceed
-  1,024 cycles with this queue: `fix_lap_many_late_a` (32 invalidations over 24 held
-  reads, and 16 over 48 at CAM_DEPTH 48) and `fix_lap_many_fills_b` pass.
+  queued one after another with the same numbers. Pass frames still stop
+  while two different sets or 20 records wait, so a burst of translations
+  late for different sets of invalidations can still stretch a lap past
+  1,024 cycles (interface, section 5.4). No test has seen it:
+  `fix_lap_many_late_a` (32 invalidations over 24 held reads, and 16 over
+  48 at CAM_DEPTH 48) and `fix_lap_many_fills_b` pass.
   The further numbers leave at one a cycle, faster than the event port
   takes their records, so the checker's four groups fill and most further
   records of a burst are dropped and counted in E_LOST (interface, section
