@@ -607,9 +607,10 @@ read's translation. The pass then reports the read when it gets there,
 within 1,024 cycles of the invalidation request, even if the read has
 completed or been replaced in the meantime. A read gets one record for each
 ITag that one completion closes, whether it carried them or is late for
-them. A translation late for several invalidations is reported for the
-lowest when the pass gets there and for each further one in a later step,
-so a further record may follow after the 1,024 cycles. Reads held at a HASH_SEED write
+them. A translation late for several invalidations is reported for one of
+them when the pass gets there and for each further one in a later step, so
+a further record may follow after the 1,024 cycles. Reads held at a
+HASH_SEED write
 are reported by the rules in section 8, with bit 53 (seed) set.
 
 E_ORDER records wait in groups, one for each header cycle whose completions
@@ -620,10 +621,10 @@ is reported for the lowest in its close's group and for each further one in
 the group of one of the following cycles. A group made while four are held joins the
 newest if both are late with the same ITag, or neither is late, and no read
 is in both. Its records then leave in any order with those of the newest.
-Otherwise its records are dropped and counted (section 6.3). The group of a
-further step is dropped in the same way while two groups are held and the
-first step of another translation is due within three cycles, so that the
-first report of a translation reached later keeps its room. Up to four
+Otherwise its records are dropped and counted (section 6.3). A group of a
+further step that finds two groups held while the first step of another
+translation is due within three cycles is treated as if four were held, so
+that the first report of a translation reached later keeps its room. Up to four
 E_CAM_REPLACED records wait in the same way, and a further one is dropped
 and counted.
 
