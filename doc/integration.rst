@@ -29,8 +29,8 @@ clock trees, port timing and scan chains of sections 3 to 5 and 8 were read
 from run 32's hand-off views, its finish stage and the own clock check of
 its layout, unless a row names another run. The own checks ran on a copy of
 run 32's build folder at the same commit. Figures that only the sign-off of
-run 32 gives are marked TBD-SIGNOFF. The known limits (section 9) name the
-run of each figure. Section 10 gives what release 1.1 and the present RTL
+run 32 gives come from its recorded sign-off. The known limits (section 9)
+name the run of each figure. Section 10 gives what release 1.1 and the present RTL
 change for the chip.
 
 2 Hand-off Views
@@ -250,17 +250,17 @@ session reads them from run 32's netlist, SPEF and hand-off constraints over
 the registers and macros of each clock. The sign-off figure is the arrival
 of the register that its timing sessions name as nearest the mean (the
 reference register). Those sessions put the earliest event port register
-TBD-SIGNOFF before the replay mean at SS, against a window of 62.5 ps, and
-TBD-SIGNOFF before the shift mean, against 250 ps.
+57.3 ps before the replay mean at SS, against a window of 62.5 ps, and
+237.5 ps before the shift mean, against 250 ps.
 
 ======  ========  ===============  ===============  ===============  ===============
 Mode    Clock     Sign-off,        Sign-off,        OpenSTA,         OpenSTA,
                   slow (ps)        fast (ps)        slow (ps)        fast (ps)
 ======  ========  ===============  ===============  ===============  ===============
-live    clk_link  TBD-SIGNOFF      TBD-SIGNOFF      377.8            248.2
-live    clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      317.5            203.5
-replay  clk_mem   TBD-SIGNOFF      TBD-SIGNOFF      371.8            246.9
-shift   scan_clk  TBD-SIGNOFF      TBD-SIGNOFF      not timed        not timed
+live    clk_link  380.3            251.1            377.8            248.2
+live    clk_mem   318.1            204.5            317.5            203.5
+replay  clk_mem   373.5            249.3            371.8            246.9
+shift   scan_clk  388.2            240.4            not timed        not timed
 ======  ========  ===============  ===============  ===============  ===============
 
 In shift the OpenSTA session clocks only the 218 registers ahead of the clock
@@ -376,13 +376,13 @@ Mode    Timer     Setup, SS (ps)  Setup, FF (ps)  Hold, SS (ps)   Hold, FF (ps)
 ======  ========  ==============  ==============  ==============  ==============
 live    finish    +27.44          +255.44         +34.08          +12.69
 live    OpenSTA   +31.55          +254.85         +34.06          +12.65
-live    sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+live    sign-off  +38.09          +252.22         +32.98          +9.61
 replay  finish    +27.21          +346.34         +34.08          +12.69
 replay  OpenSTA   +91.22          +388.79         +34.06          +12.65
-replay  sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+replay  sign-off  +99.20          +392.15         +32.98          +9.61
 shift   finish    +762.68         +888.93         +34.08          +12.69
 shift   OpenSTA   +762.33         +888.83         +45.26          +16.61
-shift   sign-off  TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF     TBD-SIGNOFF
+shift   sign-off  +766.79         +890.45         +32.98          +9.61
 ======  ========  ==============  ==============  ==============  ==============
 
 For both timers the worst setup path at SS ends at an event output
@@ -398,6 +398,10 @@ leaves the registers behind the clock gates untimed there (section 8). At
 FF the worst setup path of both timers runs from hdr_valid[5] to the ingest's
 idle counter (u_ingest.idle_count[1]) in live, and ends at ev_valid, from the
 memory reset synchronizer, in replay.
+The sign-off's worst setup path at SS in live runs from the ingest to the
+large table (u_ingest.r2_kind[7] to u_mirror.u_large.state_q[0], +38.09 ps),
+and its worst hold path at FF, in every mode, is a scan shift path into
+u_engine.compared_q[50], +9.61 ps.
 
 6 Requirements on the Chip
 ==========================
@@ -505,8 +509,7 @@ sign-off times them.
 
 The known limits of the block are listed below, each with the run or
 document that gives its figure. Own checks are those of run 32 (commit
-1b88edd), and sign-off figures those of run 32 as well, marked TBD-SIGNOFF
-where that sign-off has not yet given them.
+1b88edd), and sign-off figures those of run 32 as well.
 
 ==========================  ======================================================  ====================
 Limit                       Figure                                                  Source
@@ -558,7 +561,7 @@ GDS incomplete              the macros are empty cells and there is no metal fil
 Size                        149,885 cells after synthesis in run 32, about 3.0      synthesis, run 32
                             times the 50,000 of the requirements and 1.5 times the
                             corrected plan of 100,000 (specification, section 3)
-DRC and LVS coverage        DRC on TBD-SIGNOFF of the die's windows,                sign-off, run 32
+DRC and LVS coverage        DRC on 108 of the die's 540 windows,                    sign-off, run 32
                             LVS by tracing metal to the cells' pins
 ==========================  ======================================================  ====================
 

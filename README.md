@@ -282,15 +282,15 @@ views.
   limit. The FIFO macro hangs a level higher (325.0 ps). The target is
   absolute while the replay port window follows the core tree's mean
   (plain OpenSTA on run 32: mean 371.8 ps, earliest event port register
-  55.8 ps before it at SS, window 62.5 ps; sign-off TBD-SIGNOFF ps), so
+  55.8 ps before it at SS, window 62.5 ps; sign-off 57.3 ps), so
   the chain must be set again whenever the core tree moves.
 - Repair resizes the two scan clock buffers that the tree stage places on
   scan_clk's way to the core test mux from BUFx24 and BUFx8, because only
   their nets are kept from repair; run 32's layout keeps the flow and has
   a BUFx4 and a BUFx2. scan_clk reaches the core test mux 150.0 ps after
   its pin at SS in run 32 (90.6 ps in run 26), the core tree of shift ends
-  438.5 ps after the pin, and the event port sits TBD-SIGNOFF ps before the
-  shift mean against a window of 250 ps.
+  438.5 ps after the pin, and the event port sits 237.5 ps before the
+  shift mean against a window of 250 ps (sign-off).
 - The leaf clock gates are instantiated on the port registers and on four
   rarely written register files (specification, section 13); synthesis
   infers none. Idle power is 4.9% (2.13 of 43.8 mW) of full load (run 32).
