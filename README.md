@@ -334,11 +334,11 @@ views.
   (none short of tracks) in run 32, at 72% utilization after finishing,
   against 563 tracks in run 29. Detailed routing ended clean in 225 s
   without the route step's repair.
-- CI took 664 s on the landing of commit 9a2fb3a. A local run of `.ci/run`
-  with an empty HOME on a clean checkout of f48cf06 took 678 s on a
-  machine shared with a sign-off. The bench runs take 95 s in all (run 28),
-  and sign-off notes that over 40 s makes the gate-level and mutant runs
-  slow.
+- CI took 764 s on the landing of commit 4e77f02. A local run of `.ci/run`
+  with an empty HOME on a clean checkout of b3adcec passed in about 45
+  minutes on a machine shared with a sign-off and other jobs, 32 minutes of
+  it in the mutant runs. The bench runs take 162 s in all (run 32), and
+  sign-off notes that over 40 s makes the gate-level and mutant runs slow.
 
 
 ## Using it
