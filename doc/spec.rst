@@ -1103,12 +1103,11 @@ late. The event port registers then lay 254.9 ps before the shift mean,
 against a window of 250 ps (5% of 5 ns). A root buffer (BUFx24) at the pin
 and a buffer (BUFx8) beside the core test mux are placed to carry scan_clk,
 and their nets are kept from repair. Repair may still resize the two
-buffers, since only their nets are kept, and on the layout of run 28 it left
-a BUFx3 and a BUFx2. scan_clk then reaches the core test mux 151.8 ps after
-its pin at SS, and sign-off put the event port registers 236.9 ps before the
-shift mean. The repaired checker, engine and large table moved the replay
-mean to 376.6 ps in the same run, and the event port registers lie 58.1 ps
-before it, against the window of 62.5 ps.
+buffers, since only their nets are kept, and on the layout of run 32 it left
+a BUFx4 and a BUFx2. scan_clk then reaches the core test mux 150.0 ps after
+its pin at SS, and sign-off put the event port registers 237.5 ps before the
+shift mean. In the same run the replay mean is 373.5 ps at SS, and the event
+port registers lie 57.3 ps before it, against the window of 62.5 ps.
 
 The insertion budget of the longest branch is derived below from the kit's
 slow Liberty data, with the 5% late derate.

@@ -205,3 +205,5 @@ Records:
   route step's repair of three violations
 * ``r29_meet_repairs_layout.rst``: layout of the third repairs, whose
   sign-off was stopped unfinished, and run 30 stopped in its flow
+* ``r32_fourth_repairs_signoff.rst``: whole sign-off of the fourth repairs,
+  SIGNOFF PASS after a first attempt killed for memory, and run 31 stopped

@@ -23,7 +23,7 @@ readme-picture`.
 
 ## Status
 
-The design is release 1.1 with two rounds of repairs that port-level
+The design is release 1.1 with four rounds of repairs that port-level
 simulation against the interface called for. The first made event records
 wait in front of the event FIFO and leave in cycle and slot order, kept loss
 counts over a reset of either domain, and brought the ordering checker's
@@ -41,27 +41,30 @@ invalidation has closed (design review, findings 61 to 65; groups
 repairs_late and repairs_order). The third keeps a late read's number when
 the visit of a frame older than that number's request would have let it go,
 reports a read once for every closing ITag that it carries, holds a read
-that lacks one of the closing ITags for the pass, leaves the other record
-of a fill's row to the pass so that no read is reported late twice, and
-queues further late numbers only for translations with held reads, so that
-the pass stops only in a burst that no test reaches (findings 66 to 70;
-group repairs_meet). Each repair has a directed case that fails before it
-and passes now.
+that lacks one of the closing ITags for the pass, and leaves the other
+record of a fill's row to the pass (findings 66 to 70; group repairs_meet).
+The fourth also queues a record's further late numbers for reads still on
+their way into the checker, holds a completion's unresolved window in its
+own header cycle only for the slots above it, leaves late reports to the
+pass alone so that a refused fill no longer reports a read twice, and keeps
+the pass within its 1,024-cycle lap and every fill within its bound under a
+burst of late invalidations, dropping and counting the further records
+that the checker cannot hold (findings 71 to 74; group repairs_fourth).
+Each repair has a directed case that fails before it and passes now.
 
 The layout was built again from these sources by the ordinary flow, with
 synthesis at high effort for area, since the balanced goal gave 152,606
 cells, over the size limit (`runs/r27_repairs_synthesis_size.rst`), and
 with a route step that routes again the nets of any violation that
-detailed routing leaves. Run 28, `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout (`runs/r28_repairs_signoff.rst`), gave **SIGNOFF PASS, 28
-checks passed and 6 not applicable**.
-Its flow ran to global route at commit 53a84cf and from detailed routing at
-6cd72ed, which adds the route step; 3b809cf between them changes only the
-bench list. The own checks pass on run 28's layout but the clock switch's
-500 ps phase, which is listed in `signoff/pending`. Commits after 6cd72ed
-change documents, run records and the text of the pending row only. Run
-26's layout (commit fcc28a8) is superseded, and nothing of it is needed to
-rebuild run 28's.
+detailed routing leaves. Run 32, `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout (`runs/r32_fourth_repairs_signoff.rst`), gave
+**SIGNOFF PASS, 28 checks passed and 6 not applicable**.
+Its flow ran at commit 1b88edd and its sign-off at f61caa9, which changes
+documents only. The own checks pass on run 32's layout but the clock
+switch's 500 ps phase, which is listed in `signoff/pending`. Commits after
+f61caa9 change documents and run records only. The layouts of runs 28
+(commit 6cd72ed) and 29 (526c4cc) are superseded, and nothing of them is
+needed to rebuild run 32's.
 
 Releases 1.0 (commit bc9579d, release run 16) and 1.1 (commit d4c26bb,
 release run 21) were signed off and are described in `doc/release.rst` and
@@ -81,44 +84,44 @@ figure is already the flat figure.
 
 ### Targets and results
 
-Each figure names the run that made it. Run 28 is the recorded whole
-sign-off of the second repairs on a clean checkout
-(`runs/r28_repairs_signoff.rst`), and `runs/signoff.csv` holds its figures
-beside those of the releases. The own-check rows of the run 28 column give
-the own checks of run 32 (commit 1b88edd), which ran on a copy of run 32's
-build. The release 1.1 column is that of runs 20 and 21
-(`runs/r19_release_1_1_record.rst`, `runs/r21_release_1_1_release_run.rst`).
+Each figure names the run that made it. Run 32 is the recorded whole
+sign-off of the fourth repairs on a clean checkout
+(`runs/r32_fourth_repairs_signoff.rst`), and `runs/signoff.csv` holds its
+figures beside those of the releases. Its own checks ran on a copy of its
+build and again in its make step, with the same lines. The release 1.1
+column is that of runs 20 and 21 (`runs/r19_release_1_1_record.rst`,
+`runs/r21_release_1_1_release_run.rst`).
 
-| Target | Specification | Release 1.1 (runs 20 and 21, d4c26bb) | Second repairs (run 28, 6cd72ed) |
+| Target | Specification | Release 1.1 (runs 20 and 21, d4c26bb) | Fourth repairs (run 32, 1b88edd) |
 |---|---|---|---|
 | Throughput, live | at least 6 headers/ns | 6.000 headers/ns | 6.000 headers/ns |
 | Verdict latency | at most 8 cycles | 6 cycles | 6 cycles |
-| Bench runs | all pass | 12 of 12 pass, the seed-write rounds in the run `cases` | 12 of 12 pass; the repair cases run in `cases,repairs_events,repairs_late` and `review,repairs_tables,repairs_order` |
+| Bench runs | all pass | 12 of 12 pass, the seed-write rounds in the run `cases` | 12 of 12 pass; the repair cases run in `cases,repairs_events,repairs_late,repairs_fourth` and `review,repairs_tables,repairs_order,repairs_meet` |
 | Loosely checked verdicts, workload | shown | 1.988% | 1.913% |
 | Mutants caught | 26 of 30 all, 14 of 20 control | pass; four survivors (20, 29, 92, 93) | pass, one survivor (92) |
 | Coverage | 90% lines and branches | 99.63% lines, 98.35% branches (run 21) | pass, 3 of 3 items |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
-| Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,931 points on random cycles | pass, 15 of 78,912 points on random cycles |
-| Equivalence, RTL against the stitched netlist (CI) | proved | not run (CI proved release 1.0's stitched netlist) | EQUIVALENT (local CI of f48cf06) |
-| Size | about 50,000 cells (requirement); at most 150,000 without buffers and ties (limits) | 136,652 cells, 20,941 registers after synthesis | 144,775 cells (144,450 without buffers and ties), 25,600 registers after synthesis |
-| Outline, frozen | 54% start, 1.4 to 1 | 56.43% (patched netlist), 1.400, die 51,043 um2 | 53.98% start (61.66% this netlist), 1.400, die 51,043 um2 (own check, run 32) |
-| Setup, SS, all modes | no negative slack | +39.2 ps (live), +137.7 ps (replay), +435.9 ps (shift) | +39.1 ps (live), +99.8 ps (replay), +522.6 ps (shift) |
-| Hold, FF, all modes | no negative slack | +9.1 ps | +12.1 ps (shift; +12.6 ps in live and replay) |
+| Equivalence, RTL against the synthesized and final netlists (sign-off) | proved | pass, 11 of 64,931 points on random cycles | pass, 14 of 79,539 points on random cycles |
+| Equivalence, RTL against the stitched netlist (CI) | proved | not run (CI proved release 1.0's stitched netlist) | EQUIVALENT (local CI of b3adcec) |
+| Size | about 50,000 cells (requirement); at most 150,000 without buffers and ties (limits) | 136,652 cells, 20,941 registers after synthesis | 149,885 cells (149,495 without buffers and ties), 25,809 registers after synthesis |
+| Outline, frozen | 54% start, 1.4 to 1 | 56.43% (patched netlist), 1.400, die 51,043 um2 | 53.98% start (61.66% this netlist), 1.400, die 51,043 um2 (own check) |
+| Setup, SS, all modes | no negative slack | +39.2 ps (live), +137.7 ps (replay), +435.9 ps (shift) | +38.1 ps (live), +99.2 ps (replay), +766.8 ps (shift) |
+| Hold, FF, all modes | no negative slack | +9.1 ps | +9.6 ps (all modes) |
 | Slew and capacitance limits | pass | 19 of 19 items | 19 of 19 items |
 | Clock crossings | every crossing listed | 9 of 9 items | 10 of 10 items |
-| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.7 of 62.5 ps (run 20) | 18 of 18 items; replay at SS 58.1 of 62.5 ps, shift at SS 236.9 of 250 ps (run 28) |
+| Port skew at the port registers | within 5% of the period | 18 of 18 items; replay at SS 52.7 of 62.5 ps (run 20) | 18 of 18 items; replay at SS 57.3 of 62.5 ps, shift at SS 237.5 of 250 ps |
 | Routing | no violations | 6 of 6 items | 6 of 6 items |
-| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) | 52.1 ps, 328.8 ps (live); 52.1 ps, 326.9 ps (replay) (run 32) |
-| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.7 ps | 18.1 ps, 343.1 ps (run 32) |
-| SLVT share | at most 28% | 8.65% | 13.08% (run 32) |
-| Idle power, 64 cycles after the last header | at most 15% of full load | 4.4% (2.04 of 46.8 mW) | 4.9% (2.13 of 43.8 mW) (run 32) |
-| Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | 1,097 samples known in live and replay (run 32) |
-| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063, without delays | **not met**: shortest 0.488 ns at SS, 0.494 ns at FF, with the routed delays (run 32, pending) |
-| Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops (90 registers outside the chains) | 16 chains, 25,793 flops (run 32) |
-| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS |
+| clk_core skew and insertion from the mux inputs | at most 80 ps, 350 ps | 46.4 ps, 316.9 ps (live); 46.4 ps, 318.4 ps (replay) | 52.1 ps, 328.8 ps (live); 52.1 ps, 326.9 ps (replay) |
+| clk_mem skew and insertion from its port | at most 80 ps, 350 ps | 22.8 ps, 346.7 ps | 18.1 ps, 343.1 ps |
+| SLVT share | at most 28% | 8.65% | 13.08% |
+| Idle power, 64 cycles after the last header | at most 15% of full load | 4.4% (2.04 of 46.8 mW) | 4.9% (2.13 of 43.8 mW) |
+| Control outputs after reset, four-state netlist | none unknown | 1,097 samples known in live and replay | 1,097 samples known in live and replay |
+| Clock switch on the netlist's mux | no clk_core phase under 500 ps | shortest 0.500 ns of 3,063, without delays | **not met**: shortest 0.488 ns at SS, 0.494 ns at FF, with the routed delays (pending) |
+| Scan shift through the routed netlist | 16 chains, every scan flop | 16 chains, 20,839 flops (90 registers outside the chains) | 16 chains, 25,793 flops |
+| IR drop from the bump sites | at most 3% | 2.64% (18.5 mV) VDD, 2.54% (17.8 mV) VSS | 2.61% (18.2 mV) VDD, 2.51% (17.5 mV) VSS |
 | DRC and LVS of the GDS | pass | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins | pass; DRC on 108 of the die's 540 windows, LVS by tracing metal to the cells' pins |
-| Power, workload at TT | estimate 68 mW | 155.6 mW (cells 49.2, macros 63.4 + 43.0) | 151.7 mW (cells 45.4, macros 63.3 + 43.0) |
-| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 of 29 checks (run 20); 30 of 30 in release run 21 | SIGNOFF PASS, 28 checks passed and 6 not applicable (run 28) |
+| Power, workload at TT | estimate 68 mW | 155.6 mW (cells 49.2, macros 63.4 + 43.0) | 152.3 mW (cells 46.0, macros 63.3 + 43.0) |
+| Whole sign-off, all modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 of 29 checks (run 20); 30 of 30 in release run 21 | SIGNOFF PASS, 28 checks passed and 6 not applicable (run 32) |
 
 ### Open items
 
@@ -236,7 +239,7 @@ views.
   a shared way between its second invalidation's completion and its
   retirement, and a covered way still unmarked when its invalidation
   completes. The workload run checks 1.913% of its verdicts loosely
-  (run 28). The unmarked-at-close window has no directed case, and the
+  (run 32). The unmarked-at-close window has no directed case, and the
   reference model follows only one second covering invalidation of a way.
 - A fill can still be dropped at the mirror's input, which holds two fills
   besides the one being taken, when three earlier fills are still draining.
@@ -294,27 +297,31 @@ views.
 - The leaf clock gates are instantiated on the port registers and on four
   rarely written register files (specification, section 13); synthesis
   infers none. Idle power is 4.9% (2.13 of 43.8 mW) of full load (run 32).
-- The power of the workload is 151.7 mW at TT (run 28), far
+- The power of the workload is 152.3 mW at TT (run 32), far
   above the specification's estimate of 68 mW (25 mW of cells, 43 mW of
   macros); in run 17 the macros took 106.4 mW of release 1.0's 155.2 mW,
   63.4 mW of it their own Liberty power and 43.0 mW the specification's
   per-instance figures that sign-off adds on top. The IR analysis counts
   both, which is the pessimistic side.
-- Hold at FF is +12.1 ps in run 28. The flow repairs hold to 15 ps, since on
+- Hold at FF is +9.6 ps in run 32's sign-off, on a scan shift path, against
+  +12.7 ps at the flow's finish stage. The flow repairs hold to 15 ps, since on
   run 22's layout sign-off read an input path of shift at FF 6.9 ps below
   the router's timer (+3.3 against +10.2 ps); the flow's own figure after
   its last repair was +13.3 ps.
-- The size is about 3.0 times the requirement's 50,000 cells (149,724
-  cells after synthesis in run 29, 149,710 of them standard cells and 14
-  macros), and 149,339 without buffers and ties, 0.4% inside the locked
-  bound of 150,000, so any further logic needs cells found elsewhere. The
-  third repairs added 62 registers. The second repairs
-  added 2,309 registers (the checker's 24 x 61 early-close bits, the large
-  table's 8 x 61 cover bits and the engine's queue), and synthesis at the
-  area goal gives up about 5 ps of placement slack to stay inside the
-  bound. A checker that kept each read's due late numbers and further
-  closing ITags in registers of their own, with no queue in the engine, met
-  every case of the third repairs but synthesized to 162,256 cells.
+- The size is about 3.0 times the requirement's 50,000 cells (149,885
+  cells after synthesis in run 32, 149,871 of them standard cells and 14
+  macros), and 149,495 without buffers and ties, 0.3% inside the
+  locked bound of 150,000, so any further logic needs cells found
+  elsewhere. The fourth repairs added 147 registers; their queue of further
+  late numbers was cut from 32 records and eight sets of numbers to 24 and
+  six, since the larger one synthesized to about 150,600 cells without
+  buffers and ties (run record 32). The second repairs added 2,309
+  registers (the checker's 24 x 61 early-close bits, the large table's 8 x
+  61 cover bits and the engine's queue), and synthesis at the area goal
+  gives up about 5 ps of placement slack to stay inside the bound. A
+  checker that kept each read's due late numbers and further closing ITags
+  in registers of their own, with no queue in the engine, met every case of
+  the third repairs but synthesized to 162,256 cells.
 - The macros are empty cells in the GDS, since the kit has no layout for
   them, the kit has no metal fill, the LEF holds no antenna data and the
   Liberty no power data. The DRC deck ran on 108 of the die's 540 windows,
