@@ -47,9 +47,10 @@ The fourth also queues a record's further late numbers for reads still on
 their way into the checker, holds a completion's unresolved window in its
 own header cycle only for the slots above it, leaves late reports to the
 pass alone so that a refused fill no longer reports a read twice, and keeps
-the pass within its 1,024-cycle lap and every fill within its bound under a
-burst of late invalidations, dropping and counting the further records
-that the checker cannot hold (findings 71 to 74; group repairs_fourth).
+the pass within its 1,024-cycle lap and every fill within its bound when
+translations are late for many invalidations, dropping and counting the
+further records that the checker cannot hold (findings 71 to 74; group
+repairs_fourth).
 Each repair has a directed case that fails before it and passes now.
 
 The layout was built again from these sources by the ordinary flow, with
@@ -62,7 +63,8 @@ clean checkout (`runs/r32_fourth_repairs_signoff.rst`), gave
 Its flow ran at commit 1b88edd and its sign-off at f61caa9, which changes
 documents only. The own checks pass on run 32's layout but the clock
 switch's 500 ps phase, which is listed in `signoff/pending`. Commits after
-f61caa9 change documents and run records only. The layouts of runs 28
+f61caa9 change documents, the layout picture, run records and the text of
+the pending row only. The layouts of runs 28
 (commit 6cd72ed) and 29 (526c4cc) are superseded, and nothing of them is
 needed to rebuild run 32's.
 
